@@ -848,6 +848,166 @@ Its interface is fixed here so that tests can be written without its source.
      - writer of testbench stimulus and expected results
 
 
+Readout
+-------
+
+The readout is specified here and is not built yet. Its ports exist at the top
+level and are held idle.
+
+Latency buffer and events
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency buffer keeps the last 512 crossings of stubs and candidates,
+written on ``engine_clk`` at the read of each crossing. A level-1 accept
+arrives 500 crossings after its crossing *b* (an assumed figure, 12.5 µs), and
+the event builder copies crossing *b* in full and the candidates of the window
+crossings *b* - 2 to *b* + 2 into the readout FIFO, which the MAC sends as one
+UDP frame.
+
+.. list-table:: Event payload
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0 to 7
+     - header: event number (24 bits), BX (12 bits), flags (8 bits: [0] a gap
+       record precedes, [1] events were dropped before this one, [2] window
+       crossings before the first good crossing are empty), link mask (4
+       bits), window size (4 bits), 12 bits zero
+   * - 8 to 55
+     - the 24 stubs of crossing *b*, layer 0 stub 0 first
+   * - 56 to 67
+     - the three candidates of crossing *b*
+   * - 68 to 115
+     - the three candidates of each window crossing, *b* - 2 first, with *b*
+       itself left out
+
+The gap record is a payload of 16 bytes sent after a clock loss: the last good
+crossing, the loss duration in ``osc_clk`` cycles (32 bits), the first good
+crossing, the number of accepts not served (16 bits) and the link mask.
+
+Sizing under the trigger rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trigger rules are assumed figures: no more than 1 accept in 3 crossings, 2
+in 25, 3 in 100 and 4 in 240. They allow four accepts in every 240 crossings
+without end, so the readout must send an event in 240 x 25 ns / 4 = 1.5 µs on
+average, or the FIFO grows without bound. At 125 MB/s that is 187.5 bytes on the
+wire per event. A UDP frame costs 66 bytes besides its payload (preamble 8,
+Ethernet header 14, IPv4 20, UDP 8, FCS 4, gap 12), which leaves 121 bytes of
+payload.
+
+The accepted crossing takes 8 + 48 + 12 = 68 bytes, and each window crossing 12
+bytes. Four window crossings give 116 bytes, 182 bytes on the wire and 1.456 µs
+per event, so the window is *b* - 2 to *b* + 2 and a fifth crossing would not
+fit. The worst burst that the rules allow (accepts at crossings 0, 3, 25 and
+100 of every 240) queues at most three events, 546 bytes, and the queue is empty
+again 176 ns before the next burst. Events that cannot be stored are still
+dropped, counted and flagged in the next event, as a guard.
+
+Accept counting
+~~~~~~~~~~~~~~~
+
+The level-1 accept is synchronized to ``osc_clk`` and its rising edges are
+counted there at all times, because that clock never stops with the crossing
+clock. A 25 ns pulse gives at least three samples at 125 MHz. Event numbers
+and the count of accepts not served are taken from this counter. The engine
+also samples the accept on ``engine_clk`` to find its crossing.
+
+
+Clock loss
+----------
+
+The clock-loss monitor is specified here and is not built yet.
+
+The monitor runs on ``osc_clk`` and watches ``bx_clk`` (by a toggle counted in
+``osc_clk`` windows) and the three lock outputs. When the crossing clock stops
+it holds the engine and link domains in reset, holds the three PLLs in reset,
+and timestamps the loss. The PLLs are released only after the crossing clock
+has run steadily for 1 ms, and logic is released only after lock has stayed
+high for 100 µs. A PLL that has not locked 10 ms after release gets its reset
+again, without limit, so recovery never needs the host.
+
+Once the clocks run, the monitor releases the link domains and waits for the
+links for at most the eye scan plus two orbits. It then releases the engine,
+with every link that did not align masked as empty layers, and the engine
+realigns on the next orbit marker. A late link rejoins at an orbit marker.
+
+The first good crossing G is the first crossing read after the engine aligns.
+An accept whose crossing precedes G is counted as not served and gets no event,
+because the latency buffer still holds crossings from before the loss. Window
+crossings before G are sent empty with flag [2]. The gap record is sent once
+the accept of crossing G has arrived, at G + 500, so its count of accepts not
+served is complete.
+
+The monitor's resets never clear configuration, and the readout FIFO is written
+in whole events, so an engine reset rolls its write side back to the last
+complete event. The FIFO read side, the MAC, the accept counter and the gap
+state are outside the monitor's resets.
+
+
+Floorplan and the shell
+-----------------------
+
+The LFE5U-85F has its block RAMs in rows across the die. The row nearest the
+top banks holds the shell's RAMs (latency buffer, playback and MAC), and the
+other rows hold the 120 pattern RAMs, three or four triplets to a row, with
+room for an eleventh triplet. The sorter sits between the triplet rows, beside
+the DSP rows that will hold the network. The hit fan-out to the triplets and
+the convergence onto the sorter are pipelined with one register stage per
+region hop.
+
+The shell is synthesized as its own netlist so that its cell names are the
+same in every image. Its placement is written to a committed constraint file
+only after both of these have closed around it: the prompt image, and a trial
+displaced image with eleven triplets and a provisional network of full size.
+All shell logic is kept to regions outside the engine's, so that no shell cell
+takes the space that the network and the eleventh triplet need. The shell
+lock is not done yet.
+
+
+External timing budgets
+-----------------------
+
+Figures marked "assumed" are taken as given for the board and its partners and
+are not measured here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Margin
+   * - LVDS inputs, 560 Mb/s
+     - bit period 1786 ps; transmitter jitter 300 ps peak to peak (assumed),
+       cable and connector ISI 200 ps (assumed), receiver sampling window 300
+       ps (assumed), tap quantization 2 x 25 ps; static skew is taken out by
+       the eye scan of each lane
+     - 936 ps
+   * - LVDS output, 560 Mb/s
+     - lane to lane skew 200 ps at the pins (assumed); the receiver aligns
+       every lane by its own sync bit
+     - no cross-lane budget needed
+   * - backplane accept and orbit marker
+     - change 1.0 to 6.0 ns after the crossing clock edge (assumed), sampled at
+       8.33 ns with the engine PLL compensating the clock input delay; input
+       register setup 0.5 ns (assumed)
+     - setup 1.8 ns, hold 1.0 ns
+   * - RGMII transmit, 125 MHz DDR
+     - data and TX_CTL launched by ODDRX1F on the same clock as TXC, the PHY
+       adds the 2 ns clock delay (assumed RGMII-ID mode); skew at the
+       transmitter within ±500 ps
+     - output register to pad paths matched, to be shown by the routed design
+   * - USB FIFO, 60 MHz
+     - the FIFO chip changes its outputs 1.0 to 7.2 ns after CLKOUT rises and
+       needs 8.0 ns setup on its inputs (assumed); FPGA clock to pad 7.0 ns
+       (assumed, from the routed design when built)
+     - 1.67 ns on the FPGA outputs, 9.2 ns on the FPGA inputs
+   * - MDIO
+     - MDC at 2.5 MHz, MDIO changed on the falling edge of MDC
+     - over 150 ns
+
+
 RTL units
 ---------
 
@@ -984,3 +1144,127 @@ read port is asynchronous and is registered by ``otf_link_check`` on
 ``engine_clk``. An output buffer entry is 109 bits, ``{valid, bx[11:0],
 words[95:0]}``, written on ``engine_clk`` and read asynchronously on
 ``out_word_clk``.
+
+Engine unit ports
+~~~~~~~~~~~~~~~~~
+
+The units inside the engine have the ports below, so that each can be tested
+alone. Lane 0 carries reference hits 0 and 2, lane 1 reference hits 1 and 3.
+Each unit's latency is a localparam of the unit (``PREP_DEPTH``,
+``TRIPLET_DEPTH``, ``SORTER_DEPTH``) in engine cycles, and a unit accepts new
+inputs on every cycle.
+
+``otf_prep`` (one per layer, combinational inputs registered inside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - engine clock
+   * - ``stubs``
+     - in
+     - 32
+     - stub 1 in [31:16], stub 0 in [15:0]
+   * - ``ref_valid``
+     - in
+     - 2
+     - reference hit present on lane 1, lane 0
+   * - ``ref_phi``
+     - in
+     - 20
+     - lane 1 in [19:10], lane 0 in [9:0]
+   * - ``hit_valid``
+     - out
+     - 4
+     - bit 2 x lane + stub: stub valid and reference present
+   * - ``distance``
+     - out
+     - 36
+     - saturated 9-bit signed distance at [9 x (2 x lane + stub) +: 9], zero
+       where ``hit_valid`` is 0
+
+``otf_triplet`` (parameter ``TRIPLET``, its index)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - engine clock
+   * - ``slot``
+     - in
+     - 2
+     - slot of the cycle in which the inputs are presented
+   * - ``hit_valid``
+     - in
+     - 48
+     - layer *l*: bits [4\ *l* +: 4] as from ``otf_prep``
+   * - ``distance``
+     - in
+     - 432
+     - layer *l*: bits [36\ *l* +: 36] as from ``otf_prep``
+   * - ``ref_layer``
+     - in
+     - 6
+     - reference layer of lane 1 in [5:3], lane 0 in [2:0]
+   * - ``tbl_req``, ``tbl_we``, ``tbl_addr``, ``tbl_wdata``
+     - in
+     - 1, 1, 24, 32
+     - as the engine's table bus, already decoded to this triplet's ``MEAN``
+       or ``PATTERN`` range; performed when presented in slot 2
+   * - ``tbl_ack``, ``tbl_rdata``
+     - out
+     - 1, 32
+     - completion and read data
+   * - ``best``
+     - out
+     - 2 x 47
+     - per lane at [47 x lane +: 47]: ``{valid, class_in_triplet[1:0],
+       fired[3:0], sum[9:0], mask[23:0], reserved[5:0]}``, where
+       ``class_in_triplet`` is *j*, ``valid`` means at least three fired
+       layers, and the reserved bits are 0
+
+``otf_sorter``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - 1, 1
+     - engine clock, pipeline reset
+   * - ``in_valid``
+     - in
+     - 1
+     - four candidates of one crossing are presented
+   * - ``in_candidates``
+     - in
+     - 4 x 55
+     - reference hit *k* at [55 *k* +: 55]: ``{valid, fired[3:0], sum[9:0],
+       class[5:0], mask[23:0], phi[9:0]}``
+   * - ``out_valid``
+     - out
+     - 1
+     - result, ``SORTER_DEPTH`` cycles after ``in_valid``
+   * - ``out_candidates``
+     - out
+     - 3 x 21
+     - output *j* at [21 *j* +: 21]: ``{class[5:0], fired[3:0], phi[9:0],
+       valid}``, rank order after greedy ghost busting, zero when not valid
+
+The pT code lookup follows the sorter inside ``otf_engine``.

@@ -1,0 +1,41 @@
+# Place and route
+
+PNR_FLAGS ?= --placer static
+PNR_TIMEOUT ?= 7200
+
+$(PNR_DIR)/seed$(SEED)/report.json: $(BUILD)/stamps/pnr-$(VARIANT)-$(SEED).sha $(SYNTH_DIR)/otf_top.json
+	@mkdir -p $(dir $@)
+	@echo "pnr: $(VARIANT) seed $(SEED) $(PNR_FLAGS) $(PNR_EXTRA)"
+	timeout $(PNR_TIMEOUT) $(NEXTPNR) $(DEVICE_FLAGS) --json $(SYNTH_DIR)/otf_top.json --lpf $(LPF) \
+		--seed $(SEED) $(PNR_FLAGS) $(PNR_EXTRA) \
+		--textcfg $(dir $@)/otf_top.config --write $(dir $@)/routed.json \
+		--report $(dir $@)/report.json.new --log $(dir $@)/nextpnr.log \
+		|| { echo "pnr: nextpnr failed, see $(dir $@)nextpnr.log"; exit 1; }
+	mv $(dir $@)/report.json.new $@
+
+.PHONY: pnr pnr-report pnr-seeds
+pnr: $(PNR_DIR)/seed$(SEED)/report.json
+	$(PYTHON) scripts/pnr_summary.py --report $< --log $(PNR_DIR)/seed$(SEED)/nextpnr.log \
+		--stat $(SYNTH_DIR)/stat.json $(PNR_SUMMARY_FLAGS)
+
+pnr-seeds:
+	$(MAKE) $(foreach s,$(SEEDS),pnr-seed-$(s)) -j $(words $(SEEDS))
+
+pnr-seed-%:
+	$(MAKE) pnr SEED=$*
+
+# Placement picture
+.PHONY: placement-png
+placement-png: $(PNR_DIR)/seed$(SEED)/report.json
+	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/seed$(SEED)/routed.json $(PNR_DIR)/seed$(SEED)/placement.png
+
+# Bitstream
+$(PNR_DIR)/seed$(SEED)/otf_top.bit: $(PNR_DIR)/seed$(SEED)/report.json
+	$(ECPPACK) --compress $(PNR_DIR)/seed$(SEED)/otf_top.config $@
+
+.PHONY: bitstream release
+bitstream: $(PNR_DIR)/seed$(SEED)/otf_top.bit
+
+release:
+	$(MAKE) pnr-seeds IMAGE=prompt PNR_SUMMARY_FLAGS=--strict
+	$(MAKE) bitstream IMAGE=prompt

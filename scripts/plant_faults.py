@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+# Planted-fault table
+
+import argparse
+import csv
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+TABLE = "tests/faults/table.csv"
+FIELDS = ["id", "file", "anchor", "occurrence", "operator", "original", "replacement", "check", "status"]
+
+# File groups and the check that must catch a fault in them
+CHECKS = {
+    "rtl/engine/otf_prep.sv": "unit-prep",
+    "rtl/engine/otf_triplet.sv": "unit-triplet",
+    "rtl/engine/otf_sorter.sv": "unit-sorter",
+    "constraints/otf_top.lpf": "check-pins",
+}
+
+# Fixed operator list: name, pattern, replacement function, file kinds
+RTL_OPERATORS = [
+    ("relational-flip", re.compile(r"(?<![<>=!])(<=|>=|<|>)(?![<>=])"),
+     {"<": ">=", ">": "<=", "<=": ">", ">=": "<"}),
+    ("equality-flip", re.compile(r"(==|!=)"), {"==": "!=", "!=": "=="}),
+    ("logic-swap", re.compile(r"(&&|\|\|)"), {"&&": "||", "||": "&&"}),
+    ("constant-off-by-one", re.compile(r"(?<![\w'])(\d+)(?![\w'])"), None),
+    ("bit-flip", re.compile(r"(1'b0|1'b1)"), {"1'b0": "1'b1", "1'b1": "1'b0"}),
+    ("add-sub-swap", re.compile(r"(?<=\s)([+-])(?=\s)"), {"+": "-", "-": "+"}),
+]
+
+LPF_OPERATORS = [
+    ("io-type-change", re.compile(r"IO_TYPE=(LVDS|LVCMOS33)"),
+     {"IO_TYPE=LVDS": "IO_TYPE=LVCMOS25", "IO_TYPE=LVCMOS33": "IO_TYPE=LVCMOS25"}),
+    ("frequency-change", re.compile(r"FREQUENCY PORT \"\w+\" (\d+(?:\.\d+)?) MHz"), None),
+    ("site-swap", re.compile(r"LOCATE COMP \"[^\"]+\" SITE \"(\w+)\""), None),
+]
+
+
+def log(message):
+    print(f"faults: {message}", flush=True)
+
+
+def is_code_line(text, kind):
+    stripped = text.strip()
+    if not stripped:
+        return False
+    if kind == "lpf":
+        return not stripped.startswith("#")
+    return not stripped.startswith("//") and not stripped.startswith("*")
+
+
+def candidates(path):
+    kind = "lpf" if path.endswith(".lpf") else "rtl"
+    operators = LPF_OPERATORS if kind == "lpf" else RTL_OPERATORS
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    found = []
+    for number, text in enumerate(lines):
+        if not is_code_line(text, kind):
+            continue
+        code = text.split("//")[0] if kind == "rtl" else text
+        for name, pattern, mapping in operators:
+            for match in pattern.finditer(code):
+                found.append((number, text, name, match, mapping))
+    return lines, found
+
+
+def mutate_token(name, match, mapping, pins):
+    token = match.group(0)
+    if mapping is not None:
+        key = match.group(1) if match.group(1) in mapping else token
+        return token, token.replace(key, mapping[key], 1)
+    if name == "constant-off-by-one":
+        return token, str(int(token) + 1)
+    if name == "frequency-change":
+        value = match.group(1)
+        return token, token.replace(value, str(float(value) / 2).rstrip("0").rstrip("."), 1)
+    if name == "site-swap":
+        site = match.group(1)
+        others = sorted(p for p in pins if p != site)
+        return token, token.replace(site, others[0], 1)
+    raise ValueError(name)
+
+
+def read_table():
+    if not os.path.exists(TABLE):
+        return []
+    with open(TABLE) as handle:
+        return [row for row in csv.DictReader(line for line in handle if not line.startswith("#"))]
+
+
+def write_table(rows):
+    os.makedirs(os.path.dirname(TABLE), exist_ok=True)
+    with open(TABLE, "w", newline="") as handle:
+        handle.write("# Planted faults, drawn by scripts/plant_faults.py draw; rows are only ever added\n")
+        writer = csv.DictWriter(handle, fieldnames=FIELDS)
+        writer.writeheader()
+        for row in rows:
+            writer.writerow(row)
+
+
+def draw(args):
+    rows = read_table()
+    rng = random.Random(args.seed)
+    next_id = 1 + max([int(r["id"]) for r in rows] or [0])
+    for path in args.files or sorted(CHECKS):
+        lines, found = candidates(path)
+        if not found:
+            sys.exit(f"faults: no candidate line in {path}")
+        pins = set(re.findall(r"SITE \"(\w+)\"", "\n".join(lines)))
+        number, text, name, match, mapping = rng.choice(found)
+        original, replacement = mutate_token(name, match, mapping, pins)
+        occurrence = sum(1 for t in lines[:number] if t == text)
+        rows.append({
+            "id": str(next_id), "file": path, "anchor": text.strip(), "occurrence": str(occurrence),
+            "operator": name, "original": original, "replacement": replacement,
+            "check": CHECKS[path], "status": "live",
+        })
+        log(f"drew {next_id}: {path}:{number + 1} {name} '{original}' -> '{replacement}'")
+        next_id += 1
+    write_table(rows)
+
+
+def apply_fault(root, row):
+    path = os.path.join(root, row["file"])
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    seen = 0
+    for index, text in enumerate(lines):
+        if text.strip() == row["anchor"]:
+            if seen == int(row["occurrence"]):
+                if row["original"] not in text:
+                    return False
+                lines[index] = text.replace(row["original"], row["replacement"], 1)
+                with open(path, "w") as handle:
+                    handle.write("\n".join(lines))
+                return True
+            seen += 1
+    return False
+
+
+def copy_tree(root):
+    files = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], capture_output=True,
+                           text=True, check=True).stdout.split()
+    for name in files:
+        if not os.path.isfile(name):
+            continue
+        target = os.path.join(root, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(name, target)
+
+
+def run(args):
+    rows = [r for r in read_table() if r["status"] == "live"]
+    if len(rows) < 3:
+        sys.exit(f"faults: table has {len(rows)} live rows, at least 3 are required")
+    survivors = []
+    for row in rows:
+        root = os.path.abspath(os.path.join(args.build, f"fault{row['id']}"))
+        shutil.rmtree(root, ignore_errors=True)
+        copy_tree(root)
+        if not apply_fault(root, row):
+            sys.exit(f"faults: fault {row['id']} could not be applied, anchor '{row['anchor']}' not found in {row['file']}")
+        log(f"fault {row['id']}: {row['file']} {row['operator']} '{row['original']}' -> '{row['replacement']}', running {row['check']}")
+        start = time.time()
+        result = subprocess.run(["make", "-C", root, row["check"], f"BUILD={root}/build"],
+                                capture_output=True, text=True, timeout=args.timeout)
+        seconds = time.time() - start
+        with open(os.path.join(root, "check.log"), "w") as handle:
+            handle.write(result.stdout + result.stderr)
+        if result.returncode == 0:
+            log(f"fault {row['id']}: NOT caught by {row['check']} ({seconds:.0f} s)")
+            survivors.append(row["id"])
+        else:
+            log(f"fault {row['id']}: caught by {row['check']} ({seconds:.0f} s)")
+    if survivors:
+        sys.exit(f"faults: survived {', '.join(survivors)}")
+    log(f"all {len(rows)} planted faults caught")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    draw_parser = sub.add_parser("draw")
+    draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("files", nargs="*")
+    run_parser = sub.add_parser("run")
+    run_parser.add_argument("--build", default="build/faults")
+    run_parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+    {"draw": draw, "run": run}[args.command](args)
+
+
+if __name__ == "__main__":
+    main()
