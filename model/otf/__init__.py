@@ -1,0 +1,1 @@
+# Overlap track finder reference model
