@@ -20,6 +20,10 @@ package otf_pkg;
   localparam logic [31:0] BOARD_ID = 32'h4F54_4631;
   localparam logic [15:0] VERSION  = 16'h0001;
 
+  // Phase reference rises in slot 1 of this crossing, an even one, so that
+  // it lands in the orbit in which the engine aligns
+  localparam int PHASE_REF_BX = 2;
+
   localparam int D_DEFAULT = 4;
   localparam int L_DEFAULT = 18;
 

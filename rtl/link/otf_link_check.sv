@@ -1,0 +1,108 @@
+// Link check in the engine
+
+module otf_link_check (
+    input  logic         clk,
+    input  logic         rst,
+
+    // crossing read this cycle, rd_data from the link buffer at read_bx[3:0]
+    input  logic         read,
+    input  logic [11:0]  read_bx,
+    input  logic [143:0] rd_data,
+    input  logic         mask,
+
+    // result, two cycles after read
+    output logic         out_valid,
+    output logic [11:0]  out_bx,
+    output logic [95:0]  stubs,
+    output logic         link_ok,
+    output logic         crc_error,
+    output logic         tag_error,
+
+    // all lanes orbit-locked and the last 16 frames good
+    output logic         locked
+);
+
+    import otf_pkg::LANES;
+    import otf_pkg::LANE_ENTRY_W;
+
+    localparam int GOOD_FRAMES = 16;
+
+    // register the asynchronous read
+    logic         read_q;
+    logic [11:0]  bx_q;
+    logic [143:0] entries_q;
+    logic         mask_q;
+
+    always_ff @(posedge clk) begin
+        entries_q <= rd_data;
+        bx_q      <= read_bx;
+        mask_q    <= mask;
+    end
+
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            read_q <= 1'b0;
+        else
+            read_q <= read;
+
+    // unpack lanes
+    logic [103:0] frame;
+    logic [7:0]   lane_locked;
+    logic [7:0]   lane_tag_ok;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            frame[13*lane +: 13] = entries_q[LANE_ENTRY_W*lane +: 13];
+            lane_tag_ok[lane]    = entries_q[LANE_ENTRY_W*lane + 13 +: 4] == bx_q[7:4];
+            lane_locked[lane]    = entries_q[LANE_ENTRY_W*lane + 17];
+        end
+    end
+
+    logic       tags_good;
+    logic       crc_good;
+    logic [7:0] expected_crc;
+
+    otf_link_crc u_crc (
+        .bx   (bx_q[3:0]),
+        .data (frame[95:0]),
+        .crc  (expected_crc)
+    );
+
+    assign tags_good = &lane_locked && &lane_tag_ok;
+    assign crc_good  = expected_crc == frame[103:96];
+
+    // deliver or blank the stubs
+    always_ff @(posedge clk) begin
+        out_bx <= bx_q;
+        stubs  <= (tags_good && crc_good && !mask_q) ? frame[95:0] : '0;
+    end
+
+    logic [4:0] good_frames;
+    logic       lanes_locked;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            out_valid    <= 1'b0;
+            link_ok      <= 1'b0;
+            crc_error    <= 1'b0;
+            tag_error    <= 1'b0;
+            good_frames  <= '0;
+            lanes_locked <= 1'b0;
+        end else begin
+            out_valid <= read_q;
+            link_ok   <= read_q && tags_good && crc_good && !mask_q;
+            tag_error <= read_q && !tags_good;
+            crc_error <= read_q && tags_good && !crc_good;
+            if (read_q) begin
+                lanes_locked <= &lane_locked;
+                if (!(tags_good && crc_good))
+                    good_frames <= '0;
+                else if (good_frames != 5'(GOOD_FRAMES))
+                    good_frames <= good_frames + 5'd1;
+            end
+        end
+    end
+
+    assign locked = lanes_locked && (good_frames == 5'(GOOD_FRAMES));
+
+endmodule

@@ -1,0 +1,99 @@
+// Link receiver fabric
+
+module otf_link_rx_core (
+    input  logic         word_clk,
+    input  logic         rst,
+
+    // IDDRX2F samples, lane i in [4i +: 4], Q0 in the low bit
+    input  logic [31:0]  lane_q,
+
+    // DELAYF control per lane
+    output logic [7:0]   delay_loadn,
+    output logic [7:0]   delay_move,
+    output logic [7:0]   delay_direction,
+
+    // eye-scan settings from engine_clk, quasi-static
+    input  logic [7:0]   eye_step,
+    input  logic [15:0]  eye_dwell,
+
+    // link buffer read, asynchronous, engine_clk side
+    input  logic [3:0]   rd_addr,
+    output logic [143:0] rd_data,
+
+    // lane status on word_clk
+    output logic [55:0]  tap,
+    output logic [31:0]  slip,
+    output logic [7:0]   word_lock,
+    output logic [7:0]   orbit_lock,
+    output logic [15:0]  marker_errors
+);
+
+    import otf_pkg::LANES;
+    import otf_pkg::LANE_ENTRY_W;
+
+    // synchronize the eye-scan settings, with a step of at least 1 and a
+    // dwell of at least 2 words
+    logic [7:0]  eye_step_meta,  eye_step_sync;
+    logic [15:0] eye_dwell_meta, eye_dwell_sync;
+
+    always_ff @(posedge word_clk) begin
+        eye_step_meta  <= eye_step;
+        eye_step_sync  <= (eye_step_meta == 8'd0) ? 8'd1 : eye_step_meta;
+        eye_dwell_meta <= eye_dwell;
+        eye_dwell_sync <= (eye_dwell_meta < 16'd2) ? 16'd2 : eye_dwell_meta;
+    end
+
+    logic [7:0] marker_error;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        logic        out_valid;
+        logic [12:0] out_word;
+        logic [7:0]  out_bx;
+        logic        out_orbit_lock;
+
+        otf_link_lane u_lane (
+            .clk             (word_clk),
+            .rst             (rst),
+            .q               (lane_q[4*lane +: 4]),
+            .eye_step        (eye_step_sync),
+            .eye_dwell       (eye_dwell_sync),
+            .delay_loadn     (delay_loadn[lane]),
+            .delay_move      (delay_move[lane]),
+            .delay_direction (delay_direction[lane]),
+            .out_valid       (out_valid),
+            .out_word        (out_word),
+            .out_bx          (out_bx),
+            .out_orbit_lock  (out_orbit_lock),
+            .tap             (tap[7*lane +: 7]),
+            .slip            (slip[4*lane +: 4]),
+            .word_lock       (word_lock[lane]),
+            .orbit_lock      (orbit_lock[lane]),
+            .marker_error    (marker_error[lane])
+        );
+
+        // Link buffer. The tag and word sit in distributed RAM; the lock bit
+        // of every entry is a flop so that a link reset clears it at once.
+        logic [16:0] entries [16];
+        logic [15:0] entry_locked;
+
+        always_ff @(posedge word_clk)
+            if (out_valid)
+                entries[out_bx[3:0]] <= {out_bx[7:4], out_word};
+
+        always_ff @(posedge word_clk or posedge rst)
+            if (rst)
+                entry_locked <= '0;
+            else if (out_valid)
+                entry_locked[out_bx[3:0]] <= out_orbit_lock;
+
+        assign rd_data[LANE_ENTRY_W*lane +: LANE_ENTRY_W] = {entry_locked[rd_addr], entries[rd_addr]};
+    end
+
+    // count marker disagreements
+    always_ff @(posedge word_clk or posedge rst)
+        if (rst)
+            marker_errors <= '0;
+        else if (|marker_error && marker_errors != 16'hFFFF)
+            marker_errors <= marker_errors + 16'd1;
+
+endmodule
