@@ -1,0 +1,527 @@
+Pin and bank plan
+=================
+
+The track finder uses six banks of the LFE5U-85F in the CABGA756 package. The
+LVDS links sit on the left and right sides, where the banks run at 2.5 V and
+have true LVDS outputs and input termination. Ethernet, the USB FIFO bridge
+and the oscillator sit on the top at 3.3 V. Banks 4 and 8 are not used.
+
+The pins are fixed in ``constraints/otf_top.lpf``. The tables below give
+every port of ``otf_top`` with its pin, and for an LVDS pair the positive pin
+first and its complement second. You can check the LPF against the top-level
+ports, the Trellis database and this document with
+
+.. code-block:: sh
+
+   make shell-check-pins
+
+Banks
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Side
+     - VCCIO
+     - Contents
+   * - 7
+     - left, upper
+     - 2.5 V
+     - input link 1
+   * - 6
+     - left, lower
+     - 2.5 V
+     - input link 0
+   * - 2
+     - right, upper
+     - 2.5 V
+     - input link 2, ``bx_clk``, ``l1a``, ``orbit``
+   * - 3
+     - right, lower
+     - 2.5 V
+     - input link 3, output link
+   * - 0
+     - top, left
+     - 3.3 V
+     - Ethernet PHY, ``osc_clk``
+   * - 1
+     - top, right
+     - 3.3 V
+     - USB FIFO, ``usb_clk``
+
+Rules
+-----
+
+The plan follows these rules, and ``scripts/check_pins.py`` fails the build
+when one of them is broken:
+
+* Every port bit of ``otf_top`` has a pin and an ``IO_TYPE``, and the LPF
+  constrains nothing else.
+* A bank carries only IO types of its VCCIO: LVDS on banks 2, 3, 6 and 7,
+  LVCMOS33 on banks 0 and 1.
+* An LVDS input uses a pair whose positive pin is an A or C PIO. An LVDS
+  output uses an A/B pair, because only those pairs have true LVDS drivers.
+* All eight lanes of a link, and of the output link, are in one bank.
+* ``bx_clk`` is on PCLKT2_0, and ``osc_clk`` and ``usb_clk`` are on PCLK
+  pins of the top banks. Each has a ``FREQUENCY`` constraint (40, 125 and
+  60 MHz).
+* No pin is used twice, counting the complement pin of every pair.
+
+The input links use both the A/B and the C/D pair of four PIO groups, which
+keeps a link within twelve rows of its bank. The PCLK, PLL input and VREF
+pins of the link banks are left free, apart from ``bx_clk`` itself.
+
+LVDS inputs have the on-chip 100 ohm termination (``DIFFRESISTOR=100``). If
+your board terminates them, remove the attribute from the LPF.
+
+Clocks at the pins
+------------------
+
+``bx_clk`` reaches the three PLLs over the primary clock network. nextpnr
+derives the 120 MHz and 280 MHz PLL outputs from its 40 MHz constraint, and
+the 140 MHz word clocks through the CLKDIVF, so the LPF constrains only the
+three input clocks.
+
+Each edge clock spans the banks that use it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge clock
+     - Source
+     - Bank edge clocks
+     - Divider
+   * - ``left_eclk``
+     - left PLL (EHXPLL_LL), ECLKBRIDGECS and its ECLKSYNCB
+     - ECLK1 of banks 6 and 7
+     - CLKDIV_L1
+   * - ``right_eclk``
+     - right PLL (EHXPLL_LR) CLKOP, ECLKBRIDGECS and its ECLKSYNCB
+     - ECLK0 of banks 2 and 3
+     - CLKDIV_R0
+   * - ``out_eclk``
+     - right PLL CLKOS, ECLKSYNCB of bank 3
+     - ECLK1 of bank 3
+     - CLKDIV_R1
+
+Note that nextpnr hands out bank edge clocks in the order in which it meets
+their users. Every output lane therefore passes through a DELAYG at tap 0,
+which makes nextpnr reach the output lanes after the input lanes and give
+``out_eclk`` ECLK1 of bank 3. The clock structure test checks the
+assignment in the place and route log.
+
+Ports
+-----
+
+.. list-table:: Backplane and clocks
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Bank
+     - IO type
+     - Direction
+   * - ``bx_clk``
+     - P27 / P26
+     - 2
+     - LVDS
+     - input
+   * - ``l1a``
+     - K27 / K26
+     - 2
+     - LVDS
+     - input
+   * - ``orbit``
+     - K28 / L29
+     - 2
+     - LVDS
+     - input
+   * - ``osc_clk``
+     - C17
+     - 0
+     - LVCMOS33
+     - input
+   * - ``usb_clk``
+     - A18
+     - 1
+     - LVCMOS33
+     - input
+
+.. list-table:: Input link 0
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Bank
+     - IO type
+     - Direction
+   * - ``link0_rx[0]``
+     - P2 / P3
+     - 6
+     - LVDS
+     - input
+   * - ``link0_rx[1]``
+     - R3 / T3
+     - 6
+     - LVDS
+     - input
+   * - ``link0_rx[2]``
+     - N1 / P1
+     - 6
+     - LVDS
+     - input
+   * - ``link0_rx[3]``
+     - U2 / U3
+     - 6
+     - LVDS
+     - input
+   * - ``link0_rx[4]``
+     - R1 / T2
+     - 6
+     - LVDS
+     - input
+   * - ``link0_rx[5]``
+     - W3 / Y3
+     - 6
+     - LVDS
+     - input
+   * - ``link0_rx[6]``
+     - T1 / U1
+     - 6
+     - LVDS
+     - input
+   * - ``link0_rx[7]``
+     - V1 / W1
+     - 6
+     - LVDS
+     - input
+
+.. list-table:: Input link 1
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Bank
+     - IO type
+     - Direction
+   * - ``link1_rx[0]``
+     - F2 / E1
+     - 7
+     - LVDS
+     - input
+   * - ``link1_rx[1]``
+     - F1 / H1
+     - 7
+     - LVDS
+     - input
+   * - ``link1_rx[2]``
+     - H2 / H3
+     - 7
+     - LVDS
+     - input
+   * - ``link1_rx[3]``
+     - J3 / K3
+     - 7
+     - LVDS
+     - input
+   * - ``link1_rx[4]``
+     - K2 / J1
+     - 7
+     - LVDS
+     - input
+   * - ``link1_rx[5]``
+     - K1 / L1
+     - 7
+     - LVDS
+     - input
+   * - ``link1_rx[6]``
+     - L2 / L3
+     - 7
+     - LVDS
+     - input
+   * - ``link1_rx[7]``
+     - J4 / K4
+     - 7
+     - LVDS
+     - input
+
+.. list-table:: Input link 2
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Bank
+     - IO type
+     - Direction
+   * - ``link2_rx[0]``
+     - F31 / E32
+     - 2
+     - LVDS
+     - input
+   * - ``link2_rx[1]``
+     - F32 / H32
+     - 2
+     - LVDS
+     - input
+   * - ``link2_rx[2]``
+     - H31 / H30
+     - 2
+     - LVDS
+     - input
+   * - ``link2_rx[3]``
+     - J30 / K30
+     - 2
+     - LVDS
+     - input
+   * - ``link2_rx[4]``
+     - K31 / J32
+     - 2
+     - LVDS
+     - input
+   * - ``link2_rx[5]``
+     - K32 / L32
+     - 2
+     - LVDS
+     - input
+   * - ``link2_rx[6]``
+     - L31 / L30
+     - 2
+     - LVDS
+     - input
+   * - ``link2_rx[7]``
+     - J29 / K29
+     - 2
+     - LVDS
+     - input
+
+.. list-table:: Input link 3
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Bank
+     - IO type
+     - Direction
+   * - ``link3_rx[0]``
+     - AD27 / AE27
+     - 3
+     - LVDS
+     - input
+   * - ``link3_rx[1]``
+     - AE28 / AE29
+     - 3
+     - LVDS
+     - input
+   * - ``link3_rx[2]``
+     - AB30 / AB29
+     - 3
+     - LVDS
+     - input
+   * - ``link3_rx[3]``
+     - AC28 / AD29
+     - 3
+     - LVDS
+     - input
+   * - ``link3_rx[4]``
+     - W31 / Y32
+     - 3
+     - LVDS
+     - input
+   * - ``link3_rx[5]``
+     - AD30 / AE30
+     - 3
+     - LVDS
+     - input
+   * - ``link3_rx[6]``
+     - AC30 / AB31
+     - 3
+     - LVDS
+     - input
+   * - ``link3_rx[7]``
+     - AC31 / AE31
+     - 3
+     - LVDS
+     - input
+
+.. list-table:: Output link
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Bank
+     - IO type
+     - Direction
+   * - ``out_tx[0]``
+     - R29 / T28
+     - 3
+     - LVDS
+     - output
+   * - ``out_tx[1]``
+     - P31 / P30
+     - 3
+     - LVDS
+     - output
+   * - ``out_tx[2]``
+     - N32 / P32
+     - 3
+     - LVDS
+     - output
+   * - ``out_tx[3]``
+     - R32 / T31
+     - 3
+     - LVDS
+     - output
+   * - ``out_tx[4]``
+     - T32 / U32
+     - 3
+     - LVDS
+     - output
+   * - ``out_tx[5]``
+     - Y26 / Y27
+     - 3
+     - LVDS
+     - output
+   * - ``out_tx[6]``
+     - Y29 / W29
+     - 3
+     - LVDS
+     - output
+   * - ``out_tx[7]``
+     - AB28 / AB27
+     - 3
+     - LVDS
+     - output
+
+.. list-table:: USB FIFO
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Bank
+     - IO type
+     - Direction
+   * - ``usb_data[0]``
+     - A19
+     - 1
+     - LVCMOS33
+     - inout
+   * - ``usb_data[1]``
+     - B19
+     - 1
+     - LVCMOS33
+     - inout
+   * - ``usb_data[2]``
+     - C19
+     - 1
+     - LVCMOS33
+     - inout
+   * - ``usb_data[3]``
+     - D19
+     - 1
+     - LVCMOS33
+     - inout
+   * - ``usb_data[4]``
+     - E19
+     - 1
+     - LVCMOS33
+     - inout
+   * - ``usb_data[5]``
+     - F19
+     - 1
+     - LVCMOS33
+     - inout
+   * - ``usb_data[6]``
+     - A20
+     - 1
+     - LVCMOS33
+     - inout
+   * - ``usb_data[7]``
+     - C20
+     - 1
+     - LVCMOS33
+     - inout
+   * - ``usb_rxf_n``
+     - D20
+     - 1
+     - LVCMOS33
+     - input
+   * - ``usb_txe_n``
+     - F20
+     - 1
+     - LVCMOS33
+     - input
+   * - ``usb_rd_n``
+     - A22
+     - 1
+     - LVCMOS33
+     - output
+   * - ``usb_wr_n``
+     - B22
+     - 1
+     - LVCMOS33
+     - output
+   * - ``usb_oe_n``
+     - C22
+     - 1
+     - LVCMOS33
+     - output
+   * - ``usb_siwu_n``
+     - D22
+     - 1
+     - LVCMOS33
+     - output
+
+.. list-table:: Ethernet PHY
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Bank
+     - IO type
+     - Direction
+   * - ``rgmii_txc``
+     - D16
+     - 0
+     - LVCMOS33
+     - output
+   * - ``rgmii_txd[0]``
+     - C16
+     - 0
+     - LVCMOS33
+     - output
+   * - ``rgmii_txd[1]``
+     - F16
+     - 0
+     - LVCMOS33
+     - output
+   * - ``rgmii_txd[2]``
+     - E16
+     - 0
+     - LVCMOS33
+     - output
+   * - ``rgmii_txd[3]``
+     - C15
+     - 0
+     - LVCMOS33
+     - output
+   * - ``rgmii_tx_ctl``
+     - A15
+     - 0
+     - LVCMOS33
+     - output
+   * - ``mdc``
+     - F15
+     - 0
+     - LVCMOS33
+     - output
+   * - ``mdio``
+     - D15
+     - 0
+     - LVCMOS33
+     - inout
+   * - ``phy_reset_n``
+     - B14
+     - 0
+     - LVCMOS33
+     - output
