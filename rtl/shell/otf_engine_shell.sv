@@ -1,0 +1,389 @@
+// Engine shell
+
+module otf_engine_shell #(
+  parameter int TRIPLETS = 10,
+  parameter int IMAGE    = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         orbit,
+
+  output logic [3:0]   link_rd_addr,
+  input  logic [575:0] link_rd_data,
+  input  logic [415:0] lane_status,
+  output logic [7:0]   eye_step,
+  output logic [15:0]  eye_dwell,
+
+  output logic         out_wr_en,
+  output logic [3:0]   out_wr_addr,
+  output logic [108:0] out_wr_data,
+  output logic         phase_ref,
+  output logic [4:0]   l_value,
+
+  input  logic         bus_req,
+  input  logic         bus_we,
+  input  logic [23:0]  bus_addr,
+  input  logic [31:0]  bus_wdata,
+  output logic         bus_ack,
+  output logic         bus_err,
+  output logic [31:0]  bus_rdata,
+  input  logic         config_clear,
+
+  output logic         aligned
+);
+
+  import otf_pkg::*;
+
+  // Cycles the shell adds to the engine depth between the link buffer read
+  // and the output buffer holding the result: three to read and check, one
+  // boundary register and one write register, and the write edge itself.
+  localparam int SHELL_DEPTH = 6;
+
+  localparam int D_MIN = 2;
+  localparam int D_MAX = 12;
+  localparam int L_MAX = 23;
+
+  // Slot and BX counters
+  logic        orbit_in;
+  logic        orbit_previous;
+  logic        marker;
+  logic        marker_due;
+  logic        realign;
+  logic [1:0]  slot;
+  logic [11:0] bx;
+  logic [7:0]  realignments;
+
+  // Link buffer read and check
+  logic [11:0]  read_bx;
+  logic [12:0]  read_next;
+  logic         reading;
+  logic         read_strobe;
+  logic [3:0]   check_valid;
+  logic [95:0]  check_stubs [LINKS];
+  logic [3:0]   check_ok;
+  logic [3:0]   crc_error;
+  logic [3:0]   tag_error;
+  logic [3:0]   link_locked;
+  logic [15:0]  crc_count [LINKS];
+  logic [15:0]  tag_count [LINKS];
+
+  // Engine boundary
+  logic         engine_valid;
+  logic [11:0]  engine_bx;
+  logic [383:0] engine_stubs;
+  logic         result_valid;
+  logic [11:0]  result_bx;
+  logic [95:0]  result_words;
+  logic         done_valid;
+  logic [11:0]  done_bx;
+  logic [95:0]  done_words;
+  logic [12:0]  target_sum;
+  logic [3:0]   target_entry;
+  logic [3:0]   sweep_addr;
+
+  // Table bus
+  logic         tbl_req;
+  logic         tbl_ack;
+  logic         tbl_err;
+  logic [31:0]  tbl_rdata;
+  logic         table_wait;
+  logic         table_access;
+  logic         local_access;
+  logic         writable;
+
+  // Configuration
+  logic [3:0]   d_value;
+  logic [3:0]   link_mask;
+  logic [5:0]   engine_crossings;
+  logic [6:0]   d_ceiling;
+  logic [6:0]   l_floor;
+  logic         d_in_range;
+  logic         l_in_range;
+  logic         step_in_range;
+  logic         dwell_in_range;
+  logic         local_err;
+  logic [31:0]  local_rdata;
+
+  (* async_reg = "true" *) logic [415:0] lane_meta;
+  (* async_reg = "true" *) logic [415:0] lane_sync;
+
+  // Set configuration defaults. These registers have no reset and return to
+  // the defaults only on configuration clear.
+  initial begin
+    d_value   = 4'(D_DEFAULT);
+    l_value   = 5'(L_DEFAULT);
+    link_mask = '0;
+    eye_step  = 8'd1;
+    eye_dwell = 16'd64;
+    read_bx     = '0;
+    reading     = 1'b0;
+    read_strobe = 1'b0;
+    sweep_addr  = '0;
+  end
+
+  // Capture orbit marker
+  always_ff @(posedge clk) begin
+    orbit_in       <= orbit;
+    orbit_previous <= orbit_in;
+  end
+
+  // The first cycle that shows the marker is slot 1 of BX 0.
+  always_ff @(posedge clk) begin
+    marker_due <= slot == 2'd0 && bx == 12'd0;
+  end
+
+  assign marker  = orbit_in && !orbit_previous;
+  assign realign = marker && !(aligned && marker_due);
+
+  // Count slots and crossings
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot         <= '0;
+      bx           <= '0;
+      aligned      <= 1'b0;
+      realignments <= '0;
+    end else if (realign) begin
+      slot    <= 2'd2;
+      bx      <= '0;
+      aligned <= 1'b1;
+      if (aligned && realignments != 8'hFF) realignments <= realignments + 1'b1;
+    end else if (slot == 2'd2) begin
+      slot <= '0;
+      bx   <= bx == 12'(ORBIT - 1) ? '0 : bx + 1'b1;
+    end else begin
+      slot <= slot + 1'b1;
+    end
+  end
+
+  // Drive the phase reference from slot 1 of BX 2 to slot 1 of BX 5. It is
+  // dropped on any realignment so that the output link never sees a
+  // shortened or stretched pulse as a good one.
+  always_ff @(posedge clk) begin
+    if (rst || realign) phase_ref <= 1'b0;
+    else if (aligned && slot == 2'd0 && bx == 12'(PHASE_REF_BX)) phase_ref <= 1'b1;
+    else if (slot == 2'd0 && bx == 12'(PHASE_REF_BX + 3)) phase_ref <= 1'b0;
+  end
+
+  // Read crossing b at slot 0 of BX b + D and hold the address for the
+  // whole crossing
+  assign read_next = {1'b0, bx} + 13'd1 - 13'(d_value);
+
+  always_ff @(posedge clk) begin
+    read_strobe <= 1'b0;
+    if (rst || realign) begin
+      reading <= 1'b0;
+    end else if (slot == 2'd2) begin
+      reading     <= aligned;
+      read_strobe <= aligned;
+      read_bx     <= read_next[12] ? 12'(read_next + 13'(ORBIT)) : read_next[11:0];
+    end
+  end
+
+  assign link_rd_addr = read_bx[3:0];
+
+  // Check links. The crossing number is the shell's own read_bx, so out_bx
+  // is left open.
+  for (genvar i = 0; i < LINKS; i++) begin : link
+    /* verilator lint_off PINCONNECTEMPTY */
+    otf_link_check check (
+      .clk       (clk),
+      .rst       (rst),
+      .read      (read_strobe),
+      .read_bx   (read_bx),
+      .rd_data   (link_rd_data[144*i +: 144]),
+      .mask      (link_mask[i]),
+      .out_valid (check_valid[i]),
+      .out_bx    (),
+      .stubs     (check_stubs[i]),
+      .link_ok   (check_ok[i]),
+      .crc_error (crc_error[i]),
+      .tag_error (tag_error[i]),
+      .locked    (link_locked[i])
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  // Present the crossing to the engine in slot 0 of the next crossing. The
+  // check answers in slot 2, two cycles after the read.
+  always_ff @(posedge clk) begin
+    engine_valid <= 1'b0;
+    if (slot == 2'd2) begin
+      engine_bx <= read_bx;
+      for (int i = 0; i < LINKS; i++)
+        engine_stubs[96*i +: 96] <= (check_ok[i] && !link_mask[i]) ? check_stubs[i] : '0;
+    end
+    if (rst) begin
+      for (int i = 0; i < LINKS; i++) begin
+        crc_count[i] <= '0;
+        tag_count[i] <= '0;
+      end
+    end else if (slot == 2'd2 && reading && !realign) begin
+      engine_valid <= &check_valid;
+      for (int i = 0; i < LINKS; i++) begin
+        if (crc_error[i] && crc_count[i] != 16'hFFFF) crc_count[i] <= crc_count[i] + 1'b1;
+        if (tag_error[i] && tag_count[i] != 16'hFFFF) tag_count[i] <= tag_count[i] + 1'b1;
+      end
+    end
+  end
+
+  otf_engine #(
+    .TRIPLETS (TRIPLETS),
+    .IMAGE    (IMAGE)
+  ) engine (
+    .clk          (clk),
+    .rst          (rst),
+    .slot         (slot),
+    .in_valid     (engine_valid),
+    .in_bx        (engine_bx),
+    .in_stubs     (engine_stubs),
+    .out_valid    (result_valid),
+    .out_bx       (result_bx),
+    .out_words    (result_words),
+    .tbl_req      (tbl_req),
+    .tbl_we       (bus_we),
+    .tbl_addr     (bus_addr),
+    .tbl_wdata    (bus_wdata),
+    .tbl_ack      (tbl_ack),
+    .tbl_err      (tbl_err),
+    .tbl_rdata    (tbl_rdata),
+    .config_clear (config_clear)
+  );
+
+  // Register engine results
+  always_ff @(posedge clk) begin
+    done_valid <= result_valid && !rst;
+    done_bx    <= result_bx;
+    done_words <= result_words;
+  end
+
+  // Write results into entry (b + L) mod 3564 mod 16, which is the entry the
+  // output link reads for crossing b + L. Until aligned, sweep the buffer
+  // with empty entries.
+  assign target_sum   = {1'b0, done_bx} + 13'(l_value);
+  assign target_entry = target_sum >= 13'(ORBIT) ? target_sum[3:0] - 4'(ORBIT) : target_sum[3:0];
+
+  always_ff @(posedge clk) begin
+    if (rst || !aligned) begin
+      out_wr_en   <= 1'b1;
+      out_wr_addr <= sweep_addr;
+      out_wr_data <= '0;
+      sweep_addr  <= sweep_addr + 1'b1;
+    end else begin
+      out_wr_en   <= done_valid;
+      out_wr_addr <= target_entry;
+      out_wr_data <= {1'b1, done_bx, done_words};
+    end
+  end
+
+  // Synchronize lane status
+  always_ff @(posedge clk) begin
+    lane_meta <= lane_status;
+    lane_sync <= lane_meta;
+  end
+
+  // Check ranges against the engine depth. The bounds that depend on D and
+  // L are registered, so that a write compares only a few bits in its cycle.
+  assign engine_crossings = 6'((engine.ENGINE_DEPTH + SHELL_DEPTH + 2) / 3);
+
+  always_ff @(posedge clk) begin
+    d_ceiling <= 7'(l_value) - 7'(engine_crossings) - 7'd1;
+    l_floor   <= 7'(d_value) + 7'(engine_crossings) + 7'd1;
+  end
+
+  assign d_in_range     = bus_wdata[31:4] == '0 && bus_wdata[3:0] >= 4'(D_MIN) &&
+                          bus_wdata[3:0] <= 4'(D_MAX) && {3'd0, bus_wdata[3:0]} <= d_ceiling;
+  assign l_in_range     = bus_wdata[31:5] == '0 && bus_wdata[4:0] <= 5'(L_MAX) &&
+                          {2'd0, bus_wdata[4:0]} >= l_floor;
+  assign step_in_range  = bus_wdata[31:7] == '0 && bus_wdata[6:0] != '0;
+  assign dwell_in_range = bus_wdata[31:16] == '0 && bus_wdata[15:0] != '0;
+
+  // Decode engine registers
+  assign writable     = bus_addr[7:0] == 8'h01 || bus_addr[7:0] == 8'h02 || bus_addr[7:0] == 8'h03 ||
+                        bus_addr[7:0] == 8'h10 || bus_addr[7:0] == 8'h11;
+  assign table_access = (bus_addr[23:7] == 17'h4) || (bus_addr[23:12] == 12'h1) ||
+                        (bus_addr[23:20] == 4'h1);
+  assign local_access = bus_addr[23:8] == 16'h1;
+
+  always_comb begin
+    local_err   = 1'b0;
+    local_rdata = '0;
+    casez (bus_addr[7:0])
+      8'h00: local_rdata = {4'd0, read_bx, realignments, 7'd0, aligned};
+      8'h01: begin
+        local_rdata = 32'(d_value);
+        local_err   = bus_we && !d_in_range;
+      end
+      8'h02: begin
+        local_rdata = 32'(l_value);
+        local_err   = bus_we && !l_in_range;
+      end
+      8'h03: begin
+        local_rdata = 32'(link_mask);
+        local_err   = bus_we && bus_wdata[31:4] != '0;
+      end
+      8'h04: local_rdata = 32'(link_locked);
+      8'b0000_10??: local_rdata = 32'(crc_count[bus_addr[1:0]]);
+      8'b0000_11??: local_rdata = 32'(tag_count[bus_addr[1:0]]);
+      8'h10: begin
+        local_rdata = 32'(eye_step);
+        local_err   = bus_we && !step_in_range;
+      end
+      8'h11: begin
+        local_rdata = 32'(eye_dwell);
+        local_err   = bus_we && !dwell_in_range;
+      end
+      8'b010?_????: begin
+        local_rdata = {14'd0, lane_sync[13*bus_addr[4:0] + 11 +: 2], 4'd0,
+                       lane_sync[13*bus_addr[4:0] + 7 +: 4], 1'b0,
+                       lane_sync[13*bus_addr[4:0] +: 7]};
+      end
+      default: local_err = 1'b1;
+    endcase
+    if (bus_we && !writable) local_err = 1'b1;
+  end
+
+  // Answer register accesses
+  always_ff @(posedge clk) begin
+    bus_ack <= 1'b0;
+    tbl_req <= 1'b0;
+    if (rst) begin
+      table_wait <= 1'b0;
+    end else if (table_wait) begin
+      if (tbl_ack) begin
+        bus_ack    <= 1'b1;
+        bus_err    <= tbl_err;
+        bus_rdata  <= tbl_rdata;
+        table_wait <= 1'b0;
+      end
+    end else if (bus_req) begin
+      if (table_access) begin
+        tbl_req    <= 1'b1;
+        table_wait <= 1'b1;
+      end else begin
+        bus_ack   <= 1'b1;
+        bus_err   <= !local_access || local_err;
+        bus_rdata <= local_access ? local_rdata : '0;
+      end
+    end
+  end
+
+  // Write engine registers
+  always_ff @(posedge clk) begin
+    if (config_clear) begin
+      d_value   <= 4'(D_DEFAULT);
+      l_value   <= 5'(L_DEFAULT);
+      link_mask <= '0;
+      eye_step  <= 8'd1;
+      eye_dwell <= 16'd64;
+    end else if (bus_req && bus_we && local_access && !local_err && !rst) begin
+      case (bus_addr[7:0])
+        8'h01:   d_value   <= bus_wdata[3:0];
+        8'h02:   l_value   <= bus_wdata[4:0];
+        8'h03:   link_mask <= bus_wdata[3:0];
+        8'h10:   eye_step  <= bus_wdata[7:0];
+        default: eye_dwell <= bus_wdata[15:0];
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,56 @@
+// Link check stand-in for the shell testbench
+
+module otf_link_check (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         read,
+  input  logic [11:0]  read_bx,
+  input  logic [143:0] rd_data,
+  input  logic         mask,
+  output logic         out_valid,
+  output logic [11:0]  out_bx,
+  output logic [95:0]  stubs,
+  output logic         link_ok,
+  output logic         crc_error,
+  output logic         tag_error,
+  output logic         locked
+);
+
+  logic         read_q;
+  logic [11:0]  bx_q;
+  logic [143:0] entries;
+  logic         mask_q;
+  logic [103:0] frame;
+  logic         tags_good;
+  logic         crc_good;
+
+  // Register the asynchronous read
+  always_ff @(posedge clk) begin
+    read_q  <= read && !rst;
+    bx_q    <= read_bx;
+    entries <= rd_data;
+    mask_q  <= mask;
+  end
+
+  // Check locks, tags and CRC
+  always_comb begin
+    tags_good = 1'b1;
+    for (int lane = 0; lane < 8; lane++) begin
+      frame[13*lane +: 13] = entries[18*lane +: 13];
+      if (!entries[18*lane + 17] || entries[18*lane + 13 +: 4] != bx_q[7:4]) tags_good = 1'b0;
+    end
+    crc_good = otf_pkg::crc8(bx_q[3:0], frame[95:0]) == frame[103:96];
+  end
+
+  // Answer two cycles after the read
+  always_ff @(posedge clk) begin
+    out_valid <= read_q && !rst;
+    out_bx    <= bx_q;
+    stubs     <= (tags_good && crc_good && !mask_q) ? frame[95:0] : '0;
+    link_ok   <= read_q && tags_good && crc_good && !mask_q;
+    crc_error <= read_q && tags_good && !crc_good;
+    tag_error <= read_q && !tags_good;
+    locked    <= tags_good;
+  end
+
+endmodule
