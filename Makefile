@@ -28,6 +28,7 @@ LPF          := constraints/otf_top.lpf
 RTL_PKG := rtl/otf_pkg.sv
 RTL     := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard rtl/*.sv rtl/*/*.sv)))
 TOP     := otf_top
+CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 VARIANT    := $(IMAGE)$(TRIPLETS)
 SYNTH_DIR  := $(BUILD)/synth/$(VARIANT)
@@ -64,7 +65,7 @@ FORCE:
 .PHONY: lint
 lint:
 	@echo "lint: verilator -Wall on $(TOP)"
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(TOP) \
+	verilator --lint-only -Wall -Wno-DECLFILENAME --timescale 1ps/1ps --top-module $(TOP) \
 		-GIMAGE=$(IMAGE_VALUE) -GTRIPLETS=$(TRIPLETS) \
 		-y sim/ecp5 $(RTL) sim/ecp5/*.v
 
@@ -78,7 +79,7 @@ model-test:
 $(SYNTH_DIR)/otf_top.json: $(BUILD)/stamps/rtl-$(VARIANT).sha
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: $(VARIANT)"
-	RTL="$(RTL)" TOP=$(TOP) IMAGE_VALUE=$(IMAGE_VALUE) TRIPLETS=$(TRIPLETS) OUT=$(SYNTH_DIR) \
+	RTL="$(RTL)" CELLS_BB=$(CELLS_BB) TOP=$(TOP) IMAGE_VALUE=$(IMAGE_VALUE) TRIPLETS=$(TRIPLETS) OUT=$(SYNTH_DIR) \
 		$(YOSYS) -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
 	$(PYTHON) scripts/check_synth.py $(SYNTH_DIR)/yosys.log $(SYNTH_DIR)/stat.json
 
@@ -96,7 +97,19 @@ pack: $(SYNTH_DIR)/otf_top.json
 include flow/pnr.mk
 -include $(filter-out flow/pnr.mk,$(wildcard flow/*.mk))
 
+# Pins
+.PHONY: check-pins
+check-pins: shell-check-pins
+
+# Planted faults
+.PHONY: mutations
+mutations:
+	$(PYTHON) scripts/plant_faults.py run --build $(abspath $(BUILD))/faults
+
 # CI entry point
+CI_CHECKS := lint model-test unit unit-selftest link-test bridge-test shell-clocks shell-clocks-selftest \
+	shell-check-pins shell-check-pins-selftest top-ci synth pack mutations
+
 .PHONY: test
-test: lint model-test unit top-ci synth pack check-pins mutations
+test: $(CI_CHECKS)
 	@echo "test: all CI checks passed"

@@ -2,6 +2,9 @@
 
 package otf_pkg;
 
+  // Waive unused constants here, since no unit uses every one of them
+  /* verilator lint_off UNUSEDPARAM */
+
   localparam int LAYERS      = 12;
   localparam int REF_LAYERS  = 8;
   localparam int STUBS       = 2;
@@ -26,6 +29,8 @@ package otf_pkg;
 
   localparam int D_DEFAULT = 4;
   localparam int L_DEFAULT = 18;
+
+  /* verilator lint_on UNUSEDPARAM */
 
   // CRC-8 0x07, init 0xFF, message {bx[3:0], data[95:0]} sent MSB first
   function automatic logic [7:0] crc8(input logic [3:0] bx, input logic [95:0] data);

@@ -1,0 +1,72 @@
+# Top-level run of 100,000 crossings
+
+The run drives the generated 100,000-crossing case through the top-level
+testbench in Verilator and checks every output frame against the reference
+model. It is started with `make top-100k`, which generates the case with
+`scripts/make_cases.py --crossings 100000 --full-tables --out build/cases/100k`
+when it is missing.
+
+## Case
+
+| Item | Value |
+| --- | --- |
+| Lines in the case | 241,989 |
+| Lead-in written by the model | 141,947 crossings |
+| Data crossings | 100,000, every one filled |
+| Host bytes | 106,100 |
+| Model time to write and verify the case | 114 s, plus 33 s of verification |
+
+## First attempt: table load slower than the lead-in
+
+The first run had 40 orbits (142,560 crossings) of empty crossings ahead of the
+case. It failed because the table load had not finished when the case ended:
+
+    top: design ready at crossing 1389, DOMAIN_STATUS 00003f00
+    top: host.hex played and answered by crossing 384602
+    top: ERROR no crossing with BX 16 follows the table load
+    top: 384642 crossings simulated
+
+The bridge moved 106,100 bytes in 383,213 crossings, which is 0.28 bytes per
+crossing with the default 20 % stalls. The model budgets 0.75 bytes per crossing
+and no start-up time, so its lead-in covers only a third of the load. The short
+case loads at 0.39 bytes per crossing, so the rate also depends on the mix of
+commands. The wall time of this attempt was not taken, and it was roughly a
+quarter of an hour.
+
+The fix for the run was to raise `TOP_100K_LEAD` to 70 orbits (249,480
+crossings). The lead-in budget itself belongs to the case writer and the
+bridge, and it is still open.
+
+## Second attempt: pass
+
+    top: host.hex played and answered by crossing 384602, checks start at crossing 387879
+    top: first checked frame BX 16, latency 449.053 ns (17.962 crossings)
+    top: 103697 frames checked from BX 16, 18008 with two or more candidates, 0 with the reset link empty, 0 crossings in reset gaps
+    top: 491596 crossings simulated
+    top: latency min 449.053 ns (17.962 crossings), max 449.053 ns (17.962 crossings)
+    top: PASS short build/cases/100k
+    top-100k: 491596 crossings in 1435 s, 343 crossings per second, a million crossings would take 0.8 h
+
+| Figure | Value |
+| --- | --- |
+| Frames checked | 103,697 (the 100,000 data crossings, one orbit of lead-in and the tail) |
+| Mismatches | 0 |
+| Frames with two or more candidates | 18,008 |
+| Latency | 449.053 ns (17.962 crossings) in every frame |
+| Simulated crossings | 491,596 |
+| Wall time | 1435 s |
+| Speed | 343 crossings per second, 8.6 us of simulated time per second |
+
+## What it implies for a million crossings
+
+At 343 crossings per second, a million data crossings take 49 minutes. The
+table load adds a fixed 385,000 crossings at the present bridge rate, or 19
+minutes, so a million-crossing run takes about 67 minutes of wall time in one
+thread. The memory use was 44 MB for this case, and it grows with the case
+(about 130 bytes per line for the lane words, expected words and per-crossing records).
+
+## Not checked
+
+The run used the short scenario only. It had no resets, and the case injects no
+CRC errors, so the counter check compared zero with zero. The readout and the
+level-1 accept are not part of the testbench.
