@@ -50,13 +50,13 @@ help:
 # because a new checkout gives every file a new date while build/ survives.
 $(BUILD)/stamps/rtl-$(VARIANT).sha: FORCE
 	@mkdir -p $(dir $@)
-	@{ $(YOSYS) -V; echo $(IMAGE_VALUE) $(TRIPLETS); sha256sum $(RTL) flow/synth.tcl; } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.new.$$$$; { $(YOSYS) -V; echo $(IMAGE_VALUE) $(TRIPLETS); sha256sum $(RTL) flow/synth.tcl; } > $$new; \
+		cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(BUILD)/stamps/pnr-$(VARIANT)-$(SEED).sha: $(BUILD)/stamps/rtl-$(VARIANT).sha FORCE
 	@mkdir -p $(dir $@)
-	@{ $(NEXTPNR) --version 2>&1; cat $<; sha256sum $(LPF) flow/pnr.mk; echo $(SEED) $(PNR_FLAGS); } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.new.$$$$; { $(NEXTPNR) --version 2>&1; cat $<; sha256sum $(LPF) flow/pnr.mk; echo $(SEED) $(PNR_FLAGS); } > $$new; \
+		cmp -s $$new $@ && rm $$new || mv $$new $@
 
 .PHONY: FORCE
 FORCE:

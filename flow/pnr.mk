@@ -15,6 +15,8 @@ $(PNR_DIR)/seed$(SEED)/report.json: $(BUILD)/stamps/pnr-$(VARIANT)-$(SEED).sha $
 
 .PHONY: pnr pnr-report pnr-seeds
 pnr: $(PNR_DIR)/seed$(SEED)/report.json
+	$(PYTHON) flow/clocktest/check_clocktest.py --log $(PNR_DIR)/seed$(SEED)/nextpnr.log --report $< \
+		--config $(PNR_DIR)/seed$(SEED)/otf_top.config --clocks 6
 	$(PYTHON) scripts/pnr_summary.py --report $< --log $(PNR_DIR)/seed$(SEED)/nextpnr.log \
 		--stat $(SYNTH_DIR)/stat.json $(PNR_SUMMARY_FLAGS)
 

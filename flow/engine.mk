@@ -1,0 +1,56 @@
+# Engine core: lint and out-of-context timing of its units
+
+ENGINE_RTL     := $(sort $(wildcard rtl/engine/*.sv))
+ENGINE_BUILD   := $(BUILD)/engine
+ENGINE_MHZ     ?= 160
+ENGINE_SEED    ?= 1
+ENGINE_PLACER  ?= static
+ENGINE_TIMEOUT ?= 10800
+ENGINE_UNITS   := triplet prep refsel sorter engine
+
+engine_top_triplet := otf_triplet
+engine_top_prep    := otf_prep
+engine_top_refsel  := otf_refsel
+engine_top_sorter  := otf_sorter
+engine_top_engine  := otf_engine
+
+engine_parameters_triplet := TRIPLET 0
+engine_parameters_engine  := TRIPLETS $(TRIPLETS) IMAGE $(IMAGE_VALUE)
+
+.PHONY: engine-lint engine-ooc
+.PRECIOUS: $(ENGINE_BUILD)/%/synth.json $(ENGINE_BUILD)/%/report.json
+
+# Lint
+engine-lint:
+	@for count in 10 11; do \
+		echo "engine-lint: otf_engine with $$count triplets"; \
+		verilator --lint-only -Wall --top-module otf_engine -GTRIPLETS=$$count $(ENGINE_RTL) || exit 1; \
+	done
+
+# Synthesis of one unit
+$(ENGINE_BUILD)/%/synth.json: $(ENGINE_RTL) flow/ooc/engine_synth.tcl
+	@mkdir -p $(dir $@)
+	@echo "engine-synth: $*"
+	TOP=$(engine_top_$*) OUT=$(dir $@) PARAMETERS="$(engine_parameters_$*)" \
+		$(YOSYS) -q -l $(dir $@)yosys.log -c flow/ooc/engine_synth.tcl
+	mv $(dir $@)$(engine_top_$*).json $@
+
+engine-synth-%: $(ENGINE_BUILD)/%/synth.json
+	@grep -E "^ +[0-9]+ +[A-Z]" $(ENGINE_BUILD)/$*/stat.txt
+
+# Place and route of one unit, out of context
+$(ENGINE_BUILD)/%/report.json: $(ENGINE_BUILD)/%/synth.json
+	@echo "engine-ooc: $* at $(ENGINE_MHZ) MHz, placer $(ENGINE_PLACER), seed $(ENGINE_SEED)"
+	@rm -f $@
+	timeout $(ENGINE_TIMEOUT) $(NEXTPNR) $(DEVICE_FLAGS) --out-of-context --json $< \
+		--freq $(ENGINE_MHZ) --placer $(ENGINE_PLACER) --seed $(ENGINE_SEED) \
+		--report $@.new --log $(dir $@)nextpnr.log > /dev/null 2>&1 \
+		|| { echo "engine-ooc: $* failed, see $(dir $@)nextpnr.log"; exit 1; }
+	mv $@.new $@
+
+engine-ooc-%: $(ENGINE_BUILD)/%/report.json
+	$(PYTHON) flow/ooc/check_fmax.py --report $< --log $(ENGINE_BUILD)/$*/nextpnr.log \
+		--mhz $(ENGINE_MHZ) --unit $*
+
+engine-ooc:
+	$(MAKE) -k $(addprefix engine-ooc-,$(ENGINE_UNITS)) -j $(words $(ENGINE_UNITS))

@@ -1,0 +1,501 @@
+// Engine core
+
+module otf_engine #(
+  // verilator lint_off UNUSEDPARAM
+  // IMAGE selects the network, which sits outside this core.
+  parameter int IMAGE    = 0,
+  // verilator lint_on UNUSEDPARAM
+  parameter int TRIPLETS = 10
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [1:0]   slot,
+  input  logic         in_valid,
+  input  logic [11:0]  in_bx,
+  input  logic [383:0] in_stubs,
+  output logic         out_valid,
+  output logic [11:0]  out_bx,
+  output logic [95:0]  out_words,
+  input  logic         tbl_req,
+  input  logic         tbl_we,
+  input  logic [23:0]  tbl_addr,
+  input  logic [31:0]  tbl_wdata,
+  output logic         tbl_ack,
+  output logic         tbl_err,
+  output logic [31:0]  tbl_rdata,
+  input  logic         config_clear
+);
+
+  localparam int LAYERS = 12;
+
+  // Schedule in engine cycles. The unit depths repeat the localparams of
+  // otf_refsel, otf_prep, otf_triplet and otf_sorter, which the engine
+  // cannot read through the hierarchy in a constant expression.
+  localparam int INPUT_STAGES  = 1;
+  localparam int REFSEL_DEPTH  = 4;
+  localparam int PREP_DEPTH    = 2;
+  localparam int FANOUT_HOPS   = 2;
+  localparam int TRIPLET_DEPTH = 12;
+  localparam int TREE_LEVELS   = 4;
+  localparam int SORTER_DEPTH  = 5;
+  localparam int LAUNCH        = INPUT_STAGES + REFSEL_DEPTH;
+  localparam int ROOT          = LAUNCH + PREP_DEPTH + FANOUT_HOPS + TRIPLET_DEPTH + TREE_LEVELS;
+  localparam int SORT_IN       = ROOT + 1;
+  localparam int ENGINE_DEPTH  = SORT_IN + SORTER_DEPTH + 1;
+
+  localparam int GROUP   = 4;
+  localparam int GROUPS  = (TRIPLETS + GROUP - 1) / GROUP;
+  localparam int LANE_W  = 45;
+  localparam int NODE_W  = 2 * LANE_W + 33;
+
+  if (TRIPLETS < 1 || TRIPLETS > 16) begin : g_check_triplets
+    $error("otf_engine supports 1 to 16 triplets");
+  end
+
+  // The held stubs cover launches up to cycle 5 after the crossing.
+  if (LAUNCH > 5) begin : g_check_launch
+    $error("otf_engine launches its passes too late for the held stubs");
+  end
+
+  // Configuration registers
+
+  function automatic logic [79:0] default_priority();
+    logic [79:0] list;
+    for (int e = 0; e < 16; e++) list[5 * e +: 5] = 5'(16 + e);
+    return list;
+  endfunction
+
+  logic [79:0]  priority_list;
+  logic [511:0] pt_code;
+
+  // load defaults at configuration, the pipeline reset never touches them
+  initial begin
+    priority_list = default_priority();
+    pt_code       = '0;
+  end
+
+  // Input register
+
+  logic         input_valid;
+  logic [11:0]  input_bx;
+  logic [383:0] input_stubs;
+
+  always_ff @(posedge clk) begin
+    if (rst) input_valid <= 1'b0;
+    else     input_valid <= in_valid;
+    if (in_valid) begin
+      input_bx    <= in_bx;
+      input_stubs <= in_stubs;
+    end
+  end
+
+  // track the crossing to the output
+  logic [SORT_IN:2] valid_chain;
+  logic [11:0]      bx_chain [2:ENGINE_DEPTH - 1];
+
+  always_ff @(posedge clk) begin
+    if (rst) valid_chain <= '0;
+    else     valid_chain <= {valid_chain[SORT_IN-1:2], input_valid};
+    bx_chain[2] <= input_bx;
+    for (int s = 3; s <= ENGINE_DEPTH - 1; s++) bx_chain[s] <= bx_chain[s - 1];
+  end
+
+  // Reference hits
+
+  logic [15:0] reference_valid;
+  logic [1:0]  next_pass;
+  logic [1:0]  lane_valid;
+  logic [7:0]  lane_code;
+
+  // Crossings enter in slot 0, so the first pass leaves the selector in slot
+  // LAUNCH mod 3 and the pass number trails the slot by that much.
+  localparam logic [1:0] PASS_LAG = 2'((LAUNCH - 1) % 3);
+
+  always_comb begin
+    next_pass = slot - PASS_LAG;
+    if (slot < PASS_LAG) next_pass = slot + 2'd3 - PASS_LAG;
+  end
+
+  for (genvar s = 0; s < 16; s++) begin : g_reference_valid
+    assign reference_valid[s] = input_stubs[16 * s + 15];
+  end
+
+  otf_refsel u_refsel (
+    .clk          (clk),
+    .rst          (rst),
+    .in_valid     (input_valid),
+    .stub_valid   (reference_valid),
+    .priority_list(priority_list),
+    .next_pass    (next_pass),
+    .lane_valid   (lane_valid),
+    .lane_code    (lane_code)
+  );
+
+  // Hold the stubs for both passes. They are taken in the last cycle before
+  // the next crossing can overwrite the input register.
+  logic [383:0] held_stubs;
+
+  always_ff @(posedge clk)
+    if (valid_chain[3]) held_stubs <= input_stubs;
+
+  // look up the phi of each lane's reference hit
+  logic [19:0] lane_phi;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_phi
+    assign lane_phi[10 * lane +: 10] = held_stubs[16 * lane_code[4 * lane +: 4] +: 10];
+  end
+
+  // Distances
+
+  logic [47:0]  hit_valid;
+  logic [431:0] distance;
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_prep
+    otf_prep u_prep (
+      .clk      (clk),
+      .stubs    (held_stubs[32 * layer +: 32]),
+      .ref_valid(lane_valid),
+      .ref_phi  (lane_phi),
+      .hit_valid(hit_valid[4 * layer +: 4]),
+      .distance (distance[36 * layer +: 36])
+    );
+  end
+
+  // carry pass tag, reference layers and phi beside the data
+  logic [1:0]  lane_tag;
+  logic [1:0]  prep_tag   [1:PREP_DEPTH];
+  logic [5:0]  prep_layer [1:PREP_DEPTH];
+  logic [19:0] phi_chain  [1:SORT_IN - LAUNCH];
+
+  always_ff @(posedge clk) begin
+    lane_tag      <= next_pass;
+    prep_tag[1]   <= lane_tag;
+    prep_layer[1] <= {lane_code[7:5], lane_code[3:1]};
+    for (int s = 2; s <= PREP_DEPTH; s++) begin
+      prep_tag[s]   <= prep_tag[s - 1];
+      prep_layer[s] <= prep_layer[s - 1];
+    end
+    phi_chain[1] <= lane_phi;
+    for (int s = 2; s <= SORT_IN - LAUNCH; s++) phi_chain[s] <= phi_chain[s - 1];
+  end
+
+  // Table bus
+
+  typedef enum logic [2:0] {
+    TABLE_IDLE,
+    TABLE_LOCAL,
+    TABLE_LOOKUP,
+    TABLE_LOOKUP_WAIT,
+    TABLE_INJECT,
+    TABLE_TRIPLET
+  } table_state_t;
+
+  table_state_t table_state;
+  logic         inject;
+  logic         lookup_issue;
+  logic [1:0]   lookup_wait;
+  logic [1:0]   root_tag;
+  logic         root_ack;
+  logic [31:0]  root_rdata;
+  logic [7:0]   lookup_code [2];
+
+  logic is_priority;
+  logic is_pt;
+  logic is_mean;
+  logic is_pattern;
+
+  assign is_priority = tbl_addr[23:4] == 20'h00020;
+  assign is_pt       = tbl_addr[23:6] == 18'h00009;
+  assign is_mean     = tbl_addr[23:12] == 12'h001 && 32'(tbl_addr[11:7]) < TRIPLETS && tbl_addr[6:3] < 4'd12;
+  assign is_pattern  = tbl_addr[23:20] == 4'h1 && 32'(tbl_addr[19:14]) < TRIPLETS && tbl_addr[13:10] < 4'd12;
+
+  assign inject       = table_state == TABLE_INJECT && prep_tag[PREP_DEPTH] == 2'd2;
+  assign lookup_issue = table_state == TABLE_LOOKUP && root_tag == 2'd2;
+
+  always_ff @(posedge clk) begin
+    tbl_ack <= 1'b0;
+    tbl_err <= 1'b0;
+    if (rst) begin
+      table_state <= TABLE_IDLE;
+      lookup_wait <= 2'd0;
+    end else begin
+      case (table_state)
+        TABLE_IDLE:
+          if (tbl_req) begin
+            if (is_priority)                table_state <= TABLE_LOCAL;
+            else if (is_pt && tbl_we)       table_state <= TABLE_LOCAL;
+            else if (is_pt)                 table_state <= TABLE_LOOKUP;
+            else if (is_mean || is_pattern) table_state <= TABLE_INJECT;
+            else begin
+              tbl_ack   <= 1'b1;
+              tbl_err   <= 1'b1;
+              tbl_rdata <= 32'd0;
+            end
+          end
+        TABLE_LOCAL:
+          if (slot == 2'd2) begin
+            tbl_ack     <= 1'b1;
+            tbl_rdata   <= is_priority ? {27'd0, priority_list[5 * tbl_addr[3:0] +: 5]} : 32'd0;
+            table_state <= TABLE_IDLE;
+          end
+        TABLE_LOOKUP:
+          if (lookup_issue) begin
+            lookup_wait <= 2'd2;
+            table_state <= TABLE_LOOKUP_WAIT;
+          end
+        TABLE_LOOKUP_WAIT:
+          if (lookup_wait == 2'd1) begin
+            tbl_ack     <= 1'b1;
+            tbl_rdata   <= {24'd0, lookup_code[0]};
+            table_state <= TABLE_IDLE;
+          end else begin
+            lookup_wait <= lookup_wait - 2'd1;
+          end
+        TABLE_INJECT:
+          if (inject) table_state <= TABLE_TRIPLET;
+        TABLE_TRIPLET:
+          if (root_ack) begin
+            tbl_ack     <= 1'b1;
+            tbl_rdata   <= root_rdata;
+            table_state <= TABLE_IDLE;
+          end
+        default:
+          table_state <= TABLE_IDLE;
+      endcase
+    end
+  end
+
+  // write or restore the configuration registers
+  always_ff @(posedge clk) begin
+    if (config_clear) begin
+      priority_list <= default_priority();
+      pt_code       <= '0;
+    end else if (table_state == TABLE_LOCAL && slot == 2'd2 && tbl_we) begin
+      if (is_priority) priority_list[5 * tbl_addr[3:0] +: 5] <= tbl_wdata[4:0];
+      else             pt_code[8 * tbl_addr[5:0] +: 8]       <= tbl_wdata[7:0];
+    end
+  end
+
+  // Fan-out to the triplets, one register stage per hop
+
+  // Every copy is kept, or synthesis would merge the copies back into one
+  // register with a fan-out across the die.
+  localparam int DATA_W  = 48 + 432 + 6 + 2;
+  localparam int TABLE_W = 1 + 24 + 32;
+  localparam int FAN_W   = DATA_W + TABLE_W;
+
+  logic [FAN_W-1:0] fan_group   [GROUPS];
+  logic [FAN_W-1:0] fan_triplet [TRIPLETS];
+  logic             group_req   [GROUPS];
+  logic             triplet_req [TRIPLETS];
+  logic [3:0]       table_target;
+
+  assign table_target = tbl_addr[20] ? tbl_addr[17:14] : tbl_addr[10:7];
+
+  // The attribute only reaches the flip-flops of a variable local to the
+  // always_ff block's own generate scope.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_fan_group
+    logic [FAN_W-1:0] copy;
+    logic             req;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy <= {tbl_we, tbl_addr, tbl_wdata,
+               prep_tag[PREP_DEPTH], prep_layer[PREP_DEPTH], hit_valid, distance};
+      req  <= inject && 32'(table_target) / GROUP == g;
+    end
+
+    assign fan_group[g] = copy;
+    assign group_req[g] = req;
+  end
+
+  for (genvar t = 0; t < TRIPLETS; t++) begin : g_fan_triplet
+    logic [FAN_W-1:0] copy;
+    logic             req;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy <= fan_group[t / GROUP];
+      req  <= group_req[t / GROUP] && 32'(table_target) == t;
+    end
+
+    assign fan_triplet[t] = copy;
+    assign triplet_req[t] = req;
+  end
+
+  // Triplets
+
+  logic [93:0] best      [TRIPLETS];
+  logic        table_ack [TRIPLETS];
+  logic [31:0] table_rd  [TRIPLETS];
+
+  for (genvar t = 0; t < TRIPLETS; t++) begin : g_triplet
+    otf_triplet #(.TRIPLET(t)) u_triplet (
+      .clk      (clk),
+      .slot     (fan_triplet[t][487:486]),
+      .hit_valid(fan_triplet[t][479:432]),
+      .distance (fan_triplet[t][431:0]),
+      .ref_layer(fan_triplet[t][485:480]),
+      .tbl_req  (triplet_req[t]),
+      .tbl_we   (fan_triplet[t][544]),
+      .tbl_addr (fan_triplet[t][543:520]),
+      .tbl_wdata(fan_triplet[t][519:488]),
+      .tbl_ack  (table_ack[t]),
+      .tbl_rdata(table_rd[t]),
+      .best     (best[t])
+    );
+  end
+
+  // Convergence onto the sorter, one register stage per level
+
+  function automatic int tree_size(input int level);
+    int size;
+    size = TRIPLETS;
+    for (int i = 0; i < level; i++) size = (size + 1) / 2;
+    return size;
+  endfunction
+
+  // Equal keys go to the left node, which holds the lower classes.
+  function automatic logic [NODE_W-1:0] merge(input logic [NODE_W-1:0] left, input logic [NODE_W-1:0] right);
+    logic [NODE_W-1:0] node;
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [LANE_W-1:0] a;
+      logic [LANE_W-1:0] b;
+      a = left[33 + LANE_W * lane +: LANE_W];
+      b = right[33 + LANE_W * lane +: LANE_W];
+      node[33 + LANE_W * lane +: LANE_W] = a[44:30] >= b[44:30] ? a : b;
+    end
+    node[32:0] = left[32:0] | right[32:0];
+    return node;
+  endfunction
+
+  for (genvar level = 0; level <= TREE_LEVELS; level++) begin : g_tree
+    localparam int SIZE = tree_size(level);
+    logic [NODE_W-1:0] node [SIZE];
+
+    if (level == 0) begin : g_leaf
+      for (genvar t = 0; t < TRIPLETS; t++) begin : g_t
+        // turn a triplet's best into a candidate with its class
+        for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+          logic [40:0] b;
+          assign b = best[t][47 * lane + 6 +: 41];
+          assign node[t][33 + LANE_W * lane +: LANE_W] =
+            {b[40], b[37:34], b[33:24], 6'(3 * t + 1) + {4'd0, b[39:38]}, b[23:0]};
+        end
+        assign node[t][32:0] = {table_ack[t], table_rd[t]};
+      end
+    end else begin : g_level
+      for (genvar i = 0; i < SIZE; i++) begin : g_node
+        if (2 * i + 1 < tree_size(level - 1)) begin : g_pair
+          always_ff @(posedge clk)
+            node[i] <= merge(g_tree[level - 1].node[2 * i], g_tree[level - 1].node[2 * i + 1]);
+        end else begin : g_single
+          always_ff @(posedge clk) node[i] <= g_tree[level - 1].node[2 * i];
+        end
+      end
+    end
+  end
+
+  logic [NODE_W-1:0] root;
+  assign root       = g_tree[TREE_LEVELS].node[0];
+  assign root_ack   = root[32];
+  assign root_rdata = root[31:0];
+
+  // carry the pass tag from the triplet inputs to the root
+  logic [1:0] tag_chain [1:TRIPLET_DEPTH + TREE_LEVELS];
+
+  always_ff @(posedge clk) begin
+    tag_chain[1] <= fan_triplet[0][487:486];
+    for (int s = 2; s <= TRIPLET_DEPTH + TREE_LEVELS; s++) tag_chain[s] <= tag_chain[s - 1];
+  end
+  assign root_tag = tag_chain[TRIPLET_DEPTH + TREE_LEVELS];
+
+  // pT code lookup per lane, in two stages of 8:1
+  logic [63:0] lookup_group [2];
+  logic [2:0]  lookup_high  [2];
+  logic [5:0]  lookup_class [2][2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lookup
+    logic [5:0] index;
+    if (lane == 0) begin : g_table_port
+      assign index = lookup_issue ? tbl_addr[5:0] : root[33 + 24 +: 6];
+    end else begin : g_data_port
+      assign index = root[33 + LANE_W + 24 +: 6];
+    end
+
+    always_ff @(posedge clk) begin
+      for (int g = 0; g < 8; g++) lookup_group[lane][8 * g +: 8] <= pt_code[8 * {3'(g), index[2:0]} +: 8];
+      lookup_high[lane]     <= index[5:3];
+      lookup_class[lane][0] <= index;
+      lookup_code[lane]     <= lookup_group[lane][8 * lookup_high[lane] +: 8];
+      lookup_class[lane][1] <= lookup_class[lane][0];
+    end
+  end
+
+  // Sorter
+
+  logic [2*LANE_W-1:0] root_previous;
+  logic [219:0]        sort_candidates;
+
+  always_ff @(posedge clk) root_previous <= root[NODE_W-1:33];
+
+  // Reference hits 0 and 1 left the root one cycle before 2 and 3.
+  for (genvar k = 0; k < 4; k++) begin : g_sort_input
+    localparam int LANE = k % 2;
+    logic [LANE_W-1:0] c;
+    logic [9:0]        phi;
+    if (k < 2) begin : g_first
+      assign c   = root_previous[LANE_W * LANE +: LANE_W];
+      assign phi = phi_chain[SORT_IN - LAUNCH][10 * LANE +: 10];
+    end else begin : g_second
+      assign c   = root[33 + LANE_W * LANE +: LANE_W];
+      assign phi = phi_chain[SORT_IN - LAUNCH - 1][10 * LANE +: 10];
+    end
+    assign sort_candidates[55 * k +: 55] = {c[44], c[43:40], c[39:30], c[29:24], c[23:0], phi};
+  end
+
+  logic        sort_valid;
+  logic [62:0] sort_words;
+
+  otf_sorter u_sorter (
+    .clk           (clk),
+    .rst           (rst),
+    .in_valid      (valid_chain[SORT_IN]),
+    .in_candidates (sort_candidates),
+    .out_valid     (sort_valid),
+    .out_candidates(sort_words)
+  );
+
+  // hold class and pT code of each reference hit until the sorter is done
+  localparam int CODE_HOLD = SORTER_DEPTH - 2;
+  logic [4*14-1:0] code_chain [1:CODE_HOLD];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      code_chain[1][14 * lane +: 14]       <= code_chain[1][14 * (lane + 2) +: 14];
+      code_chain[1][14 * (lane + 2) +: 14] <= {lookup_class[lane][1], lookup_code[lane]};
+    end
+    for (int s = 2; s <= CODE_HOLD; s++) code_chain[s] <= code_chain[s - 1];
+  end
+
+  // Output words
+
+  always_ff @(posedge clk) begin
+    if (rst) out_valid <= 1'b0;
+    else     out_valid <= sort_valid;
+    out_bx <= bx_chain[ENGINE_DEPTH - 1];
+    for (int j = 0; j < 3; j++) begin
+      logic [20:0] c;
+      logic [7:0]  pt;
+      c  = sort_words[21 * j +: 21];
+      pt = 8'd0;
+      for (int k = 0; k < 4; k++) begin
+        logic [13:0] code;
+        code = code_chain[CODE_HOLD][14 * k +: 14];
+        if (code[13:8] == c[20:15]) pt = pt | code[7:0];
+      end
+      out_words[32 * j +: 32] <= c[0] ? {c[20:15], c[14:11], c[10:1], pt, 4'd0} : 32'd0;
+    end
+  end
+
+endmodule

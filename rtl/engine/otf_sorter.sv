@@ -1,0 +1,128 @@
+// Candidate sort and ghost busting
+
+module otf_sorter (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         in_valid,
+  input  logic [219:0] in_candidates,
+  output logic         out_valid,
+  output logic [62:0]  out_candidates
+);
+
+  // verilator lint_off UNUSEDPARAM
+  // Depth is read by the engine schedule and the testbenches, not here.
+  localparam int SORTER_DEPTH = 5;
+  // verilator lint_on UNUSEDPARAM
+
+  localparam int N = 4;
+
+  logic [3:0] valid_pipe;
+
+  // track the crossing through the stages
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_pipe <= 4'd0;
+      out_valid  <= 1'b0;
+    end else begin
+      valid_pipe <= {valid_pipe[2:0], in_valid};
+      out_valid  <= valid_pipe[3];
+    end
+  end
+
+  // register inputs
+  logic [219:0] candidate_q;
+
+  always_ff @(posedge clk) candidate_q <= in_candidates;
+
+  // Pair flags are kept flat, bit N * i + k for candidates i and k.
+  logic [N*N-1:0] beats_q;
+  logic [N*N-1:0] shares_q;
+  logic [N-1:0]   valid_q;
+  logic [N*21-1:0] word_q;
+
+  // compare ranks and stub use of every pair
+  always_ff @(posedge clk) begin
+    logic [N*N-1:0] beats;
+    logic [N*N-1:0] shares;
+    logic [N-1:0]   valid;
+    logic [N*21-1:0] word;
+    for (int i = 0; i < N; i++) begin
+      logic [54:0] a;
+      a = candidate_q[55 * i +: 55];
+      valid[i] = a[54];
+      word[21 * i +: 21] = {a[39:34], a[53:50], a[9:0], a[54]};
+      for (int k = 0; k < N; k++) begin
+        logic [54:0] b;
+        logic        shared;
+        b = candidate_q[55 * k +: 55];
+        shared = 1'b0;
+        for (int l = 0; l < 12; l++)
+          if (a[10 + 2 * l] && b[10 + 2 * l] && a[11 + 2 * l] == b[11 + 2 * l]) shared = 1'b1;
+        // Equal keys go to the lower reference-hit index.
+        if (i < k)      beats[N * i + k] = a[54:40] >= b[54:40];
+        else if (i > k) beats[N * i + k] = a[54:40] >  b[54:40];
+        else            beats[N * i + k] = 1'b0;
+        shares[N * i + k] = shared && i != k;
+      end
+    end
+    beats_q  <= beats;
+    shares_q <= shares;
+    valid_q  <= valid;
+    word_q   <= word;
+  end
+
+  // keep greedily in rank order
+  logic [N-1:0]    kept_q;
+  logic [N*N-1:0]  beats_qq;
+  logic [N*21-1:0] word_qq;
+
+  always_ff @(posedge clk) begin
+    logic [N-1:0] kept;
+    logic [N-1:0] next;
+    // Three passes settle every rank, since rank r depends only on ranks below r.
+    kept = valid_q;
+    for (int pass = 0; pass < N - 1; pass++) begin
+      for (int k = 0; k < N; k++) begin
+        next[k] = valid_q[k];
+        for (int i = 0; i < N; i++)
+          if (beats_q[N * i + k] && shares_q[N * i + k] && kept[i]) next[k] = 1'b0;
+      end
+      kept = next;
+    end
+    kept_q   <= kept;
+    beats_qq <= beats_q;
+    word_qq  <= word_q;
+  end
+
+  // place each kept candidate behind the kept ones above it
+  logic [N-1:0]    shown_q;
+  logic [N*2-1:0]  place_q;
+  logic [N*21-1:0] word_qqq;
+
+  always_ff @(posedge clk) begin
+    logic [N-1:0]   shown;
+    logic [N*2-1:0] place;
+    for (int k = 0; k < N; k++) begin
+      logic [2:0] above;
+      above = 3'd0;
+      for (int i = 0; i < N; i++)
+        if (kept_q[i] && beats_qq[N * i + k]) above = above + 3'd1;
+      place[2 * k +: 2] = above[1:0];
+      shown[k] = kept_q[k] && above < 3'd3;
+    end
+    shown_q  <= shown;
+    place_q  <= place;
+    word_qqq <= word_qq;
+  end
+
+  // drive the three outputs
+  always_ff @(posedge clk) begin
+    logic [62:0] words;
+    words = 63'd0;
+    for (int j = 0; j < 3; j++)
+      for (int k = 0; k < N; k++)
+        if (shown_q[k] && place_q[2 * k +: 2] == 2'(j)) words[21 * j +: 21] = words[21 * j +: 21] | word_qqq[21 * k +: 21];
+    out_candidates <= words;
+  end
+
+endmodule
