@@ -257,7 +257,7 @@ pT code
 ~~~~~~~
 
 The pT code table has 64 entries of 8 bits, indexed by class, and is loaded by
-the host. The fitted tables use bit 7 for the charge (1 for negative) and bits
+the host. Its default is zero. The fitted tables use bit 7 for the charge (1 for negative) and bits
 6:0 for the class's pT in units of 0.5 GeV, but the engine treats the code as
 opaque.
 
@@ -284,8 +284,9 @@ Every unit that works per crossing gets the engine clock and the slot number at
 its ports. No engine logic runs on a divided clock.
 
 The engine writes the three output candidates of crossing *b*, with *b*, into
-entry (*b* + L) mod 16 of the output buffer. The output link reads entry *c*
-mod 16 at the start of output crossing *c*. The engine depth E, from the read
+entry ((*b* + L) mod 3564) mod 16 of the output buffer. The output link reads
+entry *c* mod 16 at the start of output crossing *c*. Both sides take the
+crossing number mod 3564 first, so they agree across the orbit wrap. The engine depth E, from the read
 of the link buffers to the write of the output buffer, must satisfy
 D + E <= L - 1 crossings. The register write of L is refused outside the range
 that this allows (see the register map).
@@ -302,7 +303,7 @@ Latency
      - Range
    * - D, link buffer read offset
      - 4
-     - 2 to 12
+     - 2 to L - E - 1
    * - L, output offset
      - 18
      - D + E + 1 to 23
@@ -315,6 +316,20 @@ T(*b* + L) + O, where O is the fixed output pipeline delay from the start of an
 output crossing to the pins. The latency is therefore
 
     (L - 1) x 25 ns + O - A.
+
+The engine depth E counts from the read of the link buffers to the write of the
+output buffer: ``ENGINE_DEPTH`` cycles of the engine core (30 in the prompt
+image) and six cycles of the engine shell (buffer read, link check and output
+write), rounded up to whole crossings, so E = 12 and D + E + 1 = 17 <= L = 18.
+O is 39.29 ns in the simulation models: the output link reads its entry at the
+start of output crossing *c* and the ODDRX2F and the output DELAYG add their
+fixed pipeline. With the defaults the latency is
+
+    17 x 25 ns + 39.29 ns - A = 464.3 ns - A,
+
+18.6 crossings at A = 0, well inside 24 crossings. The largest L that keeps the
+latency within 24 crossings for every A >= 0 is 23, which is the top of its
+range.
 
 It does not depend on the phase at which any clock or link came out of reset,
 because every buffer is addressed by BX. It is the same in both images because
@@ -389,19 +404,25 @@ clock edges fall either at 0, 7.14, 14.29 ... ns into an even crossing (phase
 A) or at 3.57, 10.71 ... ns (phase B). The output link must put the first bit
 of every frame at the same time in both cases, after every reset.
 
-The engine drives a phase reference, set in slot 1 of BX 0 and cleared in slot
-1 of BX 3 of every orbit while the engine is orbit aligned, and held low
-otherwise. The output link samples it with a two-flop synchronizer. Taking t = 0
-at the start of BX 0, in phase A it sees 10 high samples, the first at 14.29 ns,
-and in phase B it sees 11, the first at 10.71 ns. Let E0 be the word-clock
-edge two edges before the first high sample. In phase A, E0 falls at t = 0 and
-the frame of output crossing 0 begins with bit 0 of the four-bit word sent at E0. In phase
+The engine drives a phase reference, set in slot 1 of BX 2 and cleared in slot
+1 of BX 5 of every orbit while the engine is orbit aligned, and held low
+otherwise. The reference starts two crossings into the orbit so that it
+already comes in the orbit in which the engine aligns on the marker, and the
+shift is two crossings so that it is a whole number of word-clock cycles. The
+output link samples it with a two-flop synchronizer. Taking t = 0 at the start
+of BX 0, in phase A it sees 10 high samples, the first at 64.29 ns, and in phase
+B it sees 11, the first at 60.71 ns. Let E0 be the word-clock edge nine edges
+before the first high sample. In phase A, E0 falls at t = 0 and the frame of
+output crossing 0 begins with bit 0 of the four-bit word sent at E0. In phase
 B, E0 falls at -3.57 ns and the frame begins with bit 2 of that word. The bits
 of every frame therefore leave at the same time in both phases. The output link
-keeps a full BX counter of output crossings from E0 on. The reference is checked on every orbit. Until it
-has been seen, and after a reference that disagrees with the counter, the
-output link sends idle frames and realigns on the next good reference. The
-rising edge after an orbit alignment is also the engine's aligned pulse.
+keeps a full BX counter of output crossings from E0 on. The reference is
+checked on every orbit. Until it has been seen, and after a reference that
+disagrees with the counter or does not come, the output link sends idle
+frames and realigns on the next good reference. The first reference after an
+orbit alignment is also the engine's aligned pulse. After an alignment the
+output link sends idle frames up to output crossing 6 and real frames from
+crossing 7 on.
 
 The detection is exact when the skew δ between the reference's launch and the
 word clock, including routing, satisfies -1.19 ns < δ < 2.38 ns - t_setup.
@@ -424,31 +445,33 @@ Clocks
      - PLL references
    * - ``engine_clk``
      - 120 MHz
-     - engine PLL, CLKOP
+     - engine PLL (EHXPLL_UR), CLKOP
      - engine, link buffer read, output buffer write, registers
    * - ``left_eclk``
      - 280 MHz
-     - left PLL through ECLKSYNCB in bank 6, bridged to bank 7
+     - left PLL (EHXPLL_LL) through the left ECLKBRIDGECS and its
+       ECLKSYNCB, ECLK1 of banks 6 and 7
      - IDDRX2F of links 0 and 1
    * - ``left_word_clk``
      - 140 MHz
-     - CLKDIVF on ``left_eclk``
+     - CLKDIV_L1 on ``left_eclk``
      - receive lanes of links 0 and 1
    * - ``right_eclk``
      - 280 MHz
-     - right PLL through ECLKSYNCB in bank 2, bridged to bank 3
+     - right PLL (EHXPLL_LR) CLKOP through the right ECLKBRIDGECS and its
+       ECLKSYNCB, ECLK0 of banks 2 and 3
      - IDDRX2F of links 2 and 3
    * - ``right_word_clk``
      - 140 MHz
-     - CLKDIVF on ``right_eclk``
+     - CLKDIV_R0 on ``right_eclk``
      - receive lanes of links 2 and 3
    * - ``out_eclk``
      - 280 MHz
-     - right PLL, second ECLKSYNCB of bank 3
+     - right PLL CLKOS through the ECLKSYNCB of bank 3 ECLK1
      - ODDRX2F of the output link
    * - ``out_word_clk``
      - 140 MHz
-     - second CLKDIVF of the right side on ``out_eclk``
+     - CLKDIV_R1 on ``out_eclk``
      - output link
    * - ``osc_clk``
      - 125 MHz
@@ -488,16 +511,32 @@ Clocks
      - CLKOP 280 MHz (input edge clock), CLKOS 280 MHz, CLKOS_DIV 2 (output
        edge clock)
 
-All three lock to ``bx_clk`` with internal CLKOP feedback. The fourth PLL is
-spare. Each side has two CLKDIVF, so the two links of a side share an edge
-clock and a word clock, and the output link has the second divider of the
-right side to itself.
+All three lock to ``bx_clk`` with internal CLKOP feedback, and each is placed
+by a ``BEL`` attribute, because nextpnr otherwise puts the left PLL on the
+right side. The fourth PLL is spare. Each side has two CLKDIVF, so the two
+links of a side share an edge clock and a word clock, and the output link has
+the second divider of the right side to itself.
+
+An edge clock that spans two banks is built as PLL output, ECLKBRIDGECS, then
+the bridge's own ECLKSYNCB, which drives the edge clock of both banks of the
+side. The order ECLKSYNCB then bridge, which the plan gave, cannot be routed in
+the device's dedicated edge-clock network. The STOP of that one ECLKSYNCB
+gates the edge clock of both banks together.
+
+nextpnr gives each bank edge clock to the first net that asks for it, and the
+right bridge must get ECLK0 of bank 3. Each output lane therefore passes
+through a DELAYG at tap 0, which puts the output IOLOGIC into the same packing
+pass as the receive lanes, so the output edge clock gets ECLK1. The place and
+route flow checks the edge-clock assignment in the log and fails on any
+other. The DELAYG adds a fixed delay to O.
 
 The clock sequencer runs on ``osc_clk``. For each edge clock it holds the
 ECLKSYNCB stopped and the CLKDIVF in reset until its PLL has been locked for
-``LOCK_STEADY`` cycles, releases the divider, then the edge clock, and then the
-resets of the domains on that word clock. A loss of lock repeats the sequence
-for that PLL's clocks. A link reset never touches a clock.
+``LOCK_STEADY`` cycles (4096, 32.8 µs), releases the divider, then the edge
+clock, and then the resets of the domains on that word clock. A loss of lock
+repeats the sequence for that PLL's clocks. A PLL whose lock has not come
+2^22 cycles (33.6 ms) after its reset gets a 16-cycle reset pulse again,
+without limit. A link reset never touches a clock.
 
 
 Resets
@@ -754,7 +793,7 @@ the engine is in reset.
      - ``MEAN``
      - RW
      - mean distance of triplet *t*, layer *l*, reference layer *r*, 8-bit
-       signed
+       two's complement in [7:0], read back the same way
    * - 0x100000 + 16384\ *t* + 1024\ *l* + *a*
      - ``PATTERN``
      - RW
@@ -1233,7 +1272,9 @@ inputs on every cycle.
      - per lane at [47 x lane +: 47]: ``{valid, class_in_triplet[1:0],
        fired[3:0], sum[9:0], mask[23:0], reserved[5:0]}``, where
        ``class_in_triplet`` is *j*, ``valid`` means at least three fired
-       layers, and the reserved bits are 0
+       layers, and the reserved bits are 0. Every field is 0 when ``valid``
+       is 0. Outputs for inputs presented in slot 2 are undefined and are
+       ignored by the engine.
 
 ``otf_sorter``
 

@@ -6,7 +6,7 @@ set out $::env(OUT)
 
 # Read and elaborate
 read_slang --top $::env(TOP) -G IMAGE=$::env(IMAGE_VALUE) -G TRIPLETS=$::env(TRIPLETS) \
-    {*}$::env(RTL)
+    -v $::env(CELLS_BB) {*}$::env(RTL)
 
 # Map to the device
 synth_ecp5 -top $::env(TOP) -nowidelut -json $out/otf_top.json
