@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+# Synthesis log and utilization check
+
+import json
+import re
+import sys
+
+# Warnings that mean the netlist is not the RTL
+FATAL = [
+    re.compile(r"(?<!No )latch inferred", re.I),
+    re.compile(r"multiple conflicting drivers", re.I),
+    re.compile(r"is used but has no driver", re.I),
+    re.compile(r"Found logic loop", re.I),
+]
+
+
+def main():
+    log_path, stat_path = sys.argv[1], sys.argv[2]
+    with open(log_path) as handle:
+        log = handle.read()
+    problems = [line for line in log.splitlines() if any(p.search(line) for p in FATAL)]
+    for line in problems[:20]:
+        print(f"check-synth: {line.strip()}")
+    if problems:
+        sys.exit(f"check-synth: FAIL {len(problems)} fatal warnings")
+
+    with open(stat_path) as handle:
+        stat = json.load(handle)
+    design = stat.get("design")
+    if not design or "num_cells_by_type" not in design:
+        sys.exit("check-synth: FAIL stat has no design cell counts")
+    cells = design["num_cells_by_type"]
+    luts = cells.get("LUT4", 0) + 2 * cells.get("CCU2C", 0)
+    print(f"check-synth: LUT4 {cells.get('LUT4', 0)}, CCU2C {cells.get('CCU2C', 0)} "
+          f"(about {luts} LUTs), TRELLIS_FF {cells.get('TRELLIS_FF', 0)}, "
+          f"TRELLIS_DPR16X4 {cells.get('TRELLIS_DPR16X4', 0)}, DP16KD {cells.get('DP16KD', 0)}, "
+          f"MULT18X18D {cells.get('MULT18X18D', 0)}")
+    if luts == 0:
+        sys.exit("check-synth: FAIL no logic in the netlist")
+    print("check-synth: done")
+
+
+if __name__ == "__main__":
+    main()
