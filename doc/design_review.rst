@@ -42,9 +42,11 @@ Review of the plan
      - high
      - The output link checks the engine's phase reference on every orbit and
        realigns on it, sending idle frames until then.
-     - Clock loss is not built yet. The realignment itself is exercised by
-       ``make top-outreset``; the test with the engine released at each of the
-       three slot phases after a clock loss does not exist yet.
+     - Clock loss is not built yet. ``make link-tx`` moves the reference by a
+       crossing and checks idle frames and the realignment on the next orbit;
+       ``make top-outreset`` realigns after output resets. The test with the
+       engine released at each of the three slot phases after a clock loss
+       does not exist yet.
    * - R3
      - A clock loss resets the engine domain, which writes the readout FIFO,
        so queued events are lost without being counted and the MAC can run dry
@@ -142,9 +144,10 @@ Second review
        set time, lock must stay high for a set time, and a PLL without lock
        after a timeout gets its reset again.
      - The lock-steady wait and the repeated PLL reset are in the clock
-       sequencer; the crossing-clock activity watch belongs to the monitor,
-       which is not built yet. A test with a PLL model that fails to relock
-       does not exist yet.
+       sequencer, and ``make shell-clocks`` runs a PLL model that never locks
+       and checks the repeated reset pulses, and the loss and return of
+       ``bx_clk``. The crossing-clock activity watch belongs to the monitor,
+       which is not built yet.
    * - R11
      - Accepts are captured on the engine clock, so none are counted while
        that clock is missing or unlocked, and the gap record's count and all

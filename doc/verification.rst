@@ -452,3 +452,55 @@ What is not covered
 * The arrival offsets and skews are fixed for a run. A drifting lane phase is
   not modelled.
 * A reset of the engine domain and of several links at once is not run.
+
+Test plan for units not built yet
+---------------------------------
+
+These cases come with the units that are still to be built. Each must fail on
+the design as it would be without the fix that the specification gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Case
+     - Pass condition
+   * - clock-loss monitor
+     - ``bx_clk`` stops and returns, with the engine released at each of the
+       three slot phases
+     - latency on the pins after recovery equals the latency before the loss
+   * - clock-loss monitor
+     - non-default tables, D and L loaded, then a loss with no host access
+     - results after recovery match the model with those tables
+   * - clock-loss monitor
+     - a burst write cut by the loss
+     - the response reports a short word count
+   * - clock-loss monitor
+     - one link held down during recovery, then back at an orbit marker
+     - candidates match the model with that link's layers empty, then with it
+   * - clock-loss monitor
+     - a PLL model that does not relock on its first reset, and a lock output
+       that stays high across a short interruption
+     - the PLLs are reset again and logic is released only after lock has
+       been steady
+   * - readout
+     - accepts at the rule limit (crossings 0, 3, 120 and 123 of every 240)
+       with the largest window, long enough to fill an 8 KB FIFO several times
+     - no event dropped
+   * - readout
+     - a loss while an event is written and while one is on the wire
+     - every frame has a good FCS and every accepted event before the loss
+       leaves
+   * - readout
+     - accepts in the first 500 crossings after the engine aligns
+     - events before the first good crossing are counted as not served, window
+       crossings before it are empty and flagged, the gap record leaves after
+       G + 500 with the full count
+   * - readout
+     - accepts continue while ``bx_clk`` is missing and while the PLL locks
+     - the accept counter on ``osc_clk`` counts every one, and the gap record
+       and later event numbers agree with the source
+   * - shell lock
+     - a trial displaced image with eleven triplets and a full-size provisional
+       network around the shell placement
+     - every clock met before the shell placement is committed

@@ -113,7 +113,7 @@ bridge-cdc-mutant:
 
 # End the phase reference one crossing late
 bridge-shell-mutant:
-	$(call bridge_mutant,bridge-shell-mutant,tb_engine_shell,rtl/shell/otf_engine_shell.sv,s/(slot == 2.d0 && bx == 12.d3)/(slot == 2'd0 \&\& bx == 12'd4)/,$(BRIDGE_SHELL_SOURCES))
+	$(call bridge_mutant,bridge-shell-mutant,tb_engine_shell,rtl/shell/otf_engine_shell.sv,s/PHASE_REF_BX + 3/PHASE_REF_BX + 4/,$(BRIDGE_SHELL_SOURCES))
 
 # Out-of-context timing at a third over the clocks: usb_clk at 80 MHz and
 # engine_clk at 160 MHz. nextpnr fails the run when a clock misses, and the

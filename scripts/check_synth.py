@@ -11,6 +11,7 @@ FATAL = [
     re.compile(r"multiple conflicting drivers", re.I),
     re.compile(r"is used but has no driver", re.I),
     re.compile(r"Found logic loop", re.I),
+    re.compile(r"ABC: execution of command .* failed"),
 ]
 
 
