@@ -97,6 +97,11 @@ pack: $(SYNTH_DIR)/otf_top.json
 include flow/pnr.mk
 -include $(filter-out flow/pnr.mk,$(wildcard flow/*.mk))
 
+# Million-crossing run
+.PHONY: million million-case
+million: top-million
+million-case: top-million-case
+
 # Pins
 .PHONY: check-pins
 check-pins: shell-check-pins

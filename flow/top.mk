@@ -96,3 +96,21 @@ top-100k: $(TOP_SIM)
 	seconds=$$(( $$(date +%s) - start )); \
 	crossings=$$(awk '/^top: [0-9]+ crossings simulated/ { print $$2 }' $(TOP_DIR)/100k.log); \
 	awk -v n=$$crossings -v s=$$seconds 'BEGIN { printf "top-100k: %d crossings in %d s, %.0f crossings per second, a million crossings would take %.1f h\n", n, s, n / s, 1.0e6 / (n / s) / 3600 }'
+
+# Million-crossing comparison against the model, outside CI
+TOP_MILLION      := $(BUILD)/cases/million
+TOP_MILLION_LEAD ?= 70
+.PHONY: top-million-case top-million
+top-million-case:
+	@if [ ! -f $(TOP_MILLION)/case.txt ]; then \
+		echo "top-million: generating $(TOP_MILLION)"; \
+		$(PYTHON) scripts/make_cases.py --crossings 1000000 --full-tables --out $(TOP_MILLION) || exit 1; \
+	fi
+
+top-million: top-million-case $(TOP_SIM)
+	@echo "top-million: running $(TOP_MILLION) with $(TOP_MILLION_LEAD) orbits ahead"
+	@start=$$(date +%s); \
+	set -o pipefail; timeout 86400 $(TOP_SIM) +case=$(TOP_MILLION) +lead_orbits=$(TOP_MILLION_LEAD) +scenario=short \
+		| tee $(TOP_DIR)/million.log || exit 1; \
+	grep -q "^top: PASS" $(TOP_DIR)/million.log || exit 1; \
+	echo "top-million: passed in $$(( $$(date +%s) - start )) s"
