@@ -59,8 +59,13 @@ def main():
     hold_match = re.findall(r"(\d+) Hold/min time violations", log)
     hold_count = sum(int(n) for n in hold_match)
     hold_errors = len(re.findall(r"Hold/min time violation for clock", log))
+    # nextpnr prints a hold line only when it finds a violation, so a log
+    # without one is no evidence that hold was met.
     lines.append("")
-    lines.append(f"Hold/min violations reported: {hold_count} (paths printed: {hold_errors})")
+    if hold_count or hold_errors:
+        lines.append(f"Hold/min violations reported: {hold_count} (paths printed: {hold_errors})")
+    else:
+        lines.append("Hold: no violation printed; nextpnr gives no positive hold result, so hold is not shown")
 
     # Utilization
     lines.append("")
@@ -101,6 +106,7 @@ def main():
             fail(f"clocks not met: {', '.join(unmet)}")
         if hold_count or hold_errors:
             fail(f"{hold_count} hold violations")
+        fail("hold is not shown by this nextpnr, so a release cannot pass")
         if "--timing-allow-fail" in log or "timing-allow-fail" in " ".join(sys.argv):
             fail("run used --timing-allow-fail")
     print("pnr-summary: done", flush=True)
