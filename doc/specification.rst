@@ -802,7 +802,12 @@ the engine is in reset.
      - pattern RAM of triplet *t*, layer *l*, address *a*, 18 bits
 
 An address that decodes to no register, or to a triplet beyond ``TRIPLETS``,
-returns status 0x02. ``CONFIG_CLEAR`` returns D, L, ``LINK_MASK``, the eye-scan
+returns status 0x02, and so does a write to a read-only register, a read of
+``RESET_CONTROL``, a value with bits set above its field, ``EYE_STEP`` outside
+1 to 127, ``EYE_DWELL`` of 0, and a D or L that breaks D + E + 1 <= L.
+``BUS_ERRORS`` counts every access that ends with a status other than 0x00.
+Table read-back returns the entry in the low bits (18 for a pattern word, 8
+for a mean, 5 for a priority entry, 8 for a pT code) with zeros above. ``CONFIG_CLEAR`` returns D, L, ``LINK_MASK``, the eye-scan
 settings, the priority list and the pT code table to their defaults. Tables in
 block and distributed RAM are cleared by writing zeros.
 

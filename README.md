@@ -48,3 +48,20 @@ Make `build/` a symbolic link to a folder outside the checkout before you start
 content of their inputs changes, not their dates.
 
 ## Status
+
+The milestone under way is the shell and the prompt image. Every figure below
+names the run record or commit it comes from. Records are in `runs/`.
+
+### Met
+
+| Item | Figure | Source |
+| --- | --- | --- |
+| Model tests | 178 tests pass, each check seen failing on a planted defect | `make model-test`, CI |
+| Triplet, prep, sorter against the specification | 2,511 triplet crossings, 4,018 prep and 4,003 sorter vectors, no mismatch; measured depths 12, 2 and 5 cycles | `make unit`, CI |
+| Top-level testbench, CI scenarios | short case, two-muon ghost case (two candidates), one link reset in mid-traffic, output resets on even and odd crossings, all frames match the model | `make top-ci`, CI |
+| Latency on the pins | 449.053 ns (17.96 crossings) in every checked frame of every scenario, limit 24 crossings | `make top-ci`, `doc/verification.rst` |
+| Planted faults | 4 of 4 caught (pin site, prep, sorter, triplet) | `tests/faults/table.csv`, `make mutations`, CI |
+| Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
+| Clock structure | bridged edge clocks and two dividers per side place, route and pack | `runs/clocktest.md` |
+| Units alone at a third over their clock | triplet 180.8, refsel 197.6, sorter 210.7, prep 288.4 MHz at 160 MHz; link receiver fabric 190.6 MHz at 187 MHz; output link 220.1 MHz; link check 166.9 MHz; bridge 155.3 MHz at 80 MHz | `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/shell-ooc.md` |
+| CI | `make test -j8` passes in 17 min 24 s on this machine, with other runs beside it | commit 338f658 |
