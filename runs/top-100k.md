@@ -90,5 +90,6 @@ place-and-route runs and a million-crossing run on the same machine:
 | Latency | 449.053 ns | 449.053 ns |
 | Wall time | 1435 s | 1896 s, machine shared with other runs |
 
-The count of frames checked differs because the second run began checking one
-orbit later in the lead-in.
+The counts differ by 3,564, one orbit. Checking starts at the first BX 16
+after the table load has been answered, and in the second run that point fell
+one orbit later. Why the load finished later was not looked into.
