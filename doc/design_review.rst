@@ -217,3 +217,12 @@ Found during the design
      - The synthetic muon model keeps the class pT range within it; the
        efficiency report will show any loss.
      - Efficiency report not built yet.
+   * - R18
+     - The prompt image needs 54,072 LUT4s against 45,800 budgeted and 59,706
+       flip-flops (71 % of the device) in 2,572 control sets. nextpnr does not
+       legalise that placement, so the image cannot be routed at all.
+     - high
+     - Cut the triplet's pipeline copies, share one eye scan per link and use
+       one reset style, then place again.
+     - ``make pnr``; the record is ``runs/pnr-prompt10.md``. Not fixed yet.
+
