@@ -65,3 +65,55 @@ names the run record or commit it comes from. Records are in `runs/`.
 | Clock structure | bridged edge clocks and two dividers per side place, route and pack | `runs/clocktest.md` |
 | Units alone at a third over their clock | triplet 180.8, refsel 197.6, sorter 210.7, prep 288.4 MHz at 160 MHz; link receiver fabric 190.6 MHz at 187 MHz; output link 220.1 MHz; link check 166.9 MHz; bridge 155.3 MHz at 80 MHz | `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/shell-ooc.md` |
 | CI | `make test -j8` passes in 17 min 24 s on this machine, with other runs beside it | commit 338f658 |
+
+### Open
+
+| Item | State | Source |
+| --- | --- | --- |
+| Full place and route of the prompt image | the committed netlist does not legalise (59,706 flip-flops, 71 %); an earlier working-tree netlist routed with `engine_clk` at 53.7 MHz and the input word clocks at 125.0 and 137.0 MHz against 120 and 140 MHz | `runs/pnr-prompt10.md` |
+| Timing closure of every clock, hold, four seeds | not met; the release target fails until it is | `runs/pnr-prompt10.md` |
+| Million-crossing comparison | target exists (`make million`); model side generated | `make million` |
+| Displaced image, network, readout, MAC, MDIO, playback, clock-loss monitor | specified, not built; ports held idle | `doc/specification.rst` |
+| Shell placement lock | not done | `doc/specification.rst`, "Floorplan and the shell" |
+| Line coverage, netlist smoke test, four-state Icarus run of the top level | not run | |
+| Efficiency and resolution report | not written | |
+
+## Known issues
+
+Each is listed with its reason. Failing or missing checks stay listed until
+they pass.
+
+1. The prompt image does not place. It uses 54,072 LUT4s (64 %) against the
+   45,800 budgeted, and 59,706 flip-flops (71 %) in 2,572 control sets, which
+   nextpnr cannot legalise (`runs/pnr-prompt10.md`, review row R18).
+2. No clock of the full image has been shown to meet its constraint on the
+   committed design. The working-tree run failed `engine_clk` and both input
+   word clocks.
+3. Hold is not shown. nextpnr prints hold results only when it finds a
+   violation, so `scripts/pnr_summary.py --strict` fails on every run.
+4. The link receivers are about three times their budget (4,777 LUT cells per
+   link against 5,800 for all four), because every lane has its own eye scan.
+5. The triplet uses about 3,470 LUT cells and 3,570 flip-flops against a
+   budget of about 2,200 LUTs.
+6. Tables load at 0.28 to 0.39 host bytes per crossing, a fifth of what the
+   USB FIFO can carry, because every word takes a full handshake across the
+   register bus crossing. The model's cases assume 0.75, so the top-level
+   testbench runs two orbits ahead of every CI case (`TOP_LEAD` in
+   `flow/top.mk`) and 70 orbits ahead of the long runs.
+7. The synthetic data hold at most two muons per crossing, so a third output
+   candidate occurs in only 2 of a million crossings. The sorter testbench
+   covers three outputs; the top level has no directed case for it.
+8. The short CI case uses reference hits from layer 0 only and replays four
+   muons, to keep its table load small.
+9. The phase-reference bound of the output link (-1.19 ns to 2.38 ns, review
+   row R13) and the routed delays of the buffer crossings have not been read
+   from a routed design.
+10. `synth_ecp5` runs ABC9 without its last step (`&mfs`), which aborts on this
+    design. The synthesis check fails on any ABC failure.
+11. The output-link reset scenario resets the link's logic and not its clock
+    divider, so the two output phases are reached through the oscillator's
+    start offset, not through a divider restart in mid-run.
+12. The pT codes of classes 14 and 15, and of 29 and 30, are equal, because bits
+    6:0 saturate at 63.5 GeV.
+13. `make unit-icarus` and the link and bridge Icarus runs pass, but the top
+    level has not been run in Icarus to the end.
