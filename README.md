@@ -64,7 +64,7 @@ names the run record or commit it comes from. Records are in `runs/`.
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
 | Clock structure | bridged edge clocks and two dividers per side place, route and pack | `runs/clocktest.md` |
 | Units alone at a third over their clock | triplet 180.8, refsel 197.6, sorter 210.7, prep 288.4 MHz at 160 MHz; link receiver fabric 190.6 MHz at 187 MHz; output link 220.1 MHz; link check 166.9 MHz; bridge 155.3 MHz at 80 MHz | `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/shell-ooc.md` |
-| CI | `make test -j8` passes in 17 min 24 s on this machine, with other runs beside it | commit 338f658 |
+| CI | `.ci/run` from a fresh clone with an empty HOME passes in 1065 s (17 min 45 s), with place-and-route runs beside it on the same machine | commit c8657de |
 
 ### Open
 
