@@ -59,6 +59,8 @@ names the run record or commit it comes from. Records are in `runs/`.
 | Model tests | 178 tests pass, each check seen failing on a planted defect | `make model-test`, CI |
 | Triplet, prep, sorter against the specification | 2,511 triplet crossings, 4,018 prep and 4,003 sorter vectors, no mismatch; measured depths 12, 2 and 5 cycles | `make unit`, CI |
 | Top-level testbench, CI scenarios | short case, two-muon ghost case (two candidates), one link reset in mid-traffic, output resets on even and odd crossings, all frames match the model | `make top-ci`, CI |
+| Million-crossing comparison | 1,000,124 frames at full rate, no mismatch, latency 449.053 ns in every frame | `runs/top-million.md`, RTL of commit 7a1886c |
+| 100,000-crossing run | 100,133 frames, no mismatch | `runs/top-100k.md`, RTL of commit 7a1886c |
 | Latency on the pins | 449.053 ns (17.96 crossings) in every checked frame of every scenario, limit 24 crossings | `make top-ci`, `doc/verification.rst` |
 | Planted faults | 4 of 4 caught (pin site, prep, sorter, triplet) | `tests/faults/table.csv`, `make mutations`, CI |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
@@ -72,7 +74,6 @@ names the run record or commit it comes from. Records are in `runs/`.
 | --- | --- | --- |
 | Full place and route of the prompt image | the committed netlist does not legalise (59,706 flip-flops, 71 %); an earlier working-tree netlist routed with `engine_clk` at 53.7 MHz and the input word clocks at 125.0 and 137.0 MHz against 120 and 140 MHz | `runs/pnr-prompt10.md` |
 | Timing closure of every clock, hold, four seeds | not met; the release target fails until it is | `runs/pnr-prompt10.md` |
-| Million-crossing comparison | target exists (`make million`); model side generated | `make million` |
 | Displaced image, network, readout, MAC, MDIO, playback, clock-loss monitor | specified, not built; ports held idle | `doc/specification.rst` |
 | Shell placement lock | not done | `doc/specification.rst`, "Floorplan and the shell" |
 | Line coverage, netlist smoke test, four-state Icarus run of the top level | not run | |

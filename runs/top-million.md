@@ -1,0 +1,38 @@
+# Top-level run of a million crossings
+
+The million-crossing comparison drives the model's generated case of
+1,000,000 full-rate crossings (every crossing filled, full tables loaded over
+the USB FIFO model) through the top-level testbench in Verilator and checks
+every output frame against the model. It ran with `make million` on the RTL of
+commit 7a1886c, which is unchanged up to the commit of this record, with
+three place-and-route runs on the same machine.
+
+    top: host.hex played and answered by crossing 388013, checks start at crossing 391571
+    top: first checked frame BX 16, latency 449.053 ns (17.962 crossings)
+    top: 1000124 frames checked from BX 16, 179350 with two or more candidates, 0 with the reset link empty, 0 crossings in reset gaps
+    top: usb 106524 bytes sent, 4580 received, receiver lost word lock 8 times and BX lock 2 times
+    top: 1391716 crossings simulated
+    top: latency min 449.053 ns (17.962 crossings), max 449.053 ns (17.962 crossings)
+    top: PASS short build/cases/million
+    top-million: passed in 5231 s
+
+| Figure | Value |
+| --- | --- |
+| Frames checked | 1,000,124 |
+| Mismatches | 0 |
+| Frames with two or more candidates | 179,350 |
+| Latency | 449.053 ns (17.962 crossings) in every frame |
+| Crossings simulated | 1,391,716, of which 391,571 before the first check |
+| Wall time | 5231 s, 7.1 µs of simulated time per second |
+
+The lead-in is long because the tables load at about 0.28 host bytes per
+crossing (known issue 6 of the README), and the testbench adds 70 orbits ahead
+of the case for that reason.
+
+## Not checked
+
+The output receiver of the testbench lost word lock 8 times and BX lock twice,
+all before the first checked frame, while the output link switched from idle
+to real frames. This was not looked into further. The run had no resets and no
+injected CRC errors, and the readout is not part of the testbench. Three
+candidates in one crossing are rare in this data (known issue 7 of the README).
