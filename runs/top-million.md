@@ -31,8 +31,9 @@ of the case for that reason.
 
 ## Not checked
 
-The output receiver of the testbench lost word lock 8 times and BX lock twice,
-all before the first checked frame, while the output link switched from idle
-to real frames. This was not looked into further. The run had no resets and no
+The output receiver of the testbench lost word lock 8 times and BX lock
+twice. The run reported no error, and the testbench fails on a missing frame,
+so no checked frame was lost, but when the losses happened was not looked
+into. The run had no resets and no
 injected CRC errors, and the readout is not part of the testbench. Three
 candidates in one crossing are rare in this data (known issue 7 of the README).
