@@ -38,8 +38,9 @@ Full-size runs are make targets outside CI:
 | --- | --- |
 | `make pnr SEED=n` | place and route of the prompt image with ten triplets |
 | `make pnr-seeds` | the same on seeds 1 to 4, side by side |
-| `make release` | four seeds without allow-fail, then the bitstream |
+| `make release` | seeds without allow-fail and with the strict summary, then the bitstream |
 | `make top-100k` | 100,000 consecutive full-rate crossings against the model |
+| `make million` | the million-crossing comparison, generating its case with the model if missing |
 | `make engine-ooc`, `make link-ooc`, `make bridge-ooc` | out-of-context timing of the units |
 | `make clocktest` | place and route of the clock structure alone |
 
