@@ -27,8 +27,8 @@ Ports
    * - ``l1a``
      - in
      - LVDS
-     - level-1 accept, one crossing wide; sampled, not used until the readout
-       is built
+     - level-1 accept, one crossing wide; has its pin and input buffer and
+       drives nothing until the readout is built
    * - ``link0_rx`` to ``link3_rx``
      - in
      - LVDS

@@ -846,7 +846,8 @@ Idle ports
 Until their units are built, ``rgmii_txc`` and ``rgmii_txd`` are driven low,
 ``rgmii_tx_ctl`` is low, ``mdc`` is low, ``mdio`` is released (high impedance,
 pulled up on the board), ``phy_reset_n`` is held low, and the level-1 accept
-is sampled but not used.
+has its pin and LVDS input buffer and drives nothing, since a register without
+a reader would be removed in synthesis anyway.
 
 
 Reference model
