@@ -34,11 +34,23 @@ The netlist is larger than the architecture's budget and dense in flip-flops:
 | TRELLIS_DPR16X4 | 666 | | | |
 | flip-flop control sets | 2,572, of which 1,460 hold one or two flip-flops | | | |
 
+A diagnostic run of the same commit with eight triplets instead of ten
+(`make synth pnr TRIPLETS=8`, static placer, seed 1) had 50,613 flip-flops
+(61 %) and 44,798 LUTs, and legalised its 61,976 cells in a few minutes:
+
+    Info: HPWL after legalise: 573526.000000 (delta: 118696.125000)
+    Info: SA placement time 627.32s
+
+Its placer estimates, before routing, were `engine_clk` 76.6 MHz, left word
+clock 135.5 MHz, right word clock 144.3 MHz, output word clock 162.9 MHz,
+`osc_clk` 116.4 MHz and `usb_clk` 125.1 MHz. It was still routing when this
+record was written, and it is not the full image.
+
 The cause is taken to be the flip-flop density with fragmented control sets:
 a slice's two flip-flops share clock, clock enable and set/reset, so each
 small control set takes a slice of its own, and 71 % of all flip-flops leaves
 the legaliser little room. This is a working explanation from the figures
-above, not a proof. The flip-flop that stopped the limited run (output link,
+above, which the eight-triplet run supports, not a proof. The flip-flop that stopped the limited run (output link,
 its own clock enable and synchronous set) fits the explanation.
 
 ## Earlier run of the working tree: placed and routed
