@@ -19,7 +19,10 @@ module otf_engine #(
   input  logic         tbl_req,
   input  logic         tbl_we,
   input  logic [23:0]  tbl_addr,
+  // verilator lint_off UNUSEDSIGNAL
+  // Tables and configuration registers are at most 18 bits wide.
   input  logic [31:0]  tbl_wdata,
+  // verilator lint_on UNUSEDSIGNAL
   output logic         tbl_ack,
   output logic         tbl_err,
   output logic [31:0]  tbl_rdata,
@@ -35,7 +38,7 @@ module otf_engine #(
   localparam int REFSEL_DEPTH  = 4;
   localparam int PREP_DEPTH    = 2;
   localparam int FANOUT_HOPS   = 2;
-  localparam int TRIPLET_DEPTH = 12;
+  localparam int TRIPLET_DEPTH = 10;
   localparam int TREE_LEVELS   = 4;
   localparam int SORTER_DEPTH  = 5;
   localparam int LAUNCH        = INPUT_STAGES + REFSEL_DEPTH;
@@ -280,8 +283,10 @@ module otf_engine #(
 
   // Every copy is kept, or synthesis would merge the copies back into one
   // register with a fan-out across the die.
+  // The table part carries only what a triplet decodes: the write strobe,
+  // address bits 20 and 13:0, and the 18 data bits of a pattern entry.
   localparam int DATA_W  = 48 + 432 + 6 + 2;
-  localparam int TABLE_W = 1 + 24 + 32;
+  localparam int TABLE_W = 1 + 15 + 18;
   localparam int FAN_W   = DATA_W + TABLE_W;
 
   logic [FAN_W-1:0] fan_group   [GROUPS];
@@ -300,7 +305,7 @@ module otf_engine #(
 
     (* keep *)
     always_ff @(posedge clk) begin
-      copy <= {tbl_we, tbl_addr, tbl_wdata,
+      copy <= {tbl_we, tbl_addr[20], tbl_addr[13:0], tbl_wdata[17:0],
                prep_tag[PREP_DEPTH], prep_layer[PREP_DEPTH], hit_valid, distance};
       req  <= inject && 32'(table_target) / GROUP == g;
     end
@@ -337,9 +342,9 @@ module otf_engine #(
       .distance (fan_triplet[t][431:0]),
       .ref_layer(fan_triplet[t][485:480]),
       .tbl_req  (triplet_req[t]),
-      .tbl_we   (fan_triplet[t][544]),
-      .tbl_addr (fan_triplet[t][543:520]),
-      .tbl_wdata(fan_triplet[t][519:488]),
+      .tbl_we   (fan_triplet[t][521]),
+      .tbl_addr ({3'd0, fan_triplet[t][520], 6'd0, fan_triplet[t][519:506]}),
+      .tbl_wdata({14'd0, fan_triplet[t][505:488]}),
       .tbl_ack  (table_ack[t]),
       .tbl_rdata(table_rd[t]),
       .best     (best[t])

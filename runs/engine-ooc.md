@@ -22,6 +22,7 @@ seen to fail on an empty report, and on the prep run with
 | triplet | inferred RAM, no output register | 169.29 | 3708 | 3502 | 12 | pass |
 | triplet | same, second run after RAM init values | 162.71 | 3702 | 3502 | 12 | pass, 0.1 ns margin |
 | triplet | DP16KD with output register, one add/sub chain | 180.77 | 3469 | 3573 | 12 | pass |
+| triplet | fewer flip-flops, depth 10 (see below) | 174.31 | 3942 | 2287 | 12 | pass |
 | refsel | prefix count in one stage | 100.44 | 426 | 214 | 0 | fail |
 | refsel | group counts, three stages | 130.51 | | | 0 | fail |
 | refsel | four stages, one-hot ranks | 197.59 | 574 | 322 | 0 | pass |
@@ -56,6 +57,26 @@ Without the `no_rw_check` attribute Yosys used two DP16KD per layer (24 per
 triplet) to model a collision between the two ports that the slot schedule
 never produces.
 
+### Fewer flip-flops
+
+The ten triplets carried 35,749 of the 59,706 flip-flops of the full prompt
+image at commit 338f658, and that netlist did not legalise in placement (see
+the place-and-route record). The triplet now reads its mean from the
+distributed RAM without a register and subtracts it from the fan-out copy
+directly, keeps only the position of the nearer stub past the compare, and
+feeds the RAM output register straight into the adders, with the clear of a
+layer without a hit as a mask in front of them. That removes the distance,
+mean and entry registers and one copy of both offsets, and two cycles
+(`TRIPLET_DEPTH` 12 to 10, `ENGINE_DEPTH` 32 to 30). The unit testbench passes
+with depth 10. The run with `make engine-ooc-triplet` gave 2287 flip-flops
+(3573 before) and 174.31 MHz; its critical path is the nearest-stub compare,
+now followed by the position multiplexer:
+
+    clk-to-q  0.40  0.40 Source g_layer[0].g_lane[1].offset_q_TRELLIS_FF_Q_7.Q
+    ...
+       setup  0.00  5.74 Source g_layer[0].g_lane[1].position_q_TRELLIS_FF_Q.DI
+    1.80 ns logic, 3.94 ns routing
+
 ## Reference-hit selection
 
 Counting the enabled candidates in front of each priority entry in one stage
@@ -63,7 +84,8 @@ gave nine levels of LUTs (100.44 MHz). Splitting the count into groups of four
 still left the group sums and the compare in one stage (130.51 MHz). The
 final version counts within each group, then ranks every entry one-hot, then
 picks the codes of the next pass, which added one engine cycle to the
-selector (`ENGINE_DEPTH` 30 to 31, and 32 with the triplet change).
+selector (`ENGINE_DEPTH` 30 to 31, and 32 with the triplet change; 30
+since the flip-flop cut above).
 
 ## Whole engine
 
