@@ -138,6 +138,7 @@ module otf_link_lane (
     logic [1:0]  lock_ones;
     logic [1:0]  sync_history;
     logic [11:0] bx;
+    logic        bx_last;
 
     // eye-scan checks per bit position, and one run of good taps
     logic [1:0]           position_ones [POSITIONS];
@@ -183,7 +184,9 @@ module otf_link_lane (
     assign sync_value  = word[13];
     assign lock_error  = sync_error(sync_value, lock_ones);
     assign marker      = sync_value && sync_history[0] && !sync_history[1];
-    assign bx_next     = (bx == 12'(ORBIT - 1)) ? 12'd0 : bx + 12'd1;
+    // bx_last marks bx = ORBIT - 1 from a register, so that the orbit wrap
+    // never waits for the counter's carry chain and compare.
+    assign bx_next     = bx_last ? 12'd0 : bx + 12'd1;
     assign tap_reached = tap == ((state == SCAN_MOVE) ? scan_tap[6:0] : tap_target);
 
     always_ff @(posedge clk or posedge rst) begin
@@ -216,6 +219,7 @@ module otf_link_lane (
             lock_ones      <= '0;
             sync_history   <= '0;
             bx             <= '0;
+            bx_last        <= 1'b0;
             word_lock      <= 1'b0;
             orbit_lock     <= 1'b0;
             marker_error   <= 1'b0;
@@ -233,6 +237,7 @@ module otf_link_lane (
             // count crossings, locked or not
             if (word_valid) begin
                 bx           <= bx_next;
+                bx_last      <= !bx_last && bx + 12'd1 == 12'(ORBIT - 1);
                 sync_history <= {sync_history[0], sync_value};
             end
 
@@ -403,11 +408,12 @@ module otf_link_lane (
 
                         // find and follow the orbit marker
                         if (!orbit_lock) begin
-                            if (bx_next == 12'd0)
+                            if (bx_last)
                                 orbit_wraps <= orbit_wraps + 2'd1;
                             if (marker) begin
                                 orbit_lock <= 1'b1;
                                 bx         <= '0;
+                                bx_last    <= 1'b0;
                             end else if (orbit_wraps == 2'd2) begin
                                 // No marker in more than an orbit: the lane has
                                 // locked to a data bit that alternates, so move on.
@@ -423,7 +429,7 @@ module otf_link_lane (
                                 else
                                     state <= SEARCH;
                             end
-                        end else if (marker != (bx_next == 12'd0)) begin
+                        end else if (marker != bx_last) begin
                             orbit_lock   <= 1'b0;
                             orbit_wraps  <= '0;
                             marker_error <= 1'b1;
@@ -443,7 +449,7 @@ module otf_link_lane (
     assign out_valid      = word_valid;
     assign out_word       = word[12:0];
     assign out_bx         = found ? 8'd0 : bx_next[7:0];
-    assign out_orbit_lock = found || (state == LOCKED && orbit_lock && marker == (bx_next == 12'd0));
+    assign out_orbit_lock = found || (state == LOCKED && orbit_lock && marker == bx_last);
 
     assign delay_move      = move_high;
     assign delay_direction = 1'b0;

@@ -50,10 +50,22 @@ module otf_link_rx_core (
         logic [12:0] out_word;
         logic [7:0]  out_bx;
         logic        out_orbit_lock;
+        logic        lane_rst;
+
+        // One copy of the link reset per lane, asserted at once and released
+        // on the word clock, so that no single flop drives the reset of all
+        // eight lanes across the link's region. Every copy is kept, or
+        // synthesis would merge them back into one.
+        (* keep *)
+        always_ff @(posedge word_clk or posedge rst)
+            if (rst)
+                lane_rst <= 1'b1;
+            else
+                lane_rst <= 1'b0;
 
         otf_link_lane u_lane (
             .clk             (word_clk),
-            .rst             (rst),
+            .rst             (lane_rst),
             .q               (lane_q[4*lane +: 4]),
             .eye_step        (eye_step_sync),
             .eye_dwell       (eye_dwell_sync),
@@ -80,8 +92,8 @@ module otf_link_rx_core (
             if (out_valid)
                 entries[out_bx[3:0]] <= {out_bx[7:4], out_word};
 
-        always_ff @(posedge word_clk or posedge rst)
-            if (rst)
+        always_ff @(posedge word_clk or posedge lane_rst)
+            if (lane_rst)
                 entry_locked <= '0;
             else if (out_valid)
                 entry_locked[out_bx[3:0]] <= out_orbit_lock;
