@@ -93,3 +93,28 @@ place-and-route runs and a million-crossing run on the same machine:
 The counts differ by 3,564, one orbit. Checking starts at the first BX 16
 after the table load has been answered, and in the second run that point fell
 one orbit later. Why the load finished later was not looked into.
+
+## Rerun after the triplet cut
+
+The run was repeated with `make top-100k` on the RTL of commit 4571efe (triplet
+depth 10, engine depth 30, link reset per lane), with three place-and-route
+runs on the same machine:
+
+    top: host.hex played and answered by crossing 380703, checks start at crossing 380751
+    top: first checked frame BX 16, latency 449.053 ns (17.962 crossings)
+    top: 110814 frames checked from BX 16, 18008 with two or more candidates, 0 with the reset link empty, 0 crossings in reset gaps
+    top: latency min 449.053 ns (17.962 crossings), max 449.053 ns (17.962 crossings)
+    top: PASS short build/cases/100k
+    top-100k: 491586 crossings in 1319 s, 373 crossings per second, a million crossings would take 0.7 h
+
+| Figure | Commit 4571efe |
+| --- | --- |
+| Frames checked | 110,814 |
+| Mismatches | 0 |
+| Latency | 449.053 ns in every frame |
+| Wall time | 1319 s |
+
+The table load was answered 3,899 crossings earlier than on commit 7a1886c, so
+checking started earlier and covered more of the lead-in. A triplet now
+acknowledges a table access two cycles sooner, which is the likely reason; it
+was not measured separately.
