@@ -318,9 +318,9 @@ output crossing to the pins. The latency is therefore
     (L - 1) x 25 ns + O - A.
 
 The engine depth E counts from the read of the link buffers to the write of the
-output buffer: ``ENGINE_DEPTH`` cycles of the engine core (30 in the prompt
+output buffer: ``ENGINE_DEPTH`` cycles of the engine core (31 in the prompt
 image) and six cycles of the engine shell (buffer read, link check and output
-write), rounded up to whole crossings, so E = 12 and D + E + 1 = 17 <= L = 18.
+write), rounded up to whole crossings, so E = 13 and D + E + 1 = 18 <= L = 18.
 The engine shell refuses a write of D or L that breaks this rule, so you raise
 L before D.
 O is 39.29 ns in the simulation models: the output link reads its entry at the
@@ -372,8 +372,10 @@ Eye scan
     centre and the slip at that position.
 
 Each lane writes its word, its orbit-lock flag and ``bx[7:4]`` into entry
-``bx[3:0]`` of its link's buffer. The buffer is distributed RAM written on the
-link word clock and read on the engine clock.
+``bx[3:0]`` of its link's buffer, one word-clock cycle after the word's sync
+and BX checks, so that the checks and the write decode have a cycle each. The
+buffer is distributed RAM written on the link word clock and read on the engine
+clock.
 
 Link check in the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -40,7 +40,7 @@ module otf_engine #(
   localparam int FANOUT_HOPS   = 2;
   localparam int TRIPLET_DEPTH = 10;
   localparam int TREE_LEVELS   = 4;
-  localparam int SORTER_DEPTH  = 5;
+  localparam int SORTER_DEPTH  = 6;
   localparam int LAUNCH        = INPUT_STAGES + REFSEL_DEPTH;
   localparam int ROOT          = LAUNCH + PREP_DEPTH + FANOUT_HOPS + TRIPLET_DEPTH + TREE_LEVELS;
   localparam int SORT_IN       = ROOT + 1;

@@ -11,21 +11,21 @@ module otf_sorter (
 
   // verilator lint_off UNUSEDPARAM
   // Depth is read by the engine schedule and the testbenches, not here.
-  localparam int SORTER_DEPTH = 5;
+  localparam int SORTER_DEPTH = 6;
   // verilator lint_on UNUSEDPARAM
 
   localparam int N = 4;
 
-  logic [3:0] valid_pipe;
+  logic [4:0] valid_pipe;
 
   // track the crossing through the stages
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_pipe <= 4'd0;
+      valid_pipe <= 5'd0;
       out_valid  <= 1'b0;
     end else begin
-      valid_pipe <= {valid_pipe[2:0], in_valid};
-      out_valid  <= valid_pipe[3];
+      valid_pipe <= {valid_pipe[3:0], in_valid};
+      out_valid  <= valid_pipe[4];
     end
   end
 
@@ -71,27 +71,50 @@ module otf_sorter (
     word_q   <= word;
   end
 
-  // keep greedily in rank order
-  logic [N-1:0]    kept_q;
+  // Keep greedily in rank order. Three passes settle every rank, since rank
+  // r depends only on ranks below r. The first two passes take one cycle and
+  // the third the next, so that no cycle holds more than two passes.
+  logic [N-1:0]    kept_early_q;
+  logic [N*N-1:0]  conflict_q;
+  logic [N-1:0]    valid_qq;
   logic [N*N-1:0]  beats_qq;
   logic [N*21-1:0] word_qq;
 
   always_ff @(posedge clk) begin
-    logic [N-1:0] kept;
-    logic [N-1:0] next;
-    // Three passes settle every rank, since rank r depends only on ranks below r.
+    logic [N-1:0]   kept;
+    logic [N-1:0]   next;
+    logic [N*N-1:0] conflict;
+    conflict = beats_q & shares_q;
     kept = valid_q;
-    for (int pass = 0; pass < N - 1; pass++) begin
+    for (int pass = 0; pass < 2; pass++) begin
       for (int k = 0; k < N; k++) begin
         next[k] = valid_q[k];
         for (int i = 0; i < N; i++)
-          if (beats_q[N * i + k] && shares_q[N * i + k] && kept[i]) next[k] = 1'b0;
+          if (conflict[N * i + k] && kept[i]) next[k] = 1'b0;
       end
       kept = next;
     end
-    kept_q   <= kept;
-    beats_qq <= beats_q;
-    word_qq  <= word_q;
+    kept_early_q <= kept;
+    conflict_q   <= conflict;
+    valid_qq     <= valid_q;
+    beats_qq     <= beats_q;
+    word_qq      <= word_q;
+  end
+
+  logic [N-1:0]    kept_q;
+  logic [N*N-1:0]  beats_kept_q;
+  logic [N*21-1:0] word_kept_q;
+
+  always_ff @(posedge clk) begin
+    logic [N-1:0] kept;
+    for (int k = 0; k < N; k++) begin
+      kept[k] = valid_qq[k];
+      for (int i = 0; i < N; i++)
+        if (conflict_q[N * i + k] && kept_early_q[i]) kept[k] = 1'b0;
+    end
+    kept_q       <= kept;
+    beats_kept_q <= beats_qq;
+    word_kept_q  <= word_qq;
   end
 
   // place each kept candidate behind the kept ones above it
@@ -106,13 +129,13 @@ module otf_sorter (
       logic [2:0] above;
       above = 3'd0;
       for (int i = 0; i < N; i++)
-        if (kept_q[i] && beats_qq[N * i + k]) above = above + 3'd1;
+        if (kept_q[i] && beats_kept_q[N * i + k]) above = above + 3'd1;
       place[2 * k +: 2] = above[1:0];
       shown[k] = kept_q[k] && above < 3'd3;
     end
     shown_q  <= shown;
     place_q  <= place;
-    word_qqq <= word_qq;
+    word_qqq <= word_kept_q;
   end
 
   // drive the three outputs

@@ -83,20 +83,40 @@ module otf_link_rx_core (
             .marker_error    (marker_error[lane])
         );
 
+        // Register the write one word clock ahead of the buffer, so that the
+        // sync checks and the BX tag of a word never share a cycle with the
+        // write decode.
+        logic        write_valid;
+        logic [12:0] write_word;
+        logic [7:0]  write_bx;
+        logic        write_lock;
+
+        always_ff @(posedge word_clk or posedge lane_rst)
+            if (lane_rst)
+                write_valid <= 1'b0;
+            else
+                write_valid <= out_valid;
+
+        always_ff @(posedge word_clk) begin
+            write_word <= out_word;
+            write_bx   <= out_bx;
+            write_lock <= out_orbit_lock;
+        end
+
         // Link buffer. The tag and word sit in distributed RAM; the lock bit
         // of every entry is a flop so that a link reset clears it at once.
         logic [16:0] entries [16];
         logic [15:0] entry_locked;
 
         always_ff @(posedge word_clk)
-            if (out_valid)
-                entries[out_bx[3:0]] <= {out_bx[7:4], out_word};
+            if (write_valid)
+                entries[write_bx[3:0]] <= {write_bx[7:4], write_word};
 
         always_ff @(posedge word_clk or posedge lane_rst)
             if (lane_rst)
                 entry_locked <= '0;
-            else if (out_valid)
-                entry_locked[out_bx[3:0]] <= out_orbit_lock;
+            else if (write_valid)
+                entry_locked[write_bx[3:0]] <= write_lock;
 
         assign rd_data[LANE_ENTRY_W*lane +: LANE_ENTRY_W] = {entry_locked[rd_addr], entries[rd_addr]};
     end

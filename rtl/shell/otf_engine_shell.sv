@@ -342,12 +342,25 @@ module otf_engine_shell #(
     if (bus_we && !writable) local_err = 1'b1;
   end
 
+  // Register the local read one cycle before the answer. The address is
+  // held from the request to the answer, so the registered read belongs to
+  // the request, and the 32-lane status multiplexer gets a cycle of its own.
+  logic        local_wait;
+  logic        local_err_q;
+  logic [31:0] local_rdata_q;
+
+  always_ff @(posedge clk) begin
+    local_err_q   <= !local_access || local_err;
+    local_rdata_q <= local_access ? local_rdata : '0;
+  end
+
   // Answer register accesses
   always_ff @(posedge clk) begin
     bus_ack <= 1'b0;
     tbl_req <= 1'b0;
     if (rst) begin
       table_wait <= 1'b0;
+      local_wait <= 1'b0;
     end else if (table_wait) begin
       if (tbl_ack) begin
         bus_ack    <= 1'b1;
@@ -355,14 +368,17 @@ module otf_engine_shell #(
         bus_rdata  <= tbl_rdata;
         table_wait <= 1'b0;
       end
+    end else if (local_wait) begin
+      bus_ack    <= 1'b1;
+      bus_err    <= local_err_q;
+      bus_rdata  <= local_rdata_q;
+      local_wait <= 1'b0;
     end else if (bus_req) begin
       if (table_access) begin
         tbl_req    <= 1'b1;
         table_wait <= 1'b1;
       end else begin
-        bus_ack   <= 1'b1;
-        bus_err   <= !local_access || local_err;
-        bus_rdata <= local_access ? local_rdata : '0;
+        local_wait <= 1'b1;
       end
     end
   end

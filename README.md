@@ -58,7 +58,7 @@ names the run record or commit it comes from. Records are in `runs/`.
 | Item | Figure | Source |
 | --- | --- | --- |
 | Model tests | 178 tests pass, each check seen failing on a planted defect | `make model-test`, CI |
-| Triplet, prep, sorter against the specification | 2,511 triplet crossings, 4,018 prep and 4,003 sorter vectors, no mismatch; measured depths 10, 2 and 5 cycles | `make unit`, CI |
+| Triplet, prep, sorter against the specification | 2,511 triplet crossings, 4,018 prep and 4,003 sorter vectors, no mismatch; measured depths 10, 2 and 6 cycles | `make unit`, CI |
 | Top-level testbench, CI scenarios | short case, two-muon ghost case (two candidates), one link reset in mid-traffic, output resets on even and odd crossings, all frames match the model | `make top-ci`, CI |
 | Million-crossing comparison | 1,000,124 frames at full rate, no mismatch, latency 449.053 ns in every frame | `runs/top-million.md`, RTL of commit 7a1886c |
 | 100,000-crossing run | 100,133 frames, no mismatch | `runs/top-100k.md`, RTL of commit 7a1886c |
