@@ -223,6 +223,10 @@ Found during the design
        legalise that placement, so the image cannot be routed at all.
      - high
      - Cut the triplet's pipeline copies, share one eye scan per link and use
-       one reset style, then place again.
-     - ``make pnr``; the record is ``runs/pnr-prompt10.md``. Not fixed yet.
+       one reset style, then place again. The triplet cut alone brought the
+       image to 46,543 flip-flops (56 %), and it now places and routes; the
+       LUT count (53,944, 64 %) is still over budget, and the eye-scan
+       sharing and the reset style are not done.
+     - ``make pnr``; the record is ``runs/pnr-prompt10.md``. Placement fixed
+       (commit 4571efe routed on three seeds); LUT budget still exceeded.
 

@@ -61,19 +61,20 @@ names the run record or commit it comes from. Records are in `runs/`.
 | Triplet, prep, sorter against the specification | 2,511 triplet crossings, 4,018 prep and 4,003 sorter vectors, no mismatch; measured depths 10, 2 and 6 cycles | `make unit`, CI |
 | Top-level testbench, CI scenarios | short case, two-muon ghost case (two candidates), one link reset in mid-traffic, output resets on even and odd crossings, all frames match the model | `make top-ci`, CI |
 | Million-crossing comparison | 1,000,124 frames at full rate, no mismatch, latency 449.053 ns in every frame | `runs/top-million.md`, RTL of commit 7a1886c |
-| 100,000-crossing run | 100,133 frames, no mismatch | `runs/top-100k.md`, RTL of commit 7a1886c |
+| 100,000-crossing run | 110,814 frames, no mismatch, 1319 s | `runs/top-100k.md`, RTL of commit 4571efe |
 | Latency on the pins | 449.053 ns (17.96 crossings) in every checked frame of every scenario, limit 24 crossings | `make top-ci`, `doc/verification.rst` |
 | Planted faults | 4 of 4 caught (pin site, prep, sorter, triplet) | `tests/faults/table.csv`, `make mutations`, CI |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
+| Full place and route of the prompt image | ten triplets, 32 input and 8 output lanes placed and routed on seeds 1, 2 and 3 with `--timing-allow-fail`: 64 % LUT4, 56 % flip-flops, 120 DP16KD; output word clock, `osc_clk` and `usb_clk` met on every seed, left word clock met on seed 3 | `runs/pnr-prompt10.md`, commit 4571efe |
 | Clock structure | bridged edge clocks and two dividers per side place, route and pack | `runs/clocktest.md` |
-| Units alone at a third over their clock | triplet 180.8, refsel 197.6, sorter 210.7, prep 288.4 MHz at 160 MHz; link receiver fabric 190.6 MHz at 187 MHz; output link 220.1 MHz; link check 166.9 MHz; bridge 155.3 MHz at 80 MHz | `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/shell-ooc.md` |
+| Units alone at a third over their clock | triplet 174.3, refsel 197.6, sorter 218.9, prep 288.4 MHz at 160 MHz; link receiver fabric 190.6 MHz at 187 MHz; output link 220.1 MHz; link check 166.9 MHz; bridge 155.3 MHz at 80 MHz | `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/shell-ooc.md` |
 | CI | `.ci/run` from a fresh clone with an empty HOME passes in 1065 s (17 min 45 s), with place-and-route runs beside it on the same machine | commit c8657de |
 
 ### Open
 
 | Item | State | Source |
 | --- | --- | --- |
-| Full place and route of the prompt image | the committed netlist does not legalise (59,706 flip-flops, 71 %); an earlier working-tree netlist routed with `engine_clk` at 53.7 MHz and the input word clocks at 125.0 and 137.0 MHz against 120 and 140 MHz | `runs/pnr-prompt10.md` |
+| Clocks of the full image | `engine_clk` 112.6, 110.2 and 92.4 MHz against 120; left word clock 125.3, 131.0 and 141.9 MHz and right word clock 130.4, 134.7 and 129.9 MHz against 140 (seeds 1, 2, 3); fixes for the worst paths are in commit 52d12c5, not yet placed and routed | `runs/pnr-prompt10.md`, commit 4571efe |
 | Timing closure of every clock, hold, four seeds | not met; the release target fails until it is | `runs/pnr-prompt10.md` |
 | Displaced image, network, readout, MAC, MDIO, playback, clock-loss monitor | specified, not built; ports held idle | `doc/specification.rst` |
 | Shell placement lock | not done | `doc/specification.rst`, "Floorplan and the shell" |
@@ -85,18 +86,22 @@ names the run record or commit it comes from. Records are in `runs/`.
 Each is listed with its reason. Failing or missing checks stay listed until
 they pass.
 
-1. The prompt image does not place. It uses 54,072 LUT4s (64 %) against the
-   45,800 budgeted, and 59,706 flip-flops (71 %) in 2,572 control sets, which
-   nextpnr cannot legalise (`runs/pnr-prompt10.md`, review row R18).
-2. No clock of the full image has been shown to meet its constraint on the
-   committed design. The working-tree run failed `engine_clk` and both input
-   word clocks.
+1. The prompt image uses 53,944 LUT4s (64 %, 78 % of the LUT sites in
+   nextpnr) against the 45,800 budgeted. It places and routes, but routing is
+   three quarters of the delay of every failing path (`runs/pnr-prompt10.md`,
+   review row R18).
+2. `engine_clk` and the input word clocks fail on the routed design of commit
+   4571efe. The worst paths (sorter keep, engine shell register read, link
+   buffer write) are pipelined in commit 52d12c5, which has not been placed and
+   routed yet.
 3. Hold is not shown. nextpnr prints hold results only when it finds a
    violation, so `scripts/pnr_summary.py --strict` fails on every run.
 4. The link receivers are about three times their budget (4,777 LUT cells per
    link against 5,800 for all four), because every lane has its own eye scan.
-5. The triplet uses about 3,470 LUT cells and 3,570 flip-flops against a
-   budget of about 2,200 LUTs.
+5. The triplet uses 3,942 LUT cells and 2,287 flip-flops alone against a
+   budget of about 2,200 LUTs. The 473 LUT cells it gained in the flip-flop
+   cut are taken to be the no-hit clear in front of its adders, which the
+   removed entry register used to absorb; this was not measured apart.
 6. Tables load at 0.28 to 0.39 host bytes per crossing, a fifth of what the
    USB FIFO can carry, because every word takes a full handshake across the
    register bus crossing. The model's cases assume 0.75, so the top-level
@@ -108,8 +113,9 @@ they pass.
 8. The short CI case uses reference hits from layer 0 only and replays four
    muons, to keep its table load small.
 9. The phase-reference bound of the output link (-1.19 ns to 2.38 ns, review
-   row R13) and the routed delays of the buffer crossings have not been read
-   from a routed design.
+   row R13) is not shown: the routed net delay (1.34 to 1.41 ns, seed 3 of
+   commit 4571efe) was read, but nextpnr does not report the skew between the
+   two PLLs' clock trees.
 10. `synth_ecp5` runs ABC9 without its last step (`&mfs`), which aborts on this
     design. The synthesis check fails on any ABC failure.
 11. The output-link reset scenario resets the link's logic and not its clock

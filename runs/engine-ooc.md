@@ -28,6 +28,7 @@ seen to fail on an empty report, and on the prep run with
 | refsel | four stages, one-hot ranks | 197.59 | 574 | 322 | 0 | pass |
 | prep (one layer) | final | 288.35 | 106 | 84 | 0 | pass |
 | sorter | final | 210.70 | 562 | 586 | 0 | pass |
+| sorter | greedy keep over two cycles, depth 6 | 218.87 | 568 | 699 | 0 | pass |
 | engine, 10 triplets | first version | not finished | | | 120 | stopped |
 
 ## Triplet

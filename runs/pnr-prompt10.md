@@ -4,12 +4,135 @@ These runs place and route the whole prompt image: ten triplets, all 32 input
 lanes and 8 output lanes, on the LFE5U-85F, speed grade 8, CABGA756, with
 yosys 0.69 (`synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1. Every run so far
 used `--timing-allow-fail`, so that a run with failing clocks still reports
-them. The release target never does.
+them and writes its routed netlist. The release target never does.
 
     make synth
     make pnr SEED=1 PNR_EXTRA=--timing-allow-fail
 
-## Committed design: placement does not legalise
+Seed 3 of commit 4571efe also had `--detailed-timing-report`, which adds the
+routed delay of every net to the report.
+
+## Commit 4571efe: placed and routed on three seeds
+
+The netlist of commit 4571efe (triplet cut to 2,287 flip-flops, link reset per
+lane) placed and routed on seeds 1, 2 and 3 with the static placer, side by
+side on one machine, in 42, 31 and 59 minutes. All three runs finished with
+`Program finished normally`; `make pnr` then stops in its clock check because
+clocks fail, and the summary below was made with `scripts/pnr_summary.py` on
+each run's report and log.
+
+| Resource | Used | Device | Share | Budget |
+| --- | --- | --- | --- | --- |
+| LUT4 in yosys (LUT4 + 2 per CCU2C) | 53,944 | 83,640 | 64 % | 45,800 (55 %) |
+| TRELLIS_COMB in nextpnr | 65,278 | 83,640 | 78 % | |
+| TRELLIS_FF | 46,543 | 83,640 | 56 % | not budgeted |
+| TRELLIS_RAMW | 666 | 10,455 | 6 % | |
+| DP16KD | 120 | 208 | 58 % | 154 with the later units |
+| EHXPLLL, CLKDIVF, ECLKSYNCB, ECLKBRIDGECS | 3, 3, 3, 2 | 4, 4, 10, 2 | | |
+| TRELLIS_IO | 68 | 365 | 19 % | |
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 3 |
+| --- | --- | --- | --- | --- |
+| `engine_clk` | 120.00 | 112.63 FAIL | 110.24 FAIL | 92.35 FAIL |
+| left word clock | 140.02 | 125.28 FAIL | 130.98 FAIL | 141.90 |
+| right word clock (`link_word_clk[2]`) | 140.02 | 130.43 FAIL | 134.67 FAIL | 129.87 FAIL |
+| output word clock | 140.02 | 182.08 | 193.30 | 197.39 |
+| `osc_clk` | 125.00 | 140.29 | 164.20 | 194.80 |
+| `usb_clk` | 60.00 | 149.34 | 150.03 | 139.47 |
+
+| Phase (seconds) | Seed 1 | Seed 2 | Seed 3 |
+| --- | --- | --- | --- |
+| simulated-annealing refinement | 508 | 670 | 713 |
+| routing (router1) | 1592 | 819 | 2649 |
+
+The slack histogram of seed 1 puts fewer than 291 endpoints (less than one of
+its marks) below zero, so the failures are a small set of paths, not the bulk
+of the design. The static placer legalised all 61,506 cells in a
+few minutes, where the netlist of commit 338f658 (59,706 flip-flops) never
+finished legalising.
+
+The placement of seed 1 is `pnr-prompt10-4571efe-seed1.png`: each triplet in
+its own colour around its RAM row, link receivers white, engine shell and the
+rest of the engine core orange, prep yellow, output link pink, bridge green.
+
+### Worst path of each failing clock
+
+| Clock | Seed | Path | Delay | Logic / routing | LUT levels | Longest hop |
+| --- | --- | --- | --- | --- | --- | --- |
+| `engine_clk` | 1 | sorter `shares_q` to `kept_q` | 8.88 ns | 2.12 / 6.76 ns | 8 | 3.18 ns |
+| `engine_clk` | 2 | bus crossing `s_addr` to engine shell `bus_rdata` | 9.07 ns | 1.66 / 7.42 ns | 7 | 2.64 ns |
+| `engine_clk` | 3 | same as seed 2 | 10.83 ns | 1.84 / 8.99 ns | 8 | 2.56 ns |
+| left word clock | 1 | lane `sync_value` to the link buffer's lock flags | 7.98 ns | 1.48 / 6.51 ns | 6 | 1.70 ns |
+| left word clock | 2 | lane `sync_history` to the link buffer's lock flags | 7.63 ns | 1.48 / 6.16 ns | 6 | 2.78 ns |
+| right word clock | 1 | lane `sync_value` to the BX tag of the buffer write | 7.67 ns | 1.48 / 6.19 ns | 6 | 2.19 ns |
+| right word clock | 2 | lane `sync_value` to the link buffer's lock flags | 7.43 ns | 1.48 / 5.95 ns | 6 | 1.81 ns |
+| right word clock | 3 | lane `sync_value` to the link buffer's lock flags | 7.70 ns | 1.48 / 6.23 ns | 6 | 2.03 ns |
+
+    Info:   clk-to-q  0.40  0.40 Source engine_shell.engine.u_sorter.shares_q_TRELLIS_FF_Q
+    Info:    routing  3.18  3.58 ... -> engine_shell.engine.u_sorter.kept_q_TRELLIS_FF_Q_3_LSR_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_D_LUT4_Z
+    ...
+    Info:      setup  0.29  8.88 Source engine_shell.engine.u_sorter.kept_q_TRELLIS_FF_Q_1
+
+Causes, read from the paths:
+
+1. Sorter: the greedy keep settles in three passes over four candidates in one
+   cycle, eight LUT levels, and the pair flags come from the compare stage
+   several columns away (3.18 ns for the first hop).
+2. Engine shell: a local register read decodes the address, selects one of 32
+   lane status words and answers in the same cycle, with the lane status
+   gathered from all four links.
+3. Link receivers: the sync checks of a word (sync pattern, marker, BX wrap)
+   feed the orbit-lock flag and the BX tag that address the buffer write in the
+   same cycle.
+
+In every case routing is three quarters of the delay. Placement at 78 % of
+the LUT sites spreads each unit; the architecture's budget of 55 % would leave
+more room.
+
+### Fixes made after this run
+
+All three are in commit 52d12c5, which is not yet placed and routed:
+
+1. The sorter takes the first two passes of the greedy keep in one cycle and
+   the third in the next (`SORTER_DEPTH` 5 to 6; `ENGINE_DEPTH` 30 to 31, E
+   stays 13 crossings).
+2. The engine shell registers a local read one cycle before it answers the
+   bus; the address is held from request to answer.
+3. Each lane's buffer write is registered one word-clock cycle after its
+   checks.
+
+Unit, link, bridge and top-level CI testbenches pass on commit 52d12c5 with
+the latency unchanged at 449.053 ns.
+
+### Crossings read from the routed design
+
+The worst cross-domain paths that nextpnr reports, all through BX-addressed
+buffers or quasi-static registers, are well inside the crossing's bounds of
+the specification (at least one crossing, 25 ns, from write to read):
+
+| From | To | Worst reported path (seeds 1, 2, 3) |
+| --- | --- | --- |
+| `engine_clk` | output word clock | 3.79, 3.45, 3.01 ns |
+| left word clock | `engine_clk` | 3.91, 3.58, 3.58 ns |
+| right word clock | `engine_clk` | 3.45, 3.79, 3.46 ns |
+
+The phase reference (review row R13) routes from `engine_shell.phase_ref` to
+`out_link.u_core.ref_meta` with 1.34 ns minimum and 1.41 ns maximum net delay
+in seed 3 (from `--detailed-timing-report`), plus the flip-flop's 0.40 ns
+clock to output. The bound of the specification's "Output phase" also
+contains the skew between the two PLLs' clock trees, which nextpnr does not
+report, so the bound is still not shown.
+
+### Not checked
+
+- Hold: nextpnr prints hold results only on a violation, and none was printed,
+  which is not a positive result; `--strict` in `scripts/pnr_summary.py` fails
+  for that reason.
+- Only the worst path of each clock is reported, so the number of failing
+  paths behind each one is known only from the slack histogram.
+- The bitstream was not packed.
+
+## Earlier commit 338f658: placement does not legalise
 
 The netlist of commit 338f658 (the first with ABC9 run to completion) was
 placed on seeds 1, 2 and 3 with the static placer, and once with the HeAP
@@ -81,7 +204,7 @@ The placement picture of that run is `pnr-prompt10-worktree.png`: each
 triplet in its own colour around its RAM row, link receivers white, engine
 shell orange, sorter black, other logic grey.
 
-## Fixes planned
+## Fixes planned after commit 338f658
 
 1. Cut flip-flops: the triplet carries about 3,570 flip-flops against a budget
    of about 2,200 LUTs, mostly pipeline copies of distances; register only the
@@ -93,7 +216,7 @@ shell orange, sorter black, other logic grey.
 4. Keep the per-triplet fan-out copies of the engine, which the engine needs for
    120 MHz, and measure again once the flip-flop count is down.
 
-## Not checked
+## Not checked in the runs of commit 338f658
 
 Hold is not shown: nextpnr prints hold results only when it finds a violation.
 The phase-reference bound of the specification's "Output phase" and the routed
