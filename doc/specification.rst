@@ -267,8 +267,10 @@ Engine schedule
 
 The engine clock runs at 120 MHz, three cycles per crossing, called slots 0 to
 2. The engine BX counter is aligned to the backplane orbit marker (see
-`Backplane signals`_). The engine reads crossing *b* from the four link buffers
-when its BX counter reaches *b* + D, at slot 0.
+`Backplane signals`_). The engine shell reads crossing *b* from the four link
+buffers in slot 2 of BX *b* + D - 1 and holds the address for a crossing. The
+link check answers three cycles after the read, in slot 2 of BX *b* + D, and
+the engine takes the crossing in slot 0 of BX *b* + D + 1.
 
 Each pattern RAM is one DP16KD in 1024 x 18 mode with its output register
 enabled. Port A reads for reference hit 0 in slot 0 and reference hit 2 in slot
@@ -319,7 +321,7 @@ output crossing to the pins. The latency is therefore
 
 The engine depth E counts from the read of the link buffers to the write of the
 output buffer: ``ENGINE_DEPTH`` cycles of the engine core (31 in the prompt
-image) and six cycles of the engine shell (buffer read, link check and output
+image) and seven cycles of the engine shell (buffer read, link check and output
 write), rounded up to whole crossings, so E = 13 and D + E + 1 = 18 <= L = 18.
 The engine shell refuses a write of D or L that breaks this rule, so you raise
 L before D.
@@ -338,8 +340,9 @@ because every buffer is addressed by BX. It is the same in both images because
 L is the same, and the displaced image's longer engine fits inside it.
 
 The receive path from the last bit of a lane word to its write into the link
-buffer must finish before slot 0 of BX *b* + D. With D = 4 this leaves
-3 x 25 ns - A for the receive path. The testbench arrival offsets run from 0
+buffer must finish before slot 2 of BX *b* + D - 1, where the engine shell
+reads it. With D = 4 this leaves 3 x 25 ns - 8.3 ns - A = 66.7 ns - A for the
+receive path. The testbench arrival offsets run from 0
 to 12.5 ns plus two bits of lane skew.
 
 
@@ -603,7 +606,7 @@ Clock-domain crossings
      - lane words
      - BX-addressed buffer of 16 entries, read D crossings later, with tag
        check
-     - write of entry *b* completes before slot 0 of BX *b* + D
+     - write of entry *b* completes before slot 2 of BX *b* + D - 1
    * - ``engine_clk``
      - ``out_word_clk``
      - candidates
@@ -812,6 +815,12 @@ Table read-back returns the entry in the low bits (18 for a pattern word, 8
 for a mean, 5 for a priority entry, 8 for a pT code) with zeros above. ``CONFIG_CLEAR`` returns D, L, ``LINK_MASK``, the eye-scan
 settings, the priority list and the pT code table to their defaults. Tables in
 block and distributed RAM are cleared by writing zeros.
+
+The engine shell raises its answer to an access of its own registers at the
+second clock edge after the edge that takes the request. The request cycle
+decodes the address and checks the value, and a write lands at the edge that
+raises the answer, so a write has taken effect when it is answered. A pT code read-back takes its own two-stage multiplexer and
+does not wait for slot 2.
 
 
 Pins
@@ -1087,7 +1096,8 @@ covered by the top-level testbench. Widths follow the formats above, and
      - request and acknowledge handshake, reset-safe
    * - ``otf_engine_shell``
      - ``engine_clk``
-     - slot and BX counters, orbit alignment, link buffer read at *b* + D,
+     - slot and BX counters, orbit alignment, link buffer read for *b* in
+       slot 2 of BX *b* + D - 1,
        link check, engine registers, output buffer write, phase reference
    * - ``otf_link_rx``
      - link word clock
@@ -1095,7 +1105,8 @@ covered by the top-level testbench. Widths follow the formats above, and
        and orbit lock) and the link buffer write side
    * - ``otf_link_check``
      - ``engine_clk``
-     - lane tag and lock check, CRC, stub unpacking, error pulses
+     - lane tag and lock check, CRC, stub unpacking, error pulses, three
+       cycles from the read to the result
    * - ``otf_link_tx``
      - ``out_word_clk``
      - output buffer read side, phase detection, framing, gearbox, ODDRX2F

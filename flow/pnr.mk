@@ -1,6 +1,6 @@
 # Place and route
 
-PNR_FLAGS ?= --placer static
+PNR_FLAGS ?= --placer static --detailed-timing-report
 PNR_TIMEOUT ?= 7200
 
 $(PNR_DIR)/seed$(SEED)/report.json: $(BUILD)/stamps/pnr-$(VARIANT)-$(SEED).sha $(SYNTH_DIR)/otf_top.json
@@ -15,6 +15,8 @@ $(PNR_DIR)/seed$(SEED)/report.json: $(BUILD)/stamps/pnr-$(VARIANT)-$(SEED).sha $
 
 .PHONY: pnr pnr-report pnr-seeds
 pnr: $(PNR_DIR)/seed$(SEED)/report.json
+	$(PYTHON) scripts/pnr_endpoints.py --report $< > $(PNR_DIR)/seed$(SEED)/endpoints.md; \
+		status=$$?; cat $(PNR_DIR)/seed$(SEED)/endpoints.md; exit $$status
 	$(PYTHON) flow/clocktest/check_clocktest.py --log $(PNR_DIR)/seed$(SEED)/nextpnr.log --report $< \
 		--config $(PNR_DIR)/seed$(SEED)/otf_top.config --clocks 6
 	$(PYTHON) scripts/pnr_summary.py --report $< --log $(PNR_DIR)/seed$(SEED)/nextpnr.log \

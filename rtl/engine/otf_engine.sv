@@ -195,9 +195,9 @@ module otf_engine #(
 
   table_state_t table_state;
   logic         inject;
-  logic         lookup_issue;
   logic [1:0]   lookup_wait;
-  logic [1:0]   root_tag;
+  logic [63:0]  table_group;
+  logic [7:0]   table_code;
   logic         root_ack;
   logic [31:0]  root_rdata;
   logic [7:0]   lookup_code [2];
@@ -213,7 +213,6 @@ module otf_engine #(
   assign is_pattern  = tbl_addr[23:20] == 4'h1 && 32'(tbl_addr[19:14]) < TRIPLETS && tbl_addr[13:10] < 4'd12;
 
   assign inject       = table_state == TABLE_INJECT && prep_tag[PREP_DEPTH] == 2'd2;
-  assign lookup_issue = table_state == TABLE_LOOKUP && root_tag == 2'd2;
 
   always_ff @(posedge clk) begin
     tbl_ack <= 1'b0;
@@ -241,15 +240,14 @@ module otf_engine #(
             tbl_rdata   <= is_priority ? {27'd0, priority_list[5 * tbl_addr[3:0] +: 5]} : 32'd0;
             table_state <= TABLE_IDLE;
           end
-        TABLE_LOOKUP:
-          if (lookup_issue) begin
-            lookup_wait <= 2'd2;
-            table_state <= TABLE_LOOKUP_WAIT;
-          end
+        TABLE_LOOKUP: begin
+          lookup_wait <= 2'd2;
+          table_state <= TABLE_LOOKUP_WAIT;
+        end
         TABLE_LOOKUP_WAIT:
           if (lookup_wait == 2'd1) begin
             tbl_ack     <= 1'b1;
-            tbl_rdata   <= {24'd0, lookup_code[0]};
+            tbl_rdata   <= {24'd0, table_code};
             table_state <= TABLE_IDLE;
           end else begin
             lookup_wait <= lookup_wait - 2'd1;
@@ -406,14 +404,12 @@ module otf_engine #(
   assign root_ack   = root[32];
   assign root_rdata = root[31:0];
 
-  // carry the pass tag from the triplet inputs to the root
-  logic [1:0] tag_chain [1:TRIPLET_DEPTH + TREE_LEVELS];
-
+  // Read a pT code for the table bus in two stages of 8:1 of its own, off the
+  // data path. The address is held for the whole access.
   always_ff @(posedge clk) begin
-    tag_chain[1] <= fan_triplet[0][487:486];
-    for (int s = 2; s <= TRIPLET_DEPTH + TREE_LEVELS; s++) tag_chain[s] <= tag_chain[s - 1];
+    for (int g = 0; g < 8; g++) table_group[8 * g +: 8] <= pt_code[8 * {3'(g), tbl_addr[2:0]} +: 8];
+    table_code <= table_group[8 * tbl_addr[5:3] +: 8];
   end
-  assign root_tag = tag_chain[TRIPLET_DEPTH + TREE_LEVELS];
 
   // pT code lookup per lane, in two stages of 8:1
   logic [63:0] lookup_group [2];
@@ -422,11 +418,7 @@ module otf_engine #(
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lookup
     logic [5:0] index;
-    if (lane == 0) begin : g_table_port
-      assign index = lookup_issue ? tbl_addr[5:0] : root[33 + 24 +: 6];
-    end else begin : g_data_port
-      assign index = root[33 + LANE_W + 24 +: 6];
-    end
+    assign index = root[33 + LANE_W * lane + 24 +: 6];
 
     always_ff @(posedge clk) begin
       for (int g = 0; g < 8; g++) lookup_group[lane][8 * g +: 8] <= pt_code[8 * {3'(g), index[2:0]} +: 8];

@@ -10,7 +10,7 @@ module otf_link_check (
     input  logic [143:0] rd_data,
     input  logic         mask,
 
-    // result, two cycles after read
+    // result, three cycles after read
     output logic         out_valid,
     output logic [11:0]  out_bx,
     output logic [95:0]  stubs,
@@ -59,7 +59,6 @@ module otf_link_check (
     end
 
     logic       tags_good;
-    logic       crc_good;
     logic [7:0] expected_crc;
 
     otf_link_crc u_crc (
@@ -69,12 +68,39 @@ module otf_link_check (
     );
 
     assign tags_good = &lane_locked && &lane_tag_ok;
-    assign crc_good  = expected_crc == frame[103:96];
+
+    // Register the CRC and the tag check, then compare and deliver, so that
+    // the XOR trees and the compare have a cycle each.
+    logic         check_q;
+    logic [11:0]  check_bx;
+    logic [103:0] check_frame;
+    logic [7:0]   check_crc;
+    logic         check_tags;
+    logic         check_mask;
+    logic         check_locked;
+
+    always_ff @(posedge clk) begin
+        check_bx     <= bx_q;
+        check_frame  <= frame;
+        check_crc    <= expected_crc;
+        check_tags   <= tags_good;
+        check_mask   <= mask_q;
+        check_locked <= &lane_locked;
+    end
+
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            check_q <= 1'b0;
+        else
+            check_q <= read_q;
+
+    logic crc_good;
+    assign crc_good = check_crc == check_frame[103:96];
 
     // deliver or blank the stubs
     always_ff @(posedge clk) begin
-        out_bx <= bx_q;
-        stubs  <= (tags_good && crc_good && !mask_q) ? frame[95:0] : '0;
+        out_bx <= check_bx;
+        stubs  <= (check_tags && crc_good && !check_mask) ? check_frame[95:0] : '0;
     end
 
     logic [4:0] good_frames;
@@ -89,13 +115,13 @@ module otf_link_check (
             good_frames  <= '0;
             lanes_locked <= 1'b0;
         end else begin
-            out_valid <= read_q;
-            link_ok   <= read_q && tags_good && crc_good && !mask_q;
-            tag_error <= read_q && !tags_good;
-            crc_error <= read_q && tags_good && !crc_good;
-            if (read_q) begin
-                lanes_locked <= &lane_locked;
-                if (!(tags_good && crc_good))
+            out_valid <= check_q;
+            link_ok   <= check_q && check_tags && crc_good && !check_mask;
+            tag_error <= check_q && !check_tags;
+            crc_error <= check_q && check_tags && !crc_good;
+            if (check_q) begin
+                lanes_locked <= check_locked;
+                if (!(check_tags && crc_good))
                     good_frames <= '0;
                 else if (good_frames != 5'(GOOD_FRAMES))
                     good_frames <= good_frames + 5'd1;

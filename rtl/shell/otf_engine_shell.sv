@@ -35,9 +35,9 @@ module otf_engine_shell #(
   import otf_pkg::*;
 
   // Cycles the shell adds to the engine depth between the link buffer read
-  // and the output buffer holding the result: three to read and check, one
+  // and the output buffer holding the result: four to read and check, one
   // boundary register and one write register, and the write edge itself.
-  localparam int SHELL_DEPTH = 6;
+  localparam int SHELL_DEPTH = 7;
 
   localparam int D_MIN = 2;
   localparam int D_MAX = 12;
@@ -60,6 +60,7 @@ module otf_engine_shell #(
   logic         read_strobe;
   logic [3:0]   check_valid;
   logic [95:0]  check_stubs [LINKS];
+  logic [11:0]  check_bx    [LINKS];
   logic [3:0]   check_ok;
   logic [3:0]   crc_error;
   logic [3:0]   tag_error;
@@ -164,15 +165,16 @@ module otf_engine_shell #(
     else if (slot == 2'd0 && bx == 12'(PHASE_REF_BX + 3)) phase_ref <= 1'b0;
   end
 
-  // Read crossing b at slot 0 of BX b + D and hold the address for the
-  // whole crossing
+  // Read crossing b at slot 2 of BX b + D - 1, which leaves the link check
+  // three cycles before the engine takes the crossing in slot 0, and hold
+  // the address for a whole crossing
   assign read_next = {1'b0, bx} + 13'd1 - 13'(d_value);
 
   always_ff @(posedge clk) begin
     read_strobe <= 1'b0;
     if (rst || realign) begin
       reading <= 1'b0;
-    end else if (slot == 2'd2) begin
+    end else if (slot == 2'd1) begin
       reading     <= aligned;
       read_strobe <= aligned;
       read_bx     <= read_next[12] ? 12'(read_next + 13'(ORBIT)) : read_next[11:0];
@@ -181,10 +183,9 @@ module otf_engine_shell #(
 
   assign link_rd_addr = read_bx[3:0];
 
-  // Check links. The crossing number is the shell's own read_bx, so out_bx
-  // is left open.
+  // Check links. The read address has moved on by the time a check answers,
+  // so the crossing number comes back with the check.
   for (genvar i = 0; i < LINKS; i++) begin : link
-    /* verilator lint_off PINCONNECTEMPTY */
     otf_link_check check (
       .clk       (clk),
       .rst       (rst),
@@ -193,22 +194,21 @@ module otf_engine_shell #(
       .rd_data   (link_rd_data[144*i +: 144]),
       .mask      (link_mask[i]),
       .out_valid (check_valid[i]),
-      .out_bx    (),
+      .out_bx    (check_bx[i]),
       .stubs     (check_stubs[i]),
       .link_ok   (check_ok[i]),
       .crc_error (crc_error[i]),
       .tag_error (tag_error[i]),
       .locked    (link_locked[i])
     );
-    /* verilator lint_on PINCONNECTEMPTY */
   end
 
   // Present the crossing to the engine in slot 0 of the next crossing. The
-  // check answers in slot 2, two cycles after the read.
+  // check answers in slot 2, three cycles after the read.
   always_ff @(posedge clk) begin
     engine_valid <= 1'b0;
     if (slot == 2'd2) begin
-      engine_bx <= read_bx;
+      engine_bx <= check_bx[0];
       for (int i = 0; i < LINKS; i++)
         engine_stubs[96*i +: 96] <= (check_ok[i] && !link_mask[i]) ? check_stubs[i] : '0;
     end
@@ -304,6 +304,14 @@ module otf_engine_shell #(
                         (bus_addr[23:20] == 4'h1);
   assign local_access = bus_addr[23:8] == 16'h1;
 
+  // Pick the addressed lane of every link a cycle before the read, so that
+  // the 32-lane multiplexer is split at the links. The address is held from
+  // the request to the answer.
+  logic [12:0] lane_pick [LINKS];
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < LINKS; i++) lane_pick[i] <= lane_sync[104*i + 13*bus_addr[2:0] +: 13];
+
   always_comb begin
     local_err   = 1'b0;
     local_rdata = '0;
@@ -333,25 +341,32 @@ module otf_engine_shell #(
         local_err   = bus_we && !dwell_in_range;
       end
       8'b010?_????: begin
-        local_rdata = {14'd0, lane_sync[13*bus_addr[4:0] + 11 +: 2], 4'd0,
-                       lane_sync[13*bus_addr[4:0] + 7 +: 4], 1'b0,
-                       lane_sync[13*bus_addr[4:0] +: 7]};
+        local_rdata = {14'd0, lane_pick[bus_addr[4:3]][11 +: 2], 4'd0,
+                       lane_pick[bus_addr[4:3]][7 +: 4], 1'b0,
+                       lane_pick[bus_addr[4:3]][6:0]};
       end
       default: local_err = 1'b1;
     endcase
     if (bus_we && !writable) local_err = 1'b1;
   end
 
-  // Register the local read one cycle before the answer. The address is
-  // held from the request to the answer, so the registered read belongs to
-  // the request, and the 32-lane status multiplexer gets a cycle of its own.
-  logic        local_wait;
+  // Register the local read before the answer, two cycles after the request:
+  // one cycle for the lane pick, one for the decode. The address is held
+  // from the request to the answer.
+  logic [1:0]  local_wait;
   logic        local_err_q;
+  logic        local_write_q;
   logic [31:0] local_rdata_q;
 
+  // Every access is taken in its request cycle, before its own write; a
+  // lane status read, which has no write, is taken again once its lane pick
+  // is there.
   always_ff @(posedge clk) begin
-    local_err_q   <= !local_access || local_err;
-    local_rdata_q <= local_access ? local_rdata : '0;
+    if (local_wait == 2'd0 || (local_wait == 2'd2 && bus_addr[7:5] == 3'b010)) begin
+      local_err_q   <= !local_access || local_err;
+      local_write_q <= bus_we && local_access && !local_err;
+      local_rdata_q <= local_access ? local_rdata : '0;
+    end
   end
 
   // Answer register accesses
@@ -360,7 +375,7 @@ module otf_engine_shell #(
     tbl_req <= 1'b0;
     if (rst) begin
       table_wait <= 1'b0;
-      local_wait <= 1'b0;
+      local_wait <= 2'd0;
     end else if (table_wait) begin
       if (tbl_ack) begin
         bus_ack    <= 1'b1;
@@ -368,17 +383,19 @@ module otf_engine_shell #(
         bus_rdata  <= tbl_rdata;
         table_wait <= 1'b0;
       end
-    end else if (local_wait) begin
+    end else if (local_wait == 2'd1) begin
       bus_ack    <= 1'b1;
       bus_err    <= local_err_q;
       bus_rdata  <= local_rdata_q;
-      local_wait <= 1'b0;
+      local_wait <= 2'd0;
+    end else if (local_wait != 2'd0) begin
+      local_wait <= local_wait - 2'd1;
     end else if (bus_req) begin
       if (table_access) begin
         tbl_req    <= 1'b1;
         table_wait <= 1'b1;
       end else begin
-        local_wait <= 1'b1;
+        local_wait <= 2'd2;
       end
     end
   end
@@ -391,7 +408,9 @@ module otf_engine_shell #(
       link_mask <= '0;
       eye_step  <= 8'd1;
       eye_dwell <= 16'd64;
-    end else if (bus_req && bus_we && local_access && !local_err && !rst) begin
+    end else if (local_wait == 2'd1 && local_write_q && !rst) begin
+      // The write lands with the answer, from the decode of the request
+      // cycle; address and data are held until the answer.
       case (bus_addr[7:0])
         8'h01:   d_value   <= bus_wdata[3:0];
         8'h02:   l_value   <= bus_wdata[4:0];

@@ -24,12 +24,20 @@ module otf_link_check (
   logic         tags_good;
   logic         crc_good;
 
-  // Register the asynchronous read
+  // Register the asynchronous read, one stage more for the three-cycle check
+  logic         read_r;
+  logic [11:0]  bx_r;
+  logic [143:0] entries_r;
+  logic         mask_r;
   always_ff @(posedge clk) begin
-    read_q  <= read && !rst;
-    bx_q    <= read_bx;
-    entries <= rd_data;
-    mask_q  <= mask;
+    read_r    <= read && !rst;
+    bx_r      <= read_bx;
+    entries_r <= rd_data;
+    mask_r    <= mask;
+    read_q  <= read_r && !rst;
+    bx_q    <= bx_r;
+    entries <= entries_r;
+    mask_q  <= mask_r;
   end
 
   // Check locks, tags and CRC

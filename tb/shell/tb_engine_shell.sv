@@ -177,6 +177,12 @@ module tb_engine_shell;
     return ((value % ORBIT) + ORBIT) % ORBIT;
   endfunction
 
+  // Crossing on the link buffer address in a given cycle. Crossing b is read
+  // in slot 2 of BX b + D - 1 and its address is held for a whole crossing.
+  function automatic int read_crossing(input int bx_now, input int slot_now, input int d);
+    return wrap(bx_now + (slot_now == 2 ? 1 : 0) - d);
+  endfunction
+
   task automatic fail(input string message);
     $display("%0t ERROR bx %0d slot %0d: %s", $realtime, bx, slot, message);
     errors++;
@@ -189,11 +195,11 @@ module tb_engine_shell;
     if (settled_before && !settled) foreach (clean_read[i]) clean_read[i] = 1'b0;
     settled_before = settled;
 
-    // link buffer read at b + D
-    if (settled && link_rd_addr != 4'(wrap(bx - d_now)))
-      fail($sformatf("read address %0d, expected %0d", link_rd_addr, wrap(bx - d_now) % 16));
+    // link buffer read in slot 2 of BX b + D - 1
+    if (settled && link_rd_addr != 4'(read_crossing(bx, slot, d_now)))
+      fail($sformatf("read address %0d, expected %0d", link_rd_addr, read_crossing(bx, slot, d_now) % 16));
 
-    // engine input in slot 0 of the next crossing
+    // engine input in slot 0 of BX b + D + 1, after three link check cycles
     if (dut.engine.in_valid && slot != 0) fail("engine input outside slot 0");
     if (rst) begin
       pending_bx.delete();
@@ -250,7 +256,7 @@ module tb_engine_shell;
         fail($sformatf("bx %0d written to entry %0d", b, out_wr_addr));
       if (3 * age + slot + 1 > 3 * (l_now - 1))
         fail($sformatf("bx %0d written %0d cycles after its read, too late for L = %0d",
-                       b, 3 * (age - d_now) + slot, l_now));
+                       b, 3 * (age - d_now) + slot + 1, l_now));
       if (out_wr_data[95:0] != write_words) fail($sformatf("results of bx %0d", b));
       writes_checked++;
     end
@@ -287,14 +293,19 @@ module tb_engine_shell;
   end
 
   // Register access on the engine side of the crossing
+  int request_bx;
+  int request_slot;
+
   task automatic access(input bit write, input logic [23:0] address, input logic [31:0] value,
                         output bit error, output logic [31:0] data);
     int cycles;
     @(negedge clk);
-    bus_req   = 1'b1;
-    bus_we    = write;
-    bus_addr  = address;
-    bus_wdata = value;
+    bus_req      = 1'b1;
+    bus_we       = write;
+    bus_addr     = address;
+    bus_wdata    = value;
+    request_bx   = bx;
+    request_slot = slot;
     @(negedge clk);
     bus_req = 1'b0;
     cycles = 0;
@@ -303,6 +314,11 @@ module tb_engine_shell;
       cycles++;
     end
     if (!bus_ack) fail($sformatf("no answer at %06x", address));
+
+    // Expect the shell's own page answered two cycles after the edge that
+    // takes the request
+    if (bus_ack && address[23:8] == 16'h0001 && cycles != 2)
+      fail($sformatf("answer at %06x %0d cycles after the request, expected 2", address, cycles));
     error = bus_err;
     data  = bus_rdata;
   endtask
@@ -390,7 +406,7 @@ module tb_engine_shell;
     foreach (buffer[i, j]) buffer[i][j] = '0;
     for (int i = 0; i < 32; i++) lane_status[13*i +: 13] = 13'(i * 301 + 5);
     engine_depth = dut.engine.ENGINE_DEPTH;
-    e = (engine_depth + 6 + 2) / 3;
+    e = (engine_depth + 7 + 2) / 3;
     $display("tb_engine_shell: engine depth %0d cycles, %0d crossings with the shell", engine_depth, e);
 
     repeat (10) @(posedge clk);
@@ -484,7 +500,8 @@ module tb_engine_shell;
     settled_from = 1 << 30;
     bx = 2007;
     wait (bx == 10);
-    expect_read(24'h000100, {4'd0, 12'(wrap(10 - d_now)), 8'd1, 7'd0, 1'b1}, 1'b0);
+    expect_read(24'h000100, {4'd0, 12'(read_crossing(10, 0, d_now)), 8'd1, 7'd0, 1'b1}, 1'b0);
+    if (request_bx != 10 || request_slot != 0) fail("status read not requested in slot 0 of BX 10");
 
     $display("tb_engine_shell: engine reset");
     wait (bx == 2000);

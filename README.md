@@ -113,9 +113,9 @@ they pass.
 8. The short CI case uses reference hits from layer 0 only and replays four
    muons, to keep its table load small.
 9. The phase-reference bound of the output link (-1.19 ns to 2.38 ns, review
-   row R13) is not shown: the routed net delay (1.34 to 1.41 ns, seed 3 of
-   commit 4571efe) was read, but nextpnr does not report the skew between the
-   two PLLs' clock trees.
+   row R13) is not shown: the routed arrival at the sampling flip-flop (1.34
+   to 1.41 ns after the launching edge, seed 3 of commit 4571efe) was read,
+   but nextpnr does not report the skew between the two PLLs' clock trees.
 10. `synth_ecp5` runs ABC9 without its last step (`&mfs`), which aborts on this
     design. The synthesis check fails on any ABC failure.
 11. The output-link reset scenario resets the link's logic and not its clock

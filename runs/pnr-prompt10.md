@@ -12,6 +12,68 @@ them and writes its routed netlist. The release target never does.
 Seed 3 of commit 4571efe also had `--detailed-timing-report`, which adds the
 routed delay of every net to the report.
 
+## Commit 52d12c5: worst paths of 4571efe pipelined
+
+The netlist of commit 52d12c5 (47,412 flip-flops, 54,002 LUT4, 65,336
+TRELLIS_COMB or 78 %) ran on seeds 1 to 4 side by side, seed 3 with
+`--detailed-timing-report`. Seeds 1, 3 and 4 finished in 23 to 31 minutes.
+Seed 2 was stopped by hand after 54 minutes of routing with 87,613 arcs still
+unrouted and its overuse falling only slowly, a sign of congestion at 78 % of
+the LUT sites; it has no timing result.
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- |
+| `engine_clk` | 120.00 | 98.0 FAIL | 108.7 FAIL | 102.3 FAIL |
+| left word clock | 140.02 | 155.8 | 150.2 | 149.7 |
+| right word clock | 140.02 | 138.4 FAIL | 155.3 | 155.4 |
+| output word clock | 140.02 | 181.3 | 166.8 | 168.8 |
+| `osc_clk` | 125.00 | 167.5 | 181.8 | 126.8 |
+| `usb_clk` | 60.00 | 146.8 | 145.5 | 136.9 |
+
+The registered buffer write closed both input word clocks on seeds 3 and 4
+(their worst paths are now 6.4 to 6.7 ns inside the lane), and the sorter and
+the first register-read stage left the list. The new worst paths are:
+
+| Clock | Seed | Path | Delay |
+| --- | --- | --- | --- |
+| `engine_clk` | 1 | link check: BX tag through the CRC trees and compare to the blanking of the stubs | 10.21 ns |
+| `engine_clk` | 3, 4 | bus address through the register decode to the registered read | 9.20, 9.77 ns |
+| right word clock | 1 | lane eye scan: tap-reached compare to the DELAYF move | 7.22 ns |
+
+The detailed report's endpoint delays are arrival times, so the endpoints
+that arrive late can be listed for the nets it covers. In seed 3 they are,
+with everything within 0.3 ns of the period (`scripts/pnr_endpoints.py`):
+
+| Register | Endpoints | Latest arrival (ns) | Slack (ns) |
+| --- | --- | --- | --- |
+| engine shell `local_rdata_q` | 7 | 9.20 | -0.86 |
+| engine `lookup_group` (pT code lookup, lane 0) | 61 | 9.14 | -0.80 |
+| engine shell `eye_dwell` | 16 | 8.83 | -0.50 |
+| link check `mask` | 4 | 8.78 | -0.45 |
+| engine shell `eye_step` | 8 | 8.70 | -0.36 |
+| engine shell `l_value` | 5 | 8.54 | -0.21 |
+| link check `stubs` | 59 | 8.27 | 0.06 |
+| engine shell `d_value` | 4 | 8.23 | 0.10 |
+| engine `pt_code` | 2 | 8.18 | 0.15 |
+| triplet `inside_q` | 4 | 8.18 | 0.15 |
+| engine tree `node` | 6 | 8.12 | 0.21 |
+| triplet `position_q` | 1 | 8.06 | 0.28 |
+
+Causes: a register write decoded the address and checked the value in the
+cycle of the request and fanned out to the clock enables of every engine
+register; the pT code read-back shared the lane-0 lookup multiplexer with the
+data path; the local read still multiplexed 32 lanes in one cycle; and the
+link check ran its CRC trees, compare and blanking in one cycle.
+
+Fixes, in the commit after 52d12c5: register writes land two cycles after the
+request from the registered decode; the pT code read-back has its own
+two-stage multiplexer; the lane status is picked per link a cycle ahead; the
+link check registers the CRC and the tag check before the compare, and the
+engine shell reads the link buffers one cycle earlier (slot 2 of BX b + D - 1)
+to make room, which the specification's "Latency" section now states. Not
+fixed: the eye-scan move path of seed 1, the triplet's window test and the
+convergence tree, which are within 0.3 ns.
+
 ## Commit 4571efe: placed and routed on three seeds
 
 The netlist of commit 4571efe (triplet cut to 2,287 flip-flops, link reset per
@@ -116,10 +178,11 @@ the specification (at least one crossing, 25 ns, from write to read):
 | left word clock | `engine_clk` | 3.91, 3.58, 3.58 ns |
 | right word clock | `engine_clk` | 3.45, 3.79, 3.46 ns |
 
-The phase reference (review row R13) routes from `engine_shell.phase_ref` to
-`out_link.u_core.ref_meta` with 1.34 ns minimum and 1.41 ns maximum net delay
-in seed 3 (from `--detailed-timing-report`), plus the flip-flop's 0.40 ns
-clock to output. The bound of the specification's "Output phase" also
+The phase reference (review row R13) arrives at `out_link.u_core.ref_meta`
+1.34 ns (shortest) to 1.41 ns (longest) after the launching edge of
+`engine_clk`, clock to output of `engine_shell.phase_ref` included, in seed 3
+(from `--detailed-timing-report`, whose endpoint delays are arrival times, as
+the match with the critical path of that run shows). The bound of the specification's "Output phase" also
 contains the skew between the two PLLs' clock trees, which nextpnr does not
 report, so the bound is still not shown.
 
