@@ -130,9 +130,12 @@ def apply_fault(root, row):
     path = os.path.join(root, row["file"])
     with open(path) as handle:
         lines = handle.read().split("\n")
+    # Compare with runs of blanks folded, so that a realigned line still
+    # matches its anchor
+    anchor = " ".join(row["anchor"].split())
     seen = 0
     for index, text in enumerate(lines):
-        if text.strip() == row["anchor"]:
+        if " ".join(text.split()) == anchor:
             if seen == int(row["occurrence"]):
                 if row["original"] not in text:
                     return False
