@@ -110,6 +110,23 @@ that function at elaboration. The link check uses the same module.
 Runs 6 and 7 differ only in placement. The BX check after the buffer read was
 close to the limit in both, which is why it got its own stage.
 
+## After the full place and route
+
+The full runs of the prompt image (see the place-and-route record) put the
+buffer write and the link check on the worst paths, so the receiver now writes
+its buffer one word clock after the lane's checks, each lane has its own copy
+of the link reset, the lane marks the orbit wrap from a register, and the link
+check registers its CRC and tag check before the compare. Seed 1 on commit
+981041b:
+
+| Unit | Clock | Target | Achieved | Cells |
+| --- | --- | --- | --- | --- |
+| receive, one link | `word_clk` | 187 MHz | 203.46 MHz | 4537 COMB, 2468 FF |
+| receive, one link | `engine_clk` (buffer read) | 187 MHz | 234.74 MHz | |
+| link check | `engine_clk` | 160 MHz | 237.30 MHz | 220 COMB, 404 FF |
+
+The output link was not run again; it has not changed.
+
 ## Not checked
 
 - Only seed 1 is run by the make target. Seed 2 was run once by hand on the
