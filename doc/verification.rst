@@ -288,6 +288,13 @@ Scenarios
      - as above, on the directed case that must give two candidates. With
        ``+require_two`` the run fails unless at least one checked frame has two
        or more candidates.
+   * - ``make top-three``
+     - ``three_muons``
+     - as above, on a directed case in which three muons on separate stubs
+       each give a candidate and a ghost of one of them is dropped, so all
+       three output words are filled. A crossing with four clean candidates
+       checks that the lowest-ranked one is left out. With ``+require_three``
+       the run fails unless at least one checked frame has three candidates.
    * - ``make top-linkreset``
      - ``short``
      - Ten crossings into the checked range, ``RESET_CONTROL`` resets link 2
@@ -375,6 +382,9 @@ has been made.
    * - ``+require_two``
      - off
      - fail unless a checked frame has two or more candidates
+   * - ``+require_three``
+     - off
+     - fail unless a checked frame has three candidates
    * - ``+arrival0=`` to ``+arrival3=``
      - 4000, 6500, 9000, 12000
      - arrival offset of each link in ps
@@ -427,6 +437,11 @@ after its crossing, so the output pipeline delay O of the specification's
      - 3
      - 
      - 19 s
+   * - ``top-three``
+     - 134
+     - 5
+     - 4 frames with three candidates
+     - 23 s
    * - ``top-linkreset``
      - 3679
      - 48

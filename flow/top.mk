@@ -37,7 +37,7 @@ $(TOP_SIM): $(TOP_OBJ)/sources.sha
 		$(TOP_DUT) $(TOP_TB) > $(TOP_OBJ)/verilator.log 2>&1 \
 		|| { tail -40 $(TOP_OBJ)/verilator.log; exit 1; }
 
-.PHONY: top-build top-short top-ghost top-linkreset top-outreset top-latency top-ci top-selftest top-100k
+.PHONY: top-build top-short top-ghost top-three top-linkreset top-outreset top-latency top-ci top-selftest top-100k
 
 top-build: $(TOP_SIM)
 
@@ -46,6 +46,9 @@ top-short: $(TOP_SIM)
 
 top-ghost: $(TOP_SIM)
 	$(call top_run,ghost,$(TOP_CASES)/two_muon_ghost,+scenario=short +require_two)
+
+top-three: $(TOP_SIM)
+	$(call top_run,three,$(TOP_CASES)/three_muons,+scenario=short +require_three)
 
 top-linkreset: $(TOP_SIM)
 	$(call top_run,linkreset,$(TOP_CASES)/short,+scenario=linkreset +tail=6000)
@@ -56,10 +59,10 @@ top-outreset: $(TOP_SIM)
 # Compare the latency of every run
 top-latency:
 	$(PYTHON) tb/top/compare_latency.py $(TOP_DIR)/short.log $(TOP_DIR)/ghost.log \
-		$(TOP_DIR)/linkreset.log $(TOP_DIR)/outreset.log
+		$(TOP_DIR)/three.log $(TOP_DIR)/linkreset.log $(TOP_DIR)/outreset.log
 
 top-ci:
-	$(MAKE) top-short top-ghost top-linkreset top-outreset
+	$(MAKE) top-short top-ghost top-three top-linkreset top-outreset
 	$(MAKE) top-latency
 	$(MAKE) top-selftest
 	@echo "top-ci: passed"

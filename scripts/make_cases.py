@@ -150,6 +150,84 @@ def two_muon_ghost(out, fitted, seed):
     verify(out, 10, 0)
 
 
+def three_muons(out, fitted, seed):
+    # Give each muon a base phi, a bend per layer, a triplet and a class
+    # position, so that P, Q, S and R get classes 1, 5, 10 and 9
+    muons = {"P": (100, 0, 0, 0), "Q": (350, 8, 1, 1), "S": (600, 4, 3, 0), "R": (850, -6, 2, 2)}
+    wobble = [0, 2, -1, 3, -2, 1, 0, -3, 2, -1, 1, -2]
+
+    # Share out the 24 stub positions. The default priority list takes the
+    # reference hits from layer 0 stub 0, layer 0 stub 1, layer 1 stub 0 and
+    # layer 1 stub 1, so Q also owns the fourth and gives a ghost.
+    three = {(0, 0): "P", (0, 1): "Q", (1, 0): "R", (1, 1): "Q"}
+    three.update({(layer, 0): "R" for layer in range(2, 12)})
+    three.update({(layer, 1): "P" for layer in range(2, 8)})
+    three.update({(layer, 1): "Q" for layer in range(8, 12)})
+
+    # Give S the fourth reference hit instead, so four candidates survive
+    four = {(0, 0): "P", (0, 1): "Q", (1, 0): "R", (1, 1): "S"}
+    four.update({(layer, 0): "P" for layer in range(2, 8)})
+    four.update({(layer, 0): "R" for layer in range(8, 12)})
+    four.update({(layer, 1): "Q" for layer in range(2, 7)})
+    four.update({(layer, 1): "S" for layer in range(7, 12)})
+
+    # Fill each muon's class with a peaked entry and its bend as the mean
+    config = classifier.Config(10)
+    config.pt_code[:] = fitted.pt_code
+    offsets = np.arange(-64, 64)
+    words = np.maximum(0, 48 - np.abs(offsets)).astype(np.uint32)
+    for base, bend, triplet, position in muons.values():
+        for r in range(8):
+            config.pattern[triplet, :, r * 128:(r + 1) * 128] |= words << (6 * position)
+            config.mean[triplet, :, r] = bend * (np.arange(12) - r)
+
+    def crossing(layout, shift=0, without=""):
+        stubs = np.zeros((12, 2), dtype=np.uint16)
+        for (layer, stub), name in layout.items():
+            if name not in without:
+                base, bend = muons[name][:2]
+                stubs[layer, stub] = formats.pack_stub(1, 3, base + bend * layer + wobble[layer] + shift)
+        return stubs
+
+    # Check the case before writing it
+    result = classifier.classify(config, crossing(three))
+    order = [candidate.ref for candidate in result.ranked]
+    kept = [candidate.ref for candidate in result.kept]
+    classes = [candidate.cls for candidate in result.kept]
+    if order != [2, 0, 1, 3] or kept != [2, 0, 1] or classes != [9, 1, 5] or 0 in result.words:
+        raise SystemExit(f"three_muons: construction broken, rank {order}, kept {kept}, classes {classes}")
+    log("three_muons: R, P and Q kept, Q's second reference hit dropped as a ghost")
+    result = classifier.classify(config, crossing(four))
+    kept = [candidate.ref for candidate in result.kept]
+    emitted = [formats.unpack_candidate(word)[0] for word in result.words]
+    if kept != [0, 1, 3, 2] or emitted != [1, 5, 10]:
+        raise SystemExit(f"three_muons: four-muon crossing broken, kept {kept}, classes out {emitted}")
+    log("three_muons: four kept, P, Q and S sent, R left out")
+
+    # Place the three, an empty crossing, the three moved, P and Q alone, the four and the three moved back
+    data = np.stack([crossing(three), np.zeros((12, 2), np.uint16), crossing(three, 100),
+                     crossing(three, without="R"), crossing(four), crossing(three, -80)])
+    used = np.zeros(config.pattern.shape, dtype=bool)
+    used_mean = np.zeros(config.mean.shape, dtype=bool)
+    classifier.classify_many(config, data, used=used, used_mean=used_mean)
+
+    stream = stimulus.HostStream()
+    loaded = stimulus.load_tables(stream, config, pattern_mask=used, mean_mask=used_mean)
+    leadin = stimulus.lead_in(len(stream.request), 8, 16)
+    stubs = np.concatenate([np.zeros((leadin + CHECK_OFFSET, 12, 2), np.uint16), data,
+                            np.zeros((TAIL, 12, 2), np.uint16)])
+    start_bx = start_of(leadin)
+    log(f"three_muons: {len(stream.request)} host bytes, lead-in {leadin} crossings, start_bx {start_bx}")
+    expected = stimulus.write_case(out, loaded, stubs, start_bx, CHECK_OFFSET, stream, seed,
+                                   "three muons that survive ghost busting, and four where the fourth is left out",
+                                   log=log)
+    counts = (expected[:, :3] != 0).sum(axis=1)[leadin + CHECK_OFFSET:leadin + CHECK_OFFSET + len(data)]
+    log(f"three_muons: candidates per data crossing {counts.tolist()}")
+    if counts.tolist() != [3, 0, 3, 2, 3, 3]:
+        raise SystemExit("three_muons: unexpected candidate counts")
+    verify(out, 10, 0)
+
+
 def short(out, fitted, seed, crossings=200, eye_step=8, eye_dwell=16):
     rng = np.random.default_rng(seed)
 
@@ -224,7 +302,7 @@ def long_run(out, fitted, seed, crossings, full_tables, eye_step=8, eye_dwell=16
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--case", choices=["all", "short", "two_muon_ghost"], default="all")
+    parser.add_argument("--case", choices=["all", "short", "two_muon_ghost", "three_muons"], default="all")
     parser.add_argument("--crossings", type=int, help="write a long run of this many crossings to --out")
     parser.add_argument("--full-tables", action="store_true")
     parser.add_argument("--out", help="folder of the long run")
@@ -253,6 +331,8 @@ def main():
     cases = ROOT / "tests" / "cases"
     if args.case in ("all", "two_muon_ghost"):
         two_muon_ghost(cases / "two_muon_ghost", fitted, args.seed)
+    if args.case in ("all", "three_muons"):
+        three_muons(cases / "three_muons", fitted, args.seed)
     if args.case in ("all", "short"):
         short(cases / "short", fitted, args.seed)
 

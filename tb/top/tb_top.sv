@@ -77,6 +77,7 @@ module tb_top;
   int unsigned checked;
   int unsigned alternatives_used;
   int unsigned multiple;
+  int unsigned triples;
   int unsigned gap_crossings;
   int          last_index;
   logic        have_latency;
@@ -570,6 +571,7 @@ module tb_top;
     checked = 0;
     alternatives_used = 0;
     multiple = 0;
+    triples = 0;
     gap_crossings = 0;
     have_latency = 1'b0;
     latency_min = 1.0e30;
@@ -661,6 +663,8 @@ module tb_top;
       alternatives_used++;
     if ((data[31:0] != 0) + (data[63:32] != 0) + (data[95:64] != 0) >= 2)
       multiple++;
+    if (data[31:0] != 0 && data[63:32] != 0 && data[95:64] != 0)
+      triples++;
     done_flag[index] = 1'b1;
     checked++;
 
@@ -987,12 +991,15 @@ module tb_top;
         fail("no frame was checked");
       if ($test$plusargs("require_two") && multiple == 0)
         fail("no checked frame had two or more candidates");
+      if ($test$plusargs("require_three") && triples == 0)
+        fail("no checked frame had three candidates");
       if (usb.host_bytes.size() != 0 || usb.expect_bytes.size() != 0)
         fail($sformatf("usb has %0d host bytes unsent and %0d responses outstanding",
                        usb.host_bytes.size(), usb.expect_bytes.size()));
       errors += usb.errors + receiver.edge_errors;
       $display("top: %0d frames checked from BX %0d, %0d with two or more candidates, %0d with the reset link empty, %0d crossings in reset gaps",
                checked, first_check_bx, multiple, alternatives_used, gap_crossings);
+      $display("top: %0d frames with three candidates", triples);
       $display("top: usb %0d bytes sent, %0d received, receiver lost word lock %0d times and BX lock %0d times",
                usb.sent_count, usb.received_count, receiver.lock_losses, receiver.bx_losses);
       $display("top: %0d crossings simulated", crossing_index + 1);

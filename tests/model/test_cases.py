@@ -12,7 +12,7 @@ from support import by_ref, crc_bitwise, frame_message
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
-NAMES = ["two_muon_ghost", "short"]
+NAMES = ["two_muon_ghost", "short", "three_muons"]
 ORBIT = 3564
 KEYS = {"start_bx", "crossings", "first_check_bx", "triplets", "image", "d", "l",
         "eye_step", "eye_dwell", "seed", "description"}

@@ -59,7 +59,7 @@ names the run record or commit it comes from. Records are in `runs/`.
 | --- | --- | --- |
 | Model tests | 178 tests pass, each check seen failing on a planted defect | `make model-test`, CI |
 | Triplet, prep, sorter against the specification | 2,511 triplet crossings, 4,018 prep and 4,003 sorter vectors, no mismatch; measured depths 10, 2 and 6 cycles | `make unit`, CI |
-| Top-level testbench, CI scenarios | short case, two-muon ghost case (two candidates), one link reset in mid-traffic, output resets on even and odd crossings, all frames match the model | `make top-ci`, CI |
+| Top-level testbench, CI scenarios | short case, two-muon ghost case (two candidates), three-candidate case, one link reset in mid-traffic, output resets on even and odd crossings, all frames match the model | `make top-ci`, CI |
 | Million-crossing comparison | 1,000,124 frames at full rate, no mismatch, latency 449.053 ns in every frame | `runs/top-million.md`, RTL of commit 7a1886c |
 | 100,000-crossing run | 110,814 frames, no mismatch, 1319 s | `runs/top-100k.md`, RTL of commit 4571efe |
 | Latency on the pins | 449.053 ns (17.96 crossings) in every checked frame of every scenario, limit 24 crossings | `make top-ci`, `doc/verification.rst` |
@@ -108,8 +108,9 @@ they pass.
    testbench runs two orbits ahead of every CI case (`TOP_LEAD` in
    `flow/top.mk`) and 70 orbits ahead of the long runs.
 7. The synthetic data hold at most two muons per crossing, so a third output
-   candidate occurs in only 2 of a million crossings. The sorter testbench
-   covers three outputs; the top level has no directed case for it.
+   candidate occurs in only 2 of a million crossings. The directed case
+   `three_muons` (`make top-three`) puts three candidates on the output link
+   at the top level; the long runs still have almost none.
 8. The short CI case uses reference hits from layer 0 only and replays four
    muons, to keep its table load small.
 9. The phase-reference bound of the output link (-1.19 ns to 2.38 ns, review
