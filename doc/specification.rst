@@ -268,8 +268,8 @@ Engine schedule
 The engine clock runs at 120 MHz, three cycles per crossing, called slots 0 to
 2. The engine BX counter is aligned to the backplane orbit marker (see
 `Backplane signals`_). The engine shell reads crossing *b* from the four link
-buffers in slot 2 of BX *b* + D - 1 and holds the address for a crossing. The
-link check answers three cycles after the read, in slot 2 of BX *b* + D, and
+buffers in slot 1 of BX *b* + D - 1 and holds the address for a crossing. The
+link check answers four cycles after the read, in slot 2 of BX *b* + D, and
 the engine takes the crossing in slot 0 of BX *b* + D + 1.
 
 Each pattern RAM is one DP16KD in 1024 x 18 mode with its output register
@@ -319,9 +319,9 @@ output crossing to the pins. The latency is therefore
 
     (L - 1) x 25 ns + O - A.
 
-The engine depth E counts from the read of the link buffers to the write of the
-output buffer: ``ENGINE_DEPTH`` cycles of the engine core (31 in the prompt
-image) and seven cycles of the engine shell (buffer read, link check and output
+The engine depth E counts from the start of the cycle that reads the link
+buffers to the clock edge that writes the output buffer: ``ENGINE_DEPTH`` cycles of the engine core (31 in the prompt
+image) and eight cycles of the engine shell (buffer read, link check and output
 write), rounded up to whole crossings, so E = 13 and D + E + 1 = 18 <= L = 18.
 The engine shell refuses a write of D or L that breaks this rule, so you raise
 L before D.
@@ -340,8 +340,8 @@ because every buffer is addressed by BX. It is the same in both images because
 L is the same, and the displaced image's longer engine fits inside it.
 
 The receive path from the last bit of a lane word to its write into the link
-buffer must finish before slot 2 of BX *b* + D - 1, where the engine shell
-reads it. With D = 4 this leaves 3 x 25 ns - 8.3 ns - A = 66.7 ns - A for the
+buffer must finish before slot 1 of BX *b* + D - 1, where the engine shell
+reads it. With D = 4 this leaves 3 x 25 ns - 16.7 ns - A = 58.3 ns - A for the
 receive path. The testbench arrival offsets run from 0
 to 12.5 ns plus two bits of lane skew.
 
@@ -606,7 +606,7 @@ Clock-domain crossings
      - lane words
      - BX-addressed buffer of 16 entries, read D crossings later, with tag
        check
-     - write of entry *b* completes before slot 2 of BX *b* + D - 1
+     - write of entry *b* completes before slot 1 of BX *b* + D - 1
    * - ``engine_clk``
      - ``out_word_clk``
      - candidates
@@ -750,7 +750,8 @@ the engine is in reset.
    * - 0x000100
      - ``ENGINE_STATUS``
      - R
-     - [0] orbit aligned, [27:16] BX at the read, [15:8] orbit realignments
+     - [0] orbit aligned, [27:16] crossing on the link buffer read address
+       in the decode cycle of the access, [15:8] orbit realignments
    * - 0x000101
      - ``D``
      - RW
@@ -816,10 +817,13 @@ for a mean, 5 for a priority entry, 8 for a pT code) with zeros above. ``CONFIG_
 settings, the priority list and the pT code table to their defaults. Tables in
 block and distributed RAM are cleared by writing zeros.
 
-The engine shell raises its answer to an access of its own registers at the
-second clock edge after the edge that takes the request. The request cycle
-decodes the address and checks the value, and a write lands at the edge that
-raises the answer, so a write has taken effect when it is answered. A pT code read-back takes its own two-stage multiplexer and
+The engine shell registers every request from the bus crossing before it
+decodes it, and raises its answer to an access of its own registers at the
+fourth clock edge after the edge that takes the request. The cycle after the
+edge that takes the request decodes the address and checks the value, and a
+write lands at the edge that raises the answer, so a write has taken effect
+when it is answered. A table access reaches the engine one cycle after the
+request. A pT code read-back takes its own two-stage multiplexer and
 does not wait for slot 2.
 
 
@@ -1097,7 +1101,7 @@ covered by the top-level testbench. Widths follow the formats above, and
    * - ``otf_engine_shell``
      - ``engine_clk``
      - slot and BX counters, orbit alignment, link buffer read for *b* in
-       slot 2 of BX *b* + D - 1,
+       slot 1 of BX *b* + D - 1,
        link check, engine registers, output buffer write, phase reference
    * - ``otf_link_rx``
      - link word clock
@@ -1105,7 +1109,7 @@ covered by the top-level testbench. Widths follow the formats above, and
        and orbit lock) and the link buffer write side
    * - ``otf_link_check``
      - ``engine_clk``
-     - lane tag and lock check, CRC, stub unpacking, error pulses, three
+     - lane tag and lock check, CRC, stub unpacking, error pulses, four
        cycles from the read to the result
    * - ``otf_link_tx``
      - ``out_word_clk``

@@ -266,14 +266,26 @@ module otf_engine #(
     end
   end
 
+  // Decode the configuration write a cycle ahead. The address is held for
+  // the whole access, and the write waits in TABLE_LOCAL for slot 2.
+  logic [15:0] priority_select;
+  logic [63:0] pt_select;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 16; e++) priority_select[e] <= tbl_we && is_priority && tbl_addr[3:0] == 4'(e);
+    for (int c = 0; c < 64; c++) pt_select[c] <= tbl_we && !is_priority && tbl_addr[5:0] == 6'(c);
+  end
+
   // write or restore the configuration registers
   always_ff @(posedge clk) begin
     if (config_clear) begin
       priority_list <= default_priority();
       pt_code       <= '0;
-    end else if (table_state == TABLE_LOCAL && slot == 2'd2 && tbl_we) begin
-      if (is_priority) priority_list[5 * tbl_addr[3:0] +: 5] <= tbl_wdata[4:0];
-      else             pt_code[8 * tbl_addr[5:0] +: 8]       <= tbl_wdata[7:0];
+    end else if (table_state == TABLE_LOCAL && slot == 2'd2) begin
+      for (int e = 0; e < 16; e++)
+        if (priority_select[e]) priority_list[5 * e +: 5] <= tbl_wdata[4:0];
+      for (int c = 0; c < 64; c++)
+        if (pt_select[c]) pt_code[8 * c +: 8] <= tbl_wdata[7:0];
     end
   end
 

@@ -10,7 +10,7 @@ module otf_link_check (
     input  logic [143:0] rd_data,
     input  logic         mask,
 
-    // result, three cycles after read
+    // result, four cycles after read
     output logic         out_valid,
     output logic [11:0]  out_bx,
     output logic [95:0]  stubs,
@@ -58,49 +58,76 @@ module otf_link_check (
         end
     end
 
-    logic       tags_good;
-    logic [7:0] expected_crc;
+    logic        tags_good;
+    logic [55:0] parity;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     otf_link_crc u_crc (
-        .bx   (bx_q[3:0]),
-        .data (frame[95:0]),
-        .crc  (expected_crc)
+        .bx     (bx_q[3:0]),
+        .data   (frame[95:0]),
+        .crc    (),
+        .parity (parity)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     assign tags_good = &lane_locked && &lane_tag_ok;
 
-    // Register the CRC and the tag check, then compare and deliver, so that
-    // the XOR trees and the compare have a cycle each.
+    // Register the group parities and the tag check, then finish each CRC
+    // bit against the received one, then compare and deliver, so that the
+    // XOR trees, the compare and the blanking have a cycle each.
+    localparam logic [7:0] CRC_BASE = otf_pkg::crc8(4'd0, 96'd0);
+
+    logic         parity_read;
+    logic [11:0]  parity_bx;
+    logic [103:0] parity_frame;
+    logic [55:0]  parity_q;
+    logic         parity_tags;
+    logic         parity_mask;
+    logic         parity_locked;
+
+    always_ff @(posedge clk) begin
+        parity_bx     <= bx_q;
+        parity_frame  <= frame;
+        parity_q      <= parity;
+        parity_tags   <= tags_good;
+        parity_mask   <= mask_q;
+        parity_locked <= &lane_locked;
+    end
+
     logic         check_q;
     logic [11:0]  check_bx;
-    logic [103:0] check_frame;
-    logic [7:0]   check_crc;
+    logic [95:0]  check_frame;
+    logic [7:0]   check_wrong;
     logic         check_tags;
     logic         check_mask;
     logic         check_locked;
 
     always_ff @(posedge clk) begin
-        check_bx     <= bx_q;
-        check_frame  <= frame;
-        check_crc    <= expected_crc;
-        check_tags   <= tags_good;
-        check_mask   <= mask_q;
-        check_locked <= &lane_locked;
+        check_bx     <= parity_bx;
+        check_frame  <= parity_frame[95:0];
+        for (int k = 0; k < 8; k++)
+            check_wrong[k] <= CRC_BASE[k] ^ (^parity_q[7*k +: 7]) ^ parity_frame[96 + k];
+        check_tags   <= parity_tags;
+        check_mask   <= parity_mask;
+        check_locked <= parity_locked;
     end
 
     always_ff @(posedge clk or posedge rst)
-        if (rst)
-            check_q <= 1'b0;
-        else
-            check_q <= read_q;
+        if (rst) begin
+            parity_read <= 1'b0;
+            check_q     <= 1'b0;
+        end else begin
+            parity_read <= read_q;
+            check_q     <= parity_read;
+        end
 
     logic crc_good;
-    assign crc_good = check_crc == check_frame[103:96];
+    assign crc_good = check_wrong == 8'd0;
 
     // deliver or blank the stubs
     always_ff @(posedge clk) begin
         out_bx <= check_bx;
-        stubs  <= (check_tags && crc_good && !check_mask) ? check_frame[95:0] : '0;
+        stubs  <= (check_tags && crc_good && !check_mask) ? check_frame : '0;
     end
 
     logic [4:0] good_frames;

@@ -65,6 +65,18 @@ module otf_link_lane (
         return (ones == 2'd3) ? 2'd3 : ones + 2'd1;
     endfunction
 
+    // Copy the eye-scan settings next to the lane, since the link's copy
+    // sits across the bank from some of its lanes. The copies are kept, or
+    // synthesis merges them back into one.
+    logic [7:0]  step;
+    logic [15:0] dwell;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        step  <= eye_step;
+        dwell <= eye_dwell;
+    end
+
     // Slip. The stream is delayed by 0 to 3 bits, and a fourth bit is taken
     // by holding the gearbox phase for one cycle, so the slip adds at most
     // three bits of latency.
@@ -283,7 +295,7 @@ module otf_link_lane (
                     if (word_valid) begin
                         settle_count <= settle_count + 2'd1;
                         if (settle_count == 2'(SETTLE_WORDS - 1)) begin
-                            dwell_count <= eye_dwell;
+                            dwell_count <= dwell;
                             state       <= SCAN_DWELL;
                         end
                     end
@@ -309,7 +321,7 @@ module otf_link_lane (
                 // follow the run of good taps
                 SCAN_RUN: begin
                     run_good  <= any_clean;
-                    scan_next <= {1'b0, scan_tap} + {1'b0, eye_step};
+                    scan_next <= {1'b0, scan_tap} + {1'b0, step};
                     if (run_restart) begin
                         run_start    <= scan_tap[6:0];
                         run_position <= first_clean;

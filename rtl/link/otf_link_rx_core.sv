@@ -31,11 +31,14 @@ module otf_link_rx_core (
     import otf_pkg::LANES;
     import otf_pkg::LANE_ENTRY_W;
 
-    // synchronize the eye-scan settings, with a step of at least 1 and a
-    // dwell of at least 2 words
+    // Synchronize the eye-scan settings, with a step of at least 1 and a
+    // dwell of at least 2 words. The registers are kept, or synthesis merges
+    // those of the two links on one word clock and drives both links' lanes
+    // from one place.
     logic [7:0]  eye_step_meta,  eye_step_sync;
     logic [15:0] eye_dwell_meta, eye_dwell_sync;
 
+    (* keep *)
     always_ff @(posedge word_clk) begin
         eye_step_meta  <= eye_step;
         eye_step_sync  <= (eye_step_meta == 8'd0) ? 8'd1 : eye_step_meta;

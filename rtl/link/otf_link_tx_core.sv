@@ -45,11 +45,14 @@ module otf_link_tx_core (
     logic [15:0]  entry_valid;
     logic [7:0]   write_crc;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     otf_link_crc u_crc (
-        .bx   (wr_data[99:96]),
-        .data (wr_data[95:0]),
-        .crc  (write_crc)
+        .bx     (wr_data[99:96]),
+        .data   (wr_data[95:0]),
+        .crc    (write_crc),
+        .parity ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     always_ff @(posedge engine_clk)
         if (wr_en)

@@ -35,9 +35,9 @@ module otf_engine_shell #(
   import otf_pkg::*;
 
   // Cycles the shell adds to the engine depth between the link buffer read
-  // and the output buffer holding the result: four to read and check, one
+  // and the output buffer holding the result: five to read and check, one
   // boundary register and one write register, and the write edge itself.
-  localparam int SHELL_DEPTH = 7;
+  localparam int SHELL_DEPTH = 8;
 
   localparam int D_MIN = 2;
   localparam int D_MAX = 12;
@@ -117,9 +117,25 @@ module otf_engine_shell #(
     eye_step  = 8'd1;
     eye_dwell = 16'd64;
     read_bx     = '0;
+    read_next   = '0;
     reading     = 1'b0;
     read_strobe = 1'b0;
     sweep_addr  = '0;
+  end
+
+  // Take the bus request into registers of the shell's own, so that its
+  // decode starts next to its loads and not at the bus crossing. Address,
+  // data and direction are held by the crossing until the answer.
+  logic        request;
+  logic        request_we;
+  logic [23:0] request_addr;
+  logic [31:0] request_wdata;
+
+  always_ff @(posedge clk) begin
+    request       <= bus_req && !rst;
+    request_we    <= bus_we;
+    request_addr  <= bus_addr;
+    request_wdata <= bus_wdata;
   end
 
   // Capture orbit marker
@@ -165,16 +181,18 @@ module otf_engine_shell #(
     else if (slot == 2'd0 && bx == 12'(PHASE_REF_BX + 3)) phase_ref <= 1'b0;
   end
 
-  // Read crossing b at slot 2 of BX b + D - 1, which leaves the link check
-  // three cycles before the engine takes the crossing in slot 0, and hold
-  // the address for a whole crossing
-  assign read_next = {1'b0, bx} + 13'd1 - 13'(d_value);
+  // Read crossing b at slot 1 of BX b + D - 1, which leaves the link check
+  // four cycles before the engine takes the crossing in slot 0, and hold
+  // the address for a whole crossing. The difference is formed at the end
+  // of the crossing before, from the BX it ends, and wrapped a cycle later.
+  always_ff @(posedge clk)
+    if (slot == 2'd2) read_next <= {1'b0, bx} + 13'd2 - 13'(d_value);
 
   always_ff @(posedge clk) begin
     read_strobe <= 1'b0;
     if (rst || realign) begin
       reading <= 1'b0;
-    end else if (slot == 2'd1) begin
+    end else if (slot == 2'd0) begin
       reading     <= aligned;
       read_strobe <= aligned;
       read_bx     <= read_next[12] ? 12'(read_next + 13'(ORBIT)) : read_next[11:0];
@@ -204,7 +222,7 @@ module otf_engine_shell #(
   end
 
   // Present the crossing to the engine in slot 0 of the next crossing. The
-  // check answers in slot 2, three cycles after the read.
+  // check answers in slot 2, four cycles after the read.
   always_ff @(posedge clk) begin
     engine_valid <= 1'b0;
     if (slot == 2'd2) begin
@@ -240,9 +258,9 @@ module otf_engine_shell #(
     .out_bx       (result_bx),
     .out_words    (result_words),
     .tbl_req      (tbl_req),
-    .tbl_we       (bus_we),
-    .tbl_addr     (bus_addr),
-    .tbl_wdata    (bus_wdata),
+    .tbl_we       (request_we),
+    .tbl_addr     (request_addr),
+    .tbl_wdata    (request_wdata),
     .tbl_ack      (tbl_ack),
     .tbl_err      (tbl_err),
     .tbl_rdata    (tbl_rdata),
@@ -290,69 +308,69 @@ module otf_engine_shell #(
     l_floor   <= 7'(d_value) + 7'(engine_crossings) + 7'd1;
   end
 
-  assign d_in_range     = bus_wdata[31:4] == '0 && bus_wdata[3:0] >= 4'(D_MIN) &&
-                          bus_wdata[3:0] <= 4'(D_MAX) && {3'd0, bus_wdata[3:0]} <= d_ceiling;
-  assign l_in_range     = bus_wdata[31:5] == '0 && bus_wdata[4:0] <= 5'(L_MAX) &&
-                          {2'd0, bus_wdata[4:0]} >= l_floor;
-  assign step_in_range  = bus_wdata[31:7] == '0 && bus_wdata[6:0] != '0;
-  assign dwell_in_range = bus_wdata[31:16] == '0 && bus_wdata[15:0] != '0;
+  assign d_in_range     = request_wdata[31:4] == '0 && request_wdata[3:0] >= 4'(D_MIN) &&
+                          request_wdata[3:0] <= 4'(D_MAX) && {3'd0, request_wdata[3:0]} <= d_ceiling;
+  assign l_in_range     = request_wdata[31:5] == '0 && request_wdata[4:0] <= 5'(L_MAX) &&
+                          {2'd0, request_wdata[4:0]} >= l_floor;
+  assign step_in_range  = request_wdata[31:7] == '0 && request_wdata[6:0] != '0;
+  assign dwell_in_range = request_wdata[31:16] == '0 && request_wdata[15:0] != '0;
 
   // Decode engine registers
-  assign writable     = bus_addr[7:0] == 8'h01 || bus_addr[7:0] == 8'h02 || bus_addr[7:0] == 8'h03 ||
-                        bus_addr[7:0] == 8'h10 || bus_addr[7:0] == 8'h11;
-  assign table_access = (bus_addr[23:7] == 17'h4) || (bus_addr[23:12] == 12'h1) ||
-                        (bus_addr[23:20] == 4'h1);
-  assign local_access = bus_addr[23:8] == 16'h1;
+  assign writable     = request_addr[7:0] == 8'h01 || request_addr[7:0] == 8'h02 || request_addr[7:0] == 8'h03 ||
+                        request_addr[7:0] == 8'h10 || request_addr[7:0] == 8'h11;
+  assign table_access = (request_addr[23:7] == 17'h4) || (request_addr[23:12] == 12'h1) ||
+                        (request_addr[23:20] == 4'h1);
+  assign local_access = request_addr[23:8] == 16'h1;
 
-  // Pick the addressed lane of every link a cycle before the read, so that
-  // the 32-lane multiplexer is split at the links. The address is held from
-  // the request to the answer.
+  // Pick the addressed lane of every link, then the link, before the read,
+  // so that the 32-lane multiplexer takes two cycles of its own. The address
+  // is held from the request to the answer.
   logic [12:0] lane_pick [LINKS];
+  logic [12:0] lane_word;
 
-  always_ff @(posedge clk)
-    for (int i = 0; i < LINKS; i++) lane_pick[i] <= lane_sync[104*i + 13*bus_addr[2:0] +: 13];
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LINKS; i++) lane_pick[i] <= lane_sync[104*i + 13*request_addr[2:0] +: 13];
+    lane_word <= lane_pick[request_addr[4:3]];
+  end
 
   always_comb begin
     local_err   = 1'b0;
     local_rdata = '0;
-    casez (bus_addr[7:0])
+    casez (request_addr[7:0])
       8'h00: local_rdata = {4'd0, read_bx, realignments, 7'd0, aligned};
       8'h01: begin
         local_rdata = 32'(d_value);
-        local_err   = bus_we && !d_in_range;
+        local_err   = request_we && !d_in_range;
       end
       8'h02: begin
         local_rdata = 32'(l_value);
-        local_err   = bus_we && !l_in_range;
+        local_err   = request_we && !l_in_range;
       end
       8'h03: begin
         local_rdata = 32'(link_mask);
-        local_err   = bus_we && bus_wdata[31:4] != '0;
+        local_err   = request_we && request_wdata[31:4] != '0;
       end
       8'h04: local_rdata = 32'(link_locked);
-      8'b0000_10??: local_rdata = 32'(crc_count[bus_addr[1:0]]);
-      8'b0000_11??: local_rdata = 32'(tag_count[bus_addr[1:0]]);
+      8'b0000_10??: local_rdata = 32'(crc_count[request_addr[1:0]]);
+      8'b0000_11??: local_rdata = 32'(tag_count[request_addr[1:0]]);
       8'h10: begin
         local_rdata = 32'(eye_step);
-        local_err   = bus_we && !step_in_range;
+        local_err   = request_we && !step_in_range;
       end
       8'h11: begin
         local_rdata = 32'(eye_dwell);
-        local_err   = bus_we && !dwell_in_range;
+        local_err   = request_we && !dwell_in_range;
       end
       8'b010?_????: begin
-        local_rdata = {14'd0, lane_pick[bus_addr[4:3]][11 +: 2], 4'd0,
-                       lane_pick[bus_addr[4:3]][7 +: 4], 1'b0,
-                       lane_pick[bus_addr[4:3]][6:0]};
+        local_rdata = {14'd0, lane_word[11 +: 2], 4'd0, lane_word[7 +: 4], 1'b0, lane_word[6:0]};
       end
       default: local_err = 1'b1;
     endcase
-    if (bus_we && !writable) local_err = 1'b1;
+    if (request_we && !writable) local_err = 1'b1;
   end
 
-  // Register the local read before the answer, two cycles after the request:
-  // one cycle for the lane pick, one for the decode. The address is held
-  // from the request to the answer.
+  // Register the local read before the answer, three cycles after the
+  // registered request: two for the lane pick, one for the decode.
   logic [1:0]  local_wait;
   logic        local_err_q;
   logic        local_write_q;
@@ -362,9 +380,9 @@ module otf_engine_shell #(
   // lane status read, which has no write, is taken again once its lane pick
   // is there.
   always_ff @(posedge clk) begin
-    if (local_wait == 2'd0 || (local_wait == 2'd2 && bus_addr[7:5] == 3'b010)) begin
+    if (local_wait == 2'd0 || (local_wait == 2'd2 && request_addr[7:5] == 3'b010)) begin
       local_err_q   <= !local_access || local_err;
-      local_write_q <= bus_we && local_access && !local_err;
+      local_write_q <= request_we && local_access && !local_err;
       local_rdata_q <= local_access ? local_rdata : '0;
     end
   end
@@ -390,12 +408,12 @@ module otf_engine_shell #(
       local_wait <= 2'd0;
     end else if (local_wait != 2'd0) begin
       local_wait <= local_wait - 2'd1;
-    end else if (bus_req) begin
+    end else if (request) begin
       if (table_access) begin
         tbl_req    <= 1'b1;
         table_wait <= 1'b1;
       end else begin
-        local_wait <= 2'd2;
+        local_wait <= 2'd3;
       end
     end
   end
@@ -411,12 +429,12 @@ module otf_engine_shell #(
     end else if (local_wait == 2'd1 && local_write_q && !rst) begin
       // The write lands with the answer, from the decode of the request
       // cycle; address and data are held until the answer.
-      case (bus_addr[7:0])
-        8'h01:   d_value   <= bus_wdata[3:0];
-        8'h02:   l_value   <= bus_wdata[4:0];
-        8'h03:   link_mask <= bus_wdata[3:0];
-        8'h10:   eye_step  <= bus_wdata[7:0];
-        default: eye_dwell <= bus_wdata[15:0];
+      case (request_addr[7:0])
+        8'h01:   d_value   <= request_wdata[3:0];
+        8'h02:   l_value   <= request_wdata[4:0];
+        8'h03:   link_mask <= request_wdata[3:0];
+        8'h10:   eye_step  <= request_wdata[7:0];
+        default: eye_dwell <= request_wdata[15:0];
       endcase
     end
   end

@@ -24,20 +24,26 @@ module otf_link_check (
   logic         tags_good;
   logic         crc_good;
 
-  // Register the asynchronous read, one stage more for the three-cycle check
-  logic         read_r;
-  logic [11:0]  bx_r;
-  logic [143:0] entries_r;
-  logic         mask_r;
+  // Register the asynchronous read, then delay it two cycles more to match
+  // the four cycles of the link check
+  logic         read_r [2];
+  logic [11:0]  bx_r [2];
+  logic [143:0] entries_r [2];
+  logic         mask_r [2];
+
   always_ff @(posedge clk) begin
-    read_r    <= read && !rst;
-    bx_r      <= read_bx;
-    entries_r <= rd_data;
-    mask_r    <= mask;
-    read_q  <= read_r && !rst;
-    bx_q    <= bx_r;
-    entries <= entries_r;
-    mask_q  <= mask_r;
+    read_r[0]    <= read && !rst;
+    bx_r[0]      <= read_bx;
+    entries_r[0] <= rd_data;
+    mask_r[0]    <= mask;
+    read_r[1]    <= read_r[0] && !rst;
+    bx_r[1]      <= bx_r[0];
+    entries_r[1] <= entries_r[0];
+    mask_r[1]    <= mask_r[0];
+    read_q       <= read_r[1] && !rst;
+    bx_q         <= bx_r[1];
+    entries      <= entries_r[1];
+    mask_q       <= mask_r[1];
   end
 
   // Check locks, tags and CRC
@@ -50,7 +56,7 @@ module otf_link_check (
     crc_good = otf_pkg::crc8(bx_q[3:0], frame[95:0]) == frame[103:96];
   end
 
-  // Answer two cycles after the read
+  // Answer four cycles after the read
   always_ff @(posedge clk) begin
     out_valid <= read_q && !rst;
     out_bx    <= bx_q;

@@ -178,9 +178,9 @@ module tb_engine_shell;
   endfunction
 
   // Crossing on the link buffer address in a given cycle. Crossing b is read
-  // in slot 2 of BX b + D - 1 and its address is held for a whole crossing.
+  // in slot 1 of BX b + D - 1 and its address is held for a whole crossing.
   function automatic int read_crossing(input int bx_now, input int slot_now, input int d);
-    return wrap(bx_now + (slot_now == 2 ? 1 : 0) - d);
+    return wrap(bx_now + (slot_now == 0 ? 0 : 1) - d);
   endfunction
 
   task automatic fail(input string message);
@@ -195,11 +195,11 @@ module tb_engine_shell;
     if (settled_before && !settled) foreach (clean_read[i]) clean_read[i] = 1'b0;
     settled_before = settled;
 
-    // link buffer read in slot 2 of BX b + D - 1
+    // Check the link buffer read in slot 1 of BX b + D - 1
     if (settled && link_rd_addr != 4'(read_crossing(bx, slot, d_now)))
       fail($sformatf("read address %0d, expected %0d", link_rd_addr, read_crossing(bx, slot, d_now) % 16));
 
-    // engine input in slot 0 of BX b + D + 1, after three link check cycles
+    // Check the engine input in slot 0 of BX b + D + 1, four cycles after the read
     if (dut.engine.in_valid && slot != 0) fail("engine input outside slot 0");
     if (rst) begin
       pending_bx.delete();
@@ -231,7 +231,9 @@ module tb_engine_shell;
       end
     end
 
-    // output buffer write at (b + L) mod 3564 mod 16, a crossing ahead of its read
+    // Check the output buffer write at (b + L) mod 3564 mod 16, a crossing
+    // ahead of its read, and the engine depth plus eight shell cycles from
+    // the start of the link buffer read to the write edge
     write_clean = 1'b0;
     write_words = '0;
     if (out_wr_en && out_wr_data[108]) begin
@@ -250,20 +252,25 @@ module tb_engine_shell;
     if (settled && out_wr_en && out_wr_data[108] && write_clean) begin
       int b;
       int age;
-      b = int'(out_wr_data[107:96]);
-      age = wrap(bx - b);
+      int cycles;
+      b      = int'(out_wr_data[107:96]);
+      age    = wrap(bx - b);
+      cycles = 3 * (age - d_now) + slot + 3;
       if (out_wr_addr != 4'(wrap(b + l_now) % 16))
         fail($sformatf("bx %0d written to entry %0d", b, out_wr_addr));
       if (3 * age + slot + 1 > 3 * (l_now - 1))
         fail($sformatf("bx %0d written %0d cycles after its read, too late for L = %0d",
-                       b, 3 * (age - d_now) + slot + 1, l_now));
+                       b, cycles, l_now));
+      if (cycles != engine_depth + 8)
+        fail($sformatf("bx %0d written %0d cycles after its read, expected %0d",
+                       b, cycles, engine_depth + 8));
       if (out_wr_data[95:0] != write_words) fail($sformatf("results of bx %0d", b));
       writes_checked++;
     end
     if (out_wr_en && !out_wr_data[108] && aligned_before && !rst) fail("empty entry written while aligned");
     aligned_before = aligned;
 
-    // entry c mod 16 holds crossing c - L at the start of crossing c
+    // Check that entry c mod 16 holds crossing c - L at the start of crossing c
     if (settled && slot == 0 && clean_read[wrap(bx - l_now)]) begin
       int entry;
       int b;
@@ -275,7 +282,7 @@ module tb_engine_shell;
         entries_checked++;
     end
 
-    // phase reference from slot 1 of BX 2 to slot 1 of BX 5
+    // Check the phase reference from slot 1 of BX 2 to slot 1 of BX 5
     if (slot == 0 && bx == 2) pulse_expected = aligned && crossings >= settled_from;
     if (phase_ref) begin
       pulse_length++;
@@ -296,9 +303,14 @@ module tb_engine_shell;
   int request_bx;
   int request_slot;
 
+  function automatic bit table_address(input logic [23:0] address);
+    return address[23:7] == 17'h4 || address[23:12] == 12'h1 || address[23:20] == 4'h1;
+  endfunction
+
   task automatic access(input bit write, input logic [23:0] address, input logic [31:0] value,
                         output bit error, output logic [31:0] data);
     int cycles;
+    int table_cycles;
     @(negedge clk);
     bus_req      = 1'b1;
     bus_we       = write;
@@ -309,16 +321,33 @@ module tb_engine_shell;
     @(negedge clk);
     bus_req = 1'b0;
     cycles = 0;
+    table_cycles = dut.engine.tbl_req ? 0 : -1;
     while (!bus_ack && cycles < 64) begin
       @(negedge clk);
       cycles++;
+      if (dut.engine.tbl_req && table_cycles < 0) begin
+        table_cycles = cycles;
+        if (dut.engine.tbl_addr != address || dut.engine.tbl_we != write || (write && dut.engine.tbl_wdata != value))
+          fail($sformatf("table request for %06x carries %06x", address, dut.engine.tbl_addr));
+      end
     end
     if (!bus_ack) fail($sformatf("no answer at %06x", address));
 
-    // Expect the shell's own page answered two cycles after the edge that
-    // takes the request
-    if (bus_ack && address[23:8] == 16'h0001 && cycles != 2)
-      fail($sformatf("answer at %06x %0d cycles after the request, expected 2", address, cycles));
+    // Expect a table access passed to the engine one cycle after the request
+    // and no other access passed at all
+    if (table_address(address) && table_cycles != 1)
+      fail($sformatf("table request for %06x %0d cycles after the request, expected 1", address, table_cycles));
+    if (!table_address(address) && table_cycles >= 0)
+      fail($sformatf("table request for %06x outside the tables", address));
+
+    // Expect the shell's own page answered at the fourth edge after the edge
+    // that takes the request, with a write already in effect
+    if (bus_ack && address[23:8] == 16'h0001 && cycles != 4)
+      fail($sformatf("answer at %06x %0d cycles after the request, expected 4", address, cycles));
+    if (bus_ack && !bus_err && write && address == 24'h000101 && dut.d_value != 4'(value))
+      fail($sformatf("D is %0d when the write of %0d is answered", dut.d_value, value));
+    if (bus_ack && !bus_err && write && address == 24'h000102 && l_value != 5'(value))
+      fail($sformatf("L is %0d when the write of %0d is answered", l_value, value));
     error = bus_err;
     data  = bus_rdata;
   endtask
@@ -406,7 +435,7 @@ module tb_engine_shell;
     foreach (buffer[i, j]) buffer[i][j] = '0;
     for (int i = 0; i < 32; i++) lane_status[13*i +: 13] = 13'(i * 301 + 5);
     engine_depth = dut.engine.ENGINE_DEPTH;
-    e = (engine_depth + 7 + 2) / 3;
+    e = (engine_depth + 8 + 2) / 3;
     $display("tb_engine_shell: engine depth %0d cycles, %0d crossings with the shell", engine_depth, e);
 
     repeat (10) @(posedge clk);
@@ -482,6 +511,8 @@ module tb_engine_shell;
 
     $display("tb_engine_shell: configuration clear");
     settled_from = 1 << 30;
+    for (int i = 0; i < pending_clean.size(); i++) pending_clean[i] = 1'b0;
+    foreach (clean_read[i]) clean_read[i] = 1'b0;
     @(negedge clk);
     config_clear = 1'b1;
     @(negedge clk);
@@ -500,7 +531,9 @@ module tb_engine_shell;
     settled_from = 1 << 30;
     bx = 2007;
     wait (bx == 10);
-    expect_read(24'h000100, {4'd0, 12'(read_crossing(10, 0, d_now)), 8'd1, 7'd0, 1'b1}, 1'b0);
+    // Expect the crossing on the read address in slot 1, the cycle that
+    // decodes a request made in slot 0
+    expect_read(24'h000100, {4'd0, 12'(read_crossing(10, 1, d_now)), 8'd1, 7'd0, 1'b1}, 1'b0);
     if (request_bx != 10 || request_slot != 0) fail("status read not requested in slot 0 of BX 10");
 
     $display("tb_engine_shell: engine reset");

@@ -12,6 +12,53 @@ them and writes its routed netlist. The release target never does.
 Seed 3 of commit 4571efe also had `--detailed-timing-report`, which adds the
 routed delay of every net to the report.
 
+## Commit 981041b: register writes, pT read-back and link check pipelined
+
+The netlist of commit 981041b (47,814 flip-flops, 54,241 LUT4, 65,575
+TRELLIS_COMB or 78 %) ran on seeds 1 to 4 side by side, all with the detailed
+timing report, while CI and other simulations shared the machine. Seeds 4 and
+1 finished after 36 and 43 minutes.
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 4 |
+| --- | --- | --- | --- |
+| `engine_clk` | 120.00 | 107.8 FAIL | 105.9 FAIL |
+| left word clock | 140.02 | 144.1 | 121.0 FAIL |
+| right word clock | 140.02 | 133.8 FAIL | 164.8 |
+| output word clock | 140.02 | 196.8 | 199.0 |
+| `osc_clk` | 125.00 | 155.4 | 194.1 |
+| `usb_clk` | 60.00 | 141.7 | 135.0 |
+
+Late endpoints of `engine_clk` in seed 1 (`scripts/pnr_endpoints.py`, margin
+0.3 ns):
+
+| Register | Endpoints | Latest arrival (ns) | Slack (ns) |
+| --- | --- | --- | --- |
+| engine shell `local_rdata_q` | 32 | 9.14 | -0.81 |
+| engine shell `lane_pick` | 13 | 8.96 | -0.62 |
+| engine shell `eye_dwell` | 16 | 8.86 | -0.53 |
+| engine shell `local_err_q`, `local_write_q` | 2 | 8.85 | -0.52 |
+| link check `mask` | 1 | 8.85 | -0.51 |
+| link check `entries_q` | 3 | 8.75 | -0.42 |
+| link check `check_crc` | 1 | 8.43 | -0.10 |
+
+The pT code, the sorter and the triplets are off the list. What is left
+starts at the bus crossing's address and data registers, which drive the
+decode of every engine shell register and a 416-bit lane-status multiplexer
+across the die, and at the link buffers' read address. Both word clocks
+failed on one seed each through a single long hop from the eye-scan step
+register to a lane (6.28 ns in seed 1, 6.90 ns in seed 4): synthesis had
+merged the step registers of the two links of a side into one.
+
+Fixes, in the commit after 981041b: the engine shell registers the bus
+request before it decodes it (the answer moves to the fourth edge after the
+request); the lane status is picked per link and then per lane over two
+cycles; the link check forms the CRC group parities, then each CRC bit
+against the received one, then the compare, and the shell reads the link
+buffers one cycle earlier again (slot 1 of BX b + D - 1); the read address
+difference is formed a cycle ahead of its wrap; the pT code and priority
+writes are decoded a cycle ahead; and every lane keeps its own copy of the
+eye-scan settings.
+
 ## Commit 52d12c5: worst paths of 4571efe pipelined
 
 The netlist of commit 52d12c5 (47,412 flip-flops, 54,002 LUT4, 65,336
@@ -65,7 +112,7 @@ register; the pT code read-back shared the lane-0 lookup multiplexer with the
 data path; the local read still multiplexed 32 lanes in one cycle; and the
 link check ran its CRC trees, compare and blanking in one cycle.
 
-Fixes, in the commit after 52d12c5: register writes land two cycles after the
+Fixes, in commit 981041b: register writes land two cycles after the
 request from the registered decode; the pT code read-back has its own
 two-stage multiplexer; the lane status is picked per link a cycle ahead; the
 link check registers the CRC and the tag check before the compare, and the
