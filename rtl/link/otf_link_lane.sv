@@ -124,12 +124,21 @@ module otf_link_lane (
         end
     end
 
+    // Find the orbit marker (a one after one zero and one one) as the word is
+    // loaded, so that the lock logic starts from a register. The sync bits of
+    // the two words before are in sync_history by then.
+    logic       marker_q;
+    logic [1:0] sync_history;
+
     always_ff @(posedge clk) begin
         gathered <= gathered_next[11:0];
-        if (phase == 3'd3)
-            word <= gathered_next[15:2];
-        else if (phase == 3'd6)
-            word <= gathered_next[13:0];
+        if (phase == 3'd3) begin
+            word     <= gathered_next[15:2];
+            marker_q <= gathered_next[15] && sync_history[0] && !sync_history[1];
+        end else if (phase == 3'd6) begin
+            word     <= gathered_next[13:0];
+            marker_q <= gathered_next[13] && sync_history[0] && !sync_history[1];
+        end
     end
 
     // Alignment state
@@ -148,7 +157,6 @@ module otf_link_lane (
     logic [1:0]  window_errors;
     logic [1:0]  orbit_wraps;
     logic [1:0]  lock_ones;
-    logic [1:0]  sync_history;
     logic [11:0] bx;
     logic        bx_last;
 
@@ -195,7 +203,7 @@ module otf_link_lane (
 
     assign sync_value  = word[13];
     assign lock_error  = sync_error(sync_value, lock_ones);
-    assign marker      = sync_value && sync_history[0] && !sync_history[1];
+    assign marker      = marker_q;
     // bx_last marks bx = ORBIT - 1 from a register, so that the orbit wrap
     // never waits for the counter's carry chain and compare.
     assign bx_next     = bx_last ? 12'd0 : bx + 12'd1;

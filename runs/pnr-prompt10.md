@@ -16,17 +16,22 @@ routed delay of every net to the report.
 
 The netlist of commit 981041b (47,814 flip-flops, 54,241 LUT4, 65,575
 TRELLIS_COMB or 78 %) ran on seeds 1 to 4 side by side, all with the detailed
-timing report, while CI and other simulations shared the machine. Seeds 4 and
-1 finished after 36 and 43 minutes.
+timing report, while CI and other simulations shared the machine. Seeds 4, 1
+and 3 finished after 36, 43 and 60 minutes. Seed 2 was stopped by hand after
+an hour, still routing with 62,712 arcs left, and has no result.
 
-| Clock | Constraint (MHz) | Seed 1 | Seed 4 |
-| --- | --- | --- | --- |
-| `engine_clk` | 120.00 | 107.8 FAIL | 105.9 FAIL |
-| left word clock | 140.02 | 144.1 | 121.0 FAIL |
-| right word clock | 140.02 | 133.8 FAIL | 164.8 |
-| output word clock | 140.02 | 196.8 | 199.0 |
-| `osc_clk` | 125.00 | 155.4 | 194.1 |
-| `usb_clk` | 60.00 | 141.7 | 135.0 |
+| Clock | Constraint (MHz) | Seed 1 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- |
+| `engine_clk` | 120.00 | 107.8 FAIL | 122.6 | 105.9 FAIL |
+| left word clock | 140.02 | 144.1 | 156.7 | 121.0 FAIL |
+| right word clock | 140.02 | 133.8 FAIL | 126.7 FAIL | 164.8 |
+| output word clock | 140.02 | 196.8 | 194.8 | 199.0 |
+| `osc_clk` | 125.00 | 155.4 | 158.9 | 194.1 |
+| `usb_clk` | 60.00 | 141.7 | 127.3 | 135.0 |
+
+Seed 3 is the first run in which `engine_clk` meets 120 MHz; only its right
+word clock fails, in the lane's orbit-lock logic (BX counter 7.89 ns, marker
+`found` 7.49 ns, sync history 7.35 ns against 7.14 ns).
 
 Late endpoints of `engine_clk` in seed 1 (`scripts/pnr_endpoints.py`, margin
 0.3 ns):
@@ -57,7 +62,9 @@ against the received one, then the compare, and the shell reads the link
 buffers one cycle earlier again (slot 1 of BX b + D - 1); the read address
 difference is formed a cycle ahead of its wrap; the pT code and priority
 writes are decoded a cycle ahead; and every lane keeps its own copy of the
-eye-scan settings.
+eye-scan settings. The lane also finds the orbit marker as the word is loaded,
+from the two sync bits before, so that its orbit-lock logic starts from a
+register.
 
 ## Commit 52d12c5: worst paths of 4571efe pipelined
 
