@@ -37,3 +37,30 @@ so no checked frame was lost, but when the losses happened was not looked
 into. The run had no resets and no
 injected CRC errors, and the readout is not part of the testbench. Three
 candidates in one crossing are rare in this data (known issue 7 of the README).
+
+## Rerun after the triplet cut
+
+The comparison was repeated with `make million` on the RTL of commit 4571efe
+(triplet depth 10, engine depth 30, link reset per lane), with place-and-route
+runs and other simulations sharing the machine:
+
+    top: host.hex played and answered by crossing 380703, checks start at crossing 380879
+    top: first checked frame BX 16, latency 449.053 ns (17.962 crossings)
+    top: 1010812 frames checked from BX 16, 179350 with two or more candidates, 0 with the reset link empty, 0 crossings in reset gaps
+    top: usb 106524 bytes sent, 4580 received, receiver lost word lock 8 times and BX lock 2 times
+    top: 1391712 crossings simulated
+    top: latency min 449.053 ns (17.962 crossings), max 449.053 ns (17.962 crossings)
+    top: PASS short build/cases/million
+    top-million: passed in 3965 s
+
+| Figure | Commit 7a1886c | Commit 4571efe |
+| --- | --- | --- |
+| Frames checked | 1,000,124 | 1,010,812 |
+| Mismatches | 0 | 0 |
+| Latency | 449.053 ns | 449.053 ns |
+| Wall time | 5231 s | 3965 s |
+
+The table load was answered earlier, as in the 100,000-crossing rerun, so
+checking began sooner and covered more frames. The RTL has changed again since
+(the later commits of the place-and-route record); those commits were checked
+with the CI scenarios only.
