@@ -93,6 +93,28 @@ def verify(folder, triplets, checked_from, sample=None, rng=None, rest_sample=No
     return bad_frames
 
 
+def write_directed(out, name, config, data, description, counts_wanted, seed):
+    # Load only the table entries the data use, then write and check the case
+    used = np.zeros(config.pattern.shape, dtype=bool)
+    used_mean = np.zeros(config.mean.shape, dtype=bool)
+    classifier.classify_many(config, data, used=used, used_mean=used_mean)
+
+    stream = stimulus.HostStream()
+    loaded = stimulus.load_tables(stream, config, pattern_mask=used, mean_mask=used_mean)
+    leadin = stimulus.lead_in(len(stream.request), 8, 16)
+    stubs = np.concatenate([np.zeros((leadin + CHECK_OFFSET, 12, 2), np.uint16), data,
+                            np.zeros((TAIL, 12, 2), np.uint16)])
+    start_bx = start_of(leadin)
+    log(f"{name}: {len(stream.request)} host bytes, lead-in {leadin} crossings, start_bx {start_bx}")
+    expected = stimulus.write_case(out, loaded, stubs, start_bx, CHECK_OFFSET, stream, seed,
+                                   description, log=log)
+    counts = (expected[:, :3] != 0).sum(axis=1)[leadin + CHECK_OFFSET:leadin + CHECK_OFFSET + len(data)]
+    log(f"{name}: candidates per data crossing {counts.tolist()}")
+    if counts.tolist() != counts_wanted:
+        raise SystemExit(f"{name}: unexpected candidate counts")
+    verify(out, 10, 0)
+
+
 def two_muon_ghost(out, fitted, seed):
     # Muon A on stub 0 and muon C on stub 1 of every layer. A's layer 1 hit
     # sits right of A and C's layer 5 hit left of C, so A's second candidate
@@ -129,25 +151,8 @@ def two_muon_ghost(out, fitted, seed):
     # Place the pair, an empty crossing, the pair moved twice and A alone
     data = np.stack([crossing(0), np.zeros((12, 2), np.uint16), crossing(-300),
                      crossing(200, with_c=False), crossing(317)])
-    used = np.zeros(config.pattern.shape, dtype=bool)
-    used_mean = np.zeros(config.mean.shape, dtype=bool)
-    classifier.classify_many(config, data, used=used, used_mean=used_mean)
-
-    stream = stimulus.HostStream()
-    loaded = stimulus.load_tables(stream, config, pattern_mask=used, mean_mask=used_mean)
-    leadin = stimulus.lead_in(len(stream.request), 8, 16)
-    stubs = np.concatenate([np.zeros((leadin + CHECK_OFFSET, 12, 2), np.uint16), data,
-                            np.zeros((TAIL, 12, 2), np.uint16)])
-    start_bx = start_of(leadin)
-    log(f"two_muon_ghost: {len(stream.request)} host bytes, lead-in {leadin} crossings, start_bx {start_bx}")
-    expected = stimulus.write_case(out, loaded, stubs, start_bx, CHECK_OFFSET, stream, seed,
-                                   "two close muons where pairwise ghost busting would keep one",
-                                   log=log)
-    counts = (expected[:, :3] != 0).sum(axis=1)[leadin + CHECK_OFFSET:leadin + CHECK_OFFSET + len(data)]
-    log(f"two_muon_ghost: candidates per data crossing {counts.tolist()}")
-    if counts.tolist() != [2, 0, 2, 1, 2]:
-        raise SystemExit("two_muon_ghost: unexpected candidate counts")
-    verify(out, 10, 0)
+    write_directed(out, "two_muon_ghost", config, data,
+                   "two close muons where pairwise ghost busting would keep one", [2, 0, 2, 1, 2], seed)
 
 
 def three_muons(out, fitted, seed):
@@ -207,25 +212,9 @@ def three_muons(out, fitted, seed):
     # Place the three, an empty crossing, the three moved, P and Q alone, the four and the three moved back
     data = np.stack([crossing(three), np.zeros((12, 2), np.uint16), crossing(three, 100),
                      crossing(three, without="R"), crossing(four), crossing(three, -80)])
-    used = np.zeros(config.pattern.shape, dtype=bool)
-    used_mean = np.zeros(config.mean.shape, dtype=bool)
-    classifier.classify_many(config, data, used=used, used_mean=used_mean)
-
-    stream = stimulus.HostStream()
-    loaded = stimulus.load_tables(stream, config, pattern_mask=used, mean_mask=used_mean)
-    leadin = stimulus.lead_in(len(stream.request), 8, 16)
-    stubs = np.concatenate([np.zeros((leadin + CHECK_OFFSET, 12, 2), np.uint16), data,
-                            np.zeros((TAIL, 12, 2), np.uint16)])
-    start_bx = start_of(leadin)
-    log(f"three_muons: {len(stream.request)} host bytes, lead-in {leadin} crossings, start_bx {start_bx}")
-    expected = stimulus.write_case(out, loaded, stubs, start_bx, CHECK_OFFSET, stream, seed,
-                                   "three muons that survive ghost busting, and four where the fourth is left out",
-                                   log=log)
-    counts = (expected[:, :3] != 0).sum(axis=1)[leadin + CHECK_OFFSET:leadin + CHECK_OFFSET + len(data)]
-    log(f"three_muons: candidates per data crossing {counts.tolist()}")
-    if counts.tolist() != [3, 0, 3, 2, 3, 3]:
-        raise SystemExit("three_muons: unexpected candidate counts")
-    verify(out, 10, 0)
+    write_directed(out, "three_muons", config, data,
+                   "three muons that survive ghost busting, and four where the fourth is left out",
+                   [3, 0, 3, 2, 3, 3], seed)
 
 
 def short(out, fitted, seed, crossings=200, eye_step=8, eye_dwell=16):

@@ -65,7 +65,7 @@ names the run record or commit it comes from. Records are in `runs/`.
 | Latency on the pins | 449.053 ns (17.96 crossings) in every checked frame of every scenario, limit 24 crossings | `make top-ci`, `doc/verification.rst` |
 | Planted faults | 4 of 4 caught (pin site, prep, sorter, triplet) | `tests/faults/table.csv`, `make mutations`, CI |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
-| Full place and route of the prompt image | ten triplets, 32 input and 8 output lanes placed and routed on seeds 1, 2 and 3 with `--timing-allow-fail`: 64 % LUT4, 56 % flip-flops, 120 DP16KD; output word clock, `osc_clk` and `usb_clk` met on every seed, left word clock met on seed 3 | `runs/pnr-prompt10.md`, commit 4571efe |
+| Full place and route of the prompt image | ten triplets, 32 input and 8 output lanes placed and routed with `--timing-allow-fail` on three seeds each of commits 4571efe, 52d12c5 and 981041b: 64 % LUT4, 56 to 57 % flip-flops, 120 DP16KD; output word clock, `osc_clk` and `usb_clk` met on every finished seed; `engine_clk` met (122.6 MHz) on seed 3 of 981041b | `runs/pnr-prompt10.md` |
 | Clock structure | bridged edge clocks and two dividers per side place, route and pack | `runs/clocktest.md` |
 | Units alone at a third over their clock | triplet 174.3, refsel 197.6, sorter 218.9, prep 288.4 MHz at 160 MHz; link receiver fabric 203.5 MHz at 187 MHz; output link 220.1 MHz; link check 237.3 MHz; bridge 155.3 MHz at 80 MHz | `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/shell-ooc.md` |
 | CI | `.ci/run` from a fresh clone with an empty HOME passes in 1065 s (17 min 45 s), with place-and-route runs beside it on the same machine | commit c8657de |
@@ -74,7 +74,7 @@ names the run record or commit it comes from. Records are in `runs/`.
 
 | Item | State | Source |
 | --- | --- | --- |
-| Clocks of the full image | `engine_clk` 112.6, 110.2 and 92.4 MHz against 120; left word clock 125.3, 131.0 and 141.9 MHz and right word clock 130.4, 134.7 and 129.9 MHz against 140 (seeds 1, 2, 3); fixes for the worst paths are in commit 52d12c5, not yet placed and routed | `runs/pnr-prompt10.md`, commit 4571efe |
+| Clocks of the full image | no seed has met every clock yet. Commit 981041b: `engine_clk` 107.8, 122.6 and 105.9 MHz against 120, right word clock 133.8, 126.7 and 164.8 MHz and left word clock 144.1, 156.7 and 121.0 MHz against 140 (seeds 1, 3, 4) | `runs/pnr-prompt10.md`, commit 981041b |
 | Timing closure of every clock, hold, four seeds | not met; the release target fails until it is | `runs/pnr-prompt10.md` |
 | Displaced image, network, readout, MAC, MDIO, playback, clock-loss monitor | specified, not built; ports held idle | `doc/specification.rst` |
 | Shell placement lock | not done | `doc/specification.rst`, "Floorplan and the shell" |
@@ -90,10 +90,12 @@ they pass.
    nextpnr) against the 45,800 budgeted. It places and routes, but routing is
    three quarters of the delay of every failing path (`runs/pnr-prompt10.md`,
    review row R18).
-2. `engine_clk` and the input word clocks fail on the routed design of commit
-   4571efe. The worst paths (sorter keep, engine shell register read, link
-   buffer write) are pipelined in commit 52d12c5, which has not been placed and
-   routed yet.
+2. No place-and-route seed has met every clock. On commit 981041b one seed
+   met `engine_clk` and failed only the right word clock in the lane's
+   orbit-lock logic, and the others failed `engine_clk` from the bus-request
+   decode and the link check. Seeds also vary widely (92 to 123 MHz for
+   `engine_clk` over the runs so far), and one seed of each of the last two
+   commits was stopped after an hour of routing in congestion.
 3. Hold is not shown. nextpnr prints hold results only when it finds a
    violation, so `scripts/pnr_summary.py --strict` fails on every run.
 4. The link receivers are about three times their budget (4,777 LUT cells per
