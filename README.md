@@ -68,7 +68,7 @@ names the run record or commit it comes from. Records are in `runs/`.
 | Full place and route of the prompt image | ten triplets, 32 input and 8 output lanes placed and routed with `--timing-allow-fail` on three seeds each of commits 4571efe, 52d12c5 and 981041b: 64 % LUT4, 56 to 57 % flip-flops, 120 DP16KD; output word clock, `osc_clk` and `usb_clk` met on every finished seed; `engine_clk` met (122.6 MHz) on seed 3 of 981041b | `runs/pnr-prompt10.md` |
 | Clock structure | bridged edge clocks and two dividers per side place, route and pack | `runs/clocktest.md` |
 | Units alone at a third over their clock | triplet 174.3, refsel 197.6, sorter 218.9, prep 288.4 MHz at 160 MHz; link receiver fabric 203.5 MHz at 187 MHz; output link 220.1 MHz; link check 237.3 MHz; bridge 155.3 MHz at 80 MHz | `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/shell-ooc.md` |
-| CI | `.ci/run` from a fresh clone with an empty HOME passes in 1065 s (17 min 45 s), with place-and-route runs beside it on the same machine | commit c8657de |
+| CI | `.ci/run` from a fresh clone with an empty HOME passes in 663 s (11 min), with four place-and-route runs and a 100,000-crossing simulation beside it on the same machine | commit b8bd4ea |
 
 ### Open
 
