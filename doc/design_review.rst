@@ -188,9 +188,10 @@ Found during the design
      - medium
      - The bound is stated in the specification's "Output phase". The
        reference flop and its sampling flop are the only path on it.
-     - The routed delay of the path is to be read from the place-and-route
-       report; clock insertion across the two PLLs is not reported by
-       nextpnr, so the bound is not shown yet.
+     - The routed arrival at the sampling flip-flop, 1.34 ns to 1.41 ns after
+       the launching edge, was read from the detailed timing report of a full
+       run (``runs/pnr-prompt10.md``). Clock insertion across the two PLLs is
+       not reported by nextpnr, so the bound is not shown yet.
    * - R14
      - The output buffer check compared (b + L) mod 4096 with the output
        crossing, which fails at every orbit wrap.
