@@ -61,7 +61,7 @@ names the run record or commit it comes from. Records are in `runs/`.
 | Triplet, prep, sorter against the specification | 2,511 triplet crossings, 4,018 prep and 4,003 sorter vectors, no mismatch; measured depths 10, 2 and 6 cycles | `make unit`, CI |
 | Top-level testbench, CI scenarios | short case, two-muon ghost case (two candidates), three-candidate case, one link reset in mid-traffic, output resets on even and odd crossings, all frames match the model | `make top-ci`, CI |
 | Million-crossing comparison | 1,010,812 frames at full rate, no mismatch, latency 449.053 ns in every frame | `runs/top-million.md`, RTL of commit 4571efe |
-| 100,000-crossing run | 110,814 frames, no mismatch, 1319 s | `runs/top-100k.md`, RTL of commit 4571efe |
+| 100,000-crossing run | 107,250 frames, no mismatch, 1172 s | `runs/top-100k.md`, RTL of commit b8bd4ea |
 | Latency on the pins | 449.053 ns (17.96 crossings) in every checked frame of every scenario, limit 24 crossings | `make top-ci`, `doc/verification.rst` |
 | Planted faults | 4 of 4 caught (pin site, prep, sorter, triplet) | `tests/faults/table.csv`, `make mutations`, CI |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |

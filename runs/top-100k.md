@@ -118,3 +118,28 @@ The table load was answered 3,899 crossings earlier than on commit 7a1886c, so
 checking started earlier and covered more of the lead-in. A triplet now
 acknowledges a table access two cycles sooner, which is the likely reason; it
 was not measured separately.
+
+## Rerun on the pipelined shell
+
+The run was repeated with `make top-100k` on the RTL of commit b8bd4ea (link
+check in four cycles, bus request registered in the engine shell, sorter depth
+6, orbit marker found at word load), with four place-and-route runs and CI on
+the same machine:
+
+    top: host.hex played and answered by crossing 384246, checks start at crossing 384315
+    top: first checked frame BX 16, latency 449.053 ns (17.962 crossings)
+    top: 107250 frames checked from BX 16, 18008 with two or more candidates, 0 with the reset link empty, 0 crossings in reset gaps
+    top: latency min 449.053 ns (17.962 crossings), max 449.053 ns (17.962 crossings)
+    top: PASS short build/cases/100k
+    top-100k: 491586 crossings in 1172 s, 419 crossings per second, a million crossings would take 0.7 h
+
+| Figure | Commit 4571efe | Commit b8bd4ea |
+| --- | --- | --- |
+| Frames checked | 110,814 | 107,250 |
+| Mismatches | 0 | 0 |
+| Latency | 449.053 ns | 449.053 ns |
+| Wall time | 1319 s | 1172 s |
+
+The table load was answered 3,543 crossings later than on commit 4571efe,
+which fits the extra cycle that every engine register access now takes; it
+was not measured apart.
