@@ -65,7 +65,8 @@ names the run record or commit it comes from. Records are in `runs/`.
 | Latency on the pins | 449.053 ns (17.96 crossings) in every checked frame of every scenario, limit 24 crossings | `make top-ci`, `doc/verification.rst` |
 | Planted faults | 4 of 4 caught (pin site, prep, sorter, triplet) | `tests/faults/table.csv`, `make mutations`, CI |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
-| Full place and route of the prompt image | ten triplets, 32 input and 8 output lanes placed and routed with `--timing-allow-fail` on three seeds each of commits 4571efe, 52d12c5 and 981041b: 64 % LUT4, 56 to 57 % flip-flops, 120 DP16KD; output word clock, `osc_clk` and `usb_clk` met on every finished seed; `engine_clk` met (122.6 MHz) on seed 3 of 981041b | `runs/pnr-prompt10.md` |
+| Full place and route of the prompt image | ten triplets, 32 input and 8 output lanes placed and routed with `--timing-allow-fail` on commits 4571efe, 52d12c5, 981041b and b8bd4ea: 65 % LUT4, 59 % flip-flops, 120 DP16KD on b8bd4ea | `runs/pnr-prompt10.md` |
+| Every clock of the prompt image on one seed | seed 4 of commit b8bd4ea: `engine_clk` 124.58 MHz (120), word clocks 143.95 and 146.33 MHz (140), output word clock 199.60 MHz (140), `osc_clk` 158.15 MHz (125), `usb_clk` 146.28 MHz (60) | `runs/pnr-prompt10.md`, commit b8bd4ea |
 | Clock structure | bridged edge clocks and two dividers per side place, route and pack | `runs/clocktest.md` |
 | Units alone at a third over their clock | triplet 174.3, refsel 197.6, sorter 218.9, prep 288.4 MHz at 160 MHz; link receiver fabric 203.5 MHz at 187 MHz; output link 220.1 MHz; link check 237.3 MHz; bridge 155.3 MHz at 80 MHz | `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/shell-ooc.md` |
 | CI | `.ci/run` from a fresh clone with an empty HOME passes in 663 s (11 min), with four place-and-route runs and a 100,000-crossing simulation beside it on the same machine | commit b8bd4ea |
@@ -74,8 +75,7 @@ names the run record or commit it comes from. Records are in `runs/`.
 
 | Item | State | Source |
 | --- | --- | --- |
-| Clocks of the full image | no seed has met every clock yet. Commit 981041b: `engine_clk` 107.8, 122.6 and 105.9 MHz against 120, right word clock 133.8, 126.7 and 164.8 MHz and left word clock 144.1, 156.7 and 121.0 MHz against 140 (seeds 1, 3, 4) | `runs/pnr-prompt10.md`, commit 981041b |
-| Timing closure of every clock, hold, four seeds | not met; the release target fails until it is | `runs/pnr-prompt10.md` |
+| Timing closure on every seed, hold | one seed of four closes (seed 4 of b8bd4ea, margins 0.2 to 0.3 ns); seed 2 misses `engine_clk` at 80.4 MHz; hold is not shown; the release target fails until every seed closes without `--timing-allow-fail` | `runs/pnr-prompt10.md`, commit b8bd4ea |
 | Displaced image, network, readout, MAC, MDIO, playback, clock-loss monitor | specified, not built; ports held idle | `doc/specification.rst` |
 | Shell placement lock | not done | `doc/specification.rst`, "Floorplan and the shell" |
 | Line coverage, netlist smoke test, four-state Icarus run of the top level | not run | |
@@ -90,12 +90,14 @@ they pass.
    nextpnr) against the 45,800 budgeted. It places and routes, but routing is
    three quarters of the delay of every failing path (`runs/pnr-prompt10.md`,
    review row R18).
-2. No place-and-route seed has met every clock. On commit 981041b one seed
-   met `engine_clk` and failed only the right word clock in the lane's
-   orbit-lock logic, and the others failed `engine_clk` from the bus-request
-   decode and the link check. Seeds also vary widely (92 to 123 MHz for
-   `engine_clk` over the runs so far), and one seed of each of the last two
-   commits was stopped after an hour of routing in congestion.
+2. Timing closes on one seed only. Seed 4 of commit b8bd4ea meets every
+   clock with 0.2 to 0.3 ns to spare; seed 2 of the same netlist misses
+   `engine_clk` at 80.4 MHz through the engine's table read-back, the pT and
+   priority write decode, the reference-hit selector and the link error
+   counters. Seeds vary widely (80 to 125 MHz for `engine_clk` over the runs
+   so far), and one seed each of commits 52d12c5 and 981041b was stopped after
+   an hour of routing in congestion. The slack histogram of the closing seed
+   also shows cross-domain endpoints below zero that were not identified.
 3. Hold is not shown. nextpnr prints hold results only when it finds a
    violation, so `scripts/pnr_summary.py --strict` fails on every run.
 4. The link receivers are about three times their budget (4,777 LUT cells per

@@ -12,6 +12,72 @@ them and writes its routed netlist. The release target never does.
 Seed 3 of commit 4571efe also had `--detailed-timing-report`, which adds the
 routed delay of every net to the report.
 
+## Commit b8bd4ea: every clock met on seed 4
+
+The netlist of commit b8bd4ea (49,361 flip-flops, 54,371 LUT4, 65,705
+TRELLIS_COMB) ran on seeds 1 to 4 side by side with the detailed timing
+report, while CI and a 100,000-crossing simulation shared the machine.
+`make pnr SEED=4 PNR_EXTRA=--timing-allow-fail` finished in 29 minutes and
+passed its clock check: every clock of the prompt image meets its constraint
+on seed 4. Seed 2 finished with `engine_clk` failing; seeds 1 and 3 were still
+routing when this was written.
+
+| Clock | Constraint (MHz) | Seed 4 | Seed 2 |
+| --- | --- | --- | --- |
+| `engine_clk` | 120.00 | 124.58 | 80.4 FAIL |
+| left word clock | 140.02 | 143.95 | 156.4 |
+| right word clock | 140.02 | 146.33 | 146.0 |
+| output word clock | 140.02 | 199.60 | 188.7 |
+| `osc_clk` | 125.00 | 158.15 | 169.2 |
+| `usb_clk` | 60.00 | 146.28 | 134.4 |
+
+| Resource | Used | Device | Share | Budget |
+| --- | --- | --- | --- | --- |
+| LUT4 in yosys (LUT4 + 2 per CCU2C) | 54,371 | 83,640 | 65 % | 45,800 (55 %) |
+| TRELLIS_COMB in nextpnr | 65,705 | 83,640 | 79 % | |
+| TRELLIS_FF | 49,361 | 83,640 | 59 % | not budgeted |
+| TRELLIS_RAMW | 666 | 10,455 | 6 % | |
+| DP16KD | 120 | 208 | 58 % | 154 with the later units |
+
+Worst path of each clock on seed 4:
+
+| Clock | Path | Delay | Logic / routing |
+| --- | --- | --- | --- |
+| `engine_clk` | triplet 4 `best` to the first convergence node | 8.03 ns | 1.49 / 6.53 ns |
+| left word clock | lane marker to the lane BX counter | 6.95 ns | 1.66 / 5.29 ns |
+| right word clock | lane marker to the lane BX counter | 6.83 ns | 1.66 / 5.18 ns |
+| output word clock | phase detection to the lane word | 5.01 ns | 1.30 / 3.72 ns |
+| `osc_clk` | lock watch to its wait counter | 6.32 ns | |
+| `usb_clk` | bridge address to the written-word counter | 6.84 ns | |
+
+    Info: Max frequency for clock            '$glbnet$engine_clk': 124.58 MHz (PASS at 120.00 MHz)
+    Info: Max frequency for clock         '$glbnet$left_word_clk': 143.95 MHz (PASS at 140.02 MHz)
+    Info: Max frequency for clock      '$glbnet$link_word_clk[2]': 146.33 MHz (PASS at 140.02 MHz)
+
+`scripts/pnr_endpoints.py` finds one endpoint within 0.3 ns of its period
+(a lane BX counter of the left word clock, 0.20 ns of slack) and none late.
+The margins are thin: 0.31 ns on `engine_clk`, 0.20 ns on the left word
+clock and 0.31 ns on the right. Seed 2 of the same netlist missed `engine_clk` by 4 ns, through the
+engine's table read-back (`tbl_rdata`, 12.15 ns), the pT and priority write
+decode (11.03 ns), the reference-hit selector (10.68 ns) and the shell's link
+error counters (9.40 ns), so closure depends on the seed.
+
+The slack histogram of seed 4 still has endpoints below zero, down to
+-2.78 ns, although every clock meets its constraint and no same-clock
+endpoint is late. They are taken to be cross-domain paths, which nextpnr
+times between the nearest edges of two clocks; in this design every crossing
+goes through a synchronizer or a BX-addressed buffer (the specification's
+"Clock-domain crossings"). Which endpoints they are was not identified.
+
+The phase reference arrives at the output link's sampling flip-flop 1.33 ns
+to 1.40 ns after the launching edge of `engine_clk`. The placement of seed 4
+is `pnr-prompt10-b8bd4ea-seed4.png`.
+
+Not shown on this run: hold (nextpnr prints no hold result unless it finds a
+violation, so `--strict` fails), the clock skew between the PLLs for review
+row R13, and the bitstream. The release target needs all four seeds to meet
+timing without `--timing-allow-fail`, which this run does not show.
+
 ## Commit 981041b: register writes, pT read-back and link check pipelined
 
 The netlist of commit 981041b (47,814 flip-flops, 54,241 LUT4, 65,575
