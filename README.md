@@ -86,10 +86,11 @@ names the run record or commit it comes from. Records are in `runs/`.
 Each is listed with its reason. Failing or missing checks stay listed until
 they pass.
 
-1. The prompt image uses 53,944 LUT4s (64 %, 78 % of the LUT sites in
-   nextpnr) against the 45,800 budgeted. It places and routes, but routing is
-   three quarters of the delay of every failing path (`runs/pnr-prompt10.md`,
-   review row R18).
+1. The prompt image uses 54,371 LUT4s (65 %, 79 % of the LUT sites in
+   nextpnr) on commit b8bd4ea against the 45,800 budgeted. It places and
+   routes, but routing is three quarters of the delay of every long path
+   (`runs/pnr-prompt10.md`, review row R18). The planned eye-scan sharing and
+   single reset style are not done.
 2. Timing closes on one seed only. Seed 4 of commit b8bd4ea meets every
    clock with 0.2 to 0.3 ns to spare; seed 2 of the same netlist misses
    `engine_clk` at 80.4 MHz through the engine's table read-back, the pT and
@@ -100,7 +101,7 @@ they pass.
    also shows cross-domain endpoints below zero that were not identified.
 3. Hold is not shown. nextpnr prints hold results only when it finds a
    violation, so `scripts/pnr_summary.py --strict` fails on every run.
-4. The link receivers are about three times their budget (4,777 LUT cells per
+4. The link receivers are about three times their budget (4,537 LUT cells per
    link against 5,800 for all four), because every lane has its own eye scan.
 5. The triplet uses 3,942 LUT cells and 2,287 flip-flops alone against a
    budget of about 2,200 LUTs. The 473 LUT cells it gained in the flip-flop
@@ -118,8 +119,8 @@ they pass.
 8. The short CI case uses reference hits from layer 0 only and replays four
    muons, to keep its table load small.
 9. The phase-reference bound of the output link (-1.19 ns to 2.38 ns, review
-   row R13) is not shown: the routed arrival at the sampling flip-flop (1.34
-   to 1.41 ns after the launching edge, seed 3 of commit 4571efe) was read,
+   row R13) is not shown: the routed arrival at the sampling flip-flop (1.33
+   to 1.40 ns after the launching edge, seed 4 of commit b8bd4ea) was read,
    but nextpnr does not report the skew between the two PLLs' clock trees.
 10. `synth_ecp5` runs ABC9 without its last step (`&mfs`), which aborts on this
     design. The synthesis check fails on any ABC failure.
@@ -130,3 +131,9 @@ they pass.
     6:0 saturate at 63.5 GeV.
 13. `make unit-icarus` and the link and bridge Icarus runs pass, but the top
     level has not been run in Icarus to the end.
+14. The million-crossing comparison was last run on commit 4571efe; the later
+    pipeline changes of the engine shell and link check were checked by the
+    CI scenarios and the 100,000-crossing run only.
+15. The USB FIFO data inputs reach the bridge's response register 8.49 ns
+    after the pad on seed 4 of commit b8bd4ea; this was not compared with the
+    external timing budget of the specification.
