@@ -75,7 +75,7 @@ names the run record or commit it comes from. Records are in `runs/`.
 
 | Item | State | Source |
 | --- | --- | --- |
-| Timing closure on every seed, hold | one seed of four closes (seed 4 of b8bd4ea, margins 0.2 to 0.3 ns); seed 2 misses `engine_clk` at 80.4 MHz; hold is not shown; the release target fails until every seed closes without `--timing-allow-fail` | `runs/pnr-prompt10.md`, commit b8bd4ea |
+| Timing closure on every seed, hold | one seed closes (seed 4 of b8bd4ea, margins 0.2 to 0.3 ns); seeds 2 and 3 miss `engine_clk` at 80.4 and 97.4 MHz; hold is not shown; the release target fails until every seed closes without `--timing-allow-fail` | `runs/pnr-prompt10.md`, commit b8bd4ea |
 | Displaced image, network, readout, MAC, MDIO, playback, clock-loss monitor | specified, not built; ports held idle | `doc/specification.rst` |
 | Shell placement lock | not done | `doc/specification.rst`, "Floorplan and the shell" |
 | Line coverage, netlist smoke test, four-state Icarus run of the top level | not run | |
@@ -92,10 +92,10 @@ they pass.
    (`runs/pnr-prompt10.md`, review row R18). The planned eye-scan sharing and
    single reset style are not done.
 2. Timing closes on one seed only. Seed 4 of commit b8bd4ea meets every
-   clock with 0.2 to 0.3 ns to spare; seed 2 of the same netlist misses
-   `engine_clk` at 80.4 MHz through the engine's table read-back, the pT and
-   priority write decode, the reference-hit selector and the link error
-   counters. Seeds vary widely (80 to 125 MHz for `engine_clk` over the runs
+   clock with 0.2 to 0.3 ns to spare; seeds 2 and 3 of the same netlist miss
+   `engine_clk` at 80.4 and 97.4 MHz through paths that start at the
+   registered bus request or the link buffer read address (table read-back,
+   pT and priority write decode, lane status pick, link error counters). Seeds vary widely (80 to 125 MHz for `engine_clk` over the runs
    so far), and one seed each of commits 52d12c5 and 981041b was stopped after
    an hour of routing in congestion. The slack histogram of the closing seed
    also shows cross-domain endpoints below zero that were not identified.

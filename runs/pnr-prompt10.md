@@ -19,17 +19,17 @@ TRELLIS_COMB) ran on seeds 1 to 4 side by side with the detailed timing
 report, while CI and a 100,000-crossing simulation shared the machine.
 `make pnr SEED=4 PNR_EXTRA=--timing-allow-fail` finished in 29 minutes and
 passed its clock check: every clock of the prompt image meets its constraint
-on seed 4. Seed 2 finished with `engine_clk` failing; seeds 1 and 3 were still
+on seed 4. Seeds 2 and 3 finished with `engine_clk` failing; seed 1 was still
 routing when this was written.
 
-| Clock | Constraint (MHz) | Seed 4 | Seed 2 |
-| --- | --- | --- | --- |
-| `engine_clk` | 120.00 | 124.58 | 80.4 FAIL |
-| left word clock | 140.02 | 143.95 | 156.4 |
-| right word clock | 140.02 | 146.33 | 146.0 |
-| output word clock | 140.02 | 199.60 | 188.7 |
-| `osc_clk` | 125.00 | 158.15 | 169.2 |
-| `usb_clk` | 60.00 | 146.28 | 134.4 |
+| Clock | Constraint (MHz) | Seed 4 | Seed 2 | Seed 3 |
+| --- | --- | --- | --- | --- |
+| `engine_clk` | 120.00 | 124.58 | 80.4 FAIL | 97.4 FAIL |
+| left word clock | 140.02 | 143.95 | 156.4 | 155.2 |
+| right word clock | 140.02 | 146.33 | 146.0 | 163.8 |
+| output word clock | 140.02 | 199.60 | 188.7 | 180.3 |
+| `osc_clk` | 125.00 | 158.15 | 169.2 | 194.6 |
+| `usb_clk` | 60.00 | 146.28 | 134.4 | 133.2 |
 
 | Resource | Used | Device | Share | Budget |
 | --- | --- | --- | --- | --- |
@@ -60,7 +60,15 @@ The margins are thin: 0.31 ns on `engine_clk`, 0.20 ns on the left word
 clock and 0.31 ns on the right. Seed 2 of the same netlist missed `engine_clk` by 4 ns, through the
 engine's table read-back (`tbl_rdata`, 12.15 ns), the pT and priority write
 decode (11.03 ns), the reference-hit selector (10.68 ns) and the shell's link
-error counters (9.40 ns), so closure depends on the seed.
+error counters (9.40 ns), and seed 3 missed it by 1.9 ns through the lane
+status pick (10.03 ns), the local read (9.98 ns), the pT write decode
+(9.65 ns) and the link check's buffer read (8.77 ns), so closure depends on
+the seed. Every one of these paths starts at the registered bus request or
+the link buffer read address, which fan out across the die to hundreds of
+multiplexer and decode inputs. The fix planned for the next run is to give
+each link, the pT table and the engine's table port their own copies of the
+request address and of the read address, and to serialise the lane status
+reads.
 
 The slack histogram of seed 4 still has endpoints below zero, down to
 -2.78 ns, although every clock meets its constraint and no same-clock
