@@ -43,6 +43,8 @@ help:
 	@echo "make pnr-seeds     place and route on every seed of SEEDS"
 	@echo "make release       both images on four seeds, no allow-fail, bitstreams"
 	@echo "make million       million-crossing comparison of the RTL against the model"
+	@echo "make report        efficiency and resolution of both images from the model (runs/report.md)"
+	@echo "make utilization   cell counts of every unit against the budget"
 
 # Content stamps
 #

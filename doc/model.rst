@@ -16,14 +16,21 @@ To use it from a script, put ``model/`` on ``sys.path`` and ``import otf``.
      - stub and candidate words, sync bit, CRC-8, lane words of a link frame
    * - ``otf.classifier``
      - ``Config``, ``classify`` for one crossing, ``classify_many`` for many
+   * - ``otf.network``
+     - the pT and impact-parameter network of the displaced image
    * - ``otf.synth``
-     - synthetic muons, noise and crossings
+     - synthetic prompt and displaced muons, noise and crossings
    * - ``otf.fit``
-     - fit of mean distances, pattern words and pT codes
+     - fit of mean distances, pattern words and pT codes of both images
+   * - ``otf.study``
+     - single-muon samples and candidate matching for the network fit and the
+       report
    * - ``otf.tables``
      - reader and writer of the table file
    * - ``otf.stimulus``
      - host command stream, table load and the case files
+   * - ``otf.readout``
+     - readout events, gap records and their UDP frames
    * - ``otf.testing``
      - helpers for tests, such as the pairwise ghost-busting rule
 
@@ -55,6 +62,9 @@ Classifier
        three give ``words``)
    * - ``addresses``
      - the pattern RAM addresses ``(t, l, a)`` read for the crossing
+   * - ``network``
+     - in the displaced image, the network's ``Output`` for each output
+       candidate, with ``x``, ``a``, ``g``, ``y``, ``pt_mag`` and ``ip``
 
 ``classify_many(config, stubs)`` takes an (N, 12, 2) array and returns the
 (N, 3) array of words. It works on blocks of 32768 crossings. If you pass
@@ -63,10 +73,22 @@ is marked in it, so that a case can load only the entries that it reads.
 
 The ``Config`` holds ``pattern[t, l, a]`` (18-bit words), ``mean[t, l, r]``
 (8-bit signed), ``priority[16]`` (default list), ``pt_code[64]`` (zero by
-default), a ``displaced`` flag per triplet and the ``image``. The classifier
-treats prompt and displaced triplets alike, and the impact-parameter code is
-0 in the prompt image. Any number of triplets works, so you can model the
-eleventh triplet with ``Config(11)``.
+default), a ``displaced`` flag per triplet, the ``image`` and the ``network``.
+The classifier treats prompt and displaced triplets alike. In the prompt image
+``network`` is None and the impact-parameter code is 0. ``Config(10,
+image=1)`` makes the displaced image, with the last four triplets flagged
+displaced and all weights zero, as the device comes out of configuration. Any
+number of triplets works, so you can model the eleventh triplet with
+``Config(11)``.
+
+In the displaced image every output candidate goes through the network after
+ghost busting. ``otf.network.features`` forms its twelve inputs from the
+candidate's phi and stub-use mask, ``otf.network.evaluate`` computes the
+hidden and output layers with Python integers, and the word gets the charge
+bit of the class's pT code, the network's pT magnitude and its ip code.
+``classify_many`` does the same with NumPy arrays (``features_many``,
+``evaluate_many``), and with ``details=True`` it also returns the stub-use
+mask of each output candidate (``output_mask``).
 
 The scalar and vector classifiers are written separately. ``python3
 model/check_many.py`` compares them on random crossings with 10 and 11
@@ -83,12 +105,30 @@ Phi is in sector units (10 bits, 0 to 1023). A muon has a charge *q*, a
 transverse momentum *pT* in GeV and a phi *phi0* at the reference surface,
 drawn uniformly between 80 and 944. Its hit in logic layer *l* lies at
 
-    phi(l) = phi0 + q k(l) / pT + g(l) ip + n(l),
+    phi(l) = phi0 + q k(l) / pT + g(l) d0 + n(l),
 
 where *n(l)* is Gaussian with width sqrt(s(l)^2 + (m(l) / pT)^2). The layer
 records the hit with efficiency e(l), and a hit outside 0 to 1023 is dropped.
-The impact parameter *ip* is 0 for prompt muons, and ``synth.displaced_muons``
-draws it uniformly in a range for later displaced fits.
+The transverse impact parameter *d0* (cm, signed, the ``ip`` field of
+``synth.Muons``) is 0 for prompt muons. Displaced muons draw it uniformly
+between -100 and 100 cm (``synth.D0_MAX``).
+
+The displacement term is a toy in the spirit of the golden-pattern paper, not a
+detector simulation. A straight track that passes the beam line at distance
+*d0* is seen at radius *r* under an angle that differs from its direction by
+*d0* / *r*. Each logic layer is given a radius r(l), and phi is counted from
+the reference surface (layer 0), so
+
+    g(l) = u (1 / r(0) - 1 / r(l)),
+
+with u = 1024 / (pi / 3) = 977.8 units per radian, because the toy takes the
+1024 units of a sector to span 60 degrees. The toy assumes that the bend and
+the displacement simply add, that the bend does not depend on *d0*, and that
+the muon reaches every layer whatever its *d0*. At *d0* = 100 cm the hit in
+layer 11 moves by 110 units, as much as the bend of a 2.2 GeV muon. Because
+g(l) grows like 1 - r(0) / r(l) and the bend grows linearly, the two differ
+in shape by at most 13 units across the layers at 100 cm, so the hits of a
+displaced muon define its pT and *d0* together only loosely.
 
 .. list-table:: Detector constants (``synth.Detector``)
    :header-rows: 1
@@ -158,11 +198,36 @@ draws it uniformly in a range for later displaced fits.
      - 0.91
      - 0.92
      - 0.90
+   * - radius r (cm)
+     - 400
+     - 430
+     - 460
+     - 490
+     - 520
+     - 550
+     - 580
+     - 610
+     - 640
+     - 670
+     - 700
+     - 730
+   * - displacement g (units per cm)
+     - 0.000
+     - 0.171
+     - 0.319
+     - 0.449
+     - 0.564
+     - 0.667
+     - 0.759
+     - 0.842
+     - 0.917
+     - 0.985
+     - 1.048
+     - 1.105
 
 The largest bend difference between a layer and a reference layer is 240, so
 at the lowest pT of 2 GeV every mean distance is within 120 units and fits 8
-bits. The displacement g(l) rises linearly from 0 to 24 units per unit of
-impact parameter.
+bits. The means of the displaced fit stay within 8 bits as well.
 
 ``synth.crossings`` fills crossings with 0, 1 or 2 muons (probabilities 0.15,
 0.65 and 0.20) drawn from a pT^-2 spectrum between 2 and 100 GeV, and adds a
@@ -275,6 +340,143 @@ in about 90 seconds. The file is text, so the same seed and the same NumPy give
 the same bytes, and it lists only the non-zero pattern words.
 
 
+Displaced tables
+----------------
+
+The displaced image has six prompt triplets and four displaced ones. Its
+prompt triplets are fitted as above with nine classes per charge (log-spaced
+bins with edges 2, 3.09, 4.77, 7.37, 11.38, 17.58, 27.14, 41.92, 64.75 and
+100 GeV), so classes 1 to 9 are negative muons and 10 to 18 positive ones. With
+eleven triplets the seventh prompt triplet stays empty, as the eleventh does in
+the prompt fit.
+
+Each displaced triplet holds one charge and one sign of *d0*, and its three
+classes hold three pT bins of equal width in 1 / pT, so that every class spans
+the same bend of 39 units in layer 11. The fit draws 100,000 muons per class,
+flat in 1 / pT within the bin and flat in \|d0\| from 0 to 100 cm, and fits
+means, pattern words and pT codes exactly as for prompt muons.
+
+.. list-table:: Displaced classes with ten triplets
+   :header-rows: 1
+
+   * - Triplet
+     - Charge
+     - Sign of d0
+     - Classes and codes for 2 to 2.97, 2.97 to 5.77 and 5.77 to 100 GeV
+   * - 6
+     - negative
+     - negative
+     - 19, 20, 21 (0x85, 0x88, 0xb0)
+   * - 7
+     - negative
+     - positive
+     - 22, 23, 24 (0x85, 0x88, 0xb0)
+   * - 8
+     - positive
+     - negative
+     - 25, 26, 27 (0x05, 0x08, 0x30)
+   * - 9
+     - positive
+     - positive
+     - 28, 29, 30 (0x05, 0x08, 0x30)
+
+You regenerate the displaced tables and their weights with
+
+.. code-block:: sh
+
+   python3 scripts/make_tables.py --displaced
+   python3 scripts/fit_network.py
+
+The first command fits with seed 20260102 and writes
+``tests/cases/tables/displaced10.txt`` with all weights zero in about 60
+seconds. The second reads that file, fits the network to candidates that the
+tables find, and writes the file again with the weights and its own command in
+the header. It takes 150 to 200 seconds on eight cores. Both are deterministic,
+and running them again gives the same bytes. Because the network learns from
+the candidates of the tables, you must run the second command after every run
+of the first.
+
+The table file has the prompt image's format. A ``displaced`` line with a 1
+makes the displaced image, and its weights follow as ``w1 h`` with the twelve
+weights of neuron *h*, one ``b1`` line with seven biases, ``w2 k`` with the
+seven weights of output *k* and one ``b2`` line with two biases, all decimal.
+
+
+Network fit
+-----------
+
+The network is the 12-7-2 integer network of the specification, computed by
+``otf.network`` with exactly its widths, shifts and clamps. Its pT output is
+fitted to pT / 0.5 GeV + 0.5, so that the floor of the last shift rounds, and
+its ip output to \|d0\| / 8 cm, so that the floor truncates. Both saturate
+like the fields.
+
+``scripts/fit_network.py`` draws 100,000 prompt and 100,000 displaced muons
+(seed 20260103), flat in log pT from 2 to 100 GeV, one per crossing with
+Poisson noise stubs of mean 0.8. It classifies them with the displaced tables
+and takes the first output candidate that matches the muon (see `Efficiency
+and resolution report`_). A tenth of the candidates is held back. The fit uses
+them to choose between networks, so the report draws its own muons.
+
+The loss is the squared log ratio of the pT output to its target plus 0.003
+times the squared ip error in codes. The pT term counts for prompt muons
+only. A shift of 100 cm in *d0* looks like the bend of a 2 GeV muon, so the
+hits of a displaced muon define its pT poorly, and a fit to it would pull the
+pT of prompt muons with similar hits. The network's pT of a displaced muon is
+therefore about the pT of a prompt muon with the same hits.
+
+The fit runs in three steps:
+
+1. Eight float networks train from random starts with Adam for 30,000 steps
+   of 4,096 candidates. The float network clamps its hidden outputs to 0 to
+   1, which stands for g from 0 to 255, and keeps every weight inside the
+   range that its integer can hold, so that rounding is the only change
+   later. The start with the lowest held-back loss is kept.
+2. Its weights are scaled to the device and rounded.
+3. Training goes on for 4,000 steps with the device's arithmetic in the
+   forward pass (rounded weights, floor shifts and clamps) and the gradient
+   passed straight through the rounding. The held-back loss of the rounded
+   network is checked every 250 steps, and the best network is kept.
+
+.. list-table:: Fit of the committed weights
+   :header-rows: 1
+
+   * - Step
+     - Held-back loss
+   * - best float network (of 0.0418 to 0.1382)
+     - 0.0418
+   * - rounded
+     - 0.0524
+   * - after training with the device's arithmetic
+     - 0.0463 (0.0476 on the training candidates)
+
+Only one of the eight starts reached 0.0418, and the others stopped near 0.09
+or 0.138, so the fit trains several and a smaller fit can miss the good
+minimum altogether.
+
+
+Efficiency and resolution report
+--------------------------------
+
+``make report`` runs ``scripts/report.py``, which writes ``runs/report.md``
+and its figures ``runs/report-*.png`` in about 35 seconds. It draws 100,000
+prompt muons (seed 20260201) and 100,000 displaced muons (seed 20260202) in the
+same way as the network fit but with their own seeds, so the fit never saw
+them. It classifies both samples with the prompt image (``prompt10.txt``) and
+the displaced image (``displaced10.txt`` with its weights).
+
+A muon is found when an output candidate with at least three fired layers has a
+phi within 4 units of one of the muon's own hits in reference layers 0 to 7.
+The candidate's phi is the phi of its reference hit, so a window around phi0
+alone would miss candidates whose reference hit lies in a bent layer. The
+report gives the efficiency against generated pT and \|d0\|, the efficiency
+for a measured pT of at least 10 GeV, the ratio of measured to generated pT
+(median and central 68 %) for the pT code and the network, and the network's
+\|d0\| against the generated one. It writes the PNG files itself with zlib and
+stops with an error if one reaches 60 kB. ``--out`` writes elsewhere and
+``--muons`` changes the sample size.
+
+
 Stimulus cases
 --------------
 
@@ -290,6 +492,13 @@ the priority list, the 64 pT codes, the non-zero means and the non-zero
 pattern words, with burst writes over runs of addresses that bridge gaps of up
 to two words. Entries that are not written read as zero, and the expected
 words use exactly the tables that the stream loads.
+
+A case of the displaced image (``image = 1`` in ``case.txt``) writes L = 23,
+because its engine is nine cycles deeper and needs L of at least 21. After the
+pattern words it writes all 107 network registers in eight bursts, one per
+hidden neuron (``w1`` and ``b1``, 13 words) and one for the output layer (16
+words), 476 bytes in all. The bursts never bridge the unused addresses between
+the neurons, since those answer with status 0x02.
 
 The lead-in is the eye scan (16 taps of 24 words, 128 words to move the tap
 back and 32 words to lock), the table load and a margin of 64 crossings. The
@@ -319,6 +528,18 @@ crossings.
      - 2,458
      - 3,886
      - 4,128
+   * - ``displaced_short``
+     - 200 crossings of two prompt and two displaced muon shapes, noise and
+       two CRC errors on link 2, displaced image
+     - 3,540
+     - 5,328
+     - 5,575
+   * - ``displaced_saturate``
+     - three directed muons that reach every clamp of the network, alone, in
+       pairs and moved in phi, displaced image
+     - 1,210
+     - 2,222
+     - 2,277
    * - ``million`` (``build/cases``)
      - 1,000,000 filled crossings with the full tables
      - 106,100
@@ -332,8 +553,22 @@ loads 130 pattern words and 80 means. With the default list and freshly drawn
 muons, 200 crossings read about 8,500 non-zero words, which would need a
 lead-in of some 73,000 crossings.
 
+``displaced_short`` is built like ``short`` from the displaced tables. Its
+last two shapes are displaced muons with \|d0\| of at least 30 cm (84 and 45
+cm with seed 1), so its words carry ip codes between 1 and 14.
+
+In ``displaced_saturate`` muon P fires layer 1 at +190 and layer 2 at -192 from
+its reference hit, and muon Q is its mirror image. These are the largest
+distances that a fired layer can have, because the window ends 64 units from a
+mean of at most 128. A network input therefore never reaches the saturation at
+-256 and 255, and no case can exercise it. P drives the first hidden sum above
+the cap of 255 and both outputs above 127 and 15, Q drives the hidden and
+output sums negative, and muon R, which fires all twelve layers, stays inside
+every range. The script checks these values in the model before it writes the
+case.
+
 In ``two_muon_ghost`` muons A and C occupy stub 0 and stub 1 of every layer,
-and class 1 has a peaked entry 48 - |x|. The candidates rank A1, A2, C1, C2.
+and class 1 has a peaked entry 48 - \|x\|. The candidates rank A1, A2, C1, C2.
 A2 takes C's stub in layer 5, so the pairwise rule (``otf.testing``) would
 drop C1 and keep one candidate, while the greedy rule keeps A1 and C1.
 
@@ -344,6 +579,9 @@ You write the committed cases and the long runs with
    python3 scripts/make_cases.py
    python3 scripts/make_cases.py --crossings 100000 --full-tables --out build/cases/100k
    python3 scripts/make_cases.py --crossings 1000000 --full-tables --out build/cases/million
+
+``--case NAME`` writes one committed case, and ``--displaced`` makes a long run
+for the displaced image from ``displaced10.txt``.
 
 The script reads every case back, rebuilds the tables from ``host.hex``,
 checks the responses and settings, decodes the lanes and recomputes the
@@ -373,3 +611,107 @@ of the stimulus as given.
        and a 5,000-line check
      - 1,142,117
      - 8 min 36 s
+   * - ``make_tables.py --displaced``
+     - 3,000,000 muons
+     - 62 s
+   * - ``fit_network.py`` (eight processes)
+     - 200,000
+     - 151 to 195 s
+   * - ``make report``
+     - 400,000
+     - 36 s
+
+
+Readout events and frames
+-------------------------
+
+``otf.readout`` computes what the board sends over Ethernet for a list of
+level-1 accepts. It counts in crossing indices of a testbench run, so an
+accept in crossing *c* serves crossing *b* = *c* - 500, and the BX of the event
+is that of crossing *b*.
+
+A ``Run`` holds the stubs and the three candidate words of every crossing of a
+run, the BX of its first row, the number of crossings ahead of it (``offset``)
+and the link mask. Crossings outside it are empty. ``run_from_case(folder,
+lead_orbits)`` builds one from a case folder. Its stubs are decoded from
+``lanes.hex`` with every link that fails its CRC blanked, as the link check
+does, and its words are ``N0`` to ``N2`` of ``expected.hex``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Contents
+   * - ``events(run, accepts, dropped, loss, first_number)``
+     - the records that the readout sends, in order, each a ``Record`` with
+       ``kind`` (``event`` or ``gap``), ``payload``, ``number``, ``accept``,
+       ``crossing`` and ``flags``
+   * - ``udp_frame(payload, identification, addresses)``
+     - frame bytes from the destination address to the FCS, padding included
+   * - ``frames(records, first_identification)``
+     - the frames of a list of records, the identification counting up by one
+   * - ``parse_frame(frame)``
+     - fields of a received frame and a list of its header faults
+   * - ``decode_lanes(lanes, bx)``
+     - stubs of lane words as the engine takes them, and the mask of failing
+       links
+   * - ``fcs(frame)``, ``ip_checksum(header)``
+     - CRC-32 in the order it is sent, and the IPv4 header checksum
+
+An event is numbered by the position of its accept in the list, from
+``first_number``, modulo 2^24. It carries the payload of the specification's
+"Readout" section: the header, the 24 stubs and three candidates of *b*, and
+the candidates of *b* - 2, *b* - 1, *b* + 1 and *b* + 2, every field
+big-endian. The header packs its fields from the most significant bit of
+byte 0 in the order of the specification's table, and the window size field
+holds 4, the number of window crossings. An accept whose position is in
+``dropped`` gives no event but keeps its number, and the next event gets flag
+[1].
+
+A ``Loss`` gives the crossing at which a clock loss began, the last and first
+good crossings, the duration in ``osc_clk`` cycles and the link mask. Every
+later accept whose crossing precedes the first good crossing G is counted and
+gets no event. The gap record goes out ahead of the first event after them,
+which gets flag [0], and window crossings before G are sent empty with flag
+[2]. The gap record holds, in 16-bit fields, the last good BX, the duration
+(32 bits), the first good BX, the count and the link mask, followed by four
+zero bytes.
+
+The frame is Ethernet II with IPv4 (no options, DF set, TTL 64, protocol 17)
+and UDP with a zero checksum. The payload is padded with zeros to the 46-byte
+Ethernet minimum, and the IPv4 and UDP lengths leave the padding out. The FCS
+is the CRC-32 of ``zlib.crc32`` over the frame, sent least significant byte
+first. The addresses default to those of the specification.
+
+.. list-table:: Default addresses (``readout.Addresses``)
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - source MAC
+     - 02:00:00:00:00:01
+   * - destination MAC
+     - FF:FF:FF:FF:FF:FF
+   * - source IP
+     - 192.168.1.10
+   * - destination IP
+     - 192.168.1.1
+   * - UDP ports
+     - 50000 to 50001
+
+The tests in ``tests/model/test_readout.py`` compare the FCS with the CRC-32
+check value 0xCBF43926 and with a bitwise CRC-32 of their own, and check the
+residue 0x2144DF1C over a frame and its FCS. They check the IPv4 checksum of a
+textbook header (0xB861) and of the default event header (0xB701), both summed
+by hand, every field offset of an event and of a padded gap record, the wrap
+of the accepted crossing over the orbit, drops, a loss and the lane decoding.
+Each of these twelve defects, planted one at a time in a copy of the model,
+made at least one test fail: FCS sent most significant byte first, FCS without
+its final inversion, checksum without the carry fold, checksum not inverted,
+IPv4 length with the padding, BX one bit low in the header, window order
+reversed, drop flag lost, accept delay of 499, failing link kept, gap count
+doubled, and no padding.
+
+The readout checks of the top-level testbench use the model through
+``tb/top/check_readout.py``, as *Top-level verification* describes.
+

@@ -28,16 +28,16 @@ only in the engine behind it.
      - none, impact-parameter code is 0
    * - displaced
      - 1
-     - ``TRIPLETS`` - 4 prompt and 4 displaced triplets
-     - pT and impact-parameter regression on the three candidates
+     - ``TRIPLETS`` - 4 prompt triplets, then 4 displaced triplets
+     - pT and impact-parameter network on the three candidates (see
+       `Network`_)
 
 ``IMAGE`` and ``TRIPLETS`` are parameters of the top level ``otf_top``. Nothing
 in the shell depends on them.
 
-Units that are specified here but not built yet are the latency buffer and
-event builder, the MAC and MDIO master, playback, the clock-loss monitor and the
-network. Their ports exist at the top level and are held idle (see
-`Idle ports`_).
+Units that are specified here but not yet wired into the top level are the
+latency buffer and event builder and the network. The level-1 accept has its
+pin and no user until the event builder is wired (see `Idle ports`_).
 
 
 Data formats
@@ -172,6 +172,36 @@ and 3*t* + 3, which share one mean distance table and one nearest-hit choice.
 Its position within the triplet, *j* = 0 to 2, selects bits 6*j*\+5:6*j* of the
 pattern RAM word.
 
+Displaced muons
+~~~~~~~~~~~~~~~
+
+In the displaced image, triplets ``TRIPLETS`` - 4 to ``TRIPLETS`` - 1 are
+displaced triplets and the others are prompt ones (six and four with ten
+triplets, seven and four with eleven). A displaced triplet is built exactly like
+a prompt one, and only its table contents, fitted to muons with a large impact
+parameter, differ. Ranking and ghost busting treat its candidates like any
+other, so the class number alone tells a displaced candidate from a prompt one.
+
+The network, described under *Network*, then replaces the pT magnitude and the
+impact-parameter code of every output candidate of the displaced image. Its
+weights are fitted to these units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Unit
+     - Range
+   * - ``pt`` bits 6:0
+     - pT in units of 0.5 GeV, rounded
+     - 0 to 127, where 127 stands for 63.5 GeV and above
+   * - ``ip``
+     - \|d0\| in units of 8 cm, truncated
+     - 0 to 15, where 15 stands for 120 cm and above
+
+The engine treats both as plain numbers. Bit 7 of ``pt`` stays the charge bit
+of the class's pT code.
+
 Reference hits
 ~~~~~~~~~~~~~~
 
@@ -262,6 +292,197 @@ the host. Its default is zero. The fitted tables use bit 7 for the charge (1 for
 opaque.
 
 
+Network
+-------
+
+In the displaced image every output candidate passes through a small network
+that regresses its pT and impact parameter from the phi of the stubs that fired
+for it. The network (``otf_network``) follows the sorter. It has one input per
+logic layer, a hidden layer of seven neurons and an output layer of two, and
+its arithmetic is exact integer arithmetic, which the reference model repeats
+bit for bit. The prompt image has no network.
+
+Inputs
+~~~~~~
+
+Let *p* be the candidate's phi field (the phi of its reference hit) and *m* its
+stub-use mask. The input of logic layer *l*, *l* = 0 to 11, is
+
+    x(*l*) = saturate(phi(*l*, *m*\ [2\ *l* + 1]) - *p*, -256, 255) when
+    *m*\ [2\ *l*] = 1, and 0 otherwise,
+
+a 9-bit signed value with the saturation of the prep unit (see `Distance`_).
+The stub phis come from a copy of the crossing that the engine keeps for the
+network. When the engine takes crossing *b*, it writes the 24 stub phis of 10
+bits into entry *b* mod 16 of a distributed RAM, and it reads the entry back
+as the crossing's candidates leave the sorter.
+
+Layers
+~~~~~~
+
+For *h* = 0 to 6 and *k* = 0 (pT) and 1 (impact parameter):
+
+    a(*h*) = b1(*h*) + sum over *l* of w1(*h*, *l*) x(*l*)
+
+    g(*h*) = min(max(floor(a(*h*) / 128), 0), 255)
+
+    y(*k*) = b2(*k*) + sum over *h* of w2(*k*, *h*) g(*h*)
+
+    pt = min(max(floor(y(0) / 64), 0), 127)
+
+    ip = min(max(floor(y(1) / 64), 0), 15)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - x(*l*)
+     - 9-bit signed
+   * - w1(*h*, *l*), w2(*k*, *h*)
+     - 8-bit signed
+   * - b1(*h*), b2(*k*)
+     - 16-bit signed
+   * - a(*h*), y(*k*)
+     - 21-bit signed, never overflows
+   * - g(*h*)
+     - 8-bit unsigned
+
+The division by 128 or 64 rounds towards minus infinity, which is an
+arithmetic shift right by 7 or 6 bits. The candidate word keeps its ``class``,
+``fired`` and ``phi`` fields. Its ``pt`` field becomes {*c*, pt}, where *c* is
+bit 7 (the charge) of the pT code of the candidate's class, and its ``ip``
+field becomes ip. A candidate with class 0 stays an all-zero word. The units
+of pt and ip are given in `Displaced muons`_.
+
+Weights
+~~~~~~~
+
+The weights and biases are the registers ``W1``, ``B1``, ``W2`` and ``B2`` of
+the engine (see `Register map`_). Device configuration and ``CONFIG_CLEAR`` set
+them to zero, and an engine reset keeps them.
+
+Every crossing's three candidates are computed with one set of weights. The
+network therefore holds an access until its first layer will be between two
+crossings in the next cycle. It then changes a ``W1`` at once, a ``B1`` two
+cycles later, a ``W2`` four cycles later and a ``B2`` five cycles later, which
+is where the same crossing first uses each of them, and it answers one cycle
+after the last of these points. A crossing whose candidates enter the network
+after the answer is computed with the new value, a crossing that entered before
+the request with the old one, and a crossing in between with one of the two
+for all three candidates. A read takes the same path, so every access is
+answered 8 to 10 cycles after the network sees it. ``CONFIG_CLEAR`` waits for a
+crossing boundary in the same way and is kept through an engine reset, so that
+it is never lost.
+
+An engine reset clears the network's valid bits and an access in progress,
+which the engine then does not answer.
+
+Schedule
+~~~~~~~~
+
+The three output candidates of a crossing enter the network in three
+consecutive cycles, candidate 0 in the cycle *S* in which the sorter's output
+register holds the crossing. Candidate *j* passes edge e\ *n* at the end of
+cycle *S* + *j* + *n* - 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register written
+   * - e1
+     - x(*l*), the multiplier input register, one copy for every two neurons
+   * - e2
+     - w1 x, the output register of each MULT18X18D
+   * - e3
+     - 21 sums of four products
+   * - e4
+     - a(*h*), each the sum of three partial sums and the bias
+   * - e5
+     - g(*h*)
+   * - e6
+     - w2 g, the output register of each MULT18X18D
+   * - e7
+     - two sums of four per output, the bias as the eighth term
+   * - e8
+     - y(*k*), pt and ip, into candidate *j*'s slot of the output word register
+
+The output word register therefore holds all three words in cycle *S* + 10,
+which is ``NETWORK_DEPTH`` = 9 cycles after the prompt image's output register,
+and ``ENGINE_DEPTH`` is 31 + 9 = 40 in the displaced image.
+
+Every weight has its own MULT18X18D with its output register on, 84 for the
+hidden layer and 14 for the output layer, 98 of the device's 156. The network
+uses no block RAM, because a lookup table on the output would add a cycle
+that the latency budget does not have. The multipliers are placed by BEL
+attribute in the DSP rows at Y = 34 (neurons 0 to 3) and Y = 58 (neurons 4 to
+6 and, between neurons 5 and 6, the output layer). Each block of four then
+holds the four products of one sum, so that its adder can sit beside it.
+
+Ports
+~~~~~
+
+.. list-table:: ``otf_network``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - 1, 1
+     - engine clock, synchronous engine reset
+   * - ``in_valid``
+     - in
+     - 1
+     - candidate 0 of a crossing is on ``in_candidate``, at most once in three
+       cycles
+   * - ``in_candidate``
+     - in
+     - 45
+     - ``{mask[23:0], class[5:0], fired[3:0], phi[9:0], valid}`` of output
+       candidate 0 in the ``in_valid`` cycle and of candidates 1 and 2 in the
+       two cycles after it, zero for a missing candidate (``out_serial`` of
+       ``otf_sorter``)
+   * - ``in_charge``
+     - in
+     - 3
+     - bit *j* is bit 7 of the pT code of candidate *j*'s class, in the
+       ``in_valid`` cycle
+   * - ``in_phis``
+     - in
+     - 240
+     - phi of stub *s* of logic layer *l* at [10 (2\ *l* + *s*) +: 10], held
+       from the ``in_valid`` cycle for three cycles
+   * - ``out_valid``
+     - out
+     - 1
+     - ``NETWORK_DEPTH`` + 1 = 10 cycles after ``in_valid``
+   * - ``out_words``
+     - out
+     - 96
+     - candidate words 2, 1, 0 from high to low bits, all three valid in the
+       ``out_valid`` cycle
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 24, 32
+     - one-cycle request, the rest held until ``reg_ack``; only
+       ``reg_addr[7:0]`` is decoded
+   * - ``reg_ack``, ``reg_err``, ``reg_rdata``
+     - out
+     - 1, 1, 32
+     - one-cycle answer 8 to 10 cycles after ``reg_req``, error for an
+       address that is not listed or a value out of range, read data in the
+       low bits with zeros above and zero for a write or an error
+   * - ``config_clear``
+     - in
+     - 1
+     - one-cycle pulse, sets every weight to zero at the next crossing
+       boundary
+
+
 Engine schedule
 ---------------
 
@@ -307,7 +528,7 @@ Latency
      - 4
      - 2 to L - E - 1
    * - L, output offset
-     - 18
+     - 23
      - D + E + 1 to 23
 
 The input frame of crossing *b* arrives at the pins at backplane time
@@ -320,20 +541,45 @@ output crossing to the pins. The latency is therefore
     (L - 1) x 25 ns + O - A.
 
 The engine depth E counts from the start of the cycle that reads the link
-buffers to the clock edge that writes the output buffer: ``ENGINE_DEPTH`` cycles of the engine core (31 in the prompt
-image) and eight cycles of the engine shell (buffer read, link check and output
-write), rounded up to whole crossings, so E = 13 and D + E + 1 = 18 <= L = 18.
-The engine shell refuses a write of D or L that breaks this rule, so you raise
-L before D.
+buffers to the clock edge that writes the output buffer: ``ENGINE_DEPTH``
+cycles of the engine core and eight cycles of the engine shell (buffer read,
+link check and output write), rounded up to whole crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - ``ENGINE_DEPTH``
+     - Cycles with the shell
+     - E
+     - D + E + 1 with D = 4
+   * - prompt
+     - 31
+     - 39
+     - 13
+     - 18
+   * - displaced
+     - 40 (31 and the network's 9)
+     - 48
+     - 16
+     - 21
+
+L is chosen once for both images from the displaced one. The rule
+D + E + 1 <= L needs L >= 21 there, and two crossings of room for the
+pipelining that closure may still add give L = 23 in both images. The prompt
+image then has five crossings of room. The engine shell refuses a write of D
+or L that breaks the rule for its own image, so you raise L before D, and with
+L = 23 D can go up to 6 in the displaced image and 9 in the prompt image.
+
 O is 39.29 ns in the simulation models: the output link reads its entry at the
 start of output crossing *c* and the ODDRX2F and the output DELAYG add their
 fixed pipeline. With the defaults the latency is
 
-    17 x 25 ns + 39.29 ns - A = 464.3 ns - A,
+    22 x 25 ns + 39.29 ns - A = 589.3 ns - A,
 
-18.6 crossings at A = 0, well inside 24 crossings. The largest L that keeps the
-latency within 24 crossings for every A >= 0 is 23, which is the top of its
-range.
+23.6 crossings at A = 0, within 24 crossings (600 ns). L = 23 is also the
+largest L that keeps the latency within 24 crossings for every A >= 0, so the
+default is the top of the range.
 
 It does not depend on the phase at which any clock or link came out of reset,
 because every buffer is addressed by BX. It is the same in both images because
@@ -354,31 +600,68 @@ Receive lane
 
 Each input lane passes through DELAYF and IDDRX2F, which delivers four bits per
 cycle of the 140 MHz link word clock, earliest bit in ``Q0``. A gearbox turns
-the four-bit stream into 14-bit words, two words every seven cycles, at a bit
-offset (slip) of 0 to 13.
+the four-bit stream into 14-bit words, two words every seven cycles. Every slip
+moves the word boundary one bit later in the stream, so a bit of the word moves
+up by one position. The slip (0 to 13) counts the slips since the lane's last
+sweep, modulo 14, and adds at most three bits of latency.
+
+Each link has one eye scan, which serves its eight lanes one at a time. It
+visits the lanes in turn and takes the next lane that is not word-locked, and
+the lane keeps its word and orbit lock by itself once the scan has found it.
+
+Eye scan
+    The scan sweeps the lane's DELAYF tap from 0 to 127 in steps of
+    ``EYE_STEP``. At each tap it lets three words pass and then tests every bit
+    position for a clean alternating sync bit over ``EYE_DWELL`` words. The
+    longest run of good taps at one position sets the tap at the run's centre,
+    and the lane is slipped until that position is bit 13. A lane without a
+    good tap gives up its turn.
 
 Word lock
-    A lane is word-locked when, at its slip, the sync bit follows the sync
-    pattern for 32 words in a row. Four sync errors within 256 words drop the
-    lock, and the lane slips by one bit and searches again.
+    The scan then checks the sync bit at the lane's slip and slips by one bit
+    after every sync error. The lane is word-locked when the sync bit follows
+    the sync pattern for 32 words in a row. After 28 slips without lock the
+    lane is swept, or gives up its turn if it has been swept in this turn
+    already. Four sync errors within 256 words drop the lock, and the lane is
+    scanned again on its next turn.
 
 Orbit lock
     A word-locked lane finds BX 0 from the sync pattern and then counts its own
     BX. A marker that disagrees with the count drops the orbit lock and is
-    counted.
+    counted. A lane that sees no marker within two orbit wraps has locked to a
+    data bit that alternates. It drops its word lock and, on its next turn,
+    the scan slips it by one bit and checks the sync bit again without a sweep.
 
-Eye scan
-    After configuration and after every loss of word lock, the lane sweeps the
-    DELAYF tap from 0 to 127 in steps of ``EYE_STEP`` and, at each tap, tests
-    every bit position for a clean alternating sync bit over ``EYE_DWELL``
-    words. The longest run of good taps at one position sets the tap at its
-    centre and the slip at that position.
+The scan of one lane that locks at the first slip that it checks takes at most
+⌈128 / ``EYE_STEP``⌉ x (``EYE_DWELL`` + 5) + 190 crossings, and a link is
+scanned in eight times that. A link is orbit-locked at the first marker after
+its last lane is word-locked, so the clock-loss monitor's wait for the links
+(the eye scan plus two orbits) is as follows.
+
+.. list-table:: Time to lock a link after its reset
+   :header-rows: 1
+
+   * - ``EYE_STEP``, ``EYE_DWELL``
+     - Eye scan of one link
+     - Eye scan plus two orbits
+   * - 1, 64 (defaults)
+     - 72,176 crossings (1.80 ms)
+     - 79,304 crossings (1.98 ms)
+   * - 8, 16
+     - 4,208 crossings (105 µs)
+     - 11,336 crossings (283 µs)
 
 Each lane writes its word, its orbit-lock flag and ``bx[7:4]`` into entry
 ``bx[3:0]`` of its link's buffer, one word-clock cycle after the word's sync
 and BX checks, so that the checks and the write decode have a cycle each. The
 buffer is distributed RAM written on the link word clock and read on the engine
 clock.
+
+The receiver takes the link reset synchronously, and only on control state. The
+word clock stops together with the reset when its PLL loses lock, so no clock
+edge can clear the buffer then. The buffer's read port therefore shows every
+lane as not orbit-locked while the reset is asserted and for 128 word-clock
+cycles after it, by which time every lane has written all 16 entries again.
 
 Link check in the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,6 +674,12 @@ errors and tag errors are counted per link.
 
 A link is reported locked when all eight lanes are orbit-locked and the last 16
 crossings had a good CRC.
+
+A link is masked when its ``LINK_MASK`` bit is set or when the clock-loss
+monitor released the engine without it (see `Clock loss`_). A link masked by
+the monitor rejoins at the first read of BX 0 at which it is reported locked,
+so it never comes back in the middle of an orbit. The mask that applied to a
+crossing goes with it to the readout.
 
 Output link
 ~~~~~~~~~~~
@@ -431,10 +720,51 @@ orbit alignment is also the engine's aligned pulse. After an alignment the
 output link sends idle frames up to output crossing 6 and real frames from
 crossing 7 on.
 
-The detection is exact when the skew δ between the reference's launch and the
-word clock, including routing, satisfies -1.19 ns < δ < 2.38 ns - t_setup.
-This is the bound that the routed delays must meet.
+Let δ be the delay from the launching edge of ``engine_clk`` to the arrival of
+the reference at the first synchronizer flop, less the lag of ``out_word_clk``
+behind ``engine_clk`` at the two flops. The detection is exact when
 
+    -1.19 ns + t_hold < δ < 2.38 ns - t_setup.
+
+The rise at 58.33 ns comes 1.19 ns after the phase-A sample at 57.14 ns and
+2.38 ns before the phase-B sample at 60.71 ns, and the fall at 133.33 ns has
+the same distances to the samples of the other phase. Outside the window one
+phase is read as the other and the frame moves by two bits. In the speed-8
+timing database the M input of the sampling flop has t_hold = 0.23 ns and no
+setup time, so δ must lie between -0.96 ns and 2.38 ns. No launch edge gives a
+wider window, because phase B is phase A one crossing later. The samples of the
+two phases together come every 3.57 ns, and only the position of the window
+can be chosen.
+
+The place-and-route flow checks the window with ``scripts/pnr_crossings.py``.
+In the routed designs of commit b8bd4ea the reference arrives 1.11 to 1.63 ns
+after its launching edge (seeds 2 to 4), so ``out_word_clk`` may lag
+``engine_clk`` at the two flops by at most 2.07 ns and lead it by at most
+0.75 ns. It lags by more. The engine PLL takes ``bx_clk`` from PCLKT2_0 on its
+dedicated reference input, but the right PLL, which makes the output clocks,
+has no dedicated input from that pin and is reached through general routing.
+nextpnr's own pip delays put the right PLL's reference 2.22 ns (seeds 2 and 3)
+and 2.78 ns (seed 4) behind the engine PLL's, and each PLL aligns its outputs
+to its own reference. The ECLKSYNCB, the bank 3 edge clock and the CLKDIVF add
+to the lag, and the static phase errors of the two PLLs add to or subtract
+from it. The timing database has no figures for any of these. Seeds 2 and 4
+are therefore outside the window before the missing terms are counted, seed 3
+is 0.30 ns inside, and the bound is not shown. It cannot be shown for this
+clocking, because the largest term depends on how nextpnr routes ``bx_clk``.
+
+The cause is removed by driving all three PLL references from one DCCA on
+``bx_clk``, so that every reference arrives over the primary clock network. In
+a trial of the clock-structure design nextpnr then placed each reference on
+the same six pips from a primary clock tap, with no general routing. The lag
+left is the extra insertion of ``out_word_clk`` (ECLKSYNCB, edge clock,
+CLKDIVF), the static phase error between the two PLLs and the skew of the
+primary clock network between their taps. The timing database has no figures
+for them either, so together they are assumed to stay between 0.75 ns ahead
+and 2.07 ns behind, the limits that the routed data paths of seeds 2 to 4
+allow. The present launch edge puts the wide side of the window on the lag
+that the edge clock and the divider add. Note that the engine PLL then also
+takes its reference from the primary clock, which moves the engine's sampling
+of the backplane signals by the same insertion.
 
 Clocks
 ------
@@ -449,7 +779,7 @@ Clocks
    * - ``bx_clk``
      - 40 MHz
      - backplane LVDS pair on PCLKT2_0
-     - PLL references
+     - PLL references, one toggle flip-flop of the clock-loss monitor
    * - ``engine_clk``
      - 120 MHz
      - engine PLL (EHXPLL_UR), CLKOP
@@ -483,7 +813,8 @@ Clocks
    * - ``osc_clk``
      - 125 MHz
      - local oscillator
-     - clock sequencer, reset control, later RGMII, readout and monitor
+     - clock-loss monitor and clock start, reset control, later RGMII and
+       readout
    * - ``usb_clk``
      - 60 MHz
      - USB FIFO bridge
@@ -524,6 +855,13 @@ right side. The fourth PLL is spare. Each side has two CLKDIVF, so the two
 links of a side share an edge clock and a word clock, and the output link has
 the second divider of the right side to itself.
 
+All three take ``bx_clk`` through one DCCA, so that every reference arrives
+over the primary clock network. Without it nextpnr routes the left and right
+references over general routing, 2 to 9 ns later than the engine PLL's and
+different for every placement, which moves the output word clock against
+``engine_clk`` (see `Output phase`_). The clock-loss monitor watches the same
+buffered clock.
+
 An edge clock that spans two banks is built as PLL output, ECLKBRIDGECS, then
 the bridge's own ECLKSYNCB, which drives the edge clock of both banks of the
 side. The order ECLKSYNCB then bridge, which the plan gave, cannot be routed in
@@ -537,13 +875,16 @@ pass as the receive lanes, so the output edge clock gets ECLK1. The place and
 route flow checks the edge-clock assignment in the log and fails on any
 other. The DELAYG adds a fixed delay to O.
 
-The clock sequencer runs on ``osc_clk``. For each edge clock it holds the
-ECLKSYNCB stopped and the CLKDIVF in reset until its PLL has been locked for
-``LOCK_STEADY`` cycles (4096, 32.8 µs), releases the divider, then the edge
-clock, and then the resets of the domains on that word clock. A loss of lock
-repeats the sequence for that PLL's clocks. A PLL whose lock has not come
-2^22 cycles (33.6 ms) after its reset gets a 16-cycle reset pulse again,
-without limit. A link reset never touches a clock.
+The clock-loss monitor on ``osc_clk`` starts the clocks, after configuration
+and after every loss (see `Clock loss`_). It holds every PLL in reset, every
+ECLKSYNCB stopped and every CLKDIVF in reset until the crossing clock has run
+steadily and all three PLLs have held lock for ``LOCK_HOLD`` cycles. It then
+releases the three dividers together, starts the three edge clocks 8
+``osc_clk`` cycles later, and releases the link and output-link domains another
+8 cycles later. Each word clock rises first with the second edge-clock edge
+after its edge clock starts. ``otf_clocks`` holds only the primitives, and its
+``pll_reset``, ``divider_reset`` and ``edge_stop`` inputs come from monitor
+registers. A link reset never touches a clock.
 
 
 Resets
@@ -564,7 +905,8 @@ host's ``CONFIG_CLEAR`` command.
    * - engine
      - host, engine PLL lock, clock sequencer
      - clears the BX alignment, pipelines, output buffer valid bits and the
-       phase reference, refuses register access
+       phase reference, and in the displaced image the network's valid bits,
+       refuses register access; the network weights are kept
      - waits for the next backplane orbit marker, produces nothing until then
    * - link *i*
      - host, its side's clock sequencer
@@ -593,6 +935,11 @@ executed.
 Clock-domain crossings
 ----------------------
 
+Every signal that passes between clocks goes through one of the crossings
+below. A bound is the longest routed path, clock to output and set-up time
+included, from the launching edge to the capturing flop. It comes from the
+method of the crossing, not from the periods of the two clocks.
+
 .. list-table::
    :header-rows: 1
 
@@ -606,7 +953,8 @@ Clock-domain crossings
      - lane words
      - BX-addressed buffer of 16 entries, read D crossings later, with tag
        check
-     - write of entry *b* completes before slot 1 of BX *b* + D - 1
+     - write of entry *b* completes before slot 1 of BX *b* + D - 1, which
+       leaves the read one engine cycle, 8.33 ns
    * - ``engine_clk``
      - ``out_word_clk``
      - candidates
@@ -617,28 +965,83 @@ Clock-domain crossings
      - ``out_word_clk``
      - phase reference
      - two-flop synchronizer with a known phase
-     - -1.19 ns < δ < 2.38 ns - t_setup
+     - -1.19 ns + t_hold < δ < 2.38 ns - t_setup (see `Output phase`_)
    * - ``usb_clk``
      - ``engine_clk``
-     - register bus
+     - register request (address, data, direction, clear toggle)
      - toggle request and acknowledge, two-flop synchronizers, data held
        stable
-     - data settle within two destination cycles
+     - data settle within two destination cycles, 16.67 ns, toggles within
+       one, 8.33 ns
+   * - ``engine_clk``
+     - ``usb_clk``
+     - register answer (status, read data, acknowledge toggle)
+     - the same handshake in the other direction
+     - data within two destination cycles, 33.33 ns, toggle within one,
+       16.67 ns
    * - ``engine_clk``
      - link word clocks
-     - link control (reset request, eye-scan settings)
-     - two-flop synchronizers, quasi-static values
-     - none, values change only while the link is in reset
-   * - link word clocks, ``osc_clk``
-     - ``engine_clk``, ``usb_clk``
-     - status bits, lock, reset state
+     - eye-scan settings
+     - two-flop synchronizers, quasi-static values, so a value written during
+       an eye scan can be used torn for one cycle
+     - one destination cycle, 7.14 ns
+   * - ``engine_clk``
+     - ``out_word_clk``
+     - output offset L
+     - two-flop synchronizer, quasi-static value
+     - one destination cycle, 7.14 ns
+   * - link word clocks
+     - ``engine_clk``
+     - lane status
+     - two-flop synchronizers, quasi-static values read twice
+     - one destination cycle, 8.33 ns
+   * - ``engine_clk``, link word clocks, ``out_word_clk``, ``osc_clk``
+     - ``usb_clk``
+     - domain status (domain resets, clocks running)
      - two-flop synchronizers
-     - none
-   * - any
-     - any
+     - one destination cycle, 16.67 ns
+   * - ``osc_clk``
+     - ``engine_clk``
+     - recovery request (pending, link mask)
+     - two-flop synchronizers
+     - one destination cycle, 8.33 ns
+   * - PLL lock outputs
+     - ``osc_clk``, ``usb_clk``, engine reset
+     - lock
+     - two-flop synchronizers, asynchronous assertion of the engine reset
+     - none, nextpnr does not time the PLL pins
+   * - ``usb_clk``, ``osc_clk``
+     - ``engine_clk``, link word clocks, ``out_word_clk``
      - reset release
      - asynchronous assertion, two-flop release
-     - none
+     - one destination cycle, the 0.29 ns set-up time of the reset input
+       included
+   * - ``osc_clk``
+     - edge clock controls
+     - ECLKSYNCB STOP, CLKDIVF RST
+     - registered controls, SETTLE (8) ``osc_clk`` cycles between the steps
+       of the clock sequencer
+     - 64 ns
+   * - pads
+     - ``usb_clk``, ``engine_clk``, pads
+     - USB FIFO bus, orbit marker
+     - input and output registers
+     - `External timing budgets`_
+
+Of the two BX-addressed buffers, only the lock flags and valid bits are flops
+and appear as crossings in the routed timing. The words sit in distributed
+RAM, whose write nextpnr times on the writing clock and whose read it times on
+the reading clock, so their write to read bound holds by the BX addressing
+alone.
+
+``scripts/pnr_crossings.py`` runs after every place and route. It traces the
+launching clocks of every flop through the routed netlist, requires the same
+clock pairs as nextpnr's "Max delay" lines, puts every endpoint into one row of
+this table and fails on an endpoint without a row or over its bound. An
+endpoint reached from several clocks gets one arrival time per clock in the
+report, without the clock's name, so the script takes the latest of them,
+capped by nextpnr's figure for the clock pair. The phase reference also fails
+while the reference of either PLL involved runs on general routing.
 
 
 Backplane signals
@@ -693,6 +1096,38 @@ response 0xFF, status 0x02 and is otherwise ignored.
      - domain in reset or timed out after ``BUS_TIMEOUT`` (1024) bridge cycles
    * - 0x02
      - unknown address or command, or value out of range
+
+FIFO pins
+~~~~~~~~~
+
+Every FIFO pin has its register in its own I/O cell, on ``usb_clk``. RD#, WR#,
+OE# and the data outputs leave output registers on the rising edge. RXF#, TXE#
+and the data inputs are captured on the falling edge, because the clock reaches
+the I/O cell late through the primary clock tree and a rising-edge capture
+would fail the hold time of a chip that changes its outputs 1 ns after
+``CLKOUT``. The fabric takes them over on the next rising edge. The data output
+enable stays a fabric register, since the top level forms the tristate
+controls from it, and ``usb_siwu_n`` is tied high.
+
+A byte moves at a rising edge at which RD# and RXF#, or WR# and TXE#, are both
+low, and the bridge learns of it one cycle after that edge. The rules that
+follow keep it from taking a byte that it does not want:
+
+* OE# falls one cycle before the first RD# of a command, and the bridge
+  strobes RD# only while OE# is low.
+* RD# is strobed for a byte only when the current part of the command (the
+  command byte, the header, or one data word of a burst) still needs a byte
+  beyond the one whose read is in flight. Within a part the bytes move one per
+  cycle while RXF# stays low. The last byte of a part is asked for every other
+  cycle while RXF# is high.
+* No byte of the next command is read before the response of the current one
+  has been written.
+* OE# rises before a response, the bridge drives the data pins from the next
+  cycle on, and it strobes WR# for one cycle at a time, waiting a cycle after
+  each strobe to see whether TXE# let the byte through. A response byte
+  therefore takes at least two cycles.
+* After the last response byte the bridge releases the data pins, and OE#
+  falls one cycle later.
 
 
 Register map
@@ -759,7 +1194,7 @@ the engine is in reset.
    * - 0x000102
      - ``L``
      - RW
-     - output offset, default 18
+     - output offset, default 23
    * - 0x000103
      - ``LINK_MASK``
      - RW
@@ -802,20 +1237,43 @@ the engine is in reset.
      - RW
      - mean distance of triplet *t*, layer *l*, reference layer *r*, 8-bit
        two's complement in [7:0], read back the same way
+   * - 0x002000 + 16\ *h* + *l*
+     - ``W1``
+     - RW
+     - network weight w1(*h*, *l*), *h* = 0 to 6, *l* = 0 to 11, 8-bit two's
+       complement in [7:0], displaced image only
+   * - 0x002000 + 16\ *h* + 12
+     - ``B1``
+     - RW
+     - network bias b1(*h*), 16-bit two's complement in [15:0], displaced
+       image only
+   * - 0x002080 + 8\ *k* + *h*
+     - ``W2``
+     - RW
+     - network weight w2(*k*, *h*), *k* = 0 (pT) or 1 (impact parameter),
+       8-bit two's complement in [7:0], displaced image only
+   * - 0x002080 + 8\ *k* + 7
+     - ``B2``
+     - RW
+     - network bias b2(*k*), 16-bit two's complement in [15:0], displaced
+       image only
    * - 0x100000 + 16384\ *t* + 1024\ *l* + *a*
      - ``PATTERN``
      - RW
      - pattern RAM of triplet *t*, layer *l*, address *a*, 18 bits
 
 An address that decodes to no register, or to a triplet beyond ``TRIPLETS``,
-returns status 0x02, and so does a write to a read-only register, a read of
+returns status 0x02, and so does every address from 0x002000 to 0x0020FF in
+the prompt image, a write to a read-only register, a read of
 ``RESET_CONTROL``, a value with bits set above its field, ``EYE_STEP`` outside
 1 to 127, ``EYE_DWELL`` of 0, and a D or L that breaks D + E + 1 <= L.
 ``BUS_ERRORS`` counts every access that ends with a status other than 0x00.
 Table read-back returns the entry in the low bits (18 for a pattern word, 8
-for a mean, 5 for a priority entry, 8 for a pT code) with zeros above. ``CONFIG_CLEAR`` returns D, L, ``LINK_MASK``, the eye-scan
-settings, the priority list and the pT code table to their defaults. Tables in
-block and distributed RAM are cleared by writing zeros.
+for a mean, 5 for a priority entry, 8 for a pT code, 8 or 16 for a network
+weight or bias) with zeros above. ``CONFIG_CLEAR`` returns D, L, ``LINK_MASK``, the eye-scan
+settings, the priority list and the pT code table to their defaults and sets
+the network weights and biases to zero. Tables in block and distributed RAM
+are cleared by writing zeros.
 
 The engine shell registers every request from the bus crossing before it
 decodes it, and raises its answer to an access of its own registers at the
@@ -825,6 +1283,195 @@ write lands at the edge that raises the answer, so a write has taken effect
 when it is answered. A table access reaches the engine one cycle after the
 request. A pT code read-back takes its own two-stage multiplexer and
 does not wait for slot 2.
+
+.. list-table:: Gigabit MAC registers (``osc_clk``)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000320
+     - ``MAC_SOURCE_HIGH``
+     - RW
+     - [15:0] bytes 0 and 1 of the source MAC, default 0x0200
+   * - 0x000321
+     - ``MAC_SOURCE_LOW``
+     - RW
+     - bytes 2 to 5 of the source MAC, default 0x00000001
+   * - 0x000322
+     - ``MAC_DESTINATION_HIGH``
+     - RW
+     - [15:0] bytes 0 and 1 of the destination MAC, default 0xFFFF
+   * - 0x000323
+     - ``MAC_DESTINATION_LOW``
+     - RW
+     - bytes 2 to 5 of the destination MAC, default 0xFFFFFFFF
+   * - 0x000324
+     - ``IP_SOURCE``
+     - RW
+     - source IPv4 address, default 0xC0A8010A (192.168.1.10)
+   * - 0x000325
+     - ``IP_DESTINATION``
+     - RW
+     - destination IPv4 address, default 0xC0A80101 (192.168.1.1)
+   * - 0x000326
+     - ``UDP_PORTS``
+     - RW
+     - [31:16] source port, default 50000, [15:0] destination port, default
+       50001
+   * - 0x000327
+     - ``FRAMES_SENT``
+     - R
+     - frames sent since the MAC's reset, 32 bits, wrapping
+   * - 0x000328
+     - ``MDIO_CONTROL``
+     - RW
+     - [31] start a frame (reads 0), [26] read (1) or write (0), [25:21] PHY
+       address, [20:16] register address, [15:0] write data
+   * - 0x000329
+     - ``MDIO_STATUS``
+     - R
+     - [16] busy, [15:0] data of the last read
+   * - 0x00032A
+     - ``PHY_RESET``
+     - RW
+     - write [0] = 1 to hold the PHY in reset for another 10 ms, reads [0] = 1
+       while ``phy_reset_n`` is low
+
+The MAC registers a request, decodes it in the next cycle and raises its answer
+at the following edge, two cycles after ``reg_req``. A write lands with the
+answer. Status 0x02 comes back, and nothing changes, for 0x00032B to 0x00033F,
+a write to ``FRAMES_SENT`` or ``MDIO_STATUS``, bits set in [31:16] of the two
+``_HIGH`` registers, in [30:27] of ``MDIO_CONTROL`` or in [31:1] of
+``PHY_RESET``, and a start while an MDIO frame runs. The settings at 0x000320
+to 0x000326 and ``MDIO_CONTROL`` have no reset. ``CONFIG_CLEAR`` returns the
+former to their defaults and clears ``MDIO_CONTROL``. The MAC's reset clears
+``FRAMES_SENT`` and stops an MDIO frame.
+
+.. list-table:: Clock-loss monitor registers (``osc_clk``)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000340
+     - ``MONITOR_STATUS``
+     - R
+     - [2:0] state (see `Clock loss`_), [3] ``loss_pending``, [4]
+       ``record_ready``, [5] crossing clock steady, [6] crossing clock lost,
+       [7] engine released since configuration, [10:8] engine, left and right
+       PLL locked, [14:12] the same PLLs holding lock for ``LOCK_HOLD``,
+       [19:16] links aligned, [20] ``gap_written``, [21] a gap record is owed,
+       [24] the last loss was registered on a PLL lock drop, [25] the crossing
+       clock stopped during the last loss
+   * - 0x000341
+     - ``LOSS_COUNT``
+     - R
+     - counted losses, 16 bits, saturating
+   * - 0x000342
+     - ``LOSS_DURATION``
+     - R
+     - ``loss_duration``
+   * - 0x000343
+     - ``LOSS_TIME``
+     - R
+     - ``MONITOR_TIME`` at the last counted loss
+   * - 0x000344
+     - ``PLL_RESETS``
+     - R
+     - resets for overdue lock of the [7:0] engine, [15:8] left and [23:16]
+       right PLL, 8 bits each, saturating
+   * - 0x000345
+     - ``RECOVERY_MASK``
+     - R
+     - [3:0] ``recovery_mask``
+   * - 0x000346
+     - ``LINK_TIMEOUTS``
+     - R
+     - releases of the engine with a link missing, 16 bits, saturating
+   * - 0x000347
+     - ``MONITOR_TIME``
+     - R
+     - ``osc_clk`` cycles since power-up, modulo 2^32
+
+The monitor raises its answer at the edge that takes the request, one
+``osc_clk`` cycle after ``reg_req``. A write, and a read of 0x000348 to
+0x00035F, end with status 0x02. The counters are cleared only at power-up, and
+``CONFIG_CLEAR`` leaves them as they are.
+
+
+Playback
+--------
+
+Playback replaces the link data at the engine input with up to 512 stored
+crossings, so that the engine and the readout can run without links. The
+memory holds 12 words of 32 bits per crossing, word *w* carrying stub 2\ *w*
+in bits 15:0 and stub 2\ *w* + 1 in bits 31:16, where stub 2\ *l* + *s* is
+stub *s* of layer *l*. It is loaded over the bus and no reset clears it.
+``CONFIG_CLEAR`` returns the settings below to their defaults and leaves the
+memory as it is.
+
+When ``PLAY_CONTROL`` [0] is set, playback starts at the next read of BX 0
+and from then on replaces every crossing of every orbit. Crossing *b* of the
+orbit gets entry *b* when *b* < ``PLAY_LENGTH`` and no stubs otherwise. The
+stored words take the place of the checked link data four cycles after the
+link buffer read, so the engine schedule and the latency are the same as with
+links. Clearing the bit ends playback at the next read of BX 0. An engine
+reset stops playback, which restarts at the first read of BX 0 after the
+engine has aligned again.
+
+The accept generator raises the level-1 accept inside the device for one
+whole crossing, from slot 0, at every crossing *c* at which the crossing count
+since the start of the generator, modulo ``ACCEPT_PERIOD``, equals one of the
+four offsets enabled by ``ACCEPT_SELECT``. The generator starts at the first
+BX 0 after ``PLAY_CONTROL`` [1] is set. Its accept is combined with the
+backplane accept before both the engine's sampler and the accept counter, so
+the readout treats it like any other. The defaults give accepts at crossings
+0, 3, 120 and 123 of every 240, the limit of the trigger rules.
+
+.. list-table:: Playback registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000420
+     - ``PLAY_CONTROL``
+     - RW
+     - [0] playback enable, [1] accept generator enable, default 0
+   * - 0x000421
+     - ``PLAY_LENGTH``
+     - RW
+     - crossings played, 1 to 512, default 512
+   * - 0x000422
+     - ``ACCEPT_PERIOD``
+     - RW
+     - generator period in crossings, 3 to 256, default 240
+   * - 0x000423
+     - ``ACCEPT_OFFSETS``
+     - RW
+     - four 8-bit offsets, offset *k* in bits [8\ *k* + 7 : 8\ *k*], default
+       0, 3, 120, 123
+   * - 0x000424
+     - ``ACCEPT_SELECT``
+     - RW
+     - [3:0] offsets in use, default 0xF
+   * - 0x000425
+     - ``PLAY_STATUS``
+     - R
+     - [0] playing, [31:16] accepts generated since the engine reset
+   * - 0x200000 + 16\ *c* + *w*
+     - ``PLAY_MEMORY``
+     - RW
+     - word *w* (0 to 11) of crossing *c* (0 to 511); a read waits for slot 0
+
+The playback registers and memory are reached through the engine shell, which
+forwards the range 0x000400 to 0x00047F and 0x200000 to 0x2FFFFF to the
+engine-domain units and answers with status 0x02 if a unit does not answer
+within 31 cycles.
 
 
 Pins
@@ -858,11 +1505,10 @@ against the Trellis database by ``scripts/check_pins.py``.
 Idle ports
 ~~~~~~~~~~
 
-Until their units are built, ``rgmii_txc`` and ``rgmii_txd`` are driven low,
-``rgmii_tx_ctl`` is low, ``mdc`` is low, ``mdio`` is released (high impedance,
-pulled up on the board), ``phy_reset_n`` is held low, and the level-1 accept
-has its pin and LVDS input buffer and drives nothing, since a register without
-a reader would be removed in synthesis anyway.
+Until the event builder is wired, the level-1 accept has its pin and LVDS
+input buffer and drives nothing, since a register without a reader would be
+removed in synthesis anyway, and the MAC sees an empty readout FIFO, so
+``rgmii_tx_ctl`` stays low.
 
 
 Reference model
@@ -892,20 +1538,31 @@ Its interface is fixed here so that tests can be written without its source.
      - ``(data, crc_ok)`` from eight lane words, CRC checked against bx
    * - ``otf.formats.idle_frame(parity)``
      - eight lane words of an idle frame with sync bit ``parity``
-   * - ``otf.classifier.Config(triplets)``
+   * - ``otf.classifier.Config(triplets, image=0)``
      - tables: ``pattern[t, l, a]`` (uint32, 18-bit words), ``mean[t, l, r]``
-       (int), ``priority[e]`` (5-bit entries), ``pt_code[c]``
+       (int), ``priority[e]`` (5-bit entries), ``pt_code[c]``, and
+       ``network``, which is None in the prompt image and all-zero weights in
+       the displaced image (``image=1``)
+   * - ``otf.network.Network``
+     - weights ``w1[h, l]``, ``b1[h]``, ``w2[k, h]``, ``b2[k]`` (int)
+   * - ``otf.network.features(stubs, phi_ref, mask)``
+     - the twelve inputs x of one candidate
+   * - ``otf.network.evaluate(network, x)``
+     - ``x``, ``a``, ``g``, ``y``, ``pt_mag`` and ``ip`` of one candidate
    * - ``otf.classifier.classify(config, stubs)``
      - ``stubs`` is a (12, 2) array of stub words; returns a ``Result`` with
        ``words`` (three candidate words), ``refs`` (reference hits),
        ``candidates`` (before ghost busting, each with ``cls``, ``fired``,
-       ``sum``, ``ref``, ``mask``, ``phi``) and ``kept``
+       ``sum``, ``ref``, ``mask``, ``phi``), ``kept`` and, in the displaced
+       image, ``network`` (the evaluation of each output candidate)
    * - ``otf.classifier.classify_many(config, stubs)``
      - the same for an (N, 12, 2) array, returning an (N, 3) array of words
    * - ``otf.synth``
-     - synthetic prompt muons, with hooks for displaced muons
+     - synthetic prompt and displaced muons
    * - ``otf.fit``
-     - fit of pattern tables, means and pT codes to synthetic muons
+     - fit of pattern tables, means and pT codes of both images
+   * - ``otf.tables``
+     - reader and writer of the table file, weights included
    * - ``otf.stimulus``
      - writer of testbench stimulus and expected results
 
@@ -977,23 +1634,529 @@ and the count of accepts not served are taken from this counter. The engine
 also samples the accept on ``engine_clk`` to find its crossing.
 
 
+Gigabit MAC
+-----------
+
+The MAC ``otf_mac`` sends every frame of the readout FIFO as one Ethernet II
+frame that carries an IPv4 packet with one UDP datagram, over RGMII at 1 Gb/s.
+It has no receive path. It runs on ``osc_clk``, one byte per cycle, and is
+reset with the ``osc_clk`` side of the readout (a synchronous reset). It also
+holds the MDIO master ``otf_mdio`` and the PHY reset.
+
+Frame
+~~~~~
+
+L is the length in the frame's descriptor, in bytes. The table gives the frame
+in the order in which it is sent. Fields of more than one byte go most
+significant byte first, except the FCS.
+
+.. list-table:: Frame on the wire
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0 to 6
+     - preamble
+     - 0x55
+   * - 7
+     - start of frame delimiter
+     - 0xD5
+   * - 8 to 13
+     - destination MAC
+     - ``MAC_DESTINATION_HIGH`` [15:0], then ``MAC_DESTINATION_LOW``
+   * - 14 to 19
+     - source MAC
+     - ``MAC_SOURCE_HIGH`` [15:0], then ``MAC_SOURCE_LOW``
+   * - 20 to 21
+     - EtherType
+     - 0x0800
+   * - 22
+     - IPv4 version and header length
+     - 0x45
+   * - 23
+     - DSCP and ECN
+     - 0x00
+   * - 24 to 25
+     - total length
+     - 28 + L
+   * - 26 to 27
+     - identification
+     - frames sent since the MAC's reset, modulo 2^16
+   * - 28 to 29
+     - flags and fragment offset
+     - 0x4000 (don't fragment)
+   * - 30
+     - time to live
+     - 64
+   * - 31
+     - protocol
+     - 17 (UDP)
+   * - 32 to 33
+     - header checksum
+     - ones' complement of the ones' complement sum of the ten 16-bit words of
+       bytes 22 to 41, taken with this field zero
+   * - 34 to 37
+     - source IP
+     - ``IP_SOURCE``
+   * - 38 to 41
+     - destination IP
+     - ``IP_DESTINATION``
+   * - 42 to 43
+     - UDP source port
+     - ``UDP_PORTS`` [31:16]
+   * - 44 to 45
+     - UDP destination port
+     - ``UDP_PORTS`` [15:0]
+   * - 46 to 47
+     - UDP length
+     - 8 + L
+   * - 48 to 49
+     - UDP checksum
+     - 0x0000, not computed
+   * - 50 to 49 + L
+     - payload
+     - the payload bytes of the FIFO frame in order, byte 0 from bits 31:24 of
+       the first payload word
+   * - next 18 - L
+     - padding, only when L < 18
+     - 0x00
+   * - last 4
+     - FCS
+     - Ethernet CRC-32 of byte 8 to the last byte of padding (the value of
+       ``zlib.crc32`` over them), least significant byte first
+
+The IPv4 and UDP lengths leave the padding out. An event (L = 116) takes 170
+bytes and a gap record (L = 16, two bytes of padding) 72 bytes, preamble and
+FCS included. L must be a multiple of 4 and at most 1472, so that the frame
+stays within the Ethernet limit. The identification counts every frame, gap
+records too, and the first frame after a reset carries 0. ``FRAMES_SENT`` holds
+the same count in 32 bits.
+
+The MAC copies the addresses and ports when it takes a frame's descriptor, so a
+register write never changes a frame that is under way and takes effect from
+the next frame.
+
+Pacing
+~~~~~~
+
+The MAC takes the next frame when ``frame_ready`` is high and at least 12 idle
+cycles have passed since the last FCS byte. Frames that wait in the FIFO
+therefore leave with exactly 12 idle bytes between them, and an event uses 182
+cycles (1.456 µs) of the wire, as the sizing above assumes. After a reset, too,
+at least 12 idle cycles come before the first preamble.
+
+On the FIFO port the MAC pops the descriptor in the cycle in which it takes the
+frame, and each payload word in the cycle in which it sends the word's first
+byte, so a payload word is popped every fourth cycle. ``frame_word`` must show
+the next word within four cycles of a pop. After the last pop of a frame the
+MAC looks at ``frame_ready`` again no earlier than 18 cycles later.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+Each of the six outputs leaves an ODDRX1F on ``osc_clk``, so all of them
+change on the same edges. ``rgmii_txc`` is the ODDRX1F with D0 = 1 and D1 = 0,
+high while ``osc_clk`` is high.
+
+.. list-table:: One byte *b* per ``rgmii_txc`` cycle
+   :header-rows: 1
+
+   * - Output
+     - While ``rgmii_txc`` is high
+     - While ``rgmii_txc`` is low
+   * - ``rgmii_txd``
+     - *b*\ [3:0]
+     - *b*\ [7:4]
+   * - ``rgmii_tx_ctl``
+     - TX_EN
+     - TX_EN xor TX_ER (TX_ER is never set)
+   * - between frames
+     - ``rgmii_tx_ctl`` low, ``rgmii_txd`` 0
+     - ``rgmii_tx_ctl`` low, ``rgmii_txd`` 0
+
+The clock and the data leave edge-aligned. The PHY must delay ``rgmii_txc`` by
+about 2 ns (RGMII-ID), so a receiver model delays the clock by 2 ns and samples
+``rgmii_txd`` and ``rgmii_tx_ctl`` on both of its edges, the low nibble on the
+rising edge. ``rgmii_txc`` runs at all times, in reset too.
+
+A reset cuts a frame that is under way. ``rgmii_tx_ctl`` goes low within two
+cycles, and the PHY's link partner drops the short frame because its FCS does
+not match. The frame is not sent again, and ``FRAMES_SENT`` and the
+identification start again from 0.
+
+MDIO and PHY reset
+~~~~~~~~~~~~~~~~~~
+
+A write of ``MDIO_CONTROL`` with [31] set starts one clause 22 frame with the
+fields of that write, in the cycle after the answer. ``mdc`` runs only during
+the frame: 64 periods of 400 ns (50 ``osc_clk`` cycles, 25 low and then 25
+high), starting low, and it stays low between frames. The output changes with
+each falling edge of ``mdc``, and the PHY samples it on the rising edge.
+
+.. list-table:: MDIO frame, bit 0 first
+   :header-rows: 1
+
+   * - Bits
+     - Read
+     - Write
+   * - 0 to 31
+     - 1 (preamble)
+     - 1 (preamble)
+   * - 32 to 33
+     - 01
+     - 01
+   * - 34 to 35
+     - 10
+     - 01
+   * - 36 to 40
+     - PHY address, most significant bit first
+     - PHY address
+   * - 41 to 45
+     - register address, most significant bit first
+     - register address
+   * - 46 to 47
+     - released, the PHY drives bit 47 low
+     - 10
+   * - 48 to 63
+     - released, the PHY drives the data, most significant bit first
+     - write data, most significant bit first
+
+For a read, ``mdio_oe`` falls at the start of bit 46, and each data bit is the
+pin value 16 ns before the rising edge of ``mdc`` in that bit, taken through a
+two-flop synchronizer. After bit 63 the master releases ``mdio`` and ``mdc``
+falls. ``MDIO_STATUS`` shows busy from the answer to the starting write until
+the frame ends, and its data are those of the last read that ended. A reset
+stops a frame, releases ``mdio`` and drives ``mdc`` low.
+
+``phy_reset_n`` is low for ``PHY_RESET_CYCLES`` cycles (1,250,000, 10 ms) from
+configuration and then high. A write of 1 to ``PHY_RESET`` [0] drives it low
+for another ``PHY_RESET_CYCLES`` cycles from the answer. Neither the domain
+reset nor ``CONFIG_CLEAR`` touches it. Simulations shorten the parameter.
+
+Ports
+~~~~~
+
+.. list-table:: ``otf_mac`` (parameter ``PHY_RESET_CYCLES``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - 1, 1
+     - ``osc_clk``, synchronous reset of the readout's ``osc_clk`` side
+   * - ``config_clear``
+     - in
+     - 1
+     - one-cycle ``CONFIG_CLEAR`` pulse on ``osc_clk``
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 24, 32
+     - register slave port, range 0x000320 to 0x00033F
+   * - ``reg_ack``, ``reg_err``, ``reg_rdata``
+     - out
+     - 1, 1, 32
+     - its answer
+   * - ``frame_ready``, ``frame_word``
+     - in
+     - 1, 32
+     - readout FIFO read port
+   * - ``frame_read``
+     - out
+     - 1
+     - pop of one FIFO word
+   * - ``rgmii_txc``, ``rgmii_txd``, ``rgmii_tx_ctl``
+     - out
+     - 1, 4, 1
+     - to the pins, from the ODDRX1F cells of ``otf_mac_rgmii``
+   * - ``mdc``
+     - out
+     - 1
+     - to the pin
+   * - ``mdio_out``, ``mdio_oe``
+     - out
+     - 1, 1
+     - the top level drives ``mdio`` with ``mdio_out`` while ``mdio_oe`` is high
+   * - ``mdio_in``
+     - in
+     - 1
+     - the ``mdio`` pin
+   * - ``phy_reset_n``
+     - out
+     - 1
+     - to the pin
+
+
 Clock loss
 ----------
 
-The clock-loss monitor is specified here and is not built yet.
+The clock-loss monitor ``otf_monitor`` runs on ``osc_clk``, which never stops,
+and is reset only at power-up. It watches the crossing clock, the lock outputs
+of the three PLLs and the alignment of the four input links. It drives the PLL
+resets, the divider resets, the edge-clock stops and the holds of the link,
+output-link and engine domains, so it also starts the clocks after
+configuration. Recovery needs no host access. The monitor never touches
+configuration, the bridge, the ``osc_clk`` side of the readout, the MAC or the
+read side of the readout FIFO.
 
-The monitor runs on ``osc_clk`` and watches ``bx_clk`` (by a toggle counted in
-``osc_clk`` windows) and the three lock outputs. When the crossing clock stops
-it holds the engine and link domains in reset, holds the three PLLs in reset,
-and timestamps the loss. The PLLs are released only after the crossing clock
-has run steadily for 1 ms, and logic is released only after lock has stayed
-high for 100 µs. A PLL that has not locked 10 ms after release gets its reset
-again, without limit, so recovery never needs the host.
+Crossing-clock watch
+~~~~~~~~~~~~~~~~~~~~
 
-Once the clocks run, the monitor releases the link domains and waits for the
-links for at most the eye scan plus two orbits. It then releases the engine,
-with every link that did not align masked as empty layers, and the engine
-realigns on the next orbit marker. A late link rejoins at an orbit marker.
+A flip-flop on ``bx_clk`` toggles on every rising edge, and the monitor takes
+the toggle through two flip-flops. While the crossing clock runs, the monitor
+sees a change every 3 or 4 ``osc_clk`` cycles, or 5 after a metastable sample.
+The crossing clock is lost after 32 cycles without a change (``LOSS_LIMIT``,
+256 ns, about ten crossings). This is six times the longest normal interval.
+A loss found this way is registered 35 to 36 cycles (280 to 288 ns) after the
+last crossing-clock edge at the pin, and the holds follow one cycle later.
+
+The crossing clock is steady once it has changed at least once in every 8
+cycles (``STEADY_GAP``, 64 ns) for ``STEADY`` cycles in a row. The run starts at
+the first change after such a gap or after a loss, so after every loss the PLLs
+stay in reset for at least ``STEADY`` cycles, even when the crossing clock never
+stopped.
+
+States
+~~~~~~
+
+Every clock control and hold is a register that follows the state one cycle
+later. The resets, stops and holds are asserted from configuration on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - PLL resets
+     - Dividers and edge clocks
+     - Link and output domains
+     - Engine
+     - Next state
+   * - ``STOPPED``
+     - 0
+     - asserted
+     - divider reset, edge clock stopped
+     - held
+     - held
+     - ``LOCKING`` once the crossing clock is steady
+   * - ``LOCKING``
+     - 1
+     - released, pulsed when lock is overdue
+     - divider reset, edge clock stopped
+     - held
+     - held
+     - ``DIVIDER`` once all three PLLs have held lock for ``LOCK_HOLD`` cycles
+   * - ``DIVIDER``
+     - 2
+     - released
+     - divider running, edge clock stopped
+     - held
+     - held
+     - ``EDGE`` after 8 cycles (``SETTLE``)
+   * - ``EDGE``
+     - 3
+     - released
+     - running
+     - held
+     - held
+     - ``LINKS`` after 8 cycles
+   * - ``LINKS``
+     - 4
+     - released
+     - running
+     - released
+     - held
+     - ``RUN`` once all four links are aligned, or after ``LINK_WAIT`` cycles
+   * - ``RUN``
+     - 5
+     - released
+     - running
+     - released
+     - released 5 cycles after the state is entered
+     - none
+
+All three edge-clock groups start together, each in the order of `Clocks`_:
+divider, edge clock, then the domain holds. ``clocks_running`` (all three bits,
+shown in ``DOMAIN_STATUS``) is high in ``LINKS`` and ``RUN``.
+
+A loss takes the monitor from any other state back to ``STOPPED``. It is a lost
+crossing clock in ``LOCKING`` to ``RUN``, or a synchronized lock output that is
+low in ``DIVIDER`` to ``RUN``. Every hold and reset is asserted one cycle after
+the edge that registers the loss. The engine reset also
+follows the engine PLL's lock output directly, without waiting for the
+monitor.
+
+In ``LOCKING`` each PLL has its own timer. It counts the cycles in which the
+PLL has not held lock for ``LOCK_HOLD`` cycles, and it clears while the PLL
+holds lock. When it reaches ``PLL_TIMEOUT``, the PLL's reset is asserted for
+``PLL_RESET`` cycles and the timer starts again. This repeats without limit, and
+``PLL_RESETS`` counts the pulses. Every PLL reset therefore lasts at least 1 ms
+in the device, the same as the hold after a loss.
+
+In ``LINKS`` the monitor waits for the four ``link_aligned`` inputs. Link *i*
+is aligned when every lane of link *i* has word lock and orbit lock, taken from
+a register on the link word clock that its link reset clears. The monitor
+enters ``RUN`` when all four are high, or after ``LINK_WAIT`` cycles with the
+missing links left in ``recovery_mask``. The engine masks those links as empty
+layers, and each one rejoins at the first read of BX 0 at which it is locked.
+The engine realigns on the next orbit marker.
+
+Parameters
+~~~~~~~~~~
+
+The time constants are parameters of ``otf_monitor`` and of ``otf_top``, in
+``osc_clk`` cycles. The simulation values are used by the top-level testbench.
+A run that checks the link wait after a loss uses 25,000 for ``LINK_WAIT``,
+which covers the eye scan at ``EYE_STEP`` 8 and ``EYE_DWELL`` 16 (about 8 µs)
+and two orbits. Other runs use 2048, so that start-up is not delayed by the
+first eye scan at the default settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Time
+     - Simulation
+   * - ``STEADY``
+     - 125,000
+     - 1 ms
+     - 1024
+   * - ``LOCK_HOLD``
+     - 12,500
+     - 100 µs
+     - 512
+   * - ``PLL_TIMEOUT``
+     - 1,250,000
+     - 10 ms
+     - 8192
+   * - ``PLL_RESET``
+     - 125,000
+     - 1 ms
+     - 64
+   * - ``LINK_WAIT``
+     - 50,000
+     - 400 µs
+     - 2048, or 25,000
+
+``LINK_WAIT`` covers the eye scan at the default settings and two orbits. The
+scan takes 128 taps of 2 settling words and 64 dwell words at 25 ns, 211.2 µs,
+plus about 5 µs for the tap moves and the word-lock search. Two orbits take
+2 x 3564 x 25 ns = 178.2 µs, so the total is about 394 µs. The wait does not
+follow later changes of ``EYE_STEP`` and ``EYE_DWELL``.
+
+``LOSS_LIMIT`` (32), ``STEADY_GAP`` (8), ``SETTLE`` (8) and the engine release
+delay (4) are fixed.
+
+Loss record
+~~~~~~~~~~~
+
+A loss is counted once the monitor has been in ``RUN`` at least once since
+configuration. Returns to ``STOPPED`` before that are start-up retries, and
+they are neither counted nor reported. For a counted loss the monitor adds one
+to ``LOSS_COUNT``, keeps the ``osc_clk`` cycle count and the cause, and owes the
+readout a gap record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``loss_pending``
+     - out
+     - 1
+     - a gap record is owed and may be written, see the handshake below
+   * - ``record_ready``
+     - out
+     - 1
+     - ``loss_pending`` while the monitor is in ``RUN``. ``loss_duration`` and
+       ``recovery_mask`` hold the values for the record.
+   * - ``loss_duration``
+     - out
+     - 32
+     - ``osc_clk`` cycles of the outage, defined below
+   * - ``recovery_mask``
+     - out
+     - 4
+     - links that were not aligned when the engine was released after a loss,
+       0 after a release that ended no loss
+   * - ``gap_written``
+     - in
+     - 1
+     - level from the readout in any clock domain, driven by a register
+
+``loss_duration`` counts the ``osc_clk`` cycles from the edge that registers the
+loss to the edge that registers the first crossing-clock change of the steady
+run that ends the outage. That change is registered 2 or 3 cycles after the
+crossing-clock edge at the pin. When the toggle watch finds the loss, the
+crossing clock was therefore missing for ``loss_duration`` + 33 cycles, within
+one cycle. When a PLL drops lock first, the loss is registered earlier and the
+duration is longer by the difference. The count saturates at 2^32 - 1
+(34.4 s).
+
+``loss_duration`` and ``recovery_mask`` change only at the edge at which the
+monitor enters ``RUN``, which is 5 cycles before ``engine_hold`` falls, because
+the engine takes ``recovery_mask`` through its own synchronizer while it is
+still in reset. They stay unchanged until the monitor next enters ``RUN``.
+
+The record is handed over with a four-phase handshake:
+
+#. ``loss_pending`` rises in the cycle after a counted loss, but only while the
+   synchronized ``gap_written`` is low. If it is high, ``loss_pending`` rises
+   once it has gone low.
+#. The readout takes ``loss_duration`` and ``recovery_mask`` while
+   ``record_ready`` is high, or while ``loss_pending`` is high and the engine
+   runs, writes the gap record, and then raises ``gap_written``.
+#. In ``RUN`` the monitor lowers ``loss_pending`` and ``record_ready`` 3 to 4
+   ``osc_clk`` cycles after ``gap_written`` rises, and the record is no longer
+   owed.
+#. The readout lowers ``gap_written`` once it sees ``loss_pending`` low.
+
+A loss while a record is owed joins that record. ``loss_duration`` then runs
+from the first loss of the record to the start of the steady run after the
+latest one, and ``recovery_mask`` gives the links missing at the latest
+release. ``LOSS_COUNT`` counts every loss.
+
+If ``gap_written`` rises while the monitor is not in ``RUN``, another loss came
+after the readout took the record. The record that was written covers every
+loss up to the latest release of the engine. The monitor lowers
+``loss_pending`` to finish the handshake, still owes a record, and restarts it
+at the first loss after that release. ``loss_pending`` rises again once
+``gap_written`` is low.
+
+PLL model in simulation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's EHXPLLL model raises ``LOCK`` after 65 reference periods that
+each stay within 1 % of the one before. When the reference stops, its outputs
+run on for 8 more periods, each 5 % longer than the one before, and then stop.
+``LOCK`` falls at the second missing period. An edge more than 1.5 periods after
+the one before stops the outputs and starts the lock count again. A testbench
+sets two variables of an instance by hierarchical reference, after time 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Effect
+   * - ``relock_failures``
+     - the number of following resets after which the model never raises
+       ``LOCK``. Each rising ``RST`` uses one, and lock returns after a later
+       reset, so a value of 1 makes the PLL fail to relock once.
+   * - ``sticky_lock``
+     - when 1, ``LOCK`` stays high once raised until ``RST``, also while the
+       reference is missing or irregular
+
+For example, ``dut.clocks.left_pll.relock_failures = 1`` makes the left PLL
+miss its first relock after the next loss.
+
+Readout after a loss
+~~~~~~~~~~~~~~~~~~~~
 
 The first good crossing G is the first crossing read after the engine aligns.
 An accept whose crossing precedes G is counted as not served and gets no event,
@@ -1056,18 +2219,37 @@ are not measured here.
        register setup 0.5 ns (assumed)
      - setup 1.8 ns, hold 1.0 ns
    * - RGMII transmit, 125 MHz DDR
-     - data and TX_CTL launched by ODDRX1F on the same clock as TXC, the PHY
-       adds the 2 ns clock delay (assumed RGMII-ID mode); skew at the
-       transmitter within ±500 ps
-     - output register to pad paths matched, to be shown by the routed design
-   * - USB FIFO, 60 MHz
-     - the FIFO chip changes its outputs 1.0 to 7.2 ns after CLKOUT rises and
-       needs 8.0 ns setup on its inputs (assumed); FPGA clock to pad 7.0 ns
-       (assumed, from the routed design when built)
-     - 1.67 ns on the FPGA outputs, 9.2 ns on the FPGA inputs
+     - TXC, TXD and TX_CTL all leave ODDRX1F cells on ``osc_clk`` and change
+       together, with no routing between cell and pad (tool: nextpnr places
+       the six cells in the I/O logic of their bank 0 pads); skew between the
+       pins from the clock tree and the output buffers within ±500 ps
+       (assumed); the PHY delays TXC by 2.0 ns and needs 1.0 ns setup and
+       1.0 ns hold (assumed, RGMII-ID); half period 4.0 ns
+     - setup 0.5 ns, hold 0.5 ns
+   * - USB FIFO, 60 MHz, FPGA outputs
+     - RD#, WR#, OE# and the data leave I/O-cell registers on the rising edge
+       (tool: nextpnr places all eleven in their pads' I/O logic); FPGA clock
+       to pad 7.0 ns (assumed); the FIFO chip needs 8.0 ns setup and 0 ns hold
+       (assumed); the data output enable is a fabric register, 2.20 ns from
+       clock to the buffers' tristate input (tool), and has a whole idle cycle
+       either side
+     - setup 1.67 ns
+   * - USB FIFO, 60 MHz, FPGA inputs
+     - RXF#, TXE# and the data are captured by I/O-cell registers on the
+       falling edge, 8.33 ns after CLKOUT rises (tool: nextpnr places all ten
+       in their pads' I/O logic, and the capture reaches the fabric register
+       of the next rising edge 1.17 to 1.48 ns after the falling edge); the
+       FIFO chip changes its outputs 1.0 to 7.2 ns after CLKOUT rises
+       (assumed); setup 0.5 ns and hold 3.0 ns at the pad for an I/O-cell
+       register without input delay (assumed)
+     - setup 0.63 ns, hold 6.33 ns
    * - MDIO
-     - MDC at 2.5 MHz, MDIO changed on the falling edge of MDC
-     - over 150 ns
+     - MDC and MDIO from fabric registers, MDIO changed on the falling edge of
+       MDC, 200 ns before the rising edge; the PHY needs 10 ns setup and hold
+       and drives read data 0 to 300 ns after MDC rises (assumed); read data
+       taken from the pin 16 ns before MDC rises; pin and board delays within
+       20 ns in total (assumed)
+     - write 180 ns, read setup 64 ns and hold 16 ns
 
 
 RTL units
@@ -1117,7 +2299,8 @@ covered by the top-level testbench. Widths follow the formats above, and
    * - ``otf_engine``
      - ``engine_clk``
      - reference-hit selection, prep, triplets, ranking, ghost busting, sort,
-       pT code, and the engine tables on the table bus
+       pT code, the engine tables on the table bus, and in the displaced image
+       the copy of the stub phis and the network
    * - ``otf_refsel``
      - ``engine_clk``
      - reference-hit selection
@@ -1130,6 +2313,10 @@ covered by the top-level testbench. Widths follow the formats above, and
    * - ``otf_sorter``
      - ``engine_clk``
      - ranking of the four candidates, greedy ghost busting, best three
+   * - ``otf_network``
+     - ``engine_clk``
+     - pT and impact-parameter network of the displaced image, its weight
+       registers
 
 Engine core ports
 ~~~~~~~~~~~~~~~~~
@@ -1182,7 +2369,7 @@ pipeline valid bits.
      - in
      - 1
      - one-cycle table access request, address in the ``PRIORITY``,
-       ``PT_CODE``, ``MEAN`` or ``PATTERN`` ranges
+       ``PT_CODE``, ``MEAN``, ``PATTERN`` or network weight ranges
    * - ``tbl_we``, ``tbl_addr``, ``tbl_wdata``
      - in
      - 1, 24, 32
@@ -1190,14 +2377,20 @@ pipeline valid bits.
    * - ``tbl_ack``, ``tbl_err``, ``tbl_rdata``
      - out
      - 1, 1, 32
-     - one-cycle completion, error for an address beyond ``TRIPLETS``
+     - one-cycle completion, error for an address beyond ``TRIPLETS``, for
+       the network range in the prompt image, and for a network address that
+       is not listed or a weight out of range
    * - ``config_clear``
      - in
      - 1
-     - one-cycle pulse, restores the priority list and pT code defaults
+     - one-cycle pulse, restores the priority list and pT code defaults and
+       clears the network weights
 
-``ENGINE_DEPTH`` is a localparam of the engine in engine cycles, and the engine
-shell checks D + E <= L - 1 with it.
+``ENGINE_DEPTH`` is a localparam of the engine in engine cycles, 31 in the
+prompt image and 40 in the displaced image, where the network adds
+``NETWORK_DEPTH`` = 9 cycles. The engine shell checks D + E <= L - 1 with it.
+The engine forwards a network access to ``otf_network`` and answers one cycle
+after the network does.
 
 Link ports
 ~~~~~~~~~~
@@ -1332,5 +2525,14 @@ inputs on every cycle.
      - 3 x 21
      - output *j* at [21 *j* +: 21]: ``{class[5:0], fired[3:0], phi[9:0],
        valid}``, rank order after greedy ghost busting, zero when not valid
+   * - ``out_serial``
+     - out
+     - 45
+     - the same outputs with their stub-use masks, one per cycle:
+       ``{mask[23:0], class[5:0], fired[3:0], phi[9:0], valid}`` of output 0
+       in the ``out_valid`` cycle and of outputs 1 and 2 in the two cycles
+       after it, zero when not valid
 
-The pT code lookup follows the sorter inside ``otf_engine``.
+The pT code lookup follows the sorter inside ``otf_engine``. Only the network
+reads ``out_serial``. Its outputs 1 and 2 are correct only when the next
+crossing comes at least three cycles later, as it always does in the engine.

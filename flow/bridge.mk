@@ -140,7 +140,7 @@ bridge-ooc-bridge:
 	@echo "bridge-ooc-bridge: synthesis"
 	yosys -q -l $(BRIDGE_OOC)/bridge-synth.log -p "read_slang $(BRIDGE_PKG) \
 		rtl/shell/otf_usb_bridge.sv rtl/shell/otf_bus_cdc.sv tb/shell/bridge_ooc_top.sv \
-		--top bridge_ooc_top; synth_ecp5 -top bridge_ooc_top -json $(BRIDGE_OOC)/bridge.json"
+		--top bridge_ooc_top; attrmap -remove syn_useioff; synth_ecp5 -top bridge_ooc_top -json $(BRIDGE_OOC)/bridge.json"
 	printf 'ctx.addClock("usb_clk", 80)\nctx.addClock("engine_clk", 160)\n' > $(BRIDGE_OOC)/bridge-clocks.py
 	@echo "bridge-ooc-bridge: place and route"
 	$(BRIDGE_NEXTPNR) --json $(BRIDGE_OOC)/bridge.json --pre-pack $(BRIDGE_OOC)/bridge-clocks.py \

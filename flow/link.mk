@@ -8,7 +8,7 @@ DEVICE_FLAGS ?= --85k --package CABGA756 --speed 8
 
 LINK_BUILD  := $(BUILD)/link
 LINK_PKG    := rtl/otf_pkg.sv
-LINK_RX_RTL := rtl/link/otf_link_lane.sv rtl/link/otf_link_rx_core.sv rtl/link/otf_link_rx.sv
+LINK_RX_RTL := rtl/link/otf_link_lane.sv rtl/link/otf_eye_scan.sv rtl/link/otf_link_rx_core.sv rtl/link/otf_link_rx.sv
 LINK_TX_RTL := rtl/link/otf_link_crc.sv rtl/link/otf_link_tx_core.sv rtl/link/otf_link_tx.sv
 LINK_CHECK_RTL := rtl/link/otf_link_crc.sv rtl/link/otf_link_check.sv
 LINK_MODELS := sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v sim/ecp5/ODDRX2F.v
@@ -107,12 +107,25 @@ link-rx-icarus link-tx-icarus: link-%-icarus:
 	$(VVP) -n $(LINK_BUILD)/$*-icarus/tb_link_$*.vvp | tee $(LINK_BUILD)/$*-icarus/run.log
 	@grep -q "^PASS tb_link_$*" $(LINK_BUILD)/$*-icarus/run.log || { echo "link-$*-icarus: FAILED"; exit 1; }
 
+# Cell count of one receiver with its DELAYF and IDDRX2F, mapped as in the
+# full flow
+.PHONY: link-size-rx
+link-size-rx: $(LINK_BUILD)/size-rx/stat.txt
+	@grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4)$$" $<
+
+$(LINK_BUILD)/size-rx/stat.txt: $(LINK_PKG) $(LINK_RX_RTL)
+	@mkdir -p $(dir $@)
+	@echo "link-size-rx: synthesis of otf_link_rx"
+	$(YOSYS) -q -l $(dir $@)yosys.log -p "read_slang -v $(CELLS_BB) $(LINK_PKG) $(LINK_RX_RTL) --top otf_link_rx; \
+		synth_ecp5 -top otf_link_rx -nowidelut; tee -q -o $@ stat"
+
 # Out-of-context timing of the fabric. DELAYF, IDDRX2F and ODDRX2F need
 # pads, so the cores are timed without them, inside harnesses that register
 # their inputs.
 link_ooc_top_rx := otf_link_rx_ooc
 link_ooc_top_tx := otf_link_tx_ooc
-link_ooc_rtl_rx := $(LINK_PKG) rtl/link/otf_link_lane.sv rtl/link/otf_link_rx_core.sv tb/link/otf_link_ooc.sv
+link_ooc_rtl_rx := $(LINK_PKG) rtl/link/otf_link_lane.sv rtl/link/otf_eye_scan.sv rtl/link/otf_link_rx_core.sv \
+	tb/link/otf_link_ooc.sv
 link_ooc_rtl_tx := $(LINK_PKG) rtl/link/otf_link_crc.sv rtl/link/otf_link_tx_core.sv tb/link/otf_link_ooc.sv
 
 # The link check runs on engine_clk, a third over 120 MHz.
@@ -129,7 +142,7 @@ $(LINK_BUILD)/ooc-%/synth.json: $(LINK_PKG) $(LINK_RX_RTL) $(LINK_TX_RTL) $(LINK
 	@mkdir -p $(dir $@)
 	@echo "link-ooc-$*: synthesis of $(link_ooc_top_$*)"
 	$(YOSYS) -q -l $(dir $@)yosys.log -p "read_slang $(link_ooc_rtl_$*) --top $(link_ooc_top_$*); \
-		synth_ecp5 -top $(link_ooc_top_$*) -json $@; tee -q -o $(dir $@)stat.txt stat"
+		synth_ecp5 -top $(link_ooc_top_$*) -nowidelut -json $@; tee -q -o $(dir $@)stat.txt stat"
 
 $(LINK_BUILD)/ooc-%/report.json: $(LINK_BUILD)/ooc-%/synth.json
 	@echo "link-ooc-$*: nextpnr at $(link_ooc_mhz_$*) MHz, seed $(LINK_SEED)"

@@ -21,6 +21,9 @@ pnr: $(PNR_DIR)/seed$(SEED)/report.json
 		--config $(PNR_DIR)/seed$(SEED)/otf_top.config --clocks 6
 	$(PYTHON) scripts/pnr_summary.py --report $< --log $(PNR_DIR)/seed$(SEED)/nextpnr.log \
 		--stat $(SYNTH_DIR)/stat.json $(PNR_SUMMARY_FLAGS)
+	$(PYTHON) scripts/pnr_crossings.py --log $(PNR_DIR)/seed$(SEED)/nextpnr.log --report $< \
+		--netlist $(PNR_DIR)/seed$(SEED)/routed.json --markdown $(PNR_DIR)/seed$(SEED)/crossings.md \
+		--route-delays "$(NEXTPNR) $(DEVICE_FLAGS)"
 
 pnr-seeds:
 	$(MAKE) $(foreach s,$(SEEDS),pnr-seed-$(s)) -j $(words $(SEEDS))

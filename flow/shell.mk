@@ -55,15 +55,16 @@ shell-check-pins-selftest:
 
 # Clock models and sequencer
 CLOCKS_SOURCES := tb/clocks/otf_clocks_tb.sv rtl/shell/otf_reset_sync.sv rtl/shell/otf_clocks.sv \
-	sim/ecp5/EHXPLLL.v sim/ecp5/ECLKSYNCB.v sim/ecp5/ECLKBRIDGECS.v sim/ecp5/CLKDIVF.v
+	rtl/shell/otf_monitor.sv sim/ecp5/EHXPLLL.v sim/ecp5/DCCA.v sim/ecp5/ECLKSYNCB.v sim/ecp5/ECLKBRIDGECS.v sim/ecp5/CLKDIVF.v
 CLOCKS_DEFINES ?=
 
 .PHONY: shell-lint shell-clocks shell-clocks-icarus shell-clocks-verilator shell-clocks-selftest
 shell-lint:
 	@echo "shell-lint: otf_clocks and the clock primitive models"
-	verilator --lint-only -Wall --timescale 1ps/1ps --top-module otf_clocks \
-		rtl/shell/otf_reset_sync.sv rtl/shell/otf_clocks.sv \
-		sim/ecp5/EHXPLLL.v sim/ecp5/ECLKSYNCB.v sim/ecp5/ECLKBRIDGECS.v sim/ecp5/CLKDIVF.v
+	verilator --lint-only -Wall --timescale 1ps/1ps --top-module otf_clocks rtl/shell/otf_clocks.sv \
+		sim/ecp5/EHXPLLL.v sim/ecp5/DCCA.v sim/ecp5/ECLKSYNCB.v sim/ecp5/ECLKBRIDGECS.v sim/ecp5/CLKDIVF.v
+	@echo "shell-lint: otf_monitor"
+	verilator --lint-only -Wall --top-module otf_monitor rtl/shell/otf_monitor.sv
 	verilator --lint-only -Wall sim/ecp5/DELAYG.v
 	@echo "shell-lint: otf_top"
 	verilator --lint-only -Wall -Wno-DECLFILENAME --timescale 1ps/1ps --top-module otf_top \
@@ -87,16 +88,41 @@ shell-clocks-icarus:
 	vvp -n $(SHELL_BUILD)/clocks-icarus/tb.vvp | tee $(SHELL_BUILD)/clocks-icarus/run.log
 	@grep -q "otf_clocks_tb: PASS" $(SHELL_BUILD)/clocks-icarus/run.log
 
-# A planted period error must make the testbench fail
+# A planted period error and a planted recovery mask must each make the testbench fail
 shell-clocks-selftest:
 	@mkdir -p $(SHELL_BUILD)/clocks-selftest
-	@echo "shell-clocks-selftest: planted period error, the testbench must fail"
-	iverilog -g2012 -DPLANT_ERROR -o $(SHELL_BUILD)/clocks-selftest/tb.vvp $(CLOCKS_SOURCES)
-	@if vvp -n $(SHELL_BUILD)/clocks-selftest/tb.vvp > $(SHELL_BUILD)/clocks-selftest/run.log 2>&1 \
-		&& ! grep -q "otf_clocks_tb: FAIL" $(SHELL_BUILD)/clocks-selftest/run.log; then \
-		echo "shell-clocks-selftest: FAIL, planted error not caught"; exit 1; fi
-	@grep -m1 "FAIL at" $(SHELL_BUILD)/clocks-selftest/run.log
-	@echo "shell-clocks-selftest: planted error caught"
+	@for plant in PLANT_ERROR PLANT_MONITOR; do \
+		echo "shell-clocks-selftest: $$plant, the testbench must fail"; \
+		iverilog -g2012 -D$$plant -o $(SHELL_BUILD)/clocks-selftest/$$plant.vvp $(CLOCKS_SOURCES) || exit 1; \
+		if vvp -n $(SHELL_BUILD)/clocks-selftest/$$plant.vvp > $(SHELL_BUILD)/clocks-selftest/$$plant.log 2>&1 \
+			&& ! grep -q "otf_clocks_tb: FAIL" $(SHELL_BUILD)/clocks-selftest/$$plant.log; then \
+			echo "shell-clocks-selftest: FAIL, $$plant not caught"; exit 1; fi; \
+		grep -m1 "FAIL at" $(SHELL_BUILD)/clocks-selftest/$$plant.log || exit 1; \
+	done
+	@echo "shell-clocks-selftest: both planted errors caught"
+
+# Out-of-context timing of the monitor at a third over osc_clk and bx_clk
+MONITOR_OOC := $(SHELL_BUILD)/monitor-ooc
+MONITOR_MHZ ?= 166.7
+
+.PHONY: shell-monitor-ooc
+shell-monitor-ooc:
+	@mkdir -p $(MONITOR_OOC)
+	@echo "shell-monitor-ooc: synthesis"
+	$(YOSYS) -q -l $(MONITOR_OOC)/synth.log -p "read_slang rtl/shell/otf_monitor.sv --top otf_monitor; \
+		synth_ecp5 -top otf_monitor -json $(MONITOR_OOC)/monitor.json"
+	printf 'ctx.addClock("osc_clk", $(MONITOR_MHZ))\nctx.addClock("bx_clk", 53.3)\n' > $(MONITOR_OOC)/clocks.py
+	@echo "shell-monitor-ooc: place and route"
+	rm -f $(MONITOR_OOC)/report.json
+	$(NEXTPNR) $(DEVICE_FLAGS) --out-of-context --seed 1 --json $(MONITOR_OOC)/monitor.json \
+		--pre-pack $(MONITOR_OOC)/clocks.py --report $(MONITOR_OOC)/report.json \
+		--log $(MONITOR_OOC)/pnr.log > /dev/null 2>&1 || true
+	@grep -q "Program finished normally" $(MONITOR_OOC)/pnr.log || { echo "shell-monitor-ooc: nextpnr failed"; exit 1; }
+	@for clock in osc_clk bx_clk; do \
+		line=$$(grep -E "Max frequency for clock +'$$clock'" $(MONITOR_OOC)/pnr.log | tail -1); \
+		echo "shell-monitor-ooc: $${line#*: }"; \
+		echo "$$line" | grep -q "(PASS at" || { echo "shell-monitor-ooc: $$clock not met or not reported"; exit 1; }; \
+	done
 
 # Whole top level through synthesis. SHELL_DROP and SHELL_STUBS swap a unit
 # for a stand-in under build/shell while the units are not yet joined.

@@ -51,7 +51,7 @@ top-three: $(TOP_SIM)
 	$(call top_run,three,$(TOP_CASES)/three_muons,+scenario=short +require_three)
 
 top-linkreset: $(TOP_SIM)
-	$(call top_run,linkreset,$(TOP_CASES)/short,+scenario=linkreset +tail=6000)
+	$(call top_run,linkreset,$(TOP_CASES)/short,+scenario=linkreset +tail=8000 +relock_limit=8000)
 
 top-outreset: $(TOP_SIM)
 	$(call top_run,outreset,$(TOP_CASES)/short,+scenario=outreset +tail=9000 +osc_start=5471)

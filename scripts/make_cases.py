@@ -14,8 +14,13 @@ from otf import classifier, formats, stimulus, synth, tables, testing  # noqa: E
 from otf.formats import ORBIT  # noqa: E402
 
 TABLES = ROOT / "tests" / "cases" / "tables" / "prompt10.txt"
+DISPLACED_TABLES = ROOT / "tests" / "cases" / "tables" / "displaced10.txt"
 CHECK_OFFSET = 16
-TAIL = stimulus.L_DEFAULT + 8
+
+
+def tail(l):
+    # Empty crossings after the data, so that its last results leave
+    return l + 8
 
 
 def log(text):
@@ -26,10 +31,14 @@ def noise_crossings(rng, count, rate=0.8):
     return synth.crossings(rng, count, multiplicity=(1.0,), noise=rate, filled=True).stubs
 
 
-def place(rng, leadin, data):
+def place(rng, leadin, data, l=stimulus.L_DEFAULT):
     # Put noise in the lead-in and before the first check, then the data and an empty tail
     return np.concatenate([noise_crossings(rng, leadin + CHECK_OFFSET), data,
-                           np.zeros((TAIL, 12, 2), dtype=np.uint16)])
+                           np.zeros((tail(l), 12, 2), dtype=np.uint16)])
+
+
+def l_of(config):
+    return stimulus.L_DISPLACED if config.image else stimulus.L_DEFAULT
 
 
 def start_of(leadin):
@@ -41,7 +50,7 @@ def verify(folder, triplets, checked_from, sample=None, rng=None, rest_sample=No
     log(f"verify {folder}: reading")
     case = stimulus.read_case(folder)
     keys = case["keys"]
-    config, registers, response = stimulus.decode_host(case["request"], triplets)
+    config, registers, response = stimulus.decode_host(case["request"], triplets, int(keys["image"]))
     if response != case["response"]:
         raise SystemExit(f"verify {folder}: host_response.hex does not answer host.hex")
     settings = {stimulus.ADDRESS_D: "d", stimulus.ADDRESS_L: "l",
@@ -99,20 +108,21 @@ def write_directed(out, name, config, data, description, counts_wanted, seed):
     used_mean = np.zeros(config.mean.shape, dtype=bool)
     classifier.classify_many(config, data, used=used, used_mean=used_mean)
 
+    l = l_of(config)
     stream = stimulus.HostStream()
-    loaded = stimulus.load_tables(stream, config, pattern_mask=used, mean_mask=used_mean)
+    loaded = stimulus.load_tables(stream, config, l=l, pattern_mask=used, mean_mask=used_mean)
     leadin = stimulus.lead_in(len(stream.request), 8, 16)
     stubs = np.concatenate([np.zeros((leadin + CHECK_OFFSET, 12, 2), np.uint16), data,
-                            np.zeros((TAIL, 12, 2), np.uint16)])
+                            np.zeros((tail(l), 12, 2), np.uint16)])
     start_bx = start_of(leadin)
     log(f"{name}: {len(stream.request)} host bytes, lead-in {leadin} crossings, start_bx {start_bx}")
     expected = stimulus.write_case(out, loaded, stubs, start_bx, CHECK_OFFSET, stream, seed,
-                                   description, log=log)
+                                   description, l=l, log=log)
     counts = (expected[:, :3] != 0).sum(axis=1)[leadin + CHECK_OFFSET:leadin + CHECK_OFFSET + len(data)]
     log(f"{name}: candidates per data crossing {counts.tolist()}")
     if counts.tolist() != counts_wanted:
         raise SystemExit(f"{name}: unexpected candidate counts")
-    verify(out, 10, 0)
+    verify(out, config.triplets, 0)
 
 
 def two_muon_ghost(out, fitted, seed):
@@ -217,20 +227,27 @@ def three_muons(out, fitted, seed):
                    [3, 0, 3, 2, 3, 3], seed)
 
 
-def short(out, fitted, seed, crossings=200, eye_step=8, eye_dwell=16):
+def short(out, fitted, seed, crossings=200, eye_step=8, eye_dwell=16, name="short"):
     rng = np.random.default_rng(seed)
+    displaced = fitted.image == 1
 
-    # Draw four muon shapes with a layer 0 hit, and two pairs of them
-    log(f"short: drawing muon shapes, seed {seed}")
+    # Draw four muon shapes with a layer 0 hit, and two pairs of them. The
+    # displaced case makes the last two shapes displaced muons.
+    log(f"{name}: drawing muon shapes, seed {seed}")
     offsets = []
     while len(offsets) < 4:
-        shape, _ = synth.shapes(rng, 1, index=1.0)
+        wanted = displaced and len(offsets) >= 2
+        shape, muons = synth.shapes(rng, 1, index=1.0, ip_max=synth.D0_MAX if wanted else 0.0)
+        if wanted and abs(muons.ip[0]) < 30:
+            continue
         if shape[0, 0] == 0 and (shape[0] != np.iinfo(np.int64).min).sum() >= 9:
             offsets.append(shape[0])
+            if displaced:
+                log(f"{name}: shape {len(offsets) - 1} has pT {muons.pt[0]:.1f} GeV and d0 {muons.ip[0]:.0f} cm")
     offsets = np.array(offsets)
     pairs = [(0, 2, 150), (1, 3, 60)]
     data, kind = synth.library_crossings(rng, crossings, offsets, pairs)
-    log(f"short: {np.bincount(kind, minlength=4).tolist()} empty, noise, one-muon and two-muon crossings")
+    log(f"{name}: {np.bincount(kind, minlength=4).tolist()} empty, noise, one-muon and two-muon crossings")
 
     # Take reference hits from layer 0 only, then load what the crossings read
     config = fitted.copy()
@@ -239,27 +256,191 @@ def short(out, fitted, seed, crossings=200, eye_step=8, eye_dwell=16):
     classifier.classify_many(config, data, used=used)
     used &= config.pattern != 0
     used_mean = used.reshape(config.triplets, 12, 8, 128).any(axis=3)
+    l = l_of(config)
     stream = stimulus.HostStream()
-    loaded = stimulus.load_tables(stream, config, eye_step=eye_step, eye_dwell=eye_dwell,
+    loaded = stimulus.load_tables(stream, config, l=l, eye_step=eye_step, eye_dwell=eye_dwell,
                                   pattern_mask=used, mean_mask=used_mean)
     leadin = stimulus.lead_in(len(stream.request), eye_step, eye_dwell)
-    log(f"short: {int((loaded.pattern != 0).sum())} pattern words, {int((loaded.mean != 0).sum())} means, "
+    log(f"{name}: {int((loaded.pattern != 0).sum())} pattern words, {int((loaded.mean != 0).sum())} means, "
         f"{len(stream.request)} host bytes, lead-in {leadin} crossings")
 
     # Put two CRC errors on link 2 in crossings with a muon on it
-    stubs = place(rng, leadin, data)
+    stubs = place(rng, leadin, data, l)
     first = leadin + CHECK_OFFSET
     carries = [first + index for index in range(crossings) if kind[index] >= 2 and data[index, 6:9].any()]
     errors = [(2, carries[len(carries) // 4]), (2, carries[3 * len(carries) // 4])]
     start_bx = start_of(leadin)
-    expected = stimulus.write_case(out, loaded, stubs, start_bx, CHECK_OFFSET, stream, seed,
-                                   f"{crossings} crossings of synthetic muons with noise and two CRC errors on link 2",
-                                   eye_step=eye_step, eye_dwell=eye_dwell, crc_errors=errors, log=log)
+    muons = "prompt and displaced muons" if displaced else "muons"
+    description = f"{crossings} crossings of synthetic {muons} with noise and two CRC errors on link 2"
+    expected = stimulus.write_case(out, loaded, stubs, start_bx, CHECK_OFFSET, stream, seed, description,
+                                   l=l, eye_step=eye_step, eye_dwell=eye_dwell, crc_errors=errors, log=log)
     outputs = (expected[first:first + crossings, :3] != 0).sum(axis=1)
-    log(f"short: data crossings with 0 to 3 candidates {np.bincount(outputs, minlength=4).tolist()}")
+    log(f"{name}: data crossings with 0 to 3 candidates {np.bincount(outputs, minlength=4).tolist()}")
+    if displaced:
+        words = expected[first:first + crossings, :3].ravel()
+        words = words[words != 0]
+        log(f"{name}: network pT fields {sorted({int(w) >> 4 & 0xFF for w in words})}, "
+            f"ip fields {sorted({int(w) & 0xF for w in words})}")
     bad = verify(out, loaded.triplets, leadin, sample=200, rng=rng)
     if bad != len(errors):
-        raise SystemExit(f"short: {bad} bad frames, expected {len(errors)}")
+        raise SystemExit(f"{name}: {bad} bad frames, expected {len(errors)}")
+
+
+def displaced_saturate(out, fitted, seed):
+    # Muon P fires layer 1 at +190 and layer 2 at -192 from its reference,
+    # the largest distances that a fired layer can have, because the window
+    # ends 64 units from a mean of at most 128. Muon Q is its mirror image
+    # and muon R bends little across all twelve layers.
+    config = classifier.Config(10, image=1)
+    config.pt_code[:] = fitted.pt_code
+    offsets = {"P": [0, 190, -192, 0], "Q": [0, -192, 190, 0],
+               "R": [0, 4, -2, 6, -4, 2, 0, -6, 4, -2, 2, -4]}
+    for triplet, name in enumerate("PQR"):
+        for layer, offset in enumerate(offsets[name]):
+            config.mean[triplet, layer, 0] = np.clip(offset, -128, 127)
+            config.pattern[triplet, layer, 0:128] = 40
+
+    # P drives g0 over its cap and both outputs over theirs, Q drives the
+    # hidden and output sums negative, R stays inside every range
+    network = config.network
+    network.w1[0, 1], network.b1[0] = 127, 16384
+    network.w1[1, 2] = 127
+    network.w1[2, 4:], network.b1[2] = 5, 1000
+    network.w2[0, :3], network.b2[0] = (127, -128, 10), -16000
+    network.w2[1, 0], network.b2[1] = 127, -16000
+
+    def crossing(*placed):
+        stubs = np.zeros((12, 2), dtype=np.uint16)
+        for stub_index, (name, phi) in enumerate(placed):
+            for layer, offset in enumerate(offsets[name]):
+                position = stub_index if layer < 4 else 0
+                stubs[layer, position] = formats.pack_stub(1, 7, phi + offset)
+        return stubs
+
+    # Check the construction before writing it
+    result = classifier.classify(config, crossing(("P", 200), ("Q", 600)))
+    p_out, q_out = result.network
+    r_out = classifier.classify(config, crossing(("R", 700))).network[0]
+    checks = [p_out.x[1:3] == [190, -192], q_out.x[1:3] == [-192, 190],
+              p_out.a[0] >> 7 > 255 and p_out.g[0] == 255, q_out.a[0] < 0 and q_out.g[0] == 0,
+              p_out.a[1] < 0 and q_out.a[1] > 0, (p_out.pt_mag, p_out.ip) == (127, 15),
+              p_out.y[0] >> 6 > 127 and p_out.y[1] >> 6 > 15, q_out.y[0] < 0 and q_out.y[1] < 0,
+              0 < r_out.pt_mag < 127 and 0 < r_out.ip < 15]
+    if not all(checks):
+        raise SystemExit(f"displaced_saturate: construction broken, checks {checks}")
+    log(f"displaced_saturate: P gives pT {p_out.pt_mag} ip {p_out.ip}, Q gives pT {q_out.pt_mag} ip {q_out.ip}, "
+        f"R gives pT {r_out.pt_mag} ip {r_out.ip}")
+
+    # Place each muon alone, an empty crossing, two pairs and two moved muons
+    data = np.stack([crossing(("P", 200)), crossing(("Q", 600)), crossing(("R", 700)),
+                     np.zeros((12, 2), np.uint16), crossing(("P", 200), ("Q", 600)),
+                     crossing(("P", 200), ("R", 700)), crossing(("P", 500)), crossing(("Q", 450))])
+    write_directed(out, "displaced_saturate", config, data,
+                   "network inputs at the largest distances that fire, with every network clamp reached",
+                   [1, 1, 1, 0, 2, 2, 1, 1], seed)
+
+
+PLAY_CONTROL = 0x000420
+PLAY_LENGTH = 0x000421
+PLAY_MEMORY = 0x200000
+
+
+def layer_shapes(rng, layer, count=4):
+    # Muon shapes with a hit in one layer and in at least nine layers
+    missing = np.iinfo(np.int64).min
+    offsets = []
+    while len(offsets) < count:
+        shape, _ = synth.shapes(rng, 1, index=1.0)
+        if shape[0, layer] != missing and (shape[0] != missing).sum() >= 9:
+            offsets.append(shape[0])
+    return np.array(offsets)
+
+
+def used_tables(config, data):
+    used = np.zeros(config.pattern.shape, dtype=bool)
+    classifier.classify_many(config, data, used=used)
+    used &= config.pattern != 0
+    return used, used.reshape(config.triplets, 12, 8, 128).any(axis=3)
+
+
+def recovery(out, fitted, seed, copies=300, crossings=200, d=5, l=20, eye_step=8, eye_dwell=16):
+    # Take reference hits from layer 2 only and move D and L off their
+    # defaults, so that a restart that loses the configuration changes the
+    # candidates or the latency
+    rng = np.random.default_rng(seed)
+    offsets = layer_shapes(rng, 2)
+    data, kind = synth.library_crossings(rng, crossings, offsets, [(0, 2, 150), (1, 3, 60)])
+    log(f"recovery: {np.bincount(kind, minlength=4).tolist()} empty, noise, one-muon and two-muon crossings")
+    config = fitted.copy()
+    config.priority[:] = 0
+    config.priority[:2] = [0x10 | 2 << 1, 0x10 | 2 << 1 | 1]
+    used, used_mean = used_tables(config, data)
+
+    # Raise L before D, because the engine refuses a D that the old L cannot hold
+    stream = stimulus.HostStream()
+    stream.write(stimulus.ADDRESS_L, l)
+    loaded = stimulus.load_tables(stream, config, d=d, l=l, eye_step=eye_step, eye_dwell=eye_dwell,
+                                  pattern_mask=used, mean_mask=used_mean)
+    leadin = stimulus.lead_in(len(stream.request), eye_step, eye_dwell)
+    log(f"recovery: {len(stream.request)} host bytes, lead-in {leadin} crossings, "
+        f"{copies} copies of {crossings} data crossings")
+
+    # Repeat the data, so that every restart of a long run meets muons
+    stubs = place(rng, leadin, np.tile(data, (copies, 1, 1)), l)
+    expected = stimulus.write_case(out, loaded, stubs, start_of(leadin), CHECK_OFFSET, stream, seed,
+                                   f"{crossings} crossings of muons with layer 2 reference hits repeated "
+                                   f"{copies} times, D {d} and L {l}",
+                                   d=d, l=l, eye_step=eye_step, eye_dwell=eye_dwell, log=log)
+    first = leadin + CHECK_OFFSET
+    words = expected[first:first + crossings, :3]
+    log(f"recovery: data crossings with 0 to 3 candidates {np.bincount((words != 0).sum(axis=1), minlength=4).tolist()}")
+
+    # The default priority list must change the results, or its loss would go unseen
+    default = loaded.copy()
+    default.priority[:] = classifier.default_priority()
+    changed = int((classifier.classify_many(default, data) != words).any(axis=1).sum())
+    log(f"recovery: {changed} of {crossings} data crossings differ with the default priority list")
+    if changed == 0:
+        raise SystemExit("recovery: the priority list does not change any result")
+    verify(out, loaded.triplets, leadin, sample=200, rng=rng, rest_sample=2000)
+
+
+def playback(out, fitted, seed, length=64, orbits=4, eye_step=8, eye_dwell=16):
+    # Put the same muons in BX 0 to length - 1 of every orbit on the links and
+    # in the playback memory, so that the expected words hold whichever source
+    # the engine reads
+    rng = np.random.default_rng(seed)
+    offsets = layer_shapes(rng, 0)
+    data, kind = synth.library_crossings(rng, length, offsets, [(0, 2, 150), (1, 3, 60)])
+    log(f"playback: {np.bincount(kind, minlength=4).tolist()} empty, noise, one-muon and two-muon crossings")
+    config = fitted.copy()
+    config.priority[2:] &= 0xF
+    used, used_mean = used_tables(config, data)
+    stream = stimulus.HostStream()
+    loaded = stimulus.load_tables(stream, config, eye_step=eye_step, eye_dwell=eye_dwell,
+                                  pattern_mask=used, mean_mask=used_mean)
+
+    # Load the memory one crossing per burst, then read one word back and start
+    words = (data[:, :, 0].astype(np.int64) | data[:, :, 1].astype(np.int64) << 16)
+    for crossing in range(length):
+        stream.burst(PLAY_MEMORY + 16 * crossing, words[crossing])
+    stream.read(PLAY_MEMORY + 16 * (length - 1) + 11, int(words[length - 1, 11]))
+    stream.write(PLAY_LENGTH, length)
+    stream.write(PLAY_CONTROL, 1)
+    leadin = stimulus.lead_in(len(stream.request), eye_step, eye_dwell)
+    log(f"playback: {len(stream.request)} host bytes, lead-in {leadin} crossings, {orbits} orbits after it")
+
+    # Start the orbits right after the lead-in
+    orbit = np.zeros((ORBIT, 12, 2), dtype=np.uint16)
+    orbit[:length] = data
+    stubs = np.concatenate([noise_crossings(rng, leadin), np.tile(orbit, (orbits, 1, 1))])
+    expected = stimulus.write_case(out, loaded, stubs, start_of(leadin), CHECK_OFFSET, stream, seed,
+                                   f"{length} crossings of muons at BX 0 to {length - 1} of every orbit, "
+                                   "also loaded into the playback memory",
+                                   eye_step=eye_step, eye_dwell=eye_dwell, log=log)
+    counts = (expected[leadin:leadin + length, :3] != 0).sum(axis=1)
+    log(f"playback: played crossings with 0 to 3 candidates {np.bincount(counts, minlength=4).tolist()}")
+    verify(out, loaded.triplets, leadin, sample=200, rng=rng, rest_sample=2000)
 
 
 def long_run(out, fitted, seed, crossings, full_tables, eye_step=8, eye_dwell=16):
@@ -273,31 +454,38 @@ def long_run(out, fitted, seed, crossings, full_tables, eye_step=8, eye_dwell=16
         used = np.zeros(fitted.pattern.shape, dtype=bool)
         used_mean = np.zeros(fitted.mean.shape, dtype=bool)
         classifier.classify_many(fitted, drawn.stubs, used=used, used_mean=used_mean)
+    l = l_of(fitted)
     stream = stimulus.HostStream()
-    loaded = stimulus.load_tables(stream, fitted, eye_step=eye_step, eye_dwell=eye_dwell,
+    loaded = stimulus.load_tables(stream, fitted, l=l, eye_step=eye_step, eye_dwell=eye_dwell,
                                   pattern_mask=used, mean_mask=used_mean)
     leadin = stimulus.lead_in(len(stream.request), eye_step, eye_dwell)
     log(f"long: {len(stream.request)} host bytes, lead-in {leadin} crossings")
 
-    stubs = place(rng, leadin, drawn.stubs)
+    stubs = place(rng, leadin, drawn.stubs, l)
     start = time.time()
     stimulus.write_case(out, loaded, stubs, start_of(leadin), CHECK_OFFSET, stream, seed,
                         f"{crossings} filled crossings of synthetic muons"
                         + (" with full tables" if full_tables else ""),
-                        eye_step=eye_step, eye_dwell=eye_dwell, log=log)
+                        l=l, eye_step=eye_step, eye_dwell=eye_dwell, log=log)
     log(f"long: case written in {time.time() - start:.1f} s")
     verify(out, loaded.triplets, leadin, sample=1000, rng=rng, rest_sample=4000)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--case", choices=["all", "short", "two_muon_ghost", "three_muons"], default="all")
+    parser.add_argument("--case", default="all",
+                        choices=["all", "short", "two_muon_ghost", "three_muons", "displaced_short",
+                                 "displaced_saturate"])
     parser.add_argument("--crossings", type=int, help="write a long run of this many crossings to --out")
+    parser.add_argument("--displaced", action="store_true", help="write the long run for the displaced image")
     parser.add_argument("--full-tables", action="store_true")
     parser.add_argument("--out", help="folder of the long run")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tables", default=str(TABLES))
+    parser.add_argument("--displaced-tables", default=str(DISPLACED_TABLES))
     parser.add_argument("--verify", metavar="FOLDER", help="only check an existing case")
+    parser.add_argument("--long-case", choices=["recovery", "playback"],
+                        help="write a long directed case to --out")
     args = parser.parse_args()
 
     # Check every line of a small case, a sample of a long one
@@ -312,10 +500,17 @@ def main():
         return
 
     fitted = tables.load(args.tables)
+    displaced = tables.load(args.displaced_tables)
+    if args.long_case:
+        if not args.out:
+            parser.error("--long-case needs --out")
+        {"recovery": recovery, "playback": playback}[args.long_case](pathlib.Path(args.out), fitted, args.seed)
+        return
     if args.crossings:
         if not args.out:
             parser.error("--crossings needs --out")
-        long_run(pathlib.Path(args.out), fitted, args.seed, args.crossings, args.full_tables)
+        long_run(pathlib.Path(args.out), displaced if args.displaced else fitted, args.seed, args.crossings,
+                 args.full_tables)
         return
     cases = ROOT / "tests" / "cases"
     if args.case in ("all", "two_muon_ghost"):
@@ -324,6 +519,10 @@ def main():
         three_muons(cases / "three_muons", fitted, args.seed)
     if args.case in ("all", "short"):
         short(cases / "short", fitted, args.seed)
+    if args.case in ("all", "displaced_short"):
+        short(cases / "displaced_short", displaced, args.seed, name="displaced_short")
+    if args.case in ("all", "displaced_saturate"):
+        displaced_saturate(cases / "displaced_saturate", displaced, args.seed)
 
 
 if __name__ == "__main__":

@@ -14,6 +14,10 @@ module clocktest_top (
   logic engine_clk, left_pll_clk, right_pll_clk, right_pll_out_clk;
   logic engine_lock, left_lock, right_lock;
   logic engine_feedback, left_feedback, right_feedback;
+  logic bx_ref;
+
+  // Feed every PLL reference from the primary clock network
+  DCCA bx_buffer (.CLKI(bx_clk), .CE(1'b1), .CLKO(bx_ref));
 
   // Place the PLLs by hand so that each edge clock has a PLL on its own side
   (* BEL = "X125/Y4/EHXPLL_UR" *)
@@ -21,7 +25,7 @@ module clocktest_top (
     .CLKI_DIV(1), .CLKFB_DIV(3), .CLKOP_DIV(5),
     .CLKOP_ENABLE("ENABLED"), .FEEDBK_PATH("INT_OP")
   ) engine_pll (
-    .CLKI(bx_clk), .CLKFB(engine_feedback), .CLKINTFB(engine_feedback),
+    .CLKI(bx_ref), .CLKFB(engine_feedback), .CLKINTFB(engine_feedback),
     .CLKOP(engine_clk), .CLKOS(), .CLKOS2(), .CLKOS3(), .LOCK(engine_lock), .INTLOCK(), .REFCLK(),
     .RST(1'b0), .STDBY(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
     .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
@@ -33,7 +37,7 @@ module clocktest_top (
     .CLKI_DIV(1), .CLKFB_DIV(7), .CLKOP_DIV(2),
     .CLKOP_ENABLE("ENABLED"), .FEEDBK_PATH("INT_OP")
   ) left_pll (
-    .CLKI(bx_clk), .CLKFB(left_feedback), .CLKINTFB(left_feedback),
+    .CLKI(bx_ref), .CLKFB(left_feedback), .CLKINTFB(left_feedback),
     .CLKOP(left_pll_clk), .CLKOS(), .CLKOS2(), .CLKOS3(), .LOCK(left_lock), .INTLOCK(), .REFCLK(),
     .RST(1'b0), .STDBY(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
     .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
@@ -45,7 +49,7 @@ module clocktest_top (
     .CLKI_DIV(1), .CLKFB_DIV(7), .CLKOP_DIV(2), .CLKOS_DIV(2),
     .CLKOP_ENABLE("ENABLED"), .CLKOS_ENABLE("ENABLED"), .FEEDBK_PATH("INT_OP")
   ) right_pll (
-    .CLKI(bx_clk), .CLKFB(right_feedback), .CLKINTFB(right_feedback),
+    .CLKI(bx_ref), .CLKFB(right_feedback), .CLKINTFB(right_feedback),
     .CLKOP(right_pll_clk), .CLKOS(right_pll_out_clk), .CLKOS2(), .CLKOS3(),
     .LOCK(right_lock), .INTLOCK(), .REFCLK(),
     .RST(1'b0), .STDBY(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),

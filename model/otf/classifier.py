@@ -4,6 +4,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from . import network as network_module
 from .formats import LAYERS, STUBS
 
 REF_LAYERS = 8
@@ -15,6 +16,7 @@ WINDOW_HIGH = 63
 OUTPUTS = 3
 FIRED_MIN = 3
 FIRED_BITS = 0x555555
+DISPLACED_TRIPLETS = 4
 
 
 def default_priority():
@@ -33,6 +35,11 @@ class Config:
         self.displaced = np.zeros(triplets, dtype=bool)
         if displaced is not None:
             self.displaced[:] = displaced
+        elif image == 1:
+            self.displaced[-DISPLACED_TRIPLETS:] = True
+
+        # The displaced image starts with zero weights, like the device
+        self.network = network_module.Network() if image == 1 else None
 
     @property
     def classes(self):
@@ -44,6 +51,8 @@ class Config:
         other.mean[:] = self.mean
         other.priority[:] = self.priority
         other.pt_code[:] = self.pt_code
+        if self.network is not None:
+            other.network = self.network.copy()
         return other
 
     def check(self):
@@ -59,6 +68,10 @@ class Config:
             raise ValueError("priority list must be 16 entries of 5 bits")
         if self.pt_code.shape != (64,) or self.pt_code.max() >= 256 or self.pt_code.min() < 0:
             raise ValueError("pT code table must be 64 entries of 8 bits")
+        if (self.network is None) != (self.image == 0):
+            raise ValueError("the displaced image, and only it, has a network")
+        if self.network is not None:
+            self.network.check()
 
 
 @dataclass
@@ -90,6 +103,7 @@ class Result:
     kept: list
     ranked: list = field(default_factory=list)
     addresses: set = field(default_factory=set)
+    network: list = field(default_factory=list)
 
 
 def saturate(value, low, high):
@@ -184,14 +198,27 @@ def classify(config, stubs):
     ranked = sorted(candidates, key=Candidate.rank_key)
     kept = ghost_bust(ranked)
     words = [0] * OUTPUTS
+    outputs = []
     for position, candidate in enumerate(kept[:OUTPUTS]):
-        words[position] = candidate_word(config, candidate.cls, candidate.fired, candidate.phi)
-    return Result(words, refs, candidates, kept, ranked, addresses)
+        if config.network is None:
+            words[position] = candidate_word(config, candidate.cls, candidate.fired, candidate.phi)
+            continue
+
+        # Replace pT magnitude and impact parameter by the network's
+        output = network_module.evaluate(
+            config.network, network_module.features(stubs, candidate.phi, candidate.mask))
+        outputs.append(output)
+        pt = network_module.pt_field(config.pt_code[candidate.cls], output.pt_mag)
+        words[position] = candidate_word(config, candidate.cls, candidate.fired, candidate.phi,
+                                         output.ip, pt)
+    return Result(words, refs, candidates, kept, ranked, addresses, outputs)
 
 
-def candidate_word(config, cls, fired, phi, ip=0):
+def candidate_word(config, cls, fired, phi, ip=0, pt=None):
+    if pt is None:
+        pt = int(config.pt_code[cls])
     return ((cls << 26) | (fired << 22) | (phi << 12)
-            | ((int(config.pt_code[cls]) & 0xFF) << 4) | (ip & 0xF))
+            | ((pt & 0xFF) << 4) | (ip & 0xF))
 
 
 def classify_many(config, stubs, chunk=32768, used=None, details=False, used_mean=None):
@@ -204,7 +231,8 @@ def classify_many(config, stubs, chunk=32768, used=None, details=False, used_mea
                  "fired": np.zeros((count, REFS), dtype=np.int64),
                  "sum": np.zeros((count, REFS), dtype=np.int64),
                  "mask": np.zeros((count, REFS), dtype=np.int64),
-                 "kept": np.zeros((count, REFS), dtype=bool)}
+                 "kept": np.zeros((count, REFS), dtype=bool),
+                 "output_mask": np.zeros((count, OUTPUTS), dtype=np.int64)}
     for start in range(0, count, chunk):
         part = slice(start, min(count, start + chunk))
         block = _classify_block(config, stubs[part], used, used_mean)
@@ -304,6 +332,7 @@ def _classify_block(config, stubs, used, used_mean=None):
     used_stubs = np.zeros(count, dtype=np.int64)
     kept = np.zeros((count, REFS), dtype=bool)
     words = np.zeros((count, OUTPUTS), dtype=np.int64)
+    output_mask = np.zeros((count, OUTPUTS), dtype=np.int64)
     outputs = np.zeros(count, dtype=np.int64)
     pt_code = config.pt_code.astype(np.int64) & 0xFF
     for position in range(REFS):
@@ -320,7 +349,19 @@ def _classify_block(config, stubs, used, used_mean=None):
                 | (pt_code[candidate_cls] << 4))
         slot = np.minimum(outputs, OUTPUTS - 1)
         words[rows[emit], slot[emit]] = word[emit]
+        output_mask[rows[emit], slot[emit]] = best_mask[rows, index][emit]
         outputs = outputs + emit
 
+    # Run the network on every output candidate
+    if config.network is not None:
+        for position in range(OUTPUTS):
+            present = words[:, position] != 0
+            x = network_module.features_many(phi, (words[:, position] >> 12) & 0x3FF,
+                                             output_mask[:, position])
+            pt_mag, ip = network_module.evaluate_many(config.network, x)
+            pt = (pt_code[(words[:, position] >> 26) & 0x3F] & 0x80) | pt_mag
+            replaced = (words[:, position] & ~0xFFF) | (pt << 4) | ip
+            words[:, position] = np.where(present, replaced, 0)
+
     return {"words": words.astype(np.uint32), "cls": cls, "fired": fired, "sum": total,
-            "mask": np.where(exists, best_mask, 0), "kept": kept}
+            "mask": np.where(exists, best_mask, 0), "kept": kept, "output_mask": output_mask}

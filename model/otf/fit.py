@@ -23,6 +23,12 @@ SCALE = 6.0
 MUONS_PER_CLASS = 100_000
 SEED = 20_260_101
 
+DISPLACED_PROMPT_TRIPLETS = 6
+DISPLACED_PROMPT_BINS = 9
+DISPLACED_TRIPLETS = 4
+DISPLACED_PT_EDGES = 1.0 / np.linspace(1.0 / PT_LOW, 1.0 / PT_HIGH, 4)
+DISPLACED_SEED = 20_260_102
+
 
 def pt_edges(bins=CLASSES_PER_CHARGE):
     return np.geomspace(PT_LOW, PT_HIGH, bins + 1)
@@ -42,6 +48,38 @@ def pt_code(cls, first_triplet=0, bins=CLASSES_PER_CHARGE):
     index = index % bins
     centre = np.sqrt(edges[index] * edges[index + 1])
     return (int(negative) << 7) | min(127, int(np.rint(centre / 0.5)))
+
+
+def displaced_class_of(charge, pt, d0, triplets):
+    # Displaced triplet 2 (q > 0) + (d0 > 0), pT bins of equal width in 1 / pT
+    first = triplets - DISPLACED_TRIPLETS
+    index = np.clip(np.searchsorted(DISPLACED_PT_EDGES, pt, side="right") - 1, 0, 2)
+    triplet = first + 2 * (np.asarray(charge) > 0) + (np.asarray(d0) > 0)
+    return 3 * triplet + index + 1
+
+
+def displaced_pt_code(cls, triplets):
+    index = cls - 1 - 3 * (triplets - DISPLACED_TRIPLETS)
+    negative = index < 6
+    edges = DISPLACED_PT_EDGES
+    centre = np.sqrt(edges[index % 3] * edges[index % 3 + 1])
+    return (int(negative) << 7) | min(127, int(np.rint(centre / 0.5)))
+
+
+def displaced_sample(rng, per_class, detector=synth.DETECTOR, d0_max=synth.D0_MAX):
+    # Per class, flat in 1 / pT within its bin and flat in |d0|
+    parts = []
+    for charge in (-1, 1):
+        for sign in (-1, 1):
+            for index in range(3):
+                low, high = DISPLACED_PT_EDGES[index], DISPLACED_PT_EDGES[index + 1]
+                pt = 1.0 / rng.uniform(1.0 / high, 1.0 / low, per_class)
+                phi0 = rng.uniform(detector.phi_low, detector.phi_high, per_class)
+                d0 = sign * rng.uniform(0.0, d0_max, per_class)
+                parts.append(synth.Muons(np.full(per_class, charge), pt, phi0, d0))
+    muons = synth.Muons(*(np.concatenate([getattr(m, name) for m in parts])
+                          for name in ("charge", "pt", "phi0", "ip")))
+    return muons, synth.muon_hits(rng, muons, detector)
 
 
 def fit_sample(rng, per_class, detector=synth.DETECTOR, bins=CLASSES_PER_CHARGE):
@@ -119,5 +157,40 @@ def fit(seed=SEED, triplets=10, per_class=MUONS_PER_CLASS, detector=synth.DETECT
     log("fit: pT codes")
     for c in range(1, 3 * prompt + 1):
         config.pt_code[c] = pt_code(c)
+    config.check()
+    return config
+
+
+def fit_displaced(seed=DISPLACED_SEED, triplets=10, per_class=MUONS_PER_CLASS, detector=synth.DETECTOR,
+                  log=print):
+    # Six prompt triplets with nine classes per charge, then four displaced ones
+    prompt = DISPLACED_PROMPT_TRIPLETS
+    if triplets < prompt + DISPLACED_TRIPLETS:
+        raise ValueError(f"the displaced fit needs {prompt + DISPLACED_TRIPLETS} triplets")
+    config = Config(triplets, image=1)
+    first = triplets - DISPLACED_TRIPLETS
+    rng = np.random.default_rng(seed)
+    bins = DISPLACED_PROMPT_BINS
+
+    log(f"fit: drawing {per_class} prompt muons per class, seed {seed}")
+    muons, hits = fit_sample(rng, per_class, detector, bins)
+    cls = class_of(muons.charge, muons.pt, bins=bins)
+    log("fit: prompt mean distances and pattern words")
+    config.mean[:prompt] = fit_means(cls, hits, prompt)
+    config.pattern[:prompt] = fit_patterns(cls, hits, config.mean[:prompt], prompt)
+
+    # Fit the displaced triplets as if they were triplets 0 to 3
+    log(f"fit: drawing {per_class} displaced muons per class")
+    muons, hits = displaced_sample(rng, per_class, detector)
+    cls = displaced_class_of(muons.charge, muons.pt, muons.ip, DISPLACED_TRIPLETS)
+    log("fit: displaced mean distances and pattern words")
+    config.mean[first:] = fit_means(cls, hits, DISPLACED_TRIPLETS)
+    config.pattern[first:] = fit_patterns(cls, hits, config.mean[first:], DISPLACED_TRIPLETS)
+
+    log("fit: pT codes")
+    for c in range(1, 3 * prompt + 1):
+        config.pt_code[c] = pt_code(c, bins=bins)
+    for c in range(3 * first + 1, 3 * triplets + 1):
+        config.pt_code[c] = displaced_pt_code(c, triplets)
     config.check()
     return config

@@ -9,7 +9,10 @@ from . import classifier, formats
 from .formats import LINKS, ORBIT
 
 D_DEFAULT = 4
-L_DEFAULT = 18
+L_DEFAULT = 23
+
+# The displaced engine is nine cycles deeper, which needs L of at least 21
+L_DISPLACED = 23
 
 ADDRESS_D = 0x000101
 ADDRESS_L = 0x000102
@@ -110,12 +113,20 @@ def load_tables(stream, config, d=D_DEFAULT, l=L_DEFAULT, eye_step=8, eye_dwell=
         t, rest = divmod(start, 12 * 1024)
         layer, address = divmod(rest, 1024)
         stream.burst(pattern_address(t, layer, address), flat[start:end + 1])
+
+    # Write every network weight. The addresses between the neurons are not
+    # registers and answer 0x02, so a burst never bridges them.
+    if config.network is not None:
+        loaded.network = config.network.copy()
+        values = {address: value & ((1 << bits) - 1) for address, value, bits in config.network.registers()}
+        for start, end in runs(sorted(values), gap=0):
+            stream.burst(start, [values[address] for address in range(start, end + 1)])
     return loaded
 
 
-def decode_host(request, triplets):
+def decode_host(request, triplets, image=0):
     # Rebuild the tables from a host command stream
-    config = classifier.Config(triplets)
+    config = classifier.Config(triplets, image=image)
     registers = {}
     response = bytearray()
     position = 0
@@ -132,7 +143,7 @@ def decode_host(request, triplets):
         elif ADDRESS_PATTERN <= address < ADDRESS_PATTERN + 16384 * triplets:
             t, rest = divmod(address - ADDRESS_PATTERN, 16384)
             config.pattern[t, rest // 1024, rest % 1024] = data & 0x3FFFF
-        else:
+        elif config.network is None or not config.network.store(address, data):
             registers[address] = data
 
     while position < len(request):

@@ -2,7 +2,7 @@
 #
 # Phi is in sector units (10 bits). A muon of charge q and transverse momentum
 # pT (GeV) crosses the reference surface at phi0. Its hit in logic layer l lies
-# at phi0 + q * bend[l] / pT + displacement[l] * ip, smeared by a Gaussian of
+# at phi0 + q * bend[l] / pT + displacement[l] * d0, smeared by a Gaussian of
 # width sqrt(resolution[l]^2 + (scattering[l] / pT)^2). Hits outside 0..1023
 # are dropped, and each layer records a hit with its own efficiency.
 
@@ -13,6 +13,10 @@ import numpy as np
 from .formats import LAYERS, STUBS
 
 PHI_MAX = 1023
+
+# The 1024 units of a sector span 60 degrees
+UNITS_PER_RADIAN = 1024 / (np.pi / 3)
+D0_MAX = 100.0
 
 
 @dataclass
@@ -26,11 +30,17 @@ class Detector:
     efficiency: np.ndarray = field(default_factory=lambda: np.array(
         [0.95, 0.94, 0.93, 0.92, 0.95, 0.94, 0.93, 0.92, 0.90, 0.91, 0.92, 0.90]))
 
-    # Shift per unit of impact parameter, zero for prompt muons
-    displacement: np.ndarray = field(default_factory=lambda: np.linspace(0.0, 24.0, LAYERS))
+    # Toy radius of each logic layer in cm
+    radius: np.ndarray = field(default_factory=lambda: 400.0 + 30.0 * np.arange(LAYERS))
 
     phi_low: int = 80
     phi_high: int = 944
+
+    @property
+    def displacement(self):
+        # A track that passes the beam line at d0 is seen at radius r off its
+        # direction by d0 / r. Count it from the reference surface, per cm of d0.
+        return UNITS_PER_RADIAN * (1.0 / self.radius[0] - 1.0 / self.radius)
 
 
 DETECTOR = Detector()
@@ -68,8 +78,17 @@ def draw_muons(rng, count, detector=DETECTOR, pt_low=2.0, pt_high=100.0, index=2
     return Muons(signs, pt, phi0, ip)
 
 
-def displaced_muons(rng, count, ip_max=1.0, **options):
+def displaced_muons(rng, count, ip_max=D0_MAX, **options):
     return draw_muons(rng, count, ip_max=ip_max, **options)
+
+
+def flat_muons(rng, count, detector=DETECTOR, pt_low=2.0, pt_high=100.0, ip_max=0.0):
+    # Flat in log pT and in d0, for fits and the report
+    pt = np.exp(rng.uniform(np.log(pt_low), np.log(pt_high), count))
+    signs = np.where(rng.random(count) < 0.5, -1, 1)
+    phi0 = rng.uniform(detector.phi_low, detector.phi_high, count)
+    ip = rng.uniform(-ip_max, ip_max, count) if ip_max else np.zeros(count)
+    return Muons(signs, pt, phi0, ip)
 
 
 def ideal_phi(muons, detector=DETECTOR):
@@ -109,6 +128,14 @@ def crossings(rng, count, detector=DETECTOR, multiplicity=(0.15, 0.65, 0.20), no
         noise_counts = np.where((counts == 0) & (noise_counts == 0), 1, noise_counts)
     stubs = place_stubs(rng, count, owner, hits, noise_counts)
     return Crossings(stubs, muons, hits, counts)
+
+
+def single_crossings(rng, muons, detector=DETECTOR, noise=0.8):
+    # One given muon per crossing, with Poisson noise stubs
+    hits = muon_hits(rng, muons, detector)
+    count = len(muons)
+    stubs = place_stubs(rng, count, np.arange(count), hits, rng.poisson(noise, size=count))
+    return stubs, hits
 
 
 def place_stubs(rng, count, owner, hits, noise_counts):

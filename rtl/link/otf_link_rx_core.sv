@@ -31,22 +31,36 @@ module otf_link_rx_core (
     import otf_pkg::LANES;
     import otf_pkg::LANE_ENTRY_W;
 
-    // Synchronize the eye-scan settings, with a step of at least 1 and a
-    // dwell of at least 2 words. The registers are kept, or synthesis merges
-    // those of the two links on one word clock and drives both links' lanes
-    // from one place.
-    logic [7:0]  eye_step_meta,  eye_step_sync;
-    logic [15:0] eye_dwell_meta, eye_dwell_sync;
+    // Copy the link reset for the eye scan and the link's own counters
+    logic link_rst;
 
     (* keep *)
-    always_ff @(posedge word_clk) begin
-        eye_step_meta  <= eye_step;
-        eye_step_sync  <= (eye_step_meta == 8'd0) ? 8'd1 : eye_step_meta;
-        eye_dwell_meta <= eye_dwell;
-        eye_dwell_sync <= (eye_dwell_meta < 16'd2) ? 16'd2 : eye_dwell_meta;
-    end
+    always_ff @(posedge word_clk)
+        link_rst <= rst;
 
-    logic [7:0] marker_error;
+    // Mask the buffer's lock bits while the link is in reset, and until every
+    // lane has written all 16 entries after it. The word clock stops with the
+    // reset when its PLL loses lock, so no clock edge can clear the entries
+    // then, and an entry from before the reset would pass the engine's tag
+    // check again whenever the engine's BX comes round to it.
+    logic [7:0] flush_count;
+    logic       readable;
+
+    always_ff @(posedge word_clk)
+        if (link_rst)
+            flush_count <= '0;
+        else if (!flush_count[7])
+            flush_count <= flush_count + 8'd1;
+
+    assign readable = flush_count[7] && !rst;
+
+    // Lanes
+    logic [7:0]   slip_step;
+    logic [7:0]   lock;
+    logic [7:0]   word_valid;
+    logic [111:0] words;
+    logic [7:0]   search;
+    logic [7:0]   marker_error;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         logic        out_valid;
@@ -55,35 +69,29 @@ module otf_link_rx_core (
         logic        out_orbit_lock;
         logic        lane_rst;
 
-        // One copy of the link reset per lane, asserted at once and released
-        // on the word clock, so that no single flop drives the reset of all
-        // eight lanes across the link's region. Every copy is kept, or
-        // synthesis would merge them back into one.
+        // One copy of the link reset per lane, so that no single flop drives
+        // the reset of all eight lanes across the link's region. Every copy is
+        // kept, or synthesis would merge them back into one.
         (* keep *)
-        always_ff @(posedge word_clk or posedge rst)
-            if (rst)
-                lane_rst <= 1'b1;
-            else
-                lane_rst <= 1'b0;
+        always_ff @(posedge word_clk)
+            lane_rst <= rst;
 
         otf_link_lane u_lane (
-            .clk             (word_clk),
-            .rst             (lane_rst),
-            .q               (lane_q[4*lane +: 4]),
-            .eye_step        (eye_step_sync),
-            .eye_dwell       (eye_dwell_sync),
-            .delay_loadn     (delay_loadn[lane]),
-            .delay_move      (delay_move[lane]),
-            .delay_direction (delay_direction[lane]),
-            .out_valid       (out_valid),
-            .out_word        (out_word),
-            .out_bx          (out_bx),
-            .out_orbit_lock  (out_orbit_lock),
-            .tap             (tap[7*lane +: 7]),
-            .slip            (slip[4*lane +: 4]),
-            .word_lock       (word_lock[lane]),
-            .orbit_lock      (orbit_lock[lane]),
-            .marker_error    (marker_error[lane])
+            .clk            (word_clk),
+            .rst            (lane_rst),
+            .q              (lane_q[4*lane +: 4]),
+            .slip_step      (slip_step[lane]),
+            .lock           (lock[lane]),
+            .word_valid     (word_valid[lane]),
+            .word           (words[14*lane +: 14]),
+            .word_lock      (word_lock[lane]),
+            .search         (search[lane]),
+            .out_valid      (out_valid),
+            .out_word       (out_word),
+            .out_bx         (out_bx),
+            .out_orbit_lock (out_orbit_lock),
+            .orbit_lock     (orbit_lock[lane]),
+            .marker_error   (marker_error[lane])
         );
 
         // Register the write one word clock ahead of the buffer, so that the
@@ -94,7 +102,7 @@ module otf_link_rx_core (
         logic [7:0]  write_bx;
         logic        write_lock;
 
-        always_ff @(posedge word_clk or posedge lane_rst)
+        always_ff @(posedge word_clk)
             if (lane_rst)
                 write_valid <= 1'b0;
             else
@@ -106,27 +114,41 @@ module otf_link_rx_core (
             write_lock <= out_orbit_lock;
         end
 
-        // Link buffer. The tag and word sit in distributed RAM; the lock bit
-        // of every entry is a flop so that a link reset clears it at once.
-        logic [16:0] entries [16];
-        logic [15:0] entry_locked;
+        // Link buffer in distributed RAM
+        logic [LANE_ENTRY_W-1:0] entries [16];
+        logic [LANE_ENTRY_W-1:0] entry;
 
         always_ff @(posedge word_clk)
             if (write_valid)
-                entries[write_bx[3:0]] <= {write_bx[7:4], write_word};
+                entries[write_bx[3:0]] <= {write_lock, write_bx[7:4], write_word};
 
-        always_ff @(posedge word_clk or posedge lane_rst)
-            if (lane_rst)
-                entry_locked <= '0;
-            else if (write_valid)
-                entry_locked[write_bx[3:0]] <= write_lock;
-
-        assign rd_data[LANE_ENTRY_W*lane +: LANE_ENTRY_W] = {entry_locked[rd_addr], entries[rd_addr]};
+        assign entry = entries[rd_addr];
+        assign rd_data[LANE_ENTRY_W*lane +: LANE_ENTRY_W] = {entry[LANE_ENTRY_W-1] && readable, entry[LANE_ENTRY_W-2:0]};
     end
 
+    // Eye scan, one lane at a time
+    otf_eye_scan u_scan (
+        .clk         (word_clk),
+        .rst         (link_rst),
+        .eye_step    (eye_step),
+        .eye_dwell   (eye_dwell),
+        .word_valid  (word_valid),
+        .words       (words),
+        .word_lock   (word_lock),
+        .search      (search),
+        .delay_loadn (delay_loadn),
+        .delay_move  (delay_move),
+        .slip_step   (slip_step),
+        .lock        (lock),
+        .tap         (tap),
+        .slip        (slip)
+    );
+
+    assign delay_direction = '0;
+
     // count marker disagreements
-    always_ff @(posedge word_clk or posedge rst)
-        if (rst)
+    always_ff @(posedge word_clk)
+        if (link_rst)
             marker_errors <= '0;
         else if (|marker_error && marker_errors != 16'hFFFF)
             marker_errors <= marker_errors + 16'd1;

@@ -1,8 +1,10 @@
 // Engine shell
 
 module otf_engine_shell #(
-  parameter int TRIPLETS = 10,
-  parameter int IMAGE    = 0
+  parameter int TRIPLETS     = 10,
+  parameter int IMAGE        = 0,
+  // The engine checks its own schedule against this depth
+  parameter int ENGINE_DEPTH = otf_pkg::engine_depth(IMAGE)
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -20,6 +22,23 @@ module otf_engine_shell #(
   output logic         phase_ref,
   output logic [4:0]   l_value,
 
+  output logic [1:0]   slot_count,
+  output logic [11:0]  bx_count,
+  output logic         read_strobe,
+  output logic [11:0]  read_bx,
+  input  logic         play_active,
+  input  logic [383:0] play_stubs,
+  input  logic         recovery_pending,
+  input  logic [3:0]   recovery_mask,
+
+  output logic         taken_valid,
+  output logic [11:0]  taken_bx,
+  output logic [383:0] taken_stubs,
+  output logic [3:0]   taken_mask,
+  output logic         done_valid,
+  output logic [11:0]  done_bx,
+  output logic [95:0]  done_words,
+
   input  logic         bus_req,
   input  logic         bus_we,
   input  logic [23:0]  bus_addr,
@@ -28,6 +47,14 @@ module otf_engine_shell #(
   output logic         bus_err,
   output logic [31:0]  bus_rdata,
   input  logic         config_clear,
+
+  output logic         ext_req,
+  output logic         ext_we,
+  output logic [23:0]  ext_addr,
+  output logic [31:0]  ext_wdata,
+  input  logic         ext_ack,
+  input  logic         ext_err,
+  input  logic [31:0]  ext_rdata,
 
   output logic         aligned
 );
@@ -54,10 +81,8 @@ module otf_engine_shell #(
   logic [7:0]  realignments;
 
   // Link buffer read and check
-  logic [11:0]  read_bx;
   logic [12:0]  read_next;
   logic         reading;
-  logic         read_strobe;
   logic [3:0]   check_valid;
   logic [95:0]  check_stubs [LINKS];
   logic [11:0]  check_bx    [LINKS];
@@ -75,9 +100,6 @@ module otf_engine_shell #(
   logic         result_valid;
   logic [11:0]  result_bx;
   logic [95:0]  result_words;
-  logic         done_valid;
-  logic [11:0]  done_bx;
-  logic [95:0]  done_words;
   logic [12:0]  target_sum;
   logic [3:0]   target_entry;
   logic [3:0]   sweep_addr;
@@ -90,11 +112,16 @@ module otf_engine_shell #(
   logic         table_wait;
   logic         table_access;
   logic         local_access;
+  logic         ext_access;
+  logic         ext_wait;
+  logic [4:0]   ext_timer;
   logic         writable;
 
   // Configuration
   logic [3:0]   d_value;
   logic [3:0]   link_mask;
+  logic [3:0]   recovery_held;
+  logic [3:0]   effective_mask;
   logic [5:0]   engine_crossings;
   logic [6:0]   d_ceiling;
   logic [6:0]   l_floor;
@@ -201,6 +228,26 @@ module otf_engine_shell #(
 
   assign link_rd_addr = read_bx[3:0];
 
+  // Mask the links that did not align after a clock loss, and let each one
+  // rejoin at the first read of BX 0 at which it is locked, so that a link
+  // never comes back in the middle of an orbit.
+  (* async_reg = "true" *) logic [4:0] recovery_meta;
+  (* async_reg = "true" *) logic [4:0] recovery_sync;
+
+  always_ff @(posedge clk) begin
+    recovery_meta <= {recovery_pending, recovery_mask};
+    recovery_sync <= recovery_meta;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      recovery_held <= recovery_sync[4] ? recovery_sync[3:0] : '0;
+    else if (slot == 2'd0 && read_next == 13'd0)
+      recovery_held <= recovery_held & ~link_locked;
+  end
+
+  assign effective_mask = link_mask | recovery_held;
+
   // Check links. The read address has moved on by the time a check answers,
   // so the crossing number comes back with the check.
   for (genvar i = 0; i < LINKS; i++) begin : link
@@ -210,7 +257,7 @@ module otf_engine_shell #(
       .read      (read_strobe),
       .read_bx   (read_bx),
       .rd_data   (link_rd_data[144*i +: 144]),
-      .mask      (link_mask[i]),
+      .mask      (effective_mask[i]),
       .out_valid (check_valid[i]),
       .out_bx    (check_bx[i]),
       .stubs     (check_stubs[i]),
@@ -226,9 +273,11 @@ module otf_engine_shell #(
   always_ff @(posedge clk) begin
     engine_valid <= 1'b0;
     if (slot == 2'd2) begin
-      engine_bx <= check_bx[0];
+      engine_bx  <= check_bx[0];
+      taken_mask <= play_active ? '0 : effective_mask;
       for (int i = 0; i < LINKS; i++)
-        engine_stubs[96*i +: 96] <= (check_ok[i] && !link_mask[i]) ? check_stubs[i] : '0;
+        engine_stubs[96*i +: 96] <= play_active ? play_stubs[96*i +: 96] :
+                                    (check_ok[i] && !effective_mask[i]) ? check_stubs[i] : '0;
     end
     if (rst) begin
       for (int i = 0; i < LINKS; i++) begin
@@ -243,6 +292,13 @@ module otf_engine_shell #(
       end
     end
   end
+
+  // Taps for the readout and playback
+  assign slot_count  = slot;
+  assign bx_count    = bx;
+  assign taken_valid = engine_valid;
+  assign taken_bx    = engine_bx;
+  assign taken_stubs = engine_stubs;
 
   otf_engine #(
     .TRIPLETS (TRIPLETS),
@@ -301,7 +357,7 @@ module otf_engine_shell #(
 
   // Check ranges against the engine depth. The bounds that depend on D and
   // L are registered, so that a write compares only a few bits in its cycle.
-  assign engine_crossings = 6'((engine.ENGINE_DEPTH + SHELL_DEPTH + 2) / 3);
+  assign engine_crossings = 6'((ENGINE_DEPTH + SHELL_DEPTH + 2) / 3);
 
   always_ff @(posedge clk) begin
     d_ceiling <= 7'(l_value) - 7'(engine_crossings) - 7'd1;
@@ -319,7 +375,8 @@ module otf_engine_shell #(
   assign writable     = request_addr[7:0] == 8'h01 || request_addr[7:0] == 8'h02 || request_addr[7:0] == 8'h03 ||
                         request_addr[7:0] == 8'h10 || request_addr[7:0] == 8'h11;
   assign table_access = (request_addr[23:7] == 17'h4) || (request_addr[23:12] == 12'h1) ||
-                        (request_addr[23:20] == 4'h1);
+                        (request_addr[23:8] == 16'h20) || (request_addr[23:20] == 4'h1);
+  assign ext_access   = (request_addr[23:7] == 17'h8) || (request_addr[23:20] == 4'h2);
   assign local_access = request_addr[23:8] == 16'h1;
 
   // Pick the addressed lane of every link, then the link, before the read,
@@ -388,12 +445,29 @@ module otf_engine_shell #(
   end
 
   // Answer register accesses
+  assign ext_we    = request_we;
+  assign ext_addr  = request_addr;
+  assign ext_wdata = request_wdata;
+
+  // A unit on the extension port answers within 16 cycles. One that does
+  // not, because it is broken or held, gets an error after 31, so that the
+  // shell never hangs on it.
   always_ff @(posedge clk) begin
     bus_ack <= 1'b0;
     tbl_req <= 1'b0;
+    ext_req <= 1'b0;
     if (rst) begin
       table_wait <= 1'b0;
       local_wait <= 2'd0;
+      ext_wait   <= 1'b0;
+    end else if (ext_wait) begin
+      ext_timer <= ext_timer - 5'd1;
+      if (ext_ack || ext_timer == 5'd0) begin
+        bus_ack   <= 1'b1;
+        bus_err   <= !ext_ack || ext_err;
+        bus_rdata <= ext_ack ? ext_rdata : '0;
+        ext_wait  <= 1'b0;
+      end
     end else if (table_wait) begin
       if (tbl_ack) begin
         bus_ack    <= 1'b1;
@@ -409,7 +483,11 @@ module otf_engine_shell #(
     end else if (local_wait != 2'd0) begin
       local_wait <= local_wait - 2'd1;
     end else if (request) begin
-      if (table_access) begin
+      if (ext_access) begin
+        ext_req   <= 1'b1;
+        ext_wait  <= 1'b1;
+        ext_timer <= 5'd31;
+      end else if (table_access) begin
         tbl_req    <= 1'b1;
         table_wait <= 1'b1;
       end else begin

@@ -3,8 +3,12 @@
 module otf_top #(
   parameter int IMAGE        = 0,
   parameter int TRIPLETS     = 10,
-  parameter int LOCK_STEADY  = 4096,
-  parameter int LOCK_TIMEOUT = 1 << 22
+  parameter int STEADY       = 125_000,
+  parameter int LOCK_HOLD    = 12_500,
+  parameter int PLL_TIMEOUT  = 1_250_000,
+  parameter int PLL_RESET    = 125_000,
+  parameter int LINK_WAIT    = 250_000,
+  parameter int PHY_RESET_CYCLES = 1_250_000
 ) (
   // Backplane
   input  logic       bx_clk,
@@ -42,28 +46,69 @@ module otf_top #(
 
   localparam int ENGINE_DOMAIN = 0;
   localparam int OUT_DOMAIN    = 5;
+  localparam int READOUT_DOMAIN = 6;
 
   // Generate clocks
+  logic       osc_rst;
   logic       engine_clk;
   logic       left_eclk, left_word_clk, right_eclk, right_word_clk, out_eclk, out_word_clk;
-  logic [2:0] pll_locked, clocks_running;
+  logic [2:0] pll_locked, pll_reset, divider_reset, edge_stop, clocks_running;
   logic       engine_hold, left_hold, right_hold, out_hold;
 
-  otf_clocks #(
-    .LOCK_STEADY (LOCK_STEADY),
-    .LOCK_TIMEOUT(LOCK_TIMEOUT)
-  ) clocks (
-    .bx_clk, .osc_clk,
+  otf_reset_sync osc_reset (.clk(osc_clk), .arst(1'b0), .rst(osc_rst));
+
+  logic       bx_ref;
+
+  otf_clocks clocks (
+    .bx_clk,
+    .bx_ref,
+    .pll_reset, .divider_reset, .edge_stop,
     .engine_clk,
     .left_eclk, .left_word_clk,
     .right_eclk, .right_word_clk,
     .out_eclk, .out_word_clk,
-    .pll_locked, .clocks_running,
-    .engine_hold, .left_hold, .right_hold, .out_hold
+    .pll_locked
   );
 
+  // Watch for clock loss and sequence the clocks
+  logic [3:0]  link_aligned;
+  logic        gap_written;
+  logic        loss_pending, record_ready;
+  logic [31:0] loss_duration;
+  logic [3:0]  recovery_mask;
+  logic        monitor_req, monitor_we, monitor_ack, monitor_err;
+  logic [23:0] monitor_addr;
+  logic [31:0] monitor_wdata, monitor_rdata;
+
+  otf_monitor #(
+    .STEADY     (STEADY),
+    .LOCK_HOLD  (LOCK_HOLD),
+    .PLL_TIMEOUT(PLL_TIMEOUT),
+    .PLL_RESET  (PLL_RESET),
+    .LINK_WAIT  (LINK_WAIT)
+  ) monitor (
+    .osc_clk,
+    .rst          (osc_rst),
+    .bx_clk       (bx_ref),
+    .pll_locked, .pll_reset, .divider_reset, .edge_stop, .clocks_running,
+    .engine_hold, .left_hold, .right_hold, .out_hold,
+    .link_aligned,
+    .gap_written,
+    .loss_pending, .record_ready, .loss_duration, .recovery_mask,
+    .reg_req      (monitor_req),
+    .reg_we       (monitor_we),
+    .reg_addr     (monitor_addr),
+    .reg_wdata    (monitor_wdata),
+    .reg_ack      (monitor_ack),
+    .reg_err      (monitor_err),
+    .reg_rdata    (monitor_rdata)
+  );
+
+  // Stand in for the readout until it is wired
+  assign gap_written   = 1'b0;
+
   // Build domain resets
-  logic [5:0] reset_request;
+  logic [6:0] reset_request;
   logic       bridge_rst, engine_rst, out_rst;
   logic [3:0] link_rst;
   logic [3:0] link_word_clk;
@@ -94,6 +139,16 @@ module otf_top #(
     .rst (out_rst)
   );
 
+  // The readout's osc_clk side, the MAC and the FIFO read side have only the
+  // host's reset, so that events already accepted leave through a clock loss.
+  logic readout_rst;
+
+  otf_reset_sync readout_reset (
+    .clk (osc_clk),
+    .arst(reset_request[READOUT_DOMAIN]),
+    .rst (readout_rst)
+  );
+
   // Bridge the USB FIFO
   logic [7:0]  usb_data_out;
   logic        usb_data_oe;
@@ -117,11 +172,25 @@ module otf_top #(
     .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .reset_request,
     .config_clear,
-    .domain_reset  ({out_rst, link_rst, engine_rst}),
+    .domain_reset  ({readout_rst, out_rst, link_rst, engine_rst}),
     .pll_locked,
     .clocks_running,
     .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_status, .bus_rdata
   );
+
+  // Route the bus by address: 0x0003xx to osc_clk, everything else to the
+  // engine. Only the crossing that took the request answers it.
+  logic        osc_target;
+  logic        engine_bus_req, engine_bus_ack, osc_bus_req, osc_bus_ack;
+  logic [1:0]  engine_bus_status, osc_bus_status;
+  logic [31:0] engine_bus_rdata, osc_bus_rdata;
+
+  assign osc_target     = bus_addr[23:8] == 16'h0003;
+  assign engine_bus_req = bus_req && !osc_target;
+  assign osc_bus_req    = bus_req && osc_target;
+  assign bus_ack        = engine_bus_ack || osc_bus_ack;
+  assign bus_status     = osc_bus_ack ? osc_bus_status : engine_bus_status;
+  assign bus_rdata      = osc_bus_ack ? osc_bus_rdata : engine_bus_rdata;
 
   // Carry the register bus into the engine domain
   logic        engine_req, engine_we, engine_ack, engine_err;
@@ -133,13 +202,13 @@ module otf_top #(
   otf_bus_cdc bus_cdc (
     .m_clk   (usb_clk),
     .m_rst   (bridge_rst),
-    .m_req   (bus_req),
+    .m_req   (engine_bus_req),
     .m_we    (bus_we),
     .m_addr  (bus_addr),
     .m_wdata (bus_wdata),
-    .m_ack   (bus_ack),
-    .m_status(bus_status),
-    .m_rdata (bus_rdata),
+    .m_ack   (engine_bus_ack),
+    .m_status(engine_bus_status),
+    .m_rdata (engine_bus_rdata),
     .m_domain_reset(),
     .m_pulse (config_clear),
     .s_clk   (engine_clk),
@@ -153,7 +222,59 @@ module otf_top #(
     .s_rdata (engine_rdata),
     .s_pulse (engine_config_clear)
   );
+
+  // Carry the register bus into the osc_clk domain
+  logic        osc_req, osc_we, osc_ack, osc_err;
+  logic [23:0] osc_addr;
+  logic [31:0] osc_wdata, osc_rdata;
+  logic        osc_config_clear;
+
+  otf_bus_cdc osc_bus_cdc (
+    .m_clk   (usb_clk),
+    .m_rst   (bridge_rst),
+    .m_req   (osc_bus_req),
+    .m_we    (bus_we),
+    .m_addr  (bus_addr),
+    .m_wdata (bus_wdata),
+    .m_ack   (osc_bus_ack),
+    .m_status(osc_bus_status),
+    .m_rdata (osc_bus_rdata),
+    .m_domain_reset(),
+    .m_pulse (config_clear),
+    .s_clk   (osc_clk),
+    .s_rst   (readout_rst),
+    .s_req   (osc_req),
+    .s_we    (osc_we),
+    .s_addr  (osc_addr),
+    .s_wdata (osc_wdata),
+    .s_ack   (osc_ack),
+    .s_err   (osc_err),
+    .s_rdata (osc_rdata),
+    .s_pulse (osc_config_clear)
+  );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Decode the osc_clk units: readout 0x300, MAC 0x320, monitor 0x340. An
+  // address beyond them is refused a cycle after the request.
+  logic        readout_osc_req, mac_req, osc_unknown;
+  logic        readout_osc_ack, readout_osc_err, mac_ack, mac_err;
+  logic [31:0] readout_osc_rdata, mac_rdata;
+
+  assign readout_osc_req = osc_req && osc_addr[7:5] == 3'd0;
+  assign mac_req         = osc_req && osc_addr[7:5] == 3'd1;
+  assign monitor_req     = osc_req && osc_addr[7:5] == 3'd2;
+
+  always_ff @(posedge osc_clk) osc_unknown <= osc_req && osc_addr[7:5] > 3'd2 && !readout_rst;
+
+  assign monitor_we    = osc_we;
+  assign monitor_addr  = osc_addr;
+  assign monitor_wdata = osc_wdata;
+
+  assign osc_ack   = readout_osc_ack || mac_ack || monitor_ack || osc_unknown;
+  assign osc_err   = (readout_osc_ack && readout_osc_err) || (mac_ack && mac_err) ||
+                     (monitor_ack && monitor_err) || osc_unknown;
+  assign osc_rdata = readout_osc_ack ? readout_osc_rdata : mac_ack ? mac_rdata :
+                     monitor_ack ? monitor_rdata : '0;
 
   // Receive the input links
   logic [3:0]    link_rd_addr;
@@ -194,6 +315,16 @@ module otf_top #(
     for (genvar j = 0; j < 8; j++) begin : lane
       assign lane_status[13*(8*i + j) +: 13] = {orbit_lock[j], word_lock[j], slip[4*j +: 4], tap[7*j +: 7]};
     end
+
+    // Register the alignment for the monitor's synchronizer
+    logic aligned;
+
+    always_ff @(posedge link_word_clk[i] or posedge link_rst[i]) begin
+      if (link_rst[i]) aligned <= 1'b0;
+      else aligned <= &(word_lock & orbit_lock);
+    end
+
+    assign link_aligned[i] = aligned;
   end
 
   // Run the engine and its shell
@@ -202,6 +333,23 @@ module otf_top #(
   logic [108:0] out_wr_data;
   logic         phase_ref;
   logic [4:0]   l_value;
+  logic [1:0]   engine_slot;
+  logic [11:0]  engine_bx;
+  logic         engine_aligned;
+  logic         read_strobe;
+  logic [11:0]  read_bx;
+  logic         play_active;
+  logic [383:0] play_stubs;
+  logic         taken_valid;
+  logic [11:0]  taken_bx;
+  logic [383:0] taken_stubs;
+  logic [3:0]   taken_mask;
+  logic         done_valid;
+  logic [11:0]  done_bx;
+  logic [95:0]  done_words;
+  logic         ext_req, ext_we, ext_ack, ext_err;
+  logic [23:0]  ext_addr;
+  logic [31:0]  ext_wdata, ext_rdata;
 
   /* verilator lint_off PINCONNECTEMPTY */
   otf_engine_shell #(
@@ -221,6 +369,21 @@ module otf_top #(
     .out_wr_data,
     .phase_ref,
     .l_value,
+    .slot_count  (engine_slot),
+    .bx_count    (engine_bx),
+    .read_strobe,
+    .read_bx,
+    .play_active,
+    .play_stubs,
+    .recovery_pending(1'b1),
+    .recovery_mask,
+    .taken_valid,
+    .taken_bx,
+    .taken_stubs,
+    .taken_mask,
+    .done_valid,
+    .done_bx,
+    .done_words,
     .bus_req     (engine_req),
     .bus_we      (engine_we),
     .bus_addr    (engine_addr),
@@ -229,9 +392,48 @@ module otf_top #(
     .bus_err     (engine_err),
     .bus_rdata   (engine_rdata),
     .config_clear(engine_config_clear),
-    .aligned     ()
+    .ext_req,
+    .ext_we,
+    .ext_addr,
+    .ext_wdata,
+    .ext_ack,
+    .ext_err,
+    .ext_rdata,
+    .aligned     (engine_aligned)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Play back stored crossings and generate accepts
+  logic        play_req, play_ack, play_err;
+  logic [31:0] play_rdata;
+  logic        internal_accept;
+
+  assign play_req = ext_req && (ext_addr[23:20] == 4'h2 || ext_addr[23:5] == 19'h21);
+
+  otf_playback playback (
+    .clk         (engine_clk),
+    .rst         (engine_rst),
+    .slot        (engine_slot),
+    .bx          (engine_bx),
+    .aligned     (engine_aligned),
+    .read_strobe,
+    .read_bx,
+    .play_active,
+    .play_stubs,
+    .accept      (internal_accept),
+    .reg_req     (play_req),
+    .reg_we      (ext_we),
+    .reg_addr    (ext_addr),
+    .reg_wdata   (ext_wdata),
+    .reg_ack     (play_ack),
+    .reg_err     (play_err),
+    .reg_rdata   (play_rdata),
+    .config_clear(engine_config_clear)
+  );
+
+  assign ext_ack   = play_ack;
+  assign ext_err   = play_err;
+  assign ext_rdata = play_rdata;
 
   // Send the output link
   logic [7:0] out_serial;
@@ -261,18 +463,52 @@ module otf_top #(
     DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (.A(out_serial[i]), .Z(out_tx[i]));
   end
 
-  // Hold idle ports
-  assign rgmii_txc    = 1'b0;
-  assign rgmii_txd    = 4'd0;
-  assign rgmii_tx_ctl = 1'b0;
-  assign mdc          = 1'b0;
-  assign mdio         = 1'bz;
-  assign phy_reset_n  = 1'b0;
+  // Send the readout over Ethernet
+  logic        frame_ready, frame_read;
+  logic [31:0] frame_word;
+  logic        mdio_out, mdio_oe;
 
-  // Leave the level-1 accept without a user until the event builder exists
+  otf_mac #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) mac (
+    .clk         (osc_clk),
+    .rst         (readout_rst),
+    .config_clear(osc_config_clear),
+    .reg_req     (mac_req),
+    .reg_we      (osc_we),
+    .reg_addr    (osc_addr),
+    .reg_wdata   (osc_wdata),
+    .reg_ack     (mac_ack),
+    .reg_err     (mac_err),
+    .reg_rdata   (mac_rdata),
+    .frame_ready,
+    .frame_word,
+    .frame_read,
+    .rgmii_txc,
+    .rgmii_txd,
+    .rgmii_tx_ctl,
+    .mdc,
+    .mdio_out,
+    .mdio_oe,
+    .mdio_in     (mdio),
+    .phy_reset_n
+  );
+
+  assign mdio = mdio_oe ? mdio_out : 1'bz;
+
+  // Stand in for the readout until it is wired
+  assign frame_ready       = 1'b0;
+  assign frame_word        = '0;
+  assign readout_osc_ack   = 1'b0;
+  assign readout_osc_err   = 1'b0;
+  assign readout_osc_rdata = '0;
+
+  // Leave the level-1 accept and the readout taps without a user until the
+  // event builder is wired
+
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
-  assign unused_inputs = l1a;
+  assign unused_inputs = ^{l1a, internal_accept, taken_valid, taken_bx, taken_stubs, taken_mask,
+                           done_valid, done_bx, done_words, loss_pending, record_ready, loss_duration,
+                           readout_osc_req, frame_read};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

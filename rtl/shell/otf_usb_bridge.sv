@@ -17,9 +17,9 @@ module otf_usb_bridge #(
   output logic        usb_oe_n,
   output logic        usb_siwu_n,
 
-  output logic [5:0]  reset_request,
+  output logic [6:0]  reset_request,
   output logic        config_clear,
-  input  logic [5:0]  domain_reset,
+  input  logic [6:0]  domain_reset,
   input  logic [2:0]  pll_locked,
   input  logic [2:0]  clocks_running,
 
@@ -85,35 +85,86 @@ module otf_usb_bridge #(
 
   logic [31:0] scratch;
   logic [15:0] bus_errors;
-  logic [15:0] reset_count [6];
-  logic [5:0]  reset_previous;
-  logic [5:0]  reset_bits;
+  logic [15:0] reset_count [7];
+  logic [6:0]  reset_previous;
+  logic [6:0]  reset_bits;
   logic [3:0]  reset_timer;
 
-  (* async_reg = "true" *) logic [11:0] status_meta;
-  (* async_reg = "true" *) logic [11:0] status_sync;
+  (* async_reg = "true" *) logic [12:0] status_meta;
+  (* async_reg = "true" *) logic [12:0] status_sync;
 
-  logic [5:0]  domain_in_reset;
+  logic [6:0]  domain_in_reset;
   logic [2:0]  pll_locked_sync;
   logic [2:0]  clocks_running_sync;
 
+  // I/O cell registers. Each one alone reads or drives its pad, so nextpnr
+  // places it in the pad's I/O cell. The strobes keep fabric copies of
+  // opposite polarity, which synthesis cannot merge with the pin registers.
+  (* syn_useioff *) logic [7:0] data_capture;
+  (* syn_useioff *) logic       rxf_capture_n;
+  (* syn_useioff *) logic       txe_capture_n;
+  (* syn_useioff *) logic [7:0] data_pin;
+  (* syn_useioff *) logic       rd_pin_n;
+  (* syn_useioff *) logic       wr_pin_n;
+  (* syn_useioff *) logic       oe_pin_n;
+
+  logic [7:0]  data_sample;
+  logic        rxf_sample_n;
+  logic        txe_sample_n;
+  logic        chip_drives;
+  logic        read_strobe;
+  logic        read_sent;
+  logic        write_strobe;
+  logic        write_sent;
+  logic        entering_phase;
+  logic        need_many;
+  logic        need_one;
+  logic        read_next;
+  logic        write_next;
+
   // Keep the FIFO strobes idle from power-up
   initial begin
-    usb_oe_n = 1'b1;
-    usb_rd_n = 1'b1;
-    usb_wr_n = 1'b1;
-    data_oe  = 1'b0;
+    oe_pin_n     = 1'b1;
+    rd_pin_n     = 1'b1;
+    wr_pin_n     = 1'b1;
+    data_oe      = 1'b0;
+    chip_drives  = 1'b0;
+    read_strobe  = 1'b0;
+    read_sent    = 1'b0;
+    write_strobe = 1'b0;
+    write_sent   = 1'b0;
   end
 
-  // Move bytes on the FIFO
+  // Capture the FIFO outputs on the falling edge and take them over on the
+  // rising edge. The clock reaches the I/O cell late through the primary clock
+  // tree, and the chip may change its outputs 1 ns after CLKOUT rises, so a
+  // rising-edge capture at the pad would risk its hold time. The falling edge
+  // leaves half a period either side and the same one-cycle delay.
+  always_ff @(negedge usb_clk) begin
+    data_capture  <= data_in;
+    rxf_capture_n <= usb_rxf_n;
+    txe_capture_n <= usb_txe_n;
+  end
+
+  always_ff @(posedge usb_clk) begin
+    data_sample  <= data_capture;
+    rxf_sample_n <= rxf_capture_n;
+    txe_sample_n <= txe_capture_n;
+  end
+
+  // Move bytes on the FIFO, a cycle after the edge that moved them
   assign receiving    = state == COMMAND || state == HEADER || state == BURST_DATA;
-  assign byte_taken   = receiving && !usb_rd_n && !usb_rxf_n;
-  assign byte_sent    = state == RESPOND && !usb_wr_n && !usb_txe_n;
+  assign byte_taken   = receiving && read_sent && !rxf_sample_n;
+  assign byte_sent    = state == RESPOND && write_sent && !txe_sample_n;
   assign last_byte    = byte_count == 3'd1;
   assign done_sending = byte_sent && response_count == 3'd1;
-  assign burst_count  = {header[7:0], data_in};
-  assign usb_siwu_n   = 1'b1;
-  assign data_out     = response[55:48];
+  assign burst_count  = {header[7:0], data_sample};
+
+  assign usb_rd_n   = rd_pin_n;
+  assign usb_wr_n   = wr_pin_n;
+  assign usb_oe_n   = oe_pin_n;
+  assign usb_siwu_n = 1'b1;
+  assign data_out   = data_pin;
 
   // Select the result of the current access
   assign local_access  = address[23:8] == 16'd0;
@@ -132,8 +183,8 @@ module otf_usb_bridge #(
       8'h01: local_rdata = {VERSION, 8'(TRIPLETS), 7'd0, 1'(IMAGE)};
       8'h02: local_rdata = scratch;
       8'h03: if (!write) local_status = STATUS_ERROR;
-      8'h04: local_rdata = {18'd0, clocks_running_sync, pll_locked_sync, 2'd0, domain_in_reset};
-      8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D:
+      8'h04: local_rdata = {18'd0, clocks_running_sync, pll_locked_sync, 1'd0, domain_in_reset};
+      8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E:
         local_rdata = {16'd0, reset_count[register[2:0]]};
       8'h10: local_rdata = {16'd0, bus_errors};
       default: local_status = STATUS_ERROR;
@@ -147,7 +198,8 @@ module otf_usb_bridge #(
     case (state)
       COMMAND:
         if (byte_taken) begin
-          if (data_in == COMMAND_WRITE || data_in == COMMAND_READ || data_in == COMMAND_BURST)
+          if (data_sample == COMMAND_WRITE || data_sample == COMMAND_READ ||
+              data_sample == COMMAND_BURST)
             state_next = HEADER;
           else
             state_next = RESPOND;
@@ -178,19 +230,42 @@ module otf_usb_bridge #(
   assign receiving_next = state_next == COMMAND || state_next == HEADER ||
                           state_next == BURST_DATA;
 
+  // Count the bytes that the next cycle still needs. A read is strobed only
+  // when a byte is needed beyond the one already in flight, because a byte
+  // taken by the FIFO chip cannot be given back.
+  assign entering_phase = state_next != state || (byte_taken && last_byte);
+  assign need_many = receiving_next && state_next != COMMAND &&
+                     (entering_phase || byte_count > 3'd2 || (byte_count == 3'd2 && !byte_taken));
+  assign need_one  = receiving_next && (state_next == COMMAND ||
+                     (!entering_phase && byte_count == 3'(byte_taken) + 3'd1));
+  assign read_next = chip_drives && (need_many || (need_one && !read_strobe));
+
+  // Strobe WR# every other cycle at most, once the fate of the last byte is known
+  assign write_next = state_next == RESPOND && data_oe && !write_strobe && !txe_sample_n &&
+                      !done_sending;
+
   // Drive FIFO strobes. OE# leads RD# by a cycle, and the bus is turned
   // around with a cycle in which neither side drives it.
   always_ff @(posedge usb_clk) begin
+    read_sent  <= read_strobe;
+    write_sent <= write_strobe;
+    data_pin   <= byte_sent ? response[47:40] : response[55:48];
     if (rst) begin
-      usb_oe_n <= 1'b1;
-      usb_rd_n <= 1'b1;
-      usb_wr_n <= 1'b1;
-      data_oe  <= 1'b0;
+      chip_drives  <= 1'b0;
+      oe_pin_n     <= 1'b1;
+      read_strobe  <= 1'b0;
+      rd_pin_n     <= 1'b1;
+      write_strobe <= 1'b0;
+      wr_pin_n     <= 1'b1;
+      data_oe      <= 1'b0;
     end else begin
-      usb_oe_n <= !(receiving_next && !data_oe);
-      usb_rd_n <= !(receiving_next && !usb_oe_n);
-      data_oe  <= state_next == RESPOND && usb_oe_n;
-      usb_wr_n <= !(state_next == RESPOND && data_oe && !usb_txe_n && !done_sending);
+      chip_drives  <= receiving_next && !data_oe;
+      oe_pin_n     <= !(receiving_next && !data_oe);
+      read_strobe  <= read_next;
+      rd_pin_n     <= !read_next;
+      write_strobe <= write_next;
+      wr_pin_n     <= !write_next;
+      data_oe      <= state_next == RESPOND && !chip_drives;
     end
   end
 
@@ -208,8 +283,8 @@ module otf_usb_bridge #(
       case (state)
         COMMAND:
           if (byte_taken) begin
-            command <= data_in;
-            case (data_in)
+            command <= data_sample;
+            case (data_sample)
               COMMAND_WRITE: byte_count <= 3'd7;
               COMMAND_READ:  byte_count <= 3'd3;
               COMMAND_BURST: byte_count <= 3'd5;
@@ -222,17 +297,17 @@ module otf_usb_bridge #(
 
         HEADER:
           if (byte_taken) begin
-            header     <= {header[39:0], data_in};
+            header     <= {header[39:0], data_sample};
             byte_count <= byte_count - 1'b1;
             if (last_byte) begin
               write <= command != COMMAND_READ;
               case (command)
                 COMMAND_WRITE: begin
                   address    <= header[47:24];
-                  write_data <= {header[23:0], data_in};
+                  write_data <= {header[23:0], data_sample};
                 end
                 COMMAND_READ:
-                  address <= {header[15:0], data_in};
+                  address <= {header[15:0], data_sample};
                 default: begin
                   address        <= header[31:8];
                   words_left     <= burst_count;
@@ -248,7 +323,7 @@ module otf_usb_bridge #(
 
         BURST_DATA:
           if (byte_taken) begin
-            write_data <= {write_data[23:0], data_in};
+            write_data <= {write_data[23:0], data_sample};
             byte_count <= byte_count - 1'b1;
             if (last_byte && burst_status != STATUS_DONE) begin
               words_left     <= words_left - 1'b1;
@@ -314,14 +389,14 @@ module otf_usb_bridge #(
     status_sync <= status_meta;
   end
 
-  assign domain_in_reset     = status_sync[5:0];
-  assign pll_locked_sync     = status_sync[8:6];
-  assign clocks_running_sync = status_sync[11:9];
+  assign domain_in_reset     = status_sync[6:0];
+  assign pll_locked_sync     = status_sync[9:7];
+  assign clocks_running_sync = status_sync[12:10];
 
   // Count domain resets
   always_ff @(posedge usb_clk) begin
     reset_previous <= domain_in_reset;
-    for (int n = 0; n < 6; n++) begin
+    for (int n = 0; n < 7; n++) begin
       if (rst) reset_count[n] <= '0;
       else if (domain_in_reset[n] && !reset_previous[n]) reset_count[n] <= reset_count[n] + 1'b1;
     end
@@ -334,7 +409,7 @@ module otf_usb_bridge #(
       reset_bits  <= '0;
       reset_timer <= '0;
     end else if (state == ACCESS && local_access && write && register == 8'h03) begin
-      reset_bits   <= write_data[5:0];
+      reset_bits   <= write_data[6:0];
       reset_timer  <= 4'(RESET_HOLD);
       config_clear <= write_data[8];
     end else if (reset_timer != 4'd0) begin

@@ -86,54 +86,96 @@ module EHXPLLL #(
             $error("EHXPLLL model: CLKOS3_DIV %0d does not divide the feedback ratio", CLKOS3_DIV);
     end
 
+    // Test controls, set by hierarchical reference from a testbench:
+    // relock_failures  the next resets (rising RST) after which the model never
+    //                  raises LOCK, one used per reset; lock returns only after a
+    //                  later reset
+    // sticky_lock      keep LOCK high once raised until RST, even while the
+    //                  reference is missing or irregular
+    integer relock_failures;
+    reg     sticky_lock;
+
+    localparam real COAST_DRIFT = 0.05;
+    localparam integer COAST_PERIODS = 8;
+
     realtime last_edge;
     realtime period;
+    realtime measured;
     realtime align_time;
     realtime align_period;
+    realtime coast_time;
     integer  good_edges;
     integer  divide_count;
+    integer  reference_edges;
+    integer  seen_edges;
+    integer  coasts;
     reg      running;
-    reg      timeout;
+    reg      refusing;
     reg [3:0] outputs;
     event    align;
 
     initial begin
         last_edge = 0.0;
         period = 0.0;
+        measured = 0.0;
         align_time = 0.0;
         align_period = 0.0;
+        coast_time = 0.0;
         good_edges = 0;
         divide_count = 0;
+        reference_edges = 0;
+        seen_edges = 0;
+        coasts = 0;
         running = 1'b0;
-        timeout = 1'b0;
+        refusing = 1'b0;
+        relock_failures = 0;
+        sticky_lock = 1'b0;
         LOCK = 1'b0;
         outputs = 4'b0;
     end
 
+    // Use up one planned relock failure on each reset
+    always begin
+        @(posedge RST);
+        refusing = relock_failures > 0;
+        if (relock_failures > 0)
+            relock_failures = relock_failures - 1;
+    end
+
     // Measure the reference and decide lock
     // Start the outputs on the second CLKI edge, and raise LOCK after LOCK_CYCLES
-    // more edges whose period stays within 1 % of the one before.
+    // more edges whose period stays within 1 % of the one before. An edge more
+    // than 1.5 periods after the one before stops the outputs and starts again.
     always begin
-        @(posedge CLKI or posedge RST or posedge timeout);
-        if (RST || timeout) begin
+        @(posedge CLKI or posedge RST);
+        if (RST) begin
             good_edges = 0;
             divide_count = 0;
+            coasts = 0;
             running = 1'b0;
             LOCK = 1'b0;
             period = 0.0;
             last_edge = 0.0;
         end else begin
-            if (last_edge > 0.0) begin
-                if (period > 0.0 && ($realtime - last_edge > 1.01 * period ||
-                                     $realtime - last_edge < 0.99 * period)) begin
+            reference_edges = reference_edges + 1;
+            coasts = 0;
+            measured = $realtime - last_edge;
+            if (last_edge > 0.0 && period > 0.0 && measured > 1.5 * period) begin
+                good_edges = 0;
+                divide_count = 0;
+                running = 1'b0;
+                period = 0.0;
+                if (!sticky_lock) LOCK = 1'b0;
+            end else if (last_edge > 0.0) begin
+                if (period > 0.0 && (measured > 1.01 * period || measured < 0.99 * period)) begin
                     good_edges = 0;
-                    LOCK = 1'b0;
+                    if (!sticky_lock) LOCK = 1'b0;
                 end else if (good_edges >= LOCK_CYCLES) begin
-                    LOCK = 1'b1;
+                    if (!refusing) LOCK = 1'b1;
                 end else begin
                     good_edges = good_edges + 1;
                 end
-                period = $realtime - last_edge;
+                period = measured;
                 running = 1'b1;
             end
             last_edge = $realtime;
@@ -154,14 +196,33 @@ module EHXPLLL #(
 
     /* verilator lint_off ZERODLY */
 
-    // Drop lock when the reference stops for two periods
+    // Coast when the reference stops
+    // The outputs run on, each period 5 % longer than the one before, as the
+    // VCO falls without a reference. LOCK drops at the second missing period
+    // and the outputs stop after COAST_PERIODS.
     always begin
         if (!running) @(posedge running);
-        #(2.0 * period);
-        if (running && $realtime - last_edge > 1.5 * period) begin
-            timeout = 1'b1;
-            #1;
-            timeout = 1'b0;
+        seen_edges = reference_edges;
+        coast_time = (align_time > last_edge ? align_time : last_edge) + align_period * (1.0 + COAST_DRIFT);
+        if (align_period > 0.0 && coast_time > $realtime)
+            #(coast_time - $realtime);
+        else
+            @(posedge CLKI or posedge RST);
+        if (running && !RST && reference_edges == seen_edges) begin
+            coasts = coasts + 1;
+            if (coasts >= 2 && !sticky_lock) LOCK = 1'b0;
+            if (coasts > COAST_PERIODS) begin
+                good_edges = 0;
+                divide_count = 0;
+                coasts = 0;
+                running = 1'b0;
+                period = 0.0;
+                last_edge = 0.0;
+            end else begin
+                align_period = align_period * (1.0 + COAST_DRIFT);
+                align_time = $realtime;
+                -> align;
+            end
         end
     end
 
@@ -183,7 +244,7 @@ module EHXPLLL #(
                 if (running && !RST && ENABLED[k]) begin
                     start = align_time;
                     step = align_period / (2.0 * CYCLES[32*k +: 32]);
-                    for (half = 0; half < 2 * CYCLES[32*k +: 32] - 1; half = half + 1) begin
+                    for (half = 0; half < 2 * CYCLES[32*k +: 32] - 1 && !RST; half = half + 1) begin
                         outputs[k] = (half % 2 == 0);
                         #(start + (half + 1) * step - $realtime);
                     end

@@ -11,7 +11,9 @@ module otf_top_reset_tb;
   logic usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n;
   logic [3:0] rgmii_txd;
 
-  otf_top #(.TRIPLETS(1), .LOCK_STEADY(16), .LOCK_TIMEOUT(100000)) dut (
+  otf_top #(
+    .TRIPLETS(1), .STEADY(256), .LOCK_HOLD(128), .PLL_TIMEOUT(4096), .PLL_RESET(64), .LINK_WAIT(512)
+  ) dut (
     .bx_clk, .l1a(1'b0), .orbit(1'b0),
     .link0_rx(8'd0), .link1_rx(8'd0), .link2_rx(8'd0), .link3_rx(8'd0), .out_tx,
     .osc_clk, .usb_clk, .usb_data, .usb_rxf_n(1'b1), .usb_txe_n(1'b1),

@@ -31,11 +31,36 @@ module tb_engine_shell;
   logic         config_clear;
   logic         aligned;
 
+  // Playback, readout taps and the extension port stay idle here
+  logic [1:0]   slot_count;
+  logic [11:0]  bx_count;
+  logic         read_strobe;
+  logic [11:0]  read_bx;
+  logic         play_active      = 1'b0;
+  logic [383:0] play_stubs       = '0;
+  logic         recovery_pending = 1'b0;
+  logic [3:0]   recovery_mask    = '0;
+  logic         taken_valid;
+  logic [11:0]  taken_bx;
+  logic [383:0] taken_stubs;
+  logic [3:0]   taken_mask;
+  logic         done_valid;
+  logic [11:0]  done_bx;
+  logic [95:0]  done_words;
+  logic         ext_req;
+  logic         ext_we;
+  logic [23:0]  ext_addr;
+  logic [31:0]  ext_wdata;
+  logic         ext_ack   = 1'b0;
+  logic         ext_err   = 1'b0;
+  logic [31:0]  ext_rdata = '0;
+
   int errors;
 
   otf_engine_shell #(
-    .TRIPLETS (TRIPLETS),
-    .IMAGE    (0)
+    .TRIPLETS     (TRIPLETS),
+    .IMAGE        (0),
+    .ENGINE_DEPTH (24)
   ) dut (.*);
 
   initial begin

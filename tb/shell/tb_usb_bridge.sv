@@ -23,10 +23,10 @@ module tb_usb_bridge;
   logic        usb_oe_n;
   logic        usb_siwu_n;
 
-  logic [5:0]  reset_request;
+  logic [6:0]  reset_request;
   logic        config_clear;
-  logic [5:0]  domain_reset;
-  logic [5:1]  other_reset;
+  logic [6:0]  domain_reset;
+  logic [6:1]  other_reset;
   logic [2:0]  pll_locked;
   logic [2:0]  clocks_running;
 
@@ -195,6 +195,7 @@ module tb_usb_bridge;
   int release_cycle;
   int request_cycle;
   bit first_cycle_covered;
+  int refused_around_reset;
   logic domain_reset_seen;
 
   initial usb_cycle = 0;
@@ -207,7 +208,7 @@ module tb_usb_bridge;
   end
 
   // Watch reset pulses
-  logic [5:0] reset_seen;
+  logic [6:0] reset_seen;
   always @(posedge usb_clk) reset_seen <= reset_seen | reset_request;
 
   // Send bytes to the bridge
@@ -280,7 +281,7 @@ module tb_usb_bridge;
     errors         = 0;
     bridge_rst     = 1'b1;
     engine_rst     = 1'b1;
-    other_reset    = 5'b1_1111;
+    other_reset    = 6'b11_1111;
     pll_locked     = 3'b000;
     clocks_running = 3'b000;
     reset_seen     = '0;
@@ -289,7 +290,7 @@ module tb_usb_bridge;
     bridge_rst <= 1'b0;
     repeat (4) @(posedge engine_clk);
     engine_rst   <= 1'b0;
-    other_reset  <= 5'b0_0000;
+    other_reset  <= 6'b00_0000;
     pll_locked     = 3'b111;
     clocks_running = 3'b101;
     repeat (8) @(posedge usb_clk);
@@ -341,9 +342,9 @@ module tb_usb_bridge;
     check("burst into bridge registers", answer, 64'h8302_0000);
 
     $display("tb_usb_bridge: reset pulses and counts");
-    write_register(24'h000003, 32'h0000_013F, 8'h00);
+    write_register(24'h000003, 32'h0000_017F, 8'h00);
     repeat (20) @(posedge usb_clk);
-    if (reset_seen != 6'h3F) begin
+    if (reset_seen != 7'h7F) begin
       $display("ERROR reset requests seen %b", reset_seen);
       errors++;
     end
@@ -414,8 +415,11 @@ module tb_usb_bridge;
     $display("tb_usb_bridge: access around the end of an engine reset");
     fifo.rx_stall_percent = 0;
     fifo.tx_stall_percent = 0;
-    first_cycle_covered = 0;
-    for (int delay = 0; delay < 12; delay++) begin
+    // The bridge polls for the last byte of a command every other cycle, so
+    // the reset end is moved by one cycle for the second half of the sweep.
+    first_cycle_covered  = 0;
+    refused_around_reset = 0;
+    for (int delay = 0; delay < 24; delay++) begin
       logic [23:0] address;
       logic [31:0] value;
       int          issued_after;
@@ -431,12 +435,12 @@ module tb_usb_bridge;
       request_cycle = -1;
       fork
         begin
-          repeat (6) @(posedge usb_clk);
+          repeat (6 + delay / 12) @(posedge usb_clk);
           @(posedge engine_clk);
           engine_rst <= 1'b0;
         end
         begin
-          repeat (delay) @(posedge usb_clk);
+          repeat (delay % 12) @(posedge usb_clk);
           fifo.push(value[7:0]);
         end
       join
@@ -448,6 +452,7 @@ module tb_usb_bridge;
         $display("tb_usb_bridge: request in cycle %0d after the reset ended, done", issued_after);
       end else if (issued_after < 0 && answer == 64'h8101 && write_count == writes_before) begin
         $display("tb_usb_bridge: request in cycle %0d after the reset ended, refused", issued_after);
+        refused_around_reset++;
       end else begin
         $display("ERROR request in cycle %0d after the reset ended: status %02x, %0d writes",
                  issued_after, answer[7:0], write_count - writes_before);
@@ -477,8 +482,8 @@ module tb_usb_bridge;
     engine_rst <= 1'b0;
     repeat (10) @(posedge usb_clk);
     read_register(24'h100010, 8'h00, 32'hCAFE_0001);
-    read_register(24'h000010, 8'h00, 32'd17);
-    read_register(24'h000008, 8'h00, 32'd15);
+    read_register(24'h000010, 8'h00, 32'(11 + refused_around_reset));
+    read_register(24'h000008, 8'h00, 32'd27);
 
     errors += fifo.errors;
     $display("tb_usb_bridge: %0d bytes in, %0d bytes out", fifo.taken_count, fifo.sent_count);

@@ -523,7 +523,12 @@ module tb_top;
   end
 
   // Design under test
-  otf_top #(.IMAGE(IMAGE), .TRIPLETS(TRIPLETS)) dut (
+  // Clock-loss monitor times shortened for simulation
+  otf_top #(
+    .IMAGE(IMAGE), .TRIPLETS(TRIPLETS),
+    .STEADY(1024), .LOCK_HOLD(512), .PLL_TIMEOUT(8192), .PLL_RESET(64), .LINK_WAIT(2048),
+    .PHY_RESET_CYCLES(1000)
+  ) dut (
     .bx_clk       (bx_clk),
     .l1a          (l1a),
     .orbit        (orbit),

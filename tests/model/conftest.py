@@ -19,7 +19,8 @@ class Model:
     def __init__(self):
         import otf.classifier
         import otf.formats
-        self.modules = (otf.formats, otf.classifier)
+        import otf.network
+        self.modules = (otf.formats, otf.classifier, otf.network)
 
     def __getattr__(self, name):
         for module in self.modules:

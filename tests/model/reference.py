@@ -9,6 +9,7 @@ ORBIT = 3564
 Candidate = namedtuple("Candidate", "cls fired sum ref mask phi")
 Hit = namedtuple("Hit", "layer stub phi")
 Result = namedtuple("Result", "words refs candidates kept")
+Estimate = namedtuple("Estimate", "pt_mag ip")
 
 DEFECTS = (
     # formats
@@ -30,12 +31,30 @@ DEFECTS = (
     "ghost_pairwise", "ghost_none", "ghost_layer_only", "mask_all_hits",
     "mask_any_class", "truncate_before_ghost", "output_lowest_three",
     "pt_index_minus_1", "pt_for_empty", "many_shift", "many_tie_stub_1", "many_distance_wrap",
+    # network
+    "network_hidden_shift_6", "network_output_shift_7", "network_round_shift", "network_bias_after_shift",
+    "network_no_relu", "network_hidden_cap_127", "network_pt_cap_255", "network_ip_wraps",
+    "network_input_wraps", "network_input_stub_0", "network_unfired_layers", "network_reference_layer_0",
+    "network_no_charge", "network_empty_candidate", "network_first_mask", "network_default_nonzero",
+    "many_network_first_mask",
 )
 
 
+class Network:
+    def __init__(self):
+        self.w1 = np.zeros((7, 12), dtype=np.int64)
+        self.b1 = np.zeros(7, dtype=np.int64)
+        self.w2 = np.zeros((2, 7), dtype=np.int64)
+        self.b2 = np.zeros(2, dtype=np.int64)
+
+
 class Config:
-    def __init__(self, triplets, defect=None):
+    def __init__(self, triplets, defect=None, image=0):
         self.triplets = triplets
+        self.image = image
+        self.network = Network() if image == 1 else None
+        if defect == "network_default_nonzero" and image == 1:
+            self.network.b2[:] = 64
         self.pattern = np.zeros((triplets, 12, 1024), dtype=np.uint32)
         self.mean = np.zeros((triplets, 12, 8), dtype=np.int64)
         self.priority = np.arange(16, 32, dtype=np.int64)
@@ -135,8 +154,8 @@ class Reference:
 
     # classifier
 
-    def Config(self, triplets):
-        return Config(triplets, self.defect)
+    def Config(self, triplets, image=0):
+        return Config(triplets, self.defect, image)
 
     def reference_hits(self, config, valid, phi):
         hits = []
@@ -286,14 +305,67 @@ class Reference:
         for candidate in outputs:
             cls = candidate.cls
             pt = int(config.pt_code[cls - 1 if self.has("pt_index_minus_1") else cls])
-            words.append(self.pack_candidate(cls, candidate.fired, candidate.phi, pt, 0))
+            ip = 0
+            if config.network is not None:
+                mask = outputs[0].mask if self.has("network_first_mask") else candidate.mask
+                phi_ref = int(phi[0, 0]) if self.has("network_reference_layer_0") else candidate.phi
+                estimate = self.evaluate(config.network, self.features(stubs, phi_ref, mask))
+                pt = estimate.pt_mag if self.has("network_no_charge") else pt & 0x80 | estimate.pt_mag
+                ip = estimate.ip
+            words.append(self.pack_candidate(cls, candidate.fired, candidate.phi, pt & 0xFF, ip & 0xF))
         empty = int(config.pt_code[0]) << 4 if self.has("pt_for_empty") else 0
+        if self.has("network_empty_candidate") and config.network is not None:
+            estimate = self.evaluate(config.network, [0] * 12)
+            empty = self.pack_candidate(0, 0, 0, estimate.pt_mag & 0xFF, estimate.ip & 0xF)
         words += [empty] * (3 - len(words))
         return Result(words, refs, candidates, kept)
 
+    # network
+
+    def features(self, stubs, phi_ref, mask):
+        stubs = np.asarray(stubs, dtype=np.int64)
+        x = []
+        for layer in range(12):
+            fired, index = mask >> 2 * layer & 1, mask >> 2 * layer + 1 & 1
+            if self.has("network_input_stub_0"):
+                index = 0
+            if not fired:
+                if self.has("network_unfired_layers") and stubs[layer, 0] >> 15 & 1:
+                    x.append(self.distance(int(stubs[layer, 0] & 0x3FF) - phi_ref))
+                else:
+                    x.append(0)
+                continue
+            value = int(stubs[layer, index] & 0x3FF) - phi_ref
+            if self.has("network_input_wraps"):
+                x.append((value + 256) % 512 - 256)
+            else:
+                x.append(max(-256, min(255, value)))
+        return x
+
+    def evaluate(self, network, x):
+        hidden_shift = 6 if self.has("network_hidden_shift_6") else 7
+        output_shift = 7 if self.has("network_output_shift_7") else 6
+        cap = 127 if self.has("network_hidden_cap_127") else 255
+        g = []
+        for h in range(7):
+            total = sum(int(network.w1[h, l]) * int(x[l]) for l in range(12))
+            if self.has("network_bias_after_shift"):
+                a = (total >> hidden_shift) + int(network.b1[h])
+            elif self.has("network_round_shift"):
+                a = (total + int(network.b1[h]) + (1 << hidden_shift - 1)) >> hidden_shift
+            else:
+                a = (total + int(network.b1[h])) >> hidden_shift
+            g.append(min(a, cap) if self.has("network_no_relu") else min(max(a, 0), cap))
+        y = [int(network.b2[k]) + sum(int(network.w2[k, h]) * g[h] for h in range(7)) for k in range(2)]
+        pt_mag = max(y[0] >> output_shift, 0)
+        pt_mag = min(pt_mag, 255) if self.has("network_pt_cap_255") else min(pt_mag, 127)
+        ip = max(y[1] >> output_shift, 0)
+        ip = ip & 0xF if self.has("network_ip_wraps") else min(ip, 15)
+        return Estimate(pt_mag, ip)
+
     def classify_many(self, config, stubs):
         single = self
-        if self.defect in ("many_tie_stub_1", "many_distance_wrap"):
+        if self.defect in ("many_tie_stub_1", "many_distance_wrap", "many_network_first_mask"):
             single = Reference(self.defect[len("many_"):])
         rows = [single.classify(config, crossing).words for crossing in stubs]
         if self.has("many_shift") and len(rows) > 1:

@@ -12,7 +12,7 @@ from support import by_ref, crc_bitwise, frame_message
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
-NAMES = ["two_muon_ghost", "short", "three_muons"]
+NAMES = ["two_muon_ghost", "short", "three_muons", "displaced_short", "displaced_saturate"]
 ORBIT = 3564
 KEYS = {"start_bx", "crossings", "first_check_bx", "triplets", "image", "d", "l",
         "eye_step", "eye_dwell", "seed", "description"}
@@ -64,11 +64,24 @@ def read_rows(path, count, digits):
     return rows
 
 
-def table_register(address, triplets):
+def network_register(address):
+    """(array, index, bits) of a network weight register, or None."""
+    if 0x002000 <= address < 0x002070 and address % 16 <= 12:
+        neuron, index = divmod(address - 0x002000, 16)
+        return ("w1", (neuron, index), 8) if index < 12 else ("b1", neuron, 16)
+    if 0x002080 <= address < 0x002090:
+        output, index = divmod(address - 0x002080, 8)
+        return ("w2", (output, index), 8) if index < 7 else ("b2", output, 16)
+    return None
+
+
+def table_register(address, triplets, image=0):
     """Name and index of a table register, or None."""
     for name, base, size in GROUPS:
         if base <= address < base + size:
             return name, address - base
+    if image == 1 and network_register(address):
+        return "NETWORK", network_register(address)
     if 0x001000 <= address < 0x001000 + 128 * triplets:
         offset = address - 0x001000
         layer, ref_layer = offset % 128 // 8, offset % 8
@@ -121,17 +134,18 @@ def run_host(stream):
 
 def load_config(api, settings, writes):
     triplets = int(settings["triplets"])
-    config = api.Config(triplets)
+    image = int(settings["image"])
+    config = api.Config(triplets, image=image)
     config.pattern[...] = 0
     config.mean[...] = 0
     config.pt_code[...] = 0
     config.priority[...] = np.arange(16, 32)
 
     # fill the tables and check the load order
-    order = [name for name, _, _ in GROUPS] + ["MEAN", "PATTERN"]
-    registers, last = {}, 0
+    order = [name for name, _, _ in GROUPS] + ["MEAN", "PATTERN", "NETWORK"]
+    registers, last, weights = {}, 0, set()
     for address, data in writes:
-        decoded = table_register(address, triplets)
+        decoded = table_register(address, triplets, image)
         assert decoded, f"host.hex writes {address:#08x}, which is no case register"
         name, index = decoded
         assert order.index(name) >= last, f"host.hex writes {name} after {order[last]}"
@@ -144,8 +158,16 @@ def load_config(api, settings, writes):
             config.mean[index] = (data & 0xFF) - (0x100 if data & 0x80 else 0)
         elif name == "PATTERN":
             config.pattern[index] = data & 0x3FFFF
+        elif name == "NETWORK":
+            array, position, bits = index
+            assert data >> bits == 0, f"host.hex writes {data:#x} to {address:#08x}, wider than {bits} bits"
+            getattr(config.network, array)[position] = data - (data >> bits - 1 << bits)
+            weights.add(address)
         else:
             registers[name] = data
+
+    # the displaced image loads all 98 weights and 9 biases
+    assert len(weights) == (107 if image == 1 else 0), f"host.hex writes {len(weights)} network registers"
 
     for name in ("D", "L", "EYE_STEP", "EYE_DWELL"):
         assert registers.get(name) == int(settings[name.lower()]), f"host.hex sets {name} to {registers.get(name)}"
@@ -186,7 +208,7 @@ def check_case(api, folder):
     settings = read_settings(folder)
     start, count = int(settings["start_bx"]), int(settings["crossings"])
     assert 0 <= start < ORBIT and count > 0
-    assert settings["image"] == "0", "only prompt cases are checked"
+    assert settings["image"] in ("0", "1"), f"image = {settings['image']}"
 
     # replay the host stream
     stream = read_bytes(folder / "host.hex")
@@ -377,3 +399,18 @@ def test_pairwise_ghost_case_is_caught(tmp_path):
     write_case(tmp_path / "case", Reference("ghost_pairwise"))
     with pytest.raises(AssertionError):
         check_ghost_case(Reference("ghost_pairwise"), tmp_path / "case")
+
+
+def test_changed_weight_is_caught(api, tmp_path):
+    folder = tmp_path / "case"
+    shutil.copytree(CASES / "displaced_saturate", folder)
+
+    # find the burst of the output layer and change b2 of the pT output
+    lines = (folder / "host.hex").read_text().splitlines()
+    header = ["03", "00", "20", "80", "00", "10"]
+    start = next(i for i in range(len(lines)) if [line.upper() for line in lines[i:i + 6]] == header)
+    offset = start + 6 + 4 * 7 + 3
+    lines[offset] = f"{int(lines[offset], 16) ^ 0x40:02X}"
+    (folder / "host.hex").write_text("\n".join(lines) + "\n")
+    with pytest.raises(AssertionError, match="expected.hex"):
+        check_case(api, folder)

@@ -4,9 +4,10 @@ import pytest
 
 import test_classifier
 import test_formats
+import test_network
 from reference import DEFECTS, Reference
 
-CHECKS = [function for module in (test_formats, test_classifier)
+CHECKS = [function for module in (test_formats, test_classifier, test_network)
           for name, function in vars(module).items()
           if name.startswith("test_") and hasattr(function, "defects")]
 

@@ -1,0 +1,229 @@
+// Playback memory and accept generator
+
+module otf_playback (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [1:0]   slot,
+  input  logic [11:0]  bx,
+  input  logic         aligned,
+
+  input  logic         read_strobe,
+  input  logic [11:0]  read_bx,
+  output logic         play_active,
+  output logic [383:0] play_stubs,
+  output logic         accept,
+
+  input  logic         reg_req,
+  input  logic         reg_we,
+  input  logic [23:0]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic         reg_err,
+  output logic [31:0]  reg_rdata,
+  input  logic         config_clear
+);
+
+  localparam int WORDS = 12;
+  localparam int DEPTH = 512;
+
+  // Settings, kept through resets
+  logic        play_enable;
+  logic        generator_enable;
+  logic [9:0]  play_length;
+  logic [8:0]  accept_period;
+  logic [31:0] accept_offsets;
+  logic [3:0]  accept_select;
+
+  initial begin
+    play_enable      = 1'b0;
+    generator_enable = 1'b0;
+    play_length      = 10'd512;
+    accept_period    = 9'd240;
+    accept_offsets   = {8'd123, 8'd120, 8'd3, 8'd0};
+    accept_select    = 4'b1111;
+  end
+
+  // Memory, one block RAM per word of a crossing
+  logic        memory_write;
+  logic [3:0]  write_word;
+  logic [8:0]  write_crossing;
+  logic [31:0] write_data;
+  logic [8:0]  read_crossing;
+  logic [31:0] read_words [WORDS];
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+    logic [31:0] memory [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (memory_write && write_word == 4'(w)) memory[write_crossing] <= write_data;
+      read_words[w] <= memory[read_crossing];
+    end
+  end
+
+  // Decode register accesses
+  logic        memory_access;
+  logic        control_access;
+  logic        address_valid;
+  logic        value_valid;
+  logic [31:0] control_rdata;
+  logic        playing;
+  logic [15:0] generated;
+
+  assign memory_access  = reg_addr[23:13] == 11'h100 && reg_addr[3:0] < 4'(WORDS);
+  assign control_access = reg_addr[23:5] == 19'h21;
+
+  always_comb begin
+    address_valid = 1'b1;
+    value_valid   = 1'b1;
+    control_rdata = '0;
+    case (reg_addr[4:0])
+      5'h00: begin
+        control_rdata = {30'd0, generator_enable, play_enable};
+        value_valid   = reg_wdata[31:2] == '0;
+      end
+      5'h01: begin
+        control_rdata = 32'(play_length);
+        value_valid   = reg_wdata[31:10] == '0 && reg_wdata[9:0] != '0 && reg_wdata[9:0] <= 10'(DEPTH);
+      end
+      5'h02: begin
+        control_rdata = 32'(accept_period);
+        value_valid   = reg_wdata[31:9] == '0 && reg_wdata[8:0] >= 9'd3 && reg_wdata[8:0] <= 9'd256;
+      end
+      5'h03: control_rdata = accept_offsets;
+      5'h04: begin
+        control_rdata = 32'(accept_select);
+        value_valid   = reg_wdata[31:4] == '0;
+      end
+      5'h05: begin
+        control_rdata = {generated, 15'd0, playing};
+        value_valid   = !reg_we;
+      end
+      default: address_valid = 1'b0;
+    endcase
+  end
+
+  // Answer register accesses. A memory read waits for the playback read
+  // port, which is free in slot 0 of every crossing.
+  logic        read_pending;
+  logic [1:0]  read_wait;
+
+  always_ff @(posedge clk) begin
+    reg_ack      <= 1'b0;
+    memory_write <= 1'b0;
+    if (rst) begin
+      read_pending <= 1'b0;
+      read_wait    <= '0;
+    end else if (read_wait != 2'd0) begin
+      read_wait <= read_wait - 2'd1;
+      if (read_wait == 2'd1) begin
+        reg_ack   <= 1'b1;
+        reg_err   <= 1'b0;
+        reg_rdata <= read_words[reg_addr[3:0]];
+      end
+    end else if (read_pending) begin
+      if (slot == 2'd0) begin
+        read_pending <= 1'b0;
+        read_wait    <= 2'd2;
+      end
+    end else if (reg_req) begin
+      if (memory_access && reg_we) begin
+        memory_write   <= 1'b1;
+        write_word     <= reg_addr[3:0];
+        write_crossing <= reg_addr[12:4];
+        write_data     <= reg_wdata;
+        reg_ack        <= 1'b1;
+        reg_err        <= 1'b0;
+        reg_rdata      <= '0;
+      end else if (memory_access) begin
+        read_pending <= 1'b1;
+      end else begin
+        reg_ack   <= 1'b1;
+        reg_err   <= !(control_access && address_valid && value_valid);
+        reg_rdata <= control_access && address_valid ? control_rdata : '0;
+      end
+    end
+  end
+
+  // Write settings
+  always_ff @(posedge clk) begin
+    if (config_clear) begin
+      play_enable      <= 1'b0;
+      generator_enable <= 1'b0;
+      play_length      <= 10'd512;
+      accept_period    <= 9'd240;
+      accept_offsets   <= {8'd123, 8'd120, 8'd3, 8'd0};
+      accept_select    <= 4'b1111;
+    end else if (reg_req && reg_we && !rst && control_access && address_valid && value_valid) begin
+      case (reg_addr[2:0])
+        3'h0: {generator_enable, play_enable} <= reg_wdata[1:0];
+        3'h1: play_length    <= reg_wdata[9:0];
+        3'h2: accept_period  <= reg_wdata[8:0];
+        3'h3: accept_offsets <= reg_wdata;
+        default: accept_select <= reg_wdata[3:0];
+      endcase
+    end
+  end
+
+  // Replay from BX 0 of every orbit while enabled. The read follows the
+  // link buffer read, so the words are there when the link check answers,
+  // four cycles after the read. A read-back of the memory uses the port in
+  // slot 0, when no crossing is read.
+  logic [2:0] play_chain;
+  logic [2:0] hit_chain;
+
+  always_ff @(posedge clk) begin
+    if (read_strobe) read_crossing <= read_bx[8:0];
+    else if (read_pending && slot == 2'd0) read_crossing <= reg_addr[12:4];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !aligned) begin
+      playing    <= 1'b0;
+      play_chain <= '0;
+      hit_chain  <= '0;
+    end else begin
+      if (read_strobe && read_bx == 12'd0) playing <= play_enable;
+      play_chain <= {play_chain[1:0], read_strobe && (read_bx == 12'd0 ? play_enable : playing)};
+      hit_chain  <= {hit_chain[1:0], read_bx < 12'(play_length)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    play_active <= play_chain[2];
+    for (int w = 0; w < WORDS; w++) play_stubs[32 * w +: 32] <= hit_chain[2] ? read_words[w] : '0;
+  end
+
+  // Generate accepts. The pulse covers one whole crossing from slot 0, so
+  // the accept sampler first sees it in slot 1, like a backplane accept.
+  // The phase counts the crossings since the orbit marker that started the
+  // generator, modulo the period, and is formed for the next crossing.
+  logic       generating;
+  logic       starting;
+  logic [8:0] phase;
+  logic [8:0] next_phase;
+  logic       fire;
+
+  assign starting   = !generating && generator_enable && bx == 12'(otf_pkg::ORBIT - 1);
+  assign next_phase = starting || phase == accept_period - 9'd1 ? '0 : phase + 9'd1;
+
+  always_comb begin
+    fire = 1'b0;
+    for (int k = 0; k < 4; k++)
+      if (accept_select[k] && next_phase == {1'b0, accept_offsets[8 * k +: 8]}) fire = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !aligned) begin
+      generating <= 1'b0;
+      accept     <= 1'b0;
+      phase      <= '0;
+      generated  <= '0;
+    end else if (slot == 2'd2) begin
+      generating <= starting || (generating && generator_enable);
+      phase      <= next_phase;
+      accept     <= (starting || (generating && generator_enable)) && fire;
+      if ((starting || (generating && generator_enable)) && fire) generated <= generated + 16'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,5 @@
+// DCCA clock buffer
+
+module DCCA (input wire CLKI, input wire CE, output wire CLKO);
+  assign CLKO = CLKI & CE;
+endmodule

@@ -136,6 +136,99 @@ The output link was not run again; it has not changed.
 - The clock-domain crossings are not timed here: the link buffer write to
   the engine read, the output buffer write to the output read, and the skew
   bound of the phase reference (-1.19 ns < δ < 2.38 ns - t_setup).
-- The receive fabric of one link is about three times the estimate of the
-  budget (4777 COMB against 5800 LUTs for all 32 lanes). Most of it is the
-  per-lane eye scan and alignment state.
+- The receive fabric of one link was about three times the estimate of the
+  budget (4777 COMB against 5800 LUTs for all 32 lanes), most of it in the
+  per-lane eye scan and alignment state. The section below shares the eye
+  scan.
+
+## Shared eye scan and one reset style
+
+The four receivers took about 18,000 cells against 5,800 LUTs budgeted,
+because every lane carried its own eye scan: fourteen position checks, the run
+and best-run figures, a 16-bit dwell counter and its own copy of the settings.
+The receiver also reset its lane state and the buffer's lock flags
+asynchronously, while the engine and the shell use synchronous resets.
+
+One eye scan per link (`otf_eye_scan`) now serves the eight lanes in turn. It
+sweeps a lane's tap, picks the eye centre, slips the lane and finds word lock,
+and then moves on. The lane keeps its gearbox, slip, BX counter and the hold of
+word and orbit lock. Every register of the receiver takes the link reset
+synchronously, from a copy per lane, and data registers take none. The link
+check and the output link, which are timed here too, keep their asynchronous
+resets. The lock bit of a buffer entry moved into the distributed RAM beside
+its tag, and the read port masks it while the reset is asserted and for 128
+word-clock cycles after it, since the word clock stops with the reset when its
+PLL loses lock.
+
+The old slip stepped the stream delay up and held the gearbox phase at the
+wrap from 3 to 0, which moves the word boundary by seven bits instead of one.
+The lane then missed the slip picked by the eye scan and found the sync bit
+only by slipping on after errors, 12 more times for lane 0 of link 1 in
+`tb_link_rx`. The delay now steps down, the hold comes at the wrap from 0 to
+3, and every slip moves the boundary by one bit, so a lane locks at the first
+slip that it checks.
+
+The shared scan first failed `word_clk`. Its worst paths ran from the scan
+state and the word strobe through the tap compare, the lane flags and the
+position checks into synchronous clears. The runs below are seed 1 at 187 MHz.
+
+| Run | Change | `word_clk` |
+| --- | --- | --- |
+| receive 4 | shared eye scan, first version | 180.96 MHz, fail |
+| receive 5 | slip fixed, flags of the picked lane registered | 171.94 MHz, fail |
+| receive 6 | tap move counted down, one-hot state | 154.77 MHz, fail |
+| receive 7 | position checks a cycle behind the state, clean-position figures, dwell end and lock registered, datapath without reset | 225.63 MHz, pass |
+| receive 8 | state choices written out for Icarus, error window counted outside the reset | 212.95 MHz, pass |
+
+The figures below are for one `otf_link_rx` (`make link-size-rx`, which runs
+`synth_ecp5 -nowidelut` as the full flow does) and for `make link-ooc-rx`
+(harness of 180 flip-flops around `otf_link_rx_core`). `flow/link.mk` now
+passes `-nowidelut` to both, and both columns were run that way, the before
+column on the previous files.
+
+| Figure | Before | After |
+| --- | --- | --- |
+| LUT4 | 3,178 | 1,174 |
+| CCU2C | 367 | 137 |
+| LUT4 + 2 per CCU2C | 3,912 | 1,448 |
+| TRELLIS_FF | 2,488 | 1,181 |
+| TRELLIS_DPR16X4 | 40 | 40 |
+| TRELLIS_COMB in nextpnr (harness) | 4,454 | 1,808 |
+| TRELLIS_FF in nextpnr (harness) | 2,668 | 1,361 |
+| `word_clk`, seed 1 | 190.55 MHz | 212.95 MHz |
+| `engine_clk` (buffer read), seed 1 | 232.45 MHz | 340.37 MHz |
+| one link word-locked in `tb_link_rx` (`EYE_STEP` 4, `EYE_DWELL` 16) | about 830 crossings | 6,140 to 6,226 crossings |
+
+```
+Info: Max frequency for clock 'engine_clk': 340.37 MHz (PASS at 187.00 MHz)
+Info: Max frequency for clock   'word_clk': 212.95 MHz (PASS at 187.00 MHz)
+```
+
+Seed 2 on the same netlist, run by hand, gave 216.50 MHz on `word_clk` and
+333.67 MHz on `engine_clk`. The worst `word_clk` path of seed 1 runs from
+`slips_pending` through the slip decode into the enable of `slips_pending`,
+4.70 ns with 0.94 ns of logic. Four receivers come to 5,792 LUT4 (with two per
+CCU2C) against the 5,800 of the budget, and to 7,232 TRELLIS_COMB. With
+`-nowidelut` the output link reached 229.67 MHz (`out_word_clk`) and
+221.58 MHz (`engine_clk`), and the link check 224.47 MHz, all passing.
+
+The time to lock grows with the lane count, because the lanes are scanned one
+after another. `tb_link_rx` checks every link against the specification's
+limit, ⌈128 / `EYE_STEP`⌉ x (`EYE_DWELL` + 5) + 190 crossings per lane, and
+that check failed as intended with the constant set to 100. A single run with
+the default settings (`EYE_STEP` 1, `EYE_DWELL` 64, built with
+`-GEYE_STEP=1 -GEYE_DWELL=64`) scanned its links in 71,171 to 71,260
+crossings against the limit of 72,176, and passed. The testbench now also
+drops the word lock of one lane with four sync errors, and gives one lane of
+a third link a data bit that alternates like the sync bit, so that the lane
+locks to it and has to slip on for want of a marker. It passes in Verilator
+and in Icarus.
+
+Not checked: the full image was not synthesized or placed with the shared
+scan, so its LUT count and the routed word clocks are not known yet. The
+default-settings run is not part of any target. The top-level `linkreset`
+case allows 5,000 crossings for the relock and failed, because the link now
+relocks 7,135 crossings after its reset there (the scan ends just after one
+orbit marker and waits for the next). In a copy of commit 8fba118 with these
+files and `+tail=8000 +relock_limit=8000` added to that case, `make top-ci`
+passed.

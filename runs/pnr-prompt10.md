@@ -86,6 +86,158 @@ violation, so `--strict` fails), the clock skew between the PLLs for review
 row R13, and the bitstream. The release target needs all four seeds to meet
 timing without `--timing-allow-fail`, which this run does not show.
 
+## Clock crossings of commit b8bd4ea
+
+`scripts/pnr_crossings.py` was run on the routed results of seeds 2, 3 and 4
+of commit b8bd4ea, each with its log, its detailed report and its routed
+netlist, and through the `make pnr` hook on seed 4. No place and route was
+rerun for this.
+
+    python3 scripts/pnr_crossings.py --log $R/nextpnr.log --report $R/report.json \
+        --netlist $R/routed.json --route-delays "nextpnr-ecp5 --85k --package CABGA756 --speed 8"
+
+The script finds the same 22 clock pairs in the netlist as nextpnr's
+"Max delay" lines, and 949 endpoints with a launching clock other than their
+own. Every endpoint falls into a row of the specification's "Clock-domain
+crossings", and every row with a bound meets it on all three seeds except the
+phase reference, for which the script fails on every seed.
+
+### The slack histogram
+
+The earlier note on seed 4, endpoints below zero down to -2.78 ns taken to be
+cross-domain paths, is wrong. nextpnr (`build_slack_histogram_report` in its
+`timing.cc`) counts only endpoints whose launching and capturing clocks are the
+same. Crossings and pad paths get no period in its analysis and appear only in
+the "Max delay" lines. The log has two histograms. The one after placement
+(line 3237) uses estimated delays, and its lowest bin starts at the estimate
+for `engine_clk`, 90.01 MHz, which gives 8.333 - 11.110 = -2.777 ns. The other
+clocks that failed at that stage had endpoints below zero as well: `osc_clk`
+at 105.49 MHz (-1.48 ns), the left word clock at 117.41 MHz (-1.38 ns) and
+the right word clock at 131.46 MHz (-0.46 ns). The histogram after routing (line 4203)
+starts at +195 ps, the left word clock's 143.95 MHz, so no endpoint of seed 4
+is late. The minima after routing of seeds 2 and 3, -4.10 ns and -1.93 ns, are
+their `engine_clk` failures.
+
+    Info: Max frequency for clock            '$glbnet$engine_clk': 90.01 MHz (FAIL at 120.00 MHz)
+    Info: [ -2777,  -1833) |+
+    Info: Max frequency for clock         '$glbnet$left_word_clk': 143.95 MHz (PASS at 140.02 MHz)
+    Info: [   195,    984) |+
+
+### The phase reference
+
+The data path of the phase reference fits its window on every seed, but the
+clocks at its two ends do not come from equal paths. The engine PLL takes
+`bx_clk` from PCLKT2_0 on its dedicated reference input. The right PLL, which
+makes the output edge clock and word clock, has no dedicated input from that
+pin, and nextpnr reaches it through general routing (10 to 13 of its 18 to 21
+pips). The left PLL is reached the same way.
+Each PLL aligns its outputs to its own reference, so `out_word_clk` lags
+`engine_clk` by the routing difference, plus the ECLKSYNCB, edge clock and
+CLKDIVF insertion and the static phase errors, which nextpnr's timing database
+does not have.
+
+    Phase reference: routed arrival 1.33 to 1.40 ns after the launching edge, window -0.96 to 2.38 ns, so the sampling clock may arrive up to 2.29 ns later or 0.98 ns earlier than the launching clock.
+    Reference route of `clocks.engine_pll` in nextpnr's delay model: 5 pips, 0.250 ns.
+    Reference route of `clocks.right_pll` in nextpnr's delay model: 21 pips, 3.027 ns.
+    pnr-crossings: FAIL phase reference: the reference of clocks.right_pll (out_word_clk) runs through 13 general-routing pips, ...
+
+| Seed | Arrival at the sampling flop (ns) | Lag allowed (ns) | Lead allowed (ns) | Reference lag of the right PLL (ns) | Left for the terms not modelled (ns) |
+| --- | --- | --- | --- | --- | --- |
+| 2 | 1.11 to 1.18 | 2.07 | 1.20 | 2.22 | -0.15 |
+| 3 | 1.57 to 1.63 | 2.52 | 0.75 | 2.22 | 0.30 |
+| 4 | 1.33 to 1.40 | 2.29 | 0.98 | 2.78 | -0.49 |
+
+The reference lag sums nextpnr's pip delays. Its general-routing pips come
+from the interconnect database, and the dedicated pips at both PLLs carry
+nextpnr's flat 50 ps, which is a placeholder. The left PLL's reference takes
+7.0 to 8.5 ns.
+
+The fix proposed is one DCCA on `bx_clk` that feeds all three PLL references.
+It was tried on a copy of the clock-structure design (`flow/clocktest`, seed 1,
+not committed). nextpnr promoted the buffered clock to the primary network and
+fed each PLL from a primary clock tap. The clock-structure check passed and the
+bitstream packed.
+
+| PLL | Reference now (pips, on general routing, nextpnr delay) | With the DCCA |
+| --- | --- | --- |
+| engine | 5, 0, 0.250 ns | 6, 0, 0.300 ns |
+| right | 18, 10, 2.545 ns | 6, 0, 0.300 ns |
+| left | 40, 32, 7.285 ns | 6, 0, 0.300 ns |
+
+### Crossings on seeds 2, 3 and 4
+
+The table gives the latest arrival, set-up time included, at the endpoints of
+each row. A star marks an upper bound, taken at endpoints that several clocks
+reach and capped by the pair's "Max delay" line.
+
+| From | To | Row | Endpoints | Seed 2 (ns) | Seed 3 (ns) | Seed 4 (ns) | Bound (ns) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| left word clock | `engine_clk` | lane words | 16 | 3.63* | 4.03* | 3.92* | 8.33 |
+| right word clock | `engine_clk` | lane words | 16 | 3.59* | 3.89* | 3.91* | 8.33 |
+| `engine_clk` | output word clock | candidates | 1 | 2.62* | 2.87* | 2.96* | 25.00 |
+| `engine_clk` | output word clock | phase reference | 1 | 1.18 | 1.63 | 1.40 | -0.96 to 2.38 |
+| `usb_clk` | `engine_clk` | register request, data | 57 | 1.52 | 1.38 | 1.62 | 16.67 |
+| `usb_clk` | `engine_clk` | register request, toggles | 2 | 1.15 | 1.12 | 1.36 | 8.33 |
+| `engine_clk` | `usb_clk` | register answer, data | 30 | 1.56* | 1.93* | 1.98* | 33.33 |
+| `engine_clk` | `usb_clk` | register answer, toggle | 1 | 0.91 | 1.16 | 1.27 | 16.67 |
+| `engine_clk` | left word clock | eye-scan settings | 48 | 5.59 | 4.40 | 2.12 | 7.14 |
+| `engine_clk` | right word clock | eye-scan settings | 48 | 2.65 | 3.36 | 2.96 | 7.14 |
+| `engine_clk` | output word clock | output offset L | 5 | 1.18 | 2.29 | 2.35 | 7.14 |
+| left word clock | `engine_clk` | lane status | 208 | 2.04 | 1.96 | 1.77 | 8.33 |
+| right word clock | `engine_clk` | lane status | 208 | 1.96 | 1.77 | 2.13 | 8.33 |
+| `engine_clk` | `usb_clk` | domain status | 2 | 1.17 | 2.60 | 1.62 | 16.67 |
+| left word clock | `usb_clk` | domain status | 2 | 1.59 | 1.67 | 1.16 | 16.67 |
+| right word clock | `usb_clk` | domain status | 2 | 0.92 | 1.84 | 1.11 | 16.67 |
+| output word clock | `usb_clk` | domain status | 1 | 0.76 | 0.91 | 1.40 | 16.67 |
+| `osc_clk` | `usb_clk` | domain status | 3 | 1.12 | 1.46 | 1.43 | 16.67 |
+| `osc_clk` | `engine_clk` | reset release | 2 | 4.07* | 4.49* | 4.95* | 8.33 |
+| `usb_clk` | `engine_clk` | reset release | 2 | 1.68* | 1.70* | 2.49* | 8.33 |
+| `osc_clk` | left word clock | reset release | 4 | 1.66* | 1.93* | 1.84* | 7.14 |
+| `usb_clk` | left word clock | reset release | 4 | 1.84* | 2.04* | 1.88* | 7.14 |
+| `osc_clk` | right word clock | reset release | 4 | 1.90* | 2.28* | 1.81* | 7.14 |
+| `usb_clk` | right word clock | reset release | 4 | 1.88* | 2.87* | 1.78* | 7.14 |
+| `osc_clk` | output word clock | reset release | 2 | 2.16* | 1.66* | 1.78* | 7.14 |
+| `usb_clk` | output word clock | reset release | 2 | 2.15* | 1.77* | 1.66* | 7.14 |
+| `osc_clk` | edge clock controls | edge clock controls | 6 | 6.10 | 6.69 | 5.59 | 64.00 |
+| pads | `engine_clk` | pads | 1 | 1.80 | 1.86 | 2.63 | not checked here |
+| pads | `usb_clk` | pads | 260 | 10.76* | 7.60* | 8.49* | not checked here |
+| `usb_clk` | pads | pads | 19 | 5.54 | 2.37 | 3.82 | not checked here |
+
+| Row | Endpoint registers |
+| --- | --- |
+| lane words | `engine_shell.link[].check.entries_q` (the lock flag of each lane entry) |
+| candidates | `out_link.u_core.read_valid` |
+| phase reference | `out_link.u_core.ref_meta` |
+| register request | `bus_cdc.s_addr`, `s_wdata`, `s_we`; toggles `bus_cdc.request_meta`, `pulse_meta` |
+| register answer | `bus_cdc.m_rdata`, `m_status`; toggle `bus_cdc.answer_meta` |
+| eye-scan settings | `link[].rx.u_core.eye_step_meta`, `eye_dwell_meta` |
+| output offset L | `out_link.u_core.l_meta` |
+| lane status | `engine_shell.lane_meta` |
+| domain status | `bridge.status_meta`, `bus_cdc.reset_meta` |
+| reset release | `engine_reset`, `out_reset`, `link_reset[].synchronizer` (`meta`, `sync`, reset input) |
+| edge clock controls | `clocks.left_sync`, `right_sync`, `out_sync` (STOP), `clocks.left_divider`, `right_divider`, `out_divider` (RST) |
+| pads | the USB FIFO registers of the bridge, `engine_shell.orbit_in` |
+
+To see the check fail, a copy of seed 4's report in `build/h6` had the
+arrival at one `eye_dwell_meta` flop raised to 7.50 ns, and a copy of the
+report and netlist had one `lane_meta` flop renamed:
+
+    pnr-crossings: FAIL eye-scan settings: link[].rx.u_core.eye_dwell_meta.M arrives at 7.50 ns, bound 7.14 ns (one destination cycle)
+    pnr-crossings: FAIL no row of the crossings table for right_word_clk -> engine_clk at engine_shell.lane_spare.M
+
+### Not checked
+
+- The phase-reference bound is not shown, and the DCCA is not applied to the
+  design. The trial covers the clock-structure design only.
+- The pad paths are listed but not compared with the specification's
+  external budgets. On seed 2 the USB FIFO inputs reach the bridge 10.76 ns
+  after the pad, more than the 16.67 - 7.2 = 9.47 ns that the FIFO's latest
+  output change leaves before the clock's own insertion delay is counted.
+- The words and tags of both BX-addressed buffers sit in distributed RAM,
+  whose write to read path nextpnr does not time. The PLL lock outputs are not
+  timed either.
+- Hold across the crossings is not checked.
+
 ## Commit 981041b: register writes, pT read-back and link check pipelined
 
 The netlist of commit 981041b (47,814 flip-flops, 54,241 LUT4, 65,575

@@ -84,3 +84,35 @@ leaves at least one full destination cycle (6.25 ns at 160 MHz).
 
 Only seed 1 was run. The input and output ports of the out-of-context designs
 carry no I/O timing, and the full engine was not part of any run.
+
+## Clock-loss monitor
+
+`make shell-monitor-ooc` times `otf_monitor` alone with `osc_clk` at 166.7 MHz
+and `bx_clk` at 53.3 MHz, a third over each clock, on seed 1 into
+`build/shell/monitor-ooc/`. It fails unless nextpnr finished normally and the
+last figure of both clocks reads PASS. The runs were made on the working tree
+on top of commit 8fba118 on 2026-12-21, with the tools above.
+
+The first run reached 155.6 MHz. Its worst path, 6.43 ns with 3.93 ns of
+routing, ran from the state register through the loss decode and the PLL
+timer compare into the enable of the PLL reset counters. A counter now steps
+on the rising edge of its PLL's reset pulse, and the crossing-clock loss flag
+is a register set by the quiet counter instead of a compare of it.
+
+| Run | Worst path | Achieved |
+| --- | --- | --- |
+| first | `state` to the `PLL_RESETS` counter enable | 155.6 MHz |
+| final | `state` through the loss decode to the reset of a PLL timer, 5.13 ns | 194.8 MHz |
+
+```
+Info: Max frequency for clock  'bx_clk': 1154.73 MHz (PASS at 53.30 MHz)
+Info: Max frequency for clock 'osc_clk': 194.82 MHz (PASS at 166.72 MHz)
+Info: Max delay posedge bx_clk -> posedge osc_clk: 0.77 ns
+```
+
+The monitor takes 1,040 TRELLIS_COMB cells (660 LUT4 and 153 CCU2C after
+synthesis) and 511 flip-flops. The only path between the clocks is the toggle
+into the first synchronizer flop, which nextpnr reports without a constraint.
+Only seed 1 was run, and the ports carry no I/O timing. In the full design the
+toggle flip-flop puts `bx_clk` on a fabric clock net next to its dedicated path
+to the three PLLs, which this run does not show.

@@ -10,10 +10,14 @@ and checked against the reference model, by
 | `short` | the short CI case: four muon shapes with layer-0 reference hits, replayed |
 | `two_muon_ghost` | two close muons where pairwise ghost busting would keep one |
 | `three_muons` | crossings with three output candidates, and with four kept candidates of which three are sent |
+| `displaced_short` | the displaced short case: two prompt and two displaced muon shapes, displaced image |
+| `displaced_saturate` | network inputs at the largest distances that fire, with every clamp of the network reached, displaced image |
 
 Their files (`case.txt`, `lanes.hex`, `expected.hex`, `host.hex`,
 `host_response.hex`) carry no header line, because the top-level testbench
 reads them line by line. `tables/prompt10.txt` is written by
 `scripts/make_tables.py` and names its command in its first line.
+`tables/displaced10.txt` is written by `scripts/make_tables.py --displaced`
+and then `scripts/fit_network.py`, which adds the network weights.
 `pin_faults.txt` is written by hand: one planted pin fault per line for the
 pin check's self-test.
