@@ -83,7 +83,7 @@ $(SYNTH_DIR)/otf_top.json: $(BUILD)/stamps/rtl-$(VARIANT).sha
 	@echo "synth: $(VARIANT)"
 	RTL="$(RTL)" CELLS_BB=$(CELLS_BB) TOP=$(TOP) IMAGE_VALUE=$(IMAGE_VALUE) TRIPLETS=$(TRIPLETS) OUT=$(SYNTH_DIR) \
 		$(YOSYS) -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
-	$(PYTHON) scripts/check_synth.py $(SYNTH_DIR)/yosys.log $(SYNTH_DIR)/stat.json
+	$(PYTHON) scripts/check_synth.py $(SYNTH_DIR)/yosys.log $(SYNTH_DIR)/stat.json $(TRIPLETS)
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/otf_top.json
@@ -114,8 +114,8 @@ mutations:
 	$(PYTHON) scripts/plant_faults.py run --build $(abspath $(BUILD))/faults
 
 # CI entry point
-CI_CHECKS := lint model-test unit unit-selftest link-test bridge-test shell-clocks shell-clocks-selftest \
-	shell-check-pins shell-check-pins-selftest top-ci synth pack mutations
+CI_CHECKS := lint lint-images model-test unit unit-selftest link-test bridge-test shell-clocks shell-clocks-selftest \
+	shell-check-pins shell-check-pins-selftest top-ci top-displaced synth pack synth-images mutations
 
 .PHONY: test
 test: $(CI_CHECKS)

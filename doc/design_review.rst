@@ -42,11 +42,13 @@ Review of the plan
      - high
      - The output link checks the engine's phase reference on every orbit and
        realigns on it, sending idle frames until then.
-     - Clock loss is not built yet. ``make link-tx`` moves the reference by a
-       crossing and checks idle frames and the realignment on the next orbit;
-       ``make top-outreset`` realigns after output resets. The test with the
-       engine released at each of the three slot phases after a clock loss
-       does not exist yet.
+     - ``make top-recovery``: after every clock loss of ``make
+       top-clockloss`` and ``make top-linkdown`` the output frames come back
+       within the orbit in which the engine aligned, with the latency on the
+       pins within 1 ps of the value before the loss. The three restarts
+       release the engine in slots 1, 2 and 0 and restart the output divider
+       in phases A and B, and the target fails unless every slot and both
+       phases occur. ``make link-tx`` and ``make top-outreset`` as before.
    * - R3
      - A clock loss resets the engine domain, which writes the readout FIFO,
        so queued events are lost without being counted and the MAC can run dry
@@ -55,8 +57,13 @@ Review of the plan
      - The FIFO is written in whole events and an engine reset rolls its write
        side back to the last complete event. Read side, MAC, accept counter and
        gap state are outside the monitor's resets.
-     - Readout is not built yet; its test (loss while an event is written and
-       while one is on the wire) does not exist yet.
+     - ``make top-clockloss`` and ``make top-linkdown`` with the readout
+       checks: each stop begins three crossings after an accept, so one event
+       is being built and one is on the wire. Every frame must have a good FCS,
+       and every accept before the loss must give its event, or, in the 12
+       crossings before the stop, a drop flagged in the next event, as the
+       specification's "Events" allows. A loss must count no reset of the
+       readout and MAC domain.
    * - R4
      - The monitor's engine reset returns the loaded configuration to its
        defaults, so results and latency change after recovery, and a burst
@@ -65,10 +72,14 @@ Review of the plan
      - Configuration has no reset and is cleared only by device configuration
        or ``CONFIG_CLEAR``. A burst write reports the words written. Every
        domain has a reset counter.
-     - The configuration registers of the engine shell carry no reset, shown
-       by the shell testbench (``make bridge-shell``), which also cuts a burst
-       by an engine reset and checks the short count. The clock-loss test with
-       non-default tables does not exist yet.
+     - ``make top-clockloss``: the case loads non-default tables, reference
+       hits from layer 2 only, D 5 and L 20. After a loss with no host access,
+       and after a second one, the frames match the model with those tables at
+       the same latency, and D, L, the link mask, the eye-scan settings, the
+       priority list and two pT codes read as before. A burst of 256 words cut
+       by the second loss ends with status 0x01 and 26 words written of the 27
+       that had reached the bridge, and each loss counts one reset of every
+       domain it holds. ``make bridge-shell`` as before.
    * - R5
      - After a loss the monitor waits for every link without limit, so one
        dead source loses the whole sector, and no gap record is sent.
@@ -76,9 +87,11 @@ Review of the plan
      - The wait covers the input links only and is bounded (eye scan plus two
        orbits); missing links are masked as empty layers and rejoin at an orbit
        marker.
-     - Clock loss is not built yet; the test with one link held down does not
-       exist yet. Masking a link as empty is covered by ``LINK_MASK`` and the
-       link check.
+     - ``make top-linkdown``: link 1 is held at zero through a loss. The
+       engine is released after ``LINK_WAIT`` with ``RECOVERY_MASK`` 0x2 and
+       one more ``LINK_TIMEOUTS``, the frames match the model with layers 3
+       to 5 empty, the gap record and the event headers carry the mask, and
+       the link, once let go, rejoins between BX 3563 and BX 0.
    * - R6
      - Two close muons A and C: candidate A2 picks C's stub in one layer. In
        the pairwise rule A2 is dropped as a ghost of A1 but still vetoes C1, so
@@ -97,8 +110,10 @@ Review of the plan
      - The event carries the accepted crossing in full and the candidates of
        four neighbouring crossings, 182 bytes on the wire, within the 1.5 µs
        that the rules leave. Drop, count and flag stays as a guard.
-     - Readout is not built yet; the test at the rule limit does not exist
-       yet. The sizing is derived in the specification's "Readout".
+     - ``make top-readout`` (accepts at the rule limit over 40,080 bytes of
+       events, every event required) and ``make top-overload``, both in
+       ``make top-ci``. The sizing is derived in the specification's
+       "Readout".
 
 Second review
 -------------
@@ -133,8 +148,11 @@ Second review
      - An accept whose crossing precedes the first good crossing is counted
        as not served, window crossings before it are sent empty and flagged,
        and the gap record waits for G + 500.
-     - Readout is not built yet; the rule is in the specification and the test
-       is in the test plan.
+     - ``make top-clockloss`` and ``make top-linkdown`` with the readout
+       checks: accepts of crossings before G get no event and are counted in
+       the gap record (154, 313 and 166 in the three losses), window crossings
+       before G are empty with flag [2], and the gap record leaves after
+       G + 500.
    * - R10
      - Recovery never resets the PLLs and waits for lock without limit, and a
        lock output still high from before a short interruption releases logic
@@ -143,11 +161,14 @@ Second review
      - PLLs are held in reset until the crossing clock has run steadily for a
        set time, lock must stay high for a set time, and a PLL without lock
        after a timeout gets its reset again.
-     - The lock-steady wait and the repeated PLL reset are in the clock
-       sequencer, and ``make shell-clocks`` runs a PLL model that never locks
-       and checks the repeated reset pulses, and the loss and return of
-       ``bx_clk``. The crossing-clock activity watch belongs to the monitor,
-       which is not built yet.
+     - ``make top-clockloss``: with every PLL lock output held high, a
+       12-crossing loss is found by the toggle watch 288 ns after the last
+       edge and every PLL is reset; in a 3,000-crossing loss the right PLL
+       fails its first relock, is reset twice, and ``PLL_RESETS`` counts one
+       overdue reset. Every restart releases the engine only after all PLLs
+       have held lock for ``LOCK_HOLD`` cycles, and the output divider no
+       sooner than ``LOCK_HOLD`` + 2 cycles after the last lock. ``make
+       shell-clocks`` as before.
    * - R11
      - Accepts are captured on the engine clock, so none are counted while
        that clock is missing or unlocked, and the gap record's count and all
@@ -155,8 +176,10 @@ Second review
      - high
      - The accept is synchronized to ``osc_clk`` and counted there at all
        times, and event numbers and the gap count come from that counter.
-     - Readout is not built yet; the rule is in the specification and the test
-       is in the test plan.
+     - ``make top-clockloss`` with the readout checks: accepts raised every
+       40 crossings while ``bx_clk`` is missing are counted, so the event
+       numbers after the loss follow on from every accept, and the gap
+       record's count of accepts not served includes them.
    * - R12
      - Only the shell's RAMs have a place, so the placer can put shell logic
        beside the sorter where the network must go, and the committed shell
@@ -166,7 +189,8 @@ Second review
      - Shell logic is kept to regions outside the engine, and its placement is
        committed only after a trial displaced image with eleven triplets and a
        full-size provisional network has closed around it.
-     - Not built yet; the shell lock and the trial image are later runs.
+     - No test: the shell placement lock and the trial displaced image with
+       eleven triplets are place-and-route runs that have not been made.
 
 Found during the design
 -----------------------
@@ -184,14 +208,20 @@ Found during the design
      - The 120 MHz and 280 MHz edges come no closer than 1.19 ns apart, so the
        phase reference sampled by the output word clock has a window of only
        -1.19 ns to 2.38 ns for clock skew plus routing. Outside it the phase is
-       misread and every frame moves.
-     - medium
-     - The bound is stated in the specification's "Output phase". The
-       reference flop and its sampling flop are the only path on it.
-     - The routed arrival at the sampling flip-flop, 1.34 ns to 1.41 ns after
-       the launching edge, was read from the detailed timing report of a full
-       run (``runs/pnr-prompt10.md``). Clock insertion across the two PLLs is
-       not reported by nextpnr, so the bound is not shown yet.
+       misread and every frame moves. In the routed design of commit b8bd4ea
+       the right PLL's reference runs over general routing, 2.22 to 2.78 ns
+       behind the engine PLL's, which puts seeds 2 and 4 outside the window.
+     - high
+     - Drive all three PLL references from one DCCA on ``bx_clk``, so that
+       they arrive over the primary clock network (proposed, not applied).
+       The lag left (edge clock, divider, PLL static phase, primary clock
+       skew, all assumed) must then stay between 0.75 ns ahead and 2.07 ns
+       behind. The specification's "Output phase" derives the window and
+       shows that no launch edge widens it.
+     - ``scripts/pnr_crossings.py`` in ``make pnr`` fails the phase reference
+       on seeds 2, 3 and 4 of commit b8bd4ea. A trial of the clock-structure
+       design with the DCCA put every reference on the primary clock
+       (``runs/pnr-prompt10.md``). The bound is not shown.
    * - R14
      - The output buffer check compared (b + L) mod 4096 with the output
        crossing, which fails at every orbit wrap.
@@ -226,8 +256,167 @@ Found during the design
      - Cut the triplet's pipeline copies, share one eye scan per link and use
        one reset style, then place again. The triplet cut alone brought the
        image to 46,543 flip-flops (56 %), and it now places and routes; the
-       LUT count (53,944, 64 %) is still over budget, and the eye-scan
-       sharing and the reset style are not done.
+       LUT count (53,944, 64 %) is still over budget. The eight lanes of a
+       link now share one eye scan and the receiver takes its reset
+       synchronously, which brings one receiver from 3,912 to 1,504 LUT4 (two
+       per CCU2C) and from 2,488 to 1,181 flip-flops. The image has not been
+       placed again since.
      - ``make pnr``; the record is ``runs/pnr-prompt10.md``. Placement fixed
        (commit 4571efe routed on three seeds); LUT budget still exceeded.
+       The receiver alone: ``make link-ooc-rx`` and ``tb_link_rx``, recorded
+       in ``runs/link-ooc.md``.
 
+Review of the shell and the displaced image
+-------------------------------------------
+
+The readout, the clock-loss monitor, playback and the accept generator, the
+shared eye scan, the single DCCA, the Gigabit MAC, the USB FIFO registers and
+the displaced image's network were broken down from the specification and the
+interface document alone. No RTL was read and nothing was simulated. The
+network's weight-write rule, its 21-bit sums, the event sizing under the
+trigger rules, the Ethernet frame lengths and the RGMII, MDIO and USB budgets
+were worked through and hold. The DSP rows at Y = 34 and Y = 58 have 13 blocks
+of four multipliers each in the Trellis database, so the network's 12 and 13
+blocks fit. The rows below are the faults that a failing case shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R19
+     - A loss resets every link, and one eye scan serves the eight lanes of a
+       link in turn. At the default ``EYE_STEP`` 1 and ``EYE_DWELL`` 64 a link
+       locks 72,176 crossings (1.80 ms) after its release, 79,304 (1.98 ms)
+       with the two orbits, but ``LINK_WAIT`` is 50,000 cycles (400 µs). After
+       every loss the monitor therefore releases the engine with all four
+       links in ``recovery_mask``. For about 1.58 ms the output link then
+       sends valid frames with zero candidates instead of idle frames, and the
+       global trigger cannot tell them from empty crossings. The 394 µs
+       derived under "Parameters" counts one lane. The simulation value
+       25,000 (200 µs) is also short of the 283 µs that ``EYE_STEP`` 8 and
+       ``EYE_DWELL`` 16 need, so the link-wait run masks the healthy links
+       as well as the one held down.
+     - high
+     - Derive ``LINK_WAIT`` from the table of link lock times. It must be at
+       least 247,825 cycles at the defaults (300,000, 2.4 ms, leaves 20 %)
+       and at least 35,425 in the link-wait run (40,000). The derivation under
+       "Parameters" must count eight lanes per link.
+     - none yet
+   * - R20
+     - The backplane budget places the engine edges at 0, 8.33 and 16.67 ns
+       after the ``bx_clk`` edge at the pin. The engine PLL uses internal CLKOP
+       feedback and now takes its reference through the DCCA, so its edge at
+       the input registers lags the pin by the reference insertion plus the
+       ``engine_clk`` tree (X, not known). With X = 3 ns the slot-0 edge falls
+       at 3 ns. A marker that changes at 2 ns is then first seen in slot 0 and
+       one that changes at 5 ns in slot 1, both inside the assumed 1.0 to
+       6.0 ns, so BX 0 can be taken one engine cycle early. The phase
+       reference then rises at 50.00 ns and falls at 125.00 ns, exactly on a
+       phase-A and a phase-B output sample, a frame leaves about 7 ns earlier
+       than after a reset that took slot 1, and the receive budget at D = 4
+       drops from 58.3 ns - A to 50.0 ns - A. Every X from 1.0 to 6.5 ns
+       (modulo 8.33 ns) does this. The close bound under "Accepts not served"
+       assumes X = 0 as well.
+     - high
+     - Capture the orbit marker and the accept in I/O registers on the
+       falling edge of the buffered ``bx_clk``, 12.5 ns plus one insertion,
+       which stays inside the 6.0 to 26.0 ns valid window for any insertion
+       below 13 ns. Take them into ``engine_clk`` at slot 0 of the next
+       crossing and count the alignment one crossing later to match. Redo the
+       backplane budget and the close bound with the clock terms written out.
+     - none yet. nextpnr has no delays for the PLL and primary clock terms,
+       so the routed timing cannot show X.
+   * - R21
+     - The network's copy of the stub phis is indexed by *b* mod 16, and
+       3564 = 222 x 16 + 12. Crossings 3552 to 3563 are therefore overwritten
+       by crossings 0 to 11 after 12 crossings (36 cycles), not 16. A crossing
+       taken in cycle *t* needs its phis up to cycle *t* + 32 (*S* = *t* + 30,
+       candidate 2 in *S* + 2), which leaves 4 cycles. The latency plan keeps
+       two crossings (6 cycles) for pipelining that closure may still add.
+       With 5 or more of them ahead of the sorter, the candidates of the last
+       12 crossings of every orbit take the phis of crossings 0 to 11, and
+       their pT and impact-parameter codes are wrong without notice.
+     - medium
+     - Index the copy by a 4-bit count of the crossings taken, carried with
+       the crossing to the sorter as the latency buffer does, so that every
+       entry lives 16 crossings (48 cycles) across the orbit wrap.
+     - none yet. A directed case needs muons in crossings 3552 to 3563.
+   * - R22
+     - ``CONFIG_CLEAR`` is a bridge register bit, answered with status 0x00 at
+       once, and reaches ``engine_clk`` as a toggle of the register
+       handshake. By the reset rule an engine domain leaving reset takes the
+       current request level as already served. A write of 0x101 to
+       ``RESET_CONTROL`` (engine reset and clear together), or a clear during
+       the 1.5 ms or more of a clock-loss recovery, therefore never returns
+       D, L, ``LINK_MASK``, the eye-scan settings, the priority list and the
+       pT codes to their defaults, nor clears the network weights, while the
+       readout counters and the MAC settings on ``osc_clk`` are cleared. The
+       interface document gives no outcome for this case.
+     - medium
+     - Keep the clear pending in the bridge until the engine domain has
+       taken it after its reset, as the network already keeps it through an
+       engine reset. Add the case to the table of requests that meet in the
+       interface document.
+     - none yet
+   * - R23
+     - The ``osc_clk`` side stops ``NOT_SERVED`` when it takes the close and
+       restarts only when ``loss_pending`` rises, but a loss that joins an
+       owed record keeps ``loss_pending`` high. The engine PLL drops lock
+       60 ns after the close at slot 2 of BX G + 499. The close has been taken
+       (16 ns + d\ :sub:`close` after its launch), the gap record that started
+       in the seventh cycle is cut before its commit, and the loss joins. The
+       accepts of the outage that follows, at least 1.5 ms or about 150 at
+       100 kHz, are counted in no record, and the record reports only those
+       before the first close.
+     - medium
+     - Let a joining loss re-arm the count. The monitor flags the join, and
+       the ``osc_clk`` side then clears its close-taken state and takes only a
+       close that it has seen low after the latest loss.
+     - none yet
+   * - R24
+     - The crossing table has no row for the ``bx_clk`` toggle into the
+       monitor, the four ``link_aligned`` bits from the link word clocks to
+       ``osc_clk``, the register requests, answers and ``CONFIG_CLEAR``
+       between ``usb_clk`` and ``osc_clk`` (readout, MAC and monitor ports),
+       or the accept generator's ``engine_clk`` register into the ``osc_clk``
+       accept counter. ``scripts/pnr_crossings.py`` fails on an endpoint
+       without a row, so either ``make pnr`` fails once these are routed or
+       they stay unbounded. The generator path also needs its own order
+       bound. Its accept for BX G + 500 is raised at slot 0, 8.33 ns after the
+       close, and is counted as not served as well as served unless
+       d\ :sub:`close` - d\ :sub:`gen` <= 0.33 ns.
+     - medium
+     - Add the rows with their methods and bounds, and give the generator
+       path -8.67 ns <= d\ :sub:`close` - d\ :sub:`gen` <= 0.33 ns in the
+       script.
+     - none yet
+   * - R25
+     - The readout's ``osc_clk`` side and the MAC have a domain reset
+       (``osc_rst``) whose effects are specified, such as the discard of
+       committed frames, ``READOUT_STATUS`` [2], a cut frame and
+       ``FRAMES_SENT`` back to 0, but nothing drives it. The reset table,
+       ``RESET_CONTROL``, ``RESET_COUNT`` and ``DOMAIN_STATUS`` have no bit
+       for it, and the monitor never asserts it. It can therefore not be
+       tested alone in mid-traffic, and the bridge cannot refuse an access to
+       0x000300 to 0x00033F while it is asserted.
+     - low
+     - Drive it from ``RESET_CONTROL`` [6], count it in ``RESET_COUNT`` 6,
+       show it in ``DOMAIN_STATUS`` [6], and add it to the reset table and the
+       interface document.
+     - none yet
+   * - R26
+     - The range of D starts at 2. At D = 2 the link buffer is read at slot 1
+       of BX *b* + 1, 8.33 ns - A after the last bit of crossing *b* arrives,
+       and even two word-clock cycles of the receive path (14.3 ns) exceed
+       that. Every entry read then holds an older crossing, its tag fails,
+       and all links are empty on every crossing. The receive budget is
+       derived for D = 4 only.
+     - low
+     - Raise the lower limit of D to the smallest value whose receive budget
+       is derived (4 at present) and refuse smaller values with status 0x02.
+     - none yet

@@ -152,11 +152,21 @@ Where requests meet
        same latency as before, whichever crossing parity the reset ended on.
    * - A reset of the engine
      - No results until the next backplane orbit marker. Configuration and
-       tables are kept. The output link sends idle frames while the phase
-       reference is low.
-   * - A level-1 accept while an event is being built (readout, not built yet)
-     - The accept is queued and its event follows in accept order. The rules
-       allow at most four in 240 crossings, and the queue holds four.
-   * - Playback start against live link data (not built yet)
-     - Playback replaces the link data from the next orbit marker on; every
+       tables are kept. The output link keeps its alignment and sends frames
+       with zero candidates until the results of the first good crossing G
+       arrive.
+   * - A level-1 accept while an event is being built
+     - The accept is queued and its event follows in accept order. An accept
+       that finds no room for a whole event, or whose crossing would be
+       overwritten before the builder reaches it, is dropped, counted and
+       flagged in the next event.
+   * - Playback start against live link data
+     - Playback replaces the link data from the next read of BX 0 on; every
        crossing before it comes from the links.
+   * - ``CONFIG_CLEAR`` while the engine is in reset or its clock is stopped
+     - The clear crosses as a toggle that no reset drops, so it takes effect
+       in the engine once its clock runs, even during the reset.
+   * - A reset of the readout and MAC (``RESET_CONTROL`` [6])
+     - The FIFO read side discards what it holds, the MAC stops at once (a
+       frame on the wire is cut short) and waits for the next whole frame.
+       The accept counter and the count of accepts not served are kept.

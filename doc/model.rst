@@ -642,7 +642,7 @@ does, and its words are ``N0`` to ``N2`` of ``expected.hex``.
 
    * - Name
      - Contents
-   * - ``events(run, accepts, dropped, loss, first_number)``
+   * - ``events(run, accepts, dropped, loss, first_number, flagged)``
      - the records that the readout sends, in order, each a ``Record`` with
        ``kind`` (``event`` or ``gap``), ``payload``, ``number``, ``accept``,
        ``crossing`` and ``flags``
@@ -658,24 +658,26 @@ does, and its words are ``N0`` to ``N2`` of ``expected.hex``.
    * - ``fcs(frame)``, ``ip_checksum(header)``
      - CRC-32 in the order it is sent, and the IPv4 header checksum
 
-An event is numbered by the position of its accept in the list, from
-``first_number``, modulo 2^24. It carries the payload of the specification's
-"Readout" section: the header, the 24 stubs and three candidates of *b*, and
-the candidates of *b* - 2, *b* - 1, *b* + 1 and *b* + 2, every field
-big-endian. The header packs its fields from the most significant bit of
-byte 0 in the order of the specification's table, and the window size field
-holds 4, the number of window crossings. An accept whose position is in
-``dropped`` gives no event but keeps its number, and the next event gets flag
-[1].
+An event carries the accept count once it has counted its accept, so the
+first accept of the list gets ``first_number`` (1, the first accept after
+configuration) and every later one the next number, modulo 2^24. The payload
+and its header are those of the specification's "Readout" section. An accept
+whose position is in ``dropped`` gives no event but keeps its number, and the
+next event gets flag [1]. When earlier accepts still wait in the queue, the
+device can set that flag in an earlier event, so the overload check passes
+the events that carry it as ``flagged``. The model does not predict which
+accepts the device drops, because that depends on the cycle timing of the
+builder and the MAC. The overload check takes the drops from the event numbers
+that arrive.
 
 A ``Loss`` gives the crossing at which a clock loss began, the last and first
 good crossings, the duration in ``osc_clk`` cycles and the link mask. Every
 later accept whose crossing precedes the first good crossing G is counted and
 gets no event. The gap record goes out ahead of the first event after them,
 which gets flag [0], and window crossings before G are sent empty with flag
-[2]. The gap record holds, in 16-bit fields, the last good BX, the duration
-(32 bits), the first good BX, the count and the link mask, followed by four
-zero bytes.
+[2]. The gap record holds the last good BX (2 bytes), the duration (4), the
+first good BX (2), the count (2) and the link mask (1), followed by five zero
+bytes.
 
 The frame is Ethernet II with IPv4 (no options, DF set, TTL 64, protocol 17)
 and UDP with a zero checksum. The payload is padded with zeros to the 46-byte
@@ -705,12 +707,12 @@ residue 0x2144DF1C over a frame and its FCS. They check the IPv4 checksum of a
 textbook header (0xB861) and of the default event header (0xB701), both summed
 by hand, every field offset of an event and of a padded gap record, the wrap
 of the accepted crossing over the orbit, drops, a loss and the lane decoding.
-Each of these twelve defects, planted one at a time in a copy of the model,
+Each of these fourteen defects, planted one at a time in a copy of the model,
 made at least one test fail: FCS sent most significant byte first, FCS without
 its final inversion, checksum without the carry fold, checksum not inverted,
 IPv4 length with the padding, BX one bit low in the header, window order
-reversed, drop flag lost, accept delay of 499, failing link kept, gap count
-doubled, and no padding.
+reversed, drop flag lost, accept delay of 499, failing link kept, event
+numbers from 0, ``flagged`` ignored, gap count doubled, and no padding.
 
 The readout checks of the top-level testbench use the model through
 ``tb/top/check_readout.py``, as *Top-level verification* describes.

@@ -362,21 +362,21 @@ The weights and biases are the registers ``W1``, ``B1``, ``W2`` and ``B2`` of
 the engine (see `Register map`_). Device configuration and ``CONFIG_CLEAR`` set
 them to zero, and an engine reset keeps them.
 
-Every crossing's three candidates are computed with one set of weights. The
-network therefore holds an access until its first layer will be between two
-crossings in the next cycle. It then changes a ``W1`` at once, a ``B1`` two
-cycles later, a ``W2`` four cycles later and a ``B2`` five cycles later, which
-is where the same crossing first uses each of them, and it answers one cycle
-after the last of these points. A crossing whose candidates enter the network
-after the answer is computed with the new value, a crossing that entered before
-the request with the old one, and a crossing in between with one of the two
-for all three candidates. A read takes the same path, so every access is
-answered 8 to 10 cycles after the network sees it. ``CONFIG_CLEAR`` waits for a
-crossing boundary in the same way and is kept through an engine reset, so that
-it is never lost.
+Every crossing's three candidates are computed with one set of weights, so a
+write waits for a crossing boundary. Let *r* be the cycle of the network's
+request and *c* the first cycle after *r* in which ``in_valid`` is low and was
+low in the cycle before. The network writes a ``W1`` at the end of cycle
+*c* + 1, a ``B1`` two cycles later, a ``W2`` four cycles later and a ``B2``
+five cycles later, which is where one crossing first uses each of them, and it
+answers in cycle *c* + 7, 8 to 10 cycles after *r*. Every crossing whose
+``in_valid`` comes after cycle *c* is computed with the new value and every
+earlier one with the old value, for all three of its candidates. A read and an
+access that ends with an error take the same path and the same time.
+``CONFIG_CLEAR`` waits for a boundary in the same way, counted from its pulse,
+and is kept through an engine reset, so that it is never lost.
 
 An engine reset clears the network's valid bits and an access in progress,
-which the engine then does not answer.
+which is then never answered.
 
 Schedule
 ~~~~~~~~
@@ -526,7 +526,7 @@ Latency
      - Range
    * - D, link buffer read offset
      - 4
-     - 2 to L - E - 1
+     - 4 to L - E - 1
    * - L, output offset
      - 23
      - D + E + 1 to 23
@@ -903,26 +903,41 @@ host's ``CONFIG_CLEAR`` command.
      - What it does
      - First cycle after release
    * - engine
-     - host, engine PLL lock, clock sequencer
+     - host, engine PLL lock, clock-loss monitor
      - clears the BX alignment, pipelines, output buffer valid bits and the
-       phase reference, and in the displaced image the network's valid bits,
-       refuses register access; the network weights are kept
-     - waits for the next backplane orbit marker, produces nothing until then
+       phase reference, the playback and accept generator state, the event
+       builder's queue (the readout FIFO's write side rolls back to the last
+       whole event), and in the displaced image the network's valid bits;
+       refuses register access; tables, weights, the playback memory and the
+       latency buffer contents are kept
+     - waits for the next backplane orbit marker, produces nothing until then;
+       the first crossing taken after it is the first good crossing G
    * - link *i*
-     - host, its side's clock sequencer
+     - host, clock-loss monitor
      - clears the lane aligners and eye scans of link *i* only, so its lanes
        write no buffer entries
      - starts an eye scan, the engine sees the link as failing until its tags
        match again
    * - output link
-     - host, right clock sequencer
+     - host, clock-loss monitor (with the right PLL's clocks)
      - clears the phase detection and frame counter, the lanes send zeros
      - sends idle frames until the phase reference has been seen once,
        at most one orbit
+   * - readout and MAC
+     - host (``RESET_CONTROL`` [6]), power-up; never the clock-loss monitor
+     - clears the ``osc_clk`` side of the readout (the FIFO read side, which
+       discards what it holds), the MAC and the MDIO master, and drops the PHY
+       reset timer; the accept counter and the count of accepts not served
+       are kept
+     - the MAC waits for the next whole frame; the osc_clk register crossing
+       answers again
    * - bridge
      - power-up only
      - clears the FIFO protocol state
      - reads the next command byte
+
+The clock-loss monitor itself and the clock control run on ``osc_clk`` with a
+power-up reset only, since a host command must not be able to stop the clocks.
 
 A register access to a domain that is in reset, or whose clock is not running,
 ends with an error status within ``BUS_TIMEOUT`` bridge cycles and never
@@ -1022,6 +1037,92 @@ method of the crossing, not from the periods of the two clocks.
      - registered controls, SETTLE (8) ``osc_clk`` cycles between the steps
        of the clock sequencer
      - 64 ns
+   * - ``osc_clk``
+     - ``engine_clk``
+     - accept count for event numbers
+     - two-flop synchronizer of a 24-bit Gray count, taken at slot 0 of
+       crossing *c* + 3 (see `Accept counting`_)
+     - one destination cycle, 8.33 ns, within the 28.3 ns - d\ :sub:`l1a` that
+       the event number allows
+   * - ``engine_clk``
+     - ``osc_clk``
+     - readout FIFO write pointer
+     - two-flop synchronizer of an 11-bit Gray count that moves one word per
+       cycle, over committed words only
+     - one destination cycle, 8 ns
+   * - ``engine_clk``
+     - ``osc_clk``
+     - readout FIFO words
+     - DP16KD written on ``engine_clk`` and read on ``osc_clk``, only behind
+       the synchronized write pointer
+     - written a cycle before the pointer moves, read at least two
+       destination cycles after
+   * - ``osc_clk``
+     - ``engine_clk``
+     - readout FIFO read pointer
+     - two-flop synchronizer of an 11-bit Gray count, where a late value only
+       understates the free room
+     - one destination cycle, 8.33 ns
+   * - ``engine_clk``
+     - ``osc_clk``
+     - close of the count of accepts not served
+     - two-flop synchronizer, launched at slot 2 of BX G + 499
+     - -2.67 ns <= d\ :sub:`close` - d\ :sub:`l1a` <= 1.33 ns (see `Accept
+       counting`_)
+   * - ``osc_clk``
+     - ``engine_clk``
+     - accepts not served, ``loss_pending``, ``loss_duration``,
+       ``recovery_mask``
+     - two-flop synchronizers of values that hold still while the record is
+       written
+     - one destination cycle, 8.33 ns
+   * - ``engine_clk``
+     - ``osc_clk`` (monitor)
+     - ``gap_written``
+     - register, four-phase handshake, synchronized by the monitor
+     - one destination cycle, 8 ns
+   * - ``usb_clk``
+     - ``osc_clk``
+     - register request for the readout, MAC and monitor registers, and
+       ``CONFIG_CLEAR``
+     - the handshake of the engine's register crossing, in a second instance
+     - data within two destination cycles, 16 ns, toggles within one, 8 ns
+   * - ``osc_clk``
+     - ``usb_clk``
+     - register answer from the ``osc_clk`` units
+     - the same handshake in the other direction
+     - data within two destination cycles, 33.33 ns, toggle within one,
+       16.67 ns
+   * - ``bx_clk`` (through its DCCA)
+     - ``osc_clk``
+     - crossing clock watch
+     - toggle flip-flop on ``bx_clk``, two-flop synchronizer
+     - one destination cycle, 8 ns
+   * - link word clocks
+     - ``osc_clk``
+     - link aligned, one bit per link
+     - register on the word clock, two-flop synchronizer, level
+     - one destination cycle, 8 ns
+   * - ``engine_clk``
+     - ``osc_clk``
+     - internal accept of the accept generator
+     - register held for a whole crossing, combined with the pad before the
+       accept synchronizer
+     - d\ :sub:`close` - d\ :sub:`generator` <= 0.33 ns, from the close bound
+       above with the generator's launch at slot 0 of the crossing
+   * - MDIO pad
+     - ``osc_clk``
+     - MDIO read data
+     - two-flop synchronizer sampled 16 ns before MDC rises, with the PHY's data
+       stable at least 64 ns before
+     - none beyond one destination cycle
+   * - pad
+     - ``engine_clk``, ``osc_clk``
+     - level-1 accept
+     - input register on ``engine_clk`` at 8.33 ns into the crossing, and a
+       two-flop synchronizer on ``osc_clk``
+     - `External timing budgets`_ on ``engine_clk``, and the close bound
+       above on ``osc_clk``
    * - pads
      - ``usb_clk``, ``engine_clk``, pads
      - USB FIFO bus, orbit marker
@@ -1159,11 +1260,13 @@ the engine is in reset.
      - ``RESET_CONTROL``
      - W
      - a 1 pulses the reset of [0] engine, [1] to [4] links 0 to 3, [5] output
-       link; [8] pulses ``CONFIG_CLEAR``
+       link, [6] readout and MAC (the ``osc_clk`` side); [8] pulses
+       ``CONFIG_CLEAR``
    * - 0x000004
      - ``DOMAIN_STATUS``
      - R
-     - [0] engine, [1] to [4] links, [5] output link in reset; [8] engine PLL,
+     - [0] engine, [1] to [4] links, [5] output link, [6] readout and MAC in
+       reset; [8] engine PLL,
        [9] left PLL, [10] right PLL locked; [11] left, [12] right, [13] output
        clocks running
    * - 0x000008 + *n*
@@ -1284,6 +1387,45 @@ when it is answered. A table access reaches the engine one cycle after the
 request. A pT code read-back takes its own two-stage multiplexer and
 does not wait for slot 2.
 
+.. list-table:: Readout registers (``osc_clk``)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000300
+     - ``ACCEPT_COUNT``
+     - R
+     - [23:0] level-1 accepts counted since configuration, modulo 2^24
+   * - 0x000301
+     - ``EVENTS_SENT``
+     - R
+     - event frames (116 bytes) whose descriptor the MAC has popped
+   * - 0x000302
+     - ``GAP_RECORDS_SENT``
+     - R
+     - gap record frames (16 bytes) whose descriptor the MAC has popped
+   * - 0x000303
+     - ``NOT_SERVED``
+     - R
+     - [15:0] accepts not served in the current or latest loss, saturating,
+       [16] counting (``loss_pending`` high and no close taken)
+   * - 0x000304
+     - ``NOT_SERVED_TOTAL``
+     - R
+     - accepts counted as not served since the last clear
+   * - 0x000305
+     - ``FIFO_LEVEL``
+     - R
+     - [10:0] committed words not yet popped, [26:16] the highest of these
+       since the last clear
+   * - 0x000306
+     - ``READOUT_STATUS``
+     - R
+     - [0] ``loss_pending``, [1] close taken, [2] discarding frames after a
+       readout domain reset, [3] ``frame_ready``
+
 .. list-table:: Gigabit MAC registers (``osc_clk``)
    :header-rows: 1
 
@@ -1400,6 +1542,59 @@ The monitor raises its answer at the edge that takes the request, one
 ``osc_clk`` cycle after ``reg_req``. A write, and a read of 0x000348 to
 0x00035F, end with status 0x02. The counters are cleared only at power-up, and
 ``CONFIG_CLEAR`` leaves them as they are.
+
+.. list-table:: Readout registers (``engine_clk``)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000400
+     - ``BUILDER_STATUS``
+     - R
+     - [11:0] G, [12] a run is on, [13] count closed, [14] ``gap_written``,
+       [15] ``loss_pending`` as the engine sees it, [16] flag [1] owed, [17]
+       flag [0] owed, [20:18] accepts queued, [21] an event or a gap record
+       is being built
+   * - 0x000401
+     - ``EVENTS_WRITTEN``
+     - R
+     - events committed to the FIFO
+   * - 0x000402
+     - ``EVENTS_DROPPED``
+     - R
+     - accepts dropped
+   * - 0x000403
+     - ``ACCEPTS_UNSERVED``
+     - R
+     - accepts seen by the engine whose crossing precedes G
+   * - 0x000404
+     - ``GAP_RECORDS_WRITTEN``
+     - R
+     - [15:0] gap records committed to the FIFO
+   * - 0x000405
+     - ``READOUT_CROSSINGS``
+     - R
+     - [11:0] last good crossing, [27:16] newest crossing taken
+   * - 0x000406
+     - ``LAST_EVENT``
+     - R
+     - [23:0] event number of the last event committed
+   * - 0x000407
+     - ``AGE_MAX``
+     - R
+     - [15:0] the largest distance from *b* to the newest crossing taken that
+       an event start has tested since the last clear
+
+Both readout ports register a request, form the answer in the next cycle and
+raise it at the edge after that, two cycles after ``reg_req``. A write, and a
+read of 0x000307 to 0x00031F or 0x000408 to 0x00041F, end with status 0x02.
+The readout has no settings. Its counters have no reset and wrap at their
+width, ``NOT_SERVED`` and ``AGE_MAX`` saturate, and neither domain reset clears
+them. ``CONFIG_CLEAR`` sets all of them to zero except ``ACCEPT_COUNT``, which
+numbers the events, and ``NOT_SERVED``, which belongs to the record in
+progress.
 
 
 Playback
@@ -1570,18 +1765,48 @@ Its interface is fixed here so that tests can be written without its source.
 Readout
 -------
 
-The readout is specified here and is not built yet. Its ports exist at the top
-level and are held idle.
+The readout ``otf_readout`` keeps the last 512 crossings in a latency buffer,
+builds an event for every level-1 accept that it serves, and hands whole
+frames to the MAC through a FIFO. Its engine side, the event builder, runs on
+``engine_clk`` with the engine reset. Its oscillator side, which counts the
+accepts and reads the FIFO, runs on ``osc_clk`` with the readout domain reset,
+and the clock-loss monitor never resets it.
 
-Latency buffer and events
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Latency buffer
+~~~~~~~~~~~~~~
 
-The latency buffer keeps the last 512 crossings of stubs and candidates,
-written on ``engine_clk`` at the read of each crossing. A level-1 accept
-arrives 500 crossings after its crossing *b* (an assumed figure, 12.5 µs), and
-the event builder copies crossing *b* in full and the candidates of the window
-crossings *b* - 2 to *b* + 2 into the readout FIFO, which the MAC sends as one
-UDP frame.
+The buffer has 512 entries of 14 DP16KD in 512 x 36. Eleven blocks hold the 384
+stub bits and the link mask of the crossing tap, three hold the 96 bits of the
+result tap. An entry is addressed by a count of the crossings taken, modulo
+512, because crossing numbers wrap at 3564, which is not a multiple of 512.
+The crossing tap is written two cycles after ``crossing_valid``. A result is
+written at the entry of its own crossing, found by counting back (newest
+crossing taken - ``result_bx``) mod 3564 entries from the newest crossing
+taken, so the engine depth does not enter the addressing.
+
+A run is a sequence of crossings taken in which each crossing number is one
+more, modulo 3564, than the one before. The first good crossing G is the first
+crossing of the current run. A run starts with the first crossing taken after
+an engine reset or alignment, and also with any crossing that does not follow
+the one before, as after a realignment or a change of D. A result whose
+crossing does not lie in the current run is not written.
+
+Events
+~~~~~~
+
+The level-1 accept is registered on ``engine_clk``. By the convention of the
+orbit marker, the cycle that first shows it high is slot 1 of crossing *c*, and
+the accepted crossing is *b* = (*c* - 500) mod 3564, since an accept arrives
+500 crossings after its crossing (an assumed figure, 12.5 µs). The engine
+ignores an accept while it is in reset or not aligned.
+
+An accept is served when *b* lies in the current run, at or after G. An accept
+whose crossing precedes G gets no event and is counted in
+``ACCEPTS_UNSERVED``. Served accepts wait in a queue of four and are built in
+order. An event copies crossing *b* in full and the candidates of the window
+crossings *b* - 2 to *b* + 2 into the FIFO, which the MAC sends as one UDP
+frame. Window crossings *b* - 2 and *b* - 1 that precede G are sent as zero
+candidates, and the event then carries flag [2].
 
 .. list-table:: Event payload
    :header-rows: 1
@@ -1589,21 +1814,125 @@ UDP frame.
    * - Bytes
      - Content
    * - 0 to 7
-     - header: event number (24 bits), BX (12 bits), flags (8 bits: [0] a gap
-       record precedes, [1] events were dropped before this one, [2] window
-       crossings before the first good crossing are empty), link mask (4
-       bits), window size (4 bits), 12 bits zero
+     - header, the fields below from bit 63 down
    * - 8 to 55
-     - the 24 stubs of crossing *b*, layer 0 stub 0 first
+     - the 24 stubs of crossing *b*, stub 2\ *l* + *s* (layer *l*, stub *s*)
+       in bytes 8 + 2(2\ *l* + *s*) and 9 + 2(2\ *l* + *s*), most significant
+       byte first
    * - 56 to 67
-     - the three candidates of crossing *b*
+     - candidates 0, 1 and 2 of crossing *b*, 4 bytes each, most significant
+       byte first
    * - 68 to 115
-     - the three candidates of each window crossing, *b* - 2 first, with *b*
-       itself left out
+     - candidates 0 to 2 of each window crossing in the order *b* - 2, *b* -
+       1, *b* + 1, *b* + 2
 
-The gap record is a payload of 16 bytes sent after a clock loss: the last good
-crossing, the loss duration in ``osc_clk`` cycles (32 bits), the first good
-crossing, the number of accepts not served (16 bits) and the link mask.
+.. list-table:: Event header, byte 0 holding bits 63:56
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:40
+     - event number
+     - value of ``ACCEPT_COUNT`` once it has counted this accept
+   * - 39:28
+     - BX
+     - *b*
+   * - 27:20
+     - flags
+     - [0] a gap record was written since the event before, [1] accepts were
+       dropped since the header before was formed, [2] *b* - 2 or *b* - 1
+       precedes G and is sent as zero candidates, [7:3] zero
+   * - 19:16
+     - link mask
+     - ``crossing_mask`` of crossing *b*
+   * - 15:12
+     - window size
+     - 4, the number of window crossings
+   * - 11:0
+     - zero
+     -
+
+An accept is dropped, counted in ``EVENTS_DROPPED`` and flagged when the queue
+holds four accepts already, when the FIFO has fewer than 30 free words as its
+event starts, or when its crossing lies more than 511 crossings behind the
+newest crossing taken as its event starts, so that its entry may be
+overwritten. An engine reset drops every accept that the engine has seen and
+not yet written, and the event that it cuts off. Every accept that the engine
+sees therefore ends as exactly one of ``EVENTS_WRITTEN``, ``EVENTS_DROPPED``
+and ``ACCEPTS_UNSERVED``. Flag [1] is set in the first event whose header is
+formed after the drop.
+
+Gap record
+~~~~~~~~~~
+
+The gap record is a frame of its own with a payload of 16 bytes. The builder
+writes it once per run. It raises the close of the count of accepts not served
+at the edge that starts slot 2 of BX G + 499 (see `Accept counting`_), and it
+starts the record in the seventh cycle after that edge if it sees
+``loss_pending`` high and its own ``gap_written`` low. Events of the run wait
+for the record, so it goes ahead of all of them, and the first event after it
+carries flag [0]. ``gap_written`` is a register that rises when the record is
+committed and falls when the builder sees ``loss_pending`` low. This is the
+four-phase handshake of `Clock loss`_.
+
+.. list-table:: Gap record payload
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0 to 1
+     - last good crossing in bits 11:0, the last crossing taken before the
+       latest engine reset
+   * - 2 to 5
+     - ``loss_duration``
+   * - 6 to 7
+     - G in bits 11:0
+   * - 8 to 9
+     - ``NOT_SERVED``, the accepts not served
+   * - 10
+     - ``recovery_mask`` in bits 3:0
+   * - 11 to 15
+     - zero
+
+Multi-byte fields go most significant byte first, and unused high bits are
+zero.
+
+FIFO
+~~~~
+
+The FIFO holds 1024 words of 32 bits in two DP16KD. Every frame in it is a
+descriptor word (payload length in bytes in [15:0], 116 for an event and 16
+for a gap record) followed by the payload words, byte 0 of the payload in bits
+31:24 of the first. The builder writes a frame beyond the last committed one
+and commits it one cycle after its last word, so an engine reset leaves the
+write side at the last whole frame. The committed write pointer reaches the
+read side as a Gray count that moves one word per ``engine_clk`` cycle, and
+only over committed words.
+
+.. list-table:: FIFO read port (``osc_clk``)
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``frame_ready``
+     - out
+     - the word at the read pointer is the descriptor of a frame whose words
+       are all committed, and low while a frame is being read
+   * - ``frame_word``
+     - out
+     - the word at the read pointer, the next word in the cycle after a pop
+   * - ``frame_read``
+     - in
+     - pop one word while ``frame_ready`` is high or a frame is being read,
+       ignored at any other time
+
+A readout domain reset discards every frame committed before the reset ends.
+The read side has no reset of its own, so the discard runs on after the
+release up to the first frame boundary at or beyond the last word that the
+read side saw committed, and ``frame_ready`` stays low until then. An engine
+reset does not touch the read side.
 
 Sizing under the trigger rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1624,14 +1953,188 @@ fit. The worst burst that the rules allow (accepts at crossings 0, 3, 25 and
 again 176 ns before the next burst. Events that cannot be stored are still
 dropped, counted and flagged in the next event, as a guard.
 
+Three events take 90 words of the FIFO, far below its 1024, so the FIFO always
+has room for a whole event at the rule limit. The rest of this section shows
+that the latency buffer does too.
+
+The builder takes 35 ``engine_clk`` cycles per event: one to see a waiting
+accept, one to decide, 30 to write the words, two for the block RAM latency
+and one to commit. An accept seen in cycle *S* (slot 1 of crossing *c*) is
+queued at the end of *S* + 3, so an idle builder tests it in *S* + 4. The test
+requires the newest crossing taken to be at most *b* + 511. The stubs of *b* are
+read two cycles after the test. Crossing *b* + 512, which overwrites the entry
+of *b*, is taken at least two cycles after the test and written a cycle after
+that, so the read comes first. The candidates of *b*, *b* - 2, *b* - 1, *b* + 1
+and *b* + 2 are read 2, 5, 8, 11 and 14 cycles after the test. Their entries
+are overwritten only by results of crossings taken after *b* + 509, and a result
+arrives at least 32 cycles after its crossing is taken (the prompt engine's
+depth of 31 cycles and one boundary register). The candidate reads are
+therefore safe as long as the engine takes at least 18 cycles.
+
+In cycle *S* the newest crossing taken is *c* - D - 2, that is *b* + 498 - D,
+and one more is taken every three cycles. The rules allow two accepts 3
+crossings apart but no third within 25. The second of such a pair is seen 9
+cycles after the first and tested 30 cycles after it is seen, when the newest
+crossing taken is *b* + 508 - D. D is at least 2, so this is *b* + 506 at most,
+five crossings inside the limit. The first accept after a clock loss waits
+for the gap record, which delays the second of a pair by 7 more cycles. Its
+test then finds at most *b* + 511 - D, *b* + 509 at most. A third accept comes
+at least 75 cycles after the first and finds the builder idle, or waiting at
+most 3 cycles after a clock loss. No entry is therefore overwritten before the
+last accept that uses it has copied it.
+
 Accept counting
 ~~~~~~~~~~~~~~~
 
-The level-1 accept is synchronized to ``osc_clk`` and its rising edges are
-counted there at all times, because that clock never stops with the crossing
-clock. A 25 ns pulse gives at least three samples at 125 MHz. Event numbers
-and the count of accepts not served are taken from this counter. The engine
-also samples the accept on ``engine_clk`` to find its crossing.
+The level-1 accept is synchronized to ``osc_clk`` by two flops and its rising
+edges are counted there at all times, because that clock never stops with the
+crossing clock. A 25 ns pulse gives at least three samples at 125 MHz. The
+count ``ACCEPT_COUNT`` has 24 bits, starts at 0 at configuration and is never
+cleared, so event numbers run on across every reset. The engine also samples
+the accept on ``engine_clk`` to find its crossing.
+
+The count reaches the engine as a Gray code through two flops. The engine
+takes it at the edge that starts slot 0 of crossing *c* + 3, 75 ns after the
+start of crossing *c*. With the accept at the pin 1.0 to 6.0 ns into crossing *c*
+and d\ :sub:`l1a` from the pin to the first ``osc_clk`` flop, that flop takes
+it at the first ``osc_clk`` edge after its arrival, or at the next one after a
+metastable sample. The count and its Gray register change two edges later, by
+30 ns + d\ :sub:`l1a`. The value that the engine takes at 75 ns entered its first
+flop at 58.33 ns, which leaves 28.3 ns - d\ :sub:`l1a` for the path of the Gray
+count. The next accept cannot change the count before 67 ns + d\ :sub:`l1a`
+even two crossings later, and the rules keep it three crossings away.
+
+Accepts not served
+~~~~~~~~~~~~~~~~~~
+
+``NOT_SERVED`` counts the accepts whose rising edge the ``osc_clk`` side
+counts while ``loss_pending`` is high and before the close from the engine. It
+starts from 0 when ``loss_pending`` rises. These are the accepts whose crossing
+precedes G and that got no event: accepts that arrived while the engine was in
+reset or not aligned, and accepts of crossings before G that came after the
+engine aligned. An accept that comes after the engine has stopped taking
+accepts and before ``loss_pending`` rises is counted only in
+``ACCEPT_COUNT``. The loss detection of `Clock loss`_ keeps that interval
+below about 290 ns, in which the rules allow at most two accepts.
+
+The engine closes the count at the edge that starts slot 2 of BX G + 499,
+16.67 ns into that crossing. Accepts of crossing G + 499 change at the pin by
+6.0 ns and must be counted. Those of G + 500 change no earlier than 26.0 ns and
+must not be. The close and the accept each reach their first ``osc_clk`` flop
+and are taken at the first edge after arrival or the next one, so the order is
+certain when they arrive at least 8 ns apart. With d\ :sub:`close` from the
+engine edge to the first flop of the close,
+
+    16.67 + d\ :sub:`close` - (6.0 + d\ :sub:`l1a`) >= 8 and
+    (26.0 + d\ :sub:`l1a`) - (16.67 + d\ :sub:`close`) >= 8,
+
+that is -2.67 ns <= d\ :sub:`close` - d\ :sub:`l1a` <= 1.33 ns, less the
+aperture of the flops and the skew of ``osc_clk`` between them. The routed
+design must meet this bound. An accept counted here has a crossing before G,
+and one not counted belongs to G or later, which the engine serves, so no
+accept is counted both here and as an event.
+
+The close level may still be high from the run before a loss while the engine
+clock is stopped. The ``osc_clk`` side therefore takes a close only after it
+has seen the close low since ``loss_pending`` rose. A loss that joins an owed
+record keeps ``loss_pending`` high and adds to the same count.
+
+The count is final 16 ns + d\ :sub:`close` after the engine launches the
+close, since a counted accept is taken at least one edge before the close and
+is added two edges later. The record takes the count through two flops, and
+the first of them samples it 75 ns after the launch.
+
+Ports
+~~~~~
+
+.. list-table:: ``otf_readout``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``engine_clk``, ``engine_rst``
+     - in
+     - 1, 1
+     - engine clock, synchronous engine reset
+   * - ``slot``, ``bx``, ``aligned``
+     - in
+     - 2, 12, 1
+     - the engine shell's slot and BX counters and its alignment flag, of the
+       same cycle and not delayed
+   * - ``crossing_valid``
+     - in
+     - 1
+     - crossing tap, one cycle in slot 0 for every crossing that the engine
+       takes
+   * - ``crossing_bx``, ``crossing_stubs``, ``crossing_mask``
+     - in
+     - 12, 384, 4
+     - its crossing number, stub *s* of layer *l* at [(2\ *l* + *s*) x 16 +: 16],
+       and the links treated as empty for it
+   * - ``result_valid``
+     - in
+     - 1
+     - result tap, one cycle, at most once per crossing, at least 18 cycles and
+       at most 480 crossings after the crossing tap
+   * - ``result_bx``, ``result_words``
+     - in
+     - 12, 96
+     - its crossing number and candidates 2, 1, 0 from high to low bits
+   * - ``l1a``
+     - in
+     - 1
+     - level-1 accept from its input buffer, asynchronous to both clocks in
+       simulation
+   * - ``gap_written``
+     - out
+     - 1
+     - ``engine_clk`` register, the four-phase answer to ``loss_pending``
+   * - ``engine_reg_req``, ``engine_reg_we``, ``engine_reg_addr``, ``engine_reg_wdata``
+     - in
+     - 1, 1, 24, 32
+     - register slave port on ``engine_clk``, range 0x000400 to 0x00041F
+   * - ``engine_reg_ack``, ``engine_reg_err``, ``engine_reg_rdata``
+     - out
+     - 1, 1, 32
+     - its answer
+   * - ``engine_config_clear``
+     - in
+     - 1
+     - one-cycle ``CONFIG_CLEAR`` pulse on ``engine_clk``
+   * - ``osc_clk``, ``osc_rst``
+     - in
+     - 1, 1
+     - oscillator clock, synchronous readout domain reset
+   * - ``loss_pending``, ``loss_duration``, ``recovery_mask``
+     - in
+     - 1, 32, 4
+     - from the monitor on ``osc_clk``, duration and mask stable while
+       ``loss_pending`` is high
+   * - ``frame_ready``, ``frame_word``
+     - out
+     - 1, 32
+     - FIFO read port on ``osc_clk``
+   * - ``frame_read``
+     - in
+     - 1
+     - its pop
+   * - ``osc_reg_req``, ``osc_reg_we``, ``osc_reg_addr``, ``osc_reg_wdata``
+     - in
+     - 1, 1, 24, 32
+     - register slave port on ``osc_clk``, range 0x000300 to 0x00031F
+   * - ``osc_reg_ack``, ``osc_reg_err``, ``osc_reg_rdata``
+     - out
+     - 1, 1, 32
+     - its answer
+   * - ``osc_config_clear``
+     - in
+     - 1
+     - one-cycle ``CONFIG_CLEAR`` pulse on ``osc_clk``
+
+Both register ports answer two cycles after the request and never while their
+domain is in reset. The registers are in `Register map`_.
 
 
 Gigabit MAC
@@ -2009,10 +2512,12 @@ Parameters
 
 The time constants are parameters of ``otf_monitor`` and of ``otf_top``, in
 ``osc_clk`` cycles. The simulation values are used by the top-level testbench.
-A run that checks the link wait after a loss uses 25,000 for ``LINK_WAIT``,
-which covers the eye scan at ``EYE_STEP`` 8 and ``EYE_DWELL`` 16 (about 8 µs)
-and two orbits. Other runs use 2048, so that start-up is not delayed by the
-first eye scan at the default settings.
+A run that checks the link wait after a loss uses 25,000 for ``LINK_WAIT``
+(200 µs). That is less than the 283 µs (35,420 cycles) that the eye scan at
+``EYE_STEP`` 8 and ``EYE_DWELL`` 16 and two orbits can take (see `Receive
+lane`_), although the links of those runs aligned within it. Other runs use
+2048, so that start-up is not delayed by the first eye scan at the default
+settings.
 
 .. list-table::
    :header-rows: 1
@@ -2038,15 +2543,15 @@ first eye scan at the default settings.
      - 1 ms
      - 64
    * - ``LINK_WAIT``
-     - 50,000
-     - 400 µs
+     - 250,000
+     - 2 ms
      - 2048, or 25,000
 
-``LINK_WAIT`` covers the eye scan at the default settings and two orbits. The
-scan takes 128 taps of 2 settling words and 64 dwell words at 25 ns, 211.2 µs,
-plus about 5 µs for the tap moves and the word-lock search. Two orbits take
-2 x 3564 x 25 ns = 178.2 µs, so the total is about 394 µs. The wait does not
-follow later changes of ``EYE_STEP`` and ``EYE_DWELL``.
+``LINK_WAIT`` covers the eye scan of a whole link at the default settings and
+two orbits, 79,304 crossings or 1.98 ms (247,825 cycles), from the table of
+`Receive lane`_, with 1 % to spare. The one scanner of a link visits its eight
+lanes in turn, so the scan takes eight times that of one lane. The wait does
+not follow later changes of ``EYE_STEP`` and ``EYE_DWELL``.
 
 ``LOSS_LIMIT`` (32), ``STEADY_GAP`` (8), ``SETTLE`` (8) and the engine release
 delay (4) are fixed.
@@ -2159,6 +2664,9 @@ Readout after a loss
 ~~~~~~~~~~~~~~~~~~~~
 
 The first good crossing G is the first crossing read after the engine aligns.
+The engine aligns on the orbit marker, in BX 0, and its first read, in BX
+1, is of crossing 2 - D, so G is BX (2 - D) mod 3564, which is 3562 with
+D = 4.
 An accept whose crossing precedes G is counted as not served and gets no event,
 because the latency buffer still holds crossings from before the loss. Window
 crossings before G are sent empty with flag [2]. The gap record is sent once
@@ -2267,10 +2775,15 @@ covered by the top-level testbench. Widths follow the formats above, and
      - Job
    * - ``otf_top``
      - all
-     - pads, clocking, resets, links, engine, host bridge
+     - pads, clocking, resets, links, engine, readout, MAC, host bridge, bus
+       routing by address
    * - ``otf_clocks``
-     - ``bx_clk``, ``osc_clk``
-     - PLLs, edge clocks, dividers, clock sequencer, lock and run status
+     - ``bx_clk``
+     - DCCA of the PLL references, PLLs, edge clocks, dividers
+   * - ``otf_monitor``
+     - ``osc_clk``, ``bx_clk``
+     - clock-loss watch, clock start, domain holds, loss record, registers
+       0x000340 to 0x00035F
    * - ``otf_reset_sync``
      - any
      - asynchronous assertion, synchronous release
@@ -2289,6 +2802,9 @@ covered by the top-level testbench. Widths follow the formats above, and
      - link word clock
      - eight receive lanes (DELAYF, IDDRX2F, gearbox, slip, eye scan, word
        and orbit lock) and the link buffer write side
+   * - ``otf_eye_scan``
+     - link word clock
+     - the eye scan shared by the eight lanes of a link
    * - ``otf_link_check``
      - ``engine_clk``
      - lane tag and lock check, CRC, stub unpacking, error pulses, four
@@ -2301,6 +2817,21 @@ covered by the top-level testbench. Widths follow the formats above, and
      - reference-hit selection, prep, triplets, ranking, ghost busting, sort,
        pT code, the engine tables on the table bus, and in the displaced image
        the copy of the stub phis and the network
+   * - ``otf_playback``
+     - ``engine_clk``
+     - playback memory, replay at the engine input, accept generator
+   * - ``otf_readout``
+     - ``engine_clk``, ``osc_clk``
+     - latency buffer, event builder, whole-event FIFO, accept counting
+       (``otf_event_builder`` on ``engine_clk``, ``otf_readout_reader`` on
+       ``osc_clk``, block RAM wrappers ``otf_readout_ram`` and
+       ``otf_readout_fifo_ram``)
+   * - ``otf_mac``
+     - ``osc_clk``
+     - UDP/IPv4 frames over RGMII (``otf_mac_rgmii``, ODDRX1F), MAC registers
+   * - ``otf_mdio``
+     - ``osc_clk``
+     - MDIO master at 2.5 MHz
    * - ``otf_refsel``
      - ``engine_clk``
      - reference-hit selection

@@ -22,6 +22,9 @@ Structure
      - ``tb_top``
      - case loading, crossing clock and backplane, oscillator, input lanes,
        frame checker, latency, scenarios and the final report
+   * - ``tb/top/tb_recovery.svh``
+     - included in ``tb_top``
+     - clock loss, domain resets, playback and the readout around a restart
    * - ``tb/top/usb_fifo_model.sv``
      - ``usb_fifo_model``
      - synchronous 245 FIFO chip with its own drifting 60 MHz clock, random
@@ -29,6 +32,14 @@ Structure
    * - ``tb/top/out_link_receiver.sv``
      - ``out_link_receiver``
      - bit grid, word lock and orbit lock per lane, frame assembly
+   * - ``tb/top/rgmii_receiver.sv``
+     - ``rgmii_receiver``
+     - PHY side of the RGMII transmit interface: delayed clock, setup and
+       hold, TX_CTL decoding, preamble, inter-frame gap, frame file
+   * - ``tb/top/check_readout.py``
+     - 
+     - compares the received readout frames with the reference model, writes
+       the readout case and the planted faults of ``make top-readout-selftest``
    * - ``tb/top/corrupt_case.py``
      - 
      - writes the planted error of ``make top-selftest``
@@ -40,8 +51,9 @@ Structure
      - build and run targets
 
 The design sources are the RTL under ``rtl/`` and the primitive models in
-``sim/ecp5/``. The testbench has no hierarchical reference into the design, so
-it runs unchanged on a netlist.
+``sim/ecp5/``. Apart from the scenarios of `Clock loss, domain resets and
+playback`_, the testbench has no hierarchical reference into the design, so it
+runs unchanged on a netlist.
 
 Stimulus cases
 --------------
@@ -138,10 +150,14 @@ Pins and clocks
      - Model
    * - ``bx_clk``
      - 40 MHz, exact. Crossing *i* of the run starts at 100 ns + *i* x 25 ns.
-   * - ``orbit``, ``l1a``
-     - ``orbit`` is high for the whole of BX 0 and ``l1a`` stays low. Both
-       change 2.0 to 5.0 ns after the crossing clock edge, with a new random
-       delay in every crossing.
+   * - ``orbit``
+     - high for the whole of BX 0. It changes 2.0 to 5.0 ns after the
+       crossing clock edge, with a new random delay in every crossing.
+   * - ``l1a``
+     - low, or high for whole crossings in the pattern of ``+accepts`` (see
+       `Level-1 accepts`_). It changes 1.0 to 6.0 ns after the crossing clock
+       edge, the specification's backplane budget, with a new random delay in
+       every crossing.
    * - ``link0_rx`` to ``link3_rx``
      - 1785.714 ps per bit, most significant bit first. The word of crossing
        *n* on link *k* lane *j* starts at the start of crossing *n* plus the
@@ -156,6 +172,8 @@ Pins and clocks
      - FIFO model, see below
    * - ``out_tx``
      - output receiver, see below
+   * - ``rgmii_txc``, ``rgmii_txd``, ``rgmii_tx_ctl``
+     - RGMII receiver, see below
    * - ``mdio``
      - pulled up
 
@@ -213,6 +231,345 @@ frame of BX 0.
 A frame is handed to the checker once all eight lanes hold the word of the same
 BX. Its time is the start of its earliest first bit.
 
+Level-1 accepts
+---------------
+
+With ``+accepts=rule`` the testbench raises ``l1a`` in crossings 0, 3, 120 and
+123 of every 240, counted from the first accept. This is the limit of the
+trigger rules (1 in 3, 2 in 25, 3 in 100 and 4 in 240 crossings). The first
+accept comes 502 crossings after the first checked crossing, so the whole
+window of every event lies in the checked range. The last comes before the end
+of the case plus 500 crossings, or before ``+accept_end``.
+
+With ``+accepts=overload`` the testbench raises ``l1a`` in every third crossing
+for ``+overload_crossings`` crossings (1200), far beyond the rules. It then
+waits until the RGMII output has been quiet for 100 crossings and follows the
+rule for another ``+recovery_crossings`` (960).
+
+Every accept is logged to ``+accepts_out`` as one line ``crossing BX phase``.
+The crossing is the index of the run (crossing 0 starts at 100 ns), and the
+phase is ``rule`` or ``overload``. At the end of the run the testbench waits
+until the RGMII output has been quiet for 100 crossings after the last accept,
+and fails if it is still sending after ``+drain_limit`` crossings (20,000).
+
+RGMII receiver
+--------------
+
+The receiver plays the PHY. It delays ``rgmii_txc`` by 2 ns, as a PHY in
+RGMII-ID mode does, and samples ``rgmii_txd`` and ``rgmii_tx_ctl`` on both
+edges of the delayed clock, the low nibble on the rising edge. TX_EN is
+``rgmii_tx_ctl`` on the rising edge, and TX_ER is its exclusive or with the
+value on the falling edge. A frame is a run of cycles with TX_EN high. The
+receiver checks that the frame starts with seven 0x55 bytes and the SFD 0xD5,
+and writes the bytes after the SFD, FCS included, as one line of hex to
+``+frames_out``. A frame that failed a check is written with the prefix
+``error``, so that the readout checker rejects its line as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - TX_ER
+     - TX_ER is asserted inside a frame, or ``rgmii_tx_ctl`` is high on a
+       falling edge alone between frames
+   * - nibbles
+     - a run of ``rgmii_tx_ctl`` high covers an odd number of half cycles
+   * - preamble
+     - a frame does not start with seven 0x55 bytes and 0xD5
+   * - inter-frame gap
+     - fewer than 12 idle cycles lie between two frames
+   * - idle
+     - ``rgmii_txd`` is not 0 between frames
+   * - setup and hold
+     - ``rgmii_txd`` or ``rgmii_tx_ctl`` changes less than 1.0 ns before or
+       after a delayed clock edge (assumed PHY figures)
+   * - clock
+     - a rising edge of ``rgmii_txc`` follows the one before by more than
+       8 ns +- 80 ps, unless the clock stopped for over two periods
+
+Readout checker
+---------------
+
+``tb/top/check_readout.py check`` reads the case, the accept log, the frame
+file and the testbench log. The model (``otf.readout``) builds the event of
+every accept from the stubs of the case, as the link check delivers them, and
+from the expected candidates, and then the UDP frame around it. The checker
+parses each received frame and checks its headers on their own (addresses,
+EtherType, IPv4 and UDP lengths, IPv4 checksum, flags and TTL, UDP checksum 0,
+padding and FCS). It pairs the frame with the model's event of the same event
+number and compares the two byte for byte. The first accept of the run is the
+first since configuration, so its event number is 1. The IPv4 identification
+must start at 0 and count up by one from frame to frame. The checker reports its progress
+every 100 frames and names the payload field of the first byte that differs.
+It fails on any difference, on a missing, extra or reordered event, and on a
+line that is not a frame.
+
+At the rule limit no event may be dropped, so every accept must give its
+event.
+
+In overload mode the checker takes the dropped accepts from the event numbers
+that never arrived. The specification sets flag [1] in the first event whose
+header is formed after a drop. A drop for a full queue of four can come while
+earlier accepts wait and one is being built, so the flag may sit in an event
+up to five accepts before the dropped one. The checker therefore requires
+every drop to be flagged in an event from five accepts before it to the first
+event after it, and every flag to have such a drop. It also fails when nothing was dropped,
+when the first accept (to an empty readout) was dropped, and when an accept
+after the drain was dropped.
+
+After the readout has fallen quiet, the testbench reads the counters below
+and logs them, and the checker compares them. The testbench itself fails
+unless ``FRAMES_SENT`` equals the number of frames received.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Expected
+   * - ``ACCEPT_COUNT``
+     - accepts driven
+   * - ``EVENTS_SENT``, ``EVENTS_WRITTEN``
+     - events received
+   * - ``FRAMES_SENT``
+     - frames received
+   * - ``EVENTS_DROPPED``
+     - accepts without an event
+   * - ``GAP_RECORDS_SENT``, ``ACCEPTS_UNSERVED``
+     - 0
+   * - ``FIFO_LEVEL``
+     - 0 words at the end, and at most 90 words (three events) at any time of
+       a run at the rule limit
+   * - ``AGE_MAX``
+     - at the rule limit, at most 508 - D crossings, the bound of the
+       specification's sizing
+
+``make top-readout`` runs on a case that ``check_readout.py case`` writes into
+``build/top/cases/readout``. It is the short case with its 200 data crossings
+repeated 100 times (23,933 lines), the same host stream and no injected CRC
+error, so every event carries muons and noise. The script checks that the
+first copy gives the words of the short case, and ``scripts/make_cases.py
+--verify`` found 5,000 sampled lines in agreement. The run drives 334 accepts
+in the 19,924 crossings from 11,532 to 31,455. An event takes 120 bytes in the readout
+FIFO (a descriptor word and 116 bytes of payload), 40,080 bytes in all, which
+would fill an 8 KB FIFO 4.9 times and the FIFO of the specification (1024
+words) 9.8 times.
+
+Clock loss, domain resets and playback
+--------------------------------------
+
+The scenarios in ``tb/top/tb_recovery.svh`` stop the crossing clock, reset one
+domain at a time and run the engine from the playback memory. ``tb_top.sv``
+includes the file, and the scenarios use its case files, frame checker and
+latency measurement.
+
+The testbench stops the crossing clock by leaving out its rising edges for whole
+crossings, from the start of a crossing on. Time, the crossing count, the input
+lanes and the backplane pattern run on, so every crossing keeps its place when
+the clock returns and the latency after a restart can be compared with the
+latency before it. A stop never begins within four crossings of BX 0. While the
+clock is missing, the PLL models coast for eight periods and the output link
+sends on a stretched clock, so the output receiver learns its bit grid again
+from the idle frames after the restart, and the new grid must be the old one
+within 1 ps.
+
+After a restart the testbench takes three events from the design, without any
+host access: the release of the engine reset and the slot of the crossing in
+which it falls, the engine's orbit alignment in the crossing M of BX 0, and the
+first edge of the output word clock with its phase (A or B, the specification's
+"Output phase"). These are hierarchical references into ``otf_top`` and the
+primitive models, as are the PLL model's ``sticky_lock`` and
+``relock_failures``, so these scenarios need the RTL and do not run on a netlist.
+
+The first good crossing G is the first crossing read after the engine aligns.
+The engine reads crossing *b* in BX *b* + D - 1, and the specification does not
+say whether the read in the aligning cycle counts, so G is M + 1 - D or
+M + 2 - D. The frame checker applies these rules from L + 1 crossings before the
+loss or reset:
+
+* Frames may be missing until the output link has realigned.
+* A frame before G may carry zero candidates instead of the expected ones, and
+  no frame before M + 1 - D may carry any candidate.
+* Every frame from M + 2 - D on must match the expected words.
+* After a clock loss the first frame must arrive no earlier than the
+  crossing M + 7 - L, where the output link starts sending, and no later than
+  M + 100. A frame shows up only once the output receiver has a lock run of 32
+  words and the orbit marker on the results of BX 0, so the first frame seen is
+  later than the first frame sent. An output link that waited for the phase
+  reference of the next orbit would be an orbit late.
+* The latency of the first frame after the restart must equal the latency of
+  the last frame before it within 1 ps.
+
+The runs that check the monitor's link wait after a loss need ``LINK_WAIT`` of
+25,000 cycles, so ``make top-clockloss`` and ``make top-linkdown`` use their
+own build (``build/top/obj-prompt10-wait``, parameter ``LINK_WAIT`` of
+``tb_top``). At start-up the links cannot align within that wait at the default
+eye-scan settings, so the design is ready only after about 8,600 crossings, and
+these runs allow 12,000 (``+ready_limit``).
+
+These two runs and ``make top-domains`` use the case that ``scripts/make_cases.py
+--long-case recovery`` writes into ``build/top/cases/recovery``. It takes reference hits from layer 2
+only and loads D = 5 and L = 20, so a restart that returned the priority list, D
+or L to their defaults would change the candidates or the latency. The model
+finds 47 of its 200 data crossings changed under the default priority list. The
+200 crossings are repeated 300 times (64,551 lines), so every restart meets
+muons.
+
+Clock loss
+~~~~~~~~~~
+
+``make top-clockloss`` stops the crossing clock twice:
+
+#. For 12 crossings, with ``sticky_lock`` set on all three PLL models, so their
+   lock outputs stay high and only the monitor's toggle watch can find the
+   loss. The engine must be held within 300 ns of the last crossing-clock edge
+   (the specification gives 288 ns and one cycle), and every PLL must be reset.
+   Nothing is read or written over the bridge from before this loss until the
+   frames after it have been checked.
+#. For 3,000 crossings, past the PLL time-out of 8,192 cycles, with
+   ``relock_failures`` set to 1 on the right PLL. The right PLL must be reset
+   twice and the other two once, and ``PLL_RESETS`` must count one overdue
+   reset of the right PLL. A burst write of 256 zero words to pattern entries
+   of reference layers 0 and 1, which this case never reads, is under way when
+   the clock stops. It must end with status 0x01 and a count of the words
+   written between eight below and one above the words that had reached the
+   bridge when the clock stopped.
+
+For every restart the engine must be released with all three PLLs locked and at
+least ``LOCK_HOLD`` cycles after the last of them locked, and the output divider
+no sooner than ``LOCK_HOLD`` + 2 cycles after it (one cycle for the lock
+synchronizer and one for the control register). After each restart the
+testbench reads ``MONITOR_STATUS``, ``LOSS_COUNT``, ``LOSS_DURATION`` and the
+seven ``RESET_COUNT`` registers. The monitor must be in ``RUN`` with the cause
+and the stopped clock shown, each loss must count one reset of the engine, of
+each link and of the output link and none of the readout, and
+``LOSS_DURATION`` must agree with the time that ``bx_clk`` was missing: less 33
+cycles within one cycle and 100 ppm for a loss found by the toggle watch, and
+up to 30 cycles more for one found by a PLL lock drop. At the end, D, L,
+``LINK_MASK``, the eye-scan settings, the 16 priority entries and two pT codes
+must read as before the first loss, and ``LINK_TIMEOUTS`` and
+``RECOVERY_MASK`` must show no link left behind. ``+extra_losses=N`` adds N
+short losses of 15, 16 ... crossings.
+
+Each restart logs the slot in which the engine was released and the output
+phase. The testbench cannot choose them, because they follow from the offset of
+the oscillator against the crossing clock and from the monitor's timing, so
+``make top-recovery`` requires all three slots and both phases among the
+restarts of ``make top-clockloss`` and ``make top-linkdown`` together. With the
+RTL at the time of writing the two restarts of ``top-clockloss``
+(``+osc_start=7000``) release the engine in slots 1 and 2 with phase A, and the
+restart of ``top-linkdown`` in slot 0 with phase B.
+
+Link held down
+~~~~~~~~~~~~~~
+
+``make top-linkdown`` drives link 1 (``+held_link``) with zero words from the
+moment the crossing clock stops for 12 crossings. The monitor must release the
+engine after ``LINK_WAIT`` with that link masked: ``RECOVERY_MASK`` reads its
+bit, ``LINK_TIMEOUTS`` counts one more release, ``LINK_STATUS`` shows the other
+three links locked, and the frames match the words with the link's layers empty
+(column ``B`` of ``expected.hex``). No frame may show the link delivering while
+it is held. One orbit later the testbench lets the link go. It must rejoin
+within three orbits (``+relock_limit``), the change from frames with its layers
+empty to frames with them filled must straddle a crossing of BX 0, and no frame
+may show it empty again afterwards.
+
+Domain resets
+~~~~~~~~~~~~~
+
+``make top-domains`` runs the recovery case on the ordinary build and resets
+each domain alone in mid-traffic through ``RESET_CONTROL``: the engine, links 0
+to 3 and the output link, and with ``+recovery_readout`` also the readout and
+MAC domain (bit 6). The bridge has only its power-up reset, so it is not reset
+here. Behind the write to ``RESET_CONTROL`` the testbench queues, without
+waiting for any answer, pairs of a ``DOMAIN_STATUS`` read and a read of the
+domain, and takes the access that follows the first status read without the
+domain in reset. That access must end with status 0x00 and read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Access
+     - Expected value
+   * - engine
+     - ``D``
+     - the case's D, so the engine reset kept it
+   * - link *i*
+     - ``LANE_STATUS`` of lane 0 of link *i*
+     - no word lock, so the lane restarted
+   * - output link
+     - ``L``, which the output link uses (it has no registers of its own)
+     - the case's L
+   * - readout and MAC
+     - ``FRAMES_SENT``
+     - below 16, so the counter started again
+
+Each reset must raise its ``RESET_COUNT`` by exactly one. After the engine
+reset the restart rules above apply, without the realignment bound, because the
+output link keeps its alignment when the engine comes back within an orbit. A
+link reset is followed as in ``make top-linkreset``, with ``LINK_STATUS`` read
+every eight crossings. After the output link reset the frames may stop until it
+realigns. In every case the latency must come back within 1 ps.
+
+Playback
+~~~~~~~~
+
+``make top-playback`` runs the case that ``scripts/make_cases.py --long-case
+playback`` writes into ``build/top/cases/playback``. Its ``host.hex`` loads the
+tables, loads 64 crossings into the playback memory one burst each, reads the
+last word back, sets ``PLAY_LENGTH`` to 64 and sets ``PLAY_CONTROL`` [0]. The
+links carry the same 64 crossings at BX 0 to 63 of every orbit and nothing
+else, so the expected words hold whether the engine reads the links or the
+memory. ``PLAY_STATUS`` must show playback running once the load is answered.
+One orbit later the testbench writes ``LINK_MASK`` = 0xF, after which only the
+memory can give candidates, and for another orbit every frame must still
+match and at least one must carry candidates.
+
+With ``+recovery_readout`` the testbench first runs the accept generator
+(``PLAY_CONTROL`` = 3) for two orbits and stops it halfway between two pairs of
+accepts. It predicts the accepts from the specification's rule (offsets 0, 3,
+120 and 123 of every 240 crossings from the first BX 0 after the write) and
+compares every event with them, as below, and ``PLAY_STATUS`` [31:16] must count
+the same number of accepts.
+
+Readout around a restart
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every loss waits for its gap record before the next one, so no loss joins a
+record that is still owed, and after the record ``MONITOR_STATUS`` must show
+``loss_pending``, ``record_ready`` and the owed record low.
+
+With ``+recovery_readout`` and ``+accepts=rule``, ``make top-clockloss`` and
+``make top-linkdown`` also check every readout frame. The first loss waits
+until two periods of the rule have passed, and every stop begins three
+crossings after an accept of the rule, so the accepts of six and three
+crossings before the stop are being built or sent when the clock stops. From 20
+crossings into a stop, the testbench raises ``l1a`` for 25 ns every 40
+crossings of time. It records every accept on the pin and checks every frame
+from the RGMII receiver as it arrives:
+
+* the FCS, and a payload of 16 or 116 bytes,
+* one gap record per loss, after the accept of G has arrived, with G as the
+  first good crossing, the last good crossing no more than D + 3 crossings
+  before the stop or 12 after it (the engine can take a few crossings on the
+  coasting clock before it is held), the duration that ``LOSS_DURATION``
+  read, the link mask that the monitor left behind in byte 10, zeros in bytes
+  11 to 15, and a count of accepts not served equal to the accepts from the stop
+  on whose crossing precedes G,
+* events in the order of the accepts, numbered by ``ACCEPT_COUNT`` once it has
+  counted the accept (1 for the first), with no event for an accept not
+  served, and a missing event allowed only for an accept in the 12 crossings
+  before a stop, which the engine reset may cut off,
+* the whole payload of every event: the header with flag [0] on the first
+  event after a gap record, flag [1] on the first event after a cut-off
+  accept and flag [2] when *b* - 2 or *b* - 1 precedes G, the stubs as the link
+  check delivers them with masked links empty, and the candidates of the
+  crossing and of its window, with window crossings before G empty.
+
+At the end the accepts stop, the readout drains, and every accept must be
+accounted for by an event, a cut-off or the count of accepts not served.
+
 Checks
 ------
 
@@ -252,6 +609,12 @@ Checks
        or no crossing with ``first_check_bx`` follows the table load
    * - timeout
      - the run reaches the end of its stimulus (case plus ``+tail``)
+   * - readout present
+     - accepts were driven and no RGMII frame arrived
+   * - RGMII
+     - any check of the RGMII receiver
+   * - readout frames
+     - any check of the readout checker, which runs after the simulation
 
 The run ends with ``top: PASS`` or ``top: FAIL`` and exits with a non-zero
 status on failure. The make targets also require the PASS line.
@@ -321,6 +684,42 @@ Scenarios
      - expects a failure on a copy of the short case with one expected word
        corrupted five crossings into the checked range, and on a missing case
        folder
+   * - ``make top-readout``
+     - readout case
+     - as ``top-short``, with accepts at the rule limit from 502 crossings
+       into the checked range until the case ends, 334 in all. Every accept
+       must give its event, and the checker compares the frames with the
+       model.
+   * - ``make top-overload``
+     - ``short``
+     - as ``top-short``, with an accept in every third crossing for 1200
+       crossings, then the rule for 960 crossings after the readout has
+       drained. Drops must happen, each run of them must be flagged in the
+       next event, and no accept after the drain may be dropped.
+   * - ``make top-readout-selftest``
+     - readout case, ``short``
+     - builds the model's frames for the accept logs of the two runs above,
+       expects the checker to pass on them, and to fail on copies with one
+       payload bit flipped (FCS recomputed), a wrong FCS, a frame left out, a
+       frame repeated, a line cut short, and one drop flag cleared
+   * - ``make top-clockloss``
+     - recovery
+     - `Clock loss`_ and `Readout around a restart`_, with accepts at the rule
+       and ``+osc_start=7000``, on the build with ``LINK_WAIT`` 25,000
+   * - ``make top-linkdown``
+     - recovery
+     - `Link held down`_ and `Readout around a restart`_, on the same build
+   * - ``make top-domains``
+     - recovery
+     - `Domain resets`_, the readout and MAC domain included
+   * - ``make top-playback``
+     - playback
+     - `Playback`_, with the accept generator
+   * - ``make top-recovery``
+     - 
+     - the four above side by side, then every slot of the engine release and
+       both output phases among the restarts of the first two, and one
+       latency in the three runs on the recovery case
    * - ``make top-ci``
      - 
      - all of the above and ``make top-latency``
@@ -346,8 +745,9 @@ simulated time per second), so each CI run takes 20 to 45 seconds after the buil
 
 The same sources compile in Icarus::
 
-    iverilog -g2012 -s tb_top -o build/top/icarus/tb_top rtl/otf_pkg.sv rtl/*/*.sv \
-        sim/ecp5/*.v tb/top/usb_fifo_model.sv tb/top/out_link_receiver.sv tb/top/tb_top.sv
+    iverilog -g2012 -I tb/top -s tb_top -o build/top/icarus/tb_top rtl/otf_pkg.sv rtl/*/*.sv \
+        sim/ecp5/*.v tb/top/usb_fifo_model.sv tb/top/out_link_receiver.sv tb/top/rgmii_receiver.sv \
+        tb/top/tb_top.sv
     vvp -n build/top/icarus/tb_top +case=tests/cases/two_muon_ghost +lead_orbits=2
 
 Icarus is about 40 times slower. In a ten-minute trial on ``two_muon_ghost`` it
@@ -366,7 +766,8 @@ has been made.
      - case folder
    * - ``+scenario=``
      - ``short``
-     - ``short``, ``linkreset`` or ``outreset``
+     - ``short``, ``linkreset``, ``outreset``, ``clockloss``, ``linkdown``,
+       ``domains`` or ``playback``
    * - ``+tail=``
      - 1000
      - empty crossings after the case
@@ -409,6 +810,41 @@ has been made.
    * - ``+receiver_verbose``
      - off
      - log every lock and unlock of the receiver lanes
+   * - ``+accepts=``
+     - ``none``
+     - ``none``, ``rule`` or ``overload``
+   * - ``+accepts_out=``, ``+frames_out=``
+     - none
+     - accept log and RGMII frame file
+   * - ``+accept_seed=``
+     - 13
+     - delays of the level-1 accept
+   * - ``+accept_end=``
+     - end of the case plus 500
+     - crossing before which the rule accepts stop
+   * - ``+overload_crossings=``, ``+recovery_crossings=``
+     - 1200, 960
+     - crossings of the overload and of the rule accepts after it
+   * - ``+drain_limit=``
+     - 20000
+     - crossings allowed for the readout to fall quiet
+   * - ``+rgmii_verbose``
+     - off
+     - log every RGMII frame with its length and time
+   * - ``+held_link=``
+     - 1
+     - link held down in the ``linkdown`` scenario
+   * - ``+extra_losses=``
+     - 0
+     - further short losses in the ``clockloss`` scenario
+   * - ``+recovery_readout``
+     - off
+     - check the readout around a restart, reset the readout and MAC domain,
+       and run the accept generator in playback
+   * - ``+recovery_selftest``
+     - off
+     - shift every expectation of the recovery scenarios, so that each of
+       their checks fails
 
 Results
 -------
@@ -454,19 +890,160 @@ after its crossing, so the output pipeline delay O of the specification's
        gaps, phase B
      - 44 s
 
+The readout runs below were made on the RTL at the time of writing, with the
+event builder and the MAC wired into ``otf_top``. Every received frame equalled
+the model's frame byte for byte, and the RGMII receiver found no error. The
+wall time is that of the simulation alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Accepts
+     - Frames
+     - Drops
+     - FIFO high mark
+     - ``AGE_MAX``
+     - Wall time
+   * - ``top-readout``
+     - 334
+     - 334
+     - 0
+     - 59 words
+     - 504 crossings (the bound 508 - D is 504)
+     - 87 s
+   * - ``top-overload``
+     - 416 (400 in overload, 16 at the rule)
+     - 70
+     - 346, flagged in 54 events
+     - 1019 words
+     - 519 crossings
+     - 42 s
+
+``top-readout`` also compared 20,972 output-link frames with the model without
+a mismatch, and ``top-overload`` 5,153. In overload the builder drops most
+accepts because their crossing has grown too old before their event starts,
+and the FIFO fills to within one event of its 1024 words.
+
+The recovery runs below were made with ``make top-recovery`` on the RTL at the
+time of writing, side by side. The wall time is that of each simulation in that
+run. The whole target took 934 s, most of it in the two builds, one after the
+other, and the two cases, with three planted-fault runs sharing the machine. An
+earlier run of the same target on a quieter machine took 740 s. Every frame matched the
+model, and every latency in the three runs on the recovery case was 499.053 ns.
+The latency after each restart was within 0.2 ps of the latency before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frames checked
+     - Restarts and resets
+     - Readout
+     - Wall time
+   * - ``top-clockloss``
+     - 4,409
+     - two losses; engine released in slots 1 and 2, output phase A both
+       times, G = M + 2 - D; ``LOSS_DURATION`` 8 cycles (toggle watch) and
+       9,371 cycles (lock drop); the burst was cut after 26 of the 27 words
+       that had reached the bridge
+     - 513 accepts, 43 events, 2 gap records with 154 and 313 accepts not
+       served, 3 accepts just before a stop cut off and flagged
+     - 183 s
+   * - ``top-linkdown``
+     - 16,719, of which 11,122 with link 1 empty
+     - one loss; engine released in slot 0, phase B; the link rejoined between
+       BX 3563 and BX 0
+     - 424 accepts, 256 events, 1 gap record with 166 accepts not served and
+       mask 0x2, 2 accepts cut off and flagged
+     - 156 s
+   * - ``top-domains``
+     - 32,761, of which 21,495 with a reset link empty
+     - seven resets; each link locked again 6,711 to 6,858 crossings after its
+       reset; the engine aligned again on the next orbit marker, 3,363
+       crossings after the reset was sent
+     - the readout and MAC domain reset answered ``FRAMES_SENT`` = 0
+     - 192 s
+   * - ``top-playback``
+     - 18,305
+     - none; 55 frames carried candidates with every link masked
+     - 122 accepts of the accept generator, 122 events
+     - 126 s
+
+In every reset of ``top-domains`` the first ``DOMAIN_STATUS`` read already
+showed the domain out of reset, because the pulse of ``RESET_CONTROL`` is
+shorter than one bridge command. The access therefore came one status read
+after the reset ended, which is as close as the host can get, and not in the
+first bridge cycle after it.
+
+``make top-recovery-selftest`` runs the four scenarios with
+``+recovery_selftest`` and requires each run to fail with every message of its
+list in ``flow/top.mk``. It passed on the same RTL in 192 s. It is not part of
+``make top-ci``.
+
+The planted faults of ``top-clockloss`` were run with ``scripts/plant_faults.py
+run`` on their own rows. The output link left out of the monitor's holds (row
+12) fails on ``RESET_COUNT`` 5, and the moved candidate read of the event
+builder (row 13) fails on the event payloads, each in about 11 minutes. Row 8,
+which makes the monitor's lock-hold counter count down, survives: from 0 a
+10-bit counter reaches 512 after 512 steps in either direction, so with the
+simulation's ``LOCK_HOLD`` of 512 the fault changes nothing. With the default
+of 12,500 it would shorten the hold. Rows 5 to 7 replace a non-blocking
+assignment ``<=`` by ``>`` and do not build.
+
+Unit testbenches
+----------------
+
+Each engine unit also has a testbench of its own, which ``make unit`` runs in
+Verilator in CI and ``make unit-icarus`` runs in Icarus. *Engine unit
+testbenches* describes them. The network's testbench is the main check of its
+arithmetic and its weight registers, because the top-level cases reach its
+clamps only through the three muons of ``displaced_saturate`` and load the
+weights before checking starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stimulus (seed 1)
+     - Pass condition
+     - Time
+   * - ``make unit-network``
+     - 2,423 crossings with the fitted weights, random weight sets and sets
+       that reach every clamp edge and the extremes of the sums, 50 weight
+       writes and 5 clears while crossings run, 14 engine resets, 6,629
+       register accesses over the whole weight range
+     - every word bit for bit 10 cycles after ``in_valid``, every answer 8
+       to 10 cycles after its request with the right status and data, each
+       crossing around a weight change on one set of weights, and the new set
+       from the first crossing after the answer
+     - 21 to 23 s from a clean build in Verilator, 61 to 74 s of
+       simulation in Icarus
+
 What is not covered
 -------------------
 
-* The readout path, the level-1 accept, RGMII and MDIO are not checked. The
-  testbench only ties ``mdio`` high and holds ``l1a`` low.
-* Clock loss and recovery are not exercised, so ``bx_clk`` never stops.
+* MDIO and the PHY reset are not checked. The testbench only ties ``mdio``
+  high.
+* The readout around a clock loss is checked by the testbench itself
+  (`Readout around a restart`_), against the case files. ``check_readout.py``
+  does not yet pass a loss to the model's ``otf.readout``, so the model does
+  not check those frames.
+* ``bx_clk`` stops only on whole crossings and comes back in phase with the
+  crossing grid, and the input lanes run on while it is missing. A clock that
+  returns with a phase step, or lanes that stop with it, are not modelled.
+* The engine release slot and the output phase after a loss are set by the
+  oscillator offset and the monitor's timing, not chosen by the testbench. The
+  offsets of ``make top-clockloss`` and ``make top-linkdown`` reach every slot
+  and both phases with the RTL at the time of writing, and ``make
+  top-recovery`` fails when a change of the monitor loses one of them.
 * The output-link reset scenario resets the output link's logic and not its
   clock divider. The two output phases are covered only through the start-up
   offset of ``osc_clk``, and the mapping from offset to phase can change when
   the clock sequencer changes.
 * The arrival offsets and skews are fixed for a run. A drifting lane phase is
   not modelled.
-* A reset of the engine domain and of several links at once is not run.
+* A reset of several links at once is not run.
 
 Test plan for units not built yet
 ---------------------------------
@@ -480,41 +1057,6 @@ the design as it would be without the fix that the specification gives.
    * - Unit
      - Case
      - Pass condition
-   * - clock-loss monitor
-     - ``bx_clk`` stops and returns, with the engine released at each of the
-       three slot phases
-     - latency on the pins after recovery equals the latency before the loss
-   * - clock-loss monitor
-     - non-default tables, D and L loaded, then a loss with no host access
-     - results after recovery match the model with those tables
-   * - clock-loss monitor
-     - a burst write cut by the loss
-     - the response reports a short word count
-   * - clock-loss monitor
-     - one link held down during recovery, then back at an orbit marker
-     - candidates match the model with that link's layers empty, then with it
-   * - clock-loss monitor
-     - a PLL model that does not relock on its first reset, and a lock output
-       that stays high across a short interruption
-     - the PLLs are reset again and logic is released only after lock has
-       been steady
-   * - readout
-     - accepts at the rule limit (crossings 0, 3, 120 and 123 of every 240)
-       with the largest window, long enough to fill an 8 KB FIFO several times
-     - no event dropped
-   * - readout
-     - a loss while an event is written and while one is on the wire
-     - every frame has a good FCS and every accepted event before the loss
-       leaves
-   * - readout
-     - accepts in the first 500 crossings after the engine aligns
-     - events before the first good crossing are counted as not served, window
-       crossings before it are empty and flagged, the gap record leaves after
-       G + 500 with the full count
-   * - readout
-     - accepts continue while ``bx_clk`` is missing and while the PLL locks
-     - the accept counter on ``osc_clk`` counts every one, and the gap record
-       and later event numbers agree with the source
    * - shell lock
      - a trial displaced image with eleven triplets and a full-size provisional
        network around the shell placement

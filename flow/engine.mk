@@ -6,26 +6,26 @@ ENGINE_MHZ     ?= 160
 ENGINE_SEED    ?= 1
 ENGINE_PLACER  ?= static
 ENGINE_TIMEOUT ?= 10800
-ENGINE_UNITS   := triplet prep refsel sorter engine
+ENGINE_UNITS   := triplet prep refsel sorter network engine
 
 engine_top_triplet := otf_triplet
 engine_top_prep    := otf_prep
 engine_top_refsel  := otf_refsel
 engine_top_sorter  := otf_sorter
+engine_top_network := otf_network
 engine_top_engine  := otf_engine
 
 engine_parameters_triplet := TRIPLET 0
-engine_parameters_engine  := TRIPLETS $(TRIPLETS) IMAGE $(IMAGE_VALUE)
 
-.PHONY: engine-lint engine-ooc
+.PHONY: engine-lint engine-ooc network-ooc
 .PRECIOUS: $(ENGINE_BUILD)/%/synth.json $(ENGINE_BUILD)/%/report.json
 
 # Lint
 engine-lint:
-	@for count in 10 11; do \
-		echo "engine-lint: otf_engine with $$count triplets"; \
-		verilator --lint-only -Wall --top-module otf_engine -GTRIPLETS=$$count $(ENGINE_RTL) || exit 1; \
-	done
+	@for image in 0 1; do for count in 10 11; do \
+		echo "engine-lint: otf_engine, image $$image, $$count triplets"; \
+		verilator --lint-only -Wall --top-module otf_engine -GIMAGE=$$image -GTRIPLETS=$$count $(ENGINE_RTL) || exit 1; \
+	done; done
 
 # Synthesis of one unit
 $(ENGINE_BUILD)/%/synth.json: $(ENGINE_RTL) flow/ooc/engine_synth.tcl
@@ -34,6 +34,18 @@ $(ENGINE_BUILD)/%/synth.json: $(ENGINE_RTL) flow/ooc/engine_synth.tcl
 	TOP=$(engine_top_$*) OUT=$(dir $@) PARAMETERS="$(engine_parameters_$*)" \
 		$(YOSYS) -q -l $(dir $@)yosys.log -c flow/ooc/engine_synth.tcl
 	mv $(dir $@)$(engine_top_$*).json $@
+
+# The network, and the engine of the displaced image, instantiate MULT18X18D,
+# whose black box comes from the Yosys cell library, as in the full synthesis.
+engine_slang_network :=
+engine_slang_engine  := -G TRIPLETS=$(TRIPLETS) -G IMAGE=$(IMAGE_VALUE)
+
+$(ENGINE_BUILD)/network/synth.json $(ENGINE_BUILD)/engine/synth.json: $(ENGINE_BUILD)/%/synth.json: $(ENGINE_RTL)
+	@mkdir -p $(dir $@)
+	@echo "engine-synth: $*"
+	$(YOSYS) -q -l $(dir $@)yosys.log -p "read_slang --top $(engine_top_$*) $(engine_slang_$*) \
+		-v $(CELLS_BB) $(ENGINE_RTL); synth_ecp5 -top $(engine_top_$*) -nowidelut -json $@; \
+		tee -o $(dir $@)stat.txt stat"
 
 engine-synth-%: $(ENGINE_BUILD)/%/synth.json
 	@grep -E "^ +[0-9]+ +[A-Z]" $(ENGINE_BUILD)/$*/stat.txt
@@ -54,3 +66,5 @@ engine-ooc-%: $(ENGINE_BUILD)/%/report.json
 
 engine-ooc:
 	$(MAKE) -k $(addprefix engine-ooc-,$(ENGINE_UNITS)) -j $(words $(ENGINE_UNITS))
+
+network-ooc: engine-ooc-network

@@ -1,7 +1,8 @@
 # Top-level testbench
 
 TOP_DIR      := $(BUILD)/top
-TOP_TB       := tb/top/usb_fifo_model.sv tb/top/out_link_receiver.sv tb/top/tb_top.sv
+TOP_TB       := tb/top/usb_fifo_model.sv tb/top/out_link_receiver.sv tb/top/rgmii_receiver.sv tb/top/tb_top.sv
+TOP_INCLUDES := tb/top/tb_recovery.svh
 TOP_DUT      ?= $(RTL) $(sort $(wildcard sim/ecp5/*.v))
 TOP_OBJ      := $(TOP_DIR)/obj-$(VARIANT)
 TOP_SIM      := $(TOP_OBJ)/tb_top
@@ -26,13 +27,13 @@ endef
 # Rebuild when the content of a source changes, not its date
 $(TOP_OBJ)/sources.sha: FORCE
 	@mkdir -p $(TOP_OBJ)
-	@{ verilator --version; sha256sum $(TOP_DUT) $(TOP_TB); } > $@.new
+	@{ verilator --version; sha256sum $(TOP_DUT) $(TOP_TB) $(TOP_INCLUDES); } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(TOP_SIM): $(TOP_OBJ)/sources.sha
 	@echo "top: verilating $(VARIANT)"
 	verilator --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
-		--top-module tb_top -GIMAGE=$(IMAGE_VALUE) -GTRIPLETS=$(TRIPLETS) \
+		--top-module tb_top -GIMAGE=$(IMAGE_VALUE) -GTRIPLETS=$(TRIPLETS) +incdir+tb/top \
 		-Mdir $(TOP_OBJ) -o tb_top -j 8 \
 		$(TOP_DUT) $(TOP_TB) > $(TOP_OBJ)/verilator.log 2>&1 \
 		|| { tail -40 $(TOP_OBJ)/verilator.log; exit 1; }
@@ -54,7 +55,7 @@ top-linkreset: $(TOP_SIM)
 	$(call top_run,linkreset,$(TOP_CASES)/short,+scenario=linkreset +tail=8000 +relock_limit=8000)
 
 top-outreset: $(TOP_SIM)
-	$(call top_run,outreset,$(TOP_CASES)/short,+scenario=outreset +tail=9000 +osc_start=5471)
+	$(call top_run,outreset,$(TOP_CASES)/short,+scenario=outreset +tail=30000 +osc_start=5471)
 
 # Compare the latency of every run
 top-latency:
@@ -62,9 +63,13 @@ top-latency:
 		$(TOP_DIR)/three.log $(TOP_DIR)/linkreset.log $(TOP_DIR)/outreset.log
 
 top-ci:
+	$(MAKE) -j2 top-build top-build-wait
 	$(MAKE) top-short top-ghost top-three top-linkreset top-outreset
 	$(MAKE) top-latency
 	$(MAKE) top-selftest
+	$(MAKE) top-readout top-overload
+	$(MAKE) top-readout-selftest
+	$(MAKE) top-recovery
 	@echo "top-ci: passed"
 
 # Plant a wrong expected word and a missing case, and expect both to fail
@@ -82,6 +87,71 @@ top-selftest: $(TOP_SIM)
 	! timeout $(TOP_TIMEOUT) $(TOP_SIM) +case=$(TOP_BAD)/absent > $(TOP_BAD)/absent.log 2>&1
 	grep -q "^top: ERROR cannot open" $(TOP_BAD)/absent.log
 	@echo "top-selftest: both planted errors were caught"
+
+# Readout case: the data of the short case repeated, so that every event carries real crossings
+TOP_READOUT_CASE   := $(TOP_DIR)/cases/readout
+TOP_READOUT_COPIES ?= 100
+$(TOP_READOUT_CASE)/case.txt: $(TOP_CASES)/short/case.txt $(TOP_CASES)/short/lanes.hex tb/top/check_readout.py \
+		model/otf/readout.py model/otf/stimulus.py model/otf/classifier.py
+	@echo "top-readout: writing $(TOP_READOUT_CASE)"
+	$(PYTHON) tb/top/check_readout.py case --source $(TOP_CASES)/short --copies $(TOP_READOUT_COPIES) \
+		--out $(TOP_READOUT_CASE)
+
+# Run one readout scenario, then compare its frames with the model even if the run failed
+# $(1) log name, $(2) case folder, $(3) plusargs, $(4) checker mode
+define readout_run
+	@mkdir -p $(TOP_DIR)
+	@echo "$(1): case $(2) $(3)"
+	@rm -f $(TOP_DIR)/$(1)-accepts.txt $(TOP_DIR)/$(1)-frames.txt
+	@status=0; \
+	set -o pipefail; timeout $(TOP_TIMEOUT) $(TOP_SIM) +case=$(2) +lead_orbits=$(TOP_LEAD) $(3) $(TOP_PLUSARGS) \
+		+accepts_out=$(TOP_DIR)/$(1)-accepts.txt +frames_out=$(TOP_DIR)/$(1)-frames.txt \
+		| tee $(TOP_DIR)/$(1).log || status=1; \
+	grep -q "^top: PASS" $(TOP_DIR)/$(1).log || { echo "$(1): no PASS line in $(TOP_DIR)/$(1).log"; status=1; }; \
+	$(PYTHON) tb/top/check_readout.py check --case $(2) --lead-orbits $(TOP_LEAD) --mode $(4) \
+		--accepts $(TOP_DIR)/$(1)-accepts.txt --frames $(TOP_DIR)/$(1)-frames.txt --log $(TOP_DIR)/$(1).log \
+		| tee $(TOP_DIR)/$(1)-check.log || status=1; \
+	exit $$status
+endef
+
+.PHONY: top-readout top-overload top-readout-selftest
+
+top-readout: $(TOP_SIM) $(TOP_READOUT_CASE)/case.txt
+	$(call readout_run,readout,$(TOP_READOUT_CASE),+scenario=short +accepts=rule +tail=1500,rule)
+
+top-overload: $(TOP_SIM)
+	$(call readout_run,overload,$(TOP_CASES)/short,+scenario=short +accepts=overload +tail=24000,overload)
+
+# Plant faults in model frames for the logged accepts, and expect each to fail
+TOP_READOUT_BAD := $(TOP_DIR)/readout-selftest
+top-readout-selftest: $(TOP_READOUT_CASE)/case.txt
+	@rm -rf $(TOP_READOUT_BAD) && mkdir -p $(TOP_READOUT_BAD)
+	@test -s $(TOP_DIR)/readout-accepts.txt || { echo "top-readout-selftest: run make top-readout first"; exit 1; }
+	@test -s $(TOP_DIR)/overload-accepts.txt || { echo "top-readout-selftest: run make top-overload first"; exit 1; }
+	$(PYTHON) tb/top/check_readout.py frames --case $(TOP_READOUT_CASE) --lead-orbits $(TOP_LEAD) \
+		--accepts $(TOP_DIR)/readout-accepts.txt --out $(TOP_READOUT_BAD)/rule.txt
+	$(PYTHON) tb/top/check_readout.py check --case $(TOP_READOUT_CASE) --lead-orbits $(TOP_LEAD) \
+		--accepts $(TOP_DIR)/readout-accepts.txt --frames $(TOP_READOUT_BAD)/rule.txt > $(TOP_READOUT_BAD)/rule.log
+	@for fault in payload fcs missing extra garbage; do \
+		echo "top-readout-selftest: $$fault fault, the check must fail"; \
+		$(PYTHON) tb/top/check_readout.py doctor --frames $(TOP_READOUT_BAD)/rule.txt --fault $$fault \
+			--out $(TOP_READOUT_BAD)/$$fault.txt || exit 1; \
+		! $(PYTHON) tb/top/check_readout.py check --case $(TOP_READOUT_CASE) --lead-orbits $(TOP_LEAD) \
+			--accepts $(TOP_DIR)/readout-accepts.txt --frames $(TOP_READOUT_BAD)/$$fault.txt \
+			> $(TOP_READOUT_BAD)/$$fault.log || exit 1; \
+		grep -q "^check-readout: ERROR" $(TOP_READOUT_BAD)/$$fault.log || exit 1; \
+	done
+	@echo "top-readout-selftest: overload frames with drops, then one drop flag cleared"
+	$(PYTHON) tb/top/check_readout.py frames --case $(TOP_CASES)/short --lead-orbits $(TOP_LEAD) \
+		--accepts $(TOP_DIR)/overload-accepts.txt --drop 40-200 --out $(TOP_READOUT_BAD)/overload.txt
+	$(PYTHON) tb/top/check_readout.py check --mode overload --case $(TOP_CASES)/short --lead-orbits $(TOP_LEAD) \
+		--accepts $(TOP_DIR)/overload-accepts.txt --frames $(TOP_READOUT_BAD)/overload.txt > $(TOP_READOUT_BAD)/overload.log
+	$(PYTHON) tb/top/check_readout.py doctor --frames $(TOP_READOUT_BAD)/overload.txt --fault flag \
+		--out $(TOP_READOUT_BAD)/flag.txt
+	! $(PYTHON) tb/top/check_readout.py check --mode overload --case $(TOP_CASES)/short --lead-orbits $(TOP_LEAD) \
+		--accepts $(TOP_DIR)/overload-accepts.txt --frames $(TOP_READOUT_BAD)/flag.txt > $(TOP_READOUT_BAD)/flag.log
+	grep -q "^check-readout: ERROR the drop of event .* is flagged in no event" $(TOP_READOUT_BAD)/flag.log
+	@echo "top-readout-selftest: every planted fault was caught"
 
 # Full-rate run outside CI
 TOP_100K      := $(BUILD)/cases/100k
@@ -117,3 +187,126 @@ top-million: top-million-case $(TOP_SIM)
 		| tee $(TOP_DIR)/million.log || exit 1; \
 	grep -q "^top: PASS" $(TOP_DIR)/million.log || exit 1; \
 	echo "top-million: passed in $$(( $$(date +%s) - start )) s"
+
+# Clock loss, domain resets and playback
+#
+# The runs that check the monitor's link wait after a loss use LINK_WAIT 25,000
+# in their own build. The other builds keep 2048, so that start-up is not held
+# up by the first eye scan at the default settings.
+TOP_WAIT_OBJ       := $(TOP_DIR)/obj-$(VARIANT)-wait
+TOP_WAIT_SIM       := $(TOP_WAIT_OBJ)/tb_top
+TOP_RECOVERY_CASE  := $(TOP_DIR)/cases/recovery
+TOP_PLAYBACK_CASE  := $(TOP_DIR)/cases/playback
+TOP_CASE_SOURCES   := scripts/make_cases.py model/otf/stimulus.py model/otf/classifier.py model/otf/synth.py \
+	model/otf/formats.py tests/cases/tables/prompt10.txt
+
+$(TOP_WAIT_OBJ)/sources.sha: $(TOP_OBJ)/sources.sha
+	@mkdir -p $(TOP_WAIT_OBJ)
+	@cmp -s $< $@ || cp $< $@
+
+$(TOP_WAIT_SIM): $(TOP_WAIT_OBJ)/sources.sha
+	@echo "top: verilating $(VARIANT) with LINK_WAIT 25000"
+	verilator --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
+		--top-module tb_top -GIMAGE=$(IMAGE_VALUE) -GTRIPLETS=$(TRIPLETS) -GLINK_WAIT=25000 +incdir+tb/top \
+		-Mdir $(TOP_WAIT_OBJ) -o tb_top -j 8 \
+		$(TOP_DUT) $(TOP_TB) > $(TOP_WAIT_OBJ)/verilator.log 2>&1 \
+		|| { tail -40 $(TOP_WAIT_OBJ)/verilator.log; exit 1; }
+
+$(TOP_RECOVERY_CASE)/case.txt: $(TOP_CASE_SOURCES)
+	@echo "top: writing $(TOP_RECOVERY_CASE)"
+	$(PYTHON) scripts/make_cases.py --long-case recovery --out $(TOP_RECOVERY_CASE)
+
+$(TOP_PLAYBACK_CASE)/case.txt: $(TOP_CASE_SOURCES)
+	@echo "top: writing $(TOP_PLAYBACK_CASE)"
+	$(PYTHON) scripts/make_cases.py --long-case playback --out $(TOP_PLAYBACK_CASE)
+
+# Run one case on a given simulator, insist on the PASS line and give the wall time
+# $(1) log name, $(2) simulator, $(3) case folder, $(4) plusargs
+define recovery_run
+	@mkdir -p $(TOP_DIR)
+	@echo "$(1): case $(3) $(4)"
+	@start=$$(date +%s); \
+	set -o pipefail; timeout $(TOP_TIMEOUT) $(2) +case=$(3) +lead_orbits=$(TOP_LEAD) $(4) $(TOP_PLUSARGS) \
+		| tee $(TOP_DIR)/$(1).log || exit 1; \
+	grep -q "^top: PASS" $(TOP_DIR)/$(1).log || { echo "$(1): no PASS line in $(TOP_DIR)/$(1).log"; exit 1; }; \
+	echo "$(1): passed in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: top-build-wait top-clockloss top-linkdown top-domains top-playback top-recovery top-recovery-runs \
+	top-recovery-phases top-recovery-selftest
+
+top-build-wait: $(TOP_WAIT_SIM)
+
+# The oscillator offset of 7000 ps releases the engine in slots 1 and 2 in the
+# two restarts of this run, and top-linkdown adds slot 0 and output phase B,
+# with the RTL at the time of writing
+top-clockloss: $(TOP_WAIT_SIM) $(TOP_RECOVERY_CASE)/case.txt
+	$(call recovery_run,clockloss,$(TOP_WAIT_SIM),$(TOP_RECOVERY_CASE),+scenario=clockloss +ready_limit=12000 \
+		+osc_start=7000 +accepts=rule +recovery_readout)
+
+top-linkdown: $(TOP_WAIT_SIM) $(TOP_RECOVERY_CASE)/case.txt
+	$(call recovery_run,linkdown,$(TOP_WAIT_SIM),$(TOP_RECOVERY_CASE),+scenario=linkdown +ready_limit=12000 \
+		+accepts=rule +recovery_readout)
+
+top-domains: $(TOP_SIM) $(TOP_RECOVERY_CASE)/case.txt
+	$(call recovery_run,domains,$(TOP_SIM),$(TOP_RECOVERY_CASE),+scenario=domains +recovery_readout)
+
+top-playback: $(TOP_SIM) $(TOP_PLAYBACK_CASE)/case.txt
+	$(call recovery_run,playback,$(TOP_SIM),$(TOP_PLAYBACK_CASE),+scenario=playback +recovery_readout)
+
+# Run the four scenarios side by side, since each simulator uses one core
+top-recovery-runs: $(TOP_SIM) $(TOP_WAIT_SIM) $(TOP_RECOVERY_CASE)/case.txt $(TOP_PLAYBACK_CASE)/case.txt
+	$(MAKE) -j4 top-clockloss top-linkdown top-domains top-playback
+
+# Require every slot of the engine release and both output phases after the clock losses
+top-recovery-phases:
+	@slots=$$(sed -n 's/^top: restart [0-9]*: engine released in slot \([0-2]\), output phase [AB]$$/\1/p' \
+		$(TOP_DIR)/clockloss.log $(TOP_DIR)/linkdown.log | sort -u | tr -d '\n'); \
+	phases=$$(sed -n 's/^top: restart [0-9]*: engine released in slot [0-2], output phase \([AB]\)$$/\1/p' \
+		$(TOP_DIR)/clockloss.log $(TOP_DIR)/linkdown.log | sort -u | tr -d '\n'); \
+	echo "top-recovery-phases: engine released in slots $$slots, output phases $$phases"; \
+	test "$$slots" = "012" -a "$$phases" = "AB" || { echo "top-recovery-phases: FAIL, every slot and both phases are needed"; exit 1; }
+	$(PYTHON) tb/top/compare_latency.py $(TOP_DIR)/clockloss.log $(TOP_DIR)/linkdown.log $(TOP_DIR)/domains.log
+
+top-recovery: top-recovery-runs
+	$(MAKE) top-recovery-phases
+	@echo "top-recovery: passed"
+
+# Shift every expectation of the recovery scenarios and require each check to fail
+TOP_RECOVERY_BAD := $(TOP_DIR)/recovery-selftest
+
+TOP_SHIFTED_clockloss := $(TOP_WAIT_SIM) +case=$(TOP_RECOVERY_CASE) +scenario=clockloss +ready_limit=12000 \
+	+osc_start=7000 +accepts=rule +recovery_readout
+TOP_SHIFTED_linkdown  := $(TOP_WAIT_SIM) +case=$(TOP_RECOVERY_CASE) +scenario=linkdown +ready_limit=12000 \
+	+accepts=rule +recovery_readout
+TOP_SHIFTED_domains   := $(TOP_SIM) +case=$(TOP_RECOVERY_CASE) +scenario=domains +recovery_readout
+TOP_SHIFTED_playback  := $(TOP_SIM) +case=$(TOP_PLAYBACK_CASE) +scenario=playback +recovery_readout
+
+TOP_FAILS_clockloss := "the loss limit allows" "before LOCK_HOLD had passed" "output divider was released" \
+	"output frames resume at crossing" "ps after the restart" "output bit grid moved" "LOSS_COUNT reads" \
+	"LOSS_DURATION .* off the missing time" "RESET_COUNT 0 went .* in one loss" "gap record counts" \
+	"burst cut by the loss answered" "PLL 2 reset .* in the long loss" "PLL_RESETS went" \
+	"configuration register 0 reads" "LINK_TIMEOUTS went .* with every link running" "fails its FCS" \
+	"gap record gives .* cycles, LOSS_DURATION read" "gap record gives link mask" "gap record gives last good BX" \
+	"still shows a record owed" "differs first in byte 115"
+TOP_FAILS_linkdown  := "LINK_STATUS .* with link 1 held down" "no frame showed link 1 empty" \
+	"link 1 alone was left behind once" "away from the orbit marker"
+TOP_FAILS_domains   := "right after the reset of domain 0 read" "right after the reset of domain 5 read" \
+	"RESET_COUNT 0 went .* for one reset" "after the reset of link" "after the output link reset" \
+	"before the first good crossing"
+TOP_FAILS_playback  := "playback gave nothing" "shows no playback after the load" "differs first in byte 115"
+
+top-recovery-selftest-%:
+	@mkdir -p $(TOP_RECOVERY_BAD)
+	@echo "top-recovery-selftest: $* with every expectation shifted, the run must fail"
+	! timeout $(TOP_TIMEOUT) $(TOP_SHIFTED_$*) +lead_orbits=$(TOP_LEAD) +recovery_selftest > $(TOP_RECOVERY_BAD)/$*.log 2>&1
+	@for message in $(TOP_FAILS_$*); do \
+		grep -q "^top: ERROR .*$$message" $(TOP_RECOVERY_BAD)/$*.log \
+			|| { echo "top-recovery-selftest: $*: no error matching \"$$message\""; exit 1; }; \
+	done
+	@echo "top-recovery-selftest: $*: every shifted check failed"
+
+top-recovery-selftest: $(TOP_SIM) $(TOP_WAIT_SIM) $(TOP_RECOVERY_CASE)/case.txt $(TOP_PLAYBACK_CASE)/case.txt
+	$(MAKE) -j4 top-recovery-selftest-clockloss top-recovery-selftest-linkdown top-recovery-selftest-domains \
+		top-recovery-selftest-playback
+	@echo "top-recovery-selftest: every planted shift was caught"

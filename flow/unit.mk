@@ -4,7 +4,7 @@ BUILD  ?= build
 PYTHON ?= python3
 
 UNIT_DIR     := $(BUILD)/unit
-UNIT_NAMES   := prep triplet sorter
+UNIT_NAMES   := prep triplet sorter network
 UNIT_SEED    ?= 1
 UNIT_TRIPLET := 3
 UNIT_TIMEOUT ?= 300
@@ -17,6 +17,10 @@ UNIT_PLANTED := $(UNIT_DIR)/planted-$(UNIT_SEED)
 UNIT_GEN_FLAGS_triplet := --triplet $(UNIT_TRIPLET)
 UNIT_VERILATOR_FLAGS_triplet := -GTRIPLET_INDEX=$(UNIT_TRIPLET)
 UNIT_ICARUS_FLAGS_triplet := -Ptb_triplet.TRIPLET_INDEX=$(UNIT_TRIPLET)
+
+# The network vectors come from the reference model and the fitted weights
+UNIT_MODEL_DEP := $(wildcard model/otf/*.py) tests/cases/tables/displaced10.txt
+$(UNIT_VECTORS)/network.hex $(UNIT_PLANTED)/network.hex: $(UNIT_MODEL_DEP)
 
 # Vectors, with and without a planted error
 $(UNIT_VECTORS)/%.hex: tb/unit/gen_%.py $(UNIT_GEN_DEP)
@@ -61,7 +65,7 @@ define unit_expect_fail
 		|| { tail -20 $(UNIT_DIR)/planted-$(1).log; echo "unit: tb_$(1) missed the planted error"; exit 1; }
 endef
 
-.PHONY: unit unit-prep unit-triplet unit-sorter unit-icarus unit-crosscheck unit-selftest
+.PHONY: unit unit-prep unit-triplet unit-sorter unit-network unit-icarus unit-crosscheck unit-selftest
 
 unit-prep: $(UNIT_DIR)/obj-prep/tb $(UNIT_VECTORS)/prep.hex
 	$(call unit_run,prep,$<,$(UNIT_DIR)/prep.log)
@@ -72,13 +76,17 @@ unit-triplet: $(UNIT_DIR)/obj-triplet/tb $(UNIT_VECTORS)/triplet.hex
 unit-sorter: $(UNIT_DIR)/obj-sorter/tb $(UNIT_VECTORS)/sorter.hex
 	$(call unit_run,sorter,$<,$(UNIT_DIR)/sorter.log)
 
-unit: unit-prep unit-triplet unit-sorter
+unit-network: $(UNIT_DIR)/obj-network/tb $(UNIT_VECTORS)/network.hex
+	$(call unit_run,network,$<,$(UNIT_DIR)/network.log)
+
+unit: unit-prep unit-triplet unit-sorter unit-network
 	@echo "unit: all engine unit testbenches passed"
 
 unit-icarus: $(foreach name,$(UNIT_NAMES),$(UNIT_DIR)/icarus/$(name).vvp $(UNIT_VECTORS)/$(name).hex)
 	$(call unit_run,prep,vvp -n $(UNIT_DIR)/icarus/prep.vvp,$(UNIT_DIR)/icarus-prep.log)
 	$(call unit_run,triplet,vvp -n $(UNIT_DIR)/icarus/triplet.vvp,$(UNIT_DIR)/icarus-triplet.log)
 	$(call unit_run,sorter,vvp -n $(UNIT_DIR)/icarus/sorter.vvp,$(UNIT_DIR)/icarus-sorter.log)
+	$(call unit_run,network,vvp -n $(UNIT_DIR)/icarus/network.vvp,$(UNIT_DIR)/icarus-network.log)
 	@echo "unit-icarus: all engine unit testbenches passed"
 
 # Compare the chained unit expectations with the reference model on whole crossings
@@ -89,6 +97,7 @@ unit-selftest: $(foreach name,$(UNIT_NAMES),$(UNIT_DIR)/obj-$(name)/tb $(UNIT_PL
 	$(call unit_expect_fail,prep)
 	$(call unit_expect_fail,triplet)
 	$(call unit_expect_fail,sorter)
+	$(call unit_expect_fail,network)
 	@echo "unit: cross_check.py with a planted error must fail"
 	! $(PYTHON) tb/unit/cross_check.py --seed $(UNIT_SEED) --plant-error > $(UNIT_DIR)/planted-cross-check.log
 	grep "^FAIL cross_check: 1 of" $(UNIT_DIR)/planted-cross-check.log

@@ -38,6 +38,17 @@ def main():
           f"MULT18X18D {cells.get('MULT18X18D', 0)}")
     if luts == 0:
         sys.exit("check-synth: FAIL no logic in the netlist")
+
+    # Report the image against the budget of the requirements, which is
+    # given for the displaced image with ten triplets and with eleven.
+    # Prompt images are held to the same totals. The budget is an estimate,
+    # so this reports and does not fail.
+    if len(sys.argv) > 3:
+        triplets = int(sys.argv[3])
+        lut_budget, ram_budget = (48000, 166) if triplets >= 11 else (45800, 154)
+        print(f"check-synth: budget {triplets} triplets: LUTs {luts} of {lut_budget} "
+              f"({100.0 * luts / lut_budget:.0f} %), DP16KD {cells.get('DP16KD', 0)} of {ram_budget}, "
+              f"MULT18X18D {cells.get('MULT18X18D', 0)} of 100")
     print("check-synth: done")
 
 

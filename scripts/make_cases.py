@@ -405,7 +405,7 @@ def recovery(out, fitted, seed, copies=300, crossings=200, d=5, l=20, eye_step=8
     verify(out, loaded.triplets, leadin, sample=200, rng=rng, rest_sample=2000)
 
 
-def playback(out, fitted, seed, length=64, orbits=4, eye_step=8, eye_dwell=16):
+def playback(out, fitted, seed, length=64, orbits=7, eye_step=8, eye_dwell=16):
     # Put the same muons in BX 0 to length - 1 of every orbit on the links and
     # in the playback memory, so that the expected words hold whichever source
     # the engine reads
@@ -446,7 +446,11 @@ def playback(out, fitted, seed, length=64, orbits=4, eye_step=8, eye_dwell=16):
 def long_run(out, fitted, seed, crossings, full_tables, eye_step=8, eye_dwell=16):
     rng = np.random.default_rng(seed)
     log(f"long: drawing {crossings} crossings, seed {seed}")
-    drawn = synth.crossings(rng, crossings, filled=True)
+    # The displaced image's run draws every muon with an impact parameter
+    # uniform up to the largest generated, so it holds prompt-like and
+    # displaced muons alike
+    options = {"ip_max": synth.D0_MAX} if fitted.image == 1 else {}
+    drawn = synth.crossings(rng, crossings, filled=True, **options)
     log(f"long: muons per crossing {np.bincount(drawn.counts, minlength=3).tolist()}")
 
     used = used_mean = None

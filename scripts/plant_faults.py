@@ -2,6 +2,7 @@
 # Planted-fault table
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -20,7 +21,18 @@ CHECKS = {
     "rtl/engine/otf_triplet.sv": "unit-triplet",
     "rtl/engine/otf_sorter.sv": "unit-sorter",
     "constraints/otf_top.lpf": "check-pins",
+    "rtl/engine/otf_network.sv": "unit-network",
+    "rtl/shell/otf_monitor.sv": "top-clockloss",
+    "rtl/readout/otf_event_builder.sv": "top-clockloss",
 }
+
+
+def is_assignment(code, match):
+    # A <= at bracket depth 0 with no = before it is a non-blocking
+    # assignment, not a comparison, and flipping it does not build
+    prefix = code[:match.start()]
+    return (match.group(0) == "<=" and prefix.count("(") == prefix.count(")")
+            and not re.search(r"(?<![<>=!])=(?!=)", prefix))
 
 # Fixed operator list: name, pattern, replacement function, file kinds
 RTL_OPERATORS = [
@@ -66,6 +78,8 @@ def candidates(path):
         code = text.split("//")[0] if kind == "rtl" else text
         for name, pattern, mapping in operators:
             for match in pattern.finditer(code):
+                if name == "relational-flip" and is_assignment(code, match):
+                    continue
                 found.append((number, text, name, match, mapping))
     return lines, found
 
@@ -97,7 +111,7 @@ def read_table():
 def write_table(rows):
     os.makedirs(os.path.dirname(TABLE), exist_ok=True)
     with open(TABLE, "w", newline="") as handle:
-        handle.write("# Planted faults, drawn by scripts/plant_faults.py draw; rows are only ever added\n")
+        handle.write("# Planted faults, drawn by scripts/plant_faults.py draw; rows are only added, and leave only if they do not build\n")
         writer = csv.DictWriter(handle, fieldnames=FIELDS)
         writer.writeheader()
         for row in rows:
@@ -158,32 +172,52 @@ def copy_tree(root):
         shutil.copy2(name, target)
 
 
-def run(args):
-    rows = [r for r in read_table() if r["status"] == "live"]
-    if len(rows) < 3:
-        sys.exit(f"faults: table has {len(rows)} live rows, at least 3 are required")
-    survivors = []
-    for row in rows:
-        root = os.path.abspath(os.path.join(args.build, f"fault{row['id']}"))
-        shutil.rmtree(root, ignore_errors=True)
-        copy_tree(root)
-        if not apply_fault(root, row):
-            sys.exit(f"faults: fault {row['id']} could not be applied, anchor '{row['anchor']}' not found in {row['file']}")
-        log(f"fault {row['id']}: {row['file']} {row['operator']} '{row['original']}' -> '{row['replacement']}', running {row['check']}")
-        start = time.time()
+def run_one(args, row):
+    root = os.path.abspath(os.path.join(args.build, f"fault{row['id']}"))
+    shutil.rmtree(root, ignore_errors=True)
+    copy_tree(root)
+    if not apply_fault(root, row):
+        return row, None, f"anchor '{row['anchor']}' not found in {row['file']}"
+    log(f"fault {row['id']}: {row['file']} {row['operator']} '{row['original']}' -> '{row['replacement']}', running {row['check']}")
+    start = time.time()
+    try:
         result = subprocess.run(["make", "-C", root, row["check"], f"BUILD={root}/build"],
                                 capture_output=True, text=True, timeout=args.timeout)
-        seconds = time.time() - start
-        with open(os.path.join(root, "check.log"), "w") as handle:
-            handle.write(result.stdout + result.stderr)
-        if result.returncode == 0:
-            log(f"fault {row['id']}: NOT caught by {row['check']} ({seconds:.0f} s)")
-            survivors.append(row["id"])
-        else:
-            log(f"fault {row['id']}: caught by {row['check']} ({seconds:.0f} s)")
+    except subprocess.TimeoutExpired:
+        return row, None, f"{row['check']} timed out after {args.timeout} s"
+    with open(os.path.join(root, "check.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    return row, result.returncode != 0, f"{time.time() - start:.0f} s"
+
+
+def run(args):
+    table = read_table()
+    rows = [r for r in table if r["status"] == "live"]
+    if len(rows) < 3:
+        sys.exit(f"faults: table has {len(rows)} live rows, at least 3 are required")
+    # Rows that no check can reach stay listed with their status and are
+    # reported here, never run as if caught
+    for row in table:
+        if row["status"] != "live":
+            log(f"fault {row['id']}: listed as {row['status']}, not run ({row['file']})")
+
+    # Each fault runs in its own copy, so the copies run side by side
+    survivors, broken = [], []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for row, caught, note in pool.map(lambda r: run_one(args, r), rows):
+            if caught is None:
+                log(f"fault {row['id']}: FAIL, {note}")
+                broken.append(row["id"])
+            elif caught:
+                log(f"fault {row['id']}: caught by {row['check']} ({note})")
+            else:
+                log(f"fault {row['id']}: NOT caught by {row['check']} ({note})")
+                survivors.append(row["id"])
+    if broken:
+        sys.exit(f"faults: could not run {', '.join(broken)}")
     if survivors:
         sys.exit(f"faults: survived {', '.join(survivors)}")
-    log(f"all {len(rows)} planted faults caught")
+    log(f"all {len(rows)} live planted faults caught")
 
 
 def main():
@@ -194,7 +228,8 @@ def main():
     draw_parser.add_argument("files", nargs="*")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--build", default="build/faults")
-    run_parser.add_argument("--timeout", type=int, default=900)
+    run_parser.add_argument("--timeout", type=int, default=1500)
+    run_parser.add_argument("--jobs", type=int, default=6)
     args = parser.parse_args()
     {"draw": draw, "run": run}[args.command](args)
 

@@ -1,10 +1,7 @@
 // Engine core
 
 module otf_engine #(
-  // verilator lint_off UNUSEDPARAM
-  // IMAGE selects the network, which sits outside this core.
   parameter int IMAGE    = 0,
-  // verilator lint_on UNUSEDPARAM
   parameter int TRIPLETS = 10
 ) (
   input  logic         clk,
@@ -20,7 +17,8 @@ module otf_engine #(
   input  logic         tbl_we,
   input  logic [23:0]  tbl_addr,
   // verilator lint_off UNUSEDSIGNAL
-  // Tables and configuration registers are at most 18 bits wide.
+  // Tables and configuration registers are at most 18 bits wide, and only
+  // the network's range check reads the rest.
   input  logic [31:0]  tbl_wdata,
   // verilator lint_on UNUSEDSIGNAL
   output logic         tbl_ack,
@@ -41,10 +39,12 @@ module otf_engine #(
   localparam int TRIPLET_DEPTH = 10;
   localparam int TREE_LEVELS   = 4;
   localparam int SORTER_DEPTH  = 6;
+  localparam int NETWORK_DEPTH = 9;
   localparam int LAUNCH        = INPUT_STAGES + REFSEL_DEPTH;
   localparam int ROOT          = LAUNCH + PREP_DEPTH + FANOUT_HOPS + TRIPLET_DEPTH + TREE_LEVELS;
   localparam int SORT_IN       = ROOT + 1;
-  localparam int ENGINE_DEPTH  = SORT_IN + SORTER_DEPTH + 1;
+  localparam int SORT_OUT      = SORT_IN + SORTER_DEPTH;
+  localparam int ENGINE_DEPTH  = SORT_OUT + 1 + (IMAGE == 1 ? NETWORK_DEPTH : 0);
 
   localparam int GROUP   = 4;
   localparam int GROUPS  = (TRIPLETS + GROUP - 1) / GROUP;
@@ -53,6 +53,10 @@ module otf_engine #(
 
   if (TRIPLETS < 1 || TRIPLETS > 16) begin : g_check_triplets
     $error("otf_engine supports 1 to 16 triplets");
+  end
+
+  if (IMAGE != 0 && IMAGE != 1) begin : g_check_image
+    $error("otf_engine IMAGE must be 0 (prompt) or 1 (displaced)");
   end
 
   // The held stubs cover launches up to cycle 5 after the crossing.
@@ -190,7 +194,8 @@ module otf_engine #(
     TABLE_LOOKUP,
     TABLE_LOOKUP_WAIT,
     TABLE_INJECT,
-    TABLE_TRIPLET
+    TABLE_TRIPLET,
+    TABLE_NETWORK
   } table_state_t;
 
   table_state_t table_state;
@@ -201,16 +206,21 @@ module otf_engine #(
   logic         root_ack;
   logic [31:0]  root_rdata;
   logic [7:0]   lookup_code [2];
+  logic         network_ack;
+  logic         network_err;
+  logic [31:0]  network_rdata;
 
   logic is_priority;
   logic is_pt;
   logic is_mean;
   logic is_pattern;
+  logic is_network;
 
   assign is_priority = tbl_addr[23:4] == 20'h00020;
   assign is_pt       = tbl_addr[23:6] == 18'h00009;
   assign is_mean     = tbl_addr[23:12] == 12'h001 && 32'(tbl_addr[11:7]) < TRIPLETS && tbl_addr[6:3] < 4'd12;
   assign is_pattern  = tbl_addr[23:20] == 4'h1 && 32'(tbl_addr[19:14]) < TRIPLETS && tbl_addr[13:10] < 4'd12;
+  assign is_network  = IMAGE == 1 && tbl_addr[23:8] == 16'h0020;
 
   assign inject       = table_state == TABLE_INJECT && prep_tag[PREP_DEPTH] == 2'd2;
 
@@ -228,6 +238,7 @@ module otf_engine #(
             else if (is_pt && tbl_we)       table_state <= TABLE_LOCAL;
             else if (is_pt)                 table_state <= TABLE_LOOKUP;
             else if (is_mean || is_pattern) table_state <= TABLE_INJECT;
+            else if (is_network)            table_state <= TABLE_NETWORK;
             else begin
               tbl_ack   <= 1'b1;
               tbl_err   <= 1'b1;
@@ -258,6 +269,13 @@ module otf_engine #(
           if (root_ack) begin
             tbl_ack     <= 1'b1;
             tbl_rdata   <= root_rdata;
+            table_state <= TABLE_IDLE;
+          end
+        TABLE_NETWORK:
+          if (network_ack) begin
+            tbl_ack     <= 1'b1;
+            tbl_err     <= network_err;
+            tbl_rdata   <= network_rdata;
             table_state <= TABLE_IDLE;
           end
         default:
@@ -465,6 +483,7 @@ module otf_engine #(
 
   logic        sort_valid;
   logic [62:0] sort_words;
+  logic [44:0] sort_serial;
 
   otf_sorter u_sorter (
     .clk           (clk),
@@ -472,7 +491,8 @@ module otf_engine #(
     .in_valid      (valid_chain[SORT_IN]),
     .in_candidates (sort_candidates),
     .out_valid     (sort_valid),
-    .out_candidates(sort_words)
+    .out_candidates(sort_words),
+    .out_serial    (sort_serial)
   );
 
   // hold class and pT code of each reference hit until the sorter is done
@@ -487,24 +507,92 @@ module otf_engine #(
     for (int s = 2; s <= CODE_HOLD; s++) code_chain[s] <= code_chain[s - 1];
   end
 
-  // Output words
+  // pick the pT code of each output candidate's class
+  logic [7:0] sort_pt [3];
 
-  always_ff @(posedge clk) begin
-    if (rst) out_valid <= 1'b0;
-    else     out_valid <= sort_valid;
-    out_bx <= bx_chain[ENGINE_DEPTH - 1];
+  always_comb begin
     for (int j = 0; j < 3; j++) begin
-      logic [20:0] c;
-      logic [7:0]  pt;
-      c  = sort_words[21 * j +: 21];
-      pt = 8'd0;
+      sort_pt[j] = 8'd0;
       for (int k = 0; k < 4; k++) begin
         logic [13:0] code;
         code = code_chain[CODE_HOLD][14 * k +: 14];
-        if (code[13:8] == c[20:15]) pt = pt | code[7:0];
+        if (code[13:8] == sort_words[21 * j + 15 +: 6]) sort_pt[j] = sort_pt[j] | code[7:0];
       end
-      out_words[32 * j +: 32] <= c[0] ? {c[20:15], c[14:11], c[10:1], pt, 4'd0} : 32'd0;
     end
+  end
+
+  // Output words
+
+  always_ff @(posedge clk) out_bx <= bx_chain[ENGINE_DEPTH - 1];
+
+  if (IMAGE == 0) begin : g_prompt
+    // verilator lint_off UNUSEDSIGNAL
+    // Only the network reads the candidates one at a time.
+    logic [44:0] unused_serial;
+    // verilator lint_on UNUSEDSIGNAL
+    assign unused_serial = sort_serial;
+
+    assign network_ack   = 1'b0;
+    assign network_err   = 1'b0;
+    assign network_rdata = 32'd0;
+
+    always_ff @(posedge clk) begin
+      if (rst) out_valid <= 1'b0;
+      else     out_valid <= sort_valid;
+      for (int j = 0; j < 3; j++) begin
+        logic [20:0] c;
+        c = sort_words[21 * j +: 21];
+        out_words[32 * j +: 32] <= c[0] ? {c[20:15], c[14:11], c[10:1], sort_pt[j], 4'd0} : 32'd0;
+      end
+    end
+  end else begin : g_displaced
+    // Keep the stub phis of the last 16 crossings in distributed RAM, one
+    // entry per crossing taken, read back one cycle before the crossing
+    // leaves the sorter into a register that holds it while its three
+    // candidates are taken. The entry is counted, not taken from bx mod 16,
+    // because at the orbit wrap bx mod 16 reuses an entry after 12 crossings.
+    logic [239:0] phi_copy [16];
+    logic [239:0] phi_write;
+    logic [239:0] phi_read;
+    logic [3:0]   phi_entry;
+    logic [3:0]   entry_chain [2:SORT_OUT - 1];
+
+    initial phi_entry = '0;
+
+    for (genvar s = 0; s < 24; s++) begin : g_phi
+      assign phi_write[10 * s +: 10] = input_stubs[16 * s +: 10];
+    end
+
+    always_ff @(posedge clk) begin
+      // The entry is held like the crossing number, for the three cycles
+      // that follow the crossing's input cycle
+      if (input_valid) begin
+        phi_copy[phi_entry] <= phi_write;
+        phi_entry           <= phi_entry + 4'd1;
+        entry_chain[2]      <= phi_entry;
+      end
+      for (int s = 3; s <= SORT_OUT - 1; s++) entry_chain[s] <= entry_chain[s - 1];
+      phi_read <= phi_copy[entry_chain[SORT_OUT - 1]];
+    end
+
+    otf_network u_network (
+      .clk          (clk),
+      .rst          (rst),
+      .in_valid     (sort_valid),
+      .in_candidate (sort_serial),
+      .in_charge    ({sort_pt[2][7], sort_pt[1][7], sort_pt[0][7]}),
+      .in_phis      (phi_read),
+      .out_valid    (out_valid),
+      .out_words    (out_words),
+      .reg_req      (tbl_req && table_state == TABLE_IDLE && is_network),
+      .reg_we       (tbl_we),
+      .reg_addr     (tbl_addr),
+      .reg_wdata    (tbl_wdata),
+      .reg_ack      (network_ack),
+      .reg_err      (network_err),
+      .reg_rdata    (network_rdata),
+      .config_clear (config_clear)
+    );
   end
 
 endmodule

@@ -6,7 +6,8 @@ module otf_sorter (
   input  logic         in_valid,
   input  logic [219:0] in_candidates,
   output logic         out_valid,
-  output logic [62:0]  out_candidates
+  output logic [62:0]  out_candidates,
+  output logic [44:0]  out_serial
 );
 
   // verilator lint_off UNUSEDPARAM
@@ -39,6 +40,7 @@ module otf_sorter (
   logic [N*N-1:0] shares_q;
   logic [N-1:0]   valid_q;
   logic [N*21-1:0] word_q;
+  logic [N*24-1:0] mask_q;
 
   // compare ranks and stub use of every pair
   always_ff @(posedge clk) begin
@@ -46,11 +48,13 @@ module otf_sorter (
     logic [N*N-1:0] shares;
     logic [N-1:0]   valid;
     logic [N*21-1:0] word;
+    logic [N*24-1:0] mask;
     for (int i = 0; i < N; i++) begin
       logic [54:0] a;
       a = candidate_q[55 * i +: 55];
       valid[i] = a[54];
       word[21 * i +: 21] = {a[39:34], a[53:50], a[9:0], a[54]};
+      mask[24 * i +: 24] = a[33:10];
       for (int k = 0; k < N; k++) begin
         logic [54:0] b;
         logic        shared;
@@ -69,6 +73,7 @@ module otf_sorter (
     shares_q <= shares;
     valid_q  <= valid;
     word_q   <= word;
+    mask_q   <= mask;
   end
 
   // Keep greedily in rank order. Three passes settle every rank, since rank
@@ -79,6 +84,7 @@ module otf_sorter (
   logic [N-1:0]    valid_qq;
   logic [N*N-1:0]  beats_qq;
   logic [N*21-1:0] word_qq;
+  logic [N*24-1:0] mask_qq;
 
   always_ff @(posedge clk) begin
     logic [N-1:0]   kept;
@@ -99,11 +105,13 @@ module otf_sorter (
     valid_qq     <= valid_q;
     beats_qq     <= beats_q;
     word_qq      <= word_q;
+    mask_qq      <= mask_q;
   end
 
   logic [N-1:0]    kept_q;
   logic [N*N-1:0]  beats_kept_q;
   logic [N*21-1:0] word_kept_q;
+  logic [N*24-1:0] mask_kept_q;
 
   always_ff @(posedge clk) begin
     logic [N-1:0] kept;
@@ -115,12 +123,14 @@ module otf_sorter (
     kept_q       <= kept;
     beats_kept_q <= beats_qq;
     word_kept_q  <= word_qq;
+    mask_kept_q  <= mask_qq;
   end
 
   // place each kept candidate behind the kept ones above it
   logic [N-1:0]    shown_q;
   logic [N*2-1:0]  place_q;
   logic [N*21-1:0] word_qqq;
+  logic [N*24-1:0] mask_qqq;
 
   always_ff @(posedge clk) begin
     logic [N-1:0]   shown;
@@ -136,16 +146,39 @@ module otf_sorter (
     shown_q  <= shown;
     place_q  <= place;
     word_qqq <= word_kept_q;
+    mask_qqq <= mask_kept_q;
   end
 
   // drive the three outputs
-  always_ff @(posedge clk) begin
-    logic [62:0] words;
+  logic [62:0] words;
+  logic [71:0] masks;
+
+  always_comb begin
     words = 63'd0;
+    masks = 72'd0;
     for (int j = 0; j < 3; j++)
       for (int k = 0; k < N; k++)
         if (shown_q[k] && place_q[2 * k +: 2] == 2'(j)) words[21 * j +: 21] = words[21 * j +: 21] | word_qqq[21 * k +: 21];
-    out_candidates <= words;
+    for (int j = 0; j < 3; j++)
+      for (int k = 0; k < N; k++)
+        if (shown_q[k] && place_q[2 * k +: 2] == 2'(j)) masks[24 * j +: 24] = masks[24 * j +: 24] | mask_qqq[24 * k +: 24];
+  end
+
+  always_ff @(posedge clk) out_candidates <= words;
+
+  // Send the outputs with their stub-use masks once more, one per cycle
+  // from output 0 in the out_valid cycle, for the network.
+  logic [44:0] serial_next [1:2];
+
+  always_ff @(posedge clk) begin
+    if (valid_pipe[4]) begin
+      out_serial     <= {masks[23:0], words[20:0]};
+      serial_next[1] <= {masks[47:24], words[41:21]};
+      serial_next[2] <= {masks[71:48], words[62:42]};
+    end else begin
+      out_serial     <= serial_next[1];
+      serial_next[1] <= serial_next[2];
+    end
   end
 
 endmodule

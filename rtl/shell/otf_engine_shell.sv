@@ -66,7 +66,7 @@ module otf_engine_shell #(
   // boundary register and one write register, and the write edge itself.
   localparam int SHELL_DEPTH = 8;
 
-  localparam int D_MIN = 2;
+  localparam int D_MIN = 4;
   localparam int D_MAX = 12;
   localparam int L_MAX = 23;
 

@@ -196,15 +196,14 @@ module otf_playback (
   // Generate accepts. The pulse covers one whole crossing from slot 0, so
   // the accept sampler first sees it in slot 1, like a backplane accept.
   // The phase counts the crossings since the orbit marker that started the
-  // generator, modulo the period, and is formed for the next crossing.
+  // generator, modulo the period. The accept of the next crossing is worked
+  // out over the three slots of this one, a register between each step.
   logic       generating;
   logic       starting;
+  logic       wrap;
   logic [8:0] phase;
   logic [8:0] next_phase;
   logic       fire;
-
-  assign starting   = !generating && generator_enable && bx == 12'(otf_pkg::ORBIT - 1);
-  assign next_phase = starting || phase == accept_period - 9'd1 ? '0 : phase + 9'd1;
 
   always_comb begin
     fire = 1'b0;
@@ -215,14 +214,26 @@ module otf_playback (
   always_ff @(posedge clk) begin
     if (rst || !aligned) begin
       generating <= 1'b0;
+      starting   <= 1'b0;
+      wrap       <= 1'b0;
       accept     <= 1'b0;
       phase      <= '0;
+      next_phase <= '0;
       generated  <= '0;
-    end else if (slot == 2'd2) begin
-      generating <= starting || (generating && generator_enable);
-      phase      <= next_phase;
-      accept     <= (starting || (generating && generator_enable)) && fire;
-      if ((starting || (generating && generator_enable)) && fire) generated <= generated + 16'd1;
+    end else begin
+      case (slot)
+        2'd0: begin
+          starting <= !generating && generator_enable && bx == 12'(otf_pkg::ORBIT - 1);
+          wrap     <= phase == accept_period - 9'd1;
+        end
+        2'd1: next_phase <= starting || wrap ? '0 : phase + 9'd1;
+        default: begin
+          generating <= starting || (generating && generator_enable);
+          phase      <= next_phase;
+          accept     <= (starting || (generating && generator_enable)) && fire;
+          if ((starting || (generating && generator_enable)) && fire) generated <= generated + 16'd1;
+        end
+      endcase
     end
   end
 

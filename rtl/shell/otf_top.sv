@@ -73,13 +73,14 @@ module otf_top #(
   // Watch for clock loss and sequence the clocks
   logic [3:0]  link_aligned;
   logic        gap_written;
-  logic        loss_pending, record_ready;
+  logic        loss_pending;
   logic [31:0] loss_duration;
   logic [3:0]  recovery_mask;
   logic        monitor_req, monitor_we, monitor_ack, monitor_err;
   logic [23:0] monitor_addr;
   logic [31:0] monitor_wdata, monitor_rdata;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   otf_monitor #(
     .STEADY     (STEADY),
     .LOCK_HOLD  (LOCK_HOLD),
@@ -94,7 +95,7 @@ module otf_top #(
     .engine_hold, .left_hold, .right_hold, .out_hold,
     .link_aligned,
     .gap_written,
-    .loss_pending, .record_ready, .loss_duration, .recovery_mask,
+    .loss_pending, .record_ready(), .loss_duration, .recovery_mask,
     .reg_req      (monitor_req),
     .reg_we       (monitor_we),
     .reg_addr     (monitor_addr),
@@ -103,9 +104,8 @@ module otf_top #(
     .reg_err      (monitor_err),
     .reg_rdata    (monitor_rdata)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  // Stand in for the readout until it is wired
-  assign gap_written   = 1'b0;
 
   // Build domain resets
   logic [6:0] reset_request;
@@ -224,6 +224,9 @@ module otf_top #(
   );
 
   // Carry the register bus into the osc_clk domain
+  logic        osc_cdc_req, osc_cdc_we;
+  logic [23:0] osc_cdc_addr;
+  logic [31:0] osc_cdc_wdata;
   logic        osc_req, osc_we, osc_ack, osc_err;
   logic [23:0] osc_addr;
   logic [31:0] osc_wdata, osc_rdata;
@@ -243,16 +246,26 @@ module otf_top #(
     .m_pulse (config_clear),
     .s_clk   (osc_clk),
     .s_rst   (readout_rst),
-    .s_req   (osc_req),
-    .s_we    (osc_we),
-    .s_addr  (osc_addr),
-    .s_wdata (osc_wdata),
+    .s_req   (osc_cdc_req),
+    .s_we    (osc_cdc_we),
+    .s_addr  (osc_cdc_addr),
+    .s_wdata (osc_cdc_wdata),
     .s_ack   (osc_ack),
     .s_err   (osc_err),
     .s_rdata (osc_rdata),
     .s_pulse (osc_config_clear)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Register the request next to the units, so that their decode does not
+  // start at the bus crossing. The crossing holds address and data until the
+  // answer, so the copies hold still as well.
+  always_ff @(posedge osc_clk) begin
+    osc_req   <= osc_cdc_req && !readout_rst;
+    osc_we    <= osc_cdc_we;
+    osc_addr  <= osc_cdc_addr;
+    osc_wdata <= osc_cdc_wdata;
+  end
 
   // Decode the osc_clk units: readout 0x300, MAC 0x320, monitor 0x340. An
   // address beyond them is refused a cycle after the request.
@@ -431,9 +444,6 @@ module otf_top #(
     .config_clear(engine_config_clear)
   );
 
-  assign ext_ack   = play_ack;
-  assign ext_err   = play_err;
-  assign ext_rdata = play_rdata;
 
   // Send the output link
   logic [7:0] out_serial;
@@ -494,21 +504,57 @@ module otf_top #(
 
   assign mdio = mdio_oe ? mdio_out : 1'bz;
 
-  // Stand in for the readout until it is wired
-  assign frame_ready       = 1'b0;
-  assign frame_word        = '0;
-  assign readout_osc_ack   = 1'b0;
-  assign readout_osc_err   = 1'b0;
-  assign readout_osc_rdata = '0;
+  // Build events on accepts and queue them for the MAC
+  logic        readout_engine_req, readout_engine_ack, readout_engine_err;
+  logic [31:0] readout_engine_rdata;
 
-  // Leave the level-1 accept and the readout taps without a user until the
-  // event builder is wired
+  assign readout_engine_req = ext_req && ext_addr[23:5] == 19'h20;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_inputs;
-  assign unused_inputs = ^{l1a, internal_accept, taken_valid, taken_bx, taken_stubs, taken_mask,
-                           done_valid, done_bx, done_words, loss_pending, record_ready, loss_duration,
-                           readout_osc_req, frame_read};
-  /* verilator lint_on UNUSEDSIGNAL */
+  otf_readout readout (
+    .engine_clk,
+    .engine_rst,
+    .slot               (engine_slot),
+    .bx                 (engine_bx),
+    .aligned            (engine_aligned),
+    .crossing_valid     (taken_valid),
+    .crossing_bx        (taken_bx),
+    .crossing_stubs     (taken_stubs),
+    .crossing_mask      (taken_mask),
+    .result_valid       (done_valid),
+    .result_bx          (done_bx),
+    .result_words       (done_words),
+    .l1a                (l1a || internal_accept),
+    .gap_written,
+    .engine_reg_req     (readout_engine_req),
+    .engine_reg_we      (ext_we),
+    .engine_reg_addr    (ext_addr),
+    .engine_reg_wdata   (ext_wdata),
+    .engine_reg_ack     (readout_engine_ack),
+    .engine_reg_err     (readout_engine_err),
+    .engine_reg_rdata   (readout_engine_rdata),
+    .engine_config_clear,
+    .osc_clk,
+    .osc_rst            (readout_rst),
+    .loss_pending,
+    .loss_duration,
+    .recovery_mask,
+    .frame_ready,
+    .frame_word,
+    .frame_read,
+    .osc_reg_req        (readout_osc_req),
+    .osc_reg_we         (osc_we),
+    .osc_reg_addr       (osc_addr),
+    .osc_reg_wdata      (osc_wdata),
+    .osc_reg_ack        (readout_osc_ack),
+    .osc_reg_err        (readout_osc_err),
+    .osc_reg_rdata      (readout_osc_rdata),
+    .osc_config_clear
+  );
+
+  // Merge the answers of the extension port
+  assign ext_ack   = play_ack || readout_engine_ack;
+  assign ext_err   = (play_ack && play_err) || (readout_engine_ack && readout_engine_err);
+  assign ext_rdata = play_ack ? play_rdata : readout_engine_rdata;
+
 
 endmodule

@@ -482,6 +482,7 @@ module tb_engine_shell;
 
     $display("tb_engine_shell: range checks on D and L");
     expect_write(24'h000101, 32'd1, 1'b1);
+    expect_write(24'h000101, 32'd3, 1'b1);
     expect_write(24'h000101, 32'd13, 1'b1);
     expect_write(24'h000101, 32'(L_DEFAULT - e), 1'b1);
     expect_write(24'h000102, 32'd24, 1'b1);
@@ -531,7 +532,7 @@ module tb_engine_shell;
     $display("tb_engine_shell: new offsets while running");
     set_offsets(9, 23);
     wait_crossings(80);
-    set_offsets(2, 2 + e + 1);
+    set_offsets(4, 4 + e + 1);
     wait_crossings(80);
 
     $display("tb_engine_shell: configuration clear");

@@ -6,18 +6,21 @@ module tb_top;
 
   parameter int IMAGE = 0;
   parameter int TRIPLETS = 10;
+  parameter int LINK_WAIT = 2048;
 
   localparam real CROSSING = 25000.0;
   localparam real BIT = CROSSING / 14.0;
   localparam real FIRST_CROSSING = 100000.0;
   localparam real LATENCY_TOLERANCE = 100.0;
   localparam real PI = 3.14159265358979;
+  localparam int  ACCEPT_DELAY = 500;
 
   localparam logic [23:0] RESET_CONTROL = 24'h000003;
   localparam logic [23:0] DOMAIN_STATUS = 24'h000004;
   localparam logic [23:0] ENGINE_STATUS = 24'h000100;
   localparam logic [23:0] LINK_STATUS   = 24'h000104;
   localparam logic [23:0] CRC_ERRORS    = 24'h000108;
+  localparam logic [23:0] FRAMES_SENT   = 24'h000327;
 
   // Pins
   logic       bx_clk;
@@ -93,6 +96,21 @@ module tb_top;
   int          host_done_index;
   real         reset_lag;
 
+  // Accepts and readout
+  string       accept_mode;
+  int          accept_start;
+  int          accept_end;
+  int          overload_crossings;
+  int          recovery_crossings;
+  int          drain_limit;
+  int          accept_seed;
+  int          accept_file;
+  int unsigned accepts_driven;
+  logic        accepts_done;
+  real         last_accept_time;
+
+  `include "tb_recovery.svh"
+
   // Count a failure
   task automatic fail(input string message);
     errors++;
@@ -120,6 +138,8 @@ module tb_top;
   endfunction
 
   function automatic logic [13:0] word_of(input int index, input int link, input int lane);
+    if (link_held[link])
+      return 14'h0;
     if (index >= lead_crossings && index < lead_crossings + crossings)
       return lane_word[(index - lead_crossings) * 32 + link * 8 + lane];
     return empty_word(bx_of(index), lane);
@@ -448,7 +468,7 @@ module tb_top;
     bx_clk = 1'b0;
     #(FIRST_CROSSING);
     forever begin
-      bx_clk = 1'b1;
+      bx_clk = !bx_stopped;
       crossing_index++;
       #(CROSSING / 2.0);
       bx_clk = 1'b0;
@@ -456,11 +476,10 @@ module tb_top;
     end
   end
 
-  // Backplane marker and accept
+  // Backplane orbit marker
   initial begin
     int delay;
     orbit = 1'b0;
-    l1a = 1'b0;
     if (!$value$plusargs("backplane_seed=%d", backplane_seed))
       backplane_seed = 11;
     wait (case_ready);
@@ -472,6 +491,134 @@ module tb_top;
       orbit = (bx_of(crossing_index) == 0);
     end
   end
+
+  // Accept pattern of a crossing
+  function automatic logic accept_wanted(input int index, input int rule_start, input logic overload);
+    if (index < accept_start || index >= accept_end)
+      return 1'b0;
+    if (overload)
+      return (index - accept_start) % 3 == 0;
+    if (index < rule_start)
+      return 1'b0;
+    case ((index - rule_start) % 240)
+      0, 3, 120, 123: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Level-1 accepts, one crossing high, changing 1.0 to 6.0 ns after the crossing edge
+  initial begin : accept_source
+    int    delay;
+    int    index;
+    int    rule_start;
+    logic  overload;
+    logic  want;
+    string path;
+    l1a = 1'b0;
+    accepts_driven = 0;
+    accepts_done = 1'b0;
+    accept_start = -1;
+    accept_end = -1;
+    accept_file = 0;
+    last_accept_time = 0.0;
+    if (!$value$plusargs("accepts=%s", accept_mode))
+      accept_mode = "none";
+    if (!$value$plusargs("accept_seed=%d", accept_seed))
+      accept_seed = 13;
+    if (!$value$plusargs("overload_crossings=%d", overload_crossings))
+      overload_crossings = 1200;
+    if (!$value$plusargs("recovery_crossings=%d", recovery_crossings))
+      recovery_crossings = 960;
+    if (!$value$plusargs("drain_limit=%d", drain_limit))
+      drain_limit = 20000;
+    wait (case_ready);
+    if (accept_mode != "none" && accept_mode != "rule" && accept_mode != "overload") begin
+      fail({"unknown +accepts=", accept_mode});
+      accept_mode = "none";
+    end
+    if ($value$plusargs("accepts_out=%s", path)) begin
+      accept_file = $fopen(path, "w");
+      if (accept_file == 0)
+        fail({"cannot write ", path});
+    end
+    if (accept_mode == "none")
+      accepts_done = 1'b1;
+
+    // Wait for the control block to place the first accept
+    while (!accepts_done && accept_start < 0)
+      @(posedge bx_clk);
+    overload = (accept_mode == "overload");
+    rule_start = accept_start;
+    if (!accepts_done)
+      $display("top: %s accepts from crossing %0d", accept_mode, accept_start);
+    while (!accepts_done) begin
+      @(posedge bx_clk);
+      index = crossing_index;
+
+      // Let the readout drain, then follow the rule for a while
+      if (overload && index >= accept_start + overload_crossings) begin
+        overload = 1'b0;
+        $display("top: overload ended at crossing %0d after %0d accepts, waiting for the readout to drain",
+                 index, accepts_driven);
+        wait_readout_idle(index + drain_limit);
+        rule_start = crossing_index + 1;
+        accept_end = rule_start + recovery_crossings;
+        $display("top: accepts follow the rule from crossing %0d to %0d", rule_start, accept_end - 1);
+        continue;
+      end
+      if (index >= accept_end) begin
+        accepts_done = 1'b1;
+        $display("top: %0d accepts driven, the last before crossing %0d", accepts_driven, accept_end);
+        continue;
+      end
+
+      want = accept_wanted(index, rule_start, overload);
+      accept_seed = (accept_seed * 1103515245 + 12345) & 32'h7fffffff;
+      delay = 1000 + (accept_seed >> 8) % 5001;
+      #(delay);
+      l1a = want;
+      if (want) begin
+        accepts_driven++;
+        last_accept_time = $realtime;
+        if (accept_file != 0 && overload)
+          $fwrite(accept_file, "%0d %0d overload\n", index, bx_of(index));
+        else if (accept_file != 0)
+          $fwrite(accept_file, "%0d %0d rule\n", index, bx_of(index));
+      end
+    end
+    if (accept_file != 0)
+      $fclose(accept_file);
+  end
+
+  // Log the readout counters for the readout checker
+  task automatic read_readout_counters();
+    string       names [9];
+    logic [23:0] addresses [9];
+    logic [31:0] value;
+    logic        ok;
+    names = '{"FRAMES_SENT", "ACCEPT_COUNT", "EVENTS_SENT", "GAP_RECORDS_SENT", "FIFO_LEVEL",
+              "EVENTS_WRITTEN", "EVENTS_DROPPED", "ACCEPTS_UNSERVED", "AGE_MAX"};
+    addresses = '{FRAMES_SENT, 24'h000300, 24'h000301, 24'h000302, 24'h000305, 24'h000401, 24'h000402,
+                  24'h000403, 24'h000407};
+    for (int entry = 0; entry < 9; entry++) begin
+      host_read(addresses[entry], value, ok);
+      if (ok)
+        $display("top: readout %s = %0d", names[entry], value);
+      if (ok && addresses[entry] == FRAMES_SENT && value != rgmii.frame_count)
+        fail($sformatf("FRAMES_SENT reads %0d, the receiver counted %0d frames", value, rgmii.frame_count));
+    end
+  endtask
+
+  // Wait until the RGMII transmitter has been quiet for 100 crossings after the last accept
+  task automatic wait_readout_idle(input int limit);
+    real quiet;
+    quiet = 100.0 * CROSSING;
+    while (($realtime - rgmii.last_activity < quiet || $realtime - last_accept_time < quiet)
+           && crossing_index < limit)
+      @(posedge bx_clk);
+    if (crossing_index >= limit)
+      fail($sformatf("the readout was still sending at crossing %0d", limit));
+  endtask
 
   // Local oscillator with slow drift
   initial begin
@@ -526,7 +673,7 @@ module tb_top;
   // Clock-loss monitor times shortened for simulation
   otf_top #(
     .IMAGE(IMAGE), .TRIPLETS(TRIPLETS),
-    .STEADY(1024), .LOCK_HOLD(512), .PLL_TIMEOUT(8192), .PLL_RESET(64), .LINK_WAIT(2048),
+    .STEADY(1024), .LOCK_HOLD(512), .PLL_TIMEOUT(8192), .PLL_RESET(64), .LINK_WAIT(LINK_WAIT),
     .PHY_RESET_CYCLES(1000)
   ) dut (
     .bx_clk       (bx_clk),
@@ -568,6 +715,12 @@ module tb_top;
   out_link_receiver receiver (
     .bx_clk (bx_clk),
     .lanes  (out_tx)
+  );
+
+  rgmii_receiver rgmii (
+    .txc    (rgmii_txc),
+    .txd    (rgmii_txd),
+    .tx_ctl (rgmii_tx_ctl)
   );
 
   // Check every output frame
@@ -660,6 +813,7 @@ module tb_top;
       want[2] = expected_of(index, 5 + 3 * window_link);
       alternative = (data == {want[2], want[1], want[0]});
     end
+    recovery_check(index, data, frame_time, match, alternative);
     if (!match && !alternative)
       fail($sformatf("BX %0d candidates %08h %08h %08h, expected %08h %08h %08h",
                      bx, data[31:0], data[63:32], data[95:64],
@@ -852,6 +1006,11 @@ module tb_top;
     end
     $display("top: host.hex played and answered by crossing %0d, checks start at crossing %0d",
              host_done_index, first_check_index);
+
+    // Accept crossings whose whole window lies in the checked range
+    if (!$value$plusargs("accept_end=%d", accept_end))
+      accept_end = (accept_mode == "overload") ? total : lead_crossings + crossings + ACCEPT_DELAY;
+    accept_start = first_check_index + ACCEPT_DELAY + 2;
     foreach (injected_index[entry])
       for (int index = host_done_index; index < lead_crossings + crossings; index++)
         if (bx_of(index) == injected_index[entry]) begin
@@ -914,7 +1073,7 @@ module tb_top;
       reset_lag = 0.0;
       while (checked < 10 && crossing_index < first_check_index + 200)
         @(posedge bx_clk);
-      for (int attempt = 0; attempt < 3 && (parity_seen[0] == 0 || parity_seen[1] == 0); attempt++) begin
+      for (int attempt = 0; attempt < 8 && (parity_seen[0] == 0 || parity_seen[1] == 0); attempt++) begin
         out_reset_losses = receiver.lock_losses + receiver.bx_losses;
         out_reset_pending = 1'b1;
         reset_at_parity(32'h20, (parity_seen[0] == 0) ? 0 : 1, landed);
@@ -933,9 +1092,20 @@ module tb_top;
       check_until = (crossing_index > lead_crossings + crossings) ? crossing_index : lead_crossings + crossings;
     end
 
+    recovery_scenarios();
+
     // Let the last frames out
     while (crossing_index < check_until + l_value + 30)
       @(posedge bx_clk);
+
+    // Let the readout drain after the last accept, then read its counters
+    if (accept_mode != "none") begin
+      while (!accepts_done)
+        @(posedge bx_clk);
+      wait_readout_idle(crossing_index + drain_limit);
+      $display("top: readout quiet at crossing %0d", crossing_index);
+      read_readout_counters();
+    end
 
     // Compare the CRC error counters
     if (scenario == "short") begin
@@ -1001,12 +1171,17 @@ module tb_top;
       if (usb.host_bytes.size() != 0 || usb.expect_bytes.size() != 0)
         fail($sformatf("usb has %0d host bytes unsent and %0d responses outstanding",
                        usb.host_bytes.size(), usb.expect_bytes.size()));
-      errors += usb.errors + receiver.edge_errors;
+      if (accept_mode != "none" && rgmii.frame_count == 0)
+        fail($sformatf("no readout frame arrived for %0d accepts, rgmii_txc made %0d edges",
+                       accepts_driven, rgmii.txc_edges));
+      errors += usb.errors + receiver.edge_errors + rgmii.errors();
       $display("top: %0d frames checked from BX %0d, %0d with two or more candidates, %0d with the reset link empty, %0d crossings in reset gaps",
                checked, first_check_bx, multiple, alternatives_used, gap_crossings);
       $display("top: %0d frames with three candidates", triples);
       $display("top: usb %0d bytes sent, %0d received, receiver lost word lock %0d times and BX lock %0d times",
                usb.sent_count, usb.received_count, receiver.lock_losses, receiver.bx_losses);
+      $display("top: readout %0d accepts driven, %0d frames of %0d bytes received, %0d RGMII errors",
+               accepts_driven, rgmii.frame_count, rgmii.byte_count, rgmii.errors());
       $display("top: %0d crossings simulated", crossing_index + 1);
       if (have_latency)
         $display("top: latency min %0.3f ns (%0.3f crossings), max %0.3f ns (%0.3f crossings)",

@@ -1,0 +1,86 @@
+// Latency buffer block, one DP16KD in 512 x 36
+
+module otf_readout_ram (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [8:0]  write_addr,
+  input  logic [35:0] write_data,
+  input  logic        read_enable,
+  input  logic        output_enable,
+  input  logic [8:0]  read_addr,
+  output logic [35:0] read_data
+);
+
+`ifdef SYNTHESIS
+
+  // Instantiate the block with its output register on, since inference
+  // leaves it off. Both output halves get the read enables and the one
+  // clock, so the data hold whichever port register drives them.
+  DP16KD #(
+    .DATA_WIDTH_A(36),
+    .DATA_WIDTH_B(36),
+    .REGMODE_A   ("OUTREG"),
+    .REGMODE_B   ("OUTREG"),
+    .RESETMODE   ("SYNC"),
+    .CSDECODE_A  ("0b000"),
+    .CSDECODE_B  ("0b000"),
+    .WRITEMODE_A ("NORMAL"),
+    .WRITEMODE_B ("NORMAL"),
+    .GSR         ("DISABLED")
+  ) u_block (
+    .CLKA(clk), .CEA(write_enable), .OCEA(output_enable), .RSTA(1'b0), .WEA(1'b1),
+    .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
+    .ADA0(1'b1), .ADA1(1'b1), .ADA2(1'b1), .ADA3(1'b1), .ADA4(1'b0),
+    .ADA5(write_addr[0]), .ADA6(write_addr[1]), .ADA7(write_addr[2]), .ADA8(write_addr[3]),
+    .ADA9(write_addr[4]), .ADA10(write_addr[5]), .ADA11(write_addr[6]), .ADA12(write_addr[7]),
+    .ADA13(write_addr[8]),
+    .DIA0(write_data[0]), .DIA1(write_data[1]), .DIA2(write_data[2]), .DIA3(write_data[3]),
+    .DIA4(write_data[4]), .DIA5(write_data[5]), .DIA6(write_data[6]), .DIA7(write_data[7]),
+    .DIA8(write_data[8]), .DIA9(write_data[9]), .DIA10(write_data[10]), .DIA11(write_data[11]),
+    .DIA12(write_data[12]), .DIA13(write_data[13]), .DIA14(write_data[14]), .DIA15(write_data[15]),
+    .DIA16(write_data[16]), .DIA17(write_data[17]),
+    .DOA0(read_data[0]), .DOA1(read_data[1]), .DOA2(read_data[2]), .DOA3(read_data[3]),
+    .DOA4(read_data[4]), .DOA5(read_data[5]), .DOA6(read_data[6]), .DOA7(read_data[7]),
+    .DOA8(read_data[8]), .DOA9(read_data[9]), .DOA10(read_data[10]), .DOA11(read_data[11]),
+    .DOA12(read_data[12]), .DOA13(read_data[13]), .DOA14(read_data[14]), .DOA15(read_data[15]),
+    .DOA16(read_data[16]), .DOA17(read_data[17]),
+    .CLKB(clk), .CEB(read_enable), .OCEB(output_enable), .RSTB(1'b0), .WEB(1'b0),
+    .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
+    .ADB0(1'b0), .ADB1(1'b0), .ADB2(1'b0), .ADB3(1'b0), .ADB4(1'b0),
+    .ADB5(read_addr[0]), .ADB6(read_addr[1]), .ADB7(read_addr[2]), .ADB8(read_addr[3]),
+    .ADB9(read_addr[4]), .ADB10(read_addr[5]), .ADB11(read_addr[6]), .ADB12(read_addr[7]),
+    .ADB13(read_addr[8]),
+    .DIB0(write_data[18]), .DIB1(write_data[19]), .DIB2(write_data[20]), .DIB3(write_data[21]),
+    .DIB4(write_data[22]), .DIB5(write_data[23]), .DIB6(write_data[24]), .DIB7(write_data[25]),
+    .DIB8(write_data[26]), .DIB9(write_data[27]), .DIB10(write_data[28]), .DIB11(write_data[29]),
+    .DIB12(write_data[30]), .DIB13(write_data[31]), .DIB14(write_data[32]), .DIB15(write_data[33]),
+    .DIB16(write_data[34]), .DIB17(write_data[35]),
+    .DOB0(read_data[18]), .DOB1(read_data[19]), .DOB2(read_data[20]), .DOB3(read_data[21]),
+    .DOB4(read_data[22]), .DOB5(read_data[23]), .DOB6(read_data[24]), .DOB7(read_data[25]),
+    .DOB8(read_data[26]), .DOB9(read_data[27]), .DOB10(read_data[28]), .DOB11(read_data[29]),
+    .DOB12(read_data[30]), .DOB13(read_data[31]), .DOB14(read_data[32]), .DOB15(read_data[33]),
+    .DOB16(read_data[34]), .DOB17(read_data[35])
+  );
+
+`else
+
+  // Model the block: the read enable loads the array latch, the output
+  // enable loads the output register, and both hold otherwise.
+  logic [35:0] memory [512];
+  logic [35:0] latch;
+
+  initial begin
+    for (int a = 0; a < 512; a++) memory[a] = '0;
+    latch     = '0;
+    read_data = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable) memory[write_addr] <= write_data;
+    if (read_enable) latch <= memory[read_addr];
+    if (output_enable) read_data <= latch;
+  end
+
+`endif
+
+endmodule

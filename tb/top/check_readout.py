@@ -1,0 +1,419 @@
+#!/usr/bin/env python3
+# Readout frames against the model
+
+import argparse
+import pathlib
+import re
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+from otf import readout, stimulus  # noqa: E402
+
+FIRST_EVENT_NUMBER = 1
+FIRST_IDENTIFICATION = 0
+QUEUE = 5
+RULE_FIFO_WORDS = 90
+PROGRESS = 100
+SHOWN = 20
+REGISTER = re.compile(r"^top: readout (\w+) = (\d+)")
+
+
+class Failures:
+    def __init__(self):
+        self.count = 0
+
+    def __call__(self, message):
+        self.count += 1
+        if self.count <= SHOWN:
+            print(f"check-readout: ERROR {message}", flush=True)
+
+
+def field_name(offset):
+    # Name the payload field at a byte offset of an event
+    if offset < 8:
+        return "header"
+    if offset < 56:
+        layer, stub = divmod((offset - 8) // 2, 2)
+        return f"stub {stub} of layer {layer}"
+    if offset < 68:
+        return f"candidate {(offset - 56) // 4}"
+    slot, rest = divmod(offset - 68, 12)
+    return f"candidate {rest // 4} of window crossing {readout.WINDOW[slot]:+d}"
+
+
+def case_setting(folder, key):
+    for line in (pathlib.Path(folder) / "case.txt").read_text().splitlines():
+        name, _, value = line.partition("=")
+        if name.strip() == key:
+            return int(value)
+    raise ValueError(f"{folder}/case.txt has no {key}")
+
+
+def read_accepts(path, run, fail):
+    # Lines of crossing index, BX and the phase of the pattern
+    accepts = []
+    phases = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if (len(fields) != 3 or not all(field.isdigit() for field in fields[:2])
+                or fields[2] not in ("rule", "overload")):
+            fail(f"{path} line {number} does not parse: {line!r}")
+            continue
+        index, bx = int(fields[0]), int(fields[1])
+        phases.append(fields[2])
+        if bx != run.bx_of(index):
+            fail(f"{path} line {number}: crossing {index} has BX {run.bx_of(index)} in the case, the log says {bx}")
+        if accepts and index <= accepts[-1]:
+            fail(f"{path} line {number}: crossing {index} does not follow {accepts[-1]}")
+        accepts.append(index)
+    return accepts, phases
+
+
+def read_frames(path, fail):
+    frames = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        text = line.strip()
+        if not re.fullmatch(r"([0-9a-fA-F]{2})+", text):
+            fail(f"{path} line {number} is not a frame: {text[:60]!r}")
+            frames.append(None)
+            continue
+        frames.append(bytes.fromhex(text))
+    return frames
+
+
+def read_registers(path):
+    values = {}
+    if path:
+        for line in pathlib.Path(path).read_text().splitlines():
+            match = REGISTER.match(line)
+            if match:
+                values[match[1]] = int(match[2])
+    return values
+
+
+def compare(got, want, label, fail):
+    # Compare one frame and name what differs
+    if got == want:
+        return True
+    fields, faults = readout.parse_frame(got)
+    for fault in faults:
+        fail(f"{label}: {fault}")
+    if fields is None:
+        return False
+    payload = fields["payload"]
+    expected = want[42:-4]
+    if fields["identification"] != int.from_bytes(want[18:20], "big"):
+        fail(f"{label}: IPv4 identification {fields['identification']}, expected {int.from_bytes(want[18:20], 'big')}")
+    if len(payload) != len(expected):
+        fail(f"{label}: payload of {len(payload)} bytes, expected {len(expected)}")
+        return False
+    wrong = [offset for offset in range(len(payload)) if payload[offset] != expected[offset]]
+    if wrong and len(expected) == readout.EVENT_BYTES:
+        names = []
+        for offset in wrong:
+            if field_name(offset) not in names:
+                names.append(field_name(offset))
+        fail(f"{label}: payload differs in {len(wrong)} bytes ({', '.join(names[:6])}), "
+             f"first at byte {wrong[0]}: {payload[wrong[0]]:02x}, expected {expected[wrong[0]]:02x}")
+        if wrong[0] < 8:
+            fail(f"{label}: header {payload[:8].hex()}, expected {expected[:8].hex()}")
+    elif wrong:
+        fail(f"{label}: payload {payload.hex()}, expected {expected.hex()}")
+    elif not faults and got != want:
+        fail(f"{label}: frame differs outside the payload")
+    return False
+
+
+def received_events(frames, accepts, first_number, fail):
+    # Accept positions of the events that arrived, and of those with flag [1]
+    received = []
+    flagged = set()
+    for position, frame in enumerate(frames):
+        if frame is None:
+            continue
+        fields, faults = readout.parse_frame(frame)
+        if fields is None or "number" not in fields:
+            fail(f"frame {position} carries no event")
+            continue
+        received.append((fields["number"] - first_number) % (1 << readout.EVENT_NUMBER_BITS))
+        if fields["flags"] & readout.FLAG_DROPPED:
+            flagged.add(received[-1])
+    for before, after in zip(received, received[1:]):
+        if after <= before:
+            fail(f"event {after} follows event {before}")
+    if received and received[-1] >= len(accepts):
+        fail(f"event {received[-1]} was sent, but only {len(accepts)} accepts were driven")
+    return received, flagged
+
+
+def check_drop_flags(received, flagged, dropped, first_number, fail):
+    # Flag [1] goes to the first event whose header is formed after the drop.
+    # A drop for a full queue comes while four earlier accepts wait and one is
+    # being built, so that event may precede the dropped accept by up to five.
+    def next_served(position):
+        return next((served for served in received if served > position), None)
+
+    def covers(flag, drop):
+        upper = next_served(drop)
+        return drop - QUEUE <= flag and (upper is None or flag <= upper)
+
+    for drop in sorted(dropped):
+        if not any(covers(flag, drop) for flag in flagged):
+            fail(f"the drop of event {drop + first_number} is flagged in no event from "
+                 f"{drop + first_number - QUEUE} to the next event after it")
+    for flag in sorted(flagged):
+        if not any(covers(flag, drop) for drop in dropped):
+            fail(f"event {flag + first_number} has flag [1], but no drop lies near it")
+
+
+def check(args):
+    fail = Failures()
+    print(f"check-readout: case {args.case}, {args.lead_orbits} orbits ahead, mode {args.mode}", flush=True)
+    run = readout.run_from_case(args.case, args.lead_orbits)
+    accepts, phases = read_accepts(args.accepts, run, fail)
+    frames = read_frames(args.frames, fail)
+    registers = read_registers(args.log)
+    print(f"check-readout: {len(accepts)} accepts, {len(frames)} frames received", flush=True)
+    if not accepts:
+        fail("no accept was driven")
+
+    # Take the drops from the event numbers in overload, expect none otherwise
+    dropped = set()
+    flagged = None
+    if args.mode == "overload":
+        received, flagged = received_events(frames, accepts, args.first_number, fail)
+        dropped = set(range(len(accepts))) - set(received)
+        print(f"check-readout: {len(dropped)} of {len(accepts)} accepts dropped, "
+              f"{len(flagged)} events with flag [1]", flush=True)
+        check_drop_flags(received, flagged, dropped, args.first_number, fail)
+        if not dropped:
+            fail("no event was dropped, so the overload never filled the readout")
+        if 0 in dropped:
+            fail("the first accept was dropped although the readout was empty")
+        late = [position for position in sorted(dropped) if phases[position] == "rule"]
+        if late:
+            fail(f"{len(late)} accepts at the rule after the overload were dropped, the first in crossing {accepts[late[0]]}")
+        if "rule" not in phases:
+            fail("no accept at the rule followed the overload")
+    records = readout.events(run, accepts, dropped=dropped, first_number=args.first_number, flagged=flagged)
+
+    # Pair received frames with the model's records by event number
+    good = 0
+    next_record = 0
+    identification = args.first_identification
+    for position, frame in enumerate(frames):
+        if frame is None:
+            continue
+        fields, faults = readout.parse_frame(frame)
+        if fields is None:
+            fail(f"frame {position}: {faults[0]}")
+            continue
+        if fields["identification"] != identification % 65536:
+            fail(f"frame {position} has IPv4 identification {fields['identification']}, "
+                 f"expected {identification % 65536}")
+        identification = fields["identification"] + 1
+        number = fields.get("number") if len(fields["payload"]) == readout.EVENT_BYTES else None
+
+        # Report the records that this frame skips
+        skipped = next_record
+        while (number is not None and next_record < len(records)
+               and records[next_record].kind == "event" and records[next_record].number != number
+               and any(record.number == number for record in records[next_record:])):
+            next_record += 1
+        for record in records[skipped:next_record]:
+            fail(f"event {record.number} (accept in crossing {record.accept}, BX {run.bx_of(record.crossing)}) "
+                 f"is missing before frame {position}")
+        if next_record >= len(records):
+            fail(f"frame {position} is extra, the model sends {len(records)} frames")
+            continue
+        record = records[next_record]
+        if record.kind == "event" and number != record.number:
+            fail(f"frame {position} carries event {number}, which is extra or out of order, "
+                 f"the model expects event {record.number}")
+            continue
+        next_record += 1
+
+        # Compare the frame as the model builds it with the received identification
+        label = (f"frame {position} (event {record.number}, accept in crossing {record.accept}, "
+                 f"BX {run.bx_of(record.crossing)})" if record.kind == "event" else f"frame {position} (gap record)")
+        if compare(frame, readout.udp_frame(record.payload, fields["identification"]), label, fail):
+            good += 1
+        if (position + 1) % PROGRESS == 0:
+            print(f"check-readout: {position + 1} frames compared, {good} equal", flush=True)
+    for record in records[next_record:]:
+        fail(f"event {record.number} (accept in crossing {record.accept}, BX {run.bx_of(record.crossing)}) is missing at the end")
+
+    # Compare the readout counters that the testbench logged
+    flagged_count = sum(1 for record in records if record.flags & readout.FLAG_DROPPED)
+    events_sent = sum(1 for record in records if record.kind == "event")
+    wanted = {"FRAMES_SENT": len(frames), "ACCEPT_COUNT": len(accepts) % (1 << readout.EVENT_NUMBER_BITS),
+              "EVENTS_SENT": events_sent, "GAP_RECORDS_SENT": 0, "EVENTS_WRITTEN": events_sent,
+              "EVENTS_DROPPED": len(dropped), "ACCEPTS_UNSERVED": 0}
+    if args.log:
+        missing = sorted((set(wanted) | {"FIFO_LEVEL", "AGE_MAX"}) - set(registers))
+        if missing:
+            fail(f"{args.log} lacks the readout register lines {missing}")
+    for name, value in wanted.items():
+        if name in registers and registers[name] != value:
+            fail(f"register {name} reads {registers[name]}, expected {value}")
+    if "FIFO_LEVEL" in registers:
+        level, highest = registers["FIFO_LEVEL"] & 0x7FF, registers["FIFO_LEVEL"] >> 16 & 0x7FF
+        print(f"check-readout: FIFO level {level} words at the end, {highest} at most", flush=True)
+        if level:
+            fail(f"the FIFO still holds {level} words after the readout fell quiet")
+        if args.mode == "rule" and highest > RULE_FIFO_WORDS:
+            fail(f"the FIFO held {highest} words at the rule limit, more than three events ({RULE_FIFO_WORDS})")
+    if "AGE_MAX" in registers:
+        age = registers["AGE_MAX"] & 0xFFFF
+        limit = 508 - case_setting(args.case, "d")
+        print(f"check-readout: oldest crossing tested {age} crossings behind the newest", flush=True)
+        if args.mode == "rule" and age > limit:
+            fail(f"an event started {age} crossings behind the newest crossing, the rule limit allows {limit}")
+
+    with_data = sum(1 for record in records if any(record.payload[8:]))
+    print(f"check-readout: {good} of {len(records)} frames equal, {with_data} with stubs or candidates, "
+          f"{len(dropped)} drops flagged in {flagged_count} events", flush=True)
+    if fail.count:
+        print(f"check-readout: FAIL, {fail.count} errors")
+        return 1
+    print(f"check-readout: PASS {args.mode}, {len(records)} frames")
+    return 0
+
+
+def write_frames(args):
+    # Frames of the model for a logged accept list, as the receiver writes them
+    fail = Failures()
+    run = readout.run_from_case(args.case, args.lead_orbits)
+    accepts, _ = read_accepts(args.accepts, run, fail)
+    if fail.count:
+        return 1
+    dropped = set()
+    for part in filter(None, args.drop.split(",")):
+        first, _, last = part.partition("-")
+        dropped.update(range(int(first), int(last or first) + 1))
+    records = readout.events(run, accepts, dropped=dropped, first_number=args.first_number)
+    frames = readout.frames(records, args.first_identification)
+    pathlib.Path(args.out).write_text("".join(frame.hex() + "\n" for frame in frames))
+    print(f"check-readout: {len(frames)} model frames written to {args.out}")
+    return 0
+
+
+def doctor(args):
+    # Plant one fault in a copy of a frames file
+    lines = pathlib.Path(args.frames).read_text().splitlines()
+    if len(lines) < 3:
+        print(f"check-readout: {args.frames} has {len(lines)} frames, too few to doctor")
+        return 1
+    target = len(lines) // 2
+    frame = bytearray(bytes.fromhex(lines[target]))
+    if args.fault == "payload":
+        frame[42 + 9] ^= 0x01
+        frame[-4:] = readout.fcs(bytes(frame[:-4]))
+        lines[target] = frame.hex()
+    elif args.fault == "fcs":
+        frame[-1] ^= 0x80
+        lines[target] = frame.hex()
+    elif args.fault == "missing":
+        del lines[target]
+    elif args.fault == "extra":
+        lines.insert(target, lines[target])
+    elif args.fault == "garbage":
+        lines[target] = lines[target][:-3]
+    elif args.fault == "flag":
+        flagged = [position for position, line in enumerate(lines) if bytes.fromhex(line)[42 + 5] & 0x20]
+        if not flagged:
+            print(f"check-readout: no frame of {args.frames} has flag [1] set")
+            return 1
+        target = flagged[-1]
+        frame = bytearray(bytes.fromhex(lines[target]))
+        frame[42 + 5] &= ~0x20 & 0xFF
+        frame[-4:] = readout.fcs(bytes(frame[:-4]))
+        lines[target] = frame.hex()
+    pathlib.Path(args.out).write_text("".join(line + "\n" for line in lines))
+    print(f"check-readout: {args.fault} fault planted in frame {target} of {args.out}")
+    return 0
+
+
+def make_case(args):
+    # Repeat the data of a case so that accepts over a long run carry real crossings
+    source = pathlib.Path(args.source)
+    case = stimulus.read_case(source)
+    keys = case["keys"]
+    triplets = int(keys["triplets"])
+    config, _, response = stimulus.decode_host(case["request"], triplets)
+    if response != case["response"]:
+        print(f"check-readout: {source}/host_response.hex does not match its host stream")
+        return 1
+    stubs, failed = readout.decode_lanes(case["lanes"], case["bx"])
+
+    # Find the data between the last crossing with first_check_bx and the empty tail
+    check_bx = int(keys["first_check_bx"])
+    start = int(np.flatnonzero(case["bx"] == check_bx)[-1])
+    filled = np.flatnonzero(stubs.reshape(len(stubs), -1).any(axis=1))
+    end = int(filled[-1]) + 1
+    tail = len(stubs) - end
+    block = stubs[start:end]
+    print(f"check-readout: {source} has data in lines {start} to {end - 1}, {tail} empty lines after, "
+          f"{int((failed != 0).sum())} crossings with a failing link", flush=True)
+
+    stream = stimulus.HostStream()
+    stream.request = bytearray(case["request"])
+    stream.response = bytearray(case["response"])
+    body = np.concatenate([stubs[:start]] + [block] * args.copies + [np.zeros((tail, 12, 2), np.int64)])
+    description = f"{source.name} with its {end - start} data crossings repeated {args.copies} times"
+    expected = stimulus.write_case(args.out, config, body.astype(np.uint16), int(keys["start_bx"]), check_bx,
+                                   stream, int(keys["seed"]), description, d=int(keys["d"]), l=int(keys["l"]),
+                                   eye_step=int(keys["eye_step"]), eye_dwell=int(keys["eye_dwell"]),
+                                   log=lambda text: print(f"check-readout: {text}", flush=True))
+
+    # The first copy must give the words of the source case
+    if not (expected[:end, :3] == case["expected"][:end, :3]).all():
+        print("check-readout: the rewritten case does not reproduce the words of its source")
+        return 1
+    print(f"check-readout: wrote {args.out}, {len(body)} crossings", flush=True)
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    for name in ("check", "frames"):
+        command = commands.add_parser(name)
+        command.add_argument("--case", required=True)
+        command.add_argument("--lead-orbits", type=int, default=0)
+        command.add_argument("--accepts", required=True)
+        command.add_argument("--first-number", type=int, default=FIRST_EVENT_NUMBER)
+        command.add_argument("--first-identification", type=int, default=FIRST_IDENTIFICATION)
+        if name == "check":
+            command.add_argument("--frames", required=True)
+            command.add_argument("--mode", choices=["rule", "overload"], default="rule")
+            command.add_argument("--log", help="testbench log with the readout register lines")
+        else:
+            command.add_argument("--out", required=True)
+            command.add_argument("--drop", default="", help="accept positions to drop, such as 5-30,41")
+
+    command = commands.add_parser("doctor")
+    command.add_argument("--frames", required=True)
+    command.add_argument("--fault", choices=["payload", "fcs", "missing", "extra", "garbage", "flag"], required=True)
+    command.add_argument("--out", required=True)
+
+    command = commands.add_parser("case")
+    command.add_argument("--source", required=True)
+    command.add_argument("--copies", type=int, required=True)
+    command.add_argument("--out", required=True)
+
+    args = parser.parse_args()
+    action = {"check": check, "frames": write_frames, "doctor": doctor, "case": make_case}[args.command]
+    try:
+        return action(args)
+    except (OSError, ValueError) as error:
+        print(f"check-readout: FAIL, {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -114,9 +114,78 @@ every copy (546 flip-flops in each group copy, 544 in each triplet copy, 3574
 in each triplet), which brings the engine to 47795 flip-flops (run 3 in the
 table). Its place-and-route run had not finished when this record was written.
 
+## Network
+
+`make network-ooc` synthesizes `otf_network` alone and places and routes it
+at 160 MHz with the static placer on seed 1, like the other units. The final
+version meets 160 MHz, and seed 2 of the same netlist, run by hand with the
+same flags, gave 176.71 MHz:
+
+    check_fmax: network: clock clk 175.78 MHz meets 160.00 MHz
+    check_fmax: network: MULT18X18D 98, TRELLIS_COMB 4786, TRELLIS_FF 2774
+
+| Run | Version | Fmax (MHz) | LUT4 | CCU2C | FF | MULT18X18D | Verdict |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| 1 | inferred `*`, product registers in the fabric | 102.63 | 3583 | 419 | 3898 | 98 | fail |
+| 2 | MULT18X18D instantiated with its output register | 131.16 | 3606 | 419 | 2232 | 98 | fail |
+| 3 | blocks placed by BEL, input register copies merged by Yosys | 136.97 | 3742 | 419 | 2340 | 98 | fail |
+| 4 | four kept copies of the input register | 139.68 | 3742 | 419 | 2664 | 98 | fail |
+| 5 | candidates one per cycle from the sorter, empty layers cleared by reset | 164.77 | 3686 | 419 | 2574 | 98 | pass, 0.18 ns margin |
+| 6 | read-back in three stages (final) | 175.78 | 3762 | 419 | 2774 | 98 | pass |
+
+Yosys maps every product to one MULT18X18D, but it leaves the product register
+in the fabric, so in run 1 one cycle held the route to the block, the multiply
+and the route back:
+
+    routing  3.53  3.92 Net x[4][15] (82,37) -> (9,34)
+      logic  3.07  6.99 Source product_1[4]_..._MULT18X18D_P9.P6
+    routing  2.76  9.74 Net product_1[4]_..._DI[6] (9,34) -> (60,33)
+
+The blocks are now instantiated with `REG_OUTPUT_CLK` (2.63 ns setup at the A
+input, 0.58 ns clock to output). Their pipeline register would split the
+multiply more evenly, but nextpnr times a block with only that register as
+combinational, so it is not used. Run 2 then showed the placer spreading the
+four products of one sum across the die (3.69 ns from the block to the adder),
+and the heap placer did no better (131.86 MHz). The 98 blocks are therefore
+placed by `BEL` attribute in the DSP rows at Y = 34 and Y = 58, one block of
+four per sum. The input register then had to reach both rows from one place
+(4.27 ns into a block in run 3), because Yosys had merged its copies, so each
+copy is now kept as a vector local to its generate block, like the engine's
+fan-out. That moved the limit to the gather in front of the copies, four
+levels of logic and a carry chain (7.16 ns in run 4). The sorter now sends the
+kept candidates a second time, one per cycle from its own output register
+(`out_serial`), which removes the multiplexer between candidate 0 and the held
+candidates 1 and 2, and a layer that did not fire clears its input register
+through the reset input. Run 5 met timing after 15 minutes in the router, with
+the read-back multiplexer as its worst path (6.07 ns from the address register
+across the die). The read-back now picks a weight in each block of four first,
+next to the weights, and routing takes under two minutes. The worst path of
+the final run is a sum of four products of the output layer:
+
+    clk-to-q  0.58  0.58 Source g_multiplier[95].u_block.P0
+     routing  1.16  1.74 Net multiplier_p[72] (87,58) -> (85,59)
+       setup  0.00  5.69 Source partial_2[1]_TRELLIS_FF_Q_18.DI
+    2.19 ns logic, 3.50 ns routing
+
+A run of the same RTL with the detailed timing report, before the slang
+pragma and the cell library were added to the synthesis (3755 LUT4, 174.31
+MHz), was read with `scripts/pnr_endpoints.py`. It lists only `partial_1` (25
+endpoints, 0.51 ns of slack) and one `out_words` endpoint within 0.8 ns of the
+period. The script does not see the setup time at the block inputs, which
+nextpnr's critical path includes.
+
+Yosys counts 3762 LUT4 and 419 CCU2C, about 4600 LUTs against the 4500 that
+the budget gives the network. Most of them are the carry-save trees into which
+Yosys turns the sums of four.
+
 ## Not checked
 
+- The network's placement by BEL has been tried out of context only. Inside
+  the full displaced image the two DSP rows may be the wrong ones for the
+  floorplan around the sorter, and the whole engine with the network has not
+  been placed.
 - The whole engine with ten triplets has no finished place-and-route run, so
   the fan-out and convergence trees are untimed.
 - Eleven triplets were linted and simulated, not timed.
-- Only seed 1 and the static placer were run for each unit.
+- Only seed 1 and the static placer were run for each unit, and seed 2 and
+  the heap placer also for the network.

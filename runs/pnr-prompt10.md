@@ -12,6 +12,47 @@ them and writes its routed netlist. The release target never does.
 Seed 3 of commit 4571efe also had `--detailed-timing-report`, which adds the
 routed delay of every net to the report.
 
+## Trial with the clock-loss monitor, MAC and playback: three clocks fail on seed 1
+
+This trial ran the shell of commit 71982f8 (clock-loss monitor, MAC and
+MDIO, USB FIFO pins in I/O registers, playback, one shared eye scan per
+link, the DCCA on the PLL references) with the engine files of the working
+tree, whose only change was the displaced image's network, which the prompt
+image does not build. The readout was not wired yet. Seeds 1 and 2 ran; seed
+2 was stopped in routing when the next netlist was ready.
+
+| Figure | Commit b8bd4ea | This trial |
+| --- | --- | --- |
+| LUT4 and CCU2C (yosys) | 37,453 and 8,459 | 31,726 and 7,704 |
+| TRELLIS_COMB (nextpnr) | 65,705 | 57,701 (68 %) |
+| Flip-flops | 49,361 | 46,047 (55 %) |
+| DP16KD | 120 | 132 |
+| Router time | 620 s (seed 4) | 2,113 s (seed 1, machine shared) |
+
+| Clock | Constraint (MHz) | Seed 1 |
+| --- | --- | --- |
+| `engine_clk` | 120.00 | 113.12 FAIL |
+| left word clock | 140.02 | 159.87 |
+| right word clock | 140.02 | 139.18 FAIL |
+| output word clock | 140.02 | 165.15 |
+| `osc_clk` | 125.00 | 111.19 FAIL |
+| `usb_clk` | 60.00 | 94.23 |
+
+The late endpoints (`scripts/pnr_endpoints.py`) had two new causes. On
+`osc_clk`, every MAC address and control register (up to 0.99 ns late) was
+decoded straight from the address held by the register-bus crossing, which
+sits elsewhere on the die. On `engine_clk`, the accept generator's count of
+generated accepts (0.51 ns late) waited on a chain of the period compare, the
+next phase and four offset compares in one cycle. The rest were the known
+engine paths: the triplet's chosen position (0.35 ns) and the pT write decode
+(0.19 ns). The right word clock missed by 0.04 ns on one lane's slip path.
+
+Fixes made after this run: the `osc_clk` units take the request from a
+register of their own next to them, one cycle after the crossing; the accept
+generator works out the next crossing's accept over the three slots of the
+current one, a register between each step. The engine paths were left as
+they are, since they met on seed 4 of commit b8bd4ea.
+
 ## Commit b8bd4ea: every clock met on seed 4
 
 The netlist of commit b8bd4ea (49,361 flip-flops, 54,371 LUT4, 65,705
@@ -70,12 +111,10 @@ each link, the pT table and the engine's table port their own copies of the
 request address and of the read address, and to serialise the lane status
 reads.
 
-The slack histogram of seed 4 still has endpoints below zero, down to
--2.78 ns, although every clock meets its constraint and no same-clock
-endpoint is late. They are taken to be cross-domain paths, which nextpnr
-times between the nearest edges of two clocks; in this design every crossing
-goes through a synchronizer or a BX-addressed buffer (the specification's
-"Clock-domain crossings"). Which endpoints they are was not identified.
+The slack histogram printed after placement reaches -2.78 ns, the placement
+estimate of `engine_clk`; after routing no endpoint of seed 4 is late (see
+"Clock crossings of commit b8bd4ea"). An earlier version of this record took
+them for cross-domain paths, which they are not.
 
 The phase reference arrives at the output link's sampling flip-flop 1.33 ns
 to 1.40 ns after the launching edge of `engine_clk`. The placement of seed 4
