@@ -306,7 +306,10 @@ blocks fit. The rows below are the faults that a failing case shows.
        least 247,825 cycles at the defaults (300,000, 2.4 ms, leaves 20 %)
        and at least 35,425 in the link-wait run (40,000). The derivation under
        "Parameters" must count eight lanes per link.
-     - none yet
+     - ``LINK_WAIT`` is now 250,000 cycles (2 ms) at the defaults, from the
+       eight-lane table, with 1 % to spare. The link-wait run still uses
+       25,000 and is listed in the known issues. ``make top-linkdown``
+       checks that the held-down link is masked and the others run.
    * - R20
      - The backplane budget places the engine edges at 0, 8.33 and 16.67 ns
        after the ``bx_clk`` edge at the pin. The engine PLL uses internal CLKOP
@@ -345,7 +348,9 @@ blocks fit. The rows below are the faults that a failing case shows.
      - Index the copy by a 4-bit count of the crossings taken, carried with
        the crossing to the sorter as the latency buffer does, so that every
        entry lives 16 crossings (48 cycles) across the orbit wrap.
-     - none yet. A directed case needs muons in crossings 3552 to 3563.
+     - Fixed: the copy is addressed by a 4-bit count of crossings taken.
+       ``make top-displaced`` and the network unit test cover the copy; no
+       directed case puts muons in crossings 3552 to 3563 yet.
    * - R22
      - ``CONFIG_CLEAR`` is a bridge register bit, answered with status 0x00 at
        once, and reaches ``engine_clk`` as a toggle of the register
@@ -362,7 +367,9 @@ blocks fit. The rows below are the faults that a failing case shows.
        taken it after its reset, as the network already keeps it through an
        engine reset. Add the case to the table of requests that meet in the
        interface document.
-     - none yet
+     - The clear crosses as a toggle that no reset drops, and the engine
+       takes it in reset too (``doc/interface.rst``). No top-level test
+       writes 0x101 yet.
    * - R23
      - The ``osc_clk`` side stops ``NOT_SERVED`` when it takes the close and
        restarts only when ``loss_pending`` rises, but a loss that joins an
@@ -394,7 +401,9 @@ blocks fit. The rows below are the faults that a failing case shows.
      - Add the rows with their methods and bounds, and give the generator
        path -8.67 ns <= d\ :sub:`close` - d\ :sub:`gen` <= 0.33 ns in the
        script.
-     - none yet
+     - Rows added to the specification's table for every crossing named
+       here; ``scripts/pnr_crossings.py`` has rows for them, run after place
+       and route.
    * - R25
      - The readout's ``osc_clk`` side and the MAC have a domain reset
        (``osc_rst``) whose effects are specified, such as the discard of
@@ -408,7 +417,9 @@ blocks fit. The rows below are the faults that a failing case shows.
      - Drive it from ``RESET_CONTROL`` [6], count it in ``RESET_COUNT`` 6,
        show it in ``DOMAIN_STATUS`` [6], and add it to the reset table and the
        interface document.
-     - none yet
+     - Fixed: ``RESET_CONTROL`` [6], ``DOMAIN_STATUS`` [6] and
+       ``RESET_COUNT`` 6 drive and report the readout and MAC reset;
+       ``make top-domains`` resets it alone in mid-traffic.
    * - R26
      - The range of D starts at 2. At D = 2 the link buffer is read at slot 1
        of BX *b* + 1, 8.33 ns - A after the last bit of crossing *b* arrives,
@@ -419,4 +430,5 @@ blocks fit. The rows below are the faults that a failing case shows.
      - low
      - Raise the lower limit of D to the smallest value whose receive budget
        is derived (4 at present) and refuse smaller values with status 0x02.
-     - none yet
+     - Fixed: D is refused below 4 (``tb_engine_shell`` writes 3 and
+       expects the refusal).

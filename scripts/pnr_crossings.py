@@ -89,7 +89,7 @@ ROWS = [
     {"signals": "accept count, FIFO read pointer, loss record", "launch": {"osc_clk"}, "capture": {"engine_clk"},
      "groups": [(r"readout\.builder\.\w+_meta\.\w+", ENGINE_PERIOD, "one destination cycle")]},
     {"signals": "eye-scan settings", "launch": {"engine_clk"}, "capture": LINK_WORD,
-     "groups": [(r"link\[\]\.rx\.u_core\.eye_(step|dwell)_meta\.\w+", WORD_PERIOD, "one destination cycle")]},
+     "groups": [(r"link\[\]\.rx\.u_core\.(u_scan\.|eye_)(step|dwell)_meta\.\w+", WORD_PERIOD, "one destination cycle")]},
     {"signals": "output offset L", "launch": {"engine_clk"}, "capture": {"out_word_clk"},
      "groups": [(r"out_link\.u_core\.l_meta\.\w+", WORD_PERIOD, "one destination cycle")]},
     {"signals": "lane status", "launch": LINK_WORD, "capture": {"engine_clk"},

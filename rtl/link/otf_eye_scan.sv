@@ -60,15 +60,21 @@ module otf_eye_scan (
     // Synchronize the settings, with a step of at least 1 and a dwell of at
     // least 2 words. The registers are kept, or synthesis merges those of
     // the two links on one word clock and drives both links from one place.
-    logic [7:0]  step_meta,  step;
-    logic [15:0] dwell_meta, dwell;
+    // The limits are applied after the second flop, so that the first one
+    // drives nothing but the second.
+    (* async_reg = "true", keep *) logic [7:0]  step_meta,  step_sync;
+    (* async_reg = "true", keep *) logic [15:0] dwell_meta, dwell_sync;
+    logic [7:0]  step;
+    logic [15:0] dwell;
 
     (* keep *)
     always_ff @(posedge clk) begin
         step_meta  <= eye_step;
-        step       <= (step_meta == 8'd0) ? 8'd1 : step_meta;
+        step_sync  <= step_meta;
+        step       <= (step_sync == 8'd0) ? 8'd1 : step_sync;
         dwell_meta <= eye_dwell;
-        dwell      <= (dwell_meta < 16'd2) ? 16'd2 : dwell_meta;
+        dwell_sync <= dwell_meta;
+        dwell      <= (dwell_sync < 16'd2) ? 16'd2 : dwell_sync;
     end
 
     // Take the word and the flags of the lane at select

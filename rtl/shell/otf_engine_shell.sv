@@ -27,6 +27,7 @@ module otf_engine_shell #(
   output logic         read_strobe,
   output logic [11:0]  read_bx,
   input  logic         play_active,
+  input  logic         play_empty,
   input  logic [383:0] play_stubs,
   input  logic         recovery_pending,
   input  logic [3:0]   recovery_mask,
@@ -269,15 +270,24 @@ module otf_engine_shell #(
   end
 
   // Present the crossing to the engine in slot 0 of the next crossing. The
-  // check answers in slot 2, four cycles after the read.
+  // check answers in slot 2, four cycles after the read. Playback replaces
+  // every link, and a played crossing beyond its length has no stubs.
+  logic       play_select;
+  logic [3:0] link_take;
+
+  assign play_select = play_active && !play_empty;
+  for (genvar i = 0; i < LINKS; i++) begin : g_take
+    assign link_take[i] = !play_active && check_ok[i] && !effective_mask[i];
+  end
+
   always_ff @(posedge clk) begin
     engine_valid <= 1'b0;
     if (slot == 2'd2) begin
       engine_bx  <= check_bx[0];
       taken_mask <= play_active ? '0 : effective_mask;
       for (int i = 0; i < LINKS; i++)
-        engine_stubs[96*i +: 96] <= play_active ? play_stubs[96*i +: 96] :
-                                    (check_ok[i] && !effective_mask[i]) ? check_stubs[i] : '0;
+        engine_stubs[96*i +: 96] <= play_select ? play_stubs[96*i +: 96] :
+                                    link_take[i] ? check_stubs[i] : '0;
     end
     if (rst) begin
       for (int i = 0; i < LINKS; i++) begin
@@ -385,9 +395,20 @@ module otf_engine_shell #(
   logic [12:0] lane_pick [LINKS];
   logic [12:0] lane_word;
 
+  // Each link's multiplexer takes the lane number from a copy of its own,
+  // taken from the held bus address like request_addr, so that the select
+  // does not cross the die from the shell's one copy.
+  (* keep *) logic [2:0] lane_select [LINKS];
+  (* keep *) logic [1:0] link_select;
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < LINKS; i++) lane_pick[i] <= lane_sync[104*i + 13*request_addr[2:0] +: 13];
-    lane_word <= lane_pick[request_addr[4:3]];
+    for (int i = 0; i < LINKS; i++) lane_select[i] <= bus_addr[2:0];
+    link_select <= bus_addr[4:3];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LINKS; i++) lane_pick[i] <= lane_sync[104*i + 13*lane_select[i] +: 13];
+    lane_word <= lane_pick[link_select];
   end
 
   always_comb begin

@@ -10,6 +10,7 @@ module otf_playback (
   input  logic         read_strobe,
   input  logic [11:0]  read_bx,
   output logic         play_active,
+  output logic         play_empty,
   output logic [383:0] play_stubs,
   output logic         accept,
 
@@ -48,15 +49,30 @@ module otf_playback (
   logic [3:0]  write_word;
   logic [8:0]  write_crossing;
   logic [31:0] write_data;
-  logic [8:0]  read_crossing;
   logic [31:0] read_words [WORDS];
+
+  // Each block RAM takes the read from a copy of the strobe and crossing of
+  // its own, a cycle after the shell's, so that no read address crosses the
+  // die in the cycle that also reads the RAM. A read-back of the memory uses
+  // the port in slot 0, when no crossing is read.
+  logic read_pending;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     logic [31:0] memory [DEPTH];
+    (* keep *) logic       strobe_copy;
+    (* keep *) logic [8:0] crossing_copy;
+    logic [8:0] address;
+
+    always_ff @(posedge clk) begin
+      strobe_copy   <= read_strobe;
+      crossing_copy <= read_bx[8:0];
+      if (strobe_copy) address <= crossing_copy;
+      else if (read_pending && slot == 2'd0) address <= reg_addr[12:4];
+    end
 
     always_ff @(posedge clk) begin
       if (memory_write && write_word == 4'(w)) memory[write_crossing] <= write_data;
-      read_words[w] <= memory[read_crossing];
+      read_words[w] <= memory[address];
     end
   end
 
@@ -104,7 +120,6 @@ module otf_playback (
 
   // Answer register accesses. A memory read waits for the playback read
   // port, which is free in slot 0 of every crossing.
-  logic        read_pending;
   logic [1:0]  read_wait;
 
   always_ff @(posedge clk) begin
@@ -166,14 +181,15 @@ module otf_playback (
 
   // Replay from BX 0 of every orbit while enabled. The read follows the
   // link buffer read, so the words are there when the link check answers,
-  // four cycles after the read. A read-back of the memory uses the port in
-  // slot 0, when no crossing is read.
-  logic [2:0] play_chain;
-  logic [2:0] hit_chain;
+  // four cycles after the read.
+  logic        strobe_q;
+  logic [11:0] crossing_q;
+  logic [1:0]  play_chain;
+  logic [1:0]  hit_chain;
 
   always_ff @(posedge clk) begin
-    if (read_strobe) read_crossing <= read_bx[8:0];
-    else if (read_pending && slot == 2'd0) read_crossing <= reg_addr[12:4];
+    strobe_q   <= read_strobe;
+    crossing_q <= read_bx;
   end
 
   always_ff @(posedge clk) begin
@@ -182,15 +198,19 @@ module otf_playback (
       play_chain <= '0;
       hit_chain  <= '0;
     end else begin
-      if (read_strobe && read_bx == 12'd0) playing <= play_enable;
-      play_chain <= {play_chain[1:0], read_strobe && (read_bx == 12'd0 ? play_enable : playing)};
-      hit_chain  <= {hit_chain[1:0], read_bx < 12'(play_length)};
+      if (strobe_q && crossing_q == 12'd0) playing <= play_enable;
+      play_chain <= {play_chain[0], strobe_q && (crossing_q == 12'd0 ? play_enable : playing)};
+      hit_chain  <= {hit_chain[0], crossing_q < 12'(play_length)};
     end
   end
 
+  // Pass the memory words on without a gate behind the block RAM output.
+  // A crossing beyond the length is flagged, and the engine shell sends it
+  // without stubs.
   always_ff @(posedge clk) begin
-    play_active <= play_chain[2];
-    for (int w = 0; w < WORDS; w++) play_stubs[32 * w +: 32] <= hit_chain[2] ? read_words[w] : '0;
+    play_active <= play_chain[1];
+    play_empty  <= !hit_chain[1];
+    for (int w = 0; w < WORDS; w++) play_stubs[32 * w +: 32] <= read_words[w];
   end
 
   // Generate accepts. The pulse covers one whole crossing from slot 0, so

@@ -352,6 +352,7 @@ module otf_top #(
   logic         read_strobe;
   logic [11:0]  read_bx;
   logic         play_active;
+  logic         play_empty;
   logic [383:0] play_stubs;
   logic         taken_valid;
   logic [11:0]  taken_bx;
@@ -387,6 +388,7 @@ module otf_top #(
     .read_strobe,
     .read_bx,
     .play_active,
+    .play_empty,
     .play_stubs,
     .recovery_pending(1'b1),
     .recovery_mask,
@@ -432,6 +434,7 @@ module otf_top #(
     .read_strobe,
     .read_bx,
     .play_active,
+    .play_empty,
     .play_stubs,
     .accept      (internal_accept),
     .reg_req     (play_req),

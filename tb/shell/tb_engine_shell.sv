@@ -37,6 +37,7 @@ module tb_engine_shell;
   logic         read_strobe;
   logic [11:0]  read_bx;
   logic         play_active      = 1'b0;
+  logic         play_empty       = 1'b0;
   logic [383:0] play_stubs       = '0;
   logic         recovery_pending = 1'b0;
   logic [3:0]   recovery_mask    = '0;

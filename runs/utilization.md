@@ -1,0 +1,101 @@
+# Utilization per unit
+
+Each table maps the instances of the design onto the rows of the
+requirements' budget. The yosys counts come from `make utilization`, a
+synthesis of the whole image with the hierarchy kept (`synth_ecp5 -nowidelut
+-noflatten`, `read_slang --best-effort-hierarchy`), read by
+`scripts/unit_utilization.py`. Logic that the flattened flow optimizes across
+unit boundaries is counted in its own unit here, so the totals are a little
+above those of `make synth` (55,752 against 54,371 LUTs for commit 8fba118).
+LUTs count a CCU2C as two. The nextpnr counts come from the routed netlist
+through `scripts/unit_cells.py`, which goes by instance names; cells whose
+names carry no instance path are listed as unassigned.
+
+## Yosys, prompt image, before (commit 8fba118)
+
+| Unit | LUT4 | CCU2C | LUTs | budget | DPR16X4 | FF | DP16KD | budget | MULT18X18D | budget |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| LVDS receive, align, unpack | 13825 | 1480 | 16785 | 5800 | 160 | 12240 | 0 | 0 | 0 | 0 |
+| Reference-hit and distance prep | 997 | 306 | 1609 | 3000 | 0 | 1330 | 0 | 0 | 0 | 0 |
+| Pattern triplet | 18508 | 6240 | 30988 | 22000 | 480 | 22870 | 120 | 120 | 0 | 0 |
+| Sort and ghost busting | 3215 | 174 | 3563 | 3000 | 0 | 11554 | 0 | 0 | 0 | 0 |
+| pT and impact-parameter network | 0 | 0 | 0 | 4500 | 0 | 0 | 0 | 3 | 0 | 100 |
+| Latency buffer, event builder | 0 | 0 | 0 | 2500 | 0 | 0 | 0 | 16 | 0 | 0 |
+| Gigabit MAC, readout | 0 | 0 | 0 | 2000 | 0 | 0 | 0 | 4 | 0 | 0 |
+| Host bridge, registers, playback | 1640 | 275 | 2190 | 2200 | 0 | 2662 | 0 | 11 | 0 | 0 |
+| Output link | 585 | 16 | 617 | 800 | 29 | 577 | 0 | 0 | 0 | 0 |
+| Total | 38770 | 8491 | 55752 | 45800 | 669 | 51233 | 120 | 154 | | |
+
+## Yosys, prompt image, after (commit fbac604)
+
+| Unit | LUT4 | CCU2C | LUTs | budget | DPR16X4 | FF | DP16KD | budget | MULT18X18D | budget |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| LVDS receive, align, unpack | 5555 | 560 | 6675 | 5800 | 160 | 7012 | 0 | 0 | 0 | 0 |
+| Reference-hit and distance prep | 1001 | 306 | 1613 | 3000 | 0 | 1330 | 0 | 0 | 0 | 0 |
+| Pattern triplet | 18490 | 6240 | 30970 | 22000 | 480 | 22870 | 120 | 120 | 0 | 0 |
+| Sort and ghost busting | 3492 | 174 | 3840 | 3000 | 0 | 12073 | 0 | 0 | 0 | 0 |
+| pT and impact-parameter network | 0 | 0 | 0 | 4500 | 0 | 0 | 0 | 3 | 0 | 100 |
+| Latency buffer, event builder | 1067 | 236 | 1539 | 2500 | 15 | 2088 | 14 | 16 | 0 | 0 |
+| Gigabit MAC, readout | 1235 | 266 | 1767 | 2000 | 0 | 1279 | 2 | 4 | 0 | 0 |
+| Host bridge, registers, playback | 3742 | 407 | 4556 | 2200 | 0 | 4372 | 12 | 11 | 0 | 0 |
+| Output link | 586 | 16 | 618 | 800 | 29 | 577 | 0 | 0 | 0 | 0 |
+| Total | 35168 | 8205 | 51578 | 45800 | 684 | 51601 | 148 | 154 | | |
+
+## Yosys, displaced image (commit fbac604)
+
+| Unit | LUT4 | CCU2C | LUTs | budget | DPR16X4 | FF | DP16KD | budget | MULT18X18D | budget |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| LVDS receive, align, unpack | 5554 | 560 | 6674 | 5800 | 160 | 7012 | 0 | 0 | 0 | 0 |
+| Reference-hit and distance prep | 993 | 306 | 1605 | 3000 | 0 | 1330 | 0 | 0 | 0 | 0 |
+| Pattern triplet | 18516 | 6240 | 30996 | 22000 | 480 | 22870 | 120 | 120 | 0 | 0 |
+| Sort and ghost busting | 3030 | 174 | 3378 | 3000 | 60 | 12313 | 0 | 0 | 0 | 0 |
+| pT and impact-parameter network | 3872 | 419 | 4710 | 4500 | 0 | 2774 | 0 | 3 | 98 | 100 |
+| Latency buffer, event builder | 1060 | 236 | 1532 | 2500 | 15 | 2088 | 14 | 16 | 0 | 0 |
+| Gigabit MAC, readout | 1241 | 266 | 1773 | 2000 | 0 | 1279 | 2 | 4 | 0 | 0 |
+| Host bridge, registers, playback | 3766 | 407 | 4580 | 2200 | 0 | 4373 | 12 | 11 | 0 | 0 |
+| Output link | 586 | 16 | 618 | 800 | 29 | 577 | 0 | 0 | 0 | 0 |
+| Total | 38618 | 8624 | 55866 | 45800 | 744 | 54616 | 148 | 154 | | |
+
+## nextpnr, prompt image, before (commit b8bd4ea, seed 4) and after (commit fbac604, seed 2)
+
+Before:
+
+| Unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+| --- | --- | --- | --- | --- | --- |
+| LVDS receive, align, unpack | 17155 | 11605 | 160 | 0 | 0 |
+| Reference-hit and distance prep | 1787 | 1064 | 0 | 0 | 0 |
+| Pattern triplet | 33466 | 22890 | 480 | 120 | 0 |
+| pT and impact-parameter network | 0 | 0 | 0 | 0 | 0 |
+| Sort and ghost busting | 2969 | 10777 | 0 | 0 | 0 |
+| Latency buffer, event builder | 0 | 0 | 0 | 0 | 0 |
+| Gigabit MAC, readout | 0 | 0 | 0 | 0 | 0 |
+| Output link | 857 | 529 | 26 | 0 | 0 |
+| Host bridge, registers, playback | 2137 | 2496 | 0 | 0 | 0 |
+| unassigned | 7334 | 0 | 0 | 0 | 0 |
+| Total | 65705 | 49361 | 666 | 120 | 0 |
+
+After:
+
+| Unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+| --- | --- | --- | --- | --- | --- |
+| LVDS receive, align, unpack | 7844 | 6738 | 160 | 0 | 0 |
+| Reference-hit and distance prep | 1795 | 1064 | 0 | 0 | 0 |
+| Pattern triplet | 33460 | 22890 | 480 | 120 | 0 |
+| pT and impact-parameter network | 0 | 0 | 0 | 0 | 0 |
+| Sort and ghost busting | 3026 | 10500 | 0 | 0 | 0 |
+| Latency buffer, event builder | 1631 | 2053 | 15 | 14 | 0 |
+| Gigabit MAC, readout | 1787 | 1279 | 0 | 2 | 0 |
+| Output link | 844 | 529 | 26 | 0 | 0 |
+| Host bridge, registers, playback | 4010 | 4254 | 0 | 12 | 0 |
+| unassigned | 6815 | 0 | 0 | 0 | 0 |
+| Total | 61212 | 49307 | 681 | 148 | 0 |
+
+The links went from 17,155 to 7,844 TRELLIS_COMB and from 11,605 to 6,738
+flip-flops with one eye scan per link and one reset style. They are still
+above their budget of 5,800 LUTs in yosys (6,675) because the link check in
+the engine, which unpacks and checks the frames, is counted with them. The
+shell units added here take 5,291 TRELLIS_COMB together: 1,631 for the
+latency buffer and event builder, 1,787 for the MAC and the readout's
+oscillator side, and 1,873 more in the host row for the monitor, playback,
+the second bus crossing and the I/O registers. The pattern triplets, at 30,970 LUTs against 22,000, are the
+largest overrun and were not changed in this round.
