@@ -247,7 +247,8 @@ Found during the design
      - low
      - The synthetic muon model keeps the class pT range within it; the
        efficiency report will show any loss.
-     - Efficiency report not built yet.
+     - ``make report`` (``runs/report.md``): prompt muons from 2 GeV are
+       found with an efficiency of 1.0000 in both images.
    * - R18
      - The prompt image needs 54,072 LUT4s against 45,800 budgeted and 59,706
        flip-flops (71 % of the device) in 2,572 control sets. nextpnr does not

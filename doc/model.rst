@@ -487,7 +487,7 @@ The crossing after the lead-in is BX 0, so the orbit marker falls after it.
 Checking starts at BX 16, and an empty tail of L + 8 crossings follows the
 data so that its last results leave.
 
-The host stream writes D = 4, L = 18, ``EYE_STEP`` = 8, ``EYE_DWELL`` = 16,
+The host stream writes D = 4, L = 23, ``EYE_STEP`` = 8, ``EYE_DWELL`` = 16,
 the priority list, the 64 pT codes, the non-zero means and the non-zero
 pattern words, with burst writes over runs of addresses that bridge gaps of up
 to two words. Entries that are not written read as zero, and the expected

@@ -1108,8 +1108,10 @@ method of the crossing, not from the periods of the two clocks.
      - internal accept of the accept generator
      - register held for a whole crossing, combined with the pad before the
        accept synchronizer
-     - d\ :sub:`close` - d\ :sub:`generator` <= 0.33 ns, from the close bound
-       above with the generator's launch at slot 0 of the crossing
+     - one destination cycle, 8 ns; the order against the close,
+       d\ :sub:`close` - d\ :sub:`generator` <= 0.33 ns with the generator's
+       launch at slot 0 of the crossing, is not checked by the place and route
+       flow
    * - MDIO pad
      - ``osc_clk``
      - MDIO read data

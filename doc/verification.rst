@@ -849,11 +849,13 @@ has been made.
 Results
 -------
 
-The table gives the CI runs on the RTL at the time of writing, with
-``TOP_LEAD`` = 2. The latency was 449.053 ns (17.962 crossings) in every frame
-of every run. With the default arrival offsets the latest lane ends 15.233 ns
-after its crossing, so the output pipeline delay O of the specification's
-"Latency" section is 39.286 ns.
+The table gives the CI runs of an earlier commit, at L = 18, with
+``TOP_LEAD`` = 2, when the latency was 449.053 ns (17.962 crossings) in every
+frame of every run. At L = 23, from commit fbac604 on, it is 574.053 ns
+(22.962 crossings) in every frame of both images (``runs/top-fbac604.md``
+gives the frames of every scenario of that commit). With the default arrival
+offsets the latest lane ends 15.233 ns after its crossing, so the output
+pipeline delay O of the specification's "Latency" section is 39.286 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1045,10 +1047,10 @@ What is not covered
   not modelled.
 * A reset of several links at once is not run.
 
-Test plan for units not built yet
----------------------------------
+Test plan for work not done yet
+-------------------------------
 
-These cases come with the units that are still to be built. Each must fail on
+These cases come with the work that is still to be done. Each must fail on
 the design as it would be without the fix that the specification gives.
 
 .. list-table::

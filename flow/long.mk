@@ -16,4 +16,4 @@ top-100k-readout: top-build $(TOP_100K_RULE)/case.txt
 
 .PHONY: top-100k-readout-run
 top-100k-readout-run:
-	$(call readout_run,100k-readout-$(VARIANT),$(TOP_100K_RULE),+scenario=short +accepts=rule,rule)
+	$(call readout_run,100k-readout-$(VARIANT),$(TOP_100K_RULE),+scenario=short +accepts=rule +tail=1500,rule)

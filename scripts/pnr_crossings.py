@@ -86,6 +86,8 @@ ROWS = [
      "capture": {"osc_clk"},
      "groups": [(r"monitor\.gap_meta\.\w+", OSC_PERIOD, "one destination cycle"),
                 (r"readout\.reader\.(visible|closed)_meta\.\w+", OSC_PERIOD, "one destination cycle")]},
+    {"signals": "internal accept of the accept generator", "launch": {"engine_clk"}, "capture": {"osc_clk"},
+     "groups": [(r"readout\.reader\.accept_meta\.\w+", OSC_PERIOD, "one destination cycle")]},
     {"signals": "accept count, FIFO read pointer, loss record", "launch": {"osc_clk"}, "capture": {"engine_clk"},
      "groups": [(r"readout\.builder\.\w+_meta\.\w+", ENGINE_PERIOD, "one destination cycle")]},
     {"signals": "eye-scan settings", "launch": {"engine_clk"}, "capture": LINK_WORD,
@@ -95,7 +97,7 @@ ROWS = [
     {"signals": "lane status", "launch": LINK_WORD, "capture": {"engine_clk"},
      "groups": [(r"engine_shell\.lane_meta\.\w+", ENGINE_PERIOD, "one destination cycle")]},
     {"signals": "domain status", "launch": DOMAINS | {"osc_clk"}, "capture": {"usb_clk"},
-     "groups": [(r"(bridge\.status|bus_cdc\.reset)_meta\.\w+", USB_PERIOD, "one destination cycle")]},
+     "groups": [(r"(bridge\.status|(osc_)?bus_cdc\.reset)_meta\.\w+", USB_PERIOD, "one destination cycle")]},
     {"signals": "recovery request", "launch": {"osc_clk"}, "capture": {"engine_clk"},
      "groups": [(r"engine_shell\.recovery_meta\.\w+", ENGINE_PERIOD, "one destination cycle")]},
     {"signals": "reset release", "launch": {"usb_clk", "osc_clk"}, "capture": DOMAINS,
@@ -237,6 +239,13 @@ class Netlist:
             return ("register", "CLK" + port.rstrip("0123456789")[-1])
         if kind == "EHXPLLL":
             return ("ignore",)
+        if kind == "MULT18X18D":
+            # The network's multipliers take their inputs from engine_clk
+            # registers and register their outputs on CLK0, so every data
+            # port is taken as a register port of CLK0
+            if port.startswith("CLK"):
+                return ("clock",)
+            return ("register", "CLK0")
         fail(f"cell type {kind} of {cell_name} has no timing class here")
 
     def domain(self, cell_name, clock_port):

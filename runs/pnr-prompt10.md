@@ -12,6 +12,71 @@ them and writes its routed netlist. The release target never does.
 Seed 3 of commit 4571efe also had `--detailed-timing-report`, which adds the
 routed delay of every net to the report.
 
+## Commit fbac604: the whole shell on seeds 1 to 4
+
+The netlist of commit fbac604 holds the whole shell: readout, MAC, monitor,
+playback, shared eye scans and the DCCA. Yosys gives 33,955 LUT4 and 8,174
+CCU2C (50,303 LUTs), 49,328 flip-flops and 148 DP16KD. Seeds 1 to 4 ran side
+by side with the four seeds of the displaced image
+(`runs/pnr-displaced10.md`), CI and two long simulations on the same
+machine, so the router times are long.
+
+    make synth
+    make pnr-seeds SEEDS="1 2 3 4" PNR_EXTRA=--timing-allow-fail
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| `engine_clk` | 120.00 | - | 106.15 FAIL | - | 78.95 FAIL |
+| left word clock | 140.02 | - | 137.63 FAIL | - | 138.16 FAIL |
+| right word clock | 140.02 | - | 163.48 | - | 147.38 |
+| output word clock | 140.02 | - | 188.15 | - | 154.39 |
+| `osc_clk` | 125.00 | - | 139.88 | - | 127.81 |
+| `usb_clk` | 60.00 | - | 123.38 | - | 124.60 |
+| Router time (s) | | stopped at 5,330 | 1,038 | stopped at 5,244 | 2,318 |
+
+Seeds 1 and 3 were stopped by the flow's two-hour time-out (`PNR_TIMEOUT`)
+while routing, with 82,540 and 8,969 wires still overused, so they give no
+figures. Seed 2 uses 61,212 TRELLIS_COMB (73 %), 49,307 flip-flops (59 %), 681
+TRELLIS_RAMW and 148 DP16KD; the cells of every unit are in
+`runs/utilization.md`. The placement of seed 4 is
+`pnr-prompt10-fbac604-seed4.png`.
+
+The `osc_clk` units now meet on every finished seed, with the request
+registered next to them. The late endpoints (`scripts/pnr_endpoints.py`) of
+`engine_clk` have four causes:
+
+- the playback RAM read address, formed in the cycle that reads the RAM from
+  the engine shell's read strobe across the die (12.67 ns on seed 4);
+- the playback settings and the shell's own registers (eye-scan settings,
+  lane status pick, write decode), decoded from the shell's one copy of the
+  held bus address (up to 1.55 ns late);
+- the engine's table decode (`pt_select`, `table_group`, 0.35 to 0.85 ns);
+- the triplet and reference-hit paths that seed 4 of commit b8bd4ea met
+  (`best`, `position_q`, `lane_code`, up to 0.61 ns).
+
+The left word clock missed by 0.2 to 0.5 ns on the eye-scan settings, whose
+limit sat between the two synchronizer flops, and on the scan's choice of
+the eye centre.
+
+Every crossing is within its bound on seeds 2 and 4
+(`scripts/pnr_crossings.py`). The three PLL references now come over the same
+six pips of the primary clock network, so the engine and right PLLs' references
+arrive together; the phase reference reaches its sampling flip-flop 1.88 to
+1.95 ns after its launching edge, which leaves the sampling clock 0.43 ns to
+arrive early and 2.84 ns to arrive late for the edge clock, divider and PLL
+static phase terms that nextpnr does not model.
+
+Fixes made after this run, in commit f0b918f and the commit that adds this
+record: the eye-scan limits follow the second synchronizer flop; each link's
+lane multiplexer has its own copy of the held address; every playback RAM takes
+its read from a copy of the strobe one cycle later, with the crossing beyond the
+playback length blanked in the engine shell. Registering the playback unit's
+requests next to its settings was tried and withdrawn, because `top-playback`
+then failed (playback did not stop at the BX 0 after it was disabled), and was
+not looked into further. The playback settings, the engine's table decode and
+the triplet paths are left as they are. None of these fixes has been placed
+and routed yet.
+
 ## Trial with the clock-loss monitor, MAC and playback: three clocks fail on seed 1
 
 This trial ran the shell of commit 71982f8 (clock-loss monitor, MAC and

@@ -14,7 +14,7 @@ eleventh triplet and the RTL are not part of it.
 | Displaced muons | 100,000, seed 20260202, flat in log pT, d0 flat in -100 to 100 cm |
 | Prompt tables | `tests/cases/tables/prompt10.txt` |
 | Displaced tables and weights | `tests/cases/tables/displaced10.txt` |
-| Commit | (filled in when the record is committed) |
+| Commit | 71982f8 holds the model, tables and weights from which `make report` wrote these figures |
 | Run time | 36 s |
 
 ![Efficiency against generated pT](report-efficiency-pt.png)

@@ -143,3 +143,39 @@ the same machine:
 The table load was answered 3,543 crossings later than on commit 4571efe,
 which fits the extra cycle that every engine register access now takes; it
 was not measured apart.
+
+## Commit f0b918f: with the readout at the trigger-rule limit
+
+`make top-100k-readout` generates a new 100,000-crossing case at L = 23
+(`build/cases/100k-prompt10`, 242,122 lines with the lead-in) and runs it
+with accepts at crossings 0, 3, 120 and 123 of every 240, checking every
+output frame and every readout frame against the model. The RTL was that of
+commit f0b918f. The run shared the machine with six place-and-route jobs.
+
+    top: host.hex played and answered by crossing 411619, checks start at crossing 412955
+    top: 79630 frames checked from BX 16, 14177 with two or more candidates, 0 with the reset link empty, 0 crossings in reset gaps
+    top: readout 1312 accepts driven, 1312 frames of 223040 bytes received, 0 RGMII errors
+    top: latency min 574.053 ns (22.962 crossings), max 574.053 ns (22.962 crossings)
+    check-readout: oldest crossing tested 504 crossings behind the newest
+    check-readout: 1312 of 1312 frames equal, 1312 with stubs or candidates, 0 drops flagged in 0 events
+    top: PASS short /var/cache/otf-build/long/cases/100k-prompt10
+
+The table load took longer than the 70 orbits of lead-in, since the USB FIFO
+pins in I/O registers made the bridge about 22 % slower, so the first 20,370
+data crossings went by before the checks started: 79,630 of the 100,000 data
+crossings were checked, not all. No candidate and no readout frame differed.
+The first attempt of this run ended without its PASS line, because its case
+had no tail after the last crossing and the counters read at the end were
+still outstanding; the second added a tail of 1,500 crossings
+(`flow/long.mk`).
+
+## Displaced image: not run to the end
+
+The same target with `IMAGE=displaced` generated its case (d0 of every muon
+uniform between -100 and 100 cm, 369,533 lines with the lead-in) but was
+stopped at crossing 540,000 of 619,013, before any frame was checked. Its
+host stream is 201,658 bytes, the displaced tables and the network weights,
+and at the 0.27 bytes per crossing that the bridge reaches the load needs
+about 750,000 crossings, more than the 70 orbits of lead-in and the model's
+own lead-in give. It needs about 140 orbits ahead (`TOP_100K_RULE_LEAD`), or
+a faster table load, and was not rerun.
