@@ -67,7 +67,7 @@ in `runs/`.
 | Model tests | 232 tests pass, each check seen failing on a planted defect | `make model-test`, CI, commit fbac604 |
 | Triplet, prep, sorter and network against the specification | 2,511 triplet crossings, 4,018 prep and 4,003 sorter vectors, 2,378 network crossings and 6,623 network register accesses, no mismatch | `make unit`, CI |
 | Top-level scenarios in CI | 15 scenarios in both images: short, ghost and three-candidate cases, link and output resets, readout at the trigger-rule limit (334 events equal, no drop) and beyond it (346 drops counted and flagged), clock loss with a PLL that fails to relock once, a link held down through recovery, every domain reset alone, playback with the accept generator, and four displaced-image runs with the network checked bit for bit | `runs/top-fbac604.md`, commit fbac604 |
-| Latency on the pins | 574.053 ns (22.96 crossings, limit 24) in every frame of every scenario at L = 23, equal in both images; unchanged after every reset and recovery within each run | `make top-ci`, `make top-displaced`, commit fbac604 |
+| Latency on the pins | 574.053 ns (22.96 crossings, limit 24) in every frame of every scenario at L = 23, equal in both images; the recovery cases write L = 20 and keep 499.053 ns through every reset and restart | `make top-ci`, `make top-displaced`, commit fbac604 |
 | Planted faults | 8 live rows of 11 caught (pin site, prep, sorter, triplet, network, two in the monitor, one in the event builder); rows 9 and 10 (network placement and a multiplier port, synthesis-only code) and row 8 (equivalent in simulation) are listed and not run | `tests/faults/table.csv`, `make mutations`, CI |
 | Synthesis and packing of all four images | prompt 50,303 LUTs (110 % of 45,800), displaced 54,798 (120 %), prompt with eleven triplets 53,983 (112 % of 48,000), displaced with eleven 58,034 (121 %); 148 or 160 DP16KD, 98 MULT18X18D | `make synth`, `make synth-images`, CI, commit fbac604 |
 | Utilization per unit before and after | links 16,785 to 6,675 LUTs (yosys) and 17,155 to 7,844 TRELLIS_COMB (nextpnr) | `runs/utilization.md` |
