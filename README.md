@@ -71,6 +71,7 @@ in `runs/`.
 | Planted faults | 8 live rows of 11 caught (pin site, prep, sorter, triplet, network, two in the monitor, one in the event builder); rows 9 and 10 (network placement and a multiplier port, synthesis-only code) and row 8 (equivalent in simulation) are listed and not run | `tests/faults/table.csv`, `make mutations`, CI |
 | Synthesis and packing of all four images | prompt 50,303 LUTs (110 % of 45,800), displaced 54,798 (120 %), prompt with eleven triplets 53,983 (112 % of 48,000), displaced with eleven 58,034 (121 %); 148 or 160 DP16KD, 98 MULT18X18D | `make synth`, `make synth-images`, CI, commit fbac604 |
 | Utilization per unit before and after | links 16,785 to 6,675 LUTs (yosys) and 17,155 to 7,844 TRELLIS_COMB (nextpnr) | `runs/utilization.md` |
+| 100,000 crossings of the displaced image | commit f0b918f, displaced and prompt muons, accepts at the trigger-rule limit: 111,678 frames with the network's fields and 1,846 readout frames equal to the model, 574.053 ns in every frame | `runs/top-100k.md` |
 | Efficiency and resolution report | 100,000 prompt and 100,000 displaced muons held apart from the fit, both images | `runs/report.md`, `make report` |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
 | Clock crossings in the routed design | every crossing of seeds 2 and 4 of the prompt image within its bound of the specification's table, the three PLL references over the same primary clock pips | `scripts/pnr_crossings.py`, `runs/pnr-prompt10.md`, commit fbac604 |
@@ -84,9 +85,9 @@ in `runs/`.
 
 | Item | State | Source |
 | --- | --- | --- |
-| Timing closure of both images with the whole shell | no seed meets every clock. Prompt image, commit fbac604: seeds 2 and 4 miss `engine_clk` (106.15 and 78.95 MHz) and the left word clock (137.63 and 138.16 MHz), seeds 1 and 3 were stopped by the two-hour time-out while routing. Displaced image: seeds 1 and 2 miss `engine_clk` (106.96 and 103.65 MHz), seed 1 also the left and output word clocks; seeds 3 and 4 were stopped by the time-out. The fixes of commit f0b918f are not placed yet | `runs/pnr-prompt10.md`, `runs/pnr-displaced10.md` |
+| Timing closure of both images with the whole shell | no seed meets every clock. Prompt image, commit fbac604: seeds 2 and 4 miss `engine_clk` (106.15 and 78.95 MHz) and the left word clock (137.63 and 138.16 MHz), seeds 1 and 3 were stopped by the two-hour time-out while routing. Displaced image: seeds 1 and 2 miss `engine_clk` (106.96 and 103.65 MHz), seed 1 also the left and output word clocks; seeds 3 and 4 were stopped by the time-out. On commit f0b918f seed 4 of the prompt image meets every clock but `engine_clk` (106.51 MHz); its other seeds and the displaced image's second round had not finished | `runs/pnr-prompt10.md`, `runs/pnr-displaced10.md` |
 | Hold | not shown: nextpnr prints hold results only on a violation | |
-| 100,000 crossings at full rate with accepts at the rule limit | prompt image, commit f0b918f: 79,630 frames and 1,312 readout frames equal to the model, 574.053 ns in every frame, but the first 20,370 data crossings went by during the table load; displaced image not run to the end, its table load is longer than the lead-in | `runs/top-100k.md` |
+| 100,000 crossings of the prompt image at full rate with accepts at the rule limit | commit f0b918f: 79,630 frames and 1,312 readout frames equal to the model, 574.053 ns in every frame, but the first 20,370 data crossings went by during the table load, so not all 100,000 were checked | `runs/top-100k.md` |
 | Shell placement lock | not done | `doc/specification.rst`, "Floorplan and the shell" |
 | Line coverage, netlist smoke test, four-state Icarus run of the top level | not run | |
 | Eleventh triplet closed in both images | synthesized and packed only | CI |
@@ -101,7 +102,7 @@ they pass.
    pattern triplets alone take 30,970 against 22,000; the triplet's 3,942
    LUT cells include a no-hit clear in front of its adders that was not
    measured apart (`runs/utilization.md`).
-2. Timing closure with the whole shell is not reached. On commit fbac604 (`runs/pnr-prompt10.md`, `runs/pnr-displaced10.md`) the late `engine_clk` endpoints are the playback RAM read address and settings, the engine shell's own register decode and lane status pick, all reached from the shell's one copy of the held bus address or read strobe across the die, the engine's table decode, the network's weight-write selects, and the triplet and reference-hit paths that seed 4 of commit b8bd4ea met. Commit f0b918f moves the playback read, the lane pick and the eye-scan limits and is not placed yet; the playback settings, the shell's write decode, the table decode and the weight selects are not changed. Four of the eight seeds did not finish routing within the flow's two-hour time-out on a machine running eight jobs.
+2. Timing closure with the whole shell is not reached. On commit fbac604 (`runs/pnr-prompt10.md`, `runs/pnr-displaced10.md`) the late `engine_clk` endpoints are the playback RAM read address and settings, the engine shell's own register decode and lane status pick, all reached from the shell's one copy of the held bus address or read strobe across the die, the engine's table decode, the network's weight-write selects, and the triplet and reference-hit paths that seed 4 of commit b8bd4ea met. Commit f0b918f moves the playback read and the eye-scan limits, which fixes them on seed 4 (every word clock met), but synthesis merged the lane multiplexer's new address copies with the shell's `request_addr`, so that path remains; the playback settings, the shell's write decode, the table decode and the weight selects are not changed. Four of the eight seeds did not finish routing within the flow's two-hour time-out on a machine running eight jobs.
 3. Hold is not shown. nextpnr prints hold results only when it finds a
    violation, so `scripts/pnr_summary.py --strict` fails on every run.
 4. The links still take 6,675 LUTs against 5,800, counted with the link

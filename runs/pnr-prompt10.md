@@ -12,6 +12,36 @@ them and writes its routed netlist. The release target never does.
 Seed 3 of commit 4571efe also had `--detailed-timing-report`, which adds the
 routed delay of every net to the report.
 
+## Commit f0b918f: second round, seed 4 meets every clock but engine_clk
+
+The fixes of the first round (eye-scan limits behind the second flop, the
+playback RAM read from a local copy of the strobe a cycle later, the lane
+multiplexer's own address copies) ran on seeds 2 and 4 of the prompt image and
+of the displaced image, side by side with the displaced 100,000-crossing run.
+When this was written only seed 4 of the prompt image had finished.
+
+| Clock | Constraint (MHz) | Seed 4, commit fbac604 | Seed 4, commit f0b918f |
+| --- | --- | --- | --- |
+| `engine_clk` | 120.00 | 78.95 FAIL | 106.51 FAIL |
+| left word clock | 140.02 | 138.16 FAIL | 160.08 |
+| right word clock | 140.02 | 147.38 | 184.57 |
+| output word clock | 140.02 | 154.39 | 192.86 |
+| `osc_clk` | 125.00 | 127.81 | 135.26 |
+| `usb_clk` | 60.00 | 124.60 | 131.91 |
+| Router time (s) | | 2,318 | 643 |
+
+It uses 61,206 TRELLIS_COMB (73 %) and 49,403 flip-flops. The playback RAM
+output now has 0.07 ns to spare and every word clock meets. `engine_clk`
+misses on the engine shell's register paths: the worst path (9.39 ns, 8.27 ns
+of it routing) starts at one of the lane multiplexer's new address copies,
+which synthesis merged with the shell's `request_addr`, so the same flip-flop
+still drives `ext_addr` to the playback settings across the die. The shell's
+write decode (`local_write_q`, `local_err_q`, `eye_dwell`, 0.43 to 0.68 ns),
+the playback settings (up to 0.88 ns) and one triplet path (0.34 ns) are the
+rest. The copies need to be kept apart from `request_addr` in synthesis, and
+the playback and shell register decode need registers of their own next to
+their loads; neither is done.
+
 ## Commit fbac604: the whole shell on seeds 1 to 4
 
 The netlist of commit fbac604 holds the whole shell: readout, MAC, monitor,

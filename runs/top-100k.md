@@ -169,13 +169,25 @@ had no tail after the last crossing and the counters read at the end were
 still outstanding; the second added a tail of 1,500 crossings
 (`flow/long.mk`).
 
-## Displaced image: not run to the end
+## Displaced image, commit f0b918f: with displaced and prompt muons
 
-The same target with `IMAGE=displaced` generated its case (d0 of every muon
-uniform between -100 and 100 cm, 369,533 lines with the lead-in) but was
-stopped at crossing 540,000 of 619,013, before any frame was checked. Its
-host stream is 201,658 bytes, the displaced tables and the network weights,
-and at the 0.27 bytes per crossing that the bridge reaches the load needs
-about 750,000 crossings, more than the 70 orbits of lead-in and the model's
-own lead-in give. It needs about 140 orbits ahead (`TOP_100K_RULE_LEAD`), or
-a faster table load, and was not rerun.
+The same target with `IMAGE=displaced` generated its case (every muon with
+d0 uniform between -100 and 100 cm, 369,533 lines with the lead-in) and ran
+it on the RTL of commit f0b918f. Its host stream is 201,658 bytes, the
+displaced tables and the network weights, which the bridge loads at about
+0.27 bytes per crossing, so a first attempt with 70 orbits ahead was stopped
+at crossing 540,000 before any check; the second ran 150 orbits ahead
+(`make top-100k-readout IMAGE=displaced TOP_100K_RULE_LEAD=150`, 2,069 s of
+simulation).
+
+    top: host.hex played and answered by crossing 790321, checks start at crossing 793410
+    top: 111678 frames checked from BX 16, 16588 with two or more candidates, 0 with the reset link empty, 0 crossings in reset gaps
+    top: readout 1846 accepts driven, 1846 frames of 313820 bytes received, 0 RGMII errors
+    top: latency min 574.053 ns (22.962 crossings), max 574.053 ns (22.962 crossings)
+    check-readout: 1846 of 1846 frames equal, 1846 with stubs or candidates, 0 drops flagged in 0 events
+    top: PASS short /var/cache/otf-build/long/cases/100k-displaced10
+
+Every one of the 100,000 data crossings was checked, with the network's pT
+and impact parameter in every candidate, and every readout frame equalled
+the model at the trigger-rule limit. The latency is the prompt image's to the
+picosecond.
