@@ -59,7 +59,7 @@ help:
 $(BUILD)/stamps/rtl-%.sha: FORCE
 	@mkdir -p $(dir $@)
 	@new=$@.new.$$$$; { $(YOSYS) -V; echo $(call variant_value,$*) $(call variant_triplets,$*); \
-		sha256sum $(RTL) flow/synth.tcl scripts/tie_constant_d.py; } > $$new; \
+		sha256sum $(RTL) flow/synth.tcl scripts/tie_constant_d.py scripts/pair_flops.py; } > $$new; \
 		cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(BUILD)/stamps/pnr-$(VARIANT)-$(SEED).sha: $(BUILD)/stamps/rtl-$(VARIANT).sha FORCE
@@ -125,11 +125,12 @@ $(BUILD)/synth/%/engine/engine.json: FORCE
 	$(PYTHON) scripts/check_synth.py $(dir $@)yosys.log $(dir $@)stat.json && \
 	mv $$stamp.new $$stamp
 
-# Join, then feed constant-data flip-flops from their enables
+# Join, feed constant-data flip-flops from their enables, and choose which
+# flip-flop pairs with a LUT that drives several
 $(BUILD)/synth/%/otf_top.json: $(BUILD)/synth/shell/shell.json $(BUILD)/synth/%/engine/engine.json FORCE
 	@stamp=$(dir $@)sources.sha; \
 	{ $(YOSYS) -V; sha256sum $(BUILD)/synth/shell/shell.json $(BUILD)/synth/$*/engine/engine.json \
-		flow/synth.tcl scripts/tie_constant_d.py; } > $$stamp.new; \
+		flow/synth.tcl scripts/tie_constant_d.py scripts/pair_flops.py; } > $$stamp.new; \
 	if [ -f $@ ] && cmp -s $$stamp.new $$stamp; then rm $$stamp.new; echo "synth: $* is up to date"; exit 0; fi; \
 	rm -f $$stamp; echo "synth: $*, shell and engine joined"; \
 	RTL="$(RTL)" TOP=$(TOP) STAGE=join SHELL_JSON=$(BUILD)/synth/shell/shell.json \
@@ -139,6 +140,8 @@ $(BUILD)/synth/%/otf_top.json: $(BUILD)/synth/shell/shell.json $(BUILD)/synth/%/
 	$(PYTHON) scripts/tie_constant_d.py $@ && \
 	$(PYTHON) scripts/tie_constant_d.py --check $@ && \
 	$(PYTHON) scripts/check_copies.py $@ --image $(call variant_image,$*) && \
+	$(PYTHON) scripts/pair_flops.py $@ && \
+	$(PYTHON) scripts/pair_flops.py --check $@ && \
 	mv $$stamp.new $$stamp
 
 .PHONY: synth
@@ -150,6 +153,24 @@ tie-constant-d-selftest:
 	@if $(PYTHON) scripts/tie_constant_d.py --check tests/cases/tie/flop.json; then \
 		echo "tie-constant-d-selftest: FAIL, the check passed a flip-flop with data 1"; exit 1; fi
 	@echo "tie-constant-d-selftest: the check caught the flip-flop with data 1"
+
+# The pairing check must fail on a shell LUT that drives the DI of two shell
+# flip-flops and one of the engine, and on a flip-flop with data 1. It must
+# pass once all of them but the first shell flip-flop are moved to M.
+.PHONY: pair-flops-selftest
+pair-flops-selftest:
+	@mkdir -p $(BUILD)/pair
+	@if $(PYTHON) scripts/pair_flops.py --check tests/cases/pair/shared.json; then \
+		echo "pair-flops-selftest: FAIL, the check passed a shared LUT and a constant"; exit 1; fi
+	cp tests/cases/pair/shared.json $(BUILD)/pair/shared.json
+	$(PYTHON) scripts/pair_flops.py $(BUILD)/pair/shared.json
+	$(PYTHON) scripts/pair_flops.py --check $(BUILD)/pair/shared.json
+	@$(PYTHON) -c 'import json, sys; cells = json.load(open(sys.argv[1]))["modules"]["otf_top"]["cells"]; \
+		sys.exit(0 if "DI" in cells["close_TRELLIS_FF_Q"]["connections"] and "M" in cells["expected_TRELLIS_FF_Q"]["connections"] \
+		and "M" in cells["engine_shell.engine.hit_TRELLIS_FF_Q"]["connections"] \
+		and "M" in cells["reset_meta_TRELLIS_FF_Q"]["connections"] else 1)' \
+		$(BUILD)/pair/shared.json || { echo "pair-flops-selftest: FAIL, the wrong flip-flop kept DI"; exit 1; }
+	@echo "pair-flops-selftest: the check caught the shared LUT and the constant, and the first shell flip-flop by name kept DI"
 
 # Pack
 .PHONY: pack
@@ -204,7 +225,7 @@ mutations: $(addprefix mutation-,$(FAULT_IDS))
 CI_CHECKS := lint lint-images model-test unit unit-selftest link-test bridge-test shell-clocks shell-clocks-selftest \
 	shell-check-pins shell-check-pins-selftest top-ci top-backplane top-displaced top-bus-ci synth pack synth-images shell-same \
 	mutations mac-registers mac-registers-selftest hold-selftest shell-lock-selftest crossings-selftest fourstate \
-	fourstate-selftest tie-constant-d-selftest
+	fourstate-selftest tie-constant-d-selftest pair-flops-selftest
 
 # Start the longest chains first: the clock-loss run and the planted faults
 # that run it again on their own builds, then synthesis and the other

@@ -291,6 +291,16 @@ image, and it stops if a locked cell has another type or the packer has
 already placed it elsewhere. Its last line gives the cells bound, absent and
 left free.
 
+The loader can bind a cluster only if the packer forms it the same way in
+every image. nextpnr's packer pairs a flip-flop with the LUT on its DI, and
+where one LUT output feeds the DI of several flip-flops, or a flip-flop has
+constant data, the flip-flop that gets the pair depends on the order of
+nextpnr's cell table, which the engine's cells shuffle. So the join runs
+``scripts/pair_flops.py``, which keeps DI on the flip-flop whose name sorts
+first and moves the others, and every flip-flop with constant data, to M. A
+flip-flop is never paired with a LUT on the other side of the engine
+boundary. ``make pair-flops-selftest`` checks the rule on a small netlist.
+
 Checking a lock
 ~~~~~~~~~~~~~~~
 

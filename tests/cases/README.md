@@ -28,6 +28,9 @@ Two small designs are written by hand for the place-and-route checks.
 with its pins, for the hold check's self-test (`make hold-selftest`).
 `lock/` holds a counter on a carry chain and a distributed RAM, with its
 pins, for the shell lock's self-test (`make shell-lock-selftest`).
+`pair/` holds a LUT that drives the DI of two shell flip-flops and one of the
+engine, and a flip-flop with constant data, for the self-test of the
+flip-flop pairing (`make pair-flops-selftest`).
 `crossings/` holds the backplane capture, the slot and crossing counters, the
 close of the count of accepts not served and the output phase reference
 around the real clock structure, with the top level's pins and cell names,
