@@ -122,6 +122,84 @@ be loaded with the pair's BELs taken from the image being built.
 The clocks of the shell alone estimate the same in both, as a held shell
 should. No displaced image was placed freely for comparison.
 
+## Flip-flop pairs chosen in the netlist
+
+nextpnr's packer (`pack_ffs`) walks its cell table and pairs each flip-flop
+with the LUT on its DI. When a LUT output feeds the DI of several flip-flops,
+the first one walked gets the pair and the rest are fed on M. The table's
+order is the netlist's order shuffled by every cell that the earlier packing
+steps remove, engine cells included, so it differs between images. The two
+pairs of the trial above each share a LUT: `expected_bx_TRELLIS_FF_Q_11` and
+`close_bx_TRELLIS_FF_Q` read the same LUT, and so do `entry_valid_TRELLIS_FF_Q`
+and `number_line_TRELLIS_FF_Q_1` (on `accept_seen`). Each image gave the pair
+to a different one of the two. The shell has 115 such LUT outputs, none of
+them made by `tie_constant_d.py`, whose 10 shell flip-flops are each the only
+reader of their enable's LUT on DI. Flip-flops with constant data race the
+same way for the packer's constant drivers. With only the shared LUTs fixed,
+the eleven-triplet displaced image paired `osc_reset.meta` with
+`$PACKER_VCC` where the prompt image paired `peripheral_reset.meta`, and a
+cluster holding a packer cell cannot be locked.
+
+The join now runs `scripts/pair_flops.py` after the copy check. It keeps DI
+on the flip-flop whose name sorts first and moves every other reader of the
+LUT, and every flip-flop with constant data, to M, which the packer leaves
+as it is. No pair may span the engine boundary, and none did. `--check` fails
+on any such flip-flop left, and `make pair-flops-selftest` sees it fail on
+`tests/cases/pair/shared.json`.
+
+    pair-flops: 146 flip-flops moved to M, from 115 shared LUT outputs, 0 across the engine boundary and 31 with constant data
+    pair-flops: 525 flip-flops moved to M, from 259 shared LUT outputs, 0 across the engine boundary and 19 with constant data
+    pair-flops: 529 flip-flops moved to M, from 263 shared LUT outputs, 0 across the engine boundary and 16 with constant data
+
+These are prompt10, displaced10 and displaced11 of commit e229175. Each was
+packed with `--pack-only --write`, and every shell cell was compared by name
+and type, and each flip-flop by `SD`, its data port and the cell that drives
+it (an engine cell or a packer constant counted as one source).
+
+| Packed shell against prompt10 | Before | After |
+| --- | ---: | ---: |
+| displaced10, flip-flops fed otherwise (commit of the trial above) | 4 | 0 |
+| displaced11, flip-flops fed otherwise (shared LUTs fixed, constants not) | 2 | 0 |
+| Shell cells compared | 33,179 | 33,149 |
+| Shell flip-flops paired with a LUT | 8,000 of 15,817 | 8,007 of 15,818 in every image |
+
+On this commit without the script, prompt10 and displaced10 happened to pack
+alike (8,009 pairs each), so a matching pair of images does not show that the
+order cannot differ.
+
+The placement trial was repeated on seed 1 with `--placer static`,
+`--no-route`, `--timing-allow-fail`, the floorplan and the crossing sites:
+prompt10 placed freely, a lock written from it, then displaced10 and
+displaced11 placed with the lock.
+
+    shell-lock: 33149 shell cells written to build/lock2/lock.txt, 1046 cells named by the packer left out
+    shell-lock: 34193 cells given their BEL, 33149 locked cells present, 0 absent, 0 found twice, 0 clusters left free as incomplete, 0 as illegal here, 6.4 s
+    Locked shell cells at their BEL: 33149 of 33149.
+    Carry feed-in cells of the packer in place along their chain: 1044 of 1044.
+
+| Placement trial | Prompt10, free | Displaced10, locked |
+| --- | ---: | ---: |
+| Clusters left free by the loader | | 0 |
+| Locked shell cells at their BEL | 33,149 of 33,149 | 33,149 of 33,149 |
+| Feed-in cells in place | 1,044 of 1,044 | 1,044 of 1,044 |
+| Crossing flip-flops at their sites | 7 | 7 |
+| `engine_clk` after placement (MHz) | 95.15 | 71.43 |
+| `osc_clk` after placement (MHz) | 102.87 | 102.87 |
+
+The eleven-triplet displaced image took the same lock with no cluster left
+free (34,193 cells given their BEL), but it did not finish placing. After
+the static placer's spreading it sat in the strict legaliser on 45,215 cells
+for about 30 minutes on one thread, and it was stopped 37 minutes after it
+started, so its check was not run. No eleven-triplet image has been placed
+with the floorplan on this commit, with or without the lock, so it is not
+known whether the lock or the floorplan's regions make it slow.
+
+Neither finished run logged the post-placement validity error. The shell's
+own clocks estimate the same in both. The engine of the locked displaced image
+estimates 24 MHz below the free prompt image (11 MHz in the earlier trial).
+No displaced image was placed freely on this commit, so the part of that gap
+that the lock costs is not known.
+
 ## Netlist smoke test
 
 `make netlist-prompt` had stopped in Verilator since the backplane and
@@ -143,4 +221,10 @@ netlist-displaced`, 841 s, latency 574.053 ns).
 
 - No routed run was made with the joined netlist, so hold, the crossing
   bounds and the lock check after routing were not run on it.
-- The four cells that the lock loses in the displaced image are not fixed.
+- The flip-flops that the packer adds to a carry chain or a distributed
+  RAM are checked against the slice's control set in the same walk, so two
+  of them in one slice could also pair differently between images. None did
+  in the three images packed here, but the script does not fix that order.
+- No image was routed with the lock, so hold, the crossing bounds and the
+  lock check after routing were not run with it.
+- The locked eleven-triplet displaced image did not finish placing.
