@@ -59,7 +59,7 @@ help:
 $(BUILD)/stamps/rtl-%.sha: FORCE
 	@mkdir -p $(dir $@)
 	@new=$@.new.$$$$; { $(YOSYS) -V; echo $(call variant_value,$*) $(call variant_triplets,$*); \
-		sha256sum $(RTL) flow/synth.tcl scripts/tie_constant_d.py scripts/pair_flops.py; } > $$new; \
+		sha256sum $(RTL) flow/synth.tcl scripts/tie_constant_d.py scripts/fold_lone_controls.py scripts/pair_flops.py; } > $$new; \
 		cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(BUILD)/stamps/pnr-$(VARIANT)-$(SEED).sha: $(BUILD)/stamps/rtl-$(VARIANT).sha FORCE
@@ -127,13 +127,14 @@ $(BUILD)/synth/%/engine/engine.json: FORCE
 	$(PYTHON) scripts/check_synth.py $(dir $@)yosys.log $(dir $@)stat.json && \
 	mv $$stamp.new $$stamp'
 
-# Join, feed constant-data flip-flops from their enables, and choose which
-# flip-flop pairs with a LUT that drives several
+# Join, feed constant-data flip-flops from their enables, fold the reset and
+# enable of each flip-flop that has them to itself into a LUT, and choose
+# which flip-flop pairs with a LUT that drives several
 $(BUILD)/synth/%/otf_top.json: $(BUILD)/synth/shell/shell.json $(BUILD)/synth/%/engine/engine.json FORCE
 	@flock $(dir $@)lock sh -c '\
 	stamp=$(dir $@)sources.sha; \
 	{ $(YOSYS) -V; sha256sum $(BUILD)/synth/shell/shell.json $(BUILD)/synth/$*/engine/engine.json \
-		flow/synth.tcl scripts/tie_constant_d.py scripts/pair_flops.py; } > $$stamp.new; \
+		flow/synth.tcl scripts/tie_constant_d.py scripts/fold_lone_controls.py scripts/pair_flops.py; } > $$stamp.new; \
 	if [ -f $@ ] && cmp -s $$stamp.new $$stamp; then rm $$stamp.new; echo "synth: $* is up to date"; exit 0; fi; \
 	rm -f $$stamp; echo "synth: $*, shell and engine joined"; \
 	RTL="$(RTL)" TOP=$(TOP) STAGE=join SHELL_JSON=$(BUILD)/synth/shell/shell.json \
@@ -143,6 +144,8 @@ $(BUILD)/synth/%/otf_top.json: $(BUILD)/synth/shell/shell.json $(BUILD)/synth/%/
 	$(PYTHON) scripts/tie_constant_d.py $@ && \
 	$(PYTHON) scripts/tie_constant_d.py --check $@ && \
 	$(PYTHON) scripts/check_copies.py $@ --image $(call variant_image,$*) && \
+	$(PYTHON) scripts/fold_lone_controls.py $@ && \
+	$(PYTHON) scripts/fold_lone_controls.py --check $@ && \
 	$(PYTHON) scripts/pair_flops.py $@ && \
 	$(PYTHON) scripts/pair_flops.py --check $@ && \
 	mv $$stamp.new $$stamp'
@@ -174,6 +177,38 @@ pair-flops-selftest:
 		and "M" in cells["reset_meta_TRELLIS_FF_Q"]["connections"] else 1)' \
 		$(BUILD)/pair/shared.json || { echo "pair-flops-selftest: FAIL, the wrong flip-flop kept DI"; exit 1; }
 	@echo "pair-flops-selftest: the check caught the shared LUT and the constant, and the first shell flip-flop by name kept DI"
+
+# The fold check must fail on the hand-written design's flip-flops with a
+# reset or enable of their own and pass once they are folded, and the folded
+# netlist must equal the unfolded one in simulation with the ECP5 cell
+# models. A fold with one LUT bit flipped must fail that comparison.
+FOLD_DIR    := $(BUILD)/fold
+FOLD_MODELS := -DNO_INCLUDES $(shell yosys-config --datdir)/ecp5/common_sim.vh
+
+.PHONY: fold-lone-controls-selftest
+fold-lone-controls-selftest:
+	@mkdir -p $(FOLD_DIR)
+	$(YOSYS) -q -p "read_verilog tests/cases/fold/lone.v; synth_ecp5 -top lone -nowidelut -json $(FOLD_DIR)/before.json"
+	@if $(PYTHON) scripts/fold_lone_controls.py --top lone --check $(FOLD_DIR)/before.json; then \
+		echo "fold-lone-controls-selftest: FAIL, the check passed flip-flops with a control set of their own"; exit 1; fi
+	cp $(FOLD_DIR)/before.json $(FOLD_DIR)/after.json
+	$(PYTHON) scripts/fold_lone_controls.py --top lone $(FOLD_DIR)/after.json
+	$(PYTHON) scripts/fold_lone_controls.py --top lone --check $(FOLD_DIR)/after.json
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		cell = next(c for n, c in sorted(design["modules"]["lone"]["cells"].items()) if n.endswith("$$fold")); \
+		init = cell["parameters"]["INIT"]; cell["parameters"]["INIT"] = init[:-1] + ("1" if init[-1] == "0" else "0"); \
+		json.dump(design, open(sys.argv[2], "w"))' $(FOLD_DIR)/after.json $(FOLD_DIR)/bad.json
+	$(YOSYS) -q -p "read_json $(FOLD_DIR)/before.json; rename lone lone_before; write_verilog -noattr $(FOLD_DIR)/before.v"
+	$(YOSYS) -q -p "read_json $(FOLD_DIR)/after.json; rename lone lone_after; write_verilog -noattr $(FOLD_DIR)/after.v"
+	$(YOSYS) -q -p "read_json $(FOLD_DIR)/bad.json; rename lone lone_after; write_verilog -noattr $(FOLD_DIR)/bad.v"
+	iverilog -g2012 $(FOLD_MODELS) -o $(FOLD_DIR)/good.vvp tb/netlist/tb_fold.sv $(FOLD_DIR)/before.v $(FOLD_DIR)/after.v
+	iverilog -g2012 $(FOLD_MODELS) -o $(FOLD_DIR)/bad.vvp tb/netlist/tb_fold.sv $(FOLD_DIR)/before.v $(FOLD_DIR)/bad.v
+	vvp -n $(FOLD_DIR)/good.vvp > $(FOLD_DIR)/good.log 2>&1 || true
+	vvp -n $(FOLD_DIR)/bad.vvp > $(FOLD_DIR)/bad.log 2>&1 || true
+	@cat $(FOLD_DIR)/good.log
+	@grep -q "^tb_fold: PASS 4000 cycles equal" $(FOLD_DIR)/good.log || { echo "fold-lone-controls-selftest: FAIL, the folded netlist differs"; exit 1; }
+	@grep -q "^tb_fold: FAIL" $(FOLD_DIR)/bad.log || { echo "fold-lone-controls-selftest: FAIL, the comparison passed a wrong fold"; exit 1; }
+	@echo "fold-lone-controls-selftest: the check caught the lone control sets, the fold equals the design and the comparison caught a wrong fold"
 
 # Pack
 .PHONY: pack
@@ -228,7 +263,7 @@ mutations: $(addprefix mutation-,$(FAULT_IDS))
 CI_CHECKS := lint lint-images model-test unit unit-selftest link-test bridge-test shell-clocks shell-clocks-selftest \
 	shell-check-pins shell-check-pins-selftest top-ci top-backplane top-displaced top-bus-ci synth pack synth-images shell-same \
 	mutations mac-registers mac-registers-selftest hold-selftest shell-lock-selftest crossings-selftest fourstate \
-	fourstate-selftest tie-constant-d-selftest pair-flops-selftest
+	fourstate-selftest tie-constant-d-selftest pair-flops-selftest fold-lone-controls-selftest
 
 # Start the longest chains first: the clock-loss run and the planted faults
 # that run it again on their own builds, then synthesis and the other

@@ -20,7 +20,8 @@ NETLIST_SHELL_DIR := $(BUILD)/netlist/shell
 
 $(NETLIST_SHELL_DIR)/sources.sha: FORCE
 	@mkdir -p $(NETLIST_SHELL_DIR)
-	@{ $(YOSYS) -V; sha256sum $(RTL) tb/netlist/otf_top_fast.sv flow/synth.tcl scripts/tie_constant_d.py; } > $@.new
+	@{ $(YOSYS) -V; sha256sum $(RTL) tb/netlist/otf_top_fast.sv flow/synth.tcl scripts/tie_constant_d.py \
+		scripts/fold_lone_controls.py; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(NETLIST_SHELL_DIR)/shell.json: $(NETLIST_SHELL_DIR)/sources.sha
@@ -36,6 +37,7 @@ $(NETLIST_DIR)/otf_top.json: $(NETLIST_SHELL_DIR)/shell.json $(BUILD)/synth/$(VA
 		OUT=$(NETLIST_DIR) $(YOSYS) -q -l $(NETLIST_DIR)/yosys.log -c flow/synth.tcl
 	$(PYTHON) scripts/check_synth.py $(NETLIST_DIR)/yosys.log $(NETLIST_DIR)/stat.json $(TRIPLETS)
 	$(PYTHON) scripts/tie_constant_d.py --top otf_top_fast $@ || { rm -f $@; exit 1; }
+	$(PYTHON) scripts/fold_lone_controls.py --top otf_top_fast $@ || { rm -f $@; exit 1; }
 
 # Write the mapped netlist
 $(NETLIST_V): $(NETLIST_DIR)/otf_top.json
