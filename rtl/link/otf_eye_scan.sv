@@ -131,6 +131,9 @@ module otf_eye_scan (
     logic [6:0]  run_start;
     logic [3:0]  run_position;
     logic [6:0]  run_length;
+    // the run's span up to this tap, formed in SCAN_WAIT, when the tap and
+    // the run's start are both steady
+    logic [6:0]  run_span;
     // Compare the run with the best one a cycle ahead, since the best stays
     // unchanged from SCAN_RUN to SCAN_BEST
     logic        run_longer;
@@ -328,6 +331,7 @@ module otf_eye_scan (
 
             SCAN_WAIT: begin
                 settle_count <= settle_count + 2'd1;
+                run_span     <= scan_tap[6:0] - run_start;
             end
 
             // Follow the run of good taps. It goes on while its position
@@ -337,8 +341,8 @@ module otf_eye_scan (
                 run_good  <= any_clean;
                 scan_next <= {1'b0, scan_tap} + {1'b0, step};
                 if (run_good && run_clean) begin
-                    run_length <= scan_tap[6:0] - run_start;
-                    run_longer <= !best_valid || scan_tap[6:0] - run_start > best_length;
+                    run_length <= run_span;
+                    run_longer <= !best_valid || run_span > best_length;
                     run_centre <= 7'(({1'b0, run_start} + {1'b0, scan_tap[6:0]}) >> 1);
                 end else begin
                     run_start    <= scan_tap[6:0];

@@ -250,11 +250,18 @@ module otf_engine_shell #(
 
   // Drive the phase reference from slot 1 of BX 2 to slot 1 of BX 5. It is
   // dropped on any realignment so that the output link never sees a
-  // shortened or stretched pulse as a good one.
+  // shortened or stretched pulse as a good one. The pulse is formed a cycle
+  // ahead in the shell's own logic, from slot 0 of BX 2 to slot 0 of BX 5,
+  // and only registered again in phase_ref, which sits at a fixed site
+  // beside the output link (see the floorplan). A reset or a realignment
+  // therefore ends it one cycle after it has been raised in the shell.
+  logic phase_ref_early;
+
   always_ff @(posedge clk) begin
-    if (rst || realign) phase_ref <= 1'b0;
-    else if (aligned && slot == 2'd0 && bx == 12'(PHASE_REF_BX)) phase_ref <= 1'b1;
-    else if (slot == 2'd0 && bx == 12'(PHASE_REF_BX + 3)) phase_ref <= 1'b0;
+    if (rst || realign) phase_ref_early <= 1'b0;
+    else if (aligned && slot == 2'd2 && bx == 12'(PHASE_REF_BX - 1)) phase_ref_early <= 1'b1;
+    else if (slot == 2'd2 && bx == 12'(PHASE_REF_BX + 2)) phase_ref_early <= 1'b0;
+    phase_ref <= phase_ref_early;
   end
 
   // Read crossing b at slot 1 of BX b + D - 1, which leaves the link check
