@@ -301,6 +301,32 @@ first and moves the others, and every flip-flop with constant data, to M. A
 flip-flop is never paired with a LUT on the other side of the engine
 boundary. ``make pair-flops-selftest`` checks the rule on a small netlist.
 
+Flip-flops with a control set of their own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two flip-flops of a slice share their clock, set/reset (LSR) and clock
+enable (CE). A flip-flop whose synchronous reset or enable net drives no other
+flip-flop needs a slice whose flip-flops are both free, and in the full
+triplet bands the placer's legaliser found none near its logic: in release
+run J of commit a3c45da (``runs/pnr-closure.md``) a triplet's
+``table_pending`` sat at X92/Y7, 4.5 ns of routing from its logic at X21/Y35,
+and the eye scan's ``lock_pulse`` and ``best_valid`` were moved the same way.
+The join therefore runs ``scripts/fold_lone_controls.py`` after
+``scripts/tie_constant_d.py``. It groups the flip-flops by clock, LSR, CE and
+their modes within each half of the netlist (engine and shell, so that the
+shell's choices do not depend on the image) and folds the reset and enable of
+each flip-flop that is alone in its group into a LUT on its data input,
+``DI = LSR ? set/reset value : (CE ? DI : Q)``. Its power-up value is kept.
+Asynchronous resets are left as they are (24 flip-flops). On commit f1718cf
+it folds 334 flip-flops of the prompt image, 336 of the displaced image and
+345 of the displaced image with eleven triplets, one LUT each, which the
+synthesis budget check (it runs before the rewrites) does not count.
+``make fold-lone-controls-selftest`` checks that the check fails on a small
+design with such flip-flops, that the folded netlist equals the design in
+simulation with the ECP5 cell models over 4,000 random cycles, and that the
+comparison fails when one bit of a fold LUT is flipped. The netlist smoke
+test runs the same rewrite on the whole design.
+
 Checking a lock
 ~~~~~~~~~~~~~~~
 

@@ -701,7 +701,13 @@ The engine drives a phase reference, set in slot 1 of BX 2 and cleared in slot
 otherwise. The reference starts two crossings into the orbit so that it
 already comes in the orbit in which the engine aligns on the marker, and the
 shift is two crossings so that it is a whole number of word-clock cycles. The
-output link samples it with a two-flop synchronizer. Taking t = 0 at the start
+shell forms the pulse a cycle ahead, from slot 0 of BX 2 to slot 0 of BX 5,
+and registers it once more in a flip-flop at a fixed site beside the output
+link (see the floorplan in the hand-off documents), so that the long route
+to that site starts at a flip-flop. An engine reset or a realignment clears
+the pulse in the shell, so the reference drops one engine cycle after the
+reset or the realigning marker is taken. The output
+link samples it with a two-flop synchronizer. Taking t = 0 at the start
 of BX 0, in phase A it sees 10 high samples, the first at 64.29 ns, and in phase
 B it sees 11, the first at 60.71 ns. Let E0 be the word-clock edge nine edges
 before the first high sample. In phase A, E0 falls at t = 0 and the frame of

@@ -359,7 +359,7 @@ unless ``FRAMES_SENT`` equals the number of frames received.
      - 0 words at the end, and at most 90 words (three events) at any time of
        a run at the rule limit
    * - ``AGE_MAX``
-     - at the rule limit, at most 508 - D crossings, the bound of the
+     - at the rule limit, at most 509 - D crossings, the bound of the
        specification's sizing
 
 ``make top-readout`` runs on a case that ``check_readout.py case`` writes into
@@ -1293,7 +1293,7 @@ wall time is that of the simulation alone.
      - 334
      - 0
      - 59 words
-     - 504 crossings (the bound 508 - D is 504)
+     - 505 crossings (the bound 509 - D is 505), commit f1718cf
      - 87 s
    * - ``top-overload``
      - 416 (400 in overload, 16 at the rule)
@@ -1590,8 +1590,10 @@ The shell is synthesized by ``flow/synth.tcl``, unchanged, around
 values that ``tb_top`` gives the RTL, and joined to the engine netlist of
 ``make synth``. With the default timers the design stays in start-up for
 about 3 ms, 120,000 crossings. ``scripts/tie_constant_d.py`` then rewrites the
-flip-flops with constant data as ``make synth`` does, so the run also checks
-that rewrite. ``yosys write_verilog`` writes the mapped netlist, and
+flip-flops with constant data, and ``scripts/fold_lone_controls.py`` folds the
+control sets of single flip-flops, as ``make synth`` does, so the run also
+checks both rewrites. ``scripts/pair_flops.py`` is not run here: it moves
+flip-flops to their M input, which only the packer reads. ``yosys write_verilog`` writes the mapped netlist, and
 ``tb/netlist/otf_top.sv`` puts it in the place of ``otf_top`` for the
 unchanged testbench.
 

@@ -226,9 +226,6 @@ they pass.
     flip-flops (`mac.phy_reset_n`, `monitor.bx_lost`,
     `readout.reader.close_armed`) keep data 1 and stay loads of the constant
     net; none of them was late in any run.
-24. `doc/verification.rst` bounds the readout's `AGE_MAX` by 508 - D, while
-    `tb/top/check_readout.py` allows 509 - D; `top-readout` gives 505 at
-    D = 4, which only the checker's bound admits.
-25. The simulation stand-ins of the netlist smoke test keep the clock-loss,
+24. The simulation stand-ins of the netlist smoke test keep the clock-loss,
     backplane and reset probes idle, so the netlist is run on the short case
     only, with no reset, readout, bus or eleven-triplet case and no timing.
