@@ -65,7 +65,7 @@ ACCEPT_PAD = "l1a$tr_io"
 # Registers that the orbit marker and the accept reach, as synthesis names
 # them, with the copies that keep the counters apart
 HANDOFF = (r"(engine_shell\.(orbit_previous|aligned|realignments|slot|bx|count_copy\.held|engine_slot_copy\.held"
-           r"|count_strobe|engine_valid|engine_bx|taken_mask|phase_ref|read_bx|read_next|read_strobe|reading"
+           r"|count_strobe|engine_valid|engine_bx|taken_mask|phase_ref_early|phase_ref|read_bx|read_next|read_strobe|reading"
            r"|crc_count\[\]|tag_count\[\])|engine_bx|accept_taken)\.(DI|M|CE|LSR)")
 
 PERIOD = {
