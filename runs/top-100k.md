@@ -300,3 +300,24 @@ commit a3c45da with `make top-100k-readout IMAGE=prompt` and
 The checks of the prompt run start 28,512 crossings before its first data
 crossing, and those of the displaced run 74,844 crossings before, so the
 lead-ins of 80 and 160 orbits outlast the table load.
+
+## Commit f1718cf: the release RTL
+
+The same two runs on the RTL of release runs K and L (the flip-flop fold,
+the phase reference formed a cycle ahead and the eye scan's run span),
+each from a clone of commit f1718cf with `make top-100k-readout IMAGE=prompt`
+and `IMAGE=displaced`, beside place and route and the other long runs.
+
+| Figure | Prompt | Displaced |
+| --- | --- | --- |
+| Data crossings checked | 100,000 of 100,000, from crossing 462,578 | 100,000 of 100,000, from crossing 906,961 |
+| Checks start at crossing | 434,066 | 832,117 |
+| Frames checked in all, mismatches | 129,538, 0 | 175,881, 0 |
+| Crossing spacing, input and output | 25.000 ns, 25.000 ns | 25.000 ns, 25.000 ns |
+| Latency | 574.053 ns in every frame | 574.053 ns in every frame |
+| Accepts, average rate, busiest windows | 2,144, 666.7 kHz, at most 1 in 3, 2 in 25, 2 in 100, 4 in 240 | 2,916, 666.7 kHz, the same |
+| Readout frames equal to the model | 2,144 of 2,144 | 2,916 of 2,916 |
+| `EVENTS_DROPPED`, oldest crossing tested | 0, 505 crossings | 0, 505 crossings |
+| Wall time | 1,132 s | 1,943 s |
+
+Every figure but the wall time equals that of commit a3c45da.
