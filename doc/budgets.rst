@@ -18,9 +18,14 @@ of the chip at the other end, and ends in a margin.
    * - output lanes, 560 Mb/s
      - no cross-lane budget, because every lane is aligned on its own
      - assumed skew at the pins
-   * - backplane, planned capture
-     - set-up 6.0 ns, hold 10.5 ns
-     - assumed backplane timing and I/O register figures
+   * - backplane, orbit marker
+     - set-up 4.75 ns, hold 8.25 ns
+     - assumed backplane timing, ``bx_clk`` duty cycle, clock insertion I and
+       I/O register figures
+   * - backplane, level-1 accept
+     - set-up 2.12 ns, hold 10.32 ns
+     - the same, and the routed d\ :sub:`in` (set-up from the prompt image,
+       hold from the displaced image)
    * - USB FIFO inputs
      - set-up 0.63 ns, hold 6.33 ns
      - assumed FIFO chip and I/O register figures
@@ -31,14 +36,16 @@ of the chip at the other end, and ends in a margin.
      - set-up 0.5 ns, hold 0.5 ns
      - assumed pin skew, PHY delay and a 50 % oscillator duty cycle
    * - MDIO
-     - read hold 19.6 ns, read set-up 58.9 ns
-     - routed figures and the IEEE 802.3 MDIO timing
+     - read hold 17.6 ns, read set-up 61.1 ns
+     - routed figures (read hold from the displaced image, read set-up from
+       the prompt image) and the IEEE 802.3 MDIO timing
 
 A figure marked "assumed" is taken as given for the board or the chip at the
 other end and is not measured here, and its source is named beside it. A
-figure marked "routed" is read from a routed run by ``scripts/io_budget.py``.
-Where the two routed runs of the record differ, the budget uses the worse, and
-the record of the runs gives both.
+figure marked "routed" is read by ``scripts/io_budget.py`` from seed 2, the
+committed seed, of both images in release run K (commit f1718cf). Each budget
+uses the worse of the two images, and its tables give both. Seed 2 of both
+images meets every clock in that run.
 
 
 What the routed design can tell you
@@ -110,19 +117,24 @@ and one eye, so a whole eye always lies inside the range at some bit position,
 and the scan never has to settle for a cut one. This holds for any tap of at
 least 21.8 ps.
 
-.. list-table:: Routed figures
+.. list-table:: Routed figures, release run K (commit f1718cf), seed 2
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Prompt image
+     - Displaced image
    * - lanes with IDDRX2F and a DELAYF driven by the eye scan
+     - 32 of 32
      - 32 of 32
    * - edge-clock buffers, links 0 and 1
      - ECLK1 of banks 6 and 7 (X0/Y47, X0/Y46), from the left PLL CLKOP
+     - the same
    * - edge-clock buffers, links 2 and 3
      - ECLK0 of banks 2 and 3 (X126/Y46, X126/Y47), from the right PLL CLKOP
+     - the same
    * - pad to IDDRX2F, PLL output to IDDRX2F
      - 0.150 ns, 0.400 ns on every lane (the tool's fixed figures)
+     - the same
 
 Because the tool gives every lane the same figures, the static skew between
 lanes cannot be read from the routed design. The eye scan removes it in any
@@ -145,17 +157,21 @@ Output lanes
 The eight output lanes leave ODDRX2F cells on ``out_eclk``, through a DELAYG at
 tap 0, on the A/B pairs of bank 3.
 
-.. list-table:: Routed figures
+.. list-table:: Routed figures, release run K (commit f1718cf), seed 2
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Prompt image
+     - Displaced image
    * - lanes with ODDRX2F and DELAYG at tap 0 on an A pad
+     - 8 of 8
      - 8 of 8
    * - edge-clock buffer
      - ECLK1 of bank 3 (X126/Y47), from the right PLL CLKOS
+     - the same
    * - PLL output to pad
      - 0.350 ns on every lane (the tool's fixed figures)
+     - the same
 
 The lane-to-lane skew at the pins is taken as 200 ps (assumed, specification,
 "External timing budgets"). The receiver at the other end needs no cross-lane
@@ -171,12 +187,14 @@ the input budget assumes of a transmitter is therefore not shown for this one.
 Backplane accept and orbit marker
 ---------------------------------
 
-This budget is for the planned capture, which is not yet built. The orbit
-marker and the level-1 accept will be taken in I/O registers on the falling
-edge of the buffered crossing clock (``bx_ref``, the DCCA on ``bx_clk``), in
-bank 2 beside the clock pin. In the routed runs of the record both are still
-taken in fabric registers on ``engine_clk``, so ``scripts/io_budget.py`` fails
-this budget until the capture is built.
+The orbit marker and the level-1 accept are taken on the falling edge of
+``bx_ref``, the DCCA on ``bx_clk``, half a crossing after the backplane changes
+them. The marker is taken in the input register of its I/O cell in bank 2. The
+accept is taken in a fabric flip-flop (``l1a_capture``), because its pad also
+feeds the ``osc_clk`` accept counter and nextpnr packs an input register only
+when it is the pad's one load (see the pin and bank plan, "Backplane inputs").
+The route from the accept's pad to that flip-flop, d\ :sub:`in`, is therefore
+part of its budget.
 
 Times are taken from the rising edge of ``bx_clk`` at its pin.
 
@@ -189,50 +207,75 @@ Times are taken from the rising edge of ``bx_clk`` at its pin.
    * - backplane changes ``l1a`` and ``orbit``
      - 1.0 to 6.0 ns after the edge
      - assumed (specification, "Backplane signals")
+   * - duty cycle of ``bx_clk``
+     - 45 to 55 %, which moves the falling edge by up to 1.25 ns
+     - assumed (same)
+   * - I, ``bx_clk`` pin to the clock input of a falling-edge register
+     - 0 to 1.0 ns
+     - assumed (same)
    * - capture edge
-     - 12.5 ns, the falling edge
+     - 12.5 ns + I, give or take 1.25 ns
      - half the 25 ns crossing
-   * - I/O register set-up and hold at the pad, primary clock, no input delay
+   * - register set-up and hold at the pad
      - 0.5 ns and 3.0 ns
-     - assumed (specification, "External timing budgets", the FIFO inputs)
-   * - set-up margin
-     - 12.5 - 6.0 - 0.5 = 6.0 ns
+     - assumed (specification, "External timing budgets", as for the USB FIFO
+       inputs)
+   * - d\ :sub:`in`, accept pad to ``l1a_capture``
+     - 2.297 to 2.628 ns
+     - routed (the longest route in the prompt image, the shortest in the
+       displaced image), none for the marker
+   * - set-up margin, 12.5 - 1.25 + I - 6.0 - 0.5 - d\ :sub:`in`
+     - 4.75 ns + I - d\ :sub:`in`
      -
-   * - hold margin
-     - 25.0 + 1.0 - 12.5 - 3.0 = 10.5 ns
+   * - hold margin, 25.0 + 1.0 - 12.5 - 1.25 - I - 3.0 + d\ :sub:`in`
+     - 9.25 ns - I + d\ :sub:`in`
      -
 
-The capture stays correct for any extra clock insertion, beyond what the pad
-figures already cover, from 6.0 ns early to 10.5 ns late.
+With I at 0 for set-up and at 1.0 ns for hold, the marker has 4.75 ns of
+set-up and 8.25 ns of hold. For the accept, the script adds the flip-flop's
+own set-up to the longest route and takes its hold from the shortest, both from
+the SDF, which leaves 2.12 ns of set-up and 10.32 ns of hold. The
+specification requires d\ :sub:`in` below 4.75 ns, and the crossing script
+checks that bound on every routed run.
 
-.. list-table:: Routed figures
+.. list-table:: Routed figures, release run K (commit f1718cf), seed 2
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - ``bx_clk`` pad to its DCCA
-     - 0.250 ns (the tool's fixed figure)
-   * - pad to I/O register, DCCA to I/O register clock
-     - 0.050 ns, 0 ns (the tool's fixed figures, read from a trial of the
-       planned capture alone)
+     - Prompt image
+     - Displaced image
+   * - ``bx_clk`` pad to its DCCA, DCCA to the register clocks
+     - 0.250 ns, 0 ns (the tool's fixed figures)
+     - the same
+   * - ``orbit`` in its I/O register on the falling edge, pad to register
+     - yes, 0.050 ns (the tool's fixed figure)
+     - the same
+   * - ``l1a_capture`` on the falling edge, placed at
+     - X77/Y33, SLICEA
+     - X77/Y33, SLICEB
+   * - d\ :sub:`in`
+     - 2.396 to 2.628 ns
+     - 2.297 to 2.529 ns
+   * - set-up and hold of ``l1a_capture`` in the SDF
+     - 0 ns and 0.231 ns
+     - the same
+   * - accept set-up margin, I = 0
+     - 2.122 ns
+     - 2.221 ns
+   * - accept hold margin, I = 1.0 ns
+     - 10.415 ns
+     - 10.316 ns
    * - ``l1a`` pad to its ``osc_clk`` synchronizer (d\ :sub:`l1a`)
-     - 2.42 to 3.79 ns
-   * - present capture, ``orbit`` pad to ``engine_clk`` register
-     - 1.30 to 1.89 ns
-   * - present capture, ``l1a`` pad to ``engine_clk`` register
-     - 1.64 to 2.61 ns
+     - 1.879 to 2.237 ns
+     - 2.219 to 2.546 ns
+
+Nothing fixes the place of ``l1a_capture``. In both runs nextpnr put it at
+X77/Y33, 49 columns from the pad of ``l1a`` (X126/Y38), so d\ :sub:`in` can
+change with every seed.
 
 d\ :sub:`l1a` enters the bound on the close of the count of accepts not served
 (specification, "Clock-domain crossings"). The close path itself is checked by
 the crossing script, not here.
-
-Note that in a trial of the planned capture alone, nextpnr 0.11.1 would not
-pack an input register into its I/O cell when the pad also fed fabric logic. It
-stopped with "Failed to pack flipflop ... with 'syn_useioff' set into
-IOLOGIC". The plan needs exactly this for
-``l1a``, whose pad must also reach the ``osc_clk`` synchronizer by a path that
-needs no crossing clock. The capture of ``l1a`` therefore needs another
-arrangement before this budget can hold.
 
 The hand-off from these registers to ``engine_clk`` is a clock-domain crossing
 and is not part of this budget. It depends on the phase of ``engine_clk``
@@ -278,8 +321,8 @@ set-up 100 ps, clock pad to DCCA 250 ps, no clock tree) the margin would be
 1.23 ns, which is why the budget does not use them.
 
 The fabric takes each captured bit over on the next rising edge. That path is
-routed and ends 1.88 ns after the falling edge, set-up included, which leaves
-6.45 ns.
+routed and ends 2.13 ns after the falling edge, set-up included, in the
+displaced image (1.60 ns in the prompt image), which leaves 6.20 ns.
 
 .. list-table:: Outputs
    :header-rows: 1
@@ -300,25 +343,33 @@ routed and ends 1.88 ns after the falling edge, set-up included, which leaves
 Any positive clock to pad meets the chip's hold of 0 ns.
 
 The data output enable is a fabric register, and its routed path from clock to
-the tristate input of the eight data buffers takes 1.39 to 2.84 ns. The bridge
-releases the data pins one cycle before OE# falls and drives them only from
-the cycle after OE# rises, so the enable has a whole idle cycle either side and
-needs no finer budget. The buffers' own turn-off time is not in the timing
-database.
+the tristate input of the eight data buffers takes 1.37 to 2.68 ns over the
+two images. The bridge releases the data pins one cycle before OE# falls and
+drives them only from the cycle after OE# rises, so the enable has a whole idle
+cycle either side and needs no finer budget. The buffers' own turn-off time is
+not in the timing database.
 
-.. list-table:: Routed figures
+.. list-table:: Routed figures, release run K (commit f1718cf), seed 2
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Prompt image
+     - Displaced image
    * - inputs in I/O registers on the falling edge of ``usb_clk``
+     - 10 of 10
      - 10 of 10
    * - outputs in I/O registers on the rising edge of ``usb_clk``
      - 11 of 11
+     - 11 of 11
    * - falling-edge capture to the fabric register, set-up included
-     - 1.87 to 1.88 ns
+     - 1.595 ns
+     - 2.134 ns
+   * - hand-off margin to the next rising edge
+     - 6.738 ns
+     - 6.199 ns
    * - output enable, clock to tristate input
-     - 1.39 to 2.84 ns
+     - 1.365 to 2.418 ns
+     - 1.777 to 2.676 ns
 
 
 RGMII transmit
@@ -357,15 +408,18 @@ Note that the hold margin of one edge shrinks by 80 ps for every percent by
 which the oscillator's duty cycle departs from 50 %, and that of the other edge
 grows by the same amount. The oscillator must therefore stay within 50 ±6 %.
 
-.. list-table:: Routed figures
+.. list-table:: Routed figures, release run K (commit f1718cf), seed 2
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Prompt image
+     - Displaced image
    * - pins in ODDRX1F on ``osc_clk``, ``rgmii_txc`` with D0 = 1, D1 = 0
+     - 6 of 6
      - 6 of 6
    * - ``osc_clk`` pad to each RGMII pad
      - 0.350 ns on every pin (the tool's fixed figures)
+     - the same
 
 The tool gives the six pins no skew, because they share one clock net and one
 cell type. The ±0.5 ns stays assumed.
@@ -394,59 +448,81 @@ synchronizer sampled 16 ns before the edge that raises MDC.
    * - pin and board delays
      - 20 ns in total
      - assumed (specification, "External timing budgets")
-   * - MDC, clock to pad
-     - 2.20 to 2.86 ns
-     - routed
-   * - MDIO output, clock to pad
-     - 2.22 to 2.84 ns
-     - routed
-   * - MDIO pad to the synchronizer, set-up included
-     - 1.63 to 2.20 ns
-     - routed
 
-.. list-table:: Margins
+.. list-table:: Routed figures, release run K (commit f1718cf), seed 2
    :header-rows: 1
 
-   * - Case
-     - Margin
-   * - write set-up, 200 ns + MDC - MDIO - 20 - 10
+   * - Figure
+     - Prompt image
+     - Displaced image
+   * - MDC, clock to pad
+     - 1.760 to 2.054 ns
+     - 1.100 to 1.353 ns
+   * - MDIO output, clock to pad
+     - 1.645 to 1.951 ns
+     - 1.100 to 1.353 ns
+   * - MDIO output enable, clock to pad
+     - 2.390 to 2.835 ns
+     - 1.564 to 1.957 ns
+   * - MDIO pad to the synchronizer, set-up included
+     - 0.721 to 0.830 ns
+     - the same
+   * - write set-up margin
+     - 169.8 ns
+     - 169.7 ns
+   * - write hold margin
      - 169.6 ns
-   * - write hold, 200 ns + MDIO - MDC - 20 - 10
-     - 169.6 ns
-   * - read set-up, 400 - 300 - 20 - 16 ns - MDC - MDIO pad to synchronizer
-     - 58.9 ns
-   * - read hold, 16 ns + MDC + MDIO pad to synchronizer - 0.23 ns hold
-     - 19.6 ns
+     - 169.7 ns
+   * - read set-up margin
+     - 61.1 ns
+     - 61.8 ns
+   * - read hold margin
+     - 18.25 ns
+     - 17.6 ns
 
-Each margin takes the worse end of the routed ranges, and on a read the board
-delay helps the hold and is left out of it. The specification's budget gives
-the write margin as 180 ns, with the PHY's 10 ns set-up not subtracted.
+Each margin takes the worse end of the routed ranges of its own image, and on
+a read the board delay helps the hold and is left out of it. The margins are:
 
-The master releases MDIO at most 3.47 ns (routed) after the edge that starts
-bit 46 of a read, and the PHY may drive it from the next rising edge of MDC,
-200 ns later, so the two drivers never overlap.
+- write set-up, 200 ns + MDC - MDIO - 20 - 10,
+- write hold, 200 ns + MDIO - MDC - 20 - 10,
+- read set-up, 400 - 300 - 20 - 16 ns - MDC - MDIO pad to synchronizer,
+- read hold, 16 ns + MDC + MDIO pad to synchronizer - 0.231 ns, the
+  synchronizer's hold from the SDF.
+
+The specification's budget gives the write margin as 180 ns, with the PHY's
+10 ns set-up not subtracted.
+
+The master releases MDIO at most 2.84 ns (routed, prompt image) after the
+edge that starts bit 46 of a read, and the PHY may drive it from the next
+rising edge of MDC, 200 ns later, so the two drivers never overlap.
 
 
 Regenerating the routed figures
 -------------------------------
 
 You regenerate every routed figure above from any set of routed runs with one
-command. ``make pnr`` leaves ``routed.json`` and ``otf_top.sdf`` in each run
-folder, and for the release seeds of both images it is
+command. For the committed seed 2 of both images, in the build folder of the
+release run, it is
 
 .. code-block:: sh
 
-   python3 scripts/io_budget.py build/pnr/prompt10/seed1 build/pnr/prompt10/seed2 \
-       build/pnr/prompt10/seed3 build/pnr/prompt10/seed4 \
-       build/pnr/displaced10/seed1 build/pnr/displaced10/seed2 \
-       build/pnr/displaced10/seed3 build/pnr/displaced10/seed4 \
+   python3 scripts/io_budget.py build/pnr/prompt10/seed2 build/pnr/displaced10/seed2 \
+       --sdf-dir build/sdf --write-sdf \
        --markdown build/budgets.md --json build/budgets.json
 
 It prints one table an interface with one column a run, and a list of
-failures. A run folder without an SDF (for example one you may not write to)
-needs ``--sdf-dir DIR --write-sdf``, and nextpnr then writes the SDF into
-``DIR`` in about 100 s and 3 GB. Each run takes about 40 s and 1.8 GB.
+failures. ``make pnr`` writes ``otf_top.sdf`` only beside a seed that meets
+every clock. For any other seed, and for a run folder you may not write to,
+``--sdf-dir`` and ``--write-sdf`` make nextpnr write the SDF into that folder
+from the routed netlist, in about 100 s and 3 GB, with
+
+.. code-block:: sh
+
+   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json routed.json \
+       --no-pack --no-place --no-route --threads 1 --sdf otf_top.sdf
+
+Reading the two runs then takes about 40 s and 1.9 GB. On release run K
+(commit f1718cf, seed 2 of both images) the command ended with exit status 0.
 
 The script exits with an error when a register is not in its planned place, a
-figure cannot be read, or a margin is negative. Until the backplane capture is
-built it fails on every run for that reason alone.
+figure cannot be read, or a margin is negative.

@@ -26,6 +26,8 @@ TAP = 0.025
 TAPS = 128
 EYE_STEPS = (1, 8)
 BACKPLANE_CHANGE = (1.0, 6.0)
+BX_DUTY = 1.25
+BX_INSERTION = (0.0, 1.0)
 PAD_SETUP = 0.5
 PAD_HOLD = 3.0
 FIFO_CHANGE = (1.0, 7.2)
@@ -56,6 +58,10 @@ USB_INPUTS = ["usb_rxf_n", "usb_txe_n"] + [f"usb_data[{bit}]" for bit in range(8
 USB_OUTPUTS = ["usb_rd_n", "usb_wr_n", "usb_oe_n"] + [f"usb_data[{bit}]" for bit in range(8)]
 RGMII_PINS = ["rgmii_txc", "rgmii_tx_ctl"] + [f"rgmii_txd[{bit}]" for bit in range(4)]
 SEARCH_DEPTH = 8
+
+# The accept stays in the fabric, because its pad also feeds the osc_clk
+# accept counter and nextpnr packs an I/O register only as a pad's one load.
+BACKPLANE_CAPTURES = {"orbit": "IOLOGIC", "l1a": "TRELLIS_FF"}
 
 
 class BudgetError(Exception):
@@ -405,46 +411,72 @@ def register_inputs(run, reached):
     return found
 
 
+def falling_capture(run, cell_name):
+    # Tell whether a register takes its pin on the falling edge of bx_ref
+    cell = run.cell(cell_name)
+    path = run.clock_path(cell_name, "CLK")
+    behind_buffer = path["source"] == pad(run, "bx_clk") and any(
+        step.startswith("clocks.bx_buffer ") for step in path["chain"])
+    if cell["type"] == "IOLOGIC":
+        falling = (cell["parameters"].get("FF.INREGMODE") == "FF"
+                   and cell["parameters"].get("CLKIMUX") == "INV")
+    else:
+        falling = cell["type"] == "TRELLIS_FF" and cell["parameters"].get("CLKMUX") == "INV"
+    return behind_buffer and falling, path
+
+
 def backplane(run, problems):
-    # Read the planned capture of the orbit marker and the accept
+    # Read the capture of the orbit marker and the accept
     figures = {}
     buffer_wire = run.wire("clocks.bx_buffer", "CLKI")
     if buffer_wire[0][0] != pad(run, "bx_clk"):
         problems.append("bx_clk does not reach its DCCA straight from the pad")
     figures["bx_clk pad to DCCA (ns)"] = buffer_wire[2]
-    for port in ("orbit", "l1a"):
-        pad_name = pad(run, port)
-        cell_name = io_cell(run, port)
-        planned = False
-        if cell_name is not None:
-            parameters = run.cells[cell_name]["parameters"]
-            path = run.clock_path(cell_name, "CLK")
-            planned = (parameters.get("FF.INREGMODE") == "FF" and parameters.get("CLKIMUX") == "INV"
-                       and path["source"] == pad(run, "bx_clk")
-                       and any(step.startswith("clocks.bx_buffer ") for step in path["chain"]))
-            if planned:
-                figures[f"{port} pad to I/O register (ns)"] = run.wire(cell_name, "PADDI")[2]
-                figures[f"DCCA to {port} I/O register clock (ns)"] = path["delay"][1] - buffer_wire[2]
-        reached = register_inputs(run, run.forward((pad_name, "O")))
+
+    for port, planned in BACKPLANE_CAPTURES.items():
+        reached = register_inputs(run, run.forward((pad(run, port), "O")))
+        captures, synchronizers, strays = [], [], []
         for (target, target_port), (arrival, source, edge, _) in sorted(reached.items()):
-            if source is not None and source != "osc_clk$tr_io":
-                figures[f"{port} pad to {target}.{target_port} ({source}, {edge}) (ns)"] = arrival
-        if not planned:
-            current = ", ".join(f"{target} on {source} {edge}" for (target, _), (_, source, edge, _)
-                                in sorted(reached.items()) if source != "osc_clk$tr_io")
-            problems.append(f"{port} is not taken in its I/O register on the falling edge of bx_ref "
-                            f"(the planned capture); it is taken by {current or 'nothing'}")
+            if source == "osc_clk$tr_io" and port == "l1a":
+                synchronizers.append(arrival)
+                continue
+            taken, path = falling_capture(run, target)
+            kind = "IOLOGIC" if source is None else "TRELLIS_FF"
+            if not taken or kind != planned:
+                strays.append(f"{target} ({kind}) on {path['source']} {edge or ''}".rstrip())
+                continue
+            captures.append((target, target_port, arrival, path))
+        if strays or len(captures) != 1:
+            where = "its I/O register" if planned == "IOLOGIC" else "one fabric register"
+            problems.append(f"{port} is not taken in {where} on the falling edge of bx_ref; "
+                            f"it reaches {', '.join(strays) or 'nothing else'}")
         if port == "l1a":
-            synchronizers = [arrival for arrival, source, _, _ in reached.values() if source == "osc_clk$tr_io"]
             if not synchronizers:
                 problems.append("l1a reaches no register on osc_clk")
             else:
                 figures["l1a pad to osc_clk synchronizer, d_l1a (ns)"] = span(synchronizers)
+        if len(captures) != 1:
+            continue
 
-    # Derive the margins at the pins from the assumed pad figures
-    capture = CROSSING / 2
-    figures["set-up margin at the falling edge (ns)"] = capture - BACKPLANE_CHANGE[1] - PAD_SETUP
-    figures["hold margin at the falling edge (ns)"] = CROSSING + BACKPLANE_CHANGE[0] - capture - PAD_HOLD
+        # Take the route to a fabric register as d_in, the register's own set-up and hold included
+        target, target_port, arrival, path = captures[0]
+        figures[f"DCCA to {port} register clock (ns)"] = path["delay"][1] - buffer_wire[2]
+        if planned == "IOLOGIC":
+            figures[f"{port} pad to I/O register (ns)"] = arrival[1]
+            route = (0.0, 0.0)
+        else:
+            setup, hold = run.setup_hold(target, target_port)
+            figures[f"{port} register"] = f"{target} ({run.cell(target)['attributes'].get('NEXTPNR_BEL', '?')})"
+            figures[f"{port} pad to {target_port}, d_in (ns)"] = arrival
+            figures[f"{port} register set-up, hold (ns)"] = f"{setup:.3f}, {hold:.3f}"
+            route = (arrival[0] - hold, arrival[1] + setup)
+
+        # Derive the margins at the pins, I at its smallest for set-up and largest for hold
+        capture = CROSSING / 2
+        figures[f"{port} set-up margin (ns)"] = (capture - BX_DUTY + BX_INSERTION[0] - BACKPLANE_CHANGE[1]
+                                                 - PAD_SETUP - route[1])
+        figures[f"{port} hold margin (ns)"] = (CROSSING + BACKPLANE_CHANGE[0] - capture - BX_DUTY
+                                               - BX_INSERTION[1] - PAD_HOLD + route[0])
     return figures
 
 

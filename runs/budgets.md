@@ -2,53 +2,98 @@
 
 `scripts/io_budget.py` reads the routed netlist and nextpnr's SDF of a run and
 gives the routed figures of the six external interfaces, with the margins of
-*External timing budgets*. This record gives the figures of two runs of the prompt
-image, the checks that were seen to fail, and a trial of the planned backplane
-capture. Tools were nextpnr-0.11.1 and Yosys 0.69.
+*External timing budgets*. This record gives the figures of the committed
+seed 2 of both images in release run K (commit f1718cf), the change to the
+script that the present backplane capture needed, and the checks that were
+seen to fail. Tools were nextpnr-0.11.1 and Yosys 0.69.
 
 ## Runs read
 
-| Run | Commit | Netlist sha256 (first 16 digits) | SDF |
-| --- | --- | --- | --- |
-| prompt image, seed 2 | fbac604 | 2d9d05b88195ece1 | written for this record from the kept routed netlist, 97 s |
-| prompt image, seed 4 | 3636829 | 1d2d2e1b701f1a96 | written by `make pnr` of that run |
+| Run | Image | Seed | Timing | Netlist sha256 (first 16 digits) | SDF |
+| --- | --- | --- | --- | --- | --- |
+| release run K, commit f1718cf | prompt | 2 (committed) | every clock met, `engine_clk` 121.76 MHz, hold met | 498d4c531e638b8f | written by `make pnr` of that run |
+| release run K, commit f1718cf | displaced | 2 (committed) | every clock met, `engine_clk` 122.80 MHz, hold met | d6e735ba65ec1d98 | written by `make pnr` of that run |
 
-The commits were identified by comparing the synthesis stamps of the two runs
-with the files of each commit (all 33 and 34 RTL and flow files equal). Both
-runs were routed with `--timing-allow-fail` and neither meets every clock
-(`runs/pnr-prompt10.md`), which does not change the I/O figures below. The
-SDF of seed 2 was written with
+Both seeds were routed by `make release` in the build folder of that run and
+were read there, with nothing written to it. `make pnr` ended both with
+status 2 in the crossing check, after the hold check had passed:
 
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json routed.json \
-        --no-pack --no-place --no-route --threads 1 --sdf otf_top.sdf
+    pnr-crossings: FAIL no row of the crossings table for bx_clk -> engine_clk at engine_shell.phase_ref_early.DI
 
-and both runs were read with one command:
+That check comes after routing and the SDF, so it changes no figure here.
 
-    python3 scripts/io_budget.py <seed 2 folder> <seed 4 folder> --sdf-dir build/sdf \
-        --markdown build/budgets/final.md --json build/budgets/final.json
+## Backplane capture in the script
 
-It took 76 s and at most 1.8 GB, and it ended with exit status 1:
+Commit b48ac97 takes the orbit marker in its I/O register and the accept in
+a fabric flip-flop (`l1a_capture`), both on the falling edge of `bx_ref`,
+because nextpnr packs an input register only as its pad's one load and the
+accept's pad also feeds the `osc_clk` counter. The script still required
+both in I/O registers. On prompt seed 2 of release run J (commit a3c45da) it
+read every other figure and ended with exit status 1:
 
-    io-budget: Backplane: 6 figures, 2 problems
+    io-budget: FAIL Backplane: l1a is not taken in its I/O register on the falling edge of bx_ref
+    (the planned capture); it is taken by l1a_capture_TRELLIS_FF_Q on bx_clk$tr_io falling
+
+Every other cell and net name that the script looks up was still found. The
+script now expects the marker in its I/O register and the accept in exactly
+one fabric flip-flop, both on the falling edge behind `clocks.bx_buffer`, and
+fails when a pad reaches any other register (the accept's `osc_clk`
+synchronizer apart). It reads d_in from the SDF, adds the flip-flop's own
+set-up and hold, and derives both margins with the `bx_clk` duty cycle and
+the insertion I of the specification's "Backplane signals". Its old margins
+(6.0 and 10.5 ns) left out the duty cycle and I.
+
+After the change, run J read with exit status 0 in 34 s:
+
+| Figure, release run J (a3c45da), seed 2 | Prompt | Displaced |
+| --- | --- | --- |
+| d_in, accept pad to `l1a_capture` (ns) | 2.655 to 2.968 | 2.393 to 2.625 |
+| accept set-up, hold margin (ns) | 1.782, 10.674 | 2.125, 10.412 |
+| USB capture to fabric register (ns) | 1.439 | 1.817 |
+| MDIO read set-up, hold margin (ns) | 61.226, 18.131 | 61.411, 17.938 |
+
+The displaced seed 2 of run J missed `engine_clk` (99.45 MHz) and had no
+SDF, so `--write-sdf` wrote one from its routed netlist with the nextpnr
+command of *External timing budgets*, one nextpnr at a time.
+
+## Command and result
+
+With `RUN` the build folder of release run K:
+
+    python3 scripts/io_budget.py $RUN/pnr/prompt10/seed2 $RUN/pnr/displaced10/seed2 \
+        --sdf-dir build/sdf --write-sdf --markdown build/rk/budgets.md --json build/rk/budgets.json
+
+Both runs had their own SDF, so none was written. The command took 38 s and
+at most 1.9 GB, and ended with exit status 0:
+
+    io-budget: Backplane: 12 figures, 0 problems
     io-budget: USB FIFO: 11 figures, 0 problems
-    io-budget: FAIL 4 figures or checks could not be read or failed
+    io-budget: RGMII transmit: 5 figures, 0 problems
+    io-budget: MDIO: 8 figures, 0 problems
+    io-budget: done
 
-The four failures are the same two on each run, and they are expected until
-the planned capture is built:
+Where the two images differ, *External timing budgets* uses the worse:
 
-    Backplane: orbit is not taken in its I/O register on the falling edge of bx_ref (the planned
-    capture); it is taken by engine_shell.orbit_in_TRELLIS_FF_Q on clocks.engine_pll rising
-    Backplane: l1a is not taken in its I/O register on the falling edge of bx_ref (the planned
-    capture); it is taken by readout.builder.accept_sample_TRELLIS_FF_Q on clocks.engine_pll rising
+| Interface | Worst margin | From |
+| --- | --- | --- |
+| input lanes | 380 ps each side at `EYE_STEP` 8, 468 ps at 1 | assumed figures, both images |
+| backplane, orbit marker | set-up 4.75 ns, hold 8.25 ns | assumed figures, both images |
+| backplane, accept | set-up 2.12 ns, hold 10.32 ns | d_in 2.628 ns in the prompt image, 2.297 ns in the displaced image |
+| USB FIFO inputs | set-up 0.63 ns, hold 6.33 ns, hand-off 6.20 ns | hand-off from the displaced image |
+| USB FIFO outputs | set-up 1.67 ns | assumed figures, both images |
+| RGMII transmit | set-up 0.5 ns, hold 0.5 ns | assumed figures, both images |
+| MDIO | read hold 17.6 ns, read set-up 61.1 ns, write 169.6 ns | read hold from the displaced image, read set-up and write hold from the prompt image |
 
 ## Figures
 
 Figures of I/O cells and clock networks are nextpnr's fixed values (see
-*External timing budgets*). Margins are computed with the assumed figures named there.
+*External timing budgets*). Margins are computed with the assumed figures named
+there. The two columns are seed 2 of each image in release run K, commit
+f1718cf.
 
 ### Input lanes
 
-| Figure | fbac604, seed 2 | 3636829, seed 4 |
+| Figure | prompt, seed 2 | displaced, seed 2 |
 | --- | --- | --- |
 | link 0 edge-clock buffers | left_eclk$eclk6_1$buffer (X0/Y47/ECLKBUF1) | left_eclk$eclk6_1$buffer (X0/Y47/ECLKBUF1) |
 | link 1 edge-clock buffers | left_eclk$eclk7_1$buffer (X0/Y46/ECLKBUF1) | left_eclk$eclk7_1$buffer (X0/Y46/ECLKBUF1) |
@@ -68,7 +113,7 @@ Figures of I/O cells and clock networks are nextpnr's fixed values (see
 
 ### Output lanes
 
-| Figure | fbac604, seed 2 | 3636829, seed 4 |
+| Figure | prompt, seed 2 | displaced, seed 2 |
 | --- | --- | --- |
 | lanes with ODDRX2F and DELAYG | 8 | 8 |
 | edge-clock buffers | out_eclk$eclk3_1$buffer (X126/Y47/ECLKBUF1) | out_eclk$eclk3_1$buffer (X126/Y47/ECLKBUF1) |
@@ -77,34 +122,40 @@ Figures of I/O cells and clock networks are nextpnr's fixed values (see
 
 ### Backplane
 
-| Figure | fbac604, seed 2 | 3636829, seed 4 |
+| Figure | prompt, seed 2 | displaced, seed 2 |
 | --- | --- | --- |
 | bx_clk pad to DCCA (ns) | 0.250 | 0.250 |
-| orbit pad to engine_shell.orbit_in_TRELLIS_FF_Q.M (clocks.engine_pll, rising) (ns) | 1.300 to 1.456 | 1.687 to 1.890 |
-| l1a pad to readout.builder.accept_sample_TRELLIS_FF_Q.DI (clocks.engine_pll, rising) (ns) | 1.639 to 1.910 | 2.164 to 2.608 |
-| l1a pad to osc_clk synchronizer, d_l1a (ns) | 2.419 to 2.840 | 3.166 to 3.785 |
-| set-up margin at the falling edge (ns) | 6.000 | 6.000 |
-| hold margin at the falling edge (ns) | 10.500 | 10.500 |
+| DCCA to orbit register clock (ns) | 0.000 | 0.000 |
+| orbit pad to I/O register (ns) | 0.050 | 0.050 |
+| orbit set-up margin (ns) | 4.750 | 4.750 |
+| orbit hold margin (ns) | 8.250 | 8.250 |
+| l1a pad to osc_clk synchronizer, d_l1a (ns) | 1.879 to 2.237 | 2.219 to 2.546 |
+| DCCA to l1a register clock (ns) | 0.000 | 0.000 |
+| l1a register | l1a_capture_TRELLIS_FF_Q (X77/Y33/SLICEA.FF1) | l1a_capture_TRELLIS_FF_Q (X77/Y33/SLICEB.FF0) |
+| l1a pad to M, d_in (ns) | 2.396 to 2.628 | 2.297 to 2.529 |
+| l1a register set-up, hold (ns) | 0.000, 0.231 | 0.000, 0.231 |
+| l1a set-up margin (ns) | 2.122 | 2.221 |
+| l1a hold margin (ns) | 10.415 | 10.316 |
 
 ### USB FIFO
 
-| Figure | fbac604, seed 2 | 3636829, seed 4 |
+| Figure | prompt, seed 2 | displaced, seed 2 |
 | --- | --- | --- |
 | inputs in I/O registers on the falling edge | 10 | 10 |
 | outputs in I/O registers on the rising edge | 11 | 11 |
 | usb_clk pad to I/O register clocks (ns) | 0.250 to 0.250 | 0.250 to 0.250 |
 | pad to input register (ns) | 0.050 to 0.050 | 0.050 to 0.050 |
 | output register to pad (ns) | 0.100 to 0.100 | 0.100 to 0.100 |
-| falling-edge capture to fabric register, set-up included (ns) | 1.869 | 1.880 |
-| hand-off margin to the next rising edge (ns) | 6.464 | 6.453 |
-| output enable, clock to tristate input (ns) | 1.657 to 2.843 | 1.386 to 2.157 |
+| falling-edge capture to fabric register, set-up included (ns) | 1.595 | 2.134 |
+| hand-off margin to the next rising edge (ns) | 6.738 | 6.199 |
+| output enable, clock to tristate input (ns) | 1.365 to 2.418 | 1.777 to 2.676 |
 | input set-up margin (ns) | 0.633 | 0.633 |
 | input hold margin (ns) | 6.333 | 6.333 |
 | output set-up margin (ns) | 1.667 | 1.667 |
 
 ### RGMII transmit
 
-| Figure | fbac604, seed 2 | 3636829, seed 4 |
+| Figure | prompt, seed 2 | displaced, seed 2 |
 | --- | --- | --- |
 | pins in ODDRX1F on osc_clk | 6 | 6 |
 | osc_clk pad to RGMII pads (ns) | 0.350 to 0.350 | 0.350 to 0.350 |
@@ -114,59 +165,56 @@ Figures of I/O cells and clock networks are nextpnr's fixed values (see
 
 ### MDIO
 
-| Figure | fbac604, seed 2 | 3636829, seed 4 |
+| Figure | prompt, seed 2 | displaced, seed 2 |
 | --- | --- | --- |
-| MDC, clock to pad (ns) | 2.519 to 2.863 | 2.196 to 2.529 |
-| MDIO out, clock to pad (ns) | 2.481 to 2.843 | 2.220 to 2.556 |
-| MDIO enable, clock to pad (ns) | 2.872 to 3.382 | 2.922 to 3.465 |
-| MDIO pad to synchronizer, set-up included (ns) | 1.996 to 2.204 | 1.625 to 1.795 |
-| write set-up margin (ns) | 169.676 | 169.640 |
-| write hold margin (ns) | 169.618 | 169.691 |
-| read set-up margin (ns) | 58.933 | 59.676 |
-| read hold margin (ns) | 20.284 | 19.590 |
+| MDC, clock to pad (ns) | 1.760 to 2.054 | 1.100 to 1.353 |
+| MDIO out, clock to pad (ns) | 1.645 to 1.951 | 1.100 to 1.353 |
+| MDIO enable, clock to pad (ns) | 2.390 to 2.835 | 1.564 to 1.957 |
+| MDIO pad to synchronizer, set-up included (ns) | 0.721 to 0.830 | 0.721 to 0.830 |
+| write set-up margin (ns) | 169.809 | 169.747 |
+| write hold margin (ns) | 169.591 | 169.747 |
+| read set-up margin (ns) | 61.116 | 61.817 |
+| read hold margin (ns) | 18.250 | 17.590 |
+
 
 ## Before and after
 
-The specification's budget table gave these figures before the routed
-figures were read.
-
-| Figure | Specification's budget | This record |
+| Figure | Round D (fbac604 seed 2, 3636829 seed 4, prompt only) | Release run K (f1718cf, seed 2, worse image) |
 | --- | --- | --- |
-| input lanes, margin | 936 ps, the eye less 2 x 25 ps of tap quantization | 468 ps each side at `EYE_STEP` 1, 380 ps at 8 (the same 936 ps in total at 1) |
-| USB capture to the fabric register | 1.17 to 1.48 ns after the falling edge | 1.87 to 1.88 ns, set-up included, 6.45 ns to spare |
-| USB output enable, clock to tristate input | 2.20 ns | 1.39 to 2.84 ns |
-| MDIO write margin | 180 ns | 169.6 ns, with the PHY's 10 ns set-up subtracted |
-| MDIO read set-up, hold | 64 ns, 16 ns | 58.9 ns, 19.6 ns, with the routed MDC and MDIO paths |
-| backplane set-up, hold | 1.8 ns, 1.0 ns on `engine_clk` at 8.33 ns | 6.0 ns, 10.5 ns on the falling edge of `bx_ref` (planned) |
+| backplane set-up, hold | 6.0 ns, 10.5 ns for a planned capture in I/O registers, without duty cycle or I | marker 4.75 ns, 8.25 ns; accept 2.12 ns, 10.32 ns |
+| accept pad to its capture register | 1.64 to 2.61 ns, to a register on `engine_clk` | d_in 2.297 to 2.628 ns, to `l1a_capture` on the falling edge of `bx_ref` |
+| d_l1a, accept pad to its `osc_clk` synchronizer | 2.42 to 3.79 ns | 1.879 to 2.546 ns |
+| USB capture to the fabric register | 1.87 to 1.88 ns, 6.45 ns to spare | 1.595 to 2.134 ns, 6.20 ns to spare |
+| USB output enable, clock to tristate input | 1.39 to 2.84 ns | 1.365 to 2.676 ns |
+| MDIO write set-up, hold | 169.6 ns, 169.6 ns | 169.7 ns, 169.6 ns |
+| MDIO read set-up, hold | 58.9 ns, 19.6 ns | 61.1 ns, 17.6 ns |
+| MDIO release before the PHY drives | 3.47 ns after the edge | 2.84 ns after the edge |
+| I/O cells, edge clocks, input and output lanes, RGMII | the tool's fixed figures | unchanged |
 
 ## Trial of the planned backplane capture
 
-The planned capture takes `l1a` and `orbit` in I/O registers on the falling
-edge of `bx_ref`, and `l1a` also reaches the `osc_clk` synchronizer straight
-from its pad. A small design with just that (`bx_clk` on P27 through a DCCA,
-`l1a` on K27 and `orbit` on K28, both registers marked `syn_useioff`, a
-two-flop synchronizer on `osc_clk` from the `l1a` pad) did not pack:
+A small design took `l1a` and `orbit` in I/O registers on the falling edge of `bx_ref` (`bx_clk` on P27 through a DCCA,
+`l1a` on K27 and `orbit` on K28, both registers marked `syn_useioff`) and fed
+a two-flop synchronizer on `osc_clk` from the `l1a` pad. It did not pack:
 
     ERROR: Failed to pack flipflop 'l1a_capture_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC.
     ERROR: Packing design failed.
 
 With the synchronizer fed from `orbit`'s pad instead, the same error named
 `orbit_capture_TRELLIS_FF_Q`. With neither pad feeding fabric logic, both
-registers packed into their IOLOGIC with `CLKIMUX` INV, and the script read the
-planned figures from that run: pad to I/O register 0.050 ns, DCCA to the I/O
-register clock 0 ns, `bx_clk` pad to DCCA 0.250 ns, and no backplane failure
-except that `l1a` then reaches no `osc_clk` register. The plan therefore needs
-another way for the accept to reach `osc_clk` without the crossing clock, or
-it keeps the accept's capture in a fabric register. The trial design was run
-in the build folder and is not committed.
+registers packed into their IOLOGIC with `CLKIMUX` INV. The accept is
+therefore taken in a fabric flip-flop. The trial design was run in the
+build folder and is not committed.
 
 ## Checks seen failing
 
 | Bad input | Result |
 | --- | --- |
-| copy of the seed 4 netlist with `usb_rxf_n` taken on the rising edge and the DELAYG of `out_tx[3]` turned off | exit 1, `usb_rxf_n is not taken in its I/O register on the falling edge` and `out_tx[3] has no DELAYG at tap 0` |
-| the seed 4 SDF cut after 60 MB, inside a line | exit 1, `cannot parse SDF line` |
-| the seed 4 SDF cut after 1,000,000 of its 1,754,629 lines | first exit 1 only through a missing set-up time in the USB section, so a check that every netlist cell and connection has its SDF entry was added; then exit 1, `the SDF has no entry for 60594 cells of the netlist` |
+| copy of the run J prompt seed 2 netlist with `l1a_capture` on the rising edge and the marker's I/O register on the rising edge (`CLKIMUX` CLK) | exit 1, `orbit is not taken in its I/O register on the falling edge of bx_ref` and `l1a is not taken in one fabric register on the falling edge of bx_ref; it reaches l1a_capture_TRELLIS_FF_Q (TRELLIS_FF) on bx_clk$tr_io rising` |
+| run J prompt seed 2 with the script's assumed latest backplane change raised from 6.0 to 8.0 ns | exit 1, `negative l1a set-up margin (ns): -0.218` |
+| copy of a round D netlist with `usb_rxf_n` taken on the rising edge and the DELAYG of `out_tx[3]` turned off | exit 1, `usb_rxf_n is not taken in its I/O register on the falling edge` and `out_tx[3] has no DELAYG at tap 0` |
+| a round D SDF cut after 60 MB, inside a line | exit 1, `cannot parse SDF line` |
+| a round D SDF cut after 1,000,000 of its 1,754,629 lines | first exit 1 only through a missing set-up time in the USB section, so a check that every netlist cell and connection has its SDF entry was added; then exit 1, `the SDF has no entry for 60594 cells of the netlist` |
 | a wrong unit for the bit period during development | exit 1, `negative margin each side at EYE_STEP 1` |
 | the planned-capture trial without the USB, RGMII and link pins | exit 1 on every missing interface, backplane read |
 
@@ -185,17 +233,20 @@ hold check of seed 4 at commit 3636829:
 
 ## Not checked
 
-- No release seed and no displaced-image run was read. The final figures are
-  to be regenerated with the command in *External timing budgets* on the release seeds
-  of both images.
-- The backplane budget is for a capture that is not built, and the trial shows
-  that `l1a` cannot have both its I/O register and its direct `osc_clk` path
-  as planned.
+- Seeds 1, 3 and 4 of run K were not read, and neither was any seed of the
+  eleven-triplet image.
+- Nothing fixes the place of `l1a_capture`. Both runs put it at X77/Y33, 49
+  columns from its pad, and d_in (at most 2.628 ns against the
+  specification's 4.75 ns) can change with every seed.
 - nextpnr has no figures for the I/O cells, the DCCA, the primary and edge
   clock trees or the PLLs, so pin skew, clock insertion, output jitter and the
   drift of the input lanes after the eye scan are not derived. The budgets
   rest on the assumed figures for them.
 - The assumed I/O register figures (0.5 ns set-up, 3.0 ns hold, 7.0 ns clock to
-  pad) and the 25 ps DELAYF tap were not checked against the device data sheet.
+  pad), the 25 ps DELAYF tap, the `bx_clk` duty cycle and I were not checked
+  against the device data sheet or a board.
+- The set-up and hold of the accept assume that the pad figures of an I/O
+  register also hold at the pad of a fabric flip-flop, with d_in and the
+  flip-flop's own figures added, as the specification does.
 - d_close, the other half of the bound on the close of the count of accepts
-  not served, is not computed here.
+  not served, is not computed here. The crossing script checks it.
