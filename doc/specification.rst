@@ -3034,7 +3034,9 @@ External timing budgets
 -----------------------
 
 Figures marked "assumed" are taken as given for the board and its partners and
-are not measured here.
+are not measured here. Figures marked "tool" and the routed margins come from
+seed 2 of both images in release run K (commit f1718cf), as the hand-off
+document on external timing budgets derives them.
 
 .. list-table::
    :header-rows: 1
@@ -3081,7 +3083,7 @@ are not measured here.
      - RXF#, TXE# and the data are captured by I/O-cell registers on the
        falling edge, 8.33 ns after CLKOUT rises (tool: nextpnr places all ten
        in their pads' I/O logic, and the capture reaches the fabric register
-       of the next rising edge 1.17 to 1.48 ns after the falling edge); the
+       of the next rising edge 1.60 to 2.13 ns after the falling edge); the
        FIFO chip changes its outputs 1.0 to 7.2 ns after CLKOUT rises
        (assumed); setup 0.5 ns and hold 3.0 ns at the pad for an I/O-cell
        register without input delay (assumed)
@@ -3092,7 +3094,7 @@ are not measured here.
        and drives read data 0 to 300 ns after MDC rises (assumed); read data
        taken from the pin 16 ns before MDC rises; pin and board delays within
        20 ns in total (assumed)
-     - write 180 ns, read setup 64 ns and hold 16 ns
+     - write 169.6 ns, read setup 61.1 ns and hold 17.6 ns
 
 
 RTL units
