@@ -103,3 +103,23 @@ Both runs were made from clean clones of commit a3c45da, the commit of the
 release run, beside place and route. Both passed: every data crossing was
 checked, every frame and every readout frame equal to the model, and no
 event dropped.
+
+## Commit f1718cf
+
+The same two runs on the RTL of commit f1718cf (the flip-flop fold, the
+phase reference formed a cycle ahead and the eye scan's run span), from
+clones of that commit, beside place and route and the other long runs. Both
+passed, and every figure but the wall time equals that of commit a3c45da.
+
+| Figure | Prompt | Displaced |
+| --- | --- | --- |
+| Data crossings checked | 1,000,000 of 1,000,000 (crossings 462,578 to 1,462,577) | 1,000,000 of 1,000,000 (crossings 906,961 to 1,906,960) |
+| Frames checked in all, mismatches | 1,029,546, 0 | 1,075,865, 0 |
+| Latency | 574.053 ns in every frame | 574.053 ns in every frame |
+| Spacing of data crossings, input and output | 25.000 ns, 25.000 ns over 25.000 ms | 25.000 ns, 25.000 ns over 25.000 ms |
+| Accepts, average rate, busiest windows | 17,144, 666.7 kHz, at most 1 in 3, 2 in 25, 2 in 100, 4 in 240 | 17,916, 666.7 kHz, the same |
+| Readout frames equal to the model | 17,144 of 17,144 | 17,916 of 17,916 |
+| `EVENTS_DROPPED` | 0 | 0 |
+| FIFO peak, oldest crossing tested | 59 words, 505 crossings | 59 words, 505 crossings |
+| Crossings simulated | 1,463,638 | 1,908,008 |
+| Wall time | 3,479 s | 4,478 s |
