@@ -3,8 +3,9 @@
 `make coverage` builds every CI testbench with Verilator 5.046 and
 `--coverage-line`, runs it as CI does, merges the 33 data files with
 `verilator_coverage` and reports each file under `rtl/`. The RTL of commit
-a3c45da was measured, from a clean clone, with two runs side by side. Every
-run passed.
+f1718cf was measured on commit d8a047e, whose RTL and testbenches are those
+of f1718cf, in one `make -j3 coverage` from an empty build folder. Every run
+passed.
 
 | Runs | Data files |
 | --- | --- |
@@ -35,7 +36,7 @@ line is reached when any instance reaches it in any run.
 
 ## Result
 
-The goal is 90 % of the lines. The RTL reaches 97.0 %:
+The goal is 90 % of the lines. The RTL of commit f1718cf reaches 97.0 %:
 
 | File | Lines | Reached | Line coverage | Branches taken |
 | --- | ---: | ---: | ---: | ---: |
@@ -46,7 +47,7 @@ The goal is 90 % of the lines. The RTL reaches 97.0 %:
 | `rtl/engine/otf_refsel.sv` | 43 | 43 | 100.0 % | 159 of 162 |
 | `rtl/engine/otf_sorter.sv` | 100 | 100 | 100.0 % | 476 of 484 |
 | `rtl/engine/otf_triplet.sv` | 122 | 122 | 100.0 % | 2043 of 2067 |
-| `rtl/link/otf_eye_scan.sv` | 226 | 221 | 97.8 % | 510 of 546 |
+| `rtl/link/otf_eye_scan.sv` | 227 | 222 | 97.8 % | 512 of 548 |
 | `rtl/link/otf_link_check.sv` | 57 | 57 | 100.0 % | 257 of 264 |
 | `rtl/link/otf_link_crc.sv` | 12 | 0 | 0.0 % | 0 of 70 |
 | `rtl/link/otf_link_lane.sv` | 95 | 93 | 97.9 % | 239 of 250 |
@@ -60,13 +61,13 @@ The goal is 90 % of the lines. The RTL reaches 97.0 %:
 | `rtl/readout/otf_readout_ram.sv` | 8 | 8 | 100.0 % | 8 of 8 |
 | `rtl/readout/otf_readout_reader.sv` | 128 | 127 | 99.2 % | 55 of 55 |
 | `rtl/shell/otf_bus_cdc.sv` | 105 | 105 | 100.0 % | 425 of 464 |
-| `rtl/shell/otf_engine_shell.sv` | 214 | 214 | 100.0 % | 975 of 1048 |
+| `rtl/shell/otf_engine_shell.sv` | 215 | 215 | 100.0 % | 979 of 1052 |
 | `rtl/shell/otf_monitor.sv` | 172 | 171 | 99.4 % | 403 of 422 |
 | `rtl/shell/otf_playback.sv` | 129 | 129 | 100.0 % | 245 of 296 |
 | `rtl/shell/otf_reset_sync.sv` | 10 | 10 | 100.0 % | 19 of 22 |
 | `rtl/shell/otf_top.sv` | 36 | 36 | 100.0 % | 25 of 26 |
 | `rtl/shell/otf_usb_bridge.sv` | 178 | 178 | 100.0 % | 412 of 420 |
-| All RTL | 2775 | 2693 | 97.0 % | 8429 of 9128 |
+| All RTL | 2777 | 2695 | 97.0 % | 8435 of 9134 |
 
 The table is the output of `scripts/coverage_report.py`. The branch column is
 for information only and has no goal.
@@ -76,10 +77,27 @@ for information only and has no goal.
 | CI testbenches of commit 2942cee with `tb_mac_registers` | 2498 of 2606 | 95.9 % | 91.2 % | 90.9 % | 91.9 % |
 | CI testbenches of commit 3badb57 | 2658 of 2740 | 97.0 % | 96.2 % | 93.1 % | 100.0 % |
 | CI testbenches of commit a3c45da | 2693 of 2775 | 97.0 % | 96.2 % | 93.6 % | 100.0 % |
+| CI testbenches of commit f1718cf | 2695 of 2777 | 97.0 % | 96.2 % | 93.6 % | 100.0 % |
 
 The configuration clears, the answer to an unused table address and the
 playback settings, which the earlier record listed as needing a case, are now
 reached. The RTL also grew by 134 lines between the two commits.
+
+Between commits a3c45da and f1718cf the RTL gained two line points, and the
+runs reach both. The eye scan forms `run_span` in `SCAN_WAIT` (line 334), and
+`SCAN_RUN` takes the run's length and comparison from it on lines that it
+already had. The engine shell's phase reference process has one line more,
+because `phase_ref` now only registers `phase_ref_early` (line 264). Its other
+lines map one for one onto the old ones, and all of them are reached,
+including the end of the early pulse (line 262). Neither file has a new missed
+line. The same 82 lines are missed, so the total moves from 2693 of 2775 to
+2695 of 2777, up by 0.002 points, and still reads 97.0 %. The two files gained
+six branch points in all, and six more branches were taken.
+
+The missed lines of `otf_eye_scan.sv` moved down by three, below the new
+declaration of `run_span`. The record of commit a3c45da gave the
+`otf_engine.sv` lines as they stood at commit 3badb57 (344-345 and 461-465).
+They are given below as they stand in the measured RTL.
 
 ## Lines that no test reaches
 
@@ -94,8 +112,8 @@ build are checked against the model.
 
 | Lines | Code | Reason, or the case that would reach it |
 | --- | --- | --- |
-| 344-345 | `default` of the table state machine | unreachable, all eight encodings are named states |
-| 461-465 | `tree_size` | constant function, evaluated at elaboration only |
+| 350-351 | `default` of the table state machine | unreachable, all eight encodings are named states |
+| 467-471 | `tree_size` | constant function, evaluated at elaboration only |
 
 `rtl/engine/otf_network.sv`
 
@@ -108,8 +126,8 @@ build are checked against the model.
 | Lines | Code | Reason, or the case that would reach it |
 | --- | --- | --- |
 | 56 | `return 2'd0` in `sync_ones` | counted as missed |
-| 266-267, 269 | end of a search with no clean run at any slip | a lane without a signal for every slip of a search, in the link receiver testbench |
-| 273 | `default` of the scan state machine | unreachable, no named state leads to an unnamed encoding |
+| 269-270, 272 | end of a search with no clean run at any slip | a lane without a signal for every slip of a search, in the link receiver testbench |
+| 276 | `default` of the scan state machine | unreachable, no named state leads to an unnamed encoding |
 
 `rtl/link/otf_link_crc.sv`
 
@@ -161,9 +179,9 @@ need a case that CI does not yet run.
 
 `make coverage-selftest` runs the report on the merged data twice: with every
 line count cleared, and with the records of `otf_sorter.sv` left out. Both
-must fail, and did:
+must fail, and on the merged data of commit f1718cf both did:
 
-    coverage: FAIL 0 of 2740 RTL lines (0.0 %) is below the goal of 90 %
+    coverage: FAIL 0 of 2777 RTL lines (0.0 %) is below the goal of 90 %
     coverage: FAIL rtl/engine/otf_sorter.sv has code but no coverage data
 
 ## Failure on the way
@@ -193,3 +211,10 @@ After the fix, `make coverage COV_JOBS=3` ran in one piece and passed in 17
 minutes with the same figures. It rebuilt the small testbenches and reused
 the three `tb_top` builds, whose sources had not changed. A run from a clean
 build folder was not made.
+
+On commit f1718cf, `make -j3 coverage` ran from an empty build folder in one
+piece and passed in 22 minutes (1,318 s), with three cores while eight place
+and route jobs ran beside it. The fifteen small testbenches took 3 minutes,
+the two prompt builds of `tb_top` 4 minutes, the twelve prompt runs three at
+a time 8 minutes, the displaced build 2 minutes and the six displaced runs 5
+minutes. The merge, the report and the self-test take seconds.

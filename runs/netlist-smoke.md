@@ -191,3 +191,101 @@ constant-data rewrite applied.
 Each short case checked the same 355 and 346 frames as before, every frame
 equal to the model at 574.053 ns. The first try on commit c75ef94 did not
 build, because a merge had doubled the wrapper's stand-ins.
+
+## Commit f1718cf: the early phase reference and the fold of single control sets
+
+Commit f1718cf forms the output phase reference a cycle ahead in the shell
+(`phase_ref_early`) and has the eye scan form `run_span` in `SCAN_WAIT`.
+Since commit f5e52ba the join of `make netlist`, like that of `make synth`,
+runs `scripts/fold_lone_controls.py` after the constant-data rewrite. The
+script moves the synchronous reset and enable of every flip-flop that has
+them to itself into a LUT in front of its data input. The simulated netlist
+therefore also checks the fold. `make -j3 NETLIST_JOBS=3 netlist-prompt` and
+then `make -j3 NETLIST_JOBS=3 netlist-displaced` were run one after the other
+on commit d8a047e, whose RTL is that of f1718cf, starting from an empty
+build folder.
+Both passed:
+
+    netlist: prompt10 passed in 321 s, build included
+    netlist: displaced10 passed in 765 s, build included
+
+| Image | Case | Frames checked | Latency | Folded flip-flops | Result |
+| --- | --- | ---: | --- | ---: | --- |
+| prompt | `short` | 355, 48 with two or more candidates | 574.053 ns (22.962 crossings) | 334 | pass |
+| displaced | `displaced_short` | 346, 56 with two or more candidates | 574.053 ns (22.962 crossings) | 336 | pass |
+
+The frame counts and the latency are those of commit a3c45da, and the two
+injected CRC errors were counted on link 2 in both runs. The joins logged,
+prompt first:
+
+    tie-constant-d: 20 of 53240 flip-flops take their data from their clock enable
+    fold-lone-controls: 334 flip-flops with a synchronous control set of their own folded into a LUT each, 24 asynchronous ones left alone
+    tie-constant-d: 20 of 56591 flip-flops take their data from their clock enable
+    fold-lone-controls: 336 flip-flops with a synchronous control set of their own folded into a LUT each, 24 asynchronous ones left alone
+
+The folded flip-flops belong to the same registers in both images, and the
+displaced image adds `charge_held` and `pending` of the network. Which bits
+of a multi-bit engine register (`key_q`, the convergence tree) have a control
+set to themselves differs between the two syntheses. The new
+`phase_ref_early` of the engine shell is folded too, and the output link
+aligned on the phase reference that it forms, with the latency unchanged.
+
+| Unit | Folded in the prompt image | Examples |
+| --- | ---: | --- |
+| input links (eye scan and lanes) | 180 | `word_lock` and `window_active` of each of the 32 lanes, `lock_pulse`, `best_valid`, `position_ones` |
+| triplets, convergence tree, sorter | 90 | `key_q` bits of each triplet's sums, `table_pending` of each triplet, `shares_q` |
+| engine table port | 2 | `tbl_ack`, `tbl_err` |
+| engine shell | 10 | `phase_ref_early`, `aligned`, `phase_known`, `tbl_req` |
+| readout, MAC, monitor, bridge, playback, bus crossings, output link, accept capture | 52 | `run_valid`, `count_closed`, `record_done`, `pll_pulse`, `phy_reset_n` |
+
+The join of `make netlist` runs the fold without its `--check`, so
+`fold_lone_controls.py --check` was also run on both joined netlists. It
+found none left:
+
+    fold-lone-controls: 53240 flip-flops in 1294 control sets, 0 with a synchronous control set of their own, 24 asynchronous ones left alone
+    fold-lone-controls: 56591 flip-flops in 1411 control sets, 0 with a synchronous control set of their own, 24 asynchronous ones left alone
+
+The fold adds one `LUT4` for every folded flip-flop to the 27,365 and 30,472
+that `check_synth.py` reports for the joined netlists. The counts below are
+those of the netlist that was simulated. The change from commit 3badb57 also
+holds the other synthesis changes since then, such as the shell synthesized
+on its own.
+
+| Image | Commit | LUT4 | TRELLIS_FF | CCU2C | TRELLIS_DPR16X4 | DP16KD | MULT18X18D |
+| --- | --- | ---: | ---: | ---: | ---: | ---: | ---: |
+| prompt | 3badb57 | 26,721 | 52,807 | 8,403 | 680 | 148 | 0 |
+| prompt | f1718cf | 27,699 | 53,240 | 8,423 | 683 | 148 | 0 |
+| displaced | 3badb57 | 30,331 | 56,254 | 8,817 | 743 | 148 | 98 |
+| displaced | f1718cf | 30,808 | 56,591 | 8,842 | 743 | 148 | 98 |
+
+`make netlist-selftest` on the new prompt netlist failed on the corrupted
+word, as it must:
+
+    top: ERROR BX 21 candidates 2b335b00 00000000 00000000, expected 2b335b01 00000000 00000000 (crossing 11879, 297088393)
+
+### Time
+
+Three cores were used while eight place and route jobs ran on the machine.
+`NETLIST_JOBS` sets only Verilator's own jobs. The C++ compile of the netlist
+simulator takes its parallelism from the make jobserver, so `make netlist`
+without `-j` compiles the generated files one at a time. The first prompt run
+was started that way and stopped during the compile, then started again with
+`make -j3`. That run reused the synthesized netlist and the generated C++,
+so its 321 s cover only the compile and the simulation.
+
+| Image | Synthesis, join, rewrites, `write_verilog` | Verilator | C++ compile at `-O1`, three jobs | Simulation | In all |
+| --- | --- | --- | --- | --- | --- |
+| prompt | 3.9 min | 5.0 min | 4.3 min | 67 s for 12,229 crossings | about 14 min |
+| displaced | 4.1 min | 5.8 min | 5.4 min | 93 s for 14,023 crossings | 16.9 min (1,013 s) |
+
+The prompt figures are taken from the two runs together. On commit a3c45da the
+runs took 991 s and 1,107 s in all.
+
+### Not run
+
+The fold of a flip-flop that the short case never changes is not exercised
+here, as with the constant-data rewrite. This holds for the monitor's
+`pll_pulse` and the event builder's `count_closed` and `record_done`. The
+netlist of `make synth` with its default timers was not simulated. Neither
+were the eleven-triplet images, nor the reset, readout, bus, clock-loss and
+backplane scenarios.
