@@ -37,7 +37,8 @@ $(NETLIST_DIR)/otf_top.json: $(NETLIST_SHELL_DIR)/shell.json $(BUILD)/synth/$(VA
 		OUT=$(NETLIST_DIR) $(YOSYS) -q -l $(NETLIST_DIR)/yosys.log -c flow/synth.tcl
 	$(PYTHON) scripts/check_synth.py $(NETLIST_DIR)/yosys.log $(NETLIST_DIR)/stat.json $(TRIPLETS)
 	$(PYTHON) scripts/tie_constant_d.py --top otf_top_fast $@ || { rm -f $@; exit 1; }
-	$(PYTHON) scripts/fold_lone_controls.py --top otf_top_fast $@ || { rm -f $@; exit 1; }
+	$(PYTHON) scripts/fold_lone_controls.py --top otf_top_fast $@ && \
+		$(PYTHON) scripts/fold_lone_controls.py --top otf_top_fast --check $@ || { rm -f $@; exit 1; }
 
 # Write the mapped netlist
 $(NETLIST_V): $(NETLIST_DIR)/otf_top.json
