@@ -151,7 +151,7 @@ bridge-cdc-mutant:
 
 # End the phase reference one crossing late
 bridge-shell-mutant:
-	$(call bridge_mutant,bridge-shell-mutant,tb_engine_shell,rtl/shell/otf_engine_shell.sv,s/PHASE_REF_BX + 3/PHASE_REF_BX + 4/,$(BRIDGE_SHELL_SOURCES))
+	$(call bridge_mutant,bridge-shell-mutant,tb_engine_shell,rtl/shell/otf_engine_shell.sv,s/PHASE_REF_BX + 2/PHASE_REF_BX + 3/,$(BRIDGE_SHELL_SOURCES))
 
 # Answer a request cut by a domain reset as done
 bridge-reset-write-mutant:

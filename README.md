@@ -40,7 +40,8 @@ clock loss and recovery aimed at every engine-release slot and output phase, a
 link held down, every domain reset alone, playback, the orbit wrap and the
 backplane capture at engine clock insertions of 0 to 8 ns), the four-state
 run in Icarus, the pin check, the self-tests of the hold, shell-lock,
-crossing, crossing-site and constant-data checks, synthesis and packing of the
+crossing, crossing-site, constant-data, flip-flop pairing and control-set fold
+checks, synthesis and packing of the
 prompt and displaced images with ten and eleven triplets, the check that both
 images hold the same shell cells and nets by name, and the planted-fault
 table. It runs as one make graph, with each simulator built once and shared
@@ -213,14 +214,12 @@ they pass.
     clock's phase. The aims are fixed values found by a scan, not a random
     spread of lock times, and a change that moves a restart fails the run
     until new delays are chosen.
-22. nextpnr's packer pairs a flip-flop with the LUT on its data input, and
-    where one LUT feeds several flip-flops it chooses by the order of its cell
-    table, which the engine's cells change. In a placement trial a shell lock
-    written from the prompt image left 4 of 33,179 shell cells of the displaced
-    image free (two flip-flop and LUT pairs of the readout builder), so the
-    strict lock check would fail. The flow does not yet choose these pairs in
-    the synthesized netlist, which would also change the netlist of the
-    release run.
+22. `scripts/pair_flops.py` moves 141 flip-flops of the prompt image to
+    their M input so that the packer pairs the same shell cells in every
+    image. The ECP5 cell model of Yosys reads M only as a preload value, so
+    the netlist smoke test runs without this rewrite and no simulation
+    exercises it; nextpnr's packer makes the same move for every flip-flop
+    that it does not pair.
 23. `scripts/tie_constant_d.py` feeds a constant-data flip-flop from its clock
     enable only where the enable is a plain, active-high net. Three shell
     flip-flops (`mac.phy_reset_n`, `monitor.bx_lost`,
@@ -229,3 +228,7 @@ they pass.
 24. The simulation stand-ins of the netlist smoke test keep the clock-loss,
     backplane and reset probes idle, so the netlist is run on the short case
     only, with no reset, readout, bus or eleven-triplet case and no timing.
+25. `scripts/fold_lone_controls.py` adds one LUT for each flip-flop that it
+    folds (334 in the prompt image, 336 in the displaced image), and the
+    synthesis budget check reads Yosys' statistics before the rewrites, so it
+    does not count them.
