@@ -353,10 +353,22 @@ and the next one is tried. Write the lock again, and repeat the trials,
 whenever the shell RTL or the floorplan changes, because the check fails on a
 locked cell that has moved.
 
+You write a candidate from a routed run with
+
+    make shell-lock IMAGE=displaced SEED=3
+
+which writes ``constraints/shell_lock.txt`` from that seed's routed netlist.
+
 The shell is synthesized once, with the engine as a black box, and joined to
 the engine of each image, so every shell cell and net has the same name in
-every image, which ``make shell-same`` checks in CI. The packed shell can
-still differ. Where one LUT drives the data input of several flip-flops,
-nextpnr's packer pairs the LUT with one of them in the order of its cell
-table, which the engine's cells change, and a lock written from one image
-then leaves such pairs free in the other. No lock is committed yet.
+every image, which ``make shell-same`` checks in CI. The packer's pairing of
+flip-flops and LUTs is fixed in the netlist (see "Using a lock"), so a lock
+written from one image binds every shell cell of the other.
+
+No lock is committed. Two candidates have been tried. The prompt image's
+shell placement left the displaced placer unable to converge. The displaced
+image's shell placement held every prompt seed, with more margin than
+without a lock, but only one displaced seed of four routed and met its
+clocks around it, and the image with eleven triplets does not get through
+placement with or without a lock. The records of these runs are in
+``runs/pnr-closure.md``.

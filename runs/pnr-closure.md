@@ -334,10 +334,198 @@ first per clock are not in the log, because a failing seed writes no report.
 The displaced seeds took 2,496 to 3,454 s of routing, against 864 to
 1,026 s for the prompt seeds.
 
+## Release run K, commit f1718cf
+
+Three changes went into this run, each aimed at a late path of run J:
+
+- `scripts/fold_lone_controls.py` folds the synchronous reset and enable of
+  every flip-flop that has them to itself into a LUT on its data input (334
+  flip-flops in the prompt image, 336 in the displaced image), so that the
+  legaliser no longer needs a slice with both flip-flops free for it. This
+  covers `table_pending` of every triplet, the eye scan's `lock_pulse` and
+  `best_valid`, and 300-odd others.
+- The output phase reference is formed a cycle ahead in the shell
+  (`phase_ref_early`) and only registered at its fixed site, so that the
+  route of 3.42 ns to X114/Y59 starts at a flip-flop.
+- The eye scan forms the run's span in SCAN_WAIT, which halves the carry
+  chain in front of `run_longer`.
+
+The flip-flop pairs are also chosen in the netlist now (`scripts/pair_flops.py`,
+141 flip-flops moved to M in the prompt image). `make release` ran from a
+clean clone of commit f1718cf, beside the four long runs and, from its
+fortieth minute, the lock trials below (load 11 to 21, at times 32).
+
+Every seed failed the crossing check at first, on a script fault rather than
+on timing:
+
+    pnr-crossings: FAIL no row of the crossings table for bx_clk -> engine_clk at engine_shell.phase_ref_early.DI
+
+The orbit marker reaches the new `phase_ref_early` through the realignment,
+as it reached `phase_ref` before, and the script's list of hand-off registers
+lacked it. Commit f8ab10a adds it, and the checks of `make pnr` were then run
+again on the routed seeds of run K with that script (no stage of place and
+route was redone, because the script is not among the inputs of the run).
+With the checks run again, `scripts/release_summary.py` gives:
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 122.38 | 141.70 | 188.29 | 174.06 | 200.12 | 107.17 | 0.317 | 777 | pass |
+| prompt | 2 (committed) | 121.76 | 130.79 | 186.78 | 172.21 | 169.58 | 101.02 | 0.317 | 851 | pass |
+| prompt | 3 | 122.59 | 126.12 | 187.86 | 172.74 | 191.68 | 105.42 | 0.317 | 673 | pass |
+| prompt | 4 | 125.58 | 131.63 | 177.40 | 175.75 | 165.81 | 103.24 | 0.317 | 704 | pass |
+| displaced | 1 | not routed | | | | | | - | over 5,192 | stopped |
+| displaced | 2 (committed) | 122.80 | 140.15 | 178.51 | 168.72 | 188.96 | 102.87 | 0.317 | 2,700 | pass |
+| displaced | 3 | 128.02 | 136.82 | 175.84 | 177.49 | 184.67 | 107.24 | 0.317 | 1,518 | pass |
+| displaced | 4 | 117.55 FAIL | 153.59 | 172.98 | 162.28 | 188.93 | 99.37 | - | 1,376 | fail |
+
+    release-summary: both images pass on their committed seed and at least one other
+
+The displaced image closes for the first time: seeds 2 and 3 meet every
+clock and pass every check (hold, 46 crossing rows, the seven crossing sites,
+the register copies). The word clocks gained most (left word 172.98 to
+188.29 MHz against 153.09 to 177.02 MHz in run J), because the eye scan's
+flip-flops with their own reset or enable no longer leave their link.
+`engine_clk` of the prompt image fell from 123.90 to 133.21 MHz to 121.76 to
+125.58 MHz: the fold puts a LUT in front of some registers that were late
+already, and the worst prompt paths now run from the engine reset's
+synchronizer through the event builder's decision into the fold LUT of a
+`slot_taken` copy (8.21 ns on seed 2, of which 6.38 ns routing).
+
+Displaced seed 4 misses by 0.17 ns on a triplet's adder tree: an `entry_q`
+register of triplet 4 was placed at X95/Y9, 6.54 ns of routing from its adder
+at X16/Y73 in the triplet's band. Why the placer put it there was not
+analysed. Displaced seed 1 did not finish routing: after 5,192 s its router
+still had 327 wires overused and took 1,030 s per thousand iterations, with
+the machine at a load of up to 32, and it was stopped. It is a congestion
+fault of the displaced image (known issue 2), not cured here.
+
+## Lock candidate 1: prompt seed 2 of run K
+
+The shell placement of the committed prompt seed of run K was written as a
+lock (33,469 shell cells; 1,046 cells named by the packer are left out) and
+committed on a branch, and `make release` ran from a clean clone of it (run
+L, commit 422aa90). The lock loader bound every locked cell in both images,
+with no cluster left free:
+
+    shell-lock: 34513 cells given their BEL, 33469 locked cells present, 0 absent, 0 found twice, 0 clusters left free as incomplete, 0 as illegal here, 6.2 s
+
+The displaced image does not fit around this shell. Its analytic placement
+needed 1,084 to 1,619 iterations against 622 to 640 without the lock, and
+the two seeds that got through to routing had placement estimates of 68.03
+and 70.41 MHz on `engine_clk` against 79.14 to 89.35 MHz without the lock
+(run K's seeds routed at about 1.4 times their estimate). Seeds 1 and 2
+stayed over 50 minutes in the final strict legalisation, and so did the
+trial of the displaced image with eleven triplets around the same lock. The
+prompt seeds placed normally (estimates 90.11 to 97.23 MHz) but routed about
+seven times slower than in run K while the machine was at a load of 20 to
+32. The run and the trial were stopped after about an hour, without routed
+figures, so that candidate 2 could run. The placement pictures were not
+compared, so where the prompt shell takes room that the displaced engine
+needs is not shown. The smaller prompt engine leaves the placer more room for
+the shell, which is the likely cause, and the next candidate is therefore
+taken from the displaced image.
+
+## Lock candidate 2: displaced seed 3 of run K
+
+The next candidate is the shell placement of displaced seed 3 of run K, which
+met every clock with the largest margin (128.02 MHz). It was written with
+
+    python3 scripts/shell_lock.py write --netlist build/pnr/displaced10/seed3/routed.json \
+        --out constraints/shell_lock.txt
+
+in the checkout of run K, committed on a branch as commit a3d8143 (commit
+a73a5d0 of the main line with the lock added), and `make release` ran from a
+clean clone of it (run N), beside the trials below, CI and, for its last 40
+minutes, the unlocked run P (load 6 to 14). Every locked cell was bound in both images and found
+at its BEL after routing:
+
+    shell-lock: 34513 cells given their BEL, 33469 locked cells present, 0 absent, 0 found twice, 0 clusters left free as incomplete, 0 as illegal here, 6.9 s
+    Locked shell cells at their BEL: 33469 of 33469.
+    Carry feed-in cells of the packer in place along their chain: 1044 of 1044.
+
+The release summary of run N:
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 127.98 | 138.58 | 172.53 | 169.89 | 179.12 | 105.76 | 0.317 | 909 | pass |
+| prompt | 2 (committed) | 129.30 | 140.85 | 171.91 | 173.58 | 188.86 | 104.28 | 0.317 | 957 | pass |
+| prompt | 3 | 129.97 | 140.75 | 180.93 | 169.87 | 186.95 | 106.61 | 0.317 | 895 | pass |
+| prompt | 4 | 127.16 | 141.54 | 178.92 | 169.78 | 200.56 | 105.16 | 0.317 | 883 | pass |
+| displaced | 1 | 118.95 FAIL | 140.83 | 180.80 | 170.53 | 188.89 | 103.92 | - | 4,078 | fail |
+| displaced | 2 (committed) | not routed | | | | | | - | over 6,245 | time-out |
+| displaced | 3 | 124.61 | 141.28 | 177.62 | 170.53 | 178.51 | 105.39 | 0.317 | 1,874 | pass |
+| displaced | 4 | not routed | | | | | | - | over 6,037 | time-out |
+
+    release-summary: FAIL the committed seed 2 of the displaced image does not pass
+
+Around this lock the prompt image gains: all four seeds pass with
+`engine_clk` at 127.16 to 129.97 MHz, against 121.76 to 125.58 MHz without a
+lock, and every shell cell sits at its locked BEL. The displaced image places
+normally (743 to 809 iterations, estimates 82.03 to 87.75 MHz, as without a
+lock) but routes worse. Seed 3 passes, seed 1 misses `engine_clk` by 0.07 ns
+after 4,078 s of routing, and seeds 2 and 4 reached the flow's time-out of
+7,200 s with 159 and 172 wires still overused at their last log lines, taking 70 to 800 s per
+thousand router iterations at the end. The router of the displaced image
+spends its last hour on a few hundred overused wires in every run, locked or
+not (run K's seed 1 likewise), and the lock makes that tail longer on three
+seeds of four. Where those wires are was not found: nextpnr's router log names
+no wire, and the runs were not repeated with more logging. Candidate 2 is not
+committed, both because the displaced image does not pass on two seeds
+around it and because of the eleven-triplet trial below.
+
+## Release run P, commit a4f556e: release 1.0
+
+With no candidate lock committed, `make release` ran again without a lock
+from a clean clone of commit a4f556e, whose RTL, synthesis scripts and place
+and route flow equal those of run K; only the crossing check differs. Its
+synthesized netlists equal those of run K byte for byte, and every seed
+placed and routed to the same result. Displaced seed 1 was stopped after
+3,503 s of routing with 493 wires overused, as in run K, so that the release
+could end; the flow's own time-out would have ended it some 50 minutes later.
+The run took 82 minutes, beside CI, the end of run N and the eleven-triplet
+trials (load 4 to 14).
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 122.38 | 141.70 | 188.29 | 174.06 | 200.12 | 107.17 | 0.317 | 1,175 | pass |
+| prompt | 2 (committed) | 121.76 | 130.79 | 186.78 | 172.21 | 169.58 | 101.02 | 0.317 | 1,230 | pass |
+| prompt | 3 | 122.59 | 126.12 | 187.86 | 172.74 | 191.68 | 105.42 | 0.317 | 908 | pass |
+| prompt | 4 | 125.58 | 131.63 | 177.40 | 175.75 | 165.81 | 103.24 | 0.317 | 1,034 | pass |
+| displaced | 1 | not routed | | | | | | - | over 3,503 | stopped |
+| displaced | 2 (committed) | 122.80 | 140.15 | 178.51 | 168.72 | 188.96 | 102.87 | 0.317 | 3,468 | pass |
+| displaced | 3 | 128.02 | 136.82 | 175.84 | 177.49 | 184.67 | 107.24 | 0.317 | 2,205 | pass |
+| displaced | 4 | 117.55 FAIL | 153.59 | 172.98 | 162.28 | 188.93 | 99.37 | - | 2,010 | fail |
+
+    release-summary: both images pass on their committed seed and at least one other
+
+The bitstreams of the committed seeds pack (1,578,368 bytes for the prompt
+image and 1,676,414 bytes for the displaced image), and their placements are
+`pnr-release-a4f556e-prompt-seed2.png` and
+`pnr-release-a4f556e-displaced-seed2.png`. The router times are longer than
+those of run K for the same routes, because the machine was busier.
+
+## Eleven triplets
+
+No placement of the displaced image with eleven triplets got through the
+placer. Each run was stopped while still in the static placer's final strict
+legalisation. In the three runs whose logs were kept, 10 % of the logic cells
+still overlapped when it began, against 4 % in the ten-triplet image (74 % of
+TRELLIS_COMB against 70 %):
+
+| Run | Lock | Seed | Time in the placer when stopped |
+| --- | --- | --- | --- |
+| trial of candidate 1 | candidate 1 | 1 | 61 minutes |
+| trial of candidate 2 | candidate 2 | 1 | 85 minutes |
+| trial of candidate 2 | candidate 2 | 2 | 59 minutes |
+| without a lock | none | 1 | 61 minutes (a first attempt was stopped after 25) |
+
+The image without a lock stalls in the same step, so the lock is not what
+stops it; the cause inside the legaliser was not found. No candidate has
+therefore met the eleven-triplet trial, which the lock needs before it is
+committed.
+
 ## What was not run
 
-The displaced image was not run again after the release run, so the rewrite
-of `table_pending` that it needs is not made or tested. No routed run used a
-shell lock. The shell netlist is the same in every image since commit
-2978c2f (`runs/shell-synthesis.md`), but a placement trial found 4 shell
-cells that nextpnr's packer pairs differently in the two images.
+The late register of displaced seed 4 and the router tail of the displaced
+image were not analysed further. No lock was tried beyond the two
+candidates, and no run used a region for logic.
