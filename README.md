@@ -77,76 +77,86 @@ content of their inputs changes, not their dates.
 
 ## Status
 
-The prompt image closes around the floorplan: `make release` from a clean
-clone of commit a3c45da met every clock, hold and every crossing bound on all
-four prompt seeds. The displaced image does not close yet (no seed meets
-`engine_clk`, 97.39 to 119.15 MHz), so `make release` fails and release 1.0
-is not made. The RTL, synthesis and
-place-and-route flow of the current commit are those of a3c45da; later commits
-change testbenches, run records and documents only. Every figure below names
-the run record or commit it comes from. Records are in `runs/`.
+Release 1.0 is the prompt and displaced images with ten triplets, built
+without a shell lock. `make release` from a clean clone of commit a4f556e
+(release run P) met every clock, hold and every crossing bound on all four
+prompt seeds and on seeds 2 (the committed seed) and 3 of the displaced image.
+Displaced seed 4 misses `engine_clk` by 0.17 ns, and displaced seed 1 does not
+finish routing. The two images do not yet close around one shell placement:
+a lock taken from the displaced image holds the prompt image (all four seeds
+meet every clock) but only one displaced seed routes and passes around it, and
+no image with eleven triplets gets through the placer. The RTL and the
+synthesis and place-and-route flow of the current commit are those of commit
+f1718cf, on which the long runs, coverage and the netlist smoke test ran, and
+the netlists of run P equal those of run K on commit f1718cf byte for byte.
+Later commits change checks, testbenches, run records and documents only.
+Every figure below names the run record or commit it comes from. Records are
+in `runs/`.
 
 ### Met
 
 | Item | Figure | Source |
 | --- | --- | --- |
-| Timing closure of the prompt image | all four seeds of the release run meet every clock and pass every check of `make pnr` (hold, crossings, crossing sites, register copies): `engine_clk` 127.03, 124.92 (committed seed 2), 123.90 and 133.21 MHz at 120 MHz, `osc_clk` 125.80 to 141.36 MHz at 125 MHz, word clocks 153.09 MHz or more at 140.02 MHz, `usb_clk` 101.37 MHz or more at 60 MHz; worst hold 0.317 ns | `make release`, `runs/pnr-closure.md`, commit a3c45da |
-| Every seed routed inside the time-out | the prompt seeds route in 864 to 1,026 s, the displaced seeds in 2,496 to 3,454 s, against the flow's 7,200 s | `runs/pnr-closure.md`, commit a3c45da |
-| Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every prompt seed of the release run, the close of the count of accepts not served at -1.52 to -0.72 ns against -2.67 to 0.33 ns; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md` |
+| Timing closure of the prompt image | all four seeds of release run P meet every clock and pass every check of `make pnr` (hold, crossings, crossing sites, register copies): `engine_clk` 122.38, 121.76 (committed seed 2), 122.59 and 125.58 MHz at 120 MHz, `osc_clk` 126.12 MHz or more at 125 MHz, word clocks 165.81 MHz or more at 140.02 MHz, `usb_clk` 101.02 MHz or more at 60 MHz; worst hold 0.317 ns | `make release`, `runs/pnr-closure.md`, run P, commit a4f556e |
+| Timing closure of the displaced image | seeds 2 (committed) and 3 of release run P meet every clock and pass every check: `engine_clk` 122.80 and 128.02 MHz, `osc_clk` 136.82 MHz or more, word clocks 168.72 MHz or more, `usb_clk` 102.87 MHz or more; worst hold 0.317 ns | `make release`, `runs/pnr-closure.md`, run P, commit a4f556e |
+| Bitstreams | the committed seed 2 of each image packs | `make release`, run P |
+| Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every passing seed of the release run; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md` |
 | Model tests | 232 tests pass, each check seen failing on a planted defect | `make model-test`, CI |
-| Triplet, prep, sorter and network against the specification | 2,511 triplet crossings, 4,018 prep and 4,000 sorter vectors, 2,379 network crossings and 6,540 network register accesses, no mismatch | `make unit`, CI, commit a3c45da |
+| Triplet, prep, sorter and network against the specification | 2,511 triplet crossings, 4,018 prep and 4,000 sorter vectors, 2,379 network crossings and 6,540 network register accesses, no mismatch | `make unit`, CI |
 | Table writes while the engine runs | twelve pT code and six priority-list writes at every offset to the slots: each crossing sees the old or the new entry, never a mix | `make unit-table-write`, CI |
 | Writes cut by a reset | an engine or link reset at every edge of a priority, pT code, mean and pattern write, in every slot: 720 cases, each answered as the specification's "Resets" states, never a partial entry; answer times of the engine shell registers, the tables and the refused ranges measured against the interface document | `make bridge-reset-write`, CI |
 | Register bus at the top level | in both images, while every frame is checked against the model: every triplet's pattern and mean entries, the priority list, all pT codes, the network's weights, playback and the readout's engine port read, rewritten and read back, back to back | `make top-bus`, CI |
-| Top-level scenarios in CI | both images: short, ghost, three-candidate, link and output resets, readout at and beyond the trigger-rule limit with every accept shipped byte for byte or counted and flagged on the next event, each domain reset with an access in the first cycle after its release, playback, the orbit wrap in the displaced image, the network bit for bit, and clock loss and a link held down with their restarts aimed at engine-release slots 0, 1 and 2 and both output phases | `make top-ci`, `make top-displaced`, CI, commit a3c45da |
+| Top-level scenarios in CI | both images: short, ghost, three-candidate, link and output resets, readout at and beyond the trigger-rule limit with every accept shipped byte for byte or counted and flagged on the next event, each domain reset with an access in the first cycle after its release, playback, the orbit wrap in the displaced image, the network bit for bit, and clock loss and a link held down with their restarts aimed at engine-release slots 0, 1 and 2 and both output phases | `make top-ci`, `make top-displaced`, CI |
 | Backplane capture against the engine clock's insertion | BX 0, every accept's crossing and 574.053 ns on the pins unchanged for insertions of 0 to 8 ns and with the capture on either side of an engine edge, through two resets each; opening the PLL feedback is seen to fail | `make top-backplane`, CI |
 | Latency on the pins | 574.053 ns (22.96 crossings, limit 24) in every frame of every scenario at L = 23, equal in both images; the recovery cases write L = 20 and keep 499.053 ns | `make top-ci`, `make top-displaced` |
-| Line coverage | 2,693 of 2,775 RTL lines (97.0 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, commit a3c45da |
-| Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined and constant-data flip-flops rewritten, equal to the model at 574.053 ns | `make netlist`, `runs/netlist-smoke.md`, RTL of commit a3c45da |
+| Line coverage | 2,695 of 2,777 RTL lines (97.0 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, RTL of commit f1718cf |
+| Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 334 and 336 single control sets folded, equal to the model at 574.053 ns | `make netlist`, `runs/netlist-smoke.md`, RTL of commit f1718cf |
 | Four-state run | Icarus from power-up: no control output or domain reset is X or Z after its reset, a readout frame is sent | `make fourstate`, CI |
-| Hold on every routed run | worst hold 0.317 ns on `engine_clk`, 0.359 ns on the other clocks, on every seed of the release run that routed; the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
+| Hold on every routed run | worst hold 0.317 ns on `engine_clk`, 0.359 ns or more on the other clocks, on every seed of release runs K, N and P that routed and met its clocks; the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
 | Register copies | every copy of the engine bus has flip-flops of its own in the synthesized and routed netlists | `scripts/check_copies.py`, `runs/pnr-closure.md` |
-| One shell netlist for every image | the shell is synthesized once with the engine as a black box and joined to each image's engine, so all 30,366 shell cells and 12,670 shell nets match by name in both ten-triplet images (and in the eleven-triplet ones); a renamed cell fails the check | `make shell-same`, CI, `runs/shell-synthesis.md` |
-| Synthesis and packing of all four images | prompt 44,289 LUTs (97 % of 45,800), displaced 48,234 (105 %), with ten triplets | `make synth`, `make synth-images`, CI, commit a3c45da |
+| One shell netlist for every image | the shell is synthesized once with the engine as a black box and joined to each image's engine, so all 30,685 shell cells and 12,975 shell nets match by name in both ten-triplet images; a renamed cell fails the check | `make shell-same`, CI |
+| Shell lock loader and check | a lock of 33,469 shell cells, written from one image, binds every cell in both images, and after routing every locked cell sits at its BEL (release run N); the flip-flop pairs are chosen in the netlist so that the packer forms the same clusters in every image | `runs/pnr-closure.md`, `make shell-lock-selftest`, `make pair-flops-selftest`, CI |
+| Synthesis and packing of all four images | prompt 44,331 LUTs (97 % of 45,800), displaced 48,276 (105 %), with ten triplets, before the rewrites of known issue 25 | `make synth`, `make synth-images`, CI |
 | Triplet cells | 3,033 TRELLIS_COMB (was 3,942) and 191.6 to 197.8 MHz alone, outputs equal cycle for cycle to the previous triplet | `runs/triplet-cells.md`, commit 647d534 |
 | Network fit | reproducible from fixed seeds, every start's loss recorded; prompt network pT at 2 to 5 GeV 1.13 of the generated pT (was 1.27) | `runs/report.md`, commit cb5b9cd |
-| 100,000 crossings of each image with the readout | every one of the 100,000 data crossings checked at one frame per 25 ns, 129,538 and 175,881 frames and 2,144 and 2,916 readout frames equal to the model, accepts at the rule limit (666.7 kHz on average), `EVENTS_DROPPED` 0 | `make top-100k-readout`, `runs/top-100k.md`, commit a3c45da |
-| A million crossings of each image with the readout | 1,000,000 data crossings of each image checked at one frame per 25 ns, 1,029,546 and 1,075,865 frames and 17,144 and 17,916 readout frames equal to the model, accepts at the rule limit, `EVENTS_DROPPED` 0 | `make top-million-readout`, `runs/top-million.md`, commit a3c45da |
+| 100,000 crossings of each image with the readout | every one of the 100,000 data crossings checked at one frame per 25 ns, 129,538 and 175,881 frames and 2,144 and 2,916 readout frames equal to the model, accepts at the rule limit (666.7 kHz on average), `EVENTS_DROPPED` 0 | `make top-100k-readout`, `runs/top-100k.md`, commit f1718cf |
+| A million crossings of each image with the readout | 1,000,000 data crossings of each image checked at one frame per 25 ns, 1,029,546 and 1,075,865 frames and 17,144 and 17,916 readout frames equal to the model, accepts at the rule limit, `EVENTS_DROPPED` 0 | `make top-million-readout`, `runs/top-million.md`, commit f1718cf |
+| External timing budgets | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 2.12 ns, MDIO read hold 17.6 ns | `doc/budgets.rst`, `runs/budgets.md`, run K seed 2, commit f1718cf |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
 | Units alone at a third over their clock | triplet 191.6, refsel 197.6, sorter 218.9, prep 288.4, network 175.8 MHz at 160 MHz; link receiver 212.95 MHz at 187 MHz; readout 168.15 and 189.04 MHz (commit 2a0c2e1); MAC 182.1 MHz; monitor 194.8 MHz; output link 220.1 MHz | `runs/triplet-cells.md`, `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/readout-ooc.md`, `runs/mac-ooc.md`, `runs/shell-ooc.md` |
-| CI within twenty minutes | `.ci/run` passed in 430 s from a fresh clone of commit 9df85ff with an empty HOME on the 15-core machine, with one simulation finishing beside it for its first three minutes; all 8 live planted faults caught | `.ci/run`, commit 9df85ff |
+| CI within twenty minutes | `.ci/run` passed in 509 s from a fresh clone of commit 47ce82e with an empty HOME on the otherwise idle 15-core machine; all 8 live planted faults caught | `.ci/run`, commit 47ce82e |
 
 ### Open
 
 | Item | State | Source |
 | --- | --- | --- |
-| Timing closure of the displaced image | no seed of the release run meets `engine_clk`: 107.85, 99.45 (committed seed 2), 97.39 and 119.15 MHz; seed 3 also misses the left word clock (112.02 MHz) and seed 4 the right word clock (130.87 MHz). Seeds 1 to 3 are late on a triplet's `table_pending`, placed across the die from its logic (known issue 1) | `runs/pnr-closure.md`, commit a3c45da |
-| Shell placement lock | not committed: it needs a closing prompt and displaced pair and a trial eleven-triplet image around one candidate. The shell netlist is the same in every image, but nextpnr's packer pairs a flip-flop with a LUT that drives several in an order that differs between images, which left 4 of 33,179 locked shell cells free in a placement trial (known issue 22) | `runs/shell-synthesis.md` |
-| Release 1.0 | not made: `make release` fails on the displaced image | `runs/pnr-closure.md` |
-| External timing budgets from the release seeds | `doc/budgets.rst` takes its routed figures from round D, not from the seeds of the release run | `doc/budgets.rst`, `runs/budgets.md` |
-| Eleventh triplet closed in both images | synthesized and packed only | CI |
+| Every seed routed inside the time-out | displaced seed 1 does not finish routing (stopped after 3,503 s of routing in run P and 5,192 s in run K, with a few hundred wires overused); around lock candidate 2, displaced seeds 2 and 4 reached the 7,200 s time-out. The other displaced seeds of run P route in 2,010 to 3,468 s and the prompt seeds in 908 to 1,230 s (known issue 2) | `runs/pnr-closure.md` |
+| All four displaced seeds meeting timing | seed 4 misses `engine_clk` at 117.55 MHz on one far `entry_q` register of triplet 4 | `runs/pnr-closure.md`, run P |
+| Shell placement lock | not committed. Candidate 1 (prompt seed 2 of run K) leaves the displaced placer unable to converge; candidate 2 (displaced seed 3 of run K) holds all four prompt seeds and one displaced seed. Neither has met the eleven-triplet trial | `runs/pnr-closure.md`, runs L and N |
+| Eleventh triplet | the displaced image with eleven triplets stalls in the placer's final legalisation, with or without a lock | `runs/pnr-closure.md` |
 
 ## Known issues
 
 Each is listed with its reason. Failing or missing checks stay listed until
 they pass.
 
-1. The displaced image misses `engine_clk` on every seed of the release run
-   (97.39 to 119.15 MHz). The late path on seed 2 runs from a triplet's
-   `table_pending` through its `table_issue` back to its own reset input, with
-   the flip-flop at X92/Y7 and its logic at X21/Y35 (10.06 ns). A flip-flop
-   with a reset or enable net of its own takes a slice alone, and where the
-   triplets fill their region the placer's legaliser moves it across the die;
-   the sorter's `kept_early_q` did the same until commit a3c45da gave it a
-   data input instead. `table_pending` needs the same rewrite, and the
-   displaced image a run after it.
-2. Every seed of the release run routes inside the flow's time-out, but the
-   displaced seeds take 2,496 to 3,454 s of routing against 864 to 1,026 s
-   for the prompt image, with the last 10,000 to 30,000 arcs the slowest. The
-   release run shared the machine with simulations (load 6 to 15), so its
-   router times are not those of an idle machine.
-3. The displaced image takes 48,234 LUTs against 45,800 (105 %, 69 % of the
-   device's TRELLIS_COMB), the triplets 23,510 against 22,000
+1. Displaced seed 4 misses `engine_clk` (117.55 MHz) on one path: an
+   `entry_q` register of triplet 4 sits at X95/Y9, 6.54 ns of routing from
+   its adder in the triplet's band at X16/Y73. Why the placer put it there
+   was not analysed. The fold of single control sets (commit f5e52ba) cured
+   the far `table_pending`, `lock_pulse` and `best_valid` of run J, but the
+   prompt image lost 2 to 8 MHz of `engine_clk` to the fold LUT in front of
+   registers that were late already (event builder `slot_taken` copies).
+2. The displaced image is congested. Its seeds take 2,010 to 3,468 s of
+   routing in run P where they finish (1,376 to 2,700 s in run K), against
+   908 to 1,230 s for the prompt image (673 to 851 s), and seed 1 never
+   finishes: its router spends its last hour on a few hundred
+   overused wires. Around lock candidate 2 two more displaced seeds reached
+   the time-out. The release runs shared the machine with simulations, other
+   runs and CI (load 5 to 32), so their router times are not those of an idle
+   machine.
+3. The displaced image takes 48,276 LUTs against 45,800 (105 %, 70 % of the
+   device's TRELLIS_COMB after packing), the triplets 23,510 against 22,000
    (`runs/triplet-cells.md`).
 4. Hold is computed in nextpnr's delay model, in which the global clock
    network has no delay and no skew, at one corner; LSR and WRE routes of the
