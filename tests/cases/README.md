@@ -37,3 +37,6 @@ around the real clock structure, with the top level's pins and cell names,
 for the self-test of the crossing script and of the crossing sites
 (`make crossings-selftest`). Its `PLANTED` parameter sends the crossing
 toggle through six LUTs.
+`fold/lone.v` holds flip-flops with a synchronous reset or enable of their
+own, a pair that shares one and an asynchronous reset, for the self-test of
+the control-set fold (`make fold-lone-controls-selftest`).
