@@ -59,7 +59,7 @@ help:
 $(BUILD)/stamps/rtl-%.sha: FORCE
 	@mkdir -p $(dir $@)
 	@new=$@.new.$$$$; { $(YOSYS) -V; echo $(call variant_value,$*) $(call variant_triplets,$*); \
-		sha256sum $(RTL) flow/synth.tcl scripts/tie_constant_d.py scripts/fold_lone_controls.py scripts/pair_flops.py; } > $$new; \
+		sha256sum $(RTL) flow/synth.tcl scripts/tie_constant_d.py scripts/fold_lone_controls.py scripts/cut_carry_outs.py scripts/pair_flops.py; } > $$new; \
 		cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(BUILD)/stamps/pnr-$(VARIANT)-$(SEED).sha: $(BUILD)/stamps/rtl-$(VARIANT).sha FORCE
@@ -134,7 +134,7 @@ $(BUILD)/synth/%/otf_top.json: $(BUILD)/synth/shell/shell.json $(BUILD)/synth/%/
 	@flock $(dir $@)lock sh -c '\
 	stamp=$(dir $@)sources.sha; \
 	{ $(YOSYS) -V; sha256sum $(BUILD)/synth/shell/shell.json $(BUILD)/synth/$*/engine/engine.json \
-		flow/synth.tcl scripts/tie_constant_d.py scripts/fold_lone_controls.py scripts/pair_flops.py; } > $$stamp.new; \
+		flow/synth.tcl scripts/tie_constant_d.py scripts/fold_lone_controls.py scripts/cut_carry_outs.py scripts/pair_flops.py; } > $$stamp.new; \
 	if [ -f $@ ] && cmp -s $$stamp.new $$stamp; then rm $$stamp.new; echo "synth: $* is up to date"; exit 0; fi; \
 	rm -f $$stamp; echo "synth: $*, shell and engine joined"; \
 	RTL="$(RTL)" TOP=$(TOP) STAGE=join SHELL_JSON=$(BUILD)/synth/shell/shell.json \
@@ -146,6 +146,8 @@ $(BUILD)/synth/%/otf_top.json: $(BUILD)/synth/shell/shell.json $(BUILD)/synth/%/
 	$(PYTHON) scripts/check_copies.py $@ --image $(call variant_image,$*) && \
 	$(PYTHON) scripts/fold_lone_controls.py $@ && \
 	$(PYTHON) scripts/fold_lone_controls.py --check $@ && \
+	$(PYTHON) scripts/cut_carry_outs.py $@ && \
+	$(PYTHON) scripts/cut_carry_outs.py --check $@ && \
 	$(PYTHON) scripts/pair_flops.py $@ && \
 	$(PYTHON) scripts/pair_flops.py --check $@ && \
 	mv $$stamp.new $$stamp'
@@ -210,6 +212,60 @@ fold-lone-controls-selftest:
 	@grep -q "^tb_fold: FAIL" $(FOLD_DIR)/bad.log || { echo "fold-lone-controls-selftest: FAIL, the comparison passed a wrong fold"; exit 1; }
 	@echo "fold-lone-controls-selftest: the check caught the lone control sets, the fold equals the design and the comparison caught a wrong fold"
 
+# The carry-output check must fail on a chain whose carry output nothing
+# reads and on a cut carry output that fed the next cell. After the cut the
+# packer must give two TRELLIS_COMB fewer for each chain whose feed-out went.
+CARRY_DIR := $(BUILD)/carry
+
+.PHONY: cut-carry-outs-selftest
+cut-carry-outs-selftest:
+	@mkdir -p $(CARRY_DIR)
+	$(YOSYS) -q -p "read_verilog tests/cases/carry/chains.v; synth_ecp5 -top chains -nowidelut -json $(CARRY_DIR)/before.json"
+	@if $(PYTHON) scripts/cut_carry_outs.py --top chains --check $(CARRY_DIR)/before.json; then \
+		echo "cut-carry-outs-selftest: FAIL, the check passed unread carry outputs"; exit 1; fi
+	cp $(CARRY_DIR)/before.json $(CARRY_DIR)/after.json
+	$(PYTHON) scripts/cut_carry_outs.py --top chains $(CARRY_DIR)/after.json | tee $(CARRY_DIR)/cut.log
+	$(PYTHON) scripts/cut_carry_outs.py --top chains --check $(CARRY_DIR)/after.json
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); cells = design["modules"]["chains"]["cells"]; \
+		reads = {b for c in cells.values() for p, bits in c["connections"].items() if p == "CIN" for b in bits}; \
+		cell = next(c for n, c in sorted(cells.items()) if c["type"] == "CCU2C" and c["connections"]["COUT"][0] in reads); \
+		cell["connections"]["COUT"] = ["x"]; json.dump(design, open(sys.argv[2], "w"))' $(CARRY_DIR)/after.json $(CARRY_DIR)/bad.json
+	@if $(PYTHON) scripts/cut_carry_outs.py --top chains --check $(CARRY_DIR)/bad.json > $(CARRY_DIR)/bad.log; then \
+		cat $(CARRY_DIR)/bad.log; echo "cut-carry-outs-selftest: FAIL, the check passed a cut carry that fed the chain"; exit 1; fi
+	@grep -q "carry inputs are undriven" $(CARRY_DIR)/bad.log || { cat $(CARRY_DIR)/bad.log; \
+		echo "cut-carry-outs-selftest: FAIL, the cut carry failed for another reason"; exit 1; }
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $(CARRY_DIR)/before.json --pack-only --log $(CARRY_DIR)/before-pack.log > /dev/null 2>&1
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $(CARRY_DIR)/after.json --pack-only --log $(CARRY_DIR)/after-pack.log > /dev/null 2>&1
+	@cut=$$(sed -n "s/^cut-carry-outs: \([0-9]*\) unread.*/\1/p" $(CARRY_DIR)/cut.log); \
+		before=$$(sed -n "s/.*TRELLIS_COMB: *\([0-9]*\)\/.*/\1/p" $(CARRY_DIR)/before-pack.log); \
+		after=$$(sed -n "s/.*TRELLIS_COMB: *\([0-9]*\)\/.*/\1/p" $(CARRY_DIR)/after-pack.log); \
+		echo "cut-carry-outs-selftest: $$cut carry outputs cut, TRELLIS_COMB $$before before and $$after after"; \
+		[ -n "$$cut" ] && [ "$$cut" -gt 0 ] && [ -n "$$before" ] && [ -n "$$after" ] && [ "$$after" -eq $$((before - 2 * cut)) ] \
+		|| { echo "cut-carry-outs-selftest: FAIL, the packer did not drop two cells for each cut carry output"; exit 1; }
+	@echo "cut-carry-outs-selftest: the check caught the unread and the wrongly cut carry outputs, and the packer dropped the feed-outs"
+
+# The far-cell check must fail on a placement with one flip-flop planted in
+# the far corner, and pass once flow/pull_far_cells.py has run after the plant
+FAR_DIR := $(BUILD)/far
+
+.PHONY: pull-far-cells-selftest
+pull-far-cells-selftest:
+	@mkdir -p $(FAR_DIR)
+	$(YOSYS) -q -p "read_verilog tests/cases/far/far.v; synth_ecp5 -top far -nowidelut -json $(FAR_DIR)/far.json"
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $(FAR_DIR)/far.json --placer static --pre-route tests/cases/far/plant.py \
+		--write $(FAR_DIR)/planted.json --log $(FAR_DIR)/planted.log > $(FAR_DIR)/planted.out 2>&1 \
+		|| { echo "pull-far-cells-selftest: nextpnr failed, see $(FAR_DIR)/planted.log"; exit 1; }
+	@grep "^plant: " $(FAR_DIR)/planted.out || { echo "pull-far-cells-selftest: FAIL, nothing was planted"; exit 1; }
+	@if $(PYTHON) scripts/far_cells.py --fail $(FAR_DIR)/planted.json; then \
+		echo "pull-far-cells-selftest: FAIL, the check passed the planted far flip-flop"; exit 1; fi
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $(FAR_DIR)/far.json --placer static --pre-route tests/cases/far/plant.py \
+		--pre-route flow/pull_far_cells.py --write $(FAR_DIR)/pulled.json --log $(FAR_DIR)/pulled.log \
+		> $(FAR_DIR)/pulled.out 2>&1 || { echo "pull-far-cells-selftest: nextpnr failed, see $(FAR_DIR)/pulled.log"; exit 1; }
+	@grep "^pull-far-cells: 1 moved" $(FAR_DIR)/pulled.out || { cat $(FAR_DIR)/pulled.out | grep "^pull-far"; \
+		echo "pull-far-cells-selftest: FAIL, the planted flip-flop was not moved"; exit 1; }
+	$(PYTHON) scripts/far_cells.py --fail $(FAR_DIR)/pulled.json
+	@echo "pull-far-cells-selftest: the check caught the planted far flip-flop, and the pull brought it back"
+
 # Pack
 .PHONY: pack
 pack: pack-$(VARIANT)
@@ -263,7 +319,8 @@ mutations: $(addprefix mutation-,$(FAULT_IDS))
 CI_CHECKS := lint lint-images model-test unit unit-selftest link-test bridge-test shell-clocks shell-clocks-selftest \
 	shell-check-pins shell-check-pins-selftest top-ci top-backplane top-displaced top-bus-ci synth pack synth-images shell-same \
 	mutations mac-registers mac-registers-selftest hold-selftest shell-lock-selftest crossings-selftest fourstate \
-	fourstate-selftest tie-constant-d-selftest pair-flops-selftest fold-lone-controls-selftest
+	fourstate-selftest tie-constant-d-selftest pair-flops-selftest fold-lone-controls-selftest cut-carry-outs-selftest \
+	pull-far-cells-selftest
 
 # Start the longest chains first: the clock-loss run and the planted faults
 # that run it again on their own builds, then synthesis and the other

@@ -1593,7 +1593,9 @@ about 3 ms, 120,000 crossings. ``scripts/tie_constant_d.py`` then rewrites the
 flip-flops with constant data, and ``scripts/fold_lone_controls.py`` folds the
 control sets of single flip-flops, as ``make synth`` does, so the run also
 checks both rewrites. ``scripts/pair_flops.py`` is not run here: it moves
-flip-flops to their M input, which only the packer reads. ``yosys write_verilog`` writes the mapped netlist, and
+flip-flops to their M input, which only the packer reads. Nor is
+``scripts/cut_carry_outs.py``, which only disconnects carry outputs that
+nothing reads and whose open outputs the simulators refuse. ``yosys write_verilog`` writes the mapped netlist, and
 ``tb/netlist/otf_top.sv`` puts it in the place of ``otf_top`` for the
 unchanged testbench.
 

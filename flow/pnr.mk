@@ -2,7 +2,8 @@
 
 PNR_FLOORPLAN ?= flow/floorplan.py
 PNR_FLAGS ?= --placer static --detailed-timing-report \
-	$(if $(PNR_FLOORPLAN),--pre-place $(PNR_FLOORPLAN) --pre-place flow/crossing_sites.py)
+	$(if $(PNR_FLOORPLAN),--pre-place $(PNR_FLOORPLAN) --pre-place flow/crossing_sites.py \
+	--pre-route flow/pull_far_cells.py)
 PNR_TIMEOUT ?= 7200
 
 $(PNR_DIR)/seed$(SEED)/report.json: $(BUILD)/stamps/pnr-$(VARIANT)-$(SEED).sha $(SYNTH_DIR)/otf_top.json
@@ -19,7 +20,8 @@ $(PNR_DIR)/seed$(SEED)/report.json: $(BUILD)/stamps/pnr-$(VARIANT)-$(SEED).sha $
 $(PNR_DIR)/seed$(SEED)/report.json: $(BUILD)/stamps/floorplan.sha
 $(BUILD)/stamps/floorplan.sha: FORCE
 	@mkdir -p $(dir $@)
-	@new=$@.new.$$$$; { echo $(PNR_FLOORPLAN); sha256sum $(PNR_FLOORPLAN) flow/crossing_sites.py $(wildcard $(SHELL_LOCK)) flow/shell_lock_place.py; } > $$new; \
+	@new=$@.new.$$$$; { echo $(PNR_FLOORPLAN); sha256sum $(PNR_FLOORPLAN) flow/crossing_sites.py flow/pull_far_cells.py $(wildcard $(SHELL_LOCK)) \
+		flow/shell_lock_place.py; } > $$new; \
 		cmp -s $$new $@ && rm $$new || mv $$new $@
 
 .PHONY: pnr pnr-report pnr-seeds
@@ -38,6 +40,8 @@ pnr: $(PNR_DIR)/seed$(SEED)/report.json
 		--log $(PNR_DIR)/seed$(SEED)/nextpnr.log, \
 		@echo "pnr: no floorplan, so the phase reference was placed freely")
 	$(PYTHON) scripts/check_copies.py $(PNR_DIR)/seed$(SEED)/routed.json --image $(IMAGE)
+	$(PYTHON) scripts/far_cells.py $(PNR_DIR)/seed$(SEED)/routed.json > $(PNR_DIR)/seed$(SEED)/far.log; \
+		status=$$?; tail -n 1 $(PNR_DIR)/seed$(SEED)/far.log; exit $$status
 	$(if $(wildcard $(SHELL_LOCK)),$(PYTHON) scripts/shell_lock.py check --lock $(SHELL_LOCK) \
 		--netlist $(PNR_DIR)/seed$(SEED)/routed.json --markdown $(PNR_DIR)/seed$(SEED)/lock.md, \
 		@echo "pnr: no shell lock at $(SHELL_LOCK), so the shell was placed freely")

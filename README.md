@@ -40,8 +40,8 @@ clock loss and recovery aimed at every engine-release slot and output phase, a
 link held down, every domain reset alone, playback, the orbit wrap and the
 backplane capture at engine clock insertions of 0 to 8 ns), the four-state
 run in Icarus, the pin check, the self-tests of the hold, shell-lock,
-crossing, crossing-site, constant-data, flip-flop pairing and control-set fold
-checks, synthesis and packing of the
+crossing, crossing-site, constant-data, flip-flop pairing, control-set fold,
+carry-output cut and far-cell checks, synthesis and packing of the
 prompt and displaced images with ten and eleven triplets, the check that both
 images hold the same shell cells and nets by name, and the planted-fault
 table. It runs as one make graph, with each simulator built once and shared
@@ -68,8 +68,10 @@ Full-size runs are make targets outside CI:
 Every `make pnr` runs the floorplan (`flow/floorplan.py` and the sites of
 the untimed crossings in `flow/crossing_sites.py`; set `PNR_FLOORPLAN` empty to
 leave both out) and, after routing, the hold check (`scripts/pnr_hold.py`), the
-crossing check, the crossing site check, the register copy check and,
-where `constraints/shell_lock.txt` exists, the shell lock check.
+crossing check, the crossing site check, the register copy check, the list of
+far cells (`scripts/far_cells.py`, after `flow/pull_far_cells.py` has pulled
+them in before routing) and, where `constraints/shell_lock.txt` exists, the
+shell lock check.
 
 Make `build/` a symbolic link to a folder outside the checkout before you start
 (for example `ln -s /var/cache/otf-build build`). Stages are redone when the

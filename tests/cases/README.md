@@ -40,3 +40,9 @@ toggle through six LUTs.
 `fold/lone.v` holds flip-flops with a synchronous reset or enable of their
 own, a pair that shares one and an asynchronous reset, for the self-test of
 the control-set fold (`make fold-lone-controls-selftest`).
+`carry/chains.v` holds a sum whose carry out nothing reads and a compare that
+reads its own, for the self-test of the carry-output cut
+(`make cut-carry-outs-selftest`).
+`far/` holds three register stages around a sum (`far.v`) and a pre-route
+script (`plant.py`) that moves one of the flip-flops to the far corner of the
+die, for the self-test of the far-cell pull (`make pull-far-cells-selftest`).
