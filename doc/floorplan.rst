@@ -8,8 +8,10 @@ in the block RAM rows and keeps the shell's RAMs in the row next to the top
 banks. It is the pre-place script ``flow/floorplan.py``, which nextpnr runs
 before placement in every ``make pnr``. It puts every block RAM in a region.
 A second pre-place script, ``flow/crossing_sites.py``, fixes seven flip-flops
-of the untimed crossings. Every other cell, the multipliers of the network
-included, is placed freely by nextpnr.
+of the untimed crossings. The network's 98 multipliers carry their sites in
+the RTL (a ``BEL`` attribute on each MULT18X18D). Every other cell is placed
+freely by nextpnr, and after placement ``flow/pull_far_cells.py`` moves the
+lone cells that the legaliser left far from their logic (see "Far cells").
 
 Set ``PNR_FLOORPLAN`` empty to place without either script. A change of the
 scripts, of the shell lock or of its loader reruns place and route.
@@ -193,11 +195,15 @@ Room for the eleventh triplet
     shell's row.
 
 Sorter and network
-    The architecture places the sorter between the triplet rows, beside the
-    multiplier row that holds the network. Row 58, between triplet rows 46
-    and 70, is the only multiplier row there. The script does not constrain
-    either unit, so nextpnr places the sorter and the network's 98
-    multipliers freely.
+    The network fills multiplier rows 10 and 34, neurons 0 to 3 in row 10
+    and neurons 4 to 6 with the output layer in row 34, each sum of four
+    products in a block of four sites. Rows 34 and 58 were used up to commit
+    d3b1728, and in that placement the network sat across the hit fan-out
+    between triplet rows 46 and 70: the router's overuse on displaced seed 1
+    of release run P gathered between rows 28 and 52 (``runs/pnr-closure.md``,
+    round Q). Row 10 lies among the shell units, whose routing was the least
+    used on the die. The sorter is not constrained and lands between the
+    triplets of row 46, where the triplet trees converge.
 
 Links
     The receive lanes and the output lanes sit in the I/O cells of their own
@@ -326,6 +332,54 @@ design with such flip-flops, that the folded netlist equals the design in
 simulation with the ECP5 cell models over 4,000 random cycles, and that the
 comparison fails when one bit of a fold LUT is flipped. The netlist smoke
 test runs the same rewrite on the whole design.
+
+Carry outputs that nothing reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr 0.11.1 ends every carry chain whose last COUT is connected with a
+feed-out CCU2C, two TRELLIS_COMB that bring the chain's carry into the
+fabric, whether anything reads that carry or not. Synthesis leaves the last
+COUT of most chains on a net without readers, so in the displaced image of
+commit f1718cf 1,268 of the 1,388 feed-outs drove nothing, 2,536
+TRELLIS_COMB (3 % of the device). The join runs ``scripts/cut_carry_outs.py``
+after the fold, which disconnects every COUT that no cell and no output port
+reads. The prompt image drops 1,222 feed-outs, the displaced image 1,268 and
+the displaced image with eleven triplets 1,364, and after packing the
+displaced image takes 56,097 TRELLIS_COMB (67 %) instead of 58,633 (70 %).
+Its check fails on a COUT that is still connected but unread and on a carry
+input that has lost its driver. ``make cut-carry-outs-selftest`` shows both
+failures on a small design and that the packer then gives two TRELLIS_COMB
+fewer for each cut. The chains compute the same sums, because only outputs
+without readers are cut. The netlist smoke test does not run this step,
+because ``write_verilog`` ties an open output to a constant, which the
+simulators refuse.
+
+Far cells
+~~~~~~~~~
+
+The static placer ends with a legaliser that puts each cell on the nearest
+legal slot it finds, and in the full triplet bands the nearest slot for a
+flip-flop with a reset of its own can be across the die. The entry registers
+of the triplets, whose reset clears a layer without a hit, are most of these
+cells. On displaced seed 2 of release run P, 1,006 lone flip-flops and LUTs
+sat more than 12 tiles from the nearest cell that they connect to, the
+furthest 108 tiles. The annealer that follows the legaliser does not bring
+them back. ``make pnr`` therefore runs ``flow/pull_far_cells.py`` after
+placement (``--pre-route``). It moves every lone flip-flop (one that takes its
+data on M) and every lone LUT whose nearest connected cell lies more than 12
+tiles away to the nearest free slot, within 16 tiles of the median of its
+connected cells, that nextpnr's legality check accepts and that is nearer.
+Clock, reset and enable nets and nets of more than 16 readers do not count.
+A flip-flop paired with the LUT on its DI, carry chains, distributed RAMs and
+every cell fixed by a pre-place script (the crossing sites and the shell
+lock) stay where they are. On displaced seed 4 of the trial of round Q
+(``runs/pnr-closure.md``) it moved 637 of 939 far cells and left 302 with no
+nearer legal slot, and ``engine_clk`` went from 118.60 to 122.07 MHz and the
+left word clock from 131.37 to 153.75 MHz. After routing,
+``scripts/far_cells.py`` lists the far cells that are left (``far.log``
+beside the run). ``make pull-far-cells-selftest`` plants one flip-flop in the
+far corner of a small design, shows that the check fails on it, and that the
+pull brings it back.
 
 Checking a lock
 ~~~~~~~~~~~~~~~

@@ -412,9 +412,14 @@ Every weight has its own MULT18X18D with its output register on, 84 for the
 hidden layer and 14 for the output layer, 98 of the device's 156. The network
 uses no block RAM, because a lookup table on the output would add a cycle
 that the latency budget does not have. The multipliers are placed by BEL
-attribute in the DSP rows at Y = 34 (neurons 0 to 3) and Y = 58 (neurons 4 to
+attribute in the DSP rows at Y = 10 (neurons 0 to 3) and Y = 34 (neurons 4 to
 6 and, between neurons 5 and 6, the output layer). Each block of four then
-holds the four products of one sum, so that its adder can sit beside it.
+holds the four products of one sum, so that its adder can sit beside it. The
+plan's DSP rows between the triplet rows are not used for the network: in row
+58 it sat across the hit fan-out between triplet rows 46 and 70, and the
+displaced image's router could not resolve the congestion there on every seed.
+Each row takes its own registered copy of a register request, so that the
+write selects, weights and read-back of one row load no net that spans both.
 
 Ports
 ~~~~~

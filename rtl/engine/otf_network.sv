@@ -88,8 +88,6 @@ module otf_network (
   logic              request_err;
   logic              request_second;
   logic [2:0]        request_row;
-  logic [3:0]        request_column;
-  logic [15:0]       request_value;
   logic              boundary_next;
   logic              launch;
   logic [APPLY_B2:0] token;
@@ -97,9 +95,15 @@ module otf_network (
   logic              clear_launch;
   logic [APPLY_B2:0] clear_token;
 
+  // Request fields, one copy for each multiplier row
+  localparam int ROWS = 2;
+  logic       write_valid [ROWS];
+  logic [1:0] write_kind  [ROWS];
+  logic [2:0] row_row     [ROWS];
+  logic [3:0] row_column  [ROWS];
+  logic [15:0] row_value  [ROWS];
+
   // One-hot write selects, decoded a cycle after the request is taken
-  logic                      write_valid;
-  logic [1:0]                write_kind;
   logic [HIDDEN*LAYERS-1:0]  select_w1;
   logic [HIDDEN-1:0]         select_b1;
   logic [OUTPUTS*HIDDEN-1:0] select_w2;
@@ -154,12 +158,29 @@ module otf_network (
       request_err    <= !listed || (reg_we && !in_range);
       request_second <= kind[1];
       request_row    <= row;
-      request_column <= column;
-      request_value  <= reg_wdata[15:0];
-      write_valid    <= writing;
-      write_kind     <= kind;
     end
   end
+
+  // Give each row its own copy of the request, so that the selects, weights
+  // and read-back of one row load no net that reaches into the other. The
+  // attribute on the block keeps the copies apart in synthesis.
+  for (genvar r = 0; r < ROWS; r++) begin : g_row_request
+    (* keep *)
+    always_ff @(posedge clk)
+      if (reg_req) begin
+        write_valid[r] <= writing;
+        write_kind[r]  <= kind;
+        row_row[r]     <= row;
+        row_column[r]  <= column;
+        row_value[r]   <= reg_wdata[15:0];
+      end
+  end
+
+  // Neurons 0 to 3 sit in the first row, the rest and the output layer in
+  // the second
+  function automatic int row_of(input int neuron);
+    return neuron < 4 ? 0 : 1;
+  endfunction
 
   // Decode the one-hot selects a cycle after the request, from registers
   // that hold it. The first weight is written two cycles after the
@@ -167,13 +188,15 @@ module otf_network (
   always_ff @(posedge clk) begin
     for (int h = 0; h < HIDDEN; h++) begin
       for (int l = 0; l < LAYERS; l++)
-        select_w1[LAYERS * h + l] <= write_valid && write_kind == KIND_W1 && request_row == 3'(h) && request_column == 4'(l);
-      select_b1[h] <= write_valid && write_kind == KIND_B1 && request_row == 3'(h);
+        select_w1[LAYERS * h + l] <= write_valid[row_of(h)] && write_kind[row_of(h)] == KIND_W1 &&
+                                     row_row[row_of(h)] == 3'(h) && row_column[row_of(h)] == 4'(l);
+      select_b1[h] <= write_valid[row_of(h)] && write_kind[row_of(h)] == KIND_B1 && row_row[row_of(h)] == 3'(h);
     end
     for (int k = 0; k < OUTPUTS; k++) begin
       for (int h = 0; h < HIDDEN; h++)
-        select_w2[HIDDEN * k + h] <= write_valid && write_kind == KIND_W2 && request_row == 3'(k) && request_column == 4'(h);
-      select_b2[k] <= write_valid && write_kind == KIND_B2 && request_row == 3'(k);
+        select_w2[HIDDEN * k + h] <= write_valid[1] && write_kind[1] == KIND_W2 && row_row[1] == 3'(k) &&
+                                     row_column[1] == 4'(h);
+      select_b2[k] <= write_valid[1] && write_kind[1] == KIND_B2 && row_row[1] == 3'(k);
     end
   end
 
@@ -194,18 +217,18 @@ module otf_network (
     for (int h = 0; h < HIDDEN; h++) begin
       for (int l = 0; l < LAYERS; l++) begin
         if (clear_token[0]) w1[8 * (LAYERS * h + l) +: 8] <= 8'd0;
-        else if (token[0] && select_w1[LAYERS * h + l]) w1[8 * (LAYERS * h + l) +: 8] <= request_value[7:0];
+        else if (token[0] && select_w1[LAYERS * h + l]) w1[8 * (LAYERS * h + l) +: 8] <= row_value[row_of(h)][7:0];
       end
       if (clear_token[APPLY_B1]) b1[16 * h +: 16] <= 16'd0;
-      else if (token[APPLY_B1] && select_b1[h]) b1[16 * h +: 16] <= request_value;
+      else if (token[APPLY_B1] && select_b1[h]) b1[16 * h +: 16] <= row_value[row_of(h)];
     end
     for (int k = 0; k < OUTPUTS; k++) begin
       for (int h = 0; h < HIDDEN; h++) begin
         if (clear_token[APPLY_W2]) w2[8 * (HIDDEN * k + h) +: 8] <= 8'd0;
-        else if (token[APPLY_W2] && select_w2[HIDDEN * k + h]) w2[8 * (HIDDEN * k + h) +: 8] <= request_value[7:0];
+        else if (token[APPLY_W2] && select_w2[HIDDEN * k + h]) w2[8 * (HIDDEN * k + h) +: 8] <= row_value[1][7:0];
       end
       if (clear_token[APPLY_B2]) b2[16 * k +: 16] <= 16'd0;
-      else if (token[APPLY_B2] && select_b2[k]) b2[16 * k +: 16] <= request_value;
+      else if (token[APPLY_B2] && select_b2[k]) b2[16 * k +: 16] <= row_value[1];
     end
   end
 
@@ -220,19 +243,19 @@ module otf_network (
   always_ff @(posedge clk) begin
     for (int h = 0; h < HIDDEN; h++)
       for (int g = 0; g < 3; g++)
-        read_group[8 * (3 * h + g) +: 8] <= w1[8 * (LAYERS * h + 4 * g + int'(request_column[1:0])) +: 8];
+        read_group[8 * (3 * h + g) +: 8] <= w1[8 * (LAYERS * h + 4 * g + int'(row_column[row_of(h)][1:0])) +: 8];
     for (int k = 0; k < OUTPUTS; k++)
       for (int part = 0; part < 2; part++)
-        if (4 * part + int'(request_column[1:0]) < HIDDEN)
-          read_output[8 * (2 * k + part) +: 8] <= w2[8 * (HIDDEN * k + 4 * part + int'(request_column[1:0])) +: 8];
+        if (4 * part + int'(row_column[1][1:0]) < HIDDEN)
+          read_output[8 * (2 * k + part) +: 8] <= w2[8 * (HIDDEN * k + 4 * part + int'(row_column[1][1:0])) +: 8];
         else
           read_output[8 * (2 * k + part) +: 8] <= 8'd0;
 
     for (int h = 0; h < HIDDEN; h++)
-      read_row[16 * h +: 16] <= request_column == 4'd12 ? b1[16 * h +: 16] :
-                                {8'd0, read_group[8 * (3 * h + int'(request_column[3:2])) +: 8]};
-    read_row[16 * HIDDEN +: 16] <= request_column[2:0] == 3'd7 ? b2[16 * int'(request_row[0]) +: 16] :
-                                   {8'd0, read_output[8 * (2 * int'(request_row[0]) + int'(request_column[2])) +: 8]};
+      read_row[16 * h +: 16] <= row_column[row_of(h)] == 4'd12 ? b1[16 * h +: 16] :
+                                {8'd0, read_group[8 * (3 * h + int'(row_column[row_of(h)][3:2])) +: 8]};
+    read_row[16 * HIDDEN +: 16] <= row_column[1][2:0] == 3'd7 ? b2[16 * int'(row_row[1][0]) +: 16] :
+                                   {8'd0, read_output[8 * (2 * int'(row_row[1][0]) + int'(row_column[1][2])) +: 8]};
 
     read_value <= read_row[16 * (request_second ? HIDDEN : int'(request_row)) +: 16];
   end
@@ -349,11 +372,11 @@ module otf_network (
   // of four holds the products that one adder of four sums, so that the
   // adders can sit next to their blocks. The placer left to itself spreads
   // the products of one sum across the die, and the route back from the
-  // block then takes most of a cycle. Neurons 0 to 3 fill the first row,
-  // neurons 4 to 6 the second, with the output layer between neurons 5
-  // and 6.
-  localparam int FIRST_ROW  = 34;
-  localparam int SECOND_ROW = 58;
+  // block then takes most of a cycle. Neurons 0 to 3 fill the first row and
+  // 4 to 6 the second, the output layer between 5 and 6. Row 58 would put
+  // the network across the hit fan-out between triplet rows 46 and 70.
+  localparam int FIRST_ROW  = 10;
+  localparam int SECOND_ROW = 34;
 
   function automatic string multiplier_site(input int m);
     int site_row;
