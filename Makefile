@@ -319,7 +319,7 @@ mutations: $(addprefix mutation-,$(FAULT_IDS))
 CI_CHECKS := lint lint-images model-test unit unit-selftest link-test bridge-test shell-clocks shell-clocks-selftest \
 	shell-check-pins shell-check-pins-selftest top-ci top-backplane top-displaced top-bus-ci synth pack synth-images shell-same \
 	mutations mac-registers mac-registers-selftest hold-selftest shell-lock-selftest crossings-selftest fourstate \
-	fourstate-selftest tie-constant-d-selftest pair-flops-selftest fold-lone-controls-selftest cut-carry-outs-selftest \
+	fourstate-selftest tie-constant-d-selftest pair-flops-selftest fold-lone-controls-selftest cut-carry-outs-selftest netlist-triplet netlist-triplet-selftest \
 	pull-far-cells-selftest
 
 # Start the longest chains first: the clock-loss run and the planted faults

@@ -1519,6 +1519,14 @@ outside CI, and their results are kept in ``runs/coverage.md``,
      - runs the network's unit testbench on its synthesis branch, with the
        ``MULT18X18D`` model
      - the PASS line of ``tb_network``
+   * - ``make netlist-triplet``
+     - runs the triplet's unit testbench on its synthesis branch, with the
+       Yosys ``CCU2C`` model and the ``DP16KD`` model, in CI
+     - the PASS line of ``tb_triplet``
+   * - ``make netlist-triplet-selftest``
+     - the same with the pair chains' carry LUT set back to the plain adder,
+       which ignores the drop of the even layers, in CI
+     - the run fails (8,104 mismatches on commit 76db689 with the drop)
 
 Line coverage
 ~~~~~~~~~~~~~

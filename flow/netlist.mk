@@ -12,7 +12,7 @@ NETLIST_CASE_displaced := displaced_short
 NETLIST_JOBS    ?= 3
 
 .PHONY: netlist netlist-prompt netlist-displaced netlist-synth netlist-sim netlist-top netlist-selftest \
-	netlist-models netlist-models-selftest netlist-network
+	netlist-models netlist-models-selftest netlist-network netlist-triplet netlist-triplet-selftest
 
 # Synthesize the shell as make synth does, around the top level with the
 # testbench's timers, and join it to the engine of make synth
@@ -134,3 +134,42 @@ netlist-network:
 	set -o pipefail; timeout 300 $(NETLIST_NETWORK_DIR)/sim +vectors=$(UNIT_VECTORS)/network.hex +seed=$(UNIT_SEED) \
 		| tee $(NETLIST_NETWORK_DIR)/run.log
 	@grep -q "^PASS tb_network:" $(NETLIST_NETWORK_DIR)/run.log || { echo "netlist-network: no PASS line"; exit 1; }
+
+# Run the triplet's unit testbench on its synthesis branch: the adders as
+# CCU2C chains with the Yosys cell model, the even layers dropped on the
+# chains' C input, and the pattern RAMs as DP16KD blocks. The black-box
+# declarations that follow each module are cut off, so that the models take
+# their place.
+NETLIST_TRIPLET_DIR := $(BUILD)/netlist/triplet
+NETLIST_CARRY       := $(NETLIST_CELLS)/common_sim.vh $(NETLIST_CELLS)/ccu2c_sim.vh
+
+netlist-triplet:
+	@mkdir -p $(NETLIST_TRIPLET_DIR)
+	$(MAKE) --no-print-directory $(UNIT_VECTORS)/triplet.hex
+	awk '/^`ifdef SYNTHESIS/ { n++ } n < 2' rtl/engine/otf_pattern_ram.sv > $(NETLIST_TRIPLET_DIR)/otf_pattern_ram.sv
+	awk '/^endmodule/ { print; exit } { print }' $(TRIPLET_RTL) > $(NETLIST_TRIPLET_DIR)/otf_triplet.sv
+	@echo "netlist-triplet: verilating tb_triplet with SYNTHESIS defined"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 3 +define+SYNTHESIS +define+NO_INCLUDES \
+		--top-module tb_triplet -Mdir $(NETLIST_TRIPLET_DIR)/obj -o ../sim $(UNIT_PKG) $(NETLIST_TRIPLET_DIR)/otf_triplet.sv \
+		$(NETLIST_TRIPLET_DIR)/otf_pattern_ram.sv $(NETLIST_CARRY) tb/netlist/DP16KD.v $(TRIPLET_TB) \
+		> $(NETLIST_TRIPLET_DIR)/build.log 2>&1 || { tail -40 $(NETLIST_TRIPLET_DIR)/build.log; exit 1; }
+	set -o pipefail; timeout 300 $(NETLIST_TRIPLET_DIR)/sim +vectors=$(UNIT_VECTORS)/triplet.hex +seed=$(UNIT_SEED) \
+		| tee $(NETLIST_TRIPLET_DIR)/run.log
+	@grep -q "^PASS tb_triplet:" $(NETLIST_TRIPLET_DIR)/run.log || { echo "netlist-triplet: no PASS line"; exit 1; }
+
+TRIPLET_TB  ?= tb/unit/tb_triplet.sv
+TRIPLET_RTL ?= rtl/engine/otf_triplet.sv
+
+# The same run with the carry LUT of the chains set back to the plain adder
+# (0x96AA), which ignores the drop of the even layers, must fail
+netlist-triplet-selftest:
+	@mkdir -p $(NETLIST_TRIPLET_DIR)/planted
+	sed 's/16.hC6CC/16'"'"'h96AA/' rtl/engine/otf_triplet.sv > $(NETLIST_TRIPLET_DIR)/planted/source.sv
+	@! cmp -s rtl/engine/otf_triplet.sv $(NETLIST_TRIPLET_DIR)/planted/source.sv \
+		|| { echo "netlist-triplet-selftest: the planted change did not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory netlist-triplet NETLIST_TRIPLET_DIR=$(NETLIST_TRIPLET_DIR)/planted \
+		TRIPLET_RTL=$(NETLIST_TRIPLET_DIR)/planted/source.sv > $(NETLIST_TRIPLET_DIR)/planted.log 2>&1; then \
+		tail -5 $(NETLIST_TRIPLET_DIR)/planted.log; echo "netlist-triplet-selftest: FAIL, the plain adder passed"; exit 1; fi
+	@grep -q "FAIL\|mismatch" $(NETLIST_TRIPLET_DIR)/planted.log || { tail -20 $(NETLIST_TRIPLET_DIR)/planted.log; \
+		echo "netlist-triplet-selftest: FAIL, the planted run failed for another reason"; exit 1; }
+	@echo "netlist-triplet-selftest: the plain adder was caught"

@@ -35,15 +35,19 @@ module otf_triplet #(
   //   2  nearer stub chosen, its position registered
   //   3  pattern RAM address register, inside the block
   //   4  RAM output register
-  //   5  entries registered, layers without a hit cleared by the reset
+  //   5  entries registered, odd layers without a hit cleared by the reset
   //   6  entries added in pairs, fired layers marked
   //   7  two sums of three pairs, fired layers counted in fours
   //   8  total and fired-layer count
   //   9  the three classes compared
   //  10  best class and its stub-use mask
   // The RAM takes its address straight from the cycle 2 registers. That
-  // leaves a cycle for the entry register, which clears a layer without a
-  // hit through its reset instead of a mask of LUTs in front of the adders.
+  // leaves a cycle for the entry register, which clears an odd layer without
+  // a hit through its reset instead of a mask of LUTs in front of the adders.
+  // An even layer keeps its entry and a drop flag beside it, which the pair
+  // adder takes on its spare LUT input, because 24 resets of 18 flip-flops
+  // beside each RAM row left the placer's legaliser no room with eleven
+  // triplets.
 
   // Table access
 
@@ -105,6 +109,7 @@ module otf_triplet #(
 
   logic [7:0]  mean_table [LAYERS];
   logic [17:0] entry      [2][LAYERS];
+  logic        drop       [2][LAYERS];
   logic        hit_stub   [2][LAYERS];
 
   for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
@@ -248,13 +253,30 @@ module otf_triplet #(
       .rdata_b(read_b)
     );
 
-    // register the entries, cleared where the layer has no hit
+    // register the entries, cleared or dropped where the layer has no hit
     logic [17:0] entry_q [2];
 
-    always_ff @(posedge clk) begin
-      clear_qq <= clear_q;
-      entry_q[0] <= clear_qq[0] ? 18'd0 : read_a;
-      entry_q[1] <= clear_qq[1] ? 18'd0 : read_b;
+    always_ff @(posedge clk) clear_qq <= clear_q;
+
+    if (layer % 2 == 0) begin : g_dropped
+      logic [1:0] drop_q;
+
+      always_ff @(posedge clk) begin
+        drop_q     <= clear_qq;
+        entry_q[0] <= read_a;
+        entry_q[1] <= read_b;
+      end
+
+      assign drop[0][layer] = drop_q[0];
+      assign drop[1][layer] = drop_q[1];
+    end else begin : g_cleared
+      always_ff @(posedge clk) begin
+        entry_q[0] <= clear_qq[0] ? 18'd0 : read_a;
+        entry_q[1] <= clear_qq[1] ? 18'd0 : read_b;
+      end
+
+      assign drop[0][layer] = 1'b0;
+      assign drop[1][layer] = 1'b0;
     end
 
     assign entry[0][layer] = entry_q[0];
@@ -338,50 +360,58 @@ module otf_triplet #(
     for (genvar c = 0; c < 11; c++) begin : g_chain
       logic [29:0] addend;
       logic [29:0] augend;
+      logic        addend_drop;
       // verilator lint_off UNUSEDSIGNAL
       // Only the total fills all 30 bits.
       logic [29:0] result;
       // verilator lint_on UNUSEDSIGNAL
 
       if (c < 6) begin : g_pair
-        assign addend = spread(30'(entry[lane][2 * c]), 6);
-        assign augend = spread(30'(entry[lane][2 * c + 1]), 6);
+        assign addend      = spread(30'(entry[lane][2 * c]), 6);
+        assign augend      = spread(30'(entry[lane][2 * c + 1]), 6);
+        assign addend_drop = drop[lane][2 * c];
         assign pair_word[c] = {result[19:14], result[12:7], result[5:0]};
         always_ff @(posedge clk) pair_q[c] <= result[20:0];
       end else if (c < 8) begin : g_first
-        assign addend = spread(30'(pair_q[3 * (c - 6)]), 7);
-        assign augend = spread(30'(pair_q[3 * (c - 6) + 1]), 7);
+        assign addend      = spread(30'(pair_q[3 * (c - 6)]), 7);
+        assign augend      = spread(30'(pair_q[3 * (c - 6) + 1]), 7);
+        assign addend_drop = 1'b0;
       end else if (c < 10) begin : g_second
-        assign addend = spread(g_chain[c - 2].result, 8);
-        assign augend = spread(spread(30'(pair_q[3 * (c - 8) + 2]), 7), 8);
+        assign addend      = spread(g_chain[c - 2].result, 8);
+        assign augend      = spread(spread(30'(pair_q[3 * (c - 8) + 2]), 7), 8);
+        assign addend_drop = 1'b0;
         always_ff @(posedge clk) triple_q[c - 8] <= result[26:0];
       end else begin : g_total
-        assign addend = spread(30'(triple_q[0]), 9);
-        assign augend = spread(30'(triple_q[1]), 9);
+        assign addend      = spread(30'(triple_q[0]), 9);
+        assign augend      = spread(30'(triple_q[1]), 9);
+        assign addend_drop = 1'b0;
         always_ff @(posedge clk) total_q <= result;
       end
 
 `ifdef SYNTHESIS
-      // Unused cells at the top of a chain are removed by synthesis.
+      // Each half adds A and B with A cleared by C: the sum LUT is
+      // (A & !C) ^ B, and the carry LUT2, which sees only A and B, gives B,
+      // which equals the cleared A wherever the sum bit is 0. Unused cells at
+      // the top of a chain are removed by synthesis.
       logic [15:0] carry;
       assign carry[0] = 1'b0;
       for (genvar k = 0; k < 15; k++) begin : g_cell
         CCU2C #(
-          .INIT0    (16'h96AA),
-          .INIT1    (16'h96AA),
+          .INIT0    (16'hC6CC),
+          .INIT1    (16'hC6CC),
           .INJECT1_0("NO"),
           .INJECT1_1("NO")
         ) u_carry (
           .CIN (carry[k]),
-          .A0  (addend[2 * k]),     .B0(augend[2 * k]),     .C0(1'b0), .D0(1'b1),
-          .A1  (addend[2 * k + 1]), .B1(augend[2 * k + 1]), .C1(1'b0), .D1(1'b1),
+          .A0  (addend[2 * k]),     .B0(augend[2 * k]),     .C0(addend_drop), .D0(1'b1),
+          .A1  (addend[2 * k + 1]), .B1(augend[2 * k + 1]), .C1(addend_drop), .D1(1'b1),
           .S0  (result[2 * k]),
           .S1  (result[2 * k + 1]),
           .COUT(carry[k + 1])
         );
       end
 `else
-      assign result = addend + augend;
+      assign result = (addend_drop ? 30'd0 : addend) + augend;
 `endif
     end
 
@@ -412,7 +442,7 @@ module otf_triplet #(
 
       // mark the fired layers
       always_ff @(posedge clk)
-        for (int l = 0; l < LAYERS; l++) fired_q[l] <= value[l] != 6'd0;
+        for (int l = 0; l < LAYERS; l++) fired_q[l] <= !drop[lane][l] && value[l] != 6'd0;
 
       // count the fired layers in fours
       always_ff @(posedge clk) begin

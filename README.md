@@ -214,9 +214,12 @@ they pass.
     and the RGMII hold margin is gone at ±6 % oscillator duty cycle
     (`doc/budgets.rst`).
 19. The playback memory takes 12 DP16KD against the 11 budgeted.
-20. The triplet's CCU2C chains are only in synthesis; only the netlist smoke
-    test and a one-off lockstep run exercised them, and the lockstep and
-    formal checks of the triplet rework are not committed.
+20. The triplet's CCU2C chains are only in synthesis. `make netlist-triplet`
+    (CI) runs the triplet's unit testbench on that branch with the Yosys
+    `CCU2C` model and passes, but the model is Yosys' reading of the block,
+    and the drop of the even layers through the chains' C input relies on it
+    (the carry LUT2 sees only A and B). The lockstep and formal checks of the
+    earlier triplet rework are not committed.
 21. The PLL simulation model raises LOCK on a crossing-clock edge, so every
     restart after a clock loss would release the engine at the same point of
     the crossing. `top-clockloss` and `top-linkdown` give each clock stop an
