@@ -524,6 +524,102 @@ stops it; the cause inside the legaliser was not found. No candidate has
 therefore met the eleven-triplet trial, which the lock needs before it is
 committed.
 
+## Round Q: where the displaced router spends its tail, and why eleven triplets do not place
+
+These trials ran on single seeds outside `make release`, each with
+`--timing-allow-fail` so that a failing seed still reports, four to thirteen
+runs side by side (load 5 to 16). Seeds that had not finished routing when
+the next step needed the machine were stopped, and their last router line
+is given.
+
+### Router overuse of the displaced image
+
+Displaced seeds 1 and 4 of run P were routed again with nextpnr's second
+router and its congestion maps (`--router router2 --router2-heatmap`). The
+router did not converge: after 13 iterations 7,524 and 10,617 wires were
+still overused, falling by a few hundred per iteration on seed 1 and rising
+on seed 4, so both were stopped. The overuse of iteration 10 on seed 1,
+summed over blocks of four tiles, lay between rows 28 and 52 from X 12 to
+X 100, up to 156 per block against under 40 in the shell's rows, and a second
+patch lay around X 72 to X 92, Y 80 to Y 92 (triplets 8 and 9). By wire kind
+it was spread over the general routing (H06 1,920, H02 1,740, V02 1,550 wires
+overused). The cell owners of run P's seed 2 show what sits in the first
+patch: the network's row of multipliers at Y 34 with its adders, directly
+above triplets 0 to 3 in row 46, the reference-hit select at the left edge,
+and the prep unit and the sorter among the triplets. The logic density is
+even over the die (60 to 70 % of TRELLIS_COMB in every block), so the patch
+is wire demand, not fill.
+
+### Network rows
+
+The network's multipliers were moved by RTL parameter from rows 34 and 58 to
+rows 10 and 58 (variant a) and to rows 10 and 34 (variant b), on the
+synthesized netlists of commit d3b1728 otherwise:
+
+| Variant | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- |
+| rows 34 and 58 (run P), placement estimate of `engine_clk` (MHz) | 79.14 | 89.35 | 87.75 | 85.55 |
+| rows 34 and 58 (run P), routed | not routed, 493 wires left at 3,503 s | 122.80, 3,468 s | 128.02, 2,205 s | 117.55, 2,010 s |
+| rows 10 and 58, estimate | 87.67 | 89.21 | 86.72 | 85.84 |
+| rows 10 and 34, estimate | 79.92 | 101.05 | 72.72 | 96.81 |
+| rows 10 and 34, routed | 103 arcs left at 3,541 s | 211 arcs left at 3,683 s | 114.57, 1,408 s | 118.60, 841 s |
+
+Variant a was stopped in routing once variant b's seeds 3 and 4 had routed
+in half the time of run P. Seeds 1 and 2 of variant b still ended in the same
+tail of a few hundred arcs, so the network rows shorten the routing of the
+seeds that converge but do not cure the tail. The second router on variant
+b's seed 1 kept 7,560 wires overused after 11 iterations, with the overuse
+now at Y 16 to 24 (the network's row 10 among the shell units) and Y 36 to 48
+(triplets 0 to 3), and its list of nets by overuse was led by the network's
+request column register (53), an event-builder decode (48) and bits of the
+triplet fan-out. The network's request fields were then copied per row
+(commit 76db689).
+
+### Carry outputs and far cells
+
+`scripts/cut_carry_outs.py` on the same netlist (variant b plus the cut)
+took the displaced image from 58,633 to 56,097 TRELLIS_COMB and the
+eleven-triplet image from 61,896 to 59,168. Its seeds placed at 82.45 to 93.15
+MHz. Seed 3 routed in 1,151 s at 118.05 MHz; seeds 1, 2 and 4 had 259, 296
+and 47 arcs left after 2,122, 1,929 and 3,033 s of routing and were stopped.
+
+On variant b's routed seed 4, 939 lone flip-flops and LUTs sat more than 12
+tiles from their nearest connected cell, the furthest an eye-scan tap register
+114 tiles from its link and entry registers of triplets 0, 4 and 7 up to 82
+tiles from their RAM. `flow/pull_far_cells.py` after placement moved 637 of
+them and left 302 with no nearer legal slot. The same seed then routed in
+792 s and met every clock but `osc_clk`:
+
+| Clock | Seed 4 without the pull (MHz) | with the pull (MHz) |
+| --- | --- | --- |
+| `engine_clk` | 118.60 FAIL | 122.07 |
+| left word clock | 131.37 FAIL | 153.75 |
+| `osc_clk` | 120.80 FAIL | 121.67 FAIL |
+| router time | 841 s | 792 s |
+
+The `osc_clk` miss is the readout reader's `flush_behind`, reached from the
+readout reset's synchronizer at X119/Y2 across to X90/Y31 (3.14 ns of
+routing). Seeds 1 and 2 with the pull still had 275 and 291 arcs left after
+1,899 and 2,022 s of routing and were stopped.
+
+### Eleven triplets
+
+The static placer's last strict legalisation did not end within 40 to 60
+minutes on any eleven-triplet netlist with the triplets' entry resets: the
+netlists of commit d3b1728, with the network rows moved and with the carry
+cut. HeAP stopped at once (`Unable to find legal placement for cell
+...g_layer[7].entry_q[0]_TRELLIS_FF_Q_17 ... after 10001 attempts`) and, with
+`--placer-heap-cell-placement-timeout 0`, was still in its analytic loop after
+30 minutes. HeAP also placed the ten-triplet image with 919,000 of wire against
+655,000 for the static placer, at an estimate of 61.28 MHz. Every cell that
+blocked the legalisers was an entry register of a triplet: 24 synchronous
+resets of 18 flip-flops beside each triplet's RAMs. With those resets
+removed from the netlist, on all layers or on the even layers only (a
+trial edit that does not compute the triplet's function), the static placer
+finished and the router started, so the resets are the cause. Commit d204a9d
+keeps the reset on the odd layers only and drops the even layers on the pair
+adders' spare input, which adds no LUT.
+
 ## What was not run
 
 The late register of displaced seed 4 and the router tail of the displaced

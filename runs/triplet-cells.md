@@ -176,3 +176,21 @@ minutes, which is why the check was split in three.
   not synthesized.
 - The attribution of cells, the lockstep testbench and the formal checks
   against the previous triplet are not part of the repository.
+
+## Entries of the even layers dropped on the adders (commit d204a9d)
+
+The entry register cleared a layer without a hit through its synchronous
+reset, which gave every triplet 24 resets of 18 flip-flops each beside its
+RAMs. With eleven triplets neither the static placer's last legalisation nor
+HeAP's legaliser could seat them (`runs/pnr-closure.md`, round Q). The even
+layers now register their entries without a reset and keep a drop flag
+beside them (one flip-flop per lane), and the six pair chains of each lane
+clear their addend on the C input of every CCU2C. The sum LUT of a half is
+(A & !C) ^ B and its carry LUT2, which reads only A and B, gives B, which is
+the cleared A wherever the sum bit is 0 (INIT 0xC6CC, where the plain adder
+has 0x96AA). The fired marks of the even layers take the flag too. No LUT is
+added, the triplet gains 12 flip-flops and loses 216 resets, and 12 resets
+of 18 flip-flops are left. The outputs are unchanged: `make unit-triplet`
+passes on the RTL, and `make netlist-triplet` passes the same 2,511 crossings
+on the synthesis branch with the Yosys CCU2C model and fails with 8,104
+mismatches when the chains are set back to the plain adder.
