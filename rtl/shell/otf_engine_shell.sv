@@ -171,12 +171,22 @@ module otf_engine_shell #(
   logic [23:0] request_addr;
   logic [31:0] request_wdata;
 
+  // The address decode is registered here too, from the same held bus
+  // address, so that it equals the decode of request_addr in every cycle and
+  // the answer's choice of table, extension or local register starts from a
+  // flip-flop and not from ten levels of address compare.
   (* keep *)
   always_ff @(posedge clk) begin
     request       <= bus_req && !rst;
     request_we    <= bus_we;
     request_addr  <= bus_addr;
     request_wdata <= bus_wdata;
+    writable      <= bus_addr[7:0] == 8'h01 || bus_addr[7:0] == 8'h02 || bus_addr[7:0] == 8'h03 ||
+                     bus_addr[7:0] == 8'h10 || bus_addr[7:0] == 8'h11;
+    table_access  <= (bus_addr[23:7] == 17'h4) || (bus_addr[23:12] == 12'h1) ||
+                     (bus_addr[23:8] == 16'h20) || (bus_addr[23:20] == 4'h1);
+    ext_access    <= (bus_addr[23:7] == 17'h8) || (bus_addr[23:20] == 4'h2);
+    local_access  <= bus_addr[23:8] == 16'h1;
   end
 
   // Find the slot phase
@@ -456,14 +466,6 @@ module otf_engine_shell #(
     step_in_range  <= request_wdata[31:7] == '0 && request_wdata[6:0] != '0;
     dwell_in_range <= request_wdata[31:16] == '0 && request_wdata[15:0] != '0;
   end
-
-  // Decode engine registers
-  assign writable     = request_addr[7:0] == 8'h01 || request_addr[7:0] == 8'h02 || request_addr[7:0] == 8'h03 ||
-                        request_addr[7:0] == 8'h10 || request_addr[7:0] == 8'h11;
-  assign table_access = (request_addr[23:7] == 17'h4) || (request_addr[23:12] == 12'h1) ||
-                        (request_addr[23:8] == 16'h20) || (request_addr[23:20] == 4'h1);
-  assign ext_access   = (request_addr[23:7] == 17'h8) || (request_addr[23:20] == 4'h2);
-  assign local_access = request_addr[23:8] == 16'h1;
 
   // Pick the addressed lane of every link, then the link, before the read,
   // so that the 32-lane multiplexer takes two cycles of its own. The address
