@@ -271,13 +271,17 @@ module otf_readout_reader (
     return distance != '0 && (!distance[10] || distance[9:0] == '0);
   endfunction
 
+  // The reset picks between distances, not between targets, so that it
+  // enters the last LUT in front of flush_behind and not the subtractions.
+  // The distances from the visible word are the ready counts.
   assign target_next    = rst ? visible_bin : flush_target;
-  assign distance_now   = target_next - read_ptr;
-  assign distance_after = target_next - read_after;
+  assign distance_now   = flush_target - read_ptr;
+  assign distance_after = flush_target - read_after;
 
   always_ff @(posedge clk) begin
     flush_target <= target_next;
-    flush_behind <= pop ? behind(distance_after) : behind(distance_now);
+    if (rst) flush_behind <= pop ? behind(ready_after) : behind(ready_now);
+    else     flush_behind <= pop ? behind(distance_after) : behind(distance_now);
   end
 
   always_ff @(posedge clk) begin
