@@ -59,7 +59,7 @@ help:
 $(BUILD)/stamps/rtl-%.sha: FORCE
 	@mkdir -p $(dir $@)
 	@new=$@.new.$$$$; { $(YOSYS) -V; echo $(call variant_value,$*) $(call variant_triplets,$*); \
-		sha256sum $(RTL) flow/synth.tcl scripts/tie_constant_d.py scripts/fold_lone_controls.py scripts/cut_carry_outs.py scripts/pair_flops.py; } > $$new; \
+		sha256sum $(RTL) flow/synth.tcl scripts/tie_constant_d.py scripts/fold_lone_controls.py scripts/cut_carry_outs.py scripts/pair_flops.py scripts/netlist_rewrite.py; } > $$new; \
 		cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(BUILD)/stamps/pnr-$(VARIANT)-$(SEED).sha: $(BUILD)/stamps/rtl-$(VARIANT).sha FORCE
@@ -134,7 +134,7 @@ $(BUILD)/synth/%/otf_top.json: $(BUILD)/synth/shell/shell.json $(BUILD)/synth/%/
 	@flock $(dir $@)lock sh -c '\
 	stamp=$(dir $@)sources.sha; \
 	{ $(YOSYS) -V; sha256sum $(BUILD)/synth/shell/shell.json $(BUILD)/synth/$*/engine/engine.json \
-		flow/synth.tcl scripts/tie_constant_d.py scripts/fold_lone_controls.py scripts/cut_carry_outs.py scripts/pair_flops.py; } > $$stamp.new; \
+		flow/synth.tcl scripts/tie_constant_d.py scripts/fold_lone_controls.py scripts/cut_carry_outs.py scripts/pair_flops.py scripts/netlist_rewrite.py; } > $$stamp.new; \
 	if [ -f $@ ] && cmp -s $$stamp.new $$stamp; then rm $$stamp.new; echo "synth: $* is up to date"; exit 0; fi; \
 	rm -f $$stamp; echo "synth: $*, shell and engine joined"; \
 	RTL="$(RTL)" TOP=$(TOP) STAGE=join SHELL_JSON=$(BUILD)/synth/shell/shell.json \
@@ -266,6 +266,28 @@ pull-far-cells-selftest:
 	$(PYTHON) scripts/far_cells.py --fail $(FAR_DIR)/pulled.json
 	@echo "pull-far-cells-selftest: the check caught the planted far flip-flop, and the pull brought it back"
 
+# Route two products without and with the local constant drivers: the check
+# must fail on the first and pass on the second, which must also pack
+CONSTANTS_DIR := $(BUILD)/constants
+
+.PHONY: local-constants-selftest
+local-constants-selftest:
+	@mkdir -p $(CONSTANTS_DIR)
+	$(YOSYS) -q -p "read_verilog tests/cases/constants/multiply.v; synth_ecp5 -top multiply -nowidelut -json $(CONSTANTS_DIR)/multiply.json"
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $(CONSTANTS_DIR)/multiply.json --placer static --write $(CONSTANTS_DIR)/shared.json \
+		--log $(CONSTANTS_DIR)/shared.log > /dev/null 2>&1 \
+		|| { echo "local-constants-selftest: nextpnr failed, see $(CONSTANTS_DIR)/shared.log"; exit 1; }
+	@if $(PYTHON) scripts/check_local_constants.py $(CONSTANTS_DIR)/shared.json; then \
+		echo "local-constants-selftest: FAIL, the check passed multipliers on the shared constant nets"; exit 1; fi
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $(CONSTANTS_DIR)/multiply.json --placer static --pre-route flow/local_constants.py \
+		--write $(CONSTANTS_DIR)/local.json --textcfg $(CONSTANTS_DIR)/local.config --log $(CONSTANTS_DIR)/local.log \
+		> $(CONSTANTS_DIR)/local.out 2>&1 || { echo "local-constants-selftest: nextpnr failed, see $(CONSTANTS_DIR)/local.log"; exit 1; }
+	@grep "^local-constants: 8 inputs moved onto 2 local drivers" $(CONSTANTS_DIR)/local.out \
+		|| { grep "^local-constants" $(CONSTANTS_DIR)/local.out; echo "local-constants-selftest: FAIL, the inputs were not moved"; exit 1; }
+	$(PYTHON) scripts/check_local_constants.py $(CONSTANTS_DIR)/local.json
+	$(ECPPACK) $(CONSTANTS_DIR)/local.config $(CONSTANTS_DIR)/local.bit
+	@echo "local-constants-selftest: the check caught the shared constants, and the local drivers route and pack"
+
 # Pack
 .PHONY: pack
 pack: pack-$(VARIANT)
@@ -320,7 +342,7 @@ CI_CHECKS := lint lint-images model-test unit unit-selftest link-test bridge-tes
 	shell-check-pins shell-check-pins-selftest top-ci top-backplane top-displaced top-bus-ci synth pack synth-images shell-same \
 	mutations mac-registers mac-registers-selftest hold-selftest shell-lock-selftest crossings-selftest fourstate \
 	fourstate-selftest tie-constant-d-selftest pair-flops-selftest fold-lone-controls-selftest cut-carry-outs-selftest netlist-triplet netlist-triplet-selftest \
-	pull-far-cells-selftest
+	pull-far-cells-selftest local-constants-selftest
 
 # Start the longest chains first: the clock-loss run and the planted faults
 # that run it again on their own builds, then synthesis and the other

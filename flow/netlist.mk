@@ -21,7 +21,7 @@ NETLIST_SHELL_DIR := $(BUILD)/netlist/shell
 $(NETLIST_SHELL_DIR)/sources.sha: FORCE
 	@mkdir -p $(NETLIST_SHELL_DIR)
 	@{ $(YOSYS) -V; sha256sum $(RTL) tb/netlist/otf_top_fast.sv flow/synth.tcl scripts/tie_constant_d.py \
-		scripts/fold_lone_controls.py; } > $@.new
+		scripts/fold_lone_controls.py scripts/netlist_rewrite.py; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(NETLIST_SHELL_DIR)/shell.json: $(NETLIST_SHELL_DIR)/sources.sha

@@ -10,9 +10,9 @@
 
 import argparse
 import collections
-import json
-import os
 import sys
+
+from netlist_rewrite import read_top, write_back
 
 
 def fail(message):
@@ -28,13 +28,8 @@ def main():
     args = parser.parse_args()
 
     print(f"cut-carry-outs: reading {args.netlist}", flush=True)
-    try:
-        with open(args.netlist) as handle:
-            design = json.load(handle)
-        module = design["modules"][args.top]
-        cells = module["cells"]
-    except (OSError, ValueError, KeyError) as error:
-        fail(f"cannot read {args.netlist}: {error}")
+    design, module = read_top(args.netlist, args.top, fail)
+    cells = module["cells"]
 
     # count the readers and drivers of every bit
     readers = collections.Counter()
@@ -78,10 +73,7 @@ def main():
     for name in unread:
         cells[name]["connections"]["COUT"] = ["x"]
 
-    new_path = f"{args.netlist}.new"
-    with open(new_path, "w") as handle:
-        json.dump(design, handle)
-    os.replace(new_path, args.netlist)
+    write_back(args.netlist, design)
     print(f"cut-carry-outs: {len(unread)} unread carry outputs of {len(carries)} CCU2C disconnected", flush=True)
 
 

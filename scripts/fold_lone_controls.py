@@ -20,9 +20,9 @@
 
 import argparse
 import collections
-import json
-import os
 import sys
+
+from netlist_rewrite import read_top, write_back
 
 ENGINE = "engine_shell.engine."
 
@@ -80,13 +80,8 @@ def main():
     args = parser.parse_args()
 
     print(f"fold-lone-controls: reading {args.netlist}", flush=True)
-    try:
-        with open(args.netlist) as handle:
-            design = json.load(handle)
-        module = design["modules"][args.top]
-        cells = module["cells"]
-    except (OSError, ValueError, KeyError) as error:
-        fail(f"cannot read {args.netlist}: {error}")
+    design, module = read_top(args.netlist, args.top, fail)
+    cells = module["cells"]
 
     groups = collections.defaultdict(list)
     prototype = {}
@@ -147,10 +142,7 @@ def main():
         cell["parameters"].pop("SRMODE", None)
         next_bit += 1
 
-    new_path = f"{args.netlist}.new"
-    with open(new_path, "w") as handle:
-        json.dump(design, handle)
-    os.replace(new_path, args.netlist)
+    write_back(args.netlist, design)
     print(f"fold-lone-controls: {len(lone)} flip-flops with a synchronous control set of their own folded into "
           f"a LUT each, {len(asynchronous)} asynchronous ones left alone", flush=True)
 

@@ -15,9 +15,9 @@
 # constant driver, which no lock can name.
 
 import argparse
-import json
-import os
 import sys
+
+from netlist_rewrite import read_top, write_back
 
 ENGINE = "engine_shell.engine."
 
@@ -38,12 +38,8 @@ def main():
     args = parser.parse_args()
 
     print(f"pair-flops: reading {args.netlist}", flush=True)
-    try:
-        with open(args.netlist) as handle:
-            design = json.load(handle)
-        cells = design["modules"][args.top]["cells"]
-    except (OSError, ValueError, KeyError) as error:
-        fail(f"cannot read {args.netlist}: {error}")
+    design, module = read_top(args.netlist, args.top, fail)
+    cells = module["cells"]
 
     # Find the LUT output on each bit
     lut_of = {}
@@ -96,10 +92,7 @@ def main():
         cell.setdefault("port_directions", {}).pop("DI", None)
         cell["port_directions"]["M"] = "input"
 
-    new_path = f"{args.netlist}.new"
-    with open(new_path, "w") as handle:
-        json.dump(design, handle)
-    os.replace(new_path, args.netlist)
+    write_back(args.netlist, design)
     print(f"pair-flops: {len(moved)} flip-flops moved to M, from {shared} shared LUT outputs, {crossing} across "
           f"the engine boundary and {len(constant)} with constant data", flush=True)
 

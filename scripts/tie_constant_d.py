@@ -10,9 +10,9 @@
 # while that enable is high, so this script feeds it from the enable instead.
 
 import argparse
-import json
-import os
 import sys
+
+from netlist_rewrite import read_top, write_back
 
 
 def fail(message):
@@ -28,12 +28,8 @@ def main():
     args = parser.parse_args()
 
     print(f"tie-constant-d: reading {args.netlist}", flush=True)
-    try:
-        with open(args.netlist) as handle:
-            design = json.load(handle)
-        cells = design["modules"][args.top]["cells"]
-    except (OSError, ValueError, KeyError) as error:
-        fail(f"cannot read {args.netlist}: {error}")
+    design, module = read_top(args.netlist, args.top, fail)
+    cells = module["cells"]
 
     # Find the flip-flops whose data input is the constant 1
     flops = 0
@@ -65,10 +61,7 @@ def main():
         return
 
     # Write the netlist back in place
-    new_path = f"{args.netlist}.new"
-    with open(new_path, "w") as handle:
-        json.dump(design, handle)
-    os.replace(new_path, args.netlist)
+    write_back(args.netlist, design)
     print(f"tie-constant-d: {len(tied)} of {flops} flip-flops take their data from their clock enable", flush=True)
 
 
