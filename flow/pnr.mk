@@ -3,7 +3,7 @@
 PNR_FLOORPLAN ?= flow/floorplan.py
 PNR_FLAGS ?= --placer static --detailed-timing-report \
 	$(if $(PNR_FLOORPLAN),--pre-place $(PNR_FLOORPLAN) --pre-place flow/crossing_sites.py \
-	--pre-route flow/pull_far_cells.py)
+	--pre-route flow/pull_far_cells.py) --pre-route flow/local_constants.py
 PNR_TIMEOUT ?= 7200
 
 $(PNR_DIR)/seed$(SEED)/report.json: $(BUILD)/stamps/pnr-$(VARIANT)-$(SEED).sha $(SYNTH_DIR)/otf_top.json
@@ -21,7 +21,7 @@ $(PNR_DIR)/seed$(SEED)/report.json: $(BUILD)/stamps/floorplan.sha
 $(BUILD)/stamps/floorplan.sha: FORCE
 	@mkdir -p $(dir $@)
 	@new=$@.new.$$$$; { echo $(PNR_FLOORPLAN); sha256sum $(PNR_FLOORPLAN) flow/crossing_sites.py flow/pull_far_cells.py $(wildcard $(SHELL_LOCK)) \
-		flow/shell_lock_place.py; } > $$new; \
+		flow/shell_lock_place.py flow/local_constants.py; } > $$new; \
 		cmp -s $$new $@ && rm $$new || mv $$new $@
 
 .PHONY: pnr pnr-report pnr-seeds
@@ -42,6 +42,7 @@ pnr: $(PNR_DIR)/seed$(SEED)/report.json
 	$(PYTHON) scripts/check_copies.py $(PNR_DIR)/seed$(SEED)/routed.json --image $(IMAGE)
 	$(PYTHON) scripts/far_cells.py $(PNR_DIR)/seed$(SEED)/routed.json > $(PNR_DIR)/seed$(SEED)/far.log; \
 		status=$$?; tail -n 1 $(PNR_DIR)/seed$(SEED)/far.log; exit $$status
+	$(PYTHON) scripts/check_local_constants.py $(PNR_DIR)/seed$(SEED)/routed.json
 	$(if $(wildcard $(SHELL_LOCK)),$(PYTHON) scripts/shell_lock.py check --lock $(SHELL_LOCK) \
 		--netlist $(PNR_DIR)/seed$(SEED)/routed.json --markdown $(PNR_DIR)/seed$(SEED)/lock.md, \
 		@echo "pnr: no shell lock at $(SHELL_LOCK), so the shell was placed freely")
