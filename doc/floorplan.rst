@@ -381,6 +381,33 @@ beside the run). ``make pull-far-cells-selftest`` plants one flip-flop in the
 far corner of a small design, shows that the check fails on it, and that the
 pull brings it back.
 
+Constant inputs of the multipliers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr gives a block RAM's constant control inputs a setting inside its
+tile, but routes those of a multiplier (``CE0``, ``RST0``, ``SIGNEDA``,
+``SIGNEDB``, ``SOURCEA``, ``SOURCEB``) from the packer's one ground or supply
+LUT, which also drives every other constant of the design. The four
+multipliers of a DSP block reach ``RST0`` through one shared control wire,
+and the router treats arcs of the same net that enter that wire from
+different sides as a conflict. In the displaced image the router then spent
+most of its tail re-routing the network's 98 ``RST0`` inputs from a ground LUT
+in a corner of the die: 93 % of the search after 3,000 arcs remained went to
+the ground net on the reloaded placement of displaced seed 2 of release run
+S, which still had 169 arcs left at the 7,200 s time-out.
+
+``make pnr`` therefore runs ``flow/local_constants.py`` after the far-cell
+pull. It gives each DSP block a ground LUT and, where needed, a supply LUT in
+the nearest free slot beside the block's control column and moves the block's
+constant inputs onto them (588 inputs onto 50 drivers in the displaced image).
+The logic does not change, and the prompt image, which has no multipliers, is
+left as it is. On the reloaded placements of run S seeds 2, 3 and 4 the router
+then finished in 1,497 to 1,661 s. After routing,
+``scripts/check_local_constants.py`` fails when a multiplier input is still on
+a shared constant net or a local driver feeds anything else, and ``make
+local-constants-selftest`` shows it failing on two routed products and
+passing, with a packed bitstream, once the local drivers are in.
+
 Checking a lock
 ~~~~~~~~~~~~~~~
 

@@ -620,6 +620,150 @@ finished and the router started, so the resets are the cause. Commit d204a9d
 keeps the reset on the odd layers only and drops the even layers on the pair
 adders' spare input, which adds no LUT.
 
+## Release run R, commit d204a9d
+
+`make release` ran from a clean clone of commit d204a9d (network rows 10 and
+34, the carry cut, the far-cell pull and the even layers' entries dropped on
+the adders' spare input), beside two eleven-triplet trial seeds. The machine
+was shut down about 45 minutes into routing, so the release summary, the
+other clocks and the hold figures of this run were not reached and its logs
+are lost. What was read from the logs before then:
+
+| Image | Seed | Placement estimate of `engine_clk` (MHz) | `engine_clk` routed (MHz) | Router (s) | State |
+| --- | --- | --- | --- | --- | --- |
+| prompt | 1 | | 126.41 | 737 | routed, every check passed |
+| prompt | 2 (committed) | | 128.25 | 905 | routed, every check passed |
+| prompt | 3 | | 126.81 | 965 | routed, every check passed |
+| prompt | 4 | | 120.99 | 715 | routed, every check passed |
+| displaced | 1 | 95.71 | | | about 400 to 500 arcs left after some 1,600 s of routing |
+| displaced | 2 (committed) | 93.44 | | | about 400 to 500 arcs left after some 1,600 s of routing |
+| displaced | 3 | 95.55 | 111.05 FAIL | 1,043 | routed, fails `engine_clk` |
+| displaced | 4 | 102.21 | | | about 400 to 500 arcs left after some 1,600 s of routing |
+
+The displaced placements are estimated 6 to 17 MHz faster than those of run
+P (79 to 89 MHz). The prompt router times are 715 to 965 s against 908 to
+1,230 s in run P. Displaced seed 3 misses on a path of the engine shell
+that no earlier run showed late: from `request_addr` through the table and
+extension address compares (`table_access`, `ext_access`) to the reset of
+`ext_req` and `ext_timer`, ten LUT levels in 9.01 ns. Commit fe7ae4d
+registers that decode beside the request, from the bus address that the
+crossing holds until the answer, so it equals the old decode in every cycle.
+
+The two eleven-triplet seeds of the same netlist (`make pnr IMAGE=displaced
+TRIPLETS=11 PNR_EXTRA=--timing-allow-fail`) passed the placer, which no
+eleven-triplet image had done before, with estimates of 83.65 and 79.53 MHz,
+and had 28,000 and 48,000 arcs left after about 1,700 s of routing when the
+machine stopped.
+
+## Release run S, commit fe7ae4d
+
+`make release` ran from a clean clone of commit fe7ae4d, which registers the
+engine shell's access decode. Beside it ran two eleven-triplet seeds for the
+first hour and a router study of three displaced seeds throughout (load 10 to
+15 on the 15-core machine), so the router times are longer than those of run
+R for the prompt image.
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 127.98 | 145.71 | 186.71 | 164.55 | 191.46 | 100.01 | 0.317 | 1,566 | pass |
+| prompt | 2 (committed) | 126.79 | 130.89 | 182.85 | 169.12 | 190.69 | 101.64 | 0.317 | 1,527 | pass |
+| prompt | 3 | 125.44 | 139.66 | 188.54 | 172.09 | 174.95 | 99.86 | 0.317 | 1,763 | pass |
+| prompt | 4 | 128.25 | 142.88 | 195.47 | 168.44 | 166.89 | 107.62 | 0.317 | 1,585 | pass |
+| displaced | 1 | 118.67 FAIL | 120.53 FAIL | 160.15 | 167.45 | 176.87 | 103.00 | - | 2,267 | fail |
+| displaced | 2 (committed) | 120.31 | 134.25 | 180.38 | 164.96 | 167.36 | 105.16 | 0.317 | 4,915 | pass |
+| displaced | 3 | 115.15 FAIL | 131.03 | 185.98 | 171.91 | 175.59 | 98.03 | - | 1,865 | fail |
+| displaced | 4 | 120.80 | 123.00 FAIL | 183.86 | 182.05 | 173.94 | 103.87 | - | 1,983 | fail |
+
+    release-summary: FAIL no other seed of the displaced image passes
+
+Every displaced seed finished routing inside the time-out, three of them in
+1,865 to 2,267 s, but only the committed seed met every clock, so the release
+fails. Its placement is `pnr-release-fe7ae4d-displaced-seed2.png`. The
+misses are all one path deep and each starts at a far register:
+
+| Seed | Clock | Path | Cause |
+| --- | --- | --- | --- |
+| 1, 4 | `osc_clk` | `readout_rst` to the reader's `flush_behind` (8.30 and 8.13 ns) | the reset leaves its synchronizer at X111 to X123, Y2 to Y6, and crosses 2.5 to 2.8 ns of routing to the reader at X90/Y30, where it picks the flush target in front of an 11-bit subtraction and three LUT levels |
+| 1 | `engine_clk` | sorter output to the network's input copy 3 at X110/Y38 (8.43 ns) | the feature subtraction is shared by the four kept copies, so the copy that serves neuron 6 at the right end of row 34 gets it across 3.67 ns of routing |
+| 3 | `engine_clk` | `engine_rst` through the `aligned` clear to the reset of `out_wr_data` at X117/Y87 (8.68 ns) | the clear of the output buffer's write registers is formed at the shell's corner and routed to the output link, 7.64 ns of routing in all |
+
+Commit 4203fa5 takes the reader's reset out of the subtraction: it now picks
+between the two distances in the last LUT, and the distances from the
+visible word are the ready counts that the reader forms anyway. A Yosys
+sequential equivalence check (`equiv_make`, `equiv_simple -seq 2`,
+`equiv_induct -seq 2`) of the reader against that of commit fe7ae4d proved
+all 640 compared signals equal. The other two paths were not changed.
+
+## Lock candidate 3: prompt seed 4 of run S
+
+The shell placement of prompt seed 4 of run S, which met every clock, was
+written as a lock (33,470 cells) and `make release` ran around it from a clean
+clone, with two eleven-triplet seeds around the same lock beside it. The
+placer's estimates fell to 78.38 to 84.50 MHz for the prompt seeds (101.56 to
+110.49 without the lock) and 69.20 MHz for displaced seed 2. No prompt seed
+converged: after about 3,800 s of routing each still had 42,598 to 56,057
+arcs to route, against under 600 after 1,500 s without the lock, and the
+eleven-triplet seeds had 178,672 and 184,351 left after about 3,900 s. Displaced
+seed 1 routed and met every clock but `engine_clk` (105.74 MHz): the
+network's `token` register at X106/Y32 reaches the clock enable of the
+first-layer weights at X36/Y32 through a LUT that the placer put at X3/Y4. The
+other three displaced seeds had 170 to 416 arcs left after 3,500 to 3,750 s.
+The runs were stopped there, so this run has no release summary.
+
+The engine placed around a locked shell lands its cells in whatever space the
+shell left, and here that was far from their loads. Candidate 3 is not
+committed. Run N's candidate 2 held all four prompt seeds, so a lock as
+such does not stop the prompt router; why this candidate does was not
+analysed.
+
+## The router tail: constant inputs of the multipliers
+
+The placements of displaced seeds 2, 3 and 4 of run S were written with
+`--no-route` and routed again from the placed netlist (`--no-pack
+--no-place`, the far-cell pull and the clock constraints added back), beside
+the release run (load 12 to 18). The reload routes along another path than
+the full run, because the router's random state differs, but it reproduced
+the tail: seed 2 had 1,786 arcs left at 1,618 s and 169 at the 7,200 s
+time-out, and seed 4, which finished in run S, had 164 left at 4,626 s when
+it was stopped.
+
+With the router's debug output kept from 3,000 arcs left, 93 % of the search
+on seed 2 went to one net, `$PACKER_GND_NET` (3,417 sinks, driven by the
+packer's ground LUT at X124/Y93), and 90 % of that to the `RST0` inputs of
+the network's 98 multipliers, which the RTL ties low. The next real net took
+0.1 %. The four multipliers of a DSP block reach `RST0` through one control
+wire (`X72/Y10/JLSR0` serves the sites at X69, X70, X73 and X74), and an arc
+that enters it from another side rips up the arcs of the same net already
+there, so each block's arcs went back to the queue in turn, each a search
+from the corner through rows 28 to 52:
+
+    Routing arc 752 on net $PACKER_GND_NET (3417 arcs total):
+      sink ..... X22/Y10/JRST0_MULT18
+      total number of visited nodes: 33527
+        ripup wire X25/Y10/JLSR0
+
+The prompt image's ground net has 3,101 sinks but no multiplier, and routes
+without a tail. `flow/local_constants.py` (commit 8102d43) gives each DSP
+block its own ground and supply LUT before routing. On the same reloads:
+
+| Seed | Route | Router | `engine_clk` (MHz) | Other clocks |
+| --- | --- | --- | --- | --- |
+| 2 | run S | 4,915 s | 120.31 | pass |
+| 2 | reload | 169 arcs left at the time-out | | |
+| 2 | reload with local constants | 1,509 s | 117.73 FAIL | pass |
+| 2 | the same, router seed 5 | 1,567 s | 119.37 FAIL | pass |
+| 3 | run S | 1,865 s | 115.15 FAIL | pass |
+| 3 | reload with local constants | 1,497 s | 116.13 FAIL | `osc_clk` 123.87 FAIL |
+| 4 | run S | 1,983 s | 120.80 | `osc_clk` 123.00 FAIL |
+| 4 | reload | 164 arcs left at 4,626 s, stopped | | |
+| 4 | reload with local constants | 1,661 s | 124.25 | `osc_clk` 117.22 FAIL |
+
+Each batch of 1,000 arcs took 2 to 8 s to the end. The tail is cured, but not
+the timing: the late `engine_clk` path of reloaded seed 2 runs from
+`engine_reset.sync` at X121/Y2 into the readout builder, and the `osc_clk`
+misses are the flush test of the reader as it was before commit
+4203fa5. The reloads were not given the other checks of `make pnr`.
+
 ## What was not run
 
 The late register of displaced seed 4 and the router tail of the displaced

@@ -46,3 +46,5 @@ reads its own, for the self-test of the carry-output cut
 `far/` holds three register stages around a sum (`far.v`) and a pre-route
 script (`plant.py`) that moves one of the flip-flops to the far corner of the
 die, for the self-test of the far-cell pull (`make pull-far-cells-selftest`).
+`constants/multiply.v` holds two registered products, for the self-test of the
+local constant drivers of the multipliers (`make local-constants-selftest`).
