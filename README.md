@@ -41,7 +41,7 @@ link held down, every domain reset alone, playback, the orbit wrap and the
 backplane capture at engine clock insertions of 0 to 8 ns), the four-state
 run in Icarus, the pin check, the self-tests of the hold, shell-lock,
 crossing, crossing-site, constant-data, flip-flop pairing, control-set fold,
-carry-output cut and far-cell checks, synthesis and packing of the
+carry-output cut, far-cell and multiplier constant checks, synthesis and packing of the
 prompt and displaced images with ten and eleven triplets, the check that both
 images hold the same shell cells and nets by name, and the planted-fault
 table. It runs as one make graph, with each simulator built once and shared
@@ -70,7 +70,10 @@ the untimed crossings in `flow/crossing_sites.py`; set `PNR_FLOORPLAN` empty to
 leave both out) and, after routing, the hold check (`scripts/pnr_hold.py`), the
 crossing check, the crossing site check, the register copy check, the list of
 far cells (`scripts/far_cells.py`, after `flow/pull_far_cells.py` has pulled
-them in before routing) and, where `constraints/shell_lock.txt` exists, the
+them in before routing), the check that no multiplier input is left on a
+shared constant net (`scripts/check_local_constants.py`, after
+`flow/local_constants.py` has given each DSP block its own constant drivers)
+and, where `constraints/shell_lock.txt` exists, the
 shell lock check.
 
 Make `build/` a symbolic link to a folder outside the checkout before you start
@@ -83,25 +86,38 @@ Release 1.0 is the prompt and displaced images with ten triplets, built
 without a shell lock. `make release` from a clean clone of commit a4f556e
 (release run P) met every clock, hold and every crossing bound on all four
 prompt seeds and on seeds 2 (the committed seed) and 3 of the displaced image.
-Displaced seed 4 misses `engine_clk` by 0.17 ns, and displaced seed 1 does not
-finish routing. The two images do not yet close around one shell placement:
-a lock taken from the displaced image holds the prompt image (all four seeds
-meet every clock) but only one displaced seed routes and passes around it, and
-no image with eleven triplets gets through the placer. The RTL and the
-synthesis and place-and-route flow of the current commit are those of commit
-f1718cf, on which the long runs, coverage and the netlist smoke test ran, and
-the netlists of run P equal those of run K on commit f1718cf byte for byte.
-Later commits change checks, testbenches, run records and documents only.
-Every figure below names the run record or commit it comes from. Records are
-in `runs/`.
+
+The commits after it change the RTL and the flow. The network's multipliers
+sit in DSP rows 10 and 34 with a copy of each register request per row
+(76db689). Unread carry outputs are disconnected and far lone cells pulled in
+before routing (01dfae6). The even layers' entries are dropped through the
+pair adders instead of a synchronous reset (d204a9d), which lets the
+eleven-triplet image through the placer. The engine shell's access decode is
+registered (fe7ae4d), the readout reset no longer enters the reader's flush
+subtraction (4203fa5), and each DSP block gets constant drivers of its own
+before routing (8102d43), which removes the displaced router's tail. On commit fe7ae4d (release run S) all four
+prompt seeds met every clock and every displaced seed finished routing inside
+the time-out, but only the committed displaced seed met every clock, so
+`make release` failed. On commit 8102d43 (release run U) every seed
+of both images finished routing in 1,580 to 2,220 s, all four prompt seeds
+and displaced seeds 1 and 2 (committed) met every clock, hold and every
+crossing bound, and `make release` passed.
+
+The two images do not yet close around one shell placement, and no
+eleven-triplet image has finished routing. The long runs, coverage and the
+netlist smoke test ran on the RTL of commit f1718cf and were not run again on
+the RTL of the later commits, whose changes were checked by the unit, netlist
+unit and top-level testbenches of CI. Every figure below names the run record
+or commit it comes from. Records are in `runs/`.
 
 ### Met
 
 | Item | Figure | Source |
 | --- | --- | --- |
-| Timing closure of the prompt image | all four seeds of release run P meet every clock and pass every check of `make pnr` (hold, crossings, crossing sites, register copies): `engine_clk` 122.38, 121.76 (committed seed 2), 122.59 and 125.58 MHz at 120 MHz, `osc_clk` 126.12 MHz or more at 125 MHz, word clocks 165.81 MHz or more at 140.02 MHz, `usb_clk` 101.02 MHz or more at 60 MHz; worst hold 0.317 ns | `make release`, `runs/pnr-closure.md`, run P, commit a4f556e |
-| Timing closure of the displaced image | seeds 2 (committed) and 3 of release run P meet every clock and pass every check: `engine_clk` 122.80 and 128.02 MHz, `osc_clk` 136.82 MHz or more, word clocks 168.72 MHz or more, `usb_clk` 102.87 MHz or more; worst hold 0.317 ns | `make release`, `runs/pnr-closure.md`, run P, commit a4f556e |
-| Bitstreams | the committed seed 2 of each image packs | `make release`, run P |
+| Timing closure of the prompt image | all four seeds of release run U meet every clock and pass every check of `make pnr` (hold, crossings, crossing sites, register copies, multiplier constants): `engine_clk` 125.90, 132.75 (committed seed 2), 125.25 and 127.19 MHz at 120 MHz, `osc_clk` 134.75 MHz or more at 125 MHz, word clocks 143.82 MHz or more at 140.02 MHz, `usb_clk` 98.00 MHz or more at 60 MHz; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, run U, commit 8102d43 |
+| Timing closure of the displaced image | seeds 1 and 2 (committed) of release run U meet every clock and pass every check: `engine_clk` 125.72 and 121.61 MHz, `osc_clk` 129.57 MHz or more, word clocks 157.68 MHz or more, `usb_clk` 104.66 MHz or more; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, run U, commit 8102d43 |
+| Every seed routed | all eight seeds of run U finish routing, the prompt seeds in 1,685 to 1,969 s and the displaced seeds in 1,580 to 2,220 s, against the 7,200 s time-out | `runs/pnr-closure.md`, run U |
+| Bitstreams | the committed seed 2 of each image packs | `make release`, run U |
 | Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every passing seed of the release run; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md` |
 | Model tests | 232 tests pass, each check seen failing on a planted defect | `make model-test`, CI |
 | Triplet, prep, sorter and network against the specification | 2,511 triplet crossings, 4,018 prep and 4,000 sorter vectors, 2,379 network crossings and 6,540 network register accesses, no mismatch | `make unit`, CI |
@@ -114,7 +130,7 @@ in `runs/`.
 | Line coverage | 2,695 of 2,777 RTL lines (97.0 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, RTL of commit f1718cf |
 | Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 334 and 336 single control sets folded, equal to the model at 574.053 ns | `make netlist`, `runs/netlist-smoke.md`, RTL of commit f1718cf |
 | Four-state run | Icarus from power-up: no control output or domain reset is X or Z after its reset, a readout frame is sent | `make fourstate`, CI |
-| Hold on every routed run | worst hold 0.317 ns on `engine_clk`, 0.359 ns or more on the other clocks, on every seed of release runs K, N and P that routed and met its clocks; the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
+| Hold on every routed run | worst hold 0.317 ns on `engine_clk`, 0.359 ns or more on the other clocks, on every seed of release runs K, N, P, S and U that routed and met its clocks (0.263 ns or more in run U); the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
 | Register copies | every copy of the engine bus has flip-flops of its own in the synthesized and routed netlists | `scripts/check_copies.py`, `runs/pnr-closure.md` |
 | One shell netlist for every image | the shell is synthesized once with the engine as a black box and joined to each image's engine, so all 30,685 shell cells and 12,975 shell nets match by name in both ten-triplet images; a renamed cell fails the check | `make shell-same`, CI |
 | Shell lock loader and check | a lock of 33,469 shell cells, written from one image, binds every cell in both images, and after routing every locked cell sits at its BEL (release run N); the flip-flop pairs are chosen in the netlist so that the packer forms the same clusters in every image | `runs/pnr-closure.md`, `make shell-lock-selftest`, `make pair-flops-selftest`, CI |
@@ -126,37 +142,38 @@ in `runs/`.
 | External timing budgets | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 2.12 ns, MDIO read hold 17.6 ns | `doc/budgets.rst`, `runs/budgets.md`, run K seed 2, commit f1718cf |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
 | Units alone at a third over their clock | triplet 191.6, refsel 197.6, sorter 218.9, prep 288.4, network 175.8 MHz at 160 MHz; link receiver 212.95 MHz at 187 MHz; readout 168.15 and 189.04 MHz (commit 2a0c2e1); MAC 182.1 MHz; monitor 194.8 MHz; output link 220.1 MHz | `runs/triplet-cells.md`, `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/readout-ooc.md`, `runs/mac-ooc.md`, `runs/shell-ooc.md` |
-| CI within twenty minutes | `.ci/run` passed in 509 s from a fresh clone of commit 47ce82e with an empty HOME on the otherwise idle 15-core machine; all 8 live planted faults caught | `.ci/run`, commit 47ce82e |
+| CI within twenty minutes | `.ci/run` passed in 509 s from a fresh clone of commit 47ce82e with an empty HOME on the otherwise idle 15-core machine; all 8 live planted faults caught | `.ci/run`, commit 47ce82e; the same passed in 873 s from a fresh clone of commit c25f2b6 |
 
 ### Open
 
 | Item | State | Source |
 | --- | --- | --- |
-| Every seed routed inside the time-out | displaced seed 1 does not finish routing (stopped after 3,503 s of routing in run P and 5,192 s in run K, with a few hundred wires overused); around lock candidate 2, displaced seeds 2 and 4 reached the 7,200 s time-out. The other displaced seeds of run P route in 2,010 to 3,468 s and the prompt seeds in 908 to 1,230 s (known issue 2) | `runs/pnr-closure.md` |
-| All four displaced seeds meeting timing | seed 4 misses `engine_clk` at 117.55 MHz on one far `entry_q` register of triplet 4 | `runs/pnr-closure.md`, run P |
-| Shell placement lock | not committed. Candidate 1 (prompt seed 2 of run K) leaves the displaced placer unable to converge; candidate 2 (displaced seed 3 of run K) holds all four prompt seeds and one displaced seed. Neither has met the eleven-triplet trial | `runs/pnr-closure.md`, runs L and N |
-| Eleventh triplet | the displaced image with eleven triplets stalls in the placer's final legalisation, with or without a lock | `runs/pnr-closure.md` |
+| All four displaced seeds meeting timing | seeds 3 and 4 of run U miss `engine_clk` at 109.60 MHz and `osc_clk` at 123.21 MHz (known issue 1) | `runs/pnr-closure.md`, run U |
+| Shell placement lock | not committed. Candidate 1 (prompt seed 2 of run K) left the displaced placer unable to converge, candidate 2 (displaced seed 3 of run K) held all four prompt seeds and one displaced seed, and candidate 3 (prompt seed 4 of run S) left no prompt seed able to finish routing. No candidate has been taken from run U | `runs/pnr-closure.md`, runs L, N and S |
+| Eleventh triplet | the image places since commit d204a9d, but no seed has finished routing: 28,000 and 48,000 arcs were left after about 1,700 s in run R, and around candidate 3 over 178,000 after 3,900 s. No eleven-triplet seed has run with the local constant drivers | `runs/pnr-closure.md`, runs R and S |
+| Long runs, coverage and netlist smoke test on the current RTL | last run on the RTL of commit f1718cf; the RTL changes since (network rows, entry drop, shell decode, reader flush) were checked by the unit, netlist unit and top-level testbenches of CI only | `runs/top-million.md`, `runs/coverage.md`, `runs/netlist-smoke.md` |
 
 ## Known issues
 
 Each is listed with its reason. Failing or missing checks stay listed until
 they pass.
 
-1. Displaced seed 4 misses `engine_clk` (117.55 MHz) on one path: an
-   `entry_q` register of triplet 4 sits at X95/Y9, 6.54 ns of routing from
-   its adder in the triplet's band at X16/Y73. Why the placer put it there
-   was not analysed. The fold of single control sets (commit f5e52ba) cured
-   the far `table_pending`, `lock_pulse` and `best_valid` of run J, but the
-   prompt image lost 2 to 8 MHz of `engine_clk` to the fold LUT in front of
-   registers that were late already (event builder `slot_taken` copies).
-2. The displaced image is congested. Its seeds take 2,010 to 3,468 s of
-   routing in run P where they finish (1,376 to 2,700 s in run K), against
-   908 to 1,230 s for the prompt image (673 to 851 s), and seed 1 never
-   finishes: its router spends its last hour on a few hundred
-   overused wires. Around lock candidate 2 two more displaced seeds reached
-   the time-out. The release runs shared the machine with simulations, other
-   runs and CI (load 5 to 32), so their router times are not those of an idle
-   machine.
+1. The displaced seeds that fail miss on paths that start at a far
+   register. In run U seed 3 misses `engine_clk` on the engine reset reaching
+   the clear of the output buffer's write registers next to the output link
+   (9.12 ns), as seed 3 did in run S, and seed 4 misses `osc_clk` on the MAC's
+   `word_byte` reaching the reader's pop and flush logic 40 tiles away
+   (8.12 ns). In run S the feature subtraction shared by the network's four
+   input copies was late to copy 3 at the right end of DSP row 34 on seed 1.
+   None of these three paths is changed.
+2. Router times depend on the load. Run U shared the machine with the end of
+   a router study (load 8 to 12), and runs P, R and S ran beside other runs
+   and CI. The tail of a few hundred arcs that stopped displaced seeds in
+   runs K to S was the multipliers' constant inputs (`runs/pnr-closure.md`)
+   and is gone since commit 8102d43, but `flow/local_constants.py` creates
+   cells after placement and binds them without nextpnr's validity check,
+   which the new cells cannot pass before routing; it relies on choosing a
+   free slice half beside a plain LUT, and the bitstreams pack.
 3. The displaced image takes 48,276 LUTs against 45,800 (105 %, 70 % of the
    device's TRELLIS_COMB after packing), the triplets 23,510 against 22,000
    (`runs/triplet-cells.md`).
@@ -247,3 +264,15 @@ they pass.
     folds (334 in the prompt image, 336 in the displaced image), and the
     synthesis budget check reads Yosys' statistics before the rewrites, so it
     does not count them.
+26. A shell lock taken from a passing seed does not carry that seed's
+    result to other seeds: around candidate 3 the placer put engine cells in
+    the space that the locked shell left, far from their loads (a network
+    clock-enable LUT at X3/Y4), and no prompt seed finished routing.
+27. `scripts/cut_carry_outs.py` and `flow/pull_far_cells.py` change the
+    netlist and the placement after synthesis. The cut is checked by its own
+    self-test and by `--check` on every image, but the netlist smoke test has
+    not been run on a netlist with it. The pull leaves about a third of the
+    far cells where they are, for want of a nearer legal slot.
+28. The readout builder's `stub_shift` reset reaches 384 flip-flops across
+    the die and was late on a trial seed (8.18 ns), and network row 10 now
+    carries overuse in the second router's maps. Neither was changed.

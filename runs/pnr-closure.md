@@ -764,6 +764,39 @@ the timing: the late `engine_clk` path of reloaded seed 2 runs from
 misses are the flush test of the reader as it was before commit
 4203fa5. The reloads were not given the other checks of `make pnr`.
 
+## Release run U, commit 8102d43
+
+`make release` ran from a clean clone of commit 8102d43, which adds the
+reader change of commit 4203fa5 and the local constant drivers. A release run
+T of commit 4203fa5 alone was stopped in routing to make room for it; the
+two have the same netlists. Nothing else ran beside it but the end of the
+router study (load 8 to 12).
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 125.90 | 144.84 | 190.84 | 164.58 | 172.59 | 106.20 | 0.263 | 1,811 | pass |
+| prompt | 2 (committed) | 132.75 | 135.63 | 181.52 | 170.82 | 180.25 | 106.63 | 0.317 | 1,923 | pass |
+| prompt | 3 | 125.25 | 134.75 | 185.01 | 168.95 | 177.18 | 103.39 | 0.317 | 1,969 | pass |
+| prompt | 4 | 127.19 | 141.46 | 183.22 | 143.82 | 163.13 | 98.00 | 0.317 | 1,685 | pass |
+| displaced | 1 | 125.72 | 131.96 | 183.32 | 157.68 | 167.34 | 105.60 | 0.263 | 2,220 | pass |
+| displaced | 2 (committed) | 121.61 | 129.57 | 170.04 | 187.65 | 190.01 | 104.66 | 0.317 | 1,860 | pass |
+| displaced | 3 | 109.60 FAIL | 132.07 | 174.92 | 168.38 | 161.66 | 106.78 | - | 1,580 | fail |
+| displaced | 4 | 120.06 | 123.21 FAIL | 176.37 | 168.72 | 180.18 | 101.79 | - | 1,697 | fail |
+
+    check-local-constants: 98 multipliers, 588 inputs on 50 local drivers, 0 on the shared constant nets
+    release-summary: both images pass on their committed seed and at least one other
+
+Every seed of both images finished routing, the displaced ones in 1,580 to
+2,220 s, with no tail. The bitstreams of the committed seeds pack (1,547,761
+and 1,647,251 bytes), and the placements are
+`pnr-release-8102d43-prompt-seed2.png` and
+`pnr-release-8102d43-displaced-seed2.png`. Displaced seed 3 misses on the
+same path as in run S, `engine_rst` through the `aligned` clear to the reset
+of `out_wr_data` at X124/Y80 (9.12 ns, 8.08 ns of it routing). Seed 4 misses
+`osc_clk` on a path from the MAC's `word_byte` at X38/Y17 through the
+reader's pop and flush logic at X77 to X84 (8.12 ns), with the MAC and the
+reader placed 40 tiles apart. Neither was changed.
+
 ## What was not run
 
 The late register of displaced seed 4 and the router tail of the displaced
