@@ -20,6 +20,19 @@ SLOTS = {
 }
 SHELL_RAMS = (22, 2, 124)
 SHELL = re.compile(r"(readout|playback|mac)\.")
+
+# Logic regions of the shell: (name, units, first column, first row, last
+# column, last row). The shell's units sit in the rows above the first
+# triplet row, which in the displaced image they share with the network's
+# first DSP row; the output link sits in a strip on the right edge beside its
+# pads. The engine shell, the reset synchronizers and the clock logic are
+# left to the placer, because they reach into every region.
+LOGIC_REGIONS = (
+    ("shell logic", re.compile(r"(link\[\d\]|readout|playback|mac|monitor|bridge|bus_cdc|osc_bus_cdc)\."),
+     1, 1, 125, 39),
+    ("output link logic", re.compile(r"out_link\."), 110, 36, 125, 90),
+)
+LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 TRIPLET = re.compile(r"engine_shell\.engine\.g_triplet\[(\d+)\]\.")
 
 print("floorplan: reading the device", flush=True)
@@ -77,4 +90,20 @@ for region, (row, first, last) in spans.items():
     ctx.createRectangularRegion(region, first, row, last, row)
     for name in cells:
         ctx.constrainCellToRegion(name, region)
+
+# Keep the shell's logic in its regions
+print("floorplan: logic region | columns | rows | cells", flush=True)
+for region, units, x0, y0, x1, y1 in LOGIC_REGIONS:
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    count = 0
+    for name, cell in ctx.cells:
+        if cell.type in LOGIC_TYPES and cell.bel is None and units.match(name):
+            ctx.constrainCellToRegion(name, region)
+            # nextpnr's Python bindings do not show a cell's region, so the
+            # far-cell pull after placement reads it from this attribute
+            cell.setAttr("OTF_REGION", f"{x0} {y0} {x1} {y1}")
+            count += 1
+    print(f"floorplan: {region} | {x0}-{x1} | {y0}-{y1} | {count}", flush=True)
+    if count == 0:
+        raise RuntimeError(f"floorplan: no cells for {region}")
 print("floorplan: done", flush=True)

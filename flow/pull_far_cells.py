@@ -119,6 +119,12 @@ for bel in ctx.getBels():  # noqa: F821
 
 
 def slots(cell, x, y):
+    # a cell of a logic region (flow/floorplan.py) stays inside it
+    region = attribute(cell, "OTF_REGION")
+    if region is not None:
+        x0, y0, x1, y1 = (int(field) for field in region.split())
+        if not (x0 <= x <= x1 and y0 <= y <= y1):
+            return []
     return tile_slots.get((cell.type, x, y), [])
 
 
