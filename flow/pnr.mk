@@ -1,9 +1,13 @@
 # Place and route
 
 PNR_FLOORPLAN ?= flow/floorplan.py
+# nextpnr runs the scripts of each kind in the order given: the lock loader
+# after the floorplan, and the lock restore before the far-cell pull and the
+# local constant drivers take free slots.
 PNR_FLAGS ?= --placer static --detailed-timing-report \
-	$(if $(PNR_FLOORPLAN),--pre-place $(PNR_FLOORPLAN) --pre-place flow/crossing_sites.py \
-	--pre-route flow/pull_far_cells.py) --pre-route flow/local_constants.py
+	$(if $(PNR_FLOORPLAN),--pre-place $(PNR_FLOORPLAN) --pre-place flow/crossing_sites.py) \
+	$(if $(wildcard $(SHELL_LOCK)),--pre-place flow/shell_lock_place.py --pre-route flow/shell_lock_restore.py) \
+	$(if $(PNR_FLOORPLAN),--pre-route flow/pull_far_cells.py) --pre-route flow/local_constants.py
 PNR_TIMEOUT ?= 7200
 
 $(PNR_DIR)/seed$(SEED)/report.json: $(BUILD)/stamps/pnr-$(VARIANT)-$(SEED).sha $(SYNTH_DIR)/otf_top.json
@@ -21,7 +25,7 @@ $(PNR_DIR)/seed$(SEED)/report.json: $(BUILD)/stamps/floorplan.sha
 $(BUILD)/stamps/floorplan.sha: FORCE
 	@mkdir -p $(dir $@)
 	@new=$@.new.$$$$; { echo $(PNR_FLOORPLAN); sha256sum $(PNR_FLOORPLAN) flow/crossing_sites.py flow/pull_far_cells.py $(wildcard $(SHELL_LOCK)) \
-		flow/shell_lock_place.py flow/local_constants.py; } > $$new; \
+		flow/shell_lock_place.py flow/shell_lock_restore.py flow/local_constants.py; } > $$new; \
 		cmp -s $$new $@ && rm $$new || mv $$new $@
 
 .PHONY: pnr pnr-report pnr-seeds
@@ -65,9 +69,6 @@ pnr: $(PNR_DIR)/seed$(SEED)/otf_top.sdf
 # taken from a run of the same floorplan puts no cell outside its region.
 SHELL_LOCK ?= constraints/shell_lock.txt
 export SHELL_LOCK
-ifneq ($(wildcard $(SHELL_LOCK)),)
-PNR_FLAGS += --pre-place flow/shell_lock_place.py
-endif
 
 .PHONY: shell-lock shell-lock-compare
 shell-lock:
