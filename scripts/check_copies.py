@@ -24,6 +24,9 @@ REQUIRED = [
     r"playback\.g_word\[\d+\]\.read_copy\.held",
 ]
 
+# Reset synchronizers whose final stage is copied, and the number of copies
+RESET_COPIES = {"engine_reset.sync": 5}
+
 
 def flip_flop_outputs(module):
     # Bits driven by the Q output of a flip-flop
@@ -86,6 +89,11 @@ def main():
         for bit in netnames.get(name, {}).get("bits", []):
             if bit in owner:
                 problems.append(f"{name} shares flip-flop {driven.get(bit, '?')} with {owner[bit]}")
+
+    # Each copy of a reset synchronizer's final stage is a flip-flop of its own
+    for name, count in RESET_COPIES.items():
+        if groups[name] != count:
+            problems.append(f"{name} has {groups[name]} flip-flops, not {count} copies")
 
     held = {name: count for name, count in groups.items() if COPY.search(name)}
     print(f"check-copies: {len(held)} copies with {sum(held.values())} flip-flops, "

@@ -133,7 +133,11 @@ module otf_top #(
   // Build domain resets
   logic [6:0] reset_request;
   logic [6:0] host_reset;
-  logic       bridge_rst, engine_rst, out_rst;
+  logic       bridge_rst, out_rst;
+  // Units take the engine reset as an asynchronous or a synchronous reset
+  /* verilator lint_off SYNCASYNCNET */
+  logic       engine_rst;
+  /* verilator lint_on SYNCASYNCNET */
   logic [3:0] link_rst;
   logic [3:0] link_word_clk;
   logic [3:0] side_hold;
@@ -163,10 +167,18 @@ module otf_top #(
     end
   end
 
-  otf_reset_sync engine_reset (
+  // The engine reset reaches the engine, the playback, the output link's
+  // write side, the readout's engine side and the bus. Each group has its
+  // own copy of the synchronizer's final stage, so that no one reset net
+  // spans the die from the engine rows to the shell's.
+  /* verilator lint_off SYNCASYNCNET */
+  logic play_rst, out_wr_rst, readout_engine_rst, bus_engine_rst;
+  /* verilator lint_on SYNCASYNCNET */
+
+  otf_reset_sync #(.COPIES(5)) engine_reset (
     .clk (engine_clk),
     .arst(reset_request[ENGINE_DOMAIN] || host_reset[ENGINE_DOMAIN] || engine_hold || !pll_locked[0]),
-    .rst (engine_rst)
+    .rst ({bus_engine_rst, readout_engine_rst, out_wr_rst, play_rst, engine_rst})
   );
 
   for (genvar i = 0; i < 4; i++) begin : link_reset
@@ -205,7 +217,7 @@ module otf_top #(
     .rst (peripheral_rst)
   );
 
-  assign engine_bus_rst = engine_rst || peripheral_rst;
+  assign engine_bus_rst = bus_engine_rst || peripheral_rst;
 
   // Bridge the USB FIFO
   logic [7:0]  engine_triplets;
@@ -231,7 +243,7 @@ module otf_top #(
     .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .reset_request,
     .config_clear,
-    .domain_reset  ({readout_rst, out_rst, link_rst, engine_rst}),
+    .domain_reset  ({readout_rst, out_rst, link_rst, bus_engine_rst}),
     .pll_locked,
     .clocks_running,
     .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_status, .bus_rdata
@@ -488,7 +500,7 @@ module otf_top #(
 
   // Copy the request next to the playback unit
   always_ff @(posedge engine_clk)
-    play_req <= ext_req && !engine_rst && (ext_addr[23:20] == 4'h2 || ext_addr[23:5] == 19'h21);
+    play_req <= ext_req && !play_rst && (ext_addr[23:20] == 4'h2 || ext_addr[23:5] == 19'h21);
 
   otf_copy #(.WIDTH(57)) play_copy (
     .clk (engine_clk),
@@ -498,7 +510,7 @@ module otf_top #(
 
   otf_playback playback (
     .clk         (engine_clk),
-    .rst         (engine_rst),
+    .rst         (play_rst),
     .slot        (engine_slot),
     .bx          (engine_bx),
     .aligned     (engine_aligned),
@@ -535,7 +547,7 @@ module otf_top #(
     .out_word_clk,
     .rst       (out_rst),
     .engine_clk,
-    .wr_rst    (engine_rst),
+    .wr_rst    (out_wr_rst),
     .wr_en     (out_wr_en),
     .wr_addr   (out_wr_addr),
     .wr_data   (out_wr_data),
@@ -592,7 +604,7 @@ module otf_top #(
 
   // Copy the request next to the readout's engine port
   always_ff @(posedge engine_clk)
-    readout_engine_req <= ext_req && !engine_rst && ext_addr[23:5] == 19'h20;
+    readout_engine_req <= ext_req && !readout_engine_rst && ext_addr[23:5] == 19'h20;
 
   otf_copy #(.WIDTH(57)) readout_copy (
     .clk (engine_clk),
@@ -602,7 +614,7 @@ module otf_top #(
 
   otf_readout readout (
     .engine_clk,
-    .engine_rst,
+    .engine_rst         (readout_engine_rst),
     .slot               (engine_slot),
     .bx                 (engine_bx),
     .aligned            (engine_aligned),
