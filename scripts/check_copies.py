@@ -24,8 +24,9 @@ REQUIRED = [
     r"playback\.g_word\[\d+\]\.read_copy\.held",
 ]
 
-# Reset synchronizers whose final stage is copied, and the number of copies
-RESET_COPIES = {"engine_reset.sync": 5}
+# Nets of the engine reset synchronizer's final-stage copies, each of which
+# must come from a flip-flop of its own
+RESET_COPIES = ["engine_rst", "play_rst", "out_wr_rst", "readout_engine_rst", "bus_engine_rst"]
 
 
 def flip_flop_outputs(module):
@@ -90,10 +91,17 @@ def main():
             if bit in owner:
                 problems.append(f"{name} shares flip-flop {driven.get(bit, '?')} with {owner[bit]}")
 
-    # Each copy of a reset synchronizer's final stage is a flip-flop of its own
-    for name, count in RESET_COPIES.items():
-        if groups[name] != count:
-            problems.append(f"{name} has {groups[name]} flip-flops, not {count} copies")
+    # Each copy of the engine reset synchronizer's final stage is a
+    # flip-flop of its own
+    reset_flops = {}
+    for name in RESET_COPIES:
+        bits = [bit for bit in netnames.get(name, {}).get("bits", []) if isinstance(bit, int)]
+        if len(bits) != 1 or bits[0] not in driven:
+            problems.append(f"reset copy {name} is not one net driven by a flip-flop")
+        elif driven[bits[0]] in reset_flops:
+            problems.append(f"reset copy {name} shares flip-flop {driven[bits[0]]} with {reset_flops[driven[bits[0]]]}")
+        else:
+            reset_flops[driven[bits[0]]] = name
 
     held = {name: count for name, count in groups.items() if COPY.search(name)}
     print(f"check-copies: {len(held)} copies with {sum(held.values())} flip-flops, "

@@ -23,16 +23,17 @@ module otf_reset_sync #(
     sync = '1;
   end
 
-  // The attribute on the block keeps the copies apart in synthesis
-  (* keep *)
-  always_ff @(posedge clk or posedge arst) begin
-    if (arst) begin
-      meta <= 1'b1;
-      sync <= '1;
-    end else begin
-      meta <= 1'b0;
-      sync <= {COPIES{meta}};
-    end
+  always_ff @(posedge clk or posedge arst)
+    if (arst) meta <= 1'b1;
+    else      meta <= 1'b0;
+
+  // One block for each copy, whose attribute keeps it apart in synthesis:
+  // the bits of one register with equal data are merged even when kept
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk or posedge arst)
+      if (arst) sync[c] <= 1'b1;
+      else      sync[c] <= meta;
   end
 
   assign rst = sync;
