@@ -25,7 +25,7 @@ $(PNR_DIR)/seed$(SEED)/report.json: $(BUILD)/stamps/floorplan.sha
 $(BUILD)/stamps/floorplan.sha: FORCE
 	@mkdir -p $(dir $@)
 	@new=$@.new.$$$$; { echo $(PNR_FLOORPLAN); sha256sum $(PNR_FLOORPLAN) flow/crossing_sites.py flow/pull_far_cells.py $(wildcard $(SHELL_LOCK)) \
-		flow/shell_lock_place.py flow/shell_lock_restore.py flow/local_constants.py; } > $$new; \
+		flow/shell_lock_place.py flow/shell_lock_restore.py flow/place_util.py flow/local_constants.py; } > $$new; \
 		cmp -s $$new $@ && rm $$new || mv $$new $@
 
 .PHONY: pnr pnr-report pnr-seeds

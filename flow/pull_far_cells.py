@@ -12,7 +12,11 @@
 # stay where they are.
 import re
 import statistics
+import sys
 import time
+
+sys.path.insert(0, "flow")
+from place_util import logic_slots, paired_cells, param  # noqa: E402
 
 FAR = 12
 SEARCH = 16
@@ -21,13 +25,6 @@ CONTROLS = {"CLK", "LSR", "CE", "WCK", "WRE"}
 
 started = time.time()
 SLICE_BEL = re.compile(r"X(\d+)/Y(\d+)/SLICE([A-D])\.(FF|K)([01])")
-
-
-def param(cell, name):
-    for key, value in cell.params:
-        if key == name:
-            return str(value).strip()
-    return ""
 
 
 def attribute(cell, name):
@@ -44,14 +41,7 @@ def place(cell):
     return (location.x, location.y)
 
 
-# find the flip-flops that take DI from a LUT, which the packer pairs with it
-paired = set()
-for name, cell in ctx.cells:  # noqa: F821
-    if cell.type == "TRELLIS_FF" and param(cell, "SD") == "1" and "DI" in cell.ports:
-        net = cell.ports["DI"].net
-        paired.add(name)
-        if net is not None and net.driver.cell is not None:
-            paired.add(net.driver.cell.name)
+paired = paired_cells(ctx)  # noqa: F821
 
 
 def movable(name, cell):
@@ -110,12 +100,7 @@ print(f"pull-far-cells: {len(far)} lone cells more than {FAR} tiles from their n
 
 
 # the slots of every logic tile
-tile_slots = {}
-for bel in ctx.getBels():  # noqa: F821
-    kind = ctx.getBelType(bel)  # noqa: F821
-    if kind in ("TRELLIS_FF", "TRELLIS_COMB"):
-        location = ctx.getBelLocation(bel)  # noqa: F821
-        tile_slots.setdefault((kind, location.x, location.y), []).append(bel)
+tile_slots = logic_slots(ctx)  # noqa: F821
 
 
 def slots(cell, x, y):

@@ -12,39 +12,16 @@
 # cells included, or on none.
 import os
 import re
+import sys
 import time
+
+sys.path.insert(0, "flow")
+from place_util import param, read_lock  # noqa: E402
 
 started = time.time()
 path = os.environ.get("SHELL_LOCK", "constraints/shell_lock.txt")
 print(f"shell-lock: loading {path}", flush=True)
-with open(path) as handle:
-    lines = [line.split("\t") for line in handle.read().splitlines() if line and not line.startswith("#")]
-if not lines or any(len(fields) != 4 for fields in lines):
-    raise SystemExit(f"shell-lock: {path} is not a list of cell, type, BEL and unit")
-
-# Find each locked cell, a flip-flop by the register bit it drives
-present, drivers = {}, {}
-for name, cell in ctx.cells:  # noqa: F821
-    present[name] = cell
-    if cell.type == "TRELLIS_FF" and "Q" in cell.ports and cell.ports["Q"].net is not None:
-        drivers["@" + cell.ports["Q"].net.name] = name
-lock, absent, twice = {}, 0, 0
-for key, kind, bel, _ in lines:
-    name = drivers.get(key) if key.startswith("@") else key
-    if name not in present:
-        absent += 1
-    elif name in lock:
-        twice += 1
-    else:
-        lock[name] = (kind, bel)
-
-
-def param(cell, name):
-    for key, value in cell.params:
-        if key == name:
-            return str(value).strip()
-    return ""
-
+present, lock, absent, twice = read_lock(ctx, path, "shell-lock")  # noqa: F821
 
 def is_carry(cell):
     return cell.type == "TRELLIS_COMB" and param(cell, "MODE") == "CCU2"

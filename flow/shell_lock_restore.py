@@ -9,63 +9,33 @@
 # way, all of them lone flip-flops fed on M (synchronizer bits and the like).
 # This script binds every locked cell to its BEL again. A cell that took such
 # a BEL, or a flip-flop of the same slice or tile whose clock, enable or reset
-# now clashes, moves to the nearest legal free slot of its kind. A flip-flop paired with
-# the LUT on its DI is never moved, and a locked cell that cannot be put back
-# stops the run, so that the lock check after routing never sees a moved cell
-# that this script left.
+# now clashes, moves to the nearest legal free slot of its kind. A flip-flop
+# paired with the LUT on its DI is never moved, and a locked cell that cannot
+# be put back stops the run, so that the lock check after routing never sees
+# a moved cell that this script left.
 import os
 import re
+import sys
 import time
+
+sys.path.insert(0, "flow")
+from place_util import logic_slots, paired_cells, read_lock  # noqa: E402
 
 SEARCH = 20
 
 started = time.time()
 path = os.environ.get("SHELL_LOCK", "constraints/shell_lock.txt")
-with open(path) as handle:
-    lines = [line.split("\t") for line in handle.read().splitlines() if line and not line.startswith("#")]
-if not lines or any(len(fields) != 4 for fields in lines):
-    raise SystemExit(f"shell-lock-restore: {path} is not a list of cell, type, BEL and unit")
+present, locked, _, _ = read_lock(ctx, path, "shell-lock-restore")  # noqa: F821
+lock = {name: bel for name, (_, bel) in locked.items()}
 
-
-def param(cell, name):
-    for key, value in cell.params:
-        if key == name:
-            return str(value).strip()
-    return ""
-
-
-# Find each locked cell as the loader does, a flip-flop by the register bit it drives
-present, drivers = {}, {}
-for name, cell in ctx.cells:  # noqa: F821
-    present[name] = cell
-    if cell.type == "TRELLIS_FF" and "Q" in cell.ports and cell.ports["Q"].net is not None:
-        drivers["@" + cell.ports["Q"].net.name] = name
-lock = {}
-for key, kind, bel, _ in lines:
-    name = drivers.get(key) if key.startswith("@") else key
-    if name in present:
-        lock[name] = bel
-
-# The flip-flops that take DI from a LUT, which the packer pairs with it
-paired = set()
-for name, cell in ctx.cells:  # noqa: F821
-    if cell.type == "TRELLIS_FF" and param(cell, "SD") == "1" and "DI" in cell.ports:
-        net = cell.ports["DI"].net
-        paired.add(name)
-        if net is not None and net.driver.cell is not None:
-            paired.add(net.driver.cell.name)
+paired = paired_cells(ctx)  # noqa: F821
 
 moved = [(name, bel) for name, bel in sorted(lock.items())
          if present[name].bel is None or str(present[name].bel) != bel]
 print(f"shell-lock-restore: {len(moved)} of {len(lock)} locked cells are off their BEL after placement", flush=True)
 
 # The slots of every logic tile, for the cells that have to make room
-tile_slots = {}
-for bel in ctx.getBels():  # noqa: F821
-    kind = ctx.getBelType(bel)  # noqa: F821
-    if kind in ("TRELLIS_FF", "TRELLIS_COMB"):
-        location = ctx.getBelLocation(bel)  # noqa: F821
-        tile_slots.setdefault((kind, location.x, location.y), []).append(bel)
+tile_slots = logic_slots(ctx)  # noqa: F821
 offsets = sorted(((dx, dy) for dx in range(-SEARCH, SEARCH + 1) for dy in range(-SEARCH, SEARCH + 1)
                   if abs(dx) + abs(dy) <= SEARCH), key=lambda offset: (abs(offset[0]) + abs(offset[1]), offset))
 
