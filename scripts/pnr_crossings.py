@@ -150,7 +150,11 @@ ROWS = [
      "groups": [(r"engine_shell\.recovery_meta\.\w+", ENGINE_PERIOD, "one destination cycle")]},
     {"signals": "reset release", "launch": {"usb_clk", "osc_clk"}, "capture": DOMAINS,
      "groups": [(r"(engine_reset|out_reset|link_reset\[\]\.synchronizer)\.(meta|sync)\.LSR", "period",
-                 "one destination cycle")]},
+                 "one destination cycle"),
+                # Synthesis names the engine reset's five final-stage copies
+                # after the nets that they drive
+                (r"(engine_rst|play_rst|bus_engine_rst|out_link\.u_core\.wr_rst|readout\.builder\.rst)\.LSR",
+                 "period", "one destination cycle")]},
     # The displaced image's synthesis names the second flop of this
     # synchronizer after the bus crossing's reset that it drives
     {"signals": "link and output-link resets, for the engine's bus crossing", "launch": LINK_WORD | {"out_word_clk"},
