@@ -24,9 +24,12 @@ REQUIRED = [
     r"playback\.g_word\[\d+\]\.read_copy\.held",
 ]
 
-# Nets of the engine reset synchronizer's final-stage copies, each of which
-# must come from a flip-flop of its own
-RESET_COPIES = ["engine_rst", "play_rst", "out_wr_rst", "readout_engine_rst", "bus_engine_rst"]
+# The engine reset synchronizer's first flop, and the number of final-stage
+# copies that it must feed, each a flip-flop of its own. Synthesis and nextpnr
+# name the copies and their nets after different loads, so the copies are
+# found as the flip-flops that take their data from the first flop.
+RESET_FIRST = re.compile(r"engine_reset\.meta_TRELLIS_FF_Q")
+RESET_COPIES = 5
 
 
 def flip_flop_outputs(module):
@@ -92,16 +95,17 @@ def main():
                 problems.append(f"{name} shares flip-flop {driven.get(bit, '?')} with {owner[bit]}")
 
     # Each copy of the engine reset synchronizer's final stage is a
-    # flip-flop of its own
-    reset_flops = {}
-    for name in RESET_COPIES:
-        bits = [bit for bit in netnames.get(name, {}).get("bits", []) if isinstance(bit, int)]
-        if len(bits) != 1 or bits[0] not in driven:
-            problems.append(f"reset copy {name} is not one net driven by a flip-flop")
-        elif driven[bits[0]] in reset_flops:
-            problems.append(f"reset copy {name} shares flip-flop {driven[bits[0]]} with {reset_flops[driven[bits[0]]]}")
-        else:
-            reset_flops[driven[bits[0]]] = name
+    # flip-flop of its own, fed on DI or M by the first flop
+    first = [name for name in module["cells"] if RESET_FIRST.fullmatch(name)]
+    if len(first) != 1:
+        problems.append(f"{len(first)} first flops of the engine reset synchronizer, not 1")
+    else:
+        first_q = module["cells"][first[0]]["connections"]["Q"][0]
+        copies_fed = sorted(name for name, cell in module["cells"].items() if cell["type"] == "TRELLIS_FF"
+                            and any(cell["connections"].get(port) == [first_q] for port in ("DI", "M")))
+        if len(copies_fed) != RESET_COPIES:
+            problems.append(f"the engine reset's first flop feeds {len(copies_fed)} flip-flops, "
+                            f"not {RESET_COPIES} copies: {', '.join(copies_fed)}")
 
     held = {name: count for name, count in groups.items() if COPY.search(name)}
     print(f"check-copies: {len(held)} copies with {sum(held.values())} flip-flops, "
