@@ -1,6 +1,7 @@
 # Floorplan of the track finder
 
 import collections
+import os
 import re
 
 # Rows of block RAM and multiplier sites on the LFE5U-85F
@@ -91,9 +92,15 @@ for region, (row, first, last) in spans.items():
     for name in cells:
         ctx.constrainCellToRegion(name, region)
 
-# Keep the shell's logic in its regions
-print("floorplan: logic region | columns | rows | cells", flush=True)
-for region, units, x0, y0, x1, y1 in LOGIC_REGIONS:
+# Keep the shell's logic in its regions when LOGIC_REGIONS is 1 (make pnr
+# LOGIC_REGIONS=1); see the floorplan guide for the runs with and without
+logic_regions = os.environ.get("LOGIC_REGIONS", "0")
+if logic_regions not in ("0", "1"):
+    raise RuntimeError(f"floorplan: LOGIC_REGIONS is {logic_regions!r}, not 0 or 1")
+print(f"floorplan: logic regions {'on' if logic_regions == '1' else 'off'}", flush=True)
+if logic_regions == "1":
+    print("floorplan: logic region | columns | rows | cells", flush=True)
+for region, units, x0, y0, x1, y1 in LOGIC_REGIONS if logic_regions == "1" else ():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     count = 0
     for name, cell in ctx.cells:

@@ -1,6 +1,9 @@
 # Place and route
 
 PNR_FLOORPLAN ?= flow/floorplan.py
+# Shell logic regions of the floorplan script, off unless set to 1
+LOGIC_REGIONS ?= 0
+export LOGIC_REGIONS
 # nextpnr runs the scripts of each kind in the order given: the lock loader
 # after the floorplan, and the lock restore before the far-cell pull and the
 # local constant drivers take free slots.
@@ -24,7 +27,7 @@ $(PNR_DIR)/seed$(SEED)/report.json: $(BUILD)/stamps/pnr-$(VARIANT)-$(SEED).sha $
 $(PNR_DIR)/seed$(SEED)/report.json: $(BUILD)/stamps/floorplan.sha
 $(BUILD)/stamps/floorplan.sha: FORCE
 	@mkdir -p $(dir $@)
-	@new=$@.new.$$$$; { echo $(PNR_FLOORPLAN); sha256sum $(PNR_FLOORPLAN) flow/crossing_sites.py flow/pull_far_cells.py $(wildcard $(SHELL_LOCK)) \
+	@new=$@.new.$$$$; { echo $(PNR_FLOORPLAN) logic regions $(LOGIC_REGIONS); sha256sum $(PNR_FLOORPLAN) flow/crossing_sites.py flow/pull_far_cells.py $(wildcard $(SHELL_LOCK)) \
 		flow/shell_lock_place.py flow/shell_lock_restore.py flow/place_util.py flow/local_constants.py; } > $$new; \
 		cmp -s $$new $@ && rm $$new || mv $$new $@
 
