@@ -163,10 +163,54 @@ triplets and 160 for eleven. The prompt image with eleven triplets was not
 run. The
 displaced image adds no block RAM, because the network keeps its weights in
 registers. The fill of logic and multipliers per region is unknown, because
-no region constrains logic. The whole prompt image takes 53,056 TRELLIS_COMB
+no region of the release flow constrains logic (see the next section). The whole prompt image takes 53,056 TRELLIS_COMB
 (63 %), 52,365 TRELLIS_FF (62 %) and 148 of 208 DP16KD (71 %) after packing,
 and the displaced image adds the network's 98 MULT18X18D of 156.
 
+
+Shell logic regions
+-------------------
+
+The plan keeps the shell's logic to regions outside the engine's. With
+``make pnr LOGIC_REGIONS=1`` the floorplan script constrains the logic cells
+(TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW) of these units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Columns (X)
+     - Rows (Y)
+     - Cells (commit 008c1e5, prompt image)
+   * - shell logic
+     - input links 0 to 3, readout, playback, MAC, monitor, bridge, bus crossings
+     - 1-125
+     - 1-39
+     - 24,807
+   * - output link logic
+     - output link
+     - 110-125
+     - 36-90
+     - 1,527
+
+The engine shell, the reset synchronizers and the clock logic stay free,
+because they reach into every region, and the engine is not constrained: it
+takes the free slots of the shell rows too, where the displaced image's network
+sits around DSP rows 10 and 34. nextpnr's static placer applies a region in
+its legaliser and annealer only, not in its analytic step, and
+``flow/pull_far_cells.py`` keeps a cell of a region inside it (the floorplan
+script marks such cells with the attribute ``OTF_REGION``).
+
+The switch is off by default. With it on, the shell is compact: no input
+link cell sits among the triplets, against 2,251 cells of input link 3 in
+rows 40 to 90 in displaced seed 1 of release run U, and ``osc_clk`` gains 10
+to 30 MHz. All prompt seeds and displaced seeds 1 and 3 of release run Y met
+every clock with it, but the committed displaced seed 2 missed, and the
+eleven-triplet image did not get through the static placer's legaliser in 73
+minutes (``runs/pnr-closure.md``, runs W and Y). A lock taken with the regions
+on holds the shell cells at their BELs, so an image placed around it does not
+need the switch.
 
 Why the units sit where they do
 -------------------------------
@@ -296,6 +340,20 @@ It frees the clusters of any tile that fails nextpnr's legality check in this
 image, and it stops if a locked cell has another type or the packer has
 already placed it elsewhere. Its last line gives the cells bound, absent and
 left free.
+
+The static placer does not keep every bound cell where it is. Its strict
+legaliser may take the BEL of any bound cell outside a cluster once its
+search has widened, and legalise that cell again near its old place; in
+release run V every seed had 62 to 69 locked lone flip-flops a few tiles off
+their BEL. So ``make pnr`` with a lock also runs
+``flow/shell_lock_restore.py`` after placement, before the far-cell pull and
+the local constant drivers. It binds every locked cell to its BEL again,
+moves the cell that took the BEL, and any unlocked flip-flop whose clock,
+enable or reset clashes in the same tile, to the nearest legal free slot of
+its kind, and stops the run if a locked cell cannot go back or a moved cell
+finds no slot within 20 tiles. It never moves a flip-flop paired with the
+LUT on its DI. On the routed netlists of displaced seed 1 and prompt seed 4
+of run V it put back all 63 and 68 cells and moved 12 and 7 others.
 
 The loader can bind a cluster only if the packer forms it the same way in
 every image. nextpnr's packer pairs a flip-flop with the LUT on its DI, and

@@ -917,7 +917,12 @@ Resets
 ------
 
 Every domain has its own reset, asserted asynchronously and released
-synchronously on its own clock after two flops. Configuration registers and
+synchronously on its own clock after two flops. The engine reset's second flop
+has five copies behind one first flop, for the engine, the playback, the
+output link's write side, the readout's engine side and the bus, so that no
+one reset net spans the die; all five leave reset on the same edge, and
+``scripts/check_copies.py`` fails a netlist in which synthesis merged them.
+Configuration registers and
 tables have no reset. They are cleared only by device configuration or by the
 host's ``CONFIG_CLEAR`` command.
 

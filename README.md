@@ -74,7 +74,10 @@ them in before routing), the check that no multiplier input is left on a
 shared constant net (`scripts/check_local_constants.py`, after
 `flow/local_constants.py` has given each DSP block its own constant drivers)
 and, where `constraints/shell_lock.txt` exists, the
-shell lock check.
+shell lock check. With a lock, `flow/shell_lock_restore.py` also puts back
+before routing any locked cell that the placer moved. `make pnr
+LOGIC_REGIONS=1` adds the shell's logic regions to the floorplan (off by
+default, see the floorplan guide).
 
 Make `build/` a symbolic link to a folder outside the checkout before you start
 (for example `ln -s /var/cache/otf-build build`). Stages are redone when the
@@ -103,11 +106,25 @@ of both images finished routing in 1,580 to 2,220 s, all four prompt seeds
 and displaced seeds 1 and 2 (committed) met every clock, hold and every
 crossing bound, and `make release` passed.
 
-The two images do not yet close around one shell placement, and no
-eleven-triplet image has finished routing. The long runs, coverage and the
-netlist smoke test ran on the RTL of commit f1718cf and were not run again on
-the RTL of the later commits, whose changes were checked by the unit, netlist
-unit and top-level testbenches of CI. Every figure below names the run record
+The later commits add the lock restore after placement (313dc41), the
+shell's logic regions as a switch of `make pnr` (0ef147e, 90fb093, off by
+default) and a final-stage copy of the engine reset for each group of loads
+(2b53f12, 5c936a4). A lock taken from displaced seed 1 of run U (release run
+V) failed: seven of eight seeds missed `engine_clk` with the engine spread
+around a shell that reached among the triplets, and every seed had locked
+cells moved by the placer, which the restore now puts back. With the regions
+and the reset copies (release run Y, commit 5c936a4) all four prompt seeds
+and displaced seeds 1 and 3 met every clock, but the committed displaced seed
+2 missed, so that release failed. The release flow of the current commit
+(regions off, reset copies in) has not been run in full, so the closure
+figures below stay those of run U. The eleven-triplet image routed for the
+first time, without the regions, and misses `engine_clk` by 0.1 to 0.15 ns.
+
+The two images do not yet close around one shell placement. The
+million-crossing runs passed again on the RTL of commit 64eacf6; coverage, the
+100,000-crossing runs and the netlist smoke test ran on the RTL of commit
+f1718cf and were not run again. The engine reset's copies (commit 5c936a4)
+were checked by the unit, netlist unit and top-level testbenches of CI only. Every figure below names the run record
 or commit it comes from. Records are in `runs/`.
 
 ### Met
@@ -130,15 +147,15 @@ or commit it comes from. Records are in `runs/`.
 | Line coverage | 2,695 of 2,777 RTL lines (97.0 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, RTL of commit f1718cf |
 | Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 334 and 336 single control sets folded, equal to the model at 574.053 ns | `make netlist`, `runs/netlist-smoke.md`, RTL of commit f1718cf |
 | Four-state run | Icarus from power-up: no control output or domain reset is X or Z after its reset, a readout frame is sent | `make fourstate`, CI |
-| Hold on every routed run | worst hold 0.317 ns on `engine_clk`, 0.359 ns or more on the other clocks, on every seed of release runs K, N, P, S and U that routed and met its clocks (0.263 ns or more in run U); the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
-| Register copies | every copy of the engine bus has flip-flops of its own in the synthesized and routed netlists | `scripts/check_copies.py`, `runs/pnr-closure.md` |
+| Hold on every routed run | worst hold 0.317 ns on `engine_clk`, 0.359 ns or more on the other clocks, on every seed of release runs K, N, P, S, U and Y that routed and met its clocks (0.263 ns or more in runs U and Y); the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
+| Register copies | every copy of the engine bus has flip-flops of its own in the synthesized and routed netlists, and the engine reset's first flop feeds five final-stage flip-flops (run Y); the check fails on the single reset flop of run W | `scripts/check_copies.py`, `runs/pnr-closure.md` |
 | One shell netlist for every image | the shell is synthesized once with the engine as a black box and joined to each image's engine, so all 30,685 shell cells and 12,975 shell nets match by name in both ten-triplet images; a renamed cell fails the check | `make shell-same`, CI |
 | Shell lock loader and check | a lock of 33,469 shell cells, written from one image, binds every cell in both images, and after routing every locked cell sits at its BEL (release run N); the flip-flop pairs are chosen in the netlist so that the packer forms the same clusters in every image | `runs/pnr-closure.md`, `make shell-lock-selftest`, `make pair-flops-selftest`, CI |
 | Synthesis and packing of all four images | prompt 44,331 LUTs (97 % of 45,800), displaced 48,276 (105 %), with ten triplets, before the rewrites of known issue 25 | `make synth`, `make synth-images`, CI |
 | Triplet cells | 3,033 TRELLIS_COMB (was 3,942) and 191.6 to 197.8 MHz alone, outputs equal cycle for cycle to the previous triplet | `runs/triplet-cells.md`, commit 647d534 |
 | Network fit | reproducible from fixed seeds, every start's loss recorded; prompt network pT at 2 to 5 GeV 1.13 of the generated pT (was 1.27) | `runs/report.md`, commit cb5b9cd |
 | 100,000 crossings of each image with the readout | every one of the 100,000 data crossings checked at one frame per 25 ns, 129,538 and 175,881 frames and 2,144 and 2,916 readout frames equal to the model, accepts at the rule limit (666.7 kHz on average), `EVENTS_DROPPED` 0 | `make top-100k-readout`, `runs/top-100k.md`, commit f1718cf |
-| A million crossings of each image with the readout | 1,000,000 data crossings of each image checked at one frame per 25 ns, 1,029,546 and 1,075,865 frames and 17,144 and 17,916 readout frames equal to the model, accepts at the rule limit, `EVENTS_DROPPED` 0 | `make top-million-readout`, `runs/top-million.md`, commit f1718cf |
+| A million crossings of each image with the readout | 1,000,000 data crossings of each image checked at one frame per 25 ns, 1,029,546 and 1,075,865 frames and 17,144 and 17,916 readout frames equal to the model, accepts at the rule limit, `EVENTS_DROPPED` 0 | `make top-million-readout`, `runs/top-million.md`, commits f1718cf and 64eacf6 |
 | External timing budgets | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 2.12 ns, MDIO read hold 17.6 ns | `doc/budgets.rst`, `runs/budgets.md`, run K seed 2, commit f1718cf |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
 | Units alone at a third over their clock | triplet 191.6, refsel 197.6, sorter 218.9, prep 288.4, network 175.8 MHz at 160 MHz; link receiver 212.95 MHz at 187 MHz; readout 168.15 and 189.04 MHz (commit 2a0c2e1); MAC 182.1 MHz; monitor 194.8 MHz; output link 220.1 MHz | `runs/triplet-cells.md`, `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/readout-ooc.md`, `runs/mac-ooc.md`, `runs/shell-ooc.md` |
@@ -148,10 +165,11 @@ or commit it comes from. Records are in `runs/`.
 
 | Item | State | Source |
 | --- | --- | --- |
-| All four displaced seeds meeting timing | seeds 3 and 4 of run U miss `engine_clk` at 109.60 MHz and `osc_clk` at 123.21 MHz (known issue 1) | `runs/pnr-closure.md`, run U |
-| Shell placement lock | not committed. Candidate 1 (prompt seed 2 of run K) left the displaced placer unable to converge, candidate 2 (displaced seed 3 of run K) held all four prompt seeds and one displaced seed, and candidate 3 (prompt seed 4 of run S) left no prompt seed able to finish routing. No candidate has been taken from run U | `runs/pnr-closure.md`, runs L, N and S |
-| Eleventh triplet | the image places since commit d204a9d, but no seed has finished routing: 28,000 and 48,000 arcs were left after about 1,700 s in run R, and around candidate 3 over 178,000 after 3,900 s. No eleven-triplet seed has run with the local constant drivers | `runs/pnr-closure.md`, runs R and S |
-| Long runs, coverage and netlist smoke test on the current RTL | last run on the RTL of commit f1718cf; the RTL changes since (network rows, entry drop, shell decode, reader flush) were checked by the unit, netlist unit and top-level testbenches of CI only | `runs/top-million.md`, `runs/coverage.md`, `runs/netlist-smoke.md` |
+| All four displaced seeds meeting timing | seeds 3 and 4 of run U miss `engine_clk` at 109.60 MHz and `osc_clk` at 123.21 MHz; with the regions and the reset copies, seeds 2 (committed) and 4 of run Y miss `engine_clk` at 116.75 and 115.42 MHz (known issue 1) | `runs/pnr-closure.md`, runs U and Y |
+| Release of the current commit | the flow of commit 90fb093 (regions off, engine reset copies in) has not been run with `make release`; the closure figures above are those of run U, commit 8102d43 | `runs/pnr-closure.md` |
+| Shell placement lock | not committed. Candidate 1 (prompt seed 2 of run K) left the displaced placer unable to converge, candidate 2 (displaced seed 3 of run K) held all four prompt seeds and one displaced seed, candidate 3 (prompt seed 4 of run S) left no prompt seed able to finish routing, and candidate 4 (displaced seed 1 of run U, run V) missed `engine_clk` on seven seeds and failed the lock check on all eight. Candidate 5 (displaced seed 1 of run Y, with the regions) is in trial (run Z) | `runs/pnr-closure.md`, runs L, N, S, V and Z |
+| Eleventh triplet | with the local constant drivers the image routes inside the time-out (3,827 to 5,054 s on commit 64eacf6) and misses `engine_clk`: 118.29 MHz without a lock, 117.91 and 102.50 MHz around candidate 4. With the shell regions on it did not get through the placer's legaliser in 73 minutes | `runs/pnr-closure.md`, "Eleven triplets routed", run Y |
+| Long runs, coverage and netlist smoke test on the current RTL | the million-crossing runs passed on the RTL of commit 64eacf6; coverage, the 100,000-crossing runs and the netlist smoke test last ran on the RTL of commit f1718cf, and the engine reset's copies were checked by CI only | `runs/top-million.md`, `runs/coverage.md`, `runs/netlist-smoke.md` |
 
 ## Known issues
 
@@ -164,8 +182,12 @@ they pass.
    (9.12 ns), as seed 3 did in run S, and seed 4 misses `osc_clk` on the MAC's
    `word_byte` reaching the reader's pop and flush logic 40 tiles away
    (8.12 ns). In run S the feature subtraction shared by the network's four
-   input copies was late to copy 3 at the right end of DSP row 34 on seed 1.
-   None of these three paths is changed.
+   input copies was late to copy 3 at the right end of DSP row 34 on seed 1,
+   and in run Y the same path failed displaced seeds 2 and 4 (3.3 to 3.7 ns
+   of routing from copy 0 or 1 to copy 3). The engine reset now has a
+   final-stage copy for the output link's write side (commit 5c936a4), which
+   no release run without the regions has tried; the other two paths are
+   unchanged.
 2. Router times depend on the load. Run U shared the machine with the end of
    a router study (load 8 to 12), and runs P, R and S ran beside other runs
    and CI. The tail of a few hundred arcs that stopped displaced seeds in
@@ -276,3 +298,18 @@ they pass.
 28. The readout builder's `stub_shift` reset reaches 384 flip-flops across
     the die and was late on a trial seed (8.18 ns), and network row 10 now
     carries overuse in the second router's maps. Neither was changed.
+29. nextpnr's static placer can move a bound cell: its strict legaliser may
+    take the BEL of any cell outside a cluster, so 62 to 69 locked flip-flops
+    ended off their BEL on every seed of run V. `flow/shell_lock_restore.py`
+    puts them back before routing and was checked on two routed netlists of
+    run V; the first routed runs with it are those of run Z.
+30. Around a locked shell the engine places worse than when both move:
+    around candidate 4 the placer's `engine_clk` estimates fell by about a
+    quarter at 2 to 4 % more wire, with logic of one triplet 50 to 110 tiles
+    apart (run V). The shell regions make the shell compact, but with them on
+    the eleven-triplet image stalls in the legaliser, and why was not found.
+31. The engine reset's copies are named by synthesis after the loads of the
+    nets that they drive, so the crossings table matches those five names
+    and a rename in synthesis makes the crossing check fail (as it did in run
+    Y before its row was added); the copy check finds them by their data
+    input instead.

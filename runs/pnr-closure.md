@@ -797,8 +797,183 @@ of `out_wr_data` at X124/Y80 (9.12 ns, 8.08 ns of it routing). Seed 4 misses
 reader's pop and flush logic at X77 to X84 (8.12 ns), with the MAC and the
 reader placed 40 tiles apart. Neither was changed.
 
+## Lock candidate 4: displaced seed 1 of run U (release run V)
+
+The shell placement of displaced seed 1 of run U (125.72 MHz on
+`engine_clk`) was written as a lock (33,483 shell cells; 594 cells named by
+the packer left out), committed on a branch as commit 4830dc7 (commit
+64eacf6 with the lock added), and `make release` ran from a clean clone of
+it, with two eleven-triplet seeds around the same lock and one without a lock
+beside it (load 11 to 15). The loader bound every locked cell in both images
+(`33483 locked cells present, 0 absent, ... 0 as illegal here`).
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 102.74 FAIL | 132.43 | 185.36 | 165.10 | 169.32 | 103.42 | 1,413 | fail |
+| prompt | 2 (committed) | 117.84 FAIL | 128.72 | 185.87 | 157.68 | 177.34 | 101.65 | 1,837 | fail |
+| prompt | 3 | 118.67 FAIL | 132.22 | 188.82 | 156.91 | 158.53 | 103.11 | 1,645 | fail |
+| prompt | 4 | 122.99 | 129.27 | 185.70 | 157.06 | 180.15 | 100.22 | 1,500 | fail: lock check |
+| displaced | 1 | 113.97 FAIL | 128.42 | 187.93 | 156.45 | 158.98 | 105.72 | 2,008 | fail |
+| displaced | 2 (committed) | 106.78 FAIL | 131.84 | 188.04 | 169.09 | 162.92 | 105.40 | 1,967 | fail |
+| displaced | 3 | 105.80 FAIL | 131.82 | 180.31 | 157.01 | 170.77 | 101.44 | 1,950 | fail |
+| displaced | 4 | 114.04 FAIL | 129.50 | 181.79 | 156.76 | 164.64 | 104.21 | 2,172 | fail |
+
+    release-summary: FAIL the committed seed 2 of the prompt image does not pass
+
+Every seed routed without a tail, but seven of eight miss `engine_clk`, and
+the eighth, prompt seed 4, failed the lock check:
+
+    Locked shell cells at their BEL: 33415 of 33483.
+    shell-lock: FAIL 68 locked shell cells are not at their locked BEL
+
+Run on the routed netlists of the other seeds, the check finds 62 to 69
+locked cells off their BEL in every one. All are lone flip-flops fed on M
+(eye-scan synchronizer bits, `engine_shell.done_words` and the like), moved a
+few tiles; in displaced seed 1, 44 of their locked BELs were empty after
+routing, 12 held another locked cell and 7 an engine cell. The static
+placer binds the locked cells before placement, but in nextpnr's source (the
+static placer's strict legaliser, read for this record) a cell being
+legalised may take the BEL of any bound cell outside a cluster once its
+search radius has grown, whatever that cell's binding strength, and the
+displaced cell is then legalised again near its old place. Run N's seeds around
+candidate 2 passed the same check; why its legaliser took no locked BEL was
+not found. Commit 313dc41 adds `flow/shell_lock_restore.py`, run
+after placement whenever a lock is in use, which binds each locked cell to
+its BEL again and moves aside the cells that took it or clash in its tile. On
+the routed netlists of displaced seed 1 and prompt seed 4 it put back all 63
+and 68 cells and moved 12 and 7 other cells. No run has yet routed after it.
+
+The clock misses are the engine's own paths, spread out around the locked
+shell. The placer's estimates of `engine_clk` fell from 102.86 to 111.86 MHz
+(prompt) and 72.39 to 99.19 MHz (displaced) in run U to 70.86 to 85.51 and
+78.96 to 85.30 MHz, at 2 to 4 % more wire. The worst paths run through
+logic of one unit placed 50 to 110 tiles from the rest of it: the best-pattern
+compare of triplet 4 or 5 in the prompt seeds (LUTs at X84 to X95 for a
+triplet at X10 to X40), and in the displaced seeds the network's `token`
+register in the corner at X124/Y2 driving the clock enable of first-layer
+weights at X10/Y8 (5.0 ns of routing). The shell that the lock holds is not
+compact: in displaced seed 1 of run U the network takes the rows around DSP
+row 10, and 2,251 cells of input link 3 and 1,472 of the output link sit in
+rows 40 to 90 on the right edge, among triplets 3 and 7; in the prompt seeds
+of run U under 100 cells of link 3 sit there. Around this lock, 1,446 to
+2,013 slices hold both engine and shell cells, against 674 in prompt seed 2
+of run U. Candidate 4 is not committed.
+
+## Eleven triplets routed
+
+Beside run V the displaced image with eleven triplets of commit 64eacf6 was
+placed and routed with the local constant drivers, on two seeds around
+candidate 4 and one seed without a lock (`--timing-allow-fail`). For the
+first time every seed finished routing:
+
+| Run | Seed | `engine_clk` (MHz) | `osc_clk` (MHz) | Router (s) | Worst path |
+| --- | --- | --- | --- | --- | --- |
+| candidate 4 | 1 | 117.91 FAIL | 136.33 | 3,827 | the engine shell's slot copy (locked at X59/Y25) through `next_pass` to the reference-hit select at X4 to X7 |
+| candidate 4 | 2 | 102.50 FAIL | 132.43 | 4,029 | the network's request row register at X81/Y64 to its read-back decode at X68/Y29 and back |
+| no lock | 1 | 118.29 FAIL | 122.68 FAIL | 5,054 | the engine shell's count copy through the playback's accept and read logic, X83 to X29 |
+
+Every other clock met on all three. The two seeds around candidate 4 also
+fail its lock check (61 cells off their BEL on seed 1), for the cause above.
+The eleven-triplet image therefore routes inside the time-out and misses
+`engine_clk` by 0.1 to 0.15 ns on its best seeds, with or without a lock.
+
+## Release run W, commit 0ef147e: the shell's logic in regions
+
+The plan keeps all shell logic to regions outside the engine's; no run had
+done so. Commit 0ef147e constrains the logic cells of the input links, the
+readout, the playback, the MAC, the monitor, the bridge and the bus crossings
+(24,862 cells) to X 1 to 125, Y 1 to 39, and the output link's 1,535 to a
+strip X 110 to 125, Y 36 to 90 beside its pads. The engine shell, the reset
+synchronizers and the clock logic stay free, because they reach into every
+region. nextpnr's static placer ignores a region in its analytic step and
+applies it in its legaliser and annealer, and `flow/pull_far_cells.py` now
+keeps a cell of a region inside it. `make release` ran from a clean clone
+without a lock, beside the eleven-triplet seeds above and two million-crossing
+simulations (load 10 to 24).
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Router (s) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 117.95 FAIL | 145.56 | 190.29 | 167.31 | 187.55 | 101.82 | 1,723 |
+| prompt | 2 (committed) | 111.73 FAIL | 163.35 | 183.18 | 168.07 | 158.30 | 91.37 | 2,243 |
+| prompt | 3 | 114.14 FAIL | 157.38 | 187.23 | 162.84 | 167.50 | 101.41 | 2,091 |
+| prompt | 4 | 119.95 FAIL | 147.19 | 191.86 | 166.69 | 171.17 | 103.01 | 2,001 |
+| displaced | 1 | 107.35 FAIL | 149.01 | 177.40 | 170.30 | 159.87 | 101.56 | 1,828 |
+| displaced | 2 (committed) | 103.48 FAIL | 158.13 | 188.39 | 172.41 | 189.79 | 100.98 | 1,795 |
+| displaced | 3 | 114.74 FAIL | 147.04 | 197.32 | 168.69 | 167.93 | 104.61 | 1,846 |
+| displaced | 4 | 114.29 FAIL | 154.80 | 190.51 | 165.43 | 163.16 | 100.89 | 1,647 |
+
+`osc_clk` gains 10 to 30 MHz over run U, but every seed misses `engine_clk`
+on the same net: the engine reset synchronizer's output (`engine_reset.sync`,
+placed among the engine at X29 to X71), which reaches the readout's builder
+(`decide`), the engine shell's `aligned` logic and, through it, the playback in
+the shell rows, with 3.2 to 4.0 ns of routing on the first hop. With the
+shell's loads held in the top rows, this one net has to span the die. It is
+also the net of displaced seed 3's miss in runs S and U, there through the
+`aligned` clear to the output link's write data. Commit 2b53f12 gives the
+synchronizer a final-stage flip-flop for each group of loads (the engine, the
+playback, the output link's write side, the readout's engine side and the
+bus), all behind one first stage, and `scripts/check_copies.py` fails unless
+the five are apart; on the netlists of run W it fails with one.
+
+## Release run Y, commit 5c936a4: regions and the copied engine reset
+
+`make release` ran from a clean clone of commit 5c936a4 (the regions of run
+W, the engine reset's five final-stage copies and the lock restore), without
+a lock, beside two eleven-triplet seeds of the same commit and, for its last
+minutes, CI (load 10 to 16). The crossing check of that commit had no row for
+the copies and its copy check looked them up by a net name that nextpnr does
+not keep, so every seed first failed those two checks; the checks were run
+again on the same routed netlists with commits 043e93a and c4124a6 of the
+flow (the same changes as commits a107a95 and 008c1e5), without
+placing or routing again. Prompt seed 4 was still routing then and finished
+with the new checks. The reruns started nextpnr again on it and on displaced
+seeds 2 and 4, whose first runs had failed timing; those restarts were
+stopped, and they overwrote the logs of displaced seeds 2 and 4, so their
+router times are not given.
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 129.32 | 137.57 | 183.76 | 166.31 | 180.60 | 98.75 | 0.317 | 2,266 | pass |
+| prompt | 2 (committed) | 129.53 | 148.08 | 167.90 | 167.93 | 175.99 | 105.15 | 0.317 | 2,222 | pass |
+| prompt | 3 | 130.87 | 153.12 | 186.85 | 165.48 | 188.64 | 101.39 | 0.317 | 2,264 | pass |
+| prompt | 4 | 136.89 | 142.27 | 179.40 | 169.87 | 190.51 | 98.91 | 0.317 | 4,245 | pass |
+| displaced | 1 | 123.08 | 138.79 | 184.06 | 155.88 | 174.49 | 95.31 | 0.263 | 2,236 | pass |
+| displaced | 2 (committed) | 116.75 FAIL | 144.11 | 144.24 | 162.81 | 192.53 | 105.91 | - | - | fail |
+| displaced | 3 | 120.85 | 152.21 | 171.91 | 151.70 | 164.99 | 100.21 | 0.263 | 1,930 | pass |
+| displaced | 4 | 115.42 FAIL | 153.00 | 187.16 | 164.58 | 167.28 | 100.43 | - | - | fail |
+
+The copies took the reset net off the worst paths: the placer's estimates of
+`engine_clk` rose from 74 to 88 MHz in run W to 98 to 111 MHz, and every
+prompt seed met every clock, `engine_clk` at 129.32 to 136.89 MHz, though
+seed 4 took 4,245 s to route. Displaced seeds 2
+and 4 miss on the network's input copies: the feature subtraction computed
+beside input copy 0 or 1 at X37 to X55 reaches input copy 3 at X96 to X116
+(3.3 to 3.7 ns of routing), the path that missed on run S's seed 1. The
+shell is compact now: in the passing seeds only the output link (1,371 to
+1,527 cells, in its strip), 64 to 231 engine shell cells and the I/O
+registers sit in rows 40 to 90, and no input link cell. The release summary
+fails, because the committed displaced seed misses.
+
+The two eleven-triplet seeds of the same commit stayed in the static placer's
+strict legaliser (`Strict legalising 66659 cells...`) for 73 minutes and were
+stopped. Without the regions the image of commit 64eacf6 placed in under 30 minutes
+(section "Eleven triplets routed"), so the regions as drawn stop the
+eleven-triplet image in the legaliser; which region overflows was not found.
+Commit 90fb093 therefore makes the regions a switch (`make pnr
+LOGIC_REGIONS=1`), off by default, so that the release flow places as in run
+U with the copied reset added. That flow has not been run in full.
+
+## Lock candidate 5: displaced seed 1 of run Y (run Z)
+
+The shell of displaced seed 1 of run Y (33,478 cells) was written as a lock
+and committed on a branch as commit 7e2d1b3 (commit c4124a6 with the lock
+added, regions on), and `make release` ran from a clean clone of it, with two
+eleven-triplet seeds around the same lock, beside CI.
+
 ## What was not run
 
-The late register of displaced seed 4 and the router tail of the displaced
-image were not analysed further. No lock was tried beyond the two
-candidates, and no run used a region for logic.
+The late register of displaced seed 4 of run U was not analysed further. The
+release flow of commit 90fb093 (regions off, engine reset copies in) has not
+been run with `make release`. Why the eleven-triplet image stalls in the
+legaliser with the regions on, and why a locked shell spreads the engine
+(run V), were not found. No region constrains engine logic.

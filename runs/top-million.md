@@ -123,3 +123,26 @@ passed, and every figure but the wall time equals that of commit a3c45da.
 | FIFO peak, oldest crossing tested | 59 words, 505 crossings | 59 words, 505 crossings |
 | Crossings simulated | 1,463,638 | 1,908,008 |
 | Wall time | 3,479 s | 4,478 s |
+
+## Commit 64eacf6
+
+The same two runs on the RTL of commit 64eacf6 (the network in DSP rows 10
+and 34, the even layers' entry drop, the registered engine shell decode and
+the reader's flush), from one clone of that commit with the displaced run in
+a build folder of its own (`BUILD=build/d`), beside place and route (load 10
+to 24). Both passed, and every figure but the wall time equals that of
+commit f1718cf. The RTL of the later commits (the engine reset's final-stage
+copies) was not run here; it was checked by the CI scenarios.
+
+| Figure | Prompt | Displaced |
+| --- | --- | --- |
+| Data crossings checked | 1,000,000 of 1,000,000 (crossings 462,578 to 1,462,577) | 1,000,000 of 1,000,000 (crossings 906,961 to 1,906,960) |
+| Frames checked in all, mismatches | 1,029,546, 0 | 1,075,865, 0 |
+| Latency | 574.053 ns in every frame | 574.053 ns in every frame |
+| Spacing of data crossings, input and output | 25.000 ns, 25.000 ns over 25.000 ms | 25.000 ns, 25.000 ns over 25.000 ms |
+| Accepts, average rate, busiest windows | 17,144, 666.7 kHz, at most 1 in 3, 2 in 25, 2 in 100, 4 in 240 | 17,916, 666.7 kHz, the same |
+| Readout frames equal to the model | 17,144 of 17,144 | 17,916 of 17,916 |
+| `EVENTS_DROPPED` | 0 | 0 |
+| FIFO peak, oldest crossing tested | 59 words, 505 crossings | 59 words, 505 crossings |
+| Crossings simulated | 1,463,638 | 1,908,008 |
+| Wall time | 5,598 s | 7,069 s |
