@@ -45,7 +45,10 @@ paired = paired_cells(ctx)  # noqa: F821
 
 
 def movable(name, cell):
-    if name in paired or cell.bel is None or attribute(cell, "BEL") is not None:
+    # A cell that a pre-place script fixed (the shell lock, the crossing
+    # sites) is bound by the placer at user strength; its BEL attribute is
+    # gone by now, so it is known by that strength alone
+    if name in paired or cell.bel is None or cell.belStrength not in (STRENGTH_WEAK, STRENGTH_STRONG):  # noqa: F821
         return False
     if cell.type == "TRELLIS_FF":
         return True
