@@ -341,19 +341,20 @@ image, and it stops if a locked cell has another type or the packer has
 already placed it elsewhere. Its last line gives the cells bound, absent and
 left free.
 
-The static placer does not keep every bound cell where it is. Its strict
-legaliser may take the BEL of any bound cell outside a cluster once its
-search has widened, and legalise that cell again near its old place; in
-release run V every seed had 62 to 69 locked lone flip-flops a few tiles off
-their BEL. So ``make pnr`` with a lock also runs
+Every script that runs after placement must leave the locked cells alone.
+By then the placer has removed their BEL attribute and holds them at user
+strength, and ``flow/pull_far_cells.py`` knows them by that strength (before
+commit b7d5e49 it moved 62 to 105 locked flip-flops on every seed of runs V
+and Z). As a guard, ``make pnr`` with a lock also runs
 ``flow/shell_lock_restore.py`` after placement, before the far-cell pull and
-the local constant drivers. It binds every locked cell to its BEL again,
-moves the cell that took the BEL, and any unlocked flip-flop whose clock,
-enable or reset clashes in the same tile, to the nearest legal free slot of
-its kind, and stops the run if a locked cell cannot go back or a moved cell
-finds no slot within 20 tiles. It never moves a flip-flop paired with the
-LUT on its DI. On the routed netlists of displaced seed 1 and prompt seed 4
-of run V it put back all 63 and 68 cells and moved 12 and 7 others.
+the local constant drivers. It binds any locked cell that is off its BEL to
+it again, moves the cell that took the BEL, and any unlocked flip-flop whose
+clock, enable or reset clashes in the same tile, to the nearest legal free
+slot of its kind, and stops the run if a locked cell cannot go back or a
+moved cell finds no slot within 20 tiles. It never moves a flip-flop paired
+with the LUT on its DI. On every seed of run Z it found nothing to put back;
+on the routed netlists of run V, where the pull had moved cells, it put all
+of them back.
 
 The loader can bind a cluster only if the packer forms it the same way in
 every image. nextpnr's packer pairs a flip-flop with the LUT on its DI, and

@@ -106,13 +106,15 @@ of both images finished routing in 1,580 to 2,220 s, all four prompt seeds
 and displaced seeds 1 and 2 (committed) met every clock, hold and every
 crossing bound, and `make release` passed.
 
-The later commits add the lock restore after placement (313dc41), the
+The later commits add the lock restore after placement (313dc41) and keep
+the far-cell pull off locked cells (b7d5e49), and add the
 shell's logic regions as a switch of `make pnr` (0ef147e, 90fb093, off by
 default) and a final-stage copy of the engine reset for each group of loads
 (2b53f12, 5c936a4). A lock taken from displaced seed 1 of run U (release run
 V) failed: seven of eight seeds missed `engine_clk` with the engine spread
 around a shell that reached among the triplets, and every seed had locked
-cells moved by the placer, which the restore now puts back. With the regions
+cells moved after placement by the far-cell pull, which since commit b7d5e49
+leaves them alone. With the regions
 and the reset copies (release run Y, commit 5c936a4) all four prompt seeds
 and displaced seeds 1 and 3 met every clock, but the committed displaced seed
 2 missed, so that release failed. The release flow of the current commit
@@ -167,7 +169,7 @@ or commit it comes from. Records are in `runs/`.
 | --- | --- | --- |
 | All four displaced seeds meeting timing | seeds 3 and 4 of run U miss `engine_clk` at 109.60 MHz and `osc_clk` at 123.21 MHz; with the regions and the reset copies, seeds 2 (committed) and 4 of run Y miss `engine_clk` at 116.75 and 115.42 MHz (known issue 1) | `runs/pnr-closure.md`, runs U and Y |
 | Release of the current commit | the flow of commit 90fb093 (regions off, engine reset copies in) has not been run with `make release`; the closure figures above are those of run U, commit 8102d43 | `runs/pnr-closure.md` |
-| Shell placement lock | not committed. Candidate 1 (prompt seed 2 of run K) left the displaced placer unable to converge, candidate 2 (displaced seed 3 of run K) held all four prompt seeds and one displaced seed, candidate 3 (prompt seed 4 of run S) left no prompt seed able to finish routing, and candidate 4 (displaced seed 1 of run U, run V) missed `engine_clk` on seven seeds and failed the lock check on all eight. Candidate 5 (displaced seed 1 of run Y, with the regions) is in trial (run Z) | `runs/pnr-closure.md`, runs L, N, S, V and Z |
+| Shell placement lock | not committed. Candidate 1 (prompt seed 2 of run K) left the displaced placer unable to converge, candidate 2 (displaced seed 3 of run K) held all four prompt seeds and one displaced seed, candidate 3 (prompt seed 4 of run S) left no prompt seed able to finish routing, and candidate 4 (displaced seed 1 of run U, run V) missed `engine_clk` on seven seeds and failed the lock check on all eight. Candidate 5 (displaced seed 1 of run Y, with the regions, run Z) held every clock on the three prompt seeds that had routed, which failed the lock check on cells moved by the far-cell pull (fixed since), and all four displaced seeds missed `engine_clk` at 102.52 to 110.06 MHz on the network's `token` fan-out; its eleven-triplet seeds were still routing | `runs/pnr-closure.md`, runs L, N, S, V and Z |
 | Eleventh triplet | with the local constant drivers the image routes inside the time-out (3,827 to 5,054 s on commit 64eacf6) and misses `engine_clk`: 118.29 MHz without a lock, 117.91 and 102.50 MHz around candidate 4. With the shell regions on it did not get through the placer's legaliser in 73 minutes | `runs/pnr-closure.md`, "Eleven triplets routed", run Y |
 | Long runs, coverage and netlist smoke test on the current RTL | the million-crossing runs passed on the RTL of commit 64eacf6; coverage, the 100,000-crossing runs and the netlist smoke test last ran on the RTL of commit f1718cf, and the engine reset's copies were checked by CI only | `runs/top-million.md`, `runs/coverage.md`, `runs/netlist-smoke.md` |
 
@@ -298,11 +300,12 @@ they pass.
 28. The readout builder's `stub_shift` reset reaches 384 flip-flops across
     the die and was late on a trial seed (8.18 ns), and network row 10 now
     carries overuse in the second router's maps. Neither was changed.
-29. nextpnr's static placer can move a bound cell: its strict legaliser may
-    take the BEL of any cell outside a cluster, so 62 to 69 locked flip-flops
-    ended off their BEL on every seed of run V. `flow/shell_lock_restore.py`
-    puts them back before routing and was checked on two routed netlists of
-    run V; the first routed runs with it are those of run Z.
+29. Locked cells were moved after placement by `flow/pull_far_cells.py`,
+    which knew a fixed cell by a BEL attribute that the placer removes: 62 to
+    105 locked flip-flops ended off their BEL on every seed of runs V and Z.
+    Since commit b7d5e49 the pull leaves every cell bound above strong
+    strength; no routed run has used that commit yet. `flow/shell_lock_restore.py`
+    stays as a guard and found nothing to restore in run Z.
 30. Around a locked shell the engine places worse than when both move:
     around candidate 4 the placer's `engine_clk` estimates fell by about a
     quarter at 2 to 4 % more wire, with logic of one triplet 50 to 110 tiles
@@ -313,3 +316,7 @@ they pass.
     and a rename in synthesis makes the crossing check fail (as it did in run
     Y before its row was added); the copy check finds them by their data
     input instead.
+32. Around candidate 5 every displaced seed missed on the network's `token`
+    register, placed in the top-right corner, reaching the weight-load enables
+    at the left edge (run Z); the same path failed candidate 4's displaced
+    seed 1. The token is engine logic and was not changed.

@@ -830,18 +830,18 @@ Run on the routed netlists of the other seeds, the check finds 62 to 69
 locked cells off their BEL in every one. All are lone flip-flops fed on M
 (eye-scan synchronizer bits, `engine_shell.done_words` and the like), moved a
 few tiles; in displaced seed 1, 44 of their locked BELs were empty after
-routing, 12 held another locked cell and 7 an engine cell. The static
-placer binds the locked cells before placement, but in nextpnr's source (the
-static placer's strict legaliser, read for this record) a cell being
-legalised may take the BEL of any bound cell outside a cluster once its
-search radius has grown, whatever that cell's binding strength, and the
-displaced cell is then legalised again near its old place. Run N's seeds around
-candidate 2 passed the same check; why its legaliser took no locked BEL was
-not found. Commit 313dc41 adds `flow/shell_lock_restore.py`, run
-after placement whenever a lock is in use, which binds each locked cell to
-its BEL again and moves aside the cells that took it or clash in its tile. On
-the routed netlists of displaced seed 1 and prompt seed 4 it put back all 63
-and 68 cells and moved 12 and 7 other cells. No run has yet routed after it.
+routing, 12 held another locked cell and 7 an engine cell. This record first
+put the moves down to the static placer's strict legaliser, which in
+nextpnr's source may take the BEL of a bound cell outside a cluster, and
+commit 313dc41 added `flow/shell_lock_restore.py`, run after placement with a
+lock, to put such cells back. Run Z (below) showed that cause wrong: there the
+restore found every locked cell on its BEL after placement, and 103 to 105
+were off it after routing. They were moved by `flow/pull_far_cells.py`, which
+runs after the restore and knew a fixed cell by its BEL attribute, which the
+placer has removed by then; the eye-scan synchronizers are the far cells that
+it was written for. Commit b7d5e49 makes the pull leave every cell bound above
+strong strength; run again on prompt seed 1 of run Z, the old pull moved 3
+more locked cells and the new one none. The restore stays as a guard.
 
 The clock misses are the engine's own paths, spread out around the locked
 shell. The placer's estimates of `engine_clk` fell from 102.86 to 111.86 MHz
@@ -968,9 +968,41 @@ U with the copied reset added. That flow has not been run in full.
 The shell of displaced seed 1 of run Y (33,478 cells) was written as a lock
 and committed on a branch as commit 7e2d1b3 (commit c4124a6 with the lock
 added, regions on), and `make release` ran from a clean clone of it, with two
-eleven-triplet seeds around the same lock, beside CI.
+eleven-triplet seeds around the same lock, beside two CI runs (load 10 to
+16). Every seed got through placement, and the lock restore found no locked
+cell off its BEL in any of them. The table gives the state when this record
+was written; prompt seed 4 and both eleven-triplet seeds were still routing
+(after 3,667 s, and 3,042 and 3,119 s, with 316, 291 and 409 wires overused),
+so there is no release summary.
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 123.05 | 146.18 | 182.55 | 162.21 | 181.72 | 96.74 | 2,794 | fail: lock check, 103 cells off |
+| prompt | 2 (committed) | 124.30 | 144.13 | 184.06 | 161.68 | 188.29 | 96.81 | 2,578 | fail: lock check, 104 cells off |
+| prompt | 3 | 127.26 | 137.16 | 184.06 | 166.92 | 176.40 | 96.96 | 3,143 | fail: lock check, 105 cells off |
+| prompt | 4 | still routing | | | | | | over 3,667 | - |
+| displaced | 1 | 104.54 FAIL | 139.66 | 175.38 | 164.58 | 191.13 | 101.12 | 2,101 | fail |
+| displaced | 2 (committed) | 102.52 FAIL | 139.70 | 183.55 | 163.67 | 179.76 | 97.90 | 2,009 | fail |
+| displaced | 3 | 110.06 FAIL | 142.27 | 179.12 | 162.95 | 185.19 | 98.68 | 2,030 | fail |
+| displaced | 4 | 105.86 FAIL | 134.19 | 182.18 | 161.37 | 185.32 | 98.18 | 2,036 | fail |
+
+The three routed prompt seeds met every clock around the lock but failed the
+lock check, on the far-cell pull's moves described under candidate 4, which
+commit b7d5e49 stops. All four displaced seeds miss `engine_clk` on one path:
+the network's `token` register, placed at X109 to X114, Y 2 to 4, reaches the
+clock-enable LUT of first-layer weights at X4 to X10 (4.6 to 5.3 ns of
+routing) and from there weights at X45 to X74 (3.7 to 4.3 ns), the path of
+candidate 4's displaced seed 1. The placer's estimates around the lock were
+86 to 94 MHz (prompt) and 72 to 81 MHz (displaced), against 98 to 111 and 92
+to 100 MHz in run Y without it. Candidate 5 is not committed: the displaced
+image does not meet `engine_clk` around it. The `token` fan-out to the weight
+enables of both DSP rows is engine logic, so a copy of it per row would not
+change the shell or its lock; it was not made.
 
 ## What was not run
+
+Run Z's prompt seed 4 and its two eleven-triplet seeds were still routing
+when this record was written, and no run has routed with commit b7d5e49.
 
 The late register of displaced seed 4 of run U was not analysed further. The
 release flow of commit 90fb093 (regions off, engine reset copies in) has not
