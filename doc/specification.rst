@@ -420,6 +420,13 @@ plan's DSP rows between the triplet rows are not used for the network: in row
 displaced image's router could not resolve the congestion there on every seed.
 Each row takes its own registered copy of a register request, so that the
 write selects, weights and read-back of one row load no net that spans both.
+Each hidden neuron, and the output layer, has its own copy of the write and
+clear tokens that time a write at the boundary, all started by the same
+launch, so that the enable of a weight comes from a register beside it. A
+single token register reached the enables of both rows across the die, and
+on every displaced seed of a placement trial with the shell held it was the
+engine's worst path. The unit testbench checks every copy against the token
+in every cycle.
 
 Ports
 ~~~~~

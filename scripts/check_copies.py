@@ -24,6 +24,11 @@ REQUIRED = [
     r"playback\.g_word\[\d+\]\.read_copy\.held",
 ]
 
+# The network's write token, one copy for each hidden neuron and one for
+# the output layer, in the displaced image
+NETWORK_TOKEN = r".*\.g_token_copy\[{}\]\.write_copy"
+NETWORK_GROUPS = 8
+
 # The engine reset synchronizer's first flop, and the number of final-stage
 # copies that it must feed, each a flip-flop of its own. Synthesis and nextpnr
 # name the copies and their nets after different loads, so the copies are
@@ -61,6 +66,7 @@ def main():
     driven = flip_flop_outputs(module)
 
     required = REQUIRED + ([r"engine_shell\.engine\.g_displaced\.network_copy\.held"]
+                           + [NETWORK_TOKEN.format(group) for group in range(NETWORK_GROUPS)]
                            if args.image == "displaced" else [])
     copies = {name: [bit for bit in net["bits"] if isinstance(bit, int)]
               for name, net in netnames.items() if COPY.search(name)}

@@ -212,25 +212,69 @@ module otf_network (
     clear_token <= {clear_token[APPLY_B2-1:0], clear_launch};
   end
 
+  // Each hidden neuron, and the output layer, has its own copy of the write
+  // and clear tokens, started by the same launch. The weights of one neuron
+  // span three blocks of a DSP row, and those of the whole network span
+  // both rows, so a single token register reaches across the die to every
+  // weight's enable. A copy sits next to the weights it enables. The
+  // attribute on each block keeps the copies apart in synthesis, and the
+  // testbench checks that every copy equals the token. The answer is
+  // timed by the output layer's copy, so that in synthesis the token itself
+  // is left without a load.
+  localparam int GROUPS = HIDDEN + 1;
+  logic [APPLY_B2:0] group_token       [GROUPS];
+  logic [APPLY_B2:0] group_clear_token [GROUPS];
+
+  // The registers are declared in each block: the attribute does not keep
+  // apart the elements of one array declared outside it.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_token_copy
+    logic [APPLY_B2:0] write_copy;
+    logic [APPLY_B2:0] clear_copy;
+
+    initial clear_copy = '0;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      if (rst) write_copy <= '0;
+      else     write_copy <= {write_copy[APPLY_B2-1:0], launch};
+
+    (* keep *)
+    always_ff @(posedge clk)
+      clear_copy <= {clear_copy[APPLY_B2-1:0], clear_launch};
+
+    assign group_token[g]       = write_copy;
+    assign group_clear_token[g] = clear_copy;
+  end
+
   // write or clear the weights at their points of use
   always_ff @(posedge clk) begin
     for (int h = 0; h < HIDDEN; h++) begin
       for (int l = 0; l < LAYERS; l++) begin
-        if (clear_token[0]) w1[8 * (LAYERS * h + l) +: 8] <= 8'd0;
-        else if (token[0] && select_w1[LAYERS * h + l]) w1[8 * (LAYERS * h + l) +: 8] <= row_value[row_of(h)][7:0];
+        if (group_clear_token[h][0]) w1[8 * (LAYERS * h + l) +: 8] <= 8'd0;
+        else if (group_token[h][0] && select_w1[LAYERS * h + l])
+          w1[8 * (LAYERS * h + l) +: 8] <= row_value[row_of(h)][7:0];
       end
-      if (clear_token[APPLY_B1]) b1[16 * h +: 16] <= 16'd0;
-      else if (token[APPLY_B1] && select_b1[h]) b1[16 * h +: 16] <= row_value[row_of(h)];
+      if (group_clear_token[h][APPLY_B1]) b1[16 * h +: 16] <= 16'd0;
+      else if (group_token[h][APPLY_B1] && select_b1[h]) b1[16 * h +: 16] <= row_value[row_of(h)];
     end
     for (int k = 0; k < OUTPUTS; k++) begin
       for (int h = 0; h < HIDDEN; h++) begin
-        if (clear_token[APPLY_W2]) w2[8 * (HIDDEN * k + h) +: 8] <= 8'd0;
-        else if (token[APPLY_W2] && select_w2[HIDDEN * k + h]) w2[8 * (HIDDEN * k + h) +: 8] <= row_value[1][7:0];
+        if (group_clear_token[HIDDEN][APPLY_W2]) w2[8 * (HIDDEN * k + h) +: 8] <= 8'd0;
+        else if (group_token[HIDDEN][APPLY_W2] && select_w2[HIDDEN * k + h])
+          w2[8 * (HIDDEN * k + h) +: 8] <= row_value[1][7:0];
       end
-      if (clear_token[APPLY_B2]) b2[16 * k +: 16] <= 16'd0;
-      else if (token[APPLY_B2] && select_b2[k]) b2[16 * k +: 16] <= row_value[1];
+      if (group_clear_token[HIDDEN][APPLY_B2]) b2[16 * k +: 16] <= 16'd0;
+      else if (group_token[HIDDEN][APPLY_B2] && select_b2[k]) b2[16 * k +: 16] <= row_value[1];
     end
   end
+
+`ifndef SYNTHESIS
+  // The copies are the token, cycle by cycle
+  always @(posedge clk)
+    for (int g = 0; g < GROUPS; g++)
+      if (group_token[g] !== token || group_clear_token[g] !== clear_token)
+        $error("otf_network: token copy %0d differs from the token", g);
+`endif
 
   // Read back in three stages: a weight of each block of four, a word of
   // each neuron, then the word itself. The first stage sits next to the
@@ -261,7 +305,7 @@ module otf_network (
   end
 
   always_ff @(posedge clk) begin
-    reg_ack <= token[APPLY_B2] && !rst;
+    reg_ack <= group_token[HIDDEN][APPLY_B2] && !rst;
     reg_err <= request_err;
     reg_rdata <= request_we || request_err ? 32'd0 : {16'd0, read_value};
   end
