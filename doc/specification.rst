@@ -418,15 +418,18 @@ holds the four products of one sum, so that its adder can sit beside it. The
 plan's DSP rows between the triplet rows are not used for the network: in row
 58 it sat across the hit fan-out between triplet rows 46 and 70, and the
 displaced image's router could not resolve the congestion there on every seed.
-Each row takes its own registered copy of a register request, so that the
-write selects, weights and read-back of one row load no net that spans both.
-Each hidden neuron, and the output layer, has its own copy of the write and
-clear tokens that time a write at the boundary, all started by the same
-launch, so that the enable of a weight comes from a register beside it. A
-single token register reached the enables of both rows across the die, and
-on every displaced seed of a placement trial with the shell held it was the
-engine's worst path. The unit testbench checks every copy against the token
-in every cycle.
+Each hidden neuron, and the output layer, takes its own registered copy of a
+register request (write flag, kind, row, column and value) and its own copy
+of the write and clear tokens that time a write at the boundary, all
+started by the same launch, so that the selects, the value and the enable
+of a weight come from registers beside it. The read-back picks a word in
+each neuron, then in each DSP row, with a copy of the row and kind per row,
+then the word itself, four register stages that end at least three cycles
+before the answer. A copy per row, and a single token, reached across the
+die: the weights of one row span its width, and on every displaced seed of
+placement trials with the shell held these were the engine's worst paths.
+The unit testbench checks every copy against the request and the token in
+every cycle.
 
 Ports
 ~~~~~

@@ -24,10 +24,13 @@ REQUIRED = [
     r"playback\.g_word\[\d+\]\.read_copy\.held",
 ]
 
-# The network's write token, one copy for each hidden neuron and one for
-# the output layer, in the displaced image
-NETWORK_TOKEN = r".*\.g_token_copy\[{}\]\.write_copy"
+# The network's write token and request, one copy of each for each hidden
+# neuron and one for the output layer, and the read-back select of each
+# multiplier row, in the displaced image
+NETWORK_COPIES = [r".*\.g_token_copy\[{}\]\.write_copy", r".*\.g_request_copy\[{}\]\.copy_value",
+                  r".*\.g_request_copy\[{}\]\.copy_column"]
 NETWORK_GROUPS = 8
+NETWORK_READ = [r".*\.g_read_copy\[0\]\.copy_neuron", r".*\.g_read_copy\[1\]\.copy_neuron"]
 
 # The engine reset synchronizer's first flop, and the number of final-stage
 # copies that it must feed, each a flip-flop of its own. Synthesis and nextpnr
@@ -66,7 +69,8 @@ def main():
     driven = flip_flop_outputs(module)
 
     required = REQUIRED + ([r"engine_shell\.engine\.g_displaced\.network_copy\.held"]
-                           + [NETWORK_TOKEN.format(group) for group in range(NETWORK_GROUPS)]
+                           + [copy.format(group) for copy in NETWORK_COPIES for group in range(NETWORK_GROUPS)]
+                           + NETWORK_READ
                            if args.image == "displaced" else [])
     copies = {name: [bit for bit in net["bits"] if isinstance(bit, int)]
               for name, net in netnames.items() if COPY.search(name)}

@@ -95,13 +95,19 @@ module otf_network (
   logic              clear_launch;
   logic [APPLY_B2:0] clear_token;
 
-  // Request fields, one copy for each multiplier row
+  // Request fields, one copy for each hidden neuron and one for the output
+  // layer (group HIDDEN)
+  localparam int GROUPS = HIDDEN + 1;
+  logic        write_valid  [GROUPS];
+  logic [1:0]  write_kind   [GROUPS];
+  logic [2:0]  group_row    [GROUPS];
+  logic [3:0]  group_column [GROUPS];
+  logic [15:0] group_value  [GROUPS];
+
+  // Read-back selects, one copy for each multiplier row
   localparam int ROWS = 2;
-  logic       write_valid [ROWS];
-  logic [1:0] write_kind  [ROWS];
-  logic [2:0] row_row     [ROWS];
-  logic [3:0] row_column  [ROWS];
-  logic [15:0] row_value  [ROWS];
+  logic        read_second [ROWS];
+  logic [2:0]  read_neuron [ROWS];
 
   // One-hot write selects, decoded a cycle after the request is taken
   logic [HIDDEN*LAYERS-1:0]  select_w1;
@@ -161,26 +167,51 @@ module otf_network (
     end
   end
 
-  // Give each row its own copy of the request, so that the selects, weights
-  // and read-back of one row load no net that reaches into the other. The
-  // attribute on the block keeps the copies apart in synthesis.
-  for (genvar r = 0; r < ROWS; r++) begin : g_row_request
+  // Give each hidden neuron and the output layer its own copy of the
+  // request, so that the selects, weights and read-back of one group load no
+  // net that reaches into another. The weights of one row span the width of
+  // the die, so a copy per row still crossed it. The registers are declared
+  // in each block: the attribute keeps them apart in synthesis, where it does
+  // not keep apart the elements of one array declared outside the blocks.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_request_copy
+    logic        copy_valid;
+    logic [1:0]  copy_kind;
+    logic [2:0]  copy_row;
+    logic [3:0]  copy_column;
+    logic [15:0] copy_value;
+
     (* keep *)
     always_ff @(posedge clk)
       if (reg_req) begin
-        write_valid[r] <= writing;
-        write_kind[r]  <= kind;
-        row_row[r]     <= row;
-        row_column[r]  <= column;
-        row_value[r]   <= reg_wdata[15:0];
+        copy_valid  <= writing;
+        copy_kind   <= kind;
+        copy_row    <= row;
+        copy_column <= column;
+        copy_value  <= reg_wdata[15:0];
       end
+
+    assign write_valid[g]  = copy_valid;
+    assign write_kind[g]   = copy_kind;
+    assign group_row[g]    = copy_row;
+    assign group_column[g] = copy_column;
+    assign group_value[g]  = copy_value;
   end
 
-  // Neurons 0 to 3 sit in the first row, the rest and the output layer in
-  // the second
-  function automatic int row_of(input int neuron);
-    return neuron < 4 ? 0 : 1;
-  endfunction
+  // The read-back picks a neuron's word in each row, then the row
+  for (genvar r = 0; r < ROWS; r++) begin : g_read_copy
+    logic       copy_second;
+    logic [2:0] copy_neuron;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      if (reg_req) begin
+        copy_second <= kind[1];
+        copy_neuron <= row;
+      end
+
+    assign read_second[r] = copy_second;
+    assign read_neuron[r] = copy_neuron;
+  end
 
   // Decode the one-hot selects a cycle after the request, from registers
   // that hold it. The first weight is written two cycles after the
@@ -188,15 +219,15 @@ module otf_network (
   always_ff @(posedge clk) begin
     for (int h = 0; h < HIDDEN; h++) begin
       for (int l = 0; l < LAYERS; l++)
-        select_w1[LAYERS * h + l] <= write_valid[row_of(h)] && write_kind[row_of(h)] == KIND_W1 &&
-                                     row_row[row_of(h)] == 3'(h) && row_column[row_of(h)] == 4'(l);
-      select_b1[h] <= write_valid[row_of(h)] && write_kind[row_of(h)] == KIND_B1 && row_row[row_of(h)] == 3'(h);
+        select_w1[LAYERS * h + l] <= write_valid[h] && write_kind[h] == KIND_W1 &&
+                                     group_row[h] == 3'(h) && group_column[h] == 4'(l);
+      select_b1[h] <= write_valid[h] && write_kind[h] == KIND_B1 && group_row[h] == 3'(h);
     end
     for (int k = 0; k < OUTPUTS; k++) begin
       for (int h = 0; h < HIDDEN; h++)
-        select_w2[HIDDEN * k + h] <= write_valid[1] && write_kind[1] == KIND_W2 && row_row[1] == 3'(k) &&
-                                     row_column[1] == 4'(h);
-      select_b2[k] <= write_valid[1] && write_kind[1] == KIND_B2 && row_row[1] == 3'(k);
+        select_w2[HIDDEN * k + h] <= write_valid[HIDDEN] && write_kind[HIDDEN] == KIND_W2 &&
+                                     group_row[HIDDEN] == 3'(k) && group_column[HIDDEN] == 4'(h);
+      select_b2[k] <= write_valid[HIDDEN] && write_kind[HIDDEN] == KIND_B2 && group_row[HIDDEN] == 3'(k);
     end
   end
 
@@ -221,7 +252,6 @@ module otf_network (
   // testbench checks that every copy equals the token. The answer is
   // timed by the output layer's copy, so that in synthesis the token itself
   // is left without a load.
-  localparam int GROUPS = HIDDEN + 1;
   logic [APPLY_B2:0] group_token       [GROUPS];
   logic [APPLY_B2:0] group_clear_token [GROUPS];
 
@@ -252,23 +282,30 @@ module otf_network (
       for (int l = 0; l < LAYERS; l++) begin
         if (group_clear_token[h][0]) w1[8 * (LAYERS * h + l) +: 8] <= 8'd0;
         else if (group_token[h][0] && select_w1[LAYERS * h + l])
-          w1[8 * (LAYERS * h + l) +: 8] <= row_value[row_of(h)][7:0];
+          w1[8 * (LAYERS * h + l) +: 8] <= group_value[h][7:0];
       end
       if (group_clear_token[h][APPLY_B1]) b1[16 * h +: 16] <= 16'd0;
-      else if (group_token[h][APPLY_B1] && select_b1[h]) b1[16 * h +: 16] <= row_value[row_of(h)];
+      else if (group_token[h][APPLY_B1] && select_b1[h]) b1[16 * h +: 16] <= group_value[h];
     end
     for (int k = 0; k < OUTPUTS; k++) begin
       for (int h = 0; h < HIDDEN; h++) begin
         if (group_clear_token[HIDDEN][APPLY_W2]) w2[8 * (HIDDEN * k + h) +: 8] <= 8'd0;
         else if (group_token[HIDDEN][APPLY_W2] && select_w2[HIDDEN * k + h])
-          w2[8 * (HIDDEN * k + h) +: 8] <= row_value[1][7:0];
+          w2[8 * (HIDDEN * k + h) +: 8] <= group_value[HIDDEN][7:0];
       end
       if (group_clear_token[HIDDEN][APPLY_B2]) b2[16 * k +: 16] <= 16'd0;
-      else if (group_token[HIDDEN][APPLY_B2] && select_b2[k]) b2[16 * k +: 16] <= row_value[1];
+      else if (group_token[HIDDEN][APPLY_B2] && select_b2[k]) b2[16 * k +: 16] <= group_value[HIDDEN];
     end
   end
 
 `ifndef SYNTHESIS
+  // The request copies hold the request, and the read copies its row and kind
+  always @(posedge clk)
+    for (int g = 0; g < GROUPS; g++)
+      if (group_row[g] !== request_row || write_kind[g][1] !== request_second
+          || (g < ROWS && (read_neuron[g] !== request_row || read_second[g] !== request_second)))
+        $error("otf_network: request copy %0d differs from the request", g);
+
   // The copies are the token, cycle by cycle
   always @(posedge clk)
     for (int g = 0; g < GROUPS; g++)
@@ -276,32 +313,39 @@ module otf_network (
         $error("otf_network: token copy %0d differs from the token", g);
 `endif
 
-  // Read back in three stages: a weight of each block of four, a word of
-  // each neuron, then the word itself. The first stage sits next to the
-  // weights, so that only the select bits cross the die.
-  logic [8*3*HIDDEN-1:0]   read_group;
-  logic [8*2*OUTPUTS-1:0]  read_output;
+  // Read back in four stages: a weight of each block of four, a word of
+  // each neuron, a word of each row, then the word itself. The first stages
+  // sit next to the weights, so that only the select bits cross the die.
+  // The answer comes at least three cycles after the last stage.
+  logic [8*3*HIDDEN-1:0]    read_group;
+  logic [8*2*OUTPUTS-1:0]   read_output;
   logic [16*(HIDDEN+1)-1:0] read_row;
-  logic [15:0]             read_value;
+  logic [15:0]              read_half [ROWS];
+  logic [15:0]              read_value;
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < HIDDEN; h++)
       for (int g = 0; g < 3; g++)
-        read_group[8 * (3 * h + g) +: 8] <= w1[8 * (LAYERS * h + 4 * g + int'(row_column[row_of(h)][1:0])) +: 8];
+        read_group[8 * (3 * h + g) +: 8] <= w1[8 * (LAYERS * h + 4 * g + int'(group_column[h][1:0])) +: 8];
     for (int k = 0; k < OUTPUTS; k++)
       for (int part = 0; part < 2; part++)
-        if (4 * part + int'(row_column[1][1:0]) < HIDDEN)
-          read_output[8 * (2 * k + part) +: 8] <= w2[8 * (HIDDEN * k + 4 * part + int'(row_column[1][1:0])) +: 8];
+        if (4 * part + int'(group_column[HIDDEN][1:0]) < HIDDEN)
+          read_output[8 * (2 * k + part) +: 8] <= w2[8 * (HIDDEN * k + 4 * part + int'(group_column[HIDDEN][1:0])) +: 8];
         else
           read_output[8 * (2 * k + part) +: 8] <= 8'd0;
 
     for (int h = 0; h < HIDDEN; h++)
-      read_row[16 * h +: 16] <= row_column[row_of(h)] == 4'd12 ? b1[16 * h +: 16] :
-                                {8'd0, read_group[8 * (3 * h + int'(row_column[row_of(h)][3:2])) +: 8]};
-    read_row[16 * HIDDEN +: 16] <= row_column[1][2:0] == 3'd7 ? b2[16 * int'(row_row[1][0]) +: 16] :
-                                   {8'd0, read_output[8 * (2 * int'(row_row[1][0]) + int'(row_column[1][2])) +: 8]};
+      read_row[16 * h +: 16] <= group_column[h] == 4'd12 ? b1[16 * h +: 16] :
+                                {8'd0, read_group[8 * (3 * h + int'(group_column[h][3:2])) +: 8]};
+    read_row[16 * HIDDEN +: 16] <= group_column[HIDDEN][2:0] == 3'd7 ? b2[16 * int'(group_row[HIDDEN][0]) +: 16] :
+                                   {8'd0, read_output[8 * (2 * int'(group_row[HIDDEN][0]) +
+                                                           int'(group_column[HIDDEN][2])) +: 8]};
 
-    read_value <= read_row[16 * (request_second ? HIDDEN : int'(request_row)) +: 16];
+    // Neurons 0 to 3 sit in the first row, the rest and the output layer in
+    // the second
+    read_half[0] <= read_row[16 * int'(read_neuron[0][1:0]) +: 16];
+    read_half[1] <= read_row[16 * (read_second[1] ? HIDDEN : int'(read_neuron[1])) +: 16];
+    read_value   <= request_second || request_row > 3'd3 ? read_half[1] : read_half[0];
   end
 
   always_ff @(posedge clk) begin
