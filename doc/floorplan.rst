@@ -210,7 +210,11 @@ every clock with it, but the committed displaced seed 2 missed, and the
 eleven-triplet image did not get through the static placer's legaliser in 73
 minutes (``runs/pnr-closure.md``, runs W and Y). A lock taken with the regions
 on holds the shell cells at their BELs, so an image placed around it does not
-need the switch.
+need the switch. Such a lock (candidate 6, from displaced seed 1 of run AA)
+held both ten-triplet images in release run AC, but the compact shell fills
+rows 0 to 39, the rows of the network's DSP rows: network cells ended among
+the triplets, and no eleven-triplet seed met ``engine_clk`` around it
+(``runs/pnr-closure.md``, runs AB and AC).
 
 Why the units sit where they do
 -------------------------------

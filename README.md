@@ -117,17 +117,35 @@ cells moved after placement by the far-cell pull, which since commit b7d5e49
 leaves them alone. With the regions
 and the reset copies (release run Y, commit 5c936a4) all four prompt seeds
 and displaced seeds 1 and 3 met every clock, but the committed displaced seed
-2 missed, so that release failed. The release flow of the current commit
-(regions off, reset copies in) has not been run in full, so the closure
-figures below stay those of run U. The eleven-triplet image routed for the
-first time, without the regions, and misses `engine_clk` by 0.1 to 0.15 ns.
+2 missed, so that release failed. The eleven-triplet image routed for the
+first time, without the regions, and missed `engine_clk` by 0.1 to 0.15 ns.
 
-The two images do not yet close around one shell placement. The
-million-crossing runs passed again on the RTL of commit 64eacf6; coverage, the
-100,000-crossing runs and the netlist smoke test ran on the RTL of commit
-f1718cf and were not run again. The engine reset's copies (commit 5c936a4)
-were checked by the unit, netlist unit and top-level testbenches of CI only. Every figure below names the run record
-or commit it comes from. Records are in `runs/`.
+Commits 55d813c and 9a36f65 give the network a copy of its write and clear
+tokens and of each register request for each hidden
+neuron and the output layer, and a row stage in its read-back. The request
+copies per row of commit 76db689 had been merged into one register in
+synthesis, because the keep attribute does not hold apart elements of an
+array declared outside the generate blocks; the copy check now requires
+every network copy. Lock candidate 6, the shell of displaced seed 1 of run
+AA (commit 4d4b793, regions on), held both ten-triplet images: `make
+release` of commit 9a36f65 with the candidate added (release run AC, branch
+commit abd945d) passed, with prompt seeds 2 (committed), 3 and 4 and
+displaced seeds 1 and 2 (committed) meeting every clock, hold and every
+check, and every locked cell at its BEL. The eleven-triplet image did not
+meet `engine_clk` around it (73.70 to 93.76 MHz), so the candidate is not
+committed and the main line builds without a lock.
+
+`make release` of commit 9a36f65 itself, without a lock and with the regions
+off, has not been run in full, so the closure figures below for the lock-free
+flow stay those of run U (commit 8102d43). With the regions on and no lock,
+displaced seeds 1 and 3 of commit 9a36f65 met every clock (run AD).
+
+The million-crossing runs passed on the RTL of commit 64eacf6, and coverage
+(97.1 % of lines) and the netlist smoke test passed on the RTL of commit
+55d813c; the network change of commit 9a36f65 was checked by its unit
+testbench and CI only, and the 100,000-crossing runs last ran on the RTL of
+commit f1718cf. Every figure below names the run record or commit it comes
+from. Records are in `runs/`.
 
 ### Met
 
@@ -135,6 +153,7 @@ or commit it comes from. Records are in `runs/`.
 | --- | --- | --- |
 | Timing closure of the prompt image | all four seeds of release run U meet every clock and pass every check of `make pnr` (hold, crossings, crossing sites, register copies, multiplier constants): `engine_clk` 125.90, 132.75 (committed seed 2), 125.25 and 127.19 MHz at 120 MHz, `osc_clk` 134.75 MHz or more at 125 MHz, word clocks 143.82 MHz or more at 140.02 MHz, `usb_clk` 98.00 MHz or more at 60 MHz; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, run U, commit 8102d43 |
 | Timing closure of the displaced image | seeds 1 and 2 (committed) of release run U meet every clock and pass every check: `engine_clk` 125.72 and 121.61 MHz, `osc_clk` 129.57 MHz or more, word clocks 157.68 MHz or more, `usb_clk` 104.66 MHz or more; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, run U, commit 8102d43 |
+| Both ten-triplet images around one shell placement | with lock candidate 6 (33,478 shell cells) every locked cell at its BEL on every passing seed; prompt seeds 2 (committed), 3 and 4 meet every clock (`engine_clk` 123.18, 128.17 and 123.53 MHz) and displaced seeds 1 and 2 (committed) (120.02 and 120.66 MHz), worst hold 0.317 ns; `make release` passes and both bitstreams pack. The candidate is not committed, because the eleven-triplet trial misses (Open) | `make release`, `runs/pnr-closure.md`, release run AC, branch commit abd945d (commit 9a36f65 with the candidate) |
 | Every seed routed | all eight seeds of run U finish routing, the prompt seeds in 1,685 to 1,969 s and the displaced seeds in 1,580 to 2,220 s, against the 7,200 s time-out | `runs/pnr-closure.md`, run U |
 | Bitstreams | the committed seed 2 of each image packs | `make release`, run U |
 | Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every passing seed of the release run; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md` |
@@ -146,13 +165,13 @@ or commit it comes from. Records are in `runs/`.
 | Top-level scenarios in CI | both images: short, ghost, three-candidate, link and output resets, readout at and beyond the trigger-rule limit with every accept shipped byte for byte or counted and flagged on the next event, each domain reset with an access in the first cycle after its release, playback, the orbit wrap in the displaced image, the network bit for bit, and clock loss and a link held down with their restarts aimed at engine-release slots 0, 1 and 2 and both output phases | `make top-ci`, `make top-displaced`, CI |
 | Backplane capture against the engine clock's insertion | BX 0, every accept's crossing and 574.053 ns on the pins unchanged for insertions of 0 to 8 ns and with the capture on either side of an engine edge, through two resets each; opening the PLL feedback is seen to fail | `make top-backplane`, CI |
 | Latency on the pins | 574.053 ns (22.96 crossings, limit 24) in every frame of every scenario at L = 23, equal in both images; the recovery cases write L = 20 and keep 499.053 ns | `make top-ci`, `make top-displaced` |
-| Line coverage | 2,695 of 2,777 RTL lines (97.0 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, RTL of commit f1718cf |
-| Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 334 and 336 single control sets folded, equal to the model at 574.053 ns | `make netlist`, `runs/netlist-smoke.md`, RTL of commit f1718cf |
+| Line coverage | 2,724 of 2,806 RTL lines (97.1 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, commit 55d813c |
+| Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 334 and 336 single control sets folded, equal to the model at 574.053 ns | `make netlist`, `runs/netlist-smoke.md`, commit 55d813c |
 | Four-state run | Icarus from power-up: no control output or domain reset is X or Z after its reset, a readout frame is sent | `make fourstate`, CI |
-| Hold on every routed run | worst hold 0.317 ns on `engine_clk`, 0.359 ns or more on the other clocks, on every seed of release runs K, N, P, S, U and Y that routed and met its clocks (0.263 ns or more in runs U and Y); the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
-| Register copies | every copy of the engine bus has flip-flops of its own in the synthesized and routed netlists, and the engine reset's first flop feeds five final-stage flip-flops (run Y); the check fails on the single reset flop of run W | `scripts/check_copies.py`, `runs/pnr-closure.md` |
+| Hold on every routed run | worst hold 0.317 ns on `engine_clk`, 0.359 ns or more on the other clocks, on every seed of release runs K, N, P, S, U, Y, AB and AC and runs AA and AD that routed and met its clocks (0.263 ns or more in runs U, Y, AA and AD); the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
+| Register copies | every copy of the engine bus has flip-flops of its own in the synthesized and routed netlists, the engine reset's first flop feeds five final-stage flip-flops (run Y), and the network has a write token and a request copy of its own for each of its eight groups (runs AC, AD); the check fails on the single reset flop of run W and on a netlist without the network copies | `scripts/check_copies.py`, `runs/pnr-closure.md` |
 | One shell netlist for every image | the shell is synthesized once with the engine as a black box and joined to each image's engine, so all 30,685 shell cells and 12,975 shell nets match by name in both ten-triplet images; a renamed cell fails the check | `make shell-same`, CI |
-| Shell lock loader and check | a lock of 33,469 shell cells, written from one image, binds every cell in both images, and after routing every locked cell sits at its BEL (release run N); the flip-flop pairs are chosen in the netlist so that the packer forms the same clusters in every image | `runs/pnr-closure.md`, `make shell-lock-selftest`, `make pair-flops-selftest`, CI |
+| Shell lock loader and check | a lock of 33,469 shell cells, written from one image, binds every cell in both images, and after routing every locked cell sits at its BEL (release run N; with candidate 6's 33,478 cells and 592 carry feed-in cells on every passing seed of runs AB and AC); the flip-flop pairs are chosen in the netlist so that the packer forms the same clusters in every image | `runs/pnr-closure.md`, `make shell-lock-selftest`, `make pair-flops-selftest`, CI |
 | Synthesis and packing of all four images | prompt 44,331 LUTs (97 % of 45,800), displaced 48,276 (105 %), with ten triplets, before the rewrites of known issue 25 | `make synth`, `make synth-images`, CI |
 | Triplet cells | 3,033 TRELLIS_COMB (was 3,942) and 191.6 to 197.8 MHz alone, outputs equal cycle for cycle to the previous triplet | `runs/triplet-cells.md`, commit 647d534 |
 | Network fit | reproducible from fixed seeds, every start's loss recorded; prompt network pT at 2 to 5 GeV 1.13 of the generated pT (was 1.27) | `runs/report.md`, commit cb5b9cd |
@@ -160,18 +179,18 @@ or commit it comes from. Records are in `runs/`.
 | A million crossings of each image with the readout | 1,000,000 data crossings of each image checked at one frame per 25 ns, 1,029,546 and 1,075,865 frames and 17,144 and 17,916 readout frames equal to the model, accepts at the rule limit, `EVENTS_DROPPED` 0 | `make top-million-readout`, `runs/top-million.md`, commits f1718cf and 64eacf6 |
 | External timing budgets | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 2.12 ns, MDIO read hold 17.6 ns | `doc/budgets.rst`, `runs/budgets.md`, run K seed 2, commit f1718cf |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
-| Units alone at a third over their clock | triplet 191.6, refsel 197.6, sorter 218.9, prep 288.4, network 175.8 MHz at 160 MHz; link receiver 212.95 MHz at 187 MHz; readout 168.15 and 189.04 MHz (commit 2a0c2e1); MAC 182.1 MHz; monitor 194.8 MHz; output link 220.1 MHz | `runs/triplet-cells.md`, `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/readout-ooc.md`, `runs/mac-ooc.md`, `runs/shell-ooc.md` |
-| CI within twenty minutes | `.ci/run` passed in 509 s from a fresh clone of commit 47ce82e with an empty HOME on the otherwise idle 15-core machine; all 8 live planted faults caught | `.ci/run`, commit 47ce82e; the same passed in 873 s from a fresh clone of commit c25f2b6, in 1,250 s from a fresh clone of commit d6f4bae beside ten place-and-route runs, and in 883 s from a fresh clone of commit 123d6ff beside three |
+| Units alone at a third over their clock | triplet 191.6, refsel 197.6, sorter 218.9, prep 288.4, network 174.61 MHz (commit 9a36f65) at 160 MHz; link receiver 212.95 MHz at 187 MHz; readout 168.15 and 189.04 MHz (commit 2a0c2e1); MAC 182.1 MHz; monitor 194.8 MHz; output link 220.1 MHz | `runs/triplet-cells.md`, `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/readout-ooc.md`, `runs/mac-ooc.md`, `runs/shell-ooc.md` |
+| CI within twenty minutes | `.ci/run` passed in 509 s from a fresh clone of commit 47ce82e with an empty HOME on the otherwise idle 15-core machine; all 8 live planted faults caught | `.ci/run`, commit 47ce82e; the same passed in 873 s from a fresh clone of commit c25f2b6, in 1,250 s from a fresh clone of commit d6f4bae beside ten place-and-route runs, in 883 s from a fresh clone of commit 123d6ff beside three, and in 637 s from a fresh clone of commit 9a36f65 beside eleven |
 
 ### Open
 
 | Item | State | Source |
 | --- | --- | --- |
-| All four displaced seeds meeting timing | seeds 3 and 4 of run U miss `engine_clk` at 109.60 MHz and `osc_clk` at 123.21 MHz; with the regions and the reset copies, seeds 2 (committed) and 4 of run Y miss `engine_clk` at 116.75 and 115.42 MHz (known issue 1) | `runs/pnr-closure.md`, runs U and Y |
-| Release of the current commit | the flow of commit 90fb093 (regions off, engine reset copies in) has not been run with `make release`; the closure figures above are those of run U, commit 8102d43 | `runs/pnr-closure.md` |
-| Shell placement lock | not committed. Candidate 1 (prompt seed 2 of run K) left the displaced placer unable to converge, candidate 2 (displaced seed 3 of run K) held all four prompt seeds and one displaced seed, candidate 3 (prompt seed 4 of run S) left no prompt seed able to finish routing, and candidate 4 (displaced seed 1 of run U, run V) missed `engine_clk` on seven seeds and failed the lock check on all eight. Candidate 5 (displaced seed 1 of run Y, with the regions, run Z) held every clock on the three prompt seeds that had routed, which failed the lock check on cells moved by the far-cell pull (fixed since), and all four displaced seeds missed `engine_clk` at 102.52 to 110.06 MHz on the network's `token` fan-out; its eleven-triplet seeds were still routing | `runs/pnr-closure.md`, runs L, N, S, V and Z |
-| Eleventh triplet | with the local constant drivers the image routes inside the time-out (3,827 to 5,054 s on commit 64eacf6) and misses `engine_clk`: 118.29 MHz without a lock, 117.91 and 102.50 MHz around candidate 4. With the shell regions on it did not get through the placer's legaliser in 73 minutes | `runs/pnr-closure.md`, "Eleven triplets routed", run Y |
-| Long runs, coverage and netlist smoke test on the current RTL | the million-crossing runs passed on the RTL of commit 64eacf6; coverage, the 100,000-crossing runs and the netlist smoke test last ran on the RTL of commit f1718cf, and the engine reset's copies were checked by CI only | `runs/top-million.md`, `runs/coverage.md`, `runs/netlist-smoke.md` |
+| All four displaced seeds meeting timing | around candidate 6, seeds 3 and 4 of release run AC miss `engine_clk` at 109.67 and 116.44 MHz on one read-back path of the network, whose last flip-flop the placer put among the triplets; without a lock, seeds 3 and 4 of run U and seeds 2 and 4 of run Y missed (known issue 1) | `runs/pnr-closure.md`, runs U, Y and AC |
+| Release of the current commit | `make release` of commit 9a36f65 without a lock has not been run in full; the lock-free closure figures above are those of run U, commit 8102d43 | `runs/pnr-closure.md` |
+| Shell placement lock | not committed. Candidate 1 (prompt seed 2 of run K) left the displaced placer unable to converge, candidate 2 (displaced seed 3 of run K) held all four prompt seeds and one displaced seed, candidate 3 (prompt seed 4 of run S) left no prompt seed able to finish routing, candidate 4 (displaced seed 1 of run U, run V) missed `engine_clk` on seven seeds, and candidate 5 (displaced seed 1 of run Y, run Z) missed it on every displaced seed. Candidate 6 (displaced seed 1 of run AA) holds both ten-triplet images (release run AC passes), but no eleven-triplet seed meets `engine_clk` around it, so it is not committed | `runs/pnr-closure.md`, runs L, N, S, V, Z, AB and AC |
+| Eleventh triplet | routes inside the time-out and misses `engine_clk`: 118.29 MHz without a lock (commit 64eacf6), 117.91 and 102.50 MHz around candidate 4, and 73.70 to 93.76 MHz around candidate 6 (commits 55d813c and 9a36f65), where the network's read-back, the triplets' hit logic, the bias addition and the reference selection are 0.8 to 3.8 ns late. With the shell regions on and no lock it did not get through the placer's legaliser in 73 minutes. | `runs/pnr-closure.md`, "Eleven triplets routed", runs Y and AC |
+| Long runs, coverage and netlist smoke test on the current RTL | the million-crossing runs passed on the RTL of commit 64eacf6, coverage and the netlist smoke test on commit 55d813c; the network change of commit 9a36f65 was checked by its unit testbench and CI only, and the 100,000-crossing runs last ran on the RTL of commit f1718cf | `runs/top-million.md`, `runs/coverage.md`, `runs/netlist-smoke.md` |
 
 ## Known issues
 
@@ -187,9 +206,15 @@ they pass.
    input copies was late to copy 3 at the right end of DSP row 34 on seed 1,
    and in run Y the same path failed displaced seeds 2 and 4 (3.3 to 3.7 ns
    of routing from copy 0 or 1 to copy 3). The engine reset now has a
-   final-stage copy for the output link's write side (commit 5c936a4), which
-   no release run without the regions has tried; the other two paths are
-   unchanged.
+   final-stage copy for the output link's write side (commit 5c936a4). The
+   MAC path and the subtraction are unchanged: synthesis merges four copies
+   of the subtraction into one however they are written (tried as four
+   spellings of the same difference, and as a module kept apart, which the
+   SystemVerilog frontend flattens before the attribute is seen; its
+   `--best-effort-hierarchy` option kept such a module apart in a small test
+   and was not tried in the flow). Around
+   candidate 6 displaced seeds 3 and 4 of run AC miss on a read-back
+   flip-flop of the network that the placer put at Y66 among the triplets.
 2. Router times depend on the load. Run U shared the machine with the end of
    a router study (load 8 to 12), and runs P, R and S ran beside other runs
    and CI. The tail of a few hundred arcs that stopped displaced seeds in
@@ -304,19 +329,36 @@ they pass.
     which knew a fixed cell by a BEL attribute that the placer removes: 62 to
     105 locked flip-flops ended off their BEL on every seed of runs V and Z.
     Since commit b7d5e49 the pull leaves every cell bound above strong
-    strength; no routed run has used that commit yet. `flow/shell_lock_restore.py`
-    stays as a guard and found nothing to restore in run Z.
+    strength, and in runs AB and AC every locked cell was at its BEL on
+    every seed that met its clocks. `flow/shell_lock_restore.py` stays as a
+    guard and found nothing to restore in run Z.
 30. Around a locked shell the engine places worse than when both move:
     around candidate 4 the placer's `engine_clk` estimates fell by about a
     quarter at 2 to 4 % more wire, with logic of one triplet 50 to 110 tiles
     apart (run V). The shell regions make the shell compact, but with them on
     the eleven-triplet image stalls in the legaliser, and why was not found.
+    Around candidate 6 (runs AB and AC) the estimates fell from 92 to 111
+    MHz to 61 to 94 MHz, and network cells ended at Y45 to Y71 among the
+    triplets: the compact shell fills rows 0 to 39 (23,000 cells), the rows
+    of the network's two DSP rows.
 31. The engine reset's copies are named by synthesis after the loads of the
     nets that they drive, so the crossings table matches those five names
     and a rename in synthesis makes the crossing check fail (as it did in run
     Y before its row was added); the copy check finds them by their data
     input instead.
-32. Around candidate 5 every displaced seed missed on the network's `token`
-    register, placed in the top-right corner, reaching the weight-load enables
-    at the left edge (run Z); the same path failed candidate 4's displaced
-    seed 1. The token is engine logic and was not changed.
+32. The keep attribute on an `always_ff` block holds its flip-flops apart in
+    synthesis only when the variable is declared in the same generate
+    block. The network's per-row request copies (commit 76db689) were
+    declared outside and had been one register since; commits 55d813c and
+    9a36f65 declare the token and request copies in their blocks, and
+    `scripts/check_copies.py` requires each network copy by name. A copy
+    added elsewhere without a row in that check is not guarded.
+33. Prompt seed 1 misses `engine_clk` by 0.05 ns around candidate 6 (runs
+    AB and AC) on the playback's read request, nine LUTs from the engine
+    shell's count copy to the read address of a playback block RAM. It is
+    shell logic, so a fix changes the lock; the other three prompt seeds meet
+    it.
+34. Around candidate 6 no eleven-triplet seed meets `engine_clk` (73.70 to
+    93.76 MHz): the eleventh triplet and the network do not find room near
+    their loads beside the compact shell. A lock taken from an eleven-triplet
+    placement has not been tried.

@@ -218,3 +218,15 @@ and route jobs ran beside it. The fifteen small testbenches took 3 minutes,
 the two prompt builds of `tb_top` 4 minutes, the twelve prompt runs three at
 a time 8 minutes, the displaced build 2 minutes and the six displaced runs 5
 minutes. The merge, the report and the self-test take seconds.
+
+## Commit 55d813c
+
+`make coverage COV_JOBS=3` ran on commit 55d813c (the network's token
+copies) from an empty build folder on a new machine, beside four
+place-and-route runs and the netlist smoke test, and passed in 1,745 s. All
+RTL: 2,724 of 2,806 lines (97.1 %), 8,577 of 9,277 branches. The network
+file reaches 157 of 184 lines; its unreached lines are again only those of
+`multiplier_site`, which the synthesis branch alone calls, and the other
+files' unreached lines are those listed above. No line of the token copies'
+check, a process compiled for simulation only, is listed as unreached.
+Commit 9a36f65 changed the network again and was not measured.

@@ -119,10 +119,10 @@ table). Its place-and-route run had not finished when this record was written.
 `make network-ooc` synthesizes `otf_network` alone and places and routes it
 at 160 MHz with the static placer on seed 1, like the other units. The final
 version meets 160 MHz, and seed 2 of the same netlist, run by hand with the
-same flags, gave 176.71 MHz:
+same flags, gave 176.71 MHz (run 6). Commit 9a36f65 (run 8) gives:
 
-    check_fmax: network: clock clk 175.78 MHz meets 160.00 MHz
-    check_fmax: network: MULT18X18D 98, TRELLIS_COMB 4786, TRELLIS_FF 2774
+    check_fmax: network: clock clk 174.61 MHz meets 160.00 MHz
+    check_fmax: network: MULT18X18D 98, TRELLIS_COMB 4897, TRELLIS_FF 3038
 
 | Run | Version | Fmax (MHz) | LUT4 | CCU2C | FF | MULT18X18D | Verdict |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -131,7 +131,9 @@ same flags, gave 176.71 MHz:
 | 3 | blocks placed by BEL, input register copies merged by Yosys | 136.97 | 3742 | 419 | 2340 | 98 | fail |
 | 4 | four kept copies of the input register | 139.68 | 3742 | 419 | 2664 | 98 | fail |
 | 5 | candidates one per cycle from the sorter, empty layers cleared by reset | 164.77 | 3686 | 419 | 2574 | 98 | pass, 0.18 ns margin |
-| 6 | read-back in three stages (final) | 175.78 | 3762 | 419 | 2774 | 98 | pass |
+| 6 | read-back in three stages | 175.78 | 3762 | 419 | 2774 | 98 | pass |
+| 7 | a write and clear token per neuron and for the output layer (commit 55d813c) | 169.64 | not kept | not kept | 2818 | 98 | pass |
+| 8 | a request copy per neuron and for the output layer, read-back in four stages (commit 9a36f65) | 174.61 | 3873 | 419 | 3038 | 98 | pass |
 
 Yosys maps every product to one MULT18X18D, but it leaves the product register
 in the fabric, so in run 1 one cycle held the route to the block, the multiply

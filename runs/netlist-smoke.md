@@ -289,3 +289,18 @@ here, as with the constant-data rewrite. This holds for the monitor's
 netlist of `make synth` with its default timers was not simulated. Neither
 were the eleven-triplet images, nor the reset, readout, bus, clock-loss and
 backplane scenarios.
+
+## Commit 55d813c: the network's token copies
+
+`make netlist` ran on commit 55d813c from an empty build folder on a new
+machine, beside four place-and-route runs. Both images matched the model:
+
+| Image | Flip-flops | Folded single control sets | Frames checked | Latency | In all |
+| --- | --- | --- | --- | --- | --- |
+| prompt | 53,368 | 334 | 355 of 12,229 crossings | 574.053 ns in every frame | 1,079 s |
+| displaced | 56,758 | 336 | 346 of 14,023 crossings | 574.053 ns in every frame | 1,175 s |
+
+The constant-data rewrite fed 20 flip-flops of each image from their clock
+enable and left the same three shell flip-flops as before. Commit 9a36f65
+changed the network again (a request copy per neuron and a row stage in the
+read-back); its netlist was not simulated.

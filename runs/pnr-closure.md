@@ -190,7 +190,7 @@ table copy.
 ## Round F, commit 6f0eca4: MAC verdict, readout queue, lock hold, table kind decode
 
 Seeds 1 to 4 of both images with the floorplan, side by side, with
-`--timing-allow-fail`, beside helper simulations that kept the load at 15 to
+`--timing-allow-fail`, beside other simulations that kept the load at 15 to
 20. Every seed finished routing: the prompt seeds in 817 to 940 s and the
 displaced seeds in 2,168 to 2,828 s of routing, where round E's displaced
 seeds still had 72,000 to 80,000 arcs left at 1,800 s. Hold is met on every
@@ -998,6 +998,175 @@ to 100 MHz in run Y without it. Candidate 5 is not committed: the displaced
 image does not meet `engine_clk` around it. The `token` fan-out to the weight
 enables of both DSP rows is engine logic, so a copy of it per row would not
 change the shell or its lock; it was not made.
+
+## Run AA, commit 4d4b793: regions on, the source of lock candidate 6
+
+Four seeds of commit 4d4b793 were placed and routed with `make pnr-seeds
+LOGIC_REGIONS=1 PNR_EXTRA=--timing-allow-fail`, displaced seeds 1 and 3
+(the two that met every clock in run Y) and prompt seeds 3 and 4, without a
+lock, on a new machine with an empty build folder. For their first half
+hour two netlist simulations and coverage ran beside them (load about 11).
+Every check of `make pnr` passed on all four.
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| displaced | 1 | 121.73 | 146.46 | 173.07 | 162.81 | 188.18 | 98.77 | 0.263 | 1,340 |
+| displaced | 3 | 120.29 | 144.86 | 172.50 | 150.33 | 162.58 | 99.65 | 0.263 | 1,310 |
+| prompt | 3 | 130.87 | 153.12 | 186.85 | 165.48 | 188.64 | 101.39 | 0.317 | 1,434 |
+| prompt | 4 | 136.89 | 142.27 | 179.40 | 169.87 | 190.51 | 98.91 | 0.317 | 2,470 |
+
+The prompt seeds repeat run Y to the hundredth of a MHz; the displaced seeds
+come within 1.4 MHz of it (commit b7d5e49 changed the far-cell pull in
+between). The placer's estimates of `engine_clk` were 92 to 111 MHz. In the
+displaced seeds 23,000 of the 33,478 shell cells sit in rows 0 to 39 and
+1,550 to 1,560 in rows 50 to 89 (the output link's strip and the I/O
+registers).
+
+## Release run AB, commit 55d813c with lock candidate 6
+
+Commit 55d813c gives each hidden neuron and the output layer its own copy of
+the network's write and clear tokens (the path that failed every displaced
+seed of run Z). The shell of displaced seed 1 of run AA (33,478 cells) was
+written as lock candidate 6 and committed on a branch on top of it, and
+`make release` ran from a clean clone, beside two eleven-triplet seeds
+around the same lock (ten place-and-route runs, load 10 to 11). The release summary failed,
+because no displaced seed passed. The lock
+loader bound all 33,478 cells in every seed, and the lock check passed on
+the three seeds that met their clocks (every locked cell at its BEL, 592
+carry feed-in cells in place): commit b7d5e49 holds. Prompt seed 4 took
+3,466 s to route.
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 119.29 FAIL | 141.04 | 171.17 | 167.45 | 178.99 | 99.78 | - | 1,639 | fail |
+| prompt | 2 (committed) | 123.18 | 135.15 | 179.12 | 154.46 | 178.51 | 94.98 | 0.317 | 1,533 | pass |
+| prompt | 3 | 128.17 | 142.39 | 179.15 | 168.10 | 178.48 | 98.41 | 0.317 | 1,662 | pass |
+| prompt | 4 | 123.53 | 140.29 | 172.32 | 156.35 | 173.82 | 95.42 | 0.317 | 3,466 | pass |
+| displaced | 1 | 118.11 FAIL | 139.04 | 176.30 | 163.40 | 179.79 | 96.45 | - | 1,325 | fail |
+| displaced | 2 (committed) | 96.97 FAIL | 145.29 | 177.87 | 161.73 | 187.09 | 97.77 | - | 1,244 | fail |
+| displaced | 3 | 98.09 FAIL | 140.43 | 177.40 | 161.73 | 187.41 | 97.58 | - | 1,429 | fail |
+| displaced | 4 | 104.00 FAIL | 140.83 | 166.83 | 161.68 | 182.22 | 96.23 | - | 1,308 | fail |
+
+The eleven-triplet seeds are given under run AC below.
+
+The token copies removed run Z's path. Every displaced seed, and both
+eleven-triplet seeds, now missed on the network's other register paths: the
+read-back `read_value` and `read_row` (1.0 to 5.2 ns late) and the write
+selects `select_w1` and `select_w2`, each reached from `request_row` or
+`row_column[0]` through two to three LUTs spread over X2 to X116 and Y3 to
+Y67. The synthesized netlist showed the cause: the per-row request copies of
+commit 76db689 had never existed. `row_row[0]` and `request_row` were one
+register, `write_kind[0]` shared flip-flops with `request_second`, and no
+`row_column[1]` or `row_value[1]` flip-flop was left, because the keep
+attribute on an `always_ff` block does not hold apart elements of an array
+declared outside the generate block (the engine's hit fan-out already
+declares its copies inside each block for this reason). In the
+eleven-triplet seeds the 112 bias flip-flops `b1`, loaded from that one
+request register, sat at Y48 to Y89, and the bias addition into
+`activation` was 2.4 to 2.7 ns late. Below the network paths the endpoint
+lists show the feature subtraction into the input copies (up to 0.47 ns
+late), the bias addition, the triplets' `inside_q` and `same_sign_q` (0.4
+ns, and 0.6 to 1.5 ns with eleven triplets) and `u_refsel.lane_code` (0.2
+ns, 1.0 ns with eleven triplets). Prompt seed 1 missed on a shell path, the
+playback's read request (`count_copy` to `accept`, `read_pending`, the
+strobe copy and the read address of word 2 into its block RAM, nine LUTs),
+which the lock holds in place and which met on seeds 2 and 3. The placer's
+estimates of `engine_clk` were 86 to 94 MHz (prompt) and 63 to 74 MHz
+(displaced) around the lock, against 92 to 111 MHz in run AA without it.
+
+Commit 9a36f65 declares one request copy for each hidden neuron and the
+output layer inside its own block, decodes each group's selects and loads
+its weights and bias from that copy, and adds a per-row stage to the
+read-back, which ends three cycles before the answer.
+
+## Release run AC, commit 9a36f65 with lock candidate 6
+
+Commit 9a36f65 with candidate 6 added (branch commit abd945d, not on the
+main line) was built with `make release` from a clean clone, beside two and
+then four eleven-triplet seeds around the same lock and two displaced seeds
+of run AD (ten to twelve place-and-route runs, load 10 to 12). The prompt
+netlist is that of run AB (the network is not in it), and its seeds repeat
+run AB's figures. The release summary passed: the committed seed 2 and two
+other seeds of each image met every clock, hold and every check, the lock
+check found all 33,478 locked cells at their BEL on every passing seed, and
+both bitstreams packed.
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 119.29 FAIL | 141.04 | 171.17 | 167.45 | 178.99 | 99.78 | - | 1,708 | fail |
+| prompt | 2 (committed) | 123.18 | 135.15 | 179.12 | 154.46 | 178.51 | 94.98 | 0.317 | 1,680 | pass |
+| prompt | 3 | 128.17 | 142.39 | 179.15 | 168.10 | 178.48 | 98.41 | 0.317 | 1,833 | pass |
+| prompt | 4 | 123.53 | 140.29 | 172.32 | 156.35 | 173.82 | 95.42 | 0.317 | 3,915 | pass |
+| displaced | 1 | 120.02 | 148.37 | 184.06 | 167.70 | 173.82 | 98.05 | 0.317 | 1,318 | pass |
+| displaced | 2 (committed) | 120.66 | 142.59 | 184.06 | 161.71 | 175.81 | 97.14 | 0.317 | 1,436 | pass |
+| displaced | 3 | 109.67 FAIL | 151.45 | 177.68 | 166.36 | 176.12 | 98.24 | - | 1,323 | fail |
+| displaced | 4 | 116.44 FAIL | 140.53 | 184.06 | 164.02 | 184.74 | 97.30 | - | 1,453 | fail |
+
+Utilization after packing: prompt 51,208 TRELLIS_COMB and 53,403
+TRELLIS_FF (61 % and 63 % of the device), displaced 56,239 and 57,013 (67 %
+and 68 %), 98 MULT18X18D, 148 DP16KD. The network's copies add 262
+flip-flops to the displaced image against commit 4d4b793; `make
+utilization` was not run again. The placement pictures of the two committed
+seeds are `pnr-release-abd945d-prompt-seed2.png` and
+`pnr-release-abd945d-displaced-seed2.png`.
+
+The placer's estimates of displaced `engine_clk` rose from 63 to 74 MHz in
+run AB to 61 to 85 MHz. Displaced seeds 3 and 4 miss on one path of the
+network's read-back, from the request copy of neuron 3 (`copy_column` at
+X67, Y17 to 21) through a decode LUT beside the neuron's weights (X112 to
+115, Y6 to 7) to a `read_row` flip-flop that the placer put at X70, Y66,
+among the triplets (4.6 to 4.9 ns of routing on the last hop). Its loads
+are the row stage next to the network, so nothing pulls it there but the
+spreading of the network's cells around the locked shell: 23,000 shell
+cells sit in rows 0 to 39, the rows of the two DSP rows of the network.
+The other near paths are the input copies' feature subtraction, the bias
+addition into `activation` and the triplets' `inside_q` (0.0 to 0.3 ns
+of slack).
+
+Prompt seed 1 misses on the playback read request (shell logic, held by the
+lock) as in run AB.
+
+### Eleven triplets around candidate 6
+
+`make pnr IMAGE=displaced TRIPLETS=11 PNR_EXTRA=--timing-allow-fail` ran
+around the same lock, on commit 55d813c (seeds 1 and 2, beside run AB) and
+on commit 9a36f65 (seeds 1 to 4, beside run AC). The lock loader bound every
+locked cell in each. No seed met `engine_clk`; the three that finished routing held hold and
+every other clock:
+
+| Commit | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Router (s) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 55d813c | 1 | 85.51 FAIL | 140.57 | 173.19 | 163.48 | 181.82 | 97.62 | 2,631 |
+| 55d813c | 2 | 73.70 FAIL | 143.12 | 167.90 | 153.49 | 181.72 | 93.98 | 2,928 |
+| 9a36f65 | 1 | 82.66 FAIL | 139.30 | 177.90 | 166.28 | 184.74 | 96.93 | 3,221 |
+| 9a36f65 | 2 | 93.76 FAIL | 146.37 | 174.28 | 163.67 | 193.80 | 95.76 | 4,496 |
+| 9a36f65 | 3, 4 | stopped after 1,830 and 1,940 s of routing, once seed 1 had shown the spread | | | | | | |
+
+The eleven-triplet image fills 59,311 TRELLIS_COMB and 60,247 TRELLIS_FF
+(70 % and 72 %). Its worst paths on commit 9a36f65 seed 1 are again the
+network's read-back (`read_half`, 3.8 ns late, through LUTs at X48 to X93
+and Y9 to Y63), and below it engine paths that met in the ten-triplet
+images: the triplets' `inside_q`, `same_sign_q` and `offset_q` (0.8 to 1.6
+ns late), the bias addition (1.5 ns) and `u_refsel.lane_code` and
+`lane_valid` (1.0 to 1.4 ns). The placer's estimates of seeds 1 and 2 were 73 and 69
+MHz. Without a lock the eleven-triplet image reached 118.29 MHz on commit
+64eacf6. Candidate 6 leaves the eleventh triplet too little room near its
+loads, so it is not committed: the ten-triplet images meet every clock
+around it, the eleven-triplet trial does not.
+
+## Run AD, commit 9a36f65: regions on, without a lock
+
+Displaced seeds 1 and 3 of commit 9a36f65 were placed and routed with the
+regions on and no lock, beside run AC. Both met every clock and passed every
+check of `make pnr`:
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| displaced | 1 | 120.12 | 132.73 | 176.80 | 170.44 | 187.90 | 95.01 | 0.263 | 1,324 |
+| displaced | 3 | 121.45 | 139.04 | 164.91 | 168.58 | 155.52 | 100.67 | 0.317 | 1,350 |
+
+Their shells are further lock candidates of the same kind as candidate 6
+(the shell compact in rows 0 to 39); neither was tried.
 
 ## What was not run
 
