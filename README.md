@@ -136,14 +136,17 @@ meet `engine_clk` around it (73.70 to 93.76 MHz), so the candidate is not
 committed and the main line builds without a lock.
 
 `make release` of commit 9a36f65 itself, without a lock and with the regions
-off, has not been run in full, so the closure figures below for the lock-free
-flow stay those of run U (commit 8102d43). With the regions on and no lock,
-displaced seeds 1 and 3 of commit 9a36f65 met every clock (run AD).
+off (release run AE), passed: all four prompt seeds and displaced seeds 1, 2
+(committed) and 3 met every clock, hold and every check, and every seed
+routed in 994 to 1,336 s. Displaced seed 4 missed `engine_clk` by 0.16 ns on
+the network's feature subtraction. With the regions on and no lock,
+displaced seeds 1 and 3 of the same commit met every clock (run AD).
 
 The million-crossing runs passed on the RTL of commit 64eacf6, and coverage
 (97.1 % of lines) and the netlist smoke test passed on the RTL of commit
-55d813c; the network change of commit 9a36f65 was checked by its unit
-testbench and CI only, and the 100,000-crossing runs last ran on the RTL of
+55d813c, the displaced netlist again on commit 9a36f65; coverage of the
+network change of commit 9a36f65 was not measured, and the 100,000-crossing
+runs last ran on the RTL of
 commit f1718cf. Every figure below names the run record or commit it comes
 from. Records are in `runs/`.
 
@@ -151,11 +154,11 @@ from. Records are in `runs/`.
 
 | Item | Figure | Source |
 | --- | --- | --- |
-| Timing closure of the prompt image | all four seeds of release run U meet every clock and pass every check of `make pnr` (hold, crossings, crossing sites, register copies, multiplier constants): `engine_clk` 125.90, 132.75 (committed seed 2), 125.25 and 127.19 MHz at 120 MHz, `osc_clk` 134.75 MHz or more at 125 MHz, word clocks 143.82 MHz or more at 140.02 MHz, `usb_clk` 98.00 MHz or more at 60 MHz; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, run U, commit 8102d43 |
-| Timing closure of the displaced image | seeds 1 and 2 (committed) of release run U meet every clock and pass every check: `engine_clk` 125.72 and 121.61 MHz, `osc_clk` 129.57 MHz or more, word clocks 157.68 MHz or more, `usb_clk` 104.66 MHz or more; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, run U, commit 8102d43 |
+| Timing closure of the prompt image | all four seeds of release run AE meet every clock and pass every check of `make pnr` (hold, crossings, crossing sites, register copies, multiplier constants): `engine_clk` 122.93, 128.07 (committed seed 2), 129.25 and 130.28 MHz at 120 MHz, `osc_clk` 130.57 MHz or more at 125 MHz, word clocks 159.31 MHz or more at 140.02 MHz, `usb_clk` 96.98 MHz or more at 60 MHz; worst hold 0.317 ns | `make release`, `runs/pnr-closure.md`, run AE, commit 9a36f65 |
+| Timing closure of the displaced image | seeds 1, 2 (committed) and 3 of release run AE meet every clock and pass every check: `engine_clk` 124.80, 124.75 and 121.54 MHz, `osc_clk` 129.48 MHz or more, word clocks 156.74 MHz or more, `usb_clk` 97.03 MHz or more; worst hold 0.317 ns | `make release`, `runs/pnr-closure.md`, run AE, commit 9a36f65 |
 | Both ten-triplet images around one shell placement | with lock candidate 6 (33,478 shell cells) every locked cell at its BEL on every passing seed; prompt seeds 2 (committed), 3 and 4 meet every clock (`engine_clk` 123.18, 128.17 and 123.53 MHz) and displaced seeds 1 and 2 (committed) (120.02 and 120.66 MHz), worst hold 0.317 ns; `make release` passes and both bitstreams pack. The candidate is not committed, because the eleven-triplet trial misses (Open) | `make release`, `runs/pnr-closure.md`, release run AC, branch commit abd945d (commit 9a36f65 with the candidate) |
-| Every seed routed | all eight seeds of run U finish routing, the prompt seeds in 1,685 to 1,969 s and the displaced seeds in 1,580 to 2,220 s, against the 7,200 s time-out | `runs/pnr-closure.md`, run U |
-| Bitstreams | the committed seed 2 of each image packs | `make release`, run U |
+| Every seed routed | all eight seeds of run AE finish routing, the prompt seeds in 994 to 1,336 s and the displaced seeds in 1,215 to 1,290 s, against the 7,200 s time-out | `runs/pnr-closure.md`, run AE, commit 9a36f65 |
+| Bitstreams | the committed seed 2 of each image packs | `make release`, run AE, commit 9a36f65 |
 | Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every passing seed of the release run; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md` |
 | Model tests | 232 tests pass, each check seen failing on a planted defect | `make model-test`, CI |
 | Triplet, prep, sorter and network against the specification | 2,511 triplet crossings, 4,018 prep and 4,000 sorter vectors, 2,379 network crossings and 6,540 network register accesses, no mismatch | `make unit`, CI |
@@ -166,7 +169,7 @@ from. Records are in `runs/`.
 | Backplane capture against the engine clock's insertion | BX 0, every accept's crossing and 574.053 ns on the pins unchanged for insertions of 0 to 8 ns and with the capture on either side of an engine edge, through two resets each; opening the PLL feedback is seen to fail | `make top-backplane`, CI |
 | Latency on the pins | 574.053 ns (22.96 crossings, limit 24) in every frame of every scenario at L = 23, equal in both images; the recovery cases write L = 20 and keep 499.053 ns | `make top-ci`, `make top-displaced` |
 | Line coverage | 2,724 of 2,806 RTL lines (97.1 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, commit 55d813c |
-| Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 334 and 336 single control sets folded, equal to the model at 574.053 ns | `make netlist`, `runs/netlist-smoke.md`, commit 55d813c |
+| Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 334 and 336 single control sets folded, equal to the model at 574.053 ns | `make netlist`, `runs/netlist-smoke.md`, commit 55d813c; the displaced image again on commit 9a36f65 |
 | Four-state run | Icarus from power-up: no control output or domain reset is X or Z after its reset, a readout frame is sent | `make fourstate`, CI |
 | Hold on every routed run | worst hold 0.317 ns on `engine_clk`, 0.359 ns or more on the other clocks, on every seed of release runs K, N, P, S, U, Y, AB and AC and runs AA and AD that routed and met its clocks (0.263 ns or more in runs U, Y, AA and AD); the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
 | Register copies | every copy of the engine bus has flip-flops of its own in the synthesized and routed netlists, the engine reset's first flop feeds five final-stage flip-flops (run Y), and the network has a write token and a request copy of its own for each of its eight groups (runs AC, AD); the check fails on the single reset flop of run W and on a netlist without the network copies | `scripts/check_copies.py`, `runs/pnr-closure.md` |
@@ -186,11 +189,10 @@ from. Records are in `runs/`.
 
 | Item | State | Source |
 | --- | --- | --- |
-| All four displaced seeds meeting timing | around candidate 6, seeds 3 and 4 of release run AC miss `engine_clk` at 109.67 and 116.44 MHz on one read-back path of the network, whose last flip-flop the placer put among the triplets; without a lock, seeds 3 and 4 of run U and seeds 2 and 4 of run Y missed (known issue 1) | `runs/pnr-closure.md`, runs U, Y and AC |
-| Release of the current commit | `make release` of commit 9a36f65 without a lock has not been run in full; the lock-free closure figures above are those of run U, commit 8102d43 | `runs/pnr-closure.md` |
+| All four displaced seeds meeting timing | seed 4 of release run AE misses `engine_clk` at 117.77 MHz on the network's feature subtraction and the triplets' hit logic; around candidate 6, seeds 3 and 4 of release run AC miss `engine_clk` at 109.67 and 116.44 MHz on one read-back path of the network, whose last flip-flop the placer put among the triplets; without a lock, seeds 3 and 4 of run U and seeds 2 and 4 of run Y missed (known issue 1) | `runs/pnr-closure.md`, runs U, Y, AC and AE |
 | Shell placement lock | not committed. Candidate 1 (prompt seed 2 of run K) left the displaced placer unable to converge, candidate 2 (displaced seed 3 of run K) held all four prompt seeds and one displaced seed, candidate 3 (prompt seed 4 of run S) left no prompt seed able to finish routing, candidate 4 (displaced seed 1 of run U, run V) missed `engine_clk` on seven seeds, and candidate 5 (displaced seed 1 of run Y, run Z) missed it on every displaced seed. Candidate 6 (displaced seed 1 of run AA) holds both ten-triplet images (release run AC passes), but no eleven-triplet seed meets `engine_clk` around it, so it is not committed | `runs/pnr-closure.md`, runs L, N, S, V, Z, AB and AC |
 | Eleventh triplet | routes inside the time-out and misses `engine_clk`: 118.29 MHz without a lock (commit 64eacf6), 117.91 and 102.50 MHz around candidate 4, and 73.70 to 93.76 MHz around candidate 6 (commits 55d813c and 9a36f65), where the network's read-back, the triplets' hit logic, the bias addition and the reference selection are 0.8 to 3.8 ns late. With the shell regions on and no lock it did not get through the placer's legaliser in 73 minutes. | `runs/pnr-closure.md`, "Eleven triplets routed", runs Y and AC |
-| Long runs, coverage and netlist smoke test on the current RTL | the million-crossing runs passed on the RTL of commit 64eacf6, coverage and the netlist smoke test on commit 55d813c; the network change of commit 9a36f65 was checked by its unit testbench and CI only, and the 100,000-crossing runs last ran on the RTL of commit f1718cf | `runs/top-million.md`, `runs/coverage.md`, `runs/netlist-smoke.md` |
+| Long runs, coverage and netlist smoke test on the current RTL | the million-crossing runs passed on the RTL of commit 64eacf6, coverage and the netlist smoke test on commit 55d813c, the displaced netlist again on commit 9a36f65; coverage of commit 9a36f65 was not measured, and the 100,000-crossing runs last ran on the RTL of commit f1718cf | `runs/top-million.md`, `runs/coverage.md`, `runs/netlist-smoke.md` |
 
 ## Known issues
 

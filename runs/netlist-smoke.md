@@ -303,4 +303,7 @@ machine, beside four place-and-route runs. Both images matched the model:
 The constant-data rewrite fed 20 flip-flops of each image from their clock
 enable and left the same three shell flip-flops as before. Commit 9a36f65
 changed the network again (a request copy per neuron and a row stage in the
-read-back); its netlist was not simulated.
+read-back). `make netlist-displaced` on that commit, beside ten
+place-and-route runs, passed in 1,532 s: 346 frames of 14,023 crossings
+equal to the model, 574.053 ns in every frame. Its prompt netlist is that
+of commit 55d813c, since the prompt image has no network.

@@ -1168,13 +1168,45 @@ check of `make pnr`:
 Their shells are further lock candidates of the same kind as candidate 6
 (the shell compact in rows 0 to 39); neither was tried.
 
+## Release run AE, commit 9a36f65: the main line without a lock
+
+`make release` ran from a clean clone of commit 9a36f65 (no lock, regions
+off, the default flow), beside two eleven-triplet seeds of the same commit,
+and for its first eleven minutes CI and then the displaced netlist smoke
+test (load 10 to 13). The release summary passed, both bitstreams packed,
+and seven of the eight seeds met every clock, hold and every check:
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 122.93 | 139.37 | 176.03 | 174.64 | 168.98 | 107.50 | 0.317 | 994 | pass |
+| prompt | 2 (committed) | 128.07 | 147.23 | 174.34 | 170.68 | 180.86 | 103.39 | 0.317 | 1,106 | pass |
+| prompt | 3 | 129.25 | 140.85 | 185.22 | 168.46 | 187.20 | 101.65 | 0.317 | 1,336 | pass |
+| prompt | 4 | 130.28 | 130.57 | 166.33 | 159.31 | 161.32 | 96.98 | 0.317 | 1,120 | pass |
+| displaced | 1 | 124.80 | 129.48 | 163.27 | 165.81 | 156.74 | 98.60 | 0.317 | 1,265 | pass |
+| displaced | 2 (committed) | 124.75 | 129.62 | 162.36 | 166.31 | 181.75 | 97.03 | 0.317 | 1,241 | pass |
+| displaced | 3 | 121.54 | 142.15 | 175.44 | 166.00 | 179.89 | 101.13 | 0.317 | 1,290 | pass |
+| displaced | 4 | 117.77 FAIL | 136.05 | 168.55 | 181.00 | 176.68 | 103.62 | - | 1,215 | fail |
+
+Every seed routed in 994 to 1,336 s, against 1,580 to 2,220 s in run U.
+Utilization after packing is that of run AC. The placer's estimates of
+`engine_clk` were 99 to 109 MHz (prompt) and 90 to 108 MHz (displaced).
+Displaced seed 4 misses by 0.16 ns on the network's feature subtraction,
+from the sorter's `out_serial` at X55, Y45 through the shared subtraction
+beside input copy 0 (X37, Y26 to 27), and by 0.03 to 0.08 ns on the
+triplets' `same_sign_q` and `inside_q`. Without a lock the shell spreads
+again: 3,700 to 3,800 of its cells sit in rows 40 to 89 of every displaced
+seed. The placement pictures of the committed seeds are
+`pnr-release-9a36f65-prompt-seed2.png` and
+`pnr-release-9a36f65-displaced-seed2.png`.
+
 ## What was not run
 
-Run Z's prompt seed 4 and its two eleven-triplet seeds were still routing
-when this record was written, and no run has routed with commit b7d5e49.
-
-The late register of displaced seed 4 of run U was not analysed further. The
-release flow of commit 90fb093 (regions off, engine reset copies in) has not
-been run with `make release`. Why the eleven-triplet image stalls in the
-legaliser with the regions on, and why a locked shell spreads the engine
-(run V), were not found. No region constrains engine logic.
+Candidates 7 and 8 (displaced seeds 1 and 3 of run AD) were not tried, nor a
+lock taken from an eleven-triplet placement. The input copies' feature
+subtraction is still shared by the four copies, because synthesis merges the
+copies; keeping a module apart with the SystemVerilog frontend's
+`--best-effort-hierarchy` option was tried on a small design only. Why the
+eleven-triplet image stalls in the legaliser with the regions on, and why a
+locked shell spreads the engine, were not found. No region constrains
+engine logic. `make utilization` and coverage were not run on commit
+9a36f65.
