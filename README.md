@@ -133,7 +133,9 @@ commit abd945d) passed, with prompt seeds 2 (committed), 3 and 4 and
 displaced seeds 1 and 2 (committed) meeting every clock, hold and every
 check, and every locked cell at its BEL. The eleven-triplet image did not
 meet `engine_clk` around it (73.70 to 93.76 MHz), so the candidate is not
-committed and the main line builds without a lock.
+committed and the main line builds without a lock. Without a lock the
+eleven-triplet image of commit 9a36f65 reached 118.75 MHz with every shell
+path met; its shell is the next candidate, not yet tried.
 
 `make release` of commit 9a36f65 itself, without a lock and with the regions
 off (release run AE), passed: all four prompt seeds and displaced seeds 1, 2
@@ -191,7 +193,7 @@ from. Records are in `runs/`.
 | --- | --- | --- |
 | All four displaced seeds meeting timing | seed 4 of release run AE misses `engine_clk` at 117.77 MHz on the network's feature subtraction and the triplets' hit logic; around candidate 6, seeds 3 and 4 of release run AC miss `engine_clk` at 109.67 and 116.44 MHz on one read-back path of the network, whose last flip-flop the placer put among the triplets; without a lock, seeds 3 and 4 of run U and seeds 2 and 4 of run Y missed (known issue 1) | `runs/pnr-closure.md`, runs U, Y, AC and AE |
 | Shell placement lock | not committed. Candidate 1 (prompt seed 2 of run K) left the displaced placer unable to converge, candidate 2 (displaced seed 3 of run K) held all four prompt seeds and one displaced seed, candidate 3 (prompt seed 4 of run S) left no prompt seed able to finish routing, candidate 4 (displaced seed 1 of run U, run V) missed `engine_clk` on seven seeds, and candidate 5 (displaced seed 1 of run Y, run Z) missed it on every displaced seed. Candidate 6 (displaced seed 1 of run AA) holds both ten-triplet images (release run AC passes), but no eleven-triplet seed meets `engine_clk` around it, so it is not committed | `runs/pnr-closure.md`, runs L, N, S, V, Z, AB and AC |
-| Eleventh triplet | routes inside the time-out and misses `engine_clk`: 118.29 MHz without a lock (commit 64eacf6), 117.91 and 102.50 MHz around candidate 4, and 73.70 to 93.76 MHz around candidate 6 (commits 55d813c and 9a36f65), where the network's read-back, the triplets' hit logic, the bias addition and the reference selection are 0.8 to 3.8 ns late. With the shell regions on and no lock it did not get through the placer's legaliser in 73 minutes. | `runs/pnr-closure.md`, "Eleven triplets routed", runs Y and AC |
+| Eleventh triplet | routes inside the time-out and misses `engine_clk`: 118.29 MHz without a lock (commit 64eacf6), 117.91 and 102.50 MHz around candidate 4, and 73.70 to 93.76 MHz around candidate 6 (commits 55d813c and 9a36f65), where the network's read-back, the triplets' hit logic, the bias addition and the reference selection are 0.8 to 3.8 ns late. With the shell regions on and no lock it did not get through the placer's legaliser in 73 minutes. On commit 9a36f65 without a lock, seeds 1 and 2 reach 114.94 and 118.75 MHz, on an engine shell decode and the network's read-back. | `runs/pnr-closure.md`, "Eleven triplets routed", runs Y and AC, "Eleven triplets without a lock, commit 9a36f65" |
 | Long runs, coverage and netlist smoke test on the current RTL | the million-crossing runs passed on the RTL of commit 64eacf6, coverage and the netlist smoke test on commit 55d813c, the displaced netlist again on commit 9a36f65; coverage of commit 9a36f65 was not measured, and the 100,000-crossing runs last ran on the RTL of commit f1718cf | `runs/top-million.md`, `runs/coverage.md`, `runs/netlist-smoke.md` |
 
 ## Known issues
@@ -363,4 +365,5 @@ they pass.
 34. Around candidate 6 no eleven-triplet seed meets `engine_clk` (73.70 to
     93.76 MHz): the eleventh triplet and the network do not find room near
     their loads beside the compact shell. A lock taken from an eleven-triplet
-    placement has not been tried.
+    placement (seed 2 of commit 9a36f65 without a lock, 118.75 MHz, every
+    shell path met) has not been tried.

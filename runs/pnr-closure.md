@@ -1199,10 +1199,33 @@ seed. The placement pictures of the committed seeds are
 `pnr-release-9a36f65-prompt-seed2.png` and
 `pnr-release-9a36f65-displaced-seed2.png`.
 
+## Eleven triplets without a lock, commit 9a36f65
+
+`make pnr IMAGE=displaced TRIPLETS=11 PNR_EXTRA=--timing-allow-fail` ran on
+seeds 1 and 2 of commit 9a36f65 with no lock and the regions off, beside
+release run AE. Both routed (2,330 and 2,439 s) and met hold (0.317 ns) and
+every clock but `engine_clk`, which they missed by 0.37 and 0.09 ns:
+
+| Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1 | 114.94 FAIL | 139.94 | 179.12 | 173.49 | 188.04 | 92.76 | 0.317 | 2,330 |
+| 2 | 118.75 FAIL | 137.78 | 177.49 | 162.89 | 164.18 | 95.63 | 0.317 | 2,439 |
+
+Seed 1 misses on the engine shell's access decode, `request_addr` through
+four LUTs of `local_access` into `local_write_q` (shell logic, 8.70 ns), and
+seed 2 on the network's read-back into `read_half` (8.42 ns); the triplets'
+`inside_q` and `same_sign_q` follow within 0.3 ns. The placer's estimates
+were 102.61 and 85.06 MHz. In both seeds 8,800 shell cells sit in rows 0
+to 9 and 2,700 to 2,800 in rows 40 to 89. These are the best eleven-triplet
+figures so far (118.29 MHz on commit 64eacf6). The shell of seed 2, whose
+shell paths all met, is the next lock candidate: a shell placed beside
+eleven triplets leaves them their room by construction, where candidate 6,
+placed beside ten, did not. It was not tried.
+
 ## What was not run
 
-Candidates 7 and 8 (displaced seeds 1 and 3 of run AD) were not tried, nor a
-lock taken from an eleven-triplet placement. The input copies' feature
+The shells of displaced seeds 1 and 3 of run AD and of eleven-triplet seed 2
+of commit 9a36f65 were not tried as locks. The input copies' feature
 subtraction is still shared by the four copies, because synthesis merges the
 copies; keeping a module apart with the SystemVerilog frontend's
 `--best-effort-hierarchy` option was tried on a small design only. Why the
