@@ -1089,7 +1089,10 @@ netlist is that of run AB (the network is not in it), and its seeds repeat
 run AB's figures. The release summary passed: the committed seed 2 and two
 other seeds of each image met every clock, hold and every check, the lock
 check found all 33,478 locked cells at their BEL on every passing seed, and
-both bitstreams packed.
+both bitstreams packed. The branch is not kept: nextpnr repeats a seed's
+placement from the same netlist and flags, so the candidate is written
+again with `make pnr IMAGE=displaced SEED=1 LOGIC_REGIONS=1` on commit
+4d4b793 and `make shell-lock IMAGE=displaced SEED=1`.
 
 | Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
