@@ -14,7 +14,7 @@ ROWS = [
     (r"link\[\d+\]\.|engine_shell\.link\[\d+\]\.check", "LVDS receive, align, unpack"),
     (r"engine_shell\.engine\.(g_prep|u_refsel)", "Reference-hit and distance prep"),
     (r"engine_shell\.engine\.g_triplet", "Pattern triplet"),
-    (r"engine_shell\.engine\.u_network", "pT and impact-parameter network"),
+    (r"engine_shell\.engine\.(g_displaced\.)?u_network", "pT and impact-parameter network"),
     (r"engine_shell\.engine\.", "Sort and ghost busting"),
     (r"readout\.builder\.|readout\.(stub|candidate)", "Latency buffer, event builder"),
     (r"readout\.|mac\.", "Gigabit MAC, readout"),

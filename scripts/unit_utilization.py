@@ -34,6 +34,10 @@ UNIT = [
     (r"otf_link_(tx|tx_core)$", "Output link"),
 ]
 
+# Helper modules whose cells count in the row of the unit that instantiates
+# them: the kept register copy serves the shell and the engine alike.
+SHARED = r"otf_copy$"
+
 PRIMITIVES = {"LUT4", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D", "ALU54B",
               "TRELLIS_IO", "DELAYF", "DELAYG", "IDDRX2F", "ODDRX2F", "IDDRX1F", "ODDRX1F",
               "EHXPLLL", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF", "PFUMX", "L6MUX21", "DCCA",
@@ -68,8 +72,12 @@ def main():
             sys.exit(f"unit-utilization: FAIL module {name} has no cell counts")
         own[name.lstrip("\\")] = figures["num_cells_by_type"]
 
-    def row_of(module):
+    def row_of(module, parent_row=None):
         base = base_name(module)
+        if re.search(SHARED, base):
+            if parent_row is None:
+                sys.exit(f"unit-utilization: FAIL shared module {base} is the top")
+            return parent_row
         for pattern, row in UNIT:
             if re.search(pattern, base):
                 return row
@@ -80,13 +88,13 @@ def main():
     count = {}
 
     # Walk the instance tree from the top, adding each module's own cells
-    def walk(module, copies):
-        row = row_of(module)
+    def walk(module, copies, parent_row=None):
+        row = row_of(module, parent_row)
         count[module] = count.get(module, 0) + copies
         for cell, number in own[module].items():
             child = cell.lstrip("\\")
             if child in own:
-                walk(child, copies * number)
+                walk(child, copies * number, row)
             elif cell in totals[row]:
                 totals[row][cell] += copies * number
             elif cell not in PRIMITIVES and not cell.startswith("$"):

@@ -99,3 +99,62 @@ latency buffer and event builder, 1,787 for the MAC and the readout's
 oscillator side, and 1,873 more in the host row for the monitor, playback,
 the second bus crossing and the I/O registers. The pattern triplets, at 30,970 LUTs against 22,000, are the
 largest overrun and were not changed in this round.
+
+## Commit 9a36f65, both images
+
+`make utilization IMAGE=displaced` and `make utilization IMAGE=prompt` on
+commit 9a36f65 first failed with "module otf_copy has no budget row": the
+kept register copy, added in commit 3636829, is instantiated by the engine
+shell, the engine, the playback and the top, and had no row. The check now
+counts a shared helper module (`otf_copy`) in the row of the unit that
+instantiates it and still fails on any other module without a row. The
+nextpnr counts of the network were also put in the sort row, because its
+instance path is `engine_shell.engine.g_displaced.u_network`;
+`scripts/unit_cells.py` now matches it. The tables below come from these two
+fixed scripts (yosys, `make utilization`) and from the routed netlists of
+seed 2 of release run AE (nextpnr).
+
+Yosys, displaced image:
+
+| Unit | LUT4 | CCU2C | LUTs | budget | DPR16X4 | FF | DP16KD | budget | MULT18X18D | budget |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| LVDS receive, align, unpack | 5548 | 560 | 6668 | 5800 | 160 | 7236 | 0 | 0 | 0 | 0 |
+| Reference-hit and distance prep | 993 | 306 | 1605 | 3000 | 0 | 1330 | 0 | 0 | 0 | 0 |
+| Pattern triplet | 10733 | 6440 | 23613 | 22000 | 480 | 25500 | 120 | 120 | 0 | 0 |
+| Sort and ghost busting | 3032 | 174 | 3380 | 3000 | 60 | 12547 | 0 | 0 | 0 | 0 |
+| pT and impact-parameter network | 3982 | 419 | 4820 | 4500 | 0 | 3038 | 0 | 3 | 98 | 100 |
+| Latency buffer, event builder | 1271 | 239 | 1749 | 2500 | 14 | 2131 | 14 | 16 | 0 | 0 |
+| Gigabit MAC, readout | 1304 | 266 | 1836 | 2000 | 0 | 1281 | 2 | 4 | 0 | 0 |
+| Host bridge, registers, playback | 4208 | 486 | 5180 | 2200 | 0 | 5045 | 12 | 11 | 0 | 0 |
+| Output link | 584 | 16 | 616 | 800 | 29 | 577 | 0 | 0 | 0 | 0 |
+| Total | 31655 | 8906 | 49467 | 45800 | 743 | 58685 | 148 | 154 | | |
+
+Yosys, prompt image: the same figures but for the prep (1,609 LUTs), the
+triplets (23,608), the sort (3,835 LUTs, 0 DPR16X4, 12,248 FF), no network
+and the output link (613); 45,090 LUTs, 55,348 FF in total.
+
+nextpnr, seed 2 of release run AE (and, last column, the eleven-triplet
+displaced image of the same commit, seed 2 without a lock):
+
+| Unit | prompt COMB | prompt FF | displaced COMB | displaced FF | displaced MULT18X18D | eleven COMB | eleven FF |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| LVDS receive, align, unpack | 7974 | 6949 | 7974 | 6949 | 0 | 7974 | 6949 |
+| Reference-hit and distance prep | 1868 | 1064 | 1860 | 1064 | 0 | 1869 | 1064 |
+| Pattern triplet | 26182 | 25520 | 26191 | 25520 | 0 | 28785 | 28072 |
+| pT and impact-parameter network | 0 | 0 | 4804 | 3028 | 98 | 4808 | 3038 |
+| Sort and ghost busting | 3004 | 10951 | 3138 | 11533 | 0 | 3375 | 12205 |
+| Latency buffer, event builder | 1851 | 2129 | 1851 | 2129 | 0 | 1851 | 2129 |
+| Gigabit MAC, readout | 1788 | 1281 | 1788 | 1281 | 0 | 1788 | 1281 |
+| Output link | 920 | 578 | 920 | 578 | 0 | 920 | 578 |
+| Host bridge, registers, playback | 4482 | 4760 | 4482 | 4760 | 0 | 4482 | 4760 |
+| unassigned | 3139 | 171 | 3281 | 171 | 0 | 3509 | 171 |
+| Total | 51208 | 53403 | 56289 | 57013 | 98 | 59361 | 60247 |
+
+Against the budget in yosys LUTs: the triplets (23,613 against 22,000, from
+30,970 on commit fbac604), the host row (5,180 against 2,200, with the
+register copies, the monitor, the playback and both bus crossings), the
+links (6,668 against 5,800, with the link check counted in them), the
+network (4,820 against 4,500) and the sort (3,380 against 3,000) are over;
+the total is 49,467 LUTs against 45,800. The playback memory takes 12
+DP16KD against 11. Every image fits the device: the eleven-triplet image
+fills 70 % of the TRELLIS_COMB and 72 % of the flip-flops.
