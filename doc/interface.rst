@@ -471,7 +471,8 @@ crossing or slot, the outcome is fixed by the RTL.
        A clear of the bit ends playback at the same point.
    * - A ``PLAY_MEMORY`` write to a crossing that is being played
      - The memory has a write port of its own, so the write is never lost,
-       and each word is played old or new. A crossing played between two of
+       and each word is played old or new: a write lands at the end of slot
+       2, and a played crossing is read at the end of slot 0. A crossing played between two of
        your writes can carry some words old and some new. Which crossing is
        the first to carry a new word is free.
    * - A ``PLAY_MEMORY`` read while playback runs

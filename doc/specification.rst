@@ -1631,8 +1631,9 @@ A table write that the access state sends to a triplet travels with the hit
 fan-out and carries the slot number of the crossing it travels with, so it
 reaches the triplet when the slot at the triplet's own ports is 2, whatever the
 number of hops. The network applies a write at a crossing boundary, and the
-playback memory is read back in slot 0 at its own ports. No answer time of the
-bus is relaxed by a timing exception.
+playback memory is read back in slot 0 at its own ports and written at the
+edge that ends slot 2. No answer time of the bus is relaxed by a timing
+exception.
 
 .. list-table:: Readout registers (``osc_clk``)
    :header-rows: 1
@@ -1915,7 +1916,17 @@ the readout treats it like any other. The defaults give accepts at crossings
    * - 0x200000 + 16\ *c* + *w*
      - ``PLAY_MEMORY``
      - RW
-     - word *w* (0 to 11) of crossing *c* (0 to 511); a read waits for slot 0
+     - word *w* (0 to 11) of crossing *c* (0 to 511); a read waits for slot 0,
+       a write for slot 1
+
+Each block RAM of the memory reads the address of a played crossing at the
+edge that ends slot 0 and a read-back address at the edge that ends slot 1. A
+write waits for slot 1 and lands at the edge that ends slot 2, and is answered
+then, so no write meets a read whose word is used. The RAMs are built without
+logic for a read and a write of one address at one edge (``no_rw_check``):
+that logic and the unpacked array of output words that brought it in formed a
+path of eight LUTs from the slot count to the RAM outputs. A simulation
+assertion in ``otf_playback`` fails if a write lands with a used read.
 
 The playback registers and memory are reached through the engine shell, which
 forwards the range 0x000400 to 0x00047F and 0x200000 to 0x2FFFFF to the

@@ -49,7 +49,14 @@ module otf_playback (
   logic [3:0]  write_word;
   logic [8:0]  write_crossing;
   logic [31:0] write_data;
-  logic [31:0] read_words [WORDS];
+  // The output registers of the block RAMs, gathered into one vector with
+  // room for every value of the word index. Kept out of an unpacked array,
+  // which synthesis would turn into a memory of its own: the block RAMs
+  // would then lose their output registers and take the read address
+  // before its register, through the logic that chooses it.
+  logic [32*16-1:0] read_words;
+
+  assign read_words[32*16-1:32*WORDS] = '0;
 
   // Each block RAM takes the read from a copy of the strobe and crossing of
   // its own, a cycle after the shell's, so that no read address crosses the
@@ -57,11 +64,18 @@ module otf_playback (
   // the port in slot 0, when no crossing is read.
   logic read_pending;
 
+  // A block RAM samples the crossing address for the playback at the edge
+  // that ends slot 0, and a read-back address at the edge that ends slot 1.
+  // A memory write lands only at the edge that ends slot 2, so no write
+  // meets a read whose word is used, and synthesis is told to build the
+  // RAMs without logic for a write and a read of one address at one edge.
   for (genvar w = 0; w < WORDS; w++) begin : g_word
+    (* no_rw_check *)
     logic [31:0] memory [DEPTH];
     logic       strobe_copy;
     logic [8:0] crossing_copy;
     logic [8:0] address;
+    logic [31:0] read_word;
 
     otf_copy #(.WIDTH(10)) read_copy (
       .clk (clk),
@@ -76,8 +90,10 @@ module otf_playback (
 
     always_ff @(posedge clk) begin
       if (memory_write && write_word == 4'(w)) memory[write_crossing] <= write_data;
-      read_words[w] <= memory[address];
+      read_word <= memory[address];
     end
+
+    assign read_words[32 * w +: 32] = read_word;
   end
 
   // Decode register accesses
@@ -123,7 +139,9 @@ module otf_playback (
   end
 
   // Answer register accesses. A memory read waits for the playback read
-  // port, which is free in slot 0 of every crossing.
+  // port, which is free in slot 0 of every crossing, and a memory write for
+  // slot 1, so that it lands at the end of slot 2.
+  logic        write_pending;
   logic [1:0]  read_wait;
   logic        setting_answer;
   logic        setting_write;
@@ -136,29 +154,35 @@ module otf_playback (
     reg_ack      <= 1'b0;
     memory_write <= 1'b0;
     if (rst) begin
-      read_pending <= 1'b0;
-      read_wait    <= '0;
+      read_pending  <= 1'b0;
+      write_pending <= 1'b0;
+      read_wait     <= '0;
     end else if (read_wait != 2'd0) begin
       read_wait <= read_wait - 2'd1;
       if (read_wait == 2'd1) begin
         reg_ack   <= 1'b1;
         reg_err   <= 1'b0;
-        reg_rdata <= read_words[reg_addr[3:0]];
+        reg_rdata <= read_words[32 * int'(reg_addr[3:0]) +: 32];
       end
     end else if (read_pending) begin
       if (slot == 2'd0) begin
         read_pending <= 1'b0;
         read_wait    <= 2'd2;
       end
+    end else if (write_pending) begin
+      if (slot == 2'd1) begin
+        write_pending <= 1'b0;
+        memory_write  <= 1'b1;
+        reg_ack       <= 1'b1;
+        reg_err       <= 1'b0;
+        reg_rdata     <= '0;
+      end
     end else if (reg_req) begin
       if (memory_access && reg_we) begin
-        memory_write   <= 1'b1;
+        write_pending  <= 1'b1;
         write_word     <= reg_addr[3:0];
         write_crossing <= reg_addr[12:4];
         write_data     <= reg_wdata;
-        reg_ack        <= 1'b1;
-        reg_err        <= 1'b0;
-        reg_rdata      <= '0;
       end else if (memory_access) begin
         read_pending <= 1'b1;
       end
@@ -169,6 +193,17 @@ module otf_playback (
       reg_rdata <= setting_rdata;
     end
   end
+
+`ifndef SYNTHESIS
+  // No memory write lands at an edge that samples a used read address
+  logic play_sample;
+
+  always @(posedge clk) play_sample <= g_word[0].strobe_copy;
+
+  always @(posedge clk)
+    if (memory_write && (slot != 2'd2 || play_sample || read_wait == 2'd2))
+      $error("otf_playback: a memory write lands with a read of the memory");
+`endif
 
   // Decode a settings access a cycle before it lands and is answered, so
   // that the write enables come from registers beside the settings
@@ -232,7 +267,7 @@ module otf_playback (
   always_ff @(posedge clk) begin
     play_active <= play_chain[1];
     play_empty  <= !hit_chain[1];
-    for (int w = 0; w < WORDS; w++) play_stubs[32 * w +: 32] <= read_words[w];
+    play_stubs  <= read_words[32*WORDS-1:0];
   end
 
   // Generate accepts. The pulse covers one whole crossing from slot 0, so
