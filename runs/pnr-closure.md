@@ -1236,3 +1236,65 @@ eleven-triplet image stalls in the legaliser with the regions on, and why a
 locked shell spreads the engine, were not found. No region constrains
 engine logic. `make utilization` and coverage were not run on commit
 9a36f65.
+
+## Release run AF, commit 9a36f65 with lock candidate 7
+
+Lock candidate 7 is the shell of eleven-triplet seed 2 of commit 9a36f65
+without a lock (the run above), written with `python3
+scripts/shell_lock.py write --netlist
+build/pnr/displaced11/seed2/routed.json --out constraints/shell_lock.txt`
+(33,478 shell cells, 594 cells named by the packer left out) and committed
+on a trial branch on top of commit 5d7aaed (branch commit a1ce8ed, not on the
+main line). `make release` ran from a clean clone of it, beside three
+eleven-triplet seeds around the same lock (load 11). The lock loader bound
+all 33,478 locked cells on every seed, and the lock check passed on both
+seeds that met their clocks. The release summary failed: only the
+committed seed 2 of the prompt image and seed 3 of the displaced image met
+every clock.
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 117.22 FAIL | 138.50 | 177.34 | 164.64 | 157.48 | 94.42 | - | 721 | fail |
+| prompt | 2 (committed) | 121.29 | 141.44 | 181.36 | 169.15 | 175.93 | 95.47 | 0.317 | 797 | pass |
+| prompt | 3 | 115.10 FAIL | 134.95 | 168.89 | 176.06 | 170.56 | 94.08 | - | 790 | fail |
+| prompt | 4 | 113.73 FAIL | 137.91 | 174.31 | 163.27 | 171.23 | 95.20 | - | 756 | fail |
+| displaced | 1 | 114.74 FAIL | 136.22 | 173.19 | 171.79 | 172.06 | 95.72 | - | 1,061 | fail |
+| displaced | 2 (committed) | 118.02 FAIL | 135.37 | 177.65 | 162.89 | 171.20 | 93.09 | - | 970 | fail |
+| displaced | 3 | 124.78 | 136.09 | 177.49 | 165.86 | 175.75 | 94.36 | 0.317 | 969 | pass |
+| displaced | 4 | 118.09 FAIL | 136.07 | 168.44 | 166.61 | 167.25 | 94.67 | - | 1,113 | fail |
+
+Every seed routed in 721 to 1,113 s, the fastest of any release run. The
+late endpoints (`scripts/pnr_endpoints.py` on each failing seed):
+
+| Image | Seed | Worst endpoint | Slack (ns) | Next |
+| --- | --- | --- | --- | --- |
+| prompt | 1 | `playback.g_word[].memory.0.0_DOA0` | -0.10 | triplet `best`, +0.09 |
+| prompt | 3 | `playback.g_word[].memory.0.0_DOA0` | -0.35 | triplet `best`, +0.08 |
+| prompt | 4 | `playback.g_word[].memory.0.0_DOA0` | -0.27 | triplet `best`, -0.17 |
+| displaced | 1 | network `g_input_copy[].copy` | -0.38 | `playback.g_word[].memory.0.0_DOA0`, -0.14 |
+| displaced | 2 | `playback.g_word[].memory.0.0_DOA0` | -0.14 | network `g_input_copy[].copy`, +0.02 |
+| displaced | 4 | network `g_input_copy[].copy` | -0.14 | `playback.g_word[].memory.0.0_DOA0`, +0.05 |
+
+The playback path is shell logic, held by the lock: from the slot copy
+`engine_shell.count_copy` through eight LUTs (the playback's `read_pending`
+and a word's `strobe_copy` and `address` logic, the RAM's port B address) to
+a flip-flop named after the RAM's output `DOA0`. The yosys log of the
+playback alone shows the cause: the unpacked array `read_words` of the
+twelve RAM outputs, read with a variable index for the read-back, was made a
+memory of its own ("FF found, but with a mux select that doesn't seem to
+correspond to transparency logic"), so each block RAM lost its output
+register, took its read address before the `address` register, and got
+read-first collision logic (`emulate_transparency`) behind it. The same
+path was the prompt seed 1 miss around candidate 6 (runs AB and AC) and
+the worst path of the eleven-triplet image of commit 64eacf6 without a lock.
+Commit 3508ffa gathers the RAM outputs in a packed vector and lands every
+memory write at the edge that ends slot 2, when no RAM samples an address
+whose word is used, so that the RAMs can be built without collision logic
+(`no_rw_check`); the playback alone then maps to 679 LUTs and 871
+flip-flops against 1,296 and 1,298. A simulation assertion checks that no
+write lands with a used read. `make top-playback` passed on commit 3508ffa,
+and failed on the assertion (crossing about 10,000) with the write moved to
+slot 0. The triplets' `best` (prompt seed 4) and the network's feature
+subtraction (displaced seeds 1 and 4) are engine paths. Because a change of
+shell logic changes the shell's cell names, candidate 7 cannot be carried to
+commit 3508ffa and is not committed.
