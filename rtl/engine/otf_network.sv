@@ -316,14 +316,22 @@ module otf_network (
   // Read back in four stages: a weight of each block of four, a word of
   // each neuron, a word of each row, then the word itself. The first stages
   // sit next to the weights, so that only the select bits cross the die.
-  // The answer comes at least three cycles after the last stage.
+  // The answer comes at least three cycles after the last stage. The word
+  // of each neuron is picked by selects registered beside the first stage,
+  // from the same request copy, so that no decode of a request copy drives
+  // the reset or select of a word register.
   logic [8*3*HIDDEN-1:0]    read_group;
   logic [8*2*OUTPUTS-1:0]   read_output;
+  logic [2:0]               read_pick [GROUPS];
   logic [16*(HIDDEN+1)-1:0] read_row;
   logic [15:0]              read_half [ROWS];
   logic [15:0]              read_value;
 
   always_ff @(posedge clk) begin
+    for (int h = 0; h < HIDDEN; h++)
+      read_pick[h] <= {group_column[h] == 4'd12, group_column[h][3:2]};
+    read_pick[HIDDEN] <= {group_column[HIDDEN][2:0] == 3'd7, group_row[HIDDEN][0], group_column[HIDDEN][2]};
+
     for (int h = 0; h < HIDDEN; h++)
       for (int g = 0; g < 3; g++)
         read_group[8 * (3 * h + g) +: 8] <= w1[8 * (LAYERS * h + 4 * g + int'(group_column[h][1:0])) +: 8];
@@ -335,11 +343,11 @@ module otf_network (
           read_output[8 * (2 * k + part) +: 8] <= 8'd0;
 
     for (int h = 0; h < HIDDEN; h++)
-      read_row[16 * h +: 16] <= group_column[h] == 4'd12 ? b1[16 * h +: 16] :
-                                {8'd0, read_group[8 * (3 * h + int'(group_column[h][3:2])) +: 8]};
-    read_row[16 * HIDDEN +: 16] <= group_column[HIDDEN][2:0] == 3'd7 ? b2[16 * int'(group_row[HIDDEN][0]) +: 16] :
-                                   {8'd0, read_output[8 * (2 * int'(group_row[HIDDEN][0]) +
-                                                           int'(group_column[HIDDEN][2])) +: 8]};
+      read_row[16 * h +: 16] <= read_pick[h][2] ? b1[16 * h +: 16] :
+                                {8'd0, read_group[8 * (3 * h + int'(read_pick[h][1:0])) +: 8]};
+    read_row[16 * HIDDEN +: 16] <= read_pick[HIDDEN][2] ? b2[16 * int'(read_pick[HIDDEN][1]) +: 16] :
+                                   {8'd0, read_output[8 * (2 * int'(read_pick[HIDDEN][1]) +
+                                                           int'(read_pick[HIDDEN][0])) +: 8]};
 
     // Neurons 0 to 3 sit in the first row, the rest and the output layer in
     // the second
