@@ -49,14 +49,12 @@ module otf_playback (
   logic [3:0]  write_word;
   logic [8:0]  write_crossing;
   logic [31:0] write_data;
-  // The output registers of the block RAMs, gathered into one vector with
-  // room for every value of the word index. Kept out of an unpacked array,
-  // which synthesis would turn into a memory of its own: the block RAMs
-  // would then lose their output registers and take the read address
-  // before its register, through the logic that chooses it.
-  logic [32*16-1:0] read_words;
-
-  assign read_words[32*16-1:32*WORDS] = '0;
+  // The output registers of the block RAMs, gathered into one vector. Kept
+  // out of an unpacked array, which synthesis would turn into a memory of
+  // its own: the block RAMs would then lose their output registers and take
+  // the read address before its register, through the logic that chooses
+  // it.
+  logic [32*WORDS-1:0] read_words;
 
   // Each block RAM takes the read from a copy of the strobe and crossing of
   // its own, a cycle after the shell's, so that no read address crosses the
@@ -140,7 +138,15 @@ module otf_playback (
 
   // Answer register accesses. A memory read waits for the playback read
   // port, which is free in slot 0 of every crossing, and a memory write for
-  // slot 1, so that it lands at the end of slot 2.
+  // slot 1, so that it lands at the end of slot 2. A read takes its word
+  // from the stub register behind the RAMs, in the slot 0 after the read,
+  // when the engine does not take the stubs: a block RAM's output leaves
+  // it 4.3 ns after the clock, too late to cross the die through the word
+  // select. The stubs are padded to 16 words for the select.
+  logic [32*16-1:0] play_words;
+
+  assign play_words = {128'd0, play_stubs};
+
   logic        write_pending;
   logic [1:0]  read_wait;
   logic        setting_answer;
@@ -162,12 +168,12 @@ module otf_playback (
       if (read_wait == 2'd1) begin
         reg_ack   <= 1'b1;
         reg_err   <= 1'b0;
-        reg_rdata <= read_words[32 * int'(reg_addr[3:0]) +: 32];
+        reg_rdata <= play_words[32 * int'(reg_addr[3:0]) +: 32];
       end
     end else if (read_pending) begin
       if (slot == 2'd0) begin
         read_pending <= 1'b0;
-        read_wait    <= 2'd2;
+        read_wait    <= 2'd3;
       end
     end else if (write_pending) begin
       if (slot == 2'd1) begin
@@ -201,7 +207,7 @@ module otf_playback (
   always @(posedge clk) play_sample <= g_word[0].strobe_copy;
 
   always @(posedge clk)
-    if (memory_write && (slot != 2'd2 || play_sample || read_wait == 2'd2))
+    if (memory_write && (slot != 2'd2 || play_sample || read_wait == 2'd3))
       $error("otf_playback: a memory write lands with a read of the memory");
 `endif
 
@@ -267,7 +273,7 @@ module otf_playback (
   always_ff @(posedge clk) begin
     play_active <= play_chain[1];
     play_empty  <= !hit_chain[1];
-    play_stubs  <= read_words[32*WORDS-1:0];
+    play_stubs  <= read_words;
   end
 
   // Generate accepts. The pulse covers one whole crossing from slot 0, so
