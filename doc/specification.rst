@@ -425,7 +425,12 @@ started by the same launch, so that the selects, the value and the enable
 of a weight come from registers beside it. The read-back picks a word in
 each neuron, then in each DSP row, with a copy of the row and kind per row,
 then the word itself, four register stages that end at least three cycles
-before the answer. A copy per row, and a single token, reached across the
+before the answer. The first stage also registers each neuron's word select
+and a copy of the biases, so that no decode of a request copy drives a word
+register's reset and a bias register's only other load is the bias
+addition: on eleven-triplet trials the decode reached 4.5 ns to a word
+register among the triplets, and a bias register pulled there 5.6 ns from
+its addition. A copy per row, and a single token, reached across the
 die: the weights of one row span its width, and on every displaced seed of
 placement trials with the shell held these were the engine's worst paths.
 The unit testbench checks every copy against the request and the token in
@@ -1922,7 +1927,11 @@ the readout treats it like any other. The defaults give accepts at crossings
 Each block RAM of the memory reads the address of a played crossing at the
 edge that ends slot 0 and a read-back address at the edge that ends slot 1. A
 write waits for slot 1 and lands at the edge that ends slot 2, and is answered
-then, so no write meets a read whose word is used. The RAMs are built without
+then, so no write meets a read whose word is used. A read-back takes its
+word from the stub register behind the RAMs in the next slot 0, when the
+engine does not take the stubs, because a block RAM's output leaves it 4.3
+ns after the clock (nextpnr's figure), too late to cross the die through the
+word select in one cycle. The RAMs are built without
 logic for a read and a write of one address at one edge (``no_rw_check``):
 that logic and the unpacked array of output words that brought it in formed a
 path of eight LUTs from the slot count to the RAM outputs. A simulation

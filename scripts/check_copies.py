@@ -31,6 +31,10 @@ NETWORK_COPIES = [r".*\.g_token_copy\[{}\]\.write_copy", r".*\.g_request_copy\[{
                   r".*\.g_request_copy\[{}\]\.copy_column"]
 NETWORK_GROUPS = 8
 NETWORK_READ = [r".*\.g_read_copy\[0\]\.copy_neuron", r".*\.g_read_copy\[1\]\.copy_neuron"]
+# The sorter's serial output, one copy for each group of the network's input
+# registers, so that their feature subtractions are not merged
+SERIAL_COPIES = [r"engine_shell\.engine\.u_sorter\.g_serial_copies\.g_serial_copy\[{}\]\.copy".format(group)
+                 for group in range(4)]
 
 # The engine reset synchronizer's first flop, and the number of final-stage
 # copies that it must feed, each a flip-flop of its own. Synthesis and nextpnr
@@ -70,7 +74,7 @@ def main():
 
     required = REQUIRED + ([r"engine_shell\.engine\.g_displaced\.network_copy\.held"]
                            + [copy.format(group) for copy in NETWORK_COPIES for group in range(NETWORK_GROUPS)]
-                           + NETWORK_READ
+                           + NETWORK_READ + SERIAL_COPIES
                            if args.image == "displaced" else [])
     copies = {name: [bit for bit in net["bits"] if isinstance(bit, int)]
               for name, net in netnames.items() if COPY.search(name)}

@@ -567,15 +567,23 @@ module otf_engine #(
   logic        sort_valid;
   logic [62:0] sort_words;
   logic [44:0] sort_serial;
+  // One copy of the serial output per group of the network's input
+  // registers, in the displaced image only
+  localparam int SERIAL_COPIES = IMAGE == 1 ? 4 : 0;
+  // verilator lint_off UNUSEDSIGNAL
+  // The prompt image has no network, and its sorter drives zeros here
+  logic [45*(SERIAL_COPIES > 0 ? SERIAL_COPIES : 1)-1:0] sort_serial_copies;
+  // verilator lint_on UNUSEDSIGNAL
 
-  otf_sorter u_sorter (
-    .clk           (clk),
-    .rst           (rst),
-    .in_valid      (valid_chain[SORT_IN]),
-    .in_candidates (sort_candidates),
-    .out_valid     (sort_valid),
-    .out_candidates(sort_words),
-    .out_serial    (sort_serial)
+  otf_sorter #(.SERIAL_COPIES(SERIAL_COPIES)) u_sorter (
+    .clk              (clk),
+    .rst              (rst),
+    .in_valid         (valid_chain[SORT_IN]),
+    .in_candidates    (sort_candidates),
+    .out_valid        (sort_valid),
+    .out_candidates   (sort_words),
+    .out_serial       (sort_serial),
+    .out_serial_copies(sort_serial_copies)
   );
 
   // hold class and pT code of each reference hit until the sorter is done
@@ -684,6 +692,7 @@ module otf_engine #(
       .rst          (rst),
       .in_valid     (sort_valid),
       .in_candidate (sort_serial),
+      .in_candidate_copies (sort_serial_copies),
       .in_charge    ({sort_pt[2][7], sort_pt[1][7], sort_pt[0][7]}),
       .in_phis      (phi_read),
       .out_valid    (out_valid),

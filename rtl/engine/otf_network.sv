@@ -5,6 +5,8 @@ module otf_network (
   input  logic         rst,
   input  logic         in_valid,
   input  logic [44:0]  in_candidate,
+  // The same as in_candidate, once per group of input registers
+  input  logic [179:0] in_candidate_copies,
   input  logic [2:0]   in_charge,
   input  logic [239:0] in_phis,
   output logic         out_valid,
@@ -306,6 +308,12 @@ module otf_network (
           || (g < ROWS && (read_neuron[g] !== request_row || read_second[g] !== request_second)))
         $error("otf_network: request copy %0d differs from the request", g);
 
+  // The candidate copies are the candidate, cycle by cycle
+  always @(posedge clk)
+    for (int r = 0; r < (HIDDEN + 1) / 2; r++)
+      if (in_candidate_copies[45 * r +: 45] !== in_candidate)
+        $error("otf_network: candidate copy %0d differs from the candidate", r);
+
   // The copies are the token, cycle by cycle
   always @(posedge clk)
     for (int g = 0; g < GROUPS; g++)
@@ -319,15 +327,22 @@ module otf_network (
   // The answer comes at least three cycles after the last stage. The word
   // of each neuron is picked by selects registered beside the first stage,
   // from the same request copy, so that no decode of a request copy drives
-  // the reset or select of a word register.
+  // the reset or select of a word register. The biases are read through a
+  // stage of their own too, so that a bias register has the bias addition
+  // as its only load outside the read-back's first stage, and is not pulled
+  // away from it towards the answer.
   logic [8*3*HIDDEN-1:0]    read_group;
   logic [8*2*OUTPUTS-1:0]   read_output;
+  logic [16*HIDDEN-1:0]     read_bias;
+  logic [16*OUTPUTS-1:0]    read_output_bias;
   logic [2:0]               read_pick [GROUPS];
   logic [16*(HIDDEN+1)-1:0] read_row;
   logic [15:0]              read_half [ROWS];
   logic [15:0]              read_value;
 
   always_ff @(posedge clk) begin
+    read_bias        <= b1;
+    read_output_bias <= b2;
     for (int h = 0; h < HIDDEN; h++)
       read_pick[h] <= {group_column[h] == 4'd12, group_column[h][3:2]};
     read_pick[HIDDEN] <= {group_column[HIDDEN][2:0] == 3'd7, group_row[HIDDEN][0], group_column[HIDDEN][2]};
@@ -343,9 +358,9 @@ module otf_network (
           read_output[8 * (2 * k + part) +: 8] <= 8'd0;
 
     for (int h = 0; h < HIDDEN; h++)
-      read_row[16 * h +: 16] <= read_pick[h][2] ? b1[16 * h +: 16] :
+      read_row[16 * h +: 16] <= read_pick[h][2] ? read_bias[16 * h +: 16] :
                                 {8'd0, read_group[8 * (3 * h + int'(read_pick[h][1:0])) +: 8]};
-    read_row[16 * HIDDEN +: 16] <= read_pick[HIDDEN][2] ? b2[16 * int'(read_pick[HIDDEN][1]) +: 16] :
+    read_row[16 * HIDDEN +: 16] <= read_pick[HIDDEN][2] ? read_output_bias[16 * int'(read_pick[HIDDEN][1]) +: 16] :
                                    {8'd0, read_output[8 * (2 * int'(read_pick[HIDDEN][1]) +
                                                            int'(read_pick[HIDDEN][0])) +: 8]};
 
@@ -380,30 +395,44 @@ module otf_network (
   endfunction
 
   // Layer inputs, e1
-  logic [LAYERS-1:0] fired;
-  logic [8:0]        feature [LAYERS];
-
-  for (genvar l = 0; l < LAYERS; l++) begin : g_input
-    logic [9:0]  phi;
-    logic [10:0] difference;
-
-    assign fired[l]   = in_candidate[21 + 2 * l];
-    assign phi        = in_candidate[22 + 2 * l] ? in_phis[20 * l + 10 +: 10] : in_phis[20 * l +: 10];
-    assign difference = {1'b0, phi} - {1'b0, in_candidate[10:1]};
-    assign feature[l] = saturate(difference);
-  end
 
   // Register the inputs once for every two neurons, so that each copy
   // serves half a row of multipliers. The copies are kept, or synthesis
-  // would merge them into one register that reaches across both rows. A
-  // layer that did not fire clears its register through the reset input,
-  // which keeps the gather to one level of logic after the subtraction.
+  // would merge them into one register that reaches across both rows. Each
+  // copy forms its features from its own copy of the sorter's serial
+  // output, so that the subtractions stay apart too and each sits beside
+  // its register: one shared subtraction reached across the die to the
+  // copies of the other row. A layer that did not fire clears its register
+  // through the reset input, which keeps the gather to one level of logic
+  // after the subtraction.
   localparam int COPIES = (HIDDEN + 1) / 2;
+
+  if (COPIES * 45 != $bits(in_candidate_copies)) begin : g_check_copies
+    $error("otf_network needs one candidate copy per group of input registers");
+  end
 
   logic signed [8:0] x [COPIES][LAYERS];
 
   for (genvar r = 0; r < COPIES; r++) begin : g_input_copy
+    // Bits 20:11 and 0 (class and valid) travel with the candidate itself
+    // verilator lint_off UNUSEDSIGNAL
+    logic [44:0]         candidate;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [LAYERS-1:0]   fired;
+    logic [8:0]          feature [LAYERS];
     logic [9*LAYERS-1:0] copy;
+
+    assign candidate = in_candidate_copies[45 * r +: 45];
+
+    for (genvar l = 0; l < LAYERS; l++) begin : g_input
+      logic [9:0]  phi;
+      logic [10:0] difference;
+
+      assign fired[l]   = candidate[21 + 2 * l];
+      assign phi        = candidate[22 + 2 * l] ? in_phis[20 * l + 10 +: 10] : in_phis[20 * l +: 10];
+      assign difference = {1'b0, phi} - {1'b0, candidate[10:1]};
+      assign feature[l] = saturate(difference);
+    end
 
     (* keep *)
     always_ff @(posedge clk)

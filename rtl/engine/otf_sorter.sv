@@ -1,13 +1,16 @@
 // Candidate sort and ghost busting
 
-module otf_sorter (
+module otf_sorter #(
+  parameter int SERIAL_COPIES = 0
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         in_valid,
   input  logic [219:0] in_candidates,
   output logic         out_valid,
   output logic [62:0]  out_candidates,
-  output logic [44:0]  out_serial
+  output logic [44:0]  out_serial,
+  output logic [45*(SERIAL_COPIES > 0 ? SERIAL_COPIES : 1)-1:0] out_serial_copies
 );
 
   // verilator lint_off UNUSEDPARAM
@@ -186,6 +189,25 @@ module otf_sorter (
     end else begin
       out_serial     <= serial_next[1];
       serial_next[1] <= serial_next[2];
+    end
+  end
+
+  // Copies of the serial output, one for each group of the network's input
+  // registers, so that each group's feature subtraction has inputs of its
+  // own and synthesis cannot merge the subtractions into one that reaches
+  // every group. The attribute keeps each copy apart; the registers are
+  // declared in the block, where it holds.
+  if (SERIAL_COPIES == 0) begin : g_no_serial_copy
+    assign out_serial_copies = '0;
+  end else begin : g_serial_copies
+    for (genvar r = 0; r < SERIAL_COPIES; r++) begin : g_serial_copy
+      logic [44:0] copy;
+
+      (* keep *)
+      always_ff @(posedge clk)
+        copy <= valid_pipe[4] ? {masks[23:0], words[20:0]} : serial_next[1];
+
+      assign out_serial_copies[45 * r +: 45] = copy;
     end
   end
 

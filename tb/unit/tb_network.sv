@@ -47,6 +47,7 @@ module tb_network;
     .rst          (rst),
     .in_valid     (in_valid),
     .in_candidate (in_candidate),
+    .in_candidate_copies ({4{in_candidate}}),
     .in_charge    (in_charge),
     .in_phis      (in_phis),
     .out_valid    (out_valid),
