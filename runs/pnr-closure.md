@@ -1298,3 +1298,45 @@ slot 0. The triplets' `best` (prompt seed 4) and the network's feature
 subtraction (displaced seeds 1 and 4) are engine paths. Because a change of
 shell logic changes the shell's cell names, candidate 7 cannot be carried to
 commit 3508ffa and is not committed.
+
+### Eleven triplets around candidate 7
+
+`make pnr IMAGE=displaced TRIPLETS=11 PNR_EXTRA=--timing-allow-fail` ran on
+seeds 1 to 3 of the same branch commit, beside release run AF. The lock
+loader bound every locked cell and all 33,478 were at their BEL after
+routing on every seed. Every seed met hold (0.317 ns) and every clock but
+`engine_clk`:
+
+| Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Worst endpoints |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1 | 110.02 FAIL | 140.45 | 179.50 | 170.10 | 172.12 | 94.30 | 0.317 | 2,518 | network `activation` -0.76, playback `DOA0` -0.48 |
+| 2 | 119.53 FAIL | 138.73 | 175.65 | 167.70 | 164.39 | 93.13 | 0.317 | 2,625 | network `read_row`, 8.37 ns |
+| 3 | 114.81 FAIL | 139.14 | 177.49 | 171.50 | 170.50 | 95.77 | 0.317 | 3,365 | network `activation` -0.38 |
+
+These are the best eleven-triplet figures around a lock (73.70 to 93.76 MHz
+around candidate 6). The network's paths are engine paths: on seed 3 a bias
+register `b1` sat at X34, Y77, among the triplets, 5.60 ns of routing from
+its addition at X95, Y12, pulled there by its other load, the read-back's
+`read_row`; on seed 2 a decode of the request copy `copy_column` (X71,
+Y26) drove the reset of a `read_row` flip-flop at X77, Y60 through a LUT at
+X22, Y13 (3.02 and 4.49 ns of routing). Commits 5454024 and ece29bc
+register the read-back's word selects and a copy of the biases beside the
+read-back's first stage, so that neither a decode nor a bias register
+reaches the answer's side of the die in one cycle.
+
+## Eleven triplets on commit 3508ffa, without a lock
+
+Seeds 1 to 4 of the eleven-triplet image of commit 3508ffa (the playback
+fix) were placed and routed without a lock as the source of the next
+candidate. Seeds 2 and 3 routed (2,337 and 2,361 s): 114.48 and 110.96 MHz
+on `engine_clk`, every other clock met. Both miss on a new playback path,
+the memory read-back into `playback.reg_rdata` (-0.40 and -0.68 ns): with
+its output register back, a block RAM's data leave it 4.26 ns after the
+clock (nextpnr's figure for DP16KD without its output register), and the
+word select then crossed the die to `reg_rdata`. The unpacked array had
+hidden this behind its own registers. Commit debdbae reads the word back
+from the stub register behind the RAMs in the next slot 0, when the engine
+does not take the stubs. `make top-playback` passed on it and failed when
+the read was taken a slot early (the USB answer of the read-back word was
+00, expected d7). Seeds 1 and 4 were stopped in routing, since a change of
+shell logic makes the shell of commit 3508ffa no candidate.
