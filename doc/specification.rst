@@ -388,7 +388,8 @@ cycle *S* + *j* + *n* - 1.
    * - Edge
      - Register written
    * - e1
-     - x(*l*), the multiplier input register, one copy for every two neurons
+     - x(*l*), the multiplier input register, one copy for every two neurons,
+       each formed from its own copy of the sorter's serial output
    * - e2
      - w1 x, the output register of each MULT18X18D
    * - e3
@@ -418,6 +419,15 @@ holds the four products of one sum, so that its adder can sit beside it. The
 plan's DSP rows between the triplet rows are not used for the network: in row
 58 it sat across the hit fan-out between triplet rows 46 and 70, and the
 displaced image's router could not resolve the congestion there on every seed.
+The sorter keeps four copies of its serial output register in the displaced
+image, one for each copy of x, so that each copy's feature subtraction takes
+inputs of its own and sits beside its register. Synthesis merges identical
+logic with identical inputs, and one shared subtraction reached across both
+rows (the worst path of several displaced seeds). The four subtractions
+cost about 1,080 LUTs (216 CCU2C and 648 LUT4 more in synthesis). A
+simulation assertion in the network compares every copy with the serial
+output in every cycle; ``make top-displaced`` failed on it with a copy
+planted a cycle ahead.
 Each hidden neuron, and the output layer, takes its own registered copy of a
 register request (write flag, kind, row, column and value) and its own copy
 of the write and clear tokens that time a write at the boundary, all
