@@ -437,10 +437,13 @@ each neuron, then in each DSP row, with a copy of the row and kind per row,
 then the word itself, four register stages that end at least three cycles
 before the answer. The first stage also registers each neuron's word select
 and a copy of the biases, so that no decode of a request copy drives a word
-register's reset and a bias register's only other load is the bias
-addition: on eleven-triplet trials the decode reached 4.5 ns to a word
-register among the triplets, and a bias register pulled there 5.6 ns from
-its addition. A copy per row, and a single token, reached across the
+register's reset: on eleven-triplet trials the decode reached 4.5 ns to a
+word register among the triplets. The bias addition takes each hidden bias
+from a register of its own (``bias_q``), loaded a cycle after the bias,
+which is written one cycle earlier in the write's token chain to match. The
+bias register is written from the request copies and read back, and the
+placer put it among the triplets, 5.3 to 6.0 ns of routing from the
+addition. A copy per row, and a single token, reached across the
 die: the weights of one row span its width, and on every displaced seed of
 placement trials with the shell held these were the engine's worst paths.
 The unit testbench checks every copy against the request and the token in

@@ -286,8 +286,9 @@ module otf_network (
         else if (group_token[h][0] && select_w1[LAYERS * h + l])
           w1[8 * (LAYERS * h + l) +: 8] <= group_value[h][7:0];
       end
-      if (group_clear_token[h][APPLY_B1]) b1[16 * h +: 16] <= 16'd0;
-      else if (group_token[h][APPLY_B1] && select_b1[h]) b1[16 * h +: 16] <= group_value[h];
+      // A cycle early: the addition takes the bias through bias_q
+      if (group_clear_token[h][APPLY_B1 - 1]) b1[16 * h +: 16] <= 16'd0;
+      else if (group_token[h][APPLY_B1 - 1] && select_b1[h]) b1[16 * h +: 16] <= group_value[h];
     end
     for (int k = 0; k < OUTPUTS; k++) begin
       for (int h = 0; h < HIDDEN; h++) begin
@@ -470,13 +471,21 @@ module otf_network (
         partial_1[h][g] <= 19'(product_1[h][4 * g]) + 19'(product_1[h][4 * g + 1]) +
                            19'(product_1[h][4 * g + 2]) + 19'(product_1[h][4 * g + 3]);
 
-  // e4, bias added
+  // e4, bias added. The addition takes each bias from a register of its
+  // own beside it, loaded a cycle after the bias itself, which is written a
+  // cycle early to match. The bias register is written from the request
+  // copies and read back, and the placer put it among the triplets, up to
+  // 6 ns of routing from the addition.
+  logic [16*HIDDEN-1:0] bias_q;
+
+  always_ff @(posedge clk) bias_q <= b1;
+
   logic signed [20:0] activation [HIDDEN];
 
   always_ff @(posedge clk)
     for (int h = 0; h < HIDDEN; h++)
       activation[h] <= 21'(partial_1[h][0]) + 21'(partial_1[h][1]) + 21'(partial_1[h][2]) +
-                       21'($signed(b1[16 * h +: 16]));
+                       21'($signed(bias_q[16 * h +: 16]));
 
   // e5, divide by 128 rounding down and clamp to 0 to 255
   logic [7:0] hidden [HIDDEN];
