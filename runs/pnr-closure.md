@@ -1340,3 +1340,64 @@ does not take the stubs. `make top-playback` passed on it and failed when
 the read was taken a slot early (the USB answer of the read-back word was
 00, expected d7). Seeds 1 and 4 were stopped in routing, since a change of
 shell logic makes the shell of commit 3508ffa no candidate.
+
+## Release run AG, commit ece29bc without a lock
+
+Commits 3508ffa to ece29bc change the playback (RAM output registers
+kept, memory writes at the end of slot 2, read-back from the stub
+register), the network's read-back (selects and biases through the first
+stage) and the network's inputs (a copy of the sorter's serial output and
+a feature subtraction for each group of input registers). The copy check
+now requires the four serial copies; it failed on the synthesized netlist
+of commit 3508ffa, which has none, and passed on that of commit ece29bc. In
+synthesis the network grows by 216 CCU2C and 648 LUT4 and the playback
+shrinks by about 600 LUT4 and 330 flip-flops.
+
+`make release` ran from a clean clone of commit ece29bc (no lock, regions
+off), beside four eleven-triplet seeds of the same commit (load 12). Every
+seed routed in 694 to 903 s. All four prompt seeds met every clock, hold and
+every check; no displaced seed did, so the release failed:
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 120.51 | 142.57 | 176.12 | 168.32 | 186.67 | 106.38 | 0.317 | 714 | pass |
+| prompt | 2 (committed) | 120.13 | 145.29 | 197.32 | 172.35 | 187.93 | 107.35 | 0.317 | 737 | pass |
+| prompt | 3 | 128.58 | 143.49 | 187.90 | 165.59 | 170.42 | 109.00 | 0.317 | 694 | pass |
+| prompt | 4 | 131.65 | 134.14 | 188.61 | 163.40 | 178.89 | 106.12 | 0.317 | 891 | pass |
+| displaced | 1 | 113.05 FAIL | 124.89 FAIL | 174.61 | 183.35 | 164.34 | 111.38 | - | 903 | fail |
+| displaced | 2 (committed) | 123.79 | 124.49 FAIL | 178.54 | 187.34 | 186.53 | 112.26 | - | 758 | fail |
+| displaced | 3 | 107.61 FAIL | 124.78 FAIL | 177.78 | 174.00 | 172.98 | 113.99 | - | 767 | fail |
+| displaced | 4 | 120.80 | 133.62 | 170.30 | 128.44 FAIL | 182.12 | 111.97 | - | 848 | fail |
+
+The displaced misses are shell paths placed afresh in every unlocked seed:
+on `osc_clk` the monitor's `since_record`, the reader's `queue_filled` (0.01
+to 0.03 ns), on `engine_clk` the link check's `crc_error` and `check_mask`
+into the check's `stubs` (X20, Y23 to X73, Y27 and back to X16, Y12, 0.23 to
+0.67 ns), on the right word clock the eye scan's `step` (0.36 ns), and the
+network's `read_half` (0.30 ns, seed 1) and the playback's settings decode
+`setting_err` (0.15 ns, seed 1). No network input copy and no playback
+memory path is late on any seed. This is the case for the lock: each of these
+paths met in the eleven-triplet seeds below, where the shell sat elsewhere.
+
+## Eleven triplets on commit ece29bc, without a lock
+
+Seeds 1 to 4, beside release run AG. All four routed (1,539 to 1,893 s)
+and met hold (0.317 ns) and every clock but `engine_clk`:
+
+| Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Late endpoints |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1 | 113.97 FAIL | 129.53 | 176.74 | 168.89 | 155.55 | 100.43 | 0.317 | 1,687 | network `activation` -0.44 only |
+| 2 | 98.47 FAIL | 132.10 | 167.00 | 161.84 | 187.58 | 107.45 | 0.317 | 1,893 | network `read_half` -1.82, `activation`, triplets, playback settings, bus crossing |
+| 3 | 119.16 FAIL | 125.11 | 167.03 | 161.79 | 157.01 | 104.53 | 0.317 | 1,539 | network `activation` -0.06 only |
+| 4 | 108.23 FAIL | 128.29 | 164.58 | 162.44 | 162.10 | 108.10 | 0.317 | 1,715 | network `activation` -0.91 only |
+
+The bias stage of the read-back did not keep the bias registers beside the
+addition: on seeds 1 and 4 a `b1` flip-flop sat at Y74 to Y75, 5.28 and
+6.01 ns of routing from it. Its other side, the writes from the request
+copies, pulls it as well. Commit 1c6d523 adds each bias through a register
+of its own beside the addition (`bias_q`) and writes the bias one step
+earlier in the token chain, so that a crossing sees the new bias at the
+same edge as before; the unit testbench passed, and failed with 12
+mismatches when the bias was written at the old step. Seed 1, whose only
+late endpoints are the bias additions and whose shell clocks have the most
+margin (`osc_clk` 129.53 MHz), is lock candidate 8.
