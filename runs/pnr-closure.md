@@ -1401,3 +1401,69 @@ same edge as before; the unit testbench passed, and failed with 12
 mismatches when the bias was written at the old step. Seed 1, whose only
 late endpoints are the bias additions and whose shell clocks have the most
 margin (`osc_clk` 129.53 MHz), is lock candidate 8.
+
+## Release run AH, commit 1c6d523 with lock candidate 8: the lock
+
+Lock candidate 8 is the shell of eleven-triplet seed 1 of commit ece29bc
+(the run above), written with `python3 scripts/shell_lock.py write
+--netlist build/pnr/displaced11/seed1/routed.json --out
+constraints/shell_lock.txt`: 32,433 shell cells, 594 cells named by the
+packer left out. Commit 1c6d523 changes only engine logic after ece29bc, so
+every locked cell is present in its images. The candidate was committed on
+a trial branch on top of commit 1c6d523 (branch commit eda9300) and `make
+release` ran from a clean clone of it, beside three eleven-triplet seeds
+around the same lock (load 11). The release summary passed: all four prompt
+seeds and displaced seeds 2 (committed) and 3 met every clock, hold and
+every check, the lock check found all 32,433 locked cells and all 592
+carry feed-in cells in place on every passing seed, and both bitstreams
+packed.
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 129.02 | 127.93 | 176.74 | 168.89 | 171.44 | 107.33 | 0.317 | 769 | pass |
+| prompt | 2 (committed) | 128.01 | 130.29 | 176.83 | 170.71 | 181.65 | 101.87 | 0.317 | 817 | pass |
+| prompt | 3 | 129.15 | 128.06 | 176.74 | 167.64 | 173.07 | 106.63 | 0.263 | 817 | pass |
+| prompt | 4 | 129.85 | 126.89 | 177.30 | 168.21 | 180.80 | 105.80 | 0.317 | 808 | pass |
+| displaced | 1 | 112.99 FAIL | 133.30 | 176.74 | 168.95 | 178.32 | 105.44 | - | 1,215 | fail |
+| displaced | 2 (committed) | 125.94 | 127.96 | 176.83 | 168.83 | 164.45 | 105.41 | 0.317 | 1,290 | pass |
+| displaced | 3 | 127.60 | 130.65 | 177.30 | 163.19 | 166.64 | 103.97 | 0.263 | 1,172 | pass |
+| displaced | 4 | 119.83 FAIL | 130.45 | 176.74 | 168.89 | 171.32 | 104.69 | - | 1,280 | fail |
+
+Every seed routed in 769 to 1,290 s. The placer's estimates of
+`engine_clk` were 91.54 to 95.39 MHz (prompt) and 61.03 to 95.39 MHz
+(displaced). Displaced seed 1 misses by 0.52 ns on the network's read-back
+into `read_half` (the read copy `copy_neuron` at X58, Y24 through the row
+select), and seed 4 by 0.01 ns on the reference selection's `lane_code`,
+with `read_half` next at +0.06 ns. Both are engine paths; no shell path is
+late on any seed. The placement pictures of the committed seeds are
+`pnr-release-eda9300-prompt-seed2.png` and
+`pnr-release-eda9300-displaced-seed2.png`.
+
+### Eleven triplets around candidate 8
+
+`make pnr IMAGE=displaced TRIPLETS=11 PNR_EXTRA=--timing-allow-fail` ran on
+seeds 1 to 3 of the same branch commit, beside release run AH. The lock
+loader bound every locked cell, and every locked cell was at its BEL after
+routing on every seed. Seed 1 met every clock and passed every check of
+`make pnr` (hold, crossings, crossing sites, register copies, multiplier
+constants, lock):
+
+| Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Late endpoints |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1 | 120.29 | 132.96 | 176.74 | 173.70 | 171.61 | 107.74 | 0.263 | 3,089 | none; triplets' `inside_q` +0.02 ns |
+| 2 | 109.57 FAIL | 130.28 | 176.74 | 172.56 | 169.69 | 106.32 | 0.317 | 2,757 | network `w1` -0.79, triplets' `inside_q`, `same_sign_q` -0.76, -0.62 |
+| 3 | 116.70 FAIL | 133.07 | 174.22 | 165.56 | 172.53 | 107.14 | 0.263 | 2,767 | triplets' `same_sign_q`, `inside_q` -0.24, -0.15; playback `setting_err` -0.19 |
+
+The placer's estimates were 81.35, 66.03 and 78.57 MHz. This is the first
+eleven-triplet image to meet every clock, and the first with the shell
+held. All three images meet every clock around candidate 8 (the
+eleven-triplet trial on one seed of three), so it is committed as
+`constraints/shell_lock.txt` in commit 74e18eb, byte for byte the file of
+branch commit eda9300. Every later build of either image places each shell
+cell at its BEL, and `make pnr` fails if one is not. The RTL, the flow and
+the lock of the main line at that commit are those of release run AH; only
+records differ.
+
+The lock holds the playback's settings decode (`setting_err`), which missed
+by 0.19 ns on eleven-triplet seed 3 and met on every other seed around the
+lock: its routing, not its placement, differs from seed to seed.
