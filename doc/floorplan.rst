@@ -312,19 +312,31 @@ Shell placement lock
 The shell (links, output link, readout, MAC, bridge, monitor, playback and
 the engine shell) is placed once, and both images must close around the same
 placement. The lock is the file ``constraints/shell_lock.txt``, written from a
-routed netlist by ``scripts/shell_lock.py``. No lock is committed, so every
-``make pnr`` places the shell freely and says so in its output.
+routed netlist by ``scripts/shell_lock.py``. The committed lock is candidate
+8: the shell of seed 1 of the displaced image with eleven triplets of commit
+ece29bc, placed without a lock and with the regions off. A shell placed
+beside eleven triplets leaves each image's triplets and network the room
+they need; a compact shell (candidate 6) filled the network's DSP rows.
+Around candidate 8 both ten-triplet images passed ``make release`` (all four
+prompt seeds, displaced seeds 2 and 3) and the eleven-triplet image met every
+clock on one seed of three (``runs/pnr-closure.md``, release run AH). Set
+``SHELL_LOCK`` to a missing file to place the shell freely; ``make pnr`` then
+says so in its output.
 
 Writing a lock
 ~~~~~~~~~~~~~~
 
-You write a lock from a finished run of the prompt image with
+You write a lock from a finished run of an image with
 
 .. code-block:: sh
 
-   make shell-lock IMAGE=prompt SEED=n
+   make shell-lock IMAGE=displaced TRIPLETS=11 SEED=n
 
-which reads ``build/pnr/prompt10/seed<n>/routed.json``. Every cell outside
+which reads ``build/pnr/displaced11/seed<n>/routed.json`` and writes
+``constraints/shell_lock.txt``. Candidate 8 came from such a run of commit
+ece29bc, which had no lock, with ``PNR_EXTRA=--timing-allow-fail``. With the
+lock committed, place the source run with ``SHELL_LOCK`` set to a missing
+file. Every cell outside
 ``engine_shell.engine`` is a shell cell. The lock has one line per cell with
 its key, type, BEL and unit, separated by tabs. A flip-flop is keyed by the
 register bit that it drives (``@net``), because yosys numbers the flip-flops of
@@ -489,17 +501,19 @@ check.
 Choosing and regenerating a lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The shell placement of the first prompt image that meets every clock is a
-candidate. You place a trial displaced image with eleven triplets and both
+A candidate is the shell placement of a routed run whose shell paths all
+meet. You place a trial displaced image with eleven triplets and both
 ten-triplet images with the candidate, and you commit it only when all three
-meet every clock around it. A candidate that fails is recorded in ``runs/``
-and the next one is tried. Write the lock again, and repeat the trials,
-whenever the shell RTL or the floorplan changes, because the check fails on a
-locked cell that has moved.
+meet every clock around it (the trial on at least one seed). A candidate
+that fails is recorded in ``runs/`` and the next one is tried. Write the lock
+again, and repeat the trials, whenever the shell RTL or the floorplan
+changes, because the check fails on a locked cell that has moved or is
+absent. The shells of ten-triplet runs (candidates 1 to 6) did not hold all
+three images; the shell of an eleven-triplet run did (candidate 8).
 
 You write a candidate from a routed run with
 
-    make shell-lock IMAGE=displaced SEED=3
+    make shell-lock IMAGE=displaced TRIPLETS=11 SEED=1
 
 which writes ``constraints/shell_lock.txt`` from that seed's routed netlist.
 
@@ -509,10 +523,10 @@ every image, which ``make shell-same`` checks in CI. The packer's pairing of
 flip-flops and LUTs is fixed in the netlist (see "Using a lock"), so a lock
 written from one image binds every shell cell of the other.
 
-No lock is committed. Two candidates have been tried. The prompt image's
-shell placement left the displaced placer unable to converge. The displaced
-image's shell placement held every prompt seed, with more margin than
-without a lock, but only one displaced seed of four routed and met its
-clocks around it, and the image with eleven triplets does not get through
-placement with or without a lock. The records of these runs are in
-``runs/pnr-closure.md``.
+Eight candidates have been tried; candidate 8 is committed. The prompt
+image's shell placement (candidate 1) left the displaced placer unable to
+converge; candidates 2 to 5 did not hold both ten-triplet images; candidate 6
+held both ten-triplet images but no eleven-triplet seed met around it;
+candidate 7, the first taken from an eleven-triplet run, missed on a
+playback path that was then fixed in the shell RTL. The records of these
+runs are in ``runs/pnr-closure.md``.

@@ -85,6 +85,14 @@ content of their inputs changes, not their dates.
 
 ## Status
 
+The main line builds both images around one locked shell placement
+(`constraints/shell_lock.txt`, commit 74e18eb): `make release` of its RTL,
+flow and lock (release run AH) passed, with all four prompt seeds and
+displaced seeds 2 (committed) and 3 meeting every clock, hold and every
+check, every locked cell at its BEL, and both bitstreams packed, and the
+eleven-triplet displaced image met every clock around the same lock on one
+seed of three. The history follows.
+
 Release 1.0 is the prompt and displaced images with ten triplets, built
 without a shell lock. `make release` from a clean clone of commit a4f556e
 (release run P) met every clock, hold and every crossing bound on all four
@@ -144,6 +152,22 @@ routed in 994 to 1,336 s. Displaced seed 4 missed `engine_clk` by 0.16 ns on
 the network's feature subtraction. With the regions on and no lock,
 displaced seeds 1 and 3 of the same commit met every clock (run AD).
 
+A lock taken from the eleven-triplet image of commit 9a36f65 (candidate 7,
+release run AF) missed on the ten-triplet images, mostly on one shell path:
+the playback's twelve RAM outputs sat in an unpacked array that synthesis
+made a memory of its own, which took the RAMs' output registers and added
+collision logic, eight LUTs from the slot count to the RAM outputs. Commits
+3508ffa and debdbae keep the RAMs' output registers, land memory writes at
+the end of slot 2 and read a word back from the stub register. Commits
+5454024, ece29bc and 1c6d523 register the network's read-back selects and
+biases beside its first read stage, give each group of input registers its
+own copy of the sorter's serial output and its own feature subtraction, and
+add each bias through a register beside its addition. Without a lock
+(release run AG, commit ece29bc) every prompt seed met every clock and no
+displaced seed did, on shell paths placed afresh in every seed. The shell
+of eleven-triplet seed 1 of commit ece29bc, whose only late paths were the
+bias additions, is lock candidate 8, and it is the committed lock.
+
 The million-crossing runs passed on the RTL of commit 64eacf6, and coverage
 (97.1 % of lines) and the netlist smoke test passed on the RTL of commit
 55d813c, the displaced netlist again on commit 9a36f65; coverage of the
@@ -156,11 +180,12 @@ from. Records are in `runs/`.
 
 | Item | Figure | Source |
 | --- | --- | --- |
-| Timing closure of the prompt image | all four seeds of release run AE meet every clock and pass every check of `make pnr` (hold, crossings, crossing sites, register copies, multiplier constants): `engine_clk` 122.93, 128.07 (committed seed 2), 129.25 and 130.28 MHz at 120 MHz, `osc_clk` 130.57 MHz or more at 125 MHz, word clocks 159.31 MHz or more at 140.02 MHz, `usb_clk` 96.98 MHz or more at 60 MHz; worst hold 0.317 ns | `make release`, `runs/pnr-closure.md`, run AE, commit 9a36f65 |
-| Timing closure of the displaced image | seeds 1, 2 (committed) and 3 of release run AE meet every clock and pass every check: `engine_clk` 124.80, 124.75 and 121.54 MHz, `osc_clk` 129.48 MHz or more, word clocks 156.74 MHz or more, `usb_clk` 97.03 MHz or more; worst hold 0.317 ns | `make release`, `runs/pnr-closure.md`, run AE, commit 9a36f65 |
-| Both ten-triplet images around one shell placement | with lock candidate 6 (33,478 shell cells) every locked cell at its BEL on every passing seed; prompt seeds 2 (committed), 3 and 4 meet every clock (`engine_clk` 123.18, 128.17 and 123.53 MHz) and displaced seeds 1 and 2 (committed) (120.02 and 120.66 MHz), worst hold 0.317 ns; `make release` passes and both bitstreams pack. The candidate is not committed, because the eleven-triplet trial misses (Open) | `make release`, `runs/pnr-closure.md`, release run AC, branch commit abd945d (commit 9a36f65 with the candidate) |
-| Every seed routed | all eight seeds of run AE finish routing, the prompt seeds in 994 to 1,336 s and the displaced seeds in 1,215 to 1,290 s, against the 7,200 s time-out | `runs/pnr-closure.md`, run AE, commit 9a36f65 |
-| Bitstreams | the committed seed 2 of each image packs | `make release`, run AE, commit 9a36f65 |
+| Timing closure of the prompt image, shell locked | all four seeds of release run AH meet every clock and pass every check of `make pnr` (hold, crossings, crossing sites, register copies, multiplier constants, shell lock): `engine_clk` 129.02, 128.01 (committed seed 2), 129.15 and 129.85 MHz at 120 MHz, `osc_clk` 126.89 MHz or more at 125 MHz, word clocks 167.64 MHz or more at 140.02 MHz, `usb_clk` 101.87 MHz or more at 60 MHz; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, release run AH, branch commit eda9300 (RTL, flow and lock of commit 74e18eb) |
+| Timing closure of the displaced image, shell locked | seeds 2 (committed) and 3 of release run AH meet every clock and pass every check: `engine_clk` 125.94 and 127.60 MHz, `osc_clk` 127.96 MHz or more, word clocks 163.19 MHz or more, `usb_clk` 103.97 MHz or more; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, release run AH, branch commit eda9300 |
+| One shell placement for every image | lock candidate 8 (32,433 shell cells and 592 carry feed-in cells, from eleven-triplet seed 1 of commit ece29bc) is committed; every locked cell at its BEL on every passing seed of release run AH and on every eleven-triplet seed around it; `make release` passes and both bitstreams pack | `constraints/shell_lock.txt`, `runs/pnr-closure.md`, release run AH, commit 74e18eb |
+| Eleven triplets around the lock | the displaced image with eleven triplets meets every clock and passes every check of `make pnr` on seed 1 of three: `engine_clk` 120.29 MHz, `osc_clk` 132.96 MHz, word clocks 171.61 MHz or more, `usb_clk` 107.74 MHz, worst hold 0.263 ns; 59,837 TRELLIS_COMB and 60,109 TRELLIS_FF (71 % and 72 %) | `runs/pnr-closure.md`, "Eleven triplets around candidate 8", branch commit eda9300 |
+| Every seed routed | all eight seeds of run AH finish routing, the prompt seeds in 769 to 817 s and the displaced seeds in 1,172 to 1,290 s, and the eleven-triplet seeds in 2,757 to 3,089 s, against the 7,200 s time-out | `runs/pnr-closure.md`, run AH |
+| Bitstreams | the committed seed 2 of each image packs | `make release`, run AH |
 | Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every passing seed of the release run; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md` |
 | Model tests | 232 tests pass, each check seen failing on a planted defect | `make model-test`, CI |
 | Triplet, prep, sorter and network against the specification | 2,511 triplet crossings, 4,018 prep and 4,000 sorter vectors, 2,379 network crossings and 6,540 network register accesses, no mismatch | `make unit`, CI |
@@ -173,27 +198,26 @@ from. Records are in `runs/`.
 | Line coverage | 2,724 of 2,806 RTL lines (97.1 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, commit 55d813c |
 | Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 334 and 336 single control sets folded, equal to the model at 574.053 ns | `make netlist`, `runs/netlist-smoke.md`, commit 55d813c; the displaced image again on commit 9a36f65 |
 | Four-state run | Icarus from power-up: no control output or domain reset is X or Z after its reset, a readout frame is sent | `make fourstate`, CI |
-| Hold on every routed run | worst hold 0.317 ns on `engine_clk`, 0.359 ns or more on the other clocks, on every seed of release runs K, N, P, S, U, Y, AB and AC and runs AA and AD that routed and met its clocks (0.263 ns or more in runs U, Y, AA and AD); the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
-| Register copies | every copy of the engine bus has flip-flops of its own in the synthesized and routed netlists, the engine reset's first flop feeds five final-stage flip-flops (run Y), and the network has a write token and a request copy of its own for each of its eight groups (runs AC, AD); the check fails on the single reset flop of run W and on a netlist without the network copies | `scripts/check_copies.py`, `runs/pnr-closure.md` |
+| Hold on every routed run | worst hold 0.317 ns on `engine_clk`, 0.359 ns or more on the other clocks, on every seed of release runs K, N, P, S, U, Y, AB, AC, AE and AH and runs AA and AD that routed and met its clocks (0.263 ns or more in runs U, Y, AA, AD and AH); the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
+| Register copies | every copy of the engine bus has flip-flops of its own in the synthesized and routed netlists, the engine reset's first flop feeds five final-stage flip-flops (run Y), the network has a write token and a request copy of its own for each of its eight groups (runs AC, AD), and the sorter a serial output copy for each of the network's four input groups (run AH); the check fails on the single reset flop of run W, on a netlist without the network copies and on one without the serial copies (commit 3508ffa) | `scripts/check_copies.py`, `runs/pnr-closure.md` |
 | One shell netlist for every image | the shell is synthesized once with the engine as a black box and joined to each image's engine, so all 30,685 shell cells and 12,975 shell nets match by name in both ten-triplet images; a renamed cell fails the check | `make shell-same`, CI |
-| Shell lock loader and check | a lock of 33,469 shell cells, written from one image, binds every cell in both images, and after routing every locked cell sits at its BEL (release run N; with candidate 6's 33,478 cells and 592 carry feed-in cells on every passing seed of runs AB and AC); the flip-flop pairs are chosen in the netlist so that the packer forms the same clusters in every image | `runs/pnr-closure.md`, `make shell-lock-selftest`, `make pair-flops-selftest`, CI |
-| Synthesis and packing of all four images | prompt 44,331 LUTs (97 % of 45,800), displaced 48,276 (105 %), with ten triplets, before the rewrites of known issue 25 | `make synth`, `make synth-images`, CI |
+| Shell lock loader and check | a lock of 33,469 shell cells, written from one image, binds every cell in both images, and after routing every locked cell sits at its BEL (release run N; with candidate 6's 33,478 cells and 592 carry feed-in cells on every passing seed of runs AB and AC, and candidate 8's 32,433 cells in run AH); the flip-flop pairs are chosen in the netlist so that the packer forms the same clusters in every image | `runs/pnr-closure.md`, `make shell-lock-selftest`, `make pair-flops-selftest`, CI |
+| Synthesis and packing of all four images | prompt 43,726 LUTs (95 % of 45,800), displaced 48,895 (107 %), with ten triplets, before the rewrites of known issue 25 (release run AH) | `make synth`, `make synth-images`, CI |
 | Triplet cells | 3,033 TRELLIS_COMB (was 3,942) and 191.6 to 197.8 MHz alone, outputs equal cycle for cycle to the previous triplet | `runs/triplet-cells.md`, commit 647d534 |
 | Network fit | reproducible from fixed seeds, every start's loss recorded; prompt network pT at 2 to 5 GeV 1.13 of the generated pT (was 1.27) | `runs/report.md`, commit cb5b9cd |
 | 100,000 crossings of each image with the readout | every one of the 100,000 data crossings checked at one frame per 25 ns, 129,538 and 175,881 frames and 2,144 and 2,916 readout frames equal to the model, accepts at the rule limit (666.7 kHz on average), `EVENTS_DROPPED` 0 | `make top-100k-readout`, `runs/top-100k.md`, commit f1718cf |
 | A million crossings of each image with the readout | 1,000,000 data crossings of each image checked at one frame per 25 ns, 1,029,546 and 1,075,865 frames and 17,144 and 17,916 readout frames equal to the model, accepts at the rule limit, `EVENTS_DROPPED` 0 | `make top-million-readout`, `runs/top-million.md`, commits f1718cf and 64eacf6 |
 | External timing budgets | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 2.12 ns, MDIO read hold 17.6 ns | `doc/budgets.rst`, `runs/budgets.md`, run K seed 2, commit f1718cf |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
-| Units alone at a third over their clock | triplet 191.6, refsel 197.6, sorter 218.9, prep 288.4, network 174.61 MHz (commit 9a36f65) at 160 MHz; link receiver 212.95 MHz at 187 MHz; readout 168.15 and 189.04 MHz (commit 2a0c2e1); MAC 182.1 MHz; monitor 194.8 MHz; output link 220.1 MHz | `runs/triplet-cells.md`, `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/readout-ooc.md`, `runs/mac-ooc.md`, `runs/shell-ooc.md` |
+| Units alone at a third over their clock | triplet 191.6, refsel 197.6, sorter 218.9, prep 288.4, network 174.03 MHz (commit ece29bc, with four feature subtractions) at 160 MHz; link receiver 212.95 MHz at 187 MHz; readout 168.15 and 189.04 MHz (commit 2a0c2e1); MAC 182.1 MHz; monitor 194.8 MHz; output link 220.1 MHz | `runs/triplet-cells.md`, `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/readout-ooc.md`, `runs/mac-ooc.md`, `runs/shell-ooc.md` |
 | CI within twenty minutes | `.ci/run` passed in 509 s from a fresh clone of commit 47ce82e with an empty HOME on the otherwise idle 15-core machine; all 8 live planted faults caught | `.ci/run`, commit 47ce82e; the same passed in 873 s from a fresh clone of commit c25f2b6, in 1,250 s from a fresh clone of commit d6f4bae beside ten place-and-route runs, in 883 s from a fresh clone of commit 123d6ff beside three, in 637 s from a fresh clone of commit 9a36f65 beside eleven, and in 529 s from a fresh clone of commit cf089e4 on the otherwise idle machine |
 
 ### Open
 
 | Item | State | Source |
 | --- | --- | --- |
-| All four displaced seeds meeting timing | seed 4 of release run AE misses `engine_clk` at 117.77 MHz on the network's feature subtraction and the triplets' hit logic; around candidate 6, seeds 3 and 4 of release run AC miss `engine_clk` at 109.67 and 116.44 MHz on one read-back path of the network, whose last flip-flop the placer put among the triplets; without a lock, seeds 3 and 4 of run U and seeds 2 and 4 of run Y missed (known issue 1) | `runs/pnr-closure.md`, runs U, Y, AC and AE |
-| Shell placement lock | not committed. Candidate 1 (prompt seed 2 of run K) left the displaced placer unable to converge, candidate 2 (displaced seed 3 of run K) held all four prompt seeds and one displaced seed, candidate 3 (prompt seed 4 of run S) left no prompt seed able to finish routing, candidate 4 (displaced seed 1 of run U, run V) missed `engine_clk` on seven seeds, and candidate 5 (displaced seed 1 of run Y, run Z) missed it on every displaced seed. Candidate 6 (displaced seed 1 of run AA) holds both ten-triplet images (release run AC passes), but no eleven-triplet seed meets `engine_clk` around it, so it is not committed | `runs/pnr-closure.md`, runs L, N, S, V, Z, AB and AC |
-| Eleventh triplet | routes inside the time-out and misses `engine_clk`: 118.29 MHz without a lock (commit 64eacf6), 117.91 and 102.50 MHz around candidate 4, and 73.70 to 93.76 MHz around candidate 6 (commits 55d813c and 9a36f65), where the network's read-back, the triplets' hit logic, the bias addition and the reference selection are 0.8 to 3.8 ns late. With the shell regions on and no lock it did not get through the placer's legaliser in 73 minutes. On commit 9a36f65 without a lock, seeds 1 and 2 reach 114.94 and 118.75 MHz, on an engine shell decode and the network's read-back. | `runs/pnr-closure.md`, "Eleven triplets routed", runs Y and AC, "Eleven triplets without a lock, commit 9a36f65" |
+| All four displaced seeds meeting timing | around the lock, seed 1 of release run AH misses `engine_clk` at 112.99 MHz on the network's read-back into `read_half` (0.52 ns) and seed 4 at 119.83 MHz on the reference selection's `lane_code` (0.01 ns); earlier, without a lock, seeds of runs U, Y, AE and AG missed (known issues 1 and 35) | `runs/pnr-closure.md`, runs AE, AG and AH |
+| Eleven triplets on more than one seed | around the lock, seeds 2 and 3 miss `engine_clk` at 109.57 and 116.70 MHz on the triplets' `inside_q` and `same_sign_q`, a network weight write and the playback's settings decode (known issue 34) | `runs/pnr-closure.md`, "Eleven triplets around candidate 8" |
 | Long runs, coverage and netlist smoke test on the current RTL | the million-crossing runs passed on the RTL of commit 64eacf6, coverage and the netlist smoke test on commit 55d813c, the displaced netlist again on commit 9a36f65; coverage of commit 9a36f65 was not measured, and the 100,000-crossing runs last ran on the RTL of commit f1718cf | `runs/top-million.md`, `runs/coverage.md`, `runs/netlist-smoke.md` |
 
 ## Known issues
@@ -211,13 +235,11 @@ they pass.
    and in run Y the same path failed displaced seeds 2 and 4 (3.3 to 3.7 ns
    of routing from copy 0 or 1 to copy 3). The engine reset now has a
    final-stage copy for the output link's write side (commit 5c936a4). The
-   MAC path and the subtraction are unchanged: synthesis merges four copies
-   of the subtraction into one however they are written (tried as four
-   spellings of the same difference, and as a module kept apart, which the
-   SystemVerilog frontend flattens before the attribute is seen; its
-   `--best-effort-hierarchy` option kept such a module apart in a small test
-   and was not tried in the flow). Around
-   candidate 6 displaced seeds 3 and 4 of run AC miss on a read-back
+   MAC path is unchanged. Synthesis merges identical logic with identical
+   inputs, so four copies of the subtraction were one however they were
+   written; since commit ece29bc each copy takes its own copy of the
+   sorter's serial output, and no input copy was late in runs AG and AH.
+   Around candidate 6 displaced seeds 3 and 4 of run AC miss on a read-back
    flip-flop of the network that the placer put at Y66 among the triplets.
 2. Router times depend on the load. Run U shared the machine with the end of
    a router study (load 8 to 12), and runs P, R and S ran beside other runs
@@ -227,9 +249,10 @@ they pass.
    cells after placement and binds them without nextpnr's validity check,
    which the new cells cannot pass before routing; it relies on choosing a
    free slice half beside a plain LUT, and the bitstreams pack.
-3. The displaced image takes 48,276 LUTs against 45,800 (105 %, 70 % of the
-   device's TRELLIS_COMB after packing), the triplets 23,510 against 22,000
-   (`runs/triplet-cells.md`).
+3. The displaced image takes 48,895 LUTs against 45,800 (107 %, 67 % of the
+   device's TRELLIS_COMB after packing, run AH), the triplets 23,510 against
+   22,000 (`runs/triplet-cells.md`), and the network about 5,900 since its
+   four feature subtractions (commit ece29bc) against 4,500.
 4. Hold is computed in nextpnr's delay model, in which the global clock
    network has no delay and no skew, at one corner; LSR and WRE routes of the
    read-back netlist differ from nextpnr's report by up to 18 ps.
@@ -357,13 +380,26 @@ they pass.
     9a36f65 declare the token and request copies in their blocks, and
     `scripts/check_copies.py` requires each network copy by name. A copy
     added elsewhere without a row in that check is not guarded.
-33. Prompt seed 1 misses `engine_clk` by 0.05 ns around candidate 6 (runs
-    AB and AC) on the playback's read request, nine LUTs from the engine
-    shell's count copy to the read address of a playback block RAM. It is
-    shell logic, so a fix changes the lock; the other three prompt seeds meet
-    it.
-34. Around candidate 6 no eleven-triplet seed meets `engine_clk` (73.70 to
-    93.76 MHz): the eleventh triplet and the network do not find room near
-    their loads beside the compact shell. A lock taken from an eleven-triplet
-    placement (seed 2 of commit 9a36f65 without a lock, 118.75 MHz, every
-    shell path met) has not been tried.
+33. The playback's block RAMs are built without logic for a read and a write
+    of one address at one edge (`no_rw_check`). This holds because a memory
+    write lands only at the end of slot 2 and the RAMs read used addresses
+    at the ends of slots 0 and 1; a simulation assertion checks it in every
+    run (seen failing with the write moved), but nothing checks it in the
+    netlist or on the board. A memory write is now answered up to four
+    cycles after its request and a read up to six, inside the shell's 16.
+34. Around the lock one eleven-triplet seed of three meets `engine_clk`; the
+    others miss by 0.2 to 0.8 ns on the triplets' `inside_q` and
+    `same_sign_q`, a network weight write (`w1`) and the playback's settings
+    decode (`setting_err`, shell logic held by the lock, met on every other
+    seed around it). Around candidate 6 no eleven-triplet seed met (73.70 to
+    93.76 MHz).
+35. The network's read-back into `read_half` (a row select from the read
+    copies across the DSP row) is the worst path of displaced seed 1 of
+    release run AH (0.52 ns late) and was late on seeds of runs AE, AG and
+    on eleven-triplet seeds; it is a register read-back and not on the
+    candidates' path, but it is timed at full rate like every other path.
+36. The lock holds the shell cells of the netlist of commit ece29bc by name.
+    A change of shell logic renames cells, and the lock check then fails
+    with cells absent, so such a change needs a new lock, written as
+    `runs/pnr-closure.md` describes for candidate 8 and tried on all three
+    images. Engine changes keep the lock.
