@@ -188,11 +188,16 @@ Second review
        placement may not leave room for the displaced image or an eleventh
        triplet.
      - high
-     - Shell logic is kept to regions outside the engine, and its placement is
-       committed only after a trial displaced image with eleven triplets and a
-       full-size provisional network has closed around it.
-     - No test: the shell placement lock and the trial displaced image with
-       eleven triplets are place-and-route runs that have not been made.
+     - The shell's placement is committed only after a trial displaced image
+       with eleven triplets and the full network has closed around it. The
+       committed lock (candidate 8) was taken from an eleven-triplet run
+       without a lock, placed beside eleven triplets by construction; the
+       shell's logic regions stay a switch, off by default.
+     - Release run AH (``runs/pnr-closure.md``): around the committed lock
+       all four prompt seeds and displaced seeds 2 and 3 meet every clock,
+       and the eleven-triplet image meets every clock on seed 1 of three;
+       the lock check finds every locked cell at its BEL. The other two
+       eleven-triplet seeds miss ``engine_clk`` by 0.2 to 0.8 ns.
 
 Found during the design
 -----------------------
