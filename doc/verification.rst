@@ -1658,19 +1658,15 @@ What is not covered
   readout's engine port only at 0, and it runs no burst that is refused part
   of the way.
 
-Test plan for work not done yet
--------------------------------
+Shell lock trial
+----------------
 
-These cases come with the work that is still to be done. Each must fail on
-the design as it would be without the fix that the specification gives.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Case
-     - Pass condition
-   * - shell lock
-     - a trial displaced image with eleven triplets and a full-size provisional
-       network around the shell placement
-     - every clock met before the shell placement is committed
+The shell placement is committed only after a trial displaced image with
+eleven triplets and the full network, and both ten-triplet images, meet
+every clock around it (the trial on at least one seed). For the committed
+lock (candidate 8) this ran as release run AH and three eleven-triplet seeds
+beside it (``runs/pnr-closure.md``): all four prompt seeds, displaced seeds
+2 and 3 and eleven-triplet seed 1 met every clock, and the lock check found
+every locked cell at its BEL on each. The trial is a set of place-and-route
+runs outside CI; the lock check itself is seen to fail on a moved cell, a
+renamed register and a shortened lock in ``make shell-lock-selftest`` (CI).
