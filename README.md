@@ -210,7 +210,7 @@ from. Records are in `runs/`.
 | External timing budgets | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 2.12 ns, MDIO read hold 17.6 ns | `doc/budgets.rst`, `runs/budgets.md`, run K seed 2, commit f1718cf |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
 | Units alone at a third over their clock | triplet 191.6, refsel 197.6, sorter 218.9, prep 288.4, network 174.03 MHz (commit ece29bc, with four feature subtractions) at 160 MHz; link receiver 212.95 MHz at 187 MHz; readout 168.15 and 189.04 MHz (commit 2a0c2e1); MAC 182.1 MHz; monitor 194.8 MHz; output link 220.1 MHz | `runs/triplet-cells.md`, `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/readout-ooc.md`, `runs/mac-ooc.md`, `runs/shell-ooc.md` |
-| CI within twenty minutes | `.ci/run` passed in 509 s from a fresh clone of commit 47ce82e with an empty HOME on the otherwise idle 15-core machine; all 8 live planted faults caught | `.ci/run`, commit 47ce82e; the same passed in 873 s from a fresh clone of commit c25f2b6, in 1,250 s from a fresh clone of commit d6f4bae beside ten place-and-route runs, in 883 s from a fresh clone of commit 123d6ff beside three, in 637 s from a fresh clone of commit 9a36f65 beside eleven, and in 529 s from a fresh clone of commit cf089e4 on the otherwise idle machine |
+| CI within twenty minutes | `.ci/run` passed in 509 s from a fresh clone of commit 47ce82e with an empty HOME on the otherwise idle 15-core machine; all 8 live planted faults caught | `.ci/run`, commit 47ce82e; the same passed in 873 s from a fresh clone of commit c25f2b6, in 1,250 s from a fresh clone of commit d6f4bae beside ten place-and-route runs, in 883 s from a fresh clone of commit 123d6ff beside three, in 637 s from a fresh clone of commit 9a36f65 beside eleven, in 529 s from a fresh clone of commit cf089e4 on the otherwise idle machine, and in 596 s from a fresh clone of commit 2e3d0b8 (the committed lock) beside the coverage and netlist runs |
 
 ### Open
 
