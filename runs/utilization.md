@@ -158,3 +158,32 @@ network (4,820 against 4,500) and the sort (3,380 against 3,000) are over;
 the total is 49,467 LUTs against 45,800. The playback memory takes 12
 DP16KD against 11. Every image fits the device: the eleven-triplet image
 fills 70 % of the TRELLIS_COMB and 72 % of the flip-flops.
+
+## Release run AH (commit 74e18eb's RTL, shell locked)
+
+`scripts/unit_cells.py` on the routed netlists of the committed seed 2 of
+each image of release run AH and of eleven-triplet seed 1 around the same
+lock. The script counts 50 more TRELLIS_COMB than nextpnr's utilization
+line (56,789 and 59,837 for the displaced images), which is read after
+packing. `make utilization` was not run on this RTL.
+
+| Unit | prompt COMB | prompt FF | displaced COMB | displaced FF | eleven COMB | eleven FF |
+| --- | --- | --- | --- | --- | --- | --- |
+| LVDS receive, align, unpack | 7983 | 6949 | 7983 | 6949 | 7983 | 6949 |
+| Reference-hit and distance prep | 1860 | 1064 | 1870 | 1064 | 1865 | 1064 |
+| Pattern triplet | 26660 | 25520 | 26193 | 25520 | 28796 | 28072 |
+| pT and impact-parameter network | 0 | 0 | 5881 | 3182 | 5893 | 3192 |
+| Sort and ghost busting | 3038 | 10951 | 3145 | 11665 | 3355 | 12340 |
+| Latency buffer, event builder | 1845 | 2129 | 1845 | 2129 | 1845 | 2129 |
+| Gigabit MAC, readout | 1786 | 1281 | 1786 | 1281 | 1786 | 1281 |
+| Output link | 920 | 578 | 920 | 578 | 920 | 578 |
+| Host bridge, registers, playback | 3867 | 4333 | 3867 | 4333 | 3867 | 4333 |
+| unassigned | 3135 | 171 | 3349 | 171 | 3577 | 171 |
+| Total | 51094 | 52976 | 56839 | 56872 | 59887 | 60109 |
+
+Against release run AE (commit 9a36f65): the playback fix takes 615
+TRELLIS_COMB and 427 flip-flops off the host row, and the network's four
+feature subtractions and its bias and read-back registers add 1,077
+TRELLIS_COMB and 154 flip-flops to the network; the sorter's serial copies
+add 132 flip-flops to the sort row. The network's 5,881 packed cells stand
+against its 4,500-LUT budget row.
