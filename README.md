@@ -168,12 +168,10 @@ displaced seed did, on shell paths placed afresh in every seed. The shell
 of eleven-triplet seed 1 of commit ece29bc, whose only late paths were the
 bias additions, is lock candidate 8, and it is the committed lock.
 
-The million-crossing runs passed on the RTL of commit 64eacf6, and coverage
-(97.1 % of lines) and the netlist smoke test passed on the RTL of commit
-55d813c, the displaced netlist again on commit 9a36f65; coverage of the
-network change of commit 9a36f65 was not measured, and the 100,000-crossing
-runs last ran on the RTL of
-commit f1718cf. Every figure below names the run record or commit it comes
+Coverage (97.1 % of lines) and the netlist smoke test passed on the RTL
+of the committed lock (commit 7e25c44). The million-crossing runs last ran
+on the RTL of commit 64eacf6 and the 100,000-crossing runs on that of commit
+f1718cf; neither was run on the current RTL. Every figure below names the run record or commit it comes
 from. Records are in `runs/`.
 
 ### Met
@@ -195,8 +193,8 @@ from. Records are in `runs/`.
 | Top-level scenarios in CI | both images: short, ghost, three-candidate, link and output resets, readout at and beyond the trigger-rule limit with every accept shipped byte for byte or counted and flagged on the next event, each domain reset with an access in the first cycle after its release, playback, the orbit wrap in the displaced image, the network bit for bit, and clock loss and a link held down with their restarts aimed at engine-release slots 0, 1 and 2 and both output phases | `make top-ci`, `make top-displaced`, CI |
 | Backplane capture against the engine clock's insertion | BX 0, every accept's crossing and 574.053 ns on the pins unchanged for insertions of 0 to 8 ns and with the capture on either side of an engine edge, through two resets each; opening the PLL feedback is seen to fail | `make top-backplane`, CI |
 | Latency on the pins | 574.053 ns (22.96 crossings, limit 24) in every frame of every scenario at L = 23, equal in both images; the recovery cases write L = 20 and keep 499.053 ns | `make top-ci`, `make top-displaced` |
-| Line coverage | 2,724 of 2,806 RTL lines (97.1 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, commit 55d813c |
-| Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 334 and 336 single control sets folded, equal to the model at 574.053 ns | `make netlist`, `runs/netlist-smoke.md`, commit 55d813c; the displaced image again on commit 9a36f65 |
+| Line coverage | 2,750 of 2,832 RTL lines (97.1 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, commit 7e25c44 |
+| Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 335 and 337 single control sets folded, equal to the model at 574.053 ns | `make netlist`, `runs/netlist-smoke.md`, commit 7e25c44 |
 | Four-state run | Icarus from power-up: no control output or domain reset is X or Z after its reset, a readout frame is sent | `make fourstate`, CI |
 | Hold on every routed run | worst hold 0.317 ns on `engine_clk`, 0.359 ns or more on the other clocks, on every seed of release runs K, N, P, S, U, Y, AB, AC, AE and AH and runs AA and AD that routed and met its clocks (0.263 ns or more in runs U, Y, AA, AD and AH); the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
 | Register copies | every copy of the engine bus has flip-flops of its own in the synthesized and routed netlists, the engine reset's first flop feeds five final-stage flip-flops (run Y), the network has a write token and a request copy of its own for each of its eight groups (runs AC, AD), and the sorter a serial output copy for each of the network's four input groups (run AH); the check fails on the single reset flop of run W, on a netlist without the network copies and on one without the serial copies (commit 3508ffa) | `scripts/check_copies.py`, `runs/pnr-closure.md` |
@@ -218,7 +216,7 @@ from. Records are in `runs/`.
 | --- | --- | --- |
 | All four displaced seeds meeting timing | around the lock, seed 1 of release run AH misses `engine_clk` at 112.99 MHz on the network's read-back into `read_half` (0.52 ns) and seed 4 at 119.83 MHz on the reference selection's `lane_code` (0.01 ns); earlier, without a lock, seeds of runs U, Y, AE and AG missed (known issues 1 and 35) | `runs/pnr-closure.md`, runs AE, AG and AH |
 | Eleven triplets on more than one seed | around the lock, seeds 2 and 3 miss `engine_clk` at 109.57 and 116.70 MHz on the triplets' `inside_q` and `same_sign_q`, a network weight write and the playback's settings decode (known issue 34) | `runs/pnr-closure.md`, "Eleven triplets around candidate 8" |
-| Long runs, coverage and netlist smoke test on the current RTL | the million-crossing runs passed on the RTL of commit 64eacf6, coverage and the netlist smoke test on commit 55d813c, the displaced netlist again on commit 9a36f65; coverage of commit 9a36f65 was not measured, and the 100,000-crossing runs last ran on the RTL of commit f1718cf | `runs/top-million.md`, `runs/coverage.md`, `runs/netlist-smoke.md` |
+| Long runs on the current RTL | the million-crossing runs passed on the RTL of commit 64eacf6 and the 100,000-crossing runs on that of commit f1718cf; neither was run on the RTL of the committed lock, which changes the playback and the network | `runs/top-million.md`, `runs/top-100k.md` |
 
 ## Known issues
 

@@ -230,3 +230,15 @@ file reaches 157 of 184 lines; its unreached lines are again only those of
 files' unreached lines are those listed above. No line of the token copies'
 check, a process compiled for simulation only, is listed as unreached.
 Commit 9a36f65 changed the network again and was not measured.
+
+## Commit 7e25c44 (the RTL of the committed lock)
+
+`make coverage` ran on commit 7e25c44, whose RTL is that of release run AH
+and of the committed lock (the playback and network changes of commits
+3508ffa to 1c6d523), from an empty build folder beside `make netlist` and
+then CI, and passed in about 31 minutes. All RTL: 2,750 of 2,832 lines
+(97.1 %), 8,752 of 9,457 branches. The playback file reaches all 136 of its
+lines, the sorter all 102 (its serial copies included), and the network 174
+of 201: its unreached lines are again those of `multiplier_site`, which the
+synthesis branch alone calls. The other files' unreached lines are those
+listed above.

@@ -307,3 +307,15 @@ read-back). `make netlist-displaced` on that commit, beside ten
 place-and-route runs, passed in 1,532 s: 346 frames of 14,023 crossings
 equal to the model, 574.053 ns in every frame. Its prompt netlist is that
 of commit 55d813c, since the prompt image has no network.
+
+`make netlist` ran on commit 7e25c44 (the RTL of release run AH and of the
+committed lock) from an empty build folder, beside `make coverage` and then
+CI. Both images matched the model:
+
+| Image | Flip-flops | Folded single control sets | Frames checked | Latency | In all |
+| --- | --- | --- | --- | --- | --- |
+| prompt | 52,941 | 335 | 355 of 12,229 crossings | 574.053 ns in every frame | 1,201 s |
+| displaced | 56,837 | 337 | 346 of 14,023 crossings | 574.053 ns in every frame | 1,265 s |
+
+The constant-data rewrite fed 20 flip-flops of each image from their clock
+enable.
