@@ -529,6 +529,13 @@ or read-back from the register bus waits for slot 2 and uses port A. The
 triplet logic is therefore two lanes, one per RAM port, and each lane handles
 one reference hit per cycle.
 
+Both ports are in the block's NORMAL write mode. A write through port A
+leaves port A's array latch holding the word of its last read, so port A's
+output two cycles after a write in slot 2 repeats the read of slot 1. The
+RTL's simulation model of the RAM does the same, so that simulation and the
+block agree on every cycle; the netlist cell model of the DP16KD follows the
+write mode that the bitstream sets.
+
 The mean distance tables are distributed RAM, one copy per lane, written in
 slot 2 like the pattern RAMs.
 

@@ -56,6 +56,9 @@ module otf_pattern_ram (
 `else
 
   // Model the block cycle for cycle: address register, then output register.
+  // Port A is in the block's NORMAL write mode: a write leaves port A's array
+  // latch holding its last read, so rdata_a two cycles after a write repeats
+  // the word read before it, not the old or the new word at the address.
   logic [17:0] memory [1024];
   logic [17:0] latch_a;
   logic [17:0] latch_b;
@@ -64,7 +67,7 @@ module otf_pattern_ram (
 
   always_ff @(posedge clk) begin
     if (we_a) memory[addr_a] <= wdata_a;
-    latch_a <= memory[addr_a];
+    else      latch_a <= memory[addr_a];
     latch_b <= memory[addr_b];
     rdata_a <= latch_a;
     rdata_b <= latch_b;
