@@ -64,7 +64,7 @@ $(BUILD)/stamps/rtl-%.sha: FORCE
 
 $(BUILD)/stamps/pnr-$(VARIANT)-$(SEED).sha: $(BUILD)/stamps/rtl-$(VARIANT).sha FORCE
 	@mkdir -p $(dir $@)
-	@new=$@.new.$$$$; { $(NEXTPNR) --version 2>&1; cat $<; sha256sum $(LPF) flow/pnr.mk; echo $(SEED) $(PNR_FLAGS); } > $$new; \
+	@new=$@.new.$$$$; { $(NEXTPNR) --version 2>&1; cat $<; sha256sum $(LPF) flow/pnr.mk; echo $(NEXTPNR) $(SEED) $(PNR_FLAGS); } > $$new; \
 		cmp -s $$new $@ && rm $$new || mv $$new $@
 
 .PHONY: FORCE
@@ -342,7 +342,7 @@ CI_CHECKS := lint lint-images model-test unit unit-selftest link-test bridge-tes
 	shell-check-pins shell-check-pins-selftest top-ci top-backplane top-displaced top-bus-ci synth pack synth-images shell-same \
 	mutations mac-registers mac-registers-selftest hold-selftest shell-lock-selftest crossings-selftest fourstate \
 	fourstate-selftest tie-constant-d-selftest pair-flops-selftest fold-lone-controls-selftest cut-carry-outs-selftest netlist-triplet netlist-triplet-selftest \
-	pull-far-cells-selftest local-constants-selftest
+	pull-far-cells-selftest local-constants-selftest pnr-repeat-selftest
 
 # Start the longest chains first: the clock-loss run and the planted faults
 # that run it again on their own builds, then synthesis and the other

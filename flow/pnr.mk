@@ -160,3 +160,48 @@ release-run-%:
 		$(MAKE) pnr IMAGE=$$image SEED=$$seed PNR_SUMMARY_FLAGS=--strict > $(RELEASE_DIR)/$*.log 2>&1; \
 		status=$$?; echo $$status > $(RELEASE_DIR)/$*.status; \
 		echo "release: $$image seed $$seed ended with status $$status"
+
+# Repeat one seed twice, side by side, from one synthesized netlist, and
+# require the same checksums after packing, placement and routing and the
+# same configuration
+REPEAT_DIR := $(BUILD)/repeat/$(VARIANT)-$(SEED)
+
+.PHONY: pnr-repeat pnr-repeat-selftest
+pnr-repeat: $(SYNTH_DIR)/otf_top.json
+	rm -rf $(REPEAT_DIR) && mkdir -p $(REPEAT_DIR)
+	$(MAKE) -j2 pnr-repeat-run-a pnr-repeat-run-b
+	$(PYTHON) scripts/pnr_repeat.py $(REPEAT_DIR)/a/seed$(SEED) $(REPEAT_DIR)/b/seed$(SEED) \
+		--markdown $(REPEAT_DIR)/repeat.md
+
+pnr-repeat-run-%:
+	$(MAKE) --no-print-directory $(REPEAT_DIR)/$*/seed$(SEED)/report.json PNR_DIR=$(REPEAT_DIR)/$* \
+		PNR_EXTRA="$(PNR_EXTRA) --timing-allow-fail" > $(REPEAT_DIR)/$*.log 2>&1 \
+		|| { tail -n 5 $(REPEAT_DIR)/$*.log; exit 1; }
+
+# A run whose routed checksum or configuration differs must fail the check
+pnr-repeat-selftest:
+	@rm -rf $(BUILD)/repeat/selftest && mkdir -p $(BUILD)/repeat/selftest
+	$(YOSYS) -q -p "read_verilog tests/cases/constants/multiply.v; synth_ecp5 -top multiply -nowidelut \
+		-json $(BUILD)/repeat/selftest/multiply.json"
+	@for run in a b; do mkdir -p $(BUILD)/repeat/selftest/$$run && \
+		$(NEXTPNR) $(DEVICE_FLAGS) --json $(BUILD)/repeat/selftest/multiply.json --placer static --seed 1 \
+			--pre-route flow/local_constants.py --textcfg $(BUILD)/repeat/selftest/$$run/otf_top.config \
+			--log $(BUILD)/repeat/selftest/$$run/nextpnr.log > /dev/null 2>&1 \
+			|| { echo "pnr-repeat-selftest: nextpnr failed"; exit 1; }; done
+	$(PYTHON) scripts/pnr_repeat.py $(BUILD)/repeat/selftest/a $(BUILD)/repeat/selftest/b
+	cp -r $(BUILD)/repeat/selftest/b $(BUILD)/repeat/selftest/routed
+	$(PYTHON) -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
+		last = list(re.finditer(r"Checksum: 0x([0-9a-f]{8})", text))[-1]; \
+		value = "%08x" % (int(last.group(1), 16) ^ 1); \
+		open(path, "w").write(text[:last.start(1)] + value + text[last.end(1):])' $(BUILD)/repeat/selftest/routed/nextpnr.log
+	@if $(PYTHON) scripts/pnr_repeat.py $(BUILD)/repeat/selftest/a $(BUILD)/repeat/selftest/routed \
+		> $(BUILD)/repeat/selftest/routed.out; then \
+		echo "pnr-repeat-selftest: FAIL, a changed routed checksum passed"; exit 1; fi
+	grep -q "FAIL checksum after routing" $(BUILD)/repeat/selftest/routed.out
+	cp -r $(BUILD)/repeat/selftest/b $(BUILD)/repeat/selftest/config
+	echo "tile X0/Y0:DUMMY" >> $(BUILD)/repeat/selftest/config/otf_top.config
+	@if $(PYTHON) scripts/pnr_repeat.py $(BUILD)/repeat/selftest/a $(BUILD)/repeat/selftest/config \
+		> $(BUILD)/repeat/selftest/config.out; then \
+		echo "pnr-repeat-selftest: FAIL, a changed configuration passed"; exit 1; fi
+	grep -q "FAIL configuration" $(BUILD)/repeat/selftest/config.out
+	@echo "pnr-repeat-selftest: the same run twice passed, a changed checksum and configuration failed"
