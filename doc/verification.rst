@@ -1460,6 +1460,107 @@ on it.
        that the start rule of "Playback" in the specification gives
      - under 1 s in Verilator, about 6 s in Icarus
 
+Triplet lockstep and equivalence
+--------------------------------
+
+The pattern triplet was reworked in commit 647d534 without a change of
+function, and commits 6477433 and d204a9d changed it again. Three checks
+show that today's triplet gives the outputs of the triplet before the
+rework, and that its synthesis branch, where the compare and adder chains
+are instantiated ``CCU2C`` cells, computes what its simulation branch does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it compares
+     - Pass condition
+     - Time
+   * - ``make triplet-lockstep``
+     - ``rtl/engine/otf_triplet.sv`` against
+       ``tb/lockstep/otf_triplet_reference.sv``, the triplet of commit
+       2942cee, both on today's ``otf_pattern_ram.sv``, for seeds 1 to 3 of
+       1,000,000 cycles (``LOCKSTEP_SEEDS``, ``LOCKSTEP_CYCLES``), in CI
+     - ``best``, ``tbl_ack`` and ``tbl_rdata`` equal in every cycle after
+       the first 40, both lanes and all three classes valid at least once,
+       a nonzero read-back and a request in slots 0, 1 and 2
+     - 37 s from a clean build
+   * - ``make triplet-lockstep-selftest``
+     - the same on four copies of today's triplet with one planted change
+       each: a class tie kept by the later class, an even layer marked fired
+       although dropped, a window test on bits 7:6 below the mean, and a
+       read-back without the upper pair sums, 300,000 cycles of seed 1, in CI
+     - every copy fails with differing cycles
+     - 55 to 66 s
+   * - ``make triplet-equiv``
+     - the synthesis branch, with the Yosys models of ``CCU2C``, ``LUT4``
+       and ``LUT2``, against the simulation branch (``flow/triplet_equiv.tcl``),
+       in CI
+     - every register, pattern RAM input and output proven equal
+     - 38 to 39 s
+   * - ``make triplet-equiv-selftest``
+     - the same with the pair chains set back to the plain adder (INIT
+       96AA), in CI
+     - the proof fails
+     - 37 to 48 s
+   * - ``make triplet-lockstep-netlist``
+     - the netlist of ``make engine-ooc-triplet`` against the RTL, with the
+       Yosys models of ``LUT4``, ``CCU2C``, ``TRELLIS_FF`` and
+       ``TRELLIS_DPR16X4`` and the ``DP16KD`` model of ``tb/netlist/``,
+       seeds 1 to 3 of 1,000,000 cycles (``LOCKSTEP_NETLIST_SEEDS``,
+       ``LOCKSTEP_NETLIST_CYCLES``)
+     - as ``make triplet-lockstep``
+     - about 3.5 minutes, 55 s per seed
+   * - ``make triplet-lockstep-netlist-selftest``
+     - the same with every C6CC chain cell of the netlist set to 96AA,
+       300,000 cycles of seed 1
+     - the run fails with differing cycles
+     - about 50 s
+
+The reference is the triplet of commit 2942cee with only its module name
+changed. It is test code and is never synthesized. The one difference by
+design is the answer of commit 6477433, which comes a cycle later, so the
+testbench delays the reference's ``tbl_ack`` and ``tbl_rdata`` by one
+register. Neither triplet has a reset.
+
+The testbench first writes every mean and pattern entry through the table
+port, one write in each slot 2. It then runs in stretches of 5,000 to 40,000
+cycles, each with settings drawn anew:
+
+* slot numbers counted as the engine counts them, from a random phase, or
+  drawn from 0 to 3 in every cycle (a fifth of the stretches)
+* table accesses held from request to answer and raised in any slot, or
+  every table input drawn in every cycle
+* hit rates of 20 to 95 %, and 20 to 85 % zero classes in the pattern words
+  written, with two or three classes of a word often equal
+* a new sweep of every entry (a tenth of the stretches)
+
+Distances are drawn around the mean of the layer and reference layer, on
+the window edges (-65, -64, 63 and 64 from the mean), saturated (-256 and
+255) or anywhere, and the two stubs of a lane are often equal or mirrored
+about the mean, so that they tie. A run fails on a differing bit, on a
+request without an answer within 64 cycles, and when its stimulus leaves a
+lane or a class without a valid result, reads nothing back or raises no
+request in one of the slots 0 to 2.
+
+``make triplet-equiv`` reads the triplet twice with yosys-slang, once
+without ``SYNTHESIS`` and once with it, where the Yosys cell models replace
+the black-box carry cell. The pattern RAM is a black box on both sides and
+the mean tables are mapped to flip-flops. ``equiv_make`` matches every
+register, RAM port and output by name and shares each RAM between the two
+sides with its inputs checked, and ``equiv_simple`` proves every match from
+the matches of the cycle before. The two branches are therefore equal for
+any input sequence from any common state.
+
+All three checks rely on the Yosys ``CCU2C`` model, whose carry LUT2 is
+INIT[3:0] on inputs A and B, and that reading was not checked on the
+device. The equality with the reference is shown by simulation only. The
+synthesized triplet is not proved equal to the RTL, because its
+``TRELLIS_DPR16X4`` mean tables do not match the RTL's state by name, and
+only the out-of-context netlist of one triplet is run, not the triplets of
+the flattened image. ``runs/triplet-cells.md`` records the runs on commit
+d8fcfcd.
+
 Coverage, four-state run and netlist smoke test
 -----------------------------------------------
 

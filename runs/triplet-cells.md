@@ -155,6 +155,11 @@ testbench was seen to fail on eight planted changes, among them a tie kept by
 the wrong stub, an 8-bit window, a wrong clear of lane 1, a wrong mean
 read-back and a wrong C input on a compare and on an adder chain.
 
+The lockstep and formal rows above were run when the rework landed, with a
+testbench and proofs that were never committed, so they cannot be repeated.
+The checks that replace them are in the repository and are described in
+*Lockstep and equivalence in the repository* below.
+
 The formal checks ran in SymbiYosys with Yices from a zero start. The first
 proves the lane registers up to the stub choice, the mean tables and the
 table pipeline equal. The second takes the same stub choice for both and
@@ -174,8 +179,9 @@ minutes, which is why the check was split in three.
 - Flip-flops rose by 204 per triplet, mostly for the entry register.
 - The prompt image with eleven triplets and the displaced image with ten were
   not synthesized.
-- The attribution of cells, the lockstep testbench and the formal checks
-  against the previous triplet are not part of the repository.
+- The attribution of cells is not part of the repository, and neither are
+  the lockstep testbench and the formal checks that were run with the
+  rework. Later checks take their place (see the last section).
 
 ## Entries of the even layers dropped on the adders (commit d204a9d)
 
@@ -194,3 +200,60 @@ of 18 flip-flops are left. The outputs are unchanged: `make unit-triplet`
 passes on the RTL, and `make netlist-triplet` passes the same 2,511 crossings
 on the synthesis branch with the Yosys CCU2C model and fails with 8,104
 mismatches when the chains are set back to the plain adder.
+
+## Lockstep and equivalence in the repository (commit d8fcfcd)
+
+The claim that the reworked triplet gives the outputs of the previous one
+cycle for cycle now rests on checks in the repository, run on the RTL of
+commit da35882. `tb/lockstep/otf_triplet_reference.sv` is the triplet of
+commit 2942cee, the last before the rework (unchanged since 77add5e), with
+only its module name changed. Two later commits changed today's triplet.
+Commit 6477433 answers a table access one cycle later, from two registered
+halves of the read-back OR, so the testbench delays the reference's
+`tbl_ack` and `tbl_rdata` by one register. Commit d204a9d changed no port
+and no timing. Both triplets run on today's `otf_pattern_ram.sv`, whose
+port A holds its last read during a write, and neither has a reset.
+
+The testbench (`tb/lockstep/tb_triplet_lockstep.sv`) writes every mean and
+pattern entry first and then drives both triplets with the same random hits,
+distances on the window edges, at saturation and on stub ties, pattern words
+with 20 to 85 % zero classes and class ties, table writes and read-backs
+raised in every slot, and stretches with drawn slot numbers. It compares
+`best`, `tbl_ack` and `tbl_rdata` in every cycle after the first 40.
+
+| Command | Compared | Cycles | Result | Time |
+| --- | --- | --- | --- | --- |
+| `make triplet-lockstep LOCKSTEP_SEEDS="1 2 3 4 5 6"` | today's RTL against the reference | 6 × 999,960 | no differing bit | 52 s |
+| `make triplet-lockstep-netlist` | netlist of `make engine-ooc-triplet` against today's RTL | 3 × 999,960 | no differing bit | 205 s |
+| `make triplet-equiv` | synthesis branch with the Yosys `CCU2C` model against the simulation branch | every state and input | 9,048 of 9,048 equivalences proven | 38 s |
+
+    PASS tb_triplet_lockstep: 999960 cycles, no differing bit
+    tb_triplet_lockstep: valid lane results 458529 and 675062, best class 0/1/2 376801/374686/382104
+    tb_triplet_lockstep: requests raised in slot 0/1/2/3 22724/21094/118252/2512
+    Found 9048 $equiv cells in equiv:
+      Of those cells 9048 are proven and 0 are unproven.
+
+Each check was seen to fail on a planted change:
+
+| Command | Planted change | Result |
+| --- | --- | --- |
+| `make triplet-lockstep-selftest` | a class tie kept by the later class | 243 of 299,960 cycles differ |
+| | an even layer marked fired although dropped | 251,640 of 299,960 cycles differ |
+| | the window test on bits 7:6 below the mean | 93,529 of 299,960 cycles differ |
+| | the read-back without the upper pair sums | 2,690 of 299,960 cycles differ |
+| `make triplet-lockstep-netlist-selftest` | every C6CC cell of the netlist set to 96AA | 160,834 of 299,960 cycles differ |
+| `make triplet-equiv-selftest` | every C6CC chain of the source set to 96AA | 1,008 equivalences unproven |
+
+What these checks leave open:
+
+- All three take the carry cell from the Yosys `CCU2C` model, whose carry
+  LUT2 is INIT[3:0] on A and B. The drop of the even layers rests on that
+  reading, and it was not checked on the device.
+- The equality with the triplet before the rework is shown by simulation
+  only. No proof relates the two.
+- The synthesized triplet is compared by simulation, not proved. Its mean
+  tables are `TRELLIS_DPR16X4` cells, whose state does not match the RTL by
+  name, so the name-matched proof of `make triplet-equiv` does not apply.
+- The netlist is the out-of-context synthesis of one triplet (`TRIPLET` 0),
+  not the triplets of the flattened image, and its block RAMs run on the
+  project's `DP16KD` model.
