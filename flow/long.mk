@@ -19,13 +19,13 @@ $(BUILD)/cases/long-$(VARIANT)-%/case.txt: scripts/make_cases.py model/otf/stimu
 		$(if $(filter displaced,$(IMAGE)),--displaced) --out $(@D)
 
 # Run a long case and give the wall time, passed or not
-# $(1) target, $(2) data crossings
+# $(1) target, $(2) data crossings, $(3) accept pattern, $(4) log name
 define long_readout
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory TOP_LEAD=$(TOP_LONG_LEAD) TOP_TIMEOUT=$(TOP_LONG_TIMEOUT) \
-		LONG_NAME=long-$(VARIANT)-$(2) LONG_CASE=$(BUILD)/cases/long-$(VARIANT)-$(2) top-long-run || status=1; \
+	$(MAKE) --no-print-directory TOP_LEAD=$(TOP_LONG_LEAD) TOP_TIMEOUT=$(TOP_LONG_TIMEOUT) LONG_ACCEPTS=$(3) \
+		LONG_NAME=$(4) LONG_CASE=$(BUILD)/cases/long-$(VARIANT)-$(2) top-long-run || status=1; \
 	echo "$(1): $$([ $$status = 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s," \
-		"$(2) data crossings, $(TOP_LONG_LEAD) orbits ahead, log $(TOP_DIR)/long-$(VARIANT)-$(2).log"; \
+		"$(2) data crossings, $(TOP_LONG_LEAD) orbits ahead, log $(TOP_DIR)/$(4).log"; \
 	exit $$status
 endef
 
@@ -33,15 +33,21 @@ endef
 # readout frame is checked against the model, and the run fails unless every
 # data crossing was checked at one frame per 25 ns and every accept gave its
 # event.
-.PHONY: top-100k-readout top-million-readout top-long-run
+.PHONY: top-100k-readout top-million-readout top-100k-burst top-long-run
 top-100k-readout: top-build $(BUILD)/cases/long-$(VARIANT)-$(TOP_100K_CROSSINGS)/case.txt
-	$(call long_readout,top-100k-readout,$(TOP_100K_CROSSINGS))
+	$(call long_readout,top-100k-readout,$(TOP_100K_CROSSINGS),rule,long-$(VARIANT)-$(TOP_100K_CROSSINGS))
 
 top-million-readout: top-build $(BUILD)/cases/long-$(VARIANT)-$(TOP_MILLION_CROSSINGS)/case.txt
-	$(call long_readout,top-million-readout,$(TOP_MILLION_CROSSINGS))
+	$(call long_readout,top-million-readout,$(TOP_MILLION_CROSSINGS),rule,long-$(VARIANT)-$(TOP_MILLION_CROSSINGS))
 
+# The same case with accepts in the densest burst that the rules allow, so
+# that every rule is at its limit
+top-100k-burst: top-build $(BUILD)/cases/long-$(VARIANT)-$(TOP_100K_CROSSINGS)/case.txt
+	$(call long_readout,top-100k-burst,$(TOP_100K_CROSSINGS),burst,long-burst-$(VARIANT)-$(TOP_100K_CROSSINGS))
+
+LONG_ACCEPTS ?= rule
 top-long-run:
-	$(call readout_run,$(LONG_NAME),$(LONG_CASE),+scenario=short +accepts=rule +tail=1500 +require_data,rule,--rates)
+	$(call readout_run,$(LONG_NAME),$(LONG_CASE),+scenario=short +accepts=$(LONG_ACCEPTS) +tail=1500 +require_data,$(LONG_ACCEPTS),--rates)
 
 # Mark the data of the short case, then mark them an orbit earlier, before
 # the table load has ended, and expect the data count to fail

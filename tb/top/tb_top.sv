@@ -520,6 +520,13 @@ module tb_top;
       return (index - accept_start) % 3 == 0;
     if (index < rule_start)
       return 1'b0;
+
+    // Burst takes each accept at the first crossing that the rules allow
+    if (accept_mode == "burst")
+      case ((index - rule_start) % 240)
+        0, 3, 25, 100: return 1'b1;
+        default: return 1'b0;
+      endcase
     case ((index - rule_start) % 240)
       0, 3, 120, 123: return 1'b1;
       default: return 1'b0;
@@ -552,7 +559,7 @@ module tb_top;
     if (!$value$plusargs("drain_limit=%d", drain_limit))
       drain_limit = 20000;
     wait (case_ready);
-    if (accept_mode != "none" && accept_mode != "rule" && accept_mode != "overload") begin
+    if (accept_mode != "none" && accept_mode != "rule" && accept_mode != "burst" && accept_mode != "overload") begin
       fail({"unknown +accepts=", accept_mode});
       accept_mode = "none";
     end
@@ -603,7 +610,7 @@ module tb_top;
         if (accept_file != 0 && overload)
           $fwrite(accept_file, "%0d %0d overload\n", index, bx_of(index));
         else if (accept_file != 0)
-          $fwrite(accept_file, "%0d %0d rule\n", index, bx_of(index));
+          $fwrite(accept_file, "%0d %0d %s\n", index, bx_of(index), accept_mode == "burst" ? "burst" : "rule");
       end
     end
     if (accept_file != 0)
