@@ -114,3 +114,11 @@ top-long-rates-selftest:
 		grep -q "^check-readout: ERROR .*$$message" $$bad/$$name.log || exit 1; \
 	done
 	@echo "top-long-rates-selftest: every planted fault was caught"
+
+# Plant faults in the accepts of a finished long burst run, with the data
+# coverage of --rates
+TOP_LONG_BURST_RUN  ?= long-burst-$(VARIANT)-$(TOP_100K_CROSSINGS)
+TOP_LONG_BURST_CASE ?= $(BUILD)/cases/long-$(VARIANT)-$(TOP_100K_CROSSINGS)
+.PHONY: top-long-burst-selftest
+top-long-burst-selftest:
+	$(call burst_selftest,top-long-burst-selftest,$(TOP_LONG_BURST_RUN),$(TOP_LONG_BURST_CASE),$(TOP_LONG_LEAD),--rates)

@@ -90,7 +90,7 @@ top-latency: top-short top-ghost top-three top-linkreset top-outreset
 		$(TOP_DIR)/three.log $(TOP_DIR)/linkreset.log $(TOP_DIR)/outreset.log
 
 # Start the recovery runs first, since the clock-loss run is the longest chain of CI
-top-ci: top-recovery top-latency top-selftest top-readout-selftest
+top-ci: top-recovery top-latency top-selftest top-readout-selftest top-burst-selftest
 	@echo "top-ci: passed"
 
 # Plant a wrong expected word and a missing case, and expect both to fail
@@ -135,10 +135,13 @@ define readout_run
 	exit $$status
 endef
 
-.PHONY: top-readout top-overload top-readout-selftest
+.PHONY: top-readout top-burst top-overload top-readout-selftest top-burst-selftest
 
 top-readout: $(TOP_SIM) $(TOP_READOUT_CASE)/case.txt
 	$(call readout_run,readout,$(TOP_READOUT_CASE),+scenario=short +accepts=rule +tail=1500,rule)
+
+top-burst: $(TOP_SIM) $(TOP_READOUT_CASE)/case.txt
+	$(call readout_run,burst,$(TOP_READOUT_CASE),+scenario=short +accepts=burst +tail=1500,burst)
 
 top-overload: $(TOP_SIM)
 	$(call readout_run,overload,$(TOP_CASES)/short,+scenario=short +accepts=overload +tail=24000,overload)
@@ -178,6 +181,60 @@ top-readout-selftest: top-readout top-overload $(TOP_READOUT_CASE)/case.txt
 		grep -q "^check-readout: ERROR .*flag \[1\]" $(TOP_READOUT_BAD)/$$fault.log || exit 1; \
 	done
 	@echo "top-readout-selftest: every planted fault was caught"
+
+# Plant faults in the accepts of a finished burst run, and expect the burst
+# check to fail on the model's frames for those accepts
+# $(1) target, $(2) run name, $(3) case folder, $(4) lead orbits, $(5) further checker options
+define burst_selftest
+	@rm -rf $(TOP_DIR)/$(1) && mkdir -p $(TOP_DIR)/$(1)
+	@test -s $(TOP_DIR)/$(2)-accepts.txt || { echo "$(1): no accepts from run $(2)"; exit 1; }
+	@test -s $(TOP_DIR)/$(2).log || { echo "$(1): no log from run $(2)"; exit 1; }
+	@accepts=$(TOP_DIR)/$(2)-accepts.txt; bad=$(TOP_DIR)/$(1); \
+	check="$(PYTHON) tb/top/check_readout.py check --mode burst --case $(3) --lead-orbits $(4) $(5)"; \
+	frames="$(PYTHON) tb/top/check_readout.py frames --case $(3) --lead-orbits $(4)"; \
+	echo "$(1): the model's frames for the logged accepts must pass"; \
+	cp $$accepts $$bad/good.txt; cp $(TOP_DIR)/$(2).log $$bad/good-run.log; \
+	$$frames --accepts $$bad/good.txt --out $$bad/good-frames.txt || exit 1; \
+	$$check --accepts $$bad/good.txt --frames $$bad/good-frames.txt --log $$bad/good-run.log > $$bad/good.log \
+		|| { echo "$(1): the check failed on good frames, see $$bad/good.log"; exit 1; }; \
+	awk 'NR == 1 { first = $$1 } !moved && NR > 10 && ($$1 - first) % 240 == 25 { print $$1 - 1, ($$2 + 3563) % 3564, $$3; moved = 1; next } { print }' \
+		$$accepts > $$bad/crowd.txt; \
+	awk 'NR == 1 { first = $$1 } ($$1 - first) % 240 == 25 { print $$1 + 95, ($$2 + 95) % 3564, $$3; next } { print }' \
+		$$accepts | sort -n -k 1,1 > $$bad/spread.txt; \
+	cp $$accepts $$bad/unshipped.txt; cp $$accepts $$bad/dropped.txt; \
+	for fault in crowd:"3 accepts in 25 crossings break the trigger rule of 2" \
+			spread:"never reaches the trigger rule of 3 in 100" unshipped:"neither shipped nor counted" \
+			dropped:"dropped under the trigger rules"; do \
+		name=$${fault%%:*}; message=$${fault#*:}; \
+		echo "$(1): $$name accepts, the check must fail with '$$message'"; \
+		cp $(TOP_DIR)/$(2).log $$bad/$$name-run.log; \
+		if [ $$name = dropped ]; then \
+			position=$$(( $$(wc -l < $$accepts) / 2 )); \
+			$$frames --accepts $$bad/$$name.txt --drop $$position --out $$bad/$$name-frames.txt || exit 1; \
+			awk '/^top: readout (FRAMES_SENT|EVENTS_SENT|EVENTS_WRITTEN) = / { $$NF = $$NF - 1 } \
+				/^top: readout EVENTS_DROPPED = 0$$/ { $$NF = 1 } { print }' $(TOP_DIR)/$(2).log > $$bad/$$name-run.log; \
+			grep -q "^top: readout EVENTS_DROPPED = 1$$" $$bad/$$name-run.log || exit 1; \
+		else \
+			$$frames --accepts $$bad/$$name.txt --out $$bad/$$name-frames.txt || exit 1; \
+		fi; \
+		if [ $$name = unshipped ]; then \
+			mv $$bad/$$name-frames.txt $$bad/$$name-all.txt; \
+			$(PYTHON) tb/top/check_readout.py doctor --frames $$bad/$$name-all.txt --fault missing \
+				--out $$bad/$$name-frames.txt || exit 1; \
+		fi; \
+		! $$check --accepts $$bad/$$name.txt --frames $$bad/$$name-frames.txt --log $$bad/$$name-run.log \
+			> $$bad/$$name.log || { echo "$(1): $$name passed, see $$bad/$$name.log"; exit 1; }; \
+		grep -q "^check-readout: ERROR .*$$message" $$bad/$$name.log \
+			|| { echo "$(1): $$name failed without '$$message', see $$bad/$$name.log"; exit 1; }; \
+	done; \
+	echo "$(1): the drop that was counted and flagged must not read as unshipped"; \
+	! grep -q "^check-readout: ERROR .*\(neither shipped nor counted\|flag \[1\]\)" $$bad/dropped.log \
+		|| { echo "$(1): the counted drop was taken for an unshipped or unflagged one, see $$bad/dropped.log"; exit 1; }
+	@echo "$(1): every planted fault was caught"
+endef
+
+top-burst-selftest: top-burst $(TOP_READOUT_CASE)/case.txt
+	$(call burst_selftest,top-burst-selftest,burst,$(TOP_READOUT_CASE),$(TOP_LEAD))
 
 # Full-rate run outside CI
 TOP_100K      := $(BUILD)/cases/100k

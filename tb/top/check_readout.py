@@ -62,7 +62,7 @@ def read_accepts(path, run, fail):
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         fields = line.split()
         if (len(fields) != 3 or not all(field.isdigit() for field in fields[:2])
-                or fields[2] not in ("rule", "overload")):
+                or fields[2] not in ("rule", "burst", "overload")):
             fail(f"{path} line {number} does not parse: {line!r}")
             continue
         index, bx = int(fields[0]), int(fields[1])
@@ -107,8 +107,8 @@ def busiest(accepts, window):
     return most
 
 
-def check_rates(args, accepts, good, registers, fail):
-    # Accepts at the rule limit over the data crossings, every one shipped
+def check_coverage(args, accepts, fail):
+    # Accepts over the data crossings of a long case
     lead = args.lead_orbits * readout.ORBIT
     data_start = lead + case_setting(args.case, "data_first")
     data_end = data_start + case_setting(args.case, "data_crossings")
@@ -120,6 +120,12 @@ def check_rates(args, accepts, good, registers, fail):
     if taken[0] > data_start + RULES[-1][1] or taken[-1] < data_end - RULES[-1][1]:
         fail(f"accepts from crossing {taken[0]} to {taken[-1]} leave data crossings before {data_start + RULES[-1][1]} "
              f"or after {data_end - RULES[-1][1]} without accepts")
+
+
+def check_rates(args, accepts, good, registers, fail):
+    # Accepts at the rule limit, every one shipped
+    if not accepts:
+        return
 
     # Count the mean over whole periods of the longest rule
     longest = RULES[-1][1]
@@ -142,6 +148,58 @@ def check_rates(args, accepts, good, registers, fail):
           f"EVENTS_DROPPED {dropped}", flush=True)
     if dropped != 0 or good != len(accepts):
         fail(f"{len(accepts) - good} accepts without an equal event, EVENTS_DROPPED reads {dropped}")
+
+
+def check_burst(accepts, fail):
+    # Every rule at its limit and none broken, the mean at the rule limit
+    if not accepts:
+        return
+    longest = RULES[-1][1]
+    most = [busiest(accepts, window) for _, window in RULES]
+    periods = (accepts[-1] - accepts[0] + 1) // longest
+    whole = sum(1 for accept in accepts if accept < accepts[0] + periods * longest)
+    rate = whole / (periods * longest) * CROSSING_MHZ * 1000.0 if periods else 0.0
+    limit = RULES[-1][0] / longest * CROSSING_MHZ * 1000.0
+    offsets = sorted({(accept - accepts[0]) % longest for accept in accepts})
+    print(f"check-readout: burst of {len(accepts)} accepts at crossings "
+          + (", ".join(str(offset) for offset in offsets) if len(offsets) <= 8 else f"{len(offsets)} different")
+          + f" of every {longest}, {whole} in {periods} whole periods, {rate:.1f} kHz on average "
+          f"(rule limit {limit:.1f} kHz), at most "
+          + ", ".join(f"{count} in {window}" for count, (_, window) in zip(most, RULES)), flush=True)
+    for count, (allowed, window) in zip(most, RULES):
+        if count > allowed:
+            fail(f"{count} accepts in {window} crossings break the trigger rule of {allowed}")
+        elif count < allowed:
+            fail(f"at most {count} accepts fall in {window} crossings, so the burst never reaches the trigger rule "
+                 f"of {allowed} in {window}")
+    if not periods or whole != RULES[-1][0] * periods:
+        fail(f"{whole} accepts in {periods} whole periods of {longest} crossings, {rate:.1f} kHz, "
+             f"not at the rule limit of {limit:.1f} kHz")
+
+
+def check_shipped(accepts, received, dropped, good, registers, first_number, fail):
+    # Every accept shipped as its event or counted, and none dropped at the rules
+    counted = registers.get("EVENTS_DROPPED")
+    print(f"check-readout: {good} of {len(accepts)} accepts shipped as events equal to the model, "
+          f"{len(dropped)} without an event, EVENTS_DROPPED {counted}", flush=True)
+    if counted is None:
+        fail("the log gives no EVENTS_DROPPED, so accepts without an event cannot be counted")
+    elif counted < len(dropped):
+        fail(f"{len(dropped) - counted} accepts were neither shipped nor counted in EVENTS_DROPPED: "
+             f"{len(dropped)} without an event, EVENTS_DROPPED reads {counted}")
+    elif counted > len(dropped):
+        fail(f"EVENTS_DROPPED reads {counted}, but {len(dropped)} accepts are without an event")
+    if len(received) - good > 0:
+        fail(f"{len(received) - good} events arrived unequal to the model")
+
+    # The specification sizes the readout so that no accept within the rules is dropped
+    if dropped:
+        fail(f"{len(dropped)} accepts dropped under the trigger rules, where the readout sizing allows none")
+    for position in sorted(dropped)[:SHOWN]:
+        accept = accepts[position]
+        print(f"check-readout: accept of event {position + first_number} dropped, crossing "
+              f"{accept - readout.ACCEPT_DELAY}, {(accept - accepts[0]) % RULES[-1][1]} crossings into its period, "
+              f"{accept - accepts[position - 1] if position else 0} crossings after the accept before", flush=True)
 
 
 def compare(got, want, label, fail):
@@ -289,15 +347,17 @@ def check(args):
     if not accepts:
         fail("no accept was driven")
 
-    # Take the drops from the event numbers in overload, expect none otherwise
+    # Take the drops from the event numbers in overload and burst, expect none at the rule
     dropped = set()
     due = set()
-    if args.mode == "overload":
+    received = []
+    if args.mode in ("overload", "burst"):
         received, flagged = received_events(frames, accepts, args.first_number, fail)
         dropped = set(range(len(accepts))) - set(received)
         print(f"check-readout: {len(dropped)} of {len(accepts)} accepts dropped, "
               f"{len(flagged)} events with flag [1]", flush=True)
         due = check_drop_flags(received, flagged, dropped, accepts, args.first_number, fail)
+    if args.mode == "overload":
         if not dropped:
             fail("no event was dropped, so the overload never filled the readout")
         if 0 in dropped:
@@ -373,17 +433,22 @@ def check(args):
         print(f"check-readout: FIFO level {level} words at the end, {highest} at most", flush=True)
         if level:
             fail(f"the FIFO still holds {level} words after the readout fell quiet")
-        if args.mode == "rule" and highest > RULE_FIFO_WORDS:
+        if args.mode in ("rule", "burst") and highest > RULE_FIFO_WORDS:
             fail(f"the FIFO held {highest} words at the rule limit, more than three events ({RULE_FIFO_WORDS})")
     if "AGE_MAX" in registers:
         age = registers["AGE_MAX"] & 0xFFFF
         limit = 509 - case_setting(args.case, "d")
         print(f"check-readout: oldest crossing tested {age} crossings behind the newest", flush=True)
-        if args.mode == "rule" and age > limit:
+        if args.mode in ("rule", "burst") and age > limit:
             fail(f"an event started {age} crossings behind the newest crossing, the rule limit allows {limit}")
 
     if args.rates:
+        check_coverage(args, accepts, fail)
+    if args.rates and args.mode == "rule":
         check_rates(args, accepts, good, registers, fail)
+    if args.mode == "burst":
+        check_burst(accepts, fail)
+        check_shipped(accepts, received, dropped, good, registers, args.first_number, fail)
 
     with_data = sum(1 for record in records if any(record.payload[8:]))
     print(f"check-readout: {good} of {len(records)} frames equal, {with_data} with stubs or candidates, "
@@ -516,10 +581,11 @@ def main():
         command.add_argument("--first-identification", type=int, default=FIRST_IDENTIFICATION)
         if name == "check":
             command.add_argument("--frames", required=True)
-            command.add_argument("--mode", choices=["rule", "overload"], default="rule")
+            command.add_argument("--mode", choices=["rule", "burst", "overload"], default="rule")
             command.add_argument("--log", help="testbench log with the readout register lines")
             command.add_argument("--rates", action="store_true",
-                                 help="require accepts at the rule limit over the data crossings of a long case")
+                                 help="require accepts over the data crossings of a long case, at the rule "
+                                      "limit in rule mode")
         else:
             command.add_argument("--out", required=True)
             command.add_argument("--drop", default="", help="accept positions to drop, such as 5-30,41")
