@@ -609,8 +609,10 @@ module tb_top;
         last_accept_time = $realtime;
         if (accept_file != 0 && overload)
           $fwrite(accept_file, "%0d %0d overload\n", index, bx_of(index));
+        else if (accept_file != 0 && accept_mode == "burst")
+          $fwrite(accept_file, "%0d %0d burst\n", index, bx_of(index));
         else if (accept_file != 0)
-          $fwrite(accept_file, "%0d %0d %s\n", index, bx_of(index), accept_mode == "burst" ? "burst" : "rule");
+          $fwrite(accept_file, "%0d %0d rule\n", index, bx_of(index));
       end
     end
     if (accept_file != 0)
