@@ -252,6 +252,12 @@ accept comes 502 crossings after the first checked crossing, so the whole
 window of every event lies in the checked range. The last comes before the end
 of the case plus 500 crossings, or before ``+accept_end``.
 
+With ``+accepts=burst`` the accepts come in crossings 0, 3, 25 and 100 of
+every 240, counted the same way. Each of them is the earliest crossing that
+the rules allow after the ones before, so every rule is met at its limit,
+3 in 100 included, while the average stays that of the rule pattern. This is
+the worst burst of the specification's "Sizing under the trigger rules".
+
 With ``+accepts=overload`` the testbench raises ``l1a`` in every third crossing
 for ``+overload_crossings`` crossings (1200), far beyond the rules. It then
 waits until the RGMII output has been quiet for 100 crossings and follows the
@@ -259,7 +265,7 @@ rule for another ``+recovery_crossings`` (960).
 
 Every accept is logged to ``+accepts_out`` as one line ``crossing BX phase``.
 The crossing is the index of the run (crossing 0 starts at 100 ns), and the
-phase is ``rule`` or ``overload``. At the end of the run the testbench waits
+phase is ``rule``, ``burst`` or ``overload``. At the end of the run the testbench waits
 until the RGMII output has been quiet for 100 crossings after the last accept,
 and fails if it is still sending after ``+drain_limit`` crossings (20,000).
 
@@ -336,6 +342,32 @@ the byte comparison covers them too. The checker also fails when nothing was
 dropped, when the first accept (to an empty readout) was dropped, and when an
 accept after the drain was dropped.
 
+In burst mode the checker takes the drops from the event numbers and checks
+their flags in the same way, and then accounts for every accept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - trigger rules
+     - the busiest window of 3, 25, 100 or 240 crossings holds more accepts
+       than its rule allows, or fewer, so that the rule is never reached
+   * - rate
+     - the whole periods of 240 crossings from the first accept do not
+       average four accepts each (666.7 kHz)
+   * - shipped or counted
+     - more or fewer accepts lack their event than ``EVENTS_DROPPED`` counts,
+       or the log gives no ``EVENTS_DROPPED``
+   * - drops
+     - any accept is dropped, because the specification sizes the readout so
+       that the trigger rules never drop one. The checker lists each drop with
+       its crossing and its place in the period of 240.
+
+The specification's sizing has this burst queue at most three events, and its
+third accept finds the builder idle, so the limits of ``FIFO_LEVEL`` and
+``AGE_MAX`` below are those of the rule pattern.
+
 After the readout has fallen quiet, the testbench reads the counters below
 and logs them, and the checker compares them. The testbench itself fails
 unless ``FRAMES_SENT`` equals the number of frames received.
@@ -357,10 +389,10 @@ unless ``FRAMES_SENT`` equals the number of frames received.
      - 0
    * - ``FIFO_LEVEL``
      - 0 words at the end, and at most 90 words (three events) at any time of
-       a run at the rule limit
+       a run at the rule limit or in burst
    * - ``AGE_MAX``
-     - at the rule limit, at most 509 - D crossings, the bound of the
-       specification's sizing
+     - at the rule limit or in burst, at most 509 - D crossings, the bound of
+       the specification's sizing
 
 ``make top-readout`` runs on a case that ``check_readout.py case`` writes into
 ``build/top/cases/readout``. It is the short case with its 200 data crossings
@@ -965,6 +997,21 @@ Scenarios
        into the checked range until the case ends, 334 in all. Every accept
        must give its event, and the checker compares the frames with the
        model.
+   * - ``make top-burst``
+     - readout case
+     - as ``top-readout``, with the accepts in burst (crossings 0, 3, 25 and
+       100 of every 240). Every rule must be reached and none broken, every
+       accept must give its event, and the checker compares the frames with
+       the model.
+   * - ``make top-burst-selftest``
+     - readout case
+     - builds the model's frames for the accept log of ``top-burst`` and
+       expects the burst check to pass on them, and to fail on the third
+       accept of one period moved a crossing earlier (3 in 25), on the third
+       accept of every period moved from crossing 25 to 120 (never 3 in 100),
+       on one event left out with ``EVENTS_DROPPED`` 0 (neither shipped nor
+       counted), and on one accept dropped, counted and flagged (a drop under
+       the rules), which must not read as unshipped
    * - ``make top-overload``
      - ``short``
      - as ``top-short``, with an accept in every third crossing for 1200
@@ -1026,7 +1073,8 @@ Scenarios
      - generates a 100,000-crossing case with full tables into
        ``build/cases/100k`` if it is missing, runs it with ``TOP_100K_LEAD``
        (70) orbits ahead, and prints the wall time and the crossings per second
-   * - ``make top-100k-readout``, ``make top-million-readout``
+   * - ``make top-100k-readout``, ``make top-million-readout``,
+       ``make top-100k-burst``
      - generated
      - `Long runs with the readout`_ for ``IMAGE``
    * - ``make top-long-selftest``
@@ -1041,6 +1089,11 @@ Scenarios
        accept added one crossing after another, on the accepts of the first or
        of the last data crossings left out, and on a log with
        ``EVENTS_DROPPED`` 1
+   * - ``make top-long-burst-selftest``
+     - generated
+     - the planted faults of ``make top-burst-selftest``, with ``--rates``, on
+       the accept log of a finished ``make top-100k-burst``
+       (``TOP_LONG_BURST_RUN``)
 
 Long runs with the readout
 --------------------------
@@ -1088,6 +1141,13 @@ comparison of every readout frame:
 The target prints its wall time, passed or not, and the log is
 ``build/top/long-<image><triplets>-<N>.log``, with ``-check.log`` for the
 readout checker.
+
+``make top-100k-burst`` runs the same 100,000-crossing case with the accepts
+in burst, and checks it with ``--mode burst --rates``. Every rule is then met
+at its limit over the whole run, 3 in 100 included, which the rule pattern
+never reaches. The coverage check above applies, and the burst checks of
+`Readout checker`_ take the place of the others. The log is
+``build/top/long-burst-<image><triplets>-100000.log``.
 
 Running
 -------
@@ -1176,7 +1236,7 @@ has been made.
      - log every lock and unlock of the receiver lanes
    * - ``+accepts=``
      - ``none``
-     - ``none``, ``rule`` or ``overload``
+     - ``none``, ``rule``, ``burst`` or ``overload``
    * - ``+accepts_out=``, ``+frames_out=``
      - none
      - accept log and RGMII frame file
@@ -1185,7 +1245,7 @@ has been made.
      - delays of the level-1 accept
    * - ``+accept_end=``
      - end of the case plus 500
-     - crossing before which the rule accepts stop
+     - crossing before which the rule or burst accepts stop
    * - ``+overload_crossings=``, ``+recovery_crossings=``
      - 1200, 960
      - crossings of the overload and of the rule accepts after it
@@ -1295,6 +1355,13 @@ wall time is that of the simulation alone.
      - 59 words
      - 505 crossings (the bound 509 - D is 505), commit f1718cf
      - 87 s
+   * - ``top-burst``
+     - 336, at most 1 in 3, 2 in 25, 3 in 100 and 4 in 240 crossings
+     - 336
+     - 0
+     - 82 words
+     - 505 crossings, commit ff66856
+     - 73 s
    * - ``top-overload``
      - 416 (400 in overload, 16 at the rule)
      - 70
@@ -1305,7 +1372,9 @@ wall time is that of the simulation alone.
      - 42 s
 
 ``top-readout`` also compared 20,972 output-link frames with the model without
-a mismatch, and ``top-overload`` 5,153. In overload the builder drops most
+a mismatch, ``top-burst`` 21,055 and ``top-overload`` 5,153. In burst the FIFO
+held at most 82 words, 23 more than at the rule pattern and within the three
+events (90 words) that the specification's sizing allows. In overload the builder drops most
 accepts because their crossing has grown too old before their event starts,
 and the FIFO fills to within one event of its 1024 words.
 

@@ -321,3 +321,85 @@ and `IMAGE=displaced`, beside place and route and the other long runs.
 | Wall time | 1,132 s | 1,943 s |
 
 Every figure but the wall time equals that of commit a3c45da.
+
+## Commit ff66856: accepts in the densest burst of the trigger rules
+
+The rule-limit pattern above never puts three accepts in 100 crossings. These
+two runs put each accept at the earliest crossing that the rules allow after
+the ones before, which gives crossings 0, 3, 25 and 100 of every 240, the
+worst burst of the specification's "Sizing under the trigger rules". The
+case, lead-in and tail are those of `make top-100k-readout`, and the readout
+checker runs with `--mode burst --rates`. Both targets were started together
+with `nice -n 10 make -j2` in one clone, beside place and route and the other
+long runs (load 12 to 13):
+
+    make top-100k-burst IMAGE=prompt
+    make top-100k-burst IMAGE=displaced
+
+The simulators were built from commit bc6f390, and the checker ran from
+commit ff66856. The RTL is that of commit da35882 in both, and the testbench
+is the same. The cases were written again in this build folder, 277,489 and
+436,752 lines as above.
+
+Prompt image:
+
+    top: host.hex played and answered by crossing 433439, checks start at crossing 434066
+    top: data crossings 462578 to 562577, 100000 of 100000 checked, checks from crossing 434066
+    top: data crossings one every 25.000 ns at the input, output frames one every 25.000 ns, over 2.500 ms
+    top: 129538 frames checked from BX 16, 18008 with two or more candidates, 0 with the reset link empty, 0 crossings in reset gaps
+    top: readout 2144 accepts driven, 2144 frames of 364480 bytes received, 0 RGMII errors
+    top: PASS short build/cases/long-prompt10-100000
+    check-readout: FIFO level 0 words at the end, 82 at most
+    check-readout: oldest crossing tested 505 crossings behind the newest
+    check-readout: burst of 2144 accepts at crossings 0, 3, 25, 100 of every 240, 2140 in 535 whole periods, 666.7 kHz on average (rule limit 666.7 kHz), at most 1 in 3, 2 in 25, 3 in 100, 4 in 240
+    check-readout: 2144 of 2144 accepts shipped as events equal to the model, 0 without an event, EVENTS_DROPPED 0
+    check-readout: PASS burst, 2144 frames
+    top-100k-burst: passed in 1214 s, 100000 data crossings, 80 orbits ahead, log build/top/long-burst-prompt10-100000.log
+
+Displaced image:
+
+    top: host.hex played and answered by crossing 831974, checks start at crossing 832117
+    top: data crossings 906961 to 1006960, 100000 of 100000 checked, checks from crossing 832117
+    top: 175881 frames checked from BX 16, 16588 with two or more candidates, 0 with the reset link empty, 0 crossings in reset gaps
+    top: readout 2916 accepts driven, 2916 frames of 495720 bytes received, 0 RGMII errors
+    check-readout: burst of 2916 accepts at crossings 0, 3, 25, 100 of every 240, 2912 in 728 whole periods, 666.7 kHz on average (rule limit 666.7 kHz), at most 1 in 3, 2 in 25, 3 in 100, 4 in 240
+    check-readout: 2916 of 2916 accepts shipped as events equal to the model, 0 without an event, EVENTS_DROPPED 0
+    check-readout: PASS burst, 2916 frames
+    top-100k-burst: passed in 2162 s, 100000 data crossings, 160 orbits ahead, log build/top/long-burst-displaced10-100000.log
+
+| Figure | Prompt | Displaced |
+| --- | --- | --- |
+| Data crossings checked | 100,000 of 100,000, from crossing 462,578 | 100,000 of 100,000, from crossing 906,961 |
+| Frames checked in all, mismatches | 129,538, 0 | 175,881, 0 |
+| Crossing spacing, input and output | 25.000 ns, 25.000 ns | 25.000 ns, 25.000 ns |
+| Latency | 574.053 ns in every frame | 574.053 ns in every frame |
+| Accepts, average rate | 2,144, 666.7 kHz | 2,916, 666.7 kHz |
+| Busiest windows | 1 in 3, 2 in 25, 3 in 100, 4 in 240 | the same |
+| Readout frames equal to the model | 2,144 of 2,144 | 2,916 of 2,916 |
+| `EVENTS_DROPPED`, accepts without an event | 0, 0 | 0, 0 |
+| FIFO peak (rule pattern of commit f1718cf) | 82 words (59) | 82 words (59) |
+| Oldest crossing tested, bound 509 - D | 505 crossings, 505 | 505 crossings, 505 |
+| Crossings simulated | 563,630 | 1,008,023 |
+| Wall time of the run, with simulator build and case | 1,214 s, 1,396 s | 2,162 s, 2,361 s |
+
+Every accept was shipped as its event, and none was dropped. The burst
+raises the FIFO peak from 59 to 82 words, because the third accept's event
+is written while the first is still on the wire, and stays below the three
+events (90 words) that the specification allows. The oldest crossing tested
+is the same as at the rule pattern, at the bound, since in both patterns it is
+the second accept of a pair 3 crossings apart. Both patterns place four
+accepts in every 240 crossings from the same first accept, so the accept,
+frame and checked-frame counts equal those of commit f1718cf.
+
+`make top-long-burst-selftest IMAGE=prompt` and `IMAGE=displaced` then took
+the accept logs of these runs and failed the burst check, with `--rates`, on
+each planted list: the third accept of one period moved a crossing earlier
+(3 in 25, and with it 5 in 240), the third accept of every period moved from
+crossing 25 to 120 (at most 2 in 100), one event left out with
+`EVENTS_DROPPED` 0 (neither shipped nor counted), and one accept dropped,
+counted and flagged, which fails as a drop under the rules and not as an
+unshipped accept. The model's frames for the logged accepts passed.
+
+Not run: the burst over a million crossings, and the burst with resets or a
+clock loss. The burst always starts at the first accept, so its phase against
+the orbit is that of the run.
