@@ -1360,7 +1360,7 @@ wall time is that of the simulation alone.
      - 336
      - 0
      - 82 words
-     - 505 crossings, commit ff66856
+     - 505 crossings, commit 68c5a5b
      - 73 s
    * - ``top-overload``
      - 416 (400 in overload, 16 at the rule)
@@ -1628,7 +1628,7 @@ synthesized triplet is not proved equal to the RTL, because its
 ``TRELLIS_DPR16X4`` mean tables do not match the RTL's state by name, and
 only the out-of-context netlist of one triplet is run, not the triplets of
 the flattened image. ``runs/triplet-cells.md`` records the runs on commit
-d8fcfcd.
+d9ca576.
 
 Coverage, four-state run and netlist smoke test
 -----------------------------------------------

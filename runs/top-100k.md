@@ -322,7 +322,7 @@ and `IMAGE=displaced`, beside place and route and the other long runs.
 
 Every figure but the wall time equals that of commit a3c45da.
 
-## Commit ff66856: accepts in the densest burst of the trigger rules
+## Commit 68c5a5b: accepts in the densest burst of the trigger rules
 
 The rule-limit pattern above never puts three accepts in 100 crossings. These
 two runs put each accept at the earliest crossing that the rules allow after
@@ -336,8 +336,8 @@ long runs (load 12 to 13):
     make top-100k-burst IMAGE=prompt
     make top-100k-burst IMAGE=displaced
 
-The simulators were built from commit bc6f390, and the checker ran from
-commit ff66856. The RTL is that of commit da35882 in both, and the testbench
+The simulators were built from commit 279bde4, and the checker ran from
+commit 68c5a5b. The RTL is that of commit da35882 in both, and the testbench
 is the same. The cases were written again in this build folder, 277,489 and
 436,752 lines as above.
 

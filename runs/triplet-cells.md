@@ -201,7 +201,7 @@ passes on the RTL, and `make netlist-triplet` passes the same 2,511 crossings
 on the synthesis branch with the Yosys CCU2C model and fails with 8,104
 mismatches when the chains are set back to the plain adder.
 
-## Lockstep and equivalence in the repository (commit d8fcfcd)
+## Lockstep and equivalence in the repository (commit d9ca576)
 
 The claim that the reworked triplet gives the outputs of the previous one
 cycle for cycle now rests on checks in the repository, run on the RTL of
