@@ -6,7 +6,13 @@ SHELL := /bin/bash
 BUILD   ?= build
 PYTHON  ?= python3
 YOSYS   ?= yosys
-NEXTPNR ?= nextpnr-ecp5
+# nextpnr reads fields of a cell that a Python script creates before it
+# fills them in, when the cell is bound and again in the route step, so the
+# routed result depended on what malloc had left in that memory. Have malloc
+# clear every block that it hands out, which gives those fields the values
+# that nextpnr sets for such a cell (runs/pnr-closure.md, "Repeatable
+# routing").
+NEXTPNR ?= env GLIBC_TUNABLES=glibc.malloc.perturb=255 nextpnr-ecp5
 ECPPACK ?= ecppack
 
 IMAGE    ?= prompt

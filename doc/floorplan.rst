@@ -483,6 +483,18 @@ a shared constant net or a local driver feeds anything else, and ``make
 local-constants-selftest`` shows it failing on two routed products and
 passing, with a packed bitstream, once the local drivers are in.
 
+The local drivers are the only cells that a script creates, and nextpnr
+leaves the fields that its ECP5 code keeps beside each cell unset until it
+packs or starts routing. Binding such a cell reads them, and valgrind shows
+the same values read again in the route step. With malloc's leftovers in
+those fields the same seed from the same netlist and placement routed
+differently from run to run, so the Makefile runs nextpnr with glibc's
+``malloc.perturb`` tunable at 255, which clears every block that malloc hands
+out and gives those fields the values that nextpnr sets for a plain LUT.
+``make pnr-repeat IMAGE=displaced SEED=2`` runs one seed twice side by side
+and fails unless the checksums after packing, placement and routing and the
+configuration agree.
+
 Checking a lock
 ~~~~~~~~~~~~~~~
 

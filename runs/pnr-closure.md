@@ -1467,3 +1467,77 @@ records differ.
 The lock holds the playback's settings decode (`setting_err`), which missed
 by 0.19 ns on eleven-triplet seed 3 and met on every other seed around the
 lock: its routing, not its placement, differs from seed to seed.
+
+## Repeatable routing
+
+A `make release` from a clean clone of commit ea3cdef, whose RTL, flow and
+lock are those of run AH, gave the prompt figures of run AH to the last digit
+but not the displaced ones: `engine_clk` 114.67, 123.95, 127.60 and 119.25
+MHz on seeds 1 to 4 against 112.99, 125.94, 127.60 and 119.83 MHz, and seed
+2 also differed in `osc_clk`, a word clock and `usb_clk`. The placer's
+estimates after placement were those of run AH.
+
+Two runs of displaced seed 2 were then started side by side from the
+synthesized netlist of run AH (sha256 08188b45...), with one extra pre-route
+script after the others that printed a digest of every cell's BEL, strength,
+parameters and connections. A fresh synthesis of commit da35882 gave the same
+netlist, byte for byte.
+
+| Figure | Run AH | Run A | Run B |
+| --- | --- | --- | --- |
+| checksum after packing | 0x76e35249 | 0x76e35249 | 0x76e35249 |
+| checksum after placement | 0x2b3b6b82 | 0x2b3b6b82 | 0x2b3b6b82 |
+| digest before routing | not taken | 73e9c1f335133fcc | 73e9c1f335133fcc |
+| arcs re-routed with rip-up after 2,000 | 180 | 172 | 167 |
+| checksum after routing | 0x28910c9b | 0x3a1bc596 | 0x02ce1766 |
+| `engine_clk` (MHz) | 125.94 | 125.31 | 127.60 |
+| `osc_clk` (MHz) | 127.96 | 129.22 | 130.02 |
+| `out_word_clk` (MHz) | 164.45 | 170.44 | 167.39 |
+
+The state before routing was the same in both runs, and the router's
+progress parted within its first 2,000 arcs. nextpnr's router is single
+threaded here, so the divergence comes from memory that nextpnr reads before
+writing. On the small multiplier design of `make local-constants-selftest`,
+valgrind (memcheck, origins tracked) finds 22 reads of uninitialised heap
+memory from 4 places with `flow/local_constants.py` and none without it:
+
+    Conditional jump or move depends on uninitialised value(s)
+    ...
+    Uninitialised value was created by a heap allocation
+       at operator new(unsigned long)
+       ... (the createCell call of the script)
+
+Two of the places are in the script's `bindBel` calls and two in the step
+that follows the pre-route scripts. The new constant drivers are created from
+Python, and nextpnr fills in the fields that its ECP5 code keeps beside a cell
+only when it packs or starts to route, after the script has bound them. The
+prompt image has no multipliers, creates no cell, and repeats exactly. A
+reload of a placed netlist (`--no-pack --no-place`) shows the two binding
+reads too, but no read in the route step.
+
+nextpnr cannot be changed here, so the Makefile now runs it with
+`GLIBC_TUNABLES=glibc.malloc.perturb=255`, which has malloc clear every block
+that it hands out. The unset fields then read as zero, which is what nextpnr
+sets for a plain LUT with no wide-function or RAM use. Two more runs of the
+same netlist and seed, side by side, with the tunable:
+
+| Figure | Run C | Run D |
+| --- | --- | --- |
+| checksum after packing | 0x76e35249 | 0x76e35249 |
+| checksum after placement | 0x2b3b6b82 | 0x2b3b6b82 |
+| digest before routing | 73e9c1f335133fcc | 73e9c1f335133fcc |
+| checksum after routing | 0x4d08f3e6 | 0x4d08f3e6 |
+| configuration sha256 | c22e165cb4d95e6c | c22e165cb4d95e6c |
+| `engine_clk`, `osc_clk`, `out_word_clk` (MHz) | 123.33, 127.91, 179.53 | 123.33, 127.91, 179.53 |
+| router iterations, time | 536,814, 1,286 s | 536,814, 1,296 s |
+
+`scripts/pnr_repeat.py` compares the three checksums and the configuration of
+two runs, and passed on runs C and D and failed on runs A and B (checksum
+after routing and configuration). `make pnr-repeat` runs one seed twice and
+applies it, and `make pnr-repeat-selftest` (CI) sees it fail on a changed
+routed checksum and on a changed configuration. Placement never varied, so
+the figures that varied are those of routing: across runs AH, A and B,
+`engine_clk` of displaced seed 2 spread over 2.3 MHz and `osc_clk` over 2.1
+MHz, and the clean-clone release above differed from run AH by up to 1.99
+MHz on `engine_clk`. The tunable changes the routed result of every
+displaced seed, so the figures of run AH are not those of the flow with it.
