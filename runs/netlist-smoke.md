@@ -319,3 +319,16 @@ CI. Both images matched the model:
 
 The constant-data rewrite fed 20 flip-flops of each image from their clock
 enable.
+
+`make netlist` ran on commit da35882 (the RTL of release 1.0) from an empty
+build folder, after `make coverage` and beside the long runs and place and
+route. Both images matched the model:
+
+| Image | Flip-flops | Folded single control sets | Frames checked | Latency | In all |
+| --- | --- | --- | --- | --- | --- |
+| prompt | 52,941 | 335 | 355 of 12,229 crossings | 574.053 ns in every frame | 1,108 s |
+| displaced | 56,837 | 337 | 346 of 14,023 crossings | 574.053 ns in every frame | 1,413 s |
+
+The DP16KD cell model gives port A's NORMAL write mode, in which a write
+leaves the array latch holding its last read, as the pattern RAMs are set in
+the bitstream and now also in the RTL's own model.

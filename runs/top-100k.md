@@ -322,6 +322,28 @@ and `IMAGE=displaced`, beside place and route and the other long runs.
 
 Every figure but the wall time equals that of commit a3c45da.
 
+## Commit da35882: the RTL of release 1.0
+
+The same two runs on the RTL of commit da35882 (the committed shell lock,
+with the pattern RAM's simulation model in the block's NORMAL write mode),
+from one clean clone of that commit with `make top-100k-readout
+IMAGE=prompt` and `IMAGE=displaced`, beside the million-crossing runs and
+place and route.
+
+| Figure | Prompt | Displaced |
+| --- | --- | --- |
+| Data crossings checked | 100,000 of 100,000, from crossing 462,578 | 100,000 of 100,000, from crossing 906,961 |
+| Checks start at crossing | 434,066 | 832,117 |
+| Frames checked in all, mismatches | 129,538, 0 | 175,881, 0 |
+| Crossing spacing, input and output | 25.000 ns, 25.000 ns | 25.000 ns, 25.000 ns |
+| Latency | 574.053 ns in every frame | 574.053 ns in every frame |
+| Accepts, average rate, busiest windows | 2,144, 666.7 kHz, at most 1 in 3, 2 in 25, 2 in 100, 4 in 240 | 2,916, 666.7 kHz, the same |
+| Readout frames equal to the model | 2,144 of 2,144 | 2,916 of 2,916 |
+| `EVENTS_DROPPED`, oldest crossing tested | 0, 505 crossings | 0, 505 crossings |
+| Wall time | 1,271 s | 2,184 s |
+
+Every figure but the wall time equals that of commit f1718cf.
+
 ## Commit 68c5a5b: accepts in the densest burst of the trigger rules
 
 The rule-limit pattern above never puts three accepts in 100 crossings. These

@@ -146,3 +146,29 @@ copies) was not run here; it was checked by the CI scenarios.
 | FIFO peak, oldest crossing tested | 59 words, 505 crossings | 59 words, 505 crossings |
 | Crossings simulated | 1,463,638 | 1,908,008 |
 | Wall time | 5,598 s | 7,069 s |
+
+## Commit da35882, the RTL of release 1.0
+
+The same two runs on the RTL of commit da35882, which is that of the
+committed shell lock with the pattern RAM's simulation model in the block's
+NORMAL write mode. They were made from one clean clone of that commit, with
+the two 100,000-crossing runs beside them and place and route on the same
+machine. Both passed, and every figure but the wall time equals that of
+commit 64eacf6.
+
+| Figure | Prompt | Displaced |
+| --- | --- | --- |
+| Data crossings checked | 1,000,000 of 1,000,000 (crossings 462,578 to 1,462,577) | 1,000,000 of 1,000,000 (crossings 906,961 to 1,906,960) |
+| Frames checked in all, mismatches | 1,029,546, 0 | 1,075,865, 0 |
+| Latency | 574.053 ns in every frame | 574.053 ns in every frame |
+| Spacing of data crossings, input and output | 25.000 ns, 25.000 ns over 25.000 ms | 25.000 ns, 25.000 ns over 25.000 ms |
+| Accepts, average rate, busiest windows | 17,144, 666.7 kHz, at most 1 in 3, 2 in 25, 2 in 100, 4 in 240 | 17,916, 666.7 kHz, the same |
+| Readout frames equal to the model | 17,144 of 17,144 | 17,916 of 17,916 |
+| `EVENTS_DROPPED` | 0 | 0 |
+| FIFO peak, oldest crossing tested | 59 words, 505 crossings | 59 words, 505 crossings |
+| Crossings simulated | 1,463,638 | 1,908,008 |
+| Wall time | 3,788 s | 4,887 s |
+
+The rule-limit pattern never puts three accepts in 100 crossings; the
+densest burst of the trigger rules ran over 100,000 crossings
+(`runs/top-100k.md`).
