@@ -248,7 +248,7 @@ listed above.
 `make coverage` ran on commit da35882, whose RTL is that of the committed
 lock with the pattern RAM's simulation model in the block's NORMAL write
 mode, from an empty build folder beside the long runs and place and route,
-and passed in about 36 minutes. All RTL: 2,750 of 2,832 lines (97.1 %),
+and passed in about 31 minutes. All RTL: 2,750 of 2,832 lines (97.1 %),
 8,752 of 9,457 branches, the same lines as on commit 7e25c44. The set of
 testbenches is that of the table above; the burst scenario and the triplet
 lockstep testbench that later commits add to CI are not in it.
