@@ -1541,3 +1541,52 @@ the figures that varied are those of routing: across runs AH, A and B,
 MHz, and the clean-clone release above differed from run AH by up to 1.99
 MHz on `engine_clk`. The tunable changes the routed result of every
 displaced seed, so the figures of run AH are not those of the flow with it.
+
+## Release run AI, commit 2043173: release 1.0
+
+`make release` from a clean clone of commit 2043173, with `build/` a new
+empty folder, passed in 2,528 s beside the long runs and two more
+place-and-route runs. The RTL is that of the committed lock (commit
+da35882 changes only the pattern RAM's simulation model), the lock is
+candidate 8, and nextpnr runs with malloc clearing its blocks. Both
+synthesized netlists are byte for byte those of run AH (sha256 c9c0b4fc...
+prompt, 08188b45... displaced).
+
+    make release
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | out word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 129.02 | 127.93 | 176.74 | 168.89 | 171.44 | 107.33 | 0.317 | 629 | pass |
+| prompt | 2 (committed) | 128.01 | 130.29 | 176.83 | 170.71 | 181.65 | 101.87 | 0.317 | 664 | pass |
+| prompt | 3 | 129.15 | 128.06 | 176.74 | 167.64 | 173.07 | 106.63 | 0.263 | 634 | pass |
+| prompt | 4 | 129.85 | 126.89 | 177.30 | 168.21 | 180.80 | 105.80 | 0.317 | 654 | pass |
+| displaced | 1 | 114.67 FAIL | 134.19 | 176.74 | 161.13 | 176.06 | 107.42 | not run | 1,087 | fail |
+| displaced | 2 (committed) | 123.33 | 127.91 | 176.83 | 168.89 | 179.53 | 106.97 | 0.317 | 1,116 | pass |
+| displaced | 3 | 131.03 | 127.89 | 176.74 | 169.95 | 166.92 | 106.99 | 0.263 | 1,077 | pass |
+| displaced | 4 | 115.78 FAIL | 133.32 | 176.74 | 165.62 | 175.69 | 102.92 | not run | 1,151 | fail |
+
+Clocks are in MHz against 120 (`engine_clk`), 125 (`osc_clk`), 140.02 (word
+clocks) and 60 MHz (`usb_clk`). The prompt figures are those of run AH to
+the last digit. Displaced seed 2 gave the checksums and configuration of
+runs C and D above (routed checksum 0x4d08f3e6). On every passing seed the
+hold, crossing, crossing-site, copy, far-cell, multiplier-constant and lock
+checks passed, every locked cell was at its BEL, and both committed seeds
+packed. nextpnr stops a failing seed before the checks; `scripts/shell_lock.py
+check` on the routed netlists of displaced seeds 1 and 4 afterwards found
+every locked cell at its BEL too.
+
+The late registers of the two failing seeds (`scripts/pnr_endpoints.py`):
+
+| Seed | Register | Slack (ns) |
+| --- | --- | --- |
+| displaced 1 | network `read_half` (5 endpoints) | -0.39 |
+| displaced 4 | playback `setting_write` | -0.30 |
+| displaced 4 | playback `setting_err` | -0.17 |
+| displaced 4 | network `read_half` | -0.01 |
+
+The network read-back is the engine path of known issue 35. The playback's
+settings decode is shell logic held by the lock; it met on every other seed,
+and its cells are at their locked BELs on seed 4, so it missed on routing
+beside the engine. The committed seeds are pictured in
+`runs/pnr-release-2043173-prompt-seed2.png` and
+`runs/pnr-release-2043173-displaced-seed2.png`.
