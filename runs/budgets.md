@@ -3,11 +3,205 @@
 `scripts/io_budget.py` reads the routed netlist and nextpnr's SDF of a run and
 gives the routed figures of the six external interfaces, with the margins of
 *External timing budgets*. This record gives the figures of the committed
-seed 2 of both images in release run K (commit f1718cf), the change to the
-script that the present backplane capture needed, and the checks that were
-seen to fail. Tools were nextpnr-0.11.1 and Yosys 0.69.
+seed 2 of both images in release run AI (commit 2043173), from which that
+document takes every routed figure, and before them those of release run K
+(commit f1718cf), the change to the script that the present backplane capture
+needed, and the checks that were seen to fail. Tools were nextpnr-0.11.1 and
+Yosys 0.69 in both runs.
 
-## Runs read
+## Release run AI, commit 2043173
+
+`make release` was run from a clean clone of main at commit 2043173. The shell
+of both images is placed by the committed shell lock
+(`constraints/shell_lock.txt`), and the lock check of seed 2 reports every
+shell cell at its BEL in both images:
+
+    Locked shell cells at their BEL: 32433 of 32433.
+
+### Runs read
+
+| Run | Image | Seed | Timing | Netlist sha256 (first 16 digits) | SDF |
+| --- | --- | --- | --- | --- | --- |
+| release run AI, commit 2043173 | prompt | 2 (committed) | every clock met, `engine_clk` 128.01 MHz, worst hold 0.317 ns | d62fcb22fe8281b7 | written by `make pnr` of that run |
+| release run AI, commit 2043173 | displaced | 2 (committed) | every clock met, `engine_clk` 123.33 MHz, worst hold 0.317 ns | 792460c2f2852e5c | written by `make pnr` of that run |
+
+`make pnr` ended both seeds with status 0, the crossing check included. Both
+were read in the build folder of that run, with nothing written to it.
+
+### Command and result
+
+With `RUN` the build folder of release run AI:
+
+    python3 scripts/io_budget.py $RUN/pnr/prompt10/seed2 $RUN/pnr/displaced10/seed2 \
+        --markdown build/budgets.md --json build/budgets.json
+
+Both seeds have their own SDF, so `--sdf-dir` and `--write-sdf` were left
+out. The command took 46 s and at most 1.9 GB, and ended with exit status 0.
+Each run printed the same six lines:
+
+    io-budget: Input lanes: 15 figures, 0 problems
+    io-budget: Output lanes: 4 figures, 0 problems
+    io-budget: Backplane: 12 figures, 0 problems
+    io-budget: USB FIFO: 11 figures, 0 problems
+    io-budget: RGMII transmit: 5 figures, 0 problems
+    io-budget: MDIO: 8 figures, 0 problems
+
+Every margin of the script agrees with the one computed from the formulas of
+*External timing budgets* and the routed figures below. Where the two images
+differ, that document uses the worse:
+
+| Interface | Worst margin | From |
+| --- | --- | --- |
+| input lanes | 380 ps each side at `EYE_STEP` 8, 468 ps at 1 | assumed figures, both images |
+| backplane, orbit marker | set-up 4.75 ns, hold 8.25 ns | assumed figures, both images |
+| backplane, accept | set-up 2.12 ns, hold 10.14 ns | d_in 2.627 ns in the displaced image, 2.126 ns in the prompt image |
+| USB FIFO inputs | set-up 0.63 ns, hold 6.33 ns, hand-off 5.83 ns | hand-off from the displaced image |
+| USB FIFO outputs | set-up 1.67 ns | assumed figures, both images |
+| RGMII transmit | set-up 0.5 ns, hold 0.5 ns | assumed figures, both images |
+| MDIO | read hold 17.8 ns, read set-up 61.2 ns, write 169.4 ns | read hold from the displaced image, read set-up and write hold from the prompt image |
+
+The accept hold margin is 10.145 ns to the picosecond, and is given as
+10.14 ns so that it is not rounded up.
+
+### Figures
+
+The two columns are seed 2 of each image in release run AI, commit 2043173.
+
+#### Input lanes
+
+| Figure | prompt, seed 2 | displaced, seed 2 |
+| --- | --- | --- |
+| link 0 edge-clock buffers | left_eclk$eclk6_1$buffer (X0/Y47/ECLKBUF1) | left_eclk$eclk6_1$buffer (X0/Y47/ECLKBUF1) |
+| link 1 edge-clock buffers | left_eclk$eclk7_1$buffer (X0/Y46/ECLKBUF1) | left_eclk$eclk7_1$buffer (X0/Y46/ECLKBUF1) |
+| link 2 edge-clock buffers | link_eclk[2]$eclk2_0$buffer (X126/Y46/ECLKBUF0) | link_eclk[2]$eclk2_0$buffer (X126/Y46/ECLKBUF0) |
+| link 3 edge-clock buffers | link_eclk[2]$eclk3_0$buffer (X126/Y47/ECLKBUF0) | link_eclk[2]$eclk3_0$buffer (X126/Y47/ECLKBUF0) |
+| pad to IDDRX2F (ns) | 0.150 to 0.150 | 0.150 to 0.150 |
+| left PLL output to IDDRX2F (ns) | 0.400 to 0.400 | 0.400 to 0.400 |
+| right PLL output to IDDRX2F (ns) | 0.400 to 0.400 | 0.400 to 0.400 |
+| spread of edge-clock arrival in a link (ns) | 0.000 | 0.000 |
+| lanes with IDDRX2F and a scanned DELAYF | 32 | 32 |
+| eye after jitter, ISI and sampling window (ns) | 0.986 | 0.986 |
+| DELAYF range margin over one bit and one eye (ns) | 0.404 | 0.404 |
+| centring error at EYE_STEP 1 (ns) | 0.025 | 0.025 |
+| margin each side at EYE_STEP 1 (ns) | 0.468 | 0.468 |
+| centring error at EYE_STEP 8 (ns) | 0.113 | 0.113 |
+| margin each side at EYE_STEP 8 (ns) | 0.380 | 0.380 |
+
+#### Output lanes
+
+| Figure | prompt, seed 2 | displaced, seed 2 |
+| --- | --- | --- |
+| lanes with ODDRX2F and DELAYG | 8 | 8 |
+| edge-clock buffers | out_eclk$eclk3_1$buffer (X126/Y47/ECLKBUF1) | out_eclk$eclk3_1$buffer (X126/Y47/ECLKBUF1) |
+| PLL output to pad (ns) | 0.350 to 0.350 | 0.350 to 0.350 |
+| lane-to-lane skew (ns) | 0.000 | 0.000 |
+
+#### Backplane
+
+| Figure | prompt, seed 2 | displaced, seed 2 |
+| --- | --- | --- |
+| bx_clk pad to DCCA (ns) | 0.250 | 0.250 |
+| DCCA to orbit register clock (ns) | 0.000 | 0.000 |
+| orbit pad to I/O register (ns) | 0.050 | 0.050 |
+| orbit set-up margin (ns) | 4.750 | 4.750 |
+| orbit hold margin (ns) | 8.250 | 8.250 |
+| l1a pad to osc_clk synchronizer, d_l1a (ns) | 2.025 to 2.397 | 1.876 to 2.234 |
+| DCCA to l1a register clock (ns) | 0.000 | 0.000 |
+| l1a register | l1a_capture_TRELLIS_FF_Q (X80/Y37/SLICEA.FF0) | l1a_capture_TRELLIS_FF_Q (X80/Y37/SLICEA.FF0) |
+| l1a pad to M, d_in (ns) | 2.126 to 2.335 | 2.364 to 2.627 |
+| l1a register set-up, hold (ns) | 0.000, 0.231 | 0.000, 0.231 |
+| l1a set-up margin (ns) | 2.415 | 2.123 |
+| l1a hold margin (ns) | 10.145 | 10.383 |
+
+#### USB FIFO
+
+| Figure | prompt, seed 2 | displaced, seed 2 |
+| --- | --- | --- |
+| inputs in I/O registers on the falling edge | 10 | 10 |
+| outputs in I/O registers on the rising edge | 11 | 11 |
+| usb_clk pad to I/O register clocks (ns) | 0.250 to 0.250 | 0.250 to 0.250 |
+| pad to input register (ns) | 0.050 to 0.050 | 0.050 to 0.050 |
+| output register to pad (ns) | 0.100 to 0.100 | 0.100 to 0.100 |
+| falling-edge capture to fabric register, set-up included (ns) | 2.465 | 2.507 |
+| hand-off margin to the next rising edge (ns) | 5.868 | 5.826 |
+| output enable, clock to tristate input (ns) | 1.708 to 2.813 | 1.765 to 2.791 |
+| input set-up margin (ns) | 0.633 | 0.633 |
+| input hold margin (ns) | 6.333 | 6.333 |
+| output set-up margin (ns) | 1.667 | 1.667 |
+
+#### RGMII transmit
+
+| Figure | prompt, seed 2 | displaced, seed 2 |
+| --- | --- | --- |
+| pins in ODDRX1F on osc_clk | 6 | 6 |
+| osc_clk pad to RGMII pads (ns) | 0.350 to 0.350 | 0.350 to 0.350 |
+| skew between the six pins (ns) | 0.000 | 0.000 |
+| set-up margin at the PHY (ns) | 0.500 | 0.500 |
+| hold margin at the PHY (ns) | 0.500 | 0.500 |
+
+#### MDIO
+
+| Figure | prompt, seed 2 | displaced, seed 2 |
+| --- | --- | --- |
+| MDC, clock to pad (ns) | 1.468 to 1.771 | 1.143 to 1.401 |
+| MDIO out, clock to pad (ns) | 1.163 to 1.438 | 1.272 to 1.549 |
+| MDIO enable, clock to pad (ns) | 1.878 to 2.277 | 1.728 to 2.114 |
+| MDIO pad to synchronizer, set-up included (ns) | 0.926 to 1.065 | 0.891 to 1.027 |
+| write set-up margin (ns) | 170.030 | 169.594 |
+| write hold margin (ns) | 169.392 | 169.871 |
+| read set-up margin (ns) | 61.164 | 61.572 |
+| read hold margin (ns) | 18.163 | 17.803 |
+
+
+### Run K against run AI
+
+Only the figures of fabric routes, and the margins built on them, moved. The
+I/O cells, edge-clock buffers, input and output lanes, RGMII, the orbit
+marker and the margins that rest on assumed figures alone are unchanged.
+
+| Figure | Run K (f1718cf), prompt / displaced | Run AI (2043173), prompt / displaced |
+| --- | --- | --- |
+| `l1a_capture` placed at | X77/Y33 SLICEA.FF1 / X77/Y33 SLICEB.FF0 | X80/Y37 SLICEA.FF0 in both |
+| d_in, accept pad to `l1a_capture` (ns) | 2.396 to 2.628 / 2.297 to 2.529 | 2.126 to 2.335 / 2.364 to 2.627 |
+| accept set-up margin (ns) | 2.122 / 2.221 | 2.415 / 2.123 |
+| accept hold margin (ns) | 10.415 / 10.316 | 10.145 / 10.383 |
+| d_l1a, accept pad to its `osc_clk` synchronizer (ns) | 1.879 to 2.237 / 2.219 to 2.546 | 2.025 to 2.397 / 1.876 to 2.234 |
+| USB capture to the fabric register, set-up included (ns) | 1.595 / 2.134 | 2.465 / 2.507 |
+| USB hand-off margin (ns) | 6.738 / 6.199 | 5.868 / 5.826 |
+| USB output enable, clock to tristate input (ns) | 1.365 to 2.418 / 1.777 to 2.676 | 1.708 to 2.813 / 1.765 to 2.791 |
+| MDC, clock to pad (ns) | 1.760 to 2.054 / 1.100 to 1.353 | 1.468 to 1.771 / 1.143 to 1.401 |
+| MDIO out, clock to pad (ns) | 1.645 to 1.951 / 1.100 to 1.353 | 1.163 to 1.438 / 1.272 to 1.549 |
+| MDIO enable, clock to pad (ns) | 2.390 to 2.835 / 1.564 to 1.957 | 1.878 to 2.277 / 1.728 to 2.114 |
+| MDIO pad to synchronizer, set-up included (ns) | 0.721 to 0.830 in both | 0.926 to 1.065 / 0.891 to 1.027 |
+| MDIO write set-up, hold margin (ns) | 169.809, 169.591 / 169.747, 169.747 | 170.030, 169.392 / 169.594, 169.871 |
+| MDIO read set-up, hold margin (ns) | 61.116, 18.250 / 61.817, 17.590 | 61.164, 18.163 / 61.572, 17.803 |
+
+In run K nextpnr placed the shell of each image on its own, so the registers
+at the fabric end of these paths sat wherever the placer put them for that
+image. In run AI the lock puts every shell cell at the same BEL in both
+images, `l1a_capture` at X80/Y37, 46 columns from its pad (X126/Y38) where
+run K had 49. The routes are not locked and are found around a different
+engine in each image, so the images still differ, by up to 0.37 ns (MDC,
+clock to pad) against 0.88 ns (MDIO enable) in run K. No margin came near
+zero. The accept keeps 2.12 ns of set-up, the USB hand-off loses 0.37 ns and
+keeps 5.83 ns, and the MDIO read hold gains 0.2 ns. The worst MDIO write
+margin drops from 169.6 to 169.4 ns, and the MDIO release moves from 2.84 to
+2.28 ns after its edge.
+
+### Not checked in run AI
+
+- Seeds 1, 3 and 4 of run AI were not read, and neither was any seed of the
+  eleven-triplet image.
+- The script was not changed, and the bad inputs of "Checks seen failing"
+  were not run again on the run AI netlists. Those checks were run by hand and
+  no make target repeats them.
+- Everything under "Not checked in run K" that rests on assumed figures
+  still applies. The place of `l1a_capture` is now fixed by the lock,
+  but its route is not.
+
+## Release run K, commit f1718cf
+
+### Runs read
 
 | Run | Image | Seed | Timing | Netlist sha256 (first 16 digits) | SDF |
 | --- | --- | --- | --- | --- | --- |
@@ -22,7 +216,7 @@ status 2 in the crossing check, after the hold check had passed:
 
 That check comes after routing and the SDF, so it changes no figure here.
 
-## Backplane capture in the script
+### Backplane capture in the script
 
 Commit b48ac97 takes the orbit marker in its I/O register and the accept in
 a fabric flip-flop (`l1a_capture`), both on the falling edge of `bx_ref`,
@@ -56,7 +250,7 @@ The displaced seed 2 of run J missed `engine_clk` (99.45 MHz) and had no
 SDF, so `--write-sdf` wrote one from its routed netlist with the nextpnr
 command of *External timing budgets*, one nextpnr at a time.
 
-## Command and result
+### Command and result
 
 With `RUN` the build folder of release run K:
 
@@ -84,14 +278,14 @@ Where the two images differ, *External timing budgets* uses the worse:
 | RGMII transmit | set-up 0.5 ns, hold 0.5 ns | assumed figures, both images |
 | MDIO | read hold 17.6 ns, read set-up 61.1 ns, write 169.6 ns | read hold from the displaced image, read set-up and write hold from the prompt image |
 
-## Figures
+### Figures
 
 Figures of I/O cells and clock networks are nextpnr's fixed values (see
 *External timing budgets*). Margins are computed with the assumed figures named
 there. The two columns are seed 2 of each image in release run K, commit
 f1718cf.
 
-### Input lanes
+#### Input lanes
 
 | Figure | prompt, seed 2 | displaced, seed 2 |
 | --- | --- | --- |
@@ -111,7 +305,7 @@ f1718cf.
 | centring error at EYE_STEP 8 (ns) | 0.113 | 0.113 |
 | margin each side at EYE_STEP 8 (ns) | 0.380 | 0.380 |
 
-### Output lanes
+#### Output lanes
 
 | Figure | prompt, seed 2 | displaced, seed 2 |
 | --- | --- | --- |
@@ -120,7 +314,7 @@ f1718cf.
 | PLL output to pad (ns) | 0.350 to 0.350 | 0.350 to 0.350 |
 | lane-to-lane skew (ns) | 0.000 | 0.000 |
 
-### Backplane
+#### Backplane
 
 | Figure | prompt, seed 2 | displaced, seed 2 |
 | --- | --- | --- |
@@ -137,7 +331,7 @@ f1718cf.
 | l1a set-up margin (ns) | 2.122 | 2.221 |
 | l1a hold margin (ns) | 10.415 | 10.316 |
 
-### USB FIFO
+#### USB FIFO
 
 | Figure | prompt, seed 2 | displaced, seed 2 |
 | --- | --- | --- |
@@ -153,7 +347,7 @@ f1718cf.
 | input hold margin (ns) | 6.333 | 6.333 |
 | output set-up margin (ns) | 1.667 | 1.667 |
 
-### RGMII transmit
+#### RGMII transmit
 
 | Figure | prompt, seed 2 | displaced, seed 2 |
 | --- | --- | --- |
@@ -163,7 +357,7 @@ f1718cf.
 | set-up margin at the PHY (ns) | 0.500 | 0.500 |
 | hold margin at the PHY (ns) | 0.500 | 0.500 |
 
-### MDIO
+#### MDIO
 
 | Figure | prompt, seed 2 | displaced, seed 2 |
 | --- | --- | --- |
@@ -177,7 +371,7 @@ f1718cf.
 | read hold margin (ns) | 18.250 | 17.590 |
 
 
-## Before and after
+### Round D against run K
 
 | Figure | Round D (fbac604 seed 2, 3636829 seed 4, prompt only) | Release run K (f1718cf, seed 2, worse image) |
 | --- | --- | --- |
@@ -231,7 +425,7 @@ hold check of seed 4 at commit 3636829:
     pnr-hold: launch clock posedge $glbnet$out_word_clk: 515 register outputs
     pnr-hold: launch clock posedge bx_ref: 1 register outputs
 
-## Not checked
+## Not checked in run K
 
 - Seeds 1, 3 and 4 of run K were not read, and neither was any seed of the
   eleven-triplet image.
