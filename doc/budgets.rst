@@ -23,9 +23,9 @@ of the chip at the other end, and ends in a margin.
      - assumed backplane timing, ``bx_clk`` duty cycle, clock insertion I and
        I/O register figures
    * - backplane, level-1 accept
-     - set-up 2.12 ns, hold 10.32 ns
-     - the same, and the routed d\ :sub:`in` (set-up from the prompt image,
-       hold from the displaced image)
+     - set-up 2.12 ns, hold 10.14 ns
+     - the same, and the routed d\ :sub:`in` (set-up from the displaced image,
+       hold from the prompt image)
    * - USB FIFO inputs
      - set-up 0.63 ns, hold 6.33 ns
      - assumed FIFO chip and I/O register figures
@@ -36,14 +36,15 @@ of the chip at the other end, and ends in a margin.
      - set-up 0.5 ns, hold 0.5 ns
      - assumed pin skew, PHY delay and a 50 % oscillator duty cycle
    * - MDIO
-     - read hold 17.6 ns, read set-up 61.1 ns
+     - read hold 17.8 ns, read set-up 61.2 ns
      - routed figures (read hold from the displaced image, read set-up from
        the prompt image) and the IEEE 802.3 MDIO timing
 
 A figure marked "assumed" is taken as given for the board or the chip at the
 other end and is not measured here, and its source is named beside it. A
 figure marked "routed" is read by ``scripts/io_budget.py`` from seed 2, the
-committed seed, of both images in release run K (commit f1718cf). Each budget
+committed seed, of both images in release run AI (commit 2043173), in which
+the shell of both images is placed by the committed shell lock. Each budget
 uses the worse of the two images, and its tables give both. Seed 2 of both
 images meets every clock in that run.
 
@@ -117,7 +118,7 @@ and one eye, so a whole eye always lies inside the range at some bit position,
 and the scan never has to settle for a cut one. This holds for any tap of at
 least 21.8 ps.
 
-.. list-table:: Routed figures, release run K (commit f1718cf), seed 2
+.. list-table:: Routed figures, release run AI (commit 2043173), seed 2
    :header-rows: 1
 
    * - Figure
@@ -157,7 +158,7 @@ Output lanes
 The eight output lanes leave ODDRX2F cells on ``out_eclk``, through a DELAYG at
 tap 0, on the A/B pairs of bank 3.
 
-.. list-table:: Routed figures, release run K (commit f1718cf), seed 2
+.. list-table:: Routed figures, release run AI (commit 2043173), seed 2
    :header-rows: 1
 
    * - Figure
@@ -221,9 +222,9 @@ Times are taken from the rising edge of ``bx_clk`` at its pin.
      - assumed (specification, "External timing budgets", as for the USB FIFO
        inputs)
    * - d\ :sub:`in`, accept pad to ``l1a_capture``
-     - 2.297 to 2.628 ns
-     - routed (the longest route in the prompt image, the shortest in the
-       displaced image), none for the marker
+     - 2.126 to 2.627 ns
+     - routed (the longest route in the displaced image, the shortest in the
+       prompt image), none for the marker
    * - set-up margin, 12.5 - 1.25 + I - 6.0 - 0.5 - d\ :sub:`in`
      - 4.75 ns + I - d\ :sub:`in`
      -
@@ -234,11 +235,11 @@ Times are taken from the rising edge of ``bx_clk`` at its pin.
 With I at 0 for set-up and at 1.0 ns for hold, the marker has 4.75 ns of
 set-up and 8.25 ns of hold. For the accept, the script adds the flip-flop's
 own set-up to the longest route and takes its hold from the shortest, both from
-the SDF, which leaves 2.12 ns of set-up and 10.32 ns of hold. The
+the SDF, which leaves 2.12 ns of set-up and 10.14 ns of hold. The
 specification requires d\ :sub:`in` below 4.75 ns, and the crossing script
 checks that bound on every routed run.
 
-.. list-table:: Routed figures, release run K (commit f1718cf), seed 2
+.. list-table:: Routed figures, release run AI (commit 2043173), seed 2
    :header-rows: 1
 
    * - Figure
@@ -251,27 +252,28 @@ checks that bound on every routed run.
      - yes, 0.050 ns (the tool's fixed figure)
      - the same
    * - ``l1a_capture`` on the falling edge, placed at
-     - X77/Y33, SLICEA
-     - X77/Y33, SLICEB
+     - X80/Y37, SLICEA
+     - the same
    * - d\ :sub:`in`
-     - 2.396 to 2.628 ns
-     - 2.297 to 2.529 ns
+     - 2.126 to 2.335 ns
+     - 2.364 to 2.627 ns
    * - set-up and hold of ``l1a_capture`` in the SDF
      - 0 ns and 0.231 ns
      - the same
    * - accept set-up margin, I = 0
-     - 2.122 ns
-     - 2.221 ns
+     - 2.415 ns
+     - 2.123 ns
    * - accept hold margin, I = 1.0 ns
-     - 10.415 ns
-     - 10.316 ns
+     - 10.145 ns
+     - 10.383 ns
    * - ``l1a`` pad to its ``osc_clk`` synchronizer (d\ :sub:`l1a`)
-     - 1.879 to 2.237 ns
-     - 2.219 to 2.546 ns
+     - 2.025 to 2.397 ns
+     - 1.876 to 2.234 ns
 
-Nothing fixes the place of ``l1a_capture``. In both runs nextpnr put it at
-X77/Y33, 49 columns from the pad of ``l1a`` (X126/Y38), so d\ :sub:`in` can
-change with every seed.
+The shell lock places ``l1a_capture`` at X80/Y37 in both images, 46 columns
+from the pad of ``l1a`` (X126/Y38). Its route is not locked, so
+d\ :sub:`in` still differs between the images and can change with every
+seed.
 
 d\ :sub:`l1a` enters the bound on the close of the count of accepts not served
 (specification, "Clock-domain crossings"). The close path itself is checked by
@@ -321,8 +323,8 @@ set-up 100 ps, clock pad to DCCA 250 ps, no clock tree) the margin would be
 1.23 ns, which is why the budget does not use them.
 
 The fabric takes each captured bit over on the next rising edge. That path is
-routed and ends 2.13 ns after the falling edge, set-up included, in the
-displaced image (1.60 ns in the prompt image), which leaves 6.20 ns.
+routed and ends 2.51 ns after the falling edge, set-up included, in the
+displaced image (2.47 ns in the prompt image), which leaves 5.83 ns.
 
 .. list-table:: Outputs
    :header-rows: 1
@@ -343,13 +345,13 @@ displaced image (1.60 ns in the prompt image), which leaves 6.20 ns.
 Any positive clock to pad meets the chip's hold of 0 ns.
 
 The data output enable is a fabric register, and its routed path from clock to
-the tristate input of the eight data buffers takes 1.37 to 2.68 ns over the
+the tristate input of the eight data buffers takes 1.71 to 2.81 ns over the
 two images. The bridge releases the data pins one cycle before OE# falls and
 drives them only from the cycle after OE# rises, so the enable has a whole idle
 cycle either side and needs no finer budget. The buffers' own turn-off time is
 not in the timing database.
 
-.. list-table:: Routed figures, release run K (commit f1718cf), seed 2
+.. list-table:: Routed figures, release run AI (commit 2043173), seed 2
    :header-rows: 1
 
    * - Figure
@@ -362,14 +364,14 @@ not in the timing database.
      - 11 of 11
      - 11 of 11
    * - falling-edge capture to the fabric register, set-up included
-     - 1.595 ns
-     - 2.134 ns
+     - 2.465 ns
+     - 2.507 ns
    * - hand-off margin to the next rising edge
-     - 6.738 ns
-     - 6.199 ns
+     - 5.868 ns
+     - 5.826 ns
    * - output enable, clock to tristate input
-     - 1.365 to 2.418 ns
-     - 1.777 to 2.676 ns
+     - 1.708 to 2.813 ns
+     - 1.765 to 2.791 ns
 
 
 RGMII transmit
@@ -408,7 +410,7 @@ Note that the hold margin of one edge shrinks by 80 ps for every percent by
 which the oscillator's duty cycle departs from 50 %, and that of the other edge
 grows by the same amount. The oscillator must therefore stay within 50 ±6 %.
 
-.. list-table:: Routed figures, release run K (commit f1718cf), seed 2
+.. list-table:: Routed figures, release run AI (commit 2043173), seed 2
    :header-rows: 1
 
    * - Figure
@@ -449,36 +451,36 @@ synchronizer sampled 16 ns before the edge that raises MDC.
      - 20 ns in total
      - assumed (specification, "External timing budgets")
 
-.. list-table:: Routed figures, release run K (commit f1718cf), seed 2
+.. list-table:: Routed figures, release run AI (commit 2043173), seed 2
    :header-rows: 1
 
    * - Figure
      - Prompt image
      - Displaced image
    * - MDC, clock to pad
-     - 1.760 to 2.054 ns
-     - 1.100 to 1.353 ns
+     - 1.468 to 1.771 ns
+     - 1.143 to 1.401 ns
    * - MDIO output, clock to pad
-     - 1.645 to 1.951 ns
-     - 1.100 to 1.353 ns
+     - 1.163 to 1.438 ns
+     - 1.272 to 1.549 ns
    * - MDIO output enable, clock to pad
-     - 2.390 to 2.835 ns
-     - 1.564 to 1.957 ns
+     - 1.878 to 2.277 ns
+     - 1.728 to 2.114 ns
    * - MDIO pad to the synchronizer, set-up included
-     - 0.721 to 0.830 ns
-     - the same
+     - 0.926 to 1.065 ns
+     - 0.891 to 1.027 ns
    * - write set-up margin
-     - 169.8 ns
-     - 169.7 ns
-   * - write hold margin
+     - 170.0 ns
      - 169.6 ns
-     - 169.7 ns
+   * - write hold margin
+     - 169.4 ns
+     - 169.9 ns
    * - read set-up margin
-     - 61.1 ns
-     - 61.8 ns
+     - 61.2 ns
+     - 61.6 ns
    * - read hold margin
-     - 18.25 ns
-     - 17.6 ns
+     - 18.2 ns
+     - 17.8 ns
 
 Each margin takes the worse end of the routed ranges of its own image, and on
 a read the board delay helps the hold and is left out of it. The margins are:
@@ -492,7 +494,7 @@ a read the board delay helps the hold and is left out of it. The margins are:
 The specification's budget gives the write margin as 180 ns, with the PHY's
 10 ns set-up not subtracted.
 
-The master releases MDIO at most 2.84 ns (routed, prompt image) after the
+The master releases MDIO at most 2.28 ns (routed, prompt image) after the
 edge that starts bit 46 of a read, and the PHY may drive it from the next
 rising edge of MDC, 200 ns later, so the two drivers never overlap.
 
@@ -521,8 +523,9 @@ from the routed netlist, in about 100 s and 3 GB, with
    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json routed.json \
        --no-pack --no-place --no-route --threads 1 --sdf otf_top.sdf
 
-Reading the two runs then takes about 40 s and 1.9 GB. On release run K
-(commit f1718cf, seed 2 of both images) the command ended with exit status 0.
+Reading the two runs then takes about 45 s and 1.9 GB. On release run AI
+(commit 2043173, seed 2 of both images), whose seeds both have their SDF, the
+command ended with exit status 0.
 
 The script exits with an error when a register is not in its planned place, a
 figure cannot be read, or a margin is negative.
