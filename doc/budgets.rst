@@ -145,7 +145,7 @@ The margin each side is what drift after the scan may use, since the tap is set
 only at start-up and after a loss of lock. No figure for that drift is
 available, and it is not budgeted.
 
-Note that the ECP5 high-speed I/O technical note (FPGA-TN-02035), in its example
+Note that the technical note *ECP5 and ECP5-5G High-Speed I/O Interface*, in its example
 of a centred GDDRX2 receive interface, uses 0.32 ns of set-up and 0.32 ns of
 hold. Those figures include the clock skew across a bank, which the scan of
 each lane removes, so they are not used here. With that 0.64 ns window in place
