@@ -10,9 +10,10 @@ YOSYS   ?= yosys
 # fills them in, when the cell is bound and again in the route step, so the
 # routed result depended on what malloc had left in that memory. Have malloc
 # clear every block that it hands out, which gives those fields the values
-# that nextpnr sets for such a cell (runs/pnr-closure.md, "Repeatable
-# routing").
-NEXTPNR ?= env GLIBC_TUNABLES=glibc.malloc.perturb=255 nextpnr-ecp5
+# that nextpnr sets for such a cell. The thread cache must be off too,
+# because a block that it hands out again is not cleared
+# (runs/pnr-closure.md, "Repeatable routing").
+NEXTPNR ?= env GLIBC_TUNABLES=glibc.malloc.perturb=255:glibc.malloc.tcache_count=0 nextpnr-ecp5
 ECPPACK ?= ecppack
 
 IMAGE    ?= prompt

@@ -490,7 +490,9 @@ the same values read again in the route step. With malloc's leftovers in
 those fields the same seed from the same netlist and placement routed
 differently from run to run, so the Makefile runs nextpnr with glibc's
 ``malloc.perturb`` tunable at 255, which clears every block that malloc hands
-out and gives those fields the values that nextpnr sets for a plain LUT.
+out and gives those fields the values that nextpnr sets for a plain LUT, and
+with ``malloc.tcache_count`` at 0, because a block that the thread cache
+hands out again is not cleared.
 ``make pnr-repeat IMAGE=displaced SEED=2`` runs one seed twice side by side
 and fails unless the checksums after packing, placement and routing and the
 configuration agree.

@@ -163,7 +163,9 @@ release-run-%:
 
 # Repeat one seed twice, side by side, from one synthesized netlist, and
 # require the same checksums after packing, placement and routing and the
-# same configuration
+# same configuration. nextpnr's checksums include its settings, so both runs
+# take the flags of the release; a seed that misses its clocks needs
+# PNR_EXTRA=--timing-allow-fail here.
 REPEAT_DIR := $(BUILD)/repeat/$(VARIANT)-$(SEED)
 
 .PHONY: pnr-repeat pnr-repeat-selftest
@@ -175,7 +177,7 @@ pnr-repeat: $(SYNTH_DIR)/otf_top.json
 
 pnr-repeat-run-%:
 	$(MAKE) --no-print-directory $(REPEAT_DIR)/$*/seed$(SEED)/report.json PNR_DIR=$(REPEAT_DIR)/$* \
-		PNR_EXTRA="$(PNR_EXTRA) --timing-allow-fail" > $(REPEAT_DIR)/$*.log 2>&1 \
+		> $(REPEAT_DIR)/$*.log 2>&1 \
 		|| { tail -n 5 $(REPEAT_DIR)/$*.log; exit 1; }
 
 # A run whose routed checksum or configuration differs must fail the check
