@@ -1542,6 +1542,29 @@ MHz, and the clean-clone release above differed from run AH by up to 1.99
 MHz on `engine_clk`. The tunable changes the routed result of every
 displaced seed, so the figures of run AH are not those of the flow with it.
 
+### More runs with the tunable, and the thread cache
+
+Eight more runs of displaced seed 2 from the same netlist followed, all with
+`malloc.perturb` at 255. nextpnr's checksums include its settings, so runs
+with other flags start from other checksums even where the design is the
+same.
+
+| Runs | Flags | Checksums after packing, placement, routing | `engine_clk` (MHz) |
+| --- | --- | --- | --- |
+| C, D, release run AI seed 2, E1, E2 | those of the release | 0x76e35249, 0x2b3b6b82, 0x4d08f3e6 | 123.33 |
+| first run of `make pnr-repeat`, E3, E4 | `--timing-allow-fail` (E3 and E4 also without address randomization) | 0x7086cb6f, 0x99b7ce93, 0x6a454671 | 123.05 |
+| second run of `make pnr-repeat` | `--timing-allow-fail` | 0x7086cb6f, 0x99b7ce93, 0xb76b73ce | 128.40 |
+| E5, E6 | `--threads 1 --timing-allow-fail` | 0x2ae0a6ec, 0xd019c588, 0x66f93c03 | 121.58 |
+
+One run in nine still routed differently from its twins, from the same
+placement, and it parted from them within the first 3,000 arcs. glibc's
+thread cache hands a block that was just freed to the next request of its
+size without clearing it, which a small C program shows: under
+`malloc.perturb=255` a 600-byte block filled with 0xab, freed and requested
+again still reads 0xab, and with `glibc.malloc.tcache_count=0` as well it
+reads 0. The Makefile now sets both tunables, and `make pnr-repeat` runs both
+copies with the flags of the release, without `--timing-allow-fail`.
+
 ## Release run AI, commit 2043173: release 1.0
 
 `make release` from a clean clone of commit 2043173, with `build/` a new
