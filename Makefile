@@ -136,18 +136,21 @@ $(BUILD)/synth/%/engine/engine.json: FORCE
 
 # Join, feed constant-data flip-flops from their enables, fold the reset and
 # enable of each flip-flop that has them to itself into a LUT, and choose
-# which flip-flop pairs with a LUT that drives several
+# which flip-flop pairs with a LUT that drives several. The joined netlist is
+# kept as otf_top.joined.json for the equivalence check of the rewrites.
 $(BUILD)/synth/%/otf_top.json: $(BUILD)/synth/shell/shell.json $(BUILD)/synth/%/engine/engine.json FORCE
 	@flock $(dir $@)lock sh -c '\
 	stamp=$(dir $@)sources.sha; \
 	{ $(YOSYS) -V; sha256sum $(BUILD)/synth/shell/shell.json $(BUILD)/synth/$*/engine/engine.json \
 		flow/synth.tcl scripts/tie_constant_d.py scripts/fold_lone_controls.py scripts/cut_carry_outs.py scripts/pair_flops.py scripts/netlist_rewrite.py; } > $$stamp.new; \
-	if [ -f $@ ] && cmp -s $$stamp.new $$stamp; then rm $$stamp.new; echo "synth: $* is up to date"; exit 0; fi; \
+	if [ -f $@ ] && [ -f $(dir $@)otf_top.joined.json ] && cmp -s $$stamp.new $$stamp; then \
+		rm $$stamp.new; echo "synth: $* is up to date"; exit 0; fi; \
 	rm -f $$stamp; echo "synth: $*, shell and engine joined"; \
 	RTL="$(RTL)" TOP=$(TOP) STAGE=join SHELL_JSON=$(BUILD)/synth/shell/shell.json \
 		ENGINE_JSON=$(BUILD)/synth/$*/engine/engine.json OUT=$(dir $@) \
 		$(YOSYS) -q -l $(dir $@)yosys.log -c flow/synth.tcl && \
 	$(PYTHON) scripts/check_synth.py $(dir $@)yosys.log $(dir $@)stat.json $(call variant_triplets,$*) && \
+	cp $@ $(dir $@)otf_top.joined.json && \
 	$(PYTHON) scripts/tie_constant_d.py $@ && \
 	$(PYTHON) scripts/tie_constant_d.py --check $@ && \
 	$(PYTHON) scripts/check_copies.py $@ --image $(call variant_image,$*) && \
@@ -348,7 +351,7 @@ mutations: $(addprefix mutation-,$(FAULT_IDS))
 CI_CHECKS := lint lint-images model-test unit unit-selftest link-test bridge-test shell-clocks shell-clocks-selftest \
 	shell-check-pins shell-check-pins-selftest top-ci top-backplane top-displaced top-bus-ci synth pack synth-images shell-same \
 	mutations mac-registers mac-registers-selftest hold-selftest shell-lock-selftest crossings-selftest fourstate \
-	fourstate-selftest tie-constant-d-selftest pair-flops-selftest fold-lone-controls-selftest cut-carry-outs-selftest netlist-triplet netlist-triplet-selftest \
+	fourstate-selftest tie-constant-d-selftest pair-flops-selftest fold-lone-controls-selftest cut-carry-outs-selftest netlist-equiv-selftest netlist-triplet netlist-triplet-selftest \
 	pull-far-cells-selftest local-constants-selftest pnr-repeat-selftest triplet-lockstep triplet-lockstep-selftest \
 	triplet-equiv triplet-equiv-selftest
 

@@ -43,6 +43,10 @@ the control-set fold (`make fold-lone-controls-selftest`).
 `carry/chains.v` holds a sum whose carry out nothing reads and a compare that
 reads its own, for the self-test of the carry-output cut
 (`make cut-carry-outs-selftest`).
+`equiv/rewrites.v` holds both of these with flip-flops of constant data, a
+LUT on the data of two flip-flops and a distributed RAM, so that every
+netlist rewrite changes a cell, for the self-test of the rewrites'
+equivalence check (`make netlist-equiv-selftest`).
 `far/` holds three register stages around a sum (`far.v`) and a pre-route
 script (`plant.py`) that moves one of the flip-flops to the far corner of the
 die, for the self-test of the far-cell pull (`make pull-far-cells-selftest`).
