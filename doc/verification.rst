@@ -1634,9 +1634,10 @@ Coverage, four-state run and netlist smoke test
 -----------------------------------------------
 
 The targets below measure the testbenches and run the design in other forms.
-``make mac-registers`` and its self-test are part of CI. The others run
-outside CI, and their results are kept in ``runs/coverage.md``,
-``runs/fourstate.md`` and ``runs/netlist-smoke.md``.
+``make mac-registers`` and the self-tests of the MAC registers and of the
+rewrites' equivalence are part of CI. The others run outside CI, and their
+results are kept in ``runs/coverage.md``, ``runs/fourstate.md``,
+``runs/netlist-smoke.md`` and ``runs/netlist-equiv.md``.
 
 .. list-table::
    :header-rows: 1
@@ -1697,6 +1698,18 @@ outside CI, and their results are kept in ``runs/coverage.md``,
      - the same with the pair chains' carry LUT set back to the plain adder,
        which ignores the drop of the even layers, in CI
      - the run fails (8,104 mismatches on commit 76db689 with the drop)
+   * - ``make netlist-equiv``
+     - proves the netlist of ``make synth`` that place and route reads equal
+       to the joined netlist before the rewrites, for ``IMAGE``
+     - every equivalence point is proved
+   * - ``make netlist-equiv-planted``
+     - the same on a copy of the image's netlist with one bit of a fold LUT
+       flipped
+     - the check fails
+   * - ``make netlist-equiv-selftest``
+     - the same on a small design with every rewrite, and on three copies of
+       it with one planted error each, in CI
+     - the rewrites are proved and every planted error fails
 
 Line coverage
 ~~~~~~~~~~~~~
@@ -1793,6 +1806,85 @@ simulator 12 to 13 minutes per image on two cores, so ``make netlist`` stays
 outside CI. On commit 3badb57 both images pass their short case on the
 netlist with the frames and the latency of the RTL.
 
+Equivalence of the netlist rewrites
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synthesis recipe of ``make synth`` keeps the joined netlist as
+``otf_top.joined.json`` beside ``otf_top.json`` and then rewrites
+``otf_top.json`` in place with ``scripts/tie_constant_d.py``,
+``scripts/fold_lone_controls.py``, ``scripts/cut_carry_outs.py`` and
+``scripts/pair_flops.py``. ``make netlist-equiv`` proves the rewritten
+netlist equal to the joined one. It covers all four rewrites, also the two
+that the netlist smoke test leaves out.
+
+``scripts/netlist_equiv.py`` first compares the two netlists cell by cell
+and fails on any cell that the equivalence models cannot represent: a
+flip-flop with both DI and M connected, with neither, with ``LSRMODE``
+``PRLD``, or with ``CE`` or ``LSR`` read but not connected. It then writes
+each netlist as a view for ``flow/equiv.tcl``, which runs Yosys:
+
+#. ``TRELLIS_FF``, ``LUT4`` and ``CCU2C`` are mapped onto the models of
+   ``flow/equiv_cells.v``, and their internal wires are hidden, so that only
+   the netlist's own net names are matched.
+#. Every other cell (block RAM, multiplier, distributed RAM, clock and I/O
+   primitive, tristate buffer) is a black box. Its outputs become inputs
+   shared by both sides, and its inputs become outputs that are compared.
+#. Asynchronous resets are turned into synchronous logic (``async2sync``),
+   and the enables and resets of the flip-flops into multiplexers.
+#. ``equiv_make`` matches every port and every net that the netlist names
+   and that a cell or port reads. The flip-flops are matched through their
+   output nets, which the rewrites keep with their cell names.
+   ``equiv_struct`` merges the cells that are alike on both sides, and
+   ``equiv_simple`` proves every match from the matches in its input cone,
+   going back one register stage at most, which is enough because every
+   flip-flop is matched. ``equiv_status -assert`` fails on any point left
+   unproven, and the script prints how many points it proved.
+
+The flip-flop model reads its data from DI or M by the slice's ``SD`` bit,
+which nextpnr sets while packing (``pack_ffs`` in ``ecp5/pack.cc``): a
+flip-flop paired with the LUT on its DI gets ``SD`` 1, and every other one
+gets ``SD`` 0 with its DI renamed to M, which leaves a flip-flop without DI
+unchanged. The data net is therefore DI where DI is connected and M where
+only M is, and the view sets ``SD`` to match. On a flip-flop with both, the
+rename would overwrite the M connection, so such a flip-flop is refused. The
+model applies ``CEMUX`` (``1``, ``0``, ``CE``, ``INV``), ``LSRMUX``,
+``CLKMUX``, ``SRMODE`` (synchronous reset over the enable, or asynchronous)
+and ``REGSET``. ``CCU2C`` follows the Yosys reading of the block, with C
+and D in the sum and the carry propagate only.
+
+The proof clocks every flip-flop alike and does not look at power-up values,
+so each flip-flop's clock net is compared as an extra output, and its clock
+connection and power-up value by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proved
+     - Compared by name
+   * - every output port, every input of every black box, every named net
+       that is read, and the next state of every flip-flop for equal states
+       of the matched flip-flops
+     - the top-level ports, and the name, type and parameters of every black
+       box
+   * - the clock net of every flip-flop, as an extra output
+     - the output net, clock net, ``CLKMUX``, ``GSR`` and ``REGSET`` of every
+       flip-flop, and that no cell other than a ``LUT4`` or ``CCU2C`` is added
+       or removed
+
+A net that nothing reads, such as a cut carry output, is not compared,
+because it cannot change any other point. The black boxes are not modelled:
+the rewrites leave them unchanged, and their inputs are compared.
+
+On commit 35ed02e the prompt image was proved on 109,632 points in 1,111 s of
+Yosys at a peak of 3.3 GB, and the displaced image on 122,808 points in
+1,180 s at 3.7 GB (``runs/netlist-equiv.md``). The self-test synthesizes
+``tests/cases/equiv/rewrites.v``, in which every rewrite changes a cell, runs
+the four rewrites in the order of the synthesis recipe and proves the result
+on 150 points. It then fails, as it must, on a copy with one bit of a fold
+LUT flipped, on one with the M inputs of two moved flip-flops swapped and on
+one with a carry output cut that the next chain cell reads. It takes about
+7 s.
+
 What is not covered
 -------------------
 
@@ -1824,6 +1916,10 @@ What is not covered
 * The arrival offsets and skews are fixed for a run. A drifting lane phase is
   not modelled.
 * A reset of several links at once is not run.
+* The equivalence check of the rewrites takes the behaviour of ``CCU2C``
+  from Yosys and leaves the block RAMs, multipliers, distributed RAMs and
+  clock and I/O primitives as black boxes, so it shows that the rewrites
+  keep the netlist's function, not that these cells do what the RTL expects.
 * The bus scenario drives no level-1 accept, so it reads the counters of the
   readout's engine port only at 0, and it runs no burst that is refused part
   of the way.

@@ -39,7 +39,7 @@ netlist-equiv-selftest:
 	$(PYTHON) scripts/netlist_equiv.py --top rewrites check $(EQUIV_SELFTEST)/joined.json \
 		$(EQUIV_SELFTEST)/rewritten.json $(EQUIV_SELFTEST)/correct 2>&1 | tee $(EQUIV_SELFTEST)/correct.log; \
 		exit $${PIPESTATUS[0]}
-	@for label in "TRELLIS_FF DI changed$$" "TRELLIS_FF folded" "moved to M" "CCU2C carry output cut" "fold LUT4 added"; do \
+	@for label in "TRELLIS_FF data net changed$$" "TRELLIS_FF folded" "moved to M" "CCU2C carry output cut" "fold LUT4 added"; do \
 		grep -q "$$label" $(EQUIV_SELFTEST)/correct.log || { echo "netlist-equiv-selftest: FAIL, no cell as $$label"; exit 1; }; done
 	@for kind in fold pair carry; do \
 		$(PYTHON) scripts/netlist_equiv.py --top rewrites plant $$kind $(EQUIV_SELFTEST)/rewritten.json \

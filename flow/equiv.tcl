@@ -28,13 +28,15 @@ foreach side {gold gate} {
 
 # Match the nets and ports by name, merge the cells that are alike on both
 # sides, and prove each match. The merge halves the points to prove and
-# each one it adds must be proved as well.
+# each one it adds must be proved as well. Every flip-flop is matched, so
+# each point is proved from the matches one register stage back at most,
+# which equiv_simple covers. equiv_induct is left out, because on a point
+# that fails it builds the whole image and took over 15 GB.
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
 equiv_make gold gate equiv
 hierarchy -top equiv
 equiv_struct
 equiv_simple
-equiv_induct
 tee -o $view/status.txt equiv_status
 equiv_status -assert

@@ -114,9 +114,14 @@ def classify(gold, gate):
             continue
         if kind == "TRELLIS_FF":
             moved = "M" in after["connections"] and "M" not in before["connections"]
-            folded = before["parameters"] != after["parameters"]
-            label = "folded" if folded else "DI changed"
-            classes[f"TRELLIS_FF {label}{', moved to M' if moved else ''}"] += 1
+            data = after["connections"].get("M" if moved else "DI")
+            if before["parameters"] != after["parameters"]:
+                classes["TRELLIS_FF folded"] += 1
+            elif moved:
+                same = data == before["connections"].get("DI")
+                classes[f"TRELLIS_FF {'data' if same else 'data net changed and'} moved to M"] += 1
+            else:
+                classes["TRELLIS_FF data net changed"] += 1
         elif kind == "CCU2C" and {port: bits for port, bits in after["connections"].items() if port != "COUT"} \
                 == {port: bits for port, bits in before["connections"].items() if port != "COUT"} \
                 and after["connections"].get("COUT") == ["x"]:

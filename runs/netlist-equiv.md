@@ -1,0 +1,86 @@
+# Equivalence of the netlist rewrites
+
+`make synth` now keeps the joined netlist of each image as
+`otf_top.joined.json` before `scripts/tie_constant_d.py`,
+`scripts/fold_lone_controls.py`, `scripts/cut_carry_outs.py` and
+`scripts/pair_flops.py` rewrite `otf_top.json`. `make netlist-equiv` proves
+the rewritten netlist equal to the joined one in Yosys 0.69, with the
+flip-flop, LUT4 and CCU2C models of `flow/equiv_cells.v` and every other cell
+as a black box (`doc/verification.rst`, "Equivalence of the netlist
+rewrites"). The runs below are of commit 35ed02e on the RTL of commit
+da35882, with synthesis run afresh in this build.
+
+## Rewritten netlist unchanged
+
+The recipe only adds a copy of the joined netlist, and the final netlists
+are byte for byte those of a build of the same RTL without the change
+(`rtl/engine/otf_pattern_ram.sv` differs there only in its simulation
+branch):
+
+| Image | sha256 of `otf_top.json`, both builds |
+| --- | --- |
+| prompt, ten triplets | `c9c0b4fc0169bf6efc43875f9f6a96032be7ad919ab8f07a8df20dd93993a89e` |
+| displaced, ten triplets | `08188b45114e92e8c3c2b562e58fa4716c851447b4d37711b83afe357e1dece0` |
+
+## Cells compared by name
+
+`scripts/netlist_equiv.py check` sorts the cells by what the rewrites did to
+them before the proof. Every other cell of both images, the black boxes
+included, is unchanged.
+
+| Cells | prompt | displaced |
+| --- | ---: | ---: |
+| `TRELLIS_FF` folded, with a `LUT4` added | 335 | 337 |
+| `TRELLIS_FF` with its data net moved to M | 141 | 382 |
+| `TRELLIS_FF` with its data tied to its enable, not folded | 1 | 1 |
+| `CCU2C` with the carry output cut | 1,222 | 1,304 |
+| `TRELLIS_FF` unchanged | 52,521 | 56,174 |
+| `LUT4` unchanged | 26,814 | 30,713 |
+| `CCU2C` unchanged | 7,234 | 7,787 |
+
+No flip-flop had both DI and M connected, `LSRMODE` `PRLD`, or a changed
+output, clock, `CLKMUX`, `GSR` or `REGSET`.
+
+## Proof
+
+`make netlist-equiv IMAGE=prompt` and `make netlist-equiv IMAGE=displaced`
+ran side by side on the 15-core machine beside other runs:
+
+    netlist-equiv: yosys exited 0 after 1111 s, peak memory 3334 MB
+    netlist-equiv: 109632 of 109632 equivalence points proved, 0 unproven
+
+    netlist-equiv: yosys exited 0 after 1180 s, peak memory 3668 MB
+    netlist-equiv: 122808 of 122808 equivalence points proved, 0 unproven
+
+| Image | Points proved | Yosys | Whole target | Peak memory |
+| --- | ---: | ---: | ---: | ---: |
+| prompt, ten triplets | 109,632 | 1,111 s | 18 min 48 s | 3.4 GB |
+| displaced, ten triplets | 122,808 | 1,180 s | 19 min 57 s | 3.8 GB |
+
+`equiv_simple` takes about 85 % of the time. `equiv_struct` merges the cells
+that are alike on both sides first: without it the displaced image had
+276,783 points and took 30 min 6 s at 3.7 GB, also all proved.
+`equiv_induct` found nothing left to prove in either image.
+
+## Planted errors
+
+`make netlist-equiv-selftest` (CI, about 7 s) proves the four rewrites of
+`tests/cases/equiv/rewrites.v` on 150 points and fails on each of its three
+planted copies:
+
+    netlist-equiv-selftest: planted fold error caught, 149 of 150 equivalence points proved
+    netlist-equiv-selftest: planted pair error caught, 148 of 150 equivalence points proved
+    netlist-equiv-selftest: planted carry error caught, 146 of 149 equivalence points proved
+
+`make netlist-equiv-planted IMAGE=displaced` flips one bit of the first fold
+LUT of the displaced image and runs the full check on that copy:
+
+    PLANTED
+
+## Not checked
+
+The black boxes (`DP16KD`, `MULT18X18D`, `TRELLIS_DPR16X4`, clock and I/O
+primitives, tristate buffers) are not modelled, and `CCU2C` follows the
+Yosys reading of the block. The proof takes every flip-flop as clocked by one
+clock, so the clock nets and the power-up values are compared as listed in
+the verification document. The eleven-triplet images were not run.
