@@ -6,9 +6,9 @@ set view $::env(VIEW)
 set top $::env(TOP)
 
 # Map the logic cells to their models and hide the names of the models'
-# wires, so that only the netlist's own nets are matched. Every other cell is a black box, whose
-# outputs become shared inputs and whose inputs become outputs that the
-# proof compares.
+# wires, so that only the netlist's own nets are matched. Every other cell
+# is a black box, whose outputs become shared inputs and whose inputs become
+# outputs that the proof compares.
 foreach side {gold gate} {
     log -header "Reading the $side netlist"
     read_json $view/$side.json

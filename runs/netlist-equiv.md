@@ -7,8 +7,9 @@
 the rewritten netlist equal to the joined one in Yosys 0.69, with the
 flip-flop, LUT4 and CCU2C models of `flow/equiv_cells.v` and every other cell
 as a black box (`doc/verification.rst`, "Equivalence of the netlist
-rewrites"). The runs below are of commit 35ed02e on the RTL of commit
-da35882, with synthesis run afresh in this build.
+rewrites"). The runs below are of commit 029cdb7 on the RTL of commit
+da35882, with synthesis run afresh in this build. A point is one bit of a
+net or port that both netlists name.
 
 ## Rewritten netlist unchanged
 
@@ -43,24 +44,31 @@ output, clock, `CLKMUX`, `GSR` or `REGSET`.
 
 ## Proof
 
-`make netlist-equiv IMAGE=prompt` and `make netlist-equiv IMAGE=displaced`
-ran side by side on the 15-core machine beside other runs:
+`make netlist-equiv IMAGE=prompt`, `make netlist-equiv IMAGE=displaced` and
+`make netlist-equiv-planted IMAGE=displaced` ran side by side on the 15-core
+machine beside other runs:
 
-    netlist-equiv: yosys exited 0 after 1111 s, peak memory 3334 MB
+    netlist-equiv: yosys exited 0 after 1084 s, peak memory 3315 MB
     netlist-equiv: 109632 of 109632 equivalence points proved, 0 unproven
 
-    netlist-equiv: yosys exited 0 after 1180 s, peak memory 3668 MB
+    netlist-equiv: yosys exited 0 after 1259 s, peak memory 3675 MB
     netlist-equiv: 122808 of 122808 equivalence points proved, 0 unproven
 
-| Image | Points proved | Yosys | Whole target | Peak memory |
+| Image | Points proved | Yosys | Whole target | Peak memory of the target |
 | --- | ---: | ---: | ---: | ---: |
-| prompt, ten triplets | 109,632 | 1,111 s | 18 min 48 s | 3.4 GB |
-| displaced, ten triplets | 122,808 | 1,180 s | 19 min 57 s | 3.8 GB |
+| prompt, ten triplets | 109,632 | 1,084 s | 18 min 17 s | 3.4 GB |
+| displaced, ten triplets | 122,808 | 1,259 s | 21 min 14 s | 3.8 GB |
 
 `equiv_simple` takes about 85 % of the time. `equiv_struct` merges the cells
-that are alike on both sides first: without it the displaced image had
-276,783 points and took 30 min 6 s at 3.7 GB, also all proved.
-`equiv_induct` found nothing left to prove in either image.
+that are alike on both sides first. Without it the displaced image had
+276,783 points and took 30 min 6 s at 3.7 GB, all proved (commit 35ed02e
+less the merge). The first runs of commit 35ed02e ended with `equiv_induct`,
+which found nothing left to prove in either image (1,111 s and 1,180 s of
+Yosys), but on the planted error below it built the whole image and was
+stopped at 15.9 GB, 26 min into the run. `equiv_simple` alone had left
+exactly the one point of the planted error unproven, so the check now ends
+there. `equiv_simple -short` proved points no faster over the first 50,000
+of the prompt image and was stopped.
 
 ## Planted errors
 
@@ -73,9 +81,13 @@ planted copies:
     netlist-equiv-selftest: planted carry error caught, 146 of 149 equivalence points proved
 
 `make netlist-equiv-planted IMAGE=displaced` flips one bit of the first fold
-LUT of the displaced image and runs the full check on that copy:
+LUT of the displaced image and runs the full check on that copy. It fails on
+the one flip-flop output that the bit reaches, in 20 min 10 s:
 
-    PLANTED
+    netlist-equiv: planted INIT bit 5 of accept_taken_TRELLIS_FF_Q$fold flipped
+    netlist-equiv: Unproven $equiv $auto$equiv_make.cc:295:find_same_wires$2183106: \readout.builder.accept_gold \readout.builder.accept_gate
+    netlist-equiv: 122807 of 122808 equivalence points proved, 1 unproven
+    netlist-equiv-planted: the flipped bit of displaced10 was caught
 
 ## Not checked
 
