@@ -1835,18 +1835,20 @@ each netlist as a view for ``flow/equiv.tcl``, which runs Yosys:
    and that a cell or port reads. The flip-flops are matched through their
    output nets, which the rewrites keep with their cell names.
    ``equiv_struct`` merges the cells that are alike on both sides, and
-   ``equiv_simple`` proves every match from the matches in its input cone,
-   going back one register stage at most, which is enough because every
-   flip-flop is matched. ``equiv_status -assert`` fails on any point left
+   ``equiv_simple`` proves every match over its input cone, in which the
+   other matches carry the joined netlist's values. It goes back one
+   register stage at most, which is enough because every flip-flop is
+   matched. ``equiv_status -assert`` fails on any point left
    unproven, and the script prints how many points it proved.
 
-The flip-flop model reads its data from DI or M by the slice's ``SD`` bit,
-which nextpnr sets while packing (``pack_ffs`` in ``ecp5/pack.cc``): a
-flip-flop paired with the LUT on its DI gets ``SD`` 1, and every other one
-gets ``SD`` 0 with its DI renamed to M, which leaves a flip-flop without DI
-unchanged. The data net is therefore DI where DI is connected and M where
-only M is, and the view sets ``SD`` to match. On a flip-flop with both, the
-rename would overwrite the M connection, so such a flip-flop is refused. The
+The flip-flop model reads its data from DI or M by the slice's ``SD`` bit
+(written by ``write_ff`` in nextpnr's ``ecp5/bitstream.cc``), which nextpnr
+sets while packing (``pack_ffs`` in ``ecp5/pack.cc``). A flip-flop paired
+with the LUT on its DI gets ``SD`` 1, and every other one gets ``SD`` 0 with
+its DI renamed to M, which leaves a flip-flop without DI unchanged. The data
+net is therefore DI where DI is connected and M where only M is, and the
+view sets ``SD`` to match. On a flip-flop with both, the rename would
+overwrite the M connection, so such a flip-flop is refused. The
 model applies ``CEMUX`` (``1``, ``0``, ``CE``, ``INV``), ``LSRMUX``,
 ``CLKMUX``, ``SRMODE`` (synchronous reset over the enable, or asynchronous)
 and ``REGSET``. ``CCU2C`` follows the Yosys reading of the block, with C
@@ -1872,8 +1874,8 @@ connection and power-up value by name.
        or removed
 
 A net that nothing reads, such as a cut carry output, is not compared,
-because it cannot change any other point. The black boxes are not modelled:
-the rewrites leave them unchanged, and their inputs are compared.
+because it cannot change any other point. The black boxes are not modelled,
+because the rewrites leave them unchanged and their inputs are compared.
 
 A point is one bit of a net or port that both netlists name. On commit
 029cdb7 the prompt image was proved on 109,632 points in 1,084 s of Yosys at
