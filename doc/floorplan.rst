@@ -380,7 +380,9 @@ nextpnr's cell table, which the engine's cells shuffle. So the join runs
 ``scripts/pair_flops.py``, which keeps DI on the flip-flop whose name sorts
 first and moves the others, and every flip-flop with constant data, to M. A
 flip-flop is never paired with a LUT on the other side of the engine
-boundary. ``make pair-flops-selftest`` checks the rule on a small netlist.
+boundary. ``make pair-flops-selftest`` checks the rule on a small netlist,
+and ``make netlist-equiv`` proves that each moved flip-flop keeps its data
+(see "Equivalence of the netlist rewrites" in the verification guide).
 
 Flip-flops with a control set of their own
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -427,7 +429,8 @@ failures on a small design and that the packer then gives two TRELLIS_COMB
 fewer for each cut. The chains compute the same sums, because only outputs
 without readers are cut. The netlist smoke test does not run this step,
 because ``write_verilog`` ties an open output to a constant, which the
-simulators refuse.
+simulators refuse, but ``make netlist-equiv`` proves the cut netlist equal to
+the joined one.
 
 Far cells
 ~~~~~~~~~
