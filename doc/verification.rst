@@ -1878,7 +1878,7 @@ because it cannot change any other point. The black boxes are not modelled,
 because the rewrites leave them unchanged and their inputs are compared.
 
 A point is one bit of a net or port that both netlists name. On commit
-029cdb7 the prompt image was proved on 109,632 points in 1,084 s of Yosys at
+bdca1a9 the prompt image was proved on 109,632 points in 1,084 s of Yosys at
 a peak of 3.3 GB, and the displaced image on 122,808 points in 1,259 s at
 3.7 GB. A copy of the displaced image with one fold LUT bit flipped failed
 on one point (``runs/netlist-equiv.md``). The self-test synthesizes

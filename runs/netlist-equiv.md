@@ -7,7 +7,7 @@
 the rewritten netlist equal to the joined one in Yosys 0.69, with the
 flip-flop, LUT4 and CCU2C models of `flow/equiv_cells.v` and every other cell
 as a black box (`doc/verification.rst`, "Equivalence of the netlist
-rewrites"). The runs below are of commit 029cdb7 on the RTL of commit
+rewrites"). The runs below are of commit bdca1a9 on the RTL of commit
 da35882, with synthesis run afresh in this build. A point is one bit of a
 net or port that both netlists name.
 
@@ -61,8 +61,8 @@ machine beside other runs:
 
 `equiv_simple` takes about 85 % of the time. `equiv_struct` merges the cells
 that are alike on both sides first. Without it the displaced image had
-276,783 points and took 30 min 6 s at 3.7 GB, all proved (commit 35ed02e
-less the merge). The first runs of commit 35ed02e ended with `equiv_induct`,
+276,783 points and took 30 min 6 s at 3.7 GB, all proved (commit c1713d2
+less the merge). The first runs of commit c1713d2 ended with `equiv_induct`,
 which found nothing left to prove in either image (1,111 s and 1,180 s of
 Yosys), but on the planted error below it built the whole image and was
 stopped at 15.9 GB, 26 min into the run. `equiv_simple` alone had left
