@@ -23,9 +23,9 @@ of the chip at the other end, and ends in a margin.
      - assumed backplane timing, ``bx_clk`` duty cycle, clock insertion I and
        I/O register figures
    * - backplane, level-1 accept
-     - set-up 2.12 ns, hold 10.14 ns
-     - the same, and the routed d\ :sub:`in` (set-up from the displaced image,
-       hold from the prompt image)
+     - set-up 2.41 ns, hold 9.88 ns
+     - the same, and the routed d\ :sub:`in` (set-up from the prompt image,
+       hold from the displaced image)
    * - USB FIFO inputs
      - set-up 0.63 ns, hold 6.33 ns
      - assumed FIFO chip and I/O register figures
@@ -43,7 +43,7 @@ of the chip at the other end, and ends in a margin.
 A figure marked "assumed" is taken as given for the board or the chip at the
 other end and is not measured here, and its source is named beside it. A
 figure marked "routed" is read by ``scripts/io_budget.py`` from seed 2, the
-committed seed, of both images in release run AI (commit 2043173), in which
+committed seed, of both images in release run AJ (commit 43bae95), in which
 the shell of both images is placed by the committed shell lock. Each budget
 uses the worse of the two images, and its tables give both. Seed 2 of both
 images meets every clock in that run.
@@ -118,7 +118,7 @@ and one eye, so a whole eye always lies inside the range at some bit position,
 and the scan never has to settle for a cut one. This holds for any tap of at
 least 21.8 ps.
 
-.. list-table:: Routed figures, release run AI (commit 2043173), seed 2
+.. list-table:: Routed figures, release run AJ (commit 43bae95), seed 2
    :header-rows: 1
 
    * - Figure
@@ -158,7 +158,7 @@ Output lanes
 The eight output lanes leave ODDRX2F cells on ``out_eclk``, through a DELAYG at
 tap 0, on the A/B pairs of bank 3.
 
-.. list-table:: Routed figures, release run AI (commit 2043173), seed 2
+.. list-table:: Routed figures, release run AJ (commit 43bae95), seed 2
    :header-rows: 1
 
    * - Figure
@@ -222,9 +222,9 @@ Times are taken from the rising edge of ``bx_clk`` at its pin.
      - assumed (specification, "External timing budgets", as for the USB FIFO
        inputs)
    * - d\ :sub:`in`, accept pad to ``l1a_capture``
-     - 2.126 to 2.627 ns
-     - routed (the longest route in the displaced image, the shortest in the
-       prompt image), none for the marker
+     - 1.870 to 2.335 ns
+     - routed (the longest route in the prompt image, the shortest in the
+       displaced image), none for the marker
    * - set-up margin, 12.5 - 1.25 + I - 6.0 - 0.5 - d\ :sub:`in`
      - 4.75 ns + I - d\ :sub:`in`
      -
@@ -235,11 +235,11 @@ Times are taken from the rising edge of ``bx_clk`` at its pin.
 With I at 0 for set-up and at 1.0 ns for hold, the marker has 4.75 ns of
 set-up and 8.25 ns of hold. For the accept, the script adds the flip-flop's
 own set-up to the longest route and takes its hold from the shortest, both from
-the SDF, which leaves 2.12 ns of set-up and 10.14 ns of hold. The
+the SDF, which leaves 2.41 ns of set-up and 9.88 ns of hold. The
 specification requires d\ :sub:`in` below 4.75 ns, and the crossing script
 checks that bound on every routed run.
 
-.. list-table:: Routed figures, release run AI (commit 2043173), seed 2
+.. list-table:: Routed figures, release run AJ (commit 43bae95), seed 2
    :header-rows: 1
 
    * - Figure
@@ -256,19 +256,19 @@ checks that bound on every routed run.
      - the same
    * - d\ :sub:`in`
      - 2.126 to 2.335 ns
-     - 2.364 to 2.627 ns
+     - 1.870 to 2.051 ns
    * - set-up and hold of ``l1a_capture`` in the SDF
      - 0 ns and 0.231 ns
      - the same
    * - accept set-up margin, I = 0
      - 2.415 ns
-     - 2.123 ns
+     - 2.699 ns
    * - accept hold margin, I = 1.0 ns
      - 10.145 ns
-     - 10.383 ns
+     - 9.889 ns
    * - ``l1a`` pad to its ``osc_clk`` synchronizer (d\ :sub:`l1a`)
      - 2.025 to 2.397 ns
-     - 1.876 to 2.234 ns
+     - 1.876 to 2.233 ns
 
 The shell lock places ``l1a_capture`` at X80/Y37 in both images, 46 columns
 from the pad of ``l1a`` (X126/Y38). Its route is not locked, so
@@ -323,8 +323,8 @@ set-up 100 ps, clock pad to DCCA 250 ps, no clock tree) the margin would be
 1.23 ns, which is why the budget does not use them.
 
 The fabric takes each captured bit over on the next rising edge. That path is
-routed and ends 2.51 ns after the falling edge, set-up included, in the
-displaced image (2.47 ns in the prompt image), which leaves 5.83 ns.
+routed and ends 2.65 ns after the falling edge, set-up included, in the
+displaced image (2.47 ns in the prompt image), which leaves 5.68 ns.
 
 .. list-table:: Outputs
    :header-rows: 1
@@ -351,7 +351,7 @@ drives them only from the cycle after OE# rises, so the enable has a whole idle
 cycle either side and needs no finer budget. The buffers' own turn-off time is
 not in the timing database.
 
-.. list-table:: Routed figures, release run AI (commit 2043173), seed 2
+.. list-table:: Routed figures, release run AJ (commit 43bae95), seed 2
    :header-rows: 1
 
    * - Figure
@@ -365,13 +365,13 @@ not in the timing database.
      - 11 of 11
    * - falling-edge capture to the fabric register, set-up included
      - 2.465 ns
-     - 2.507 ns
+     - 2.651 ns
    * - hand-off margin to the next rising edge
      - 5.868 ns
-     - 5.826 ns
+     - 5.682 ns
    * - output enable, clock to tristate input
      - 1.708 to 2.813 ns
-     - 1.765 to 2.791 ns
+     - 1.950 to 2.791 ns
 
 
 RGMII transmit
@@ -410,7 +410,7 @@ Note that the hold margin of one edge shrinks by 80 ps for every percent by
 which the oscillator's duty cycle departs from 50 %, and that of the other edge
 grows by the same amount. The oscillator must therefore stay within 50 ±6 %.
 
-.. list-table:: Routed figures, release run AI (commit 2043173), seed 2
+.. list-table:: Routed figures, release run AJ (commit 43bae95), seed 2
    :header-rows: 1
 
    * - Figure
@@ -451,7 +451,7 @@ synchronizer sampled 16 ns before the edge that raises MDC.
      - 20 ns in total
      - assumed (specification, "External timing budgets")
 
-.. list-table:: Routed figures, release run AI (commit 2043173), seed 2
+.. list-table:: Routed figures, release run AJ (commit 43bae95), seed 2
    :header-rows: 1
 
    * - Figure
@@ -462,19 +462,19 @@ synchronizer sampled 16 ns before the edge that raises MDC.
      - 1.143 to 1.401 ns
    * - MDIO output, clock to pad
      - 1.163 to 1.438 ns
-     - 1.272 to 1.549 ns
+     - 1.115 to 1.353 ns
    * - MDIO output enable, clock to pad
      - 1.878 to 2.277 ns
-     - 1.728 to 2.114 ns
+     - 1.878 to 2.277 ns
    * - MDIO pad to the synchronizer, set-up included
      - 0.926 to 1.065 ns
-     - 0.891 to 1.027 ns
+     - 0.895 to 1.031 ns
    * - write set-up margin
      - 170.0 ns
-     - 169.6 ns
+     - 169.8 ns
    * - write hold margin
      - 169.4 ns
-     - 169.9 ns
+     - 169.7 ns
    * - read set-up margin
      - 61.2 ns
      - 61.6 ns
@@ -494,7 +494,7 @@ a read the board delay helps the hold and is left out of it. The margins are:
 The specification's budget gives the write margin as 180 ns, with the PHY's
 10 ns set-up not subtracted.
 
-The master releases MDIO at most 2.28 ns (routed, prompt image) after the
+The master releases MDIO at most 2.28 ns (routed, both images) after the
 edge that starts bit 46 of a read, and the PHY may drive it from the next
 rising edge of MDC, 200 ns later, so the two drivers never overlap.
 
@@ -523,8 +523,8 @@ from the routed netlist, in about 100 s and 3 GB, with
    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json routed.json \
        --no-pack --no-place --no-route --threads 1 --sdf otf_top.sdf
 
-Reading the two runs then takes about 45 s and 1.9 GB. On release run AI
-(commit 2043173, seed 2 of both images), whose seeds both have their SDF, the
+Reading the two runs then takes about 40 s and 1.9 GB. On release run AJ
+(commit 43bae95, seed 2 of both images), whose seeds both have their SDF, the
 command ended with exit status 0.
 
 The script exits with an error when a register is not in its planned place, a

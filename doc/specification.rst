@@ -3095,7 +3095,7 @@ External timing budgets
 
 Figures marked "assumed" are taken as given for the board and its partners and
 are not measured here. Figures marked "tool" and the routed margins come from
-seed 2 of both images in release run AI (commit 2043173), as the hand-off
+seed 2 of both images in release run AJ (commit 43bae95), as the hand-off
 document on external timing budgets derives them.
 
 .. list-table::
@@ -3143,7 +3143,7 @@ document on external timing budgets derives them.
      - RXF#, TXE# and the data are captured by I/O-cell registers on the
        falling edge, 8.33 ns after CLKOUT rises (tool: nextpnr places all ten
        in their pads' I/O logic, and the capture reaches the fabric register
-       of the next rising edge 2.47 to 2.51 ns after the falling edge); the
+       of the next rising edge 2.47 to 2.65 ns after the falling edge); the
        FIFO chip changes its outputs 1.0 to 7.2 ns after CLKOUT rises
        (assumed); setup 0.5 ns and hold 3.0 ns at the pad for an I/O-cell
        register without input delay (assumed)

@@ -9,6 +9,42 @@ document takes every routed figure, and before them those of release run K
 needed, and the checks that were seen to fail. Tools were nextpnr-0.11.1 and
 Yosys 0.69 in both runs.
 
+## Release run AJ, commit 43bae95: release 1.0
+
+Release run AJ is release run AI with malloc's thread cache off in nextpnr
+(`runs/pnr-closure.md`, "Repeatable routing"). The prompt image creates no
+cells after placement, and its seed 2 is the same as in run AI to the
+configuration (sha256 93079bec...). The displaced seed 2 routed differently.
+`scripts/io_budget.py` read both committed seeds of run AJ in its build
+folder, writing nothing there, and ended with exit status 0 and 0 problems
+on every interface:
+
+    python3 scripts/io_budget.py $RUN/pnr/prompt10/seed2 $RUN/pnr/displaced10/seed2 \
+        --markdown budgets.md --json budgets.json
+
+Only displaced figures moved against run AI. `doc/budgets.rst` and the
+specification's "External timing budgets" now quote run AJ.
+
+| Figure, displaced seed 2 | Run AI | Run AJ |
+| --- | --- | --- |
+| l1a pad to M, d_in (ns) | 2.364 to 2.627 | 1.870 to 2.051 |
+| l1a set-up margin, hold margin (ns) | 2.123, 10.383 | 2.699, 9.889 |
+| l1a pad to `osc_clk` synchronizer (ns) | 1.876 to 2.234 | 1.876 to 2.233 |
+| USB capture to fabric register, hand-off margin (ns) | 2.507, 5.826 | 2.651, 5.682 |
+| USB output enable, clock to tristate input (ns) | 1.765 to 2.791 | 1.950 to 2.791 |
+| MDIO output, clock to pad (ns) | 1.272 to 1.549 | 1.115 to 1.353 |
+| MDIO output enable, clock to pad (ns) | 1.728 to 2.114 | 1.878 to 2.277 |
+| MDIO pad to synchronizer (ns) | 0.891 to 1.027 | 0.895 to 1.031 |
+| MDIO write set-up, write hold, read set-up, read hold (ns) | 169.594, 169.871, 61.572, 17.803 | 169.790, 169.714, 61.568, 17.807 |
+| netlist sha256 | 792460c2f2852e5c | 398d073a8a8255a5 |
+
+The worse of the two images, as `doc/budgets.rst` takes it, changes in three
+places: the accept's set-up margin is now the prompt image's 2.415 ns
+(2.123 ns in run AI), its hold margin the displaced image's 9.889 ns
+(10.145 ns), and the USB hand-off margin 5.682 ns (5.826 ns). The MDIO
+margins round to the same figures, and every assumed figure is unchanged.
+`l1a_capture` is at X80/Y37 in both images, as the lock places it.
+
 ## Release run AI, commit 2043173
 
 `make release` was run from a clean clone of main at commit 2043173. The shell
