@@ -1613,3 +1613,51 @@ and its cells are at their locked BELs on seed 4, so it missed on routing
 beside the engine. The committed seeds are pictured in
 `runs/pnr-release-2043173-prompt-seed2.png` and
 `runs/pnr-release-2043173-displaced-seed2.png`.
+
+## Release run AJ, commit 43bae95: release 1.0 with the thread cache off
+
+`make release` from a clean clone of commit 43bae95, with `build/` a new
+empty folder, passed in 3,129 s beside `make pnr-repeat` of displaced seed 2
+and CI. The RTL, lock and netlists are those of run AI; nextpnr runs with
+both `malloc.perturb=255` and `tcache_count=0`.
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | out word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 129.02 | 127.93 | 176.74 | 168.89 | 171.44 | 107.33 | 0.317 | 975 | pass |
+| prompt | 2 (committed) | 128.01 | 130.29 | 176.83 | 170.71 | 181.65 | 101.87 | 0.317 | 1,155 | pass |
+| prompt | 3 | 129.15 | 128.06 | 176.74 | 167.64 | 173.07 | 106.63 | 0.263 | 1,055 | pass |
+| prompt | 4 | 129.85 | 126.89 | 177.30 | 168.21 | 180.80 | 105.80 | 0.317 | 1,107 | pass |
+| displaced | 1 | 114.94 FAIL | 127.71 | 176.74 | 167.76 | 167.42 | 107.63 | not run | 1,635 | fail |
+| displaced | 2 (committed) | 121.05 | 130.53 | 176.74 | 168.72 | 161.81 | 106.48 | 0.317 | 1,728 | pass |
+| displaced | 3 | 123.56 | 130.65 | 177.30 | 168.89 | 180.83 | 104.32 | 0.263 | 1,684 | pass |
+| displaced | 4 | 119.92 FAIL | 130.65 | 175.44 | 168.66 | 173.28 | 106.84 | not run | 1,785 | fail |
+
+The prompt seeds are those of runs AH and AI to the last digit, and their
+router times are longer only because ten place-and-route runs and CI shared
+the machine. The two runs of `make pnr-repeat IMAGE=displaced SEED=2` from
+another clean clone of the same commit passed, and displaced seed 2 of this
+run gave the same result in a third build folder:
+
+| Figure | Repeat, first run | Repeat, second run | Run AJ, seed 2 |
+| --- | --- | --- | --- |
+| checksum after packing | 0x76e35249 | 0x76e35249 | 0x76e35249 |
+| checksum after placement | 0x2b3b6b82 | 0x2b3b6b82 | 0x2b3b6b82 |
+| checksum after routing | 0x65cc30a0 | 0x65cc30a0 | 0x65cc30a0 |
+| configuration sha256 | 5a00f968716ca4e3 | 5a00f968716ca4e3 | 5a00f968716ca4e3 |
+| `engine_clk`, `osc_clk`, `out_word_clk` (MHz) | 121.05, 130.53, 161.81 | the same | the same |
+
+Every locked cell was at its BEL on every seed (`scripts/shell_lock.py
+check` by hand on the routed netlists of the failing seeds 1 and 4, which
+nextpnr stops before the checks). The late registers of the failing seeds:
+
+| Seed | Register | Slack (ns) |
+| --- | --- | --- |
+| displaced 1 | network `read_half` (4 endpoints) | -0.37 |
+| displaced 1 | playback `setting_err` | -0.03 |
+| displaced 4 | network `read_half` | -0.01 |
+
+Against run AI the displaced seeds moved by up to 7.5 MHz (seed 3, 131.03
+to 123.56 MHz) with the placement unchanged, which is the spread that the
+leftover memory of nextpnr's new cells gave before. The committed displaced
+seed is pictured in `runs/pnr-release-43bae95-displaced-seed2.png`; the
+prompt placement is that of `runs/pnr-release-2043173-prompt-seed2.png`.
