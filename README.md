@@ -241,7 +241,9 @@ it passes, and the records in `runs/` keep the issues that were closed.
     repeats in every build folder tried (`runs/pnr-closure.md`, "Repeatable
     routing"). The cause stays in nextpnr, so another C library or a change
     of allocator brings the variation back, and the figures of runs before
-    run AJ are not those of today's flow. The script also binds the new cells
+    run AJ are not those of today's flow: against run AI, which cleared
+    only blocks that did not come from the thread cache, the displaced seeds
+    of run AJ moved by up to 7.5 MHz with the same placement. The script also binds the new cells
     without nextpnr's validity check, which they cannot pass before
     routing; it relies on choosing a free slice half beside a plain LUT, and
     the bitstreams pack.
