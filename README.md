@@ -142,7 +142,7 @@ in `runs/`.
 | One shell placement for both images | lock candidate 8 (32,433 shell cells and 592 carry feed-in cells) is committed, and every locked cell is at its BEL on all eight seeds | `constraints/shell_lock.txt` (commit 74e18eb), `runs/pnr-closure.md`, release run AJ |
 | Every seed routed | the prompt seeds in 975 to 1,155 s and the displaced seeds in 1,635 to 1,785 s, against the 7,200 s time-out | `runs/pnr-closure.md`, release run AJ |
 | Bitstreams | the committed seed 2 of each image packs | `make release`, release run AJ |
-| Repeatable build | synthesis gives both netlists byte for byte in every clean build (sha256 c9c0b4fc... prompt, 08188b45... displaced); displaced seed 2 gives the same checksums after packing, placement and routing and the same configuration in both runs of `make pnr-repeat` and in release run AJ, three build folders; the prompt seeds repeat run AH to the last digit | `runs/pnr-closure.md`, "Repeatable routing"; `make pnr-repeat`, `make pnr-repeat-selftest` (CI) |
+| Repeatable build | synthesis gives both netlists byte for byte in every clean build (sha256 c9c0b4fc... prompt, 08188b45... displaced); a second `make release` from a new clean clone of commit 43bae95 (release run AK) gave every one of the eight configurations of run AJ byte for byte; displaced seed 2 gives the same checksums after packing, placement and routing and the same configuration in both runs of `make pnr-repeat` as well | `runs/pnr-closure.md`, "Repeatable routing" and release runs AJ and AK; `make pnr-repeat`, `make pnr-repeat-selftest` (CI) |
 | Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every passing seed; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md` |
 | Hold on every routed run | worst hold 0.263 ns or more on every passing seed of release run AJ, computed from nextpnr's SDF; the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
 | External timing budgets | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 2.41 ns and hold 9.88 ns, USB hand-off 5.68 ns, MDIO read hold 17.8 ns | `doc/budgets.rst`, `runs/budgets.md`, release run AJ, seed 2 of both images, commit 43bae95 |

@@ -1661,3 +1661,24 @@ to 123.56 MHz) with the placement unchanged, which is the spread that the
 leftover memory of nextpnr's new cells gave before. The committed displaced
 seed is pictured in `runs/pnr-release-43bae95-displaced-seed2.png`; the
 prompt placement is that of `runs/pnr-release-2043173-prompt-seed2.png`.
+
+## Release run AK: release 1.0 again from a clean clone
+
+`make release` ran a second time from a new clean clone of commit 43bae95,
+with a new empty build folder, beside five place-and-route runs of the
+eleven-triplet images, and passed in 2,617 s. Every one of the eight seeds
+gave the configuration of run AJ byte for byte, and every clock figure,
+hold figure and check result of `scripts/release_summary.py` is that of run
+AJ; only the router times differ (669 to 688 s for the prompt seeds, 1,115
+to 1,253 s for the displaced seeds).
+
+| Seed | Configuration sha256, runs AJ and AK | Checksum after routing |
+| --- | --- | --- |
+| prompt 1 | 7fc0155887a3ed16 | 0x7d71b95f |
+| prompt 2 (committed) | 93079bec14e0d70a | 0xbd55a61f |
+| prompt 3 | 93e40c1a89f6904e | 0x96e28d2d |
+| prompt 4 | 5ab4d1bbb7572da6 | 0xa4755ceb |
+| displaced 1 | 17c5c9374df949eb | 0xdb1aef48 |
+| displaced 2 (committed) | 5a00f968716ca4e3 | 0x65cc30a0 |
+| displaced 3 | 000b64f6d6458cdb | 0x56fdba48 |
+| displaced 4 | 8946a9fe5cb68911 | 0xf6c49eec |
