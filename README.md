@@ -179,7 +179,7 @@ in `runs/`.
 | LUT budget | the displaced image takes 107 % of the synthesis budget (known issue 3) | `make synth`, `runs/utilization.md` |
 | Assumed budget figures | the pad and board figures that `doc/budgets.rst` marks as assumed are not measured (known issue 5) | `doc/budgets.rst` |
 | Untimed toggle window | the accept's slot-phase toggle must land within ±2.92 ns of its bound, which nextpnr does not time (known issue 6) | `doc/specification.rst` |
-| Eleven triplets | a trial only, for the next release: the displaced image with eleven triplets met every clock around the lock on one seed of three, and the prompt image with eleven triplets has not been placed (known issue 14) | `runs/pnr-closure.md`, "Eleven triplets around candidate 8" |
+| Eleven triplets | a trial only, for the next release: with the flow of release 1.0 the displaced image with eleven triplets misses `engine_clk` on seeds 1 to 3 (118.71, 108.40 and 116.17 MHz), and the prompt image with eleven triplets did not finish routing (known issue 14) | `runs/pnr-closure.md`, "Eleven triplets around candidate 8 with repeatable routing" |
 
 ## Known issues
 
@@ -257,11 +257,13 @@ it passes, and the records in `runs/` keep the issues that were closed.
     with cells absent, so such a change needs a new lock, written as
     `runs/pnr-closure.md` describes for candidate 8 and tried on all three
     images. Engine changes keep the lock.
-14. Around the lock one eleven-triplet displaced seed of three meets
-    `engine_clk` (120.29 MHz); the others miss by 0.2 to 0.8 ns on the
-    triplets' `inside_q` and `same_sign_q`, a network weight write (`w1`) and
-    the playback's settings decode (`setting_err`). These runs predate the
-    repeatable routing. The eleven-triplet prompt image has not been placed.
+14. Around the lock, with the flow of release 1.0, no eleven-triplet
+    displaced seed of three meets `engine_clk` (118.71, 108.40 and 116.17
+    MHz): the triplets' `inside_q` and `same_sign_q` are late on every seed,
+    and a network weight write (`w1`) and the playback's `setting_write` on
+    seed 2. The prompt image with eleven triplets still had over half of its
+    arcs to route after 3,400 s on all three seeds. Eleven triplets are not
+    part of release 1.0.
 15. The engine reset's copies are named by synthesis after the loads of the
     nets that they drive, so the crossings table matches those five names
     and a rename in synthesis makes the crossing check fail; the copy check

@@ -1682,3 +1682,25 @@ to 1,253 s for the displaced seeds).
 | displaced 2 (committed) | 5a00f968716ca4e3 | 0x65cc30a0 |
 | displaced 3 | 000b64f6d6458cdb | 0x56fdba48 |
 | displaced 4 | 8946a9fe5cb68911 | 0xf6c49eec |
+
+## Eleven triplets around candidate 8 with repeatable routing
+
+Both eleven-triplet images were placed around the committed lock on commit
+fbacbbe (the flow of release 1.0), seeds 1 to 3 each with
+`make pnr-seeds TRIPLETS=11 SEEDS="1 2 3" PNR_EXTRA=--timing-allow-fail`,
+beside release run AK. The eleventh triplet's RAMs hold no patterns yet.
+
+| Image | Seed | `engine_clk` (MHz) | Router (s) | Late registers (slack, ns) |
+| --- | --- | --- | --- | --- |
+| displaced | 1 | 118.71 | 3,025 | triplets' `same_sign_q` (-0.09) and `inside_q` (-0.06), refsel `lane_valid` (-0.05) |
+| displaced | 2 | 108.40 | 2,645 | network `w1` (-0.89), triplets' `inside_q` (-0.57) and `same_sign_q` (-0.45), playback `setting_write` (-0.18), refsel `lane_code` (-0.05) |
+| displaced | 3 | 116.17 | 2,659 | triplets' `inside_q` (-0.27) and `same_sign_q` (-0.25), engine shell `local_write_q` (-0.09) |
+| prompt | 1 to 3 | 89.56 to 92.59 after placement | stopped | not routed |
+
+No displaced seed met `engine_clk`; with the earlier leftover memory seed 1
+had met it at 120.29 MHz, so that pass was not a margin. The triplets'
+`inside_q` and `same_sign_q` are late on every seed. The prompt image with
+eleven triplets, placed around the lock for the first time, routed slowly:
+after about 3,400 s each seed still had about 139,000 of its 253,600 arcs
+to route, and the runs were stopped at the end of the session, so no
+routed figure exists for it.
