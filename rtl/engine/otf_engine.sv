@@ -370,6 +370,14 @@ module otf_engine #(
     priority_read  <= priority_list[5 * code_addr[3:0] +: 5];
   end
 
+  // Start idle with no strobe at configuration. The reset acts only at the
+  // first edge, which already decodes the start state.
+  initial begin
+    table_state     = TABLE_IDLE;
+    priority_strobe = '0;
+    pt_strobe       = '0;
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 16; e++)
       priority_strobe[e] <= table_state == TABLE_LOCAL && slot == 2'd1 && priority_write && priority_select[e];
@@ -414,6 +422,8 @@ module otf_engine #(
     logic [FAN_W-1:0] copy;
     logic             req;
 
+    initial req = 1'b0;
+
     (* keep *)
     always_ff @(posedge clk) begin
       copy <= {table_we, table_addr[20], table_addr[13:0], table_wdata,
@@ -428,6 +438,8 @@ module otf_engine #(
   for (genvar t = 0; t < TRIPLETS; t++) begin : g_fan_triplet
     logic [FAN_W-1:0] copy;
     logic             req;
+
+    initial req = 1'b0;
 
     (* keep *)
     always_ff @(posedge clk) begin

@@ -152,6 +152,16 @@ module otf_network (
   assign launch        = pending && boundary_next;
   assign clear_launch  = clear_pending && boundary_next;
 
+  // Start with an empty request and no token, so that every copy below
+  // starts equal to its source and nothing is written before the reset acts
+  initial begin
+    token          = '0;
+    request_we     = 1'b0;
+    request_err    = 1'b0;
+    request_second = 1'b0;
+    request_row    = '0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
@@ -182,6 +192,14 @@ module otf_network (
     logic [3:0]  copy_column;
     logic [15:0] copy_value;
 
+    initial begin
+      copy_valid  = 1'b0;
+      copy_kind   = '0;
+      copy_row    = '0;
+      copy_column = '0;
+      copy_value  = '0;
+    end
+
     (* keep *)
     always_ff @(posedge clk)
       if (reg_req) begin
@@ -203,6 +221,11 @@ module otf_network (
   for (genvar r = 0; r < ROWS; r++) begin : g_read_copy
     logic       copy_second;
     logic [2:0] copy_neuron;
+
+    initial begin
+      copy_second = 1'b0;
+      copy_neuron = '0;
+    end
 
     (* keep *)
     always_ff @(posedge clk)
@@ -263,7 +286,10 @@ module otf_network (
     logic [APPLY_B2:0] write_copy;
     logic [APPLY_B2:0] clear_copy;
 
-    initial clear_copy = '0;
+    initial begin
+      write_copy = '0;
+      clear_copy = '0;
+    end
 
     (* keep *)
     always_ff @(posedge clk)
@@ -302,23 +328,24 @@ module otf_network (
   end
 
 `ifndef SYNTHESIS
-  // The request copies hold the request, and the read copies its row and kind
+  // The request copies hold the request, and the read copies its row and
+  // kind. These checks start once the reset has acted.
   always @(posedge clk)
     for (int g = 0; g < GROUPS; g++)
-      if (group_row[g] !== request_row || write_kind[g][1] !== request_second
+      if (!rst && group_row[g] !== request_row || write_kind[g][1] !== request_second
           || (g < ROWS && (read_neuron[g] !== request_row || read_second[g] !== request_second)))
         $error("otf_network: request copy %0d differs from the request", g);
 
   // The candidate copies are the candidate, cycle by cycle
   always @(posedge clk)
     for (int r = 0; r < (HIDDEN + 1) / 2; r++)
-      if (in_candidate_copies[45 * r +: 45] !== in_candidate)
+      if (!rst && in_candidate_copies[45 * r +: 45] !== in_candidate)
         $error("otf_network: candidate copy %0d differs from the candidate", r);
 
   // The copies are the token, cycle by cycle
   always @(posedge clk)
     for (int g = 0; g < GROUPS; g++)
-      if (group_token[g] !== token || group_clear_token[g] !== clear_token)
+      if (!rst && (group_token[g] !== token || group_clear_token[g] !== clear_token))
         $error("otf_network: token copy %0d differs from the token", g);
 `endif
 

@@ -77,6 +77,8 @@ module otf_triplet #(
   logic [17:0] op_wdata   [1:2];
   logic [7:0]  op_mean    [2:5];
 
+  initial for (int s = 1; s <= 5; s++) op_valid[s] = 1'b0;
+
   always_ff @(posedge clk) begin
     op_valid[1]   <= table_issue;
     op_we[1]      <= tbl_we;
@@ -236,6 +238,8 @@ module otf_triplet #(
     end
 
     // decode a pattern write one cycle ahead of the RAM
+    initial ram_we = 1'b0;
+
     always_ff @(posedge clk)
       ram_we <= op_valid[1] && op_we[1] && op_pattern[1] && op_layer[1] == 4'(layer);
 

@@ -114,6 +114,9 @@ module otf_readout_reader (
   // Start the state that no reset touches. The accept count numbers the
   // events, and the read side follows the write side through every reset.
   initial begin
+    accept_meta      = 1'b0;
+    accept_sync      = 1'b0;
+    accept_previous  = 1'b0;
     accept_count     = '0;
     accept_gray      = '0;
     not_served       = '0;

@@ -49,6 +49,8 @@ module otf_playback (
   logic [3:0]  write_word;
   logic [8:0]  write_crossing;
   logic [31:0] write_data;
+
+  initial memory_write = 1'b0;
   // The output registers of the block RAMs, gathered into one vector. Kept
   // out of an unpacked array, which synthesis would turn into a memory of
   // its own: the block RAMs would then lose their output registers and take
@@ -74,6 +76,9 @@ module otf_playback (
     logic [8:0] crossing_copy;
     logic [8:0] address;
     logic [31:0] read_word;
+
+    // clear at configuration
+    initial for (int a = 0; a < DEPTH; a++) memory[a] = 32'd0;
 
     otf_copy #(.WIDTH(10)) read_copy (
       .clk (clk),
@@ -213,6 +218,11 @@ module otf_playback (
 
   // Decode a settings access a cycle before it lands and is answered, so
   // that the write enables come from registers beside the settings
+  initial begin
+    setting_answer = 1'b0;
+    setting_write  = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     setting_answer <= reg_req && !memory_access && !rst;
     setting_write  <= reg_req && reg_we && !rst && control_access && address_valid && value_valid;
@@ -287,6 +297,10 @@ module otf_playback (
   logic [8:0] phase;
   logic [8:0] next_phase;
   logic       fire;
+
+  // Start without an accept, which the accept counter would take before
+  // this domain's reset acts
+  initial accept = 1'b0;
 
   always_comb begin
     fire = 1'b0;

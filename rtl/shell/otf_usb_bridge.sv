@@ -384,7 +384,15 @@ module otf_usb_bridge (
   assign bus_addr  = address;
   assign bus_wdata = write_data;
 
-  // Synchronize domain status
+  // Synchronize domain status. Every domain is held in reset from
+  // configuration, so the synchronizer starts there, and that reset is not
+  // counted as a rise.
+  initial begin
+    status_meta    = {3'b000, 3'b000, 7'h7F};
+    status_sync    = {3'b000, 3'b000, 7'h7F};
+    reset_previous = 7'h7F;
+  end
+
   always_ff @(posedge usb_clk) begin
     status_meta <= {clocks_running, pll_locked, domain_reset};
     status_sync <= status_meta;
