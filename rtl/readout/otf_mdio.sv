@@ -60,6 +60,7 @@ module otf_mdio #(
       mdio_out <= 1'b1;
       mdio_oe  <= 1'b0;
     end else if (!busy) begin
+      mdc <= 1'b0;
       if (start) begin
         busy      <= 1'b1;
         reading   <= read;
@@ -85,13 +86,13 @@ module otf_mdio #(
         capture <= {capture[14:0], input_sync};
       end
 
-      // Close the bit, and release the line after the last one
+      // Close the bit, and release the line after the last one. MDC falls
+      // at the next edge, where it falls in every other bit.
       if (phase == PHASE_W'(DIVIDER - 1)) begin
         phase     <= '0;
         bit_index <= bit_index + 1'b1;
         if (last_bit) begin
           busy    <= 1'b0;
-          mdc     <= 1'b0;
           mdio_oe <= 1'b0;
           if (reading) read_data <= capture;
         end
