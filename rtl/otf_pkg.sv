@@ -16,7 +16,8 @@ package otf_pkg;
   localparam int WORD_W      = 14;
   localparam int DATA_W      = 96;
   localparam int CAND_W      = 32;
-  localparam int LANE_ENTRY_W = 18;
+  localparam int LANE_ENTRY_W = 22;
+  localparam int LINK_ENTRY_W = LANES * LANE_ENTRY_W;
   localparam int OUT_ENTRY_W  = 109;
   localparam int PRIORITY_ENTRIES = 16;
 

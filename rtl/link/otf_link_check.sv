@@ -7,7 +7,7 @@ module otf_link_check (
     // crossing read this cycle, rd_data from the link buffer at read_bx[3:0]
     input  logic         read,
     input  logic [11:0]  read_bx,
-    input  logic [143:0] rd_data,
+    input  logic [otf_pkg::LINK_ENTRY_W-1:0] rd_data,
     input  logic         mask,
 
     // result, four cycles after read
@@ -24,13 +24,14 @@ module otf_link_check (
 
     import otf_pkg::LANES;
     import otf_pkg::LANE_ENTRY_W;
+    import otf_pkg::LINK_ENTRY_W;
 
     localparam int GOOD_FRAMES = 16;
 
     // register the asynchronous read
     logic         read_q;
     logic [11:0]  bx_q;
-    logic [143:0] entries_q;
+    logic [LINK_ENTRY_W-1:0] entries_q;
     logic         mask_q;
 
     always_ff @(posedge clk) begin
@@ -53,8 +54,8 @@ module otf_link_check (
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
             frame[13*lane +: 13] = entries_q[LANE_ENTRY_W*lane +: 13];
-            lane_tag_ok[lane]    = entries_q[LANE_ENTRY_W*lane + 13 +: 4] == bx_q[7:4];
-            lane_locked[lane]    = entries_q[LANE_ENTRY_W*lane + 17];
+            lane_tag_ok[lane]    = entries_q[LANE_ENTRY_W*lane + 13 +: 8] == bx_q[11:4];
+            lane_locked[lane]    = entries_q[LANE_ENTRY_W*lane + 21];
         end
     end
 

@@ -18,7 +18,7 @@ module otf_link_lane (
     // buffer write, one word per crossing
     output logic        out_valid,
     output logic [12:0] out_word,
-    output logic [7:0]  out_bx,
+    output logic [11:0] out_bx,
     output logic        out_orbit_lock,
 
     // status
@@ -216,7 +216,7 @@ module otf_link_lane (
     // Write the word just checked
     assign out_valid      = word_valid;
     assign out_word       = word[12:0];
-    assign out_bx         = found ? 8'd0 : bx_next[7:0];
+    assign out_bx         = found ? 12'd0 : bx_next;
     assign out_orbit_lock = found || (word_lock && orbit_lock && marker == bx_last);
 
 endmodule

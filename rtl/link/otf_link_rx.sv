@@ -19,7 +19,7 @@ module otf_link_rx #(
 
     // link buffer read, asynchronous, engine_clk side
     input  logic [3:0]   rd_addr,
-    output logic [143:0] rd_data,
+    output logic [otf_pkg::LINK_ENTRY_W-1:0] rd_data,
 
     // lane status on word_clk: lane j in [7j +: 7] and [4j +: 4]
     output logic [55:0]  tap,

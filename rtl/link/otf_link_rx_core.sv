@@ -18,7 +18,7 @@ module otf_link_rx_core (
 
     // link buffer read, asynchronous, engine_clk side
     input  logic [3:0]   rd_addr,
-    output logic [143:0] rd_data,
+    output logic [otf_pkg::LINK_ENTRY_W-1:0] rd_data,
 
     // lane status on word_clk
     output logic [55:0]  tap,
@@ -65,7 +65,7 @@ module otf_link_rx_core (
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         logic        out_valid;
         logic [12:0] out_word;
-        logic [7:0]  out_bx;
+        logic [11:0] out_bx;
         logic        out_orbit_lock;
         logic        lane_rst;
 
@@ -99,7 +99,7 @@ module otf_link_rx_core (
         // write decode.
         logic        write_valid;
         logic [12:0] write_word;
-        logic [7:0]  write_bx;
+        logic [11:0] write_bx;
         logic        write_lock;
 
         always_ff @(posedge word_clk)
@@ -120,7 +120,7 @@ module otf_link_rx_core (
 
         always_ff @(posedge word_clk)
             if (write_valid)
-                entries[write_bx[3:0]] <= {write_lock, write_bx[7:4], write_word};
+                entries[write_bx[3:0]] <= {write_lock, write_bx[11:4], write_word};
 
         assign entry = entries[rd_addr];
         assign rd_data[LANE_ENTRY_W*lane +: LANE_ENTRY_W] = {entry[LANE_ENTRY_W-1] && readable, entry[LANE_ENTRY_W-2:0]};

@@ -12,7 +12,7 @@ module otf_engine_shell #(
   input  logic         crossing_toggle,
 
   output logic [3:0]   link_rd_addr,
-  input  logic [575:0] link_rd_data,
+  input  logic [4*otf_pkg::LINK_ENTRY_W-1:0] link_rd_data,
   input  logic [415:0] lane_status,
   output logic [7:0]   eye_step,
   output logic [15:0]  eye_dwell,
@@ -322,7 +322,7 @@ module otf_engine_shell #(
       .rst       (rst),
       .read      (read_strobe),
       .read_bx   (read_bx),
-      .rd_data   (link_rd_data[144*i +: 144]),
+      .rd_data   (link_rd_data[otf_pkg::LINK_ENTRY_W*i +: otf_pkg::LINK_ENTRY_W]),
       .mask      (effective_mask[i]),
       .out_valid (check_valid[i]),
       .out_bx    (check_bx[i]),

@@ -362,7 +362,7 @@ module otf_top #(
 
   // Receive the input links
   logic [3:0]    link_rd_addr;
-  logic [575:0]  link_rd_data;
+  logic [4*otf_pkg::LINK_ENTRY_W-1:0] link_rd_data;
   logic [415:0]  lane_status;
   logic [7:0]    eye_step;
   logic [15:0]   eye_dwell;
@@ -387,7 +387,7 @@ module otf_top #(
       .eye_step,
       .eye_dwell,
       .rd_addr      (link_rd_addr),
-      .rd_data      (link_rd_data[144*i +: 144]),
+      .rd_data      (link_rd_data[otf_pkg::LINK_ENTRY_W*i +: otf_pkg::LINK_ENTRY_W]),
       .tap,
       .slip,
       .word_lock,

@@ -13,7 +13,7 @@ module otf_link_rx_ooc (
     input  logic [7:0]   eye_step,
     input  logic [15:0]  eye_dwell,
     input  logic [3:0]   rd_addr,
-    output logic [143:0] rd_data,
+    output logic [otf_pkg::LINK_ENTRY_W-1:0] rd_data,
     output logic [55:0]  tap,
     output logic [31:0]  slip,
     output logic [7:0]   word_lock,
@@ -23,7 +23,7 @@ module otf_link_rx_ooc (
 
     logic [31:0]  lane_q_reg;
     logic [3:0]   rd_addr_reg;
-    logic [143:0] rd_data_core;
+    logic [otf_pkg::LINK_ENTRY_W-1:0] rd_data_core;
 
     always_ff @(posedge word_clk)
         lane_q_reg <= lane_q;

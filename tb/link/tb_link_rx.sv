@@ -116,7 +116,7 @@ module tb_link_rx #(
     // devices
     logic         rst [LINKS_TB];
     logic [3:0]   rd_addr;
-    logic [143:0] rd_data [LINKS_TB];
+    logic [otf_pkg::LINK_ENTRY_W-1:0] rd_data [LINKS_TB];
     logic [55:0]  tap [LINKS_TB];
     logic [31:0]  slip [LINKS_TB];
     logic [7:0]   word_lock [LINKS_TB];

@@ -5,7 +5,7 @@ module otf_link_check (
   input  logic         rst,
   input  logic         read,
   input  logic [11:0]  read_bx,
-  input  logic [143:0] rd_data,
+  input  logic [otf_pkg::LINK_ENTRY_W-1:0] rd_data,
   input  logic         mask,
   output logic         out_valid,
   output logic [11:0]  out_bx,
@@ -16,7 +16,7 @@ module otf_link_check (
   output logic         locked
 );
 
-  logic [143:0] entries;
+  logic [otf_pkg::LINK_ENTRY_W-1:0] entries;
   logic         read_q;
   logic [11:0]  bx_q;
   logic         mask_q;
@@ -29,11 +29,11 @@ module otf_link_check (
     mask_q    <= mask;
     out_valid <= read_q;
     out_bx    <= bx_q;
-    stubs     <= mask_q ? '0 : entries[95:0] ^ {48'd0, entries[143:96]};
-    link_ok   <= read_q && !mask_q && entries[17];
+    stubs     <= mask_q ? '0 : entries[95:0] ^ {16'd0, entries[175:96]};
+    link_ok   <= read_q && !mask_q && entries[21];
     crc_error <= read_q && ^entries[103:96] != ^bx_q;
-    tag_error <= read_q && entries[16:13] != bx_q[7:4];
-    locked    <= entries[35];
+    tag_error <= read_q && entries[20:13] != bx_q[11:4];
+    locked    <= entries[43];
   end
 
 endmodule

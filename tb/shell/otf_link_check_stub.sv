@@ -5,7 +5,7 @@ module otf_link_check (
   input  logic         rst,
   input  logic         read,
   input  logic [11:0]  read_bx,
-  input  logic [143:0] rd_data,
+  input  logic [otf_pkg::LINK_ENTRY_W-1:0] rd_data,
   input  logic         mask,
   output logic         out_valid,
   output logic [11:0]  out_bx,
@@ -18,7 +18,7 @@ module otf_link_check (
 
   logic         read_q;
   logic [11:0]  bx_q;
-  logic [143:0] entries;
+  logic [otf_pkg::LINK_ENTRY_W-1:0] entries;
   logic         mask_q;
   logic [103:0] frame;
   logic         tags_good;
@@ -28,7 +28,7 @@ module otf_link_check (
   // the four cycles of the link check
   logic         read_r [2];
   logic [11:0]  bx_r [2];
-  logic [143:0] entries_r [2];
+  logic [otf_pkg::LINK_ENTRY_W-1:0] entries_r [2];
   logic         mask_r [2];
 
   always_ff @(posedge clk) begin
@@ -50,8 +50,8 @@ module otf_link_check (
   always_comb begin
     tags_good = 1'b1;
     for (int lane = 0; lane < 8; lane++) begin
-      frame[13*lane +: 13] = entries[18*lane +: 13];
-      if (!entries[18*lane + 17] || entries[18*lane + 13 +: 4] != bx_q[7:4]) tags_good = 1'b0;
+      frame[13*lane +: 13] = entries[22*lane +: 13];
+      if (!entries[22*lane + 21] || entries[22*lane + 13 +: 8] != bx_q[11:4]) tags_good = 1'b0;
     end
     crc_good = otf_pkg::crc8(bx_q[3:0], frame[95:0]) == frame[103:96];
   end

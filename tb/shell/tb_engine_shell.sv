@@ -13,7 +13,7 @@ module tb_engine_shell;
   logic         orbit;
   logic         crossing_toggle;
   logic [3:0]   link_rd_addr;
-  logic [575:0] link_rd_data;
+  logic [4*otf_pkg::LINK_ENTRY_W-1:0] link_rd_data;
   logic [415:0] lane_status;
   logic [7:0]   eye_step;
   logic [15:0]  eye_dwell;
@@ -80,7 +80,7 @@ module tb_engine_shell;
   bit   marker_enabled;
 
   // Link buffers and the frames written into them
-  logic [143:0] buffer [4][16];
+  logic [otf_pkg::LINK_ENTRY_W-1:0] buffer [4][16];
   int   orbits;
   int   d_now;
   int   l_now;
@@ -144,13 +144,13 @@ module tb_engine_shell;
       frame[103:96] = crc8(number[3:0], frame[95:0]);
       if (crc_fault(link, crossing)) frame[3] = !frame[3];
       for (int lane = 0; lane < 8; lane++) begin
-        logic [3:0] tag;
+        logic [7:0] tag;
         logic       locked;
-        tag    = number[7:4];
+        tag    = number[11:4];
         locked = 1'b1;
         if (tag_fault(link, crossing) && lane == 6) tag = tag + 1'b1;
         if (lock_fault(link, crossing) && lane == 2) locked = 1'b0;
-        buffer[link][number[3:0]][18*lane +: 18] = {locked, tag, frame[13*lane +: 13]};
+        buffer[link][number[3:0]][22*lane +: 22] = {locked, tag, frame[13*lane +: 13]};
       end
     end
   endtask
