@@ -347,13 +347,27 @@ $(addprefix mutation-,$(FAULT_TOP_IDS)): FAULT_FLAGS = --make-var TOP_RECOVERY_C
 mutations: $(addprefix mutation-,$(FAULT_IDS))
 	$(PYTHON) scripts/plant_faults.py summary --build $(FAULT_DIR)
 
+# Every operator of the list must have a candidate in every file of the
+# table, and a constraint file without a clock must fail the check
+.PHONY: faults-operators
+faults-operators:
+	$(PYTHON) scripts/plant_faults.py operators
+	@mkdir -p $(FAULT_DIR)
+	@echo "faults-operators: a constraint file without FREQUENCY lines must fail"
+	grep -v "^FREQUENCY" constraints/otf_top.lpf > $(FAULT_DIR)/no-frequency.lpf
+	@if $(PYTHON) scripts/plant_faults.py operators $(FAULT_DIR)/no-frequency.lpf > $(FAULT_DIR)/no-frequency.log 2>&1; then \
+		cat $(FAULT_DIR)/no-frequency.log; echo "faults-operators: FAIL, the file without a clock passed"; exit 1; fi
+	@grep -q "operators without a candidate: .*(frequency-change)" $(FAULT_DIR)/no-frequency.log \
+		|| { cat $(FAULT_DIR)/no-frequency.log; echo "faults-operators: FAIL, it failed for another reason"; exit 1; }
+	@echo "faults-operators: 2 passed, 0 failed"
+
 # CI entry point
 CI_CHECKS := lint lint-images model-test unit unit-selftest link-test bridge-test shell-clocks shell-clocks-selftest \
 	shell-check-pins shell-check-pins-selftest top-ci top-backplane top-displaced top-bus-ci synth pack synth-images shell-same \
 	mutations mac-registers mac-registers-selftest hold-selftest shell-lock-selftest crossings-selftest fourstate \
 	fourstate-selftest tie-constant-d-selftest pair-flops-selftest fold-lone-controls-selftest cut-carry-outs-selftest netlist-equiv-selftest netlist-triplet netlist-triplet-selftest \
 	pull-far-cells-selftest local-constants-selftest pnr-repeat-selftest triplet-lockstep triplet-lockstep-selftest \
-	triplet-equiv triplet-equiv-selftest
+	triplet-equiv triplet-equiv-selftest faults-operators
 
 # Start the longest chains first: the clock-loss run and the planted faults
 # that run it again on their own builds, then synthesis and the other

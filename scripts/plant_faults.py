@@ -55,7 +55,7 @@ RTL_OPERATORS = [
 LPF_OPERATORS = [
     ("io-type-change", re.compile(r"IO_TYPE=(LVDS|LVCMOS33)"),
      {"IO_TYPE=LVDS": "IO_TYPE=LVCMOS25", "IO_TYPE=LVCMOS33": "IO_TYPE=LVCMOS25"}),
-    ("frequency-change", re.compile(r"FREQUENCY PORT \"\w+\" (\d+(?:\.\d+)?) MHz"), None),
+    ("frequency-change", re.compile(r"FREQUENCY PORT \"\w+\" (\d+(?:\.\d+)?) MHz", re.IGNORECASE), None),
     ("site-swap", re.compile(r"LOCATE COMP \"[^\"]+\" SITE \"(\w+)\""), None),
 ]
 
@@ -89,6 +89,12 @@ def candidates(path):
                     continue
                 found.append((number, text, name, match, mapping))
     return lines, found
+
+
+def missing_operators(path, found):
+    operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+    drawn = {name for _, _, name, _, _ in found}
+    return [name for name, _, _ in operators if name not in drawn]
 
 
 def mutate_token(name, match, mapping, pins):
@@ -131,8 +137,9 @@ def draw(args):
     next_id = 1 + max([int(r["id"]) for r in rows] or [0])
     for path in args.files or sorted(CHECKS):
         lines, found = candidates(path)
-        if not found:
-            sys.exit(f"faults: no candidate line in {path}")
+        missing = missing_operators(path, found)
+        if missing:
+            sys.exit(f"faults: no candidate in {path} for {', '.join(missing)}")
         pins = set(re.findall(r"SITE \"(\w+)\"", "\n".join(lines)))
         number, text, name, match, mapping = rng.choice(found)
         original, replacement = mutate_token(name, match, mapping, pins)
@@ -332,6 +339,23 @@ def summary(args):
     log(f"all {len(rows)} live planted faults caught")
 
 
+def check_operators(args):
+    failed = []
+    for path in args.files or sorted(CHECKS):
+        _, found = candidates(path)
+        counts = {}
+        for _, _, name, _, _ in found:
+            counts[name] = counts.get(name, 0) + 1
+        operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+        log(f"{path}: " + ", ".join(f"{name} {counts.get(name, 0)}" for name, _, _ in operators))
+        missing = missing_operators(path, found)
+        if missing:
+            failed.append(f"{path} ({', '.join(missing)})")
+    if failed:
+        sys.exit(f"faults: operators without a candidate: {'; '.join(failed)}")
+    log("every operator has a candidate in every file")
+
+
 def ids(args):
     rows = [r for r in read_table() if r["status"] == "live"]
     print(" ".join(r["id"] for r in rows if args.check is None or r["check"] == args.check))
@@ -356,8 +380,10 @@ def main():
     summary_parser.add_argument("--build", default="build/faults")
     ids_parser = sub.add_parser("ids")
     ids_parser.add_argument("--check")
+    operators_parser = sub.add_parser("operators")
+    operators_parser.add_argument("files", nargs="*")
     args = parser.parse_args()
-    {"draw": draw, "run": run, "summary": summary, "ids": ids}[args.command](args)
+    {"draw": draw, "run": run, "summary": summary, "ids": ids, "operators": check_operators}[args.command](args)
 
 
 if __name__ == "__main__":
