@@ -151,8 +151,9 @@ value outside its range is answered with status 0x02 and changes nothing.
        ``RESET_COUNT`` 0 to 6, ``BUS_ERRORS``
      - ``usb_clk``
      - none
-     - answered in the bridge cycle after the last request byte; any other
-       address up to 0x0000FF gives 0x02 the same way
+     - the response is formed at the second ``usb_clk`` edge after the edge
+       that takes the last request byte, and any other address up to
+       0x0000FF gives 0x02 the same way
    * - 0x000100 to 0x000111, 0x000140 to 0x00015F
      - ``ENGINE_STATUS``, ``D``, ``L``, ``LINK_MASK``, ``LINK_STATUS``,
        ``CRC_ERRORS`` 0 to 3, ``TAG_ERRORS`` 0 to 3, ``EYE_STEP``,
