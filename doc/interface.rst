@@ -208,10 +208,10 @@ value outside its range is answered with status 0x02 and changes nothing.
    * - 0x200000 to 0x201FFF
      - ``PLAY_MEMORY``
      - ``engine_clk``
-     - 5 (write), 8 to 10 (read)
-     - a write lands one edge before the answer; a read waits for slot 0;
-       words 12 to 15 of a crossing and 0x202000 to 0x2FFFFF give 0x02 at
-       edge 6
+     - 6 to 8 (write), 8 to 10 (read)
+     - a write waits for slot 1 and lands at the end of slot 2, one edge
+       before the answer; a read waits for slot 0; words 12 to 15 of a
+       crossing and 0x202000 to 0x2FFFFF give 0x02 at edge 6
    * - 0x000440 to 0x00047F
      - none
      - ``engine_clk``

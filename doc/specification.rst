@@ -1946,8 +1946,8 @@ the readout treats it like any other. The defaults give accepts at crossings
 
 Each block RAM of the memory reads the address of a played crossing at the
 edge that ends slot 0 and a read-back address at the edge that ends slot 1. A
-write waits for slot 1 and lands at the edge that ends slot 2, and is answered
-then, so no write meets a read whose word is used. A read-back takes its
+write waits for slot 1 and lands at the edge that ends slot 2, one edge before
+the engine shell answers it, so no write meets a read whose word is used. A read-back takes its
 word from the stub register behind the RAMs in the next slot 0, when the
 engine does not take the stubs, because a block RAM's output leaves it 4.3
 ns after the clock (nextpnr's figure), too late to cross the die through the
