@@ -208,7 +208,7 @@ value outside its range is answered with status 0x02 and changes nothing.
    * - 0x200000 to 0x201FFF
      - ``PLAY_MEMORY``
      - ``engine_clk``
-     - 6 to 8 (write), 8 to 10 (read)
+     - 6 to 8 (write), 9 to 11 (read)
      - a write waits for slot 1 and lands at the end of slot 2, one edge
        before the answer; a read waits for slot 0; words 12 to 15 of a
        crossing and 0x202000 to 0x2FFFFF give 0x02 at edge 6

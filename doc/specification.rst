@@ -1947,11 +1947,11 @@ the readout treats it like any other. The defaults give accepts at crossings
 Each block RAM of the memory reads the address of a played crossing at the
 edge that ends slot 0 and a read-back address at the edge that ends slot 1. A
 write waits for slot 1 and lands at the edge that ends slot 2, one edge before
-the engine shell answers it, so no write meets a read whose word is used. A read-back takes its
-word from the stub register behind the RAMs in the next slot 0, when the
-engine does not take the stubs, because a block RAM's output leaves it 4.3
-ns after the clock (nextpnr's figure), too late to cross the die through the
-word select in one cycle. The RAMs are built without
+the engine shell answers it, so no write meets a read whose word is used. A
+read-back takes its word from the stub register behind the RAMs in the next
+slot 0, when the engine does not take the stubs, because a block RAM's output
+leaves it 4.3 ns after the clock (nextpnr's figure), too late to cross the die
+through the word select in one cycle. The RAMs are built without
 logic for a read and a write of one address at one edge (``no_rw_check``):
 that logic and the unpacked array of output words that brought it in formed a
 path of eight LUTs from the slot count to the RAM outputs. A simulation
