@@ -79,8 +79,8 @@ The sync bit of crossing *n* is
 
 The sync bit therefore alternates from crossing to crossing, and around the
 orbit boundary three crossings in a row (3563, 0 and 1) have s = 1. A receiver
-takes crossing *n* as BX 0 when s(*n*) = s(*n* - 1) and s(*n* - 1) differs from
-s(*n* - 2). Word alignment and orbit alignment come from the same bit.
+takes crossing *n* as BX 0 when s(*n*) = s(*n* - 1) = 1 and s(*n* - 2) = 0.
+Word alignment and orbit alignment come from the same bit.
 
 Link frame
 ~~~~~~~~~~
