@@ -411,7 +411,9 @@ crossing or slot, the outcome is fixed by the RTL.
      - The registers that the register table lists as cleared by
        ``CONFIG_CLEAR`` return to their defaults or to zero at the sixth
        ``engine_clk`` edge after the bridge forms its answer, the network's
-       weights with the next gap between crossings. ``make bridge-usb``
+       weights with the next gap between crossings. A crossing in flight at
+       that edge can use the old priority list with the new pT codes.
+       ``make bridge-usb``
        measures the sixth edge at 24 phases of the engine clock. A late
        synchronizer sample makes it the seventh, and in ``osc_clk`` it is
        the sixth to the eighth edge, both read from the RTL. Tables in RAM are unchanged. A change of D
