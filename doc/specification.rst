@@ -2113,9 +2113,11 @@ candidates, and the event then carries flag [2].
    * - 0 to 7
      - header, the fields below from bit 63 down
    * - 8 to 55
-     - the 24 stubs of crossing *b*, stub 2\ *l* + *s* (layer *l*, stub *s*)
-       in bytes 8 + 2(2\ *l* + *s*) and 9 + 2(2\ *l* + *s*), most significant
-       byte first
+     - the 24 stubs of crossing *b* as the engine took them, stub 2\ *l* +
+       *s* (layer *l*, stub *s*) in bytes 8 + 2(2\ *l* + *s*) and 9 +
+       2(2\ *l* + *s*), most significant byte first; an absent stub of a good
+       link keeps its bits, and outside playback the six stubs of a link that
+       failed its check or was masked are zero words
    * - 56 to 67
      - candidates 0, 1 and 2 of crossing *b*, 4 bytes each, most significant
        byte first
