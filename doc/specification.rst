@@ -103,9 +103,8 @@ A link has eight lanes. The 104 frame bits of crossing *n* are
 The CRC is CRC-8 with the polynomial x^8 + x^2 + x + 1 (0x07), initial value
 0xFF, no reflection and no final XOR. It is computed most significant bit first
 over the 100-bit message ``{bx[3:0], data[95:0]}``, where ``bx`` is the
-crossing number that the frame belongs to. A frame whose CRC does not match its
-own crossing number is bad, so a link that delivers the wrong crossing is
-caught as well as a corrupted one.
+crossing number that the frame belongs to. A frame whose CRC does not match
+bits 3:0 of its own crossing number is bad.
 
 The output link uses the same lane format and frame. Its frame for the results
 of crossing *b* carries ``bx`` = *b* in its CRC and its sync bits, so the orbit
@@ -687,7 +686,7 @@ its last lane is word-locked, so the clock-loss monitor's wait for the links
      - 4,208 crossings (105 µs)
      - 11,336 crossings (283 µs)
 
-Each lane writes its word, its orbit-lock flag and ``bx[7:4]`` into entry
+Each lane writes its word, its orbit-lock flag and ``bx[11:4]`` into entry
 ``bx[3:0]`` of its link's buffer, one word-clock cycle after the word's sync
 and BX checks, so that the checks and the write decode have a cycle each. The
 buffer is distributed RAM written on the link word clock and read on the engine
@@ -704,12 +703,14 @@ Link check in the engine
 
 At BX *b* + D the engine reads entry *b* mod 16 of every lane. A link delivers
 crossing *b* only if every lane is orbit-locked, every lane's tag equals
-``b[7:4]``, the CRC of the frame matches *b* and the link is not masked. A link
-that fails delivers six absent stubs, so its three layers are empty. CRC
-errors and tag errors are counted per link.
+``b[11:4]``, the CRC of the frame matches *b* and the link is not masked. The
+tags and the CRC together compare the whole crossing number, so a link that
+delivers the wrong crossing fails as well as a corrupted one. A link that
+fails delivers six absent stubs, so its three layers are empty. CRC errors and
+tag errors are counted per link.
 
 A link is reported locked when all eight lanes are orbit-locked and the last 16
-crossings had a good CRC.
+crossings had good tags and a good CRC.
 
 A link is masked when its ``LINK_MASK`` bit is set or when the clock-loss
 monitor released the engine without it (see `Clock loss`_). A link masked by
@@ -3333,12 +3334,12 @@ after it takes it, and answers one cycle after the network does.
 Link ports
 ~~~~~~~~~~
 
-A lane entry in a link buffer is 18 bits, ``{orbit_lock, bx[7:4], word[12:0]}``,
-and lane *i* of a link is bits [18\ *i* +: 18] of the buffer read data. The
-read port is asynchronous and is registered by ``otf_link_check`` on
-``engine_clk``. An output buffer entry is 109 bits, ``{valid, bx[11:0],
-words[95:0]}``, written on ``engine_clk`` and read asynchronously on
-``out_word_clk``.
+A lane entry in a link buffer is 22 bits, ``{orbit_lock, bx[11:4],
+word[12:0]}``, and lane *i* of a link is bits [22\ *i* +: 22] of the buffer
+read data. The read port is asynchronous and is registered by
+``otf_link_check`` on ``engine_clk``. An output buffer entry is 109 bits,
+``{valid, bx[11:0], words[95:0]}``, written on ``engine_clk`` and read
+asynchronously on ``out_word_clk``.
 
 Engine unit ports
 ~~~~~~~~~~~~~~~~~
