@@ -707,7 +707,8 @@ crossing *b* only if every lane is orbit-locked, every lane's tag equals
 tags and the CRC together compare the whole crossing number, so a link that
 delivers the wrong crossing fails as well as a corrupted one. A link that
 fails delivers six absent stubs, so its three layers are empty. CRC errors and
-tag errors are counted per link.
+tag errors are counted per link. ``CRC_ERRORS`` counts only frames whose lanes
+are locked and whose tags are good.
 
 A link is reported locked when all eight lanes are orbit-locked and the last 16
 crossings had good tags and a good CRC.
