@@ -1500,7 +1500,10 @@ the engine is in reset.
    * - 0x000008 + *n*
      - ``RESET_COUNT`` *n*
      - R
-     - number of resets of domain *n* (bit order of ``RESET_CONTROL``), 16 bits
+     - rises of domain *n*'s reset (bit order of ``RESET_CONTROL``) from any
+       of its sources since configuration, 16 bits, wrapping. The reset held
+       from configuration is not counted, so every count reads 0 after
+       configuration.
    * - 0x000010
      - ``BUS_ERRORS``
      - R
