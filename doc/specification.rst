@@ -2167,10 +2167,12 @@ the drop.
 An engine reset, such as the one of a clock loss, keeps the accepts that wait
 in the queue and the accept whose event it cuts off, if their event numbers
 have been taken. After the release the builder writes their events first, in
-accept order, with the age and room tests above. An accept of crossing *b*
-arrives 500 crossings after *b*, so its window crossings were stored long
-before the reset, and the new run overwrites none of their entries before these
-events are written unless the engine aligns within a few crossings of its
+accept order, with the age and room tests above. A kept event is judged
+against the run in which its accept was queued, so its zero window crossings
+and flag [2] are those of that run. An accept of crossing *b* arrives 500
+crossings after *b*, so its window crossings were stored long before the
+reset, and the new run overwrites none of their entries before these events
+are written unless the engine aligns within a few crossings of its
 release, in which case the age test drops them.
 
 The event number of an accept is taken from the accept count at the eighth
