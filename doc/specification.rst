@@ -959,9 +959,14 @@ has five copies behind one first flop, for the engine, the playback, the
 output link's write side, the readout's engine side and the bus, so that no
 one reset net spans the die; all five leave reset on the same edge, and
 ``scripts/check_copies.py`` fails a netlist in which synthesis merged them.
-Configuration registers and
-tables have no reset. They are cleared only by device configuration or by the
-host's ``CONFIG_CLEAR`` command.
+
+Configuration registers and tables have no reset. Device configuration sets
+the registers to their defaults and the tables to zero, and ``CONFIG_CLEAR``
+returns the registers, but no table in RAM, to their defaults. The write
+strobes of the registers and tables, the accept and reset counters with their
+synchronizers, and every register copy of the bus start at a value set by
+configuration or are held by their domain's reset, so nothing is written or
+counted before the first host access or input.
 
 .. list-table::
    :header-rows: 1
@@ -1882,9 +1887,9 @@ Playback replaces the link data at the engine input with up to 512 stored
 crossings, so that the engine and the readout can run without links. The
 memory holds 12 words of 32 bits per crossing, word *w* carrying stub 2\ *w*
 in bits 15:0 and stub 2\ *w* + 1 in bits 31:16, where stub 2\ *l* + *s* is
-stub *s* of layer *l*. It is loaded over the bus and no reset clears it.
-``CONFIG_CLEAR`` returns the settings below to their defaults and leaves the
-memory as it is.
+stub *s* of layer *l*. It is zero after configuration and is loaded over the
+bus, and no reset clears it. ``CONFIG_CLEAR`` returns the settings below to
+their defaults and leaves the memory as it is.
 
 When ``PLAY_CONTROL`` [0] is set, playback starts at the next read of BX 0
 and from then on replaces every crossing of every orbit. The bit is sampled
