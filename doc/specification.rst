@@ -701,14 +701,15 @@ cycles after it, by which time every lane has written all 16 entries again.
 Link check in the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-At BX *b* + D the engine reads entry *b* mod 16 of every lane. A link delivers
-crossing *b* only if every lane is orbit-locked, every lane's tag equals
-``b[11:4]``, the CRC of the frame matches *b* and the link is not masked. The
-tags and the CRC together compare the whole crossing number, so a link that
-delivers the wrong crossing fails as well as a corrupted one. A link that
-fails delivers six absent stubs, so its three layers are empty. CRC errors and
-tag errors are counted per link. ``CRC_ERRORS`` counts only frames whose lanes
-are locked and whose tags are good.
+For crossing *b* the engine reads entry *b* mod 16 of every lane (see
+`Engine schedule`_). A link delivers crossing *b* only if every lane is
+orbit-locked, every lane's tag equals ``b[11:4]``, the CRC of the frame
+matches *b* and the link is not masked. The tags and the CRC together compare
+the whole crossing number, so a link that delivers the wrong crossing fails
+as well as a corrupted one. A link that fails delivers six absent stubs, so
+its three layers are empty. CRC errors and tag errors are counted per link.
+``CRC_ERRORS`` counts only frames whose lanes are locked and whose tags are
+good.
 
 A link is reported locked when all eight lanes are orbit-locked and the last 16
 crossings had good tags and a good CRC.
