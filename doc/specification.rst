@@ -1546,7 +1546,7 @@ the engine is in reset.
    * - 0x000108 + *i*
      - ``CRC_ERRORS`` *i*
      - R
-     - bad frames on link *i*, 16 bits, saturating
+     - CRC misses on link *i*, 16 bits, saturating
    * - 0x00010C + *i*
      - ``TAG_ERRORS`` *i*
      - R
