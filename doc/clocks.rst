@@ -351,11 +351,11 @@ reset and is served after the release.
      - configuration only
      - the monitor's state, timers, counters and loss record
 
-No reset clears configuration. The pattern RAMs, mean distances, priority
-list, network weights and tables, D, L and the readout settings keep their
-values until device configuration or the host's ``CONFIG_CLEAR``. The bridge
-and the monitor have only their power-up reset, so that no host command can
-stop the clocks.
+No reset clears configuration. The configuration registers and tables keep
+their values through every domain reset and clock loss, and the interface
+document ("Registers") lists what clears each of them. The bridge and the
+monitor have only their power-up reset, so that no host command can stop the
+clocks.
 
 The engine's register crossing also waits while any link or the output link
 is in reset, because it reads their lane status and L. It sees their release
@@ -366,8 +366,8 @@ A register access that arrives while its domain is in reset is held for up to
 release. If the reset lasts longer, or the domain clock is not running, the
 access ends with status 0x01 and never reaches the logic behind it. The
 interface document gives every case. What each domain does in the first cycle
-after its reset ends is given in the specification, "Resets", and
-``RESET_COUNT`` *n* counts the resets of each domain.
+after its reset ends is given in the specification, "Resets", and what
+``RESET_COUNT`` *n* counts in its "Register map".
 
 
 Checking the clocking
