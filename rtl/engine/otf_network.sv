@@ -332,8 +332,8 @@ module otf_network (
   // kind. These checks start once the reset has acted.
   always @(posedge clk)
     for (int g = 0; g < GROUPS; g++)
-      if (!rst && group_row[g] !== request_row || write_kind[g][1] !== request_second
-          || (g < ROWS && (read_neuron[g] !== request_row || read_second[g] !== request_second)))
+      if (!rst && (group_row[g] !== request_row || write_kind[g][1] !== request_second
+          || (g < ROWS && (read_neuron[g] !== request_row || read_second[g] !== request_second))))
         $error("otf_network: request copy %0d differs from the request", g);
 
   // The candidate copies are the candidate, cycle by cycle

@@ -284,6 +284,8 @@ module otf_event_builder (
   // so that the FIFO write side stays consistent with its read side and the
   // gap state and counters outlive a clock loss.
   initial begin
+    tap_valid        = 1'b0;
+    tap_write        = 1'b0;
     tap_index        = '0;
     accept_tag       = '0;
     number_taken     = '0;

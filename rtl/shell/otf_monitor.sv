@@ -256,6 +256,9 @@ module otf_monitor #(
     left_hold      = 1'b1;
     right_hold     = 1'b1;
     out_hold       = 1'b1;
+    loss_pending   = 1'b0;
+    loss_joined    = 1'b0;
+    record_ready   = 1'b0;
   end
 
   // Release the engine a few cycles after the record and mask are published,

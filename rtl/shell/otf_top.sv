@@ -403,6 +403,8 @@ module otf_top #(
     // Register the alignment for the monitor's synchronizer
     logic aligned;
 
+    initial aligned = 1'b0;
+
     always_ff @(posedge link_word_clk[i] or posedge link_rst[i]) begin
       if (link_rst[i]) aligned <= 1'b0;
       else aligned <= &(word_lock & orbit_lock);

@@ -412,6 +412,11 @@ module otf_usb_bridge (
   end
 
   // Pulse domain resets and configuration clear
+  initial begin
+    config_clear = 1'b0;
+    reset_bits   = '0;
+  end
+
   always_ff @(posedge usb_clk) begin
     config_clear <= 1'b0;
     if (rst) begin
