@@ -228,8 +228,8 @@ specification's "Lane word and sync bit" defines:
 * A lane is word-locked at the bit offset where the sync bit has followed the
   pattern for 32 words in a row. Four sync errors within 256 words drop the
   lock.
-* A word-locked lane takes the word after the sequence 0, 1, 1 of sync bits as
-  BX 0 and counts from there. A sync bit that disagrees with its BX drops the
+* A word-locked lane takes the word whose sync bit ends the sequence 0, 1, 1
+  as BX 0 and counts from there. A sync bit that disagrees with its BX drops the
   orbit lock. Idle frames carry no orbit marker, so the receiver never takes
   its BX from them.
 
