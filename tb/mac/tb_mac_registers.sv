@@ -112,6 +112,74 @@ module tb_mac_registers;
     end
   end
 
+  // Measure every MDC phase of a frame in clock cycles. The first low phase
+  // starts at the first bit, when the master starts to drive MDIO.
+  localparam real CLOCK_PERIOD = 8000.0;
+  logic    measuring = 1'b0;
+  realtime phase_start = 0.0;
+  int      low_cycles [$];
+  int      high_cycles [$];
+
+  function automatic int cycles_since(input realtime start);
+    return int'(($realtime - start) / CLOCK_PERIOD);
+  endfunction
+
+  always @(posedge mdio_oe)
+    if (measuring && low_cycles.size() == 0 && high_cycles.size() == 0)
+      phase_start = $realtime;
+
+  always @(posedge mdc)
+    if (measuring) begin
+      low_cycles.push_back(cycles_since(phase_start));
+      phase_start = $realtime;
+    end
+
+  always @(negedge mdc)
+    if (measuring) begin
+      high_cycles.push_back(cycles_since(phase_start));
+      phase_start = $realtime;
+    end
+
+  task automatic measure_mdc();
+    low_cycles.delete();
+    high_cycles.delete();
+    measuring = 1'b1;
+  endtask
+
+  // Require 25 cycles low and 25 high in every bit, and clause 22's 160 ns
+  // phases and 400 ns period
+  task automatic check_mdc(input string frame);
+    int shortest;
+    int longest;
+    measuring = 1'b0;
+    if (low_cycles.size() != 64 || high_cycles.size() != 64)
+      fail($sformatf("MDC of the %s frame had %0d low and %0d high phases, 64 of each expected", frame,
+                     low_cycles.size(), high_cycles.size()));
+    shortest = 1 << 30;
+    longest = 0;
+    foreach (low_cycles[position]) begin
+      if (low_cycles[position] != 25)
+        fail($sformatf("MDC low for %0d cycles in bit %0d of the %s frame, 25 expected", low_cycles[position],
+                       position, frame));
+      if (position < high_cycles.size()) begin
+        if (high_cycles[position] != 25)
+          fail($sformatf("MDC high for %0d cycles in bit %0d of the %s frame, 25 expected",
+                         high_cycles[position], position, frame));
+        if (low_cycles[position] * CLOCK_PERIOD < 160000.0 || high_cycles[position] * CLOCK_PERIOD < 160000.0
+            || (low_cycles[position] + high_cycles[position]) * CLOCK_PERIOD < 400000.0)
+          fail($sformatf("MDC bit %0d of the %s frame is %0.0f ns low and %0.0f ns high, under clause 22's 160 ns phases or 400 ns period",
+                         position, frame, low_cycles[position] * CLOCK_PERIOD / 1000.0,
+                         high_cycles[position] * CLOCK_PERIOD / 1000.0));
+      end
+    end
+    foreach (high_cycles[position]) begin
+      if (high_cycles[position] < shortest) shortest = high_cycles[position];
+      if (high_cycles[position] > longest) longest = high_cycles[position];
+    end
+    $display("tb_mac_registers: MDC of the %s frame: %0d bits, high for %0d to %0d cycles", frame,
+             high_cycles.size(), shortest, longest);
+  endtask
+
   // Clear the settings for one cycle, changed away from the clock edge
   task automatic pulse_clear;
     @(negedge clk);
@@ -181,20 +249,24 @@ module tb_mac_registers;
 
     // An MDIO write frame
     $display("tb_mac_registers: MDIO write");
+    measure_mdc();
     expect_write(MDIO_CONTROL, {1'b1, 4'd0, 1'b0, 5'd3, 5'd17, 16'hBEEF}, 1'b0);
     expect_read(MDIO_CONTROL, {5'd0, 1'b0, 5'd3, 5'd17, 16'hBEEF});
     expect_write(MDIO_CONTROL, {1'b1, 4'd0, 1'b0, 5'd3, 5'd17, 16'hBEEF}, 1'b1);
     wait_idle(200);
     if (seen != {32'hFFFF_FFFF, 2'b01, 2'b01, 5'd3, 5'd17, 2'b10, 16'hBEEF})
       fail($sformatf("MDIO write frame %h", seen));
+    check_mdc("write");
 
     // An MDIO read frame
     $display("tb_mac_registers: MDIO read");
+    measure_mdc();
     expect_write(MDIO_CONTROL, {1'b1, 4'd0, 1'b1, 5'd9, 5'd2, 16'd0}, 1'b0);
     wait_idle(200);
     if (seen[63:18] != {32'hFFFF_FFFF, 2'b01, 2'b10, 5'd9, 5'd2})
       fail($sformatf("MDIO read frame %h", seen));
     expect_read(MDIO_STATUS, {15'd0, 1'b0, phy_data});
+    check_mdc("read");
 
     // A PHY reset on request
     $display("tb_mac_registers: PHY reset");
