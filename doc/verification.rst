@@ -28,6 +28,12 @@ Structure
    * - ``tb/top/tb_bus.svh``
      - included in ``tb_top``
      - accesses to every unit of the engine register bus while a case runs
+   * - ``tb/top/tb_randstart.svh``
+     - included in ``tb_top``
+     - the state after configuration read back from a random start
+   * - ``tb/top/tb_randstart_probes.sv``
+     - bound into the design
+     - table-write watchers and the monitor probe of the random-start build
    * - ``tb/top/usb_fifo_model.sv``
      - ``usb_fifo_model``
      - synchronous 245 FIFO chip with its own drifting 60 MHz clock, random
@@ -59,8 +65,8 @@ Structure
 
 The design sources are the RTL under ``rtl/`` and the primitive models in
 ``sim/ecp5/``. Apart from the scenarios of `Clock loss, domain resets and
-playback`_, the testbench has no hierarchical reference into the design, so it
-runs unchanged on a netlist.
+playback`_ and `Random start`_, the testbench has no hierarchical reference
+into the design, so it runs unchanged on a netlist.
 
 Stimulus cases
 --------------
@@ -877,6 +883,49 @@ newest crossing read as 0, 2,448 and 2,310 crossings behind the crossing that
 ``ENGINE_STATUS`` gave.
 No candidate changed, so only the register checks caught it.
 
+Random start
+------------
+
+``make top-randstart`` checks that the device comes out of configuration
+with the state that the interface document gives, whatever the flip-flops
+and memory words without a stated start value hold. It runs its own build of
+each image, ``obj-prompt10-randstart`` and ``obj-displaced10-randstart``, made
+with ``--x-initial unique`` and the probes of ``tb_randstart_probes.sv``.
+Every run passes ``+verilator+rand+reset+2`` and ``+verilator+seed+N``, so
+each unset variable starts at a random value of the seed, on seeds 1 to 4
+(``RANDSTART_SEEDS``) of each image.
+
+The host stays silent and ``l1a`` low until the clock-loss monitor is in
+``RUN`` with the engine released and aligned for 16 crossings. The testbench
+then reads, and compares with their values after configuration:
+
+* ``RESET_COUNT`` 0 to 6, ``BUS_ERRORS`` and ``SCRATCH``, all 0,
+* ``ACCEPT_COUNT`` and the other readout counters at 0x000300 to 0x000305
+  and 0x000401 to 0x000407, ``FRAMES_SENT`` and ``PLAY_STATUS``, all 0,
+* D, L, ``LINK_MASK``, the eye-scan settings, the playback settings, the MAC
+  settings and ``MDIO_CONTROL``, at their defaults,
+* the 16 priority entries and the 64 pT codes,
+* in the displaced image every ``W1``, ``B1``, ``W2`` and ``B2``,
+* one mean of every triplet and layer and one word of every pattern RAM, at
+  addresses drawn from the seed, and 24 words of ``PLAY_MEMORY``.
+
+A read is only a sample of a table, so the build also watches every write
+port of the pattern RAMs and every table request that reaches a triplet, and
+any write before the host's first command fails the run. The accept counter,
+``EVENTS_WRITTEN``, ``PLAY_STATUS`` and the RGMII receiver must show no
+event after the reads and at the end of the run. Seed 1 of each image then
+loads its case (``two_muon_ghost`` or ``displaced_short``, behind 5 or 8
+lead orbits so that the case starts after the reads and the table load) and
+checks every frame as ``make top-short`` does. The other seeds end after the
+reads.
+
+Verilator stops at the first ``$error`` of the design, and ``$assertoff``
+does not reach the design's ``$error`` calls, which sit in plain
+``always`` blocks. Each run therefore raises the error limit and logs the
+time at which the engine was released, and the make target fails on any
+design assertion at or after that time. Assertions before it come from
+state that the resets have not yet reached and are only counted.
+
 Checks
 ------
 
@@ -1064,6 +1113,11 @@ Scenarios
      - `Engine register bus`_ in the prompt and the displaced image.
        ``make top-bus-ci``, which CI runs, starts both side by side once
        ``make top-displaced`` has passed.
+   * - ``make top-randstart``
+     - ``two_muon_ghost``, ``displaced_short``
+     - `Random start`_ on four seeds of each image;
+       ``make top-randstart-prompt`` and ``make top-randstart-displaced`` run
+       one image
    * - ``make top-bus-selftest``
      - bus case, displaced image
      - `Engine register bus`_ with ``+bus_selftest``, which must fail with
@@ -1657,8 +1711,10 @@ results are kept in ``runs/coverage.md``, ``runs/fourstate.md``,
      - both reports fail
    * - ``make mac-registers``
      - runs ``tb/mac/tb_mac_registers.sv``: every MAC register, refused
-       writes, an MDIO write and read against a PHY model, the PHY reset, a
-       reset in the middle of an MDIO frame and ``config_clear``
+       writes, an MDIO write and read against a PHY model with every MDC
+       phase timed (25 ``osc_clk`` cycles low and 25 high in each of the 64
+       bits, and clause 22's 160 ns phases and 400 ns period), the PHY
+       reset, a reset in the middle of an MDIO frame and ``config_clear``
      - the PASS line
    * - ``make mac-registers-selftest``
      - the same with the MDIO read and write opcodes swapped in a copy of

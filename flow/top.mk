@@ -2,7 +2,7 @@
 
 TOP_DIR      := $(BUILD)/top
 TOP_TB       := tb/top/usb_fifo_model.sv tb/top/out_link_receiver.sv tb/top/rgmii_receiver.sv tb/top/tb_top.sv
-TOP_INCLUDES := tb/top/tb_recovery.svh tb/top/tb_backplane.svh tb/top/tb_bus.svh
+TOP_INCLUDES := tb/top/tb_recovery.svh tb/top/tb_backplane.svh tb/top/tb_bus.svh tb/top/tb_randstart.svh
 TOP_DUT      ?= $(RTL) $(sort $(wildcard sim/ecp5/*.v))
 TOP_OBJ      := $(TOP_DIR)/obj-$(VARIANT)
 TOP_SIM      := $(TOP_OBJ)/tb_top
@@ -33,7 +33,11 @@ endef
 # every run that needs it: obj-prompt10, obj-displaced10, and obj-prompt10-wait
 # with LINK_WAIT 40,000 for the runs that check the link wait after a loss.
 top_parameters = -GIMAGE=$(call variant_value,$(1)) -GTRIPLETS=$(call variant_triplets,$(1)) \
-	$(if $(filter %-wait,$(1)),-GLINK_WAIT=40000)
+	$(if $(filter %-wait,$(1)),-GLINK_WAIT=40000) $(if $(filter %-randstart,$(1)),--x-initial unique)
+
+# The random-start builds, obj-<name>-randstart, also bind the probes of
+# tb/top/tb_randstart_probes.sv into the design
+top_probes = $(if $(filter %-randstart,$(1)),tb/top/tb_randstart_probes.sv)
 
 # Split every generated function above 1,000 statements. The design's
 # nonblocking update is otherwise one function of 13,000 lines, which g++ -Os
@@ -53,12 +57,12 @@ $(TOP_DIR)/obj-%/tb_top: FORCE
 	@mkdir -p $(dir $@)
 	@stamp=$(dir $@)sources.sha; \
 	{ verilator --version; echo $(TOP_VERILATOR_BASE) $(call top_parameters,$*) $(TOP_VERILATOR_FLAGS) $(TOP_MAKE_FLAGS); \
-		sha256sum $(TOP_DUT) $(TOP_TB) $(TOP_INCLUDES); } > $$stamp.new; \
+		sha256sum $(TOP_DUT) $(TOP_TB) $(TOP_INCLUDES) $(call top_probes,$*); } > $$stamp.new; \
 	if [ -x $@ ] && cmp -s $$stamp.new $$stamp; then rm $$stamp.new; echo "top: $* is up to date"; exit 0; fi; \
 	rm -f $$stamp; \
 	echo "top: verilating $*"; \
 	verilator $(TOP_VERILATOR_BASE) $(call top_parameters,$*) -Mdir $(dir $@) -o tb_top $(TOP_VERILATOR_FLAGS) \
-		$(TOP_DUT) $(TOP_TB) > $(dir $@)verilator.log 2>&1 \
+		$(TOP_DUT) $(TOP_TB) $(call top_probes,$*) > $(dir $@)verilator.log 2>&1 \
 		|| { tail -40 $(dir $@)verilator.log; exit 1; }
 	+@if [ -f $(dir $@)sources.sha.new ]; then echo "top: compiling $*"; \
 		$(MAKE) --no-print-directory -C $(dir $@) -f Vtb_top.mk $(TOP_MAKE_FLAGS) >> $(dir $@)verilator.log 2>&1 \

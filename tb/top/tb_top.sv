@@ -79,6 +79,7 @@ module tb_top;
   int          crossing_index;
   int          check_until;
   int          frames_until = 1 << 30;
+  logic        frames_required = 1'b1;
   int unsigned errors;
   int unsigned checked;
   int unsigned alternatives_used;
@@ -97,6 +98,7 @@ module tb_top;
   logic        out_reset_hit;
   int unsigned out_reset_losses;
   int          host_done_index;
+  int          check_from;
   real         reset_lag;
   int          data_start = -1;
   real         data_first_time;
@@ -121,6 +123,7 @@ module tb_top;
   // four-state run does not need it
 `ifndef __ICARUS__
   `include "tb_bus.svh"
+  `include "tb_randstart.svh"
 `endif
 
   // Count a failure, and show every one when the expectations are shifted on purpose
@@ -1010,6 +1013,14 @@ module tb_top;
     // Wait for every clock and domain, as the host software does
     if (!$value$plusargs("ready_limit=%d", ready_limit))
       ready_limit = 4000;
+
+`ifndef __ICARUS__
+    // Keep the host silent until the engine has aligned, then read back the configuration
+    if (scenario == "randstart") begin
+      randstart_scenario(ready_limit);
+      ready_limit += crossing_index;
+    end
+`endif
     status = 32'h0;
     while (crossing_index < ready_limit && (status[5:0] != 6'h00 || status[13:8] != 6'h3f)) begin
       wait_crossings(4);
@@ -1032,8 +1043,13 @@ module tb_top;
     host_read(ENGINE_STATUS, engine_status, ok);
     $display("top: after the table load LINK_STATUS %h, ENGINE_STATUS %h", status, engine_status);
 
-    // Start checking at the first crossing with first_check_bx after the table load
-    for (int index = host_done_index; index < lead_crossings + crossings && first_check_index > index; index++)
+    // Start checking at the first crossing with first_check_bx after the table
+    // load. The random-start runs load their tables orbits ahead of the case,
+    // whose checks and injected errors then start with the case itself.
+    check_from = host_done_index;
+    if (scenario == "randstart" && lead_crossings > host_done_index)
+      check_from = lead_crossings;
+    for (int index = check_from; index < lead_crossings + crossings && first_check_index > index; index++)
       if (bx_of(index) == first_check_bx)
         first_check_index = index;
     if (first_check_index >= lead_crossings + crossings) begin
@@ -1056,7 +1072,7 @@ module tb_top;
       accept_end = (accept_mode == "overload") ? total : lead_crossings + crossings + ACCEPT_DELAY;
     accept_start = first_check_index + ACCEPT_DELAY + 2;
     foreach (injected_index[entry])
-      for (int index = host_done_index; index < lead_crossings + crossings; index++)
+      for (int index = check_from; index < lead_crossings + crossings; index++)
         if (bx_of(index) == injected_index[entry]) begin
           injected_index[entry] = index;
           break;
@@ -1156,8 +1172,13 @@ module tb_top;
       read_readout_counters();
     end
 
+`ifndef __ICARUS__
+    if (scenario == "randstart")
+      randstart_finish();
+`endif
+
     // Compare the CRC error counters
-    if (scenario == "short") begin
+    if (scenario == "short" || scenario == "randstart") begin
       read_crc_counters(1'b1, ok);
       for (int link = 0; link < 4; link++)
         injected[link] = 0;
@@ -1244,7 +1265,7 @@ module tb_top;
         end
       if (missing > 5)
         fail($sformatf("%0d output frames missing in all", missing));
-      if (checked == 0)
+      if (checked == 0 && frames_required)
         fail("no frame was checked");
       if ($test$plusargs("require_two") && multiple == 0)
         fail("no checked frame had two or more candidates");

@@ -22,3 +22,45 @@ On commit 6f2c7df the last high phase of both frames is one cycle short:
 A copy of `otf_mdio.sv` outside the tree that lowers MDC one edge after the
 close of bit 63 passed the testbench, with 25 cycles in every phase, so the
 measurement itself holds no error of a cycle.
+
+## Random start
+
+`make top-randstart` starts every flip-flop and memory word without a
+stated start value at random, on seeds 1 to 4 of each image, and reads the
+state that configuration gives once the engine has aligned with the host
+silent and `l1a` low (verification guide, "Random start"). On commit 6f2c7df
+every one of the eight runs fails, for several causes on each seed:
+
+| Run | Reads that differ | Table writes before the first command | Readout frames | Design assertions after the release |
+| --- | --- | --- | --- | --- |
+| prompt, seed 1 | 67 of 385 | 64 | 0 | 0 |
+| prompt, seed 2 | 83 of 385 | 65 | 123 | 0 |
+| prompt, seed 3 | 67 of 385 | 62 | 0 | 0 |
+| prompt, seed 4 | 66 of 385 | 56 | 0 | 0 |
+| displaced, seed 1 | 105 of 492 | 64 | 0 | 0 |
+| displaced, seed 2 | 100 of 492 | 65 | 174 | 72,816 |
+| displaced, seed 3 | 90 of 492 | 62 | 0 | 63,532 |
+| displaced, seed 4 | 92 of 492 | 56 | 0 | 70,240 |
+
+Some of the lines:
+
+    top: ERROR tb_top.dut.engine_shell.engine.g_triplet[0].u_triplet.g_layer[0].u_ram.table_watch wrote 077d9 at 1f8 before the host sent a command (8375000)
+    top: ERROR RESET_COUNT 2 (00000a) reads 00000001 after power-up, configuration gives 00000000
+    top: ERROR ACCEPT_COUNT (000300) reads 00000001 after power-up, configuration gives 00000000
+    top: ERROR PLAY_CONTROL (000420) reads 00000003 after power-up, configuration gives 00000000
+    top: ERROR PRIORITY 1 (000201) reads 0000001a after power-up, configuration gives 00000011
+    top: ERROR PT_CODE 0 (000240) reads 000000fa after power-up, configuration gives 00000000
+    [73750000] %Error: otf_network.sv:310: Assertion failed in tb_top.dut.engine_shell.engine.g_displaced.u_network.unnamedblk9: otf_network: request copy 0 differs from the request
+    top-randstart: 62772 design assertions before 73750000 ps, 72816 after
+
+The same builds started from zeros (`+verilator+rand+reset+0`) read every
+value as expected except `RESET_COUNT` 0 to 5, which count the reset held
+from configuration, and seed 1's case passed its frame checks (254 frames
+in the prompt image). So every other difference above comes from the start
+state.
+
+Each run of the reads takes about 13,000 crossings in the prompt image and
+16,500 in the displaced one. The reads stop at one mean per triplet and
+layer and one word per pattern RAM, because a read of every mean would add
+about 17,000 crossings a seed. The write watchers cover the rest of the
+tables.
