@@ -367,7 +367,7 @@ CI_CHECKS := lint lint-images model-test unit unit-selftest link-test bridge-tes
 	mutations mac-registers mac-registers-selftest hold-selftest shell-lock-selftest crossings-selftest fourstate \
 	fourstate-selftest tie-constant-d-selftest pair-flops-selftest fold-lone-controls-selftest cut-carry-outs-selftest netlist-equiv-selftest netlist-triplet netlist-triplet-selftest \
 	pull-far-cells-selftest local-constants-selftest pnr-repeat-selftest triplet-lockstep triplet-lockstep-selftest \
-	triplet-equiv triplet-equiv-selftest faults-operators top-randstart
+	triplet-equiv triplet-equiv-selftest faults-operators top-randstart top-marker
 
 # Start the longest chains first: the clock-loss run and the planted faults
 # that run it again on their own builds, then synthesis and the other

@@ -926,6 +926,27 @@ time at which the engine was released, and the make target fails on any
 design assertion at or after that time. Assertions before it come from
 state that the resets have not yet reached and are only counted.
 
+Backplane marker moved
+----------------------
+
+``make top-marker`` moves the backplane orbit marker while the links keep
+their own orbit, and requires every link to fail the link check for every
+crossing from then on. It runs the short case behind four lead orbits in
+the prompt image. Once the tables are loaded and the links are locked, the
+marker moves 1024 crossings early (``top-marker-early1024``) or 492 late
+(``top-marker-late492``). The first leaves the crossings of the case 1024
+numbers off the engine's, and the second puts them where the two numberings
+differ by 3072 across the orbit wrap, so bits 7:0 of the crossing number
+agree in both.
+
+Once the engine has realigned (``ENGINE_STATUS`` [15:8] one higher),
+``LINK_STATUS`` must read 0, every link's ``TAG_ERRORS`` must count every
+crossing between two readings, and ``CRC_ERRORS`` must not move. Every
+output frame after the move must carry zero candidates. The output receiver
+finds its orbit again at the second moved marker, so the frames from an
+orbit and 200 crossings after the move must all arrive, and the case's
+crossings with candidates must fall among them.
+
 Checks
 ------
 
@@ -1118,6 +1139,9 @@ Scenarios
      - `Random start`_ on four seeds of each image;
        ``make top-randstart-prompt`` and ``make top-randstart-displaced`` run
        one image
+   * - ``make top-marker``
+     - ``short``
+     - `Backplane marker moved`_, 1024 crossings early and 492 late
    * - ``make top-bus-selftest``
      - bus case, displaced image
      - `Engine register bus`_ with ``+bus_selftest``, which must fail with

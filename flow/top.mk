@@ -465,6 +465,28 @@ top-backplane: top-backplane-runs top-backplane-selftest
 	$(PYTHON) tb/top/compare_latency.py $(addprefix $(TOP_DIR)/backplane-,$(addsuffix .log,$(TOP_BACKPLANE_RUNS)))
 	@echo "top-backplane: passed"
 
+# Backplane marker moved against the links
+#
+# Once the short case's tables are loaded, the orbit marker moves 1024
+# crossings early, or 492 late, which puts the crossings of the case where
+# the two numberings differ by 3072 across the orbit wrap, while the links
+# keep their own orbit. From the realignment on, every link must fail every
+# crossing as a tag error and the output must carry no candidates. Four
+# orbits of lead-in put the move after the table load and the case's data
+# an orbit after it, when the output receiver has locked again.
+TOP_MARKER_RUNS     := early1024 late492
+TOP_MARKER_early1024 := +marker_shift=-1024
+TOP_MARKER_late492   := +marker_shift=492
+
+.PHONY: top-marker
+
+top-marker-%: TOP_LEAD := 4
+top-marker-%: $(TOP_SIM)
+	$(call recovery_run,marker-$*,$(TOP_SIM),$(TOP_CASES)/short,+scenario=marker $(TOP_MARKER_$*))
+
+top-marker: $(addprefix top-marker-,$(TOP_MARKER_RUNS))
+	@echo "top-marker: passed"
+
 # Engine register bus: read-back, rewrites and refused accesses in every unit
 # while the case runs, in both images on their ordinary builds
 TOP_BUS_CASE := $(TOP_DIR)/cases/bus-$(VARIANT)

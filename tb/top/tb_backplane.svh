@@ -8,6 +8,18 @@
   int          backplane_resets = 2;
   int          backplane_accepts = 6;
 
+  localparam logic [23:0] TAG_ERRORS = 24'h00010C;
+
+  // Backplane crossing that carries the orbit marker, 0 unless it is moved
+  int          marker_bx = 0;
+  logic        marker_moved = 1'b0;
+  real         marker_moved_time;
+  real         marker_steady_time;
+  int unsigned moved_frames = 0;
+  int unsigned steady_frames = 0;
+  int unsigned moved_broken = 0;
+  int unsigned moved_candidates = 0;
+
   // Alignment checks
   logic        backplane_checks = 1'b0;
   int unsigned slot_checks = 0;
@@ -182,7 +194,151 @@
     check_until = crossing_index;
   endtask
 
+  // Count a frame that left after the marker moved. The links keep their own
+  // numbering, so the engine must find every crossing wrong and send no candidates.
+  task automatic moved_frame(input int bx, input logic [95:0] data, input logic [7:0] crc);
+    moved_frames++;
+    if ($realtime >= marker_steady_time)
+      steady_frames++;
+    if (data == 96'b0)
+      return;
+    if (crc != crc8(bx[3:0], data)) begin
+      moved_broken++;
+      if (moved_broken <= 5)
+        fail($sformatf("output frame for BX %0d after the marker moved fails its CRC", bx));
+      return;
+    end
+    moved_candidates++;
+    if (moved_candidates <= 5)
+      fail($sformatf("output frame for BX %0d after the marker moved carries candidates %08h %08h %08h", bx,
+                     data[31:0], data[63:32], data[95:64]));
+  endtask
+
+`ifndef __ICARUS__
+  // Read the tag and CRC error counters of every link, with the crossings
+  // before and after each read
+  task automatic read_link_errors(output logic [15:0] tags [4], output logic [15:0] crcs [4], output int opened [4],
+                                  output int closed [4]);
+    logic [31:0] value;
+    logic        ok;
+    for (int link = 0; link < 4; link++) begin
+      opened[link] = crossing_index;
+      host_read(TAG_ERRORS + 24'(link), value, ok);
+      tags[link] = value[15:0];
+      host_read(CRC_ERRORS + 24'(link), value, ok);
+      crcs[link] = value[15:0];
+      closed[link] = crossing_index;
+    end
+  endtask
+
+  // Move the backplane orbit marker by +marker_shift crossings, later for a
+  // positive shift, with the links locked, and expect every link to fail
+  // its check from then on
+  task automatic marker_shift_scenario();
+    logic        ok;
+    int          shift;
+    int          moved_index;
+    int          steady_index;
+    int          end_index;
+    int          case_candidates;
+    logic [31:0] link_status;
+    logic [31:0] engine_before;
+    logic [31:0] engine_after;
+    logic [15:0] tags_start [4];
+    logic [15:0] crcs_start [4];
+    logic [15:0] tags_end [4];
+    logic [15:0] crcs_end [4];
+    int          start_opened [4];
+    int          start_closed [4];
+    int          end_opened [4];
+    int          end_closed [4];
+    int          least;
+    int          most;
+    if (!$value$plusargs("marker_shift=%d", shift) || shift <= -ORBIT || shift >= ORBIT || shift == 0) begin
+      fail("the marker scenario needs +marker_shift=N, 0 < |N| < 3564");
+      return;
+    end
+
+    // Links locked and the engine aligned on the backplane marker
+    host_read(LINK_STATUS, link_status, ok);
+    host_read(ENGINE_STATUS, engine_before, ok);
+    if (link_status[3:0] != 4'hf || !engine_before[0])
+      fail($sformatf("LINK_STATUS %h and ENGINE_STATUS %h before the move, every link locked and the engine aligned expected",
+                     link_status, engine_before));
+
+    // Move the marker right after it has passed, so that the orbit under way
+    // has none at BX 0
+    while (bx_of(crossing_index) != 1)
+      @(posedge bx_clk);
+    marker_bx = (shift + ORBIT) % ORBIT;
+    moved_index = crossing_index - 1 + marker_bx;
+    marker_moved_time = crossing_start(moved_index);
+    marker_moved = 1'b1;
+    check_until = moved_index - 64;
+    $display("top: backplane marker moved by %0d crossings, from now on at link BX %0d, first at crossing %0d",
+             shift, marker_bx, moved_index);
+
+    // The output receiver finds its orbit again at the second moved marker
+    // on the output link, so the frames are counted from an orbit after the move
+    steady_index = moved_index + ORBIT + 200;
+    marker_steady_time = crossing_start(steady_index);
+    end_index = lead_crossings + crossings + l_value + 40;
+    case_candidates = 0;
+    for (int index = steady_index; index < lead_crossings + crossings; index++)
+      if (expected_of(index, 0) != 32'h0)
+        case_candidates++;
+    $display("top: %0d crossings of the case with candidates fall between crossing %0d and the end of the case",
+             case_candidates, steady_index);
+    if (case_candidates == 0)
+      fail("no crossing of the case with candidates comes after the output receiver has locked again");
+
+    // Let the engine realign on the moved marker, then count the misses of
+    // every link over the rest of the case
+    while (crossing_index < moved_index + 300)
+      @(posedge bx_clk);
+    host_read(ENGINE_STATUS, engine_after, ok);
+    host_read(LINK_STATUS, link_status, ok);
+    $display("top: after the move ENGINE_STATUS %h, LINK_STATUS %h", engine_after, link_status);
+    if (engine_after[15:8] != engine_before[15:8] + 8'd1 || !engine_after[0])
+      fail($sformatf("ENGINE_STATUS went from %h to %h, one realignment on the moved marker expected", engine_before,
+                     engine_after));
+    if (link_status[3:0] != 4'h0)
+      fail($sformatf("LINK_STATUS %h with every link a crossing number off the engine's", link_status));
+    read_link_errors(tags_start, crcs_start, start_opened, start_closed);
+    while (crossing_index < end_index)
+      @(posedge bx_clk);
+    read_link_errors(tags_end, crcs_end, end_opened, end_closed);
+    host_read(LINK_STATUS, link_status, ok);
+    if (link_status[3:0] != 4'h0)
+      fail($sformatf("LINK_STATUS %h at the end, with every link a crossing number off the engine's", link_status));
+
+    // Every crossing read between the snapshots is a tag error of every link
+    for (int link = 0; link < 4; link++) begin
+      least = end_opened[link] - start_closed[link] - 1;
+      most = end_closed[link] - start_opened[link] + 1;
+      $display("top: link %0d TAG_ERRORS went from %0d to %0d, CRC_ERRORS from %0d to %0d, in %0d to %0d crossings",
+               link, tags_start[link], tags_end[link], crcs_start[link], crcs_end[link], least, most);
+      if (int'(tags_end[link] - tags_start[link]) < least || int'(tags_end[link] - tags_start[link]) > most)
+        fail($sformatf("link %0d counted %0d tag errors in %0d to %0d crossings off the engine's numbering", link,
+                       tags_end[link] - tags_start[link], least, most));
+      if (crcs_end[link] != crcs_start[link])
+        fail($sformatf("link %0d counted %0d CRC errors in crossings that fail their tags", link,
+                       crcs_end[link] - crcs_start[link]));
+    end
+
+    // Once the receiver has locked again, every crossing must give an empty frame
+    if (steady_frames + 50 < end_index - steady_index)
+      fail($sformatf("only %0d output frames from crossing %0d to %0d", steady_frames, steady_index, crossing_index));
+    $display("top: marker shift %0d: %0d frames after the move, %0d after crossing %0d, %0d with candidates, %0d broken",
+             shift, moved_frames, steady_frames, steady_index, moved_candidates, moved_broken);
+  endtask
+`endif
+
   task automatic backplane_scenarios();
     if (scenario == "backplane")
       backplane_scenario();
+`ifndef __ICARUS__
+    if (scenario == "marker")
+      marker_shift_scenario();
+`endif
   endtask

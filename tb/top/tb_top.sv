@@ -511,7 +511,7 @@ module tb_top;
       backplane_seed = (backplane_seed * 1103515245 + 12345) & 32'h7fffffff;
       delay = 2000 + (backplane_seed >> 8) % 3001;
       #(delay);
-      orbit = (bx_of(crossing_index) == 0);
+      orbit = (bx_of(crossing_index) == marker_bx);
     end
   end
 
@@ -800,6 +800,12 @@ module tb_top;
     // Leave the frames after a configuration clear unchecked
     if (index >= frames_until)
       return;
+
+    // Frames after a move of the backplane marker must be empty
+    if (marker_moved && frame_time >= marker_moved_time) begin
+      moved_frame(bx, data, crc);
+      return;
+    end
 
     // Sort out idle and broken frames
     if (crc != crc8(bx[3:0], data)) begin

@@ -97,13 +97,13 @@ runs the top-level scenarios against the reference model in both images:
 the readout at the trigger-rule limit, in the densest burst of the rules and
 beyond them, clock loss and recovery aimed at every engine-release slot and
 output phase, a link held down, every domain reset alone, playback, the orbit
-wrap, the backplane capture at engine clock insertions of 0 to 8 ns, and a
-start from random flip-flop and memory contents on four seeds of each image.
-It
-also runs the four-state run in Icarus, the pin check, the self-tests of the
-flow's checks and netlist rewrites, synthesis and packing of all four
-images, the check that both images hold the same shell cells and nets by
-name, and the planted-fault table. Each check that cannot run fails.
+wrap, the backplane capture at engine clock insertions of 0 to 8 ns, the
+backplane marker moved against the links, and a start from random flip-flop
+and memory contents on four seeds of each image. It also runs the
+four-state run in Icarus, the pin check, the self-tests of the flow's checks
+and netlist rewrites, synthesis and packing of all four images, the check
+that both images hold the same shell cells and nets by name, and the
+planted-fault table. Each check that cannot run fails.
 
 Full-size runs are make targets outside CI:
 

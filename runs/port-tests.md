@@ -64,3 +64,34 @@ Each run of the reads takes about 13,000 crossings in the prompt image and
 layer and one word per pattern RAM, because a read of every mean would add
 about 17,000 crossings a seed. The write watchers cover the rest of the
 tables.
+
+## Backplane marker moved
+
+`make top-marker` moves the backplane orbit marker with the links locked
+and requires every link to fail every crossing from the realignment on
+(verification guide, "Backplane marker moved"). On commit 6f2c7df both runs
+fail. A move of 1024 crossings early leaves bits 7:0 of the crossing number
+equal on most of the orbit, and a move of 492 late does the same where the
+numberings differ by 3072 across the wrap, so the short case's muons pass the
+link check and leave under the wrong crossing number:
+
+    top: backplane marker moved by -1024 crossings, from now on at link BX 2540, first at crossing 14373
+    top: ERROR output frame for BX 1040 after the marker moved carries candidates 2b21cb00 00000000 00000000
+    top: ERROR LINK_STATUS 0000000f at the end, with every link a crossing number off the engine's
+    top: ERROR link 0 counted 1701 tag errors in 4505 to 4618 crossings off the engine's numbering
+    top: marker shift -1024: 1558 frames after the move, 1375 after crossing 18137, 165 with candidates, 0 broken
+
+    top: backplane marker moved by 492 crossings, from now on at link BX 492, first at crossing 12325
+    top: ERROR output frame for BX 3088 after the marker moved carries candidates 2b21cb00 00000000 00000000
+    top: ERROR link 0 counted 5801 tag errors in 6561 to 6651 crossings off the engine's numbering
+    top: ERROR link 2 counted 2 CRC errors in crossings that fail their tags
+    top: marker shift 492: 3579 frames after the move, 3396 after crossing 16089, 165 with candidates, 0 broken
+
+A first version moved the marker 1024 crossings late. The case's muons at
+link BX 16 to 215 then fell where the numberings differ by 2540, which the
+old check already caught, so no candidate came out and only `LINK_STATUS`
+and the tag counts failed. It also expected frames right after the move,
+but the output receiver finds its orbit only at the second moved marker,
+and only 8 frames arrived in 3,075 crossings. The runs now move the marker
+so that the case's crossings pass the old check, and count frames from an
+orbit after the move.
