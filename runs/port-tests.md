@@ -1,7 +1,9 @@
 # Tests of the configuration state, the MDIO clock and the link crossing check
 
 These tests were written against the documents and run first on the RTL of
-commit 6f2c7df, on which each of them must fail.
+commit 6f2c7df, on which each of them must fail, and then on the main line
+at commit e888fad, which carries the changes to the start-up state, the MDIO
+clock and the link check.
 
 ## MDC phases
 
@@ -95,3 +97,41 @@ but the output receiver finds its orbit only at the second moved marker,
 and only 8 frames arrived in 3,075 crossings. The runs now move the marker
 so that the case's crossings pass the old check, and count frames from an
 orbit after the move.
+
+## Runs on commit e888fad
+
+Every test passes on the main line at commit e888fad with the tests on
+top. CPU times are Verilator's own figures for each run, beside the other
+runs of the same make.
+
+| Target | Commit 6f2c7df | Commit e888fad | CPU |
+| --- | --- | --- | --- |
+| `make mac-registers` | FAIL, bit 63 high for 24 cycles in both frames | PASS, every phase 25 cycles | under 1 s |
+| `make top-randstart-prompt`, seeds 1 to 4 | FAIL on every seed | PASS, 385 reads and 0 mismatches each | 45, 25, 32 and 29 s |
+| `make top-randstart-displaced`, seeds 1 to 4 | FAIL on every seed | PASS, 492 reads and 0 mismatches each | 85 (lead of 8 orbits), 34, 33 and 37 s |
+| `make top-marker-early1024` | FAIL, 165 frames with candidates | PASS | 42 s |
+| `make top-marker-late492` | FAIL, 165 frames with candidates | PASS | 44 s |
+
+    tb_mac_registers: MDC of the write frame: 64 bits, high for 25 to 25 cycles
+    tb_mac_registers: MDC of the read frame: 64 bits, high for 25 to 25 cycles
+    tb_mac_registers: PASS
+
+    top: random start: 492 reads, 0 mismatches, 0 table writes before the first command, 0 readout frames
+    top-randstart: 0 design assertions before 73750000 ps, 0 after
+    top-randstart: displaced-1 passed in 85 s
+
+    top: after the move ENGINE_STATUS 012f0101, LINK_STATUS 00000000
+    top: link 0 TAG_ERRORS went from 3915 to 8469, CRC_ERRORS from 0 to 0, in 4505 to 4618 crossings
+    top: marker shift -1024: 1558 frames after the move, 1375 after crossing 18137, 0 with candidates, 0 broken
+
+Seeds 5 to 10 of both images and marker moves of 256 crossings late and
+2048 early passed as well. The two random-start builds take about 4.5
+minutes of CPU each, and the displaced runs of `make top-randstart` about
+3.2 minutes together, the prompt runs about 2.2.
+
+Not checked: the reads cover one mean of each triplet and layer and one
+word of each pattern RAM, and the write watchers stand in for the rest. The
+monitor registers, `LINK_STATUS`, `CRC_ERRORS` and `TAG_ERRORS` depend on the
+start-up timing and are not compared after the random start. A read of them
+on five random seeds and from zeros gave the same monitor and builder status
+on every seed, and counts that differed only with the time of the read.
