@@ -332,3 +332,17 @@ route. Both images matched the model:
 The DP16KD cell model gives port A's NORMAL write mode, in which a write
 leaves the array latch holding its last read, as the pattern RAMs are set in
 the bitstream and now also in the RTL's own model.
+
+`make netlist` ran on commit 4804a9f, which holds the start-up, MDIO and
+link-check changes, from an empty build folder beside place and route and
+the long runs. Both images matched the model:
+
+| Image | Flip-flops | Folded single control sets | Frames checked | Latency | In all |
+| --- | --- | --- | --- | --- | --- |
+| prompt | 53,193 | 337 | 355 | 574.053 ns in every frame | 1,163 s |
+| displaced | 57,088 | 339 | 346 | 574.053 ns in every frame | 1,365 s |
+
+The flip-flop counts rose by 252 and 251 against commit da35882, and two
+more single control sets were folded in each image. The
+constant-data rewrite fed 20 flip-flops of each image from their clock
+enable, as before.
