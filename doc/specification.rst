@@ -1509,7 +1509,8 @@ the engine is in reset.
      - rises of domain *n*'s reset (bit order of ``RESET_CONTROL``) from any
        of its sources since configuration, 16 bits, wrapping. The reset held
        from configuration is not counted, so every count reads 0 after
-       configuration.
+       configuration. The count samples the reset on ``usb_clk``, so a
+       reset shorter than one ``usb_clk`` period can be missed.
    * - 0x000010
      - ``BUS_ERRORS``
      - R
