@@ -5,14 +5,18 @@
 # of LUTs, carry cells and flip-flops of unnamed nets, so a name of the old
 # lock can belong to other logic in the new netlist. Only flip-flops keyed by
 # the register bit they drive, and RAM, I/O and clock cells, which keep the
-# names of the source, are taken by key. A LUT or carry cell that feeds a flip-flop
-# through DI goes to the LUT position beside that flip-flop's old place; any
-# other LUT is left free. The seed is loaded for one run, and the lock is then
+# names of the source, are taken by key. A LUT or carry cell that feeds a
+# flip-flop through DI goes to the LUT position beside that flip-flop's old
+# place. Given the synthesized netlists of both designs, any other LUT goes to
+# the place of the old LUT that shares most of the flip-flops around it (at
+# least half of both sets together), and the rest are left free. The seed is loaded for one run, and the lock is then
 # written from that run.
 
 import argparse
+import json
 import re
 import sys
+from collections import Counter
 
 from shell_lock import keys, read_lock, read_netlist, shell_cells
 
@@ -24,10 +28,78 @@ def param(cell, name):
     return str(int(value, 2)) if re.fullmatch(r"[01]{2,}", value) else value
 
 
+def signatures(path):
+    # Give each LUT of a synthesized netlist the set of flip-flops around it:
+    # the register bits on its inputs and the register bits whose data,
+    # enable or reset it drives. A flip-flop is named by the first public name
+    # of its output net, so that the sets of two netlists can be compared.
+    with open(path) as handle:
+        design = json.load(handle)
+    module = next(module for module in design["modules"].values()
+                  if module.get("attributes", {}).get("top") not in (None, "0" * 32))
+    cells = module["cells"]
+    names = {}
+    for name, net in sorted(module["netnames"].items()):
+        if net.get("hide_name"):
+            continue
+        for bit in net["bits"]:
+            if isinstance(bit, int):
+                names.setdefault(bit, name)
+    register, loads = {}, {}
+    for name, cell in cells.items():
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        bits = cell["connections"].get("Q", [])
+        if bits and isinstance(bits[0], int) and bits[0] in names:
+            register[bits[0]] = names[bits[0]]
+            for port in ("DI", "M", "CE", "LSR"):
+                for bit in cell["connections"].get(port, []):
+                    if isinstance(bit, int):
+                        loads.setdefault(bit, set()).add(names[bits[0]])
+    found = {}
+    for name, cell in cells.items():
+        if cell["type"] != "LUT4":
+            continue
+        members = set()
+        for port in "ABCD":
+            for bit in cell["connections"].get(port, []):
+                if bit in register:
+                    members.add(("in", register[bit]))
+        for bit in cell["connections"].get("Z", []):
+            members |= {("out", key) for key in loads.get(bit, ())}
+        if members:
+            found[name] = frozenset(members)
+    return found
+
+
+def best_matches(old_found, new_found, least):
+    # Pair each new LUT with the old LUT that shares the largest part of its
+    # flip-flops (Jaccard index), best pairs first, each old LUT once
+    index = {}
+    for name, members in old_found.items():
+        for member in members:
+            index.setdefault(member, []).append(name)
+    pairs = []
+    for name, members in new_found.items():
+        shared = Counter(old for member in members for old in index.get(member, ()))
+        for old, count in shared.items():
+            score = count / len(members | old_found[old])
+            if score >= least:
+                pairs.append((-score, name, old))
+    taken, matched = set(), {}
+    for _, name, old in sorted(pairs):
+        if name not in matched and old not in taken:
+            matched[name] = old
+            taken.add(old)
+    return matched
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lock", required=True, help="the older lock")
     parser.add_argument("--netlist", required=True, help="a routed netlist of the changed design")
+    parser.add_argument("--old-netlist", help="the synthesized netlist of the older lock's design")
+    parser.add_argument("--new-netlist", help="the synthesized netlist of the changed design")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -43,7 +115,7 @@ def main():
                 driver[bits[0]] = name
 
     # Take flip-flops, RAM, I/O and clock cells by key
-    seed, counts = {}, {"flip-flop": 0, "by name": 0, "beside its flip-flop": 0, "free": 0}
+    seed, counts = {}, {"flip-flop": 0, "by name": 0, "beside its flip-flop": 0, "by its flip-flops": 0, "free": 0}
     for name, (kind, _, unit) in shell.items():
         if name.startswith("$"):
             continue
@@ -73,6 +145,19 @@ def main():
         used.add(lut_bel)
         seed[source] = (key[source], shell[source][0], lut_bel, shell[source][2])
         counts["beside its flip-flop"] += 1
+    # Put each other LUT where the old LUT that shares most of its flip-flops was
+    if args.old_netlist and args.new_netlist:
+        old_found = {name: members for name, members in signatures(args.old_netlist).items()
+                     if name in old and old[name][0] == "TRELLIS_COMB"}
+        new_found = {name: members for name, members in signatures(args.new_netlist).items()
+                     if name in shell and name not in seed}
+        for name, source in sorted(best_matches(old_found, new_found, 0.5).items()):
+            entry = old.get(source)
+            if name in seed or name not in shell or not entry or entry[0] != shell[name][0] or entry[1] in used:
+                continue
+            used.add(entry[1])
+            seed[name] = (key[name], shell[name][0], entry[1], shell[name][2])
+            counts["by its flip-flops"] += 1
     counts["free"] = len(shell) - len(seed)
 
     with open(args.out, "w") as handle:
