@@ -252,3 +252,16 @@ and passed in about 31 minutes. All RTL: 2,750 of 2,832 lines (97.1 %),
 8,752 of 9,457 branches, the same lines as on commit 7e25c44. The set of
 testbenches is that of the table above; the burst scenario and the triplet
 lockstep testbench that later commits add to CI are not in it.
+
+## Commit 4804a9f (start-up state, MDIO clock and link check)
+
+`make coverage` ran on commit 4804a9f, which adds configuration values to
+the start-up state, lowers MDC one edge later after the last bit and widens
+the lane tag to `bx[11:4]`, from an empty build folder beside the long runs
+and place and route, and passed in 37 minutes. All RTL: 2,797 of 2,879
+lines (97.2 %), 8,884 of 9,588 branches. The new `initial` statements add
+47 lines, and 82 lines stay unreached, as many as on commit 7e25c44 (network
+191 of 218, event builder 366 of 391, engine 182 of 189). The set of
+testbenches is that of the table above: the random-start
+and moved-marker scenarios, the burst scenario and the triplet lockstep
+testbench run in CI but not under coverage.
