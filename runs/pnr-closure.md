@@ -1704,3 +1704,84 @@ eleven triplets, placed around the lock for the first time, routed slowly:
 after about 3,400 s each seed still had about 139,000 of its 253,600 arcs
 to route, and the runs were stopped at the end of the session, so no
 routed figure exists for it.
+
+## A new shell lock for the start-up, MDIO and link-check changes
+
+Commits 0ff2d13 to 4804a9f give the start-up state its configuration
+values, lower MDC one edge later after the last bit of an MDIO frame and
+widen the lane tag to `bx[11:4]`. They change shell logic, and ABC maps the
+whole shell again, so most LUT and carry-cell names of candidate 8 now name
+other logic or are gone. Every run below used the synthesized netlists of
+commit 4804a9f, whose RTL is that of the main line since, with the flow of
+release 1.0 and `--timing-allow-fail`.
+
+### Candidate 9: candidate 8 loaded by name
+
+Loading candidate 8 as it is bound 16,051 cells and left 7,341 absent and
+3,962 clusters free. The restore script then stopped every run after
+placement: `shell-lock-restore: 855 locked cells not put back, 25 displaced
+cells without a slot`. Run without the restore script:
+
+| Image, seed | `engine_clk` | `osc_clk` | Router (s) |
+| --- | --- | --- | --- |
+| displaced 1 | 126.33 | 125.13 | 1,375 |
+| displaced 2 | 116.24 FAIL | 124.33 FAIL | 1,432 |
+| displaced 3 | 97.63 FAIL | 128.29 | 1,448 |
+| prompt 1 | 111.76 FAIL | 124.53 FAIL | 770 |
+| prompt 2 | 110.02 FAIL | 124.64 FAIL | 829 |
+
+Displaced seed 1 met every clock, with `monitor.pll_steady` at 0.01 ns:
+
+    Net monitor.pll_pulse[2] (121,47) -> (93,13)
+    Net monitor.pll_reset_TRELLIS_FF_Q_DI[1] (93,13) -> (92,37)
+    Net monitor.pll_reset_TRELLIS_FF_Q_DI_LUT4_D_Z (92,37) -> (120,48)
+
+The LUT at (93,13) serves PLL 2 in the new netlist, but its name was that of
+a LUT beside PLL 0 in candidate 8, and the loader put it there. Its shell,
+written as candidate 9 on a trial branch (commit 28455c9), went through
+`make release` from a clean clone (release run AL): prompt seeds 1 to 4 reached `engine_clk`
+117.00, 111.76, 125.63 and 114.97 MHz and `osc_clk` 127.15, 125.13, 122.03
+and 124.53 MHz, with the triplets' `best` late by up to 0.33 ns and
+`monitor.pll_steady` by up to 0.19 ns. No prompt seed met every clock, and
+the displaced seeds were stopped while routing.
+
+### Candidates 10 and 11: a seed made from candidate 8
+
+`scripts/seed_lock.py` (commit 3a16bb8) takes from candidate 8 only the
+flip-flops keyed by register bit and the RAM, I/O and clock cells, and puts
+each LUT or carry cell on a flip-flop's DI beside that flip-flop's old place
+(candidate 10: 19,430 cells bound). Given both synthesized netlists, commit
+cee6fef also
+puts each other LUT at the place of the old LUT that shares most of the
+flip-flops on its inputs and outputs (candidate 11: 23,572 cells bound).
+Both ran on displaced seeds 1 to 3 without the restore script.
+
+| Seed | Candidate 10 `engine_clk` | Candidate 10 `osc_clk` | Candidate 11 placer estimates |
+| --- | --- | --- | --- |
+| 1 | 120.00 FAIL | 115.69 FAIL | `engine_clk` 49.80, word clocks 45.81 to 54.11, `osc_clk` 72.72 |
+| 2 | 109.95 FAIL | 117.95 FAIL | `engine_clk` 48.45 |
+| 3 | 121.46 | 114.40 FAIL | `engine_clk` 49.04 |
+
+Around candidate 10 the readout reader missed `osc_clk` on every seed
+(`queue_filled` -0.48 to -0.74 ns, `queue_word` -0.31 to -0.53 ns): the
+reader's LUTs were free and its flip-flops held. The estimates of candidate
+11 were far below those of any other placement, on every clock of the
+shell, so its LUTs sat at the places of other logic; its runs were stopped
+while routing.
+
+### Candidate 12: the shell placed without a lock
+
+Displaced seeds 1 to 4 of commit 4804a9f, placed with no lock:
+
+| Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Router (s) | Late or near `osc_clk` endpoints |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1 | 128.70 | 120.93 FAIL | 184.30 | 200.68 | 186.29 | 100.48 | 1,527 | reader `queue_filled` -0.27, `flush_behind` -0.12 |
+| 2 | 121.49 | 124.64 FAIL | 186.88 | 183.96 | 177.71 | 104.20 | 1,536 | reader `flush_behind` -0.02 |
+| 3 | 120.60 | 129.67 | 164.66 | 191.09 | 173.55 | 98.40 | 1,496 | reader `queue_filled` +0.29 |
+| 4 | 126.26 | 119.80 FAIL | 182.58 | 203.25 | 165.43 | 96.94 | 1,468 | reader `queue_word` -0.35, `queue_filled` -0.14 |
+
+The late path runs from the MAC's `word_byte` (X38) through the reader's
+pop and queue count to `queue_filled` (X82), seven LUTs and 6.61 ns of
+routing on seed 1. Seed 3 met every clock, with 0.29 ns on that path, and
+its shell is candidate 12, written with `make shell-lock IMAGE=displaced
+SEED=3`.
