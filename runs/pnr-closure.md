@@ -1785,3 +1785,28 @@ pop and queue count to `queue_filled` (X82), seven LUTs and 6.61 ns of
 routing on seed 1. Seed 3 met every clock, with 0.29 ns on that path, and
 its shell is candidate 12, written with `make shell-lock IMAGE=displaced
 SEED=3`.
+
+### Release run AM, candidate 12
+
+Candidate 12 was committed on a trial branch (commit 2524a67) and `make
+release` ran from a clean clone of it. The lock loader bound all 32,720
+locked cells on every seed. Prompt seeds 1 and 3 were stopped while routing,
+once seeds 2 and 4 had failed, and their rows give the placer's estimates.
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | stopped (estimate 76.22) | - | - | - | - | - | - | - | - |
+| prompt | 2 (committed) | 105.98 FAIL | 129.72 | 158.35 | 190.33 | 177.43 | 100.44 | - | 669 | fail |
+| prompt | 3 | stopped (estimate 68.46) | - | - | - | - | - | - | - | - |
+| prompt | 4 | 100.70 FAIL | 122.46 FAIL | 151.58 | 190.99 | 173.34 | 99.80 | - | 693 | fail |
+| displaced | 1 | 116.46 FAIL | 123.84 FAIL | 159.29 | 188.96 | 174.22 | 101.26 | - | 1,251 | fail |
+| displaced | 2 (committed) | 122.00 | 124.50 FAIL | 157.95 | 190.33 | 177.21 | 102.79 | - | 1,319 | fail |
+| displaced | 3 | 111.15 FAIL | 125.68 | 164.64 | 191.39 | 165.62 | 100.18 | - | 1,555 | fail |
+| displaced | 4 | 120.24 | 127.02 | 157.98 | 188.54 | 178.25 | 97.14 | 0.317 | 1,466 | pass |
+
+The prompt triplets' `best` was late by 0.82 ns (seed 2) and 1.31 ns (seed
+4), where around candidate 8 every prompt seed met with 128 MHz or more: the
+shell of a displaced run placed without a lock takes room that the prompt
+image's ten triplets need. The reader's `queue_filled` path missed `osc_clk`
+on three seeds, and the link check's `parity_tags`, whose tag compare is
+now eight bits wide, was 0.14 ns late on prompt seed 4.
