@@ -1810,3 +1810,24 @@ shell of a displaced run placed without a lock takes room that the prompt
 image's ten triplets need. The reader's `queue_filled` path missed `osc_clk`
 on three seeds, and the link check's `parity_tags`, whose tag compare is
 now eight bits wide, was 0.14 ns late on prompt seed 4.
+
+### Candidate 13: the shell placed without a lock, regions on
+
+Candidate 6 (release run AC) held both ten-triplet images with the shell's
+logic regions on, and only the eleven-triplet trial missed around it.
+Displaced seeds 1 to 4 of commit 4804a9f were placed with no lock and
+`LOGIC_REGIONS=1`. Every seed met every clock, and `osc_clk` gained 10 to
+25 MHz over the free placement of candidate 12:
+
+| Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Router (s) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| 1 | 127.80 | 140.19 | 182.85 | 162.68 | 208.68 | 110.73 | 1,561 |
+| 2 | 125.74 | 133.44 | 193.27 | 170.42 | 184.40 | 98.79 | 1,747 |
+| 3 | 127.94 | 146.56 | 187.93 | 168.49 | 174.37 | 101.86 | 1,742 |
+| 4 | 129.30 | 135.37 | 191.61 | 169.98 | 186.74 | 103.97 | 1,503 |
+
+`scripts/pnr_endpoints.py` listed no endpoint within 0.2 ns of its clock on
+any seed. The shell of
+seed 3, with the most `osc_clk` margin, is candidate 13, written with `make
+shell-lock IMAGE=displaced SEED=3` and committed on a trial branch (commit
+8659f6b).
