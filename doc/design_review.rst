@@ -188,16 +188,15 @@ Second review
        placement may not leave room for the displaced image or an eleventh
        triplet.
      - high
-     - The shell's placement is committed only after a trial displaced image
-       with eleven triplets and the full network has closed around it. The
-       committed lock (candidate 8) was taken from an eleven-triplet run
-       without a lock, placed beside eleven triplets by construction; the
-       shell's logic regions stay a switch, off by default.
-     - Release run AH (``runs/pnr-closure.md``): around the committed lock
-       all four prompt seeds and displaced seeds 2 and 3 meet every clock,
-       and the eleven-triplet image meets every clock on seed 1 of three;
-       the lock check finds every locked cell at its BEL. The other two
-       eleven-triplet seeds miss ``engine_clk`` by 0.2 to 0.8 ns.
+     - The shell's placement is committed only after both images have
+       passed ``make release`` around it. The committed lock (candidate 13)
+       was taken from a displaced run without a lock and with the shell's
+       logic regions on, which keep the shell compact; the regions stay a
+       switch, off by default, for the images placed around the lock.
+     - Release run AN (``runs/pnr-closure.md``). No image with eleven
+       triplets has been placed around candidate 13; around the lock of
+       release 1.0 (candidate 8, release run AH) the eleven-triplet image met
+       every clock on one seed of three.
 
 Found during the design
 -----------------------

@@ -214,7 +214,8 @@ need the switch. Such a lock (candidate 6, from displaced seed 1 of run AA)
 held both ten-triplet images in release run AC, but the compact shell fills
 rows 0 to 39, the rows of the network's DSP rows: network cells ended among
 the triplets, and no eleven-triplet seed met ``engine_clk`` around it
-(``runs/pnr-closure.md``, runs AB and AC).
+(``runs/pnr-closure.md``, runs AB and AC). The committed lock (candidate 13)
+is such a lock.
 
 Why the units sit where they do
 -------------------------------
@@ -313,13 +314,10 @@ The shell (links, output link, readout, MAC, bridge, monitor, playback and
 the engine shell) is placed once, and both images must close around the same
 placement. The lock is the file ``constraints/shell_lock.txt``, written from a
 routed netlist by ``scripts/shell_lock.py``. The committed lock is candidate
-8: the shell of seed 1 of the displaced image with eleven triplets of commit
-ece29bc, placed without a lock and with the regions off. A shell placed
-beside eleven triplets leaves each image's triplets and network the room
-they need; a compact shell (candidate 6) filled the network's DSP rows.
-Around candidate 8 both ten-triplet images passed ``make release`` (all four
-prompt seeds, displaced seeds 2 and 3) and the eleven-triplet image met every
-clock on one seed of three (``runs/pnr-closure.md``, release run AH). Set
+13: the shell of seed 3 of the displaced image of commit 4804a9f, placed
+without a lock and with the logic regions on. Around it both images passed
+``make release`` (``runs/pnr-closure.md``, release run AN). No image with
+eleven triplets has been placed around it. Set
 ``SHELL_LOCK`` to a missing file to place the shell freely; ``make pnr`` then
 says so in its output.
 
@@ -330,13 +328,12 @@ You write a lock from a finished run of an image with
 
 .. code-block:: sh
 
-   make shell-lock IMAGE=displaced TRIPLETS=11 SEED=n
+   make shell-lock IMAGE=displaced SEED=n
 
-which reads ``build/pnr/displaced11/seed<n>/routed.json`` and writes
-``constraints/shell_lock.txt``. Candidate 8 came from such a run of commit
-ece29bc, which had no lock, with ``PNR_EXTRA=--timing-allow-fail``. With the
-lock committed, place the source run with ``SHELL_LOCK`` set to a missing
-file. Every cell outside
+which reads ``build/pnr/displaced10/seed<n>/routed.json`` and writes
+``constraints/shell_lock.txt``. Candidate 13 came from such a run, made with
+``SHELL_LOCK`` set to a missing file, ``LOGIC_REGIONS=1`` and
+``PNR_EXTRA=--timing-allow-fail``. Every cell outside
 ``engine_shell.engine`` is a shell cell. The lock has one line per cell with
 its key, type, BEL and unit, separated by tabs. A flip-flop is keyed by the
 register bit that it drives (``@net``), because yosys numbers the flip-flops of
@@ -519,20 +516,15 @@ Choosing and regenerating a lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A candidate is the shell placement of a routed run whose shell paths all
-meet. You place a trial displaced image with eleven triplets and both
-ten-triplet images with the candidate, and you commit it only when all three
-meet every clock around it (the trial on at least one seed). A candidate
-that fails is recorded in ``runs/`` and the next one is tried. Write the lock
-again, and repeat the trials, whenever the shell RTL or the floorplan
-changes, because the check fails on a locked cell that has moved or is
-absent. The shells of ten-triplet runs (candidates 1 to 6) did not hold all
-three images; the shell of an eleven-triplet run did (candidate 8).
+meet. You commit it on a trial branch, run ``make release`` from a clean
+clone of that branch, and commit it to the main line only when the release
+passes. A candidate that fails is recorded in ``runs/`` and the next one is
+tried. Write the lock again whenever the shell RTL or the floorplan changes,
+because the check fails on a locked cell that has moved or is absent.
 
-You write a candidate from a routed run with
-
-    make shell-lock IMAGE=displaced TRIPLETS=11 SEED=1
-
-which writes ``constraints/shell_lock.txt`` from that seed's routed netlist.
+Place the new shell without a lock. A change of shell logic makes ABC map
+the whole shell again, so most LUT names of the old lock then belong to
+other logic, and the old lock cannot be carried over.
 
 The shell is synthesized once, with the engine as a black box, and joined to
 the engine of each image, so every shell cell and net has the same name in
@@ -540,10 +532,15 @@ every image, which ``make shell-same`` checks in CI. The packer's pairing of
 flip-flops and LUTs is fixed in the netlist (see "Using a lock"), so a lock
 written from one image binds every shell cell of the other.
 
-Eight candidates have been tried; candidate 8 is committed. The prompt
+Thirteen candidates have been tried; candidate 13 is committed. The prompt
 image's shell placement (candidate 1) left the displaced placer unable to
 converge; candidates 2 to 5 did not hold both ten-triplet images; candidate 6
 held both ten-triplet images but no eleven-triplet seed met around it;
 candidate 7, the first taken from an eleven-triplet run, missed on a
-playback path that was then fixed in the shell RTL. The records of these
-runs are in ``runs/pnr-closure.md``.
+playback path that was then fixed in the shell RTL. Candidate 8, the shell
+of an eleven-triplet run, held both images of release 1.0 (commit 43bae95).
+Candidates 9 to 11 carried it over to the changed shell of commit 4804a9f,
+by name and with the seeds of ``scripts/seed_lock.py``, and missed
+``osc_clk``. Candidate 12, placed freely beside the displaced engine, left
+no prompt seed meeting ``engine_clk``. The records of these runs are in
+``runs/pnr-closure.md``.
