@@ -232,3 +232,21 @@ relocks 7,135 crossings after its reset there (the scan ends just after one
 orbit marker and waits for the next). In a copy of commit 8fba118 with these
 files and `+tail=8000 +relock_limit=8000` added to that case, `make top-ci`
 passed.
+
+## Commit 4804a9f: the crossing tag widened to bx[11:4]
+
+Each lane now writes `bx[11:4]` into its buffer entry, which grows from 18
+to 22 bits, and the link check compares eight tag bits per lane. `make
+link-ooc` ran on commit 4804a9f and met every clock:
+
+| Harness | Clock | Target (MHz) | Result (MHz) |
+| --- | --- | --- | --- |
+| receiver | `word_clk` | 187 | 218.96 |
+| receiver | `engine_clk` (buffer read) | 187 | 348.31 |
+| transmitter | `engine_clk` | 187 | 221.58 |
+| transmitter | `out_word_clk` | 187 | 229.67 |
+| link check | `clk` | 160 | 222.12 |
+
+In the full device the link check's `parity_tags`, which now ends the
+eight-bit compares of eight lanes, was 0.14 ns late on one prompt seed around
+lock candidate 12 (`runs/pnr-closure.md`).
