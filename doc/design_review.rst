@@ -188,15 +188,18 @@ Second review
        placement may not leave room for the displaced image or an eleventh
        triplet.
      - high
-     - The shell's placement is committed only after both images have
-       passed ``make release`` around it. The committed lock (candidate 13)
-       was taken from a displaced run without a lock and with the shell's
-       logic regions on, which keep the shell compact; the regions stay a
-       switch, off by default, for the images placed around the lock.
-     - Release run AN (``runs/pnr-closure.md``). No image with eleven
+     - The shell's placement is committed after both images have passed
+       ``make release`` around it. The committed lock (candidate 13) was
+       taken from a displaced run without a lock and with the shell's logic
+       regions on, which keep the shell compact; the regions stay a switch,
+       off by default, for the images placed around the lock.
+     - Open. In release run AN (``runs/pnr-closure.md``) every shell clock
+       met on every seed around candidate 13, but no prompt seed met
+       ``engine_clk``, with the triplets' ``best`` late. No image with eleven
        triplets has been placed around candidate 13; around the lock of
-       release 1.0 (candidate 8, release run AH) the eleven-triplet image met
-       every clock on one seed of three.
+       release 1.0 (candidate 8, release run AH) both ten-triplet images
+       closed and the eleven-triplet image met every clock on one seed of
+       three.
 
 Found during the design
 -----------------------

@@ -215,7 +215,7 @@ held both ten-triplet images in release run AC, but the compact shell fills
 rows 0 to 39, the rows of the network's DSP rows: network cells ended among
 the triplets, and no eleven-triplet seed met ``engine_clk`` around it
 (``runs/pnr-closure.md``, runs AB and AC). The committed lock (candidate 13)
-is such a lock.
+is such a lock, and around it no prompt seed met ``engine_clk``.
 
 Why the units sit where they do
 -------------------------------
@@ -315,9 +315,11 @@ the engine shell) is placed once, and both images must close around the same
 placement. The lock is the file ``constraints/shell_lock.txt``, written from a
 routed netlist by ``scripts/shell_lock.py``. The committed lock is candidate
 13: the shell of seed 3 of the displaced image of commit 4804a9f, placed
-without a lock and with the logic regions on. Around it both images passed
-``make release`` (``runs/pnr-closure.md``, release run AN). No image with
-eleven triplets has been placed around it. Set
+without a lock and with the logic regions on. Around it every shell clock
+met on all eight seeds of release run AN, and displaced seed 2 met every
+clock, but no prompt seed met ``engine_clk``: the triplets' ``best`` was
+late (``runs/pnr-closure.md``, release run AN). No image with eleven
+triplets has been placed around it. Set
 ``SHELL_LOCK`` to a missing file to place the shell freely; ``make pnr`` then
 says so in its output.
 
@@ -517,9 +519,11 @@ Choosing and regenerating a lock
 
 A candidate is the shell placement of a routed run whose shell paths all
 meet. You commit it on a trial branch, run ``make release`` from a clean
-clone of that branch, and commit it to the main line only when the release
+clone of that branch, and commit it to the main line when the release
 passes. A candidate that fails is recorded in ``runs/`` and the next one is
-tried. Write the lock again whenever the shell RTL or the floorplan changes,
+tried. Candidate 13 is committed although its release failed on the prompt
+image, because the lock of release 1.0 no longer matches the shell and
+candidate 13 is the only one around which every shell clock meets. Write the lock again whenever the shell RTL or the floorplan changes,
 because the check fails on a locked cell that has moved or is absent.
 
 Place the new shell without a lock. A change of shell logic makes ABC map
@@ -542,5 +546,6 @@ of an eleven-triplet run, held both images of release 1.0 (commit 43bae95).
 Candidates 9 to 11 carried it over to the changed shell of commit 4804a9f,
 by name and with the seeds of ``scripts/seed_lock.py``, and missed
 ``osc_clk``. Candidate 12, placed freely beside the displaced engine, left
-no prompt seed meeting ``engine_clk``. The records of these runs are in
+no prompt seed meeting ``engine_clk``, and so did candidate 13, whose shell
+met every clock on every seed. The records of these runs are in
 ``runs/pnr-closure.md``.

@@ -121,33 +121,34 @@ Full-size runs are make targets outside CI:
 | `make engine-ooc`, `make network-ooc`, `make link-ooc`, `make bridge-ooc`, `make readout-ooc`, `make mac-ooc`, `make shell-monitor-ooc` | out-of-context timing of the units |
 | `make clocktest` | place and route of the clock structure alone |
 
-## Release 1.0
+## State of the main line
 
-Release 1.0 is commit 43bae95 of the main line: the prompt and displaced
-images with ten triplets, built around the committed shell lock. `make
-release` from a clean clone of that commit (release run AJ) passed: all
-four prompt seeds and displaced seeds 2 (committed) and 3 met every clock,
-hold and every check, and both bitstreams packed. Displaced seeds 1 and 4
-missed `engine_clk`. The long runs, coverage and the netlist smoke test ran on
-the RTL of commit da35882, which the release commit carries unchanged, and
-the equivalence check of the netlist rewrites on commit bdca1a9, whose
-synthesized netlists are those of the release, byte for byte.
-Every figure below names the run record or commit it comes from; records are
-in `runs/`.
+Release 1.0 is commit 43bae95 (release run AJ). The main line since adds the
+start-up state's configuration values, a whole last MDC high phase in every
+MDIO frame and a link check that compares the whole crossing number, and
+with them a new shell lock (candidate 13, commit 75d5c6c), because the
+changed shell no longer matched the lock of release 1.0. `make release`
+from a clean clone of the lock's trial commit 8659f6b (release run AN),
+whose RTL, flow and lock are those of the main line, did not pass: every
+shell clock met on every seed, but no prompt seed met `engine_clk`. So
+there is no release after 1.0 yet. The long runs, coverage, the netlist
+smoke test and the four-state run ran on commit 4804a9f, whose RTL is that
+of the main line. Figures of release 1.0 say so. Every figure below names
+the run record or commit it comes from; records are in `runs/`.
 
 ### Met
 
 | Item | Figure | Source |
 | --- | --- | --- |
-| Timing closure of the prompt image | all four seeds meet every clock and pass every check of `make pnr` (hold, crossings, crossing sites, register copies, far cells, multiplier constants, shell lock): `engine_clk` 129.02, 128.01 (committed seed 2), 129.15 and 129.85 MHz at 120 MHz, `osc_clk` 126.89 MHz or more at 125 MHz, word clocks 167.64 MHz or more at 140.02 MHz, `usb_clk` 101.87 MHz or more at 60 MHz; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, release run AJ, commit 43bae95 |
-| Timing closure of the displaced image | seeds 2 (committed) and 3 meet every clock and pass every check: `engine_clk` 121.05 and 123.56 MHz, `osc_clk` 130.53 MHz or more, word clocks 161.81 MHz or more, `usb_clk` 104.32 MHz or more; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, release run AJ, commit 43bae95 |
-| One shell placement for both images | lock candidate 8 (32,433 shell cells and 592 carry feed-in cells) is committed, and every locked cell is at its BEL on all eight seeds | `constraints/shell_lock.txt` (commit 74e18eb), `runs/pnr-closure.md`, release run AJ |
-| Every seed routed | the prompt seeds in 975 to 1,155 s and the displaced seeds in 1,635 to 1,785 s, against the 7,200 s time-out | `runs/pnr-closure.md`, release run AJ |
-| Bitstreams | the committed seed 2 of each image packs | `make release`, release run AJ |
-| Repeatable build | synthesis gives both netlists byte for byte in every clean build (sha256 c9c0b4fc... prompt, 08188b45... displaced); a second `make release` from a new clean clone of commit 43bae95 (release run AK) gave every one of the eight configurations of run AJ byte for byte; displaced seed 2 gives the same checksums after packing, placement and routing and the same configuration in both runs of `make pnr-repeat` as well | `runs/pnr-closure.md`, "Repeatable routing" and release runs AJ and AK; `make pnr-repeat`, `make pnr-repeat-selftest` (CI) |
-| Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every passing seed; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md` |
-| Hold on every routed run | worst hold 0.263 ns or more on every passing seed of release run AJ, computed from nextpnr's SDF; the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
-| External timing budgets | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 2.41 ns and hold 9.88 ns, USB hand-off 5.68 ns, MDIO read hold 17.8 ns | `doc/budgets.rst`, `runs/budgets.md`, release run AJ, seed 2 of both images, commit 43bae95 |
+| Timing closure of the prompt image, release 1.0 | around the lock of release 1.0 (candidate 8), all four seeds met every clock and passed every check of `make pnr` (hold, crossings, crossing sites, register copies, far cells, multiplier constants, shell lock): `engine_clk` 129.02, 128.01 (committed seed 2), 129.15 and 129.85 MHz at 120 MHz, `osc_clk` 126.89 MHz or more at 125 MHz, word clocks 167.64 MHz or more at 140.02 MHz, `usb_clk` 101.87 MHz or more at 60 MHz; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, release run AJ, commit 43bae95 |
+| Timing closure of the displaced image | around candidate 13 the committed seed 2 meets every clock and passes every check of `make pnr`: `engine_clk` 125.98 MHz, `osc_clk` 148.63 MHz, word clocks 170.91 MHz or more, `usb_clk` 101.52 MHz; worst hold 0.317 ns; every crossing row within its bound | `make release`, `runs/pnr-closure.md`, release run AN, commit 8659f6b |
+| One shell placement for both images | lock candidate 13 (32,720 shell cells), the compact shell of a displaced run placed without a lock and with the logic regions on, is committed; every shell clock meets on all eight seeds of release run AN (`osc_clk` 148.10 MHz or more), and every locked cell and all 592 carry feed-in cells are at their BEL on the passing seed | `constraints/shell_lock.txt` (commit 75d5c6c), `runs/pnr-closure.md`, release run AN |
+| Every seed routed | in release run AN the prompt seeds routed in 783 to 978 s and the displaced seeds in 1,620 to 1,987 s, against the 7,200 s time-out | `runs/pnr-closure.md`, release run AN |
+| Bitstreams | displaced seed 2 of release run AN packs; in release 1.0 the committed seed 2 of each image packed | `make bitstream`, release runs AN and AJ |
+| Repeatable build | synthesis gives both netlists byte for byte in every clean build: three clean builds of commit 4804a9f and its successors gave sha256 d928244e... (prompt) and 17c2e56a... (displaced); for release 1.0, a second `make release` from a new clean clone of commit 43bae95 (release run AK) gave every one of the eight configurations of run AJ byte for byte, and displaced seed 2 gave the same checksums after packing, placement and routing and the same configuration in both runs of `make pnr-repeat` | `runs/pnr-closure.md`, "Repeatable routing" and release runs AJ and AK; `make pnr-repeat-selftest` (CI); release runs AL, AM and AN |
+| Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every passing seed; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md`, release runs AJ and AN |
+| Hold on every routed run | worst hold 0.263 ns or more on every passing seed of release run AJ and 0.317 ns on the passing seed of release run AN, computed from nextpnr's SDF; the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
+| External timing budgets, release 1.0 | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 2.41 ns and hold 9.88 ns, USB hand-off 5.68 ns, MDIO read hold 17.8 ns; not read again around candidate 13 | `doc/budgets.rst`, `runs/budgets.md`, release run AJ, seed 2 of both images, commit 43bae95 |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
 | Model tests | 232 tests pass, each check seen failing on a planted defect | `make model-test`, CI |
 | Triplet, prep, sorter and network against the specification | 2,511 triplet crossings, 4,018 prep and 4,000 sorter vectors, 2,379 network crossings and 6,540 network register accesses, no mismatch | `make unit`, CI |
@@ -155,30 +156,33 @@ in `runs/`.
 | Table writes while the engine runs | twelve pT code and six priority-list writes at every offset to the slots: each crossing sees the old or the new entry, never a mix | `make unit-table-write`, CI |
 | Writes cut by a reset | an engine or link reset at every edge of a priority, pT code, mean and pattern write, in every slot: 720 cases, each answered as the specification's "Resets" states, never a partial entry | `make bridge-reset-write`, CI |
 | Register bus at the top level | in both images, while every frame is checked against the model: every triplet's pattern and mean entries, the priority list, all pT codes, the network's weights, playback and the readout's engine port read, rewritten and read back, back to back | `make top-bus`, CI |
-| Top-level scenarios in CI | both images: short, ghost, three-candidate, link and output resets, readout at the trigger-rule limit, in the densest burst of the rules and beyond the rules with every accept shipped byte for byte or counted and flagged on the next event, each domain reset with an access in the first cycle after its release, playback, the orbit wrap in the displaced image, the network bit for bit, and clock loss and a link held down with their restarts aimed at engine-release slots 0, 1 and 2 and both output phases | `make top-ci`, `make top-displaced`, CI |
+| MDIO clock | every low and high phase of MDC in an MDIO write frame and a read frame is 25 `osc_clk` cycles, the last bit included, so every period is 400 ns as clause 22 requires | `make mac-registers`, CI, `runs/port-tests.md` |
+| Top-level scenarios in CI | both images: short, ghost, three-candidate, link and output resets, readout at the trigger-rule limit, in the densest burst of the rules and beyond the rules with every accept shipped byte for byte or counted and flagged on the next event, each domain reset with an access in the first cycle after its release, playback, the orbit wrap in the displaced image, the network bit for bit, clock loss and a link held down with their restarts aimed at engine-release slots 0, 1 and 2 and both output phases, a start from random flip-flop and memory contents on four seeds with every configuration register, a sample of every table and `PLAY_MEMORY`, `ACCEPT_COUNT` and `RESET_COUNT` read against their configuration values, and the backplane orbit marker moved by 1,024 and 492 crossings against the links with every link failing its check | `make top-ci`, `make top-displaced`, `make top-randstart`, `make top-marker`, CI, `runs/port-tests.md` |
 | Backplane capture against the engine clock's insertion | BX 0, every accept's crossing and 574.053 ns on the pins unchanged for insertions of 0 to 8 ns and with the capture on either side of an engine edge, through two resets each; opening the PLL feedback is seen to fail | `make top-backplane`, CI |
 | Latency on the pins | 574.053 ns (22.96 crossings, limit 24) in every frame of every scenario at L = 23, equal in both images; the recovery cases write L = 20 and keep 499.053 ns | `make top-ci`, `make top-displaced` |
-| 100,000 crossings of each image at the trigger-rule limit | every one of the 100,000 data crossings checked at one frame per 25 ns, 129,538 and 175,881 frames and 2,144 and 2,916 readout frames equal to the model, `EVENTS_DROPPED` 0 | `make top-100k-readout`, `runs/top-100k.md`, commit da35882 |
-| 100,000 crossings of each image with accepts in burst | accepts at crossings 0, 3, 25 and 100 of every 240, the earliest that the trigger rules allow, so the busiest windows are exactly 1 in 3, 2 in 25, 3 in 100 and 4 in 240 (666.7 kHz); 129,538 and 175,881 frames and 2,144 and 2,916 readout frames equal to the model, `EVENTS_DROPPED` 0, FIFO at most 82 words (limit 90), oldest crossing tested 505 (bound 509 - D) | `make top-100k-burst`, `runs/top-100k.md`, commit 68c5a5b (RTL of commit da35882) |
-| A million crossings of each image at the trigger-rule limit | 1,000,000 data crossings of each image checked at one frame per 25 ns, 1,029,546 and 1,075,865 frames and 17,144 and 17,916 readout frames equal to the model, `EVENTS_DROPPED` 0 | `make top-million-readout`, `runs/top-million.md`, commit da35882 |
-| Line coverage | 2,750 of 2,832 RTL lines (97.1 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, commit da35882 |
-| Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 335 and 337 single control sets folded, equal to the model at 574.053 ns; the DP16KD model in the NORMAL write mode of the bitstream | `make netlist`, `runs/netlist-smoke.md`, commit da35882 |
-| Netlist rewrites proved | the netlist that is placed is proved equal to the joined netlist before the constant-data, control-set fold, carry-output cut and flip-flop pairing rewrites, with each flip-flop's DI or M data chosen as nextpnr's packer sets it: 109,632 points in the prompt image and 122,808 in the displaced image, in 18 and 21 minutes at under 4 GB; a displaced copy with one fold LUT bit flipped fails on one point, and the self-test fails on a flipped fold bit, swapped M inputs and a read carry output cut | `make netlist-equiv`, `make netlist-equiv-planted`, `make netlist-equiv-selftest` (CI), `runs/netlist-equiv.md`, commit bdca1a9 |
+| 100,000 crossings of each image at the trigger-rule limit | every one of the 100,000 data crossings checked at one frame per 25 ns, 129,538 and 175,881 frames and 2,144 and 2,916 readout frames equal to the model, `EVENTS_DROPPED` 0 | `make top-100k-readout`, `runs/top-100k.md`, commit 4804a9f |
+| 100,000 crossings of each image with accepts in burst | accepts at crossings 0, 3, 25 and 100 of every 240, the earliest that the trigger rules allow, so the busiest windows are exactly 1 in 3, 2 in 25, 3 in 100 and 4 in 240 (666.7 kHz); 129,538 and 175,881 frames and 2,144 and 2,916 readout frames equal to the model, `EVENTS_DROPPED` 0, FIFO at most 82 words (limit 90), oldest crossing tested 505 (bound 509 - D) | `make top-100k-burst`, `runs/top-100k.md`, commit 4804a9f |
+| A million crossings of each image at the trigger-rule limit | 1,000,000 data crossings of each image checked at one frame per 25 ns, 1,029,546 and 1,075,865 frames and 17,144 and 17,916 readout frames equal to the model, `EVENTS_DROPPED` 0 | `make top-million-readout`, `runs/top-million.md`, commit 4804a9f |
+| Line coverage | 2,797 of 2,879 RTL lines (97.2 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, commit 4804a9f |
+| Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 337 and 339 single control sets folded, equal to the model at 574.053 ns; the DP16KD model in the NORMAL write mode of the bitstream | `make netlist`, `runs/netlist-smoke.md`, commit 4804a9f |
+| Netlist rewrites proved | on the netlists of release 1.0: the netlist that is placed is proved equal to the joined netlist before the constant-data, control-set fold, carry-output cut and flip-flop pairing rewrites, with each flip-flop's DI or M data chosen as nextpnr's packer sets it: 109,632 points in the prompt image and 122,808 in the displaced image; a displaced copy with one fold LUT bit flipped fails on one point, and the self-test fails on a flipped fold bit, swapped M inputs and a read carry output cut | `make netlist-equiv`, `make netlist-equiv-planted`, `make netlist-equiv-selftest` (CI), `runs/netlist-equiv.md`, commit bdca1a9 |
 | Pattern RAM write mode | the RTL's model of the pattern RAM keeps port A's last read during a write, as the DP16KD does in the NORMAL mode that the bitstream sets, so the RTL and the block agree on every cycle; the triplet and table-write testbenches pass with it | commit da35882, `make unit`, CI |
-| Four-state run | Icarus from power-up: no control output or domain reset is X or Z after its reset, a readout frame is sent | `make fourstate`, CI |
+| Four-state run | Icarus from power-up: no control output or domain reset is X or Z after its reset, a readout frame is sent (3,138 crossings, 0 unknown values) | `make fourstate`, CI, commit 1fba1de (the RTL of commit 4804a9f) |
 | Register copies | every copy of the engine bus has flip-flops of its own in the synthesized and routed netlists, the network a write token and a request copy for each of its eight groups, and the sorter a serial output copy for each of the network's four input groups; the check fails on netlists without them | `scripts/check_copies.py`, `runs/pnr-closure.md` |
-| One shell netlist for every image | the shell is synthesized once with the engine as a black box and joined to each image's engine, so all 30,685 shell cells and 12,975 shell nets match by name in both ten-triplet images; a renamed cell fails the check | `make shell-same`, CI |
-| Synthesis and packing of all four images | prompt 43,726 LUTs (95 % of 45,800), displaced 48,895 (107 %), with ten triplets, before the rewrites of known issue 3 | `make synth`, `make synth-images`, CI, release run AJ |
+| One shell netlist for every image | the shell is synthesized once with the engine as a black box and joined to each image's engine, so all 29,744 shell cells and 12,249 shell nets match by name in both ten-triplet images; a renamed cell fails the check | `make shell-same`, CI |
+| Synthesis and packing of all four images | prompt 43,007 LUTs (94 % of 45,800), displaced 48,669 (106 %), with ten triplets, before the rewrites of known issue 3 | `make synth`, `make synth-images`, CI, release run AN |
 | Network fit | reproducible from fixed seeds, every start's loss recorded; prompt network pT at 2 to 5 GeV 1.13 of the generated pT | `runs/report.md`, commit cb5b9cd |
-| Units alone at a third over their clock | triplet 191.6, refsel 197.6, sorter 218.9, prep 288.4, network 174.03 MHz at 160 MHz; link receiver 212.95 MHz at 187 MHz; readout 168.15 and 189.04 MHz; MAC 182.1 MHz; monitor 194.8 MHz; output link 220.1 MHz | `runs/triplet-cells.md`, `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/readout-ooc.md`, `runs/mac-ooc.md`, `runs/shell-ooc.md` |
-| CI within twenty minutes | `.ci/run` passed in 846 s from a fresh clone of commit 5c1cddc with an empty HOME, beside a release run and two more place-and-route runs | `.ci/run` |
+| Units alone at a third over their clock | triplet 191.6, refsel 197.6, sorter 218.9, prep 288.4, network 174.03 MHz at 160 MHz; link receiver 218.96 MHz at 187 MHz (commit 4804a9f, `make link-ooc`); readout 168.15 and 189.04 MHz; MAC 182.1 MHz; monitor 194.8 MHz; output link 220.1 MHz | `runs/triplet-cells.md`, `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/readout-ooc.md`, `runs/mac-ooc.md`, `runs/shell-ooc.md` |
+| CI within twenty minutes | `.ci/run` passed in 679 s from a fresh clone of commit c889235 with an empty HOME, beside a release run | `.ci/run` |
 
 ### Open
 
 | Item | State | Source |
 | --- | --- | --- |
-| All four displaced seeds meeting timing | seeds 1 and 4 of release run AJ miss `engine_clk` at 114.94 and 119.92 MHz on the network's read-back into `read_half` and, on seed 1, on the playback's settings decode (known issues 1 and 2) | `runs/pnr-closure.md`, release run AJ |
-| LUT budget | the displaced image takes 107 % of the synthesis budget (known issue 3) | `make synth`, `runs/utilization.md` |
+| Timing closure of the prompt image around candidate 13 | no seed of release run AN meets `engine_clk` (101.47 to 108.74 MHz) on the triplets' `best`, so `make release` fails and the main line since release 1.0 is in no release (known issue 1) | `runs/pnr-closure.md`, release run AN, commit 8659f6b |
+| All four displaced seeds meeting timing | around candidate 13 displaced seed 3 misses `engine_clk` at 116.13 MHz on the network's read-back into `read_half` (known issues 1 and 2) | `runs/pnr-closure.md`, release run AN |
+| External budgets around candidate 13 | `scripts/io_budget.py` has not read the routed seeds of release run AN, so the routed figures of `doc/budgets.rst` are those of release 1.0 | `runs/budgets.md` |
+| LUT budget | the displaced image takes 106 % of the synthesis budget (known issue 3) | `make synth`, `runs/utilization.md` |
 | Assumed budget figures | the pad and board figures that `doc/budgets.rst` marks as assumed are not measured (known issue 5) | `doc/budgets.rst` |
 | Untimed toggle window | the accept's slot-phase toggle must land within ±2.92 ns of its bound, which nextpnr does not time (known issue 6) | `doc/specification.rst` |
 | Eleven triplets | a trial only, for the next release: with the flow of release 1.0 the displaced image with eleven triplets misses `engine_clk` on seeds 1 to 3 (118.71, 108.40 and 116.17 MHz), and the prompt image with eleven triplets did not finish routing (known issue 14) | `runs/pnr-closure.md`, "Eleven triplets around candidate 8 with repeatable routing" |
@@ -188,23 +192,31 @@ in `runs/`.
 Each is listed with its reason. A failing or missing check stays listed until
 it passes, and the records in `runs/` keep the issues that were closed.
 
-1. Displaced seeds 1 and 4 of release run AJ miss `engine_clk` at 114.94
-   and 119.92 MHz, on the network's read-back into `read_half` (0.37 and
-   0.01 ns late) and, on seed 1, on the playback's settings decode (0.03 ns),
-   shell logic that the lock holds and that met on every other seed. The
-   committed seed and one other meet every clock, as the release requires,
-   but not all four (`runs/pnr-closure.md`).
+1. Around candidate 13 no prompt seed of release run AN meets `engine_clk`
+   (108.74, 103.58, 101.47 and 102.02 MHz). The triplets' `best` is late by
+   0.58 to 1.23 ns: the two LUTs that form the clear of `best` (its LSR)
+   are placed up to 60 columns from their triplet, although the triplet
+   alone meets 197.16 MHz at 160 MHz. The prompt image also missed on `best`
+   around candidates 9 and 12, and met 128 MHz or more around candidate 8,
+   the shell of an eleven-triplet run. So `make release` fails, and the
+   start-up, MDIO and link-check changes are in no release yet. A lock that
+   leaves the triplets their room, or an engine change that keeps the clear
+   of `best` beside its flip-flops, has not been tried.
+   Displaced seed 3 missed on the network's read-back into `read_half`
+   (0.26 ns), and the committed seed 2 met every clock
+   (`runs/pnr-closure.md`).
 2. The network's read-back into `read_half` (a row select from the read
    copies across the DSP row) has been the worst path of failing displaced
    seeds and eleven-triplet seeds. It is a register read-back and not on the
    candidates' path, but it is timed at full rate like every other path.
-3. The displaced image takes 48,895 LUTs against the budget's 45,800 (107 %,
-   67 % of the device's TRELLIS_COMB after packing), the triplets 23,510
+3. The displaced image takes 48,669 LUTs against the budget's 45,800 (106 %,
+   and 56,757 of the device's 83,640 TRELLIS_COMB, 67 %, after packing, in
+   release run AN), the triplets 23,510
    against 22,000 (`runs/triplet-cells.md`), and the network about 5,900,
    since its four feature subtractions, against 4,500. The synthesis budget
    check reads Yosys' statistics before the netlist rewrites, so it does not
    count the one LUT that `scripts/fold_lone_controls.py` adds for each
-   flip-flop that it folds (334 in the prompt image, 336 in the displaced
+   flip-flop that it folds (337 in the prompt image, 339 in the displaced
    image).
 4. The playback memory takes 12 DP16KD against the 11 budgeted.
 5. Some external timing figures are assumed, not measured: the pad and I/O
@@ -252,20 +264,22 @@ it passes, and the records in `runs/` keep the issues that were closed.
 12. Around a locked shell the engine places worse than when both move, and a
     lock taken from a passing seed does not carry that seed's result to
     other seeds. The shell regions of the floorplan make the shell compact,
-    but with them on the eleven-triplet image stalls in the legaliser, and
-    why was not found; they are off by default.
-13. The lock holds the shell cells of the netlist of commit ece29bc by name.
+    and the committed lock was placed with them on, but with them on the
+    eleven-triplet image stalls in the legaliser, and why was not found;
+    they are off by default for the images placed around the lock.
+13. The lock holds the shell cells of the netlist of commit 4804a9f by name.
     A change of shell logic renames cells, and the lock check then fails
-    with cells absent, so such a change needs a new lock, written as
-    `runs/pnr-closure.md` describes for candidate 8 and tried on all three
-    images. Engine changes keep the lock.
-14. Around the lock, with the flow of release 1.0, no eleven-triplet
-    displaced seed of three meets `engine_clk` (118.71, 108.40 and 116.17
-    MHz): the triplets' `inside_q` and `same_sign_q` are late on every seed,
-    and a network weight write (`w1`) and the playback's `setting_write` on
-    seed 2. The prompt image with eleven triplets still had over half of its
-    arcs to route after 3,400 s on all three seeds. Eleven triplets are not
-    part of release 1.0.
+    with cells absent, so such a change needs a new lock, placed again as
+    `doc/floorplan.rst` describes (known issue 35). Engine changes keep the
+    lock.
+14. Around the lock of release 1.0 (candidate 8), with its flow, no
+    eleven-triplet displaced seed of three met `engine_clk` (118.71, 108.40
+    and 116.17 MHz): the triplets' `inside_q` and `same_sign_q` were late on
+    every seed, and a network weight write (`w1`) and the playback's
+    `setting_write` on seed 2. The prompt image with eleven triplets still
+    had over half of its arcs to route after 3,400 s on all three seeds. No
+    image with eleven triplets has been placed around the committed lock
+    (candidate 13). Eleven triplets are not part of the main line.
 15. The engine reset's copies are named by synthesis after the loads of the
     nets that they drive, so the crossings table matches those five names
     and a rename in synthesis makes the crossing check fail; the copy check
@@ -293,11 +307,12 @@ it passes, and the records in `runs/` keep the issues that were closed.
     triplet-lockstep-netlist` finds the synthesized triplet equal to the RTL
     in 3,000,000 cycles. The equality with the triplet before the rework is
     shown by simulation only (`make triplet-lockstep`), not proved.
-21. `scripts/pair_flops.py` moves 141 flip-flops of the prompt image and 382
-    of the displaced image to their M input, so that the packer pairs the
-    same shell cells in every image. The ECP5 cell model of Yosys reads M
-    only as a preload value, so no simulation exercises the move. `make
-    netlist-equiv` proves it with a flip-flop model that reads M where DI is
+21. `scripts/pair_flops.py` moves 525 flip-flops of the prompt image and 773
+    of the displaced image to their M input (synthesis of release run AN), so
+    that the packer pairs the same shell cells in every image. The ECP5 cell
+    model of Yosys reads M only as a preload value, so no simulation
+    exercises the move. On the netlists of release 1.0, which moved 141 and
+    382, `make netlist-equiv` proves it with a flip-flop model that reads M where DI is
     not connected, as nextpnr's packer sets the slice; that model is written
     from nextpnr's source and not checked on the board. The carry-output cut
     of `scripts/cut_carry_outs.py` is likewise proved, but no simulation runs
@@ -308,7 +323,8 @@ it passes, and the records in `runs/` keep the issues that were closed.
     leaves block RAMs, multipliers, distributed RAMs and clock and I/O cells
     as black boxes. Clock connections and power-up values are compared by
     name. A flip-flop with both DI and M connected, or with `LSRMODE` `PRLD`,
-    is refused rather than modelled. The eleven-triplet images were not run.
+    is refused rather than modelled. The eleven-triplet images were not run,
+    and the netlists of commit 4804a9f and later were not run either.
 23. The netlist cell models of DP16KD and MULT18X18D are written for the
     test. The simulation stand-ins of the netlist smoke test keep the
     clock-loss, backplane and reset probes idle, so the netlist is run on the
@@ -348,3 +364,24 @@ it passes, and the records in `runs/` keep the issues that were closed.
     against the orbit is fixed per run.
 32. The planted-fault row 10 does not build and row 9 changes only placement
     names, so neither is run; row 8 is equivalent in simulation.
+33. `RESET_COUNT` samples each domain reset on `usb_clk`, so a reset shorter
+    than one `usb_clk` period, such as one from a brief lock glitch of the
+    engine PLL, can go uncounted.
+34. The readout reader's path from the MAC's `word_byte` through its pop and
+    queue count to `queue_filled` is seven LUTs long and spans the MAC and
+    the reader. With the shell placed freely it missed `osc_clk` on three of
+    four displaced seeds of commit 4804a9f (by up to 0.35 ns), and the link
+    check's `parity_tags`, whose tag compare is eight bits wide since the
+    crossing check compares `bx[11:4]`, was 0.14 and 0.30 ns late on one
+    prompt seed each around candidates 12 and 13 (`runs/pnr-closure.md`).
+    Around candidate 13, whose shell was placed with the logic regions on,
+    `osc_clk` met at 148 MHz or more on every seed.
+35. A change of shell logic cannot carry the old lock over: ABC maps the
+    whole shell again, so most LUT names of the old lock name other logic.
+    Candidate 8 loaded by name (candidate 9) and the seeds of
+    `scripts/seed_lock.py` (candidates 10 and 11) missed `osc_clk` or
+    `engine_clk`. `scripts/seed_lock.py` stays in the tree, outside the
+    build and CI, and runs as it did for candidates 10 and 11 at commit
+    cee6fef.
+36. The planted-fault table has no `frequency-change` row yet; the operator
+    can now be drawn, and a later draw may add one.

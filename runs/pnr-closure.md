@@ -1831,3 +1831,46 @@ any seed. The shell of
 seed 3, with the most `osc_clk` margin, is candidate 13, written with `make
 shell-lock IMAGE=displaced SEED=3` and committed on a trial branch (commit
 8659f6b).
+
+## Release run AN, candidate 13
+
+Candidate 13 was committed on a trial branch (commit 8659f6b, on top of
+commit 3722cab of the main line) and `make release` ran from a clean clone
+of it, with an empty build folder. Synthesis gave the netlists of every
+earlier clean build of this RTL (sha256 d928244e... prompt, 17c2e56a...
+displaced). The lock loader bound all 32,720 locked cells on every seed.
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 108.74 FAIL | 150.17 | 186.50 | 173.97 | 170.27 | 100.19 | - | 820 | fail |
+| prompt | 2 (committed) | 103.58 FAIL | 148.63 | 186.39 | 169.89 | 172.98 | 100.23 | - | 978 | fail |
+| prompt | 3 | 101.47 FAIL | 150.11 | 187.93 | 167.59 | 172.65 | 100.20 | - | 783 | fail |
+| prompt | 4 | 102.02 FAIL | 148.10 | 187.93 | 161.81 | 171.59 | 100.23 | - | 807 | fail |
+| displaced | 2 (committed) | 125.98 | 148.63 | 187.93 | 170.91 | 175.07 | 101.52 | 0.317 | 1,620 | pass |
+| displaced | 3 | 116.13 FAIL | 150.11 | 183.25 | 172.50 | 168.72 | 98.96 | - | 1,668 | fail |
+
+Every shell clock met on every seed, `osc_clk` with 148 MHz or more against
+120.93 to 129.67 MHz around candidate 12. On displaced seed 2 the lock check
+found all 32,720 locked cells and all 592 carry feed-in cells in place, every
+crossing row was within its bound, and the bitstream packed (`make bitstream
+IMAGE=displaced SEED=2`, after the release stopped). Displaced seed 3 missed
+on the network's `read_half` (-0.26 ns).
+
+No prompt seed met `engine_clk`. On every seed the late endpoints are the
+triplets' `best` (-0.58 to -1.23 ns), and on seed 2 also the link check's
+`parity_tags` (-0.30 ns). On seed 4 the path of triplet 5 runs from its
+comparison at X47/Y56 to two LUTs of the clear of `best` at X106/Y56 and
+X98/Y57 and back to the `best` flip-flops at X28/Y61 (LSR), 8.40 ns of
+routing:
+
+    Net ...g_triplet[5].u_triplet.best_TRELLIS_FF_Q_2_DI_LUT4_Z_D[2] (47,56) -> (106,56)
+    Net ...g_triplet[5].u_triplet.best_TRELLIS_FF_Q_2_DI_LUT4_D_Z (98,57) -> (28,61)
+    setup 0.29 9.80 Source ...g_triplet[5].u_triplet.best_TRELLIS_FF_Q_32.LSR
+
+The triplet alone on commit 4804a9f reaches 197.16 MHz at 160 MHz (`make
+engine-ooc-triplet`), so its own logic meets with margin; its cells are
+placed apart around this lock, as around candidates 9 and 12, where the
+prompt image also missed on `best`, and unlike around candidate 8. The
+release summary failed: neither the committed prompt seed nor another
+prompt seed passes. The placement picture of displaced seed 2 is
+`pnr-release-8659f6b-displaced-seed2.png`.
