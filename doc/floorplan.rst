@@ -316,8 +316,8 @@ placement. The lock is the file ``constraints/shell_lock.txt``, written from a
 routed netlist by ``scripts/shell_lock.py``. The committed lock is candidate
 13: the shell of seed 3 of the displaced image of commit 4804a9f, placed
 without a lock and with the logic regions on. Around it every shell clock
-met on all eight seeds of release run AN, and displaced seed 2 met every
-clock, but no prompt seed met ``engine_clk``: the triplets' ``best`` was
+met on all eight seeds of release run AN, and displaced seeds 2 and 4 met
+every clock, but no prompt seed met ``engine_clk``: the triplets' ``best`` was
 late (``runs/pnr-closure.md``, release run AN). No image with eleven
 triplets has been placed around it. Set
 ``SHELL_LOCK`` to a missing file to place the shell freely; ``make pnr`` then

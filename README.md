@@ -130,7 +130,8 @@ with them a new shell lock (candidate 13, commit 75d5c6c), because the
 changed shell no longer matched the lock of release 1.0. `make release`
 from a clean clone of the lock's trial commit 8659f6b (release run AN),
 whose RTL, flow and lock are those of the main line, did not pass: every
-shell clock met on every seed, but no prompt seed met `engine_clk`. So
+shell clock met on every seed and displaced seeds 2 (committed) and 4 passed,
+but no prompt seed met `engine_clk`. So
 there is no release after 1.0 yet. The long runs, coverage, the netlist
 smoke test and the four-state run ran on commit 4804a9f, whose RTL is that
 of the main line. Figures of release 1.0 say so. Every figure below names
@@ -141,13 +142,13 @@ the run record or commit it comes from; records are in `runs/`.
 | Item | Figure | Source |
 | --- | --- | --- |
 | Timing closure of the prompt image, release 1.0 | around the lock of release 1.0 (candidate 8), all four seeds met every clock and passed every check of `make pnr` (hold, crossings, crossing sites, register copies, far cells, multiplier constants, shell lock): `engine_clk` 129.02, 128.01 (committed seed 2), 129.15 and 129.85 MHz at 120 MHz, `osc_clk` 126.89 MHz or more at 125 MHz, word clocks 167.64 MHz or more at 140.02 MHz, `usb_clk` 101.87 MHz or more at 60 MHz; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, release run AJ, commit 43bae95 |
-| Timing closure of the displaced image | around candidate 13 the committed seed 2 meets every clock and passes every check of `make pnr`: `engine_clk` 125.98 MHz, `osc_clk` 148.63 MHz, word clocks 170.91 MHz or more, `usb_clk` 101.52 MHz; worst hold 0.317 ns; every crossing row within its bound | `make release`, `runs/pnr-closure.md`, release run AN, commit 8659f6b |
-| One shell placement for both images | lock candidate 13 (32,720 shell cells), the compact shell of a displaced run placed without a lock and with the logic regions on, is committed; every shell clock meets on all eight seeds of release run AN (`osc_clk` 148.10 MHz or more), and every locked cell and all 592 carry feed-in cells are at their BEL on the passing seed | `constraints/shell_lock.txt` (commit 75d5c6c), `runs/pnr-closure.md`, release run AN |
-| Every seed routed | in release run AN the prompt seeds routed in 783 to 978 s and the displaced seeds in 1,620 to 1,987 s, against the 7,200 s time-out | `runs/pnr-closure.md`, release run AN |
+| Timing closure of the displaced image | around candidate 13 seeds 2 (committed) and 4 meet every clock and pass every check of `make pnr`: `engine_clk` 125.98 and 120.88 MHz, `osc_clk` 148.63 MHz or more, word clocks 169.72 MHz or more, `usb_clk` 100.47 MHz or more; worst hold 0.317 ns; every crossing row within its bound | `make release`, `runs/pnr-closure.md`, release run AN, commit 8659f6b |
+| One shell placement for both images | lock candidate 13 (32,720 shell cells), the compact shell of a displaced run placed without a lock and with the logic regions on, is committed; every shell clock meets on all eight seeds of release run AN (`osc_clk` 148.10 MHz or more), and every locked cell and all 592 carry feed-in cells are at their BEL on both passing seeds | `constraints/shell_lock.txt` (commit 75d5c6c), `runs/pnr-closure.md`, release run AN |
+| Every seed routed | in release run AN the prompt seeds routed in 783 to 978 s and the displaced seeds in 1,620 to 2,027 s, against the 7,200 s time-out | `runs/pnr-closure.md`, release run AN |
 | Bitstreams | displaced seed 2 of release run AN packs; in release 1.0 the committed seed 2 of each image packed | `make bitstream`, release runs AN and AJ |
 | Repeatable build | synthesis gives both netlists byte for byte in every clean build: three clean builds of commit 4804a9f and its successors gave sha256 d928244e... (prompt) and 17c2e56a... (displaced); for release 1.0, a second `make release` from a new clean clone of commit 43bae95 (release run AK) gave every one of the eight configurations of run AJ byte for byte, and displaced seed 2 gave the same checksums after packing, placement and routing and the same configuration in both runs of `make pnr-repeat` | `runs/pnr-closure.md`, "Repeatable routing" and release runs AJ and AK; `make pnr-repeat-selftest` (CI); release runs AL, AM and AN |
 | Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every passing seed; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md`, release runs AJ and AN |
-| Hold on every routed run | worst hold 0.263 ns or more on every passing seed of release run AJ and 0.317 ns on the passing seed of release run AN, computed from nextpnr's SDF; the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
+| Hold on every routed run | worst hold 0.263 ns or more on every passing seed of release run AJ and 0.317 ns on both passing seeds of release run AN, computed from nextpnr's SDF; the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
 | External timing budgets, release 1.0 | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 2.41 ns and hold 9.88 ns, USB hand-off 5.68 ns, MDIO read hold 17.8 ns; not read again around candidate 13 | `doc/budgets.rst`, `runs/budgets.md`, release run AJ, seed 2 of both images, commit 43bae95 |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
 | Model tests | 232 tests pass, each check seen failing on a planted defect | `make model-test`, CI |
@@ -180,7 +181,7 @@ the run record or commit it comes from; records are in `runs/`.
 | Item | State | Source |
 | --- | --- | --- |
 | Timing closure of the prompt image around candidate 13 | no seed of release run AN meets `engine_clk` (101.47 to 108.74 MHz) on the triplets' `best`, so `make release` fails and the main line since release 1.0 is in no release (known issue 1) | `runs/pnr-closure.md`, release run AN, commit 8659f6b |
-| All four displaced seeds meeting timing | around candidate 13 displaced seed 3 misses `engine_clk` at 116.13 MHz on the network's read-back into `read_half` (known issues 1 and 2) | `runs/pnr-closure.md`, release run AN |
+| All four displaced seeds meeting timing | around candidate 13 displaced seeds 1 and 3 miss `engine_clk` at 100.47 and 116.13 MHz on the network's read-back into `read_half` and, on seed 1, the triplets' `same_sign_q` and `inside_q` (known issues 1 and 2) | `runs/pnr-closure.md`, release run AN |
 | External budgets around candidate 13 | `scripts/io_budget.py` has not read the routed seeds of release run AN, so the routed figures of `doc/budgets.rst` are those of release 1.0 | `runs/budgets.md` |
 | LUT budget | the displaced image takes 106 % of the synthesis budget (known issue 3) | `make synth`, `runs/utilization.md` |
 | Assumed budget figures | the pad and board figures that `doc/budgets.rst` marks as assumed are not measured (known issue 5) | `doc/budgets.rst` |
@@ -202,8 +203,9 @@ it passes, and the records in `runs/` keep the issues that were closed.
    start-up, MDIO and link-check changes are in no release yet. A lock that
    leaves the triplets their room, or an engine change that keeps the clear
    of `best` beside its flip-flops, has not been tried.
-   Displaced seed 3 missed on the network's read-back into `read_half`
-   (0.26 ns), and the committed seed 2 met every clock
+   Displaced seeds 2 (committed) and 4 met every clock; seeds 1 and 3
+   missed on the network's read-back into `read_half` (1.62 and 0.26 ns)
+   and seed 1 also on the triplets' `same_sign_q` and `inside_q`
    (`runs/pnr-closure.md`).
 2. The network's read-back into `read_half` (a row select from the read
    copies across the DSP row) has been the worst path of failing displaced

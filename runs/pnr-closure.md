@@ -1846,15 +1846,20 @@ displaced). The lock loader bound all 32,720 locked cells on every seed.
 | prompt | 2 (committed) | 103.58 FAIL | 148.63 | 186.39 | 169.89 | 172.98 | 100.23 | - | 978 | fail |
 | prompt | 3 | 101.47 FAIL | 150.11 | 187.93 | 167.59 | 172.65 | 100.20 | - | 783 | fail |
 | prompt | 4 | 102.02 FAIL | 148.10 | 187.93 | 161.81 | 171.59 | 100.23 | - | 807 | fail |
+| displaced | 1 | 100.47 FAIL | 146.03 | 183.59 | 173.91 | 171.70 | 100.22 | - | 2,027 | fail |
 | displaced | 2 (committed) | 125.98 | 148.63 | 187.93 | 170.91 | 175.07 | 101.52 | 0.317 | 1,620 | pass |
 | displaced | 3 | 116.13 FAIL | 150.11 | 183.25 | 172.50 | 168.72 | 98.96 | - | 1,668 | fail |
+| displaced | 4 | 120.88 | 150.31 | 183.15 | 169.72 | 173.79 | 100.47 | 0.317 | 1,987 | pass |
 
 Every shell clock met on every seed, `osc_clk` with 148 MHz or more against
-120.93 to 129.67 MHz around candidate 12. On displaced seed 2 the lock check
-found all 32,720 locked cells and all 592 carry feed-in cells in place, every
-crossing row was within its bound, and the bitstream packed (`make bitstream
+120.93 to 129.67 MHz around candidate 12. Displaced seeds 2 (committed) and
+4 passed every check: on both the lock check found all 32,720 locked cells
+and all 592 carry feed-in cells in place and every crossing row was within
+its bound, and the bitstream of seed 2 packed (`make bitstream
 IMAGE=displaced SEED=2`, after the release stopped). Displaced seed 3 missed
-on the network's `read_half` (-0.26 ns).
+on the network's `read_half` (-0.26 ns), and seed 1 on `read_half` (-1.62
+ns) and the triplets' `same_sign_q` and `inside_q` (-0.37 ns). The
+displaced image thus meets the release rule around candidate 13.
 
 No prompt seed met `engine_clk`. On every seed the late endpoints are the
 triplets' `best` (-0.58 to -1.23 ns), and on seed 2 also the link check's
@@ -1871,6 +1876,5 @@ The triplet alone on commit 4804a9f reaches 197.16 MHz at 160 MHz (`make
 engine-ooc-triplet`), so its own logic meets with margin; its cells are
 placed apart around this lock, as around candidates 9 and 12, where the
 prompt image also missed on `best`, and unlike around candidate 8. The
-release summary failed: neither the committed prompt seed nor another
-prompt seed passes. The placement picture of displaced seed 2 is
+release summary failed: no prompt seed passes. The placement picture of displaced seed 2 is
 `pnr-release-8659f6b-displaced-seed2.png`.
