@@ -545,7 +545,7 @@ playback path that was then fixed in the shell RTL. Candidate 8, the shell
 of an eleven-triplet run, held both images of release 1.0 (commit 43bae95).
 Candidates 9 to 11 carried it over to the changed shell of commit 4804a9f,
 by name and with the seeds of ``scripts/seed_lock.py``, and missed
-``osc_clk``. Candidate 12, placed freely beside the displaced engine, left
+``osc_clk`` or were stopped after placement. Candidate 12, placed freely beside the displaced engine, left
 no prompt seed meeting ``engine_clk``, and so did candidate 13, whose shell
 met every clock on every seed. The records of these runs are in
 ``runs/pnr-closure.md``.

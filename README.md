@@ -380,9 +380,11 @@ it passes, and the records in `runs/` keep the issues that were closed.
     `osc_clk` met at 148 MHz or more on every seed.
 35. A change of shell logic cannot carry the old lock over: ABC maps the
     whole shell again, so most LUT names of the old lock name other logic.
-    Candidate 8 loaded by name (candidate 9) and the seeds of
-    `scripts/seed_lock.py` (candidates 10 and 11) missed `osc_clk` or
-    `engine_clk`. `scripts/seed_lock.py` stays in the tree, outside the
+    Candidate 8 loaded by name (candidate 9) missed `osc_clk` and
+    `engine_clk`, the seed of `scripts/seed_lock.py` (candidate 10) missed
+    `osc_clk`, and its seed with LUTs placed by their flip-flops (candidate
+    11) gave placer estimates below 55 MHz on every shell clock and was
+    stopped. `scripts/seed_lock.py` stays in the tree, outside the
     build and CI, and runs as it did for candidates 10 and 11 at commit
     cee6fef.
 36. The planted-fault table has no `frequency-change` row yet; the operator
