@@ -383,7 +383,8 @@ it passes, and the records in `runs/` keep the issues that were closed.
     Candidate 8 loaded by name (candidate 9) missed `osc_clk` and
     `engine_clk`, the seed of `scripts/seed_lock.py` (candidate 10) missed
     `osc_clk`, and its seed with LUTs placed by their flip-flops (candidate
-    11) gave placer estimates below 55 MHz on every shell clock and was
+    11) gave placer estimates far below those of any other placement
+    (`engine_clk` 48.45 to 49.80 MHz, word clocks down to 45.81 MHz) and was
     stopped. `scripts/seed_lock.py` stays in the tree, outside the
     build and CI, and runs as it did for candidates 10 and 11 at commit
     cee6fef.
