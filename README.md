@@ -166,7 +166,7 @@ the run record or commit it comes from; records are in `runs/`.
 | A million crossings of each image at the trigger-rule limit | 1,000,000 data crossings of each image checked at one frame per 25 ns, 1,029,546 and 1,075,865 frames and 17,144 and 17,916 readout frames equal to the model, `EVENTS_DROPPED` 0 | `make top-million-readout`, `runs/top-million.md`, commit 4804a9f |
 | Line coverage | 2,797 of 2,879 RTL lines (97.2 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, commit 4804a9f |
 | Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 337 and 339 single control sets folded, equal to the model at 574.053 ns; the DP16KD model in the NORMAL write mode of the bitstream | `make netlist`, `runs/netlist-smoke.md`, commit 4804a9f |
-| Netlist rewrites proved | on the netlists of release 1.0: the netlist that is placed is proved equal to the joined netlist before the constant-data, control-set fold, carry-output cut and flip-flop pairing rewrites, with each flip-flop's DI or M data chosen as nextpnr's packer sets it: 109,632 points in the prompt image and 122,808 in the displaced image; a displaced copy with one fold LUT bit flipped fails on one point, and the self-test fails on a flipped fold bit, swapped M inputs and a read carry output cut | `make netlist-equiv`, `make netlist-equiv-planted`, `make netlist-equiv-selftest` (CI), `runs/netlist-equiv.md`, commit bdca1a9 |
+| Netlist rewrites proved | on the netlists of the main line (commit a2bdf11): the netlist that is placed is proved equal to the joined netlist before the constant-data, control-set fold, carry-output cut and flip-flop pairing rewrites, with each flip-flop's DI or M data chosen as nextpnr's packer sets it: 109,293 points in the prompt image and 122,961 in the displaced image; a displaced copy with one fold LUT bit flipped fails on one point, and the self-test fails on a flipped fold bit, swapped M inputs and a read carry output cut | `make netlist-equiv`, `make netlist-equiv-planted`, `make netlist-equiv-selftest` (CI), `runs/netlist-equiv.md`, commit a2bdf11 |
 | Pattern RAM write mode | the RTL's model of the pattern RAM keeps port A's last read during a write, as the DP16KD does in the NORMAL mode that the bitstream sets, so the RTL and the block agree on every cycle; the triplet and table-write testbenches pass with it | commit da35882, `make unit`, CI |
 | Four-state run | Icarus from power-up: no control output or domain reset is X or Z after its reset, a readout frame is sent (3,138 crossings, 0 unknown values) | `make fourstate`, CI, commit 1fba1de (the RTL of commit 4804a9f) |
 | Register copies | every copy of the engine bus has flip-flops of its own in the synthesized and routed netlists, the network a write token and a request copy for each of its eight groups, and the sorter a serial output copy for each of the network's four input groups; the check fails on netlists without them | `scripts/check_copies.py`, `runs/pnr-closure.md` |
@@ -313,8 +313,8 @@ it passes, and the records in `runs/` keep the issues that were closed.
     of the displaced image to their M input (synthesis of release run AN), so
     that the packer pairs the same shell cells in every image. The ECP5 cell
     model of Yosys reads M only as a preload value, so no simulation
-    exercises the move. On the netlists of release 1.0, which moved 141 and
-    382, `make netlist-equiv` proves it with a flip-flop model that reads M where DI is
+    exercises the move. On the netlists of the main line (commit a2bdf11)
+    `make netlist-equiv` proves it with a flip-flop model that reads M where DI is
     not connected, as nextpnr's packer sets the slice; that model is written
     from nextpnr's source and not checked on the board. The carry-output cut
     of `scripts/cut_carry_outs.py` is likewise proved, but no simulation runs
@@ -325,8 +325,7 @@ it passes, and the records in `runs/` keep the issues that were closed.
     leaves block RAMs, multipliers, distributed RAMs and clock and I/O cells
     as black boxes. Clock connections and power-up values are compared by
     name. A flip-flop with both DI and M connected, or with `LSRMODE` `PRLD`,
-    is refused rather than modelled. The eleven-triplet images were not run,
-    and the netlists of commit 4804a9f and later were not run either.
+    is refused rather than modelled. The eleven-triplet images were not run.
 23. The netlist cell models of DP16KD and MULT18X18D are written for the
     test. The simulation stand-ins of the netlist smoke test keep the
     clock-loss, backplane and reset probes idle, so the netlist is run on the

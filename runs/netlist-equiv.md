@@ -11,6 +11,40 @@ rewrites"). The runs below are of commit bdca1a9 on the RTL of commit
 da35882, with synthesis run afresh in this build. A point is one bit of a
 net or port that both netlists name.
 
+## Main line at commit a2bdf11
+
+The RTL changes for the start-up state, the MDIO clock and the link's
+crossing check (commits 0ff2d13 to 4804a9f) changed both netlists, so the
+check ran again on the netlists of commit a2bdf11, in a build whose synthesis
+gave the sha256 of every clean build of that RTL (d928244e... prompt,
+17c2e56a... displaced). `make netlist-equiv IMAGE=prompt`, `make
+netlist-equiv IMAGE=displaced` and `make netlist-equiv-planted
+IMAGE=displaced` ran side by side beside eight place-and-route runs:
+
+    netlist-equiv: yosys exited 0 after 1021 s, peak memory 3338 MB
+    netlist-equiv: 109293 of 109293 equivalence points proved, 0 unproven
+
+    netlist-equiv: yosys exited 0 after 1126 s, peak memory 3681 MB
+    netlist-equiv: 122961 of 122961 equivalence points proved, 0 unproven
+
+    netlist-equiv: planted INIT bit 5 of accept_taken_TRELLIS_FF_Q$fold flipped
+    netlist-equiv: Unproven $equiv $auto$equiv_make.cc:295:find_same_wires$2188104: \readout.builder.accept_gold \readout.builder.accept_gate
+    netlist-equiv: 122960 of 122961 equivalence points proved, 1 unproven
+    netlist-equiv-planted: the flipped bit of displaced10 was caught
+
+| Cells | prompt | displaced |
+| --- | ---: | ---: |
+| `TRELLIS_FF` folded, with a `LUT4` added | 337 | 339 |
+| `TRELLIS_FF` with its data net moved to M | 525 | 773 |
+| `TRELLIS_FF` with its data tied to its enable, not folded | 1 | 1 |
+| `CCU2C` with the carry output cut | 1,222 | 1,304 |
+| `TRELLIS_FF` unchanged | 52,387 | 56,032 |
+| `LUT4` unchanged | 26,095 | 30,487 |
+| `CCU2C` unchanged | 7,234 | 7,787 |
+
+The whole targets took 17 and 19 minutes. The sections below are of commit
+bdca1a9 and release 1.0.
+
 ## Rewritten netlist unchanged
 
 The recipe only adds a copy of the joined netlist, and the final netlists
