@@ -1957,11 +1957,11 @@ A net that nothing reads, such as a cut carry output, is not compared,
 because it cannot change any other point. The black boxes are not modelled,
 because the rewrites leave them unchanged and their inputs are compared.
 
-A point is one bit of a net or port that both netlists name. On commit
-bdca1a9 the prompt image was proved on 109,632 points in 1,084 s of Yosys at
-a peak of 3.3 GB, and the displaced image on 122,808 points in 1,259 s at
-3.7 GB. A copy of the displaced image with one fold LUT bit flipped failed
-on one point (``runs/netlist-equiv.md``). The self-test synthesizes
+A point is one bit of a net or port that both netlists name. On the
+netlists of commit a2bdf11 the prompt image was proved on 109,293 points in
+1,021 s of Yosys at a peak of 3.3 GB, and the displaced image on 122,961
+points in 1,126 s at 3.7 GB. A copy of the displaced image with one fold LUT
+bit flipped failed on one point (``runs/netlist-equiv.md``). The self-test synthesizes
 ``tests/cases/equiv/rewrites.v``, in which every rewrite changes a cell, runs
 the four rewrites in the order of the synthesis recipe and proves the result
 on 150 points. It then fails, as it must, on a copy with one bit of a fold
