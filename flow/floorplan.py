@@ -114,22 +114,32 @@ for region, units, x0, y0, x1, y1 in LOGIC_REGIONS if logic_regions == "1" else 
     if count == 0:
         raise RuntimeError(f"floorplan: no cells for {region}")
 # Keep the convergence tree above its first level, and the register that
-# holds the root for the sorter, around the middle of the triplet rows. The
-# static placer otherwise puts the whole tree beside the sorter, which the
-# output link pulls to the right edge in the prompt image, and the first hop
-# from a triplet on the left then crosses the die (see the floorplan guide).
+# holds the root for the sorter, around the middle of the triplet rows, in
+# the image without the network. The static placer otherwise puts the whole
+# tree beside the sorter, which the output stage pulls to the right edge in
+# that image, and the first hop from a triplet on the left then crosses the
+# die. In the displaced image the network's multipliers hold the sorter and
+# the tree in the middle, so the region is left out there (see the floorplan
+# guide).
 CONVERGENCE = ("convergence tree", re.compile(r"engine_shell\.engine\.(g_tree\[(\d+)\]\.|root_previous)"),
                30, 20, 80, 80)
-region, units, x0, y0, x1, y1 = CONVERGENCE
-ctx.createRectangularRegion(region, x0, y0, x1, y1)
-count = 0
+multipliers = 0
 for name, cell in ctx.cells:
-    match = units.match(name)
-    if cell.type in LOGIC_TYPES and cell.bel is None and match and (match.group(2) is None or int(match.group(2)) >= 2):
-        ctx.constrainCellToRegion(name, region)
-        cell.setAttr("OTF_REGION", f"{x0} {y0} {x1} {y1}")
-        count += 1
-print(f"floorplan: {region} | {x0}-{x1} | {y0}-{y1} | {count}", flush=True)
-if count == 0:
-    raise RuntimeError(f"floorplan: no cells for {region}")
+    if cell.type == "MULT18X18D":
+        multipliers += 1
+if multipliers:
+    print(f"floorplan: {CONVERGENCE[0]} left free beside the network's {multipliers} multipliers", flush=True)
+else:
+    region, units, x0, y0, x1, y1 = CONVERGENCE
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    count = 0
+    for name, cell in ctx.cells:
+        match = units.match(name)
+        if cell.type in LOGIC_TYPES and cell.bel is None and match and (match.group(2) is None or int(match.group(2)) >= 2):
+            ctx.constrainCellToRegion(name, region)
+            cell.setAttr("OTF_REGION", f"{x0} {y0} {x1} {y1}")
+            count += 1
+    print(f"floorplan: {region} | {x0}-{x1} | {y0}-{y1} | {count}", flush=True)
+    if count == 0:
+        raise RuntimeError(f"floorplan: no cells for {region}")
 print("floorplan: done", flush=True)
