@@ -9,9 +9,12 @@ banks. It is the pre-place script ``flow/floorplan.py``, which nextpnr runs
 before placement in every ``make pnr``. It puts every block RAM in a region.
 A second pre-place script, ``flow/crossing_sites.py``, fixes seven flip-flops
 of the untimed crossings. The network's 98 multipliers carry their sites in
-the RTL (a ``BEL`` attribute on each MULT18X18D). Every other cell is placed
-freely by nextpnr, and after placement ``flow/pull_far_cells.py`` moves the
-lone cells that the legaliser left far from their logic (see "Far cells").
+the RTL (a ``BEL`` attribute on each MULT18X18D). In the prompt image the
+floorplan script also keeps the upper levels of the engine's convergence tree
+in a region in the middle of the die (see "Convergence tree region"). Every
+other cell is placed freely by nextpnr, and after placement
+``flow/pull_far_cells.py`` moves the lone cells that the legaliser left far
+from their logic (see "Far cells").
 
 Set ``PNR_FLOORPLAN`` empty to place without either script. A change of the
 scripts, of the shell lock or of its loader reruns place and route.
@@ -163,7 +166,7 @@ triplets and 160 for eleven. The prompt image with eleven triplets was not
 run. The
 displaced image adds no block RAM, because the network keeps its weights in
 registers. The fill of logic and multipliers per region is unknown, because
-no region of the release flow constrains logic (see the next section). The whole prompt image takes 53,056 TRELLIS_COMB
+these regions hold block RAMs only. The whole prompt image takes 53,056 TRELLIS_COMB
 (63 %), 52,365 TRELLIS_FF (62 %) and 148 of 208 DP16KD (71 %) after packing,
 and the displaced image adds the network's 98 MULT18X18D of 156.
 
@@ -195,8 +198,8 @@ The plan keeps the shell's logic to regions outside the engine's. With
      - 1,527
 
 The engine shell, the reset synchronizers and the clock logic stay free,
-because they reach into every region, and the engine is not constrained: it
-takes the free slots of the shell rows too, where the displaced image's network
+because they reach into every region, and the engine is not held out of
+them: it takes the free slots of the shell rows too, where the displaced image's network
 sits around DSP rows 10 and 34. nextpnr's static placer applies a region in
 its legaliser and annealer only, not in its analytic step, and
 ``flow/pull_far_cells.py`` keeps a cell of a region inside it (the floorplan
@@ -216,6 +219,62 @@ rows 0 to 39, the rows of the network's DSP rows: network cells ended among
 the triplets, and no eleven-triplet seed met ``engine_clk`` around it
 (``runs/pnr-closure.md``, runs AB and AC). The committed lock (candidate 13)
 is such a lock, and around it no prompt seed met ``engine_clk``.
+
+Convergence tree region
+-----------------------
+
+The engine's convergence tree merges the triplets' best classes in pairs,
+one register stage per level, and its root feeds the sorter. In the prompt
+image the floorplan script constrains the logic cells of levels 2 to 4
+(``engine_shell.engine.g_tree[l]`` with *l* of 2 or more) and of the register
+that holds the root for the sorter (``engine_shell.engine.root_previous``),
+1,245 cells with ten triplets, to this region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Columns (X)
+     - Rows (Y)
+     - Cells (prompt image, ten triplets)
+   * - convergence tree
+     - levels 2 to 4 of the convergence tree and ``root_previous``
+     - 30-80
+     - 20-80
+     - 1,245
+
+Level 1, which merges two neighbouring triplets, the triplets' ``best``
+registers and the sorter stay free. As with the shell's logic regions, the
+static placer applies the region in its legaliser and annealer, and
+``flow/pull_far_cells.py`` moves none of its cells out of it. The placer can still leave a cell outside it:
+one flip-flop of ``root_previous`` sat at rows 14 and 18 on prompt seeds 2
+and 4 of release run AO.
+
+Why the region is there
+    A level of the tree is one register stage, so the placer's wirelength
+    does not change with where, between a triplet and the sorter, each level
+    sits. Around candidate 13 the static placer put the whole tree beside the
+    sorter, which the locked output stage pulls to the right edge (the
+    sorter's median at X108 to X110 on the prompt seeds of release run AN).
+    The first hop from a triplet on the left then crossed the die, the triplet's ``best``
+    register split between the triplet and the tree, and no prompt seed met
+    ``engine_clk`` (101.47 to 108.74 MHz). With the region every prompt
+    seed of release run AO met every clock (124.98 to 128.77 MHz). Of four
+    trial regions, this one, the smallest, gave the best figures
+    (``runs/pnr-closure.md``, "A region for the convergence tree").
+
+Why only the prompt image
+    The displaced image's network sits at fixed multiplier sites in rows 10
+    and 34 and reads the sorter's serial output, so the sorter and the tree
+    already sit in the middle there (the middle 80 % of the cells of tree
+    levels 2 to 4 in X 56-70 and rows 56 to 77 on displaced seed 2 of
+    release run AN). With the region in both images, as in release run AO, the displaced image was placed anew and
+    three of its four seeds missed ``engine_clk`` on the triplets'
+    ``inside_q`` and ``same_sign_q``, the committed seed among them. The
+    script therefore applies the region only to a netlist without
+    multipliers, and says in its output when it leaves the tree free.
+
 
 Why the units sit where they do
 -------------------------------
@@ -251,8 +310,12 @@ Sorter and network
     between triplet rows 46 and 70: the router's overuse on displaced seed 1
     of release run P gathered between rows 28 and 52 (``runs/pnr-closure.md``,
     round Q). Row 10 lies among the shell units, whose routing was the least
-    used on the die. The sorter is not constrained and lands between the
-    triplets of row 46, where the triplet trees converge.
+    used on the die. The sorter is not constrained. In the displaced image
+    the network holds it in the middle of the die (its median at X55/Y35 on
+    displaced seed 2 of release run AN); in the prompt image it lies towards
+    the output stage on the right (its median at X95/Y55 on every prompt
+    seed of release run AO), and the convergence
+    tree region keeps the tree above it in the middle.
 
 Links
     The receive lanes and the output lanes sit in the I/O cells of their own

@@ -1878,3 +1878,119 @@ placed apart around this lock, as around candidates 9 and 12, where the
 prompt image also missed on `best`, and unlike around candidate 8. The
 release summary failed: no prompt seed passes. The placement picture of displaced seed 2 is
 `pnr-release-8659f6b-displaced-seed2.png`.
+
+## A region for the convergence tree: prompt trials around candidate 13
+
+In every prompt seed of release run AN the whole convergence tree sat beside
+the sorter, and the sorter beside the locked output stage on the right edge
+(on seed 4 the sorter's median at X109/Y40, levels 2 to 4 at X69, level 1 at
+X74). Each level of the tree is one register stage, so the static placer's
+wirelength does not change with where along the way from a triplet to the
+sorter it puts each level, and it put them all at the sorter's end. The
+first hop from a triplet on the left then crossed the die, and the triplet's
+`best` register split between its triplet and the tree's first merge: on
+seed 4, 15 of the 82 `best` flip-flops of triplet 5 sat at X106 to X118 and
+the other 67 at X28 to X65. In the displaced image the network's multipliers,
+whose sites are fixed in rows 10 and 34, hold the sorter in the middle (its
+median at X55 on displaced seed 2 of run AN) and the tree with it (levels 2
+to 4 at X62, rows 57 to 77).
+
+Four trial floorplans added one region each to `flow/floorplan.py` (with an
+environment switch, in scratch clones of commit a2bdf11). Each ran prompt
+seeds 1 and 2 around candidate 13, with `PNR_EXTRA=--timing-allow-fail` and
+the synthesized netlists of release run AN (the same sha256 as every clean
+build of this RTL), on the machine beside the netlist equivalence runs:
+
+| Trial | Region | Cells | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Router (s) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| A | levels 2 to 4, `root_previous` and the sorter in X 30-80, Y 20-80 | 2,162 | 1 | 122.43 | 148.59 | 181.95 | 169.89 | 174.25 | 99.24 | 629 |
+| A | | | 2 | 125.05 | 148.57 | 186.53 | 174.43 | 177.71 | 101.30 | 584 |
+| B | levels 2 to 4 and `root_previous` in X 30-80, Y 20-80 | 1,245 | 1 | 125.94 | 148.63 | 181.46 | 168.49 | 174.37 | 100.23 | 505 |
+| B | | | 2 | 128.77 | 148.63 | 187.93 | 174.00 | 175.78 | 100.25 | 548 |
+| C | as A, in X 40-85, Y 40-75 | 2,162 | 1 | 127.11 | 148.63 | 187.93 | 168.49 | 177.75 | 99.19 | 581 |
+| C | | | 2 | 126.41 | 148.13 | 187.93 | 172.15 | 177.71 | 101.29 | 604 |
+| D | one region per tree node (levels 1 to 4), found by tracing each node's cone back to its triplets, between its triplets' slots and X64/Y58, and the sorter in X 44-90, Y 36-72 | 3,446 | 1 | 123.41 | 148.63 | 186.12 | 170.88 | 170.97 | 99.99 | 648 |
+| D | | | 2 | 126.57 | 148.19 | 186.53 | 172.12 | 172.35 | 100.25 | 647 |
+
+Every trial seed met every clock, against 101.47 to 108.74 MHz for
+`engine_clk` in run AN. `make pnr` (hold, crossings, crossing sites,
+copies, far cells, constants, lock, clock test) passed on both seeds of
+trial B, with a worst hold of 0.317 ns. Trial B is the smallest constraint
+and gave the best figures, so the floorplan took it: on its seed 1 levels 2
+to 4 have their median at X64 to X66, rows 60 to 65, the sorter's at
+X95/Y55, and all 82 `best` flip-flops of triplet 5 sit in X27 to X61. The
+regions of trials A, C and D were not run on the displaced image.
+
+## Release run AO, commit ae7c4de: the tree region in both images
+
+`make release` ran from a clean clone of commit ae7c4de (branch
+`convergence`, the main line with trial B's region in both images) with an
+empty build folder. Synthesis gave the netlists of every clean build of this
+RTL, and the lock loader bound all 32,720 locked cells on every seed.
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 125.94 | 148.63 | 181.46 | 168.49 | 174.37 | 100.23 | 0.317 | 497 | pass |
+| prompt | 2 (committed) | 128.77 | 148.63 | 187.93 | 174.00 | 175.78 | 100.25 | 0.317 | 543 | pass |
+| prompt | 3 | 124.98 | 147.12 | 181.95 | 171.32 | 174.28 | 100.22 | 0.317 | 530 | pass |
+| prompt | 4 | 127.00 | 148.54 | 184.71 | 170.30 | 173.52 | 100.20 | 0.263 | 575 | pass |
+| displaced | 1 | 116.70 FAIL | 144.76 | 181.95 | 170.59 | 177.27 | 99.74 | - | 1,694 | fail |
+| displaced | 2 (committed) | 116.77 FAIL | 144.59 | 187.48 | 171.00 | 177.68 | 100.36 | - | 1,800 | fail |
+| displaced | 3 | 118.96 FAIL | 148.19 | 187.37 | 169.72 | 178.22 | 101.81 | - | 1,866 | fail |
+| displaced | 4 | 121.86 | 148.63 | 187.93 | 170.53 | 173.40 | 100.26 | 0.317 | 1,789 | pass |
+
+Prompt seeds 1 and 2 repeat trial B to the figure. All four prompt seeds
+passed every check. The region held 1,245 cells; one of them,
+`root_previous_TRELLIS_FF_Q_69` on seed 2 (X71/Y14) and
+`root_previous_TRELLIS_FF_Q_28` on seed 4 (X66/Y18), was left outside it by
+the placer, a flip-flop between the root and the sorter's input register.
+
+The displaced image placed differently from run AN, although its tree sat
+where the region holds it, and seeds 1 to 3 missed on the triplets'
+`inside_q` and `same_sign_q` (-0.07 to -0.24 ns). On seed 2 the path runs
+from the hit fan-out copy of triplet 0 at X24/Y24 through the table-slot
+select at X8/Y21 to the mean address at X7/Y45, the mean RAM and the
+window compare's carry chain, 6.60 ns of routing. The committed displaced
+seed failed, so the release failed. The floorplan now applies the region
+only to a netlist without multipliers, the prompt image, which leaves the
+displaced placement that of run AN.
+
+## Release run AP, commit 767c69c: the tree region in the prompt image
+
+`make release` ran from a clean clone of commit 767c69c (branch
+`convergence`), in which the floorplan applies the tree region only to a
+netlist without multipliers, with an empty build folder. Synthesis gave the
+same netlists again, the prompt floorplan constrained 1,245 cells, and the
+displaced floorplan said:
+
+    floorplan: convergence tree left free beside the network's 98 multipliers
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 125.94 | 148.63 | 181.46 | 168.49 | 174.37 | 100.23 | 0.317 | 544 | pass |
+| prompt | 2 (committed) | 128.77 | 148.63 | 187.93 | 174.00 | 175.78 | 100.25 | 0.317 | 566 | pass |
+| prompt | 3 | 124.98 | 147.12 | 181.95 | 171.32 | 174.28 | 100.22 | 0.317 | 558 | pass |
+| prompt | 4 | 127.00 | 148.54 | 184.71 | 170.30 | 173.52 | 100.20 | 0.263 | 625 | pass |
+| displaced | 1 | 100.47 FAIL | 146.03 | 183.59 | 173.91 | 171.70 | 100.22 | - | 1,880 | fail |
+| displaced | 2 (committed) | 125.98 | 148.63 | 187.93 | 170.91 | 175.07 | 101.52 | 0.317 | 1,545 | pass |
+| displaced | 3 | 116.13 FAIL | 150.11 | 183.25 | 172.50 | 168.72 | 98.96 | - | 1,630 | fail |
+| displaced | 4 | 120.88 | 150.31 | 183.15 | 169.72 | 173.79 | 100.47 | 0.317 | 1,896 | pass |
+
+    release-summary: both images pass on their committed seed and at least one other
+
+Every prompt seed's configuration is byte for byte that of the same seed in
+run AO, and every displaced seed's that of the same seed in run AN (seed 2:
+sha256 b1d4693a...), so the routed result follows from the committed files
+alone. On all four passing seeds checked
+here (both images, seeds 2 and 4) the lock check found all 32,720 locked
+cells and all 592 carry feed-in cells in place. The bitstreams of both
+committed seeds packed (sha256 146fa7ee... displaced, aff81d42... prompt).
+`scripts/io_budget.py` read both committed seeds with no problem
+(`runs/budgets.md`). One cell of the tree region,
+`root_previous_TRELLIS_FF_Q_69`, sat outside it again on prompt seed 2
+(X71/Y14). The placement picture of prompt seed 2 is
+`pnr-release-767c69c-prompt-seed2.png`; that of displaced seed 2 is the
+picture of run AN.
+
+Displaced seeds 1 and 3 still miss as in run AN, on the network's
+`read_half` and, on seed 1, the triplets' `same_sign_q` and `inside_q`.
