@@ -2,12 +2,90 @@
 
 `scripts/io_budget.py` reads the routed netlist and nextpnr's SDF of a run and
 gives the routed figures of the six external interfaces, with the margins of
-*External timing budgets*. This record gives the figures of the committed
-seed 2 of both images in release run AI (commit 2043173), from which that
-document takes every routed figure, and before them those of release run K
-(commit f1718cf), the change to the script that the present backplane capture
-needed, and the checks that were seen to fail. Tools were nextpnr-0.11.1 and
-Yosys 0.69 in both runs.
+*External timing budgets*. That document and the specification's "External
+timing budgets" take every routed figure from the committed seed 2 of both
+images in release run AP (commit 767c69c), which comes first below. The
+sections after it are the history: release runs AJ (release 1.0), AI and K,
+the change to the script that the present backplane capture needed, and the
+checks that were seen to fail. Tools were nextpnr-0.11.1 and Yosys 0.69 in
+runs K and AI.
+
+## Release run AP, commit 767c69c
+
+Release run AP is `make release` from a clean clone of commit 767c69c. The
+shell is held by lock candidate 13 and the prompt image places its
+convergence tree in a region of its own. Prompt seed 2 and displaced seed 2,
+both committed, passed every check. The routed configuration of displaced
+seed 2 is byte for byte that of displaced seed 2 of release run AN (commit
+8659f6b). `scripts/io_budget.py` read both seeds in the build folder of the
+release, with
+
+    python3 scripts/io_budget.py build/pnr/prompt10/seed2 build/pnr/displaced10/seed2 \
+        --markdown budgets.md --json budgets.json
+
+and ended after 36 s with exit status 0. Each seed printed the same six
+lines:
+
+    io-budget: Input lanes: 15 figures, 0 problems
+    io-budget: Output lanes: 4 figures, 0 problems
+    io-budget: Backplane: 12 figures, 0 problems
+    io-budget: USB FIFO: 11 figures, 0 problems
+    io-budget: RGMII transmit: 5 figures, 0 problems
+    io-budget: MDIO: 8 figures, 0 problems
+
+The netlist sha256 is b6cb26733c34c522 for the prompt seed and
+7f605764798f77f4 for the displaced seed. Both seeds changed against run AJ.
+The I/O cells, edge-clock buffers, input and output lanes, RGMII, the orbit
+marker and the margins that rest on assumed figures alone did not move. The
+figures that moved are:
+
+| Figure, prompt seed 2 | Run AJ | Run AP |
+| --- | --- | --- |
+| `l1a_capture` placed at | X80/Y37 SLICEA.FF0 | X98/Y28 SLICEB.FF1 |
+| l1a pad to M, d_in (ns) | 2.126 to 2.335 | 2.220 to 2.485 |
+| l1a set-up margin, hold margin (ns) | 2.415, 10.145 | 2.265, 10.239 |
+| l1a pad to `osc_clk` synchronizer (ns) | 2.025 to 2.397 | 1.879 to 2.237 |
+| USB capture to fabric register, hand-off margin (ns) | 2.465, 5.868 | 1.913, 6.420 |
+| USB output enable, clock to tristate input (ns) | 1.708 to 2.813 | 1.521 to 2.591 |
+| MDC, clock to pad (ns) | 1.468 to 1.771 | 1.438 to 1.734 |
+| MDIO output, clock to pad (ns) | 1.163 to 1.438 | 1.122 to 1.386 |
+| MDIO output enable, clock to pad (ns) | 1.878 to 2.277 | 1.989 to 2.535 |
+| MDIO pad to synchronizer (ns) | 0.926 to 1.065 | 0.721 to 0.830 |
+| MDIO write set-up, write hold, read set-up, read hold (ns) | 170.030, 169.392, 61.164, 18.163 | 170.052, 169.388, 61.436, 17.928 |
+
+| Figure, displaced seed 2 | Run AJ | Run AP |
+| --- | --- | --- |
+| `l1a_capture` placed at | X80/Y37 SLICEA.FF0 | X98/Y28 SLICEB.FF1 |
+| l1a pad to M, d_in (ns) | 1.870 to 2.051 | 2.163 to 2.421 |
+| l1a set-up margin, hold margin (ns) | 2.699, 9.889 | 2.329, 10.182 |
+| l1a pad to `osc_clk` synchronizer (ns) | 1.876 to 2.233 | 2.024 to 2.395 |
+| USB capture to fabric register, hand-off margin (ns) | 2.651, 5.682 | 2.018, 6.315 |
+| USB output enable, clock to tristate input (ns) | 1.950 to 2.791 | 1.614 to 2.642 |
+| MDC, clock to pad (ns) | 1.143 to 1.401 | 1.528 to 1.828 |
+| MDIO output, clock to pad (ns) | 1.115 to 1.353 | 1.353 to 1.651 |
+| MDIO output enable, clock to pad (ns) | 1.878 to 2.277 | 1.992 to 2.538 |
+| MDIO pad to synchronizer (ns) | 0.895 to 1.031 | 0.946 to 1.100 |
+| MDIO write set-up, write hold, read set-up, read hold (ns) | 169.790, 169.714, 61.568, 17.807 | 169.877, 169.525, 61.072, 18.243 |
+| netlist sha256 | 398d073a8a8255a5 | 7f605764798f77f4 |
+
+The worse of the two images, as *External timing budgets* takes it, moves
+as follows. The accept keeps its set-up margin from the prompt image, now
+2.265 ns (2.415 ns in run AJ), and its hold margin from the displaced image,
+now 10.182 ns (9.889 ns). Over both images d_in spans 2.163 to 2.485 ns
+(1.870 to 2.335 ns). The USB hand-off margin is the displaced image's 6.315 ns
+(5.682 ns), and the output enable spans 1.521 to 2.642 ns over both images
+(1.708 to 2.813 ns). The MDIO read hold now comes from the prompt image,
+17.928 ns (17.807 ns, displaced), and the read set-up from the displaced
+image, 61.072 ns (61.164 ns, prompt). The worst write margin is still the
+prompt image's write hold, 169.388 ns (169.392 ns), and the MDIO release
+moves from 2.277 to 2.538 ns after its edge. The documents quote these as
+2.26 and 10.18 ns for the accept, 6.31 ns for the USB hand-off, and 17.9 ns
+(read hold), 61.1 ns (read set-up) and 169.4 ns (write) for MDIO. Every
+assumed figure is unchanged. `l1a_capture` is at X98/Y28 in both images, as lock candidate 13
+places it, 28 columns and 10 rows from its pad (X126/Y38), where the lock of
+release 1.0 left 46 columns and 1 row.
+
+Only seed 2 of each image was read, and no seed of the eleven-triplet image.
 
 ## Release run AJ, commit 43bae95: release 1.0
 
