@@ -491,8 +491,8 @@ a read the board delay helps the hold and is left out of it. The margins are:
 - read hold, 16 ns + MDC + MDIO pad to synchronizer - 0.231 ns, the
   synchronizer's hold from the SDF.
 
-The specification's budget gives the write margin as 180 ns, with the PHY's
-10 ns set-up not subtracted.
+The specification's budget gives the lower of the four write margins,
+169.4 ns.
 
 The master releases MDIO at most 2.54 ns (routed, both images) after the
 edge that starts bit 46 of a read, and the PHY may drive it from the next
