@@ -193,13 +193,13 @@ Second review
        taken from a displaced run without a lock and with the shell's logic
        regions on, which keep the shell compact; the regions stay a switch,
        off by default, for the images placed around the lock.
-     - Open. In release run AN (``runs/pnr-closure.md``) every shell clock
-       met on every seed around candidate 13, but no prompt seed met
-       ``engine_clk``, with the triplets' ``best`` late. No image with eleven
-       triplets has been placed around candidate 13; around the lock of
-       release 1.0 (candidate 8, release run AH) both ten-triplet images
-       closed and the eleven-triplet image met every clock on one seed of
-       three.
+     - Closed for ten triplets, open for eleven. In release run AP
+       (``runs/pnr-closure.md``) both ten-triplet images passed around
+       candidate 13, the prompt image with the floorplan's convergence tree
+       region. No image with eleven triplets has been placed around
+       candidate 13; around the lock of release 1.0 (candidate 8, release
+       run AH) both ten-triplet images closed and the eleven-triplet image
+       met every clock on one seed of three.
 
 Found during the design
 -----------------------

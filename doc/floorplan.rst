@@ -218,7 +218,8 @@ held both ten-triplet images in release run AC, but the compact shell fills
 rows 0 to 39, the rows of the network's DSP rows: network cells ended among
 the triplets, and no eleven-triplet seed met ``engine_clk`` around it
 (``runs/pnr-closure.md``, runs AB and AC). The committed lock (candidate 13)
-is such a lock, and around it no prompt seed met ``engine_clk``.
+is such a lock. Around it the prompt image met ``engine_clk`` only once the
+convergence tree region was added.
 
 Convergence tree region
 -----------------------
@@ -269,11 +270,13 @@ Why only the prompt image
     and 34 and reads the sorter's serial output, so the sorter and the tree
     already sit in the middle there (the middle 80 % of the cells of tree
     levels 2 to 4 in X 56-70 and rows 56 to 77 on displaced seed 2 of
-    release run AN). With the region in both images, as in release run AO, the displaced image was placed anew and
-    three of its four seeds missed ``engine_clk`` on the triplets'
-    ``inside_q`` and ``same_sign_q``, the committed seed among them. The
-    script therefore applies the region only to a netlist without
-    multipliers, and says in its output when it leaves the tree free.
+    release run AN). With the region in both images, as in release run AO,
+    the displaced image was placed anew and three of its four seeds missed
+    ``engine_clk`` on the triplets' ``inside_q`` and ``same_sign_q``, the
+    committed seed among them. The script therefore applies the region only
+    to a netlist without multipliers, and says in its output when it leaves
+    the tree free. Release run AP, with the region in the prompt image only,
+    passed on both images.
 
 
 Why the units sit where they do
@@ -312,10 +315,10 @@ Sorter and network
     round Q). Row 10 lies among the shell units, whose routing was the least
     used on the die. The sorter is not constrained. In the displaced image
     the network holds it in the middle of the die (its median at X55/Y35 on
-    displaced seed 2 of release run AN); in the prompt image it lies towards
+    displaced seed 2 of release run AN). In the prompt image it lies towards
     the output stage on the right (its median at X95/Y55 on every prompt
-    seed of release run AO), and the convergence
-    tree region keeps the tree above it in the middle.
+    seed of release run AO), and the convergence tree region keeps the tree
+    in the middle.
 
 Links
     The receive lanes and the output lanes sit in the I/O cells of their own
@@ -378,11 +381,12 @@ the engine shell) is placed once, and both images must close around the same
 placement. The lock is the file ``constraints/shell_lock.txt``, written from a
 routed netlist by ``scripts/shell_lock.py``. The committed lock is candidate
 13: the shell of seed 3 of the displaced image of commit 4804a9f, placed
-without a lock and with the logic regions on. Around it every shell clock
-met on all eight seeds of release run AN, and displaced seeds 2 and 4 met
-every clock, but no prompt seed met ``engine_clk``: the triplets' ``best`` was
-late (``runs/pnr-closure.md``, release run AN). No image with eleven
-triplets has been placed around it. Set
+without a lock and with the logic regions on. In release run AP (commit
+767c69c) every shell clock met on all eight seeds around it, all four prompt
+seeds and displaced seeds 2 and 4 met every clock and passed every check,
+and the release summary passed (``runs/pnr-closure.md``, release run AP).
+The prompt image needs the convergence tree region for this. No image with
+eleven triplets has been placed around it. Set
 ``SHELL_LOCK`` to a missing file to place the shell freely; ``make pnr`` then
 says so in its output.
 
@@ -584,10 +588,12 @@ A candidate is the shell placement of a routed run whose shell paths all
 meet. You commit it on a trial branch, run ``make release`` from a clean
 clone of that branch, and commit it to the main line when the release
 passes. A candidate that fails is recorded in ``runs/`` and the next one is
-tried. Candidate 13 is committed although its release failed on the prompt
-image, because the lock of release 1.0 no longer matches the shell and
-candidate 13 is the only one around which every shell clock meets. Write the lock again whenever the shell RTL or the floorplan changes,
-because the check fails on a locked cell that has moved or is absent.
+tried. Candidate 13 was committed before its release passed, because the
+lock of release 1.0 no longer matched the shell and candidate 13 was the
+only one around which every shell clock met; release run AP then passed
+around it. Write the lock again whenever the shell RTL or the floorplan's
+shell regions change, because the check fails on a locked cell that has
+moved or is absent.
 
 Place the new shell without a lock. A change of shell logic makes ABC map
 the whole shell again, so most LUT names of the old lock then belong to
@@ -608,7 +614,8 @@ playback path that was then fixed in the shell RTL. Candidate 8, the shell
 of an eleven-triplet run, held both images of release 1.0 (commit 43bae95).
 Candidates 9 to 11 carried it over to the changed shell of commit 4804a9f,
 by name and with the seeds of ``scripts/seed_lock.py``, and missed
-``osc_clk`` or were stopped after placement. Candidate 12, placed freely beside the displaced engine, left
-no prompt seed meeting ``engine_clk``, and so did candidate 13, whose shell
-met every clock on every seed. The records of these runs are in
-``runs/pnr-closure.md``.
+``osc_clk`` or were stopped after placement. Candidate 12, placed freely
+beside the displaced engine, left no prompt seed meeting ``engine_clk``, and
+so did candidate 13, whose shell met every clock on every seed, until the
+convergence tree region kept the prompt image's tree in the middle of the
+die. The records of these runs are in ``runs/pnr-closure.md``.

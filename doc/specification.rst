@@ -226,13 +226,13 @@ as a 9-bit signed value. Triplet *t* then forms
 
 with ``mean`` an 8-bit signed table entry, giving a 10-bit signed value. The
 stub is in the window when -64 <= x <= 63. Saturation of d changes no result,
-because |mean| <= 128 and the window is 64 wide on either side.
+because ``|mean| <= 128`` and the window is 64 wide on either side.
 
 Nearest hit
 ~~~~~~~~~~~
 
 Among the stubs of layer *l* that are valid and in the window, the triplet
-keeps the one with the smaller |x|. On a tie it keeps stub 0. The layer has a
+keeps the one with the smaller ``|x|``. On a tie it keeps stub 0. The layer has a
 hit when it keeps a stub, with address
 
     a = {r[2:0], (x + 64)[6:0]}.

@@ -123,33 +123,34 @@ Full-size runs are make targets outside CI:
 
 ## State of the main line
 
-Release 1.0 is commit 43bae95 (release run AJ). The main line since adds the
-start-up state's configuration values, a whole last MDC high phase in every
-MDIO frame and a link check that compares the whole crossing number, and
-with them a new shell lock (candidate 13, commit 75d5c6c), because the
-changed shell no longer matched the lock of release 1.0. `make release`
-from a clean clone of the lock's trial commit 8659f6b (release run AN),
-whose RTL, flow and lock are those of the main line, did not pass: every
-shell clock met on every seed and displaced seeds 2 (committed) and 4 passed,
-but no prompt seed met `engine_clk`. So
-there is no release after 1.0 yet. The long runs, coverage, the netlist
-smoke test and the four-state run ran on commit 4804a9f, whose RTL is that
-of the main line. Figures of release 1.0 say so. Every figure below names
-the run record or commit it comes from; records are in `runs/`.
+Release 1.1 is commit 767c69c (release run AP), and release 1.0 was commit
+43bae95 (release run AJ). Release 1.1 adds the start-up state's
+configuration values, a whole last MDC high phase in every MDIO frame and a
+link check that compares the whole crossing number. With them come a new
+shell lock (candidate 13, commit 75d5c6c), because the changed shell no
+longer matched the lock of release 1.0, and a region that holds the prompt
+image's convergence tree in the middle of the die, without which no prompt
+seed met `engine_clk` around the new lock. `make release` from a clean clone
+of commit 767c69c passed on both images. The long runs, coverage, the
+netlist smoke test and the four-state run ran on commit 4804a9f, whose RTL
+is that of release 1.1, and the netlist rewrites were proved on the netlists
+of commit a2bdf11, which are those of release 1.1. Commits after 767c69c
+change documents and run records only. Every figure below names the run
+record or commit it comes from; records are in `runs/`.
 
 ### Met
 
 | Item | Figure | Source |
 | --- | --- | --- |
-| Timing closure of the prompt image, release 1.0 | around the lock of release 1.0 (candidate 8), all four seeds met every clock and passed every check of `make pnr` (hold, crossings, crossing sites, register copies, far cells, multiplier constants, shell lock): `engine_clk` 129.02, 128.01 (committed seed 2), 129.15 and 129.85 MHz at 120 MHz, `osc_clk` 126.89 MHz or more at 125 MHz, word clocks 167.64 MHz or more at 140.02 MHz, `usb_clk` 101.87 MHz or more at 60 MHz; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, release run AJ, commit 43bae95 |
-| Timing closure of the displaced image | around candidate 13 seeds 2 (committed) and 4 meet every clock and pass every check of `make pnr`: `engine_clk` 125.98 and 120.88 MHz, `osc_clk` 148.63 MHz or more, word clocks 169.72 MHz or more, `usb_clk` 100.47 MHz or more; worst hold 0.317 ns; every crossing row within its bound | `make release`, `runs/pnr-closure.md`, release run AN, commit 8659f6b |
-| One shell placement for both images | lock candidate 13 (32,720 shell cells), the compact shell of a displaced run placed without a lock and with the logic regions on, is committed; every shell clock meets on all eight seeds of release run AN (`osc_clk` 148.10 MHz or more), and every locked cell and all 592 carry feed-in cells are at their BEL on both passing seeds | `constraints/shell_lock.txt` (commit 75d5c6c), `runs/pnr-closure.md`, release run AN |
-| Every seed routed | in release run AN the prompt seeds routed in 783 to 978 s and the displaced seeds in 1,620 to 2,027 s, against the 7,200 s time-out | `runs/pnr-closure.md`, release run AN |
-| Bitstreams | displaced seed 2 of release run AN packs; in release 1.0 the committed seed 2 of each image packed | `make bitstream`, release runs AN and AJ |
-| Repeatable build | synthesis gives both netlists byte for byte in every clean build: three clean builds of commit 4804a9f and its successors gave sha256 d928244e... (prompt) and 17c2e56a... (displaced); for release 1.0, a second `make release` from a new clean clone of commit 43bae95 (release run AK) gave every one of the eight configurations of run AJ byte for byte, and displaced seed 2 gave the same checksums after packing, placement and routing and the same configuration in both runs of `make pnr-repeat` | `runs/pnr-closure.md`, "Repeatable routing" and release runs AJ and AK; `make pnr-repeat-selftest` (CI); release runs AL, AM and AN |
-| Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every passing seed; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md`, release runs AJ and AN |
-| Hold on every routed run | worst hold 0.263 ns or more on every passing seed of release run AJ and 0.317 ns on both passing seeds of release run AN, computed from nextpnr's SDF; the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
-| External timing budgets, release 1.0 | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 2.41 ns and hold 9.88 ns, USB hand-off 5.68 ns, MDIO read hold 17.8 ns; not read again around candidate 13 | `doc/budgets.rst`, `runs/budgets.md`, release run AJ, seed 2 of both images, commit 43bae95 |
+| Timing closure of the prompt image | around candidate 13 with the convergence tree region, all four seeds meet every clock and pass every check of `make pnr` (hold, crossings, crossing sites, register copies, far cells, multiplier constants, shell lock): `engine_clk` 125.94, 128.77 (committed seed 2), 124.98 and 127.00 MHz at 120 MHz, `osc_clk` 147.12 MHz or more at 125 MHz, word clocks 168.49 MHz or more at 140.02 MHz, `usb_clk` 100.20 MHz or more at 60 MHz; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, release run AP, commit 767c69c |
+| Timing closure of the displaced image | around candidate 13 seeds 2 (committed) and 4 meet every clock and pass every check of `make pnr`: `engine_clk` 125.98 and 120.88 MHz, `osc_clk` 148.63 MHz or more, word clocks 169.72 MHz or more, `usb_clk` 100.47 MHz or more; worst hold 0.317 ns; every crossing row within its bound | `make release`, `runs/pnr-closure.md`, release run AP, commit 767c69c |
+| One shell placement for both images | lock candidate 13 (32,720 shell cells), the compact shell of a displaced run placed without a lock and with the logic regions on, is committed; every shell clock meets on all eight seeds of release run AP (`osc_clk` 146.03 MHz or more), and every locked cell and all 592 carry feed-in cells are at their BEL on the committed seed and seed 4 of both images | `constraints/shell_lock.txt` (commit 75d5c6c), `runs/pnr-closure.md`, release run AP |
+| Every seed routed | in release run AP the prompt seeds routed in 544 to 625 s and the displaced seeds in 1,545 to 1,896 s, against the 7,200 s time-out | `runs/pnr-closure.md`, release run AP |
+| Bitstreams | the committed seed 2 of each image of release run AP packs | `make release`, release run AP |
+| Repeatable build | synthesis gives both netlists byte for byte in every clean build: the clean builds of commit 4804a9f and its successors, release run AP among them, gave sha256 d928244e... (prompt) and 17c2e56a... (displaced); release run AP gave, from a new clean clone, every prompt configuration of run AO and every displaced configuration of run AN byte for byte; for release 1.0, a second `make release` (release run AK) gave every configuration of run AJ byte for byte, and displaced seed 2 gave the same checksums after packing, placement and routing and the same configuration in both runs of `make pnr-repeat` | `runs/pnr-closure.md`, "Repeatable routing" and release runs AJ, AK, AN, AO and AP; `make pnr-repeat-selftest` (CI) |
+| Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every passing seed; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md`, release run AP |
+| Hold on every routed run | worst hold 0.263 ns or more on every passing seed of release run AP, computed from nextpnr's SDF; the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
+| External timing budgets | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 2.26 ns and hold 10.18 ns, USB hand-off 6.31 ns, MDIO read hold 17.9 ns | `doc/budgets.rst`, `runs/budgets.md`, release run AP, seed 2 of both images, commit 767c69c |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
 | Model tests | 232 tests pass, each check seen failing on a planted defect | `make model-test`, CI |
 | Triplet, prep, sorter and network against the specification | 2,511 triplet crossings, 4,018 prep and 4,000 sorter vectors, 2,379 network crossings and 6,540 network register accesses, no mismatch | `make unit`, CI |
@@ -180,9 +181,7 @@ the run record or commit it comes from; records are in `runs/`.
 
 | Item | State | Source |
 | --- | --- | --- |
-| Timing closure of the prompt image around candidate 13 | no seed of release run AN meets `engine_clk` (101.47 to 108.74 MHz) on the triplets' `best`, so `make release` fails and the main line since release 1.0 is in no release (known issue 1) | `runs/pnr-closure.md`, release run AN, commit 8659f6b |
-| All four displaced seeds meeting timing | around candidate 13 displaced seeds 1 and 3 miss `engine_clk` at 100.47 and 116.13 MHz on the network's read-back into `read_half` and, on seed 1, the triplets' `same_sign_q` and `inside_q` (known issues 1 and 2) | `runs/pnr-closure.md`, release run AN |
-| External budgets around candidate 13 | `scripts/io_budget.py` has not read the routed seeds of release run AN, so the routed figures of `doc/budgets.rst` are those of release 1.0 | `runs/budgets.md` |
+| All four displaced seeds meeting timing | around candidate 13 displaced seeds 1 and 3 miss `engine_clk` at 100.47 and 116.13 MHz on the network's read-back into `read_half` and, on seed 1, the triplets' `same_sign_q` and `inside_q` (known issue 2) | `runs/pnr-closure.md`, release run AP |
 | LUT budget | the displaced image takes 106 % of the synthesis budget (known issue 3) | `make synth`, `runs/utilization.md` |
 | Assumed budget figures | the pad and board figures that `doc/budgets.rst` marks as assumed are not measured (known issue 5) | `doc/budgets.rst` |
 | Untimed toggle window | the accept's slot-phase toggle must land within ±2.92 ns of its bound, which nextpnr does not time (known issue 6) | `doc/specification.rst` |
@@ -193,24 +192,26 @@ the run record or commit it comes from; records are in `runs/`.
 Each is listed with its reason. A failing or missing check stays listed until
 it passes, and the records in `runs/` keep the issues that were closed.
 
-1. Around candidate 13 no prompt seed of release run AN meets `engine_clk`
-   (108.74, 103.58, 101.47 and 102.02 MHz). The triplets' `best` is late by
-   0.58 to 1.23 ns: the two LUTs that form the clear of `best` (its LSR)
-   are placed up to 60 columns from their triplet, although the triplet
-   alone meets 197.16 MHz at 160 MHz. The prompt image also missed on `best`
-   around candidates 9 and 12, and met 128 MHz or more around candidate 8,
-   the shell of an eleven-triplet run. So `make release` fails, and the
-   start-up, MDIO and link-check changes are in no release yet. A lock that
-   leaves the triplets their room, or an engine change that keeps the clear
-   of `best` beside its flip-flops, has not been tried.
-   Displaced seeds 2 (committed) and 4 met every clock; seeds 1 and 3
-   missed on the network's read-back into `read_half` (1.62 and 0.26 ns)
-   and seed 1 also on the triplets' `same_sign_q` and `inside_q`
-   (`runs/pnr-closure.md`).
-2. The network's read-back into `read_half` (a row select from the read
-   copies across the DSP row) has been the worst path of failing displaced
-   seeds and eleven-triplet seeds. It is a register read-back and not on the
+1. Around candidate 13 the prompt image meets `engine_clk` only with the
+   floorplan's convergence tree region, which holds levels 2 to 4 of the
+   tree in the middle of the die. Without it no prompt seed of release run
+   AN met (101.47 to 108.74 MHz): the tree sat beside the sorter at the
+   right edge, and the triplets' `best` was late by up to 1.23 ns. The
+   region is applied to the prompt image only, because with it the
+   displaced image was placed anew and its committed seed missed (release
+   run AO), so the two images are placed around the one shell lock with
+   different engine floorplans. The static placer can leave a cell of the
+   region outside it (one flip-flop on prompt seeds 2 and 4 of run AP).
+2. Displaced seeds 1 and 3 of release run AP miss `engine_clk` (100.47 and
+   116.13 MHz), on the network's read-back into `read_half` (1.62 and 0.26
+   ns late) and on seed 1 also on the triplets' `same_sign_q` and
+   `inside_q`. The read-back (a row select from the read copies across the
+   DSP row) has been the worst path of failing displaced seeds and
+   eleven-triplet seeds. It is a register read-back and not on the
    candidates' path, but it is timed at full rate like every other path.
+   The triplets' path runs from the hit fan-out copies through the
+   table-slot select, the mean RAM and the window compare; with the tree
+   region in the displaced image it was late on seeds 1 to 3 of run AO.
 3. The displaced image takes 48,669 LUTs against the budget's 45,800 (106 %,
    and 56,757 of the device's 83,640 TRELLIS_COMB, 67 %, after packing, in
    release run AN), the triplets 23,510
@@ -244,7 +245,9 @@ it passes, and the records in `runs/` keep the issues that were closed.
    network has no delay and no skew, at one corner; LSR and WRE routes of the
    read-back netlist differ from nextpnr's report by up to 18 ps.
 10. The floorplan places the block RAMs and seven flip-flops of the untimed
-    crossings, each with the LUT that feeds it, and no logic. nextpnr reports
+    crossings, each with the LUT that feeds it, and in the prompt image holds
+    the convergence tree's upper levels in a region; the rest of the logic is
+    placed freely. nextpnr reports
     a failed post-placement validity check and still exits 0 when fixed
     flip-flops of two clocks share a tile, so the site check reads the log
     for it.
@@ -281,7 +284,9 @@ it passes, and the records in `runs/` keep the issues that were closed.
     `setting_write` on seed 2. The prompt image with eleven triplets still
     had over half of its arcs to route after 3,400 s on all three seeds. No
     image with eleven triplets has been placed around the committed lock
-    (candidate 13). Eleven triplets are not part of the main line.
+    (candidate 13), and the floorplan script applies the convergence tree
+    region to an eleven-triplet prompt image without a run that shows it
+    helps. Eleven triplets are not part of the main line.
 15. The engine reset's copies are named by synthesis after the loads of the
     nets that they drive, so the crossings table matches those five names
     and a rename in synthesis makes the crossing check fail; the copy check
@@ -376,7 +381,8 @@ it passes, and the records in `runs/` keep the issues that were closed.
     crossing check compares `bx[11:4]`, was 0.14 and 0.30 ns late on one
     prompt seed each around candidates 12 and 13 (`runs/pnr-closure.md`).
     Around candidate 13, whose shell was placed with the logic regions on,
-    `osc_clk` met at 148 MHz or more on every seed.
+    `osc_clk` met at 146 MHz or more and `parity_tags` met on every seed of
+    release run AP.
 35. A change of shell logic cannot carry the old lock over: ABC maps the
     whole shell again, so most LUT names of the old lock name other logic.
     Candidate 8 loaded by name (candidate 9) missed `osc_clk` and

@@ -1851,7 +1851,7 @@ displaced). The lock loader bound all 32,720 locked cells on every seed.
 | displaced | 3 | 116.13 FAIL | 150.11 | 183.25 | 172.50 | 168.72 | 98.96 | - | 1,668 | fail |
 | displaced | 4 | 120.88 | 150.31 | 183.15 | 169.72 | 173.79 | 100.47 | 0.317 | 1,987 | pass |
 
-Every shell clock met on every seed, `osc_clk` with 148 MHz or more against
+Every shell clock met on every seed, `osc_clk` with 146.03 MHz or more against
 120.93 to 129.67 MHz around candidate 12. Displaced seeds 2 (committed) and
 4 passed every check: on both the lock check found all 32,720 locked cells
 and all 592 carry feed-in cells in place and every crossing row was within
