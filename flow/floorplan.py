@@ -92,6 +92,22 @@ for region, (row, first, last) in spans.items():
     for name in cells:
         ctx.constrainCellToRegion(name, region)
 
+
+def constrain_logic(region, x0, y0, x1, y1, selected):
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    count = 0
+    for name, cell in ctx.cells:
+        if cell.type in LOGIC_TYPES and cell.bel is None and selected(name):
+            ctx.constrainCellToRegion(name, region)
+            # nextpnr's Python bindings do not show a cell's region, so the
+            # far-cell pull after placement reads it from this attribute
+            cell.setAttr("OTF_REGION", f"{x0} {y0} {x1} {y1}")
+            count += 1
+    print(f"floorplan: {region} | {x0}-{x1} | {y0}-{y1} | {count}", flush=True)
+    if count == 0:
+        raise RuntimeError(f"floorplan: no cells for {region}")
+
+
 # Keep the shell's logic in its regions when LOGIC_REGIONS is 1 (make pnr
 # LOGIC_REGIONS=1); see the floorplan guide for the runs with and without
 logic_regions = os.environ.get("LOGIC_REGIONS", "0")
@@ -101,18 +117,8 @@ print(f"floorplan: logic regions {'on' if logic_regions == '1' else 'off'}", flu
 if logic_regions == "1":
     print("floorplan: logic region | columns | rows | cells", flush=True)
 for region, units, x0, y0, x1, y1 in LOGIC_REGIONS if logic_regions == "1" else ():
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    count = 0
-    for name, cell in ctx.cells:
-        if cell.type in LOGIC_TYPES and cell.bel is None and units.match(name):
-            ctx.constrainCellToRegion(name, region)
-            # nextpnr's Python bindings do not show a cell's region, so the
-            # far-cell pull after placement reads it from this attribute
-            cell.setAttr("OTF_REGION", f"{x0} {y0} {x1} {y1}")
-            count += 1
-    print(f"floorplan: {region} | {x0}-{x1} | {y0}-{y1} | {count}", flush=True)
-    if count == 0:
-        raise RuntimeError(f"floorplan: no cells for {region}")
+    constrain_logic(region, x0, y0, x1, y1, units.match)
+
 # Keep the convergence tree above its first level, and the register that
 # holds the root for the sorter, around the middle of the triplet rows, in
 # the image without the network. The static placer otherwise puts the whole
@@ -121,25 +127,20 @@ for region, units, x0, y0, x1, y1 in LOGIC_REGIONS if logic_regions == "1" else 
 # die. In the displaced image the network's multipliers hold the sorter and
 # the tree in the middle, so the region is left out there (see the floorplan
 # guide).
-CONVERGENCE = ("convergence tree", re.compile(r"engine_shell\.engine\.(g_tree\[(\d+)\]\.|root_previous)"),
-               30, 20, 80, 80)
+CONVERGENCE = re.compile(r"engine_shell\.engine\.(g_tree\[(\d+)\]\.|root_previous)")
+
+
+def in_convergence(name):
+    match = CONVERGENCE.match(name)
+    return match is not None and (match.group(2) is None or int(match.group(2)) >= 2)
+
+
 multipliers = 0
 for name, cell in ctx.cells:
     if cell.type == "MULT18X18D":
         multipliers += 1
 if multipliers:
-    print(f"floorplan: {CONVERGENCE[0]} left free beside the network's {multipliers} multipliers", flush=True)
+    print(f"floorplan: convergence tree left free beside the network's {multipliers} multipliers", flush=True)
 else:
-    region, units, x0, y0, x1, y1 = CONVERGENCE
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    count = 0
-    for name, cell in ctx.cells:
-        match = units.match(name)
-        if cell.type in LOGIC_TYPES and cell.bel is None and match and (match.group(2) is None or int(match.group(2)) >= 2):
-            ctx.constrainCellToRegion(name, region)
-            cell.setAttr("OTF_REGION", f"{x0} {y0} {x1} {y1}")
-            count += 1
-    print(f"floorplan: {region} | {x0}-{x1} | {y0}-{y1} | {count}", flush=True)
-    if count == 0:
-        raise RuntimeError(f"floorplan: no cells for {region}")
+    constrain_logic("convergence tree", 30, 20, 80, 80, in_convergence)
 print("floorplan: done", flush=True)
