@@ -135,7 +135,10 @@ of commit 767c69c passed on both images. The long runs, coverage, the
 netlist smoke test and the four-state run ran on commit 4804a9f, whose RTL
 is that of release 1.1, and the netlist rewrites were proved on the netlists
 of commit a2bdf11, which are those of release 1.1. Commits after 767c69c
-change documents and run records only. Every figure below names the run
+change documents and run records, and commit aec729d gives the floorplan
+script one function for its logic regions, which makes the same nextpnr
+calls in the same order: prompt seed 2 placed and routed with it gave the
+configuration of run AP byte for byte. Every figure below names the run
 record or commit it comes from; records are in `runs/`.
 
 ### Met
@@ -175,7 +178,7 @@ record or commit it comes from; records are in `runs/`.
 | Synthesis and packing of all four images | prompt 43,007 LUTs (94 % of 45,800), displaced 48,669 (106 %), with ten triplets, before the rewrites of known issue 3 | `make synth`, `make synth-images`, CI, release run AN |
 | Network fit | reproducible from fixed seeds, every start's loss recorded; prompt network pT at 2 to 5 GeV 1.13 of the generated pT | `runs/report.md`, commit cb5b9cd |
 | Units alone at a third over their clock | triplet 191.6, refsel 197.6, sorter 218.9, prep 288.4, network 174.03 MHz at 160 MHz; link receiver 218.96 MHz at 187 MHz (commit 4804a9f, `make link-ooc`); readout 168.15 and 189.04 MHz; MAC 182.1 MHz; monitor 194.8 MHz; output link 220.1 MHz | `runs/triplet-cells.md`, `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/readout-ooc.md`, `runs/mac-ooc.md`, `runs/shell-ooc.md` |
-| CI within twenty minutes | `.ci/run` passed in 558 s from a fresh clone of commit 38fbd6e with an empty HOME | `.ci/run` |
+| CI within twenty minutes | `.ci/run` passed in 619 s from a fresh clone of commit b66fca0 with an empty HOME | `.ci/run` |
 
 ### Open
 

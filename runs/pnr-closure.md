@@ -1994,3 +1994,8 @@ picture of run AN.
 
 Displaced seeds 1 and 3 still miss as in run AN, on the network's
 `read_half` and, on seed 1, the triplets' `same_sign_q` and `inside_q`.
+
+The floorplan script's two loops over a logic region became one function at
+commit aec729d, with the same nextpnr calls in the same order. Prompt seed 2
+placed and routed again from that commit, with the synthesized netlists of
+run AP, gave its configuration byte for byte (sha256 a8de271c...).
