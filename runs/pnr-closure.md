@@ -1999,3 +1999,10 @@ The floorplan script's two loops over a logic region became one function at
 commit aec729d, with the same nextpnr calls in the same order. Prompt seed 2
 placed and routed again from that commit, with the synthesized netlists of
 run AP, gave its configuration byte for byte (sha256 a8de271c...).
+
+The script stops when the region selects no cell. Run on the prompt netlist
+with a copy of the script whose pattern names `g_trees` and
+`root_previously`, nextpnr exited with status 125:
+
+    floorplan: convergence tree | 30-80 | 20-80 | 0
+    RuntimeError: floorplan: no cells for convergence tree
