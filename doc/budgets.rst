@@ -432,7 +432,9 @@ MDIO
 
 MDC and MDIO leave fabric registers on ``osc_clk``. MDC has a 400 ns period,
 25 ``osc_clk`` cycles low and 25 high. MDIO changes at the edge that drops MDC,
-200 ns before MDC rises. For a read, the master takes the pin through a two-flop
+200 ns before MDC rises. After bit 63 the master releases MDIO at the last edge
+of the bit's high phase, 192 ns after MDC rose, and MDC falls at the next
+edge, so the last bit of a write is held 8 ns less than the others. For a read, the master takes the pin through a two-flop
 synchronizer sampled 16 ns before the edge that raises MDC.
 
 .. list-table::
@@ -475,6 +477,9 @@ synchronizer sampled 16 ns before the edge that raises MDC.
    * - write hold margin
      - 169.4 ns
      - 169.5 ns
+   * - write hold margin of bit 63
+     - 162.3 ns
+     - 162.2 ns
    * - read set-up margin
      - 61.4 ns
      - 61.1 ns
@@ -487,12 +492,13 @@ a read the board delay helps the hold and is left out of it. The margins are:
 
 - write set-up, 200 ns + MDC - MDIO - 20 - 10,
 - write hold, 200 ns + MDIO - MDC - 20 - 10,
+- write hold of bit 63, 192 ns + MDIO output enable - MDC - 20 - 10,
 - read set-up, 400 - 300 - 20 - 16 ns - MDC - MDIO pad to synchronizer,
 - read hold, 16 ns + MDC + MDIO pad to synchronizer - 0.231 ns, the
   synchronizer's hold from the SDF.
 
-The specification's budget gives the lower of the four write margins,
-169.4 ns.
+The specification's budget gives the lowest of the write margins, the hold
+of bit 63 in the displaced image, 162.2 ns.
 
 The master releases MDIO at most 2.54 ns (routed, both images) after the
 edge that starts bit 46 of a read, and the PHY may drive it from the next

@@ -2674,8 +2674,8 @@ each falling edge of ``mdc``, and the PHY samples it on the rising edge.
 
 For a read, ``mdio_oe`` falls at the start of bit 46, and each data bit is the
 pin value 16 ns before the rising edge of ``mdc`` in that bit, taken through a
-two-flop synchronizer. After bit 63 the master releases ``mdio`` and ``mdc``
-falls. ``MDIO_STATUS`` shows busy from the answer to the starting write until
+two-flop synchronizer. After bit 63 the master releases ``mdio`` at the last
+edge of the bit's high phase, and ``mdc`` falls at the next edge. ``MDIO_STATUS`` shows busy from the answer to the starting write until
 the frame ends, and its data are those of the last read that ended. A reset
 stops a frame, releases ``mdio`` and drives ``mdc`` low.
 
@@ -3166,11 +3166,12 @@ document on external timing budgets derives them.
      - setup 0.63 ns, hold 6.33 ns
    * - MDIO
      - MDC and MDIO from fabric registers, MDIO changed on the falling edge of
-       MDC, 200 ns before the rising edge; the PHY needs 10 ns setup and hold
-       and drives read data 0 to 300 ns after MDC rises (assumed); read data
-       taken from the pin 16 ns before MDC rises; pin and board delays within
-       20 ns in total (assumed)
-     - write 169.4 ns, read setup 61.1 ns and hold 17.9 ns
+       MDC, 200 ns before the rising edge, and released after bit 63 at the
+       last edge of its high phase, 192 ns after the rising edge; the PHY
+       needs 10 ns setup and hold and drives read data 0 to 300 ns after MDC
+       rises (assumed); read data taken from the pin 16 ns before MDC rises;
+       pin and board delays within 20 ns in total (assumed)
+     - write 162.2 ns (hold of bit 63), read setup 61.1 ns and hold 17.9 ns
 
 
 RTL units

@@ -598,9 +598,13 @@ def mdio(run, problems):
     hold = max(run.setup_hold(target, target_port)[1] for (target, target_port) in reached)
 
     # Derive the margins with the routed figures
-    mdc, data = paths["MDC"], paths["MDIO out"]
+    mdc, data, enable = paths["MDC"], paths["MDIO out"], paths["MDIO enable"]
     figures["write set-up margin (ns)"] = MDC_HALF + mdc[0] - data[1] - MDIO_BOARD - MDIO_SETUP
     figures["write hold margin (ns)"] = MDC_HALF + data[0] - mdc[1] - MDIO_BOARD - MDIO_HOLD
+    # The master releases MDIO after bit 63 at the last edge of the bit's
+    # high phase, a cycle before MDC falls, so the last bit is held one
+    # cycle less, up to the output enable's change
+    figures["write hold margin, bit 63 (ns)"] = MDC_HALF - OSC_PERIOD + enable[0] - mdc[1] - MDIO_BOARD - MDIO_HOLD
     lead = MDIO_SAMPLE_LEAD + mdc[0] + pad_to_sample[0]
     figures["read set-up margin (ns)"] = 2 * MDC_HALF - MDIO_PHY_DELAY[1] - MDIO_BOARD - MDIO_SAMPLE_LEAD \
         - mdc[1] - pad_to_sample[1]

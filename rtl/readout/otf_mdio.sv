@@ -51,8 +51,10 @@ module otf_mdio #(
     input_sync <= input_meta;
   end
 
-  // Run one clause 22 frame. MDIO changes with the falling edge of MDC, the
-  // first phase of each bit, and the PHY samples at the rising edge.
+  // Run one clause 22 frame. MDIO takes each bit as MDC falls, at the start
+  // of the bit's low phase, and the PHY samples it at the rising edge. After
+  // bit 63 the master releases MDIO at the last edge of the bit's high
+  // phase, and MDC falls at the next edge.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy     <= 1'b0;

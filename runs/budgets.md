@@ -87,6 +87,27 @@ release 1.0 left 46 columns and 1 row.
 
 Only seed 2 of each image was read, and no seed of the eleven-triplet image.
 
+### The write hold of bit 63, read again from run AP
+
+The master releases MDIO after bit 63 at the last edge of the bit's high
+phase, one `osc_clk` cycle before MDC falls, so the last bit of a write is
+held 192 ns after the rising edge of MDC, not 200 ns. `scripts/io_budget.py`
+now gives this margin as a figure of its own, 192 ns plus the output enable's
+least clock-to-pad delay, less MDC's largest, the 20 ns of pins and board and
+the PHY's 10 ns hold. It read the same two seeds of run AP again with the
+command above and ended after 38 s with exit status 0 and 0 problems on every
+interface. The MDIO section now prints 9 figures; every other figure is the
+same as in the read above.
+
+| Figure | Prompt seed 2 | Displaced seed 2 |
+| --- | --- | --- |
+| write hold margin, bit 63 (ns) | 162.255 | 162.164 |
+
+The lowest write margin of the two images is therefore the displaced image's
+hold of bit 63, 162.164 ns, which the documents quote as 162.2 ns in place of
+169.4 ns. The read margins are not affected: a read frame releases MDIO at the
+start of bit 46, long before bit 63.
+
 ## Release run AJ, commit 43bae95: release 1.0
 
 Release run AJ is release run AI with malloc's thread cache off in nextpnr
