@@ -432,9 +432,10 @@ register request (write flag, kind, row, column and value) and its own copy
 of the write and clear tokens that time a write at the boundary, all
 started by the same launch, so that the selects, the value and the enable
 of a weight come from registers beside it. The read-back picks a word in
-each neuron, then in each DSP row, with a copy of the row and kind per row,
-then the word itself, four register stages that end at least three cycles
-before the answer. The first stage also registers each neuron's word select
+each neuron, zero unless the request addresses that neuron (or the output
+layer), then ORs the words of each DSP row and then the two rows, four
+register stages that end at least three cycles before the answer. Only the
+words cross the die, and no select goes with them. The first stage also registers each neuron's word select
 and a copy of the biases, so that no decode of a request copy drives a word
 register's reset: on eleven-triplet trials the decode reached 4.5 ns to a
 word register among the triplets. The bias addition takes each hidden bias
@@ -3055,7 +3056,10 @@ memory), and the other rows hold the 120 pattern RAMs, three or four triplets
 to a row, with room for an eleventh triplet. The sorter sits between the
 triplet rows, beside the DSP rows that hold the network. The hit fan-out to the triplets and
 the convergence onto the sorter are pipelined with one register stage per
-region hop.
+region hop. In the last hop each layer of a triplet takes its own copy of
+its mean RAMs' read address, with the table slot's choice made in that hop,
+so that the address, the RAM read, the subtraction and the window test of
+each layer start from a register beside it.
 
 The shell is synthesized as its own netlist so that its cell names are the
 same in every image. ``make synth`` maps it once, with ``otf_engine`` as a
@@ -3428,6 +3432,12 @@ inputs on every cycle.
      - in
      - 6
      - reference layer of lane 1 in [5:3], lane 0 in [2:0]
+   * - ``mean_addr``
+     - in
+     - 12 x 6
+     - read address of layer *l*'s mean RAMs at [6\ *l* +: 6], lane 1 in the
+       upper three bits: the lane's field of ``ref_layer``, and for lane 0 in
+       slot 2 ``tbl_addr[2:0]``; a register of its own for each layer
    * - ``tbl_req``, ``tbl_we``, ``tbl_addr``, ``tbl_wdata``
      - in
      - 1, 1, 24, 32

@@ -25,16 +25,20 @@ REQUIRED = [
 ]
 
 # The network's write token and request, one copy of each for each hidden
-# neuron and one for the output layer, and the read-back select of each
-# multiplier row, in the displaced image
+# neuron and one for the output layer, in the displaced image
 NETWORK_COPIES = [r".*\.g_token_copy\[{}\]\.write_copy", r".*\.g_request_copy\[{}\]\.copy_value",
                   r".*\.g_request_copy\[{}\]\.copy_column"]
 NETWORK_GROUPS = 8
-NETWORK_READ = [r".*\.g_read_copy\[0\]\.copy_neuron", r".*\.g_read_copy\[1\]\.copy_neuron"]
 # The sorter's serial output, one copy for each group of the network's input
 # registers, so that their feature subtractions are not merged
 SERIAL_COPIES = [r"engine_shell\.engine\.u_sorter\.g_serial_copies\.g_serial_copy\[{}\]\.copy".format(group)
                  for group in range(4)]
+
+# The mean read address of each layer of each triplet, a copy of six
+# flip-flops beside the layer, in both images
+MEAN_COPY = re.compile(r"(engine_shell\.engine\.g_fan_triplet\[(\d+)\]\.g_mean_copy\[(\d+)\]\.address)_TRELLIS_FF_Q(?:_\d+)?")
+MEAN_LAYERS = 12
+MEAN_BITS = 6
 
 # The engine reset synchronizer's first flop, and the number of final-stage
 # copies that it must feed, each a flip-flop of its own. Synthesis and nextpnr
@@ -74,7 +78,7 @@ def main():
 
     required = REQUIRED + ([r"engine_shell\.engine\.g_displaced\.network_copy\.held"]
                            + [copy.format(group) for copy in NETWORK_COPIES for group in range(NETWORK_GROUPS)]
-                           + NETWORK_READ + SERIAL_COPIES
+                           + SERIAL_COPIES
                            if args.image == "displaced" else [])
     copies = {name: [bit for bit in net["bits"] if isinstance(bit, int)]
               for name, net in netnames.items() if COPY.search(name)}
@@ -92,6 +96,23 @@ def main():
     for name in APART:
         if groups[name] == 0:
             problems.append(f"{name} has no flip-flop of its own")
+
+    # Six flip-flops for each layer's mean read address in every triplet
+    mean = collections.Counter()
+    for cell in driven.values():
+        match = MEAN_COPY.fullmatch(cell)
+        if match:
+            mean[(int(match.group(2)), int(match.group(3)))] += 1
+    triplets = sorted({int(match.group(1)) for match in
+                       (re.match(r"engine_shell\.engine\.g_fan_triplet\[(\d+)\]\.", cell) for cell in driven.values())
+                       if match})
+    if not triplets:
+        problems.append("no flip-flop of the triplet fan-out found")
+    for triplet in triplets:
+        for layer in range(MEAN_LAYERS):
+            if mean[(triplet, layer)] != MEAN_BITS:
+                problems.append(f"triplet {triplet} layer {layer}: {mean[(triplet, layer)]} flip-flops "
+                                f"of the mean read address copy, not {MEAN_BITS}")
 
     # Every copy bit is a flip-flop of its own
     owner = {}
@@ -123,7 +144,8 @@ def main():
 
     held = {name: count for name, count in groups.items() if COPY.search(name)}
     print(f"check-copies: {len(held)} copies with {sum(held.values())} flip-flops, "
-          f"{len(copies)} copy nets by name")
+          f"{len(copies)} copy nets by name, {sum(mean.values())} flip-flops of "
+          f"{len(triplets)} triplets' mean read addresses")
     for line in problems[:20]:
         print(f"check-copies: {line}")
     if problems:

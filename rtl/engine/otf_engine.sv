@@ -410,6 +410,7 @@ module otf_engine #(
 
   logic [FAN_W-1:0] fan_group   [GROUPS];
   logic [FAN_W-1:0] fan_triplet [TRIPLETS];
+  logic [71:0]      fan_mean    [TRIPLETS];
   logic             group_req   [GROUPS];
   logic             triplet_req [TRIPLETS];
   logic [3:0]       table_target;
@@ -449,7 +450,40 @@ module otf_engine #(
 
     assign fan_triplet[t] = copy;
     assign triplet_req[t] = req;
+
+    // Each layer's mean RAMs take their read address from a copy beside
+    // them, with the table slot's choice already made: lane 1 reads at the
+    // reference layer's upper field, lane 0 at its lower field or, in slot
+    // 2, at the table address. A single register for the triplet would
+    // reach all twelve layers through a select that they share.
+    for (genvar layer = 0; layer < LAYERS; layer++) begin : g_mean_copy
+      logic [5:0] address;
+
+      (* keep *)
+      always_ff @(posedge clk)
+        address <= {fan_group[t / GROUP][485:483],
+                    fan_group[t / GROUP][487:486] == 2'd2 ? fan_group[t / GROUP][508:506] : fan_group[t / GROUP][482:480]};
+
+      assign fan_mean[t][6 * layer +: 6] = address;
+    end
   end
+
+`ifndef SYNTHESIS
+  // Every mean read address copy follows the fields of its triplet's copy,
+  // from the first edge on, when both have been loaded from one source.
+  logic mean_checked;
+
+  initial mean_checked = 1'b0;
+
+  always @(posedge clk) begin
+    mean_checked <= 1'b1;
+    for (int t = 0; t < TRIPLETS; t++)
+      for (int l = 0; l < LAYERS; l++)
+        if (mean_checked && fan_mean[t][6 * l +: 6] !== {fan_triplet[t][485:483],
+            fan_triplet[t][487:486] == 2'd2 ? fan_triplet[t][508:506] : fan_triplet[t][482:480]})
+          $error("otf_engine: mean read address copy of triplet %0d layer %0d differs from its fields", t, l);
+  end
+`endif
 
   // Triplets
 
@@ -464,6 +498,7 @@ module otf_engine #(
       .hit_valid(fan_triplet[t][479:432]),
       .distance (fan_triplet[t][431:0]),
       .ref_layer(fan_triplet[t][485:480]),
+      .mean_addr(fan_mean[t]),
       .tbl_req  (triplet_req[t]),
       .tbl_we   (fan_triplet[t][521]),
       .tbl_addr ({3'd0, fan_triplet[t][520], 6'd0, fan_triplet[t][519:506]}),

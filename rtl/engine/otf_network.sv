@@ -106,10 +106,8 @@ module otf_network (
   logic [3:0]  group_column [GROUPS];
   logic [15:0] group_value  [GROUPS];
 
-  // Read-back selects, one copy for each multiplier row
+  // Multiplier rows of the read-back
   localparam int ROWS = 2;
-  logic        read_second [ROWS];
-  logic [2:0]  read_neuron [ROWS];
 
   // One-hot write selects, decoded a cycle after the request is taken
   logic [HIDDEN*LAYERS-1:0]  select_w1;
@@ -217,27 +215,6 @@ module otf_network (
     assign group_value[g]  = copy_value;
   end
 
-  // The read-back picks a neuron's word in each row, then the row
-  for (genvar r = 0; r < ROWS; r++) begin : g_read_copy
-    logic       copy_second;
-    logic [2:0] copy_neuron;
-
-    initial begin
-      copy_second = 1'b0;
-      copy_neuron = '0;
-    end
-
-    (* keep *)
-    always_ff @(posedge clk)
-      if (reg_req) begin
-        copy_second <= kind[1];
-        copy_neuron <= row;
-      end
-
-    assign read_second[r] = copy_second;
-    assign read_neuron[r] = copy_neuron;
-  end
-
   // Decode the one-hot selects a cycle after the request, from registers
   // that hold it. The first weight is written two cycles after the
   // request at the earliest, so the selects are there in time.
@@ -328,12 +305,11 @@ module otf_network (
   end
 
 `ifndef SYNTHESIS
-  // The request copies hold the request, and the read copies its row and
-  // kind. These checks start once the reset has acted.
+  // The request copies hold the request. These checks start once the reset
+  // has acted.
   always @(posedge clk)
     for (int g = 0; g < GROUPS; g++)
-      if (!rst && (group_row[g] !== request_row || write_kind[g][1] !== request_second
-          || (g < ROWS && (read_neuron[g] !== request_row || read_second[g] !== request_second))))
+      if (!rst && (group_row[g] !== request_row || write_kind[g][1] !== request_second))
         $error("otf_network: request copy %0d differs from the request", g);
 
   // The candidate copies are the candidate, cycle by cycle
@@ -350,20 +326,23 @@ module otf_network (
 `endif
 
   // Read back in four stages: a weight of each block of four, a word of
-  // each neuron, a word of each row, then the word itself. The first stages
-  // sit next to the weights, so that only the select bits cross the die.
-  // The answer comes at least three cycles after the last stage. The word
-  // of each neuron is picked by selects registered beside the first stage,
-  // from the same request copy, so that no decode of a request copy drives
-  // the reset or select of a word register. The biases are read through a
-  // stage of their own too, so that a bias register has the bias addition
-  // as its only load outside the read-back's first stage, and is not pulled
-  // away from it towards the answer.
+  // each neuron, a word of each multiplier row, then the word itself. The
+  // first two stages sit next to the weights, so that only the words cross
+  // the die. Each neuron's word is zero unless the request addresses it, so
+  // the row and the answer are the OR of their words and no select crosses
+  // the die. The answer comes at least three cycles after the last stage.
+  // The word of each neuron is picked by selects registered beside the first
+  // stage, from the same request copy, so that no decode of a request copy
+  // drives the reset or select of a word register. The biases are read
+  // through a stage of their own too, so that a bias register has the bias
+  // addition as its only load outside the read-back's first stage, and is
+  // not pulled away from it towards the answer.
   logic [8*3*HIDDEN-1:0]    read_group;
   logic [8*2*OUTPUTS-1:0]   read_output;
   logic [16*HIDDEN-1:0]     read_bias;
   logic [16*OUTPUTS-1:0]    read_output_bias;
-  logic [2:0]               read_pick [GROUPS];
+  // [3] the request addresses this group, [2] a bias, [1:0] the word
+  logic [3:0]               read_pick [GROUPS];
   logic [16*(HIDDEN+1)-1:0] read_row;
   logic [15:0]              read_half [ROWS];
   logic [15:0]              read_value;
@@ -372,8 +351,9 @@ module otf_network (
     read_bias        <= b1;
     read_output_bias <= b2;
     for (int h = 0; h < HIDDEN; h++)
-      read_pick[h] <= {group_column[h] == 4'd12, group_column[h][3:2]};
-    read_pick[HIDDEN] <= {group_column[HIDDEN][2:0] == 3'd7, group_row[HIDDEN][0], group_column[HIDDEN][2]};
+      read_pick[h] <= {!write_kind[h][1] && group_row[h] == 3'(h), group_column[h] == 4'd12, group_column[h][3:2]};
+    read_pick[HIDDEN] <= {write_kind[HIDDEN][1], group_column[HIDDEN][2:0] == 3'd7, group_row[HIDDEN][0],
+                          group_column[HIDDEN][2]};
 
     for (int h = 0; h < HIDDEN; h++)
       for (int g = 0; g < 3; g++)
@@ -386,17 +366,19 @@ module otf_network (
           read_output[8 * (2 * k + part) +: 8] <= 8'd0;
 
     for (int h = 0; h < HIDDEN; h++)
-      read_row[16 * h +: 16] <= read_pick[h][2] ? read_bias[16 * h +: 16] :
+      read_row[16 * h +: 16] <= !read_pick[h][3] ? 16'd0 :
+                                read_pick[h][2] ? read_bias[16 * h +: 16] :
                                 {8'd0, read_group[8 * (3 * h + int'(read_pick[h][1:0])) +: 8]};
-    read_row[16 * HIDDEN +: 16] <= read_pick[HIDDEN][2] ? read_output_bias[16 * int'(read_pick[HIDDEN][1]) +: 16] :
+    read_row[16 * HIDDEN +: 16] <= !read_pick[HIDDEN][3] ? 16'd0 :
+                                   read_pick[HIDDEN][2] ? read_output_bias[16 * int'(read_pick[HIDDEN][1]) +: 16] :
                                    {8'd0, read_output[8 * (2 * int'(read_pick[HIDDEN][1]) +
                                                            int'(read_pick[HIDDEN][0])) +: 8]};
 
     // Neurons 0 to 3 sit in the first row, the rest and the output layer in
     // the second
-    read_half[0] <= read_row[16 * int'(read_neuron[0][1:0]) +: 16];
-    read_half[1] <= read_row[16 * (read_second[1] ? HIDDEN : int'(read_neuron[1])) +: 16];
-    read_value   <= request_second || request_row > 3'd3 ? read_half[1] : read_half[0];
+    read_half[0] <= read_row[0 +: 16] | read_row[16 +: 16] | read_row[32 +: 16] | read_row[48 +: 16];
+    read_half[1] <= read_row[64 +: 16] | read_row[80 +: 16] | read_row[96 +: 16] | read_row[112 +: 16];
+    read_value   <= read_half[0] | read_half[1];
   end
 
   always_ff @(posedge clk) begin

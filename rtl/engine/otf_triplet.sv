@@ -11,6 +11,10 @@ module otf_triplet #(
   input  logic [47:0]  hit_valid,
   input  logic [431:0] distance,
   input  logic [5:0]   ref_layer,
+  // Read address of each layer's mean RAMs, lane 0 in [6 l + 2 : 6 l] and
+  // lane 1 above it, registered beside the layer by the engine: ref_layer's
+  // field of the lane, and tbl_addr[2:0] for lane 0 in slot 2
+  input  logic [71:0]  mean_addr,
   input  logic         tbl_req,
   input  logic         tbl_we,
   // verilator lint_off UNUSEDSIGNAL
@@ -126,7 +130,7 @@ module otf_triplet #(
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
       logic [7:0] mean_ram [8];
-      logic [2:0] mean_addr;
+      logic [2:0] read_addr;
       logic [7:0] mean;
 
       // clear at configuration, write both lane copies of a mean
@@ -136,19 +140,18 @@ module otf_triplet #(
         if (mean_write) mean_ram[tbl_addr[2:0]] <= tbl_wdata[7:0];
 
       // read the mean for this reference layer, or for the table in slot 2
+      assign read_addr = mean_addr[6 * layer + 3 * lane +: 3];
+
       if (lane == 0) begin : g_read_port
         logic [7:0] mean_q;
-        assign mean_addr = slot == 2'd2 ? tbl_addr[2:0] : ref_layer[2:0];
         // Only the addressed layer keeps its mean, so the table read can OR
         // the layers together. A pattern access never reads the result.
         always_ff @(posedge clk)
           mean_q <= (slot == 2'd2 && tbl_addr[6:3] == 4'(layer)) ? mean : 8'd0;
         assign mean_table[layer] = mean_q;
-      end else begin : g_data_port
-        assign mean_addr = ref_layer[5:3];
       end
 
-      assign mean = mean_ram[mean_addr];
+      assign mean = mean_ram[read_addr];
 
       // Subtract the mean and test the window in nine bits. The offset lies
       // within +-383, so a wrapped difference never lands in the window.

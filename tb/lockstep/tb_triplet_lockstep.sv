@@ -21,6 +21,10 @@ module tb_triplet_lockstep;
   logic [23:0]  tbl_addr = '0;
   logic [31:0]  tbl_wdata = '0;
 
+  // The mean read address that the engine registers beside each layer
+  logic [71:0]  mean_addr;
+  assign mean_addr = {12{ref_layer[5:3], slot == 2'd2 ? tbl_addr[2:0] : ref_layer[2:0]}};
+
   // Triplet under test
   logic         ack;
   logic [31:0]  rdata;
@@ -32,6 +36,7 @@ module tb_triplet_lockstep;
     .hit_valid (hit_valid),
     .distance  (distance),
     .ref_layer (ref_layer),
+    .mean_addr (mean_addr),
     .tbl_req   (tbl_req),
     .tbl_we    (tbl_we),
     .tbl_addr  (tbl_addr),
@@ -55,6 +60,7 @@ module tb_triplet_lockstep;
     .hit_valid (hit_valid),
     .distance  (distance),
     .ref_layer (ref_layer),
+    .mean_addr (mean_addr),
     .tbl_req   (tbl_req),
     .tbl_we    (tbl_we),
     .tbl_addr  (tbl_addr),
