@@ -109,14 +109,27 @@ model-test:
 # side by side share one synthesis instead of racing on it.
 SYNTH_SOURCES = $(RTL) flow/synth.tcl
 
-$(BUILD)/synth/shell/shell.json: FORCE
+# The shell reads the engine's parameters and ports, copied from its source
+# into a module without a body, and none of the engine's logic, so that a
+# change inside the engine leaves the shell's netlist and its lock alone. The
+# pattern RAM's file is read for the DP16KD black box that it declares for
+# the readout RAMs too; the shell does not instantiate the pattern RAM.
+ENGINE_PORTS := $(BUILD)/synth/engine_ports/otf_engine_ports.sv
+SHELL_RTL     = $(filter-out rtl/engine/%,$(RTL)) rtl/engine/otf_pattern_ram.sv $(ENGINE_PORTS)
+
+$(ENGINE_PORTS): FORCE
+	@mkdir -p $(dir $@)
+	@$(PYTHON) scripts/engine_ports.py rtl/engine/otf_engine.sv $@.new > /dev/null
+	@cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "synth: engine ports written to $@"; }
+
+$(BUILD)/synth/shell/shell.json: $(ENGINE_PORTS) FORCE
 	@mkdir -p $(dir $@)
 	@flock $(dir $@)lock sh -c '\
 	stamp=$(dir $@)sources.sha; \
-	{ $(YOSYS) -V; sha256sum $(SYNTH_SOURCES); } > $$stamp.new; \
+	{ $(YOSYS) -V; sha256sum $(SHELL_RTL) flow/synth.tcl; } > $$stamp.new; \
 	if [ -f $@ ] && cmp -s $$stamp.new $$stamp; then rm $$stamp.new; echo "synth: shell is up to date"; exit 0; fi; \
 	rm -f $$stamp; echo "synth: shell"; \
-	RTL="$(RTL)" CELLS_BB=$(CELLS_BB) TOP=$(TOP) STAGE=shell OUT=$(dir $@) \
+	RTL="$(SHELL_RTL)" CELLS_BB=$(CELLS_BB) TOP=$(TOP) STAGE=shell OUT=$(dir $@) \
 		$(YOSYS) -q -l $(dir $@)yosys.log -c flow/synth.tcl && \
 	$(PYTHON) scripts/check_synth.py $(dir $@)yosys.log $(dir $@)stat.json && \
 	mv $$stamp.new $$stamp'

@@ -601,7 +601,13 @@ other logic, and the old lock cannot be carried over.
 
 The shell is synthesized once, with the engine as a black box, and joined to
 the engine of each image, so every shell cell and net has the same name in
-every image, which ``make shell-same`` checks in CI. The packer's pairing of
+every image, which ``make shell-same`` checks in CI. The shell's synthesis
+reads only the engine's module header, which ``scripts/engine_ports.py``
+copies into a module without a body, so a change inside the engine leaves
+the shell's netlist, and the lock, as they are. A shell synthesized from a
+copy of the sources whose engine had one select changed was the same
+netlist as the main line's, but for the black box's source path, which the
+join drops. The packer's pairing of
 flip-flops and LUTs is fixed in the netlist (see "Using a lock"), so a lock
 written from one image binds every shell cell of the other.
 

@@ -3065,7 +3065,11 @@ The shell is synthesized as its own netlist so that its cell names are the
 same in every image. ``make synth`` maps it once, with ``otf_engine`` as a
 black box, maps the engine of the image on its own, and joins the two
 without optimizing either, so that both images hold the same shell cells and
-nets. Nothing of the image's parameters reaches the shell: the engine drives
+nets. The shell's synthesis reads no engine logic, only a copy of the
+engine's parameters and ports that ``scripts/engine_ports.py`` takes from
+its source: Yosys visits cells in an order that follows every name that it
+has read, so the engine's names would change the shell's netlist, and with
+it the shell placement lock, whenever the engine changes. Nothing of the image's parameters reaches the shell: the engine drives
 its depth and the ``BUILD`` register's triplet count and image bit as
 constant outputs. The constants cannot be folded into the shell logic, which
 costs about 100 LUTs. Every port between the two is driven by a register or

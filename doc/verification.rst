@@ -1535,6 +1535,13 @@ simulation's ``LOCK_HOLD`` of 512 the fault changes nothing. With the default
 of 12,500 it would shorten the hold. Rows 5 to 7 replace a non-blocking
 assignment ``<=`` by ``>`` and do not build.
 
+The engine holds a simulation assertion that compares each layer's copy of
+the mean RAM read address with the fields of its triplet's fan-out copy in
+every cycle, so every top-level run checks the copies. In a copy of the RTL
+of commit c6d2875 with the copies taking the table address in slot 1 instead
+of slot 2, ``make top-short`` (prompt image) stopped on the assertion at
+31.47 µs of simulated time, for triplet 0 layer 0.
+
 Unit testbenches
 ----------------
 

@@ -18,15 +18,15 @@ NETLIST_JOBS    ?= 3
 # testbench's timers, and join it to the engine of make synth
 NETLIST_SHELL_DIR := $(BUILD)/netlist/shell
 
-$(NETLIST_SHELL_DIR)/sources.sha: FORCE
+$(NETLIST_SHELL_DIR)/sources.sha: $(ENGINE_PORTS) FORCE
 	@mkdir -p $(NETLIST_SHELL_DIR)
-	@{ $(YOSYS) -V; sha256sum $(RTL) tb/netlist/otf_top_fast.sv flow/synth.tcl scripts/tie_constant_d.py \
+	@{ $(YOSYS) -V; sha256sum $(SHELL_RTL) tb/netlist/otf_top_fast.sv flow/synth.tcl scripts/tie_constant_d.py \
 		scripts/fold_lone_controls.py scripts/netlist_rewrite.py; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(NETLIST_SHELL_DIR)/shell.json: $(NETLIST_SHELL_DIR)/sources.sha
 	@echo "netlist: synthesizing the shell with the testbench's timers"
-	RTL="$(RTL) tb/netlist/otf_top_fast.sv" CELLS_BB=$(CELLS_BB) TOP=otf_top_fast STAGE=shell OUT=$(NETLIST_SHELL_DIR) \
+	RTL="$(SHELL_RTL) tb/netlist/otf_top_fast.sv" CELLS_BB=$(CELLS_BB) TOP=otf_top_fast STAGE=shell OUT=$(NETLIST_SHELL_DIR) \
 		flock $(NETLIST_SHELL_DIR)/lock $(YOSYS) -q -l $(NETLIST_SHELL_DIR)/yosys.log -c flow/synth.tcl
 	$(PYTHON) scripts/check_synth.py $(NETLIST_SHELL_DIR)/yosys.log $(NETLIST_SHELL_DIR)/stat.json
 

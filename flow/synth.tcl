@@ -11,7 +11,10 @@ scratchpad -set abc9.script {+&scorr; &sweep; &dc2; &dch -f -r; &ps; &if {W} {D}
 
 # Shell: everything but the engine, once for every image. The engine is read
 # first for its ports alone and kept as a black box, so that no constant of
-# the image reaches the shell logic.
+# the image reaches the shell logic. RTL holds no engine source here, only a
+# module with the engine's header (scripts/engine_ports.py), because the
+# names read from the engine's logic would change the order in which Yosys
+# visits the shell's cells and so the shell's netlist.
 if {$stage eq "shell"} {
     read_slang --top otf_engine -v $::env(CELLS_BB) {*}$::env(RTL)
     blackbox otf_engine
