@@ -419,21 +419,28 @@ module otf_engine #(
 
   // The attribute only reaches the flip-flops of a variable local to the
   // always_ff block's own generate scope.
+  // Lane 0's mean read address, chosen here for the table in slot 2, so
+  // that the copies beside the layers take it without a select
+  logic [2:0] fan_mean_low [GROUPS];
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_fan_group
     logic [FAN_W-1:0] copy;
+    logic [2:0]       mean_low;
     logic             req;
 
     initial req = 1'b0;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      copy <= {table_we, table_addr[20], table_addr[13:0], table_wdata,
-               prep_tag[PREP_DEPTH], prep_layer[PREP_DEPTH], hit_valid, distance};
-      req  <= inject && 32'(table_target) / GROUP == g;
+      copy     <= {table_we, table_addr[20], table_addr[13:0], table_wdata,
+                   prep_tag[PREP_DEPTH], prep_layer[PREP_DEPTH], hit_valid, distance};
+      mean_low <= prep_tag[PREP_DEPTH] == 2'd2 ? table_addr[2:0] : prep_layer[PREP_DEPTH][2:0];
+      req      <= inject && 32'(table_target) / GROUP == g;
     end
 
-    assign fan_group[g] = copy;
-    assign group_req[g] = req;
+    assign fan_group[g]    = copy;
+    assign fan_mean_low[g] = mean_low;
+    assign group_req[g]    = req;
   end
 
   for (genvar t = 0; t < TRIPLETS; t++) begin : g_fan_triplet
@@ -452,17 +459,17 @@ module otf_engine #(
     assign triplet_req[t] = req;
 
     // Each layer's mean RAMs take their read address from a copy beside
-    // them, with the table slot's choice already made: lane 1 reads at the
-    // reference layer's upper field, lane 0 at its lower field or, in slot
-    // 2, at the table address. A single register for the triplet would
-    // reach all twelve layers through a select that they share.
+    // them, with the table slot's choice made in the group copy: lane 1
+    // reads at the reference layer's upper field, lane 0 at its lower field
+    // or, in slot 2, at the table address. A single register for the
+    // triplet would reach all twelve layers through a select that they
+    // share.
     for (genvar layer = 0; layer < LAYERS; layer++) begin : g_mean_copy
       logic [5:0] address;
 
       (* keep *)
       always_ff @(posedge clk)
-        address <= {fan_group[t / GROUP][485:483],
-                    fan_group[t / GROUP][487:486] == 2'd2 ? fan_group[t / GROUP][508:506] : fan_group[t / GROUP][482:480]};
+        address <= {fan_group[t / GROUP][485:483], fan_mean_low[t / GROUP]};
 
       assign fan_mean[t][6 * layer +: 6] = address;
     end
