@@ -189,17 +189,19 @@ Second review
        triplet.
      - high
      - The shell's placement is committed after both images have passed
-       ``make release`` around it. The committed lock (candidate 13) was
+       ``make release`` around it. The committed lock (candidate 14) was
        taken from a displaced run without a lock and with the shell's logic
        regions on, which keep the shell compact; the regions stay a switch,
-       off by default, for the images placed around the lock.
-     - Closed for ten triplets, open for eleven. In release run AP
-       (``runs/pnr-closure.md``) both ten-triplet images passed around
-       candidate 13, the prompt image with the floorplan's convergence tree
-       region. No image with eleven triplets has been placed around
-       candidate 13; around the lock of release 1.0 (candidate 8, release
-       run AH) both ten-triplet images closed and the eleven-triplet image
-       met every clock on one seed of three.
+       off by default, for the images placed around the lock. The shell's
+       synthesis reads only the engine's header, so engine changes keep the
+       lock.
+     - Closed for ten triplets, open for eleven. In release run AQ
+       (``runs/pnr-closure.md``) all four seeds of both ten-triplet images
+       passed around candidate 14, the prompt image with the floorplan's
+       convergence tree region. No image with eleven triplets has been
+       placed around candidate 14; around the lock of release 1.0
+       (candidate 8, release run AH) both ten-triplet images closed and the
+       eleven-triplet image met every clock on one seed of three.
 
 Found during the design
 -----------------------

@@ -217,9 +217,9 @@ need the switch. Such a lock (candidate 6, from displaced seed 1 of run AA)
 held both ten-triplet images in release run AC, but the compact shell fills
 rows 0 to 39, the rows of the network's DSP rows: network cells ended among
 the triplets, and no eleven-triplet seed met ``engine_clk`` around it
-(``runs/pnr-closure.md``, runs AB and AC). The committed lock (candidate 13)
-is such a lock. Around it the prompt image met ``engine_clk`` only once the
-convergence tree region was added.
+(``runs/pnr-closure.md``, runs AB and AC). The committed lock (candidate 14)
+is such a lock, and the prompt image is placed around it with the
+convergence tree region below.
 
 Convergence tree region
 -----------------------
@@ -229,7 +229,7 @@ one register stage per level, and its root feeds the sorter. In the prompt
 image the floorplan script constrains the logic cells of levels 2 to 4
 (``engine_shell.engine.g_tree[l]`` with *l* of 2 or more) and of the register
 that holds the root for the sorter (``engine_shell.engine.root_previous``),
-1,245 cells with ten triplets, to this region:
+1,243 cells with ten triplets, to this region:
 
 .. list-table::
    :header-rows: 1
@@ -243,14 +243,14 @@ that holds the root for the sorter (``engine_shell.engine.root_previous``),
      - levels 2 to 4 of the convergence tree and ``root_previous``
      - 30-80
      - 20-80
-     - 1,245
+     - 1,243
 
 Level 1, which merges two neighbouring triplets, the triplets' ``best``
 registers and the sorter stay free. As with the shell's logic regions, the
 static placer applies the region in its legaliser and annealer, and
-``flow/pull_far_cells.py`` moves none of its cells out of it. The placer can still leave a cell outside it:
-one flip-flop of ``root_previous`` sat at rows 14 and 18 on prompt seeds 2
-and 4 of release run AO.
+``flow/pull_far_cells.py`` moves none of its cells out of it. The placer can
+still leave a cell outside it: one or two flip-flops of level 2 sat a row
+above it (row 81) on prompt seeds 1 to 3 of release run AQ.
 
 Why the region is there
     A level of the tree is one register stage, so the placer's wirelength
@@ -263,7 +263,9 @@ Why the region is there
     ``engine_clk`` (101.47 to 108.74 MHz). With the region every prompt
     seed of release run AO met every clock (124.98 to 128.77 MHz). Of four
     trial regions, this one, the smallest, gave the best figures
-    (``runs/pnr-closure.md``, "A region for the convergence tree").
+    (``runs/pnr-closure.md``, "A region for the convergence tree"). Around
+    candidate 14 the prompt image has been placed with the region only
+    (release run AQ, 127.42 to 130.51 MHz).
 
 Why only the prompt image
     The displaced image's network sits at fixed multiplier sites in rows 10
@@ -275,7 +277,7 @@ Why only the prompt image
     ``engine_clk`` on the triplets' ``inside_q`` and ``same_sign_q``, the
     committed seed among them. The script therefore applies the region only
     to a netlist without multipliers, and says in its output when it leaves
-    the tree free. Release run AP, with the region in the prompt image only,
+    the tree free. Release run AQ, with the region in the prompt image only,
     passed on both images.
 
 
@@ -380,13 +382,12 @@ The shell (links, output link, readout, MAC, bridge, monitor, playback and
 the engine shell) is placed once, and both images must close around the same
 placement. The lock is the file ``constraints/shell_lock.txt``, written from a
 routed netlist by ``scripts/shell_lock.py``. The committed lock is candidate
-13: the shell of seed 3 of the displaced image of commit 4804a9f, placed
-without a lock and with the logic regions on. In release run AP (commit
-767c69c) every shell clock met on all eight seeds around it, all four prompt
-seeds and displaced seeds 2 and 4 met every clock and passed every check,
-and the release summary passed (``runs/pnr-closure.md``, release run AP).
-The prompt image needs the convergence tree region for this. No image with
-eleven triplets has been placed around it. Set
+14: the shell of seed 6 of the displaced image of commit e9b7c8f, placed
+without a lock and with the logic regions on. In release run AQ (commit
+614d333) all eight seeds of both images met every clock and passed every
+check around it (``runs/pnr-closure.md``, release run AQ). The prompt image
+was placed with the convergence tree region. No image with eleven triplets
+has been placed around it. Set
 ``SHELL_LOCK`` to a missing file to place the shell freely; ``make pnr`` then
 says so in its output.
 
@@ -400,9 +401,11 @@ You write a lock from a finished run of an image with
    make shell-lock IMAGE=displaced SEED=n
 
 which reads ``build/pnr/displaced10/seed<n>/routed.json`` and writes
-``constraints/shell_lock.txt``. Candidate 13 came from such a run, made with
+``constraints/shell_lock.txt``. Candidate 14 came from such a run, made with
 ``SHELL_LOCK`` set to a missing file, ``LOGIC_REGIONS=1`` and
-``PNR_EXTRA=--timing-allow-fail``. Every cell outside
+``PNR_EXTRA=--timing-allow-fail``, with ``PNR_DIR`` pointing at a folder of
+its own so that the locked runs keep theirs. Three of the seven seeds tried
+for it did not leave the static placer's strict legaliser and were stopped. Every cell outside
 ``engine_shell.engine`` is a shell cell. The lock has one line per cell with
 its key, type, BEL and unit, separated by tabs. A flip-flop is keyed by the
 register bit that it drives (``@net``), because yosys numbers the flip-flops of
@@ -588,12 +591,9 @@ A candidate is the shell placement of a routed run whose shell paths all
 meet. You commit it on a trial branch, run ``make release`` from a clean
 clone of that branch, and commit it to the main line when the release
 passes. A candidate that fails is recorded in ``runs/`` and the next one is
-tried. Candidate 13 was committed before its release passed, because the
-lock of release 1.0 no longer matched the shell and candidate 13 was the
-only one around which every shell clock met; release run AP then passed
-around it. Write the lock again whenever the shell RTL or the floorplan's
-shell regions change, because the check fails on a locked cell that has
-moved or is absent.
+tried. Write the lock again whenever the shell RTL, the shell's synthesis
+or the floorplan's shell regions change, because the check fails on a
+locked cell that has moved or is absent.
 
 Place the new shell without a lock. A change of shell logic makes ABC map
 the whole shell again, so most LUT names of the old lock then belong to
@@ -611,7 +611,7 @@ join drops. The packer's pairing of
 flip-flops and LUTs is fixed in the netlist (see "Using a lock"), so a lock
 written from one image binds every shell cell of the other.
 
-Thirteen candidates have been tried; candidate 13 is committed. The prompt
+Fourteen candidates have been tried; candidate 14 is committed. The prompt
 image's shell placement (candidate 1) left the displaced placer unable to
 converge; candidates 2 to 5 did not hold both ten-triplet images; candidate 6
 held both ten-triplet images but no eleven-triplet seed met around it;
@@ -624,4 +624,7 @@ by name and with the seeds of ``scripts/seed_lock.py``, and missed
 beside the displaced engine, left no prompt seed meeting ``engine_clk``, and
 so did candidate 13, whose shell met every clock on every seed, until the
 convergence tree region kept the prompt image's tree in the middle of the
-die. The records of these runs are in ``runs/pnr-closure.md``.
+die. Candidate 13 held both images of release 1.1 (commit 767c69c).
+Candidate 14, placed in the same way, followed when the shell's synthesis
+stopped reading the engine's logic, which changed the shell's netlist. The
+records of these runs are in ``runs/pnr-closure.md``.

@@ -124,36 +124,34 @@ Full-size runs are make targets outside CI:
 ## State of the main line
 
 Release 1.1 is commit 767c69c (release run AP), and release 1.0 was commit
-43bae95 (release run AJ). Release 1.1 adds the start-up state's
-configuration values, a whole last MDC high phase in every MDIO frame and a
-link check that compares the whole crossing number. With them come a new
-shell lock (candidate 13, commit 75d5c6c), because the changed shell no
-longer matched the lock of release 1.0, and a region that holds the prompt
-image's convergence tree in the middle of the die, without which no prompt
-seed met `engine_clk` around the new lock. `make release` from a clean clone
-of commit 767c69c passed on both images. The long runs, coverage, the
-netlist smoke test and the four-state run ran on commit 4804a9f, whose RTL
-is that of release 1.1, and the netlist rewrites were proved on the netlists
-of commit a2bdf11, which are those of release 1.1. Commits after 767c69c
-change documents and run records, and commit aec729d gives the floorplan
-script one function for its logic regions, which makes the same nextpnr
-calls in the same order: prompt seed 2 placed and routed with it gave the
-configuration of run AP byte for byte. Every figure below names the run
-record or commit it comes from; records are in `runs/`.
+43bae95 (release run AJ). The main line after them mends the two engine
+paths on which displaced seeds 1 and 3 of release run AP missed
+`engine_clk`: each layer of each triplet now reads its mean RAMs from an
+address register of its own (commits c6d2875 and 35ed6ba), and the network
+reads back by OR, with no select across the die. The shell's synthesis now
+reads only the engine's header (commit e9b7c8f), because the engine's logic
+had changed the shell's netlist, so the shell was placed again and its lock
+written anew (candidate 14, commit 614d333). `make release` from a clean
+clone of commit 614d333 (release run AQ) passed with all eight seeds
+meeting every clock. The long runs, coverage, the netlist smoke test, the
+four-state run and the proof of the netlist rewrites ran on commit 35ed6ba,
+whose RTL and netlists are those of run AQ. Commits after 614d333 change
+documents and run records. Every figure below names the run record or
+commit it comes from; records are in `runs/`.
 
 ### Met
 
 | Item | Figure | Source |
 | --- | --- | --- |
-| Timing closure of the prompt image | around candidate 13 with the convergence tree region, all four seeds meet every clock and pass every check of `make pnr` (hold, crossings, crossing sites, register copies, far cells, multiplier constants, shell lock): `engine_clk` 125.94, 128.77 (committed seed 2), 124.98 and 127.00 MHz at 120 MHz, `osc_clk` 147.12 MHz or more at 125 MHz, word clocks 168.49 MHz or more at 140.02 MHz, `usb_clk` 100.20 MHz or more at 60 MHz; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, release run AP, commit 767c69c |
-| Timing closure of the displaced image | around candidate 13 seeds 2 (committed) and 4 meet every clock and pass every check of `make pnr`: `engine_clk` 125.98 and 120.88 MHz, `osc_clk` 148.63 MHz or more, word clocks 169.72 MHz or more, `usb_clk` 100.47 MHz or more; worst hold 0.317 ns; every crossing row within its bound | `make release`, `runs/pnr-closure.md`, release run AP, commit 767c69c |
-| One shell placement for both images | lock candidate 13 (32,720 shell cells), the compact shell of a displaced run placed without a lock and with the logic regions on, is committed; every shell clock meets on all eight seeds of release run AP (`osc_clk` 146.03 MHz or more), and every locked cell and all 592 carry feed-in cells are at their BEL on the committed seed and seed 4 of both images | `constraints/shell_lock.txt` (commit 75d5c6c), `runs/pnr-closure.md`, release run AP |
-| Every seed routed | in release run AP the prompt seeds routed in 544 to 625 s and the displaced seeds in 1,545 to 1,896 s, against the 7,200 s time-out | `runs/pnr-closure.md`, release run AP |
-| Bitstreams | the committed seed 2 of each image of release run AP packs | `make release`, release run AP |
-| Repeatable build | synthesis gives both netlists byte for byte in every clean build: the clean builds of commit 4804a9f and its successors, release run AP among them, gave sha256 d928244e... (prompt) and 17c2e56a... (displaced); release run AP gave, from a new clean clone, every prompt configuration of run AO and every displaced configuration of run AN byte for byte; for release 1.0, a second `make release` (release run AK) gave every configuration of run AJ byte for byte, and displaced seed 2 gave the same checksums after packing, placement and routing and the same configuration in both runs of `make pnr-repeat` | `runs/pnr-closure.md`, "Repeatable routing" and release runs AJ, AK, AN, AO and AP; `make pnr-repeat-selftest` (CI) |
-| Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every passing seed; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md`, release run AP |
-| Hold on every routed run | worst hold 0.263 ns or more on every passing seed of release run AP, computed from nextpnr's SDF; the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
-| External timing budgets | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 2.26 ns and hold 10.18 ns, USB hand-off 6.31 ns, MDIO read hold 17.9 ns | `doc/budgets.rst`, `runs/budgets.md`, release run AP, seed 2 of both images, commit 767c69c |
+| Timing closure of the prompt image | around candidate 14 with the convergence tree region, all four seeds meet every clock and pass every check of `make pnr` (hold, crossings, crossing sites, register copies, far cells, multiplier constants, shell lock): `engine_clk` 127.42, 130.51 (committed seed 2), 129.55 and 128.55 MHz at 120 MHz, `osc_clk` 154.92 MHz or more at 125 MHz, word clocks 165.59 MHz or more at 140.02 MHz, `usb_clk` 101.99 MHz or more at 60 MHz; worst hold 0.263 ns | `make release`, `runs/pnr-closure.md`, release run AQ, commit 614d333 |
+| Timing closure of the displaced image | around candidate 14 all four seeds meet every clock and pass every check of `make pnr`: `engine_clk` 124.15, 124.36 (committed seed 2), 127.13 and 128.72 MHz, against 100.47 MHz on the worst seed of release run AP and 114.94 MHz of release 1.0; `osc_clk` 143.53 MHz or more, word clocks 165.45 MHz or more, `usb_clk` 101.90 MHz or more; worst hold 0.317 ns; every crossing row within its bound | `make release`, `runs/pnr-closure.md`, release run AQ, commit 614d333 |
+| One shell placement for both images | lock candidate 14 (32,754 shell cells), the compact shell of displaced seed 6 placed without a lock and with the logic regions on, is committed; every shell clock meets on all eight seeds of release run AQ (`osc_clk` 143.53 MHz or more), and every locked cell and all 592 carry feed-in cells are at their BEL on every seed of both images | `constraints/shell_lock.txt` (commit 614d333), `runs/pnr-closure.md`, release run AQ |
+| Every seed routed | in release run AQ the prompt seeds routed in 488 to 533 s and the displaced seeds in 1,214 to 1,409 s, against the 7,200 s time-out | `runs/pnr-closure.md`, release run AQ |
+| Bitstreams | the committed seed 2 of each image of release run AQ packs | `make release`, release run AQ |
+| Repeatable build | synthesis gives both netlists byte for byte from the committed files: the clean build of release run AQ and a build of commit 35ed6ba that kept its earlier stages gave sha256 f20f4e90... (prompt) and fd9efbac... (displaced), and a second clean build of commit 35ed6ba gave the same engine netlists; release run AP gave, from a new clean clone, every prompt configuration of run AO and every displaced configuration of run AN byte for byte; for release 1.0, a second `make release` (release run AK) gave every configuration of run AJ byte for byte, and displaced seed 2 gave the same checksums after packing, placement and routing and the same configuration in both runs of `make pnr-repeat` | `runs/pnr-closure.md`, "Repeatable routing" and release runs AJ, AK, AN, AO, AP and AQ; `make pnr-repeat-selftest` (CI) |
+| Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every seed; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md`, release run AQ |
+| Hold on every routed run | worst hold 0.263 ns or more on every seed of release run AQ, computed from nextpnr's SDF; the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
+| External timing budgets | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 1.74 ns and hold 10.41 ns, USB hand-off 6.47 ns, MDIO read hold 18.1 ns and lowest write margin 162.5 ns (the hold of bit 63) | `doc/budgets.rst`, `runs/budgets.md`, release run AQ, seed 2 of both images, commit 614d333 |
 | Pin plan | every port on its bank, standard and pair, checked against the Trellis database | `make shell-check-pins`, CI |
 | Model tests | 232 tests pass, each check seen failing on a planted defect | `make model-test`, CI |
 | Triplet, prep, sorter and network against the specification | 2,511 triplet crossings, 4,018 prep and 4,000 sorter vectors, 2,379 network crossings and 6,540 network register accesses, no mismatch | `make unit`, CI |
@@ -165,27 +163,26 @@ record or commit it comes from; records are in `runs/`.
 | Top-level scenarios in CI | both images: short, ghost, three-candidate, link and output resets, readout at the trigger-rule limit, in the densest burst of the rules and beyond the rules with every accept shipped byte for byte or counted and flagged on the next event, each domain reset with an access in the first cycle after its release, playback, the orbit wrap in the displaced image, the network bit for bit, clock loss and a link held down with their restarts aimed at engine-release slots 0, 1 and 2 and both output phases, a start from random flip-flop and memory contents on four seeds with every configuration register, a sample of every table and `PLAY_MEMORY`, `ACCEPT_COUNT` and `RESET_COUNT` read against their configuration values, and the backplane orbit marker moved by 1,024 and 492 crossings against the links with every link failing its check | `make top-ci`, `make top-displaced`, `make top-randstart`, `make top-marker`, CI, `runs/port-tests.md` |
 | Backplane capture against the engine clock's insertion | BX 0, every accept's crossing and 574.053 ns on the pins unchanged for insertions of 0 to 8 ns and with the capture on either side of an engine edge, through two resets each; opening the PLL feedback is seen to fail | `make top-backplane`, CI |
 | Latency on the pins | 574.053 ns (22.96 crossings, limit 24) in every frame of every scenario at L = 23, equal in both images; the recovery cases write L = 20 and keep 499.053 ns | `make top-ci`, `make top-displaced` |
-| 100,000 crossings of each image at the trigger-rule limit | every one of the 100,000 data crossings checked at one frame per 25 ns, 129,538 and 175,881 frames and 2,144 and 2,916 readout frames equal to the model, `EVENTS_DROPPED` 0 | `make top-100k-readout`, `runs/top-100k.md`, commit 4804a9f |
-| 100,000 crossings of each image with accepts in burst | accepts at crossings 0, 3, 25 and 100 of every 240, the earliest that the trigger rules allow, so the busiest windows are exactly 1 in 3, 2 in 25, 3 in 100 and 4 in 240 (666.7 kHz); 129,538 and 175,881 frames and 2,144 and 2,916 readout frames equal to the model, `EVENTS_DROPPED` 0, FIFO at most 82 words (limit 90), oldest crossing tested 505 (bound 509 - D) | `make top-100k-burst`, `runs/top-100k.md`, commit 4804a9f |
+| 100,000 crossings of each image at the trigger-rule limit | every one of the 100,000 data crossings checked at one frame per 25 ns, 129,538 and 175,881 frames and 2,144 and 2,916 readout frames equal to the model, `EVENTS_DROPPED` 0 | `make top-100k-readout`, `runs/top-100k.md`, commit 35ed6ba |
+| 100,000 crossings of each image with accepts in burst | accepts at crossings 0, 3, 25 and 100 of every 240, the earliest that the trigger rules allow, so the busiest windows are exactly 1 in 3, 2 in 25, 3 in 100 and 4 in 240 (666.7 kHz); 129,538 and 175,881 frames and 2,144 and 2,916 readout frames equal to the model, `EVENTS_DROPPED` 0, FIFO at most 82 words (limit 90), oldest crossing tested 505 (bound 509 - D) | `make top-100k-burst`, `runs/top-100k.md`, commit 35ed6ba |
 | A million crossings of each image at the trigger-rule limit | 1,000,000 data crossings of each image checked at one frame per 25 ns, 1,029,546 and 1,075,865 frames and 17,144 and 17,916 readout frames equal to the model, `EVENTS_DROPPED` 0 | `make top-million-readout`, `runs/top-million.md`, commit 4804a9f |
-| Line coverage | 2,797 of 2,879 RTL lines (97.2 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, commit 4804a9f |
-| Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 337 and 339 single control sets folded, equal to the model at 574.053 ns; the DP16KD model in the NORMAL write mode of the bitstream | `make netlist`, `runs/netlist-smoke.md`, commit 4804a9f |
-| Netlist rewrites proved | on the netlists of the main line (commit a2bdf11): the netlist that is placed is proved equal to the joined netlist before the constant-data, control-set fold, carry-output cut and flip-flop pairing rewrites, with each flip-flop's DI or M data chosen as nextpnr's packer sets it: 109,293 points in the prompt image and 122,961 in the displaced image; a displaced copy with one fold LUT bit flipped fails on one point, and the self-test fails on a flipped fold bit, swapped M inputs and a read carry output cut | `make netlist-equiv`, `make netlist-equiv-planted`, `make netlist-equiv-selftest` (CI), `runs/netlist-equiv.md`, commit a2bdf11 |
+| Line coverage | 2,801 of 2,883 RTL lines (97.2 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, commit 35ed6ba |
+| Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 337 and 339 single control sets folded, equal to the model at 574.053 ns; the DP16KD model in the NORMAL write mode of the bitstream | `make netlist`, `runs/netlist-smoke.md`, commit 35ed6ba |
+| Netlist rewrites proved | on the netlists of the main line (commit 35ed6ba, those of release run AQ): the netlist that is placed is proved equal to the joined netlist before the constant-data, control-set fold, carry-output cut and flip-flop pairing rewrites, with each flip-flop's DI or M data chosen as nextpnr's packer sets it: 109,844 points in the prompt image and 123,580 in the displaced image; a displaced copy with one fold LUT bit flipped fails on one point, and the self-test fails on a flipped fold bit, swapped M inputs and a read carry output cut | `make netlist-equiv`, `make netlist-equiv-planted`, `make netlist-equiv-selftest` (CI), `runs/netlist-equiv.md`, commit 35ed6ba |
 | Pattern RAM write mode | the RTL's model of the pattern RAM keeps port A's last read during a write, as the DP16KD does in the NORMAL mode that the bitstream sets, so the RTL and the block agree on every cycle; the triplet and table-write testbenches pass with it | commit da35882, `make unit`, CI |
-| Four-state run | Icarus from power-up: no control output or domain reset is X or Z after its reset, a readout frame is sent (3,138 crossings, 0 unknown values) | `make fourstate`, CI, commit 1fba1de (the RTL of commit 4804a9f) |
-| Register copies | every copy of the engine bus has flip-flops of its own in the synthesized and routed netlists, the network a write token and a request copy for each of its eight groups, and the sorter a serial output copy for each of the network's four input groups; the check fails on netlists without them | `scripts/check_copies.py`, `runs/pnr-closure.md` |
+| Four-state run | Icarus from power-up: no control output or domain reset is X or Z after its reset, a readout frame is sent (3,138 crossings, 0 unknown values) | `make fourstate`, CI, `runs/fourstate.md`, commit 35ed6ba |
+| Register copies | every copy of the engine bus has flip-flops of its own in the synthesized and routed netlists, the network a write token and a request copy for each of its eight groups, the sorter a serial output copy for each of the network's four input groups, and each layer of every triplet six flip-flops of its mean read address; the check fails on netlists without them (the routed netlists of release run AP fail on the address copies), and an assertion in the engine compares every address copy with its triplet's fields in every cycle, seen failing on a planted copy | `scripts/check_copies.py`, `runs/pnr-closure.md` |
 | One shell netlist for every image | the shell is synthesized once with the engine as a black box and joined to each image's engine, so all 29,744 shell cells and 12,249 shell nets match by name in both ten-triplet images; a renamed cell fails the check | `make shell-same`, CI |
-| Synthesis and packing of all four images | prompt 43,007 LUTs (94 % of 45,800), displaced 48,669 (106 %), with ten triplets, before the rewrites of known issue 3 | `make synth`, `make synth-images`, CI, release run AN |
+| Synthesis and packing of all four images | prompt 43,534 LUTs (95 % of 45,800), displaced 49,262 (108 %), with ten triplets, before the rewrites of known issue 3 | `make synth`, `make synth-images`, CI, release run AQ |
 | Network fit | reproducible from fixed seeds, every start's loss recorded; prompt network pT at 2 to 5 GeV 1.13 of the generated pT | `runs/report.md`, commit cb5b9cd |
-| Units alone at a third over their clock | triplet 191.6, refsel 197.6, sorter 218.9, prep 288.4, network 174.03 MHz at 160 MHz; link receiver 218.96 MHz at 187 MHz (commit 4804a9f, `make link-ooc`); readout 168.15 and 189.04 MHz; MAC 182.1 MHz; monitor 194.8 MHz; output link 220.1 MHz | `runs/triplet-cells.md`, `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/readout-ooc.md`, `runs/mac-ooc.md`, `runs/shell-ooc.md` |
+| Units alone at a third over their clock | triplet 200.12 and network 174.03 MHz (commit 35ed6ba), refsel 197.6, sorter 218.9, prep 288.4 MHz at 160 MHz; link receiver 218.96 MHz at 187 MHz (commit 4804a9f, `make link-ooc`); readout 168.15 and 189.04 MHz; MAC 182.1 MHz; monitor 194.8 MHz; output link 220.1 MHz | `runs/triplet-cells.md`, `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/readout-ooc.md`, `runs/mac-ooc.md`, `runs/shell-ooc.md` |
 | CI within twenty minutes | `.ci/run` passed in 619 s from a fresh clone of commit b66fca0 with an empty HOME | `.ci/run` |
 
 ### Open
 
 | Item | State | Source |
 | --- | --- | --- |
-| All four displaced seeds meeting timing | around candidate 13 displaced seeds 1 and 3 miss `engine_clk` at 100.47 and 116.13 MHz on the network's read-back into `read_half` and, on seed 1, the triplets' `same_sign_q` and `inside_q` (known issue 2) | `runs/pnr-closure.md`, release run AP |
-| LUT budget | the displaced image takes 106 % of the synthesis budget (known issue 3) | `make synth`, `runs/utilization.md` |
+| LUT budget | the displaced image takes 108 % of the synthesis budget (known issue 3) | `make synth`, `runs/utilization.md` |
 | Assumed budget figures | the pad and board figures that `doc/budgets.rst` marks as assumed are not measured (known issue 5) | `doc/budgets.rst` |
 | Untimed toggle window | the accept's slot-phase toggle must land within ±2.92 ns of its bound, which nextpnr does not time (known issue 6) | `doc/specification.rst` |
 | Eleven triplets | a trial only, for the next release: with the flow of release 1.0 the displaced image with eleven triplets misses `engine_clk` on seeds 1 to 3 (118.71, 108.40 and 116.17 MHz), and the prompt image with eleven triplets did not finish routing (known issue 14) | `runs/pnr-closure.md`, "Eleven triplets around candidate 8 with repeatable routing" |
@@ -195,29 +192,27 @@ record or commit it comes from; records are in `runs/`.
 Each is listed with its reason. A failing or missing check stays listed until
 it passes, and the records in `runs/` keep the issues that were closed.
 
-1. Around candidate 13 the prompt image meets `engine_clk` only with the
-   floorplan's convergence tree region, which holds levels 2 to 4 of the
-   tree in the middle of the die. Without it no prompt seed of release run
-   AN met (101.47 to 108.74 MHz): the tree sat beside the sorter at the
-   right edge, and the triplets' `best` was late by up to 1.23 ns. The
-   region is applied to the prompt image only, because with it the
-   displaced image was placed anew and its committed seed missed (release
-   run AO), so the two images are placed around the one shell lock with
-   different engine floorplans. The static placer can leave a cell of the
-   region outside it (one flip-flop on prompt seeds 2 and 4 of run AP).
-2. Displaced seeds 1 and 3 of release run AP miss `engine_clk` (100.47 and
-   116.13 MHz), on the network's read-back into `read_half` (1.62 and 0.26
-   ns late) and on seed 1 also on the triplets' `same_sign_q` and
-   `inside_q`. The read-back (a row select from the read copies across the
-   DSP row) has been the worst path of failing displaced seeds and
-   eleven-triplet seeds. It is a register read-back and not on the
-   candidates' path, but it is timed at full rate like every other path.
-   The triplets' path runs from the hit fan-out copies through the
-   table-slot select, the mean RAM and the window compare; with the tree
-   region in the displaced image it was late on seeds 1 to 3 of run AO.
-3. The displaced image takes 48,669 LUTs against the budget's 45,800 (106 %,
-   and 56,757 of the device's 83,640 TRELLIS_COMB, 67 %, after packing, in
-   release run AN), the triplets 23,510
+1. The prompt image is placed with the floorplan's convergence tree region,
+   which holds levels 2 to 4 of the tree in the middle of the die. Around
+   candidate 13 no prompt seed met without it (release run AN, 101.47 to
+   108.74 MHz): the tree sat beside the sorter at the right edge, and the
+   triplets' `best` was late by up to 1.23 ns. Around candidate 14 the
+   prompt image has been placed with the region only. The region is applied
+   to the prompt image only, because with it the displaced image was placed
+   anew and its committed seed missed (release run AO), so the two images
+   are placed around the one shell lock with different engine floorplans.
+   The static placer can leave a cell of the region outside it (one or two
+   flip-flops a row above it on prompt seeds 1 to 3 of run AQ).
+2. The triplets' window registers (`inside_q`, `same_sign_q`), which take
+   the mean RAM read, the 9-bit subtraction and the window test in one
+   cycle, are still the nearest engine endpoints on six of the eight seeds
+   of release run AQ, with 0.28 ns (displaced seed 1) to 0.59 ns of slack.
+   The mean read address copies that moved them there cost 720 flip-flops,
+   and with them ABC maps the triplets' lanes with about 490 more LUTs in
+   each image (known issue 3).
+3. The displaced image takes 49,262 LUTs against the budget's 45,800 (108 %,
+   and 57,350 of the device's 83,640 TRELLIS_COMB, 69 %, after packing, in
+   release run AQ), the triplets 23,510
    against 22,000 (`runs/triplet-cells.md`), and the network about 5,900,
    since its four feature subtractions, against 4,500. The synthesis budget
    check reads Yosys' statistics before the netlist rewrites, so it does not
@@ -273,13 +268,19 @@ it passes, and the records in `runs/` keep the issues that were closed.
     lock taken from a passing seed does not carry that seed's result to
     other seeds. The shell regions of the floorplan make the shell compact,
     and the committed lock was placed with them on, but with them on the
-    eleven-triplet image stalls in the legaliser, and why was not found;
-    they are off by default for the images placed around the lock.
-13. The lock holds the shell cells of the netlist of commit 4804a9f by name.
-    A change of shell logic renames cells, and the lock check then fails
-    with cells absent, so such a change needs a new lock, placed again as
-    `doc/floorplan.rst` describes (known issue 35). Engine changes keep the
-    lock.
+    static placer's legaliser stalls on some seeds: on the eleven-triplet
+    image, and on three of the seven ten-triplet displaced seeds tried for
+    candidate 14, which were stopped after 26 minutes. Why was not found.
+    The regions are off by default for the images placed around the lock.
+13. The lock holds the shell cells of the netlist of commit e9b7c8f by name.
+    A change of shell logic, or of the shell's synthesis, renames cells, and
+    the lock check then fails with cells absent, so such a change needs a
+    new lock, placed again as `doc/floorplan.rst` describes (known issue
+    35). The shell's synthesis reads only the engine's header, so engine
+    changes keep the lock. A change of the engine's ports changes that
+    header and so the shell's netlist. Yosys orders its work by every name
+    that it has read, so the shell's netlist also depends on the other files
+    that its synthesis reads and on the Yosys build.
 14. Around the lock of release 1.0 (candidate 8), with its flow, no
     eleven-triplet displaced seed of three met `engine_clk` (118.71, 108.40
     and 116.17 MHz): the triplets' `inside_q` and `same_sign_q` were late on
@@ -287,7 +288,7 @@ it passes, and the records in `runs/` keep the issues that were closed.
     `setting_write` on seed 2. The prompt image with eleven triplets still
     had over half of its arcs to route after 3,400 s on all three seeds. No
     image with eleven triplets has been placed around the committed lock
-    (candidate 13), and the floorplan script applies the convergence tree
+    (candidate 14), and the floorplan script applies the convergence tree
     region to an eleven-triplet prompt image without a run that shows it
     helps. Eleven triplets are not part of the main line.
 15. The engine reset's copies are named by synthesis after the loads of the
@@ -296,8 +297,9 @@ it passes, and the records in `runs/` keep the issues that were closed.
     finds them by their data input instead.
 16. The keep attribute on an `always_ff` block holds its flip-flops apart in
     synthesis only when the variable is declared in the same generate block.
-    `scripts/check_copies.py` requires each network and sorter copy by name,
-    so a copy added elsewhere without a row in that check is not guarded.
+    `scripts/check_copies.py` requires each network and sorter copy and each
+    triplet layer's mean read address copy by name, so a copy added
+    elsewhere without a row in that check is not guarded.
 17. The readout builder's `stub_shift` reset reaches 384 flip-flops across
     the die and was late on a trial seed (8.18 ns), and network row 10
     carries overuse in the second router's maps. Neither was changed.
@@ -317,11 +319,11 @@ it passes, and the records in `runs/` keep the issues that were closed.
     triplet-lockstep-netlist` finds the synthesized triplet equal to the RTL
     in 3,000,000 cycles. The equality with the triplet before the rework is
     shown by simulation only (`make triplet-lockstep`), not proved.
-21. `scripts/pair_flops.py` moves 525 flip-flops of the prompt image and 773
-    of the displaced image to their M input (synthesis of release run AN), so
+21. `scripts/pair_flops.py` moves 531 flip-flops of the prompt image and 774
+    of the displaced image to their M input (synthesis of release run AQ), so
     that the packer pairs the same shell cells in every image. The ECP5 cell
     model of Yosys reads M only as a preload value, so no simulation
-    exercises the move. On the netlists of the main line (commit a2bdf11)
+    exercises the move. On the netlists of the main line (commit 35ed6ba)
     `make netlist-equiv` proves it with a flip-flop model that reads M where DI is
     not connected, as nextpnr's packer sets the slice; that model is written
     from nextpnr's source and not checked on the board. The carry-output cut
@@ -383,9 +385,9 @@ it passes, and the records in `runs/` keep the issues that were closed.
     check's `parity_tags`, whose tag compare is eight bits wide since the
     crossing check compares `bx[11:4]`, was 0.14 and 0.30 ns late on one
     prompt seed each around candidates 12 and 13 (`runs/pnr-closure.md`).
-    Around candidate 13, whose shell was placed with the logic regions on,
-    `osc_clk` met at 146 MHz or more and `parity_tags` met on every seed of
-    release run AP.
+    Around candidates 13 and 14, whose shells were placed with the logic
+    regions on, `osc_clk` met at 143 MHz or more and `parity_tags` met on
+    every seed of release runs AP and AQ.
 35. A change of shell logic cannot carry the old lock over: ABC maps the
     whole shell again, so most LUT names of the old lock name other logic.
     Candidate 8 loaded by name (candidate 9) missed `osc_clk` and

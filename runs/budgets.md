@@ -4,11 +4,102 @@
 gives the routed figures of the six external interfaces, with the margins of
 *External timing budgets*. That document and the specification's "External
 timing budgets" take every routed figure from the committed seed 2 of both
-images in release run AP (commit 767c69c), which comes first below. The
-sections after it are the history: release runs AJ (release 1.0), AI and K,
-the change to the script that the present backplane capture needed, and the
-checks that were seen to fail. Tools were nextpnr-0.11.1 and Yosys 0.69 in
+images in release run AQ (commit 614d333), which comes first below. The
+sections after it are the history: release runs AP, AJ (release 1.0), AI and
+K, the change to the script that the present backplane capture needed, and
+the checks that were seen to fail. Tools were nextpnr-0.11.1 and Yosys 0.69 in
 runs K and AI.
+
+## Release run AQ, commit 614d333
+
+Release run AQ is `make release` from a clean clone of commit 614d333 with an
+empty build folder. Besides RTL changes in the engine, it has a new shell
+netlist, because the shell's synthesis now reads only the engine's header
+(commit e9b7c8f). The shell was therefore placed again, and lock candidate 14
+holds it in both images. Prompt seed 2 and displaced seed 2, both committed,
+passed every check. `scripts/io_budget.py` read both seeds from the root of
+the release clone, with
+
+    python3 scripts/io_budget.py build/pnr/prompt10/seed2 build/pnr/displaced10/seed2 \
+        --markdown budgets.md --json budgets.json
+
+and ended after 33 s with exit status 0. Each seed printed the same six
+lines:
+
+    io-budget: Input lanes: 15 figures, 0 problems
+    io-budget: Output lanes: 4 figures, 0 problems
+    io-budget: Backplane: 12 figures, 0 problems
+    io-budget: USB FIFO: 11 figures, 0 problems
+    io-budget: RGMII transmit: 5 figures, 0 problems
+    io-budget: MDIO: 9 figures, 0 problems
+
+The netlist sha256 is c23b0dc5809a8430 for the prompt seed and
+6200f781f9e828d7 for the displaced seed. The new lock places the fabric
+registers beside the I/O elsewhere. `l1a_capture` moved from X98/Y28 to
+X77/Y33, and the routed delays of the USB capture hand-off, the USB output
+enable and the MDIO registers moved with the placement. The script gives no
+site for the USB and MDIO registers, only their routed delays. The I/O cells,
+edge-clock buffers, input and output lanes, RGMII, the orbit marker and the
+margins that rest on assumed figures alone did not move. The figures that
+moved are:
+
+| Figure, prompt seed 2 | Run AP | Run AQ |
+| --- | --- | --- |
+| `l1a_capture` placed at | X98/Y28 SLICEB.FF1 | X77/Y33 SLICEA.FF1 |
+| l1a pad to M, d_in (ns) | 2.220 to 2.485 | 2.393 to 2.625 |
+| l1a set-up margin, hold margin (ns) | 2.265, 10.239 | 2.125, 10.412 |
+| l1a pad to `osc_clk` synchronizer (ns) | 1.879 to 2.237 | 1.879 to 2.238 |
+| USB capture to fabric register, hand-off margin (ns) | 1.913, 6.420 | 1.735, 6.598 |
+| USB output enable, clock to tristate input (ns) | 1.521 to 2.591 | 1.626 to 2.606 |
+| MDC, clock to pad (ns) | 1.438 to 1.734 | 1.356 to 1.659 |
+| MDIO output, clock to pad (ns) | 1.122 to 1.386 | 1.371 to 1.707 |
+| MDIO output enable, clock to pad (ns) | 1.989 to 2.535 | 2.175 to 2.686 |
+| MDIO pad to synchronizer (ns) | 0.721 to 0.830 | 1.129 to 1.317 |
+| MDIO write set-up, write hold, write hold of bit 63 (ns) | 170.052, 169.388, 162.255 | 169.649, 169.712, 162.516 |
+| MDIO read set-up, read hold (ns) | 61.436, 17.928 | 61.024, 18.254 |
+| netlist sha256 | b6cb26733c34c522 | c23b0dc5809a8430 |
+
+| Figure, displaced seed 2 | Run AP | Run AQ |
+| --- | --- | --- |
+| `l1a_capture` placed at | X98/Y28 SLICEB.FF1 | X77/Y33 SLICEA.FF1 |
+| l1a pad to M, d_in (ns) | 2.163 to 2.421 | 2.706 to 3.004 |
+| l1a set-up margin, hold margin (ns) | 2.329, 10.182 | 1.746, 10.725 |
+| l1a pad to `osc_clk` synchronizer (ns) | 2.024 to 2.395 | 1.879 to 2.238 |
+| USB capture to fabric register, hand-off margin (ns) | 2.018, 6.315 | 1.858, 6.475 |
+| USB output enable, clock to tristate input (ns) | 1.614 to 2.642 | 1.616 to 2.904 |
+| MDC, clock to pad (ns) | 1.528 to 1.828 | 1.356 to 1.659 |
+| MDIO output, clock to pad (ns) | 1.353 to 1.651 | 1.371 to 1.707 |
+| MDIO output enable, clock to pad (ns) | 1.992 to 2.538 | 2.177 to 2.679 |
+| MDIO pad to synchronizer (ns) | 0.946 to 1.100 | 0.956 to 1.112 |
+| MDIO write set-up, write hold, write hold of bit 63 (ns) | 169.877, 169.525, 162.164 | 169.649, 169.712, 162.518 |
+| MDIO read set-up, read hold (ns) | 61.072, 18.243 | 61.229, 18.081 |
+| netlist sha256 | 7f605764798f77f4 | 6200f781f9e828d7 |
+
+In run AQ the two images have the same MDC and MDIO output delays and the
+same d_l1a, while d_in still differs between them by up to 0.38 ns.
+
+The worse of the two images, as *External timing budgets* takes it, moves
+as follows. The accept now takes its set-up margin from the displaced image,
+1.746 ns (2.265 ns, prompt, in run AP), and its hold margin from the prompt
+image, 10.412 ns (10.182 ns, displaced). Over both images d_in spans 2.393 to
+3.004 ns (2.163 to 2.485 ns), still below the specification's 4.75 ns. The
+USB hand-off margin is the displaced image's 6.475 ns (6.315 ns), the capture
+reaches its fabric register 1.735 to 1.858 ns after the falling edge (1.913 to
+2.018 ns), and the output enable spans 1.616 to 2.904 ns over both images
+(1.521 to 2.642 ns). The MDIO read hold now comes from the displaced image,
+18.081 ns (17.928 ns, prompt), and the read set-up from the prompt image,
+61.024 ns (61.072 ns, displaced). The lowest write margin is still the hold
+of bit 63, now the prompt image's 162.516 ns (162.164 ns, displaced), and the
+MDIO release moves from 2.538 to 2.686 ns after its edge. The documents quote
+these as 1.74 and 10.41 ns for the accept, 6.47 ns for the USB hand-off,
+1.74 to 1.86 ns for the capture, 1.62 to 2.90 ns for the output enable,
+18.1 ns (read hold), 61.0 ns (read set-up) and 162.5 ns (write) for MDIO, and
+2.69 ns for the release. Every assumed figure is unchanged. `l1a_capture` is
+at X77/Y33 in both images, as lock candidate 14 places it, 49 columns and 5
+rows from its pad (X126/Y38), where candidate 13 left 28 columns and 10 rows.
+
+No figure failed. Only seed 2 of each image was read, and no seed of the
+eleven-triplet image.
 
 ## Release run AP, commit 767c69c
 

@@ -265,3 +265,16 @@ lines (97.2 %), 8,884 of 9,588 branches. The new `initial` statements add
 testbenches is that of the table above: the random-start
 and moved-marker scenarios, the burst scenario and the triplet lockstep
 testbench run in CI but not under coverage.
+
+## Commit 35ed6ba (the read-back and window mend)
+
+`make -j3 coverage` ran on commit 35ed6ba, which gives each triplet layer a
+copy of its mean read address and lets the network read back by OR, from an
+empty build folder beside the long runs, the netlist smoke test and place
+and route, and passed in 1,360 s. All RTL: 2,801 of 2,883 lines (97.2 %),
+8,904 of 9,608 branches. 82 lines stay unreached, the same lines as on
+commit 4804a9f: the engine reaches 191 of 198 lines (its new copies and
+their check included) and misses only its `default:` and `tree_size`, the
+network reaches 187 of 214 (the read copies are gone) and misses only
+`multiplier_site`, which the synthesis branch alone calls, and the triplet
+reaches all 127. The set of testbenches is that of commit 4804a9f.

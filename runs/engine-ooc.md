@@ -180,6 +180,23 @@ Yosys counts 3762 LUT4 and 419 CCU2C, about 4600 LUTs against the 4500 that
 the budget gives the network. Most of them are the carry-save trees into which
 Yosys turns the sums of four.
 
+## Commit 35ed6ba: the triplet and the network after the read-back and window mend
+
+`make engine-ooc-triplet engine-ooc-network` ran on commit 35ed6ba from an
+empty build folder, beside place and route, at 160 MHz with the static
+placer and seed 1, and passed in 99 s:
+
+    check_fmax: triplet: clock clk 200.12 MHz meets 160.00 MHz
+    check_fmax: triplet: DP16KD 12, TRELLIS_COMB 3040, TRELLIS_FF 2550, TRELLIS_RAMW 48
+    check_fmax: network: clock clk 174.03 MHz meets 160.00 MHz
+    check_fmax: network: MULT18X18D 98, TRELLIS_COMB 6020, TRELLIS_FF 3194
+
+Out of context the triplet's mean read address comes from its input port,
+so the run times the RAM read, the subtraction and the window test from a
+register, as the engine's copies now give it. The network's worst path is
+again a sum of products after a multiplier (`g_multiplier[61]` to
+`partial_1[5]`), so the read-back change leaves its figure as it was.
+
 ## Not checked
 
 - The network's placement by BEL has been tried out of context only. Inside

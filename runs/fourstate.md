@@ -106,3 +106,18 @@ stops after 20 crossings and must fail on that pin. It did:
 - Clock loss and the domain resets after start-up are not run in Icarus.
 - Internal registers are not watched, except the domain resets. An unknown
   value that never reaches a watched signal in the run is not found.
+
+## Commit 35ed6ba (the read-back and window mend)
+
+`make fourstate fourstate-selftest` ran on commit 35ed6ba from an empty
+build folder beside coverage and the long runs and passed in 167 s. No
+watched signal was X or Z:
+
+    fourstate: engine aligned at crossing 2397
+    fourstate: accept raised in crossing 2957
+    fourstate: first RGMII frame starts at crossing 2984
+    fourstate: 3138 crossings, 9815 osc_clk samples, 0 unknown values, 0 failures
+    fourstate: PASS
+
+The self-test failed on the planted `usb_oe_n` as before
+(`fourstate: ERROR usb_oe_n unknown at 0.032 us`).

@@ -346,3 +346,18 @@ The flip-flop counts rose by 252 and 251 against commit da35882, and two
 more single control sets were folded in each image. The
 constant-data rewrite fed 20 flip-flops of each image from their clock
 enable, as before.
+
+## Commit 35ed6ba: the read-back and window mend, the shell from the engine's header
+
+`make netlist` ran on commit 35ed6ba from an empty build folder, beside
+coverage, the long runs and place and route. Its shell is now synthesized
+from the engine's header (`scripts/engine_ports.py`) like that of `make
+synth`. Both images passed:
+
+    netlist: prompt10 passed in 1042 s, build included
+    netlist: displaced10 passed in 1098 s, build included
+
+| Image | Case | Frames checked | Latency | Folded flip-flops | Result |
+| --- | --- | ---: | --- | ---: | --- |
+| prompt | `short` | 355, 48 with two or more candidates | 574.053 ns (22.962 crossings) | 337 | pass |
+| displaced | `displaced_short` | 346, 56 with two or more candidates | 574.053 ns (22.962 crossings) | 339 | pass |

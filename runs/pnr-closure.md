@@ -2006,3 +2006,163 @@ with a copy of the script whose pattern names `g_trees` and
 
     floorplan: convergence tree | 30-80 | 20-80 | 0
     RuntimeError: floorplan: no cells for convergence tree
+
+## The displaced read-back and window paths around candidate 13
+
+Release run AP left displaced seeds 1 and 3 at 100.47 and 116.13 MHz, below
+the worst seed of release 1.0 (114.94 MHz, release run AJ). This is the
+table of release run AP from above, the state before the mend:
+
+| Image | Seed | `engine_clk` | Late endpoints (slack) |
+| --- | --- | --- | --- |
+| prompt | 1 | 125.94 | none |
+| prompt | 2 (committed) | 128.77 | none |
+| prompt | 3 | 124.98 | none |
+| prompt | 4 | 127.00 | none |
+| displaced | 1 | 100.47 FAIL | `read_half` (-1.62 ns), `same_sign_q` (-0.37 ns, 20 endpoints), `inside_q` (-0.35 ns, 42) |
+| displaced | 2 (committed) | 125.98 | none |
+| displaced | 3 | 116.13 FAIL | `read_half` (-0.26 ns) |
+| displaced | 4 | 120.88 | none |
+
+### What the routed netlists of run AP show
+
+The routed netlist of displaced seed 1 of run AP (its build folder was kept)
+was read cell by cell from the late endpoints back to their registers:
+
+- The network's worst path ran from `g_read_copy[1].copy_second` (X55/Y15)
+  through four LUTs of the row select to `read_half[0]` (X63/Y17), and one
+  of the four sat at X32/Y62, beside a neuron's word register, 8.84 ns of
+  the 9.95 ns in routing. The select of a row's word picked among words
+  whose registers lie across the die, with a select from one copy per row.
+- In each triplet synthesis shared lane 0's mean address select
+  (`slot == 2 ? tbl_addr[2:0] : ref_layer[2:0]`) among the twelve layers:
+  three LUTs in layer 0 (at X7/Y43 and X14/Y45 in triplet 0) drove 96
+  distributed RAM read inputs across the triplet, behind a slot decode
+  that the table logic placed at X7/Y19, 24 rows away. Lane 1's address
+  came straight from the fan-out register, which also had to reach all
+  twelve layers. The RAM read, the 9-bit subtraction and the window test
+  follow in the same cycle, so `inside_q` and `same_sign_q` were late in
+  triplets 0 and 8 (seed 1) and 3 (seed 3), and they were the worst engine
+  endpoints of every passing seed of both images (0.06 to 0.58 ns of
+  slack).
+
+### The mend (commits c6d2875 and 35ed6ba)
+
+- The network's words are zero unless the request addresses their neuron
+  or the output layer, so each row's word and the answer are ORs, and no
+  select crosses the die. The per-row read copies are gone. No register was
+  added, and the answer time is unchanged.
+- The last fan-out hop gives each layer of each triplet its own register of
+  the mean read address (six flip-flops, 720 in ten triplets), and the group
+  stage before it makes lane 0's choice for the table slot (commit 35ed6ba,
+  after the first placement of commit c6d2875 showed the select in front
+  of each copy as the new worst engine path, 8.15 ns). The triplet takes
+  the copies on its new port `mean_addr`.
+- An assertion in the engine compares each copy with its triplet's fields
+  in every cycle; with the copies planted to take the table address in slot
+  1, `make top-short` stopped on it. `scripts/check_copies.py` requires six
+  flip-flops of each layer's copy in every triplet and fails on the routed
+  netlists of run AP (120 problems in the prompt seed 2), which have none.
+
+### The shell netlist moved with the engine
+
+The first trials of commit c6d2875, all eight seeds with candidate 13, all
+stopped in the lock restore after placement:
+
+    shell-lock: 19243 cells given their BEL, 26734 locked cells present, 5914 absent, ...
+    shell-lock-restore: 653 locked cells not put back, 0 displaced cells without a slot
+
+The engine change had changed the shell's netlist: the shell synthesized at
+commit 15d57db equals that of run AP byte for byte, while the one at commit
+c6d2875, with the MDIO comment of 15d57db, had 29,559 cells instead of
+29,519, and 5,233 of their names were not in the lock. The shell's
+synthesis read the whole engine first for its ports, and Yosys visits cells
+in an order that follows every name that it has read, so the order in which
+the shell's processes were cleaned and its logic mapped followed the
+engine's names (`proc_rmdead` reported the same multiplexers in another
+order). Commit e9b7c8f gives the shell's synthesis only a copy of the
+engine's header (`scripts/engine_ports.py`). A shell synthesized in a copy
+of that tree whose engine had one select changed was the same netlist as
+the main line's but for the source path of the black box, which the join
+drops. The shell's netlist changed once more with this, so the shell had to
+be placed again.
+
+### Candidate 14: the shell placed without a lock, regions on
+
+As for candidate 13, displaced seeds of the new shell were placed with no
+lock and `LOGIC_REGIONS=1` (`SHELL_LOCK` set to a missing file,
+`PNR_EXTRA=--timing-allow-fail`, `PNR_DIR=build/pnr-free/displaced10`).
+Seed 4 was placed with the engine of commit c6d2875, seeds 5 to 7 with that
+of commit e9b7c8f; the shell netlist is the same in both. Seeds 1 to 3 did
+not leave the static placer's strict legaliser ("Strict legalising 64811
+cells") in 26 minutes and were stopped, as the eleven-triplet image stalled
+there with the regions on before (known issue 12). The other four routed,
+and every clock met:
+
+| Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Router (s) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| 4 | 122.62 | 146.52 | 172.47 | 170.85 | 209.07 | 98.00 | 1,378 |
+| 5 | 130.11 | 147.06 | 167.84 | 171.12 | 185.43 | 105.34 | 1,493 |
+| 6 | 126.29 | 156.37 | 187.55 | 167.73 | 191.35 | 105.04 | 1,509 |
+| 7 | 127.08 | 148.77 | 172.83 | 165.73 | 204.96 | 97.90 | 1,808 |
+
+`scripts/pnr_endpoints.py` listed no endpoint within 0.3 ns of its clock on
+seeds 5 to 7. On seed 4 (engine of commit c6d2875) it listed one, the new
+mean read address copies, 0.18 ns from the period: the table slot's select
+sat in front of each copy. Commit 35ed6ba moves that select into the group
+stage before them. The shell of seed 6, with the most `osc_clk` margin, is
+candidate 14, written with `make shell-lock IMAGE=displaced SEED=6
+PNR_DIR=build/pnr-free/displaced10` (32,754 shell cells, 594 packer cells
+left out) and committed on a trial branch (commit 614d333).
+
+### Release run AQ, commit 614d333: the state after the mend
+
+`make release` ran from a clean clone of commit 614d333 (the trial branch of
+candidate 14, on top of commits c6d2875, e9b7c8f and 35ed6ba) with an empty
+build folder, beside the long runs and coverage, and passed in 2,521 s. Every
+locked cell was placed by the lock on every seed:
+
+    shell-lock: 33346 cells given their BEL, 32754 locked cells present, 0 absent, 0 found twice, 0 clusters left free as incomplete, 0 as illegal here
+    shell-lock-restore: 0 of 32754 locked cells are off their BEL after placement
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 127.42 | 155.33 | 191.72 | 166.92 | 196.73 | 102.72 | 0.263 | 533 | pass |
+| prompt | 2 (committed) | 130.51 | 158.68 | 190.99 | 167.73 | 187.37 | 102.64 | 0.317 | 488 | pass |
+| prompt | 3 | 129.55 | 154.92 | 184.64 | 167.73 | 197.20 | 102.38 | 0.317 | 502 | pass |
+| prompt | 4 | 128.55 | 155.55 | 189.79 | 165.59 | 195.16 | 101.99 | 0.317 | 491 | pass |
+| displaced | 1 | 124.15 | 145.18 | 184.47 | 168.98 | 189.79 | 102.04 | 0.317 | 1,355 | pass |
+| displaced | 2 (committed) | 124.36 | 157.01 | 174.06 | 165.45 | 200.44 | 104.11 | 0.317 | 1,329 | pass |
+| displaced | 3 | 127.13 | 151.75 | 187.83 | 168.15 | 180.73 | 101.90 | 0.317 | 1,409 | pass |
+| displaced | 4 | 128.72 | 143.53 | 187.41 | 166.92 | 195.73 | 102.03 | 0.317 | 1,214 | pass |
+
+    release-summary: both images pass on their committed seed and at least one other
+
+All eight seeds meet every clock and pass every check of `make pnr`, with no
+allow-fail option. The worst displaced seed is seed 1 at 124.15 MHz, against
+100.47 MHz in run AP and 114.94 MHz in release 1.0 (run AJ). On every seed
+the lock check found all 32,754 locked cells at their BEL and all 592 carry
+feed-in cells in place. The bitstreams of both committed seeds packed
+(sha256 d87c12f3... displaced, 6fe2102f... prompt; configurations 07ed80ae...
+and 23c21463...). The convergence tree region held 1,243 cells in the prompt
+image; one of its flip-flops sat a row above it (Y81) on seeds 1 and 3, two on
+seed 2 and none on seed 4. The placement pictures are
+`pnr-release-614d333-displaced-seed2.png` and
+`pnr-release-614d333-prompt-seed2.png`.
+
+`scripts/pnr_endpoints.py` with a margin of 0.6 ns lists no network
+endpoint on any seed. The triplets' window registers are still the nearest
+engine endpoints, now with 0.28 ns (displaced seed 1, `same_sign_q`) to
+0.59 ns of slack, and on displaced seed 3 a triplet's `best` (0.47 ns);
+prompt seeds 2 and 3 list nothing within 0.6 ns.
+
+| Image | Seed | `engine_clk`, run AP | `engine_clk`, run AQ |
+| --- | --- | --- | --- |
+| prompt | 1 | 125.94 | 127.42 |
+| prompt | 2 (committed) | 128.77 | 130.51 |
+| prompt | 3 | 124.98 | 129.55 |
+| prompt | 4 | 127.00 | 128.55 |
+| displaced | 1 | 100.47 FAIL | 124.15 |
+| displaced | 2 (committed) | 125.98 | 124.36 |
+| displaced | 3 | 116.13 FAIL | 127.13 |
+| displaced | 4 | 120.88 | 128.72 |

@@ -442,3 +442,20 @@ time equals that of commit da35882.
 | Readout frames equal, `EVENTS_DROPPED` | 2,144 of 2,144, 0 | 2,916 of 2,916, 0 | 2,144 of 2,144, 0 | 2,916 of 2,916, 0 |
 | FIFO peak, oldest crossing tested | 59 words, 505 | 59 words, 505 | 82 words, 505 | 82 words, 505 |
 | Wall time of the run | 1,386 s | 2,492 s | 1,638 s | 2,684 s |
+
+## Commit 35ed6ba, the read-back and window mend
+
+`make top-100k-readout` and `make top-100k-burst` ran for both images on
+commit 35ed6ba from one clean clone, beside the million-crossing runs,
+coverage and place and route. All four passed, and every figure but the wall
+time equals that of commit 4804a9f.
+
+| Figure | Prompt, rule | Displaced, rule | Prompt, burst | Displaced, burst |
+| --- | --- | --- | --- | --- |
+| Data crossings checked | 100,000 of 100,000 | 100,000 of 100,000 | 100,000 of 100,000 | 100,000 of 100,000 |
+| Frames checked, mismatches | 129,538, 0 | 175,881, 0 | 129,538, 0 | 175,881, 0 |
+| Latency | 574.053 ns in every frame | 574.053 ns | 574.053 ns | 574.053 ns |
+| Accepts, busiest windows | 2,144, 2 in 100 | 2,916, 2 in 100 | 2,144, 3 in 100 | 2,916, 3 in 100 |
+| Readout frames equal, `EVENTS_DROPPED` | 2,144 of 2,144, 0 | 2,916 of 2,916, 0 | 2,144 of 2,144, 0 | 2,916 of 2,916, 0 |
+| FIFO peak, oldest crossing tested | 59 words, 505 | 59 words, 505 | 82 words, 505 | 82 words, 505 |
+| Wall time of the run | 1,218 s | 2,163 s | 1,204 s | 2,119 s |
