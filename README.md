@@ -148,7 +148,7 @@ commit it comes from; records are in `runs/`.
 | One shell placement for both images | lock candidate 14 (32,754 shell cells), the compact shell of displaced seed 6 placed without a lock and with the logic regions on, is committed; every shell clock meets on all eight seeds of release run AQ (`osc_clk` 143.53 MHz or more), and every locked cell and all 592 carry feed-in cells are at their BEL on every seed of both images | `constraints/shell_lock.txt` (commit 614d333), `runs/pnr-closure.md`, release run AQ |
 | Every seed routed | in release run AQ the prompt seeds routed in 488 to 533 s and the displaced seeds in 1,214 to 1,409 s, against the 7,200 s time-out | `runs/pnr-closure.md`, release run AQ |
 | Bitstreams | the committed seed 2 of each image of release run AQ packs | `make release`, release run AQ |
-| Repeatable build | synthesis gives both netlists byte for byte from the committed files: the clean build of release run AQ and a build of commit 35ed6ba that kept its earlier stages gave sha256 f20f4e90... (prompt) and fd9efbac... (displaced), and a second clean build of commit 35ed6ba gave the same engine netlists; release run AP gave, from a new clean clone, every prompt configuration of run AO and every displaced configuration of run AN byte for byte; for release 1.0, a second `make release` (release run AK) gave every configuration of run AJ byte for byte, and displaced seed 2 gave the same checksums after packing, placement and routing and the same configuration in both runs of `make pnr-repeat` | `runs/pnr-closure.md`, "Repeatable routing" and release runs AJ, AK, AN, AO, AP and AQ; `make pnr-repeat-selftest` (CI) |
+| Repeatable build | synthesis gives both netlists byte for byte from the committed files: the clean builds of release run AQ and of the CI run of commit 004a098, and a build of commit 35ed6ba that kept its earlier stages, gave sha256 f20f4e90... (prompt) and fd9efbac... (displaced); release run AP gave, from a new clean clone, every prompt configuration of run AO and every displaced configuration of run AN byte for byte; for release 1.0, a second `make release` (release run AK) gave every configuration of run AJ byte for byte, and displaced seed 2 gave the same checksums after packing, placement and routing and the same configuration in both runs of `make pnr-repeat` | `runs/pnr-closure.md`, "Repeatable routing" and release runs AJ, AK, AN, AO, AP and AQ; `make pnr-repeat-selftest` (CI) |
 | Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every seed; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md`, release run AQ |
 | Hold on every routed run | worst hold 0.263 ns or more on every seed of release run AQ, computed from nextpnr's SDF; the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
 | External timing budgets | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 1.74 ns and hold 10.41 ns, USB hand-off 6.47 ns, MDIO read hold 18.1 ns and lowest write margin 162.5 ns (the hold of bit 63) | `doc/budgets.rst`, `runs/budgets.md`, release run AQ, seed 2 of both images, commit 614d333 |
@@ -165,18 +165,18 @@ commit it comes from; records are in `runs/`.
 | Latency on the pins | 574.053 ns (22.96 crossings, limit 24) in every frame of every scenario at L = 23, equal in both images; the recovery cases write L = 20 and keep 499.053 ns | `make top-ci`, `make top-displaced` |
 | 100,000 crossings of each image at the trigger-rule limit | every one of the 100,000 data crossings checked at one frame per 25 ns, 129,538 and 175,881 frames and 2,144 and 2,916 readout frames equal to the model, `EVENTS_DROPPED` 0 | `make top-100k-readout`, `runs/top-100k.md`, commit 35ed6ba |
 | 100,000 crossings of each image with accepts in burst | accepts at crossings 0, 3, 25 and 100 of every 240, the earliest that the trigger rules allow, so the busiest windows are exactly 1 in 3, 2 in 25, 3 in 100 and 4 in 240 (666.7 kHz); 129,538 and 175,881 frames and 2,144 and 2,916 readout frames equal to the model, `EVENTS_DROPPED` 0, FIFO at most 82 words (limit 90), oldest crossing tested 505 (bound 509 - D) | `make top-100k-burst`, `runs/top-100k.md`, commit 35ed6ba |
-| A million crossings of each image at the trigger-rule limit | 1,000,000 data crossings of each image checked at one frame per 25 ns, 1,029,546 and 1,075,865 frames and 17,144 and 17,916 readout frames equal to the model, `EVENTS_DROPPED` 0 | `make top-million-readout`, `runs/top-million.md`, commit 4804a9f |
+| A million crossings of each image at the trigger-rule limit | 1,000,000 data crossings of each image checked at one frame per 25 ns, 1,029,546 and 1,075,865 frames and 17,144 and 17,916 readout frames equal to the model, `EVENTS_DROPPED` 0 | `make top-million-readout`, `runs/top-million.md`, commit 35ed6ba |
 | Line coverage | 2,801 of 2,883 RTL lines (97.2 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, commit 35ed6ba |
 | Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 337 and 339 single control sets folded, equal to the model at 574.053 ns; the DP16KD model in the NORMAL write mode of the bitstream | `make netlist`, `runs/netlist-smoke.md`, commit 35ed6ba |
 | Netlist rewrites proved | on the netlists of the main line (commit 35ed6ba, those of release run AQ): the netlist that is placed is proved equal to the joined netlist before the constant-data, control-set fold, carry-output cut and flip-flop pairing rewrites, with each flip-flop's DI or M data chosen as nextpnr's packer sets it: 109,844 points in the prompt image and 123,580 in the displaced image; a displaced copy with one fold LUT bit flipped fails on one point, and the self-test fails on a flipped fold bit, swapped M inputs and a read carry output cut | `make netlist-equiv`, `make netlist-equiv-planted`, `make netlist-equiv-selftest` (CI), `runs/netlist-equiv.md`, commit 35ed6ba |
 | Pattern RAM write mode | the RTL's model of the pattern RAM keeps port A's last read during a write, as the DP16KD does in the NORMAL mode that the bitstream sets, so the RTL and the block agree on every cycle; the triplet and table-write testbenches pass with it | commit da35882, `make unit`, CI |
 | Four-state run | Icarus from power-up: no control output or domain reset is X or Z after its reset, a readout frame is sent (3,138 crossings, 0 unknown values) | `make fourstate`, CI, `runs/fourstate.md`, commit 35ed6ba |
 | Register copies | every copy of the engine bus has flip-flops of its own in the synthesized and routed netlists, the network a write token and a request copy for each of its eight groups, the sorter a serial output copy for each of the network's four input groups, and each layer of every triplet six flip-flops of its mean read address; the check fails on netlists without them (the routed netlists of release run AP fail on the address copies), and an assertion in the engine compares every address copy with its triplet's fields in every cycle, seen failing on a planted copy | `scripts/check_copies.py`, `runs/pnr-closure.md` |
-| One shell netlist for every image | the shell is synthesized once with the engine as a black box and joined to each image's engine, so all 29,744 shell cells and 12,249 shell nets match by name in both ten-triplet images; a renamed cell fails the check | `make shell-same`, CI |
+| One shell netlist for every image | the shell is synthesized once from the engine's header alone and joined to each image's engine, so all 29,778 shell cells and 12,259 shell nets match by name in both ten-triplet images; a renamed cell fails the check; a shell synthesized with one engine select changed was the same netlist but for the black box's source path | `make shell-same`, CI run of commit 004a098; `doc/floorplan.rst`, "Choosing and regenerating a lock" |
 | Synthesis and packing of all four images | prompt 43,534 LUTs (95 % of 45,800), displaced 49,262 (108 %), with ten triplets, before the rewrites of known issue 3 | `make synth`, `make synth-images`, CI, release run AQ |
 | Network fit | reproducible from fixed seeds, every start's loss recorded; prompt network pT at 2 to 5 GeV 1.13 of the generated pT | `runs/report.md`, commit cb5b9cd |
 | Units alone at a third over their clock | triplet 200.12 and network 174.03 MHz (commit 35ed6ba), refsel 197.6, sorter 218.9, prep 288.4 MHz at 160 MHz; link receiver 218.96 MHz at 187 MHz (commit 4804a9f, `make link-ooc`); readout 168.15 and 189.04 MHz; MAC 182.1 MHz; monitor 194.8 MHz; output link 220.1 MHz | `runs/triplet-cells.md`, `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/readout-ooc.md`, `runs/mac-ooc.md`, `runs/shell-ooc.md` |
-| CI within twenty minutes | `.ci/run` passed in 619 s from a fresh clone of commit b66fca0 with an empty HOME | `.ci/run` |
+| CI within twenty minutes | `.ci/run` passed in 527 s from a fresh clone of commit 004a098 with an empty HOME | `.ci/run` |
 
 ### Open
 

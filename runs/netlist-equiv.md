@@ -11,6 +11,39 @@ rewrites"). The runs below are of commit bdca1a9 on the RTL of commit
 da35882, with synthesis run afresh in this build. A point is one bit of a
 net or port that both netlists name.
 
+## Main line at commit 35ed6ba
+
+The read-back and window mend (commits c6d2875 and 35ed6ba) changed the
+engine, and the shell's synthesis from the engine's header (commit e9b7c8f)
+changed the shell, so the check ran again on the netlists of commit 35ed6ba,
+whose sha256 are those of release run AQ (f20f4e90... prompt, fd9efbac...
+displaced). `make netlist-equiv IMAGE=prompt` and `make netlist-equiv
+IMAGE=displaced` ran side by side beside coverage and the long runs, and
+`make netlist-equiv-planted IMAGE=displaced` after them:
+
+    netlist-equiv: yosys exited 0 after 846 s, peak memory 3347 MB
+    netlist-equiv: 109844 of 109844 equivalence points proved, 0 unproven
+
+    netlist-equiv: yosys exited 0 after 954 s, peak memory 3695 MB
+    netlist-equiv: 123580 of 123580 equivalence points proved, 0 unproven
+
+    netlist-equiv: planted INIT bit 5 of accept_taken_TRELLIS_FF_Q$fold flipped
+    netlist-equiv: Unproven $equiv $auto$equiv_make.cc:295:find_same_wires$2210127: \readout.builder.accept_gold \readout.builder.accept_gate
+    netlist-equiv: 123579 of 123580 equivalence points proved, 1 unproven
+    netlist-equiv-planted: the flipped bit of displaced10 was caught
+
+| Cells | prompt | displaced |
+| --- | ---: | ---: |
+| `TRELLIS_FF` folded, with a `LUT4` added | 337 | 339 |
+| `TRELLIS_FF` with its data net moved to M | 531 | 774 |
+| `TRELLIS_FF` with its data tied to its enable, not folded | 1 | 1 |
+| `CCU2C` with the carry output cut | 1,222 | 1,304 |
+| `TRELLIS_FF` unchanged | 53,110 | 56,762 |
+| `LUT4` unchanged | 26,622 | 31,080 |
+| `CCU2C` unchanged | 7,234 | 7,787 |
+
+The whole targets took 14, 16 and 18 minutes.
+
 ## Main line at commit a2bdf11
 
 The RTL changes for the start-up state, the MDIO clock and the link's

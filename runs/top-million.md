@@ -191,3 +191,22 @@ that of commit da35882.
 | `EVENTS_DROPPED` | 0 | 0 |
 | FIFO peak, oldest crossing tested | 59 words, 505 crossings | 59 words, 505 crossings |
 | Wall time | 4,600 s | 5,692 s |
+
+## Commit 35ed6ba, the read-back and window mend
+
+The same two runs on commit 35ed6ba, from one clean clone, beside the
+100,000-crossing runs, coverage, the netlist smoke test and place and route
+on the same machine. Both passed, and every figure but the wall time equals
+that of commit 4804a9f.
+
+| Figure | Prompt | Displaced |
+| --- | --- | --- |
+| Data crossings checked | 1,000,000 of 1,000,000 (crossings 462,578 to 1,462,577) | 1,000,000 of 1,000,000 (crossings 906,961 to 1,906,960) |
+| Frames checked in all, mismatches | 1,029,546, 0 | 1,075,865, 0 |
+| Latency | 574.053 ns in every frame | 574.053 ns in every frame |
+| Spacing of data crossings, input and output | 25.000 ns, 25.000 ns over 25.000 ms | 25.000 ns, 25.000 ns over 25.000 ms |
+| Accepts, average rate, busiest windows | 17,144, 666.7 kHz, at most 1 in 3, 2 in 25, 2 in 100, 4 in 240 | 17,916, 666.7 kHz, the same |
+| Readout frames equal to the model | 17,144 of 17,144 | 17,916 of 17,916 |
+| `EVENTS_DROPPED` | 0 | 0 |
+| FIFO peak, oldest crossing tested | 59 words, 505 crossings | 59 words, 505 crossings |
+| Wall time | 3,417 s | 4,433 s |
