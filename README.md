@@ -205,15 +205,15 @@ it passes, and the records in `runs/` keep the issues that were closed.
    flip-flops a row above it on prompt seeds 1 to 3 of run AQ).
 2. The triplets' window registers (`inside_q`, `same_sign_q`), which take
    the mean RAM read, the 9-bit subtraction and the window test in one
-   cycle, are still the nearest engine endpoints on six of the eight seeds
+   cycle, are still the nearest engine endpoints on five of the eight seeds
    of release run AQ, with 0.28 ns (displaced seed 1) to 0.59 ns of slack.
    The mean read address copies that moved them there cost 720 flip-flops,
    and with them ABC maps the triplets' lanes with about 490 more LUTs in
    each image (known issue 3).
 3. The displaced image takes 49,262 LUTs against the budget's 45,800 (108 %,
    and 57,350 of the device's 83,640 TRELLIS_COMB, 69 %, after packing, in
-   release run AQ), the triplets 23,510
-   against 22,000 (`runs/triplet-cells.md`), and the network about 5,900,
+   release run AQ), the triplets 23,510 against 22,000 before the mean read
+   address copies (`runs/triplet-cells.md`), and the network about 5,900,
    since its four feature subtractions, against 4,500. The synthesis budget
    check reads Yosys' statistics before the netlist rewrites, so it does not
    count the one LUT that `scripts/fold_lone_controls.py` adds for each
