@@ -155,14 +155,14 @@ $(BUILD)/synth/%/otf_top.json: $(BUILD)/synth/shell/shell.json $(BUILD)/synth/%/
 	@flock $(dir $@)lock sh -c '\
 	stamp=$(dir $@)sources.sha; \
 	{ $(YOSYS) -V; sha256sum $(BUILD)/synth/shell/shell.json $(BUILD)/synth/$*/engine/engine.json \
-		flow/synth.tcl scripts/tie_constant_d.py scripts/fold_lone_controls.py scripts/cut_carry_outs.py scripts/pair_flops.py scripts/netlist_rewrite.py; } > $$stamp.new; \
+		flow/synth.tcl scripts/check_synth.py scripts/tie_constant_d.py scripts/fold_lone_controls.py scripts/cut_carry_outs.py scripts/pair_flops.py scripts/netlist_rewrite.py; } > $$stamp.new; \
 	if [ -f $@ ] && [ -f $(dir $@)otf_top.joined.json ] && cmp -s $$stamp.new $$stamp; then \
 		rm $$stamp.new; echo "synth: $* is up to date"; exit 0; fi; \
 	rm -f $$stamp; echo "synth: $*, shell and engine joined"; \
 	RTL="$(RTL)" TOP=$(TOP) STAGE=join SHELL_JSON=$(BUILD)/synth/shell/shell.json \
 		ENGINE_JSON=$(BUILD)/synth/$*/engine/engine.json OUT=$(dir $@) \
 		$(YOSYS) -q -l $(dir $@)yosys.log -c flow/synth.tcl && \
-	$(PYTHON) scripts/check_synth.py $(dir $@)yosys.log $(dir $@)stat.json $(call variant_triplets,$*) && \
+	$(PYTHON) scripts/check_synth.py $(dir $@)yosys.log $(dir $@)stat.json $(call variant_triplets,$*) $(call variant_image,$*) && \
 	cp $@ $(dir $@)otf_top.joined.json && \
 	$(PYTHON) scripts/tie_constant_d.py $@ && \
 	$(PYTHON) scripts/tie_constant_d.py --check $@ && \
@@ -177,6 +177,31 @@ $(BUILD)/synth/%/otf_top.json: $(BUILD)/synth/shell/shell.json $(BUILD)/synth/%/
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/otf_top.json
+
+# The budget check must fail on an image one LUT above its limit, the listed
+# miss of the displaced image with ten triplets and the budget of the prompt
+# image, and pass on each at its limit. The statistics are written here.
+CHECK_SYNTH_DIR := $(BUILD)/check-synth
+
+.PHONY: check-synth-selftest
+check-synth-selftest:
+	@mkdir -p $(CHECK_SYNTH_DIR)
+	@: > $(CHECK_SYNTH_DIR)/yosys.log
+	@for case in displaced:48669 prompt:45800; do \
+		image=$${case%:*}; limit=$${case#*:}; \
+		for luts in $$limit $$((limit + 1)); do \
+			printf '{"design": {"num_cells_by_type": {"LUT4": %d, "CCU2C": 0}}}\n' $$luts > $(CHECK_SYNTH_DIR)/stat.json; \
+			if $(PYTHON) scripts/check_synth.py $(CHECK_SYNTH_DIR)/yosys.log $(CHECK_SYNTH_DIR)/stat.json 10 $$image \
+				> $(CHECK_SYNTH_DIR)/$$image-$$luts.log 2>&1; then result=pass; else result=fail; fi; \
+			if [ $$luts = $$limit ]; then want=pass; else want=fail; fi; \
+			[ $$result = $$want ] || { cat $(CHECK_SYNTH_DIR)/$$image-$$luts.log; \
+				echo "check-synth-selftest: FAIL, $$image with $$luts LUTs gave $$result"; exit 1; }; \
+			[ $$want = pass ] || grep -q "^check-synth: FAIL $$image with 10 triplets takes $$luts LUTs" \
+				$(CHECK_SYNTH_DIR)/$$image-$$luts.log || { cat $(CHECK_SYNTH_DIR)/$$image-$$luts.log; \
+				echo "check-synth-selftest: FAIL, $$image with $$luts LUTs failed for another reason"; exit 1; }; \
+		done; \
+	done
+	@echo "check-synth-selftest: each image failed one LUT above its limit and passed at it"
 
 # The constant-data check must fail on a flip-flop fed from the constant net
 .PHONY: tie-constant-d-selftest
@@ -378,7 +403,7 @@ faults-operators:
 CI_CHECKS := lint lint-images model-test unit unit-selftest link-test bridge-test shell-clocks shell-clocks-selftest \
 	shell-check-pins shell-check-pins-selftest top-ci top-backplane top-displaced top-bus-ci synth pack synth-images shell-same \
 	mutations mac-registers mac-registers-selftest hold-selftest shell-lock-selftest crossings-selftest fourstate \
-	fourstate-selftest tie-constant-d-selftest pair-flops-selftest fold-lone-controls-selftest cut-carry-outs-selftest netlist-equiv-selftest netlist-triplet netlist-triplet-selftest \
+	fourstate-selftest check-synth-selftest tie-constant-d-selftest pair-flops-selftest fold-lone-controls-selftest cut-carry-outs-selftest netlist-equiv-selftest netlist-triplet netlist-triplet-selftest \
 	pull-far-cells-selftest local-constants-selftest pnr-repeat-selftest triplet-lockstep triplet-lockstep-selftest \
 	triplet-equiv triplet-equiv-selftest faults-operators top-randstart top-marker
 

@@ -18,7 +18,7 @@ yosys rename otf_triplet gold
 design -stash gold
 
 # Read the synthesis branch as gate, with the Yosys models of CCU2C, LUT4
-# and LUT2 in place of the black-box carry cell
+# and LUT2 in place of the black-box carry and LUT cells
 read_slang -D SYNTHESIS --top otf_triplet --blackboxed-module otf_pattern_ram $source rtl/engine/otf_pattern_ram.sv
 read_verilog -overwrite -D NO_INCLUDES $cells/common_sim.vh $cells/ccu2c_sim.vh
 hierarchy -top otf_triplet

@@ -15,6 +15,13 @@ FATAL = [
 ]
 
 
+# Best figure of each listed miss of the LUT budget, by image and triplet
+# count: the displaced image with ten triplets at release 1.1, and the
+# displaced image with eleven triplets, a trial for the next release, as
+# first listed
+LISTED_MISS = {("displaced", 10): 48669, ("displaced", 11): 51003}
+
+
 def main():
     log_path, stat_path = sys.argv[1], sys.argv[2]
     with open(log_path) as handle:
@@ -39,16 +46,27 @@ def main():
     if luts == 0:
         sys.exit("check-synth: FAIL no logic in the netlist")
 
-    # Report the image against the budget of the requirements, which is
-    # given for the displaced image with ten triplets and with eleven.
-    # Prompt images are held to the same totals. The budget is an estimate,
-    # so this reports and does not fail.
+    # Hold the image to the budget of the requirements, which is given for
+    # the displaced image with ten triplets and with eleven. Prompt images
+    # are held to the same totals. An image that misses the budget is held
+    # to the best figure listed for that miss in the README's known issues
+    # instead, so that no change takes the miss further; each such figure is
+    # named below with its image and triplet count.
     if len(sys.argv) > 3:
         triplets = int(sys.argv[3])
+        image = sys.argv[4] if len(sys.argv) > 4 else None
         lut_budget, ram_budget = (48000, 166) if triplets >= 11 else (45800, 154)
         print(f"check-synth: budget {triplets} triplets: LUTs {luts} of {lut_budget} "
               f"({100.0 * luts / lut_budget:.0f} %), DP16KD {cells.get('DP16KD', 0)} of {ram_budget}, "
               f"MULT18X18D {cells.get('MULT18X18D', 0)} of 100")
+        if image is not None:
+            if image not in ("prompt", "displaced"):
+                sys.exit(f"check-synth: FAIL unknown image {image}")
+            limit = LISTED_MISS.get((image, triplets), lut_budget)
+            if luts > limit:
+                sys.exit(f"check-synth: FAIL {image} with {triplets} triplets takes {luts} LUTs, "
+                         f"above its limit of {limit}")
+            print(f"check-synth: {image} with {triplets} triplets within its limit of {limit} LUTs")
     print("check-synth: done")
 
 

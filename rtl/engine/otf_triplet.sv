@@ -174,8 +174,11 @@ module otf_triplet #(
       end
 
       // Compare |x0| with |x1| through x0 - x1 or x0 + x1, and keep the
-      // position of the nearer stub in the window.
+      // position of the nearer stub in the window, with its sign bit
+      // inverted, as the RAM address takes it.
       logic [7:0] compare;
+      logic       block;
+      logic [6:0] position;
       logic       pick_q;
       logic       miss_q;
       logic [6:0] position_q;
@@ -208,29 +211,54 @@ module otf_triplet #(
           .COUT(carry[k + 1])
         );
       end
+
+      // Stub 0 blocks stub 1 when it is in the window and not farther: the
+      // low four bits of the difference are zero, then all seven low bits,
+      // then the test itself, and each position bit takes the block flag
+      // directly. Instantiated, because for the same function synthesis
+      // maps three to five LUTs, in three or four levels, depending on the
+      // rest of the engine.
+      logic [1:0] zero;
+
+      LUT4 #(.INIT(16'h0001)) u_zero_low (
+        .A(compare[0]), .B(compare[1]), .C(compare[2]), .D(compare[3]), .Z(zero[0])
+      );
+      LUT4 #(.INIT(16'h0100)) u_zero_high (
+        .A(compare[4]), .B(compare[5]), .C(compare[6]), .D(zero[0]), .Z(zero[1])
+      );
+      LUT4 #(.INIT(16'h2A28)) u_block (
+        .A(inside_q[0]), .B(offset_q[0][6]), .C(compare[7]), .D(zero[1]), .Z(block)
+      );
+
+      // the position: stub 1's offset where stub 1 is in the window and not
+      // blocked, else stub 0's, with the sign bit inverted
+      for (genvar i = 0; i < 7; i++) begin : g_position
+        LUT4 #(.INIT(i == 6 ? 16'h5535 : 16'hAACA)) u_pick (
+          .A(offset_q[0][i]), .B(offset_q[1][i]), .C(inside_q[1]), .D(block), .Z(position[i])
+        );
+      end
 `else
-      assign compare = {offset_q[0][6], offset_q[0]} + ({offset_q[1][6], offset_q[1]} ^ {8{same_sign_q}}) +
-                       {7'd0, same_sign_q};
+      assign compare  = {offset_q[0][6], offset_q[0]} + ({offset_q[1][6], offset_q[1]} ^ {8{same_sign_q}}) +
+                        {7'd0, same_sign_q};
+      assign block    = inside_q[0] && (offset_q[0][6] ? !compare[7] : (compare[7] || compare == 8'd0));
+      assign position = inside_q[1] && !block ? {!offset_q[1][6], offset_q[1][5:0]} :
+                                                {!offset_q[0][6], offset_q[0][5:0]};
 `endif
 
       always_ff @(posedge clk) begin
-        logic stub0_nearer;
-        logic pick;
-        stub0_nearer = offset_q[0][6] ? !compare[7] : (compare[7] || compare == 8'd0);
-        pick = inside_q[1] && !(inside_q[0] && stub0_nearer);
-        pick_q     <= pick;
+        pick_q     <= inside_q[1] && !block;
         miss_q     <= !(inside_q[0] || inside_q[1]);
-        position_q <= pick ? offset_q[1] : offset_q[0];
+        position_q <= position;
         ref_qq     <= ref_q;
       end
 
       // address the RAM, port A serves the table in slot 2
       if (lane == 0) begin : g_table_port
-        assign ram_addr[lane] = table_slot ? op_addr[2] : {ref_qq, ~position_q[6], position_q[5:0]};
+        assign ram_addr[lane] = table_slot ? op_addr[2] : {ref_qq, position_q};
         always_ff @(posedge clk)
           clear_q[lane] <= table_slot ? !(op_valid[2] && op_pattern[2] && op_layer[2] == 4'(layer)) : miss_q;
       end else begin : g_hit_port
-        assign ram_addr[lane] = {ref_qq, ~position_q[6], position_q[5:0]};
+        assign ram_addr[lane] = {ref_qq, position_q};
         always_ff @(posedge clk) clear_q[lane] <= miss_q;
       end
 
@@ -521,6 +549,16 @@ module CCU2C #(
   input  CIN,
   input  A0, B0, C0, D0, A1, B1, C1, D1,
   output S0, S1, COUT
+);
+endmodule
+
+// The same for the LUT
+(* blackbox *)
+module LUT4 #(
+  parameter [15:0] INIT = 16'h0000
+) (
+  input  A, B, C, D,
+  output Z
 );
 endmodule
 
