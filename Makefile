@@ -117,10 +117,12 @@ SYNTH_SOURCES = $(RTL) flow/synth.tcl
 ENGINE_PORTS := $(BUILD)/synth/engine_ports/otf_engine_ports.sv
 SHELL_RTL     = $(filter-out rtl/engine/%,$(RTL)) rtl/engine/otf_pattern_ram.sv $(ENGINE_PORTS)
 
+# Written under a name of its own in each make, because both images' synthesis
+# can write it at once
 $(ENGINE_PORTS): FORCE
 	@mkdir -p $(dir $@)
-	@$(PYTHON) scripts/engine_ports.py rtl/engine/otf_engine.sv $@.new > /dev/null
-	@cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "synth: engine ports written to $@"; }
+	@new=$@.new.$$$$; $(PYTHON) scripts/engine_ports.py rtl/engine/otf_engine.sv $$new > /dev/null && \
+		{ cmp -s $$new $@ && rm $$new || { mv $$new $@ && echo "synth: engine ports written to $@"; }; }
 
 $(BUILD)/synth/shell/shell.json: $(ENGINE_PORTS) FORCE
 	@mkdir -p $(dir $@)
