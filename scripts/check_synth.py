@@ -16,10 +16,10 @@ FATAL = [
 
 
 # Best figure of each listed miss of the LUT budget, by image and triplet
-# count: the displaced image with ten triplets at release 1.1, and the
-# displaced image with eleven triplets, a trial for the next release, as
-# first listed
-LISTED_MISS = {("displaced", 10): 48669, ("displaced", 11): 51003}
+# count, as the README's known issues give it: the displaced image with ten
+# triplets and the displaced image with eleven, a trial for the next
+# release. A change that lowers a figure lowers it here too.
+LISTED_MISS = {("displaced", 10): 48462, ("displaced", 11): 51003}
 
 
 def main():
