@@ -1699,22 +1699,24 @@ request in one of the slots 0 to 2.
 
 ``make triplet-equiv`` reads the triplet twice with yosys-slang, once without
 ``SYNTHESIS`` and once with it, where the Yosys cell models replace the
-black-box carry and LUT cells. The pattern RAM is a black box on both sides
-and the mean tables are mapped to flip-flops. ``equiv_make`` matches every
-register, RAM port and output by name and shares each RAM between the two
-sides with its inputs checked, and ``equiv_simple`` proves every match from
-the matches of the cycle before. The two branches are therefore equal for any
-input sequence from any common state.
+black-box carry and LUT cells. The pattern and mean RAMs are black boxes on
+both sides. ``equiv_make`` matches every register, RAM port and output by name
+and shares each RAM between the two sides with its inputs checked, and
+``equiv_simple`` proves every match from the matches of the cycle before. The
+two branches are therefore equal for any input sequence from any common state.
 
 All three checks rely on the Yosys ``CCU2C`` model, whose carry LUT2 is
 INIT[3:0] on inputs A and B, and that reading was not checked on the device.
 The lanes' nearer-stub test and position select are instantiated ``LUT4``
 cells, which the same models read as INIT indexed by D, C, B, A. The equality
-with the reference is shown by simulation only. The synthesized triplet is not
-proved equal to the RTL, because its ``TRELLIS_DPR16X4`` mean tables do not
-match the RTL's state by name, and only the out-of-context netlist of one
-triplet is run, not the triplets of the flattened image.
-``runs/triplet-cells.md`` records the runs on commit d9ca576.
+with the reference is shown by simulation only. The mean RAM's synthesis
+branch, two instantiated ``TRELLIS_DPR16X4`` cells, is run with the Yosys
+model by ``make netlist-triplet`` and in the netlists, but not proved equal to
+its simulation branch. The synthesized triplet is not proved equal to the RTL,
+because its ``TRELLIS_DPR16X4`` mean tables do not match the RTL's state by
+name, and only the out-of-context netlist of one triplet is run, not the
+triplets of the flattened image. ``runs/triplet-cells.md`` records the runs on
+commit d9ca576.
 
 Coverage, four-state run and netlist smoke test
 -----------------------------------------------

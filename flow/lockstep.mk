@@ -5,7 +5,7 @@ LOCKSTEP_SEEDS   ?= 1 2 3
 LOCKSTEP_CYCLES  ?= 1000000
 LOCKSTEP_TIMEOUT ?= 600
 LOCKSTEP_TB      := tb/lockstep/tb_triplet_lockstep.sv
-LOCKSTEP_RAM     := rtl/engine/otf_pattern_ram.sv
+LOCKSTEP_RAM     := rtl/engine/otf_pattern_ram.sv rtl/engine/otf_mean_ram.sv
 LOCKSTEP_FLAGS   := --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 3 --top-module tb_triplet_lockstep
 LOCKSTEP_TRIPLET ?= rtl/engine/otf_triplet.sv
 

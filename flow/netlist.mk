@@ -137,9 +137,9 @@ netlist-network:
 
 # Run the triplet's unit testbench on its synthesis branch: the adders as
 # CCU2C chains with the Yosys cell model, the even layers dropped on the
-# chains' C input, and the pattern RAMs as DP16KD blocks. The black-box
-# declarations that follow each module are cut off, so that the models take
-# their place.
+# chains' C input, the pattern RAMs as DP16KD blocks and the mean RAMs as
+# TRELLIS_DPR16X4 cells. The black-box declarations that follow each module
+# are cut off, so that the models take their place.
 NETLIST_TRIPLET_DIR := $(BUILD)/netlist/triplet
 NETLIST_CARRY       := $(NETLIST_CELLS)/common_sim.vh $(NETLIST_CELLS)/ccu2c_sim.vh
 
@@ -147,11 +147,12 @@ netlist-triplet:
 	@mkdir -p $(NETLIST_TRIPLET_DIR)
 	$(MAKE) --no-print-directory $(UNIT_VECTORS)/triplet.hex
 	awk '/^`ifdef SYNTHESIS/ { n++ } n < 2' rtl/engine/otf_pattern_ram.sv > $(NETLIST_TRIPLET_DIR)/otf_pattern_ram.sv
+	awk '/^`ifdef SYNTHESIS/ { n++ } n < 2' rtl/engine/otf_mean_ram.sv > $(NETLIST_TRIPLET_DIR)/otf_mean_ram.sv
 	awk '/^endmodule/ { print; exit } { print }' $(TRIPLET_RTL) > $(NETLIST_TRIPLET_DIR)/otf_triplet.sv
 	@echo "netlist-triplet: verilating tb_triplet with SYNTHESIS defined"
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 3 +define+SYNTHESIS +define+NO_INCLUDES \
 		--top-module tb_triplet -Mdir $(NETLIST_TRIPLET_DIR)/obj -o ../sim $(UNIT_PKG) $(NETLIST_TRIPLET_DIR)/otf_triplet.sv \
-		$(NETLIST_TRIPLET_DIR)/otf_pattern_ram.sv $(NETLIST_CARRY) tb/netlist/DP16KD.v $(TRIPLET_TB) \
+		$(NETLIST_TRIPLET_DIR)/otf_pattern_ram.sv $(NETLIST_TRIPLET_DIR)/otf_mean_ram.sv $(NETLIST_CARRY) tb/netlist/DP16KD.v $(TRIPLET_TB) \
 		> $(NETLIST_TRIPLET_DIR)/build.log 2>&1 || { tail -40 $(NETLIST_TRIPLET_DIR)/build.log; exit 1; }
 	set -o pipefail; timeout 300 $(NETLIST_TRIPLET_DIR)/sim +vectors=$(UNIT_VECTORS)/triplet.hex +seed=$(UNIT_SEED) \
 		| tee $(NETLIST_TRIPLET_DIR)/run.log

@@ -39,6 +39,8 @@ SERIAL_COPIES = [r"engine_shell\.engine\.u_sorter\.g_serial_copies\.g_serial_cop
 MEAN_COPY = re.compile(r"(engine_shell\.engine\.g_fan_triplet\[(\d+)\]\.g_mean_copy\[(\d+)\]\.address)_TRELLIS_FF_Q(?:_\d+)?")
 MEAN_LAYERS = 12
 MEAN_BITS = 6
+# A cell of a triplet lane, in both netlists
+LANE = re.compile(r"engine_shell\.engine\.g_triplet\[(\d+)\]\.u_triplet\.g_layer\[(\d+)\]\.g_lane\[(\d)\]\.")
 
 # The engine reset synchronizer's first flop, and the number of final-stage
 # copies that it must feed, each a flip-flop of its own. Synthesis and nextpnr
@@ -97,12 +99,36 @@ def main():
         if groups[name] == 0:
             problems.append(f"{name} has no flip-flop of its own")
 
-    # Six flip-flops for each layer's mean read address in every triplet
+    # Six flip-flops for each layer's mean read address in every triplet,
+    # three for each lane, each driving only its own layer's mean RAM of
+    # that lane. Synthesis can keep a copy's flip-flops and still move their
+    # loads to another copy, so the loads are checked, not only the cells.
+    loads = collections.defaultdict(set)
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) != "output":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        loads[bit].add(name)
     mean = collections.Counter()
-    for cell in driven.values():
+    mean_lanes = collections.defaultdict(collections.Counter)
+    for bit, cell in driven.items():
         match = MEAN_COPY.fullmatch(cell)
-        if match:
-            mean[(int(match.group(2)), int(match.group(3)))] += 1
+        if not match:
+            continue
+        triplet, layer = int(match.group(2)), int(match.group(3))
+        mean[(triplet, layer)] += 1
+        lanes = set()
+        for load in loads[bit]:
+            place = LANE.match(load)
+            if not place or (int(place.group(1)), int(place.group(2))) != (triplet, layer):
+                problems.append(f"{cell} drives {load}, outside triplet {triplet} layer {layer}")
+            else:
+                lanes.add(int(place.group(3)))
+        if len(lanes) != 1:
+            problems.append(f"{cell} drives the mean RAMs of {len(lanes)} lanes, not one")
+        else:
+            mean_lanes[(triplet, layer)][lanes.pop()] += 1
     triplets = sorted({int(match.group(1)) for match in
                        (re.match(r"engine_shell\.engine\.g_fan_triplet\[(\d+)\]\.", cell) for cell in driven.values())
                        if match})
@@ -113,6 +139,10 @@ def main():
             if mean[(triplet, layer)] != MEAN_BITS:
                 problems.append(f"triplet {triplet} layer {layer}: {mean[(triplet, layer)]} flip-flops "
                                 f"of the mean read address copy, not {MEAN_BITS}")
+            for lane in range(2):
+                if mean_lanes[(triplet, layer)][lane] != MEAN_BITS // 2:
+                    problems.append(f"triplet {triplet} layer {layer} lane {lane}: {mean_lanes[(triplet, layer)][lane]} "
+                                    f"flip-flops of the copy drive its mean RAM, not {MEAN_BITS // 2}")
 
     # Every copy bit is a flip-flop of its own
     owner = {}
@@ -145,7 +175,8 @@ def main():
     held = {name: count for name, count in groups.items() if COPY.search(name)}
     print(f"check-copies: {len(held)} copies with {sum(held.values())} flip-flops, "
           f"{len(copies)} copy nets by name, {sum(mean.values())} flip-flops of "
-          f"{len(triplets)} triplets' mean read addresses")
+          f"{len(triplets)} triplets' mean read addresses, {sum(sum(c.values()) for c in mean_lanes.values())} "
+          f"of them driving their own lane's mean RAM")
     for line in problems[:20]:
         print(f"check-copies: {line}")
     if problems:

@@ -129,18 +129,19 @@ module otf_triplet #(
     logic       ram_we;
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-      logic [7:0] mean_ram [8];
-      logic [2:0] read_addr;
       logic [7:0] mean;
 
-      // clear at configuration, write both lane copies of a mean
-      initial for (int r = 0; r < 8; r++) mean_ram[r] = 8'd0;
-
-      always_ff @(posedge clk)
-        if (mean_write) mean_ram[tbl_addr[2:0]] <= tbl_wdata[7:0];
-
-      // read the mean for this reference layer, or for the table in slot 2
-      assign read_addr = mean_addr[6 * layer + 3 * lane +: 3];
+      // Write both lane copies of a mean. Read the mean for this reference
+      // layer, or for the table in slot 2, at the address copy that the
+      // engine registers beside the layer.
+      otf_mean_ram u_mean (
+        .clk  (clk),
+        .we   (mean_write),
+        .waddr(tbl_addr[2:0]),
+        .wdata(tbl_wdata[7:0]),
+        .raddr(mean_addr[6 * layer + 3 * lane +: 3]),
+        .rdata(mean)
+      );
 
       if (lane == 0) begin : g_read_port
         logic [7:0] mean_q;
@@ -150,8 +151,6 @@ module otf_triplet #(
           mean_q <= (slot == 2'd2 && tbl_addr[6:3] == 4'(layer)) ? mean : 8'd0;
         assign mean_table[layer] = mean_q;
       end
-
-      assign mean = mean_ram[read_addr];
 
       // Subtract the mean and test the window in nine bits. The offset lies
       // within +-383, so a wrapped difference never lands in the window.
