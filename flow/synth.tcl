@@ -35,8 +35,14 @@ if {$stage eq "shell"} {
     synth_ecp5 -top $::env(TOP) -nowidelut -json $out/shell.json
 }
 
-# Engine of one image
+# Engine of one image. ABC maps for the least depth that the deepest path
+# allows and recovers area within that depth, so a change that moves the
+# deepest path re-maps every other unit of the engine, by hundreds of LUTs.
+# The target is fixed at 2,939 ps in ABC's delay model, the depth that ABC
+# reached in all four images at commit 2a0f37b, which are mapped exactly as
+# without it; a path that cannot meet it is mapped for its least depth.
 if {$stage eq "engine"} {
+    scratchpad -set abc9.D 2939
     read_slang --top otf_engine -G IMAGE=$::env(IMAGE_VALUE) -G TRIPLETS=$::env(TRIPLETS) \
         -v $::env(CELLS_BB) {*}$::env(RTL)
     synth_ecp5 -top otf_engine -nowidelut -json $out/engine.json
