@@ -19,7 +19,12 @@ sys.path.insert(0, "flow")
 from place_util import logic_slots, paired_cells, param  # noqa: E402
 
 FAR = 12
-SEARCH = 16
+# A flip-flop with a reset of its own can only share a tile whose other
+# flip-flops take the same reset net and clock, and in the engine's dense
+# area the nearest such tile was 26 tiles from a network bias register's
+# loads on displaced seed 1 of release run AS, which the legaliser had put
+# 120 tiles away. The search reaches that far.
+SEARCH = 40
 FANOUT = 16
 CONTROLS = {"CLK", "LSR", "CE", "WCK", "WRE"}
 
