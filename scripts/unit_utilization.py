@@ -24,7 +24,7 @@ BUDGET = {
 UNIT = [
     (r"otf_link_(rx|rx_core|lane|check|crc)$|otf_eye_scan$", "LVDS receive, align, unpack"),
     (r"otf_(refsel|prep)$", "Reference-hit and distance prep"),
-    (r"otf_(triplet|pattern_ram)$", "Pattern triplet"),
+    (r"otf_(triplet|pattern_ram|mean_ram)$", "Pattern triplet"),
     (r"otf_(sorter|engine)$", "Sort and ghost busting"),
     (r"otf_network$", "pT and impact-parameter network"),
     (r"otf_(readout|event_builder|readout_ram)$", "Latency buffer, event builder"),
