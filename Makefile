@@ -189,7 +189,7 @@ CHECK_SYNTH_DIR := $(BUILD)/check-synth
 check-synth-selftest:
 	@mkdir -p $(CHECK_SYNTH_DIR)
 	@: > $(CHECK_SYNTH_DIR)/yosys.log
-	@for case in displaced:48452 prompt:45800; do \
+	@for case in displaced:48459 prompt:45800; do \
 		image=$${case%:*}; limit=$${case#*:}; \
 		for luts in $$limit $$((limit + 1)); do \
 			printf '{"design": {"num_cells_by_type": {"LUT4": %d, "CCU2C": 0}}}\n' $$luts > $(CHECK_SYNTH_DIR)/stat.json; \

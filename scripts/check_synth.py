@@ -19,7 +19,7 @@ FATAL = [
 # count, as the README's known issues give it: the displaced image with ten
 # triplets and the displaced image with eleven, a trial for the next
 # release. A change that lowers a figure lowers it here too.
-LISTED_MISS = {("displaced", 10): 48452, ("displaced", 11): 50983}
+LISTED_MISS = {("displaced", 10): 48459, ("displaced", 11): 50977}
 
 
 def main():

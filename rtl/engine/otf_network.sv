@@ -281,48 +281,6 @@ module otf_network (
     assign group_clear_token[g] = clear_copy;
   end
 
-  // The enables of the biases and the output layer's weights, registered
-  // a cycle ahead from the token's stage before, so that the enable of a
-  // register that the placer puts far from its select comes from a
-  // flip-flop. The selects hold still while a write is in flight. The
-  // first layer's weights are written in the token's first stage, which has
-  // no stage before it, and keep their enable logic.
-  logic [HIDDEN-1:0]         enable_b1;
-  logic [OUTPUTS*HIDDEN-1:0] enable_w2;
-  logic [OUTPUTS-1:0]        enable_b2;
-
-  initial begin
-    enable_b1 = '0;
-    enable_w2 = '0;
-    enable_b2 = '0;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < HIDDEN; h++)
-      enable_b1[h] <= !rst && group_token[h][APPLY_B1 - 2] && select_b1[h];
-    for (int k = 0; k < OUTPUTS; k++) begin
-      for (int h = 0; h < HIDDEN; h++)
-        enable_w2[HIDDEN * k + h] <= !rst && group_token[HIDDEN][APPLY_W2 - 1] && select_w2[HIDDEN * k + h];
-      enable_b2[k] <= !rst && group_token[HIDDEN][APPLY_B2 - 1] && select_b2[k];
-    end
-  end
-
-`ifndef SYNTHESIS
-  // Each registered enable equals its token stage and select, cycle by cycle
-  always @(posedge clk) begin
-    for (int h = 0; h < HIDDEN; h++)
-      if (enable_b1[h] !== (group_token[h][APPLY_B1 - 1] && select_b1[h]))
-        $error("otf_network: bias enable %0d differs from its token and select", h);
-    for (int k = 0; k < OUTPUTS; k++) begin
-      for (int h = 0; h < HIDDEN; h++)
-        if (enable_w2[HIDDEN * k + h] !== (group_token[HIDDEN][APPLY_W2] && select_w2[HIDDEN * k + h]))
-          $error("otf_network: output weight enable %0d differs from its token and select", HIDDEN * k + h);
-      if (enable_b2[k] !== (group_token[HIDDEN][APPLY_B2] && select_b2[k]))
-        $error("otf_network: output bias enable %0d differs from its token and select", k);
-    end
-  end
-`endif
-
   // write or clear the weights at their points of use
   always_ff @(posedge clk) begin
     for (int h = 0; h < HIDDEN; h++) begin
@@ -333,15 +291,16 @@ module otf_network (
       end
       // A cycle early: the addition takes the bias through bias_q
       if (group_clear_token[h][APPLY_B1 - 1]) b1[16 * h +: 16] <= 16'd0;
-      else if (enable_b1[h]) b1[16 * h +: 16] <= group_value[h];
+      else if (group_token[h][APPLY_B1 - 1] && select_b1[h]) b1[16 * h +: 16] <= group_value[h];
     end
     for (int k = 0; k < OUTPUTS; k++) begin
       for (int h = 0; h < HIDDEN; h++) begin
         if (group_clear_token[HIDDEN][APPLY_W2]) w2[8 * (HIDDEN * k + h) +: 8] <= 8'd0;
-        else if (enable_w2[HIDDEN * k + h]) w2[8 * (HIDDEN * k + h) +: 8] <= group_value[HIDDEN][7:0];
+        else if (group_token[HIDDEN][APPLY_W2] && select_w2[HIDDEN * k + h])
+          w2[8 * (HIDDEN * k + h) +: 8] <= group_value[HIDDEN][7:0];
       end
       if (group_clear_token[HIDDEN][APPLY_B2]) b2[16 * k +: 16] <= 16'd0;
-      else if (enable_b2[k]) b2[16 * k +: 16] <= group_value[HIDDEN];
+      else if (group_token[HIDDEN][APPLY_B2] && select_b2[k]) b2[16 * k +: 16] <= group_value[HIDDEN];
     end
   end
 
