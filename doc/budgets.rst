@@ -23,9 +23,9 @@ of the chip at the other end, and ends in a margin.
      - assumed backplane timing, ``bx_clk`` duty cycle, clock insertion I and
        I/O register figures
    * - backplane, level-1 accept
-     - set-up 1.74 ns, hold 10.41 ns
-     - the same, and the routed d\ :sub:`in` (set-up from the displaced image,
-       hold from the prompt image)
+     - set-up 2.12 ns, hold 10.18 ns
+     - the same, and the routed d\ :sub:`in` (set-up from the prompt image,
+       hold from the displaced image)
    * - USB FIFO inputs
      - set-up 0.63 ns, hold 6.33 ns
      - assumed FIFO chip and I/O register figures
@@ -36,14 +36,14 @@ of the chip at the other end, and ends in a margin.
      - set-up 0.5 ns, hold 0.5 ns
      - assumed pin skew, PHY delay and a 50 % oscillator duty cycle
    * - MDIO
-     - read hold 18.1 ns, read set-up 61.0 ns
+     - read hold 18.2 ns, read set-up 61.0 ns
      - routed figures (read hold from the displaced image, read set-up from
        the prompt image) and the IEEE 802.3 MDIO timing
 
 A figure marked "assumed" is taken as given for the board or the chip at the
 other end and is not measured here, and its source is named beside it. A
 figure marked "routed" is read by ``scripts/io_budget.py`` from seed 2, the
-committed seed, of both images in release run AQ (commit 614d333), in which
+committed seed, of both images in release run AT (commit 56257a5), in which
 the shell of both images is placed by the committed shell lock. Each budget
 uses the worse of the two images, and its tables give both. Seed 2 of both
 images meets every clock in that run.
@@ -118,7 +118,7 @@ and one eye, so a whole eye always lies inside the range at some bit position,
 and the scan never has to settle for a cut one. This holds for any tap of at
 least 21.8 ps.
 
-.. list-table:: Routed figures, release run AQ (commit 614d333), seed 2
+.. list-table:: Routed figures, release run AT (commit 56257a5), seed 2
    :header-rows: 1
 
    * - Figure
@@ -158,7 +158,7 @@ Output lanes
 The eight output lanes leave ODDRX2F cells on ``out_eclk``, through a DELAYG at
 tap 0, on the A/B pairs of bank 3.
 
-.. list-table:: Routed figures, release run AQ (commit 614d333), seed 2
+.. list-table:: Routed figures, release run AT (commit 56257a5), seed 2
    :header-rows: 1
 
    * - Figure
@@ -222,9 +222,9 @@ Times are taken from the rising edge of ``bx_clk`` at its pin.
      - assumed (specification, "External timing budgets", as for the USB FIFO
        inputs)
    * - d\ :sub:`in`, accept pad to ``l1a_capture``
-     - 2.393 to 3.004 ns
-     - routed (the longest route in the displaced image, the shortest in the
-       prompt image), none for the marker
+     - 2.163 to 2.628 ns
+     - routed (the longest route in the prompt image, the shortest in the
+       displaced image), none for the marker
    * - set-up margin, 12.5 - 1.25 + I - 6.0 - 0.5 - d\ :sub:`in`
      - 4.75 ns + I - d\ :sub:`in`
      -
@@ -235,11 +235,11 @@ Times are taken from the rising edge of ``bx_clk`` at its pin.
 With I at 0 for set-up and at 1.0 ns for hold, the marker has 4.75 ns of
 set-up and 8.25 ns of hold. For the accept, the script adds the flip-flop's
 own set-up to the longest route and takes its hold from the shortest, both from
-the SDF, which leaves 1.74 ns of set-up and 10.41 ns of hold. The
+the SDF, which leaves 2.12 ns of set-up and 10.18 ns of hold. The
 specification requires d\ :sub:`in` below 4.75 ns, and the crossing script
 checks that bound on every routed run.
 
-.. list-table:: Routed figures, release run AQ (commit 614d333), seed 2
+.. list-table:: Routed figures, release run AT (commit 56257a5), seed 2
    :header-rows: 1
 
    * - Figure
@@ -255,20 +255,20 @@ checks that bound on every routed run.
      - X77/Y33, SLICEA
      - the same
    * - d\ :sub:`in`
-     - 2.393 to 2.625 ns
-     - 2.706 to 3.004 ns
+     - 2.396 to 2.628 ns
+     - 2.163 to 2.363 ns
    * - set-up and hold of ``l1a_capture`` in the SDF
      - 0 ns and 0.231 ns
      - the same
    * - accept set-up margin, I = 0
-     - 2.125 ns
-     - 1.746 ns
+     - 2.122 ns
+     - 2.387 ns
    * - accept hold margin, I = 1.0 ns
-     - 10.412 ns
-     - 10.725 ns
+     - 10.415 ns
+     - 10.182 ns
    * - ``l1a`` pad to its ``osc_clk`` synchronizer (d\ :sub:`l1a`)
      - 1.879 to 2.238 ns
-     - 1.879 to 2.238 ns
+     - 1.844 to 2.068 ns
 
 The shell lock places ``l1a_capture`` at X77/Y33 in both images, 49 columns
 and 5 rows from the pad of ``l1a`` (X126/Y38). Its route is not locked, so
@@ -323,8 +323,8 @@ set-up 100 ps, clock pad to DCCA 250 ps, no clock tree) the margin would be
 1.23 ns, which is why the budget does not use them.
 
 The fabric takes each captured bit over on the next rising edge. That path is
-routed and ends 1.86 ns after the falling edge, set-up included, in the
-displaced image (1.74 ns in the prompt image), which leaves 6.47 ns.
+routed and ends 1.74 ns after the falling edge, set-up included, in both
+images, which leaves 6.60 ns.
 
 .. list-table:: Outputs
    :header-rows: 1
@@ -345,13 +345,13 @@ displaced image (1.74 ns in the prompt image), which leaves 6.47 ns.
 Any positive clock to pad meets the chip's hold of 0 ns.
 
 The data output enable is a fabric register, and its routed path from clock to
-the tristate input of the eight data buffers takes 1.62 to 2.90 ns over the
+the tristate input of the eight data buffers takes 1.71 to 2.65 ns over the
 two images. The bridge releases the data pins one cycle before OE# falls and
 drives them only from the cycle after OE# rises, so the enable has a whole idle
 cycle either side and needs no finer budget. The buffers' own turn-off time is
 not in the timing database.
 
-.. list-table:: Routed figures, release run AQ (commit 614d333), seed 2
+.. list-table:: Routed figures, release run AT (commit 56257a5), seed 2
    :header-rows: 1
 
    * - Figure
@@ -365,13 +365,13 @@ not in the timing database.
      - 11 of 11
    * - falling-edge capture to the fabric register, set-up included
      - 1.735 ns
-     - 1.858 ns
+     - 1.735 ns
    * - hand-off margin to the next rising edge
      - 6.598 ns
-     - 6.475 ns
+     - 6.598 ns
    * - output enable, clock to tristate input
-     - 1.626 to 2.606 ns
-     - 1.616 to 2.904 ns
+     - 1.711 to 2.636 ns
+     - 1.849 to 2.653 ns
 
 
 RGMII transmit
@@ -410,7 +410,7 @@ Note that the hold margin of one edge shrinks by 80 ps for every percent by
 which the oscillator's duty cycle departs from 50 %, and that of the other edge
 grows by the same amount. The oscillator must therefore stay within 50 ±6 %.
 
-.. list-table:: Routed figures, release run AQ (commit 614d333), seed 2
+.. list-table:: Routed figures, release run AT (commit 56257a5), seed 2
    :header-rows: 1
 
    * - Figure
@@ -453,7 +453,7 @@ synchronizer sampled 16 ns before the edge that raises MDC.
      - 20 ns in total
      - assumed (specification, "External timing budgets")
 
-.. list-table:: Routed figures, release run AQ (commit 614d333), seed 2
+.. list-table:: Routed figures, release run AT (commit 56257a5), seed 2
    :header-rows: 1
 
    * - Figure
@@ -461,31 +461,31 @@ synchronizer sampled 16 ns before the edge that raises MDC.
      - Displaced image
    * - MDC, clock to pad
      - 1.356 to 1.659 ns
-     - 1.356 to 1.659 ns
+     - 1.470 to 1.766 ns
    * - MDIO output, clock to pad
      - 1.371 to 1.707 ns
      - 1.371 to 1.707 ns
    * - MDIO output enable, clock to pad
-     - 2.175 to 2.686 ns
-     - 2.177 to 2.679 ns
+     - 2.204 to 2.707 ns
+     - 2.204 to 2.707 ns
    * - MDIO pad to the synchronizer, set-up included
      - 1.129 to 1.317 ns
-     - 0.956 to 1.112 ns
+     - 0.974 to 1.110 ns
    * - write set-up margin
      - 169.6 ns
-     - 169.6 ns
+     - 169.8 ns
    * - write hold margin
      - 169.7 ns
-     - 169.7 ns
+     - 169.6 ns
    * - write hold margin of bit 63
      - 162.5 ns
-     - 162.5 ns
+     - 162.4 ns
    * - read set-up margin
      - 61.0 ns
-     - 61.2 ns
+     - 61.1 ns
    * - read hold margin
      - 18.3 ns
-     - 18.1 ns
+     - 18.2 ns
 
 Each margin takes the worse end of the routed ranges of its own image, and on
 a read the board delay helps the hold and is left out of it. The margins are:
@@ -498,9 +498,9 @@ a read the board delay helps the hold and is left out of it. The margins are:
   synchronizer's hold from the SDF.
 
 The specification's budget gives the lowest of the write margins, the hold
-of bit 63 in the prompt image, 162.5 ns.
+of bit 63 in the displaced image, 162.4 ns.
 
-The master releases MDIO at most 2.69 ns (routed, both images) after the
+The master releases MDIO at most 2.71 ns (routed, both images) after the
 edge that starts bit 46 of a read, and the PHY may drive it from the next
 rising edge of MDC, 200 ns later, so the two drivers never overlap.
 
@@ -529,9 +529,9 @@ from the routed netlist, in about 100 s and 3 GB, with
    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json routed.json \
        --no-pack --no-place --no-route --threads 1 --sdf otf_top.sdf
 
-Reading the two runs then takes about 40 s and 1.9 GB. On release run AQ
-(commit 614d333, seed 2 of both images), whose seeds both have their SDF, the
-command ended with exit status 0 after 33 s without the two SDF options.
+Reading the two runs then takes about 40 s and 1.9 GB. On release run AT
+(commit 56257a5, seed 2 of both images), whose seeds both have their SDF, the
+command ended with exit status 0 without the two SDF options.
 
 The script exits with an error when a register is not in its planned place, a
 figure cannot be read, or a margin is negative.

@@ -3119,7 +3119,7 @@ External timing budgets
 
 Figures marked "assumed" are taken as given for the board and its partners and
 are not measured here. Figures marked "tool" and the routed margins come from
-seed 2 of both images in release run AQ (commit 614d333), as the hand-off
+seed 2 of both images in release run AT (commit 56257a5), as the hand-off
 document on external timing budgets derives them.
 
 .. list-table::
@@ -3159,7 +3159,7 @@ document on external timing budgets derives them.
      - RD#, WR#, OE# and the data leave I/O-cell registers on the rising edge
        (tool: nextpnr places all eleven in their pads' I/O logic); FPGA clock
        to pad 7.0 ns (assumed); the FIFO chip needs 8.0 ns setup and 0 ns hold
-       (assumed); the data output enable is a fabric register, 1.62 to 2.90 ns
+       (assumed); the data output enable is a fabric register, 1.71 to 2.65 ns
        from clock to the buffers' tristate input (tool), and has a whole idle
        cycle either side
      - setup 1.67 ns
@@ -3167,7 +3167,7 @@ document on external timing budgets derives them.
      - RXF#, TXE# and the data are captured by I/O-cell registers on the
        falling edge, 8.33 ns after CLKOUT rises (tool: nextpnr places all ten
        in their pads' I/O logic, and the capture reaches the fabric register
-       of the next rising edge 1.74 to 1.86 ns after the falling edge); the
+       of the next rising edge 1.74 ns after the falling edge); the
        FIFO chip changes its outputs 1.0 to 7.2 ns after CLKOUT rises
        (assumed); setup 0.5 ns and hold 3.0 ns at the pad for an I/O-cell
        register without input delay (assumed)
@@ -3179,7 +3179,7 @@ document on external timing budgets derives them.
        needs 10 ns setup and hold and drives read data 0 to 300 ns after MDC
        rises (assumed); read data taken from the pin 16 ns before MDC rises;
        pin and board delays within 20 ns in total (assumed)
-     - write 162.5 ns (hold of bit 63), read setup 61.0 ns and hold 18.1 ns
+     - write 162.4 ns (hold of bit 63), read setup 61.0 ns and hold 18.2 ns
 
 
 RTL units

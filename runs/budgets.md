@@ -4,11 +4,74 @@
 gives the routed figures of the six external interfaces, with the margins of
 *External timing budgets*. That document and the specification's "External
 timing budgets" take every routed figure from the committed seed 2 of both
-images in release run AQ (commit 614d333), which comes first below. The
-sections after it are the history: release runs AP, AJ (release 1.0), AI and
+images in release run AT (commit 56257a5), which comes first below. The
+sections after it are the history: release runs AQ, AP, AJ (release 1.0), AI and
 K, the change to the script that the present backplane capture needed, and
 the checks that were seen to fail. Tools were nextpnr-0.11.1 and Yosys 0.69 in
 runs K and AI.
+
+## Release run AT, commit 56257a5
+
+Release run AT is `make release` from a clean clone of commit 56257a5 with an
+empty build folder. The shell lock is that of run AQ (candidate 14); the
+engine changed (the triplets' lanes and mean RAMs). Prompt seed 2 and
+displaced seed 2, both committed, passed every check. `scripts/io_budget.py`
+read both seeds from the release build folder, with
+
+    python3 scripts/io_budget.py pnr/prompt10/seed2 pnr/displaced10/seed2 \
+        --markdown budgets.md --json budgets.json
+
+and ended with exit status 0. Each seed printed the same six lines:
+
+    io-budget: Input lanes: 15 figures, 0 problems
+    io-budget: Output lanes: 4 figures, 0 problems
+    io-budget: Backplane: 12 figures, 0 problems
+    io-budget: USB FIFO: 11 figures, 0 problems
+    io-budget: RGMII transmit: 5 figures, 0 problems
+    io-budget: MDIO: 9 figures, 0 problems
+
+The input lanes, output lanes, orbit marker and RGMII figures are the tool's
+fixed figures and equal those of run AQ. The figures that changed or that
+the budgets quote:
+
+| Figure, prompt seed 2 | Run AQ | Run AT |
+| --- | --- | --- |
+| `l1a_capture` placed at | X77/Y33 SLICEA.FF1 | X77/Y33 SLICEA.FF1 |
+| l1a pad to M, d_in (ns) | 2.393 to 2.625 | 2.396 to 2.628 |
+| l1a set-up margin, hold margin (ns) | 2.125, 10.412 | 2.122, 10.415 |
+| l1a pad to `osc_clk` synchronizer (ns) | 1.879 to 2.238 | 1.879 to 2.238 |
+| USB capture to fabric register, hand-off margin (ns) | 1.735, 6.598 | 1.735, 6.598 |
+| USB output enable, clock to tristate input (ns) | 1.626 to 2.606 | 1.711 to 2.636 |
+| MDC, clock to pad (ns) | 1.356 to 1.659 | 1.356 to 1.659 |
+| MDIO output, clock to pad (ns) | 1.371 to 1.707 | 1.371 to 1.707 |
+| MDIO output enable, clock to pad (ns) | 2.175 to 2.686 | 2.204 to 2.707 |
+| MDIO pad to synchronizer (ns) | 1.129 to 1.317 | 1.129 to 1.317 |
+| MDIO write set-up, write hold, write hold of bit 63 (ns) | 169.649, 169.712, 162.516 | 169.649, 169.712, 162.545 |
+| MDIO read set-up, read hold (ns) | 61.024, 18.254 | 61.024, 18.254 |
+| netlist sha256 | c23b0dc5809a8430 | 9ce4571fdd3c1c2b |
+
+| Figure, displaced seed 2 | Run AQ | Run AT |
+| --- | --- | --- |
+| `l1a_capture` placed at | X77/Y33 SLICEA.FF1 | X77/Y33 SLICEA.FF1 |
+| l1a pad to M, d_in (ns) | 2.706 to 3.004 | 2.163 to 2.363 |
+| l1a set-up margin, hold margin (ns) | 1.746, 10.725 | 2.387, 10.182 |
+| l1a pad to `osc_clk` synchronizer (ns) | 1.879 to 2.238 | 1.844 to 2.068 |
+| USB capture to fabric register, hand-off margin (ns) | 1.858, 6.475 | 1.735, 6.598 |
+| USB output enable, clock to tristate input (ns) | 1.616 to 2.904 | 1.849 to 2.653 |
+| MDC, clock to pad (ns) | 1.356 to 1.659 | 1.470 to 1.766 |
+| MDIO output, clock to pad (ns) | 1.371 to 1.707 | 1.371 to 1.707 |
+| MDIO output enable, clock to pad (ns) | 2.177 to 2.679 | 2.204 to 2.707 |
+| MDIO pad to synchronizer (ns) | 0.956 to 1.112 | 0.974 to 1.110 |
+| MDIO write set-up, write hold, write hold of bit 63 (ns) | 169.649, 169.712, 162.518 | 169.763, 169.605, 162.438 |
+| MDIO read set-up, read hold (ns) | 61.229, 18.081 | 61.124, 18.213 |
+| netlist sha256 | 6200f781f9e828d7 | d690e363d508da3f |
+
+Each budget takes the worse image: the accept's set-up margin is now 2.12 ns
+(prompt image; 1.74 ns in run AQ, displaced image) and its hold margin 10.18
+ns (displaced image), the USB hand-off 6.60 ns, the MDIO read hold 18.2 ns
+and read set-up 61.0 ns, and the lowest write margin 162.4 ns (the hold of
+bit 63 in the displaced image). The accept's route is not locked, so d_in
+moved with the engine's placement although `l1a_capture` stayed at X77/Y33.
 
 ## Release run AQ, commit 614d333
 

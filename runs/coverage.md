@@ -278,3 +278,20 @@ their check included) and misses only its `default:` and `tree_size`, the
 network reaches 187 of 214 (the read copies are gone) and misses only
 `multiplier_site`, which the synthesis branch alone calls, and the triplet
 reaches all 127. The set of testbenches is that of commit 4804a9f.
+
+## Commit 56257a5 (the lanes' LUTs and the mean RAM module)
+
+`make -j3 coverage` ran on commit 56257a5, whose RTL is that of the main
+line, from an empty build folder beside the long runs, the proof of the
+netlist rewrites and place and route, and passed in 1,375 s; `make
+coverage-selftest` then caught both planted faults. All RTL: 2,799 of 2,881
+lines (97.2 %), 8,795 of 9,498 branches. 82 lines stay unreached, the same
+lines as on commit 35ed6ba. The triplet reaches all 122 of its lines (the
+instantiated LUTs are in its synthesis branch, which the report leaves
+out), the new mean RAM module all 3 of its simulation branch, the engine
+191 of 198 and the network 187 of 214. The set of testbenches is that of
+commit 4804a9f.
+
+A first start with `make -j3 coverage coverage-selftest` stopped at once,
+because the self-test ran beside the coverage run and found no merged data;
+the two were then run one after the other.

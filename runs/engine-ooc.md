@@ -197,6 +197,26 @@ register, as the engine's copies now give it. The network's worst path is
 again a sum of products after a multiplier (`g_multiplier[61]` to
 `partial_1[5]`), so the read-back change leaves its figure as it was.
 
+## Commits 56257a5 and 95a1636: the lanes' LUTs, the mean RAM module and the network's enables
+
+`make engine-ooc-triplet` ran on commit 56257a5, whose triplet is that of
+commit 95a1636 (its lanes' nearer-stub test and position select are
+instantiated LUTs, and its mean RAMs a module of two `TRELLIS_DPR16X4`
+cells), and `make engine-ooc-network` on commit 95a1636, whose network
+registers the enables of its biases and output weights. Both were run in
+the main build folder, beside place and route, at 160 MHz with the static
+placer and seed 1:
+
+    check_fmax: triplet: clock clk 191.75 MHz meets 160.00 MHz
+    check_fmax: triplet: DP16KD 12, TRELLIS_COMB 2980, TRELLIS_FF 2550, TRELLIS_RAMW 48
+    check_fmax: network: clock clk 176.80 MHz meets 160.00 MHz
+    check_fmax: network: MULT18X18D 98, TRELLIS_COMB 6018, TRELLIS_FF 3210
+
+The triplet's nearest path now runs through its compare chain, the three
+instantiated test LUTs and a position LUT (`runs/triplet-cells.md`); the
+network's is again a sum of products after a multiplier
+(`g_multiplier[85]` to `partial_2[0]`).
+
 ## Not checked
 
 - The network's placement by BEL has been tried out of context only. Inside

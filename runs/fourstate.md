@@ -121,3 +121,15 @@ watched signal was X or Z:
 
 The self-test failed on the planted `usb_oe_n` as before
 (`fourstate: ERROR usb_oe_n unknown at 0.032 us`).
+
+## Commit 56257a5 (the lanes' LUTs and the mean RAM module)
+
+`make fourstate fourstate-selftest` ran on commit 56257a5, whose RTL is
+that of the main line, from an empty build folder beside coverage, the long
+runs and place and route, and passed in 147 s. No watched signal was X or
+Z, with the figures of commit 35ed6ba:
+
+    fourstate: 3138 crossings, 9815 osc_clk samples, 0 unknown values, 0 failures
+    fourstate: PASS
+
+and the self-test caught `usb_oe_n` without its power-up value and reset.

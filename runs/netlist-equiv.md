@@ -163,3 +163,27 @@ primitives, tristate buffers) are not modelled, and `CCU2C` follows the
 Yosys reading of the block. The proof takes every flip-flop as clocked by one
 clock, so the clock nets and the power-up values are compared as listed in
 the verification document. The eleven-triplet images were not run.
+
+## Main line at commit 56257a5
+
+The lanes' instantiated LUTs (commit e75c220) and the mean RAM module
+(commit 2a0f37b) changed the engine, so the check ran again on the netlists
+of commit 56257a5, whose sha256 are those of release runs AS and AT
+(7d0b622c... prompt, 61679518... displaced). `make netlist-equiv
+IMAGE=prompt` and `make netlist-equiv IMAGE=displaced` ran side by side
+beside coverage, the long runs and place and route, and `make
+netlist-equiv-planted` (prompt image) after them:
+
+    netlist-equiv: yosys exited 0 after 1022 s, peak memory 3358 MB
+    netlist-equiv: 109911 of 109911 equivalence points proved, 0 unproven
+
+    netlist-equiv: yosys exited 0 after 1032 s, peak memory 3701 MB
+    netlist-equiv: 123482 of 123482 equivalence points proved, 0 unproven
+
+    netlist-equiv: planted INIT bit 5 of accept_taken_TRELLIS_FF_Q$fold flipped
+    netlist-equiv: Unproven $equiv $auto$equiv_make.cc:295:find_same_wires$2011530: \readout.builder.accept_gold \readout.builder.accept_gate
+    netlist-equiv: 109910 of 109911 equivalence points proved, 1 unproven
+    netlist-equiv-planted: the flipped bit of prompt10 was caught
+
+The rewrites' counts are those of commit 35ed6ba: 337 and 339 flip-flops
+folded, 531 and 774 moved to M (the synthesis logs of release run AT).

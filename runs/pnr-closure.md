@@ -2166,3 +2166,190 @@ prompt seeds 2 and 3 list nothing within 0.6 ns.
 | displaced | 2 (committed) | 125.98 | 124.36 |
 | displaced | 3 | 116.13 FAIL | 127.13 |
 | displaced | 4 | 120.88 | 128.72 |
+
+## The lanes' LUTs, the mean RAMs and far registers: release runs AR to AT
+
+The mend above raised the displaced image from 48,669 to 49,262 LUTs in
+synthesis, past the figure listed for its budget miss.
+`runs/utilization.md` and `runs/triplet-cells.md` record the cause (ABC
+mapped every lane's nearer-stub test in five LUTs instead of three) and the
+LUT counts. This section records the layouts.
+
+### Release run AR, commit e75c220: the lanes' test instantiated
+
+`make release` ran from a clean clone of commit e75c220 and took 2,545 s.
+Synthesis gave 43,014 (prompt) and 48,462 LUTs (displaced).
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 129.63 | 158.78 | 184.54 | 164.04 | 183.82 | 102.55 | 0.263 | 639 | pass |
+| prompt | 2 (committed) | 132.45 | 151.86 | 182.38 | 167.17 | 190.59 | 100.54 | 0.263 | 597 | pass |
+| prompt | 3 | 125.53 | 153.05 | 186.01 | 166.92 | 192.42 | 103.17 | 0.317 | 649 | pass |
+| prompt | 4 | 128.34 | 154.56 | 186.67 | 167.98 | 189.57 | 100.51 | 0.317 | 629 | pass |
+| displaced | 1 | 126.84 | 155.30 | 187.55 | 163.21 | 199.84 | 101.39 | 0.317 | 1,359 | pass |
+| displaced | 2 (committed) | 124.58 | 155.30 | 190.08 | 168.80 | 185.91 | 100.33 | 0.317 | 1,381 | pass |
+| displaced | 3 | 107.40 FAIL | 154.73 | 177.56 | 168.80 | 189.18 | 98.65 | - | 1,426 | fail |
+| displaced | 4 | 118.36 FAIL | 149.61 | 184.60 | 167.73 | 189.93 | 102.90 | - | 1,608 | fail |
+
+The release summary passed (each committed seed and one other), but two
+displaced seeds missed `engine_clk`, read from their routed netlists:
+
+- Seed 3: a network read-back register, `read_row`, sat at X111/Y80,
+  109 tiles from its data (a bias register at X24/Y32), 160 tiles from
+  its reset's LUT (X24/Y7) and far from its load (X68/Y14). The reset
+  route took 6.78 ns. Its upper byte holds only a bias, so synthesis made
+  the clear of that byte the flip-flops' reset, with the data on M and no
+  LUT in front. `flow/pull_far_cells.py` listed it and found no nearer
+  legal slot. The same registers sat up to 106 tiles away on seed 3 of run
+  AQ, which met.
+- Seed 4: the network's write decode, from the engine bus copy at X87/Y19
+  through four LUTs at X47-X54/Y6-Y11 to the request copy of group 7 at
+  X84/Y32, with 7.15 ns of its 8.45 ns in routing.
+- On displaced seed 1 and prompt seed 3 the nearest engine path ran from
+  `g_fan_triplet[3].g_mean_copy[11].address` at X111/Y50 to the mean RAM
+  of triplet 0, layer 2, at X8/Y50 (4.36 ns of routing). That is not the
+  copy of that layer.
+
+### The mean read address copies drove nothing
+
+In the synthesized netlists of runs AQ and AR, 705 of the 720 mean read
+address copies had no load, and every mean RAM of the image read its
+address from one of six registers. Memory inference (Yosys `memory_dff`)
+moves the register in front of a RAM's read address into the memory's read
+port, kept or not, and the LUT RAM mapping builds a register again in front
+of the cells, where `opt_merge` shares one among all RAMs read at the same
+address. A module with two kept registers and two small memories shows the
+same. `scripts/check_copies.py` had counted the copies' flip-flops, not
+their loads, so it passed.
+
+Commit 2a0f37b makes the mean RAM a module, `otf_mean_ram`, whose synthesis
+branch instantiates its two `TRELLIS_DPR16X4` cells. In the netlists of all
+four images every copy flip-flop now drives its own layer's and lane's RAM.
+`scripts/check_copies.py` now checks that: it fails on the synthesized and
+routed netlists of run AQ (2,112 and 5,622 problems) and passes on those of
+commit 2a0f37b. The LUT count is unchanged but for ABC's mapping (displaced
+48,459).
+
+### Release run AS, commit 2a0f37b
+
+`make release` ran from a clean clone of commit 2a0f37b and failed its
+summary after 2,735 s, because only the committed displaced seed met.
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 126.07 | 155.62 | 187.48 | 169.12 | 192.09 | 100.67 | 0.317 | 555 | pass |
+| prompt | 2 (committed) | 130.94 | 158.63 | 183.25 | 169.55 | 192.98 | 99.95 | 0.317 | 534 | pass |
+| prompt | 3 | 133.69 | 151.13 | 178.51 | 166.92 | 187.69 | 98.34 | 0.317 | 621 | pass |
+| prompt | 4 | 135.92 | 151.61 | 189.72 | 169.55 | 178.99 | 100.28 | 0.263 | 566 | pass |
+| displaced | 1 | 109.13 FAIL | 152.58 | 186.71 | 166.92 | 192.86 | 101.08 | - | 1,540 | fail |
+| displaced | 2 (committed) | 122.35 | 155.40 | 183.65 | 167.93 | 188.71 | 99.85 | 0.317 | 1,552 | pass |
+| displaced | 3 | 119.33 FAIL | 156.57 | 183.49 | 165.95 | 184.77 | 102.76 | - | 1,507 | fail |
+| displaced | 4 | 119.70 FAIL | 148.88 | 186.64 | 170.18 | 186.50 | 101.51 | - | 1,656 | fail |
+
+- Seed 1: a network bias register, `b1`, at X111/Y73, 120 tiles from its
+  loads; its enable took 6.48 ns of routing from the select LUT at X35/Y3.
+- Seed 3: a network weight register, `w1`, at X14/Y86, 5.35 ns of routing
+  from its multiplier at X50/Y10, whose input set-up is 2.63 ns.
+- Seed 4: a triplet lane's compare, 0.02 ns late: the lane's compare chain
+  sat 24 rows from its registers (1.91 ns into it, 2.09 ns out of it), then
+  the three test LUTs and a position LUT.
+
+The far registers of seeds 1 and 3 are of one kind: the network's weight
+and bias registers have a reset per neuron (the clear token), an enable per
+word and their data on M. nextpnr lets a flip-flop share a tile only with
+flip-flops of the same reset net and clock. Read from the routed netlist of
+seed 1 with that rule, the nearest legal slot for the bias register was 26
+tiles from its loads, and none lay within the 16 tiles that
+`flow/pull_far_cells.py` searched. Commit 56257a5 widens the search to 40
+tiles. Commit 5859a4c, before it, fixes ABC's depth target for the engine
+(`runs/utilization.md`) without changing a netlist.
+
+### Release run AT, commit 56257a5: the main line
+
+`make release` ran from a clean clone of commit 56257a5 with an empty build
+folder, beside the long runs and coverage, and passed its summary after
+2,691 s. Its synthesized netlists are those of run AS byte for byte (sha256
+7d0b622c... prompt, 61679518... displaced), so every seed was placed as in
+run AS and only the far-cell pull differs.
+
+| Image | Seed | `engine_clk` | `osc_clk` | left word | right word | output word | `usb_clk` | Worst hold (ns) | Router (s) | Checks |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| prompt | 1 | 126.23 | 157.48 | 193.99 | 170.47 | 187.97 | 100.29 | 0.317 | 502 | pass |
+| prompt | 2 (committed) | 130.96 | 156.01 | 182.32 | 170.47 | 191.68 | 99.80 | 0.317 | 496 | pass |
+| prompt | 3 | 130.04 | 154.99 | 187.55 | 166.92 | 193.42 | 101.38 | 0.317 | 489 | pass |
+| prompt | 4 | 131.46 | 151.47 | 193.99 | 166.92 | 193.46 | 99.14 | 0.263 | 494 | pass |
+| displaced | 1 | 119.16 FAIL | 156.01 | 184.23 | 168.52 | 190.77 | 102.93 | - | 1,428 | fail |
+| displaced | 2 (committed) | 122.25 | 155.16 | 188.32 | 167.98 | 193.31 | 102.81 | 0.317 | 1,454 | pass |
+| displaced | 3 | 130.55 | 157.41 | 186.19 | 166.92 | 192.94 | 100.82 | 0.263 | 1,298 | pass |
+| displaced | 4 | 123.17 | 150.69 | 183.32 | 170.47 | 181.32 | 101.86 | 0.317 | 1,430 | pass |
+
+    release-summary: both images pass on their committed seed and at least one other
+
+- The pull moved 611 to 689 of 659 to 797 far cells on the displaced seeds
+  (475 to 546 in run AS) and left 48 to 120. The bias register of seed 1
+  went from 120 to 21 tiles and the weight register of seed 3 met: seed 3
+  went from 119.33 to 130.55 MHz.
+- Seed 1 still missed: another bias register of the same neuron, `b1` at
+  X109/Y61, whose enable came from the select LUT at X35/Y3 through 5.71 ns
+  of routing, was 0.06 ns late, and the reference selector's `lane_code`
+  0.02 ns. The pull had left the bias register there.
+- Every locked cell was at its BEL on every seed (32,754 of 32,754), and
+  all 592 carry feed-in cells.
+- `scripts/pnr_endpoints.py` with a margin of 0.6 ns lists on displaced
+  seed 1 the two late registers, a first-layer weight (0.32 ns), a link
+  check's `parity_tags` (0.41 ns), a lane's `position_q` (0.48 ns), a
+  network request copy (0.51 ns) and the output write address (0.55 ns);
+  on seed 2 a lane's `pick_q` (0.15 ns) and `position_q` (0.38 ns); on
+  seed 4 a lane's `position_q` (0.21 ns); on seed 3 and on every prompt
+  seed nothing. No triplet window register is listed.
+- After packing: prompt 50,458 TRELLIS_COMB (60 %), displaced 56,547
+  (67 %), against 51,096 and 57,350 in run AQ; flip-flops 53,957 and 57,854
+  as in run AQ.
+- The convergence tree region holds 1,243 cells in the prompt image; 8 to
+  15 of them, all `root_previous` registers, sat one to three columns to
+  the right of it (X81 to X83). Run AS had the same, runs AQ and AR one or
+  two.
+- The bitstreams of both committed seeds packed (sha256 818dac30...
+  displaced, ccff6274... prompt; configurations 7a877d58... and
+  d9525376...). The placement pictures are
+  `pnr-release-56257a5-displaced-seed2.png` and
+  `pnr-release-56257a5-prompt-seed2.png`.
+
+### Release run AU, commit 95a1636: registered enables, reverted
+
+Commit 95a1636 registered the enables of the network's biases and output
+weights a cycle ahead, from the token's stage before, so that a far
+register takes its enable from a flip-flop; a simulation assertion checked
+each against its token stage and select, and fired on a copy with the wrong
+stage. The displaced image had 48,452 LUTs. `make release` from a clean
+clone failed: the prompt image placed and routed as in run AT (its netlist
+does not hold the network), but the displaced image was placed anew, and
+all four displaced seeds missed on the engine's pT-code table read, from
+the code copy at X72/Y26 through five LUTs spread over the left half of the
+die to `table_group` (seed 2, committed, at X3/Y2: 104.48 MHz; seed 4 at
+X8/Y9: 101.57 MHz; seeds 1 and 3: 108.11 and 106.96 MHz). No earlier run had
+that path near its limit. The read is five LUTs deep into `table_group` in
+the netlists of both runs AT and AU (`scripts/cone_luts.py` counts 422 and
+427 LUT4 in the cones of its 291 and 296 flip-flops), so it was the
+placement of run AU that spread it over the die. Commit 3b777fb reverts the
+change, so the main line is the RTL of run AT.
+
+### Before and after
+
+| Image | Seed | `engine_clk`, run AQ (commit 614d333) | `engine_clk`, run AT (commit 56257a5) |
+| --- | --- | --- | --- |
+| prompt | 1 | 127.42 | 126.23 |
+| prompt | 2 (committed) | 130.51 | 130.96 |
+| prompt | 3 | 129.55 | 130.04 |
+| prompt | 4 | 128.55 | 131.46 |
+| displaced | 1 | 124.15 | 119.16 FAIL |
+| displaced | 2 (committed) | 124.36 | 122.25 |
+| displaced | 3 | 127.13 | 130.55 |
+| displaced | 4 | 128.72 | 123.17 |
+
+Around the same lock, the main line keeps every prompt seed and three of
+the four displaced seeds, with both committed seeds met, but not displaced
+seed 1, which met in run AQ. The displaced image's seeds miss on whichever
+near path its placement stretches: far network registers with a reset of
+their own (runs AR, AS and AT), the network's write decode (run AR), a
+triplet lane's compare (run AS) and the pT-code table read (run AU, on every displaced seed).

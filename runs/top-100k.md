@@ -459,3 +459,27 @@ time equals that of commit 4804a9f.
 | Readout frames equal, `EVENTS_DROPPED` | 2,144 of 2,144, 0 | 2,916 of 2,916, 0 | 2,144 of 2,144, 0 | 2,916 of 2,916, 0 |
 | FIFO peak, oldest crossing tested | 59 words, 505 | 59 words, 505 | 82 words, 505 | 82 words, 505 |
 | Wall time of the run | 1,218 s | 2,163 s | 1,204 s | 2,119 s |
+
+## Commit 2a0f37b: the lanes' LUTs and the mean RAM module
+
+`make top-100k-readout` and `make top-100k-burst` ran for both images on
+commit 2a0f37b, whose RTL is that of the main line (commit 56257a5 and
+after), from one clean clone, beside the million-crossing runs, coverage
+and place and route. All four passed, and every figure but the wall time
+equals that of commit 35ed6ba.
+
+| Figure | Prompt, rule | Displaced, rule | Prompt, burst | Displaced, burst |
+| --- | --- | --- | --- | --- |
+| Data crossings checked | 100,000 of 100,000 | 100,000 of 100,000 | 100,000 of 100,000 | 100,000 of 100,000 |
+| Frames checked, mismatches | 129,538, 0 | 175,881, 0 | 129,538, 0 | 175,881, 0 |
+| Latency | 574.053 ns in every frame | 574.053 ns | 574.053 ns | 574.053 ns |
+| Accepts, busiest windows | 2,144, 2 in 100 | 2,916, 2 in 100 | 2,144, 3 in 100 | 2,916, 3 in 100 |
+| Readout frames equal, `EVENTS_DROPPED` | 2,144 of 2,144, 0 | 2,916 of 2,916, 0 | 2,144 of 2,144, 0 | 2,916 of 2,916, 0 |
+| FIFO peak, oldest crossing tested | 59 words, 505 | 59 words, 505 | 82 words, 505 | 82 words, 505 |
+| Wall time of the run | 1,297 s | 2,319 s | 1,285 s | 2,309 s |
+
+The first start of the four runs failed to build their testbench: the
+compiler found an invalid precompiled header in one and was killed in
+another, while the runs built the same testbench in one build folder at
+once. They were started again after the testbenches had been built on
+their own; those are the runs above.

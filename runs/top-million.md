@@ -210,3 +210,21 @@ that of commit 4804a9f.
 | `EVENTS_DROPPED` | 0 | 0 |
 | FIFO peak, oldest crossing tested | 59 words, 505 crossings | 59 words, 505 crossings |
 | Wall time | 3,417 s | 4,433 s |
+
+## Commit 2a0f37b, the lanes' LUTs and the mean RAM module
+
+The same two runs on commit 2a0f37b, whose RTL is that of the main line
+(commit 56257a5 and after), from one clean clone, beside the
+100,000-crossing runs, coverage and place and route. Both passed, and every
+figure but the wall time equals that of commit 35ed6ba.
+
+| Figure | Prompt | Displaced |
+| --- | --- | --- |
+| Data crossings checked | 1,000,000 of 1,000,000 | 1,000,000 of 1,000,000 |
+| Frames checked in all, mismatches | 1,029,546, 0 | 1,075,865, 0 |
+| Latency | 574.053 ns in every frame | 574.053 ns in every frame |
+| Accepts, average rate, busiest windows | 17,144, 666.7 kHz, at most 1 in 3, 2 in 25, 2 in 100, 4 in 240 | 17,916, 666.7 kHz, the same |
+| Readout frames equal to the model | 17,144 of 17,144 | 17,916 of 17,916 |
+| `EVENTS_DROPPED` | 0 | 0 |
+| FIFO peak, oldest crossing tested | 59 words, 505 crossings | 59 words, 505 crossings |
+| Wall time (`top-million-readout: passed in`) | 3,822 s | 4,721 s |

@@ -257,3 +257,84 @@ What these checks leave open:
 - The netlist is the out-of-context synthesis of one triplet (`TRIPLET` 0),
   not the triplets of the flattened image, and its block RAMs run on the
   project's `DP16KD` model.
+
+## The nearer-stub test instantiated (commit e75c220)
+
+The mean read address copies (commits c6d2875 and 35ed6ba) added no logic to
+the triplet itself: synthesized alone (`make engine-synth-triplet`), it took
+1,065 LUT4 at commit 15d57db and 1,062 at commit fa33633. In the flattened
+engine of both ten-triplet images, however, every lane grew by two LUT4.
+`scripts/cone_luts.py` counts the LUT4 and CCU2C in the fan-in cones of a
+lane's registers (`offset_q`, `inside_q`, `same_sign_q`, `pick_q`, `miss_q`,
+`position_q`) in the engine netlist of `make synth`:
+
+| Engine netlist | One lane (triplet 3, layer 5, lane 1) | All 240 lanes |
+| --- | --- | --- |
+| prompt, commit 15d57db (release run AP) | 15 LUT4, 14 CCU2C | 3,600 LUT4 |
+| prompt, commit fa33633 (release run AQ) | 17 LUT4, 14 CCU2C | 4,080 LUT4 |
+| displaced, commit 15d57db | 15 LUT4, 14 CCU2C | 3,600 LUT4 |
+| displaced, commit fa33633 | 17 LUT4, 14 CCU2C | 4,080 LUT4 |
+| displaced with eleven triplets, commit fa33633 | 15 LUT4, 14 CCU2C | |
+| triplet alone, commits 15d57db and fa33633 | 17 LUT4, 14 CCU2C | |
+| prompt and displaced, commit e75c220 | 15 LUT4, 14 CCU2C | 3,600 LUT4 |
+
+The two LUTs are in the test of whether stub 0 blocks stub 1: stub 0 in the
+window and its offset not farther than stub 1's, which takes the eight bits
+of the compare chain, the sign of stub 0 and its window flag. ABC mapped it
+either in three LUTs over three levels (zero of the low four bits, zero of
+all seven low bits, then the test) or in five LUTs over two levels, and the
+position select after it took the test's output or a separate pick flag.
+Which one it chose follows from the depth that the rest of the engine set,
+not from the lane: the triplet alone and the eleven-triplet images of the
+same commit differ, and the commits that changed the choice did not touch
+the test or the position select.
+
+Commit e75c220 instantiates the three LUTs of the test and the seven of the
+position select as `LUT4` cells in the triplet's synthesis branch, with the
+simulation branch keeping the expressions. The position register now holds
+the offset with its sign bit inverted, as the pattern RAM's address takes
+it, which removes the inverter that lane 1's port B had (one LUT a layer,
+120 in an image; lane 0's table select had taken the inversion for free).
+
+| Figure | Commit fa33633 | Commit e75c220 |
+| --- | --- | --- |
+| Triplet alone, `make engine-synth-triplet` | 1,062 LUT4, 644 CCU2C, 2,550 FF | 1,014 LUT4, 644 CCU2C, 2,550 FF |
+| Triplet alone, `make engine-ooc-triplet`, seed 1 | 200.12 MHz (commit 35ed6ba) | 188.22 MHz, 2,980 TRELLIS_COMB |
+| Triplet row of `make utilization`, displaced | 23,637 LUTs (10,757 LUT4, 6,440 CCU2C) | 22,998 LUTs (10,118 LUT4, 6,440 CCU2C) |
+| Triplet row of `make utilization`, prompt | 23,637 LUTs | 23,007 LUTs (10,127 LUT4) |
+
+Out of context the nearest path of commit e75c220 runs from `offset_q`
+through the compare chain, the three test LUTs and a position LUT to
+`position_q`, 5.31 ns, with four LUT levels after the chain as at commit
+15d57db; the mapping of commit fa33633 had three.
+
+    check_fmax: triplet: clock clk 188.22 MHz meets 160.00 MHz
+    check_fmax: triplet: DP16KD 12, TRELLIS_COMB 2980, TRELLIS_FF 2550, TRELLIS_RAMW 48
+
+`make triplet-equiv` proves the synthesis branch, with the Yosys `LUT4` and
+`CCU2C` models, equal to the simulation branch (9,240 of 9,240
+equivalences). With one INIT bit of `u_block` changed it leaves 24
+equivalences unproven, and with one bit of the position LUTs 360. Lint,
+`make unit-triplet`, `make triplet-lockstep` (three seeds of 999,960
+cycles), `make netlist-triplet` and the self-tests of all three pass on
+commit e75c220.
+
+## The mean RAM as a module (commit 2a0f37b)
+
+In the flattened engine, memory inference had moved each layer's mean read
+address copy into the RAM's read port and built one register for all RAMs
+read at the same address, so the copies drove nothing
+(`runs/pnr-closure.md`, "The mean read address copies drove nothing").
+Commit 2a0f37b puts each lane's mean RAM in a module of its own,
+`otf_mean_ram`, whose synthesis branch instantiates the two
+`TRELLIS_DPR16X4` cells; its simulation branch keeps the memory. The
+triplet alone maps to the same cells (1,014 LUT4, 644 CCU2C, 2,550 FF, 48
+`TRELLIS_DPR16X4`) and meets 160 MHz at 191.75 MHz out of context (seed 1,
+2,980 TRELLIS_COMB).
+
+`make triplet-equiv` now reads the mean RAM's simulation branch on both
+sides and proves 9,744 of 9,744 equivalences; the instantiated cells are run
+by `make netlist-triplet` with the Yosys model, which passes the 2,511
+crossings. `make triplet-lockstep` (three seeds) and `make
+triplet-lockstep-netlist` (three seeds of 999,960 cycles on the netlist of
+`make engine-ooc-triplet`) find no differing bit.

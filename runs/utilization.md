@@ -187,3 +187,145 @@ feature subtractions and its bias and read-back registers add 1,077
 TRELLIS_COMB and 154 flip-flops to the network; the sorter's serial copies
 add 132 flip-flops to the sort row. The network's 5,881 packed cells stand
 against its 4,500-LUT budget row.
+
+## Commit e75c220 against commit fa33633: the lanes' nearer-stub test
+
+The mean read address copies (commits c6d2875 and 35ed6ba) took the
+displaced image from 48,669 LUTs, the figure listed for its budget miss at
+release 1.1, to 49,262. Most of it was two LUT4 more in each of the 240
+lanes of the flattened engine, where ABC mapped the nearer-stub test in five
+LUTs instead of three (`runs/triplet-cells.md`, "The nearer-stub test
+instantiated"). Commit e75c220 instantiates that test and the position
+select, and drops the inverter in front of lane 1's pattern RAM address.
+
+`make synth` (LUTs are LUT4 plus two per CCU2C, the figure of the synthesis
+budget check; the shell is one netlist for every image and did not change
+between commits fa33633 and e75c220):
+
+| Image | Commit | Shell | Engine | Image | Budget line |
+| --- | --- | --- | --- | --- | --- |
+| prompt, ten triplets | 15d57db | 14,945 | 28,062 | 43,007 | 94 % of 45,800 |
+| prompt, ten triplets | fa33633 | 14,979 | 28,555 | 43,534 | 95 % |
+| prompt, ten triplets | e75c220 | 14,979 | 28,035 | 43,014 | 94 % |
+| displaced, ten triplets | 15d57db | 14,945 | 33,724 | 48,669 | 106 % of 45,800 |
+| displaced, ten triplets | fa33633 | 14,979 | 34,283 | 49,262 | 108 % |
+| displaced, ten triplets | e75c220 | 14,979 | 33,483 | 48,462 | 106 % |
+| prompt, eleven triplets | fa33633 | 14,979 | 31,003 | 45,982 | 96 % of 48,000 |
+| prompt, eleven triplets | e75c220 | 14,979 | 30,870 | 45,849 | 96 % |
+| displaced, eleven triplets | fa33633 | 14,979 | 36,123 | 51,102 | 106 % of 48,000 |
+| displaced, eleven triplets | e75c220 | 14,979 | 36,024 | 51,003 | 106 % |
+| prompt, ten triplets | 2a0f37b to 95a1636 | 14,979 | 27,917 | 42,896 | 94 % |
+| displaced, ten triplets | 2a0f37b, 5859a4c, 56257a5 | 14,979 | 33,480 | 48,459 | 106 % |
+| displaced, ten triplets | 95a1636 (reverted) | 14,979 | 33,473 | 48,452 | 106 % |
+| prompt, eleven triplets | 2a0f37b to 95a1636 | 14,979 | 30,817 | 45,796 | 95 % |
+| displaced, eleven triplets | 2a0f37b, 5859a4c, 56257a5 | 14,979 | 35,998 | 50,977 | 106 % |
+| displaced, eleven triplets | 95a1636 (reverted) | 14,979 | 36,004 | 50,983 | 106 % |
+
+Flip-flops are the same at commits fa33633, e75c220 and 2a0f37b in every
+image (53,979 and 57,876 with ten triplets). Commit 2a0f37b instantiates the
+mean RAMs, so that each layer's address copy drives them
+(`runs/pnr-closure.md`); commit 5859a4c fixes ABC's depth target for the
+engine at 2,939 ps, which leaves every netlist of commit 2a0f37b as it was
+(the joined netlists are the same byte for byte); commit 95a1636 registers
+the network's bias and output-weight enables, 23 flip-flops, and the hidden
+neurons' token copies lose their second stage, which nothing reads now, so
+the displaced image has 16 flip-flops more (57,892). With the depth target
+fixed, that change took 7 LUTs off the image with ten triplets and added 6
+to the image with eleven; a change to the network's read-back, tried
+without the target, had added 286 LUTs to the displaced engine, of which
+the change itself accounted for about 64. Commit 95a1636 was reverted after
+its release run failed (`runs/pnr-closure.md`, release run AU), so the
+main line (commit 3b777fb) has the netlists of commit 2a0f37b: prompt
+42,896 and displaced 48,459 LUTs, and 45,796 and 50,977 with eleven
+triplets. The engine figures of commit 15d57db
+come from the build folders of release run AP, those of commit fa33633 from
+clean clones and from release run AQ (commit 614d333, the same RTL), and
+those of commit e75c220 from the clean clone of release run AR and from the
+main build; each figure was the same in every build that made it. The
+engines of the ten-triplet images fell by 520 (prompt) and 800 LUTs
+(displaced), against the 600 of the lanes (480) and the inverters (120);
+the difference is ABC mapping other engine logic differently, which was not
+traced further. The eleven-triplet images, whose lanes ABC had already
+mapped in three LUTs, fell by 133 and 99 LUTs.
+
+The synthesis budget check (`scripts/check_synth.py`) now fails an image
+above its limit: the budget, or for an image that misses it, the best
+figure listed for the miss in the README's known issues. Commit e75c220
+held the displaced image with ten triplets to 48,669, its figure at release
+1.1, and the displaced image with eleven triplets, listed for the first
+time, to 51,003; release run AR ran with these limits. The limits then
+followed the figures down: 48,462 (commit 3deb17c), then 48,459 and 50,977
+(commit 2a0f37b), which the main line keeps. On the netlist of commit
+fa33633 the check fails:
+
+    check-synth: budget 10 triplets: LUTs 49262 of 45800 (108 %), DP16KD 148 of 154, MULT18X18D 98 of 100
+    check-synth: FAIL displaced with 10 triplets takes 49262 LUTs, above its limit of 48462
+
+and on that of commit e75c220 it passes:
+
+    check-synth: budget 10 triplets: LUTs 48462 of 45800 (106 %), DP16KD 148 of 154, MULT18X18D 98 of 100
+    check-synth: displaced with 10 triplets within its limit of 48462 LUTs
+
+On the main line, in the clean clone of release run AT:
+
+    check-synth: budget 10 triplets: LUTs 48459 of 45800 (106 %), DP16KD 148 of 154, MULT18X18D 98 of 100
+    check-synth: displaced with 10 triplets within its limit of 48459 LUTs
+
+It also fails on the netlist of release 1.1 (48,669 LUTs) now. `make
+check-synth-selftest` (CI) requires the check to fail one LUT above each
+ten-triplet limit and to pass at it.
+
+`make utilization` per unit (hierarchy kept), commit fa33633 before and
+e75c220 after, LUTs with the CCU2C counted twice:
+
+| Unit | LUT budget | prompt before | prompt after | displaced before | displaced after | FF prompt | FF displaced |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| LVDS receive, align, unpack | 5800 | 6792 | 6792 | 6792 | 6792 | 7492 | 7492 |
+| Reference-hit and distance prep | 3000 | 1606 | 1606 | 1606 | 1606 | 1330 | 1330 |
+| Pattern triplet | 22000 | 23637 | 23007 | 23637 | 22998 | 25500 | 25500 |
+| Sort and ghost busting | 3000 | 3860 | 3860 | 3411 | 3411 | 12973 | 13406 |
+| pT and impact-parameter network | 4500 | 0 | 0 | 5877 | 5878 | 0 | 3194 |
+| Latency buffer, event builder | 2500 | 1741 | 1741 | 1741 | 1741 | 2131 | 2131 |
+| Gigabit MAC, readout | 2000 | 1838 | 1838 | 1837 | 1817 | 1281 | 1281 |
+| Host bridge, registers, playback | 2200 | 4570 | 4570 | 4570 | 4570 | 4618 | 4618 |
+| Output link | 800 | 613 | 613 | 613 | 613 | 577 | 577 |
+| Total | 45800 | 44657 | 44027 | 50084 | 49426 | 55902 | 59529 |
+
+Flip-flops are the same before and after. The triplets fell by 630 and 639
+LUTs (10,757 to 10,127 and 10,118 LUT4; the CCU2C stay at 6,440). The
+per-unit synthesis maps each module on its own, so there the lanes took 17
+LUT4 before in both images, as the triplet alone does. The mean read address
+copies are counted in the sort row, which holds the engine's own registers.
+The MAC row of the displaced image moved by 20 LUTs with no change to its
+RTL.
+
+On commit 56257a5, whose RTL is the main line's, the mean RAMs are a module
+of their own, which `make utilization` counts in the triplet row (without
+that row the script stops with "module otf_mean_ram has no budget row").
+The triplets take 23,007 LUTs in both images (10,127 LUT4, 6,440 CCU2C),
+and the totals are 44,027 (prompt) and 49,455 (displaced). The other rows
+are those of commit e75c220 above but, in the displaced image, the links
+(6,791) and the MAC (1,838), which moved again with no change to their
+RTL.
+
+nextpnr, `scripts/unit_cells.py` on the routed netlists of the committed
+seed 2 of release runs AQ (commit 614d333, before) and AT (commit 56257a5,
+after):
+
+| Unit | prompt COMB before | after | displaced COMB before | after | prompt FF | displaced FF |
+| --- | --- | --- | --- | --- | --- | --- |
+| LVDS receive, align, unpack | 7999 | 7999 | 7999 | 7999 | 7205 | 7205 |
+| Reference-hit and distance prep | 1874 | 1862 | 1862 | 1874 | 1064 | 1064 |
+| Pattern triplet | 26636 | 26036 | 26626 | 26040 | 25520 | 25520 |
+| pT and impact-parameter network | 0 | 0 | 5952 | 5757 | 0 | 3184 |
+| Sort and ghost busting | 3017 | 2991 | 3177 | 3143 | 11676 | 12389 |
+| Latency buffer, event builder | 1845 | 1845 | 1845 | 1845 | 2129 | 2129 |
+| Gigabit MAC, readout | 1792 | 1792 | 1792 | 1792 | 1281 | 1281 |
+| Output link | 925 | 925 | 925 | 925 | 578 | 578 |
+| Host bridge, registers, playback | 3516 | 3516 | 3516 | 3516 | 4333 | 4333 |
+| unassigned | 3492 | 3492 | 3706 | 3706 | 171 | 171 |
+| Total | 51096 | 50458 | 57400 | 56597 | 53957 | 57854 |
+
+Flip-flops are the same before and after in every row. The triplets lost
+600 and 586 packed LUT cells. The shell rows are the same cells, as the lock
+requires.
