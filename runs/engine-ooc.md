@@ -215,7 +215,9 @@ placer and seed 1:
 The triplet's nearest path now runs through its compare chain, the three
 instantiated test LUTs and a position LUT (`runs/triplet-cells.md`); the
 network's is again a sum of products after a multiplier
-(`g_multiplier[85]` to `partial_2[0]`).
+(`g_multiplier[85]` to `partial_2[0]`). Commit 95a1636 was reverted
+(`runs/pnr-closure.md`, release run AU), so the main line's network is
+that of commit 35ed6ba above (174.03 MHz).
 
 ## Not checked
 
