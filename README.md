@@ -143,9 +143,9 @@ and displaced seeds 2 to 4 meeting every clock; displaced seed 1 missed
 `engine_clk` (known issue 37). Commit 3b777fb reverts a later network
 change whose release run (AU) failed, so the main line's RTL, netlists and
 layouts are those of run AT; commits after it change documents and run
-records. The long runs, coverage, the four-state run and the proof of the
-netlist rewrites ran on commits 2a0f37b and 56257a5, whose RTL and
-netlists are those of run AT. Every figure below names the run record or
+records. The long runs, coverage, the four-state run, the netlist smoke
+test and the proof of the netlist rewrites ran on commits 2a0f37b and
+56257a5, whose RTL and netlists are those of run AT. Every figure below names the run record or
 commit it comes from; records are in `runs/`.
 
 ### Met
@@ -157,7 +157,7 @@ commit it comes from; records are in `runs/`.
 | One shell placement for both images | lock candidate 14 (32,754 shell cells), the compact shell of displaced seed 6 placed without a lock and with the logic regions on, is committed; every shell clock meets on all eight seeds of release run AT (`osc_clk` 150.69 MHz or more), and every locked cell and all 592 carry feed-in cells are at their BEL on every seed of both images | `constraints/shell_lock.txt` (commit 614d333), `runs/pnr-closure.md`, release run AT |
 | Every seed routed | in release run AT the prompt seeds routed in 489 to 502 s and the displaced seeds in 1,298 to 1,454 s, against the 7,200 s time-out | `runs/pnr-closure.md`, release run AT |
 | Bitstreams | the committed seed 2 of each image of release run AT packs | `make release`, release run AT |
-| Repeatable build | synthesis gives both netlists byte for byte from the committed files: the clean builds of release runs AS (commit 2a0f37b) and AT (commit 56257a5) and of a third clone of commit 56257a5, and a build of commit 5859a4c that kept its earlier stages, gave sha256 7d0b622c... (prompt) and 61679518... (displaced); release run AP gave, from a new clean clone, every prompt configuration of run AO and every displaced configuration of run AN byte for byte; for release 1.0, a second `make release` (release run AK) gave every configuration of run AJ byte for byte, and displaced seed 2 gave the same checksums after packing, placement and routing and the same configuration in both runs of `make pnr-repeat` | `runs/pnr-closure.md`, "Repeatable routing" and release runs AJ, AK, AN, AO, AP, AS and AT; `make pnr-repeat-selftest` (CI) |
+| Repeatable build | synthesis gives both netlists byte for byte from the committed files: the clean builds of release runs AS (commit 2a0f37b) and AT (commit 56257a5), of a third clone of commit 56257a5 and of the CI run of commit 9aba472, and a build of commit 5859a4c that kept its earlier stages, gave sha256 7d0b622c... (prompt) and 61679518... (displaced); release run AP gave, from a new clean clone, every prompt configuration of run AO and every displaced configuration of run AN byte for byte; for release 1.0, a second `make release` (release run AK) gave every configuration of run AJ byte for byte, and displaced seed 2 gave the same checksums after packing, placement and routing and the same configuration in both runs of `make pnr-repeat` | `runs/pnr-closure.md`, "Repeatable routing" and release runs AJ, AK, AN, AO, AP, AS and AT; `make pnr-repeat-selftest` (CI) |
 | Crossings on every routed seed | every row of `scripts/pnr_crossings.py` within the specification's bounds on every seed that met its clocks; the script fails on a planted late toggle and on a missing SDF | `make release`, `make crossings-selftest`, CI, `runs/crossings-check.md`, release run AT |
 | Hold on every routed run | worst hold 0.263 ns or more on every seed of release run AT that met its clocks, computed from nextpnr's SDF; the check fails on a planted violation that nextpnr does not report | `runs/pnr-closure.md`, `runs/hold-check.md` |
 | External timing budgets | every interface with its margin from the routed committed seeds of both images and its assumed figures marked: USB FIFO inputs set-up 0.63 ns, backplane accept set-up 2.12 ns and hold 10.18 ns, USB hand-off 6.60 ns, MDIO read hold 18.2 ns and lowest write margin 162.4 ns (the hold of bit 63) | `doc/budgets.rst`, `runs/budgets.md`, release run AT, seed 2 of both images, commit 56257a5 |
@@ -176,7 +176,7 @@ commit it comes from; records are in `runs/`.
 | 100,000 crossings of each image with accepts in burst | accepts at crossings 0, 3, 25 and 100 of every 240, the earliest that the trigger rules allow, so the busiest windows are exactly 1 in 3, 2 in 25, 3 in 100 and 4 in 240 (666.7 kHz); 129,538 and 175,881 frames and 2,144 and 2,916 readout frames equal to the model, `EVENTS_DROPPED` 0, FIFO at most 82 words (limit 90), oldest crossing tested 505 (bound 509 - D) | `make top-100k-burst`, `runs/top-100k.md`, commit 2a0f37b |
 | A million crossings of each image at the trigger-rule limit | 1,000,000 data crossings of each image checked at one frame per 25 ns, 1,029,546 and 1,075,865 frames and 17,144 and 17,916 readout frames equal to the model, `EVENTS_DROPPED` 0 | `make top-million-readout`, `runs/top-million.md`, commit 2a0f37b |
 | Line coverage | 2,799 of 2,881 RTL lines (97.2 %), every missed line listed with its reason | `make coverage`, `runs/coverage.md`, commit 56257a5 |
-| Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 337 and 339 single control sets folded, equal to the model at 574.053 ns; the DP16KD model in the NORMAL write mode of the bitstream | `make netlist`, `runs/netlist-smoke.md`, commit 35ed6ba |
+| Netlist smoke test | the short case on the synthesized netlist of each image, shell and engine joined, constant-data flip-flops rewritten and 337 and 339 single control sets folded, equal to the model at 574.053 ns; the DP16KD model in the NORMAL write mode of the bitstream | `make netlist`, `runs/netlist-smoke.md`, commit 56257a5 |
 | Netlist rewrites proved | on the netlists of the main line (commit 56257a5, those of release run AT): the netlist that is placed is proved equal to the joined netlist before the constant-data, control-set fold, carry-output cut and flip-flop pairing rewrites, with each flip-flop's DI or M data chosen as nextpnr's packer sets it: 109,911 points in the prompt image and 123,482 in the displaced image; a prompt copy with one fold LUT bit flipped fails on one point, and the self-test fails on a flipped fold bit, swapped M inputs and a read carry output cut | `make netlist-equiv`, `make netlist-equiv-planted`, `make netlist-equiv-selftest` (CI), `runs/netlist-equiv.md`, commit 56257a5 |
 | Pattern RAM write mode | the RTL's model of the pattern RAM keeps port A's last read during a write, as the DP16KD does in the NORMAL mode that the bitstream sets, so the RTL and the block agree on every cycle; the triplet and table-write testbenches pass with it | commit da35882, `make unit`, CI |
 | Four-state run | Icarus from power-up: no control output or domain reset is X or Z after its reset, a readout frame is sent (3,138 crossings, 0 unknown values) | `make fourstate`, CI, `runs/fourstate.md`, commit 56257a5 |
@@ -185,7 +185,7 @@ commit it comes from; records are in `runs/`.
 | Synthesis and packing of all four images | with ten triplets prompt 42,896 LUTs (94 % of 45,800) and displaced 48,459 (106 %), with eleven triplets prompt 45,796 (95 % of 48,000) and displaced 50,977 (106 %), before the rewrites of known issue 3; the synthesis budget check fails an image above the budget or, for the displaced images, above these figures, and fails on the netlist of commit fa33633 (49,262 LUTs) and one LUT above each limit | `make synth`, `make synth-images`, `make check-synth-selftest`, CI, release run AT, commit 56257a5 |
 | Network fit | reproducible from fixed seeds, every start's loss recorded; prompt network pT at 2 to 5 GeV 1.13 of the generated pT | `runs/report.md`, commit cb5b9cd |
 | Units alone at a third over their clock | triplet 191.75 MHz (commit 56257a5) and network 174.03 MHz (commit 35ed6ba, the network of the main line), refsel 197.6, sorter 218.9, prep 288.4 MHz at 160 MHz; link receiver 218.96 MHz at 187 MHz (commit 4804a9f, `make link-ooc`); readout 168.15 and 189.04 MHz; MAC 182.1 MHz; monitor 194.8 MHz; output link 220.1 MHz | `runs/triplet-cells.md`, `runs/engine-ooc.md`, `runs/link-ooc.md`, `runs/readout-ooc.md`, `runs/mac-ooc.md`, `runs/shell-ooc.md` |
-| CI within twenty minutes | `.ci/run` passed in 527 s from a fresh clone of commit 004a098 with an empty HOME | `.ci/run` |
+| CI within twenty minutes | `.ci/run` passed in 495 s from a fresh clone of commit 9aba472 with an empty HOME; its clean synthesis gave the netlists of release run AT byte for byte | `.ci/run` |
 
 ### Open
 

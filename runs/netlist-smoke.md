@@ -361,3 +361,19 @@ synth`. Both images passed:
 | --- | --- | ---: | --- | ---: | --- |
 | prompt | `short` | 355, 48 with two or more candidates | 574.053 ns (22.962 crossings) | 337 | pass |
 | displaced | `displaced_short` | 346, 56 with two or more candidates | 574.053 ns (22.962 crossings) | 339 | pass |
+
+## Commit 56257a5: the lanes' instantiated LUTs and the mean RAM module
+
+`make netlist` ran on commit 56257a5, whose RTL and netlists are those of
+the main line, from an empty build folder, beside place and route. The
+netlist's triplets now hold the instantiated `LUT4` cells of each lane and
+the instantiated `TRELLIS_DPR16X4` cells of each mean RAM, which the run
+takes from the Yosys cell models. Both images passed:
+
+    netlist: prompt10 passed in 1030 s, build included
+    netlist: displaced10 passed in 1142 s, build included
+
+| Image | Case | Frames checked | Latency | Folded flip-flops | Result |
+| --- | --- | ---: | --- | ---: | --- |
+| prompt | `short` | 355, 48 with two or more candidates | 574.053 ns (22.962 crossings) | 337 | pass |
+| displaced | `displaced_short` | 346, 56 with two or more candidates | 574.053 ns (22.962 crossings) | 339 | pass |
