@@ -435,7 +435,9 @@ it passes, and the records in `runs/` keep the issues that were closed.
 37. Displaced seed 1 of release run AT misses `engine_clk` (119.16 MHz): a
     network bias register that the placer put at X109/Y61 takes its enable
     from a select LUT at X35/Y3 (0.06 ns late), and the reference selector's
-    `lane_code` is 0.02 ns late. It met in release run AQ (124.15 MHz), so
+    `lane_code` is 0.02 ns late. `flow/pull_far_cells.py` does not move that
+    register, because one of its loads lies 8 tiles away and the pull does
+    not count enables and resets among a cell's connections. It met in release run AQ (124.15 MHz), so
     the main line does not keep the closure of all four displaced seeds.
     The displaced seeds of runs AR to AU missed on whichever near path
     their placement stretched: far network registers with a reset of their
